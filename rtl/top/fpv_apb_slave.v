@@ -29,8 +29,6 @@ module fpv_apb_slave (
 
   reg [1:0] state;
 
-  wire setup_phase = apb_psel & ~apb_penable;
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
@@ -44,8 +42,10 @@ module fpv_apb_slave (
     end else begin
       req_start <= 1'b0;
       case (state)
+        // Start on psel alone, so that an access whose setup phase fell in the last cycles of
+        // the reset is taken in its access phase and answered after wait states
         IDLE: begin
-          if (setup_phase) begin
+          if (apb_psel) begin
             req_write <= apb_pwrite;
             req_addr  <= apb_paddr;
             req_wdata <= apb_pwdata;
