@@ -81,10 +81,13 @@ module fpv_apb_slave (
           end
         end
 
+        // End with the access phase, or when the master leaves the bus
         default: begin
-          apb_pready  <= 1'b0;
-          apb_pslverr <= 1'b0;
-          state       <= IDLE;
+          if (apb_penable || !apb_psel) begin
+            apb_pready  <= 1'b0;
+            apb_pslverr <= 1'b0;
+            state       <= IDLE;
+          end
         end
       endcase
     end

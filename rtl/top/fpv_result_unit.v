@@ -63,7 +63,22 @@ module fpv_result_unit (
   wire pop    = res_valid & res_ready;
   wire accept = new_valid & ((count != 3'd4) | pop);
 
-  wire [2:0] slot = pop ? count - 3'd1 : count;
+  // Put the new result behind the last one held, in the slot it takes with or without a pop
+  wire insert0 = new_valid & (count == 3'd0);
+  wire insert1 = new_valid & (count == 3'd1);
+  wire insert2 = new_valid & (count == 3'd2);
+  wire insert3 = new_valid & (count == 3'd3);
+  wire insert4 = new_valid & (count == 3'd4);
+
+  // Select the shift with res_ready last, since it fans out to every queue bit
+  wire [63:0] hold0  = insert0 ? new_result : res_data;
+  wire [63:0] hold1  = insert1 ? new_result : queue1;
+  wire [63:0] hold2  = insert2 ? new_result : queue2;
+  wire [63:0] hold3  = insert3 ? new_result : queue3;
+  wire [63:0] shift0 = insert1 ? new_result : queue1;
+  wire [63:0] shift1 = insert2 ? new_result : queue2;
+  wire [63:0] shift2 = insert3 ? new_result : queue3;
+  wire [63:0] shift3 = new_result;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,27 +104,16 @@ module fpv_result_unit (
         res_valid <= (count != 3'd1);
       end
 
-      // Shift on a pop and put the new result behind the last one held
-      if (accept && slot == 3'd0) begin
-        res_data <= new_result;
-      end else if (pop) begin
-        res_data <= queue1;
-      end
-
-      if (accept && slot == 3'd1) begin
-        queue1 <= new_result;
-      end else if (pop) begin
-        queue1 <= queue2;
-      end
-
-      if (accept && slot == 3'd2) begin
-        queue2 <= new_result;
-      end else if (pop) begin
-        queue2 <= queue3;
-      end
-
-      if (accept && slot == 3'd3) begin
-        queue3 <= new_result;
+      if (pop) begin
+        res_data <= shift0;
+        queue1   <= shift1;
+        queue2   <= shift2;
+        queue3   <= insert4 ? shift3 : queue3;
+      end else begin
+        res_data <= hold0;
+        queue1   <= hold1;
+        queue2   <= hold2;
+        queue3   <= hold3;
       end
     end
   end

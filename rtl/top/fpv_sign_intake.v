@@ -32,6 +32,7 @@ module fpv_sign_intake (
   reg [8:0]  word_count;
   reg [8:0]  last_word;
   reg [1:0]  held;
+  reg        opened;
 
   reg        write_valid;
   reg        write_buf;
@@ -42,11 +43,9 @@ module fpv_sign_intake (
   wire transfer = sts_valid & sts_ready;
   wire [5:0] len_minus_one = seg_len[6] ? 6'd63 : seg_len[5:0] - 6'd1;
 
-  // Open a round on its first word, a word taken in the cycle of a flush is dropped
-  assign open_round = transfer & ~filling & ~flush;
-
-  wire [8:0] limit = filling ? last_word : {len_minus_one, 3'b111};
-  wire round_full  = transfer & (word_count == limit);
+  // The first word of a round never ends it, and a stale limit is never 1, so the second
+  // word may arrive before the limit of the round is loaded
+  wire round_full = transfer & filling & (word_count == last_word);
 
   // Next state of the buffer slots
   reg [1:0] held_next;
@@ -69,6 +68,18 @@ module fpv_sign_intake (
 
   wire slot_open = filling_next | ~held_next[fill_buf_next];
 
+  // Open the round in the cycle after its first word, taking every round parameter from the
+  // registers at that edge; a word taken in the cycle of a flush is dropped
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      opened <= 1'b0;
+    end else begin
+      opened <= transfer & ~filling & ~flush;
+    end
+  end
+
+  assign open_round = opened;
+
   // Intake state
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,14 +98,17 @@ module fpv_sign_intake (
       fill_buf   <= 1'b0;
       word_count <= 9'd0;
       held       <= 2'd0;
+      if (opened) begin
+        round_next <= round_next + 16'd1;
+      end
     end else begin
       sts_ready <= enable & slot_open;
       filling   <= filling_next;
       fill_buf  <= fill_buf_next;
       held      <= held_next;
 
-      if (open_round) begin
-        last_word  <= limit;
+      if (opened) begin
+        last_word  <= {len_minus_one, 3'b111};
         round_next <= round_next + 16'd1;
         if (fill_buf) begin
           buf_tag1 <= round_next[1:0];
