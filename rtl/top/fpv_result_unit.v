@@ -118,8 +118,8 @@ module fpv_result_unit (
     end
   end
 
-  // Log every verdict, a verdict write goes ahead of a waiting read
-  wire start_read = log_req && (read_state == READ_IDLE) && !new_valid;
+  // Log every verdict, a verdict that has reached the unit goes ahead of a waiting read
+  wire start_read = log_req && (read_state == READ_IDLE) && !new_valid && !verdict_valid;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
