@@ -1,0 +1,44 @@
+# Chain partition settings
+
+set design fpv_chain
+
+# Outline
+set die_width 1371.0
+set die_height 1010.0
+set core_margin 2.88
+set target_utilization 60.0
+
+# CIR banks
+set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_halo 5.0
+
+# Pins
+set pin_layers {Metal2 Metal4}
+set south_pins {rx_data* rx_valid rx_sts_start clk_rx rst_rx_n}
+set south_pin_region {771 1351}
+set north_pin_margin 20.0
+
+# Routing
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# Grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 4.0
+set strap_pitch 75.6
+set strap_offset 20.0
+set bank_strap_width 2.0
+set bank_strap_pitch 12.0
+
+# Scan chains: clock, edge, chain count, first scan port bit
+set scan_chains {
+  {clk_core rise 5 0}
+  {clk_rx rise 1 5}
+}
+set scan_chain_limit 1500
+set scan_band 40.0
+set scan_enable_fanout 8
+
+# Placement
+set place_density 0.66

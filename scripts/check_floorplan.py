@@ -1,0 +1,365 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed level."""
+
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import sys
+import tomllib
+
+SIDES = {"N": "north", "S": "south", "E": "east", "W": "west"}
+
+
+def tcl_settings(path):
+    """Read the plain `set name value` lines of a settings file."""
+    settings = {}
+    text = open(path).read()
+    position = 0
+    pattern = re.compile(r"^set\s+(\w+)\s+", re.M)
+    while True:
+        match = pattern.search(text, position)
+        if not match:
+            break
+        start = match.end()
+        if text[start] == "{":
+            depth = 0
+            end = start
+            while True:
+                if text[end] == "{":
+                    depth += 1
+                elif text[end] == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                end += 1
+            value = text[start + 1:end]
+            position = end + 1
+        else:
+            end = text.index("\n", start)
+            value = text[start:end].strip()
+            position = end
+        settings[match.group(1)] = value
+    return settings
+
+
+def tcl_list(value):
+    """Split a Tcl list of words and braced sublists."""
+    items = []
+    word = ""
+    depth = 0
+    for char in value:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth:
+                word += char
+            else:
+                items.append(word)
+                word = ""
+        elif char.isspace() and depth == 0:
+            if word:
+                items.append(word)
+                word = ""
+        else:
+            word += char
+    if word:
+        items.append(word)
+    return items
+
+
+def lef_sizes(paths):
+    """Width and height of every LEF macro."""
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_sections(path):
+    """Die, rows, components, pins and blockages of a DEF file."""
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\S+)\s+(\S+)", text, re.M):
+        site, x, y, _, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((site, float(x) / units, float(y) / units, int(count_x), int(count_y), float(step_x) / units))
+
+    components = []
+    block = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for entry in block.group(1).split(";"):
+        words = entry.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        component = {"name": words[1], "master": words[2], "status": None, "halo": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                component["status"] = word
+                component["x"] = float(words[index + 2]) / units
+                component["y"] = float(words[index + 3]) / units
+                component["orient"] = words[index + 5]
+            elif word == "HALO":
+                halo_words = words[index + 1:index + 5]
+                if halo_words and halo_words[0] == "SOFT":
+                    halo_words = words[index + 2:index + 6]
+                component["halo"] = [float(v) / units for v in halo_words]
+        components.append(component)
+
+    pins = []
+    block = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if block:
+        for entry in block.group(1).split(";\n"):
+            words = entry.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            pin = {"name": words[1].replace("\\", ""), "layers": [], "use": "SIGNAL", "x": None}
+            for index, word in enumerate(words):
+                if word == "LAYER":
+                    pin["layers"].append(words[index + 1])
+                elif word == "USE":
+                    pin["use"] = words[index + 1]
+                elif word in ("PLACED", "FIXED") and words[index + 1] == "(":
+                    pin["x"] = float(words[index + 2]) / units
+                    pin["y"] = float(words[index + 3]) / units
+            pins.append(pin)
+
+    nets_text = ""
+    block = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if block:
+        nets_text = block.group(1)
+    return die, rows, components, pins, nets_text
+
+
+def component_name(name):
+    return name.replace("\\", "")
+
+
+class Check:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, passed, text):
+        print(("PASS  " if passed else "FAIL  ") + text)
+        if not passed:
+            self.failures += 1
+
+
+def pin_side(pin, die):
+    x0, y0, x1, y1 = die
+    tolerance = 1.0
+    if abs(pin["y"] - y1) < tolerance:
+        return "north"
+    if abs(pin["y"] - y0) < tolerance:
+        return "south"
+    if abs(pin["x"] - x0) < tolerance:
+        return "west"
+    if abs(pin["x"] - x1) < tolerance:
+        return "east"
+    return "inside"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the placed floorplan and scan chains of one level.")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--def", dest="def_file", help="placed DEF (default BUILD/LEVEL/place.def)")
+    parser.add_argument("--settings", help="flow settings (default flow/LEVEL/settings.tcl)")
+    parser.add_argument("--chains", help="scan chain list (default BUILD/LEVEL/scan_chains.txt)")
+    parser.add_argument("--limits", help="locked limits (default signoff/LEVEL.limits.toml)")
+    parser.add_argument("--lef", action="append", default=[], help="further LEF files for cell sizes")
+    args = parser.parse_args()
+
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    def_file = args.def_file or os.path.join(args.build, args.level, "place.def")
+    settings_file = args.settings or os.path.join(root, "flow", args.level, "settings.tcl")
+    chains_file = args.chains or os.path.join(args.build, args.level, "scan_chains.txt")
+    limits_file = args.limits or os.path.join(root, "signoff", args.level + ".limits.toml")
+    pdk = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    lefs = [os.path.join(pdk, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    lefs += sorted(glob.glob(os.path.join(pdk, "sg13g2_sram", "lef", "RM_IHPSG13_1P_*.lef")))
+    lefs += args.lef
+
+    for path in [def_file, settings_file, chains_file, limits_file] + lefs:
+        if not os.path.isfile(path):
+            print(f"FAIL  cannot read {path}")
+            return 1
+    print(f"reading {def_file}")
+    print(f"reading {settings_file}")
+    print(f"reading {chains_file}")
+    print(f"reading {limits_file}")
+    print(f"reading {len(lefs)} LEF files for cell sizes")
+
+    settings = tcl_settings(settings_file)
+    limits = tomllib.load(open(limits_file, "rb"))
+    sizes = lef_sizes(lefs)
+    die, rows, components, pins, nets_text = def_sections(def_file)
+    check = Check()
+
+    # Outline
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    print(f"die {width:.2f} x {height:.2f} um, {len(components)} components, {len(pins)} pins, {len(rows)} rows")
+    check.item(abs(width - float(settings["die_width"])) < 0.01 and abs(height - float(settings["die_height"])) < 0.01,
+               f"die matches the settings' {settings['die_width']} x {settings['die_height']} um")
+
+    # Core from the rows
+    core = [min(r[1] for r in rows), min(r[2] for r in rows), 0.0, 0.0]
+    for site, x, y, count_x, count_y, step_x in rows:
+        site_width, site_height = sizes.get(site, (step_x, 3.78))
+        core[2] = max(core[2], x + count_x * step_x)
+        core[3] = max(core[3], y + count_y * site_height)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    # Cell and macro areas
+    missing = sorted({c["master"] for c in components if c["master"] not in sizes})
+    check.item(not missing, "every master has a size in the LEF files" + (f" (missing: {' '.join(missing[:5])})" if missing else ""))
+    macros = [c for c in components if c["master"] in sizes and sizes[c["master"]][1] > 20.0]
+    cells = [c for c in components if c["master"] in sizes and c not in macros
+             and not re.search(r"_(fill|decap)_", c["master"])]
+    unplaced = [c["name"] for c in components if c["status"] is None]
+    check.item(not unplaced, f"every component is placed ({len(unplaced)} unplaced)")
+    macro_area = 0.0
+    for macro in macros:
+        macro_width, macro_height = sizes[macro["master"]]
+        macro_area += macro_width * macro_height
+    cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells)
+    utilization = 100.0 * cell_area / (core_area - macro_area)
+    print(f"core {core_area:.0f} um2, macros {len(macros)} of {macro_area:.0f} um2, "
+          f"cells {len(cells)} of {cell_area:.0f} um2, utilization {utilization:.2f}%")
+    if "target_utilization" in settings:
+        target = float(settings["target_utilization"])
+        check.item(abs(utilization - target) <= 2.0,
+                   f"utilization {utilization:.2f}% within 2 points of {target:.0f}%")
+
+    # Macro orientation, halos and keep-outs
+    halo = float(settings["macro_halo"])
+    for macro in macros:
+        name = component_name(macro["name"])
+        macro_width, macro_height = sizes[macro["master"]]
+        if macro["orient"] in ("E", "W", "FE", "FW"):
+            macro_width, macro_height = macro_height, macro_width
+        box = (macro["x"], macro["y"], macro["x"] + macro_width, macro["y"] + macro_height)
+        if macro["master"].startswith("RM_IHPSG13"):
+            # Pins lie on the master's south edge, so they face the nearer die edge's inside
+            nearest = "north" if die[3] - box[3] < box[1] - die[1] else "south"
+            expected = "N" if nearest == "north" else "FS"
+            check.item(macro["orient"] == expected,
+                       f"{name} along the {nearest} edge is {macro['orient']}, pins facing the logic needs {expected}")
+        else:
+            check.item(macro["orient"] == "N", f"{name} ({macro['master']}) is {macro['orient']}, expected N (R0)")
+        check.item(macro["status"] in ("FIXED", "FIRM"), f"{name} is fixed ({macro['status']})")
+        check.item(macro["halo"] is not None and min(macro["halo"]) >= halo - 1e-6,
+                   f"{name} has a halo of at least {halo} um ({macro['halo']})")
+        keep_out = (box[0] - halo + 1e-3, box[1] - halo + 1e-3, box[2] + halo - 1e-3, box[3] + halo - 1e-3)
+        intruders = []
+        for cell in cells:
+            if cell["status"] is None:
+                continue
+            cell_width, cell_height = sizes[cell["master"]]
+            if (cell["x"] < keep_out[2] and cell["x"] + cell_width > keep_out[0]
+                    and cell["y"] < keep_out[3] and cell["y"] + cell_height > keep_out[1]):
+                intruders.append(component_name(cell["name"]))
+        check.item(not intruders, f"no cell inside the keep-out of {name} ({len(intruders)} found"
+                   + (f", such as {intruders[0]})" if intruders else ")"))
+    if "bank_master" in settings:
+        banks = [m for m in macros if m["master"] == settings["bank_master"]]
+        check.item(len(banks) == 2, f"two CIR banks of {settings['bank_master']} ({len(banks)} found)")
+
+    # Pin sides
+    south_patterns = tcl_list(settings.get("south_pins", ""))
+    region = [float(v) for v in tcl_list(settings.get("south_pin_region", ""))]
+    wrong = []
+    for pin in pins:
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["x"] is None:
+            wrong.append(pin["name"] + " (unplaced)")
+            continue
+        side = pin_side(pin, die)
+        if any(fnmatch.fnmatchcase(pin["name"], pattern) for pattern in south_patterns):
+            expected = "south"
+            inside_region = not region or region[0] - 1e-3 <= pin["x"] <= region[1] + 1e-3
+        else:
+            expected = "north"
+            inside_region = True
+        if side != expected or not inside_region:
+            wrong.append(f"{pin['name']} on {side} at {pin['x']:.2f}")
+    signal_pins = [p for p in pins if p["use"] not in ("POWER", "GROUND")]
+    check.item(not wrong, f"{len(signal_pins)} signal pins on their edges ({len(wrong)} wrong"
+               + (f", such as {wrong[0]})" if wrong else ")"))
+
+    # Routing layers
+    layer_order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+    top_layer = limits["routing"]["top_layer"]
+    flow_top = settings["top_signal_layer"]
+    check.item(layer_order.index(flow_top) <= layer_order.index(top_layer),
+               f"flow's top signal layer {flow_top} within the limit {top_layer}")
+    low, high = settings["signal_layers"].split("-")
+    check.item(high == flow_top and layer_order.index(low) <= layer_order.index(high),
+               f"signal layers {settings['signal_layers']} end at {flow_top}")
+    above = [p["name"] for p in signal_pins
+             if any(layer_order.index(layer) > layer_order.index(top_layer) for layer in p["layers"] if layer in layer_order)]
+    check.item(not above, f"no signal pin above {top_layer} ({len(above)} found)")
+    used = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", nets_text))
+    beyond = sorted(layer for layer in used if layer in layer_order and layer_order.index(layer) > layer_order.index(top_layer))
+    check.item(not beyond, f"no signal wiring above {top_layer}" + (f" (found on {' '.join(beyond)})" if beyond else ""))
+
+    # Scan chains
+    limit = int(settings["scan_chain_limit"])
+    specs = [tcl_list(spec) for spec in tcl_list(settings["scan_chains"])]
+    expected_chains = sum(int(spec[2]) for spec in specs)
+    chains = []
+    current = None
+    for line in open(chains_file):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "chain":
+            current = {"index": int(words[1]), "clock": words[3], "edge": words[5], "members": []}
+            chains.append(current)
+        elif words[0] == "end":
+            current = None
+        elif current is not None:
+            current["members"].append(component_name(words[0]))
+    masters = {component_name(c["name"]): c["master"] for c in components}
+    check.item(len(chains) == expected_chains, f"{len(chains)} scan chains, the settings ask for {expected_chains}")
+    listed = set()
+    for chain in chains:
+        members = chain["members"]
+        listed.update(members)
+        check.item(0 < len(members) <= limit,
+                   f"chain {chain['index']} on {chain['clock']} {chain['edge']}: {len(members)} registers, limit {limit}")
+        strangers = [m for m in members if not masters.get(m, "").startswith("sg13g2_sdf")]
+        check.item(not strangers, f"chain {chain['index']} holds only placed scan registers"
+                   + (f" ({strangers[0]} is not)" if strangers else ""))
+        if members:
+            check.item(not re.search(r"stage1[^.]*$", members[-1]),
+                       f"chain {chain['index']} does not end on a synchronizer's first stage ({members[-1]})")
+    for spec in specs:
+        clock, edge, count, first = spec[0], spec[1], int(spec[2]), int(spec[3])
+        indices = sorted(c["index"] for c in chains if c["clock"] == clock and c["edge"] == edge)
+        check.item(indices == list(range(first, first + count)),
+                   f"chains {indices} on {clock} {edge}, expected {first} to {first + count - 1}")
+    scan_registers = {component_name(c["name"]) for c in components if c["master"].startswith("sg13g2_sdf")}
+    plain_registers = [component_name(c["name"]) for c in components if re.match(r"sg13g2_dfrbp", c["master"])]
+    check.item(not plain_registers, f"no register left without scan ({len(plain_registers)} found)")
+    check.item(scan_registers == listed, f"{len(scan_registers)} scan registers, {len(listed)} on chains")
+
+    print(f"{check.failures} failures")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
