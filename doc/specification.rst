@@ -1,0 +1,682 @@
+=======================
+Suita-FPV specification
+=======================
+
+Suita-FPV verifies the first path of the scrambled timestamp sequence (STS) in the UWB
+angle-and-ranging receiver. Four receive chains deliver STS samples. Each chain correlates its
+samples with the pulse signs of the round, writes the channel impulse response (CIR) of each
+segment to SRAM, finds the leading edge and measures the phase of the taps around it. The top
+compares the angles seen by redundant antenna pairs and by the four segments, and sends one
+64-bit verdict per round to the MAC timing unit.
+
+The block is built on IHP SG13G2 with the product line's restricted cell list and runs at
+128 MHz at the slow corner (1.08 V, 125 C). You find the ports, registers, report beats and the
+result word in the Suita-FPV interface, and what the chip must provide in the Suita-FPV
+integration notes.
+
+
+Levels and units
+================
+
+The design has two levels. The chain partition ``fpv_chain`` is hardened once and placed four
+times (``u_chain0`` to ``u_chain3``, all R0), one for each receive chain. The top ``fpv_top``
+holds the logic and memories that the chains share.
+
+=========  ==================  ================================================================
+Level      Unit                Function
+=========  ==================  ================================================================
+fpv_chain  sample FIFO         8-word asynchronous FIFO from ``clk_rx`` to ``clk_core``
+fpv_chain  round timeline      strobe detection and the word count of segments, tails, dumps
+                               and gaps
+fpv_chain  sign queue          32 entries of sign, round-start mark and round tag, with the
+                               round parameters that came with the mark
+fpv_chain  correlator          sign window and TAPS accumulators of 18-bit I and Q, one adder
+                               for each pair of taps, dump shift path
+fpv_chain  CIR bank control    two 256x64 banks shared by dump, search and readback
+fpv_chain  first-path unit     magnitude, noise floor and peak during the dump, leading-edge
+                               search over the bank
+fpv_chain  phase unit          iterative CORDIC for the four taps around the first path
+fpv_top    sign intake         ``sts_`` port and two 512x32 sign buffers, ping-pong by round
+fpv_top    sign streamer       pushes each round's signs into the four sign queues
+fpv_top    angle checker       report grouping, calibration and geometry tables, checks,
+                               verdict
+fpv_top    result unit         ``res_`` queue and the 256x64 result log
+fpv_top    APB slave           APB3 on ``clk_apb``, bridge to ``clk_core``, registers, table,
+                               log and CIR access
+=========  ==================  ================================================================
+
+The window length ``TAPS`` is a parameter of ``fpv_chain``, legal from 32 to 128 in steps of 8
+and planned at 128. It moves the size more than any other choice, and it is set once, after the
+first synthesis, to the legal value whose partition cell count lies nearest 29,000. Figures in
+this document are for 128 where no formula in ``TAPS`` is given.
+
+
+Correlation
+===========
+
+Samples
+-------
+
+A sample word holds four complex samples. Sample i of a word (i = 0 is first in time) is
+``rx_data[12i+11:12i]``, with I in the upper six bits and Q in the lower six, both two's
+complement. A value of -32 is clipped to -31, in I and Q separately, before it is used.
+
+Taps
+----
+
+A round has four segments. A segment carries 64L pulses, one every 8 chips, where L is the
+round's segment length (1 to 64, in units of 64 pulses). At L = 64 a segment has the standard's
+4,096 pulses, and shorter settings serve shorter STS and short tests. Tap d (0 to TAPS-1) of a
+segment is defined, bit exact, as::
+
+    A_I[d] = sum over p = 0 .. 64L-1 of  s(p) * xI(8p + d)
+    A_Q[d] = sum over p = 0 .. 64L-1 of  s(p) * xQ(8p + d)
+
+Here s(p) is +1 for a sign bit of 0 and -1 for a sign bit of 1, and x(c) is the clipped sample
+of chip c counted from the segment's first chip. Chips past the segment's end are samples of the
+gap that follows. The accumulators are 18-bit two's complement. With the clip, the largest sum
+is 4,096 x 31 = 126,976, below the 131,071 that an accumulator holds.
+
+The CIR value of tap d is ``{A_I[d][17:2], A_Q[d][17:2]}``, two 16-bit halves with the two low
+bits dropped.
+
+Sign window
+-----------
+
+Words are counted from the first word of the segment (r = 0). All four samples of word r see the
+same window of TAPS/8 signs, SW[j] = s(floor(r/2) - j) for j = 0 to TAPS/8-1. A new sign enters
+SW[0] on each even word. Sample i of an even word updates tap 8j + i, and sample i of an odd
+word updates tap 8j + 4 + i, for j = 0 to TAPS/8-1. A word thus updates TAPS/2 taps.
+
+Each window entry has a valid bit. Entries for pulses before pulse 0 or after pulse 64L-1 are
+invalid and add nothing, which keeps the head and the tail of the segment exact. Taps 8j + i and
+8j + 4 + i update on alternate words and share one I adder and one Q adder. Each phase's
+accumulators sit behind a clock gate enabled on that phase. The add of a pulse into a
+tap completes in one cycle.
+
+Dump
+----
+
+After the tail, the accumulators shift toward the head by two taps a cycle (tap d takes tap
+d+2, and zeros enter at the tail). Taps 2w and 2w+1 leave as word w of the segment's CIR. The
+dump takes TAPS/2 cycles and leaves the array cleared for the next segment.
+
+
+Round timeline
+==============
+
+Sample FIFO
+-----------
+
+Each partition has an 8-entry asynchronous FIFO with Gray-coded pointers and 2-flop
+synchronizers. An entry holds the 48-bit word, its ``sts_start`` bit and two flags. The write
+side writes a word in each ``clk_rx`` cycle with ``rx_valid`` high. The gap flag is set on the
+next written word when ``rx_valid`` was low in any ``clk_rx`` cycle since the last written word.
+The overflow flag is set on the next written word when a valid word was lost because the FIFO
+was full. The first word after the write side leaves reset has both flags clear. The read side
+pops a word in each core cycle in which the FIFO is not empty. There is no backpressure.
+
+Words of a round
+----------------
+
+Each chain runs its own timeline and counts the words it pops. While idle, it drops words until
+one arrives with ``sts_start`` set. That word (the strobe word) is word 0 of the round, and its
+sample 0 is chip 0 of segment 0. A word with ``sts_start`` set inside a round is an ordinary
+word.
+
+With L the round's segment length, segment k (0 to 3) begins at word W(k) = k(128L + 128), so
+segment k begins at chip 33,280k when L = 64. Words are used as follows, with r counted from
+W(k).
+
+=========================================  =============  =====================================
+Words r of segment k                       Count          Use
+=========================================  =============  =====================================
+0 to 128L-1                                128L           segment, fed to the correlator
+128L to 128L + TAPS/4 - 3                  TAPS/4 - 2     tail, fed to the correlator while
+                                                          invalid entries enter the window
+128L + TAPS/4 - 2 to 128L + 127            130 - TAPS/4   rest of the gap, popped and dropped
+=========================================  =============  =====================================
+
+On an even word r = 2q of the segment or tail, a sign enters the window. It is valid and popped
+from the sign queue while q < 64L, and invalid after that. The tail ends when the last pulse
+(64L-1) has reached tap TAPS-1, at chip 512L + TAPS - 9, which lies in word 128L + TAPS/4 - 3.
+At TAPS = 128 the tail is 30 words and 98 words of the 128-word gap remain.
+
+The dump of segment k starts with the first word after the tail and runs for TAPS/2 cycles
+while the rest of the gap is popped and dropped. At most one word is popped per cycle, and the 98
+remaining words take at least 98 cycles. The 64 dump cycles therefore end before the next
+segment's first word. The round ends with word 4(128L + 128) - 1, the last gap word of
+segment 3, and the very next word may be the strobe of the next round.
+
+
+Sign distribution
+=================
+
+Sign intake
+-----------
+
+The security engine delivers signs on ``sts_data``, 32 to a word, bit 0 first. A round takes 8L
+words, with L the value of SEG_LEN when the intake opens the round. The intake has two 512x32
+buffers and fills them ping-pong by round. After a core reset ``sts_ready`` stays low until
+software sets CTRL.ENABLE. It is then high while the intake has an open buffer, and a word is
+transferred in each cycle with ``sts_valid`` and ``sts_ready`` both high.
+
+The first word of a round opens a free buffer. At that moment the intake gives the round the next
+round number (16 bits, 0 after a core reset) and latches the round's parameter set into a
+four-entry table indexed by the round number's two low bits (the round tag). The set holds the
+round number, L, CAL_SEL, TOL_PAIR, TOL_SEG, TOL_EARLY, NF_LOG2, NF_FACTOR and PEAK_FRACTION.
+After 8L words the buffer is full. The intake then opens the other buffer when it is free, and
+otherwise ``sts_ready`` stays low until the streamer frees one.
+
+Round parameters
+----------------
+
+Because the set is latched when the intake opens a round, a register write applies to the first
+round whose intake has not yet begun. Rounds opened earlier keep the parameters they were opened
+with, wherever they are, in a buffer, in the chains or in the checker. The chains receive their
+share (L, NF_LOG2, NF_FACTOR, PEAK_FRACTION and the tag) with the round-start mark, and the
+checker looks up the round number, CAL_SEL and the tolerances by the tag that each report carries.
+This is also how a change of segment length reaches the chains only with the first round whose
+signs were counted at the new length.
+
+Sign streamer
+-------------
+
+The streamer sends full buffers in round order. Each sign reaches all four sign queues in the
+same cycle, through the same five registers on the way to each partition.
+
+====  =========================================================
+Edge  Register
+====  =========================================================
+0     sign buffer read
+1     macro output captured at the macro's pins
+2     bit select
+3     spine register at the strip's centre
+4     input register of the partition's sign queue
+====  =========================================================
+
+The first sign of a round carries the round-start mark, the tag and the chain parameters. The
+streamer pushes only while all four queue levels, registered at the top, are below 24. A
+buffer is freed when its last sign has been pushed.
+
+Sign queue
+----------
+
+Each partition keeps 32 entries of sign, mark and tag, and one pending register for the parameters
+that came with the last mark. A round has at least 256 signs. A queue therefore holds at most one
+mark, and one pending register is enough. The queue level counts the entries held. A push into a
+full queue loses the entry and aborts the round in progress. This does not happen while the
+streamer keeps to its threshold (see Sizes and margins).
+
+When the strobe word is popped and the head of the queue is a mark, the chain pops that entry as
+the sign of pulse 0, copies the pending parameters into its round registers and starts the round.
+It then pops one sign on each even word while the pulse is inside the segment.
+
+Missed strobe
+-------------
+
+A strobe word that finds no mark at the head of the queue (the queue is empty, or holds signs of
+another round) is missed. The chain sends a MISSED report, stays idle and sets its skip flag.
+While the flag is set, the next mark that reaches the head is dropped together with the entries
+behind it up to, but not including, the following mark, and then the flag clears. The signs of
+the missed round, which are usually late rather than lost, are thus not used for the round
+after it.
+
+When the security engine will not deliver the missed round's signs at all, the skip flag drops
+the next round's signs instead. Software then realigns the chains with FLUSH.
+
+Aborts
+------
+
+A chain in a round aborts it when one of these happens:
+
+* it pops a word with the gap or overflow flag set, other than the strobe word,
+* it needs a valid sign and its queue is empty (late signs),
+* its FIFO read side is in reset (``rst_rx_n``, or the crossing's reset handshake),
+* ``sq_flush`` arrives,
+* a push finds its queue full.
+
+The chain sends an ABORT report and returns to idle. It then drops queue entries until a mark
+reaches the head, which leaves the next round's signs in place. After ``sq_flush`` the queue is
+already empty. A segment whose dump has started still sends its report. An abort in the last
+gap of segment 3 therefore does not withdraw that segment's report.
+
+Flush
+-----
+
+A write of 1 to CTRL.FLUSH discards both sign buffers and the partly received round, restarts
+the intake's word count and sends ``sq_flush`` to all four chains. Each chain empties its queue
+and aborts any round in progress. No sign read from a buffer before the flush reaches a queue
+after it. Round numbers keep counting, and the number of a flushed round is not given again.
+FLUSH leaves the checker, the result unit and the log as they are.
+
+Use FLUSH to realign with the security engine after a missed round whose signs will not come.
+
+
+First path
+==========
+
+During the dump, the first-path unit takes the magnitude of each tap, the noise floor and the
+peak. It uses the round's NF_LOG2 (n), NF_FACTOR (unsigned 4.4) and PEAK_FRACTION (unsigned
+0.8), copied from the round registers at each dump start. A round that starts during the
+previous round's last search therefore leaves that search unchanged. With I and Q the 16-bit
+CIR halves::
+
+    mag(d) = |I| + |Q|                                      17-bit unsigned
+    nf     = (mag(0) + ... + mag(2^n - 1)) >> n
+    peak   = max of mag(d) over all taps
+    thr    = max((nf * NF_FACTOR) >> 4, (peak * PEAK_FRACTION) >> 8)
+
+The products are kept at full width, with no saturation. The value of n is limited to
+floor(log2 TAPS), which does not bind at TAPS = 128. The unit then reads all TAPS/2 words of the
+segment back from the bank, whatever it finds, and the first path FP is the smallest d with
+mag(d) >= thr.
+
+====  =========  ==============================================
+Code  Name       Meaning
+====  =========  ==============================================
+0     OK         first path found inside the window
+1     EDGE_LOW   FP = 0
+2     EDGE_HIGH  FP = TAPS-1
+3     NONE       no tap reaches the threshold (FP and mag 0)
+4     MISSED     strobe without a mark (see Missed strobe)
+5     ABORT      round aborted (see Aborts)
+====  =========  ==============================================
+
+Codes 1 to 3 reject the round, because the check of the early tap cannot be made there.
+
+The phase unit takes the phase of taps FP-2, FP-1, FP and FP+1. A tap outside 0 to TAPS-1 has
+phase 0. Four taps are reported so that the checker can compare the same two taps in chains
+whose first paths differ by one.
+
+Each chain sends one report of three beats per segment. It starts exactly REPORT_DELAY core
+cycles after that segment's dump start, whatever FP is. REPORT_DELAY is a constant of the RTL
+and at most 240. MISSED and ABORT reports go out as soon as they overlap no other report, and a
+segment report always keeps its time. The beats are given in the Suita-FPV interface, section
+Report beats.
+
+
+Phase
+=====
+
+The phase unit is an iterative CORDIC with one iteration per cycle and a fixed latency of at
+most 16 cycles. The result is bit exact to this procedure, where ``>>>`` is an arithmetic shift
+and z is counted in units of 2 pi / 65536::
+
+    x = I, y = Q                  sign-extended to 20 bits
+    z = 0                         16-bit unsigned
+    if x < 0:
+        x = -x
+        y = -y
+        z = 32768
+    for i = 0 to 13:
+        if y >= 0:
+            (x, y, z) = (x + (y >>> i), y - (x >>> i), z + ATAN[i])
+        else:
+            (x, y, z) = (x - (y >>> i), y + (x >>> i), z - ATAN[i])
+        z = z mod 65536
+    phase = ((z + 8) mod 65536) >> 4          12 bits, units of 2 pi / 4096
+
+The three assignments in each step use the values from before the step.
+
+===  =====  ===  =====  ===  =====  ===  =====  ===  =====
+i    ATAN   i    ATAN   i    ATAN   i    ATAN   i    ATAN
+===  =====  ===  =====  ===  =====  ===  =====  ===  =====
+0    8192   3    1297   6    163    9    20     12   3
+1    4836   4    651    7    81     10   10     13   1
+2    2555   5    326    8    41     11   5
+===  =====  ===  =====  ===  =====  ===  =====  ===  =====
+
+
+Angle checks
+============
+
+Groups
+------
+
+The checker groups reports by tag and segment. A group opens with the first report whose code is
+OK, EDGE_LOW, EDGE_HIGH or NONE, and it closes 32 core cycles later. The chains report a fixed
+time after their own dumps, and the four reports of a segment arrive within a few cycles. A report
+of another tag or segment that arrives while a group is open is discarded, and its chain counts
+as missing in the open group. MISSED and ABORT reports only set the EVENT bits.
+
+Rounds
+------
+
+A round opens with its segment-0 group and ends with its verdict. The verdict is issued when the
+segment-3 group of the open round has been evaluated. A group whose segment is not 0 is discarded
+(EVENT.GROUP_DISCARD) when no round is open, when its tag is not the open round's, or when its
+segment is not the next one expected. When a segment-0 group opens while a round is open, the
+open round first gets a MISSING verdict, with chain 0 and the expected segment, unless an earlier
+check has already failed it. A round whose segment 0 no chain reports gets no verdict, and only
+its EVENT bits show it.
+
+Checks
+------
+
+A closed group of segment s is evaluated in this order. The first check that fails fixes the
+round's reason, chain and segment, and the later checks of that round are skipped, although its
+remaining groups are still taken in.
+
+=====  ================  ====  ==========================================================
+Order  Reason            Code  Fails when
+=====  ================  ====  ==========================================================
+1      MISSING           6     a chain has no report in the group (chain: lowest such)
+2      EDGE              5     a chain reports EDGE_LOW, EDGE_HIGH or NONE (chain: lowest
+                                such)
+3      FP_SPREAD         1     the largest FP exceeds the smallest by more than one
+4      PAIR_MISMATCH     2     \|ang(0, e) - ang(1, e)\| > TOL_PAIR, or
+                                \|ang(2, e) - ang(3, e)\| > TOL_PAIR
+5      EARLY_MISMATCH    4     \|ang(0, e-1) - ang(0, e)\| > TOL_EARLY, or
+                                \|ang(2, e-1) - ang(2, e)\| > TOL_EARLY
+6      SEGMENT_MISMATCH  3     s >= 1 and \|ang(0, e) - az0\| > TOL_SEG, or
+                                s >= 1 and \|ang(2, e) - el0\| > TOL_SEG
+=====  ================  ====  ==========================================================
+
+Here e is the smallest FP of the four chains. Each chain then has FP = e or FP = e + 1 and has
+reported the phases of taps e-1 and e. The angle of pair p at tap t is formed from the phases
+ph(c, t) of the two chains (a, b) of the pair. Pairs 0 and 1 are the azimuth pairs (0, 1) and
+(2, 3), and pairs 2 and 3 the elevation pairs (0, 2) and (1, 3)::
+
+    cal        = CAL[{CAL_SEL[5:0], p[1:0]}][11:0]
+    d          = (ph(a, t) - ph(b, t) - cal) mod 4096
+    g          = GEO[d[11:4]]
+    ang(p, t)  = g[15:0] for p = 0, 1      signed 16 bits
+                 g[31:16] for p = 2, 3
+
+Differences of angles are taken as 17-bit signed values and their magnitude is compared with the
+16-bit unsigned tolerance. CAL_SEL and the tolerances are those of the round's tag. When segment 0
+passes, it sets fp0 = e, az0 = ang(0, e) and el0 = ang(2, e), which the verdict carries.
+
+An APB write to the calibration or geometry table while a round is open, from its segment-0
+group to its verdict, sets the round's reason to TABLE_WRITE (7). It overrides any other reason,
+leaves the other fields as computed and sets chain and segment to 0. A round that passes all
+checks is accepted (ACCEPT, 0).
+
+
+Verdict
+=======
+
+Each verdict is written to the result log, kept as the last result and queued for the ``res_``
+port. The queue holds four verdicts. A verdict that finds it full is logged but not queued, and
+EVENT.RES_DROP is set. The log is circular over 256 entries. The result word is given in the
+Suita-FPV interface, section Result word.
+
+``res_valid`` rises within 600 core cycles after the word of segment 3's last pulse reaches the
+``rx`` port. Section Sizes and margins derives the figure.
+
+
+Memories
+========
+
+All macros are the kit's single-port ``RM_IHPSG13_1P_*_c2_bm_bist``. The BIST inputs are tied
+inactive, ``A_BM`` is tied high and ``A_DLY`` is tied to 1. Each read is captured by a register
+at the macro's output pins with no logic in between. At the slow corner a read takes 5.2 ns on
+the 256-word macros and 6.4 ns on the 512x32.
+
+=========  ======  =====  ========================  =========================================
+Level      Macro   Count  Use                       Where requests meet, and the outcome
+=========  ======  =====  ========================  =========================================
+fpv_chain  256x64  2      CIR banks, one round      dump writes and search reads go to the
+                          each                      round's bank, readback to the other,
+                                                    and a readback that finds its bank busy
+                                                    waits
+fpv_top    512x32  2      sign buffers, ping-pong   the intake fills one buffer while the
+                          by round                  streamer reads the other, and the two
+                                                    do not meet
+fpv_top    256x32  1      calibration table         checker reads go first, an APB access
+                                                    waits
+fpv_top    256x32  1      geometry table            checker reads go first, an APB access
+                                                    waits
+fpv_top    256x64  1      result log                the verdict write goes first, an APB
+                                                    read waits
+=========  ======  =====  ========================  =========================================
+
+A CIR bank holds one round at word address ``{segment[1:0], w[5:0]}`` for w = 0 to TAPS/2-1,
+with tap 2w in bits [31:0] and tap 2w+1 in bits [63:32], each as ``{I, Q}``. A round writes the
+bank that is not the readback bank, chosen when its first dump starts. By then the previous
+round's last report has been sent (see Sizes and margins). When the segment-3 report of a round
+has been sent, that round becomes the chain's last completed round, and readback reads its bank.
+A round that aborts before its segment-3 dump leaves the readback bank as it was. The search of a
+segment ends before the next segment's dump starts, and readback uses the other bank. In
+practice a readback does not wait.
+
+The tables and the log are not reset. Their contents are undefined after power-up and survive
+all resets.
+
+
+Clocks
+======
+
+===========  ====================  ===================================================
+Clock        Period                Reaches
+===========  ====================  ===================================================
+clk_core     7.8125 ns (128 MHz)   all registers but those below
+clk_rx       8.012 ns (124.8 MHz)  write side of each partition's sample FIFO
+clk_apb      31.25 ns (32 MHz)     APB side of the bridge
+===========  ====================  ===================================================
+
+The three clocks are asynchronous to each other. The sample FIFO and the APB bridge are the only
+crossings. The bridge passes one access at a time by a request and acknowledge pair of toggles,
+each through a 2-flop synchronizer.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset (``rst_core_n``, ``rst_rx_n``, ``rst_apb_n``). A
+reset is asserted asynchronously and released through a 2-flop synchronizer in each level that
+uses it. Both ends of a crossing are reset by the AND of the two domains' resets, synchronized
+separately into each end's clock. A reset of either domain therefore clears both ends (both FIFO
+pointers, both bridge toggles), and neither end resumes until both resets are high and its
+synchronizer has released.
+
+Each reset must stay low for at least 125 ns in functional mode. That is four periods of
+``clk_apb``, the slowest clock. In that time each synchronizer sees at least two edges of its
+clock while the reset is low, and both ends of each crossing are in reset together. The resets
+may be asserted and released in any order, alone or together.
+
+================  ===========================================  ==================================
+Reset alone       Cleared                                      Kept
+================  ===========================================  ==================================
+``rst_core_n``    all core logic of both levels, with buffers  tables and log contents, CIR bank
+                  and queues empty, the chains idle, the       contents (but no round is
+                  result queue empty, LOG_PTR, LOG_COUNT and   completed and CIR_ROUND shows
+                  round numbers 0, registers at their reset    valid 0)
+                  values, and by the handshake both FIFO
+                  write sides and the bridge's APB end
+``rst_rx_n``      both pointers of the four FIFOs, and a       core registers, sign buffers,
+                  chain in a round aborts it                   queues, checker and results
+``rst_apb_n``     the APB slave and both bridge ends, and an   registers and memories
+                  access in flight in the core completes but
+                  its answer is discarded
+================  ===========================================  ==================================
+
+No port takes a transfer while the logic behind it is in reset. ``sts_ready`` and ``res_valid``
+are low while the core is in reset, and ``sts_ready`` stays low after it until ENABLE is set
+again. Sample words that arrive while a FIFO's write side is in reset are lost. The APB
+answers are given in the Suita-FPV interface, section APB in and after reset.
+
+
+Modes and scan
+==============
+
+The modes are ``func`` and ``shift``. In ``shift`` all clocks run at 40 ns (25 MHz), and
+``scan_en`` and ``test_mode`` are 1. The design has full scan in 27 chains of at most 1,500 flops,
+six in each partition (five on ``clk_core``, one on ``clk_rx``) and three in the top (two on
+``clk_core``, one on ``clk_apb``). A chain stays inside one clock domain and uses one clock edge,
+because plain latches are banned and no lockup latch is available. Clock gates are
+``sg13g2_slgcp_1`` with the test enable on ``scan_en``. ``test_mode`` bypasses the reset
+synchronizers so that the reset ports act directly. The chains are stitched during
+implementation, and in the RTL ``scan_out`` is driven low.
+
+
+Floorplan
+=========
+
+Strip
+-----
+
+The block is a strip of 5,600 by 1,245 um (6.97 mm2, 4.5 to 1) between the receiver front end to
+the south and the MCU and security subsystem to the north. The four partitions, 1,371 by
+1,010 um each, sit in a row at y = 20 um in chain order from west to east, 25 um apart, with
+margins of 20 um at the west, south and east edges. The south margin holds the top's input
+buffers for the sample ports and the ``clk_rx`` tree.
+
+The top's region is the northern 215 um. Its five macros sit in one row along the north edge,
+centred on the strip, with pins facing south (geometry table, calibration table, sign buffer 0,
+sign buffer 1 and result log from west to east). Under them, an 18 um band of rows holds the read
+registers at the macro pins, the spine registers and the cells at the partitions' north pins.
+The angle checker and the APB slave sit west of the macro row next to the tables, and the result
+unit sits east of it next to the log. East-west wiring of the top runs in the band on Metal3 and
+Metal5, and over the macros on Metal5.
+
+Partition
+---------
+
+In each partition the sample pins and the FIFO sit at the east part of the south edge. The taps
+form a grid of 16 columns (j) by 8 rows, with sample buses along rows and sign lines down
+columns, and the dump path snakes column by column to the head at the west end. One CIR bank lies
+along the north edge (R0, pins facing south) and the other along the west part of the south edge
+(MX, pins facing north), both facing the array. The head drives one write bus to both. The
+first-path and phase units sit below the north bank, next to the north pins. The north-edge
+buses are kept narrow because they run east to west in the top's band.
+
+After trial synthesis the partition outline is set from the placed area, after clock tree
+synthesis and repair, at 60% utilization (standard-cell area over core area less macro area),
+and the strip is derived again from it.
+
+Pins
+----
+
+Sample ports enter on the south edge under their partition, and ``clk_rx`` enters at the south
+centre. The APB, ``sts_``, ``res_``, ``clk_core``, ``clk_apb``, reset and scan ports are on the
+north edge, with ``clk_core`` and ``sts_`` at the centre, the APB ports toward the west and
+``res_`` toward the east. On the partition, ``clk_rx``, ``rst_rx_n`` and the sample ports (52
+pins) are on the south edge and all other ports (132 pins) are on the north edge.
+
+Power grid
+----------
+
+Partitions route signals on Metal1 to Metal5. Their grid has Metal1 rails, horizontal Metal5
+straps that cross the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps that are
+the partition's supply pins. The top connects each partition from horizontal TopMetal2 straps,
+which cross each TopMetal1 strap whatever the partition's offset, and feeds its region in the
+same way. Where a TopMetal2 line is wider than 5 um and runs beside another for over 50 um, the
+two are kept 5 um apart (the kit's rule TM2.bR), in straps and rings alike.
+
+The static drop budget of 3% per rail is shared out as 1.5% to each level, because the drops of
+the two levels add. The top is analysed with the chip's supply at its north and south edges.
+
+
+Clocking
+========
+
+``clk_core`` enters at the north centre. The top's tree runs along the band and drops to each
+partition's ``clk_core`` pin, and it is balanced against the partitions' insertion delay so
+that all core registers of the block lie within a skew of 0.8 ns. The sign broadcast needs
+this, because it lands in all four partitions in the same cycle. ``clk_rx`` enters at the south
+centre and is balanced across the four partitions in the south margin. ``clk_apb`` reaches the
+APB side of the bridge only, west of the macro row.
+
+Macro clock pins are fed from a tap about 0.5 ns ahead of the surrounding registers. That early
+clock pays for the long read path and for the macros' input hold of up to 1.05 ns at the slow
+corner. Clock trees use no drive-1 buffers or inverters.
+
+
+Sizes and margins
+=================
+
+Cells and area
+--------------
+
+The estimates are 29,000 cells and two macros for each partition and 18,000 cells and five macros
+for the top, 134,000 cells and 13 macros as placed. The area is derived from the outlines and the
+macros (a 256x64 macro is 784.48 by 118.78 um).
+
+==================================  ============  ============================================
+Item                                Area (um2)    Derivation
+==================================  ============  ============================================
+partition outline                   1,384,700     1,371 x 1,010 um
+two CIR banks                       186,400       2 x 784.48 x 118.78 um
+placed cells at 60%                 719,000       0.6 x (1,384,700 - 186,400)
+four partitions                     5,538,800     4 x 1,384,700
+top region, margins and channels    1,433,200     die less the four partitions
+die                                 6,972,000     5,600 x 1,245 um, 0.4% under 7 mm2
+==================================  ============  ============================================
+
+The row of partitions takes 4 x 1,371 + 3 x 25 + 2 x 20 = 5,599 um of the 5,600 um width, and
+20 + 1,010 + 215 = 1,245 um gives the height. The tallest top macro (the 512x32, 191.34 um) and
+the 18 um band leave about 5.7 um of the top's 215 um for keep-outs. The macro row is 2,451 um
+long without gaps, which leaves about 1,550 um on each side of it for the top's logic.
+
+Verdict latency
+---------------
+
+The budget runs from the word of segment 3's last pulse at the ``rx`` port to ``res_valid``.
+
+===================================================  ===========
+Step                                                 Core cycles
+===================================================  ===========
+FIFO crossing and pop                                5
+31 words to the dump start at the ``clk_rx`` rate    32
+dump start to the first report beat (REPORT_DELAY)   at most 240
+report register in the band                          1
+group window                                         32
+angle checks of the last segment                     40
+verdict, log write and ``res_valid``                 5
+total                                                at most 355
+===================================================  ===========
+
+The requirement is 600 cycles, which leaves a margin of 245. REPORT_DELAY holds the dump of
+TAPS/2 cycles, the search of TAPS/2 reads and four CORDIC phases of at most 16 cycles, about 200
+cycles at TAPS = 128. The angle checks read the calibration and the geometry table once for each
+of the eight differences.
+
+Segment spacing
+---------------
+
+The dumps of one chain are at least 128L + 128 words apart, which is 256 words at L = 1 and so
+at least 256 core cycles. The report of a segment (at most 243 cycles after its dump start) is
+therefore sent before the next dump begins, and the search does not meet the next dump in a bank.
+The same figure puts the last report of a round ahead of the next round's first dump, which
+starts at least 98 + 158 = 256 words after the last dump start.
+
+Sign path
+---------
+
+The requirement allows a sign to reach the partitions at most seven cycles after its buffer read.
+It arrives at edge 4, which leaves three cycles. The longest leg is from the spine register at
+the strip's centre to the north pins of partition 0 or 3, at most about 2.8 mm in one cycle.
+
+Queue threshold
+---------------
+
+A level seen by the streamer is six cycles old: the sign is pushed at edge 5, the partition
+registers its level at edge 5 and the top registers it again at edge 6. When the streamer sees
+23, at most five earlier pushes are still on their way and it makes one more. A queue then holds
+at most 23 + 6 = 29 entries. That is 3 below the 32 entries, and no push finds a queue full. With
+one sign taken per two words and up to one pushed per cycle, the queue stays near the threshold
+during a round.
+
+FIFO depth
+----------
+
+A word waits in the FIFO only for the pointer synchronizers, about five words, because the read
+side pops in each core cycle and the core clock is faster than ``clk_rx``. The eight entries
+leave three spare, which also covers ``clk_rx`` at the core's rate.
+
+Macro read path
+---------------
+
+At the slow corner the sign buffer read leaves 7.8125 - 0.23 - 6.4 = 1.18 ns for the capture
+register's setup and the derate, and the early macro clock adds 0.5 ns to that. On the 256-word
+macros 5.2 ns leave 2.38 ns before the early clock. These figures rest on the kit's macro
+timing model.
+
+Scan
+----
+
+Five chains of 1,500 flops give 7,500 places on ``clk_core`` in each partition, against 4,608
+accumulator flops at TAPS = 128 and the control logic. The top's two ``clk_core`` chains give
+3,000.
