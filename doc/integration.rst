@@ -1,0 +1,134 @@
+===========================
+Suita-FPV integration notes
+===========================
+
+Suita-FPV is delivered as one hard block, a strip of 5,600 by 1,245 um on IHP SG13G2. It holds
+four placed copies of the chain partition ``fpv_chain``, the top's logic and 13 SRAM macros. You
+place it in R0 between the receiver front end, which it faces with its south edge, and the MCU
+and security subsystem on its north side. Route no chip-level signals over the strip.
+
+
+Pins
+====
+
+The sample ports of chain N sit on the south edge under partition N, in chain order from west to
+east, with ``clk_rx`` at the south centre. All other ports are on the north edge, with
+``clk_core`` at the centre, the APB ports toward the west and the ``res_`` ports toward the east.
+The ports themselves are listed in the Suita-FPV interface, section Top ports.
+
+=====  ====  ===================================================================
+Edge   Pins  Ports
+=====  ====  ===================================================================
+south  201   ``rxN_data``, ``rxN_valid`` and ``rxN_sts_start`` for N = 0 to 3,
+             and ``clk_rx``
+north  246   clocks, resets, ``sts_``, ``res_``, APB and scan
+=====  ====  ===================================================================
+
+
+Clocks and resets
+=================
+
+Provide three clocks with no phase relation between them. The block balances its own trees from
+the clock pins, and its insertion delays are part of the timing views.
+
+==========  ====================  ========================  ================================
+Clock       Functional mode       Shift mode                Pin
+==========  ====================  ========================  ================================
+clk_core    7.8125 ns (128 MHz)   40 ns (25 MHz)            north centre
+clk_rx      8.012 ns (124.8 MHz)  40 ns (25 MHz)            south centre
+clk_apb     31.25 ns (32 MHz)     40 ns (25 MHz)            north
+==========  ====================  ========================  ================================
+
+The resets ``rst_core_n``, ``rst_rx_n`` and ``rst_apb_n`` are active low and may be asserted
+without a clock. Hold each one low for at least 125 ns in functional mode. You may assert and
+release them in any order, alone or together, because each crossing inside the block waits until
+both of its domains are out of reset. The release is synchronized inside the block. In shift
+mode ``test_mode`` bypasses the synchronizers and the reset pins act directly. What each reset
+clears is given in the Suita-FPV specification, section Resets.
+
+
+Port budgets
+============
+
+These are the specification's budgets at the block's pins, at the slow corner (1.08 V, 125 C),
+with 0.23 ns setup and 50 ps hold uncertainty. Each input is assumed to be driven by
+``sg13g2_buf_4`` and each output to drive 20 fF. Hold is met inside the block for an external
+delay of 0 ns, and hold is also checked at the fast corner.
+
+==========================================  ========  ===========  ============
+Ports                                       Clock     Input delay  Output delay
+==========================================  ========  ===========  ============
+sample ports (``rxN_``)                     clk_rx    2.8 ns
+``sts_data``, ``sts_valid``, ``res_ready``  clk_core  3.5 ns
+``res_data``, ``res_valid``, ``sts_ready``  clk_core               3.9 ns
+APB inputs                                  clk_apb   12.5 ns
+APB outputs                                 clk_apb                14 ns
+other ports in functional mode              clk_core  3.5 ns       3.9 ns
+all ports in shift mode                     shift     10 ns        10 ns
+==========================================  ========  ===========  ============
+
+``scan_en`` and ``test_mode`` must be held at 0 in functional mode.
+
+
+Supply
+======
+
+The block has one supply (VDD) and one ground (VSS). The top's grid ends in horizontal TopMetal2
+straps that run east to west across the whole strip, and you connect the chip's supply to them at
+the north and south edges. Where a chip TopMetal2 line wider than 5 um runs beside one of the
+block's for over 50 um, keep them 5 um apart (the kit's rule TM2.bR).
+
+Inside the block, each partition's supply pins are vertical TopMetal1 straps, and the top's
+TopMetal2 straps cross them at any offset. The partitions route signals on Metal1 to Metal5.
+
+The static drop limit of 3% per rail is shared out as 1.5% to the top and 1.5% to the partition.
+Both figures are computed with the supply held ideal at the strip's north and south edges, so
+the drop of the chip's own grid up to those edges comes on top.
+
+
+Scan
+====
+
+The block has full scan in 27 chains of at most 1,500 flops, shifted at 25 MHz with ``scan_en``
+and ``test_mode`` at 1. The bit of each chain and its clock are given in the Suita-FPV
+interface, section Top ports. A chain stays in one clock domain and on one clock edge, and the
+restricted cell list has no latch for a lockup stage. Join the block's chains at chip level only
+with chains of the same clock.
+
+
+Cell list
+=========
+
+The block's netlists use only cells of the product line's approved list. The list leaves
+out the 4-input multiplexer, AOI and OAI gates of five or more inputs, tristate buffers, plain
+latches (clock gates stay) and all delay cells but ``sg13g2_dlygate4sd2_1``. Clock trees also
+use no drive-1 buffers or inverters. The setup script derives the restricted views from the
+installed kit at build time and writes the approved list. Any chip-level change to the block,
+ECO buffers, fillers and ties included, must keep to that list.
+
+
+Hand-off
+========
+
+``make handoff`` builds the hand-off views from the routed databases of both levels and writes
+them into ``build/handoff/``. It runs no sign-off, and the README states the block's sign-off
+status.
+
+========================  ==========================  ==========================================
+View                      fpv_chain                   fpv_top
+========================  ==========================  ==========================================
+GDS                       partition layout            block layout, with the partitions and
+                                                      macros merged
+LEF                       abstract of the partition
+Liberty                   timing model, slow,
+                          typical and fast corners
+netlist                   routed netlist              routed netlist
+SPEF                      three corners               three corners
+SDC                       func and shift modes        func and shift modes
+========================  ==========================  ==========================================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The
+hand-off also contains the setup script with its approved cell list, and the README, which opens
+with what the design is, a picture of the layout and its targets against the measured results.
+The SRAM macros are the kit's own and are taken from the installed kit, not copied into the
+hand-off.
