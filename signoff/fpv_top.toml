@@ -1,0 +1,78 @@
+# Top level sign-off
+include = "signoff/fpv_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fpv_top/synth/fpv_top.v"
+def = "build/fpv_top/final.def"
+gds = "build/fpv_top/final.gds"
+
+# Restricted cell views, derived by scripts/setup_kit.py
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fpv_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fpv_top.shift.sdc"]
+
+# Sign buffers, tables, result log and the CIR banks inside the partitions
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Receive chain partition, placed four times
+[[macro]]
+name = "fpv_chain"
+lef = "build/fpv_chain/views/fpv_chain.lef"
+gds = "build/fpv_chain/final.gds"
+lib = { slow = "build/fpv_chain/views/fpv_chain_slow_1p08V_125C.lib", typical = "build/fpv_chain/views/fpv_chain_typ_1p20V_25C.lib", fast = "build/fpv_chain/views/fpv_chain_fast_1p32V_m40C.lib" }
+
+# APB bridge crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req_toggle", "u_apb_bridge.u_core.ack_toggle"]
+reason = "request and acknowledge toggles, each through a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.req_write", "u_apb_slave.req_addr", "u_apb_slave.req_wdata", "u_apb_bridge.u_core.rsp_rdata", "u_apb_bridge.u_core.rsp_err"]
+reason = "request and answer words, held until the other side has taken them behind its synchronized toggle"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rx_n", "rst_apb_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through the reset synchronizers of each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_rx_n", "rst_apb_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets released while it shifts"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after placement; the RTL ties scan_out low"
