@@ -178,11 +178,10 @@ module fpv_result_unit (
     end
   end
 
-  // Capture the read word at the macro pins
+  // Capture at the macro pins every cycle, with no gate in front of the register; the word
+  // read holds at the macro output until its acknowledge has been taken
   always @(posedge clk) begin
-    if (read_state == READ_PINS) begin
-      log_capture <= log_dout;
-    end
+    log_capture <= log_dout;
   end
 
   assign log_rdata = log_capture;

@@ -45,7 +45,9 @@ module fpv_sign_intake (
 
   // The first word of a round never ends it, and a stale limit is never 1, so the second
   // word may arrive before the limit of the round is loaded
-  wire round_full = transfer & filling & (word_count == last_word);
+  wire [1:0] held_kept = held & ~buf_free;
+  wire at_limit   = filling & (word_count == last_word);
+  wire round_full = transfer & at_limit;
 
   // Next state of the buffer slots
   reg [1:0] held_next;
@@ -53,7 +55,7 @@ module fpv_sign_intake (
   reg       fill_buf_next;
 
   always @(*) begin
-    held_next     = held & ~buf_free;
+    held_next     = held_kept;
     filling_next  = filling;
     fill_buf_next = fill_buf;
     if (transfer) begin
@@ -66,7 +68,10 @@ module fpv_sign_intake (
     end
   end
 
-  wire slot_open = filling_next | ~held_next[fill_buf_next];
+  // Work out sts_ready for both outcomes of this cycle, so that sts_valid only picks one
+  wire open_idle  = filling | ~held_kept[fill_buf];
+  wire open_taken = ~at_limit | ~held_kept[~fill_buf];
+  wire slot_open  = transfer ? open_taken : open_idle;
 
   // Open the round in the cycle after its first word, taking every round parameter from the
   // registers at that edge; a word taken in the cycle of a flush is dropped
@@ -140,8 +145,12 @@ module fpv_sign_intake (
     end
   end
 
+  // Load on sts_valid alone, a word not taken is offered again and a pending write has
+  // already reached the macro
   always @(posedge clk) begin
-    write_data <= sts_data;
+    if (sts_valid) begin
+      write_data <= sts_data;
+    end
   end
 
   // A buffer becomes readable once its last word is in the macro

@@ -59,7 +59,6 @@ module fpv_sign_streamer (
   reg        s1_buf;
   reg        s1_mark;
   reg [4:0]  s1_bit;
-  reg [1:0]  s1_read;
 
   // Stage 2: word at the macro pins
   reg        s2_valid;
@@ -167,13 +166,11 @@ module fpv_sign_streamer (
       s1_buf   <= 1'b0;
       s1_mark  <= 1'b0;
       s1_bit   <= 5'd0;
-      s1_read  <= 2'd0;
     end else begin
       s1_valid <= issue;
       s1_buf   <= stream_buf;
       s1_mark  <= first;
       s1_bit   <= bit_index;
-      s1_read  <= rd_en;
     end
   end
 
@@ -192,13 +189,12 @@ module fpv_sign_streamer (
     end
   end
 
+  // Load every cycle, so that no gate sits between the macro and its capture register. A
+  // macro output holds its word until the next read of that buffer, which comes only after
+  // the word's last bit has been selected.
   always @(posedge clk) begin
-    if (s1_read[0]) begin
-      capture0 <= rd_data0;
-    end
-    if (s1_read[1]) begin
-      capture1 <= rd_data1;
-    end
+    capture0 <= rd_data0;
+    capture1 <= rd_data1;
   end
 
   // Stage 3, bit select
@@ -210,9 +206,9 @@ module fpv_sign_streamer (
     end else begin
       s3_valid <= s2_valid & ~flush;
       s3_mark  <= s2_mark;
-      if (s2_buf) begin
+      if (s2_valid && s2_buf) begin
         s3_sign <= capture1[s2_bit];
-      end else begin
+      end else if (s2_valid) begin
         s3_sign <= capture0[s2_bit];
       end
     end
@@ -232,7 +228,9 @@ module fpv_sign_streamer (
       sq_flush <= 1'b0;
     end else begin
       sq_push  <= s3_valid & ~flush;
-      sq_sign  <= s3_sign;
+      if (s3_valid) begin
+        sq_sign <= s3_sign;
+      end
       sq_mark  <= s3_valid & s3_mark & ~flush;
       sq_flush <= flush;
       if (s3_valid && s3_mark) begin
