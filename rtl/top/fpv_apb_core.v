@@ -34,8 +34,19 @@ module fpv_apb_core (
     .q     (req_sync)
   );
 
-  // The register block may still finish an access from before a link reset, so a new one waits for it
+  // The register block may still finish an access from before a link reset, so a new one
+  // waits for it
   wire issue = (req_sync ^ req_seen) & ~awaiting & ~acc_busy;
+
+  // Take the request fields, held steady by the APB side. They are not reset, so that an
+  // access already handed to the registers completes as issued when the link resets.
+  always @(posedge clk) begin
+    if (issue) begin
+      acc_write <= req_write;
+      acc_addr  <= req_addr;
+      acc_wdata <= req_wdata;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -43,21 +54,14 @@ module fpv_apb_core (
       awaiting   <= 1'b0;
       ack_toggle <= 1'b0;
       acc_valid  <= 1'b0;
-      acc_write  <= 1'b0;
-      acc_addr   <= 16'd0;
-      acc_wdata  <= 32'd0;
       rsp_rdata  <= 32'd0;
       rsp_err    <= 1'b0;
     end else begin
       acc_valid <= issue;
 
-      // Take the request fields, held steady by the APB side
       if (issue) begin
-        req_seen  <= req_sync;
-        awaiting  <= 1'b1;
-        acc_write <= req_write;
-        acc_addr  <= req_addr;
-        acc_wdata <= req_wdata;
+        req_seen <= req_sync;
+        awaiting <= 1'b1;
       end
 
       // Hold the answer and acknowledge

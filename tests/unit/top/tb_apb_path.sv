@@ -529,12 +529,13 @@ module tb_apb_path;
         rst_apb_n = 1'b1;
       end
       begin
-        apb_access(16'h0804, 1'b0, 32'd0, rdata, error);
+        apb_access(16'h0804, 1'b1, 32'h0600_D1CE, rdata, error);
       end
     join
     table_delay = TABLE_DELAY;
     repeat (40) @(posedge clk_apb);
-    expect_read("GEO[1] after the discarded access", 16'h0804, {8'd1, 8'h77, 8'd1, 8'h11});
+    // The cut write still completes inside the core
+    expect_read("GEO[1] after the discarded answer", 16'h0804, 32'h0600_D1CE);
     expect_read("TOL_SEG after the discarded access", 16'h0018, 32'h0000_4321);
 
     if (failures == 0)
