@@ -52,7 +52,7 @@ def verilog_designs(path):
     text = read_text(path)
     text = re.sub(r"/\*.*?\*/|//[^\n]*|\(\*.*?\*\)", " ", text, flags=re.S)
     modules = {}
-    for match in re.finditer(r"\bmodule\s+(\\\S+|\w+)(.*?)\bendmodule\b", text, re.S):
+    for match in re.finditer(r"\bmodule\s+(\\\S+|[A-Za-z_][\w$]*)(.*?)\bendmodule\b", text, re.S):
         modules[match.group(1)] = match.group(2)
     if not modules:
         raise ValueError("no module found")
