@@ -59,10 +59,17 @@ reason = "request and answer words, held until the other side has taken them beh
 
 # Resets
 [[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_rx_n", "rst_apb_n"]
+scheme = "other"
+from = ["rst_core_n", "rst_rx_n"]
+to = ["u_chain*.rst_core_n", "u_chain*.rst_rx_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through the reset synchronizers of each clock"
+reason = "each partition releases its resets through its own synchronizers, which its own sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through the top's reset synchronizers of each clock"
 
 [[crossing]]
 scheme = "other"
