@@ -1,0 +1,117 @@
+{
+  "top": "fpv_top",
+  "files": [
+    "rtl/common/fpv_clock_gate.v",
+    "rtl/common/fpv_reset_sync.v",
+    "rtl/common/fpv_sram_256x32.v",
+    "rtl/common/fpv_sram_256x64.v",
+    "rtl/common/fpv_sram_512x32.v",
+    "rtl/common/fpv_sync_bit.v",
+    "rtl/chain/fpv_chain.v",
+    "rtl/chain/fpv_cir_bank_ctrl.v",
+    "rtl/chain/fpv_correlator.v",
+    "rtl/chain/fpv_first_path.v",
+    "rtl/chain/fpv_phase_cordic.v",
+    "rtl/chain/fpv_report.v",
+    "rtl/chain/fpv_round_timeline.v",
+    "rtl/chain/fpv_sample_fifo.v",
+    "rtl/chain/fpv_sign_queue.v",
+    "rtl/chain/fpv_tap_pair.v",
+    "rtl/top/fpv_angle_checker.v",
+    "rtl/top/fpv_angle_eval.v",
+    "rtl/top/fpv_apb_bridge.v",
+    "rtl/top/fpv_apb_core.v",
+    "rtl/top/fpv_apb_slave.v",
+    "rtl/top/fpv_regs.v",
+    "rtl/top/fpv_report_collect.v",
+    "rtl/top/fpv_result_unit.v",
+    "rtl/top/fpv_sign_intake.v",
+    "rtl/top/fpv_sign_streamer.v",
+    "rtl/top/fpv_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 8.012,
+      "target_ns": 8.012
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 31.25,
+      "target_ns": 31.25
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fpv_tb",
+    "files": [
+      "model/fpv_model_pkg.sv",
+      "tb/fpv_stim_pkg.sv",
+      "tb/fpv_model_check.sv",
+      "tb/fpv_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=fullrate",
+      "+test=fp_edges",
+      "+test=fp_spread",
+      "+test=mismatch",
+      "+test=sign_flow",
+      "+test=reg_rounds",
+      "+test=backpressure",
+      "+test=apb_map",
+      "+test=reset_alone",
+      "+test=reset_sweep_apb",
+      "+test=reset_sweep_fifo"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fpv_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "fpv_chain"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/fpv_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_verdict_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
