@@ -142,6 +142,29 @@ def def_sections(path):
     return die, rows, components, pins, nets_text
 
 
+def top_metal2_lines(path):
+    """Rectangles of the TopMetal2 supply wires: x0, y0, x1, y1 and width in um."""
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    block = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    lines = []
+    if not block:
+        return lines
+    wire = re.compile(r"(?:ROUTED|NEW)\s+TopMetal2\s+(\d+)\s+\+\s+SHAPE\s+\w+\s+"
+                      r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)")
+    for match in wire.finditer(block.group(1)):
+        width = float(match.group(1)) / units
+        x0, y0 = float(match.group(2)) / units, float(match.group(3)) / units
+        x1 = x0 if match.group(4) == "*" else float(match.group(4)) / units
+        y1 = y0 if match.group(5) == "*" else float(match.group(5)) / units
+        half = width / 2.0
+        if y0 == y1:
+            lines.append((min(x0, x1), y0 - half, max(x0, x1), y0 + half, width))
+        else:
+            lines.append((x0 - half, min(y0, y1), x0 + half, max(y0, y1), width))
+    return lines
+
+
 def component_name(name):
     return name.replace("\\", "")
 
@@ -202,6 +225,11 @@ def main():
     print(f"reading {len(lefs)} LEF files for cell sizes")
 
     settings = tcl_settings(settings_file)
+    if "partition_master" in settings and not args.lef:
+        lefs.append(os.path.join(args.build, "fpv_chain", "views", settings["partition_master"] + ".lef"))
+        if not os.path.isfile(lefs[-1]):
+            print(f"FAIL  cannot read {lefs[-1]}")
+            return 1
     limits = tomllib.load(open(limits_file, "rb"))
     sizes = lef_sizes(lefs)
     die, rows, components, pins, nets_text = def_sections(def_file)
@@ -244,9 +272,11 @@ def main():
                    f"utilization {utilization:.2f}% within 2 points of {target:.0f}%")
 
     # Macro orientation, halos and keep-outs
-    halo = float(settings["macro_halo"])
     for macro in macros:
         name = component_name(macro["name"])
+        halo = float(settings["macro_halo"])
+        if macro["master"] == settings.get("partition_master"):
+            halo = float(settings["partition_halo"])
         macro_width, macro_height = sizes[macro["master"]]
         if macro["orient"] in ("E", "W", "FE", "FW"):
             macro_width, macro_height = macro_height, macro_width
@@ -277,7 +307,14 @@ def main():
         banks = [m for m in macros if m["master"] == settings["bank_master"]]
         check.item(len(banks) == 2, f"two CIR banks of {settings['bank_master']} ({len(banks)} found)")
 
-    # Pin sides
+    # Pin sides, with each chain's sample pins under its own partition
+    partition_spans = []
+    if "partition_master" in settings:
+        partitions = sorted((m for m in macros if m["master"] == settings["partition_master"]),
+                            key=lambda m: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", m["name"])])
+        for partition in partitions:
+            partition_spans.append((partition["x"], partition["x"] + sizes[partition["master"]][0]))
+        print("partitions " + ", ".join(f"{component_name(p['name'])} at {p['x']:.1f} {p['y']:.1f}" for p in partitions))
     south_patterns = tcl_list(settings.get("south_pins", ""))
     region = [float(v) for v in tcl_list(settings.get("south_pin_region", ""))]
     wrong = []
@@ -291,6 +328,12 @@ def main():
         if any(fnmatch.fnmatchcase(pin["name"], pattern) for pattern in south_patterns):
             expected = "south"
             inside_region = not region or region[0] - 1e-3 <= pin["x"] <= region[1] + 1e-3
+            chain = re.match(r"rx(\d)_", pin["name"])
+            if chain and partition_spans:
+                span = partition_spans[int(chain.group(1))]
+                inside_region = span[0] <= pin["x"] <= span[1]
+            elif pin["name"] == "clk_rx" and partition_spans:
+                inside_region = abs(pin["x"] - (die[0] + die[2]) / 2.0) <= 10.0
         else:
             expected = "north"
             inside_region = True
@@ -310,11 +353,29 @@ def main():
     check.item(high == flow_top and layer_order.index(low) <= layer_order.index(high),
                f"signal layers {settings['signal_layers']} end at {flow_top}")
     above = [p["name"] for p in signal_pins
-             if any(layer_order.index(layer) > layer_order.index(top_layer) for layer in p["layers"] if layer in layer_order)]
-    check.item(not above, f"no signal pin above {top_layer} ({len(above)} found)")
+             if any(layer_order.index(layer) > layer_order.index(flow_top) for layer in p["layers"] if layer in layer_order)]
+    check.item(not above, f"no signal pin above {flow_top} ({len(above)} found)")
     used = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", nets_text))
-    beyond = sorted(layer for layer in used if layer in layer_order and layer_order.index(layer) > layer_order.index(top_layer))
-    check.item(not beyond, f"no signal wiring above {top_layer}" + (f" (found on {' '.join(beyond)})" if beyond else ""))
+    beyond = sorted(layer for layer in used if layer in layer_order and layer_order.index(layer) > layer_order.index(flow_top))
+    check.item(not beyond, f"no signal wiring above {flow_top}" + (f" (found on {' '.join(beyond)})" if beyond else ""))
+
+    # TopMetal2 spacing of the supply straps (TM2.bR)
+    lines = top_metal2_lines(def_file)
+    close = []
+    for first in range(len(lines)):
+        for second in range(first + 1, len(lines)):
+            a, b = lines[first], lines[second]
+            if a[4] <= 5.0 and b[4] <= 5.0:
+                continue
+            run_x = min(a[2], b[2]) - max(a[0], b[0])
+            run_y = min(a[3], b[3]) - max(a[1], b[1])
+            gap_y = max(a[1], b[1]) - min(a[3], b[3])
+            gap_x = max(a[0], b[0]) - min(a[2], b[2])
+            if (run_x > 50.0 and 0.0 < gap_y < 5.0) or (run_y > 50.0 and 0.0 < gap_x < 5.0):
+                close.append((a, b))
+    widest = max((line[4] for line in lines), default=0.0)
+    check.item(not close, f"{len(lines)} TopMetal2 supply lines up to {widest:.2f} um wide, "
+               f"none wider than 5 um within 5 um of another over 50 um ({len(close)} pairs found)")
 
     # Scan chains
     limit = int(settings["scan_chain_limit"])
@@ -324,7 +385,7 @@ def main():
     current = None
     for line in open(chains_file):
         words = line.split()
-        if not words:
+        if not words or words[0].startswith("#"):
             continue
         if words[0] == "chain":
             current = {"index": int(words[1]), "clock": words[3], "edge": words[5], "members": []}

@@ -1,0 +1,96 @@
+# Top level floorplan
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/fpv_top/settings.tcl
+source $flow_dir/common/floorplan.tcl
+source $flow_dir/common/scan.tcl
+
+# Read the partition's abstract and view with the netlist
+set macro_masters [lsort -unique [lmap entry $macro_row {lindex $entry 0}]]
+read_memories $macro_masters
+read_lef $::env(PARTITION_BUILD)/views/$partition_master.lef
+read_liberty $::env(PARTITION_BUILD)/views/${partition_master}_$cell_corner.lib
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+
+# Outline and rows
+lassign $core_margin margin_bottom margin_top margin_left margin_right
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_left $margin_bottom [expr {$die_width - $margin_right}] [expr {$die_height - $margin_top}]]
+source $flow_dir/common/tracks.tcl
+set_routing_layers -signal $signal_layers
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+
+# Put the partitions in a row in chain order, all R0
+set partitions [insts_of $partition_master]
+lassign [master_size $partition_master] partition_width partition_height
+lassign $partition_origin x y
+foreach partition $partitions {
+  place_block $partition $x $y R0 $partition_halo
+  set x [expr {$x + $partition_width + $partition_gap}]
+}
+
+# Find the macros of the north row, west to east
+set row_insts {}
+set row_width [expr {$macro_gap * ([llength $macro_row] - 1)}]
+foreach entry $macro_row {
+  lassign $entry master pattern
+  set found [lsearch -all -inline -glob [insts_of $master] $pattern]
+  if {[llength $found] != 1} {
+    error "expected one $master named $pattern, found [llength $found]"
+  }
+  lappend row_insts [lindex $found 0] $master
+  set row_width [expr {$row_width + [lindex [master_size $master] 0]}]
+}
+
+# Centre the row on the strip with the macros' tops on the core's north edge, pins facing south
+set row_x0 [expr {round(($die_width - $row_width) / 2.0 / 0.48) * 0.48}]
+set x $row_x0
+foreach {inst master} $row_insts {
+  lassign [master_size $master] width height
+  place_block $inst $x [expr {$core_y1 - $height}] R0 $macro_halo
+  set x [expr {$x + $width + $macro_gap}]
+}
+set row_x1 [expr {$x - $macro_gap}]
+
+# Cut the rows under blocks and their own halos, and drop the pieces in channels and margins, which stay plain
+cut_rows -row_min_width $row_min_width
+
+# Put sample pins under their partition, clk_rx at the south centre
+set block [ord::get_db_block]
+set index 0
+foreach partition $partitions {
+  set inst [$block findInst $partition]
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[string match rx_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend xs [microns [$box xMin]] [microns [$box xMax]]
+    }
+  }
+  set_io_pin_constraint -pin_names [ports_matching [list rx${index}_*]] \
+    -region bottom:[tcl::mathfunc::min {*}$xs]-[tcl::mathfunc::max {*}$xs]
+  incr index
+}
+set centre [expr {$die_width / 2.0}]
+set_io_pin_constraint -pin_names [ports_matching {clk_rx}] -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]
+
+# Put the sign intake and core clock pins in the gap between the sign buffers
+set buffer0 [$block findInst [lindex $row_insts 4]]
+set buffer1 [$block findInst [lindex $row_insts 6]]
+set gap_x0 [microns [[$buffer0 getBBox] xMax]]
+set gap_x1 [microns [[$buffer1 getBBox] xMin]]
+set_io_pin_constraint -pin_names [ports_matching $centre_pins] -region top:$gap_x0-$gap_x1
+
+# Put result pins north of the result unit, east of the row, and all others north-west of it
+set_io_pin_constraint -pin_names [ports_matching $east_pins] -region top:[expr {$row_x1 + $pin_margin}]-[expr {$die_width - $pin_margin}]
+set_io_pin_constraint -pin_names [ports_except [concat $south_pins $centre_pins $east_pins]] \
+  -region top:$pin_margin-[expr {$row_x0 - $pin_margin}]
+place_pins -hor_layers Metal3 -ver_layers $pin_layers
+
+# Swap the registers for scan registers ahead of the grid
+replace_scan_flops scan_en
+
+save_stage floorplan

@@ -1,0 +1,36 @@
+# Top level placement
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/fpv_top/settings.tcl
+source $flow_dir/common/floorplan.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/report.tcl
+
+set macro_masters [lsort -unique [lmap entry $macro_row {lindex $entry 0}]]
+read_memories $macro_masters
+read_lef $::env(PARTITION_BUILD)/views/$partition_master.lef
+read_liberty $::env(PARTITION_BUILD)/views/${partition_master}_$cell_corner.lib
+read_db $build_dir/grid.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+
+# Place once to find where the scan registers lie
+global_placement -density $place_density
+
+# Stitch the chains by location and buffer the scan enable
+stitch_scan_chains $scan_chains $scan_chain_limit $scan_band $build_dir/scan_chains.txt
+buffer_scan_enable scan_en $scan_enable_fanout $scan_band
+set_dont_touch [get_cells {scan_enable_buffer_* scan_out_buffer_*}]
+
+# Place again for timing at the real clock
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# Repair slew, load and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+report_stage place
+save_stage place

@@ -1,0 +1,65 @@
+# Top level settings
+
+set design fpv_top
+
+# Outline
+set die_width 5600.0
+set die_height 1245.0
+set core_margin {3.78 1.38 2.88 2.88}
+
+# Partitions in a row at the south, in chain order
+set partition_master fpv_chain
+set partition_origin {20.0 20.0}
+set partition_gap 25.0
+
+# Macros in one row along the north edge, west to east: master and instance name pattern
+set macro_row {
+  {RM_IHPSG13_1P_256x32_c2_bm_bist *geo*}
+  {RM_IHPSG13_1P_256x32_c2_bm_bist *cal*}
+  {RM_IHPSG13_1P_512x32_c2_bm_bist *buf0*}
+  {RM_IHPSG13_1P_512x32_c2_bm_bist *buf1*}
+  {RM_IHPSG13_1P_256x64_c2_bm_bist *log*}
+}
+set macro_gap 20.0
+set macro_halo 1.2
+set partition_halo 2.0
+set row_min_width 30.0
+
+# Pins
+set pin_layers {Metal2 Metal4}
+set south_pins {rx* clk_rx}
+set centre_pins {sts_* clk_core}
+set east_pins {res_*}
+set pin_margin 20.0
+
+# Routing
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# Grid
+set rail_width 0.44
+set vertical_layer TopMetal1
+set vertical_width 4.0
+set vertical_pitch 75.6
+set vertical_offset 20.0
+set channel_strap_width 4.0
+set channel_strap_spacing 2.0
+set horizontal_layer TopMetal2
+set horizontal_width 4.0
+set horizontal_spacing 2.0
+set horizontal_pitch 51.6
+set horizontal_offset 0.22
+set macro_strap_width 2.0
+set macro_strap_pitch 12.0
+
+# Scan chains: clock, edge, chain count, first scan port bit
+set scan_chains {
+  {clk_core rise 2 24}
+  {clk_apb rise 1 26}
+}
+set scan_chain_limit 1500
+set scan_band 40.0
+set scan_enable_fanout 8
+
+# Placement
+set place_density 0.6
