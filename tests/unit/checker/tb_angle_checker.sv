@@ -657,6 +657,7 @@ module tb_angle_checker;
     set_params(tag, 6'($urandom()), 16'hFFFF, 16'hFFFF, 16'hFFFF);
     for (int k = 0; k < 4; k++) plan[k] = plain_segment(30, 1);
     plan[0].wrong_tag[2] = (tag + 1) % 4;
+    plan[0].skew[2] = 10;
     run_round(plan, 260);
     expect_reason(6, "report of another tag");
 
@@ -665,7 +666,10 @@ module tb_angle_checker;
       tag = next_tag();
       set_params(tag, 6'($urandom()), 16'hFFFF, 16'hFFFF, 16'hFFFF);
       for (int k = 0; k < 4; k++) plan[k] = plain_segment(30, 1);
+      plan[1].skew[0] = 0;
+      plan[1].skew[1] = 0;
       plan[1].skew[2] = (order == 0) ? 0 : 12;
+      plan[1].skew[3] = 0;
       run_round(plan, 260);
       send_report(2, cycle + 4 + 260 + ((order == 0) ? 8 : 2), beat0_word(0, 1, (tag + 2) % 4, 30, 0), 32'd0, 32'd0);
       expect_reason(6, order == 0 ? "extra report of another tag after the chain's own" : "extra report of another tag before the chain's own");
@@ -897,7 +901,8 @@ module tb_angle_checker;
   endtask
 
   initial begin
-    int rounds = 300;
+    int rounds;
+    rounds = 300;
     void'($value$plusargs("rounds=%d", rounds));
     for (int t = 0; t < 4; t++) begin
       tag_round[t] = 16'd0;
@@ -958,7 +963,7 @@ module tb_angle_checker;
     $display("verdicts %0d, table reads %0d (%0d waited), discards %0d of %0d", verdicts, apb_reads, apb_waited, dut_discards, discards_m);
     $display("FIGURE checker_verdict_latency_cycles %0d", worst_latency);
     if (errors == 0) $display("PASS tb_angle_checker");
-    else $display("FAIL tb_angle_checker: %0d errors", errors);
+    else $error("FAIL tb_angle_checker: %0d errors", errors);
     $finish;
   end
 
