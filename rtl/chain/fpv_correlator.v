@@ -106,7 +106,9 @@ module fpv_correlator #(
     end
   end
 
-  // Tap d sits at taps[36 * d +: 36] as {I, Q}; zeros enter behind the tail
+  // Tap d sits at taps[36 * d +: 36] as {I, Q}. Rows 2 and 3 hold the
+  // complement, so the polarity alternates along the dump path. Zeros enter
+  // behind the tail and land as an inverted zero in taps TAPS-2 and TAPS-1.
   wire [36 * TAPS + 71:0] taps;
 
   assign taps[36 * TAPS + 71:36 * TAPS] = 72'd0;
@@ -135,7 +137,9 @@ module fpv_correlator #(
       );
 
       for (row = 0; row < 4; row = row + 1) begin : g_row
-        fpv_tap_pair u_pair (
+        fpv_tap_pair #(
+          .INVERTED (row / 2 == 1)
+        ) u_pair (
           .clk_even  (clock_even),
           .clk_odd   (clock_odd),
           .rst_n     (rst_n),

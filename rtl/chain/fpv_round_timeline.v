@@ -55,6 +55,7 @@ module fpv_round_timeline #(
   reg        skip;
   reg        drop;
   reg        dirty;
+  reg        clear_pending;
   reg        segment_live;
 
   // Place the word in the segment: body rows, then the tail and gap row
@@ -67,7 +68,7 @@ module fpv_round_timeline #(
 
   // Start a round on a strobe that finds a mark at the head
   wire strobe = ~in_round & word_valid & word_sts_start;
-  wire start_ok = head_valid & head_mark & ~skip & ~dump_busy & ~flush;
+  wire start_ok = head_valid & head_mark & ~skip & ~clear_pending & ~dump_busy & ~flush;
   wire begin_round = strobe & start_ok;
   wire miss = strobe & ~start_ok;
 
@@ -89,7 +90,7 @@ module fpv_round_timeline #(
   assign sign_value = head_sign;
   assign pop = begin_round | (advance & need_sign) | drop_pop | skip_pop;
   assign window_clear = abort_now | store_start;
-  assign dump_start = store_start | (abort_now & dirty & ~dump_busy);
+  assign dump_start = store_start | (clear_pending & ~in_round & ~dump_busy);
   assign dump_store = store_start;
 
   // Count words, rows and segments
@@ -170,6 +171,18 @@ module fpv_round_timeline #(
       dirty <= 1'b0;
     end else if (feed) begin
       dirty <= 1'b1;
+    end
+  end
+
+  // Clear the array after reset and after a failed round. Reset leaves the
+  // inverted taps at -1, so the first clear runs without a round.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b1;
+    end else if (abort_now & dirty) begin
+      clear_pending <= 1'b1;
+    end else if (dump_start & ~store_start) begin
+      clear_pending <= 1'b0;
     end
   end
 
