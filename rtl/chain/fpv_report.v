@@ -62,10 +62,11 @@ module fpv_report #(
   assign cordic_start = fp_done | run_next;
   assign cordic_iq = fp_done ? tap_m2 : next_tap;
 
-  // Taps outside the window report phase 0
-  wire        m2_inside = fp >= 7'd2;
-  wire        m1_inside = fp != 7'd0;
-  wire        p1_inside = fp != LAST_TAP;
+  // Taps outside the window, and every tap of a segment with no path, report phase 0
+  wire        fp_found = fp_code != 2'd3;
+  wire        m2_inside = fp_found & (fp >= 7'd2);
+  wire        m1_inside = fp_found & (fp != 7'd0);
+  wire        p1_inside = fp_found & (fp != LAST_TAP);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,7 +93,7 @@ module fpv_report #(
         phase_m1 <= m1_inside ? cordic_phase : 12'd0;
       end
       if (run_done & (phase_index == 2'd2)) begin
-        phase_0 <= cordic_phase;
+        phase_0 <= fp_found ? cordic_phase : 12'd0;
       end
       if (run_done & (phase_index == 2'd3)) begin
         phase_p1 <= p1_inside ? cordic_phase : 12'd0;

@@ -269,7 +269,7 @@ module tb_fpv_chain;
     end
     for (int n = 0; n < 4; n++) begin
       t = fp - 2 + n;
-      phase[n] = (t >= 0 && t < TAPS) ? cordic_phase(taps[t]) : 0;
+      phase[n] = (code != 3 && t >= 0 && t < TAPS) ? cordic_phase(taps[t]) : 0;
     end
     beat0 = {1'b0, 17'(code == 3 ? 0 : mags[fp]), 7'(fp), 2'(round_tag[r]), 2'(k), 3'(code)};
     beat1 = {8'd0, 12'(phase[1]), 12'(phase[0])};
