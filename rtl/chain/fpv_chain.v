@@ -1,7 +1,7 @@
 // Receive chain partition
 
 module fpv_chain #(
-  parameter TAPS = 128
+  parameter TAPS = 104
 ) (
   input  wire        clk_rx,
   input  wire        rst_rx_n,
