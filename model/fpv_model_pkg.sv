@@ -3,7 +3,7 @@
 package fpv_model_pkg;
 
   // Window taps per chain, as built
-  parameter int TAPS = 128;
+  parameter int TAPS = 104;
 
   // Report codes
   localparam logic [2:0] CODE_OK        = 3'd0;
