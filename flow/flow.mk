@@ -78,5 +78,5 @@ doc/images/fpv_chain_placed.png: $(CHAIN_BUILD)/place.odb flow/common/image.tcl
 doc/images/fpv_top_placed.png: $(TOP_BUILD)/place.odb flow/common/image.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS) $(CHAIN_VIEWS)/fpv_chain.lef" IMAGE_DEF=$(TOP_BUILD)/place.def \
-	  IMAGE_FILE=$(TOP_BUILD)/place.png IMAGE_WIDTH=1400 $(OPENROAD) -exit flow/common/image.tcl > $(TOP_BUILD)/image.log 2>&1
+	  IMAGE_FILE=$(TOP_BUILD)/place.png IMAGE_WIDTH=2400 $(OPENROAD) -exit flow/common/image.tcl > $(TOP_BUILD)/image.log 2>&1
 	$(IMAGE_CONVERT) $(TOP_BUILD)/place.png -colors 16 PNG8:$@

@@ -316,7 +316,11 @@ def main():
             partition_spans.append((partition["x"], partition["x"] + sizes[partition["master"]][0]))
         print("partitions " + ", ".join(f"{component_name(p['name'])} at {p['x']:.1f} {p['y']:.1f}" for p in partitions))
     south_patterns = tcl_list(settings.get("south_pins", ""))
-    region = [float(v) for v in tcl_list(settings.get("south_pin_region", ""))]
+    region = []
+    if "bank_master" in settings:
+        # The chain's pins lie east of its banks, on both edges
+        bank_east = max((m["x"] + sizes[m["master"]][0] for m in macros if m["master"] == settings["bank_master"]), default=die[0])
+        region = [bank_east + float(settings["pin_margin"]), die[2] - float(settings["pin_margin"])]
     wrong = []
     for pin in pins:
         if pin["use"] in ("POWER", "GROUND"):
@@ -336,7 +340,7 @@ def main():
                 inside_region = abs(pin["x"] - (die[0] + die[2]) / 2.0) <= 10.0
         else:
             expected = "north"
-            inside_region = True
+            inside_region = not region or region[0] - 1e-3 <= pin["x"] <= region[1] + 1e-3
         if side != expected or not inside_region:
             wrong.append(f"{pin['name']} on {side} at {pin['x']:.2f}")
     signal_pins = [p for p in pins if p["use"] not in ("POWER", "GROUND")]

@@ -76,3 +76,90 @@ proc ports_except {patterns} {
   }
   return $names
 }
+
+# Registers whose data input a macro output drives directly
+proc macro_capture_registers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D"} {
+          dict set names [[$load getInst] getName] 1
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# Fence the cells of the named units into a box, all but those left free, and return how many it holds
+proc fence_units {name units box free} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [dict exists $free [$inst getName]]} {
+      continue
+    }
+    foreach unit $units {
+      if {[string equal -length [string length $unit.] $unit. [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "fenced $count cells of $units into $name at $box"
+  return $count
+}
+
+# West and east edges of the placed blocks whose names start with one of the units
+proc unit_block_span {units} {
+  set xs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    foreach unit $units {
+      if {[string equal -length [string length $unit.] $unit. [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend xs [microns [$box xMin]] [microns [$box xMax]]
+      }
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
+# Give cells that repairs added inside a fence to that fence's group, so that legalizing keeps them there
+proc fence_added_cells {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst isBlock] || [$inst getGroup] ne "NULL"} {
+          continue
+        }
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          $group addInst $inst
+          incr count
+        }
+      }
+    }
+  }
+  puts "fenced $count added cells"
+}

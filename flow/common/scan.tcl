@@ -68,6 +68,7 @@ proc replace_scan_flops {scan_enable} {
       continue
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     set twin_master [[ord::get_db] findMaster [dict get $::scan_masters $from]]
     set connections {}
     foreach iterm [$inst getITerms] {
@@ -82,6 +83,9 @@ proc replace_scan_flops {scan_enable} {
       [$twin findITerm $pin] connect $net
     }
     [$twin findITerm SCE] connect $enable_net
+    if {$group ne "NULL"} {
+      $group addInst $twin
+    }
     incr count
   }
   puts "scan: $count registers replaced by scan registers"

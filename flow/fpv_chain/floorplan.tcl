@@ -35,13 +35,13 @@ place_block [lindex $banks 0] $core_x0 $core_y0 MX $macro_halo
 # Cut the rows under the banks and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Sample pins on the south edge at the east, all others on the north edge east of the bank
+# Sample pins on the south edge east of the south bank, all others on the north edge east of the north bank
 set south [ports_matching $south_pins]
 set north [ports_except $south_pins]
-set north_start [expr {$core_x0 + $bank_width + $north_pin_margin}]
-set north_end [expr {$die_width - $north_pin_margin}]
-set_io_pin_constraint -pin_names $south -region bottom:[join $south_pin_region -]
-set_io_pin_constraint -pin_names $north -region top:$north_start-$north_end
+set pins_x0 [expr {$core_x0 + $bank_width + $pin_margin}]
+set pins_x1 [expr {$die_width - $pin_margin}]
+set_io_pin_constraint -pin_names $south -region bottom:$pins_x0-$pins_x1
+set_io_pin_constraint -pin_names $north -region top:$pins_x0-$pins_x1
 place_pins -hor_layers Metal3 -ver_layers $pin_layers
 puts "pins: [llength $south] south, [llength $north] north"
 

@@ -15,8 +15,7 @@ set macro_halo 5.0
 # Pins
 set pin_layers {Metal2 Metal4}
 set south_pins {rx_data* rx_valid rx_sts_start clk_rx rst_rx_n}
-set south_pin_region {771 1351}
-set north_pin_margin 20.0
+set pin_margin 20.0
 
 # Routing
 set signal_layers Metal2-Metal5

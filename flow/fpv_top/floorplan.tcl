@@ -55,11 +55,29 @@ foreach {inst master} $row_insts {
 }
 set row_x1 [expr {$x - $macro_gap}]
 
+set block [ord::get_db_block]
+
+# Fence the checker and APB units west of the row and the result unit east of it. Both start
+# above the band, which stays free along the whole strip for the partitions' north pins and the
+# buffers of long nets, and the registers that capture macro reads stay free to sit at the pins.
+set band_y1 $core_y1
+foreach {inst master} $row_insts {
+  set band_y1 [expr {min($band_y1, [microns [[[$block findInst $inst] getBBox] yMin]] - $macro_halo)}]
+}
+set captures [macro_capture_registers]
+set west_x1 [expr {[lindex [unit_block_span $west_units] 0] - $macro_halo}]
+set east_x0 [expr {[lindex [unit_block_span $east_units] 1] + $macro_halo}]
+fence_units west_units $west_units [list $core_x0 $band_y1 $west_x1 $core_y1] $captures
+fence_units east_units $east_units [list $east_x0 $band_y1 $core_x1 $core_y1] $captures
+
+# Keep the south margin nearly free for the port buffers and the clk_rx tree
+set margin_y1 [expr {[lindex $partition_origin 1] - $partition_halo}]
+create_blockage -region [list $core_x0 $core_y0 $core_x1 $margin_y1] -max_density $south_margin_density
+
 # Cut the rows under blocks and their own halos, and drop the pieces in channels and margins, which stay plain
 cut_rows -row_min_width $row_min_width
 
 # Put sample pins under their partition, clk_rx at the south centre
-set block [ord::get_db_block]
 set index 0
 foreach partition $partitions {
   set inst [$block findInst $partition]
@@ -77,17 +95,45 @@ foreach partition $partitions {
 set centre [expr {$die_width / 2.0}]
 set_io_pin_constraint -pin_names [ports_matching {clk_rx}] -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]
 
-# Put the sign intake and core clock pins in the gap between the sign buffers
+# Put the sign intake, core clock and the resets that reach every partition in the gap between the sign buffers
 set buffer0 [$block findInst [lindex $row_insts 4]]
 set buffer1 [$block findInst [lindex $row_insts 6]]
 set gap_x0 [microns [[$buffer0 getBBox] xMax]]
 set gap_x1 [microns [[$buffer1 getBBox] xMin]]
 set_io_pin_constraint -pin_names [ports_matching $centre_pins] -region top:$gap_x0-$gap_x1
 
+# Put each partition's scan pins on the north edge over it, where the macro row leaves room
+set west_span [list $pin_margin [expr {$row_x0 - $pin_margin}]]
+set east_span [list [expr {$row_x1 + $pin_margin}] [expr {$die_width - $pin_margin}]]
+set index 0
+set scan_pins {}
+foreach partition $partitions {
+  set box [[$block findInst $partition] getBBox]
+  set x0 [microns [$box xMin]]
+  set x1 [microns [$box xMax]]
+  set best {}
+  set best_overlap -1e9
+  foreach span [list $west_span $east_span] {
+    lassign $span s0 s1
+    set overlap [expr {min($x1, $s1) - max($x0, $s0)}]
+    if {$overlap > $best_overlap} {
+      set best_overlap $overlap
+      set best [list [expr {max($x0, $s0)}] [expr {min($x1, $s1)}]]
+    }
+  }
+  set bits [lmap bit {0 1 2 3 4 5} {expr {6 * $index + $bit}}]
+  set names [concat [lmap bit $bits {string cat "scan_in\[" $bit "\]"}] [lmap bit $bits {string cat "scan_out\[" $bit "\]"}]]
+  set_io_pin_constraint -pin_names $names -region top:[join $best -]
+  foreach name $names {
+    lappend scan_pins [string map {[ \\[ ] \\]} $name]
+  }
+  incr index
+}
+
 # Put result pins north of the result unit, east of the row, and all others north-west of it
-set_io_pin_constraint -pin_names [ports_matching $east_pins] -region top:[expr {$row_x1 + $pin_margin}]-[expr {$die_width - $pin_margin}]
-set_io_pin_constraint -pin_names [ports_except [concat $south_pins $centre_pins $east_pins]] \
-  -region top:$pin_margin-[expr {$row_x0 - $pin_margin}]
+set_io_pin_constraint -pin_names [ports_matching $east_pins] -region top:[join $east_span -]
+set_io_pin_constraint -pin_names [ports_except [concat $south_pins $centre_pins $east_pins $scan_pins]] \
+  -region top:[join $west_span -]
 place_pins -hor_layers Metal3 -ver_layers $pin_layers
 
 # Swap the registers for scan registers ahead of the grid

@@ -28,6 +28,7 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design
+fence_added_cells
 detailed_placement
 improve_placement
 check_placement

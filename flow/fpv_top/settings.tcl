@@ -21,6 +21,11 @@ set macro_row {
   {RM_IHPSG13_1P_256x64_c2_bm_bist *log*}
 }
 set macro_gap 20.0
+
+# Units fenced west and east of the macro row, by instance name
+set west_units {u_angle_checker u_regs u_apb_slave u_apb_bridge}
+set east_units {u_result}
+set south_margin_density 10
 set macro_halo 1.2
 set partition_halo 2.0
 set row_min_width 30.0
@@ -28,7 +33,7 @@ set row_min_width 30.0
 # Pins
 set pin_layers {Metal2 Metal4}
 set south_pins {rx* clk_rx}
-set centre_pins {sts_* clk_core}
+set centre_pins {sts_* clk_core rst_core_n rst_rx_n}
 set east_pins {res_*}
 set pin_margin 20.0
 
