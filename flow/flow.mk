@@ -15,6 +15,7 @@ MODEL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 FLOW_COMMON := flow/common/setup.tcl flow/common/floorplan.tcl flow/common/tracks.tcl
 PDK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
 # Run one layout stage: level, stage, log suffix, further environment
 define layout_stage
@@ -66,8 +67,9 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/grid.odb flow/fpv_top/place.tcl flow/common
 	$(call layout_stage,fpv_top,place)
 
 # Pictures of the placed levels, drawn from the DEF and reduced to a small palette
-IMAGE_LEFS := $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(wildcard $(PDK_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PDK_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PDK_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef)
+IMAGE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+  $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(PDK_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PDK_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
 doc/images/fpv_chain_placed.png: $(CHAIN_BUILD)/place.odb flow/common/image.tcl
 	@mkdir -p doc/images

@@ -209,8 +209,10 @@ def main():
     settings_file = args.settings or os.path.join(root, "flow", args.level, "settings.tcl")
     chains_file = args.chains or os.path.join(args.build, args.level, "scan_chains.txt")
     limits_file = args.limits or os.path.join(root, "signoff", args.level + ".limits.toml")
+    # Cell sizes from the platform's LEF, which the flow reads, and the kit's memories it lacks
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     pdk = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    lefs = [os.path.join(pdk, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    lefs = [os.path.join(platform, "sg13g2_stdcell.lef")]
     lefs += sorted(glob.glob(os.path.join(pdk, "sg13g2_sram", "lef", "RM_IHPSG13_1P_*.lef")))
     lefs += args.lef
 

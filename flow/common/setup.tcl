@@ -25,16 +25,25 @@ proc kit_file {pattern} {
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
-# Read the technology and the cells
-read_lef $pdk_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Read the technology and the cells as sign-off does, from the platform's LEF
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_liberty [kit_file $kit_dir/sg13g2_stdcell_${cell_corner}*.lib]
 
-# Read the memories that the level holds
+# Read the memories that the level holds, the platform's views first and the kit's where it has none
+proc memory_view {kind file} {
+  foreach folder [list $::platform_dir/$kind $::pdk_dir/libs.ref/sg13g2_sram/$kind] {
+    if {[file exists $folder/$file]} {
+      return $folder/$file
+    }
+  }
+  error "no view $file"
+}
+
 proc read_memories {names} {
   foreach name $names {
-    read_lef $::pdk_dir/libs.ref/sg13g2_sram/lef/$name.lef
-    read_liberty $::pdk_dir/libs.ref/sg13g2_sram/lib/${name}_$::memory_corner.lib
+    read_lef [memory_view lef $name.lef]
+    read_liberty [memory_view lib ${name}_$::memory_corner.lib]
   }
 }
 
