@@ -27,7 +27,14 @@ TOP_SYNTH := $(BUILD)/fpv_top/synth
 CHAIN_SOURCES = $(sort $(wildcard rtl/common/*.v rtl/chain/*.v))
 TOP_SOURCES = $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/chain/fpv_chain.v
 
-.PHONY: synth synth-fpv_chain synth-fpv_top FORCE
+.PHONY: synth synth-fpv_chain synth-fpv_top tools-check FORCE
+
+# Check that every tool of the flow runs, and print its version
+tools-check:
+	@$(SYNTH) --version
+	@$(PNR) --version
+	@$(SIM) --version
+	@$(EQ) --version
 
 synth: synth-fpv_chain synth-fpv_top
 synth-fpv_chain: $(CHAIN_SYNTH)/fpv_chain.v
