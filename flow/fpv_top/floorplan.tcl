@@ -65,10 +65,14 @@ foreach {inst master} $row_insts {
   set band_y1 [expr {min($band_y1, [microns [[[$block findInst $inst] getBBox] yMin]] - $macro_halo)}]
 }
 set captures [macro_capture_registers]
-set west_x1 [expr {[lindex [unit_block_span $west_units] 0] - $macro_halo}]
-set east_x0 [expr {[lindex [unit_block_span $east_units] 1] + $macro_halo}]
-fence_units west_units $west_units [list $core_x0 $band_y1 $west_x1 $core_y1] $captures
-fence_units east_units $east_units [list $east_x0 $band_y1 $core_x1 $core_y1] $captures
+if {[llength $west_units]} {
+  set west_x1 [expr {[lindex [unit_block_span $west_units] 0] - $macro_halo}]
+  fence_units west_units $west_units [list $core_x0 $band_y1 $west_x1 $core_y1] $captures
+}
+if {[llength $east_units]} {
+  set east_x0 [expr {[lindex [unit_block_span $east_units] 1] + $macro_halo}]
+  fence_units east_units $east_units [list $east_x0 $band_y1 $core_x1 $core_y1] $captures
+}
 
 # Keep the south margin nearly free for the port buffers and the clk_rx tree
 set margin_y1 [expr {[lindex $partition_origin 1] - $partition_halo}]

@@ -38,8 +38,8 @@ set east_pins {res_*}
 set pin_margin 20.0
 
 # Routing
-set signal_layers Metal2-Metal5
-set top_signal_layer Metal5
+set signal_layers Metal2-TopMetal2
+set top_signal_layer TopMetal2
 
 # Grid
 set rail_width 0.44
@@ -55,7 +55,7 @@ set horizontal_spacing 2.0
 set horizontal_pitch 51.6
 set horizontal_offset 0.22
 set macro_strap_width 2.0
-set macro_strap_pitch 12.0
+set macro_strap_pitch 24.0
 
 # Scan chains: clock, edge, chain count, first scan port bit
 set scan_chains {
