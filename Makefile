@@ -1,0 +1,47 @@
+# Suita-FPV build
+
+SHELL := /bin/bash
+BUILD ?= build
+LEVELS := fpv_chain fpv_top
+THREADS ?= 4
+
+export BUILD THREADS
+
+.PHONY: all kit synth floorplan place handoff bench check audit early ci signoff clean
+
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+
+# Restricted cell views
+kit: $(BUILD)/kit/approved.txt
+
+$(BUILD)/kit/approved.txt: scripts/setup_kit.py kit/approved_cells.txt
+	python3 scripts/setup_kit.py --out $(BUILD)/kit --check kit/approved_cells.txt
+
+# Testbench on the RTL
+bench:
+	bash tb/run_bench.sh
+
+# Project checks
+audit:
+	python3 scripts/audit_cells.py --approved kit/approved_cells.txt \
+	  $(BUILD)/fpv_chain/synth/fpv_chain.v $(BUILD)/fpv_top/synth/fpv_top.v \
+	  $(BUILD)/fpv_chain/place.def $(BUILD)/fpv_top/place.def
+
+check: audit
+	python3 scripts/check_floorplan.py --level fpv_chain --build $(BUILD)
+	python3 scripts/check_floorplan.py --level fpv_top --build $(BUILD)
+
+# Sign-off of the constraints before routing
+early:
+	signoff run signoff/fpv_chain.toml --early $(BUILD)/fpv_chain/place.def
+	signoff run signoff/fpv_top.toml --early $(BUILD)/fpv_top/place.def
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/*
