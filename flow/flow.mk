@@ -14,6 +14,7 @@ CHAIN_VIEWS := $(CHAIN_BUILD)/views
 MODEL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 FLOW_COMMON := flow/common/setup.tcl flow/common/floorplan.tcl flow/common/tracks.tcl
+REPAIR_CORNERS := slow fast
 PDK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
@@ -29,11 +30,12 @@ define layout_stage
 	  || { tail -30 $(BUILD)/$(1)/$(2)$(3).log; echo "layout: $(1) $(2)$(3) failed, see $(BUILD)/$(1)/$(2)$(3).log"; exit 1; }
 endef
 
-.PHONY: floorplan grid place abstract images
+.PHONY: floorplan grid place cts abstract images
 
 floorplan: $(CHAIN_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.odb
 grid: $(CHAIN_BUILD)/grid.odb $(TOP_BUILD)/grid.odb
 place: $(CHAIN_BUILD)/place.odb $(TOP_BUILD)/place.odb
+cts: $(CHAIN_BUILD)/cts.odb
 abstract: $(CHAIN_VIEWS)/fpv_chain.lef $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib)
 images: doc/images/fpv_chain_placed.png doc/images/fpv_top_placed.png
 
@@ -47,6 +49,9 @@ $(CHAIN_BUILD)/grid.odb: $(CHAIN_BUILD)/floorplan.odb flow/fpv_chain/grid.tcl
 
 $(CHAIN_BUILD)/place.odb: $(CHAIN_BUILD)/grid.odb flow/fpv_chain/place.tcl flow/common/scan.tcl flow/common/report.tcl
 	$(call layout_stage,fpv_chain,place)
+
+$(CHAIN_BUILD)/cts.odb: $(CHAIN_BUILD)/place.odb flow/fpv_chain/cts.tcl flow/common/clock.tcl $(CHAIN_SDC)
+	$(call layout_stage,fpv_chain,cts,,CORNERS="$(REPAIR_CORNERS)")
 
 $(CHAIN_VIEWS)/fpv_chain.lef: $(CHAIN_BUILD)/place.odb flow/fpv_chain/abstract.tcl
 	$(call layout_stage,fpv_chain,abstract)

@@ -268,10 +268,14 @@ def main():
     utilization = 100.0 * cell_area / (core_area - macro_area)
     print(f"core {core_area:.0f} um2, macros {len(macros)} of {macro_area:.0f} um2, "
           f"cells {len(cells)} of {cell_area:.0f} um2, utilization {utilization:.2f}%")
-    if "target_utilization" in settings:
-        target = float(settings["target_utilization"])
+    # The target holds after the clock tree and repair; a placed DEF is held to the placed share
+    key = "target_utilization"
+    if os.path.basename(def_file).startswith("place") and "placed_utilization" in settings:
+        key = "placed_utilization"
+    if key in settings:
+        target = float(settings[key])
         check.item(abs(utilization - target) <= 2.0,
-                   f"utilization {utilization:.2f}% within 2 points of {target:.0f}%")
+                   f"utilization {utilization:.2f}% within 2 points of {target:.1f}% ({key})")
 
     # Macro orientation, halos and keep-outs
     for macro in macros:

@@ -98,6 +98,44 @@ proc macro_capture_registers {} {
   return $names
 }
 
+# Keep the registers that capture each memory's reads in a strip along its pin edge, which
+# faces south when the memory is R0 and north when it is MX
+proc fence_macro_captures {masters depth} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [[$inst getHalo] yMin]
+    if {[$inst getOrient] eq "MX"} {
+      set y0 [expr {[$box yMax] + $halo}]
+      set y1 [expr {$y0 + [dbu $depth]}]
+    } else {
+      set y1 [expr {[$box yMin] - $halo}]
+      set y0 [expr {$y1 - [dbu $depth]}]
+    }
+    set name [string map {. _} [$inst getName]]_reads
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [[$load getInst] getGroup] eq "NULL"} {
+          $group addInst [$load getInst]
+          incr count
+        }
+      }
+    }
+    puts "fenced $count read registers of [$inst getName] into a strip of $depth um along its pins"
+  }
+}
+
 # Fence the cells of the named units into a box, all but those left free, and return how many it holds
 proc fence_units {name units box free} {
   set block [ord::get_db_block]

@@ -12,6 +12,12 @@ if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
 
+# Stages that repair timing load the slow and the fast corner together
+set corners [list $corner]
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+
 # Find exactly one view of a kind
 proc kit_file {pattern} {
   set found [glob -nocomplain $pattern]
@@ -22,13 +28,29 @@ proc kit_file {pattern} {
 }
 
 # Corner names of the cell and memory views
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set memory_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set cell_corner [dict get $cell_corners $corner]
+set memory_corner [dict get $memory_corners $corner]
+
+# Liberty of one corner, named for the session's corners when it has several
+proc read_corner_liberty {name file} {
+  if {[llength $::corners] > 1} {
+    read_liberty -corner $name $file
+  } else {
+    read_liberty $file
+  }
+}
 
 # Read the technology and the cells as sign-off does, from the platform's LEF
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_liberty [kit_file $kit_dir/sg13g2_stdcell_${cell_corner}*.lib]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach name $corners {
+  read_corner_liberty $name [kit_file $kit_dir/sg13g2_stdcell_[dict get $cell_corners $name]*.lib]
+}
 
 # Read the memories that the level holds, the platform's views first and the kit's where it has none
 proc memory_view {kind file} {
@@ -43,7 +65,17 @@ proc memory_view {kind file} {
 proc read_memories {names} {
   foreach name $names {
     read_lef [memory_view lef $name.lef]
-    read_liberty [memory_view lib ${name}_$::memory_corner.lib]
+    foreach corner $::corners {
+      read_corner_liberty $corner [memory_view lib ${name}_[dict get $::memory_corners $corner].lib]
+    }
+  }
+}
+
+# Read the partition's abstract and its timing view at each corner of the session
+proc read_partition {build master} {
+  read_lef $build/views/$master.lef
+  foreach corner $::corners {
+    read_corner_liberty $corner $build/views/${master}_[dict get $::cell_corners $corner].lib
   }
 }
 

@@ -35,6 +35,9 @@ place_block [lindex $banks 0] $core_x0 $core_y0 MX $macro_halo
 # Cut the rows under the banks and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Keep the read registers at the banks' pins
+fence_macro_captures $bank_master $capture_depth
+
 # Sample pins on the south edge east of the south bank, all others on the north edge east of the north bank
 set south [ports_matching $south_pins]
 set north [ports_except $south_pins]

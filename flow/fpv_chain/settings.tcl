@@ -3,14 +3,16 @@
 set design fpv_chain
 
 # Outline
-set die_width 1371.0
-set die_height 1010.0
+set die_width 1297.0
+set die_height 943.0
 set core_margin 2.88
 set target_utilization 60.0
+set placed_utilization 57.8
 
 # CIR banks
 set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_halo 5.0
+set capture_depth 30.0
 
 # Pins
 set pin_layers {Metal2 Metal4}
@@ -41,3 +43,14 @@ set scan_enable_fanout 8
 
 # Placement
 set place_density 0.66
+
+# Clock tree
+set clock_fanout 8
+set clock_max_skew 0.15
+set macro_clock_lead 0.5
+set macro_tap_radius 800.0
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.05
+set hold_cell sg13g2_dlygate4sd2_1

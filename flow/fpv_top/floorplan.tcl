@@ -8,8 +8,7 @@ source $flow_dir/common/scan.tcl
 # Read the partition's abstract and view with the netlist
 set macro_masters [lsort -unique [lmap entry $macro_row {lindex $entry 0}]]
 read_memories $macro_masters
-read_lef $::env(PARTITION_BUILD)/views/$partition_master.lef
-read_liberty $::env(PARTITION_BUILD)/views/${partition_master}_$cell_corner.lib
+read_partition $::env(PARTITION_BUILD) $partition_master
 read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(SDC)
@@ -100,8 +99,9 @@ set centre [expr {$die_width / 2.0}]
 set_io_pin_constraint -pin_names [ports_matching {clk_rx}] -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]
 
 # Put the sign intake, core clock and the resets that reach every partition in the gap between the sign buffers
-set buffer0 [$block findInst [lindex $row_insts 4]]
-set buffer1 [$block findInst [lindex $row_insts 6]]
+lassign $centre_gap west_pattern east_pattern
+set buffer0 [$block findInst [lsearch -inline -glob $row_insts $west_pattern]]
+set buffer1 [$block findInst [lsearch -inline -glob $row_insts $east_pattern]]
 set gap_x0 [microns [[$buffer0 getBBox] xMax]]
 set gap_x1 [microns [[$buffer1 getBBox] xMin]]
 set_io_pin_constraint -pin_names [ports_matching $centre_pins] -region top:$gap_x0-$gap_x1
@@ -135,7 +135,9 @@ foreach partition $partitions {
 }
 
 # Put result pins north of the result unit, east of the row, and all others north-west of it
-set_io_pin_constraint -pin_names [ports_matching $east_pins] -region top:[join $east_span -]
+if {[llength $east_pins]} {
+  set_io_pin_constraint -pin_names [ports_matching $east_pins] -region top:[join $east_span -]
+}
 set_io_pin_constraint -pin_names [ports_except [concat $south_pins $centre_pins $east_pins $scan_pins]] \
   -region top:[join $west_span -]
 place_pins -hor_layers Metal3 -ver_layers $pin_layers

@@ -6,8 +6,7 @@ source $flow_dir/common/floorplan.tcl
 
 set macro_masters [lsort -unique [lmap entry $macro_row {lindex $entry 0}]]
 read_memories $macro_masters
-read_lef $::env(PARTITION_BUILD)/views/$partition_master.lef
-read_liberty $::env(PARTITION_BUILD)/views/${partition_master}_$cell_corner.lib
+read_partition $::env(PARTITION_BUILD) $partition_master
 read_db $build_dir/floorplan.odb
 
 # Join cell, memory and partition supply pins to the two nets

@@ -3,8 +3,8 @@
 set design fpv_top
 
 # Outline
-set die_width 5600.0
-set die_height 1245.0
+set die_width 5303.0
+set die_height 1178.0
 set core_margin {3.78 1.38 2.88 2.88}
 
 # Partitions in a row at the south, in chain order
@@ -34,6 +34,7 @@ set row_min_width 30.0
 set pin_layers {Metal2 Metal4}
 set south_pins {rx* clk_rx}
 set centre_pins {sts_* clk_core rst_core_n rst_rx_n}
+set centre_gap {*buf0* *buf1*}
 set east_pins {res_*}
 set pin_margin 20.0
 
