@@ -68,4 +68,23 @@ die                 5,600 x 1,245    5,303 x 1,178
 =================== ================ ================
 
 The placed utilization of 57.8% is the figure that ``scripts/check_floorplan.py`` holds a placed
-DEF to (``placed_utilization``). The utilization after routing is not yet measured.
+DEF to (``placed_utilization``).
+
+A taller top strip
+------------------
+
+The top's routability fix (``top-routability.rst``) needs a top strip of 280 um. At 4.5:1 and the
+same core, the partition becomes shorter and wider:
+
+==================================================== ===================
+Figure                                               Value
+==================================================== ===================
+core needed, as above                                1,207,818 um2
+partition outline                                    1,337 x 914 um
+core of that outline (2,773 sites x 240 rows)        1,331.04 x 907.20 um, 1,207,519 um2
+die width, 4 x 1,337 + 3 x 25 + 2 x 20               5,463 um
+die height, 914 + 20 + 280                           1,214 um
+die area                                             6.632 mm2, 4.50:1
+==================================================== ===================
+
+Run ``outline-1337`` placed it at 57.84%. The utilization after routing is not yet measured.

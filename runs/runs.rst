@@ -11,6 +11,13 @@ Run               Stage reached             WNS     TNS     Hold WNS  Overflow  
 ================= ========================= ======= ======= ========= ========= ===== =======
 outline-plan      fpv_chain clock tree      1.002   0.000   0.051     not run   -     1.385
 outline-1297      fpv_chain clock tree      0.891   0.000   0.050     not run   -     1.223
+outline-1337      fpv_chain placement       0.624   0.000   -0.453    not run   -     1.222
+top-plan-215      fpv_top global route      -0.942  -35.202 -0.580    13.8%     -     6.972
+top-plan-280      fpv_top global route      -0.080  -0.741  -0.515    3.1%      -     7.336
+top-west-215      fpv_top global route      0.284   0.000   -0.252    4.3%      -     6.972
+top-west-280      fpv_top global route      -0.603  -0.603  -0.469    0.0%      -     7.336
+top-1337          fpv_top global route      0.431   0.000   -0.465    0.0%      -     6.632
 ================= ========================= ======= ======= ========= ========= ===== =======
 
-Records: ``outline.rst`` (both outline runs).
+Records: ``outline.rst`` (outline runs), ``top-routability.rst`` (top runs, placed slack before
+the clock tree).

@@ -3,8 +3,8 @@
 set design fpv_chain
 
 # Outline
-set die_width 1297.0
-set die_height 943.0
+set die_width 1337.0
+set die_height 914.0
 set core_margin 2.88
 set target_utilization 60.0
 set placed_utilization 57.8

@@ -56,9 +56,10 @@ set row_x1 [expr {$x - $macro_gap}]
 
 set block [ord::get_db_block]
 
-# Fence the checker and APB units west of the row and the result unit east of it. Both start
-# above the band, which stays free along the whole strip for the partitions' north pins and the
-# buffers of long nets, and the registers that capture macro reads stay free to sit at the pins.
+# Fence the checker, APB and result units west of the row, beside the result log and the tables
+# that they share. The fence starts above the band, which stays free along the whole strip for the
+# partitions' north pins and the buffers of long nets, and the registers that capture macro reads
+# stay free to sit at the pins.
 set band_y1 $core_y1
 foreach {inst master} $row_insts {
   set band_y1 [expr {min($band_y1, [microns [[[$block findInst $inst] getBBox] yMin]] - $macro_halo)}]
@@ -68,10 +69,9 @@ if {[llength $west_units]} {
   set west_x1 [expr {[lindex [unit_block_span $west_units] 0] - $macro_halo}]
   fence_units west_units $west_units [list $core_x0 $band_y1 $west_x1 $core_y1] $captures
 }
-if {[llength $east_units]} {
-  set east_x0 [expr {[lindex [unit_block_span $east_units] 1] + $macro_halo}]
-  fence_units east_units $east_units [list $east_x0 $band_y1 $core_x1 $core_y1] $captures
-}
+
+# Keep the read registers at the macros' pins
+fence_macro_captures $macro_masters $capture_depth
 
 # Keep the south margin nearly free for the port buffers and the clk_rx tree
 set margin_y1 [expr {[lindex $partition_origin 1] - $partition_halo}]
@@ -98,13 +98,18 @@ foreach partition $partitions {
 set centre [expr {$die_width / 2.0}]
 set_io_pin_constraint -pin_names [ports_matching {clk_rx}] -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]
 
-# Put the sign intake, core clock and the resets that reach every partition in the gap between the sign buffers
-lassign $centre_gap west_pattern east_pattern
-set buffer0 [$block findInst [lsearch -inline -glob $row_insts $west_pattern]]
-set buffer1 [$block findInst [lsearch -inline -glob $row_insts $east_pattern]]
-set gap_x0 [microns [[$buffer0 getBBox] xMax]]
-set gap_x1 [microns [[$buffer1 getBBox] xMin]]
-set_io_pin_constraint -pin_names [ports_matching $centre_pins] -region top:$gap_x0-$gap_x1
+# Bring the core clock down the gap at the strip's centre, and the sign intake and the resets
+# that reach every partition down the gap between the sign buffers
+set gap_patterns {}
+foreach entry $gap_pins {
+  lassign $entry patterns west_pattern east_pattern
+  set west [$block findInst [lsearch -inline -glob $row_insts $west_pattern]]
+  set east [$block findInst [lsearch -inline -glob $row_insts $east_pattern]]
+  set gap_x0 [microns [[$west getBBox] xMax]]
+  set gap_x1 [microns [[$east getBBox] xMin]]
+  set_io_pin_constraint -pin_names [ports_matching $patterns] -region top:$gap_x0-$gap_x1
+  set gap_patterns [concat $gap_patterns $patterns]
+}
 
 # Put each partition's scan pins on the north edge over it, where the macro row leaves room
 set west_span [list $pin_margin [expr {$row_x0 - $pin_margin}]]
@@ -134,11 +139,8 @@ foreach partition $partitions {
   incr index
 }
 
-# Put result pins north of the result unit, east of the row, and all others north-west of it
-if {[llength $east_pins]} {
-  set_io_pin_constraint -pin_names [ports_matching $east_pins] -region top:[join $east_span -]
-}
-set_io_pin_constraint -pin_names [ports_except [concat $south_pins $centre_pins $east_pins $scan_pins]] \
+# Put the APB, result and test pins north-west of the row, over the units that they serve
+set_io_pin_constraint -pin_names [ports_except [concat $south_pins $gap_patterns $scan_pins]] \
   -region top:[join $west_span -]
 place_pins -hor_layers Metal3 -ver_layers $pin_layers
 

@@ -3,8 +3,8 @@
 set design fpv_top
 
 # Outline
-set die_width 5303.0
-set die_height 1178.0
+set die_width 5463.0
+set die_height 1214.0
 set core_margin {3.78 1.38 2.88 2.88}
 
 # Partitions in a row at the south, in chain order
@@ -14,17 +14,17 @@ set partition_gap 25.0
 
 # Macros in one row along the north edge, west to east: master and instance name pattern
 set macro_row {
+  {RM_IHPSG13_1P_256x64_c2_bm_bist *log*}
   {RM_IHPSG13_1P_256x32_c2_bm_bist *geo*}
   {RM_IHPSG13_1P_256x32_c2_bm_bist *cal*}
   {RM_IHPSG13_1P_512x32_c2_bm_bist *buf0*}
   {RM_IHPSG13_1P_512x32_c2_bm_bist *buf1*}
-  {RM_IHPSG13_1P_256x64_c2_bm_bist *log*}
 }
 set macro_gap 20.0
 
-# Units fenced west and east of the macro row, by instance name
-set west_units {u_angle_checker u_regs u_apb_slave u_apb_bridge}
-set east_units {u_result}
+# Units fenced west of the macro row, by instance name
+set west_units {u_angle_checker u_regs u_apb_slave u_apb_bridge u_result}
+set capture_depth 20.0
 set south_margin_density 10
 set macro_halo 1.2
 set partition_halo 2.0
@@ -33,9 +33,10 @@ set row_min_width 30.0
 # Pins
 set pin_layers {Metal2 Metal4}
 set south_pins {rx* clk_rx}
-set centre_pins {sts_* clk_core rst_core_n rst_rx_n}
-set centre_gap {*buf0* *buf1*}
-set east_pins {res_*}
+set gap_pins {
+  {{clk_core} *geo* *cal*}
+  {{sts_* rst_core_n rst_rx_n} *buf0* *buf1*}
+}
 set pin_margin 20.0
 
 # Routing
