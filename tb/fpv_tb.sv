@@ -1,0 +1,2499 @@
+// Suita-FPV top-level testbench
+
+module fpv_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import fpv_model_pkg::*;
+  import fpv_stim_pkg::*;
+
+  // Expectation kinds of the scoreboard
+  localparam int EXPECT_VERDICT = 1;
+  localparam int EXPECT_NONE = 2;
+  localparam int EXPECT_LATER = 3;
+  localparam int EXPECT_LOG_ONLY = 4;
+
+  // Marker kinds on driven words
+  localparam int MARK_STROBE = 1;
+  localparam int MARK_LATENCY = 2;
+  localparam int MARK_TRIGGER = 3;
+
+  // Run settings
+  string test_name;
+  int unsigned seed;
+  real core_period;
+  real rx_period;
+  real apb_period;
+  random_source rng;
+
+  // Ports
+  logic clk_core;
+  logic clk_rx;
+  logic clk_apb;
+  logic rst_core_n;
+  logic rst_rx_n;
+  logic rst_apb_n;
+  logic [47:0] rx_data [4];
+  logic [3:0] rx_valid;
+  logic [3:0] rx_sts_start;
+  logic [31:0] sts_data;
+  logic sts_valid;
+  wire sts_ready;
+  wire [63:0] res_data;
+  wire res_valid;
+  logic res_ready;
+  logic [15:0] apb_paddr;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic scan_en;
+  logic test_mode;
+  logic [26:0] scan_in;
+  wire [26:0] scan_out;
+
+  fpv_top dut (
+    .clk_core      (clk_core),
+    .clk_rx        (clk_rx),
+    .clk_apb       (clk_apb),
+    .rst_core_n    (rst_core_n),
+    .rst_rx_n      (rst_rx_n),
+    .rst_apb_n     (rst_apb_n),
+    .rx0_data      (rx_data[0]),
+    .rx1_data      (rx_data[1]),
+    .rx2_data      (rx_data[2]),
+    .rx3_data      (rx_data[3]),
+    .rx0_valid     (rx_valid[0]),
+    .rx1_valid     (rx_valid[1]),
+    .rx2_valid     (rx_valid[2]),
+    .rx3_valid     (rx_valid[3]),
+    .rx0_sts_start (rx_sts_start[0]),
+    .rx1_sts_start (rx_sts_start[1]),
+    .rx2_sts_start (rx_sts_start[2]),
+    .rx3_sts_start (rx_sts_start[3]),
+    .sts_data      (sts_data),
+    .sts_valid     (sts_valid),
+    .sts_ready     (sts_ready),
+    .res_data      (res_data),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------- failures
+
+  int errors = 0;
+  bit finished = 0;
+
+  function automatic void fail(string text);
+    $display("BENCH FAIL %0.1f ns: %s", $realtime, text);
+    errors++;
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.1f ns] %s", $realtime, text);
+  endfunction
+
+  // ---------------------------------------------------------------- clocks
+
+  longint core_cycles = 0;
+  longint rx_cycles = 0;
+  longint apb_cycles = 0;
+  real rx_phase = 1.3;
+
+  function automatic real plusarg_period(string name, real fallback);
+    real value;
+    if ($value$plusargs({name, "=%f"}, value)) begin
+      return value;
+    end
+    return fallback;
+  endfunction
+
+  // Count each edge before raising the clock, so that every process woken by it sees the new count
+  initial begin
+    clk_core = 0;
+    core_period = plusarg_period("period_ns", 7.8125);
+    #(core_period / 2.0);
+    forever begin
+      core_cycles++;
+      clk_core = 1;
+      #(core_period / 2.0);
+      clk_core = 0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    clk_rx = 0;
+    rx_period = plusarg_period("rx_period_ns", 8.012);
+    if ($test$plusargs("test=fullrate")) begin
+      rx_period = plusarg_period("period_ns", 7.8125);
+    end
+    #(rx_phase);
+    forever begin
+      rx_cycles++;
+      clk_rx = 1;
+      #(rx_period / 2.0);
+      clk_rx = 0;
+      #(rx_period / 2.0);
+    end
+  end
+
+  initial begin
+    clk_apb = 0;
+    apb_period = plusarg_period("apb_period_ns", 31.25);
+    #(2.1);
+    forever begin
+      apb_cycles++;
+      clk_apb = 1;
+      #(apb_period / 2.0);
+      clk_apb = 0;
+      #(apb_period / 2.0);
+    end
+  end
+
+  // ---------------------------------------------------------------- timing of the ports
+
+  // Inputs change a skew after the rising edge, and outputs are read at the falling edge before the rising
+  // edge that acts on them, so that no input or output meets the clock edge in either simulator.
+  localparam real SKEW = 0.6;
+
+  // ---------------------------------------------------------------- reset checks
+
+  bit checks_armed = 0;
+  bit core_in_reset_seen = 0;
+
+  // Check the ports that must stay quiet while their logic is in reset
+  always @(negedge clk_core) begin
+    if (checks_armed && !rst_core_n) begin
+      if (sts_ready !== 1'b0) begin
+        fail("sts_ready is not 0 while rst_core_n is low");
+      end
+      if (res_valid !== 1'b0) begin
+        fail("res_valid is not 0 while rst_core_n is low");
+      end
+    end
+  end
+
+  always @(negedge clk_apb) begin
+    if (checks_armed && !rst_apb_n) begin
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0) begin
+        fail($sformatf("apb_pready %b apb_pslverr %b while rst_apb_n is low", apb_pready, apb_pslverr));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- register shadows
+
+  logic ctrl_enable;
+  logic [6:0] shadow_seg_len;
+  logic [2:0] shadow_nf_log2;
+  logic [7:0] shadow_nf_factor;
+  logic [7:0] shadow_peak_fraction;
+  logic [5:0] shadow_cal_sel;
+  logic [15:0] shadow_tol_pair;
+  logic [15:0] shadow_tol_seg;
+  logic [15:0] shadow_tol_early;
+  logic [31:0] cal_shadow [256];
+  logic [31:0] geo_shadow [256];
+  bit cal_known [256];
+  bit geo_known [256];
+  int next_round_number = 0;
+  int chain_offsets [4];
+  int select_offsets [64][4];
+
+  function automatic void shadows_to_reset();
+    ctrl_enable = 0;
+    shadow_seg_len = 7'd64;
+    shadow_nf_log2 = 3'd4;
+    shadow_nf_factor = 8'h40;
+    shadow_peak_fraction = 8'h80;
+    shadow_cal_sel = 6'd0;
+    shadow_tol_pair = 16'h0100;
+    shadow_tol_seg = 16'h0100;
+    shadow_tol_early = 16'h0100;
+    next_round_number = 0;
+  endfunction
+
+  function automatic round_params_t shadow_params();
+    round_params_t params;
+    params.number = 16'(next_round_number);
+    params.len = shadow_seg_len;
+    params.cal_sel = shadow_cal_sel;
+    params.tol_pair = shadow_tol_pair;
+    params.tol_seg = shadow_tol_seg;
+    params.tol_early = shadow_tol_early;
+    params.nf_log2 = shadow_nf_log2;
+    params.nf_factor = shadow_nf_factor;
+    params.peak_fraction = shadow_peak_fraction;
+    return params;
+  endfunction
+
+  // ---------------------------------------------------------------- APB master
+
+  int apb_last_cycles = 0;
+  bit apb_last_aborted = 0;
+  int apb_limit = 400;
+
+  // One APB3 transfer; aborted when rst_apb_n falls during it
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, input bit start_now = 0);
+    int cycles;
+    bit done;
+    rdata = '0;
+    error = 0;
+    apb_last_aborted = 0;
+
+    // Setup phase from the next edge, or from now for an access in the cycle that is running
+    if (!start_now) begin
+      @(posedge clk_apb);
+      #(SKEW);
+    end
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge clk_apb);
+    #(SKEW);
+    apb_penable = 1;
+
+    // Access cycles until apb_pready
+    cycles = 0;
+    done = 0;
+    while (!done) begin
+      @(negedge clk_apb);
+      cycles++;
+      if (!rst_apb_n) begin
+        apb_last_aborted = 1;
+        done = 1;
+      end else if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        error = (apb_pslverr === 1'b1);
+        if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
+          fail($sformatf("apb_pslverr unknown at 0x%04h", address));
+        end
+        done = 1;
+      end else if (apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready unknown at 0x%04h", address));
+      end else if (cycles >= apb_limit) begin
+        fail($sformatf("APB %s of 0x%04h got no apb_pready in %0d cycles", write ? "write" : "read", address,
+                       cycles));
+        error = 1;
+        done = 1;
+      end
+      @(posedge clk_apb);
+    end
+    #(SKEW);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_last_cycles = cycles;
+  endtask
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] wdata);
+    logic [31:0] unused;
+    bit error;
+    apb_access(1, address, wdata, unused, error);
+    if (error) begin
+      fail($sformatf("APB write 0x%08h to 0x%04h answered with apb_pslverr", wdata, address));
+    end
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] rdata);
+    bit error;
+    apb_access(0, address, 32'd0, rdata, error);
+    if (error) begin
+      fail($sformatf("APB read of 0x%04h answered with apb_pslverr", address));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [15:0] address, input logic [31:0] wanted, input string what);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value !== wanted) begin
+      fail($sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h", what, address, value, wanted));
+    end
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                  input string what);
+    logic [31:0] unused;
+    bit error;
+    apb_access(write, address, wdata, unused, error);
+    if (!error) begin
+      fail($sformatf("%s: %s of 0x%04h completed without apb_pslverr", what, write ? "write" : "read", address));
+    end
+  endtask
+
+  // Register writes that keep the shadows
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] wdata);
+    apb_write(address, wdata);
+    case (address)
+      ADDR_CTRL: ctrl_enable = wdata[0];
+      ADDR_SEG_LEN: shadow_seg_len = wdata[6:0];
+      ADDR_NF_CFG: begin
+        shadow_nf_log2 = wdata[2:0];
+        shadow_nf_factor = wdata[15:8];
+        shadow_peak_fraction = wdata[23:16];
+      end
+      ADDR_CAL_SEL: shadow_cal_sel = wdata[5:0];
+      ADDR_TOL_PAIR: shadow_tol_pair = wdata[15:0];
+      ADDR_TOL_SEG: shadow_tol_seg = wdata[15:0];
+      ADDR_TOL_EARLY: shadow_tol_early = wdata[15:0];
+      default: begin
+      end
+    endcase
+  endtask
+
+  task automatic cal_write(input int index, input logic [31:0] value);
+    apb_write(ADDR_CAL + 16'(4 * index), value);
+    cal_shadow[index] = value;
+    cal_known[index] = 1;
+  endtask
+
+  task automatic geo_write(input int index, input logic [31:0] value);
+    apb_write(ADDR_GEO + 16'(4 * index), value);
+    geo_shadow[index] = value;
+    geo_known[index] = 1;
+  endtask
+
+  // Write the registers of a round's parameter set that differ from the shadows
+  task automatic write_round_params(input round_params_t params);
+    if (params.len != shadow_seg_len) begin
+      reg_write(ADDR_SEG_LEN, 32'(params.len));
+    end
+    if (params.nf_log2 != shadow_nf_log2 || params.nf_factor != shadow_nf_factor ||
+        params.peak_fraction != shadow_peak_fraction) begin
+      reg_write(ADDR_NF_CFG, {8'd0, params.peak_fraction, params.nf_factor, 5'd0, params.nf_log2});
+    end
+    if (params.cal_sel != shadow_cal_sel) begin
+      reg_write(ADDR_CAL_SEL, 32'(params.cal_sel));
+    end
+    if (params.tol_pair != shadow_tol_pair) begin
+      reg_write(ADDR_TOL_PAIR, 32'(params.tol_pair));
+    end
+    if (params.tol_seg != shadow_tol_seg) begin
+      reg_write(ADDR_TOL_SEG, 32'(params.tol_seg));
+    end
+    if (params.tol_early != shadow_tol_early) begin
+      reg_write(ADDR_TOL_EARLY, 32'(params.tol_early));
+    end
+  endtask
+
+  // Calibration entries of one select for the given chain offsets
+  task automatic write_calibration(input int select, input int offsets [4]);
+    int pair_a [4];
+    int pair_b [4];
+    pair_a = '{0, 2, 0, 1};
+    pair_b = '{1, 3, 2, 3};
+    for (int p = 0; p < 4; p++) begin
+      logic [11:0] cal;
+      cal = 12'(offsets[pair_a[p]] - offsets[pair_b[p]]);
+      cal_write(4 * select + p, {20'(rng.next()), cal});
+    end
+    for (int c = 0; c < 4; c++) begin
+      select_offsets[select][c] = offsets[c];
+    end
+  endtask
+
+  task automatic write_geometry();
+    for (int i = 0; i < 256; i++) begin
+      geo_write(i, geometry_entry(i));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- rounds
+
+  round_plan plans_by_id [int];
+  round_plan plans_by_number [int];
+  int next_plan_id = 1;
+
+  // A round with the current register values as its parameters
+  function automatic round_plan new_plan(int len);
+    round_plan plan;
+    round_params_t params;
+    params = shadow_params();
+    params.len = 7'(len);
+    plan = new(next_plan_id, params, rng);
+    plans_by_id[next_plan_id] = plan;
+    next_plan_id++;
+    for (int c = 0; c < 4; c++) begin
+      plan.offsets[c] = select_offsets[params.cal_sel][c];
+    end
+    return plan;
+  endfunction
+
+  // A clean round at segment length len that the checker accepts
+  function automatic round_plan clean_plan(int len);
+    round_plan plan;
+    plan = new_plan(len);
+    plan.plan_clean(rng.range(24, 90), rng.range(-70, 70), rng.range(-45, 45), 24.0, 0.8, 2, rng);
+    return plan;
+  endfunction
+
+  // ---------------------------------------------------------------- sign engine
+
+  typedef struct {
+    logic [31:0] data;
+    int plan_id;
+    int index;
+    int last;
+  } sign_item_t;
+
+  sign_item_t sign_queue[$];
+  bit sign_bubbles = 0;
+  bit sign_hold = 0;
+  int sign_transfers = 0;
+  longint sign_ready_seen_after_reset = 0;
+
+  // Offer words in order, keep a word until it is taken
+  initial begin
+    bit take;
+    forever begin
+      @(negedge clk_core);
+      take = sts_valid === 1'b1 && sts_ready === 1'b1;
+      @(posedge clk_core);
+      #(SKEW);
+      if (take && sign_queue.size() > 0) begin
+        sign_item_t item;
+        item = sign_queue.pop_front();
+        sign_transfers++;
+        sign_taken(item);
+      end
+      if (sign_queue.size() > 0 && !sign_hold && (sts_valid === 1'b1 && !take || !(sign_bubbles && rng.below(4) == 0))) begin
+        sts_valid = 1;
+        sts_data = sign_queue[0].data;
+      end else begin
+        sts_valid = 0;
+        sts_data = rng.next();
+      end
+    end
+  end
+
+  function automatic void sign_taken(sign_item_t item);
+    round_plan plan;
+    if (!plans_by_id.exists(item.plan_id)) begin
+      return;
+    end
+    plan = plans_by_id[item.plan_id];
+    if (item.index == 0) begin
+      round_params_t now;
+      now = shadow_params();
+      plan.intake_seen = 1;
+      if (now.len != plan.params.len || now.cal_sel != plan.params.cal_sel || now.tol_pair != plan.params.tol_pair ||
+          now.tol_seg != plan.params.tol_seg || now.tol_early != plan.params.tol_early ||
+          now.nf_log2 != plan.params.nf_log2 || now.nf_factor != plan.params.nf_factor ||
+          now.peak_fraction != plan.params.peak_fraction) begin
+        fail($sformatf("bench: registers differ from the plan of round %0d when its intake opens",
+                       plan.params.number));
+      end
+    end
+    if (item.last != 0) begin
+      plan.signs_done = 1;
+      plan.signs_done_time = $realtime;
+    end
+  endfunction
+
+  // Hand words of a round to the sign engine, all or the first count
+  function automatic void queue_signs(round_plan plan, int count);
+    int total;
+    total = plan.signs.size();
+    if (count < 0 || count > total) begin
+      count = total;
+    end
+    for (int w = 0; w < count; w++) begin
+      sign_item_t item;
+      item.data = plan.signs[w];
+      item.plan_id = plan.id;
+      item.index = w;
+      item.last = (w == total - 1) ? 1 : 0;
+      sign_queue.push_back(item);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- rx driver
+
+  typedef struct {
+    logic [47:0] data;
+    logic valid;
+    logic start;
+    int marker;
+  } rx_item_t;
+
+  rx_item_t rx_queue [4][$];
+  bit rx_idle_valid = 1;
+  bit rx_stopped = 0;
+  int rx_marker_now [4];
+  longint rx_words_sent [4];
+  longint rx_round_words [4];
+  longint rx_first_round_cycle = -1;
+  longint rx_last_round_cycle = -1;
+
+  // Drive one word per chain and cycle; a marker is handled at the edge that samples its word
+  initial begin
+    forever begin
+      @(posedge clk_rx);
+      for (int c = 0; c < 4; c++) begin
+        if (rx_marker_now[c] != 0) begin
+          marker_seen(rx_marker_now[c], c);
+        end
+      end
+      #(SKEW);
+      for (int c = 0; c < 4; c++) begin
+        rx_item_t item;
+        if (rx_queue[c].size() > 0 && !rx_stopped) begin
+          item = rx_queue[c].pop_front();
+          if (item.valid) begin
+            rx_round_words[c]++;
+            if (c == 0) begin
+              if (rx_first_round_cycle < 0) begin
+                rx_first_round_cycle = core_cycles;
+              end
+              rx_last_round_cycle = core_cycles;
+            end
+          end
+        end else begin
+          item.data = {rng.next(), 16'(rng.next())};
+          item.valid = rx_idle_valid && !rx_stopped;
+          item.start = 0;
+          item.marker = 0;
+        end
+        rx_data[c] = item.data;
+        rx_valid[c] = item.valid;
+        rx_sts_start[c] = item.start;
+        rx_marker_now[c] = item.marker;
+        if (item.valid) begin
+          rx_words_sent[c]++;
+        end
+      end
+    end
+  end
+
+  function automatic void marker_seen(int marker, int c);
+    round_plan plan;
+    int id;
+    int kind;
+    id = marker >>> 8;
+    kind = (marker >>> 4) & 15;
+    if (!plans_by_id.exists(id)) begin
+      return;
+    end
+    plan = plans_by_id[id];
+    case (kind)
+      MARK_STROBE: begin
+        plan.strobe_seen[c] = 1;
+        plan.strobe_cycle[c] = core_cycles;
+      end
+      MARK_LATENCY: begin
+        plan.latency_seen[c] = 1;
+        plan.latency_mark[c] = core_cycles;
+      end
+      MARK_TRIGGER: begin
+        plan.trigger_seen = 1;
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  function automatic bit rx_idle();
+    for (int c = 0; c < 4; c++) begin
+      if (rx_queue[c].size() > 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Drop every queued word, as a front end does when its stream stops
+  function automatic void rx_purge();
+    for (int c = 0; c < 4; c++) begin
+      rx_queue[c].delete();
+    end
+  endfunction
+
+  // Queue a round's words behind whatever the chains are still receiving
+  function automatic void rx_append(round_plan plan, int skew [4]);
+    int last_pulse_word;
+    last_pulse_word = 3 * segment_words(plan.len()) + 128 * plan.len() - 2;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < skew[c]; k++) begin
+        rx_item_t idle;
+        idle.data = {rng.next(), 16'(rng.next())};
+        idle.valid = 1;
+        idle.start = 0;
+        idle.marker = 0;
+        rx_queue[c].push_back(idle);
+      end
+      for (int w = 0; w < plan.words[c].size(); w++) begin
+        rx_item_t item;
+        item.data = plan.words[c][w];
+        item.valid = 1;
+        item.start = (w == 0);
+        item.marker = 0;
+        if (w == 0) begin
+          item.marker = (plan.id << 8) | (MARK_STROBE << 4);
+        end else if (w == last_pulse_word) begin
+          item.marker = (plan.id << 8) | (MARK_LATENCY << 4);
+        end else if (w == plan.trigger_word && c == 0) begin
+          item.marker = (plan.id << 8) | (MARK_TRIGGER << 4);
+        end
+        rx_queue[c].push_back(item);
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- results and scoreboard
+
+  int expect_kind [int];
+  logic [63:0] expect_word [int];
+  logic [63:0] got_word [int];
+  longint got_first_cycle [int];
+  int last_number = -1;
+  int verdicts_received = 0;
+  bit res_holding = 0;
+  logic [63:0] res_held;
+  longint res_first_cycle = 0;
+  int worst_latency = -1;
+  bit measure_latency = 0;
+
+  // Take verdicts, and hold res_data steady while it waits; core_cycles here counts the edge that drove them
+  always @(negedge clk_core) begin
+    if (checks_armed && rst_core_n) begin
+      if (res_valid === 1'b1) begin
+        if (!res_holding) begin
+          res_first_cycle = core_cycles;
+          res_holding = 1;
+        end else if (res_data !== res_held) begin
+          fail($sformatf("res_data changed from 0x%016h to 0x%016h while res_ready was low", res_held, res_data));
+        end
+        res_held = res_data;
+        if (res_ready) begin
+          verdict_received(res_data, res_first_cycle);
+          res_holding = 0;
+        end
+      end else begin
+        if (res_holding) begin
+          fail("res_valid fell before res_ready took the result");
+        end
+        if (res_valid !== 1'b0) begin
+          fail("res_valid unknown");
+        end
+        res_holding = 0;
+      end
+    end else begin
+      res_holding = 0;
+    end
+  end
+
+  function automatic void verdict_received(logic [63:0] verdict, longint first_cycle);
+    int number;
+    number = int'(verdict[23:8]);
+    verdicts_received++;
+    note($sformatf("verdict %s", verdict_text(verdict)));
+    if (^verdict === 1'bx) begin
+      fail($sformatf("res_data has unknown bits: %h", verdict));
+      return;
+    end
+    if (got_word.exists(number)) begin
+      fail($sformatf("second verdict of round %0d", number));
+      return;
+    end
+    if (number <= last_number) begin
+      fail($sformatf("verdict of round %0d arrives after round %0d", number, last_number));
+    end
+    last_number = number;
+    got_word[number] = verdict;
+    got_first_cycle[number] = first_cycle;
+    if (plans_by_number.exists(number)) begin
+      round_plan plan;
+      int latency;
+      plan = plans_by_number[number];
+      latency = -1;
+      for (int c = 0; c < 4; c++) begin
+        if (plan.latency_seen[c] && plan.present[3][c]) begin
+          if (int'(first_cycle - plan.latency_mark[c]) > latency || latency < 0) begin
+            latency = int'(first_cycle - plan.latency_mark[c]);
+          end
+        end
+      end
+      if (latency >= 0 && measure_latency) begin
+        note($sformatf("round %0d verdict latency %0d core cycles", number, latency));
+        if (latency > worst_latency) begin
+          worst_latency = latency;
+        end
+      end
+    end
+    if (!expect_kind.exists(number)) begin
+      fail($sformatf("verdict of round %0d that the bench did not expect: %s", number, verdict_text(verdict)));
+      return;
+    end
+    compare_verdict(number);
+  endfunction
+
+  function automatic void compare_verdict(int number);
+    case (expect_kind[number])
+      EXPECT_VERDICT: begin
+        if (got_word[number] !== expect_word[number]) begin
+          fail($sformatf("round %0d verdict 0x%016h (%s), model 0x%016h (%s)", number, got_word[number],
+                         verdict_text(got_word[number]), expect_word[number], verdict_text(expect_word[number])));
+          if (plans_by_number.exists(number)) begin
+            note(plans_by_number[number].describe());
+          end
+        end
+      end
+      EXPECT_NONE: begin
+        fail($sformatf("round %0d must have no verdict, got %s", number, verdict_text(got_word[number])));
+      end
+      EXPECT_LOG_ONLY: begin
+        fail($sformatf("round %0d verdict must be dropped from res_, got %s", number,
+                       verdict_text(got_word[number])));
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  function automatic void expect_verdict(int number, logic [63:0] verdict, int kind);
+    expect_kind[number] = kind;
+    expect_word[number] = verdict;
+    if (got_word.exists(number)) begin
+      compare_verdict(number);
+    end
+  endfunction
+
+  // Expected log, in round order
+  function automatic void expected_log(ref logic [63:0] entries[$]);
+    entries.delete();
+    foreach (expect_kind[number]) begin
+      if (expect_kind[number] == EXPECT_VERDICT || expect_kind[number] == EXPECT_LOG_ONLY) begin
+        entries.push_back(expect_word[number]);
+      end
+    end
+  endfunction
+
+  // Every expected verdict has arrived, and none is left undecided
+  function automatic void scoreboard_settle(string where);
+    foreach (expect_kind[number]) begin
+      if (expect_kind[number] == EXPECT_VERDICT && !got_word.exists(number)) begin
+        fail($sformatf("%s: no verdict of round %0d (model %s)", where, number, verdict_text(expect_word[number])));
+      end
+      if (expect_kind[number] == EXPECT_LATER) begin
+        fail($sformatf("%s: bench left round %0d undecided", where, number));
+      end
+    end
+  endfunction
+
+  // Forget every round after a core reset
+  function automatic void scoreboard_clear();
+    expect_kind.delete();
+    expect_word.delete();
+    got_word.delete();
+    got_first_cycle.delete();
+    plans_by_number.delete();
+    last_number = -1;
+  endfunction
+
+  // ---------------------------------------------------------------- round helpers
+
+  // Give a round its number, its registers and its signs, and predict it
+  task automatic issue_round(round_plan plan, bit wait_intake);
+    plan.params.number = 16'(next_round_number);
+    write_round_params(plan.params);
+    next_round_number++;
+    if (plan.words[0].size() == 0) begin
+      plan.build_words(rng);
+    end
+    plan.predict(cal_shadow, geo_shadow);
+    plans_by_number[int'(plan.params.number)] = plan;
+    if (plan.intent_given && plan.verdict[3:0] != plan.intended_reason) begin
+      fail($sformatf("bench: round %0d planned for %s, model gives %s", plan.params.number,
+                     reason_name(plan.intended_reason), verdict_text(plan.verdict)));
+      note(plan.describe());
+    end
+    expect_verdict(int'(plan.params.number), plan.verdict, plan.issued ? EXPECT_VERDICT : EXPECT_NONE);
+    queue_signs(plan, -1);
+    if (wait_intake) begin
+      wait_until_intake(plan);
+    end
+  endtask
+
+  task automatic wait_until_intake(round_plan plan);
+    int cycles;
+    cycles = 0;
+    while (!plan.intake_seen) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > 200000) begin
+        fail($sformatf("intake of round %0d never opened", plan.params.number));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_signs_done(round_plan plan);
+    int cycles;
+    cycles = 0;
+    while (!plan.signs_done) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > 200000) begin
+        fail($sformatf("signs of round %0d never taken", plan.params.number));
+        return;
+      end
+    end
+  endtask
+
+  // Start a round at the rx ports once its signs are in
+  task automatic launch(round_plan plan, int skew [4]);
+    wait_signs_done(plan);
+    repeat (40) @(posedge clk_core);
+    @(negedge clk_rx);
+    rx_append(plan, skew);
+  endtask
+
+  task automatic launch_aligned(round_plan plan);
+    int skew [4];
+    skew = '{0, 0, 0, 0};
+    launch(plan, skew);
+  endtask
+
+  task automatic wait_rx_idle();
+    while (!rx_idle()) begin
+      @(posedge clk_rx);
+    end
+    repeat (2) @(posedge clk_rx);
+  endtask
+
+  task automatic wait_verdict(int number, int limit_cycles);
+    int cycles;
+    cycles = 0;
+    while (!got_word.exists(number)) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > limit_cycles) begin
+        fail($sformatf("verdict of round %0d did not come within %0d cycles", number, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_trigger(round_plan plan);
+    int cycles;
+    cycles = 0;
+    while (!plan.trigger_seen) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > 400000) begin
+        fail($sformatf("round %0d never reached word %0d", plan.params.number, plan.trigger_word));
+        return;
+      end
+    end
+  endtask
+
+  // Read EVENT, compare, and clear what was read
+  task automatic event_check(input logic [31:0] wanted, input string what);
+    logic [31:0] value;
+    apb_read(ADDR_EVENT, value);
+    if (value !== wanted) begin
+      fail($sformatf("%s: EVENT 0x%03h, expected 0x%03h", what, value, wanted));
+    end
+    if (value != 0) begin
+      apb_write(ADDR_EVENT, value);
+    end
+  endtask
+
+  // Read back CIR taps of the last completed round and compare with the model
+  task automatic cir_check(round_plan plan, int taps_per_segment);
+    logic [31:0] value;
+    logic [31:0] round_reg;
+    logic [11:0] wanted_round;
+    wanted_round = {3'b100 | 3'(plan.params.number[1:0]), 3'b100 | 3'(plan.params.number[1:0]),
+                    3'b100 | 3'(plan.params.number[1:0]), 3'b100 | 3'(plan.params.number[1:0])};
+    apb_read(ADDR_CIR_ROUND, round_reg);
+    if (round_reg[11:0] !== wanted_round) begin
+      fail($sformatf("CIR_ROUND 0x%03h, expected 0x%03h for round %0d", round_reg[11:0], wanted_round,
+                     plan.params.number));
+    end
+    for (int c = 0; c < 4; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < taps_per_segment; k++) begin
+          int tap;
+          if (k < 3 && plan.reports[s][c].fp >= 1) begin
+            tap = int'(plan.reports[s][c].fp) - 1 + k;
+          end else begin
+            tap = rng.below(TAPS);
+          end
+          apb_read(ADDR_CIR + 16'(c * 'h800 + s * 'h200 + 4 * tap), value);
+          if (value !== plan.cir[c][s][tap]) begin
+            fail($sformatf("CIR of round %0d chain %0d segment %0d tap %0d reads 0x%08h, model 0x%08h",
+                           plan.params.number, c, s, tap, value, plan.cir[c][s][tap]));
+          end
+        end
+      end
+    end
+    apb_read(ADDR_CIR_ROUND, round_reg);
+    if (round_reg[11:0] !== wanted_round) begin
+      fail($sformatf("CIR_ROUND changed to 0x%03h during the readback", round_reg[11:0]));
+    end
+  endtask
+
+  // Compare the log and the result registers with the verdicts expected since the last core reset
+  task automatic log_check(input int first, input string what);
+    logic [63:0] entries[$];
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] status;
+    expected_log(entries);
+    for (int i = first; i < entries.size(); i++) begin
+      apb_read(ADDR_LOG + 16'(8 * i), low);
+      apb_read(ADDR_LOG + 16'(8 * i + 4), high);
+      if ({high, low} !== entries[i]) begin
+        fail($sformatf("%s: LOG[%0d] 0x%016h, expected 0x%016h", what, i, {high, low}, entries[i]));
+      end
+    end
+    apb_read(ADDR_STATUS, status);
+    if (status[11:4] !== 8'(entries.size()) || status[20:12] !== 9'(entries.size())) begin
+      fail($sformatf("%s: STATUS LOG_PTR %0d LOG_COUNT %0d, expected %0d", what, status[11:4], status[20:12],
+                     entries.size()));
+    end
+    if (entries.size() > 0) begin
+      apb_expect(ADDR_LAST_RESULT_LO, entries[entries.size() - 1][31:0], {what, ", LAST_RESULT_LO"});
+      apb_expect(ADDR_LAST_RESULT_HI, entries[entries.size() - 1][63:32], {what, ", LAST_RESULT_HI"});
+    end
+  endtask
+
+  // ---------------------------------------------------------------- resets
+
+  // Hold the chosen resets low for a time, starting now
+  task automatic pulse_resets(input bit core, input bit rx, input bit apb, input real length);
+    if (core) begin
+      rst_core_n = 0;
+    end
+    if (rx) begin
+      rst_rx_n = 0;
+    end
+    if (apb) begin
+      rst_apb_n = 0;
+    end
+    #(length);
+    if (core) begin
+      rst_core_n = 1;
+    end
+    if (rx) begin
+      rst_rx_n = 1;
+    end
+    if (apb) begin
+      rst_apb_n = 1;
+    end
+  endtask
+
+  localparam real RESET_MIN = 125.0;
+
+  // The bench's side of a core reset: its security engine and front end start over
+  function automatic void after_core_reset();
+    sign_queue.delete();
+    rx_purge();
+    shadows_to_reset();
+    scoreboard_clear();
+  endfunction
+
+  // Registers, tables and enable for the run's rounds
+  task automatic setup_run(bit tables, int len);
+    repeat (6) @(posedge clk_apb);
+    if (tables) begin
+      write_geometry();
+      write_calibration(0, chain_offsets);
+    end
+    reg_write(ADDR_SEG_LEN, 32'(len));
+    reg_write(ADDR_CTRL, 32'd1);
+  endtask
+
+  // ---------------------------------------------------------------- run helpers
+
+  bit res_random = 0;
+
+  // Toggle res_ready at random when asked
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      #(SKEW);
+      if (res_random) begin
+        res_ready = (rng.below(3) != 0);
+      end
+    end
+  end
+
+  // A round without reflections, for short segments
+  function automatic round_plan quiet_plan(int len);
+    round_plan plan;
+    plan = new_plan(len);
+    plan.plan_clean(rng.range(24, 90), rng.range(-70, 70), rng.range(-45, 45), 28.0, 0.6, 0, rng);
+    return plan;
+  endfunction
+
+  // Issue rounds in order while a second thread starts each at the rx ports
+  task automatic run_plans(round_plan plans[$], int limit_cycles);
+    fork
+      begin
+        foreach (plans[i]) begin
+          issue_round(plans[i], 1);
+        end
+      end
+      begin
+        foreach (plans[i]) begin
+          launch_aligned(plans[i]);
+        end
+      end
+    join
+    foreach (plans[i]) begin
+      if (plans[i].issued && expect_kind[int'(plans[i].params.number)] == EXPECT_VERDICT) begin
+        wait_verdict(int'(plans[i].params.number), limit_cycles);
+      end
+    end
+  endtask
+
+  // Closing checks of a run
+  task automatic finish_checks(input logic [31:0] events, input string what);
+    wait_rx_idle();
+    repeat (50) @(posedge clk_core);
+    scoreboard_settle(what);
+    event_check(events, what);
+    log_check(0, what);
+  endtask
+
+  // Wait for STATUS to show a round open in the checker
+  task automatic wait_round_open(round_plan plan);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    status = '0;
+    while (!status[3]) begin
+      apb_read(ADDR_STATUS, status);
+      tries++;
+      if (tries > 2000) begin
+        fail($sformatf("STATUS never showed round %0d open", plan.params.number));
+        return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- workload
+
+  task automatic run_workload();
+    round_plan plans[$];
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds)) begin
+      rounds = 2;
+    end
+    measure_latency = 1;
+    setup_run(1, 64);
+    for (int i = 0; i < rounds; i++) begin
+      round_plan plan;
+      plan = new_plan(64);
+      plan.plan_clean(rng.range(24, 90), rng.range(-70, 70), rng.range(-45, 45), 10.0, 2.0, 3, rng);
+      plan.clip_per_mille = 2;
+      plan.intend(REASON_ACCEPT);
+      plans.push_back(plan);
+    end
+
+    // Rounds back to back, the first round's CIR read back while the next one runs
+    fork
+      run_plans(plans, 60000);
+      begin
+        wait_until_intake(plans[0]);
+        wait_verdict(int'(plans[0].params.number), 400000);
+        if (rounds > 1) begin
+          note("CIR readback of the first round");
+          cir_check(plans[0], 4);
+        end
+      end
+    join
+    note("CIR readback of the last round");
+    cir_check(plans[rounds - 1], 4);
+    finish_checks(32'd0, "workload");
+
+    if (worst_latency < 0) begin
+      fail("no verdict latency measured");
+    end else begin
+      if (worst_latency > 600) begin
+        fail($sformatf("verdict latency %0d core cycles, the specification allows 600", worst_latency));
+      end
+      $display("FIGURE verdict_latency_cycles %0d", worst_latency);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- fullrate
+
+  task automatic run_fullrate();
+    round_plan plans[$];
+    real words_per_cycle;
+    setup_run(1, 64);
+    for (int i = 0; i < 2; i++) begin
+      round_plan plan;
+      plan = new_plan(64);
+      plan.plan_clean(rng.range(24, 90), rng.range(-70, 70), rng.range(-45, 45), 10.0, 2.0, 2, rng);
+      plan.intend(REASON_ACCEPT);
+      plans.push_back(plan);
+    end
+    rx_round_words[0] = 0;
+    rx_first_round_cycle = -1;
+    run_plans(plans, 60000);
+    finish_checks(32'd0, "fullrate");
+
+    words_per_cycle = real'(rx_round_words[0]) / real'(rx_last_round_cycle - rx_first_round_cycle + 1);
+    note($sformatf("chain 0 took %0d words in %0d core cycles", rx_round_words[0],
+                   rx_last_round_cycle - rx_first_round_cycle + 1));
+    if (errors == 0) begin
+      $display("FIGURE words_per_cycle %0.4f", words_per_cycle);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- first path at the window edges
+
+  task automatic run_fp_edges();
+    round_plan plans[$];
+    round_plan plan;
+    setup_run(1, 2);
+
+    // Chain 2 at tap 0
+    plan = clean_plan(2);
+    for (int s = 0; s < 4; s++) begin
+      plan.first_tap[2][s] = 0;
+    end
+    plan.intend(REASON_EDGE);
+    plans.push_back(plan);
+
+    // Chain 3 at the last tap
+    plan = clean_plan(2);
+    for (int s = 0; s < 4; s++) begin
+      plan.first_tap[3][s] = TAPS - 1;
+      plan.extra[3][s].paths.delete();
+    end
+    plan.intend(REASON_EDGE);
+    plans.push_back(plan);
+
+    // Chain 1 without a path under a high floor factor, chain 3 at tap 0
+    plan = new_plan(2);
+    plan.plan_clean(rng.range(24, 90), rng.range(-70, 70), rng.range(-45, 45), 28.0, 0.6, 0, rng);
+    plan.params.nf_factor = 8'hF0;
+    for (int s = 0; s < 4; s++) begin
+      plan.pulse_off[1][s] = 1;
+      plan.first_tap[3][s] = 0;
+    end
+    plan.intend(REASON_EDGE);
+    plans.push_back(plan);
+
+    // Chain 0 at the last tap in segment 2 only
+    plan = clean_plan(2);
+    plan.first_tap[0][2] = TAPS - 1;
+    plan.extra[0][2].paths.delete();
+    plan.intend(REASON_EDGE);
+    plans.push_back(plan);
+
+    // Clean round after them
+    plan = clean_plan(2);
+    plan.intend(REASON_ACCEPT);
+    plans.push_back(plan);
+
+    run_plans(plans, 20000);
+    finish_checks(32'd0, "fp_edges");
+  endtask
+
+  // ---------------------------------------------------------------- first-path spread
+
+  task automatic run_fp_spread();
+    round_plan plans[$];
+    round_plan plan;
+    setup_run(1, 2);
+
+    // Chain 1 one tap later, with a reflection on its FP+1
+    plan = clean_plan(2);
+    for (int s = 0; s < 4; s++) begin
+      int e;
+      e = plan.first_tap[1][s];
+      plan.first_tap[1][s] = e + 1;
+      plan.extra[1][s].add_path(e + 2, plan.amplitude * 0.5, plan.first_turns[1][s] + 0.33);
+    end
+    plan.intend(REASON_ACCEPT);
+    plans.push_back(plan);
+
+    // Chain 1 two taps later
+    plan = clean_plan(2);
+    for (int s = 0; s < 4; s++) begin
+      plan.first_tap[1][s] += 2;
+    end
+    plan.intend(REASON_FP_SPREAD);
+    plans.push_back(plan);
+
+    // Chain 2 one tap later in segment 3
+    plan = clean_plan(2);
+    plan.first_tap[2][3] += 1;
+    plan.intend(REASON_ACCEPT);
+    plans.push_back(plan);
+
+    // Chain 3 two taps later in segment 1
+    plan = clean_plan(2);
+    plan.first_tap[3][1] += 2;
+    plan.intend(REASON_FP_SPREAD);
+    plans.push_back(plan);
+
+    // Chain 0 one tap ahead of the others
+    plan = clean_plan(2);
+    for (int s = 0; s < 4; s++) begin
+      plan.first_tap[0][s] -= 1;
+    end
+    plan.intend(REASON_ACCEPT);
+    plans.push_back(plan);
+
+    run_plans(plans, 20000);
+    finish_checks(32'd0, "fp_spread");
+  endtask
+
+  // ---------------------------------------------------------------- angle mismatches and tolerance limits
+
+  // Largest pair, early and segment differences of a round that passed every check
+  function automatic void spread_of(round_plan plan, output int pair, output int early, output int segment);
+    pair = 0;
+    early = 0;
+    segment = 0;
+    for (int s = 0; s < 4; s++) begin
+      int value;
+      value = angle_distance(plan.trace[s].ang_az_e, plan.trace[s].ang_az2_e);
+      pair = (value > pair) ? value : pair;
+      value = angle_distance(plan.trace[s].ang_el_e, plan.trace[s].ang_el2_e);
+      pair = (value > pair) ? value : pair;
+      value = angle_distance(plan.trace[s].ang_az_early, plan.trace[s].ang_az_e);
+      early = (value > early) ? value : early;
+      value = angle_distance(plan.trace[s].ang_el_early, plan.trace[s].ang_el_e);
+      early = (value > early) ? value : early;
+      if (s > 0) begin
+        value = angle_distance(plan.trace[s].ang_az_e, plan.trace[0].ang_az_e);
+        segment = (value > segment) ? value : segment;
+        value = angle_distance(plan.trace[s].ang_el_e, plan.trace[0].ang_el_e);
+        segment = (value > segment) ? value : segment;
+      end
+    end
+  endfunction
+
+  task automatic run_mismatch();
+    round_plan plans[$];
+    round_plan plan;
+    round_plan base;
+    int pair;
+    int early;
+    int segment;
+    setup_run(1, 2);
+
+    // Chain 3 turned against the geometry
+    plan = clean_plan(2);
+    for (int s = 0; s < 4; s++) begin
+      plan.first_turns[3][s] += 0.2;
+    end
+    plan.intend(REASON_PAIR);
+    plans.push_back(plan);
+
+    // Tap before the strongest turned on chain 0
+    plan = clean_plan(2);
+    plan.set_phases(0, 0.125);
+    plan.early_turns[0][0] = 0.15;
+    plan.intend(REASON_EARLY);
+    plans.push_back(plan);
+
+    // Source moved in segment 2
+    plan = clean_plan(2);
+    plan.azimuth_step[2] += 25;
+    plan.set_phases(2, rng.uniform());
+    plan.intend(REASON_SEGMENT);
+    plans.push_back(plan);
+
+    // Chain 3 turned in segment 3 only
+    plan = clean_plan(2);
+    plan.first_turns[3][3] += 0.2;
+    plan.intend(REASON_PAIR);
+    plans.push_back(plan);
+
+    // One set of samples with small pair, early and segment differences
+    base = clean_plan(2);
+    base.azimuth_step[1] += 1;
+    base.set_phases(1, rng.uniform());
+    for (int s = 0; s < 4; s++) begin
+      base.first_turns[3][s] += 24.0 / 4096.0;
+      base.early_turns[0][s] = 24.0 / 4096.0;
+    end
+    base.build_words(rng);
+    base.params.tol_pair = 16'hFFFF;
+    base.params.tol_early = 16'hFFFF;
+    base.params.tol_seg = 16'hFFFF;
+    base.predict(cal_shadow, geo_shadow);
+    spread_of(base, pair, early, segment);
+    note($sformatf("tolerance rounds: pair %0d early %0d segment %0d", pair, early, segment));
+    if (pair < 1 || early < 1 || segment < 1 || base.verdict[3:0] != REASON_ACCEPT) begin
+      fail($sformatf("bench: tolerance rounds need differences of at least 1, model %s", verdict_text(base.verdict)));
+    end
+
+    // Each tolerance at the difference passes, one below it fails
+    for (int k = 0; k < 4; k++) begin
+      plan = new_plan(2);
+      plan.copy_samples(base);
+      plan.params.tol_pair = 16'(pair);
+      plan.params.tol_early = 16'(early);
+      plan.params.tol_seg = 16'(segment);
+      case (k)
+        0: plan.intend(REASON_ACCEPT);
+        1: begin
+          plan.params.tol_pair = 16'(pair - 1);
+          plan.intend(REASON_PAIR);
+        end
+        2: begin
+          plan.params.tol_early = 16'(early - 1);
+          plan.intend(REASON_EARLY);
+        end
+        default: begin
+          plan.params.tol_seg = 16'(segment - 1);
+          plan.intend(REASON_SEGMENT);
+        end
+      endcase
+      plans.push_back(plan);
+    end
+
+    run_plans(plans, 20000);
+    finish_checks(32'd0, "mismatch");
+  endtask
+
+  // ---------------------------------------------------------------- sign flow: late signs, missed strobe, flush
+
+  // Move the strobes past the arrival of the round-start mark, one core cycle per trial
+  task automatic sweep_missed_strobe();
+    bit mixed_seen;
+    int after_mixed;
+    mixed_seen = 0;
+    after_mixed = 0;
+    for (int trial = 0; trial < 40 && after_mixed < 2; trial++) begin
+      round_plan plan;
+      logic [31:0] events;
+      int skew [4];
+      real lead;
+      string outcome;
+
+      plan = quiet_plan(1);
+      write_round_params(plan.params);
+      plan.params.number = 16'(next_round_number);
+      next_round_number++;
+      plan.build_words(rng);
+      plan.predict(cal_shadow, geo_shadow);
+      plans_by_number[int'(plan.params.number)] = plan;
+      expect_verdict(int'(plan.params.number), '0, EXPECT_LATER);
+
+      // Signs now, strobe of chain 0 about 6 + trial cycles later, the other chains one rx cycle after it
+      @(posedge clk_core);
+      queue_signs(plan, -1);
+      lead = real'(6 + trial) * core_period - 2.0 * rx_period;
+      if (lead > 0.0) begin
+        #(lead);
+      end
+      @(negedge clk_rx);
+      skew = '{0, 1, 1, 1};
+      rx_append(plan, skew);
+
+      // Learn which chains missed the strobe
+      repeat (150) @(posedge clk_core);
+      apb_read(ADDR_EVENT, events);
+      if (events[31:4] != 0) begin
+        fail($sformatf("missed-strobe trial %0d: EVENT 0x%03h shows more than missed strobes", trial, events));
+      end
+      if (events != 0) begin
+        apb_write(ADDR_EVENT, events);
+      end
+      for (int c = 0; c < 4; c++) begin
+        for (int s = 0; s < 4; s++) begin
+          plan.present[s][c] = !events[c];
+        end
+      end
+      plan.repredict(cal_shadow, geo_shadow);
+      expect_verdict(int'(plan.params.number), plan.verdict, plan.issued ? EXPECT_VERDICT : EXPECT_NONE);
+      outcome = $sformatf("missed 0b%04b", events[3:0]);
+      if (events[3:0] == 4'b0001) begin
+        mixed_seen = 1;
+        outcome = {outcome, ", only chain 0 lost the round"};
+      end else if (events[3:0] == 4'b0000 && mixed_seen) begin
+        after_mixed++;
+        if (plan.verdict[3:0] != REASON_ACCEPT) begin
+          fail($sformatf("bench: round %0d after the missed strobe is not a clean round: %s", plan.params.number,
+                         verdict_text(plan.verdict)));
+        end
+      end
+      note($sformatf("missed-strobe trial %0d round %0d: %s", trial, plan.params.number, outcome));
+
+      // Let the round run out, or stop the front end when no chain took it
+      if (events[3:0] == 4'b1111) begin
+        rx_purge();
+        repeat (600) @(posedge clk_core);
+      end else begin
+        wait_rx_idle();
+        if (plan.issued) begin
+          wait_verdict(int'(plan.params.number), 5000);
+        end
+      end
+    end
+    if (!mixed_seen) begin
+      fail("no trial had chain 0 alone miss its strobe");
+    end
+    if (after_mixed < 1) begin
+      fail("no clean round followed the missed strobe");
+    end
+  endtask
+
+  task automatic run_sign_flow();
+    round_plan plan;
+    round_plan victim;
+    round_plan next;
+    int skew [4];
+    logic [31:0] value;
+    setup_run(1, 2);
+
+    // Late signs: chain 3 strobes 120 words late and holds the broadcast, chains 0 to 2 run dry
+    note("late signs");
+    plan = clean_plan(2);
+    for (int s = 0; s < 4; s++) begin
+      for (int c = 0; c < 3; c++) begin
+        plan.present[s][c] = 0;
+      end
+    end
+    plan.intend(REASON_MISSING);
+    issue_round(plan, 1);
+    skew = '{0, 0, 0, 120};
+    launch(plan, skew);
+    wait_verdict(int'(plan.params.number), 30000);
+    wait_rx_idle();
+    event_check(32'h070, "late signs");
+    next = clean_plan(2);
+    next.intend(REASON_ACCEPT);
+    issue_round(next, 1);
+    launch_aligned(next);
+    wait_verdict(int'(next.params.number), 20000);
+
+    // Missed strobe on one chain (review case 1)
+    note("missed strobe sweep");
+    sweep_missed_strobe();
+
+    // FLUSH of a partly received round
+    note("flush of a partly received round");
+    wait_rx_idle();
+    plan = clean_plan(2);
+    write_round_params(plan.params);
+    plan.params.number = 16'(next_round_number);
+    next_round_number++;
+    expect_verdict(int'(plan.params.number), '0, EXPECT_NONE);
+    queue_signs(plan, 3);
+    while (sign_queue.size() > 0) begin
+      @(posedge clk_core);
+    end
+    repeat (10) @(posedge clk_core);
+    reg_write(ADDR_CTRL, 32'd3);
+    apb_expect(ADDR_CTRL, 32'd1, "CTRL after FLUSH");
+    apb_expect(ADDR_ROUND_NEXT, 32'(next_round_number), "ROUND_NEXT after FLUSH");
+    apb_read(ADDR_STATUS, value);
+    if (value[2:0] != 3'b001) begin
+      fail($sformatf("STATUS 0x%08h after FLUSH: expected sts_ready 1 and no full buffer", value));
+    end
+    next = clean_plan(2);
+    next.intend(REASON_ACCEPT);
+    issue_round(next, 1);
+    launch_aligned(next);
+    wait_verdict(int'(next.params.number), 20000);
+
+    // FLUSH in segment 1 with the next round's signs in their buffer
+    note("flush in mid-round");
+    plan = clean_plan(2);
+    plan.trigger_word = 570;
+    for (int s = 1; s < 4; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        plan.present[s][c] = 0;
+      end
+    end
+    plan.intend(REASON_MISSING);
+    issue_round(plan, 1);
+    launch_aligned(plan);
+    victim = clean_plan(2);
+    issue_round(victim, 1);
+    wait_signs_done(victim);
+    expect_verdict(int'(victim.params.number), '0, EXPECT_NONE);
+    wait_trigger(plan);
+    reg_write(ADDR_CTRL, 32'd3);
+    wait_rx_idle();
+    event_check(32'h0F0, "flush in mid-round");
+    next = clean_plan(2);
+    next.intend(REASON_ACCEPT);
+    issue_round(next, 1);
+    launch_aligned(next);
+    wait_verdict(int'(plan.params.number), 20000);
+    wait_verdict(int'(next.params.number), 20000);
+    finish_checks(32'd0, "sign_flow");
+  endtask
+
+  // ---------------------------------------------------------------- register writes between and in rounds
+
+  task automatic run_reg_rounds();
+    int offsets_b [4];
+    round_plan plans[$];
+    round_plan plan;
+    round_plan check;
+    logic [63:0] verdict;
+    int index;
+    setup_run(1, 2);
+    for (int c = 0; c < 4; c++) begin
+      offsets_b[c] = rng.below(4096);
+    end
+    write_calibration(5, chain_offsets);
+    write_calibration(9, offsets_b);
+
+    // Case 2: two back-to-back rounds on different calibration selects
+    plan = new_plan(2);
+    plan.params.cal_sel = 6'd5;
+    plan.plan_clean(rng.range(24, 90), rng.range(-70, 70), rng.range(-45, 45), 24.0, 0.8, 2, rng);
+    plan.intend(REASON_ACCEPT);
+    plans.push_back(plan);
+    plan = new_plan(2);
+    plan.params.cal_sel = 6'd9;
+    for (int c = 0; c < 4; c++) begin
+      plan.offsets[c] = offsets_b[c];
+    end
+    plan.plan_clean(rng.range(24, 90), rng.range(-70, 70), rng.range(-45, 45), 24.0, 0.8, 2, rng);
+    plan.intend(REASON_ACCEPT);
+    plans.push_back(plan);
+
+    // Case 3: a round at the old segment length after its signs are in, then one at the new length
+    for (int k = 0; k < 3; k++) begin
+      plan = new_plan((k == 2) ? 3 : 2);
+      plan.params.cal_sel = 6'd9;
+      for (int c = 0; c < 4; c++) begin
+        plan.offsets[c] = offsets_b[c];
+      end
+      plan.plan_clean(rng.range(24, 90), rng.range(-70, 70), rng.range(-45, 45), 24.0, 0.8, 2, rng);
+      plan.intend(REASON_ACCEPT);
+      plans.push_back(plan);
+    end
+
+    fork
+      begin
+        foreach (plans[i]) begin
+          if (i == 4) begin
+            wait_signs_done(plans[3]);
+            note("SEG_LEN write after the signs of the next round are in");
+          end
+          issue_round(plans[i], 1);
+        end
+      end
+      begin
+        foreach (plans[i]) begin
+          launch_aligned(plans[i]);
+        end
+      end
+    join
+    foreach (plans[i]) begin
+      wait_verdict(int'(plans[i].params.number), 20000);
+    end
+
+    // Each of the first two rounds fails on the other's select, so the select in use matters
+    for (int i = 0; i < 2; i++) begin
+      check = plans[i];
+      check.params.cal_sel = (i == 0) ? 6'd9 : 6'd5;
+      check.repredict(cal_shadow, geo_shadow);
+      if (check.verdict[3:0] == REASON_ACCEPT) begin
+        fail("bench: calibration select rounds accept on either select");
+      end
+      check.params.cal_sel = (i == 0) ? 6'd5 : 6'd9;
+      check.repredict(cal_shadow, geo_shadow);
+    end
+
+    // Geometry and calibration writes while a round is open
+    for (int k = 0; k < 2; k++) begin
+      plan = clean_plan(2);
+      plan.table_write = 1;
+      plan.intend(REASON_TABLE_WRITE);
+      issue_round(plan, 1);
+      launch_aligned(plan);
+      wait_round_open(plan);
+      if (k == 0) begin
+        index = rng.below(256);
+        note($sformatf("geometry write at entry %0d in round %0d", index, plan.params.number));
+        geo_write(index, geo_shadow[index]);
+      end else begin
+        index = 4 * int'(shadow_cal_sel) + rng.below(4);
+        note($sformatf("calibration write at entry %0d in round %0d", index, plan.params.number));
+        cal_write(index, cal_shadow[index]);
+      end
+      wait_verdict(int'(plan.params.number), 20000);
+      wait_rx_idle();
+    end
+
+    // Table writes with no round open change nothing
+    geo_write(7, geo_shadow[7]);
+    cal_write(4 * int'(shadow_cal_sel), cal_shadow[4 * int'(shadow_cal_sel)]);
+    plan = clean_plan(2);
+    plan.intend(REASON_ACCEPT);
+    issue_round(plan, 1);
+    launch_aligned(plan);
+    wait_verdict(int'(plan.params.number), 20000);
+    finish_checks(32'd0, "reg_rounds");
+  endtask
+
+  // ---------------------------------------------------------------- result backpressure
+
+  task automatic run_backpressure();
+    round_plan plans[$];
+    round_plan more[$];
+    logic [31:0] status;
+    int tries;
+    setup_run(1, 2);
+    @(posedge clk_core);
+    #(SKEW);
+    res_ready = 0;
+    for (int i = 0; i < 5; i++) begin
+      round_plan plan;
+      plan = clean_plan(2);
+      plan.intend(REASON_ACCEPT);
+      plans.push_back(plan);
+    end
+
+    // Five verdicts into a queue of four
+    fork
+      begin
+        foreach (plans[i]) begin
+          issue_round(plans[i], 1);
+          if (i == 4) begin
+            expect_verdict(int'(plans[i].params.number), plans[i].verdict, EXPECT_LOG_ONLY);
+          end
+        end
+      end
+      begin
+        foreach (plans[i]) begin
+          launch_aligned(plans[i]);
+        end
+      end
+    join
+    wait_rx_idle();
+    tries = 0;
+    status = '0;
+    while (status[20:12] < 5 && tries < 400) begin
+      apb_read(ADDR_STATUS, status);
+      tries++;
+    end
+    repeat (100) @(posedge clk_core);
+    if (res_valid !== 1'b1 || res_data !== plans[0].verdict) begin
+      fail($sformatf("with res_ready low: res_valid %b res_data 0x%016h, expected the first verdict 0x%016h",
+                     res_valid, res_data, plans[0].verdict));
+    end
+    event_check(32'h100, "fifth verdict into a full queue");
+    log_check(0, "backpressure");
+
+    // Drain the queue
+    @(posedge clk_core);
+    #(SKEW);
+    res_ready = 1;
+    for (int i = 0; i < 4; i++) begin
+      wait_verdict(int'(plans[i].params.number), 100);
+    end
+    repeat (20) @(posedge clk_core);
+
+    // Random backpressure, with log reads while verdicts are written
+    res_random = 1;
+    for (int i = 0; i < 3; i++) begin
+      round_plan plan;
+      plan = clean_plan(2);
+      plan.intend(REASON_ACCEPT);
+      more.push_back(plan);
+    end
+    fork
+      run_plans(more, 20000);
+      begin
+        logic [31:0] value;
+        int entry;
+        while (!got_word.exists(int'(more[2].params.number))) begin
+          entry = rng.below(5);
+          apb_read(ADDR_LOG + 16'(8 * entry), value);
+          if (value !== plans[entry].verdict[31:0]) begin
+            fail($sformatf("LOG[%0d] reads 0x%08h while verdicts are written, expected 0x%08h", entry, value,
+                           plans[entry].verdict[31:0]));
+          end
+        end
+      end
+    join
+    res_random = 0;
+    @(posedge clk_core);
+    #(SKEW);
+    res_ready = 1;
+    finish_checks(32'd0, "backpressure");
+  endtask
+
+  // ---------------------------------------------------------------- APB map
+
+  task automatic run_apb_map();
+    logic [15:0] read_only [$];
+    logic [15:0] unmapped [$];
+    logic [31:0] value;
+    bit error;
+    round_plan plans[$];
+    round_plan plan;
+    repeat (6) @(posedge clk_apb);
+
+    // Reset values
+    apb_expect(ADDR_ID, ID_VALUE, "ID");
+    apb_expect(ADDR_CTRL, 32'd0, "CTRL reset");
+    apb_expect(ADDR_SEG_LEN, RESET_SEG_LEN, "SEG_LEN reset");
+    apb_expect(ADDR_NF_CFG, RESET_NF_CFG, "NF_CFG reset");
+    apb_expect(ADDR_CAL_SEL, 32'd0, "CAL_SEL reset");
+    apb_expect(ADDR_TOL_PAIR, RESET_TOLERANCE, "TOL_PAIR reset");
+    apb_expect(ADDR_TOL_SEG, RESET_TOLERANCE, "TOL_SEG reset");
+    apb_expect(ADDR_TOL_EARLY, RESET_TOLERANCE, "TOL_EARLY reset");
+    apb_expect(ADDR_STATUS, 32'd0, "STATUS reset");
+    apb_expect(ADDR_EVENT, 32'd0, "EVENT reset");
+    apb_expect(ADDR_ROUND_NEXT, 32'd0, "ROUND_NEXT reset");
+    apb_expect(ADDR_LAST_RESULT_LO, 32'd0, "LAST_RESULT_LO reset");
+    apb_expect(ADDR_LAST_RESULT_HI, 32'd0, "LAST_RESULT_HI reset");
+    apb_expect(ADDR_CIR_ROUND, 32'd0, "CIR_ROUND reset");
+
+    // Field widths
+    apb_write(ADDR_CAL_SEL, 32'hFFFF_FFFF);
+    apb_expect(ADDR_CAL_SEL, 32'h0000_003F, "CAL_SEL field");
+    apb_write(ADDR_TOL_PAIR, 32'hFFFF_1234);
+    apb_expect(ADDR_TOL_PAIR, 32'h0000_1234, "TOL_PAIR field");
+    apb_write(ADDR_TOL_SEG, 32'h8000_ABCD);
+    apb_expect(ADDR_TOL_SEG, 32'h0000_ABCD, "TOL_SEG field");
+    apb_write(ADDR_TOL_EARLY, 32'h0001_0042);
+    apb_expect(ADDR_TOL_EARLY, 32'h0000_0042, "TOL_EARLY field");
+    apb_write(ADDR_NF_CFG, 32'hFFA5_5AF3);
+    apb_expect(ADDR_NF_CFG, 32'h00A5_5A03, "NF_CFG fields");
+
+    // Illegal values
+    apb_expect_error(1, ADDR_NF_CFG, 32'h0080_4007, "NF_LOG2 of 7");
+    apb_expect(ADDR_NF_CFG, 32'h00A5_5A03, "NF_CFG after an illegal write");
+    apb_expect_error(1, ADDR_SEG_LEN, 32'd0, "SEG_LEN of 0");
+    apb_expect_error(1, ADDR_SEG_LEN, 32'd65, "SEG_LEN of 65");
+    apb_expect_error(1, ADDR_SEG_LEN, 32'd127, "SEG_LEN of 127");
+    apb_expect(ADDR_SEG_LEN, 32'd64, "SEG_LEN after illegal writes");
+    apb_write(ADDR_SEG_LEN, 32'd1);
+    apb_expect(ADDR_SEG_LEN, 32'd1, "SEG_LEN of 1");
+    apb_write(ADDR_SEG_LEN, 32'd64);
+    apb_expect(ADDR_SEG_LEN, 32'd64, "SEG_LEN of 64");
+
+    // Back to the values the rounds use
+    reg_write(ADDR_CAL_SEL, 32'd0);
+    reg_write(ADDR_TOL_PAIR, RESET_TOLERANCE);
+    reg_write(ADDR_TOL_SEG, RESET_TOLERANCE);
+    reg_write(ADDR_TOL_EARLY, RESET_TOLERANCE);
+    reg_write(ADDR_NF_CFG, RESET_NF_CFG);
+    reg_write(ADDR_SEG_LEN, 32'd2);
+
+    // FLUSH reads 0; ENABLE acts before the write's apb_pready
+    apb_write(ADDR_CTRL, 32'd2);
+    apb_expect(ADDR_CTRL, 32'd0, "CTRL after FLUSH alone");
+    apb_access(1, ADDR_CTRL, 32'd1, value, error);
+    if (error || sts_ready !== 1'b1) begin
+      fail($sformatf("sts_ready %b when the ENABLE write returns apb_pready", sts_ready));
+    end
+    apb_access(1, ADDR_CTRL, 32'd0, value, error);
+    if (error || sts_ready !== 1'b0) begin
+      fail($sformatf("sts_ready %b when the ENABLE clear returns apb_pready", sts_ready));
+    end
+    reg_write(ADDR_CTRL, 32'd1);
+    apb_expect(ADDR_CTRL, 32'd1, "CTRL with ENABLE");
+    apb_expect(ADDR_STATUS, 32'd1, "STATUS enabled and idle");
+
+    // Writes to read-only registers, memories and holes
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_ROUND_NEXT, ADDR_LAST_RESULT_LO, ADDR_LAST_RESULT_HI, ADDR_CIR_ROUND,
+                  ADDR_LOG, 16'h17FC, ADDR_CIR, 16'h5FFC};
+    foreach (read_only[i]) begin
+      apb_expect_error(1, read_only[i], 32'hFFFF_FFFF, "write to a read-only address");
+    end
+    apb_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    apb_expect(ADDR_ROUND_NEXT, 32'd0, "ROUND_NEXT after a write");
+    apb_expect(ADDR_LAST_RESULT_LO, 32'd0, "LAST_RESULT_LO after a write");
+    unmapped = '{16'h0038, 16'h003C, 16'h0100, 16'h03FC, 16'h0C00, 16'h0FFC, 16'h1800, 16'h2000, 16'h3FFC,
+                 16'h6000, 16'h8000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      apb_expect_error(0, unmapped[i], 32'd0, "read of an unmapped address");
+      apb_expect_error(1, unmapped[i], 32'h0000_0005, "write to an unmapped address");
+    end
+    apb_expect_error(1, 16'h0011, 32'd5, "misaligned write");
+    apb_expect_error(1, 16'h0016, 32'd5, "misaligned write");
+    apb_expect_error(0, 16'h0002, 32'd0, "misaligned read");
+    apb_expect_error(0, 16'h0401, 32'd0, "misaligned read");
+    apb_expect_error(0, 16'h1005, 32'd0, "misaligned read");
+    apb_expect_error(0, 16'h4003, 32'd0, "misaligned read");
+    apb_expect(ADDR_CAL_SEL, 32'd0, "CAL_SEL after a misaligned write");
+    apb_expect(ADDR_TOL_PAIR, RESET_TOLERANCE, "TOL_PAIR after a misaligned write");
+
+    // Tables: write every entry, read a sample back
+    write_geometry();
+    for (int i = 0; i < 256; i++) begin
+      cal_write(i, rng.next());
+    end
+    write_calibration(0, chain_offsets);
+    for (int k = 0; k < 48; k++) begin
+      int index;
+      index = rng.below(256);
+      apb_expect(ADDR_GEO + 16'(4 * index), geo_shadow[index], $sformatf("GEO[%0d]", index));
+      index = rng.below(256);
+      apb_expect(ADDR_CAL + 16'(4 * index), cal_shadow[index], $sformatf("CAL[%0d]", index));
+    end
+    apb_expect(ADDR_GEO + 16'h3FC, geo_shadow[255], "GEO[255]");
+    apb_expect(ADDR_CAL + 16'h3FC, cal_shadow[255], "CAL[255]");
+
+    // EVENT is write-one-to-clear: strobes without signs on chains 0 and 2
+    @(negedge clk_rx);
+    for (int c = 0; c < 4; c += 2) begin
+      rx_item_t item;
+      item.data = '0;
+      item.valid = 1;
+      item.start = 1;
+      item.marker = 0;
+      rx_queue[c].push_back(item);
+    end
+    repeat (100) @(posedge clk_core);
+    apb_expect(ADDR_EVENT, 32'h005, "EVENT after strobes without signs");
+    apb_write(ADDR_EVENT, 32'h004);
+    apb_expect(ADDR_EVENT, 32'h001, "EVENT after clearing bit 2");
+    apb_write(ADDR_EVENT, 32'h000);
+    apb_expect(ADDR_EVENT, 32'h001, "EVENT after writing 0");
+    apb_write(ADDR_EVENT, 32'hFFFF_FFFF);
+    apb_expect(ADDR_EVENT, 32'h000, "EVENT after clearing all");
+
+    // A strobe without a round leaves chains 0 and 2 one round out of step until FLUSH
+    reg_write(ADDR_CTRL, 32'd3);
+    plan = clean_plan(2);
+    plan.intend(REASON_ACCEPT);
+    issue_round(plan, 1);
+    launch_aligned(plan);
+    wait_verdict(int'(plan.params.number), 20000);
+    wait_rx_idle();
+
+    // Buffer count and sts_ready with rounds waiting
+    for (int i = 0; i < 3; i++) begin
+      plan = clean_plan(2);
+      plan.intend(REASON_ACCEPT);
+      plans.push_back(plan);
+    end
+    issue_round(plans[0], 1);
+    wait_signs_done(plans[0]);
+    issue_round(plans[1], 1);
+    wait_signs_done(plans[1]);
+    issue_round(plans[2], 0);
+    repeat (20) @(posedge clk_core);
+    apb_read(ADDR_STATUS, value);
+    if (value[2:0] != 3'b100 || sts_ready !== 1'b0) begin
+      fail($sformatf("STATUS 0x%08h, sts_ready %b with two full buffers", value, sts_ready));
+    end
+    apb_expect(ADDR_ROUND_NEXT, 32'd3, "ROUND_NEXT with two rounds in");
+    foreach (plans[i]) begin
+      launch_aligned(plans[i]);
+    end
+    foreach (plans[i]) begin
+      wait_verdict(int'(plans[i].params.number), 20000);
+    end
+    apb_expect(ADDR_ROUND_NEXT, 32'd4, "ROUND_NEXT after four rounds");
+
+    // Log, result registers and CIR of the last round
+    wait_rx_idle();
+    repeat (50) @(posedge clk_core);
+    log_check(0, "apb_map");
+    cir_check(plans[2], 8);
+    for (int tap = 0; tap < TAPS; tap += 9) begin
+      apb_expect(ADDR_CIR + 16'('h800 * 3 + 'h200 * 2 + 4 * tap), plans[2].cir[3][2][tap],
+                 $sformatf("CIR chain 3 segment 2 tap %0d", tap));
+    end
+    finish_checks(32'd0, "apb_map");
+  endtask
+
+  // ---------------------------------------------------------------- resets alone and together
+
+  // A read from the first APB cycle after a reset. While the APB side runs, an error answer must come in the
+  // first access cycle; after an APB reset its own synchronizer may still hold it, so only the end is checked.
+  task automatic first_access(input logic [15:0] address, input logic [31:0] wanted, input string what,
+                              input bit apb_side_up = 1);
+    logic [31:0] value;
+    bit error;
+    apb_access(0, address, 32'd0, value, error, 1);
+    if (apb_last_aborted) begin
+      fail($sformatf("%s: first access after the reset saw rst_apb_n low", what));
+    end else if (error) begin
+      if (apb_side_up && apb_last_cycles != 1) begin
+        fail($sformatf("%s: error answer after %0d access cycles, expected in the first", what, apb_last_cycles));
+      end
+      note($sformatf("%s: first access answered with apb_pslverr", what));
+    end else if (value !== wanted) begin
+      fail($sformatf("%s: first access reads 0x%08h, expected 0x%08h", what, value, wanted));
+    end else begin
+      note($sformatf("%s: first access answered normally after %0d cycles", what, apb_last_cycles));
+    end
+  endtask
+
+  // Read until the bridge answers normally
+  task automatic settled_read(input logic [15:0] address, output logic [31:0] value);
+    bit error;
+    error = 1;
+    for (int tries = 0; tries < 40 && error; tries++) begin
+      apb_access(0, address, 32'd0, value, error);
+    end
+    if (error) begin
+      fail($sformatf("read of 0x%04h still answered with apb_pslverr after the reset", address));
+    end
+  endtask
+
+  // Every register at its reset value
+  task automatic expect_reset_registers(input string what);
+    logic [31:0] value;
+    settled_read(ADDR_CTRL, value);
+    if (value !== 32'd0) begin
+      fail($sformatf("%s: CTRL 0x%08h after a core reset", what, value));
+    end
+    apb_expect(ADDR_SEG_LEN, RESET_SEG_LEN, {what, ", SEG_LEN"});
+    apb_expect(ADDR_NF_CFG, RESET_NF_CFG, {what, ", NF_CFG"});
+    apb_expect(ADDR_CAL_SEL, 32'd0, {what, ", CAL_SEL"});
+    apb_expect(ADDR_TOL_PAIR, RESET_TOLERANCE, {what, ", TOL_PAIR"});
+    apb_expect(ADDR_TOL_SEG, RESET_TOLERANCE, {what, ", TOL_SEG"});
+    apb_expect(ADDR_TOL_EARLY, RESET_TOLERANCE, {what, ", TOL_EARLY"});
+    apb_expect(ADDR_STATUS, 32'd0, {what, ", STATUS"});
+    apb_expect(ADDR_EVENT, 32'd0, {what, ", EVENT"});
+    apb_expect(ADDR_ROUND_NEXT, 32'd0, {what, ", ROUND_NEXT"});
+    apb_expect(ADDR_LAST_RESULT_LO, 32'd0, {what, ", LAST_RESULT_LO"});
+    apb_expect(ADDR_LAST_RESULT_HI, 32'd0, {what, ", LAST_RESULT_HI"});
+    apb_expect(ADDR_CIR_ROUND, 32'd0, {what, ", CIR_ROUND"});
+  endtask
+
+  // Offer a sign word and take a result in the first core cycle after a core reset, released at a falling edge
+  task automatic first_core_cycle_checks(input string what);
+    sts_valid = 1;
+    sts_data = rng.next();
+    res_ready = 1;
+    #(core_period / 2.0 - SKEW);
+    if (sts_ready !== 1'b0) begin
+      fail($sformatf("%s: sts_ready %b in the first core cycle after the reset", what, sts_ready));
+    end
+    if (res_valid !== 1'b0) begin
+      fail($sformatf("%s: res_valid %b in the first core cycle after the reset", what, res_valid));
+    end
+  endtask
+
+  // A clean round at the run's length that must pass. The chains drop what is left of an aborted round at
+  // one sign per cycle, so its strobe waits for a whole round of signs to pass first.
+  task automatic passing_round(input int len, input string what);
+    round_plan plan;
+    plan = (len >= 2) ? clean_plan(len) : quiet_plan(len);
+    plan.intend(REASON_ACCEPT);
+    issue_round(plan, 1);
+    wait_signs_done(plan);
+    repeat (256 * len + 64) @(posedge clk_core);
+    launch_aligned(plan);
+    wait_verdict(int'(plan.params.number), 20000);
+    note($sformatf("%s: round %0d passed", what, plan.params.number));
+  endtask
+
+  task automatic run_reset_alone();
+    realtime reset_time;
+    round_plan r0;
+    round_plan r1;
+    round_plan plan;
+    logic [31:0] value;
+    bit error;
+    setup_run(1, 2);
+    reg_write(ADDR_TOL_PAIR, 32'h0180);
+
+    // APB reset alone during an access, with rounds running
+    note("rst_apb_n alone in mid-traffic");
+    r0 = clean_plan(2);
+    r0.trigger_word = 600;
+    r0.intend(REASON_ACCEPT);
+    r1 = clean_plan(2);
+    r1.intend(REASON_ACCEPT);
+    issue_round(r0, 1);
+    launch_aligned(r0);
+    issue_round(r1, 1);
+    launch_aligned(r1);
+    wait_trigger(r0);
+    fork
+      apb_access(0, ADDR_STATUS, 32'd0, value, error);
+      begin
+        repeat (2) @(posedge clk_apb);
+        #(3.3);
+        pulse_resets(0, 0, 1, RESET_MIN);
+      end
+    join
+    first_access(ADDR_TOL_PAIR, 32'h0180, "rst_apb_n", 0);
+    apb_expect(ADDR_TOL_PAIR, 32'h0180, "TOL_PAIR kept over rst_apb_n");
+    apb_expect(ADDR_CTRL, 32'd1, "CTRL kept over rst_apb_n");
+    wait_verdict(int'(r1.params.number), 20000);
+    wait_rx_idle();
+    event_check(32'd0, "rst_apb_n");
+
+    // Sample reset alone in segment 1, and a strobe in the first rx cycle after it
+    note("rst_rx_n alone in mid-round");
+    plan = clean_plan(2);
+    plan.trigger_word = 600;
+    for (int s = 1; s < 4; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        plan.present[s][c] = 0;
+      end
+    end
+    plan.intend(REASON_MISSING);
+    issue_round(plan, 1);
+    launch_aligned(plan);
+    wait_trigger(plan);
+    #(1.7);
+    rst_rx_n = 0;
+    rx_purge();
+    #(RESET_MIN);
+    rst_rx_n = 1;
+    for (int c = 0; c < 4; c++) begin
+      rx_data[c] = '0;
+      rx_valid[c] = 1;
+      rx_sts_start[c] = 1;
+    end
+    repeat (200) @(posedge clk_core);
+    event_check(32'h0F0, "rst_rx_n: rounds aborted, the strobe in reset not taken");
+    apb_expect(ADDR_TOL_PAIR, 32'h0180, "TOL_PAIR kept over rst_rx_n");
+    apb_expect(ADDR_LAST_RESULT_LO, r1.verdict[31:0], "LAST_RESULT_LO kept over rst_rx_n");
+    passing_round(2, "after rst_rx_n");
+    wait_verdict(int'(plan.params.number), 100);
+
+    // Core reset alone, with a round in segment 1, signs coming in and an APB access in flight
+    note("rst_core_n alone in mid-traffic");
+    plan = clean_plan(2);
+    plan.trigger_word = 600;
+    issue_round(plan, 1);
+    launch_aligned(plan);
+    wait_trigger(plan);
+    r0 = clean_plan(2);
+    sign_bubbles = 1;
+    issue_round(r0, 0);
+    repeat (5) @(posedge clk_core);
+    fork
+      begin
+        apb_access(0, ADDR_STATUS, 32'd0, value, error);
+        note($sformatf("access in flight at rst_core_n: apb_pslverr %b after %0d access cycles", error,
+                       apb_last_cycles));
+      end
+      begin
+        @(posedge clk_apb);
+        #(5.1);
+        rst_core_n = 0;
+        reset_time = $realtime;
+        after_core_reset();
+      end
+    join
+    apb_access(0, ADDR_TOL_PAIR, 32'd0, value, error);
+    if (!error || apb_last_cycles != 1) begin
+      fail($sformatf("access during rst_core_n: apb_pslverr %b after %0d access cycles", error, apb_last_cycles));
+    end
+    while ($realtime < reset_time + 400.0) begin
+      @(negedge clk_core);
+    end
+    sign_bubbles = 0;
+    rst_core_n = 1;
+    fork
+      first_core_cycle_checks("rst_core_n");
+      first_access(ADDR_CTRL, 32'd0, "rst_core_n");
+    join
+    expect_reset_registers("rst_core_n");
+    setup_run(0, 2);
+    passing_round(2, "after rst_core_n");
+
+    // Each reset alone at the minimum length
+    note("rst_core_n alone at the minimum length");
+    wait_rx_idle();
+    #(2.9);
+    pulse_resets(1, 0, 0, RESET_MIN);
+    after_core_reset();
+    first_access(ADDR_CTRL, 32'd0, "rst_core_n at minimum length");
+    expect_reset_registers("rst_core_n at minimum length");
+    setup_run(0, 2);
+    passing_round(2, "after rst_core_n at minimum length");
+
+    note("rst_rx_n alone at the minimum length");
+    wait_rx_idle();
+    #(4.4);
+    pulse_resets(0, 1, 0, RESET_MIN);
+    passing_round(2, "after rst_rx_n at minimum length");
+
+    note("rst_apb_n alone at the minimum length");
+    reg_write(ADDR_TOL_SEG, 32'h0133);
+    #(6.1);
+    pulse_resets(0, 0, 1, RESET_MIN);
+    first_access(ADDR_TOL_SEG, 32'h0133, "rst_apb_n at minimum length", 0);
+    apb_expect(ADDR_TOL_SEG, 32'h0133, "TOL_SEG kept over rst_apb_n");
+    passing_round(2, "after rst_apb_n at minimum length");
+
+    // All three together at the minimum length
+    note("every reset together at the minimum length");
+    wait_rx_idle();
+    #(3.7);
+    pulse_resets(1, 1, 1, RESET_MIN);
+    after_core_reset();
+    first_access(ADDR_CTRL, 32'd0, "every reset", 0);
+    expect_reset_registers("every reset");
+    setup_run(0, 2);
+    passing_round(2, "after every reset");
+    finish_checks(32'd0, "reset_alone");
+  endtask
+
+  // ---------------------------------------------------------------- resets across an APB transfer
+
+  task automatic run_reset_sweep_apb();
+    logic [31:0] value;
+    bit error;
+    bit write_done;
+    bit write_error;
+    repeat (6) @(posedge clk_apb);
+
+    // Core reset at each core cycle of a register write
+    for (int k = 0; k < 24; k++) begin
+      reg_write(ADDR_TOL_PAIR, 32'h1234);
+      write_done = 0;
+      fork
+        begin
+          apb_access(1, ADDR_TOL_PAIR, 32'h0BAD, value, write_error);
+          write_done = 1;
+        end
+        begin
+          @(posedge clk_apb);
+          #(real'(k) * core_period + 1.1);
+          pulse_resets(1, 0, 0, RESET_MIN);
+        end
+      join
+      after_core_reset();
+      first_access(ADDR_TOL_PAIR, RESET_TOLERANCE, $sformatf("core reset at cycle %0d of a write", k));
+      settled_read(ADDR_TOL_PAIR, value);
+      if (value !== RESET_TOLERANCE) begin
+        fail($sformatf("core reset at cycle %0d of a write: TOL_PAIR 0x%08h afterwards", k, value));
+      end
+      reg_write(ADDR_TOL_PAIR, 32'h0055);
+      apb_expect(ADDR_TOL_PAIR, 32'h0055, "write after the core reset");
+      repeat (10) @(posedge clk_apb);
+      apb_expect(ADDR_TOL_PAIR, 32'h0055, "no write replayed after the core reset");
+    end
+
+    // APB reset at each core cycle of a register write
+    for (int k = 0; k < 24; k++) begin
+      reg_write(ADDR_TOL_PAIR, 32'h1234);
+      write_done = 0;
+      write_error = 0;
+      fork
+        begin
+          apb_access(1, ADDR_TOL_PAIR, 32'h0BAD, value, write_error);
+          write_done = !apb_last_aborted;
+        end
+        begin
+          @(posedge clk_apb);
+          #(real'(k) * core_period + 1.1);
+          pulse_resets(0, 0, 1, RESET_MIN);
+        end
+      join
+      apb_access(0, ADDR_TOL_PAIR, 32'd0, value, error, 1);
+      if (!error) begin
+        if (write_done && !write_error && value !== 32'h0BAD) begin
+          fail($sformatf("APB reset at cycle %0d: the completed write is lost, TOL_PAIR 0x%08h", k, value));
+        end
+        if (value !== 32'h0BAD && value !== 32'h1234) begin
+          fail($sformatf("APB reset at cycle %0d of a write: TOL_PAIR 0x%08h", k, value));
+        end
+      end
+      reg_write(ADDR_TOL_PAIR, 32'h0077);
+      apb_expect(ADDR_TOL_PAIR, 32'h0077, "write after the APB reset");
+      repeat (10) @(posedge clk_apb);
+      apb_expect(ADDR_TOL_PAIR, 32'h0077, "no write replayed after the APB reset");
+    end
+
+    // A read across both resets at once
+    for (int k = 0; k < 8; k++) begin
+      fork
+        apb_access(0, ADDR_ID, 32'd0, value, error);
+        begin
+          @(posedge clk_apb);
+          #(real'(3 * k) * core_period + 2.3);
+          pulse_resets(1, 0, 1, RESET_MIN);
+        end
+      join
+      after_core_reset();
+      first_access(ADDR_ID, ID_VALUE, $sformatf("both resets at cycle %0d of a read", 3 * k), 0);
+      settled_read(ADDR_ID, value);
+      if (value !== ID_VALUE) begin
+        fail($sformatf("ID 0x%08h after both resets", value));
+      end
+    end
+    apb_expect(ADDR_STATUS, 32'd0, "STATUS at the end");
+    event_check(32'd0, "reset_sweep_apb");
+  endtask
+
+  // ---------------------------------------------------------------- resets across a sample word
+
+  task automatic run_reset_sweep_fifo();
+    round_plan victim;
+    setup_run(1, 1);
+
+    // Sample reset at each core cycle after a word is taken
+    for (int k = 0; k < 8; k++) begin
+      victim = quiet_plan(1);
+      victim.trigger_word = 60;
+      for (int s = 0; s < 4; s++) begin
+        for (int c = 0; c < 4; c++) begin
+          victim.present[s][c] = 0;
+        end
+      end
+      issue_round(victim, 1);
+      launch_aligned(victim);
+      wait_trigger(victim);
+      #(real'(k) * core_period + core_period * 0.4);
+      rst_rx_n = 0;
+      rx_purge();
+      #(RESET_MIN);
+      rst_rx_n = 1;
+      repeat (100) @(posedge clk_core);
+      event_check(32'h0F0, $sformatf("rx reset at cycle %0d of a word", k));
+      passing_round(1, $sformatf("after the rx reset at cycle %0d", k));
+      wait_rx_idle();
+    end
+
+    // Core reset at each core cycle after a word is taken
+    for (int k = 0; k < 8; k++) begin
+      victim = quiet_plan(1);
+      victim.trigger_word = 60;
+      issue_round(victim, 1);
+      launch_aligned(victim);
+      wait_trigger(victim);
+      #(real'(k) * core_period + core_period * 0.4);
+      pulse_resets(1, 0, 0, RESET_MIN);
+      after_core_reset();
+      expect_reset_registers($sformatf("core reset at cycle %0d of a word", k));
+      setup_run(0, 1);
+      passing_round(1, $sformatf("after the core reset at cycle %0d", k));
+      wait_rx_idle();
+    end
+    finish_checks(32'd0, "reset_sweep_fifo");
+  endtask
+
+  // Each run draws its own numbers from the same seed
+  function automatic int unsigned name_hash(string name);
+    int unsigned hash;
+    hash = 32'd2166136261;
+    for (int i = 0; i < name.len(); i++) begin
+      hash = (hash ^ 32'(name[i])) * 32'd16777619;
+    end
+    return hash;
+  endfunction
+
+  // Stop a run that hangs
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("limit_us=%f", limit_us)) begin
+      limit_us = 3000.0;
+    end
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run still going after %0.0f us", limit_us));
+    $display("BENCH FAIL watchdog");
+    $finish(0);
+  end
+
+  // ---------------------------------------------------------------- main
+
+  bit run_start = 0;
+  bit run_known = 0;
+
+  initial begin
+    // Quiet ports and every reset low from time 0
+    rst_core_n = 0;
+    rst_rx_n = 0;
+    rst_apb_n = 0;
+    sts_valid = 0;
+    sts_data = '0;
+    res_ready = 1;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    rx_valid = '0;
+    rx_sts_start = '0;
+    for (int c = 0; c < 4; c++) begin
+      rx_data[c] = '0;
+      rx_marker_now[c] = 0;
+      rx_words_sent[c] = 0;
+      rx_round_words[c] = 0;
+    end
+    for (int i = 0; i < 256; i++) begin
+      cal_shadow[i] = '0;
+      geo_shadow[i] = '0;
+      cal_known[i] = 0;
+      geo_known[i] = 0;
+    end
+    shadows_to_reset();
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    rng = new(seed ^ name_hash(test_name));
+    for (int c = 0; c < 4; c++) begin
+      chain_offsets[c] = rng.below(4096);
+    end
+    note($sformatf("run %s seed %0d", test_name, seed));
+
+    // Release the power-up reset after the specification's minimum length
+    #(1.0);
+    checks_armed = 1;
+    #(RESET_MIN - 1.0 + 0.37);
+    rst_core_n = 1;
+    rst_rx_n = 1;
+    rst_apb_n = 1;
+
+    run_start = 1;
+  end
+
+  // Close a run with its verdict line
+  task automatic conclude();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+    end
+    $finish(0);
+  endtask
+
+  // One process per run keeps each one's code apart
+  initial begin
+    wait (run_start);
+    #(1.0);
+    if (!run_known) begin
+      fail($sformatf("no run named %s", test_name));
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "workload") begin
+      run_known = 1;
+      run_workload();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "fullrate") begin
+      run_known = 1;
+      run_fullrate();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "fp_edges") begin
+      run_known = 1;
+      run_fp_edges();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "fp_spread") begin
+      run_known = 1;
+      run_fp_spread();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "mismatch") begin
+      run_known = 1;
+      run_mismatch();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "sign_flow") begin
+      run_known = 1;
+      run_sign_flow();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "reg_rounds") begin
+      run_known = 1;
+      run_reg_rounds();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "backpressure") begin
+      run_known = 1;
+      run_backpressure();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "apb_map") begin
+      run_known = 1;
+      run_apb_map();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "reset_alone") begin
+      run_known = 1;
+      run_reset_alone();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "reset_sweep_apb") begin
+      run_known = 1;
+      run_reset_sweep_apb();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "reset_sweep_fifo") begin
+      run_known = 1;
+      run_reset_sweep_fifo();
+      conclude();
+    end
+  end
+
+endmodule

@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# Testbench runs of fpv_top in both simulators
+#
+# Usage: tb/run_bench.sh [verilator|poppy|all] [run name ...]
+# Scratch goes to $BENCH_WORK (default /var/cache/suita-fpv/bench/run).
+
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=${BENCH_WORK:-/var/cache/suita-fpv/bench/run}
+which=${1:-all}
+shift || true
+
+runs=(workload fullrate fp_edges fp_spread mismatch sign_flow reg_rounds backpressure apb_map reset_alone
+      reset_sweep_apb reset_sweep_fifo)
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+sources=(
+  "$root"/model/fpv_model_pkg.sv
+  "$root"/tb/fpv_stim_pkg.sv
+  "$root"/tb/fpv_tb.sv
+  "$root"/rtl/common/*.v
+  "$root"/rtl/chain/*.v
+  "$root"/rtl/top/*.v
+  "$sram"/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+  "$sram"/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+  "$sram"/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+  "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  "$root"/tests/unit/models/sg13g2_slgcp_1.v
+)
+failed=0
+
+# Judge one run's log as sign-off does: BENCH PASS last of the bench's lines, no failure
+judge() {
+  local log=$1
+  local last
+  last=$(grep -E '^(BENCH |\[|FIGURE )' "$log" | tail -1)
+  if grep -q 'BENCH FAIL' "$log" || grep -q '%Error' "$log" || [ "$last" != "BENCH PASS" ]; then
+    echo FAIL
+  else
+    echo PASS
+  fi
+}
+
+report() {
+  local simulator=$1 name=$2 log=$3 seconds=$4
+  local verdict
+  verdict=$(judge "$log")
+  printf '%-10s %-18s %s %6.1f s  %s\n' "$simulator" "$name" "$verdict" "$seconds" \
+    "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+  if [ "$verdict" != PASS ]; then
+    failed=1
+    grep -m 3 'BENCH FAIL\|%Error' "$log" | sed 's/^/    /'
+  fi
+}
+
+# Verilator: build once, run each
+if [ "$which" = all ] || [ "$which" = verilator ]; then
+  mkdir -p "$work/verilator"
+  echo "building the testbench in Verilator"
+  if ! (cd "$work/verilator" && verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL --top-module fpv_tb \
+        -o fpv_tb "${sources[@]}" > build.log 2>&1); then
+    echo "Verilator build failed, see $work/verilator/build.log"
+    exit 1
+  fi
+  for name in "${runs[@]}"; do
+    log=$work/verilator/$name.log
+    start=$(date +%s.%N)
+    (cd "$root" && "$work/verilator/obj_dir/fpv_tb" "+test=$name" +period_ns=7.8125 > "$log" 2>&1)
+    report verilator "$name" "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
+  done
+fi
+
+# The simulator of the team, in four states
+if [ "$which" = all ] || [ "$which" = poppy ]; then
+  mkdir -p "$work/poppy"
+  for name in "${runs[@]}"; do
+    log=$work/poppy/$name.log
+    start=$(date +%s.%N)
+    (cd "$root" && poppy sim --cache "$work/poppy/cache" --build-threads 4 -DFUNCTIONAL --top fpv_tb \
+       "${sources[@]}" "+test=$name" +period_ns=7.8125 > "$log" 2>&1)
+    report poppy "$name" "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
+  done
+fi
+
+if [ $failed -ne 0 ]; then
+  echo "some runs failed"
+  exit 1
+fi
+echo "every run passed"
