@@ -221,6 +221,10 @@ def check_skew(args):
         if "core_clock_skew_ns" not in figures or "core_clock_registers" not in figures:
             check.item(False, f"{report} holds no core_clock_skew_ns or core_clock_registers")
             continue
+        # Skew before the trees are built, or on ideal wires, says nothing of the target
+        if figures.get("clock_tree_built") != "1" or figures.get("parasitics") != "extracted":
+            check.item(False, f"{report} was timed with clock_tree_built {figures.get('clock_tree_built', '?')} "
+                       f"and parasitics {figures.get('parasitics', '?')}, not with built trees and extracted parasitics")
         skew = float(figures["core_clock_skew_ns"])
         registers = int(figures["core_clock_registers"])
         print(f"{corner}: {registers} core registers, latest {figures.get('core_clock_latest_ns', '?')} ns "
