@@ -9,23 +9,23 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$(cd "${BUILD:-$root/build}" && pwd -P)
 level_dir=$build/$level
 
-# Pick the newest of the routed netlist, the routed DEF and the placed DEF
-placed=$level_dir/place.def
-final_netlist=$level_dir/final.v
-final_def=$level_dir/final.def
-if [ -f "$final_netlist" ] && { [ ! -f "$placed" ] || [ "$final_netlist" -nt "$placed" ]; }; then
-  echo "netlist: $level from $final_netlist" >&2
-  echo "$final_netlist"
-  exit 0
-fi
-if [ -f "$final_def" ] && { [ ! -f "$placed" ] || [ "$final_def" -nt "$placed" ]; }; then
-  layout=$final_def
-elif [ -f "$placed" ]; then
-  layout=$placed
-else
-  echo "netlist: $level has neither final.v, final.def nor place.def in $level_dir" >&2
+# Pick the newest netlist or DEF of the flow's stages
+newest=""
+for candidate in final.v final.def eco.def route.def groute.def cts.def place.def; do
+  if [ -f "$level_dir/$candidate" ] && { [ -z "$newest" ] || [ "$level_dir/$candidate" -nt "$newest" ]; }; then
+    newest=$level_dir/$candidate
+  fi
+done
+if [ -z "$newest" ]; then
+  echo "netlist: $level has no final.v and no stage DEF in $level_dir" >&2
   exit 1
 fi
+if [ "${newest##*.}" = v ]; then
+  echo "netlist: $level from $newest" >&2
+  echo "$newest"
+  exit 0
+fi
+layout=$newest
 
 # Write the netlist from the DEF, unless an up-to-date copy exists
 mkdir -p "$out_dir"
