@@ -140,7 +140,8 @@ module fpv_tb;
   initial begin
     clk_rx = 0;
     rx_period = plusarg_period("rx_period_ns", 8.012);
-    if ($test$plusargs("test=fullrate")) begin
+    // Full rate, and a fixed phase to the core clock so that a verdict's arrival can be timed to the cycle
+    if ($test$plusargs("test=fullrate") || $test$plusargs("test=backpressure")) begin
       rx_period = plusarg_period("period_ns", 7.8125);
     end
     #(rx_phase);
@@ -248,14 +249,25 @@ module fpv_tb;
   int apb_last_cycles = 0;
   bit apb_last_aborted = 0;
   int apb_limit = 400;
+  int apb_ticket_next = 0;
+  int apb_ticket_served = 0;
 
   // One APB3 transfer; aborted when rst_apb_n falls during it
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, input bit start_now = 0);
     int cycles;
+    int ticket;
     bit done;
     rdata = '0;
     error = 0;
+
+    // One access at a time from the bench's threads, in the order they asked
+    ticket = apb_ticket_next;
+    apb_ticket_next++;
+    while (apb_ticket_served != ticket) begin
+      @(posedge clk_apb);
+      start_now = 0;
+    end
     apb_last_aborted = 0;
 
     // Setup phase from the next edge, or from now for an access in the cycle that is running
@@ -301,6 +313,7 @@ module fpv_tb;
     #(SKEW);
     apb_psel = 0;
     apb_penable = 0;
+    apb_ticket_served++;
     apb_last_cycles = cycles;
   endtask
 
@@ -1655,6 +1668,80 @@ module fpv_tb;
 
   // ---------------------------------------------------------------- result backpressure
 
+  // Last-pulse mark of a round, the latest over its chains
+  function automatic longint last_mark(round_plan plan);
+    longint mark;
+    mark = 0;
+    for (int c = 0; c < 4; c++) begin
+      if (plan.latency_mark[c] > mark) begin
+        mark = plan.latency_mark[c];
+      end
+    end
+    return mark;
+  endfunction
+
+  // Hold one or two verdicts, then take one in a cycle near the arrival of the next
+  task automatic queue_move_sweep();
+    round_plan first;
+    longint delay;
+    first = quiet_plan(1);
+    first.intend(REASON_ACCEPT);
+    issue_round(first, 1);
+    launch_aligned(first);
+    wait_verdict(int'(first.params.number), 20000);
+    delay = got_first_cycle[int'(first.params.number)] - last_mark(first);
+    for (int trial = 0; trial < 6; trial++) begin
+      round_plan plans[$];
+      int held;
+      int k;
+      held = 1 + trial / 3;
+      k = trial % 3 - 1;
+      @(posedge clk_core);
+      #(SKEW);
+      res_ready = 0;
+      for (int i = 0; i <= held; i++) begin
+        plans.push_back(quiet_plan(1));
+        plans[i].intend(REASON_ACCEPT);
+      end
+      fork
+        begin
+          foreach (plans[i]) begin
+            issue_round(plans[i], 1);
+          end
+        end
+        begin
+          foreach (plans[i]) begin
+            launch_aligned(plans[i]);
+          end
+        end
+        begin
+          longint target;
+          while (!(plans[held].latency_seen[0] && plans[held].latency_seen[1] && plans[held].latency_seen[2] &&
+                   plans[held].latency_seen[3])) begin
+            @(posedge clk_core);
+          end
+          target = last_mark(plans[held]) + delay + longint'(k) - 1;
+          note($sformatf("%0d held, res_ready pulse %0d cycles after the last pulse of round %0d", held,
+                         target + 1 - last_mark(plans[held]), plans[held].params.number));
+          while (core_cycles < target) begin
+            @(posedge clk_core);
+          end
+          #(SKEW);
+          res_ready = 1;
+          @(posedge clk_core);
+          #(SKEW);
+          res_ready = 0;
+        end
+      join
+      repeat (20) @(posedge clk_core);
+      #(SKEW);
+      res_ready = 1;
+      foreach (plans[i]) begin
+        wait_verdict(int'(plans[i].params.number), 1000);
+      end
+    end
+  endtask
+
   task automatic run_backpressure();
     round_plan plans[$];
     round_plan more[$];
@@ -1710,6 +1797,9 @@ module fpv_tb;
       wait_verdict(int'(plans[i].params.number), 100);
     end
     repeat (20) @(posedge clk_core);
+
+    // A verdict that enters the queue in the cycle the queue moves up
+    queue_move_sweep();
 
     // Random backpressure, with log reads while verdicts are written
     res_random = 1;
