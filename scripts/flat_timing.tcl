@@ -108,7 +108,8 @@ set count 0
 set by_level {}
 foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
   set cell [$pin instance]
-  if {[get_property $cell is_macro] || [string match *lgcp* [get_property $cell ref_name]]} {
+  set master [get_property $cell ref_name]
+  if {[get_property $cell is_macro] || [string match RM_IHPSG13_* $master] || [string match *lgcp* $master]} {
     continue
   }
   set vertex [lindex [$pin vertices] 0]
@@ -134,7 +135,11 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
     set early_bound $early_time
   }
   set level [expr {[regexp {^(u_chain\d)/} [get_full_name $pin] -> name] ? $name : "top"}]
-  dict incr by_level $level
+  if {![dict exists $by_level $level]} {
+    dict set by_level $level [list 0 $middle $middle]
+  }
+  lassign [dict get $by_level $level] number low high
+  dict set by_level $level [list [incr number] [expr {min($low, $middle)}] [expr {max($high, $middle)}]]
   incr count
 }
 if {$count == 0} {
@@ -143,7 +148,11 @@ if {$count == 0} {
 } else {
   set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
   set spread [expr {$late_bound - $early_bound}]
-  puts "flat timing: $count core registers ([join [lmap {level number} $by_level {string cat $level " " $number}] {, }])"
+  puts "flat timing: $count core registers"
+  dict for {level figures} $by_level {
+    lassign $figures number low high
+    puts "flat timing: $level, $number registers, core clock from [format %.3f $low] to [format %.3f $high] ns"
+  }
   puts "flat timing: latest core clock [format %.3f [lindex $latest 0]] ns at [lindex $latest 1]"
   puts "flat timing: earliest core clock [format %.3f [lindex $earliest 0]] ns at [lindex $earliest 1]"
   puts "flat timing: core-clock skew [format %.3f $skew] ns, limit $skew_limit ns\
