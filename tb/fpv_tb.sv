@@ -431,6 +431,7 @@ module fpv_tb;
 
   // ---------------------------------------------------------------- rounds
 
+  bit vary_first_path = 0;
   round_plan plans_by_id [int];
   round_plan plans_by_number [int];
   int next_plan_id = 1;
@@ -450,11 +451,16 @@ module fpv_tb;
     return plan;
   endfunction
 
-  // A clean round at segment length len that the checker accepts
+  // A clean round at segment length len that the checker accepts, with first-path settings of its own
   function automatic round_plan clean_plan(int len);
     round_plan plan;
     plan = new_plan(len);
     plan.plan_clean(rng.range(24, 90), rng.range(-70, 70), rng.range(-45, 45), 24.0, 0.8, 2, rng);
+    if (vary_first_path) begin
+      plan.params.nf_log2 = 3'(rng.range(0, 6));
+      plan.params.nf_factor = 8'(rng.range(8'h30, 8'h50));
+      plan.params.peak_fraction = 8'(rng.range(8'h70, 8'hC0));
+    end
     return plan;
   endfunction
 
@@ -1233,6 +1239,8 @@ module fpv_tb;
     round_plan plans[$];
     round_plan plan;
     setup_run(1, 2);
+    sign_bubbles = 1;
+    vary_first_path = 1;
 
     // Chain 1 one tap later, with a reflection on its FP+1
     plan = clean_plan(2);
@@ -1311,6 +1319,8 @@ module fpv_tb;
     int early;
     int segment;
     setup_run(1, 2);
+    rx_idle_valid = 0;
+    vary_first_path = 1;
 
     // Chain 3 turned against the geometry
     plan = clean_plan(2);
@@ -1472,6 +1482,7 @@ module fpv_tb;
   endtask
 
   task automatic run_sign_flow();
+    round_plan completed;
     round_plan plan;
     round_plan victim;
     round_plan next;
@@ -1532,6 +1543,7 @@ module fpv_tb;
 
     // FLUSH in segment 1 with the next round's signs in their buffer
     note("flush in mid-round");
+    completed = next;
     plan = clean_plan(2);
     plan.trigger_word = 570;
     for (int s = 1; s < 4; s++) begin
@@ -1550,6 +1562,8 @@ module fpv_tb;
     reg_write(ADDR_CTRL, 32'd3);
     wait_rx_idle();
     event_check(32'h0F0, "flush in mid-round");
+    note("CIR readback after the flushed round");
+    cir_check(completed, 1);
     next = clean_plan(2);
     next.intend(REASON_ACCEPT);
     issue_round(next, 1);
@@ -1569,6 +1583,7 @@ module fpv_tb;
     logic [63:0] verdict;
     int index;
     setup_run(1, 2);
+    sign_bubbles = 1;
     for (int c = 0; c < 4; c++) begin
       offsets_b[c] = rng.below(4096);
     end
@@ -2156,6 +2171,8 @@ module fpv_tb;
     end
     repeat (200) @(posedge clk_core);
     event_check(32'h0F0, "rst_rx_n: rounds aborted, the strobe in reset not taken");
+    note("CIR readback after the aborted round");
+    cir_check(r1, 1);
     apb_expect(ADDR_TOL_PAIR, 32'h0180, "TOL_PAIR kept over rst_rx_n");
     apb_expect(ADDR_LAST_RESULT_LO, r1.verdict[31:0], "LAST_RESULT_LO kept over rst_rx_n");
     passing_round(2, "after rst_rx_n");

@@ -71,6 +71,15 @@ if [ "$which" = all ] || [ "$which" = verilator ]; then
     (cd "$root" && "$work/verilator/obj_dir/fpv_tb" "+test=$name" +period_ns=7.8125 > "$log" 2>&1)
     report verilator "$name" "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
   done
+
+  # Resets again from a random start state of every register and memory
+  for name in reset_alone reset_sweep_apb; do
+    log=$work/verilator/$name.random.log
+    start=$(date +%s.%N)
+    (cd "$root" && "$work/verilator/obj_dir/fpv_tb" "+test=$name" +period_ns=7.8125 +verilator+rand+reset+2 \
+       +verilator+seed+11 > "$log" 2>&1)
+    report verilator "$name/random" "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
+  done
 fi
 
 # The simulator of the team, in four states
@@ -82,6 +91,16 @@ if [ "$which" = all ] || [ "$which" = poppy ]; then
     (cd "$root" && poppy sim --cache "$work/poppy/cache" --build-threads 4 -DFUNCTIONAL --top fpv_tb \
        "${sources[@]}" "+test=$name" +period_ns=7.8125 > "$log" 2>&1)
     report poppy "$name" "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
+  done
+
+  # Resets again from a random start state of the design
+  for name in reset_alone reset_sweep_apb; do
+    log=$work/poppy/$name.random.log
+    start=$(date +%s.%N)
+    (cd "$root" && poppy sim --cache "$work/poppy/cache" --build-threads 4 -DFUNCTIONAL --top fpv_tb \
+       --two-state=random:11 --two-state-module fpv_top "${sources[@]}" "+test=$name" +period_ns=7.8125 \
+       > "$log" 2>&1)
+    report poppy "$name/random" "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
   done
 fi
 
