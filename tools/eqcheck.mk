@@ -18,42 +18,58 @@ EQ_BOXES_fpv_top := --blackbox fpv_chain
 comma := ,
 eq_quoted = $(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))
 
-.PHONY: eqcheck eqcheck-fpv_chain eqcheck-fpv_top
+.PHONY: eqcheck eqcheck-fpv_chain eqcheck-fpv_top eqcheck-fault
 
 eqcheck: eqcheck-fpv_chain eqcheck-fpv_top
 
+# Prove one level's netlist in a work folder: level, folder, netlist (empty for the last one).
 # Scan is taken off: scan_en and test_mode held low and scan_out left out of both designs. The
 # partition is a black box at the top, compared at its pins. Only exit 0 passes, and an answer
 # that the budget cut short (exit 2) fails like a difference.
+define eq_prove
+set -euo pipefail; \
+mkdir -p $(2); \
+work=$$(cd $(2) && pwd -P); \
+rm -rf $$work/in $$work/report.json $$work/eqcheck.log; \
+mkdir -p $$work/in; \
+for library in $(EQ_LIBS_$(1)); do \
+  [ -f $$library ] || { echo "eqcheck: $(1) has no library $$library"; exit 1; }; \
+done; \
+libraries="$(call eq_quoted,$(foreach library,$(EQ_LIBS_$(1)),$(realpath $(library))))"; \
+netlist=$(or $(3),$$(scripts/level_netlist.sh $(1) $(EQ_WORK)/netlists)); \
+echo "eqcheck: $(1) reference from the RTL"; \
+$(SYNTH) ref --top $(1) $(foreach library,$(EQ_LIBS_$(1)),--lib $(library)) $(EQ_BOXES_$(1)) --remove-port scan_out \
+  -o $$work/in/ref.v --findings $$work/in/ref.findings $(EQ_SOURCES_$(1)) > $$work/ref.log 2>&1 \
+  || { tail -20 $$work/ref.log; exit 1; }; \
+echo "eqcheck: $(1) netlist $$netlist without scan_out"; \
+python3 tools/eqcheck/remove_ports.py --top $(1) --port scan_out $$netlist $$work/in/net.v; \
+hints=""; \
+if [ -d $(BUILD)/$(1)/synth/stages ]; then \
+  cp -r $(BUILD)/$(1)/synth/stages $$work/in/stages; \
+  hints="'in/stages'"; \
+fi; \
+sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$$libraries|" -e "s|@CLOCKS@|$(call eq_quoted,$(EQ_CLOCKS_$(1)))|" \
+  -e "s|@HINTS@|$$hints|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL@|$(EQ_WALL_S)|" \
+  tools/eqcheck/job.yaml > $$work/job.yaml; \
+echo "eqcheck: $(1) proving in $$work, budget $(EQ_WALL_S) s"; \
+start=$$SECONDS; \
+status=0; \
+(cd $$work && $(EQ) --config job.yaml > run.log 2>&1) || status=$$?; \
+grep -h 'Verdict' $$work/run.log | tail -1 | cut -c1-400 || tail -5 $$work/run.log; \
+echo "eqcheck: $(1) exit $$status after $$((SECONDS - start)) s" | tee $$work/result.txt; \
+[ $$status -eq 0 ]
+endef
+
 eqcheck-fpv_chain eqcheck-fpv_top: eqcheck-%: FORCE
-	@set -euo pipefail; \
-	mkdir -p $(EQ_WORK)/$*; \
-	work=$$(cd $(EQ_WORK)/$* && pwd -P); \
-	rm -rf $$work/in $$work/report.json $$work/eqcheck.log; \
-	mkdir -p $$work/in; \
-	for library in $(EQ_LIBS_$*); do \
-	  [ -f $$library ] || { echo "eqcheck: $* has no library $$library"; exit 1; }; \
-	done; \
-	libraries="$(call eq_quoted,$(foreach library,$(EQ_LIBS_$*),$(realpath $(library))))"; \
-	netlist=$(or $(EQ_NETLIST),$$(scripts/level_netlist.sh $* $(EQ_WORK)/netlists)); \
-	echo "eqcheck: $* reference from the RTL"; \
-	$(SYNTH) ref --top $* $(foreach library,$(EQ_LIBS_$*),--lib $(library)) $(EQ_BOXES_$*) --remove-port scan_out \
-	  -o $$work/in/ref.v --findings $$work/in/ref.findings $(EQ_SOURCES_$*) > $$work/ref.log 2>&1 \
-	  || { tail -20 $$work/ref.log; exit 1; }; \
-	echo "eqcheck: $* netlist $$netlist without scan_out"; \
-	python3 tools/eqcheck/remove_ports.py --top $* --port scan_out $$netlist $$work/in/net.v; \
-	hints=""; \
-	if [ -d $(BUILD)/$*/synth/stages ]; then \
-	  cp -r $(BUILD)/$*/synth/stages $$work/in/stages; \
-	  hints="'in/stages'"; \
-	fi; \
-	sed -e "s|@TOP@|$*|" -e "s|@LIBS@|$$libraries|" -e "s|@CLOCKS@|$(call eq_quoted,$(EQ_CLOCKS_$*))|" \
-	  -e "s|@HINTS@|$$hints|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL@|$(EQ_WALL_S)|" \
-	  tools/eqcheck/job.yaml > $$work/job.yaml; \
-	echo "eqcheck: $* proving in $$work, budget $(EQ_WALL_S) s"; \
-	start=$$SECONDS; \
-	status=0; \
-	(cd $$work && $(EQ) --config job.yaml > run.log 2>&1) || status=$$?; \
-	grep -h 'Verdict' $$work/run.log | tail -1 | cut -c1-400 || tail -5 $$work/run.log; \
-	echo "eqcheck: $* exit $$status after $$((SECONDS - start)) s" | tee $$work/result.txt; \
-	[ $$status -eq 0 ]
+	@($(call eq_prove,$*,$(EQ_WORK)/$*,$(EQ_NETLIST)))
+
+# Prove a partition netlist with one NAND gate turned into a NOR gate, which must fail
+eqcheck-fault: FORCE
+	@mkdir -p $(EQ_WORK)/fault
+	@netlist=$$(scripts/level_netlist.sh fpv_chain $(EQ_WORK)/netlists) && \
+	python3 tests/faults/netlist_swap_gate.py --netlist $$netlist --out $(EQ_WORK)/fault/fpv_chain.nor.v
+	@if ($(call eq_prove,fpv_chain,$(EQ_WORK)/fault,$(EQ_WORK)/fault/fpv_chain.nor.v)); then \
+	  echo "eqcheck: the damaged netlist passed"; exit 1; \
+	else \
+	  echo "eqcheck: the damaged netlist failed, as it must"; \
+	fi
