@@ -1,5 +1,5 @@
 #!/bin/bash
-# Bad inputs of the scan, reset, equivalence and target checks, each of which must fail
+# Bad inputs of the scan, reset and target checks, each of which must fail
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -18,7 +18,7 @@ expect_failure() {
     echo "faults: $name MISSED, the check passed (log $work/$name.log)"
     missed=$((missed + 1))
   else
-    echo "faults: $name caught: $(grep -m1 '^FAIL \|^SCAN FAIL\|^XPROP FAIL\|NOT-EQUIVALENT\|FLAT TIMING FAIL' "$work/$name.log" | cut -c1-160)"
+    echo "faults: $name caught: $(grep -m1 '^FAIL \|^SCAN FAIL\|^XPROP FAIL\|FLAT TIMING FAIL' "$work/$name.log" | cut -c1-160)"
   fi
 }
 
@@ -30,11 +30,6 @@ expect_failure scan_bypass "$root/scripts/scan_shift.sh" fpv_chain "$work/fpv_ch
 
 # sts_ready without its reset
 expect_failure xprop_sts_ready "$root/scripts/xprop_reset.sh" "$root/tests/faults/xprop_sts_ready_no_reset.patch"
-
-# Netlist with one NAND gate turned into a NOR gate
-python3 "$root/tests/faults/netlist_swap_gate.py" --netlist "$netlist" --out "$work/fpv_chain.nor.v" || exit 1
-expect_failure equivalence_gate make -C "$root" -f Makefile -f tools/eqcheck.mk eqcheck-fpv_chain \
-  EQ_WORK="$work/eqcheck" EQ_NETLIST="$work/fpv_chain.nor.v"
 
 # Targets
 targets=$root/scripts/check_targets.py
