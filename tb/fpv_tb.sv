@@ -645,6 +645,20 @@ module fpv_tb;
     end
   endfunction
 
+  // A strobe word on every chain after a few idle words; used where no chain may take it
+  function automatic void rx_stray_strobe(int delay);
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k <= delay; k++) begin
+        rx_item_t item;
+        item.data = {rng.next(), 16'(rng.next())};
+        item.valid = 1;
+        item.start = (k == delay);
+        item.marker = 0;
+        rx_queue[c].push_back(item);
+      end
+    end
+  endfunction
+
   // Queue a round's words behind whatever the chains are still receiving
   function automatic void rx_append(round_plan plan, int skew [4]);
     int last_pulse_word;
@@ -2162,6 +2176,7 @@ module fpv_tb;
     #(1.7);
     rst_rx_n = 0;
     rx_purge();
+    rx_stray_strobe(4);
     #(RESET_MIN);
     rst_rx_n = 1;
     for (int c = 0; c < 4; c++) begin
@@ -2201,6 +2216,7 @@ module fpv_tb;
         rst_core_n = 0;
         reset_time = $realtime;
         after_core_reset();
+        rx_stray_strobe(6);
       end
     join
     apb_access(0, ADDR_TOL_PAIR, 32'd0, value, error);
@@ -2221,10 +2237,20 @@ module fpv_tb;
     passing_round(2, "after rst_core_n");
 
     // Each reset alone at the minimum length
-    note("rst_core_n alone at the minimum length");
+    note("rst_core_n alone at the minimum length, with an access from its first APB cycle");
     wait_rx_idle();
     #(2.9);
-    pulse_resets(1, 0, 0, RESET_MIN);
+    fork
+      pulse_resets(1, 0, 0, RESET_MIN);
+      begin
+        #(0.5);
+        apb_access(0, ADDR_CTRL, 32'd0, value, error, 1);
+        if (!error || apb_last_cycles != 1) begin
+          fail($sformatf("access from the start of rst_core_n: apb_pslverr %b after %0d access cycles", error,
+                         apb_last_cycles));
+        end
+      end
+    join
     after_core_reset();
     first_access(ADDR_CTRL, 32'd0, "rst_core_n at minimum length");
     expect_reset_registers("rst_core_n at minimum length");
