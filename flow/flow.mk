@@ -10,6 +10,8 @@ CHAIN_BUILD := $(BUILD)/fpv_chain
 TOP_BUILD := $(BUILD)/fpv_top
 CHAIN_SDC ?= constraints/fpv_chain.func.sdc
 TOP_SDC ?= constraints/fpv_top.func.sdc
+CHAIN_SHIFT_SDC ?= constraints/fpv_chain.shift.sdc
+TOP_SHIFT_SDC ?= constraints/fpv_top.shift.sdc
 CHAIN_VIEWS := $(CHAIN_BUILD)/views
 MODEL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
@@ -18,26 +20,51 @@ REPAIR_CORNERS := slow fast
 PDK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
+# Stream a routed level to GDS: level, LEF files, GDS files of its cells
+PYTHON_EXE ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+CELL_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef
+CHAIN_STREAM_LEFS := $(CELL_LEFS) $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+CHAIN_STREAM_GDS := $(KIT_GDS) $(SRAM_GDS)/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+TOP_STREAM_LEFS := $(CHAIN_STREAM_LEFS) $(PDK_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+  $(PDK_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(CHAIN_VIEWS)/fpv_chain.lef
+TOP_STREAM_GDS := $(CHAIN_STREAM_GDS) $(SRAM_GDS)/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+  $(SRAM_GDS)/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(CHAIN_BUILD)/final.gds
+define stream_gds
+	@echo "layout: $(1) gds"
+	@$(PYTHON_EXE) flow/common/gds.py --def $(BUILD)/$(1)/final.def --top $(1) \
+	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	  $(foreach lef,$(2),--lef $(abspath $(lef))) $(foreach gds,$(3),--gds $(abspath $(gds))) \
+	  --out $(BUILD)/$(1)/final.gds > $(BUILD)/$(1)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/gds.log; echo "layout: $(1) gds failed, see $(BUILD)/$(1)/gds.log"; exit 1; }
+endef
+
 # Run one layout stage: level, stage, log suffix, further environment
 define layout_stage
 	@mkdir -p $(BUILD)/$(1)
 	@echo "layout: $(1) $(2)$(3)"
 	@LEVEL_BUILD=$(BUILD)/$(1) KIT_DIR=$(KIT_DIR) THREADS=$(LAYOUT_THREADS) \
 	  NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=$(if $(filter fpv_chain,$(1)),$(CHAIN_SDC),$(TOP_SDC)) \
+	  SHIFT_SDC=$(if $(filter fpv_chain,$(1)),$(CHAIN_SHIFT_SDC),$(TOP_SHIFT_SDC)) \
 	  PARTITION_BUILD=$(CHAIN_BUILD) $(4) \
 	  $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS)) $(PNR) -exit flow/$(1)/$(2).tcl \
 	  > $(BUILD)/$(1)/$(2)$(3).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/$(2)$(3).log; echo "layout: $(1) $(2)$(3) failed, see $(BUILD)/$(1)/$(2)$(3).log"; exit 1; }
 endef
 
-.PHONY: floorplan grid place cts abstract images
+.PHONY: floorplan grid place cts route final gds abstract images placed_images
 
 floorplan: $(CHAIN_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.odb
 grid: $(CHAIN_BUILD)/grid.odb $(TOP_BUILD)/grid.odb
 place: $(CHAIN_BUILD)/place.odb $(TOP_BUILD)/place.odb
-cts: $(CHAIN_BUILD)/cts.odb
+cts: $(CHAIN_BUILD)/cts.odb $(TOP_BUILD)/cts.odb
+route: $(CHAIN_BUILD)/route.odb $(TOP_BUILD)/route.odb
+final: $(CHAIN_BUILD)/final.odb $(TOP_BUILD)/final.odb
+gds: $(CHAIN_BUILD)/final.gds $(TOP_BUILD)/final.gds
 abstract: $(CHAIN_VIEWS)/fpv_chain.lef $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib)
-images: doc/images/fpv_chain_placed.png doc/images/fpv_top_placed.png
+placed_images: doc/images/fpv_chain_placed.png doc/images/fpv_top_placed.png
 
 # Chain partition
 $(CHAIN_BUILD)/floorplan.odb: flow/fpv_chain/floorplan.tcl flow/fpv_chain/settings.tcl flow/common/scan.tcl $(FLOW_COMMON) \
@@ -53,11 +80,23 @@ $(CHAIN_BUILD)/place.odb: $(CHAIN_BUILD)/grid.odb flow/fpv_chain/place.tcl flow/
 $(CHAIN_BUILD)/cts.odb: $(CHAIN_BUILD)/place.odb flow/fpv_chain/cts.tcl flow/common/clock.tcl $(CHAIN_SDC)
 	$(call layout_stage,fpv_chain,cts,,CORNERS="$(REPAIR_CORNERS)")
 
-$(CHAIN_VIEWS)/fpv_chain.lef: $(CHAIN_BUILD)/place.odb flow/fpv_chain/abstract.tcl
+$(CHAIN_BUILD)/route.odb: $(CHAIN_BUILD)/cts.odb flow/fpv_chain/route.tcl flow/common/route.tcl
+	$(call layout_stage,fpv_chain,route,,CORNERS="$(REPAIR_CORNERS)")
+
+$(CHAIN_BUILD)/eco.odb: $(CHAIN_BUILD)/route.odb flow/fpv_chain/eco.tcl
+	$(call layout_stage,fpv_chain,eco,,CORNERS="$(REPAIR_CORNERS)")
+
+$(CHAIN_BUILD)/final.odb: $(CHAIN_BUILD)/eco.odb flow/fpv_chain/final.tcl
+	$(call layout_stage,fpv_chain,final,,CORNERS="$(REPAIR_CORNERS)")
+
+$(CHAIN_BUILD)/final.gds: $(CHAIN_BUILD)/final.odb flow/common/gds.py
+	$(call stream_gds,fpv_chain,$(CHAIN_STREAM_LEFS),$(CHAIN_STREAM_GDS))
+
+$(CHAIN_VIEWS)/fpv_chain.lef: $(CHAIN_BUILD)/final.odb flow/fpv_chain/abstract.tcl
 	$(call layout_stage,fpv_chain,abstract)
 
 # One corner a session, so that no view takes another corner's delays
-$(CHAIN_VIEWS)/fpv_chain_%.lib: $(CHAIN_BUILD)/place.odb flow/fpv_chain/timing_model.tcl $(CHAIN_SDC)
+$(CHAIN_VIEWS)/fpv_chain_%.lib: $(CHAIN_BUILD)/final.odb flow/fpv_chain/timing_model.tcl $(CHAIN_SDC)
 	$(call layout_stage,fpv_chain,timing_model,_$*,CORNER=$(firstword $(subst _, ,$*)))
 
 # Top level
@@ -71,19 +110,32 @@ $(TOP_BUILD)/grid.odb: $(TOP_BUILD)/floorplan.odb flow/fpv_top/grid.tcl
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/grid.odb flow/fpv_top/place.tcl flow/common/scan.tcl flow/common/report.tcl
 	$(call layout_stage,fpv_top,place)
 
-# Pictures of the placed levels, drawn from the DEF and reduced to a small palette
-IMAGE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-  $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-  $(PDK_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PDK_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/fpv_top/cts.tcl flow/common/clock.tcl $(TOP_SDC) \
+    $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib)
+	$(call layout_stage,fpv_top,cts,,CORNERS="$(REPAIR_CORNERS)")
+
+# Pictures of the placed and routed levels, drawn from the DEF and reduced to a small palette
+IMAGE_LEFS := $(TOP_STREAM_LEFS)
+images: doc/images/fpv_chain_routed.png doc/images/fpv_top_routed.png
+
+# Draw one picture: level, stage file, stage kind, width
+define layout_image
+	@mkdir -p doc/images
+	@echo "layout: $(1) $(2) picture"
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(BUILD)/$(1)/$(2).def IMAGE_STAGE=$(3) \
+	  IMAGE_FILE=$(BUILD)/$(1)/$(2).png IMAGE_WIDTH=$(4) $(OPENROAD) -exit flow/common/image.tcl > $(BUILD)/$(1)/image.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)/image.log; exit 1; }
+	@$(IMAGE_CONVERT) $(BUILD)/$(1)/$(2).png -colors 16 PNG8:$@
+endef
 
 doc/images/fpv_chain_placed.png: $(CHAIN_BUILD)/place.odb flow/common/image.tcl
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(CHAIN_BUILD)/place.def \
-	  IMAGE_FILE=$(CHAIN_BUILD)/place.png IMAGE_WIDTH=900 $(OPENROAD) -exit flow/common/image.tcl > $(CHAIN_BUILD)/image.log 2>&1
-	$(IMAGE_CONVERT) $(CHAIN_BUILD)/place.png -colors 16 PNG8:$@
+	$(call layout_image,fpv_chain,place,placed,900)
 
 doc/images/fpv_top_placed.png: $(TOP_BUILD)/place.odb flow/common/image.tcl
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS) $(CHAIN_VIEWS)/fpv_chain.lef" IMAGE_DEF=$(TOP_BUILD)/place.def \
-	  IMAGE_FILE=$(TOP_BUILD)/place.png IMAGE_WIDTH=2400 $(OPENROAD) -exit flow/common/image.tcl > $(TOP_BUILD)/image.log 2>&1
-	$(IMAGE_CONVERT) $(TOP_BUILD)/place.png -colors 16 PNG8:$@
+	$(call layout_image,fpv_top,place,placed,2400)
+
+doc/images/fpv_chain_routed.png: $(CHAIN_BUILD)/final.odb flow/common/image.tcl
+	$(call layout_image,fpv_chain,final,routed,900)
+
+doc/images/fpv_top_routed.png: $(TOP_BUILD)/final.odb flow/common/image.tcl
+	$(call layout_image,fpv_top,final,routed,2400)

@@ -87,4 +87,7 @@ die height, 914 + 20 + 280                           1,214 um
 die area                                             6.632 mm2, 4.50:1
 ==================================================== ===================
 
-Run ``outline-1337`` placed it at 57.84%. The utilization after routing is not yet measured.
+Run ``outline-1337`` placed it at 57.84%. After routing (run ``chain-route-b``, ``chain-route.rst``)
+the cells fill 59.94% of the core less the banks::
+
+    final: 33863 cells, 2 macros, utilization 59.94%, hold cells 0.45% of cell area

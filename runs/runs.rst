@@ -17,7 +17,9 @@ top-plan-280      fpv_top global route      -0.080  -0.741  -0.515    3.1%      
 top-west-215      fpv_top global route      0.284   0.000   -0.252    4.3%      -     6.972
 top-west-280      fpv_top global route      -0.603  -0.603  -0.469    0.0%      -     7.336
 top-1337          fpv_top global route      0.431   0.000   -0.465    0.0%      -     6.632
+chain-route-a     fpv_chain routed, GDS     0.812   0.000   0.015     0.0%      0     1.222
+chain-route-b     fpv_chain routed, GDS     0.247   0.000   0.052     0.0%      0     1.222
 ================= ========================= ======= ======= ========= ========= ===== =======
 
 Records: ``outline.rst`` (outline runs), ``top-routability.rst`` (top runs, placed slack before
-the clock tree).
+the clock tree), ``chain-route.rst`` (partition routing, extracted slack).

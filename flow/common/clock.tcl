@@ -170,3 +170,126 @@ proc report_macro_clocks {detached} {
     puts [format "clock: %s/%s at %.3f ns, %.3f ns ahead of its capture registers" $name $pin $arrival [expr {$mean - $arrival}]]
   }
 }
+
+# Early and late rising arrival at a pin for one clock, at one corner of the session
+proc corner_arrival {pin clock corner} {
+  set scene {}
+  if {[llength $::corners] > 1} {
+    set scene [list -scene $corner]
+  }
+  sta::with_output_to_variable report [list report_arrival {*}$scene -digits 6 $pin]
+  if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report -> early late] && [string is double -strict $early]} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+# Early and late arrivals at the clock pins of the registers of one clock, memories and blocks left out
+proc register_clock_arrivals {clock corner} {
+  set early {}
+  set late {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [corner_arrival $pin $clock $corner]
+    if {[llength $arrival]} {
+      lappend early [lindex $arrival 0]
+      lappend late [lindex $arrival 1]
+    }
+  }
+  return [list $early $late]
+}
+
+# Spread of a clock at one corner over the registers of the top and of its partitions, each
+# partition's from its pin arrival and the latency file written with its timing view
+proc report_block_clock {clock corner master latency_file} {
+  lassign [register_clock_arrivals $clock $corner] early late
+  set low 1e9
+  set high -1e9
+  if {[llength $early]} {
+    set low [tcl::mathfunc::min {*}$early]
+    set high [tcl::mathfunc::max {*}$late]
+    puts [format "clock: %s at %s, %d top registers from %.3f to %.3f ns" $clock $corner [llength $early] $low $high]
+  }
+  set inside {}
+  set latency [open $latency_file]
+  foreach line [split [read $latency] "\n"] {
+    if {[llength $line] == 3} {
+      dict set inside [lindex $line 0] [lrange $line 1 2]
+    }
+  }
+  close $latency
+  lassign [dict get $inside $clock] inside_early inside_late
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set arrival [corner_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $clock $corner]
+      if {![llength $arrival]} {
+        continue
+      }
+      set first [expr {[lindex $arrival 0] + $inside_early}]
+      set last [expr {[lindex $arrival 1] + $inside_late}]
+      puts [format "clock: %s at %s, registers of %s from %.3f to %.3f ns" $clock $corner [$inst getName] $first $last]
+      set low [expr {min($low, $first)}]
+      set high [expr {max($high, $last)}]
+    }
+  }
+  puts [format "clock: %s at %s spreads over %.3f ns in the block" $clock $corner [expr {$high - $low}]]
+  return [expr {$high - $low}]
+}
+
+# Add a placed clock buffer driven by a net, and return the net that it drives
+proc add_clock_buffer {input x y master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
+# Build a balanced tree along a line of sinks ({x iterm} each, sorted by x) from a buffer at x.
+# Each half of the sinks is reached through a repeater halfway to its own centre, so every sink
+# sits at the same wire length and buffer count from the root when the sinks are evenly spaced.
+proc line_tree {input x sinks y master name} {
+  set output [add_clock_buffer $input $x $y $master $name]
+  if {[llength $sinks] <= 2} {
+    foreach sink $sinks {
+      set iterm [lindex $sink 1]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    return
+  }
+  set half [expr {[llength $sinks] / 2}]
+  set index 0
+  foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+    set centre [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2.0}]
+    set repeated [add_clock_buffer $output [expr {($x + $centre) / 2.0}] $y $master ${name}_${index}_repeater]
+    line_tree $repeated $centre $part $y $master ${name}_$index
+    incr index
+  }
+}
+
+# Clock pins of a port's net on the partitions, with their x in microns, sorted west to east
+proc partition_clock_sinks {port master} {
+  set sinks {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $master} {
+      set box [$iterm getBBox]
+      lappend sinks [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $iterm]
+    }
+  }
+  return [lsort -real -index 0 $sinks]
+}

@@ -201,3 +201,12 @@ proc fence_added_cells {} {
   }
   puts "fenced $count added cells"
 }
+
+# Remove the placement blockages that only cap density
+proc remove_partial_blockages {} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}

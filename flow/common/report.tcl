@@ -1,6 +1,7 @@
 # Stage figures
 
-# Write utilization, cell counts, hold-cell share and slack at each corner of the session
+# Write utilization, cell counts, hold-cell share and slack at each scene of the session. Hold
+# cells are the delay cells and the buffers that hold repair names hold*.
 proc report_stage {name {parasitics placement}} {
   set block [ord::get_db_block]
   set cell_area 0.0
@@ -17,7 +18,7 @@ proc report_stage {name {parasitics placement}} {
     } elseif {![$master isFiller]} {
       set cell_area [expr {$cell_area + $area}]
       incr cells
-      if {[string match sg13g2_dlygate* [$master getName]]} {
+      if {[string match sg13g2_dlygate* [$master getName]] || [string match hold* [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
       }
     }
@@ -26,7 +27,9 @@ proc report_stage {name {parasitics placement}} {
   set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
   set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 
-  estimate_parasitics -$parasitics
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
 
   set out [open $::build_dir/$name.metrics w]
   puts $out "cells $cells"
@@ -39,9 +42,9 @@ proc report_stage {name {parasitics placement}} {
   puts $out "parasitics $parasitics"
   set line "$name: $cells cells, $macros macros, utilization [format %.2f $utilization]%,\
     hold cells [format %.2f [expr {100.0 * $hold_area / $cell_area}]]% of cell area"
-  foreach corner $::corners {
+  foreach corner $::scenes {
     set scene {}
-    if {[llength $::corners] > 1} {
+    if {[llength $::scenes] > 1} {
       set scene [list -corner $corner]
     }
     set wns [worst_slack -max {*}$scene]

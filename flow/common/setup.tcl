@@ -79,6 +79,66 @@ proc read_partition {build master} {
   }
 }
 
+# Libraries read for one corner: cells, memories and partition views
+proc corner_libraries {corner} {
+  set names {}
+  set marks [list [dict get $::cell_corners $corner] [dict get $::memory_corners $corner]]
+  foreach library [get_libs *] {
+    foreach mark $marks {
+      if {[string match *$mark* [file tail [get_property $library filename]]]} {
+        lappend names [get_name $library]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Sessions that repair timing at several corners also time scan shift: the functional constraints
+# keep the corners' own scenes, and the shift constraints get a scene of their own at each corner
+set scenes $corners
+set modes {}
+if {[llength $corners] > 1 && [info exists ::env(SHIFT_SDC)]} {
+  set modes [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+}
+
+# Read the constraints of every mode, and propagate the clocks once the trees are built
+proc read_constraints {} {
+  set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  if {![llength $::modes]} {
+    read_sdc $::env(SDC)
+    if {$built} {
+      set_propagated_clock [all_clocks]
+    }
+    return
+  }
+  foreach {mode file} $::modes {
+    read_sdc -mode $mode $file
+  }
+
+  # The Liberty of the scan flops checks hold at D whatever SCE is, so in shift the functional
+  # inputs would be padded at their ports for captures that never happen, at the cost of their
+  # functional setup. Repairs leave those checks out; sign-off reads the constraints as written.
+  set_mode shift
+  set_false_path -hold -from [all_inputs] \
+    -to [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == D"]
+  if {$::scenes eq $::corners} {
+    foreach {mode file} [lrange $::modes 2 end] {
+      foreach corner $::corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+        lappend ::scenes ${mode}_$corner
+      }
+    }
+  }
+  foreach {mode file} $::modes {
+    set_mode $mode
+    if {$built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode [lindex $::modes 0]
+}
+
 # Save a stage as database and DEF
 proc save_stage {name} {
   write_db $::build_dir/$name.odb

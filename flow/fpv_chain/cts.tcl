@@ -4,11 +4,12 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/fpv_chain/settings.tcl
 source $flow_dir/common/floorplan.tcl
 source $flow_dir/common/clock.tcl
+source $flow_dir/common/route.tcl
 source $flow_dir/common/report.tcl
 
 read_memories $bank_master
 read_db $build_dir/place.odb
-read_sdc $::env(SDC)
+read_constraints
 source $platform_dir/setRC.tcl
 
 # Take the banks off clk_core, so that the tree does not balance them with the registers
@@ -27,16 +28,15 @@ report_macro_clocks $bank_clocks
 
 # Count the port budgets from the tree's mean arrival
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_constraints
 
 # Repair setup at both corners, then hold with the delay cell and buffers
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use [get_lib_cells */$hold_cell]
+allow_hold_cell $hold_cell
 repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells */$hold_cell]
+bar_hold_cell $hold_cell
 detailed_placement
 check_placement
 

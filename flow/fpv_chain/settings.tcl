@@ -20,7 +20,7 @@ set south_pins {rx_data* rx_valid rx_sts_start clk_rx rst_rx_n}
 set pin_margin 20.0
 
 # Routing
-set signal_layers Metal2-Metal5
+set signal_layers Metal1-Metal5
 set top_signal_layer Metal5
 
 # Grid
@@ -42,6 +42,7 @@ set scan_band 40.0
 set scan_enable_fanout 8
 
 # Placement
+set port_buffer sg13g2_buf_4
 set place_density 0.66
 
 # Clock tree
@@ -52,5 +53,12 @@ set macro_tap_radius 800.0
 
 # Timing repair
 set setup_margin 0.05
-set hold_margin 0.05
+set hold_margin 0.1
 set hold_cell sg13g2_dlygate4sd2_1
+
+# Global and detailed routing. The adjustments keep Metal2 free for pin access, which speeds up
+# detailed routing.
+set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_slack_floor -0.1

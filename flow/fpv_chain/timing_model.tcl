@@ -2,9 +2,14 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/fpv_chain/settings.tcl
+source $flow_dir/common/clock.tcl
 
+set stage final
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+}
 read_memories $bank_master
-read_db $build_dir/place.odb
+read_db $build_dir/$stage.odb
 
 # Drop the driving cells, which the model would count into every arc
 set constraints [open $::env(SDC)]
@@ -19,8 +24,24 @@ foreach line [split $text "\n"] {
   }
 }
 close $out
-read_sdc $model_sdc
-source $platform_dir/setRC.tcl
 
-estimate_parasitics -placement
+# Time the built trees, so that the model carries the partition's clock insertion delay
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+if {[file exists $build_dir/$stage.$corner.spef]} {
+  read_spef $build_dir/$stage.$corner.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Record the spread of register clock arrivals behind each clock pin, for the top's skew report
+set out [open $build_dir/views/${design}_$cell_corner.latency w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set arrivals [register_clock_arrivals $name $corner]
+  puts $out "$name [format %.4f [tcl::mathfunc::min {*}[lindex $arrivals 0]]] [format %.4f [tcl::mathfunc::max {*}[lindex $arrivals 1]]]"
+}
+close $out
 write_timing_model -library_name ${design}_$cell_corner $build_dir/views/${design}_$cell_corner.lib

@@ -80,7 +80,7 @@ create_blockage -region [list $core_x0 $core_y0 $core_x1 $margin_y1] -max_densit
 # Cut the rows under blocks and their own halos, and drop the pieces in channels and margins, which stay plain
 cut_rows -row_min_width $row_min_width
 
-# Put sample pins under their partition, clk_rx at the south centre
+# Put sample pins under their partition
 set index 0
 foreach partition $partitions {
   set inst [$block findInst $partition]
@@ -95,8 +95,15 @@ foreach partition $partitions {
     -region bottom:[tcl::mathfunc::min {*}$xs]-[tcl::mathfunc::max {*}$xs]
   incr index
 }
-set centre [expr {$die_width / 2.0}]
-set_io_pin_constraint -pin_names [ports_matching {clk_rx}] -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]
+
+# Put clk_rx midway between the partitions' clk_rx pins, where the margin tree's root balances them
+set xs {}
+foreach partition $partitions {
+  set box [[[$block findInst $partition] findITerm clk_rx] getBBox]
+  lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set receive_x [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+set_io_pin_constraint -pin_names [ports_matching {clk_rx}] -region bottom:[expr {$receive_x - 5}]-[expr {$receive_x + 5}]
 
 # Bring the core clock down the gap at the strip's centre, and the sign intake and the resets
 # that reach every partition down the gap between the sign buffers

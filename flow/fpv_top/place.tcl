@@ -21,8 +21,16 @@ stitch_scan_chains $scan_chains $scan_chain_limit $scan_band $build_dir/scan_cha
 buffer_scan_enable scan_en $scan_enable_fanout $scan_band
 set_dont_touch [get_cells {scan_enable_buffer_* scan_out_buffer_*}]
 
+# Buffer the signal ports; test_mode is held by case analysis, which buffer_ports passes over
+buffer_ports
+insert_buffer -buffer_cell $port_buffer -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
+
 # Place again for timing at the real clock
 global_placement -timing_driven -skip_initial_place -density $place_density
+
+# Free the south margin for legalizing: placement kept it nearly empty, and the port buffers
+# and the clk_rx tree go there
+remove_partial_blockages
 
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement

@@ -69,4 +69,19 @@ set scan_band 40.0
 set scan_enable_fanout 8
 
 # Placement
+set port_buffer sg13g2_buf_4
 set place_density 0.6
+
+# Clock tree
+set clock_fanout 8
+set clock_max_skew 0.15
+set macro_clock_lead 0.5
+set macro_tap_radius 800.0
+set block_clock_spread 0.8
+set margin_tree_buffer sg13g2_buf_16
+set margin_tree_y 7.56
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.1
+set hold_cell sg13g2_dlygate4sd2_1

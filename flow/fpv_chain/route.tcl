@@ -1,0 +1,50 @@
+# Chain partition routing
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/fpv_chain/settings.tcl
+source $flow_dir/common/floorplan.tcl
+source $flow_dir/common/route.tcl
+source $flow_dir/common/report.tcl
+
+read_memories $bank_master
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints
+source $platform_dir/setRC.tcl
+
+# Route globally, and stop on overflow, which detailed routing would not close
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build_dir/congestion.rpt -verbose
+
+# Put diodes on the inputs of long nets
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+global_connect
+check_placement
+
+# Repair timing on the global routes at both corners, hold with the delay cell and buffers
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+allow_hold_cell $hold_cell
+repair_timing -hold -hold_margin $hold_margin
+bar_hold_cell $hold_cell
+global_connect
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion.rpt -verbose
+report_stage groute global_routing
+save_stage groute
+require_slack $route_slack_floor
+
+# Route in detail, fill the rows and join the new cells to the supplies
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+filler_placement [fill_cells $kit_dir/fill_cells.txt]
+global_connect
+check_placement
+check_antennas -report_file $build_dir/route_antenna.rpt
+
+save_stage route

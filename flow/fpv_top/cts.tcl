@@ -1,0 +1,69 @@
+# Top level clock trees
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/fpv_top/settings.tcl
+source $flow_dir/common/floorplan.tcl
+source $flow_dir/common/clock.tcl
+source $flow_dir/common/route.tcl
+source $flow_dir/common/report.tcl
+
+set macro_masters [lsort -unique [lmap entry $macro_row {lindex $entry 0}]]
+read_memories $macro_masters
+read_partition $::env(PARTITION_BUILD) $partition_master
+read_db $build_dir/place.odb
+read_constraints
+source $platform_dir/setRC.tcl
+
+# Take the memories off clk_core, so that the tree does not balance them with the registers
+set macro_clocks [detach_macro_clocks $macro_masters A_CLK]
+
+# Build the clk_rx tree in the south margin from the port, which lies midway between the
+# partitions' clk_rx pins, so that the four branches match in length and buffers
+set receive_sinks [partition_clock_sinks clk_rx $partition_master]
+set receive_port [[ord::get_db_block] findBTerm clk_rx]
+set port_box [$receive_port getBBox]
+line_tree [$receive_port getNet] [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] $receive_sinks \
+  $margin_tree_y $margin_tree_buffer clk_rx_tree
+set_dont_touch [get_cells clk_rx_tree*]
+
+# Build the clk_core and clk_apb trees of buffers from drive 2 up. The partitions' clock pins are
+# sinks whose insertion delay comes from their timing views, so the top's registers are balanced
+# against the partitions'.
+clock_tree_synthesis -clk_nets {clk_core clk_apb} -buf_list [clock_buffers $kit_dir/clock_cells.txt] \
+  -sink_clustering_size $clock_fanout -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock the memories from a tap ahead of their read registers
+hang_macro_clocks $macro_clocks $macro_clock_lead $macro_tap_radius [expr {$clock_fanout - 1}]
+estimate_parasitics -placement
+report_macro_clocks $macro_clocks
+
+# Count the port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints
+
+# Repair setup at both corners, then hold with the delay cell and buffers
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+allow_hold_cell $hold_cell
+repair_timing -hold -hold_margin $hold_margin
+bar_hold_cell $hold_cell
+fence_added_cells
+detailed_placement
+check_placement
+
+report_clock_skew
+report_macro_clocks $macro_clocks
+foreach corner $corners {
+  set latency_file $::env(PARTITION_BUILD)/views/${partition_master}_[dict get $cell_corners $corner].latency
+  foreach clock {clk_core clk_rx} {
+    set spread [report_block_clock $clock $corner $partition_master $latency_file]
+    if {$spread > $block_clock_spread} {
+      puts "clock: $clock at $corner spreads over more than the $block_clock_spread ns allowed"
+    }
+  }
+}
+report_stage cts
+save_stage cts
