@@ -1,6 +1,9 @@
 // Suita-FPV reference model
 
 package fpv_model_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
 
   // Window taps per chain, as built
   parameter int TAPS = 104;
@@ -216,16 +219,16 @@ package fpv_model_pkg;
       if (y >= 0) begin
         x_next = x + (y >>> i);
         y_next = y - (x >>> i);
-        z = (z + ATAN_TABLE[i]) & 16'hFFFF;
+        z = (z + ATAN_TABLE[i]) & 32'hFFFF;
       end else begin
         x_next = x - (y >>> i);
         y_next = y + (x >>> i);
-        z = (z - ATAN_TABLE[i]) & 16'hFFFF;
+        z = (z - ATAN_TABLE[i]) & 32'hFFFF;
       end
       x = x_next;
       y = y_next;
     end
-    z = (z + 8) & 16'hFFFF;
+    z = (z + 8) & 32'hFFFF;
     return 12'(z >> 4);
   endfunction
 

@@ -1,6 +1,9 @@
 // Reference model check on hand-worked cases
 
 module fpv_model_check;
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import fpv_model_pkg::*;
 
   int errors = 0;
@@ -54,7 +57,7 @@ module fpv_model_check;
     signs[0] = 32'h0000_0001;
 
     put_chip(words, 5, 0, 10);
-    put_chip(words, 631, 1, -32);
+    put_chip(words, 8 * 63 + TAPS - 1, 1, -32);
     put_chip(words, 102, 0, 7);
     for (int p = 0; p < 64; p++) begin
       put_chip(words, 8 * p + 20, 0, 31);
@@ -63,7 +66,7 @@ module fpv_model_check;
 
     correlate(words, signs, 1, 0, cir);
     expect_value("segment 0 tap 5 I (-10 >> 2)", $signed(cir[5][31:16]), -3);
-    expect_value("segment 0 tap 127 Q (clipped -31 >> 2)", $signed(cir[127][15:0]), -8);
+    expect_value("segment 0 last tap Q (clipped -31 >> 2)", $signed(cir[TAPS - 1][15:0]), -8);
     expect_value("segment 0 tap 102 I (-7 >> 2)", $signed(cir[102][31:16]), -2);
     expect_value("segment 0 tap 94 I (7 >> 2)", $signed(cir[94][31:16]), 1);
     expect_value("segment 0 tap 20 I (31 * 62 >> 2)", $signed(cir[20][31:16]), 480);
@@ -112,10 +115,10 @@ module fpv_model_check;
     expect_value("phase(FP-1) outside", report.phase_m1, 0);
 
     cir[0] = {16'sd4, 16'sd0};
-    cir[127] = {16'sd300, 16'sd300};
+    cir[TAPS - 1] = {16'sd300, 16'sd300};
     report = first_path(cir, 3'd4, 8'h40, 8'hF0);
     expect_value("code EDGE_HIGH", report.code, CODE_EDGE_HIGH);
-    expect_value("fp of EDGE_HIGH", report.fp, 127);
+    expect_value("fp of EDGE_HIGH", report.fp, TAPS - 1);
     expect_value("phase(FP+1) outside", report.phase_p1, 0);
   endtask
 

@@ -1,6 +1,9 @@
 // Suita-FPV testbench stimulus
 
 package fpv_stim_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import fpv_model_pkg::*;
 
   localparam real TWO_PI = 6.283185307179586;

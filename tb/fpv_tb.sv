@@ -2036,6 +2036,13 @@ module fpv_tb;
       apb_expect(ADDR_CIR + 16'('h800 * 3 + 'h200 * 2 + 4 * tap), plans[2].cir[3][2][tap],
                  $sformatf("CIR chain 3 segment 2 tap %0d", tap));
     end
+
+    // Taps past the window read 0
+    for (int tap = TAPS; tap < 128; tap += 5) begin
+      apb_expect(ADDR_CIR + 16'('h800 * (tap % 4) + 'h200 * ((tap / 4) % 4) + 4 * tap), 32'd0,
+                 $sformatf("CIR tap %0d past the window", tap));
+    end
+    apb_expect(ADDR_CIR + 16'('h800 * 2 + 'h200 * 3 + 4 * 127), 32'd0, "CIR tap 127");
     finish_checks(32'd0, "apb_map");
   endtask
 

@@ -56,9 +56,15 @@ report() {
   fi
 }
 
-# Verilator: build once, run each
+# Verilator: the model's own check, then the bench built once and each run
 if [ "$which" = all ] || [ "$which" = verilator ]; then
-  mkdir -p "$work/verilator"
+  mkdir -p "$work/verilator" "$work/model"
+  log=$work/model/verilator.log
+  start=$(date +%s.%N)
+  (cd "$work/model" && verilator --binary --timing -Wno-fatal --top-module fpv_model_check -o fpv_model_check \
+     "$root"/model/fpv_model_pkg.sv "$root"/tb/fpv_model_check.sv > build.log 2>&1 &&
+     ./obj_dir/fpv_model_check > "$log" 2>&1) || echo "BENCH FAIL model check did not build or run" >> "$log"
+  report verilator model_check "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
   echo "building the testbench in Verilator"
   if ! (cd "$work/verilator" && verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL --top-module fpv_tb \
         -o fpv_tb "${sources[@]}" > build.log 2>&1); then
@@ -85,6 +91,10 @@ fi
 # The simulator of the team, in four states
 if [ "$which" = all ] || [ "$which" = poppy ]; then
   mkdir -p "$work/poppy"
+  log=$work/poppy/model_check.log
+  start=$(date +%s.%N)
+  (cd "$root" && poppy sim --top fpv_model_check model/fpv_model_pkg.sv tb/fpv_model_check.sv > "$log" 2>&1)
+  report poppy model_check "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
   for name in "${runs[@]}"; do
     log=$work/poppy/$name.log
     start=$(date +%s.%N)
