@@ -1424,7 +1424,7 @@ module fpv_tb;
       round_plan plan;
       logic [31:0] events;
       int skew [4];
-      real lead;
+      real wait_ns;
       string outcome;
 
       plan = quiet_plan(1);
@@ -1439,9 +1439,9 @@ module fpv_tb;
       // Signs now, strobe of chain 0 about 6 + trial cycles later, the other chains one rx cycle after it
       @(posedge clk_core);
       queue_signs(plan, -1);
-      lead = real'(6 + trial) * core_period - 2.0 * rx_period;
-      if (lead > 0.0) begin
-        #(lead);
+      wait_ns = real'(6 + trial) * core_period - 2.0 * rx_period;
+      if (wait_ns > 0.0) begin
+        #(wait_ns);
       end
       @(negedge clk_rx);
       skew = '{0, 1, 1, 1};
@@ -1525,7 +1525,7 @@ module fpv_tb;
     launch_aligned(next);
     wait_verdict(int'(next.params.number), 20000);
 
-    // Missed strobe on one chain (review case 1)
+    // Missed strobe on one chain around the arrival of the round-start mark
     note("missed strobe sweep");
     sweep_missed_strobe();
 
@@ -1604,7 +1604,7 @@ module fpv_tb;
     write_calibration(5, chain_offsets);
     write_calibration(9, offsets_b);
 
-    // Case 2: two back-to-back rounds on different calibration selects
+    // Two back-to-back rounds on different calibration selects
     plan = new_plan(2);
     plan.params.cal_sel = 6'd5;
     plan.plan_clean(rng.range(24, 90), rng.range(-70, 70), rng.range(-45, 45), 24.0, 0.8, 2, rng);
@@ -1619,7 +1619,7 @@ module fpv_tb;
     plan.intend(REASON_ACCEPT);
     plans.push_back(plan);
 
-    // Case 3: a round at the old segment length after its signs are in, then one at the new length
+    // A round at the old segment length after its signs are in, then one at the new length
     for (int k = 0; k < 3; k++) begin
       plan = new_plan((k == 2) ? 3 : 2);
       plan.params.cal_sel = 6'd9;

@@ -1,8 +1,6 @@
 #!/usr/bin/env bash
 # Testbench runs of fpv_top in both simulators
-#
-# Usage: tb/run_bench.sh [verilator|poppy|all] [run name ...]
-# Scratch goes to $BENCH_WORK (default /var/cache/suita-fpv/bench/run).
+# Usage: tb/run_bench.sh [verilator|poppy|all] [run ...]
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
