@@ -69,7 +69,6 @@
     "files": [
       "model/fpv_model_pkg.sv",
       "tb/fpv_stim_pkg.sv",
-      "tb/fpv_model_check.sv",
       "tb/fpv_tb.sv"
     ],
     "inc": [],

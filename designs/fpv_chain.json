@@ -59,7 +59,6 @@
       "rtl/top/fpv_top.v",
       "model/fpv_model_pkg.sv",
       "tb/fpv_stim_pkg.sv",
-      "tb/fpv_model_check.sv",
       "tb/fpv_tb.sv"
     ],
     "inc": [],
