@@ -45,10 +45,26 @@ fpv_top    APB slave           APB3 on ``clk_apb``, bridge to ``clk_core``, regi
                                log and CIR access
 =========  ==================  ================================================================
 
-The window length ``TAPS`` is a parameter of ``fpv_chain``, legal from 32 to 128 in steps of 8
-and planned at 128. It moves the size more than any other choice, and it is set once, after the
-first synthesis, to the legal value whose partition cell count lies nearest 29,000. Figures in
-this document are for 128 where no formula in ``TAPS`` is given.
+Window length
+-------------
+
+The window length ``TAPS`` is a parameter of ``fpv_chain``, legal from 32 to 128 in steps of 8.
+It moves the size more than any other choice. It was set once, after the first synthesis, to the
+legal value whose partition cell count lies nearest the planned 29,000 cells, and that value is
+104. The counts below come from the trial syntheses of the partition, one for each value.
+
+====  ===============
+TAPS  Standard cells
+====  ===============
+96    27,824
+104   29,391
+112   31,099
+120   32,853
+128   34,327
+====  ===============
+
+``TAPS`` is 104 in the RTL, the reference model and the testbench. Where this document gives a
+rule in ``TAPS``, the figure in parentheses is its value at 104.
 
 
 Correlation
@@ -74,8 +90,8 @@ segment is defined, bit exact, as::
 
 Here s(p) is +1 for a sign bit of 0 and -1 for a sign bit of 1, and x(c) is the clipped sample
 of chip c counted from the segment's first chip. Chips past the segment's end are samples of the
-gap that follows. The accumulators are 18-bit two's complement. With the clip, the largest sum
-is 4,096 x 31 = 126,976, below the 131,071 that an accumulator holds.
+gap that follows. The accumulators are 18-bit two's complement and wrap. With the clip, the
+largest sum is 4,096 x 31 = 126,976, below the 131,071 that an accumulator holds.
 
 The CIR value of tap d is ``{A_I[d][17:2], A_Q[d][17:2]}``, two 16-bit halves with the two low
 bits dropped.
@@ -84,22 +100,26 @@ Sign window
 -----------
 
 Words are counted from the first word of the segment (r = 0). All four samples of word r see the
-same window of TAPS/8 signs, SW[j] = s(floor(r/2) - j) for j = 0 to TAPS/8-1. A new sign enters
-SW[0] on each even word. Sample i of an even word updates tap 8j + i, and sample i of an odd
-word updates tap 8j + 4 + i, for j = 0 to TAPS/8-1. A word thus updates TAPS/2 taps.
+same window of TAPS/8 signs (13), SW[j] = s(floor(r/2) - j) for j = 0 to TAPS/8-1. A new sign
+enters SW[0] on each even word. Sample i of an even word updates tap 8j + i, and sample i of an
+odd word updates tap 8j + 4 + i, for j = 0 to TAPS/8-1. A word thus updates TAPS/2 taps (52).
 
 Each window entry has a valid bit. Entries for pulses before pulse 0 or after pulse 64L-1 are
 invalid and add nothing, which keeps the head and the tail of the segment exact. Taps 8j + i and
 8j + 4 + i update on alternate words and share one I adder and one Q adder. Each phase's
-accumulators sit behind a clock gate enabled on that phase. The add of a pulse into a
-tap completes in one cycle.
+accumulators sit behind a clock gate enabled on that phase. The add of a pulse into a tap
+completes in one cycle.
 
 Dump
 ----
 
 After the tail, the accumulators shift toward the head by two taps a cycle (tap d takes tap
 d+2, and zeros enter at the tail). Taps 2w and 2w+1 leave as word w of the segment's CIR. The
-dump takes TAPS/2 cycles and leaves the array cleared for the next segment.
+dump takes TAPS/2 cycles (52) and leaves the array cleared for the next segment.
+
+The same shift without a write to the bank clears the array after a core reset and after an
+aborted round. This clearing dump also takes TAPS/2 cycles, and a strobe that arrives while it
+runs is missed (see Missed strobe).
 
 
 Round timeline
@@ -128,25 +148,26 @@ With L the round's segment length, segment k (0 to 3) begins at word W(k) = k(12
 segment k begins at chip 33,280k when L = 64. Words are used as follows, with r counted from
 W(k).
 
-=========================================  =============  =====================================
-Words r of segment k                       Count          Use
-=========================================  =============  =====================================
-0 to 128L-1                                128L           segment, fed to the correlator
-128L to 128L + TAPS/4 - 3                  TAPS/4 - 2     tail, fed to the correlator while
-                                                          invalid entries enter the window
-128L + TAPS/4 - 2 to 128L + 127            130 - TAPS/4   rest of the gap, popped and dropped
-=========================================  =============  =====================================
+==============================================  ==============  ===============================
+Words r of segment k                            Count           Use
+==============================================  ==============  ===============================
+0 to 128L-1                                     128L            segment, fed to the correlator
+128L to 128L + TAPS/4 - 3 (128L + 23)           TAPS/4 - 2      tail, fed to the correlator
+                                                (24)            while invalid entries enter
+                                                                the window
+128L + TAPS/4 - 2 (128L + 24) to 128L + 127     130 - TAPS/4    rest of the gap, popped and
+                                                (104)           dropped
+==============================================  ==============  ===============================
 
 On an even word r = 2q of the segment or tail, a sign enters the window. It is valid and popped
 from the sign queue while q < 64L, and invalid after that. The tail ends when the last pulse
 (64L-1) has reached tap TAPS-1, at chip 512L + TAPS - 9, which lies in word 128L + TAPS/4 - 3.
-At TAPS = 128 the tail is 30 words and 98 words of the 128-word gap remain.
 
 The dump of segment k starts with the first word after the tail and runs for TAPS/2 cycles
-while the rest of the gap is popped and dropped. At most one word is popped per cycle, and the 98
-remaining words take at least 98 cycles. The 64 dump cycles therefore end before the next
-segment's first word. The round ends with word 4(128L + 128) - 1, the last gap word of
-segment 3, and the very next word may be the strobe of the next round.
+while the rest of the gap is popped and dropped. At most one word is popped per cycle, so the 104
+remaining words take at least 104 cycles, and the 52 dump cycles end before the next segment's
+first word. The round ends with word 4(128L + 128) - 1, the last gap word of segment 3, and the
+very next word may be the strobe of the next round.
 
 
 Sign distribution
@@ -161,23 +182,28 @@ buffers and fills them ping-pong by round. After a core reset ``sts_ready`` stay
 software sets CTRL.ENABLE. It is then high while the intake has an open buffer, and a word is
 transferred in each cycle with ``sts_valid`` and ``sts_ready`` both high.
 
-The first word of a round opens a free buffer. At that moment the intake gives the round the next
-round number (16 bits, 0 after a core reset) and latches the round's parameter set into a
-four-entry table indexed by the round number's two low bits (the round tag). The set holds the
-round number, L, CAL_SEL, TOL_PAIR, TOL_SEG, TOL_EARLY, NF_LOG2, NF_FACTOR and PEAK_FRACTION.
+The first word of a round goes into a free buffer, and the intake opens the round in the core
+cycle after it takes that word. At the end of that cycle it gives the round the next round
+number (16 bits, 0 after a core reset), advances ROUND_NEXT and latches the round's parameter set
+into a four-entry table indexed by the round number's two low bits (the round tag). The set holds
+the round number, L, CAL_SEL, TOL_PAIR, TOL_SEG, TOL_EARLY, NF_LOG2, NF_FACTOR and PEAK_FRACTION.
 After 8L words the buffer is full. The intake then opens the other buffer when it is free, and
 otherwise ``sts_ready`` stays low until the streamer frees one.
 
 Round parameters
 ----------------
 
-Because the set is latched when the intake opens a round, a register write applies to the first
-round whose intake has not yet begun. Rounds opened earlier keep the parameters they were opened
-with, wherever they are, in a buffer, in the chains or in the checker. The chains receive their
-share (L, NF_LOG2, NF_FACTOR, PEAK_FRACTION and the tag) with the round-start mark, and the
-checker looks up the round number, CAL_SEL and the tolerances by the tag that each report carries.
-This is also how a change of segment length reaches the chains only with the first round whose
-signs were counted at the new length.
+A register write applies to a round when its APB access completes before the round's first sign
+word is taken, because a write takes effect in the core before its ``apb_pready``. A write that
+starts after the round's parameters are latched applies from the next round. For a write whose
+access is in progress across those cycles, either outcome is allowed. Rounds opened earlier keep
+the parameters they were opened with, wherever they are, in a buffer, in the chains or in the
+checker.
+
+The chains receive their share (L, NF_LOG2, NF_FACTOR, PEAK_FRACTION and the tag) with the
+round-start mark, and the checker looks up the round number, CAL_SEL and the tolerances by the
+tag that each report carries. A change of segment length therefore reaches the chains only with
+the first round whose signs were counted at the new length.
 
 Sign streamer
 -------------
@@ -191,7 +217,7 @@ Edge  Register
 0     sign buffer read
 1     macro output captured at the macro's pins
 2     bit select
-3     spine register at the strip's centre
+3     spine register, one for all four partitions
 4     input register of the partition's sign queue
 ====  =========================================================
 
@@ -215,15 +241,18 @@ It then pops one sign on each even word while the pulse is inside the segment.
 Missed strobe
 -------------
 
-A strobe word that finds no mark at the head of the queue (the queue is empty, or holds signs of
-another round) is missed. The chain sends a MISSED report, stays idle and sets its skip flag.
-While the flag is set, the next mark that reaches the head is dropped together with the entries
-behind it up to, but not including, the following mark, and then the flag clears. The signs of
-the missed round, which are usually late rather than lost, are thus not used for the round
-after it.
+A strobe word is missed when the head of the queue is not a mark (the queue is empty, or holds
+signs of another round), when a dump or a clearing dump is running, or when a flush reaches the
+chain in the same cycle. The chain sends a MISSED report, stays idle and sets its skip flag. While the
+flag is set, the next mark that reaches the head is dropped together with the entries behind it
+up to, but not including, the following mark, and then the flag clears. The signs of the missed
+round, which are usually late rather than lost, are thus not used for the round after it. A
+strobe that arrives while the skip flag is set is missed as well.
 
-When the security engine will not deliver the missed round's signs at all, the skip flag drops
-the next round's signs instead. Software then realigns the chains with FLUSH.
+A stray strobe, one for which the security engine sends no round at all, also sets the skip flag.
+The flag then drops the next round's signs, and that chain stays one round out of step with the
+others until software sends FLUSH. The same holds when the security engine will not deliver a
+missed round's signs.
 
 Aborts
 ------
@@ -231,26 +260,34 @@ Aborts
 A chain in a round aborts it when one of these happens:
 
 * it pops a word with the gap or overflow flag set, other than the strobe word,
-* it needs a valid sign and its queue is empty (late signs),
+* it needs a valid sign and its queue is empty or has the next round's mark at its head (late
+  signs),
 * its FIFO read side is in reset (``rst_rx_n``, or the crossing's reset handshake),
 * ``sq_flush`` arrives,
 * a push finds its queue full.
 
 The chain sends an ABORT report and returns to idle. It then drops queue entries until a mark
 reaches the head, which leaves the next round's signs in place. After ``sq_flush`` the queue is
-already empty. A segment whose dump has started still sends its report. An abort in the last
-gap of segment 3 therefore does not withdraw that segment's report.
+already empty. Before it takes another strobe, the chain runs a clearing dump of TAPS/2 cycles
+(52).
+
+A segment whose dump has started still sends its report when the round aborts later, and the
+first-path unit finishes that segment with the parameters it sampled at the dump start. An abort
+in the last gap of segment 3 therefore does not withdraw that segment's report, and the round
+counts as completed once that report has been sent.
 
 Flush
 -----
 
 A write of 1 to CTRL.FLUSH discards both sign buffers and the partly received round, restarts
-the intake's word count and sends ``sq_flush`` to all four chains. Each chain empties its queue
-and aborts any round in progress. No sign read from a buffer before the flush reaches a queue
-after it. Round numbers keep counting, and the number of a flushed round is not given again.
-FLUSH leaves the checker, the result unit and the log as they are.
+the intake's word count and sends ``sq_flush`` to all four chains. Each chain empties its queue,
+aborts any round in progress and clears its skip flag and its drop state. No sign read from a
+buffer before the flush reaches a queue after it. Round numbers keep counting, and the number of
+a flushed round is not given again. FLUSH leaves the checker, the result unit and the log as
+they are.
 
-Use FLUSH to realign with the security engine after a missed round whose signs will not come.
+Use FLUSH to realign the chains with the security engine after a missed round whose signs will
+not come, or after a stray strobe.
 
 
 First path
@@ -267,33 +304,35 @@ CIR halves::
     peak   = max of mag(d) over all taps
     thr    = max((nf * NF_FACTOR) >> 4, (peak * PEAK_FRACTION) >> 8)
 
-The products are kept at full width, with no saturation. The value of n is limited to
-floor(log2 TAPS), which does not bind at TAPS = 128. The unit then reads all TAPS/2 words of the
-segment back from the bank, whatever it finds, and the first path FP is the smallest d with
-mag(d) >= thr.
+The products are kept at full width, with no saturation. The value of n is clamped to
+floor(log2 TAPS), which is 6 at TAPS = 104 and so does not bind for the legal values of NF_LOG2.
+The unit then reads all TAPS/2 words of the segment back from the bank, whatever it finds, and
+the first path FP is the smallest d with mag(d) >= thr.
 
 ====  =========  ==============================================
 Code  Name       Meaning
 ====  =========  ==============================================
 0     OK         first path found inside the window
 1     EDGE_LOW   FP = 0
-2     EDGE_HIGH  FP = TAPS-1
-3     NONE       no tap reaches the threshold (FP and mag 0)
-4     MISSED     strobe without a mark (see Missed strobe)
+2     EDGE_HIGH  FP = TAPS-1 (103)
+3     NONE       no tap reaches the threshold
+4     MISSED     strobe not taken (see Missed strobe)
 5     ABORT      round aborted (see Aborts)
 ====  =========  ==============================================
 
-Codes 1 to 3 reject the round, because the check of the early tap cannot be made there.
+Codes 1 to 3 reject the round, because the check of the early tap cannot be made there. A NONE
+report carries FP 0, magnitude 0 and all four phases 0.
 
 The phase unit takes the phase of taps FP-2, FP-1, FP and FP+1. A tap outside 0 to TAPS-1 has
-phase 0. Four taps are reported so that the checker can compare the same two taps in chains
-whose first paths differ by one.
+phase 0, and the CORDIC is not run on it. Four taps are reported so that the checker can compare
+the same two taps in chains whose first paths differ by one.
 
-Each chain sends one report of three beats per segment. It starts exactly REPORT_DELAY core
-cycles after that segment's dump start, whatever FP is. REPORT_DELAY is a constant of the RTL
-and at most 240. MISSED and ABORT reports go out as soon as they overlap no other report, and a
-segment report always keeps its time. The beats are given in the Suita-FPV interface, section
-Report beats.
+Each chain sends one report of three beats per segment. Beat 0 leaves exactly REPORT_DELAY =
+224 core cycles after the first dump cycle of that segment, whatever FP is. After each report
+the port stays idle for at least one cycle. MISSED and ABORT reports go out as soon as the port
+is free, and they wait while a segment report is due within the next four cycles, so a segment
+report always keeps its time. The beats are given in the Suita-FPV interface, section Report
+beats.
 
 
 Phase
@@ -328,28 +367,34 @@ i    ATAN   i    ATAN   i    ATAN   i    ATAN   i    ATAN
 ===  =====  ===  =====  ===  =====  ===  =====  ===  =====
 
 
+
 Angle checks
 ============
 
 Groups
 ------
 
-The checker groups reports by tag and segment. A group opens with the first report whose code is
-OK, EDGE_LOW, EDGE_HIGH or NONE, and it closes 32 core cycles later. The chains report a fixed
-time after their own dumps, and the four reports of a segment arrive within a few cycles. A report
-of another tag or segment that arrives while a group is open is discarded, and its chain counts
-as missing in the open group. MISSED and ABORT reports only set the EVENT bits.
+The checker groups reports by tag and segment, as they come out of the top's report register. A
+group opens with the first report whose code is OK, EDGE_LOW, EDGE_HIGH or NONE. It takes the
+reports whose last beat arrives 0 to 31 core cycles after the last beat of that first report, and
+it closes 32 cycles after it. The chains report a fixed time after their own dumps, so the four
+reports of a segment arrive within a few cycles. A report of another tag or segment that arrives
+while a group is open is discarded, and its chain counts as missing in the open group even if it
+also sent a matching report. MISSED and ABORT reports only set the EVENT bits.
 
 Rounds
 ------
 
 A round opens with its segment-0 group and ends with its verdict. The verdict is issued when the
-segment-3 group of the open round has been evaluated. A group whose segment is not 0 is discarded
-(EVENT.GROUP_DISCARD) when no round is open, when its tag is not the open round's, or when its
-segment is not the next one expected. When a segment-0 group opens while a round is open, the
-open round first gets a MISSING verdict, with chain 0 and the expected segment, unless an earlier
-check has already failed it. A round whose segment 0 no chain reports gets no verdict, and only
-its EVENT bits show it.
+segment-3 group of the open round has been evaluated. A group is discarded (EVENT.GROUP_DISCARD)
+when its segment is not 0 and no round is open, its tag is not the open round's, or its segment
+is not the next one expected. A segment-0 group that carries the tag of the round already open
+is discarded as well, and that round goes on.
+
+When a segment-0 group of another tag closes while a round is open, the open round first gets a
+MISSING verdict, with chain 0 and the segment that was expected next, unless an earlier check has
+already failed it, in which case it keeps that reason. A round whose segment 0 no chain reports
+gets no verdict, and only its EVENT bits show it.
 
 Checks
 ------
@@ -384,14 +429,15 @@ ph(c, t) of the two chains (a, b) of the pair. Pairs 0 and 1 are the azimuth pai
     ang(p, t)  = g[15:0] for p = 0, 1      signed 16 bits
                  g[31:16] for p = 2, 3
 
+The checks use six angles: pairs 0 and 2 at taps e-1 and e, and pairs 1 and 3 at tap e.
 Differences of angles are taken as 17-bit signed values and their magnitude is compared with the
 16-bit unsigned tolerance. CAL_SEL and the tolerances are those of the round's tag. When segment 0
 passes, it sets fp0 = e, az0 = ang(0, e) and el0 = ang(2, e), which the verdict carries.
 
-An APB write to the calibration or geometry table while a round is open, from its segment-0
-group to its verdict, sets the round's reason to TABLE_WRITE (7). It overrides any other reason,
-leaves the other fields as computed and sets chain and segment to 0. A round that passes all
-checks is accepted (ACCEPT, 0).
+An APB write to the calibration or geometry table while a round is open, from the opening of its
+segment-0 group to its verdict, sets the round's reason to TABLE_WRITE (7). It overrides any
+other reason, leaves the other fields as computed and sets chain and segment to 0. A round that
+passes all checks is accepted (ACCEPT, 0).
 
 
 Verdict
@@ -402,8 +448,10 @@ port. The queue holds four verdicts. A verdict that finds it full is logged but 
 EVENT.RES_DROP is set. The log is circular over 256 entries. The result word is given in the
 Suita-FPV interface, section Result word.
 
-``res_valid`` rises within 600 core cycles after the word of segment 3's last pulse reaches the
-``rx`` port. Section Sizes and margins derives the figure.
+The verdict of a round leaves the checker 22 core cycles after its segment-3 group closes, and
+``res_valid`` rises 24 cycles after the close when the result queue is empty. ``res_valid`` must
+rise within 600 core cycles after the word of segment 3's last pulse reaches the ``rx`` port.
+Section Sizes and margins derives the figure.
 
 
 Memories
@@ -432,14 +480,15 @@ fpv_top    256x64  1      result log                the verdict write goes first
                                                     read waits
 =========  ======  =====  ========================  =========================================
 
-A CIR bank holds one round at word address ``{segment[1:0], w[5:0]}`` for w = 0 to TAPS/2-1,
-with tap 2w in bits [31:0] and tap 2w+1 in bits [63:32], each as ``{I, Q}``. A round writes the
-bank that is not the readback bank, chosen when its first dump starts. By then the previous
-round's last report has been sent (see Sizes and margins). When the segment-3 report of a round
-has been sent, that round becomes the chain's last completed round, and readback reads its bank.
-A round that aborts before its segment-3 dump leaves the readback bank as it was. The search of a
-segment ends before the next segment's dump starts, and readback uses the other bank. In
-practice a readback does not wait.
+A CIR bank holds one round at word address ``{segment[1:0], w[5:0]}`` for w = 0 to TAPS/2-1
+(0 to 51), with tap 2w in bits [31:0] and tap 2w+1 in bits [63:32], each as ``{I, Q}``. Words 52
+to 63 of each segment are never written. A round writes the bank that is not the readback bank
+at the moment its first dump starts. The previous round's last report has been sent by then (see
+Sizes and margins). When the segment-3 report of a round has been sent, that round becomes the
+chain's last completed round, and readback reads its bank. A round whose segment-3 report is
+never sent leaves the readback bank as it was. The search of a segment ends before the next
+segment's dump starts, and readback uses the other bank, so in practice a readback does not
+wait.
 
 The tables and the log are not reset. Their contents are undefined after power-up and survive
 all resets.
@@ -492,10 +541,12 @@ Reset alone       Cleared                                      Kept
                   its answer is discarded
 ================  ===========================================  ==================================
 
-No port takes a transfer while the logic behind it is in reset. ``sts_ready`` and ``res_valid``
-are low while the core is in reset, and ``sts_ready`` stays low after it until ENABLE is set
-again. Sample words that arrive while a FIFO's write side is in reset are lost. The APB
-answers are given in the Suita-FPV interface, section APB in and after reset.
+After a core reset each chain runs a clearing dump of TAPS/2 cycles (52) before it takes a
+strobe. No port takes a transfer while the logic behind it is in reset. ``sts_ready`` and
+``res_valid`` are low while the core is in reset, and ``sts_ready`` stays low after it until
+ENABLE is set again. Sample words that arrive while a FIFO's write side is in reset are lost.
+The APB answers around a reset are given in the Suita-FPV interface, section APB in and after
+reset.
 
 
 Modes and scan
@@ -507,8 +558,8 @@ six in each partition (five on ``clk_core``, one on ``clk_rx``) and three in the
 ``clk_core``, one on ``clk_apb``). A chain stays inside one clock domain and uses one clock edge,
 because plain latches are banned and no lockup latch is available. Clock gates are
 ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. ``test_mode`` bypasses the reset
-synchronizers so that the reset ports act directly. The chains are stitched during
-implementation, and in the RTL ``scan_out`` is driven low.
+synchronizers so that the reset ports act directly. The chains are stitched by location after
+the first placement, and in the RTL ``scan_out`` is driven low.
 
 
 Floorplan
@@ -517,53 +568,86 @@ Floorplan
 Strip
 -----
 
-The block is a strip of 5,600 by 1,245 um (6.97 mm2, 4.5 to 1) between the receiver front end to
-the south and the MCU and security subsystem to the north. The four partitions, 1,371 by
-1,010 um each, sit in a row at y = 20 um in chain order from west to east, 25 um apart, with
-margins of 20 um at the west, south and east edges. The south margin holds the top's input
-buffers for the sample ports and the ``clk_rx`` tree.
+The block is a strip of 5,463 by 1,214 um (6.63 mm2, 4.5 to 1) between the receiver front end to
+the south and the MCU and security subsystem to the north. The four partitions, 1,337 by 914 um
+each, sit in a row at y = 20 um in chain order from west to east, 25 um apart, with margins of
+20 um at the west, south and east edges. The south margin holds the top's buffers for the sample
+ports and the ``clk_rx`` tree, and placement keeps it nearly free of other cells.
 
-The top's region is the northern 215 um. Its five macros sit in one row along the north edge,
-centred on the strip, with pins facing south (geometry table, calibration table, sign buffer 0,
-sign buffer 1 and result log from west to east). Under them, an 18 um band of rows holds the read
-registers at the macro pins, the spine registers and the cells at the partitions' north pins.
-The angle checker and the APB slave sit west of the macro row next to the tables, and the result
-unit sits east of it next to the log. East-west wiring of the top runs in the band on Metal3 and
-Metal5, and over the macros on Metal5.
+The top's region is the northern 280 um. Its five macros sit in one row along the north edge,
+20 um apart and centred on the strip, with pins facing south. From west to east they are the
+result log, the geometry table, the calibration table, sign buffer 0 and sign buffer 1. The read
+registers of each macro are held in a 20 um strip along its pins. Between the partitions and the
+macro row runs a band of rows, 84 um high under the sign buffers and 157 um under the 256-word
+macros. It holds the read registers, the spine register, the cells at the partitions' north pins
+and the buffers of long nets. The angle checker, the registers, the APB slave, the APB bridge and
+the result unit are fenced west of the macro row, above the band and beside the tables and the
+log that they use. The top routes its signals up to TopMetal2.
+
+The result log sits at the west end of the row, next to the checker and the registers, because
+a global route of the placed top with the log and the result unit at the east end overflowed on
+about a tenth of the die. The verdict and the register buses then ran the whole length of the
+macro row through a band of 19 um under the sign buffers. Moving the log west and raising the
+strip from 215 to 280 um removed the overflow (runs ``top-plan-215`` and ``top-1337``, run record
+Top routability).
 
 Partition
 ---------
 
-In each partition the sample pins and the FIFO sit at the east part of the south edge. The taps
-form a grid of 16 columns (j) by 8 rows, with sample buses along rows and sign lines down
-columns, and the dump path snakes column by column to the head at the west end. One CIR bank lies
-along the north edge (R0, pins facing south) and the other along the west part of the south edge
-(MX, pins facing north), both facing the array. The head drives one write bus to both. The
-first-path and phase units sit below the north bank, next to the north pins. The north-edge
-buses are kept narrow because they run east to west in the top's band.
-
-After trial synthesis the partition outline is set from the placed area, after clock tree
-synthesis and repair, at 60% utilization (standard-cell area over core area less macro area),
-and the strip is derived again from it.
+Both CIR banks sit at the west end of the partition. One lies along the north edge (R0, pins
+facing south) and the other along the south edge (MX, pins facing north), both with 5 um halos,
+and the read registers of each are held in a 30 um strip along its pins. The sample ports,
+``clk_rx`` and ``rst_rx_n`` (52 pins) are on the south edge, and all other ports (132 pins) are on
+the north edge. Both groups lie east of the banks, from 20 um past the banks' east end to 20 um
+short of the partition's east edge. The rest of the logic is placed by timing-driven placement.
 
 Pins
 ----
 
-Sample ports enter on the south edge under their partition, and ``clk_rx`` enters at the south
-centre. The APB, ``sts_``, ``res_``, ``clk_core``, ``clk_apb``, reset and scan ports are on the
-north edge, with ``clk_core`` and ``sts_`` at the centre, the APB ports toward the west and
-``res_`` toward the east. On the partition, ``clk_rx``, ``rst_rx_n`` and the sample ports (52
-pins) are on the south edge and all other ports (132 pins) are on the north edge.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 10 45
+
+   * - Top ports
+     - Edge
+     - Place
+   * - ``rxN_data``, ``rxN_valid``, ``rxN_sts_start``
+     - south
+     - under partition N's sample pins
+   * - ``clk_rx``
+     - south
+     - midway between the partitions' ``clk_rx`` pins
+   * - ``clk_core``
+     - north
+     - in the gap between the geometry and calibration tables, near the strip's centre
+   * - ``sts_data``, ``sts_valid``, ``sts_ready``, ``rst_core_n``, ``rst_rx_n``
+     - north
+     - in the gap between the two sign buffers
+   * - ``scan_in`` and ``scan_out`` bits 6c to 6c+5
+     - north
+     - over partition c, outside the macro row
+   * - APB ports, ``res_`` ports, ``clk_apb``, ``rst_apb_n``, ``scan_en``, ``test_mode``, and
+       scan bits 24 to 26
+     - north
+     - west of the macro row, over the fenced units
+
+Pins of both levels are on Metal2 and Metal4 on the north and south edges.
 
 Power grid
 ----------
 
-Partitions route signals on Metal1 to Metal5. Their grid has Metal1 rails, horizontal Metal5
-straps that cross the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps that are
-the partition's supply pins. The top connects each partition from horizontal TopMetal2 straps,
-which cross each TopMetal1 strap whatever the partition's offset, and feeds its region in the
-same way. Where a TopMetal2 line is wider than 5 um and runs beside another for over 50 um, the
-two are kept 5 um apart (the kit's rule TM2.bR), in straps and rings alike.
+Partitions route signals on Metal1 to Metal5. Their grid has Metal1 rails, vertical TopMetal1
+straps (4 um at a pitch of 75.6 um) that are the partition's supply pins, and Metal5 straps
+(2 um at 12 um) over the banks that cross the banks' vertical Metal4 supply pins and join the
+TopMetal1 straps.
+
+The top has Metal1 rails and vertical TopMetal1 straps in its own area, with one TopMetal1 pair
+down each channel and side margin. Horizontal TopMetal2 pairs (4 um lines, 2 um apart, at a
+pitch of 51.6 um) run east to west across the strip, cross each partition's TopMetal1 straps
+whatever the partition's offset, and are the top's supply pins. Metal5 straps (2 um at 24 um)
+cross the top macros' Metal4 supply pins. The kit's rule TM2.bR asks 5 um between TopMetal2
+lines wider than 5 um that run side by side for over 50 um, in straps and rings alike. The top's
+4 um lines stay below that width.
 
 The static drop budget of 3% per rail is shared out as 1.5% to each level, because the drops of
 the two levels add. The top is analysed with the chip's supply at its north and south edges.
@@ -572,82 +656,115 @@ the two levels add. The top is analysed with the chip's supply at its north and 
 Clocking
 ========
 
-``clk_core`` enters at the north centre. The top's tree runs along the band and drops to each
-partition's ``clk_core`` pin, and it is balanced against the partitions' insertion delay so
-that all core registers of the block lie within a skew of 0.8 ns. The sign broadcast needs
-this, because it lands in all four partitions in the same cycle. ``clk_rx`` enters at the south
-centre and is balanced across the four partitions in the south margin. ``clk_apb`` reaches the
-APB side of the bridge only, west of the macro row.
+``clk_core`` enters at the north edge between the geometry and calibration tables. The clock
+tree stage builds its tree, and that of ``clk_apb``, from buffers of drive 2 and up, at most 8
+loads each. The partitions' ``clk_core`` pins are sinks of the tree whose insertion delay comes
+from the partition's timing view, so that the top's registers are balanced against the
+partitions'. All core registers of the block must lie within a skew of 0.8 ns, because the sign
+broadcast lands in all four partitions in the same cycle. Inside the routed partition
+``clk_core`` reaches the registers between 1.05 and 1.34 ns and ``clk_rx`` between 0.33 and
+0.38 ns at the slow corner (run ``chain-route-b``).
 
-Macro clock pins are fed from a tap about 0.5 ns ahead of the surrounding registers. That early
-clock pays for the long read path and for the macros' input hold of up to 1.05 ns at the slow
-corner. Clock trees use no drive-1 buffers or inverters.
+``clk_rx`` enters at the south edge midway between the partitions' ``clk_rx`` pins. Its tree is
+a line of ``sg13g2_buf_16`` buffers in the south margin, in which each half of the sinks is
+reached through a repeater halfway to its own centre, so that the four branches match in wire
+length and buffer count. ``clk_apb`` enters west of the macro row and reaches the APB side of the
+bridge only.
+
+Macro clock pins are taken off the tree and hung on a tree net about 0.5 ns ahead of the
+registers that capture their reads. That early clock pays for the long read path and for the
+macros' input hold of up to 1.05 ns at the slow corner. In the routed partition the banks' clock
+pins lead their read registers by 0.54 and 0.56 ns (run ``chain-route-b``). Clock trees use no
+drive-1 buffers or inverters.
 
 
 Sizes and margins
 =================
 
-Cells and area
---------------
+Cells and outline
+-----------------
 
-The estimates are 29,000 cells and two macros for each partition and 18,000 cells and five macros
-for the top, 134,000 cells and 13 macros as placed. The area is derived from the outlines and the
-macros (a 256x64 macro is 784.48 by 118.78 um).
+The partition synthesizes to 29,391 cells at TAPS = 104 and holds two macros. The top was
+planned at about 18,000 cells and five macros. The partition outline is derived from the placed
+area, so that after clock tree synthesis and repair the standard cells fill 60% of the core less
+the two CIR banks. The strip follows from it. Four partitions with three 25 um channels and two
+20 um margins make the die's width, and the partition, the 20 um south margin and the 280 um top
+strip make its height. At 4.5 to 1 the partition's height is then the one free figure, and the
+smallest height whose core, snapped to sites and rows, holds the cells at 60% is taken.
 
-==================================  ============  ============================================
-Item                                Area (um2)    Derivation
-==================================  ============  ============================================
-partition outline                   1,384,700     1,371 x 1,010 um
-two CIR banks                       186,400       2 x 784.48 x 118.78 um
-placed cells at 60%                 719,000       0.6 x (1,384,700 - 186,400)
-four partitions                     5,538,800     4 x 1,384,700
-top region, margins and channels    1,433,200     die less the four partitions
-die                                 6,972,000     5,600 x 1,245 um, 0.4% under 7 mm2
-==================================  ============  ============================================
+===================================================  ==============================================
+Item                                                 Value
+===================================================  ==============================================
+cell area after clock tree and repair                612,874 um2 (run ``outline-plan``)
+core free of macros at 60%                           1,021,457 um2
+two CIR banks, 2 x 784.48 x 118.78 um                186,361 um2
+core needed                                          1,207,818 um2
+partition outline                                    1,337 x 914 um, 1,222,018 um2
+core of that outline, 2,773 sites by 240 rows        1,331.04 x 907.20 um, 1,207,519 um2
+four partitions                                      4,888,072 um2
+top strip, margins and channels                      1,744,010 um2
+die width, 4 x 1,337 + 3 x 25 + 2 x 20               5,463 um
+die height, 914 + 20 + 280                           1,214 um
+die area                                             6,632,082 um2, 5.3% under 7 mm2
+===================================================  ==============================================
 
-The row of partitions takes 4 x 1,371 + 3 x 25 + 2 x 20 = 5,599 um of the 5,600 um width, and
-20 + 1,010 + 215 = 1,245 um gives the height. The tallest top macro (the 512x32, 191.34 um) and
-the 18 um band leave about 5.7 um of the top's 215 um for keep-outs. The macro row is 2,451 um
-long without gaps, which leaves about 1,550 um on each side of it for the top's logic.
+The cell area was measured on the 104-tap partition placed at the plan's outline of 1,371 by
+1,010 um and taken through the clock tree stage, where it grew by 3.5% over placement. The
+routed partition at 1,337 by 914 um has 33,863 cells, which fill 59.94% of the core less the
+banks (run ``chain-route-b``). A first derivation with the plan's top strip of 215 um gave 1,297
+by 943 um and a strip of 5,303 by 1,178 um (run ``outline-1297``). It was set aside when the top
+strip rose to 280 um. The derivation and its runs are kept in the run record Partition outline.
+
+The tallest top macro (the 512x32, 191.34 um) leaves a band of 84 um in the top strip above the
+partitions, which the top's routing needs (see Floorplan). The macro row is 2,531 um long with
+its gaps, which leaves about 1,466 um on each side of it.
 
 Verdict latency
 ---------------
 
 The budget runs from the word of segment 3's last pulse at the ``rx`` port to ``res_valid``.
 
-===================================================  ===========
-Step                                                 Core cycles
-===================================================  ===========
-FIFO crossing and pop                                5
-31 words to the dump start at the ``clk_rx`` rate    32
-dump start to the first report beat (REPORT_DELAY)   at most 240
-report register in the band                          1
-group window                                         32
-angle checks of the last segment                     40
-verdict, log write and ``res_valid``                 5
-total                                                at most 355
-===================================================  ===========
+========================================================  ===========
+Step                                                      Core cycles
+========================================================  ===========
+FIFO write, pointer synchronizer and pop                  about 5
+26 words to the dump start at the ``clk_rx`` rate         27
+first dump cycle                                          1
+first dump cycle to beat 0 of the report (REPORT_DELAY)   224
+report register in the band, beats 1 and 2                3
+group window                                              32
+evaluation, verdict and result queue to ``res_valid``     24
+total                                                     about 316
+========================================================  ===========
 
-The requirement is 600 cycles, which leaves a margin of 245. REPORT_DELAY holds the dump of
-TAPS/2 cycles, the search of TAPS/2 reads and four CORDIC phases of at most 16 cycles, about 200
-cycles at TAPS = 128. The angle checks read the calibration and the geometry table once for each
-of the eight differences.
+The requirement is 600 cycles. The testbench run ``workload`` measures 314 cycles for its worst
+round (``FIGURE verdict_latency_cycles``). REPORT_DELAY holds the dump of 52 cycles, the search
+of 52 reads with its threshold steps and four CORDIC phases of at most 16 cycles each.
+
+Throughput
+----------
+
+Each chain takes one word per core cycle. With ``clk_rx`` at the core's rate the testbench run
+``fullrate`` measures 1.0 words per cycle over whole rounds (``FIGURE words_per_cycle``), with
+every round matching the model and no overflow.
 
 Segment spacing
 ---------------
 
 The dumps of one chain are at least 128L + 128 words apart, which is 256 words at L = 1 and so
-at least 256 core cycles. The report of a segment (at most 243 cycles after its dump start) is
-therefore sent before the next dump begins, and the search does not meet the next dump in a bank.
+at least 256 core cycles. The report of a segment ends 227 cycles after its first dump cycle, so
+it is sent before the next dump begins, and the search does not meet the next dump in a bank.
 The same figure puts the last report of a round ahead of the next round's first dump, which
-starts at least 98 + 158 = 256 words after the last dump start.
+starts at least 104 + 152 = 256 words after the last dump start.
 
 Sign path
 ---------
 
 The requirement allows a sign to reach the partitions at most seven cycles after its buffer read.
-It arrives at edge 4, which leaves three cycles. The longest leg is from the spine register at
-the strip's centre to the north pins of partition 0 or 3, at most about 2.8 mm in one cycle.
+It arrives at edge 4, which leaves three cycles. The spine register is placed by timing, and its
+leg to the north pins of the farthest partition must fit in one cycle. The partition port
+budgets below leave the top 4.5 ns for that leg, which covers about half the strip of buffered
+wire (2.7 mm).
 
 Queue threshold
 ---------------
@@ -677,6 +794,40 @@ timing model.
 Scan
 ----
 
-Five chains of 1,500 flops give 7,500 places on ``clk_core`` in each partition, against 4,608
-accumulator flops at TAPS = 128 and the control logic. The top's two ``clk_core`` chains give
+Five chains of 1,500 flops give 7,500 places on ``clk_core`` in each partition, against 3,744
+accumulator flops at TAPS = 104 and the control logic. The top's two ``clk_core`` chains give
 3,000.
+
+Partition port budgets
+----------------------
+
+The partition's budgets are cut from the top's. In functional mode they count from the
+partition's mean clock arrival at its registers, and in shift mode from its clock pin.
+
+===========================================  ========  =====  ===========  ============
+Ports                                        Clock     Mode   Input delay  Output delay
+===========================================  ========  =====  ===========  ============
+``rx_data``, ``rx_valid``, ``rx_sts_start``  clk_rx    func   0 to 3.0 ns
+``sq_`` inputs, ``rb_req``, ``rb_addr``      clk_core  func   0 to 4.5 ns
+``sq_level``, ``rpt_`` and ``rb_`` outputs   clk_core  func                0 to 4.5 ns
+``scan_in`` and ``scan_out`` bits 0 to 4     clk_core  func   0 to 4.5 ns  0 to 4.5 ns
+``scan_in`` and ``scan_out`` bit 5           clk_rx    func   0 to 4.5 ns  0 to 4.5 ns
+all ports                                    own       shift  0 to 12 ns   0 to 12 ns
+===========================================  ========  =====  ===========  ============
+
+Samples enter the top 2.8 ns after ``clk_rx`` and reach the south pins through a port buffer and
+about 20 um of wire, so the partition takes them at 3.0 ns. The top delays them by at least its
+own ``clk_rx`` insertion up to the partition's clock pin, so they are never earlier than the
+partition's clock, and the minimum is 0 ns.
+
+The ``sq_``, ``rb_`` and ``rpt_`` ports join registers in the top's band to registers just inside
+the north edge. Of the 7.8125 ns period less 0.23 ns of uncertainty, the top takes 4.5 ns on each
+side of the north pins for the 0.8 ns of core-clock skew, a clock-to-output and up to half the
+strip of buffered wire. That leaves the partition 3.08 ns from pin to register and from register
+to pin. Hold counts from 0 ns at the north pins, and the top repairs any early skew beyond its
+own clock-to-output.
+
+In shift mode the top gives its scan ports 10 ns each way and reaches the partition's north pins
+through up to 2 ns of wire, so the partition takes 12 ns. The assertion of ``rst_core_n`` and
+``rst_rx_n`` is bounded at 3.0 ns from the partition's pin, half of the top's 6.0 ns from its
+port, and their release is timed after the synchronizers.
