@@ -243,11 +243,11 @@ Missed strobe
 
 A strobe word is missed when the head of the queue is not a mark (the queue is empty, or holds
 signs of another round), when a dump or a clearing dump is running, or when a flush reaches the
-chain in the same cycle. The chain sends a MISSED report, stays idle and sets its skip flag. While the
-flag is set, the next mark that reaches the head is dropped together with the entries behind it
+chain in the same cycle. The chain sends a MISSED report, stays idle and sets its skip flag. While
+the flag is set, the next mark that reaches the head is dropped together with the entries behind it
 up to, but not including, the following mark, and then the flag clears. The signs of the missed
-round, which are usually late rather than lost, are thus not used for the round after it. A
-strobe that arrives while the skip flag is set is missed as well.
+round, which are usually late rather than lost, are thus not used for the round after it. A strobe
+that arrives while the skip flag is set is missed as well.
 
 A stray strobe, one for which the security engine sends no round at all, also sets the skip flag.
 The flag then drops the next round's signs, and that chain stays one round out of step with the
