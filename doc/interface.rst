@@ -13,19 +13,20 @@ Top ports
 =========
 
 N stands for the receive chain, 0 to 3. Ports of a clock are sampled and launched at its rising
-edge. All resets are active low and asynchronous.
+edge. All resets are active low and asynchronous. The place of each pin on its edge is given in
+the Suita-FPV specification, section Pins.
 
 =================  ===  =====  ========  =============  ==============================================
 Port               Dir  Width  Clock     Edge           Meaning
 =================  ===  =====  ========  =============  ==============================================
-clk_core           in   1                north centre   core clock, 128 MHz
-clk_rx             in   1                south centre   sample clock of all four chains, 124.8 MHz
+clk_core           in   1                north          core clock, 128 MHz
+clk_rx             in   1                south          sample clock of all four chains, 124.8 MHz
 clk_apb            in   1                north          APB clock, 32 MHz
 rst_core_n         in   1      async     north          reset of the core domain
 rst_rx_n           in   1      async     north          reset of the sample domain
 rst_apb_n          in   1      async     north          reset of the APB domain
-rxN_data           in   48     clk_rx    south, under   four samples, sample i in bits
-                                         partition N    [12i+11:12i], I in the upper six bits
+rxN_data           in   48     clk_rx    south          four samples, sample i in bits
+                                                        [12i+11:12i], I in the upper six bits
 rxN_valid          in   1      clk_rx    south          the word is valid
 rxN_sts_start      in   1      clk_rx    south          the word is word 0 of a round
 sts_data           in   32     clk_core  north          32 signs, bit 0 first, 0 for +1 and 1 for -1
@@ -71,6 +72,8 @@ ready. ``rxN_sts_start`` marks word 0 of a round and is looked at only in a vali
 in the same ``clk_rx`` cycle on all four chains. Keep ``rxN_valid`` high from the strobe word to
 the last gap word of segment 3, which is word 4(128L + 128) - 1 of the round. A low cycle in
 between aborts the round in that chain. Between rounds ``rxN_valid`` may be low for any time.
+After a core reset and after an aborted round, a chain runs a clearing dump of 52 core cycles,
+and a strobe that comes during it is missed.
 
 Signs
 -----
@@ -109,21 +112,42 @@ unmapped address, or ``apb_paddr[1:0]`` not 0               after wait  1       
 write to a read-only register or window                     after wait  1            none
 write of a value outside a field's legal range              after wait  1            none
 APB slave in reset                                          0           0            none
-core or bridge in reset, APB slave out of reset             first       1            none
-                                                            access
-                                                            cycle
+core or bridge in reset, APB slave out of reset             see below   1            none
 ==========================================================  ==========  ===========  ============
 
 
 APB in and after reset
 ======================
 
-The APB slave leaves reset two ``clk_apb`` edges after ``rst_apb_n`` rises, and an access that is
-waiting then goes on as usual. The bridge's APB end leaves reset two ``clk_apb`` edges after the
-later of ``rst_apb_n`` and ``rst_core_n`` rises, and until then each access ends in its first
-access cycle with ``apb_pslverr`` 1. An access that is waiting when ``rst_core_n`` falls ends with
-``apb_pslverr`` 1. A table write carried in it may or may not have been done. When ``rst_apb_n``
-falls during an access, the core completes its part and the answer is discarded.
+The APB slave is in reset while ``rst_apb_n`` is low and for two ``clk_apb`` edges after it rises,
+and it does not answer in that time (``apb_pready`` and ``apb_pslverr`` 0). An access whose setup
+phase falls in the last cycles of that reset is taken in its access phase and answered after wait
+states.
+
+The APB side learns of a core reset through a synchronizer, and the bridge's two ends leave reset
+only when both resets are high and their own synchronizers have released. With the APB slave
+out of reset, an access is answered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - The access starts
+     - Answer
+   * - within 3 ``clk_apb`` cycles after ``rst_core_n`` falls
+     - ``apb_pslverr`` 1 after up to 3 wait cycles, with no effect
+   * - later, while ``rst_core_n`` is low
+     - ``apb_pslverr`` 1 in its first access cycle, with no effect
+   * - after both resets are high, until the handshake has released both sides of the bridge,
+       which takes at most 6 ``clk_apb`` cycles after the later reset rises plus 3 ``clk_core``
+       cycles
+     - ``apb_pslverr`` 1 in its first access cycle, with no effect
+   * - after that
+     - as usual
+
+An access that is already waiting when ``rst_core_n`` falls also ends with ``apb_pslverr`` 1, and a
+table write carried in it may or may not have been done. When ``rst_apb_n`` falls during an
+access, the core completes its part and the answer is discarded.
 
 ==============  ============================================  ===========================================
 Port            While the logic behind it is in reset         After the reset
@@ -170,8 +194,9 @@ Register           Bits       Field             Access  Meaning
 =================  =========  ================  ======  ========================================================
 CTRL               [0]        ENABLE            RW      the intake may take signs, and clearing it stops the
                                                         intake between words and keeps the partly received round
-CTRL               [1]        FLUSH             W1      discards the sign buffers and the partly received round
-                                                        and empties the four sign queues
+CTRL               [1]        FLUSH             W1      discards the sign buffers and the partly received round,
+                                                        empties the four sign queues and aborts the chains'
+                                                        rounds
 SEG_LEN            [6:0]      L                 RW      segment length in units of 64 pulses, 1 to 64
 NF_CFG             [2:0]      NF_LOG2           RW      noise floor over 2^NF_LOG2 taps, 0 to 6
 NF_CFG             [15:8]     NF_FACTOR         RW      noise-floor factor, unsigned 4.4
@@ -188,7 +213,7 @@ STATUS             [20:12]    LOG_COUNT         RO      verdicts in the log, 0 t
 EVENT              [3:0]      MISSED            RW1C    bit c is set by a MISSED report of chain c
 EVENT              [7:4]      ABORT             RW1C    bit 4+c is set by an ABORT report of chain c
 EVENT              [8]        RES_DROP          RW1C    a verdict found the result queue full
-EVENT              [9]        GROUP_DISCARD     RW1C    the checker discarded a group
+EVENT              [9]        GROUP_DISCARD     RW1C    the checker discarded a group or a report
 ROUND_NEXT         [15:0]     ROUND_NEXT        RO      number of the next round the intake opens
 LAST_RESULT_LO     [31:0]     RESULT_LO         RO      bits [31:0] of the newest verdict
 LAST_RESULT_HI     [31:0]     RESULT_HI         RO      bits [63:32] of the newest verdict
@@ -196,8 +221,11 @@ CIR_ROUND          [3c+2]     VALID             RO      chain c has a completed 
 CIR_ROUND          [3c+1:3c]  TAG               RO      tag of chain c's last completed round
 =================  =========  ================  ======  ========================================================
 
-The round parameter registers (SEG_LEN, NF_CFG, CAL_SEL, TOL_PAIR, TOL_SEG, TOL_EARLY) apply from
-the next round the intake opens. A write that is rejected leaves the whole register unchanged.
+A write to CTRL sets ENABLE from bit 0 in the same write, so write 0x3 to flush and keep the
+intake enabled. The round parameter registers (SEG_LEN, NF_CFG, CAL_SEL, TOL_PAIR, TOL_SEG,
+TOL_EARLY) apply to a round when the write completes before the round's first sign word is
+taken, and otherwise from the next round (the Suita-FPV specification, section Round
+parameters). A write that is rejected leaves the whole register unchanged.
 
 Memory windows
 --------------
@@ -215,7 +243,8 @@ Addresses           Name        Access  Content
                                         0x1004 + 8i (bits [63:32])
 0x4000 to 0x5FFC    CIR         RO      ``{I[15:0], Q[15:0]}`` of chain c, segment s, tap t at
                                         0x4000 + 0x800c + 0x200s + 4t, from the chain's last
-                                        completed round. A tap at or above TAPS reads 0.
+                                        completed round. Taps 104 to 127 (at or above TAPS)
+                                        read 0.
 ==================  ==========  ======  ======================================================
 
 The windows have no reset value. The
@@ -249,8 +278,9 @@ each reason are given in the Suita-FPV specification, section Angle checks.
 Partition ports
 ===============
 
-``fpv_chain`` has the parameter TAPS (32 to 128 in steps of 8, planned at 128). The sample ports,
-``clk_rx`` and ``rst_rx_n`` are on the south edge and all others on the north edge.
+``fpv_chain`` has the parameter TAPS (32 to 128 in steps of 8), which is 104 in the design. The
+sample ports, ``clk_rx`` and ``rst_rx_n`` are on the south edge and all others on the north edge.
+Their budgets are given in the Suita-FPV specification, section Partition port budgets.
 
 ==============  ===  =====  ========  ==================================================================
 Port            Dir  Width  Clock     Meaning
@@ -286,17 +316,18 @@ scan_out        out  6      shift     driven 0 in the RTL
 ==============  ===  =====  ========  ==================================================================
 
 The ``sq_`` inputs are captured by the partition's input register (edge 4 of the sign path) and
-written to the queue at the next edge. ``sq_len``, ``sq_nf``, ``sq_nff``, ``sq_pkf`` and
-``sq_tag`` count only with ``sq_push`` and ``sq_mark`` both high. ``sq_level`` comes from a
-register. A readback answer comes at least one cycle after ``rb_req``, and the top issues no
-request before the answer to the last one. ``rb_round`` and the bank that readback reads change
-in the same cycle.
+written to the queue at the next edge. ``sq_len``, ``sq_nf``, ``sq_nff``, ``sq_pkf`` and ``sq_tag``
+count only with ``sq_push`` and ``sq_mark`` both high. ``sq_level`` comes from a register. A
+readback answer comes at least one cycle after ``rb_req`` (four cycles when the bank is free), and
+the top issues no request before the answer to the last one. ``rb_round`` and the bank that
+readback reads change in the same cycle.
 
 Report beats
 ------------
 
-A report is three beats on ``rpt_data`` in consecutive cycles with ``rpt_valid`` high. Reports
-do not overlap. The report codes are those of the Suita-FPV specification, section First path.
+A report is three beats on ``rpt_data`` in consecutive cycles with ``rpt_valid`` high. Reports do
+not overlap, and ``rpt_valid`` is low for at least one cycle between two reports. The report codes
+are those of the Suita-FPV specification, section First path.
 
 ====  =======  =================================================================
 Beat  Bits     Field
@@ -314,8 +345,10 @@ Beat  Bits     Field
 1, 2  [31:24]  0
 ====  =======  =================================================================
 
-A MISSED report carries only its code, with tag and segment 0. An ABORT report carries its code,
-the round's tag and the segment in progress. All other fields of these two reports are 0.
+A NONE report carries FP 0, magnitude 0 and all four phases 0, and a phase of a tap outside 0 to
+TAPS-1 is 0. A MISSED report carries only its code, with tag and segment 0. An ABORT report
+carries its code, the round's tag and the segment in progress. All other fields of these two
+reports are 0.
 
 
 Where requests meet
@@ -338,8 +371,13 @@ sign queue                      push into a full queue                    the en
                                                                           aborts
 report output of a chain        MISSED or ABORT report and a segment      the segment report keeps its time, and the
                                 report that is due                        other waits
-checker group                   report of another tag or segment while    the report is discarded and its chain
-                                a group is open                           counts as missing in the open group
+checker group                   report of another tag or segment while    the report is discarded, its chain counts
+                                a group is open                           as missing in the open group, and
+                                                                          GROUP_DISCARD is set
+checker round                   segment-0 group with the tag of the       the group is discarded, GROUP_DISCARD is
+                                round already open                        set, and the round goes on
+chain round timeline            strobe during a clearing dump, or         the strobe is missed, and the chain sends
+                                without a mark at the queue head          MISSED and sets its skip flag
 calibration or geometry table   checker read and APB access in the same   the checker goes first and the APB access
                                 cycle                                     waits
 calibration or geometry table   APB write while a round is open           the write is done and the round's reason
@@ -352,8 +390,8 @@ LAST_RESULT_LO and HI           a verdict between the reads of the two    the ha
                                                                           round numbers.
 result queue                    a verdict while four are queued           not queued, logged, and RES_DROP set
 round parameter registers       write, and rounds already opened          opened rounds keep their parameters
-round parameter registers       write in the core cycle in which the      the write applies from the round after it
-                                intake opens a round
+round parameter registers       write whose access is in progress while   either the round or the one after it takes
+                                a round's first sign word is taken        the new value
 CTRL.FLUSH                      flush, and a sign word taken in the same  the word is discarded with the partly
                                 cycle                                     received round
 CTRL.FLUSH                      flush, and rounds in the chains and the   the chains abort, and the checker, result
