@@ -2,9 +2,9 @@
 Suita-FPV integration notes
 ===========================
 
-Suita-FPV is delivered as one hard block, a strip of 5,600 by 1,245 um on IHP SG13G2. It holds
-four placed copies of the chain partition ``fpv_chain``, the top's logic and 13 SRAM macros. You
-place it in R0 between the receiver front end, which it faces with its south edge, and the MCU
+Suita-FPV is delivered as one hard block, a strip of 5,463 by 1,214 um (6.63 mm2) on IHP SG13G2. It
+holds four placed copies of the chain partition ``fpv_chain``, the top's logic and 13 SRAM macros.
+You place it in R0 between the receiver front end, which it faces with its south edge, and the MCU
 and security subsystem on its north side. Route no chip-level signals over the strip.
 
 
@@ -12,9 +12,13 @@ Pins
 ====
 
 The sample ports of chain N sit on the south edge under partition N, in chain order from west to
-east, with ``clk_rx`` at the south centre. All other ports are on the north edge, with
-``clk_core`` at the centre, the APB ports toward the west and the ``res_`` ports toward the east.
-The ports themselves are listed in the Suita-FPV interface, section Top ports.
+east, with ``clk_rx`` midway between the partitions' ``clk_rx`` pins. All other ports are on the
+north edge. ``clk_core`` sits near the strip's centre, between the geometry and calibration
+tables, and the ``sts_`` ports with ``rst_core_n`` and ``rst_rx_n`` in the gap between the two
+sign buffers, east of the centre. The scan pins of each partition sit above it, and the APB ports,
+the ``res_`` ports and the remaining clock, reset and test ports sit west of the macro row. The
+exact places are given in the Suita-FPV specification, section Pins, and the ports themselves in
+the Suita-FPV interface, section Top ports. Pins are on Metal2 and Metal4.
 
 =====  ====  ===================================================================
 Edge   Pins  Ports
@@ -34,9 +38,9 @@ the clock pins, and its insertion delays are part of the timing views.
 ==========  ====================  ========================  ================================
 Clock       Functional mode       Shift mode                Pin
 ==========  ====================  ========================  ================================
-clk_core    7.8125 ns (128 MHz)   40 ns (25 MHz)            north centre
-clk_rx      8.012 ns (124.8 MHz)  40 ns (25 MHz)            south centre
-clk_apb     31.25 ns (32 MHz)     40 ns (25 MHz)            north
+clk_core    7.8125 ns (128 MHz)   40 ns (25 MHz)            north, near the centre
+clk_rx      8.012 ns (124.8 MHz)  40 ns (25 MHz)            south, near the centre
+clk_apb     31.25 ns (32 MHz)     40 ns (25 MHz)            north, west of the macro row
 ==========  ====================  ========================  ================================
 
 The resets ``rst_core_n``, ``rst_rx_n`` and ``rst_apb_n`` are active low and may be asserted
@@ -52,8 +56,9 @@ Port budgets
 
 These are the specification's budgets at the block's pins, at the slow corner (1.08 V, 125 C),
 with 0.23 ns setup and 50 ps hold uncertainty. Each input is assumed to be driven by
-``sg13g2_buf_4`` and each output to drive 20 fF. Hold is met inside the block for an external
-delay of 0 ns, and hold is also checked at the fast corner.
+``sg13g2_buf_4`` and each output to drive 20 fF. In functional mode the delays count from the
+block's mean clock arrival at its registers, and in shift mode from the clock pin. Hold is met
+inside the block for an external delay of 0 ns, and hold is also checked at the fast corner.
 
 ==========================================  ========  ===========  ============
 Ports                                       Clock     Input delay  Output delay
@@ -63,9 +68,13 @@ sample ports (``rxN_``)                     clk_rx    2.8 ns
 ``res_data``, ``res_valid``, ``sts_ready``  clk_core               3.9 ns
 APB inputs                                  clk_apb   12.5 ns
 APB outputs                                 clk_apb                14 ns
-other ports in functional mode              clk_core  3.5 ns       3.9 ns
-all ports in shift mode                     shift     10 ns        10 ns
+scan ports in functional mode               own       3.5 ns       3.9 ns
+all ports in shift mode                     own       10 ns        10 ns
 ==========================================  ========  ===========  ============
+
+The assertion of each reset is timed to at most 6.0 ns from its pin to the reset synchronizers,
+and its release is timed after them. The partition's own budgets, cut from these, are given in
+the Suita-FPV specification, section Partition port budgets.
 
 ``scan_en`` and ``test_mode`` must be held at 0 in functional mode.
 
@@ -74,12 +83,15 @@ Supply
 ======
 
 The block has one supply (VDD) and one ground (VSS). The top's grid ends in horizontal TopMetal2
-straps that run east to west across the whole strip, and you connect the chip's supply to them at
-the north and south edges. Where a chip TopMetal2 line wider than 5 um runs beside one of the
-block's for over 50 um, keep them 5 um apart (the kit's rule TM2.bR).
+straps that run east to west across the whole strip, in pairs of 4 um lines 2 um apart at a pitch
+of 51.6 um, and these straps are the block's supply pins. Connect the chip's supply to them at the
+north and south edges. The block's own TopMetal2 lines stay below the 5 um width at which the
+kit's rule TM2.bR asks 5 um of spacing. Where a chip TopMetal2 line wider than 5 um runs beside
+one of the block's for over 50 um, keep them 5 um apart.
 
 Inside the block, each partition's supply pins are vertical TopMetal1 straps, and the top's
-TopMetal2 straps cross them at any offset. The partitions route signals on Metal1 to Metal5.
+TopMetal2 straps cross them at any offset. The partitions route signals on Metal1 to Metal5, and
+the top routes its signals up to TopMetal2.
 
 The static drop limit of 3% per rail is shared out as 1.5% to the top and 1.5% to the partition.
 Both figures are computed with the supply held ideal at the strip's north and south edges, so
@@ -102,17 +114,20 @@ Cell list
 The block's netlists use only cells of the product line's approved list. The list leaves
 out the 4-input multiplexer, AOI and OAI gates of five or more inputs, tristate buffers, plain
 latches (clock gates stay) and all delay cells but ``sg13g2_dlygate4sd2_1``. Clock trees also
-use no drive-1 buffers or inverters. The setup script derives the restricted views from the
-installed kit at build time and writes the approved list. Any chip-level change to the block,
-ECO buffers, fillers and ties included, must keep to that list.
+use no drive-1 buffers or inverters. The setup script (``scripts/setup_kit.py``) derives the
+restricted views from the installed kit at build time and checks them against the committed
+approved list (``kit/approved_cells.txt``), which holds 69 standard cells, 8 of them marked for
+clock trees, and the three SRAM macros. Any chip-level change to the block, ECO buffers, fillers
+and ties included, must keep to that list.
 
 
 Hand-off
 ========
 
-``make handoff`` builds the hand-off views from the routed databases of both levels and writes
-them into ``build/handoff/``. It runs no sign-off, and the README states the block's sign-off
-status.
+The flow writes the hand-off views of each level into its build folder. ``make gds`` streams
+the layouts, ``make final`` writes the routed netlists and parasitics, and ``make abstract``
+writes the partition's abstract and timing model. None of these runs sign-off, and the README
+states the block's sign-off status.
 
 ========================  ==========================  ==========================================
 View                      fpv_chain                   fpv_top
@@ -126,6 +141,10 @@ netlist                   routed netlist              routed netlist
 SPEF                      three corners               three corners
 SDC                       func and shift modes        func and shift modes
 ========================  ==========================  ==========================================
+
+The three SPEF files of a level come from one extraction, because the platform's extraction rules
+hold a single model. The three files therefore hold the same parasitics, and timing at the typical
+and fast corners uses the same wires as at the slow corner.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The
 hand-off also contains the setup script with its approved cell list, and the README, which opens
