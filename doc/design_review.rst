@@ -8,9 +8,11 @@ budgets across boundaries and corners, the clock and power plans, and the design
 The first nine rows below come from that review. The revised plan was then worked through again,
 which gave the last four rows. The fixes are now part of the Suita-FPV specification.
 
-The covering runs are runs of the top-level testbench. ``workload`` is the sustained workload,
-``fullrate`` runs whole rounds with ``clk_rx`` at the core's rate, and the others are directed
-runs.
+In the last column, ``workload`` and the other names in code type are runs of the top-level
+testbench. ``workload`` is the sustained workload, ``fullrate`` runs whole rounds with ``clk_rx``
+at the core's rate, and the others are directed runs. The floorplan and target checks are the
+project's scripts ``scripts/check_floorplan.py`` and ``scripts/check_targets.py``, and the early
+sign-off run is the one that CI makes on each placed level.
 
 .. list-table::
    :header-rows: 1
@@ -27,23 +29,25 @@ runs.
      - Each chain runs its own timeline from its own strobe and takes its signs from a 32-entry
        sign queue that the top fills. The FIFO holds only the synchronizer lag and has 8
        entries.
-     - ``fullrate`` with the overflow flag checked and the words per cycle measured,
-       ``workload``
+     - ``fullrate`` (overflow flag checked, 1.0 words per cycle measured), ``workload``
    * - At 128 taps the placed partition needs 63% to 80% of a 1,366 by 960 um outline, and an
        outline derived again at 60% takes the strip to 7.2 to 8.9 mm2, over the 7 mm2 limit.
      - high
      - The correlator shares one adder between two taps, the FIFO has 8 words, and the top's
        region shrinks from 260 to 215 um with its logic beside the macro row. The partition is
        1,371 by 1,010 um and the die 6.97 mm2. If the outline derived after trial synthesis
-       passes 7 mm2, the miss is listed with its figure.
-     - trial synthesis area per unit, placed utilization check, die area at RTL freeze
+       passes 7 mm2, the miss is listed with its figure. After trial synthesis TAPS was set to
+       104 (29,391 cells), and the outline derived again at 60% is 1,337 by 914 um in a strip of
+       5,463 by 1,214 um (6.63 mm2).
+     - trial synthesis counts for each TAPS, placed utilization in the floorplan check, strip
+       area in the target check
    * - Top TopMetal2 straps running north to south, parallel to the partitions' TopMetal1 straps,
        miss the straps of partitions 1 to 3, which sit 9 to 30 um off the top's pattern. Those
        partitions are left without supply.
      - medium
      - The top's TopMetal2 straps run east to west and cross each partition strap at any
        offset.
-     - sign-off grid and IR checks at both levels, TopMetal2 spacing measurement
+     - sign-off grid and IR checks at both levels, TopMetal2 spacing in the target check
    * - The sign stream has no round boundary. A round aborted for late signs, a missed strobe, a
        core reset during delivery or a segment length below 64 (8L words instead of 512) puts
        all later rounds on the wrong signs.
@@ -52,8 +56,8 @@ runs.
        ENABLE. FLUSH empties buffers and queues. The first sign of a round carries a mark and a
        tag, a strobe without a mark is reported as missed, and an aborting chain drops entries
        up to the next mark.
-     - ``signs`` (late signs, missed strobe, flush, short segments), ``resets`` (core reset
-       during delivery)
+     - ``sign_flow`` (late signs, missed strobe, flush, at L = 2), ``reg_rounds`` (segment
+       length changes), ``reset_alone`` (core reset during delivery)
    * - A core reset alone does not reach the far side of the crossings. The APB bridge replays
        the last access or hangs with ``apb_pready`` low. The FIFO read side restarts at 0 while
        writes go on, reads entries that are being overwritten and can start a round on a false
@@ -61,62 +65,84 @@ runs.
      - high
      - Each crossing is reset by the resets of both its domains, synchronized into each end, and
        neither end resumes until both are out of reset.
-     - ``resets`` (each reset alone in mid-traffic, at minimum length, in each cycle of a
-       crossing), ``apb`` (an access in the first cycle after each reset)
+     - ``reset_alone`` (each reset alone in mid-traffic and at minimum length, an access in
+       the first cycle after each reset), ``reset_sweep_apb`` and ``reset_sweep_fifo`` (a reset
+       in each cycle of a transfer across the bridge and the FIFO)
    * - A first path at tap 0 takes tap 0 as its early tap, so the early-tap check compares a tap
        with itself and passes exactly where an early arrival matters.
      - medium
      - A first path at tap 0 or TAPS-1, or no tap above the threshold, has its own report code
        and rejects the round as EDGE.
-     - ``edges``
+     - ``fp_edges``
    * - Round parameters written during a round act at once. A change of calibration select
        between segments rejects a good round, and a change of segment length puts the dump on
        the wrong word.
      - medium
      - Each round keeps the parameters latched when the intake opened it. A table write while a
        round is open rejects that round as TABLE_WRITE.
-     - ``params``
+     - ``reg_rounds``
    * - The plan gave 5.2 ns as the read time of all macros. The 512x32 sign buffers read in
        6.4 ns at the slow corner, and the macros' input hold is up to 1.05 ns rather than
        0.85 ns.
      - medium
      - Figures corrected. Each read is captured at the macro pins, and the macro clocks come
        from a tap about 0.5 ns early.
-     - slow-corner timing of the sign buffer read at placement, hold-cell share check
+     - slow-corner timing of the sign buffer read in the early sign-off run, hold-cell share in
+       the target check
    * - The sign window applies pulses from before a segment's first pulse and after its last,
        and the head and tail of each segment add wrong terms.
      - high
      - Window entries carry a valid bit.
-     - ``workload`` (full segments and CIR readback against the model), ``signs`` (short
-       segments)
+     - ``workload`` (full segments and CIR readback against the model), ``sign_flow`` (CIR
+       readback at L = 2)
    * - A strobe missed because its signs were late leaves those signs to arrive afterwards, and
        the next strobe starts on them.
      - high
      - A missed strobe sets a skip flag, which drops the next mark and its entries up to the
        following mark.
-     - ``signs`` (missed strobe with the signs arriving after it)
+     - ``sign_flow`` (missed strobe with the signs arriving after it)
    * - The next round's start reloads the round parameters while the checker still evaluates
        the last segments of the round before, which is then judged with the new calibration
        select and tolerances.
      - medium
      - The intake latches each round's parameters into a four-entry table by round tag, and the
        checker reads them by the tag of the reports.
-     - ``params`` (parameter change between two rounds in flight)
+     - ``reg_rounds`` (calibration select changed between two rounds in flight)
    * - A segment length written while the next round's signs are already buffered at the old
        length makes the chains take a different number of signs than the intake counted, and
        the rounds after it are misaligned.
      - high
      - The segment length is latched when the intake opens a round and reaches the chains with
        the round's mark.
-     - ``params`` (segment length change with a round buffered)
+     - ``reg_rounds`` (segment length changed with a round buffered)
    * - When the chains' first paths differ by one, the checker subtracts the phases of
        different taps. Ordinary rounds are then judged on wrong angles.
      - high
      - Each chain reports the phases of taps FP-2 to FP+1, and the checker compares taps e-1
        and e, with e the earliest first path.
-     - ``mismatch`` (first paths one tap apart)
+     - ``fp_spread`` (first paths one tap apart)
 
 The same passes found these sound: the tap and window indexing against the direct sum, the
 accumulator range with the clip, the dump inside the gap at all segment lengths, the verdict
 latency, the sign path, the strip arithmetic, the pin counts per edge, the SRAM tie-offs, the
 split of the IR-drop limit and the scan chain counts.
+
+
+Changes after the review
+========================
+
+Three changes came after the review from measured runs, and none of them has had a review of
+its own yet.
+
+* The window length was set to 104 taps, the legal value whose partition cell count lies nearest
+  29,000 (29,391 cells, against 34,327 at 128).
+* The partition outline was derived again from the area after clock tree synthesis and repair at
+  60% utilization, and is now 1,337 by 914 um (layout runs ``outline-plan`` and ``outline-1337``,
+  run record Partition outline).
+* Global routing of the placed top overflowed on about a tenth of the die. The result log moved to
+  the west end of the macro row with the result unit beside it, and the top strip rose from 215 to
+  280 um, which removed the overflow (layout runs ``top-plan-215`` and ``top-1337``, run record Top
+  routability). The die is 5,463 by 1,214 um (6.63 mm2).
+
+The Suita-FPV specification gives the figures and their derivation in its sections Window length,
+Floorplan and Sizes and margins.
