@@ -769,12 +769,12 @@ wire (2.7 mm).
 Queue threshold
 ---------------
 
-A level seen by the streamer is six cycles old: the sign is pushed at edge 5, the partition
-registers its level at edge 5 and the top registers it again at edge 6. When the streamer sees
-23, at most five earlier pushes are still on their way and it makes one more. A queue then holds
-at most 23 + 6 = 29 entries. That is 3 below the 32 entries, and no push finds a queue full. With
-one sign taken per two words and up to one pushed per cycle, the queue stays near the threshold
-during a round.
+A level seen by the streamer is six cycles old. The sign is pushed at edge 5, the partition
+registers its level at edge 5 and the top registers it again at edge 6. When the streamer sees 23,
+at most five earlier pushes are still on their way and it makes one more. A queue then holds at
+most 23 + 6 = 29 entries. That is 3 below the 32 entries, and no push finds a queue full. With one
+sign taken per two words and up to one pushed per cycle, the queue stays near the threshold during
+a round.
 
 FIFO depth
 ----------
