@@ -7,11 +7,12 @@ THREADS ?= 4
 
 export BUILD THREADS
 
-.PHONY: all kit synth floorplan place handoff bench check audit early ci signoff clean
+.PHONY: all kit synth floorplan place handoff bench check audit early ci signoff clean scan xprop targets flat
 
 all: place
 
 include tools/tools.mk
+include tools/eqcheck.mk
 include flow/flow.mk
 
 # Restricted cell views
@@ -33,6 +34,30 @@ audit:
 check: audit
 	python3 scripts/check_floorplan.py --level fpv_chain --build $(BUILD)
 	python3 scripts/check_floorplan.py --level fpv_top --build $(BUILD)
+
+# Scan shift through every chain at 25 MHz
+scan:
+	bash scripts/scan_shift.sh fpv_chain
+	bash scripts/scan_shift.sh fpv_top
+
+# Four-state reset simulation of the top
+xprop:
+	bash scripts/xprop_reset.sh
+
+# Targets that sign-off does not measure
+targets:
+	python3 scripts/check_targets.py hold fpv_chain
+	python3 scripts/check_targets.py hold fpv_top
+	python3 scripts/check_targets.py channels
+	python3 scripts/check_targets.py topmetal2
+	python3 scripts/check_targets.py chains fpv_chain
+	python3 scripts/check_targets.py chains fpv_top
+	python3 scripts/check_targets.py ir
+	python3 scripts/check_targets.py skew
+
+# Timing across the hierarchy, one corner a session
+flat:
+	bash scripts/flat_timing.sh
 
 # Sign-off of the constraints before routing
 early:
