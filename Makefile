@@ -46,12 +46,12 @@ xprop:
 
 # Targets that sign-off does not measure
 targets:
-	python3 scripts/check_targets.py hold fpv_chain
-	python3 scripts/check_targets.py hold fpv_top
+	python3 scripts/check_targets.py hold --level fpv_chain
+	python3 scripts/check_targets.py hold --level fpv_top
 	python3 scripts/check_targets.py channels
 	python3 scripts/check_targets.py topmetal2
-	python3 scripts/check_targets.py chains fpv_chain
-	python3 scripts/check_targets.py chains fpv_top
+	python3 scripts/check_targets.py chains --level fpv_chain --def $(BUILD)/fpv_chain/final.def
+	python3 scripts/check_targets.py chains --level fpv_top --def $(BUILD)/fpv_top/final.def
 	python3 scripts/check_targets.py ir
 	python3 scripts/check_targets.py skew
 
