@@ -271,10 +271,10 @@ reaches the head, which leaves the next round's signs in place. After ``sq_flush
 already empty. Before it takes another strobe, the chain runs a clearing dump of TAPS/2 cycles
 (52).
 
-A segment whose dump has started still sends its report when the round aborts later, and the
-first-path unit finishes that segment with the parameters it sampled at the dump start. An abort
-in the last gap of segment 3 therefore does not withdraw that segment's report, and the round
-counts as completed once that report has been sent.
+An abort also withdraws every segment report of that round that has not yet left the chain,
+including one whose dump has started. The ABORT report takes its place, so an aborted round never
+completes and never moves the readback bank, even when the abort comes in the last gap of
+segment 3.
 
 Flush
 -----
