@@ -33,6 +33,13 @@ sdc = ["constraints/fpv_chain.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The top's memories, which the partition's bench simulates around it
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # Port budgets, cut from the top's (derived in constraints/fpv_chain.func.sdc)
 [[timing.port]]
 name = "rx_*"
