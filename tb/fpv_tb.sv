@@ -248,9 +248,111 @@ module fpv_tb;
 
   int apb_last_cycles = 0;
   bit apb_last_aborted = 0;
+  int apb_last_link = 0;
   int apb_limit = 400;
   int apb_ticket_next = 0;
   int apb_ticket_served = 0;
+
+  // Latest edges of the resets that the bridge's handshake combines
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = 0.0;
+  realtime apb_fall_time = 0.0;
+  realtime apb_rise_time = 0.0;
+  realtime link_normal_time = 0.0;
+
+  always @(negedge rst_core_n) core_fall_time = $realtime;
+  always @(posedge rst_core_n) core_rise_time = $realtime;
+  always @(negedge rst_apb_n) apb_fall_time = $realtime;
+  always @(posedge rst_apb_n) apb_rise_time = $realtime;
+
+  // Outcome that an access may have, from its start against the resets
+  localparam int LINK_UP = 0;
+  localparam int LINK_FALLING = 1;
+  localparam int LINK_DOWN = 2;
+  localparam int LINK_FIRST = 3;
+  localparam int LINK_RELEASE = 4;
+  localparam int LINK_CROSSED = 5;
+
+  function automatic string link_name(int link);
+    case (link)
+      LINK_UP: return "link up";
+      LINK_FALLING: return "first 3 APB cycles of a core reset";
+      LINK_DOWN: return "core in reset";
+      LINK_FIRST: return "first APB cycle after the resets";
+      LINK_RELEASE: return "handshake release after the resets";
+      default: return "reset during the access";
+    endcase
+  endfunction
+
+  function automatic realtime link_rise_time();
+    return (core_rise_time > apb_rise_time) ? core_rise_time : apb_rise_time;
+  endfunction
+
+  // The later reset to rise releases the handshake within 6 APB cycles and 3 core cycles. Both ends release
+  // through two-flop synchronizers, so nothing started in the first APB cycle after the rise gets through.
+  function automatic realtime link_release_limit();
+    return link_rise_time() + 6.0 * apb_period + 3.0 * core_period;
+  endfunction
+
+  function automatic int link_at_start(realtime start, bit core_low);
+    if (core_low) begin
+      if (start - core_fall_time <= 3.0 * apb_period) begin
+        return LINK_FALLING;
+      end
+      return LINK_DOWN;
+    end
+    if (start - link_rise_time() < apb_period) begin
+      return LINK_FIRST;
+    end
+    if (start <= link_release_limit()) begin
+      return LINK_RELEASE;
+    end
+    return LINK_UP;
+  endfunction
+
+  // Hold an answer to the rule of its start. An error answer must come in the first access cycle once the
+  // APB side's own reset synchronizer has let go, except in the first cycles of a core reset.
+  function automatic void link_check(int link, bit apb_side_up, bit write, logic [15:0] address, bit error,
+                                     int cycles);
+    string access;
+    access = $sformatf("APB %s of 0x%04h in the %s", write ? "write" : "read", address, link_name(link));
+    case (link)
+      LINK_FALLING: begin
+        if (!error) begin
+          fail({access, " completed without apb_pslverr"});
+        end else if (cycles > 4) begin
+          fail($sformatf("%s: apb_pslverr after %0d wait states, at most 3 allowed", access, cycles - 1));
+        end
+      end
+      LINK_DOWN, LINK_FIRST: begin
+        if (!error) begin
+          fail({access, " completed without apb_pslverr"});
+        end else if (apb_side_up && cycles != 1) begin
+          fail($sformatf("%s: apb_pslverr after %0d wait states, expected in the first access cycle", access,
+                         cycles - 1));
+        end
+      end
+      // Every access the bench makes in a release is legal, so an error after a normal answer is a relapse
+      LINK_RELEASE: begin
+        if (error && link_normal_time > link_rise_time()) begin
+          fail($sformatf("%s: apb_pslverr after an access of %0.1f ns had completed normally", access,
+                         link_normal_time));
+        end else if (error && apb_side_up && cycles != 1) begin
+          fail($sformatf("%s: apb_pslverr after %0d wait states, expected in the first access cycle", access,
+                         cycles - 1));
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Wait until an access started now must complete normally
+  task automatic wait_link_settled();
+    while ($realtime <= link_release_limit()) begin
+      @(posedge clk_apb);
+    end
+  endtask
 
   // One APB3 transfer; aborted when rst_apb_n falls during it
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
@@ -258,6 +360,11 @@ module fpv_tb;
     int cycles;
     int ticket;
     bit done;
+    int link;
+    bit apb_side_up;
+    bit core_low;
+    bit apb_low;
+    realtime start;
     rdata = '0;
     error = 0;
 
@@ -280,7 +387,14 @@ module fpv_tb;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = wdata;
+    start = $realtime;
+    core_low = rst_core_n !== 1'b1;
+    apb_low = rst_apb_n !== 1'b1;
     @(posedge clk_apb);
+
+    // Class the access only now, since a reset edge of the same time step may not yet be recorded at its start
+    link = link_at_start(start, core_low);
+    apb_side_up = !apb_low && start - apb_rise_time > 2.0 * apb_period;
     #(SKEW);
     apb_penable = 1;
 
@@ -315,6 +429,18 @@ module fpv_tb;
     apb_penable = 0;
     apb_ticket_served++;
     apb_last_cycles = cycles;
+
+    // Check the answer against the resets around the access
+    if (core_fall_time > start || apb_fall_time > start) begin
+      link = LINK_CROSSED;
+    end
+    apb_last_link = link;
+    if (!apb_last_aborted) begin
+      link_check(link, apb_side_up, write, address, error, cycles);
+      if (!error && (link == LINK_RELEASE || link == LINK_UP)) begin
+        link_normal_time = start;
+      end
+    end
   endtask
 
   task automatic apb_write(input logic [15:0] address, input logic [31:0] wdata);
@@ -1047,7 +1173,7 @@ module fpv_tb;
 
   // Registers, tables and enable for the run's rounds
   task automatic setup_run(bit tables, int len);
-    repeat (6) @(posedge clk_apb);
+    wait_link_settled();
     if (tables) begin
       write_geometry();
       write_calibration(0, chain_offsets);
@@ -1869,7 +1995,7 @@ module fpv_tb;
     bit error;
     round_plan plans[$];
     round_plan plan;
-    repeat (6) @(posedge clk_apb);
+    wait_link_settled();
 
     // Reset values
     apb_expect(ADDR_ID, ID_VALUE, "ID");
@@ -2048,36 +2174,51 @@ module fpv_tb;
 
   // ---------------------------------------------------------------- resets alone and together
 
-  // A read from the first APB cycle after a reset. While the APB side runs, an error answer must come in the
-  // first access cycle; after an APB reset its own synchronizer may still hold it, so only the end is checked.
-  task automatic first_access(input logic [15:0] address, input logic [31:0] wanted, input string what,
-                              input bit apb_side_up = 1);
+  // An access from the first APB cycle after a reset ends. apb_access holds its answer to the rule of the
+  // reset; a read that completes must return the wanted value.
+  task automatic first_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              input string what, input bit link_reset = 1);
     logic [31:0] value;
     bit error;
-    apb_access(0, address, 32'd0, value, error, 1);
+    apb_access(write, address, data, value, error, 1);
+    if (apb_last_link != (link_reset ? LINK_FIRST : LINK_UP)) begin
+      fail($sformatf("bench: %s: first access classed as %s", what, link_name(apb_last_link)));
+    end
     if (apb_last_aborted) begin
       fail($sformatf("%s: first access after the reset saw rst_apb_n low", what));
     end else if (error) begin
-      if (apb_side_up && apb_last_cycles != 1) begin
-        fail($sformatf("%s: error answer after %0d access cycles, expected in the first", what, apb_last_cycles));
-      end
-      note($sformatf("%s: first access answered with apb_pslverr", what));
-    end else if (value !== wanted) begin
-      fail($sformatf("%s: first access reads 0x%08h, expected 0x%08h", what, value, wanted));
+      note($sformatf("%s: first access answered with apb_pslverr after %0d access cycles", what, apb_last_cycles));
+    end else if (!write && value !== data) begin
+      fail($sformatf("%s: first access reads 0x%08h, expected 0x%08h", what, value, data));
     end else begin
       note($sformatf("%s: first access answered normally after %0d cycles", what, apb_last_cycles));
     end
   endtask
 
-  // Read until the bridge answers normally
-  task automatic settled_read(input logic [15:0] address, output logic [31:0] value);
+  // Access until the bridge answers normally, which it must do once the handshake's limit has passed
+  task automatic settled_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                output logic [31:0] value);
     bit error;
     error = 1;
     for (int tries = 0; tries < 40 && error; tries++) begin
-      apb_access(0, address, 32'd0, value, error);
+      apb_access(write, address, wdata, value, error);
+      if (error && apb_last_link == LINK_UP) begin
+        fail($sformatf("APB %s of 0x%04h answered with apb_pslverr after the handshake's limit",
+                       write ? "write" : "read", address));
+        return;
+      end
     end
-    if (error) begin
-      fail($sformatf("read of 0x%04h still answered with apb_pslverr after the reset", address));
+  endtask
+
+  task automatic settled_read(input logic [15:0] address, output logic [31:0] value);
+    settled_access(0, address, 32'd0, value);
+  endtask
+
+  task automatic settled_expect(input logic [15:0] address, input logic [31:0] wanted, input string what);
+    logic [31:0] value;
+    settled_read(address, value);
+    if (value !== wanted) begin
+      fail($sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h", what, address, value, wanted));
     end
   endtask
 
@@ -2160,8 +2301,8 @@ module fpv_tb;
         pulse_resets(0, 0, 1, RESET_MIN);
       end
     join
-    first_access(ADDR_TOL_PAIR, 32'h0180, "rst_apb_n", 0);
-    apb_expect(ADDR_TOL_PAIR, 32'h0180, "TOL_PAIR kept over rst_apb_n");
+    first_access(1, ADDR_TOL_PAIR, 32'h0255, "rst_apb_n");
+    settled_expect(ADDR_TOL_PAIR, 32'h0180, "TOL_PAIR kept over rst_apb_n, the write after it ignored");
     apb_expect(ADDR_CTRL, 32'd1, "CTRL kept over rst_apb_n");
     wait_verdict(int'(r1.params.number), 20000);
     wait_rx_idle();
@@ -2191,6 +2332,7 @@ module fpv_tb;
       rx_valid[c] = 1;
       rx_sts_start[c] = 1;
     end
+    first_access(0, ADDR_TOL_PAIR, 32'h0180, "rst_rx_n", 0);
     repeat (200) @(posedge clk_core);
     event_check(32'h0F0, "rst_rx_n: rounds aborted, the strobe in reset not taken");
     note("CIR readback after the aborted round");
@@ -2226,9 +2368,9 @@ module fpv_tb;
         rx_stray_strobe(6);
       end
     join
-    apb_access(0, ADDR_TOL_PAIR, 32'd0, value, error);
-    if (!error || apb_last_cycles != 1) begin
-      fail($sformatf("access during rst_core_n: apb_pslverr %b after %0d access cycles", error, apb_last_cycles));
+    apb_access(1, ADDR_GEO + 16'(4 * 17), ~geo_shadow[17], value, error);
+    if (apb_last_link != LINK_DOWN) begin
+      fail($sformatf("bench: access in rst_core_n classed as %s", link_name(apb_last_link)));
     end
     while ($realtime < reset_time + 400.0) begin
       @(negedge clk_core);
@@ -2237,9 +2379,11 @@ module fpv_tb;
     rst_core_n = 1;
     fork
       first_core_cycle_checks("rst_core_n");
-      first_access(ADDR_CTRL, 32'd0, "rst_core_n");
+      first_access(1, ADDR_GEO + 16'(4 * 18), ~geo_shadow[18], "rst_core_n");
     join
     expect_reset_registers("rst_core_n");
+    apb_expect(ADDR_GEO + 16'(4 * 17), geo_shadow[17], "GEO[17] after a write in rst_core_n");
+    apb_expect(ADDR_GEO + 16'(4 * 18), geo_shadow[18], "GEO[18] after a write from the first cycle after it");
     setup_run(0, 2);
     passing_round(2, "after rst_core_n");
 
@@ -2251,16 +2395,18 @@ module fpv_tb;
       pulse_resets(1, 0, 0, RESET_MIN);
       begin
         #(0.5);
-        apb_access(0, ADDR_CTRL, 32'd0, value, error, 1);
-        if (!error || apb_last_cycles != 1) begin
-          fail($sformatf("access from the start of rst_core_n: apb_pslverr %b after %0d access cycles", error,
-                         apb_last_cycles));
+        apb_access(1, ADDR_GEO + 16'(4 * 19), ~geo_shadow[19], value, error, 1);
+        if (apb_last_link != LINK_FALLING) begin
+          fail($sformatf("bench: access from the start of rst_core_n classed as %s", link_name(apb_last_link)));
         end
+        note($sformatf("access from the start of rst_core_n: apb_pslverr %b after %0d access cycles", error,
+                       apb_last_cycles));
       end
     join
     after_core_reset();
-    first_access(ADDR_CTRL, 32'd0, "rst_core_n at minimum length");
+    first_access(0, ADDR_CTRL, 32'd0, "rst_core_n at minimum length");
     expect_reset_registers("rst_core_n at minimum length");
+    apb_expect(ADDR_GEO + 16'(4 * 19), geo_shadow[19], "GEO[19] after a write from the start of rst_core_n");
     setup_run(0, 2);
     passing_round(2, "after rst_core_n at minimum length");
 
@@ -2274,8 +2420,8 @@ module fpv_tb;
     reg_write(ADDR_TOL_SEG, 32'h0133);
     #(6.1);
     pulse_resets(0, 0, 1, RESET_MIN);
-    first_access(ADDR_TOL_SEG, 32'h0133, "rst_apb_n at minimum length", 0);
-    apb_expect(ADDR_TOL_SEG, 32'h0133, "TOL_SEG kept over rst_apb_n");
+    first_access(1, ADDR_TOL_SEG, 32'h0144, "rst_apb_n at minimum length");
+    settled_expect(ADDR_TOL_SEG, 32'h0133, "TOL_SEG kept over rst_apb_n, the write after it ignored");
     passing_round(2, "after rst_apb_n at minimum length");
 
     // All three together at the minimum length
@@ -2284,8 +2430,9 @@ module fpv_tb;
     #(3.7);
     pulse_resets(1, 1, 1, RESET_MIN);
     after_core_reset();
-    first_access(ADDR_CTRL, 32'd0, "every reset", 0);
+    first_access(1, ADDR_GEO + 16'(4 * 20), ~geo_shadow[20], "every reset");
     expect_reset_registers("every reset");
+    apb_expect(ADDR_GEO + 16'(4 * 20), geo_shadow[20], "GEO[20] after a write from the first cycle after every reset");
     setup_run(0, 2);
     passing_round(2, "after every reset");
     finish_checks(32'd0, "reset_alone");
@@ -2298,7 +2445,39 @@ module fpv_tb;
     bit error;
     bit write_done;
     bit write_error;
-    repeat (6) @(posedge clk_apb);
+    wait_link_settled();
+
+    // Geometry writes from each core cycle of the first APB cycles of a core reset, and of its release
+    for (int k = 0; k < 20; k++) begin
+      realtime fall;
+      logic [31:0] fresh;
+      geo_write(32 + k, rng.next());
+      geo_write(64 + k, rng.next());
+      @(posedge clk_apb);
+      #(1.3 + real'(k) * 0.7);
+      rst_core_n = 0;
+      fall = $realtime;
+      after_core_reset();
+      #(real'(k) * core_period + 0.4);
+      apb_access(1, ADDR_GEO + 16'(4 * (32 + k)), ~geo_shadow[32 + k], value, error, 1);
+      note($sformatf("write %0.1f ns into the core reset (%s): apb_pslverr %b after %0d access cycles",
+                     real'(k) * core_period + 0.4, link_name(apb_last_link), error, apb_last_cycles));
+      while ($realtime < fall + 300.0 + real'(k) * 1.7) begin
+        #(0.1);
+      end
+      rst_core_n = 1;
+      #(real'(k) * 1.5 * core_period + 0.2);
+      fresh = rng.next();
+      apb_access(1, ADDR_GEO + 16'(4 * (64 + k)), fresh, value, error, 1);
+      note($sformatf("write %0.1f ns after the core reset (%s): apb_pslverr %b after %0d access cycles",
+                     real'(k) * 1.5 * core_period + 0.2, link_name(apb_last_link), error, apb_last_cycles));
+      if (!error) begin
+        geo_shadow[64 + k] = fresh;
+      end
+      settled_expect(ADDR_TOL_PAIR, RESET_TOLERANCE, "TOL_PAIR after the core reset");
+      apb_expect(ADDR_GEO + 16'(4 * (32 + k)), geo_shadow[32 + k], "geometry write in the core reset");
+      apb_expect(ADDR_GEO + 16'(4 * (64 + k)), geo_shadow[64 + k], "geometry write after the core reset");
+    end
 
     // Core reset at each core cycle of a register write
     for (int k = 0; k < 24; k++) begin
@@ -2316,7 +2495,7 @@ module fpv_tb;
         end
       join
       after_core_reset();
-      first_access(ADDR_TOL_PAIR, RESET_TOLERANCE, $sformatf("core reset at cycle %0d of a write", k));
+      first_access(1, ADDR_TOL_PAIR, 32'h0F0F, $sformatf("core reset at cycle %0d of a write", k));
       settled_read(ADDR_TOL_PAIR, value);
       if (value !== RESET_TOLERANCE) begin
         fail($sformatf("core reset at cycle %0d of a write: TOL_PAIR 0x%08h afterwards", k, value));
@@ -2343,14 +2522,13 @@ module fpv_tb;
           pulse_resets(0, 0, 1, RESET_MIN);
         end
       join
-      apb_access(0, ADDR_TOL_PAIR, 32'd0, value, error, 1);
-      if (!error) begin
-        if (write_done && !write_error && value !== 32'h0BAD) begin
-          fail($sformatf("APB reset at cycle %0d: the completed write is lost, TOL_PAIR 0x%08h", k, value));
-        end
-        if (value !== 32'h0BAD && value !== 32'h1234) begin
-          fail($sformatf("APB reset at cycle %0d of a write: TOL_PAIR 0x%08h", k, value));
-        end
+      first_access(1, ADDR_TOL_PAIR, 32'h0F0F, $sformatf("APB reset at cycle %0d of a write", k));
+      settled_read(ADDR_TOL_PAIR, value);
+      if (write_done && !write_error && value !== 32'h0BAD) begin
+        fail($sformatf("APB reset at cycle %0d: the completed write is lost, TOL_PAIR 0x%08h", k, value));
+      end
+      if (value !== 32'h0BAD && value !== 32'h1234) begin
+        fail($sformatf("APB reset at cycle %0d of a write: TOL_PAIR 0x%08h", k, value));
       end
       reg_write(ADDR_TOL_PAIR, 32'h0077);
       apb_expect(ADDR_TOL_PAIR, 32'h0077, "write after the APB reset");
@@ -2369,11 +2547,8 @@ module fpv_tb;
         end
       join
       after_core_reset();
-      first_access(ADDR_ID, ID_VALUE, $sformatf("both resets at cycle %0d of a read", 3 * k), 0);
-      settled_read(ADDR_ID, value);
-      if (value !== ID_VALUE) begin
-        fail($sformatf("ID 0x%08h after both resets", value));
-      end
+      first_access(0, ADDR_ID, ID_VALUE, $sformatf("both resets at cycle %0d of a read", 3 * k));
+      settled_expect(ADDR_ID, ID_VALUE, "ID after both resets");
     end
     apb_expect(ADDR_STATUS, 32'd0, "STATUS at the end");
     event_check(32'd0, "reset_sweep_apb");

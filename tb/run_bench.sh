@@ -14,14 +14,16 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
+# A patched copy of the RTL may stand in for the design (tb/run_faults.sh)
+rtl=${BENCH_RTL:-$root/rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 sources=(
   "$root"/model/fpv_model_pkg.sv
   "$root"/tb/fpv_stim_pkg.sv
   "$root"/tb/fpv_tb.sv
-  "$root"/rtl/common/*.v
-  "$root"/rtl/chain/*.v
-  "$root"/rtl/top/*.v
+  "$rtl"/common/*.v
+  "$rtl"/chain/*.v
+  "$rtl"/top/*.v
   "$sram"/RM_IHPSG13_1P_256x64_c2_bm_bist.v
   "$sram"/RM_IHPSG13_1P_256x32_c2_bm_bist.v
   "$sram"/RM_IHPSG13_1P_512x32_c2_bm_bist.v
