@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Testbench runs of fpv_top in both simulators
-# Usage: tb/run_bench.sh [verilator|poppy|all] [run ...]
+# Usage: tb/run_bench.sh [verilator|sim|all] [run ...]
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -88,29 +88,30 @@ if [ "$which" = all ] || [ "$which" = verilator ]; then
   done
 fi
 
-# The simulator of the team, in four states
-if [ "$which" = all ] || [ "$which" = poppy ]; then
-  mkdir -p "$work/poppy"
-  log=$work/poppy/model_check.log
+# The team's simulator, in four states, through its hook in tools/
+simulator=${BENCH_SIM:-$root/tools/sim/bench.sh}
+if [ "$which" = all ] || [ "$which" = sim ]; then
+  mkdir -p "$work/sim"
+  log=$work/sim/model_check.log
   start=$(date +%s.%N)
-  (cd "$root" && poppy sim --top fpv_model_check model/fpv_model_pkg.sv tb/fpv_model_check.sv > "$log" 2>&1)
-  report poppy model_check "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
+  (cd "$root" && "$simulator" "$work/sim/model" fpv_model_check model/fpv_model_pkg.sv tb/fpv_model_check.sv \
+     > "$log" 2>&1)
+  report sim model_check "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
   for name in "${runs[@]}"; do
-    log=$work/poppy/$name.log
+    log=$work/sim/$name.log
     start=$(date +%s.%N)
-    (cd "$root" && poppy sim --cache "$work/poppy/cache" --build-threads 4 -DFUNCTIONAL --top fpv_tb \
-       "${sources[@]}" "+test=$name" +period_ns=7.8125 > "$log" 2>&1)
-    report poppy "$name" "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
+    (cd "$root" && "$simulator" "$work/sim/bench" fpv_tb --define FUNCTIONAL "${sources[@]}" "+test=$name" \
+       +period_ns=7.8125 > "$log" 2>&1)
+    report sim "$name" "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
   done
 
   # Resets again from a random start state of the design
   for name in reset_alone reset_sweep_apb; do
-    log=$work/poppy/$name.random.log
+    log=$work/sim/$name.random.log
     start=$(date +%s.%N)
-    (cd "$root" && poppy sim --cache "$work/poppy/cache" --build-threads 4 -DFUNCTIONAL --top fpv_tb \
-       --two-state=random:11 --two-state-module fpv_top "${sources[@]}" "+test=$name" +period_ns=7.8125 \
-       > "$log" 2>&1)
-    report poppy "$name/random" "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
+    (cd "$root" && "$simulator" "$work/sim/bench" fpv_tb --define FUNCTIONAL --random-start 11 fpv_top \
+       "${sources[@]}" "+test=$name" +period_ns=7.8125 > "$log" 2>&1)
+    report sim "$name/random" "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
   done
 fi
 
