@@ -1364,6 +1364,21 @@ module fpv_tb;
     plan.intend(REASON_EDGE);
     plans.push_back(plan);
 
+    // Early energy on one chain lifts its floor term over its peak under a high floor factor, so that only
+    // that chain finds no path
+    for (int c = 0; c < 4; c++) begin
+      plan = clean_plan(2);
+      plan.params.nf_log2 = 3'd2;
+      plan.params.nf_factor = 8'hF0;
+      for (int s = 0; s < 4; s++) begin
+        for (int tap = 0; tap < 4; tap++) begin
+          plan.extra[c][s].add_path(tap, plan.amplitude * 0.15, rng.uniform());
+        end
+      end
+      plan.intend(REASON_EDGE);
+      plans.push_back(plan);
+    end
+
     // Clean round after them
     plan = clean_plan(2);
     plan.intend(REASON_ACCEPT);
@@ -1413,8 +1428,9 @@ module fpv_tb;
     plan.intend(REASON_FP_SPREAD);
     plans.push_back(plan);
 
-    // Chain 0 one tap ahead of the others
+    // Chain 0 one tap ahead of the others, with the floor over the most taps the window allows
     plan = clean_plan(2);
+    plan.params.nf_log2 = 3'd6;
     for (int s = 0; s < 4; s++) begin
       plan.first_tap[0][s] -= 1;
     end
@@ -1509,14 +1525,14 @@ module fpv_tb;
       fail($sformatf("bench: tolerance rounds need differences of at least 1, model %s", verdict_text(base.verdict)));
     end
 
-    // Each tolerance at the difference passes, one below it fails
-    for (int k = 0; k < 4; k++) begin
+    // Each tolerance at the difference passes, one below it fails, each failure at every round tag
+    for (int k = 0; k < 13; k++) begin
       plan = new_plan(2);
       plan.copy_samples(base);
       plan.params.tol_pair = 16'(pair);
       plan.params.tol_early = 16'(early);
       plan.params.tol_seg = 16'(segment);
-      case (k)
+      case ((k == 0) ? 0 : 1 + (k - 1) % 3)
         0: plan.intend(REASON_ACCEPT);
         1: begin
           plan.params.tol_pair = 16'(pair - 1);
@@ -1540,13 +1556,15 @@ module fpv_tb;
 
   // ---------------------------------------------------------------- sign flow: late signs, missed strobe, flush
 
-  // Move the strobes past the arrival of the round-start mark, one core cycle per trial
-  task automatic sweep_missed_strobe();
+  // Move the strobes past the arrival of the round-start mark, one core cycle per trial, with the strobe of
+  // one chain two rx cycles ahead of the others; gives the first trial at which that chain alone missed it
+  task automatic sweep_missed_strobe(input int early, input int first_trial, output int mixed_trial);
     bit mixed_seen;
     int after_mixed;
     mixed_seen = 0;
     after_mixed = 0;
-    for (int trial = 0; trial < 40 && after_mixed < 2; trial++) begin
+    mixed_trial = first_trial;
+    for (int trial = first_trial; trial < first_trial + 40 && after_mixed < 2; trial++) begin
       round_plan plan;
       logic [31:0] events;
       int skew [4];
@@ -1562,7 +1580,7 @@ module fpv_tb;
       plans_by_number[int'(plan.params.number)] = plan;
       expect_verdict(int'(plan.params.number), '0, EXPECT_LATER);
 
-      // Signs now, strobe of chain 0 about 6 + trial cycles later, the other chains one rx cycle after it
+      // Signs now, strobe of the early chain about 6 + trial cycles later, the others two rx cycles after it
       @(posedge clk_core);
       queue_signs(plan, -1);
       wait_ns = real'(6 + trial) * core_period - 2.0 * rx_period;
@@ -1570,7 +1588,8 @@ module fpv_tb;
         #(wait_ns);
       end
       @(negedge clk_rx);
-      skew = '{0, 1, 1, 1};
+      skew = '{2, 2, 2, 2};
+      skew[early] = 0;
       rx_append(plan, skew);
 
       // Learn which chains missed the strobe
@@ -1590,9 +1609,12 @@ module fpv_tb;
       plan.repredict(cal_shadow, geo_shadow);
       expect_verdict(int'(plan.params.number), plan.verdict, plan.issued ? EXPECT_VERDICT : EXPECT_NONE);
       outcome = $sformatf("missed 0b%04b", events[3:0]);
-      if (events[3:0] == 4'b0001) begin
+      if (events[3:0] == 4'(1 << early)) begin
+        if (!mixed_seen) begin
+          mixed_trial = trial;
+        end
         mixed_seen = 1;
-        outcome = {outcome, ", only chain 0 lost the round"};
+        outcome = {outcome, $sformatf(", only chain %0d lost the round", early)};
       end else if (events[3:0] == 4'b0000 && mixed_seen) begin
         after_mixed++;
         if (plan.verdict[3:0] != REASON_ACCEPT) begin
@@ -1614,7 +1636,7 @@ module fpv_tb;
       end
     end
     if (!mixed_seen) begin
-      fail("no trial had chain 0 alone miss its strobe");
+      fail($sformatf("no trial had chain %0d alone miss its strobe", early));
     end
     if (after_mixed < 1) begin
       fail("no clean round followed the missed strobe");
@@ -1627,6 +1649,7 @@ module fpv_tb;
     round_plan victim;
     round_plan next;
     int skew [4];
+    int trial;
     logic [31:0] value;
     setup_run(1, 2);
 
@@ -1651,9 +1674,32 @@ module fpv_tb;
     launch_aligned(next);
     wait_verdict(int'(next.params.number), 20000);
 
+    // Chain 3 strobes late enough that each of its reports comes after the others' group has closed, and
+    // forms a group of its own that the checker discards
+    note("reports after their group");
+    plan = clean_plan(2);
+    for (int s = 0; s < 4; s++) begin
+      plan.present[s][3] = 0;
+    end
+    plan.intend(REASON_MISSING);
+    issue_round(plan, 1);
+    skew = '{0, 0, 0, 36};
+    launch(plan, skew);
+    wait_verdict(int'(plan.params.number), 30000);
+    wait_rx_idle();
+    repeat (400) @(posedge clk_core);
+    event_check(32'h200, "reports after their group");
+    next = clean_plan(2);
+    next.intend(REASON_ACCEPT);
+    issue_round(next, 1);
+    launch_aligned(next);
+    wait_verdict(int'(next.params.number), 20000);
+
     // Missed strobe on one chain around the arrival of the round-start mark
     note("missed strobe sweep");
-    sweep_missed_strobe();
+    sweep_missed_strobe(0, 0, trial);
+    sweep_missed_strobe(1, (trial > 0) ? trial - 1 : 0, trial);
+    sweep_missed_strobe(2, (trial > 0) ? trial - 1 : 0, trial);
 
     // FLUSH of a partly received round
     note("flush of a partly received round");
