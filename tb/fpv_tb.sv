@@ -1756,6 +1756,32 @@ module fpv_tb;
     launch_aligned(next);
     wait_verdict(int'(plan.params.number), 20000);
     wait_verdict(int'(next.params.number), 20000);
+
+    // Sample clock at twice the core's rate in segment 1, so that every FIFO drops words and its chain aborts
+    note("FIFO overflow in mid-round");
+    wait_rx_idle();
+    plan = clean_plan(2);
+    plan.trigger_word = 570;
+    for (int s = 1; s < 4; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        plan.present[s][c] = 0;
+      end
+    end
+    plan.intend(REASON_MISSING);
+    issue_round(plan, 1);
+    launch_aligned(plan);
+    wait_trigger(plan);
+    begin
+      real normal_period;
+      normal_period = rx_period;
+      rx_period = core_period / 2.0;
+      repeat (40) @(posedge clk_core);
+      rx_period = normal_period;
+    end
+    wait_rx_idle();
+    event_check(32'h0F0, "FIFO overflow in mid-round");
+    passing_round(2, "after the FIFO overflow");
+    wait_verdict(int'(plan.params.number), 100);
     finish_checks(32'd0, "sign_flow");
   endtask
 
@@ -1891,12 +1917,18 @@ module fpv_tb;
     launch_aligned(first);
     wait_verdict(int'(first.params.number), 20000);
     delay = got_first_cycle[int'(first.params.number)] - last_mark(first);
-    for (int trial = 0; trial < 6; trial++) begin
+    for (int trial = 0; trial < 8; trial++) begin
       round_plan plans[$];
       int held;
       int k;
       held = 1 + trial / 3;
       k = trial % 3 - 1;
+
+      // A full queue takes a verdict in the cycle it moves up, never one cycle after
+      if (trial >= 6) begin
+        held = 4;
+        k = trial - 7;
+      end
       @(posedge clk_core);
       #(SKEW);
       res_ready = 0;
