@@ -55,9 +55,9 @@ step tools bash -c 'for tool in make python3 signoff verilator yosys openroad; d
 # Restricted cell views
 step kit make kit
 
-# Design and testbench at both levels
-step signoff_function_chain signoff_partial signoff/fpv_chain.toml "$BUILD/ci/signoff_fpv_chain" --only lock,design,bench
-step signoff_function_top signoff_partial signoff/fpv_top.toml "$BUILD/ci/signoff_fpv_top" --only lock,design,bench
+# Design, testbench and mutants at both levels
+step signoff_function_chain signoff_partial signoff/fpv_chain.toml "$BUILD/ci/signoff_fpv_chain" --only lock,design,bench,mutants
+step signoff_function_top signoff_partial signoff/fpv_top.toml "$BUILD/ci/signoff_fpv_top" --only lock,design,bench,mutants
 
 # Synthesis at full size
 step synth make synth
