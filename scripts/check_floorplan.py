@@ -86,6 +86,21 @@ def lef_sizes(paths):
     return sizes
 
 
+def lef_pin_x(path, macro, pin):
+    """Centre in x of a macro pin's first shape, from its LEF."""
+    text = open(path).read()
+    body = re.search(r"^MACRO\s+" + re.escape(macro) + r"\b(.*?)^END\s+" + re.escape(macro), text, re.M | re.S)
+    if not body:
+        return None
+    shapes = re.search(r"^\s*PIN\s+" + re.escape(pin) + r"\b(.*?)^\s*END\s+" + re.escape(pin), body.group(1), re.M | re.S)
+    if not shapes:
+        return None
+    rect = re.search(r"RECT\s+([-\d.]+)\s+[-\d.]+\s+([-\d.]+)", shapes.group(1))
+    if not rect:
+        return None
+    return (float(rect.group(1)) + float(rect.group(2))) / 2.0
+
+
 def def_sections(path):
     """Die, rows, components, pins and blockages of a DEF file."""
     text = open(path).read()
@@ -315,11 +330,17 @@ def main():
 
     # Pin sides, with each chain's sample pins under its own partition
     partition_spans = []
+    clock_midway = None
     if "partition_master" in settings:
         partitions = sorted((m for m in macros if m["master"] == settings["partition_master"]),
                             key=lambda m: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", m["name"])])
         for partition in partitions:
             partition_spans.append((partition["x"], partition["x"] + sizes[partition["master"]][0]))
+        partition_lef = lefs[-1] if not args.lef else next((l for l in lefs if os.path.basename(l) == settings["partition_master"] + ".lef"), lefs[-1])
+        clock_offset = lef_pin_x(partition_lef, settings["partition_master"], "clk_rx")
+        if clock_offset is not None:
+            clock_midway = sum(p["x"] + clock_offset for p in partitions) / len(partitions)
+            print(f"partition clk_rx pins midway at x {clock_midway:.1f}")
         print("partitions " + ", ".join(f"{component_name(p['name'])} at {p['x']:.1f} {p['y']:.1f}" for p in partitions))
     south_patterns = tcl_list(settings.get("south_pins", ""))
     region = []
@@ -343,7 +364,8 @@ def main():
                 span = partition_spans[int(chain.group(1))]
                 inside_region = span[0] <= pin["x"] <= span[1]
             elif pin["name"] == "clk_rx" and partition_spans:
-                inside_region = abs(pin["x"] - (die[0] + die[2]) / 2.0) <= 10.0
+                # The port sits midway between the partitions' clk_rx pins, where the margin tree balances them
+                inside_region = clock_midway is not None and abs(pin["x"] - clock_midway) <= 10.0
         else:
             expected = "north"
             inside_region = not region or region[0] - 1e-3 <= pin["x"] <= region[1] + 1e-3
