@@ -114,6 +114,18 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/fpv_top/cts.tcl flow/common/cl
     $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib)
 	$(call layout_stage,fpv_top,cts,,CORNERS="$(REPAIR_CORNERS)")
 
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/fpv_top/route.tcl flow/common/route.tcl
+	$(call layout_stage,fpv_top,route,,CORNERS="$(REPAIR_CORNERS)")
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/fpv_top/eco.tcl
+	$(call layout_stage,fpv_top,eco,,CORNERS="$(REPAIR_CORNERS)")
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/fpv_top/final.tcl
+	$(call layout_stage,fpv_top,final,,CORNERS="$(REPAIR_CORNERS)")
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(CHAIN_BUILD)/final.gds flow/common/gds.py
+	$(call stream_gds,fpv_top,$(TOP_STREAM_LEFS),$(TOP_STREAM_GDS))
+
 # Pictures of the placed and routed levels, drawn from the DEF and reduced to a small palette
 IMAGE_LEFS := $(TOP_STREAM_LEFS)
 images: doc/images/fpv_chain_routed.png doc/images/fpv_top_routed.png

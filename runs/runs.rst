@@ -19,7 +19,8 @@ top-west-280      fpv_top global route      -0.603  -0.603  -0.469    0.0%      
 top-1337          fpv_top global route      0.431   0.000   -0.465    0.0%      -     6.632
 chain-route-a     fpv_chain routed, GDS     0.812   0.000   0.015     0.0%      0     1.222
 chain-route-b     fpv_chain routed, GDS     0.247   0.000   0.052     0.0%      0     1.222
+top-route-a       fpv_top routed, GDS       0.202   0.000   0.048     0.0%      0     6.632
 ================= ========================= ======= ======= ========= ========= ===== =======
 
 Records: ``outline.rst`` (outline runs), ``top-routability.rst`` (top runs, placed slack before
-the clock tree), ``chain-route.rst`` (partition routing, extracted slack).
+the clock tree), ``chain-route.rst`` (partition routing, extracted slack), ``top-route.rst``.

@@ -57,3 +57,58 @@ proc timing_missed {} {
   }
   return 0
 }
+
+# Put a diode beside each input pin of the partitions and beside each gate input that a partition
+# drives. The partitions' abstract carries antenna areas for their own side only, so the top's
+# wires into them, and wires from them whose driver sits inside, are protected here.
+proc protect_partition_pins {master diode} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $diode]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set loads {}
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      } else {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend loads $load
+          }
+        }
+      }
+      foreach load $loads {
+        set box [$load getBBox]
+        set name "partition_diode_$count"
+        set cell [odb::dbInst_create $block $diode_master $name]
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        incr count
+      }
+    }
+  }
+  puts "antenna: $count diodes beside the partitions' pins and the gates they drive"
+}
+
+# Stop while the global routes leave any gcell edge over capacity. The router writes the crowded
+# edges to its congestion report, and no report is written for a route without overflow.
+proc require_no_overflow {report} {
+  set edges 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set edges [regexp -all {violation type} [read $file]]
+    close $file
+  }
+  if {$edges > 0} {
+    error "global routing leaves $edges gcell edges over capacity, listed in $report"
+  }
+  puts "global routing leaves no gcell edge over capacity"
+}

@@ -21,6 +21,7 @@ report_stage route extracted
 if {[timing_missed]} {
   remove_fillers
   global_route -start_incremental
+  extract_routed
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   allow_hold_cell $hold_cell

@@ -12,12 +12,14 @@ set ::clock_tree_built 1
 read_constraints
 source $platform_dir/setRC.tcl
 
-# Route globally, and stop on overflow, which detailed routing would not close
+# Route globally, and stop on overflow, which detailed routing may not close
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build_dir/congestion.rpt -verbose
+file delete $build_dir/congestion.rpt
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/congestion.rpt -verbose
+require_no_overflow $build_dir/congestion.rpt
 
 # Put diodes on the inputs of long nets
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
@@ -35,7 +37,13 @@ bar_hold_cell $hold_cell
 global_connect
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion.rpt -verbose
+global_route -end_incremental
+
+# Route the repaired design globally once more from the start, which spreads what the incremental
+# routes of the repairs leave crowded
+file delete $build_dir/congestion.rpt
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/congestion.rpt -verbose
+require_no_overflow $build_dir/congestion.rpt
 report_stage groute global_routing
 save_stage groute
 require_slack $route_slack_floor

@@ -56,9 +56,9 @@ set setup_margin 0.05
 set hold_margin 0.1
 set hold_cell sg13g2_dlygate4sd2_1
 
-# Global and detailed routing. The adjustments keep Metal2 free for pin access, which speeds up
-# detailed routing.
-set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global and detailed routing. The adjustments keep part of Metal2 and Metal3 free for pin access.
+set layer_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set congestion_iterations 100
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_slack_floor -0.1

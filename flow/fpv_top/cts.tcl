@@ -26,6 +26,12 @@ line_tree [$receive_port getNet] [microns [expr {([$port_box xMin] + [$port_box 
   $margin_tree_y $margin_tree_buffer clk_rx_tree
 set_dont_touch [get_cells clk_rx_tree*]
 
+# Route the margin tree wide, which lowers its latency and so the hold delay that the samples need
+create_ndr -name margin_tree -width $margin_tree_width -spacing $margin_tree_spacing
+foreach net [get_nets {clk_rx clk_rx_tree*}] {
+  assign_ndr -ndr margin_tree -net [get_full_name $net]
+}
+
 # Build the clk_core and clk_apb trees of buffers from drive 2 up. The partitions' clock pins are
 # sinks whose insertion delay comes from their timing views, so the top's registers are balanced
 # against the partitions'.
@@ -43,13 +49,12 @@ report_macro_clocks $macro_clocks
 set ::clock_tree_built 1
 read_constraints
 
-# Repair setup at both corners, then hold with the delay cell and buffers
+# Repair setup at both corners. Hold waits for the extracted wires of the ECO stage: estimates
+# price the wide margin tree as a plain one and would pad every sample for 0.2 ns of clk_rx
+# latency that is not there.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-allow_hold_cell $hold_cell
-repair_timing -hold -hold_margin $hold_margin
-bar_hold_cell $hold_cell
 fence_added_cells
 detailed_placement
 check_placement

@@ -59,14 +59,15 @@ set block [ord::get_db_block]
 # Fence the checker, APB and result units west of the row, beside the result log and the tables
 # that they share. The fence starts above the band, which stays free along the whole strip for the
 # partitions' north pins and the buffers of long nets, and the registers that capture macro reads
-# stay free to sit at the pins.
+# stay free to sit at the pins. A channel between the fence and the row leaves the fence's buses
+# room to turn into the band.
 set band_y1 $core_y1
 foreach {inst master} $row_insts {
   set band_y1 [expr {min($band_y1, [microns [[[$block findInst $inst] getBBox] yMin]] - $macro_halo)}]
 }
 set captures [macro_capture_registers]
 if {[llength $west_units]} {
-  set west_x1 [expr {[lindex [unit_block_span $west_units] 0] - $macro_halo}]
+  set west_x1 [expr {[lindex [unit_block_span $west_units] 0] - $macro_halo - $fence_gap}]
   fence_units west_units $west_units [list $core_x0 $band_y1 $west_x1 $core_y1] $captures
 }
 

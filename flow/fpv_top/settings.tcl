@@ -25,6 +25,7 @@ set macro_gap 20.0
 # Units fenced west of the macro row, by instance name
 set west_units {u_angle_checker u_regs u_apb_slave u_apb_bridge u_result}
 set capture_depth 20.0
+set fence_gap 100.0
 set south_margin_density 10
 set macro_halo 1.2
 set partition_halo 2.0
@@ -80,8 +81,18 @@ set macro_tap_radius 800.0
 set block_clock_spread 0.8
 set margin_tree_buffer sg13g2_buf_16
 set margin_tree_y 7.56
+set margin_tree_width *3
+set margin_tree_spacing *2
 
 # Timing repair
 set setup_margin 0.05
-set hold_margin 0.1
+set hold_margin 0.05
 set hold_cell sg13g2_dlygate4sd2_1
+
+# Global and detailed routing. The adjustments keep part of Metal2 and Metal3 free for the pins
+# of the macros and of the partitions' north edges.
+set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.05 TopMetal1 0.1 TopMetal2 0.1}
+set congestion_iterations 100
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_slack_floor -0.1

@@ -1,0 +1,47 @@
+# Top level timing ECO on the routed database
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/fpv_top/settings.tcl
+source $flow_dir/common/floorplan.tcl
+source $flow_dir/common/route.tcl
+source $flow_dir/common/report.tcl
+
+set macro_masters [lsort -unique [lmap entry $macro_row {lindex $entry 0}]]
+read_memories $macro_masters
+read_partition $::env(PARTITION_BUILD) $partition_master
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_constraints
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+
+# Time the extracted wires
+extract_routed
+report_stage route extracted
+
+# Repair what the extracted wires miss, hold above all, then route the changed nets again
+if {[timing_missed]} {
+  remove_fillers
+  global_route -start_incremental
+  extract_routed
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  allow_hold_cell $hold_cell
+  repair_timing -hold -hold_margin $hold_margin
+  bar_hold_cell $hold_cell
+  global_connect
+  fence_added_cells
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  filler_placement [fill_cells $kit_dir/fill_cells.txt]
+  global_connect
+  check_antennas -report_file $build_dir/eco_antenna.rpt
+  extract_routed
+} else {
+  puts "eco: the routed design meets timing and limits, nothing to repair"
+}
+
+report_stage eco extracted
+save_stage eco

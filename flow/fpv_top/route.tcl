@@ -1,0 +1,65 @@
+# Top level routing
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/fpv_top/settings.tcl
+source $flow_dir/common/floorplan.tcl
+source $flow_dir/common/route.tcl
+source $flow_dir/common/report.tcl
+
+set macro_masters [lsort -unique [lmap entry $macro_row {lindex $entry 0}]]
+read_memories $macro_masters
+read_partition $::env(PARTITION_BUILD) $partition_master
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints
+source $platform_dir/setRC.tcl
+
+# Protect the wires across the partitions' edges with diodes
+protect_partition_pins $partition_master $antenna_cell
+global_connect
+fence_added_cells
+detailed_placement
+check_placement
+
+# Route globally, and stop on overflow, which detailed routing may not close
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file delete $build_dir/congestion.rpt
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/congestion.rpt -verbose
+require_no_overflow $build_dir/congestion.rpt
+
+# Put diodes on the inputs of long nets
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+global_connect
+check_placement
+
+# Repair setup on the global routes at both corners; hold is left to the extracted wires
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+global_connect
+fence_added_cells
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# Route the repaired design globally once more from the start, which spreads what the incremental
+# routes of the repairs leave crowded
+file delete $build_dir/congestion.rpt
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/congestion.rpt -verbose
+require_no_overflow $build_dir/congestion.rpt
+report_stage groute global_routing
+save_stage groute
+require_slack $route_slack_floor
+
+# Route in detail, fill the rows and join the new cells to the supplies
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+filler_placement [fill_cells $kit_dir/fill_cells.txt]
+global_connect
+check_placement
+check_antennas -report_file $build_dir/route_antenna.rpt
+
+save_stage route
