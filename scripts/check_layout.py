@@ -25,7 +25,7 @@ def need(path):
     return open(path, errors="replace").read()
 
 
-def read_checks(path):
+def read_checks(path, stage):
     """Counts and listed faults of the stage's checks file."""
     counts = {}
     listed = {}
@@ -51,6 +51,8 @@ def read_checks(path):
     for key in ["supply_pins_open", "macros", "macro_faults", "signal_nets", "nets_unrouted", "pins_unreached"]:
         if not counts[key].isdigit():
             raise Unreadable(f"{path}: {key} is {counts[key]!r}, not a count")
+    if counts["stage"] != stage:
+        raise Unreadable(f"{path} was written by the {counts['stage']} stage")
     if counts["placement"] not in ("legal", "illegal"):
         raise Unreadable(f"{path}: placement is {counts['placement']!r}")
     if not grids:
@@ -144,7 +146,7 @@ def main():
     print(f"layout: {args.level} {args.stage} stage in {folder}")
 
     try:
-        counts, listed, grids = read_checks(stage + ".checks")
+        counts, listed, grids = read_checks(stage + ".checks", args.stage)
         modes = counts["modes"]
         setups = {mode: read_setup(f"{stage}.setup_{mode}.rpt") for mode in modes}
         slacks = read_metrics(stage + ".metrics")
