@@ -26,8 +26,11 @@ set_load 0.020 [all_outputs]
 # The partition's budgets are cut from the top's, counted from this partition's mean clock
 # arrival at its registers. Samples enter the top 2.8 ns after clk_rx and reach the south pins
 # through a port buffer and about 20 um of wire, so the partition takes them at 3.0 ns. The top
-# delays them by at least its own clk_rx insertion up to the partition's clock pin, so they are
-# never earlier than the partition's own clock (minimum 0 ns). The sq_, rb_ and rpt_ ports join
+# has no clk_rx register and times the samples from its port. At the fast corner, where hold
+# binds, its clk_rx tree reaches this partition's clock pin 0.25 ns after the port and the
+# partition's own tree adds about 0.2 ns up to its mean register, so a sample can arrive 0.45 ns
+# ahead of that register's clock (minimum -0.5 ns, with margin). The partition carries that hold
+# delay itself, once for each input. The sq_, rb_ and rpt_ ports join
 # top band registers to registers just inside the north edge. Of the 7.8125 ns period, less
 # 0.23 ns of uncertainty, the top gets 4.5 ns on each side of the north pins: the 0.8 ns of
 # core-clock skew that the specification allows between top and partitions, a clock-to-output
@@ -41,7 +44,7 @@ set receive_clock [at_mean_arrival clk_rx]
 # Samples from the front end
 set samples [get_ports {rx_data* rx_valid rx_sts_start}]
 set_input_delay {*}$receive_clock -max 3.0 $samples
-set_input_delay {*}$receive_clock -min 0.0 $samples
+set_input_delay {*}$receive_clock -min -0.5 $samples
 
 # Sign queue and readback requests from the top band
 set requests [get_ports {sq_push sq_sign sq_mark sq_flush sq_tag* sq_len* sq_nf* sq_pkf* rb_req rb_addr*}]
@@ -54,12 +57,10 @@ set_output_delay {*}$core_clock -max 4.5 $answers
 set_output_delay {*}$core_clock -min 0.0 $answers
 
 # Scan ports, idle here: chains 0 to 4 on clk_core, chain 5 on clk_rx
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+# Scan inputs are tied off in functional mode, where every flop takes its data input. Timing
+# them here would charge their shift-mode hold delay to a setup check of a path never used.
+set_case_analysis 0 [get_ports {scan_in*}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-set_input_delay {*}$core_clock -max 4.5 $core_scan_in
-set_input_delay {*}$core_clock -min 0.0 $core_scan_in
-set_input_delay {*}$receive_clock -max 4.5 [get_ports {scan_in[5]}]
-set_input_delay {*}$receive_clock -min 0.0 [get_ports {scan_in[5]}]
 set_output_delay {*}$core_clock -max 4.5 $core_scan_out
 set_output_delay {*}$core_clock -min 0.0 $core_scan_out
 set_output_delay {*}$receive_clock -max 4.5 [get_ports {scan_out[5]}]

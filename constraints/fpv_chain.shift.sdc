@@ -22,8 +22,19 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port budgets
-# Shift ports are timed against the clock pin. The top gives its scan ports 10 ns each way and
-# reaches the partition's north pins through up to 2 ns of wire, so the partition takes 12 ns.
+# Shift uses the functional clock trees, so the budgets count from this partition's mean clock
+# arrival as in functional mode. The top drives the north interface from its band registers,
+# which its tree balances against this partition's registers, so hold counts from 0 ns there.
+# The scan inputs come straight from the top's tester pins, which reach the north pins at about
+# the time the clock edge enters the top. At the fast corner the top's clk_core tree takes
+# 0.5 ns to this partition's clock pin and the partition's own tree 0.6 ns to its mean register,
+# so scan inputs 0 to 4 can arrive 1.1 ns ahead of that register's clock (minimum -1.2 ns, with
+# margin). Scan input 5 and the samples share the clk_rx budget of functional mode (minimum
+# -0.5 ns). The top gives its scan ports 10 ns each way and reaches these pins through up to 2 ns
+# of wire, so the partition takes 12 ns.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set receive_clock [at_mean_arrival clk_rx]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set core_inputs [get_ports {sq_push sq_sign sq_mark sq_flush sq_tag* sq_len* sq_nf* sq_pkf* rb_req rb_addr*}]
@@ -31,16 +42,17 @@ set core_outputs [get_ports {sq_level* rpt_valid rpt_data* rb_valid rb_data* rb_
 set receive_inputs [get_ports {rx_data* rx_valid rx_sts_start scan_in[5]}]
 
 # Chains 0 to 4 and the north interface on clk_core
-set_input_delay -clock clk_core -max 12.0 [concat $core_scan_in $core_inputs]
-set_input_delay -clock clk_core -min 0.0 [concat $core_scan_in $core_inputs]
-set_output_delay -clock clk_core -max 12.0 [concat $core_scan_out $core_outputs]
-set_output_delay -clock clk_core -min 0.0 [concat $core_scan_out $core_outputs]
+set_input_delay {*}$core_clock -max 12.0 [concat $core_scan_in $core_inputs]
+set_input_delay {*}$core_clock -min -1.2 $core_scan_in
+set_input_delay {*}$core_clock -min 0.0 $core_inputs
+set_output_delay {*}$core_clock -max 12.0 [concat $core_scan_out $core_outputs]
+set_output_delay {*}$core_clock -min 0.0 [concat $core_scan_out $core_outputs]
 
 # Chain 5 and the samples on clk_rx
-set_input_delay -clock clk_rx -max 12.0 $receive_inputs
-set_input_delay -clock clk_rx -min 0.0 $receive_inputs
-set_output_delay -clock clk_rx -max 12.0 [get_ports {scan_out[5]}]
-set_output_delay -clock clk_rx -min 0.0 [get_ports {scan_out[5]}]
+set_input_delay {*}$receive_clock -max 12.0 $receive_inputs
+set_input_delay {*}$receive_clock -min -0.5 $receive_inputs
+set_output_delay {*}$receive_clock -max 12.0 [get_ports {scan_out[5]}]
+set_output_delay {*}$receive_clock -min 0.0 [get_ports {scan_out[5]}]
 
 # Sample FIFO crossing
 # The two shift clocks come from separate tester pins, so the FIFO's Gray pointers and words keep

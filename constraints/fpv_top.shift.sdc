@@ -22,11 +22,15 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Functional inputs
+# The tester holds every functional input steady while it shifts, and every flop takes its scan
+# input then, so these inputs are constant in this mode
+set_case_analysis 0 [get_ports {sts_data* sts_valid res_ready}]
+set_case_analysis 0 [get_ports {rx0_* rx1_* rx2_* rx3_*}]
+set_case_analysis 0 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+
 # Port budgets, against the clock pin
-set core_inputs [get_ports {sts_data* sts_valid res_ready}]
 set core_outputs [get_ports {res_data* res_valid sts_ready}]
-set receive_inputs [get_ports {rx0_* rx1_* rx2_* rx3_*}]
-set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # Scan bits 6c to 6c+4 of each chain and 24, 25 on clk_core, 6c+5 on clk_rx, 26 on clk_apb

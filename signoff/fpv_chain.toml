@@ -40,7 +40,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Port budgets, cut from the top's (derived in constraints/fpv_chain.func.sdc)
+# Port budgets, cut from the top's and derived in the partition's functional constraints
 [[timing.port]]
 name = "rx_*"
 modes = ["func"]
@@ -65,7 +65,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
-against = "pin"
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
