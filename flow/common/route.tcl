@@ -1,12 +1,15 @@
 # Routing helpers
 
 # Let hold repair use the delay cell, and bar it again afterwards
+# Hold repair takes the delay cell alone, so the plain buffers are barred while it runs
 proc allow_hold_cell {cell} {
+  set_dont_use [get_lib_cells */sg13g2_buf_*]
   unset_dont_use [get_lib_cells */$cell]
 }
 
 proc bar_hold_cell {cell} {
   set_dont_use [get_lib_cells */$cell]
+  unset_dont_use [get_lib_cells */sg13g2_buf_*]
 }
 
 # Fill cells of the kit's list
@@ -100,6 +103,15 @@ proc protect_partition_pins {master diode} {
 
 # Stop while the global routes leave any gcell edge over capacity. The router writes the crowded
 # edges to its congestion report, and no report is written for a route without overflow.
+# Drop the congestion markers of earlier routes, which a route without overflow leaves in place
+# and writes to its own report
+proc clear_congestion_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
 proc require_no_overflow {report} {
   set edges 0
   if {[file exists $report]} {

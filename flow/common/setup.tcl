@@ -116,12 +116,6 @@ proc read_constraints {} {
     read_sdc -mode $mode $file
   }
 
-  # The Liberty of the scan flops checks hold at D whatever SCE is, so in shift the functional
-  # inputs would be padded at their ports for captures that never happen, at the cost of their
-  # functional setup. Repairs leave those checks out; sign-off reads the constraints as written.
-  set_mode shift
-  set_false_path -hold -from [all_inputs] \
-    -to [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == D"]
   if {$::scenes eq $::corners} {
     foreach {mode file} [lrange $::modes 2 end] {
       foreach corner $::corners {

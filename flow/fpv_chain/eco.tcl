@@ -25,12 +25,14 @@ if {[timing_missed]} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   allow_hold_cell $hold_cell
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   bar_hold_cell $hold_cell
   global_connect
   detailed_placement
   check_placement
   global_route -end_incremental
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  global_connect
   detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
   filler_placement [fill_cells $kit_dir/fill_cells.txt]
   global_connect

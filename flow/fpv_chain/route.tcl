@@ -18,13 +18,9 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete $build_dir/congestion.rpt
+clear_congestion_markers
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/congestion.rpt -verbose
 require_no_overflow $build_dir/congestion.rpt
-
-# Put diodes on the inputs of long nets
-repair_antennas $antenna_cell -ratio_margin $antenna_margin
-global_connect
-check_placement
 
 # Repair timing on the global routes at both corners, hold with the delay cell and buffers
 global_route -start_incremental
@@ -42,8 +38,14 @@ global_route -end_incremental
 # Route the repaired design globally once more from the start, which spreads what the incremental
 # routes of the repairs leave crowded
 file delete $build_dir/congestion.rpt
+clear_congestion_markers
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/congestion.rpt -verbose
 require_no_overflow $build_dir/congestion.rpt
+
+# Put diodes on the inputs of long nets, on the routes that detailed routing follows
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+global_connect
+check_placement
 report_stage groute global_routing
 save_stage groute
 require_slack $route_slack_floor

@@ -56,6 +56,9 @@ set setup_margin 0.05
 set hold_margin 0.1
 set hold_cell sg13g2_dlygate4sd2_1
 
+# The ECO times extracted wires, close to sign-off's, so it pads hold by a narrow margin only
+set eco_hold_margin 0.03
+
 # Global and detailed routing. The adjustments keep part of Metal2 and Metal3 free for pin access.
 set layer_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set congestion_iterations 100

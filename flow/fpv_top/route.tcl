@@ -21,19 +21,14 @@ fence_added_cells
 detailed_placement
 check_placement
 
-# Route globally, and stop on overflow, which detailed routing may not close
+# Route globally to price the wires for the repairs. These routes are replaced below, and a
+# track or two over the adjusted capacity here, which the first runs showed at the port pins, is
+# only reported. The route that detailed routing follows must have no overflow.
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-file delete $build_dir/congestion.rpt
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/congestion.rpt -verbose
-require_no_overflow $build_dir/congestion.rpt
-
-# Put diodes on the inputs of long nets
-repair_antennas $antenna_cell -ratio_margin $antenna_margin
-global_connect
-check_placement
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
 
 # Repair setup on the global routes at both corners; hold is left to the extracted wires
 global_route -start_incremental
@@ -49,8 +44,14 @@ global_route -end_incremental
 # Route the repaired design globally once more from the start, which spreads what the incremental
 # routes of the repairs leave crowded
 file delete $build_dir/congestion.rpt
+clear_congestion_markers
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/congestion.rpt -verbose
 require_no_overflow $build_dir/congestion.rpt
+
+# Put diodes on the inputs of long nets, on the routes that detailed routing follows
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+global_connect
+check_placement
 report_stage groute global_routing
 save_stage groute
 require_slack $route_slack_floor

@@ -89,9 +89,12 @@ set setup_margin 0.05
 set hold_margin 0.05
 set hold_cell sg13g2_dlygate4sd2_1
 
+# The ECO times extracted wires, close to sign-off's, so it pads hold by a narrow margin only
+set eco_hold_margin 0.03
+
 # Global and detailed routing. The adjustments keep part of Metal2 and Metal3 free for the pins
 # of the macros and of the partitions' north edges.
-set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.05 TopMetal1 0.1 TopMetal2 0.1}
+set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.1 TopMetal2 0.1}
 set congestion_iterations 100
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
