@@ -5,40 +5,52 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
 LOG_DIR=$BUILD/ci
+rm -f "$LOG_DIR"/*.result "$LOG_DIR/steps"
 mkdir -p "$LOG_DIR"
-passed=0
-failed=0
-listed=0
-failures=()
+
+# Each layout, equivalence and sign-off run takes four threads, so that the side-by-side runs
+# stay within the machine
+export THREADS=4
+SIGNOFF_CORES=4
+ci_start=$SECONDS
 
 # Own checks that miss a target stand in signoff/pending under a key without a colon
 pending_reason() {
   awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' signoff/pending 2>/dev/null
 }
 
-# Run one step, with its log kept under build/ci
+# Run one step, with its log and result kept under build/ci
 step() {
   local name=$1
   shift
   local start=$SECONDS
+  local result=passed
+  echo "$name" >> "$LOG_DIR/steps"
   echo "ci: step $name: $*"
-  if "$@" > "$LOG_DIR/$name.log" 2>&1; then
-    echo "ci: step $name passed ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
-    return 0
+  if ! "$@" > "$LOG_DIR/$name.log" 2>&1; then
+    tail -n 25 "$LOG_DIR/$name.log" | sed "s/^/ci: $name| /"
+    local reason
+    reason=$(pending_reason "$name")
+    if [ -n "$reason" ]; then
+      result=listed
+      echo "ci: step $name failed and is listed in signoff/pending: $reason"
+    else
+      result=FAILED
+    fi
   fi
-  tail -n 25 "$LOG_DIR/$name.log"
-  local reason
-  reason=$(pending_reason "$name")
-  if [ -n "$reason" ]; then
-    echo "ci: step $name failed and is listed in signoff/pending: $reason"
-    listed=$((listed + 1))
-    return 1
-  fi
-  echo "ci: step $name FAILED ($((SECONDS - start)) s), log $LOG_DIR/$name.log"
-  failed=$((failed + 1))
-  failures+=("$name")
-  return 1
+  echo "$result $((SECONDS - start))" > "$LOG_DIR/$name.result"
+  echo "ci: step $name $result ($((SECONDS - start)) s, log $LOG_DIR/$name.log)"
+  [ "$result" = passed ]
+}
+
+# Record a step that cannot run because an earlier one failed
+not_run() {
+  local name=$1
+  local needed=$2
+  echo "$name" >> "$LOG_DIR/steps"
+  echo "needs $needed, which failed" > "$LOG_DIR/$name.log"
+  echo "FAILED 0" > "$LOG_DIR/$name.result"
+  echo "ci: step $name FAILED: not run, it needs $needed"
 }
 
 # Sign-off verdict of a partial run: exit 0 means PASS, PARTIAL or OPEN
@@ -46,7 +58,36 @@ signoff_partial() {
   local config=$1
   local out=$2
   shift 2
-  signoff run "$config" --out "$out" "$@"
+  signoff run "$config" --out "$out" -j "$SIGNOFF_CORES" "$@"
+}
+
+# Layout of one level through detailed routing, ECO and GDS, then its checks. The early sign-off
+# of the placed DEF and the equivalence proof of the routed netlist run beside the later stages.
+layout_level() {
+  local level=$1
+  local short=$2
+  if ! step "${short}_place" make "$BUILD/$level/place.odb"; then
+    for name in "early_$short" "${short}_route" "check_layout_$short" "eqcheck_$short" "${short}_gds"; do
+      not_run "$name" "${short}_place"
+    done
+    return 1
+  fi
+  step "early_$short" signoff_partial "signoff/$level.toml" "$BUILD/ci/early_$level" --early "$BUILD/$level/place.def" &
+  local early=$!
+  if ! step "${short}_route" make "$BUILD/$level/final.odb"; then
+    for name in "check_layout_$short" "eqcheck_$short" "${short}_gds"; do
+      not_run "$name" "${short}_route"
+    done
+    wait "$early"
+    return 1
+  fi
+  step "check_layout_$short" make "check-layout-$level"
+  step "eqcheck_$short" make "eqcheck-$level" &
+  local proof=$!
+  step "${short}_gds" make "$BUILD/$level/final.gds"
+  local streamed=$?
+  wait "$early" "$proof"
+  return $streamed
 }
 
 # Tools the flow needs
@@ -55,33 +96,53 @@ step tools bash -c 'for tool in make python3 signoff verilator yosys openroad; d
 # Restricted cell views
 step kit make kit
 
-# Design, testbench and mutants at both levels
-step signoff_function_chain signoff_partial signoff/fpv_chain.toml "$BUILD/ci/signoff_fpv_chain" --only lock,design,bench,mutants
-step signoff_function_top signoff_partial signoff/fpv_top.toml "$BUILD/ci/signoff_fpv_top" --only lock,design,bench,mutants
+# Design, testbench, mutants and coverage at both levels, beside the layout
+(
+  step signoff_function_chain signoff_partial signoff/fpv_chain.toml "$BUILD/ci/signoff_fpv_chain" \
+    --only lock,design,bench,mutants,coverage &
+  step signoff_function_top signoff_partial signoff/fpv_top.toml "$BUILD/ci/signoff_fpv_top" \
+    --only lock,design,bench,mutants,coverage &
+  wait
+) &
+function_job=$!
 
-# Synthesis at full size
-step synth make synth
+# Synthesis and layout at full size, the partition first, since the top reads its views
+if step synth make synth; then
+  if layout_level fpv_chain chain && step chain_views make abstract; then
+    layout_level fpv_top top
+  else
+    not_run top_layout "the partition's layout and views"
+  fi
+else
+  not_run layout synth
+fi
 
-# Partition through placement and its views
-step place_chain make "$BUILD/fpv_chain/place.odb"
-step views_chain make abstract
-
-# Top through placement
-step place_top make "$BUILD/fpv_top/place.odb"
-
-# Constraints and taps before routing
-step early_chain signoff_partial signoff/fpv_chain.toml "$BUILD/ci/early_fpv_chain" --early "$BUILD/fpv_chain/place.def"
-step early_top signoff_partial signoff/fpv_top.toml "$BUILD/ci/early_fpv_top" --early "$BUILD/fpv_top/place.def"
-
-# Cell list and floorplan targets
+# Cell list, floorplan targets and the layout check's bad inputs
 step audit make audit
 step floorplan_chain python3 scripts/check_floorplan.py --level fpv_chain --build "$BUILD"
 step floorplan_top python3 scripts/check_floorplan.py --level fpv_top --build "$BUILD"
+step check_faults make check-faults
 
-# Summary
+wait "$function_job"
+
+# Summary, with each step's time
+passed_count=0
+failed=()
+listed=0
+echo "ci: step times"
+while read -r name; do
+  read -r result seconds < "$LOG_DIR/$name.result"
+  printf 'ci:   %-24s %-7s %5d s\n' "$name" "$result" "$seconds"
+  case $result in
+    passed) passed_count=$((passed_count + 1)) ;;
+    listed) listed=$((listed + 1)) ;;
+    *) failed+=("$name") ;;
+  esac
+done < "$LOG_DIR/steps"
+echo "ci: total $((SECONDS - ci_start)) s"
 echo "ci: listed misses: $listed"
-if [ ${#failures[@]} -gt 0 ]; then
-  echo "ci: failed steps: ${failures[*]}"
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "ci: failed steps: ${failed[*]}"
 fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed_count passed, ${#failed[@]} failed"
+[ ${#failed[@]} -eq 0 ]
