@@ -40,22 +40,41 @@ You need the installed `signoff` command (the project's sign-off), the team's sy
 place-and-route, simulation and equivalence tools named in `tools/README.rst`, and the open tools
 Yosys, OpenROAD, Verilator and KLayout with IHP SG13G2 in `$PDK_ROOT/ihp-sg13g2`.
 
-The test command is `make ci` (run by `.ci/run`). It checks the design and the testbench at both
-levels with `signoff run --only lock,design,bench`, synthesizes both levels at full size, lays them
-out as far as the flow goes, runs `signoff run --early` on each placed level, and runs the
-project's own audit and floorplan checks.
+The test command is `make ci` (run by `.ci/run`). It runs these steps, side by side where they
+do not depend on each other, and prints the time of each:
+
+- `signoff run --only lock,design,bench,mutants,coverage` at both levels,
+- synthesis and the layout of both levels at full size, through detailed routing, ECO and GDS,
+- `signoff run --early` on each placed level,
+- the layout check of each routed level,
+- the equivalence proof of each level's routed netlist against its RTL,
+- the audit, the floorplan checks and the layout check's bad inputs.
+
+The layout check (`scripts/check_layout.py`) reads the files that the final stage writes. It fails
+on an unconstrained endpoint in any mode, a constraint that names nothing, an illegal macro or
+cell placement, a supply pin off its net or a supply net in pieces, a net or pin that no wire
+reaches, a router violation, and negative setup or hold slack at any corner and mode. It also
+fails when one of its reports is missing or cannot be read. A known miss is listed in
+`signoff/pending` with its figure under the key `LEVEL_layout_KIND`, where the kind is one of
+`unconstrained`, `unmatched`, `macros`, `placement`, `supply`, `unrouted`, `drc` and `slack` (for
+example `fpv_top_layout_slack`). A listed kind that passes must be removed.
 
 | Target | What it builds or checks |
 |---|---|
 | `make kit` | restricted cell views in `build/kit` from the installed kit, checked against `kit/approved_cells.txt` |
 | `make synth` | netlists of both levels |
 | `make place` | both levels through placement |
+| `make gds`, `make abstract` | both levels routed, with ECO, to GDS, and the partition's abstract and timing views |
 | `make bench` | every testbench run in both simulators |
-| `make audit` | every netlist and DEF against the approved cell list |
+| `make audit` | every synthesized netlist and every placed and final DEF against the approved cell list |
 | `make check` | the audit and the floorplan checks |
+| `make check-layout` | the routed layout of each level against the faults that CI stops on |
+| `make check-faults` | the layout check on each bad input in `tests/cases/layout`, which must give its own verdict |
 | `make scan`, `make xprop` | scan shift through every chain, four-state reset simulation |
 | `make targets`, `make flat` | targets that sign-off does not measure, timing across the hierarchy |
 | `make eqcheck` | the last netlist of each level against its RTL |
+| `make handoff` | GDS, netlist, SPEF of each corner and SDC of each mode of both levels, with the partition's LEF and Liberty, in `build/handoff` |
+| `make signoff` | every level from a clean build to GDS, a whole `signoff run` at each level, then the audit and the floorplan, layout, scan, reset, target, flat timing and equivalence checks, outside CI |
 
 `build/` is not committed. Make it a link to a folder of your own before the first build if you
 want the results kept elsewhere.
