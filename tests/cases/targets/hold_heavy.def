@@ -12,7 +12,7 @@ COMPONENTS 8 ;
     - u_inv_0 sg13g2_inv_1 + PLACED ( 39360 3780 ) N ;
     - hold1 sg13g2_buf_1 + PLACED ( 40800 3780 ) N ;
     - hold2 sg13g2_dlygate4sd2_1 + PLACED ( 42720 3780 ) N ;
-    - hold3 sg13g2_dlygate4sd3_1 + PLACED ( 48000 3780 ) N ;
+    - hold3 sg13g2_dlygate4sd2_1 + PLACED ( 48000 3780 ) N ;
     - filler_0 sg13g2_fill_8 + PLACED ( 60000 3780 ) N ;
 END COMPONENTS
 END DESIGN
