@@ -46,20 +46,26 @@ scan:
 xprop:
 	bash scripts/xprop_reset.sh
 
-# Targets that sign-off does not measure
-targets:
-	python3 scripts/check_targets.py hold --level fpv_chain
-	python3 scripts/check_targets.py hold --level fpv_top
-	python3 scripts/check_targets.py channels
-	python3 scripts/check_targets.py topmetal2
-	python3 scripts/check_targets.py chains --level fpv_chain --def $(BUILD)/fpv_chain/final.def
-	python3 scripts/check_targets.py chains --level fpv_top --def $(BUILD)/fpv_top/final.def
-	python3 scripts/check_targets.py ir
-	python3 scripts/check_targets.py skew
+# Targets that sign-off does not measure. Every check runs, and the target fails if one failed.
+# The drop comes from each level's sign-off run, the skew from the flat timing figures.
+IR_RUNS ?= $(BUILD)/signoff/fpv_chain $(BUILD)/signoff/fpv_top
+FLAT_OUT ?= $(BUILD)/flat_timing
 
-# Timing across the hierarchy, one corner a session
+targets:
+	@status=0; \
+	python3 scripts/check_targets.py --build $(BUILD) hold --level fpv_chain || status=1; \
+	python3 scripts/check_targets.py --build $(BUILD) hold --level fpv_top || status=1; \
+	python3 scripts/check_targets.py --build $(BUILD) channels || status=1; \
+	python3 scripts/check_targets.py --build $(BUILD) topmetal2 || status=1; \
+	python3 scripts/check_targets.py --build $(BUILD) chains --level fpv_chain || status=1; \
+	python3 scripts/check_targets.py --build $(BUILD) chains --level fpv_top || status=1; \
+	python3 scripts/check_targets.py --build $(BUILD) ir $(IR_RUNS) || status=1; \
+	python3 scripts/check_targets.py --build $(BUILD) skew --folder $(FLAT_OUT) || status=1; \
+	exit $$status
+
+# Timing across the hierarchy, one session for each mode and corner
 flat:
-	bash scripts/flat_timing.sh
+	STA=$(PNR) THREADS=$(TOOL_THREADS) FLAT_OUT=$(FLAT_OUT) bash scripts/flat_timing.sh
 
 # Routed layout of each level against the faults that CI stops on
 check-layout: check-layout-fpv_chain check-layout-fpv_top

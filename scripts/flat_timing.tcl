@@ -7,86 +7,156 @@ proc setting {name default} {
   return $default
 }
 
+set started [clock milliseconds]
 set root [file normalize [file join [file dirname [info script]] ..]]
 set build [setting BUILD $root/build]
 set corner [setting CORNER slow]
-set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set memory_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set mode [setting MODE func]
+set out_dir [setting FLAT_OUT $build/flat_timing]
+set session ${mode}_$corner
+set skew_limit 0.8
+set failures {}
+file mkdir $out_dir
+puts "flat timing: $mode mode, $corner corner"
+
+# Name the inputs of the session
+set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set memory_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+if {![dict exists $cell_corners $corner]} {
+  puts "FLAT TIMING FAIL: no corner $corner, only [dict keys $cell_corners]"
+  exit 1
+}
+set cell_library [setting KIT_DIR $build/kit]/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+set memory_libraries {}
+foreach memory {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+  lappend memory_libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${memory}_[dict get $memory_corners $corner].lib
+}
 set top_netlist [setting TOP_NETLIST $build/fpv_top/final.v]
 set chain_netlist [setting CHAIN_NETLIST $build/fpv_chain/final.v]
 set top_spef [setting TOP_SPEF $build/fpv_top/final.$corner.spef]
 set chain_spef [setting CHAIN_SPEF $build/fpv_chain/final.$corner.spef]
-set out_dir [setting FLAT_OUT $build/flat_timing]
-set skew_limit 0.8
-file mkdir $out_dir
-set failures {}
+set sdc [setting FLAT_SDC $root/constraints/fpv_top.$mode.sdc]
 
-# Read the cells and memories of the corner
-puts "flat timing: $corner corner"
-read_liberty [setting KIT_DIR $build/kit]/sg13g2_stdcell_$cell_corner.lib
-foreach memory {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
-  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${memory}_$memory_corner.lib
+# Stop at once on a missing input
+set inputs [list $cell_library {*}$memory_libraries $chain_netlist $top_netlist $chain_spef $top_spef $sdc]
+set missing [lmap file $inputs {
+  if {[file isfile $file] && [file readable $file]} continue
+  set file
+}]
+if {[llength $missing]} {
+  puts "FLAT TIMING FAIL: missing input [join $missing {, }]"
+  exit 1
 }
 
-# Link the top with the partition's own netlist under each instance
-puts "flat timing: reading $top_netlist and $chain_netlist"
+# Read the cells and memories of the corner
+read_liberty $cell_library
+foreach library $memory_libraries {
+  read_liberty $library
+}
+
+# Link the top with the partition's netlist under each instance
+puts "flat timing: reading $chain_netlist and $top_netlist"
 read_verilog $chain_netlist
 read_verilog $top_netlist
 link_design fpv_top
 set partitions [lsort [lmap cell [get_cells -filter "ref_name == fpv_chain" *] {get_full_name $cell}]]
 puts "flat timing: partitions $partitions"
-if {[llength $partitions] != 4} {
-  lappend failures "found [llength $partitions] partition instances, not 4"
+if {$partitions ne {u_chain0 u_chain1 u_chain2 u_chain3}} {
+  lappend failures "partition instances are \"$partitions\", not u_chain0 to u_chain3"
 }
 
-# Read each partition's parasitics under its instance, then the top's. Without SPEF (before
-# routing) wires are ideal, which the report says.
-set parasitics extracted
+# Read each partition's parasitics under its instance, then the top's
 foreach instance $partitions {
-  if {$chain_spef eq "none"} {
-    set parasitics none
-    break
-  }
   puts "flat timing: reading $chain_spef under $instance"
   read_spef -path $instance $chain_spef
 }
-if {$top_spef eq "none"} {
-  set parasitics none
+puts "flat timing: reading $top_spef"
+read_spef $top_spef
+
+# Count the drivers whose nets lack parasitics. A net that crosses a partition pin is partly
+# unannotated when the timer does not join the two levels' networks, and its wire is then lost.
+set annotation_file $out_dir/flat_timing_$session.annotation
+report_parasitic_annotation -report_unannotated > $annotation_file
+set annotation [read [set channel [open $annotation_file]]]
+close $channel
+if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "flat timing: $unannotated drivers unannotated, $partial partly unannotated"
+  if {$unannotated > 0 || $partial > 0} {
+    lappend failures "$unannotated drivers unannotated and $partial partly unannotated (list in $annotation_file)"
+  }
 } else {
-  puts "flat timing: reading $top_spef"
-  read_spef $top_spef
-}
-if {$parasitics ne "none"} {
-  report_parasitic_annotation
+  set unannotated ?
+  set partial ?
+  lappend failures "no driver count in $annotation_file"
 }
 
-# Propagate the built trees; a placed design has none yet, and its clocks stay ideal
-set ::clock_tree_built [setting CLOCK_TREE_BUILT 1]
-read_sdc $root/constraints/fpv_top.func.sdc
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+# Note the clock-path slew limits as the SDC sets them. The wrapper keeps the timer's own
+# command, so the limits still reach its reports.
+namespace eval flat {
+  variable clock_slew_limits {}
 }
-
-# Apply the partition's own crossing exceptions, which name only clocks and so hold in every
-# instance. Its port exceptions stay out, because the top's bound the same paths from its ports.
-set chain_sdc [open $root/constraints/fpv_chain.func.sdc]
-foreach line [split [read $chain_sdc] "\n"] {
-  if {[regexp {^\s*set_(max_delay|false_path)\s.*-from \[get_clocks [^]]+\] -to \[get_clocks [^]]+\]\s*$} $line]} {
-    puts "flat timing: partition exception: [string trim $line]"
-    eval $line
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+  sdc_set_max_transition {*}$args
+  set flags [lsearch -all -inline -glob $args -*]
+  lassign [lsearch -all -inline -not -glob $args -*] slew objects
+  if {"-data_path" in $flags && "-clock_path" ni $flags} {
+    return
+  }
+  set edges {rise fall}
+  if {"-rise" in $flags && "-fall" ni $flags} {
+    set edges rise
+  } elseif {"-fall" in $flags && "-rise" ni $flags} {
+    set edges fall
+  }
+  foreach object $objects {
+    if {[sta::object_type $object] eq "Clock"} {
+      set scope [get_name $object]
+    } elseif {$object eq [current_design]} {
+      set scope *
+    } else {
+      puts "flat timing: slew limit $slew on [get_full_name $object] is left to the electrical check"
+      continue
+    }
+    foreach edge $edges {
+      if {![dict exists $flat::clock_slew_limits $scope $edge] || $slew < [dict get $flat::clock_slew_limits $scope $edge]} {
+        dict set flat::clock_slew_limits $scope $edge $slew
+      }
+    }
   }
 }
-close $chain_sdc
 
-# Setup and hold over the whole block
+# Read the mode's constraints on the built trees. The SDC runs at the global level and may reuse
+# this script's names, so they are kept aside meanwhile.
+puts "flat timing: reading $sdc"
+set flat::kept {mode corner session out_dir failures partitions skew_limit inputs unannotated partial started}
+foreach name $flat::kept {
+  set flat::$name [set $name]
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+foreach name $flat::kept {
+  set $name [set flat::$name]
+}
+set clock_slew_limits $flat::clock_slew_limits
+set_propagated_clock [all_clocks]
+
+# Time setup and hold over the whole block
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
-set report $out_dir/flat_timing_$corner.rpt
+set report $out_dir/flat_timing_$session.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+foreach figure {setup_wns setup_tns hold_wns hold_tns} {
+  if {![string is double -strict [set $figure]]} {
+    lappend failures "$figure reads \"[set $figure]\""
+    set $figure 0.0
+  }
+}
 puts "flat timing: setup WNS [format %.3f $setup_wns] ns, TNS [format %.3f $setup_tns] ns"
 puts "flat timing: hold WNS [format %.3f $hold_wns] ns, TNS [format %.3f $hold_tns] ns"
 if {$setup_wns < 0.0} {
@@ -142,31 +212,94 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
   dict set by_level $level [list [incr number] [expr {min($low, $middle)}] [expr {max($high, $middle)}]]
   incr count
 }
-if {$count == 0} {
-  lappend failures "no core-clock register found"
-  set skew 0.0
-} else {
+foreach level [list top {*}$partitions] {
+  if {![dict exists $by_level $level]} {
+    lappend failures "no core-clock register found in $level"
+  }
+}
+set skew 0.0
+if {$count > 0} {
   set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
   set spread [expr {$late_bound - $early_bound}]
-  puts "flat timing: $count core registers"
   dict for {level figures} $by_level {
     lassign $figures number low high
     puts "flat timing: $level, $number registers, core clock from [format %.3f $low] to [format %.3f $high] ns"
   }
   puts "flat timing: latest core clock [format %.3f [lindex $latest 0]] ns at [lindex $latest 1]"
   puts "flat timing: earliest core clock [format %.3f [lindex $earliest 0]] ns at [lindex $earliest 1]"
-  puts "flat timing: core-clock skew [format %.3f $skew] ns, limit $skew_limit ns\
+  puts "flat timing: core-clock skew [format %.3f $skew] ns over $count registers, limit $skew_limit ns\
     ([format %.3f $spread] ns from the earliest early to the latest late arrival)"
   if {$skew > $skew_limit} {
     lappend failures "core-clock skew [format %.3f $skew] ns over $skew_limit ns"
   }
 }
 
-# Write the figures for the target check
-set figures [open $out_dir/flat_timing_$corner.txt w]
+# Read the slew at every pin of the clock trees: buffers, gates, memories and register clocks
+set clock_pins 0
+set over 0
+set worst_slew ""
+set slew_file $out_dir/flat_timing_$session.clock_slew
+set slew_list [open $slew_file w]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} {
+    continue
+  }
+  incr clock_pins
+  set scopes *
+  if {[dict size $clock_slew_limits]} {
+    lappend scopes {*}[lmap clock [get_property $pin clocks] {get_name $clock}]
+  }
+  foreach edge {rise fall} {
+    set slew [get_property $pin slew_max_$edge]
+    if {![string is double -strict $slew]} {
+      lappend failures "no $edge slew at [get_full_name $pin]"
+      continue
+    }
+    if {$worst_slew eq "" || $slew > [lindex $worst_slew 0]} {
+      set worst_slew [list $slew [get_full_name $pin] $edge]
+    }
+    set limit ""
+    foreach scope $scopes {
+      if {[dict exists $clock_slew_limits $scope $edge]} {
+        set bound [dict get $clock_slew_limits $scope $edge]
+        if {$limit eq "" || $bound < $limit} {
+          set limit $bound
+        }
+      }
+    }
+    if {$limit ne "" && $slew > $limit} {
+      incr over
+      puts $slew_list "[get_full_name $pin] $edge [format %.3f $slew] ns, limit $limit ns"
+    }
+  }
+}
+close $slew_list
+if {$clock_pins == 0} {
+  lappend failures "no clock-tree pin found"
+  set worst_slew [list 0.0 none none]
+}
+lassign $worst_slew worst_slew_ns worst_slew_pin worst_slew_edge
+if {[dict size $clock_slew_limits]} {
+  set slew_limit_text [join [lmap {scope edges} $clock_slew_limits {string cat "$scope " [join [lmap {edge value} $edges {string cat "$edge $value"}] ", "]}] "; "]
+  puts "flat timing: clock slew worst [format %.3f $worst_slew_ns] ns ($worst_slew_edge) at $worst_slew_pin over\
+    $clock_pins clock-tree pins, $over over the SDC's limits ($slew_limit_text ns)"
+  if {$over > 0} {
+    lappend failures "$over clock-tree slews over the SDC's limit (list in $slew_file)"
+  }
+} else {
+  set slew_limit_text none
+  puts "flat timing: clock slew worst [format %.3f $worst_slew_ns] ns ($worst_slew_edge) at $worst_slew_pin over\
+    $clock_pins clock-tree pins, not judged because the SDC sets no clock-path slew limit"
+}
+
+# Write the figures for the target checks
+set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+set figures [open $out_dir/flat_timing_$session.txt w]
+puts $figures "mode $mode"
 puts $figures "corner $corner"
-puts $figures "parasitics $parasitics"
-puts $figures "clock_tree_built $::clock_tree_built"
+puts $figures "parasitics extracted"
+puts $figures "unannotated_drivers $unannotated"
+puts $figures "partially_unannotated_drivers $partial"
 puts $figures "setup_wns_ns [format %.3f $setup_wns]"
 puts $figures "setup_tns_ns [format %.3f $setup_tns]"
 puts $figures "hold_wns_ns [format %.3f $hold_wns]"
@@ -180,8 +313,18 @@ if {$count > 0} {
   puts $figures "core_clock_skew_ns [format %.3f $skew]"
   puts $figures "core_clock_spread_with_derates_ns [format %.3f $spread]"
 }
+puts $figures "clock_tree_pins $clock_pins"
+puts $figures "clock_slew_worst_ns [format %.3f $worst_slew_ns]"
+puts $figures "clock_slew_worst_pin $worst_slew_pin"
+puts $figures "clock_slew_limit_ns [string map {" " _} $slew_limit_text]"
+puts $figures "clock_slew_over $over"
+puts $figures "seconds [format %.1f $seconds]"
+foreach file $inputs {
+  puts $figures "input [file normalize $file]"
+}
 close $figures
-puts "flat timing: figures in $out_dir/flat_timing_$corner.txt, paths in $report"
+puts "flat timing: figures in $out_dir/flat_timing_$session.txt, paths in $report"
+puts "flat timing: session took [format %.1f $seconds] s"
 
 if {[llength $failures]} {
   puts "FLAT TIMING FAIL: [join $failures {; }]"
