@@ -90,12 +90,50 @@ proc report_layout_checks {name routed} {
   set modes [dict keys $::modes]
   if {![llength $modes]} {
     set modes func
-    check_setup -verbose > $::build_dir/$name.setup_func.rpt
-  } else {
-    foreach mode $modes {
+  }
+  set bounded {}
+  foreach mode $modes {
+    set scenes {}
+    if {[llength $::modes]} {
       set_mode $mode
-      check_setup -verbose > $::build_dir/$name.setup_$mode.rpt
+      set scenes [list -scenes $::corners]
+      if {$mode ne [lindex $modes 0]} {
+        set scenes [list -scenes [lmap corner $::corners {string cat ${mode}_ $corner}]]
+      }
     }
+    set file $::build_dir/$name.setup_$mode.rpt
+    check_setup -verbose > $file
+
+    # Find the listed endpoints that a path delay bounds, such as a reset from its port, which
+    # the check counts as unconstrained because no clock reaches them
+    set listing [open $file]
+    set endpoints {}
+    set inside 0
+    foreach line [split [read $listing] "\n"] {
+      if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoint} $line]} {
+        set inside 1
+      } elseif {$inside && [string match "  *" $line]} {
+        lappend endpoints [string trim $line]
+      } else {
+        set inside 0
+      }
+    }
+    close $listing
+    foreach endpoint $endpoints {
+      set object [get_pins -quiet $endpoint]
+      if {![llength $object]} {
+        set object [get_ports -quiet $endpoint]
+      }
+      if {![llength $object]} {
+        continue
+      }
+      sta::with_output_to_variable paths {report_checks -to $object -path_delay max {*}$scenes -format end}
+      if {[regexp {\((MET|VIOLATED)\)} $paths]} {
+        lappend bounded $mode $endpoint
+      }
+    }
+  }
+  if {[llength $::modes]} {
     set_mode [lindex $modes 0]
   }
 
@@ -228,6 +266,9 @@ proc report_layout_checks {name routed} {
   set out [open $::build_dir/$name.checks w]
   puts $out "stage $name"
   puts $out "modes $modes"
+  foreach {mode endpoint} $bounded {
+    puts $out "bounded $mode $endpoint"
+  }
   puts $out "supply_pins_open $supply_open"
   foreach {net state} $grids {
     puts $out "grid $net $state"
