@@ -30,12 +30,15 @@ def read_checks(path, stage):
     counts = {}
     listed = {}
     grids = {}
+    bounded = set()
     for number, line in enumerate(need(path).splitlines(), 1):
         words = line.split(None, 2)
         if not words:
             continue
         if words[0] == "fault" and len(words) == 3:
             listed.setdefault(words[1], []).append(words[2])
+        elif words[0] == "bounded" and len(words) == 3:
+            bounded.add((words[1], words[2]))
         elif words[0] == "grid" and len(words) == 3:
             grids[words[1]] = words[2]
         elif words[0] == "modes" and len(words) >= 2:
@@ -57,7 +60,7 @@ def read_checks(path, stage):
         raise Unreadable(f"{path}: placement is {counts['placement']!r}")
     if not grids:
         raise Unreadable(f"{path} names no supply net")
-    return counts, listed, grids
+    return counts, listed, grids, bounded
 
 
 def read_setup(path):
@@ -118,6 +121,10 @@ def read_log(path):
     return [line.strip() for line in need(path).splitlines() if NOT_FOUND.match(line)]
 
 
+def shown_list(names):
+    return ", ".join(names[:4]) + (" ..." if len(names) > 4 else "")
+
+
 def read_pending(path):
     """Rows of the pending list, keyed by their first word."""
     rows = {}
@@ -146,7 +153,7 @@ def main():
     print(f"layout: {args.level} {args.stage} stage in {folder}")
 
     try:
-        counts, listed, grids = read_checks(stage + ".checks", args.stage)
+        counts, listed, grids, bounded = read_checks(stage + ".checks", args.stage)
         modes = counts["modes"]
         setups = {mode: read_setup(f"{stage}.setup_{mode}.rpt") for mode in modes}
         slacks = read_metrics(stage + ".metrics")
@@ -157,14 +164,22 @@ def main():
         print(f"LAYOUT FAIL {args.level}: a report is missing or unreadable")
         return 1
 
-    # Constraint gaps of each mode
+    # Constraint gaps of each mode. Endpoints that only a path delay bounds are constrained.
     for mode in modes:
         for count, what, objects in setups[mode]:
-            shown = ", ".join(objects[:4]) + (" ..." if len(objects) > 4 else "")
-            if "unconstrained endpoint" in what or "unclocked" in what:
-                faults["unconstrained"].append(f"{mode} mode: {count} {what} ({shown})")
+            if "unconstrained endpoint" in what:
+                free = [name for name in objects if (mode, name) not in bounded]
+                if count and not objects:
+                    free = [f"{count} not named"]
+                if len(objects) > len(free):
+                    notes.append(f"{mode} mode: endpoints that no clock reaches but a path delay bounds: "
+                                 f"{len(objects) - len(free)} ({shown_list(objects)})")
+                if free:
+                    faults["unconstrained"].append(f"{mode} mode: unconstrained endpoints: {len(free)} ({shown_list(free)})")
+            elif "unclocked" in what:
+                faults["unconstrained"].append(f"{mode} mode: {count} {what} ({shown_list(objects)})")
             else:
-                notes.append(f"{mode} mode: {count} {what} ({shown})")
+                notes.append(f"{mode} mode: {count} {what} ({shown_list(objects)})")
     for line in unmatched:
         faults["unmatched"].append(line)
 
