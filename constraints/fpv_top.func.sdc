@@ -50,7 +50,10 @@ set_output_delay {*}$apb_clock -max 14.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # Scan ports, idle here: bits 6c to 6c+4 of each chain and 24, 25 on clk_core, 6c+5 on clk_rx,
-# 26 on clk_apb
+# 26 on clk_apb. Scan inputs are tied off in functional mode, where every flop takes its data
+# input, as the partitions' own constraints take them. Timing them would charge their shift-mode
+# hold delay to a setup check of a path never used.
+set_case_analysis 0 [get_ports {scan_in*}]
 set core_scan {24 25}
 set receive_scan {}
 foreach chain {0 1 2 3} {
@@ -58,10 +61,7 @@ foreach chain {0 1 2 3} {
   lappend receive_scan [expr {6 * $chain + 5}]
 }
 foreach {clock bits} [list $core_clock $core_scan $receive_clock $receive_scan $apb_clock {26}] {
-  set scan_in_ports [get_ports [lmap bit $bits {string cat "scan_in\[" $bit "\]"}]]
   set scan_out_ports [get_ports [lmap bit $bits {string cat "scan_out\[" $bit "\]"}]]
-  set_input_delay {*}$clock -max 3.5 $scan_in_ports
-  set_input_delay {*}$clock -min 0.0 $scan_in_ports
   set_output_delay {*}$clock -max 3.9 $scan_out_ports
   set_output_delay {*}$clock -min 0.0 $scan_out_ports
 }
