@@ -142,6 +142,28 @@ foreach name $flat::kept {
 set clock_slew_limits $flat::clock_slew_limits
 set_propagated_clock [all_clocks]
 
+# Apply the partition's own bounds between its clocks. The sample FIFO crosses from clk_rx to
+# clk_core inside each partition, and the top's constraints leave those paths to the partition's.
+set partition_sdc [setting FLAT_PARTITION_SDC $root/constraints/fpv_chain.$mode.sdc]
+puts "flat timing: reading the clock-to-clock bounds of $partition_sdc"
+set crossing_lines {}
+if {[catch {open $partition_sdc} file]} {
+  lappend failures "cannot read $partition_sdc"
+} else {
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^set_(max_delay|false_path) .*-from \[get_clocks \S+\] -to \[get_clocks \S+\]$} $line]} {
+      lappend crossing_lines $line
+    }
+  }
+  close $file
+}
+if {[llength $crossing_lines] != 4} {
+  lappend failures "found [llength $crossing_lines] clock-to-clock bounds in $partition_sdc, not 4"
+}
+foreach line $crossing_lines {
+  eval $line
+}
+
 # Time setup and hold over the whole block
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
