@@ -59,6 +59,8 @@ with 0.23 ns setup and 50 ps hold uncertainty. Each input is assumed to be drive
 ``sg13g2_buf_4`` and each output to drive 20 fF. In functional mode the delays count from the
 block's mean clock arrival at its registers, and in shift mode from the clock pin. Hold is met
 inside the block for an external delay of 0 ns, and hold is also checked at the fast corner.
+The sample ports have no register of their own at the top, so their hold counts from the
+``clk_rx`` pin and the hold delay sits inside each partition, behind its south pins.
 
 ==========================================  ========  ===========  ============
 Ports                                       Clock     Input delay  Output delay
@@ -68,15 +70,18 @@ sample ports (``rxN_``)                     clk_rx    2.8 ns
 ``res_data``, ``res_valid``, ``sts_ready``  clk_core               3.9 ns
 APB inputs                                  clk_apb   12.5 ns
 APB outputs                                 clk_apb                14 ns
-scan ports in functional mode               own       3.5 ns       3.9 ns
-all ports in shift mode                     own       10 ns        10 ns
+scan outputs in functional mode             own                    3.9 ns
+scan ports in shift mode                    own       10 ns        10 ns
 ==========================================  ========  ===========  ============
 
 The assertion of each reset is timed to at most 6.0 ns from its pin to the reset synchronizers,
 and its release is timed after them. The partition's own budgets, cut from these, are given in
 the Suita-FPV specification, section Partition port budgets.
 
-``scan_en`` and ``test_mode`` must be held at 0 in functional mode.
+``scan_en``, ``test_mode`` and the scan inputs must be held at 0 in functional mode. In shift mode
+every functional input (``rxN_``, ``sts_``, ``res_ready`` and the APB inputs) must be held steady,
+because the shift constraints take them as constants. While ``scan_en`` is high no flop takes its
+data input, so those inputs are not timed in that mode.
 
 
 Supply
@@ -92,6 +97,11 @@ one of the block's for over 50 um, keep them 5 um apart.
 Inside the block, each partition's supply pins are vertical TopMetal1 straps, and the top's
 TopMetal2 straps cross them at any offset. The partitions route signals on Metal1 to Metal5, and
 the top routes its signals up to TopMetal2.
+
+The GDS carries no metal fill. Over the whole strip, before fill, the metals cover 28.6%
+(Metal1), 12.6% (Metal2), 15.6% (Metal3), 12.5% (Metal4), 9.9% (Metal5), 10.9% (TopMetal1) and
+16.2% (TopMetal2) of the outline, measured by ``scripts/layer_density.py`` on the top's GDS of run
+``top-route-b``. Fill every layer at chip level to the kit's density rules.
 
 The static drop limit of 3% per rail is shared out as 1.5% to the top and 1.5% to the partition.
 Both figures are computed with the supply held ideal at the strip's north and south edges, so
