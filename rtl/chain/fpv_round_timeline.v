@@ -54,6 +54,7 @@ module fpv_round_timeline #(
   reg  [1:0] round_tag;
   reg        skip;
   reg        drop;
+  reg  [13:0] skip_left;
   reg        dirty;
   reg        clear_pending;
   reg        segment_live;
@@ -191,9 +192,11 @@ module fpv_round_timeline #(
     if (!rst_n) begin
       skip <= 1'b0;
       drop <= 1'b0;
+      skip_left <= 14'd0;
     end else if (flush) begin
       skip <= 1'b0;
       drop <= 1'b0;
+      skip_left <= 14'd0;
     end else begin
       if (abort_now) begin
         drop <= 1'b1;
@@ -204,7 +207,22 @@ module fpv_round_timeline #(
       end else if (begin_round) begin
         drop <= 1'b0;
       end
-      if (miss) begin
+
+      // Count the entries left of the round that the flag took, 256L less its mark
+      if (abort_now) begin
+        skip_left <= 14'd0;
+      end else if (skip_pop) begin
+        skip_left <= {pending_len, 8'hFF};
+      end else if (~in_round & drop & head_valid & head_mark) begin
+        skip_left <= 14'd0;
+      end else if (drop_pop & (skip_left != 14'd0)) begin
+        skip_left <= skip_left - 14'd1;
+      end
+
+      // Leave the flag clear for a strobe missed while entries of the round that the flag took
+      // are still to come, because that strobe is the round's own. Setting it again after a
+      // stray strobe would drop every later round.
+      if (miss & (skip_left == 14'd0)) begin
         skip <= 1'b1;
       end else if (skip_pop) begin
         skip <= 1'b0;

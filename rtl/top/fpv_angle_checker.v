@@ -91,8 +91,33 @@ module fpv_angle_checker (
   reg [15:0] round_elevation0;
   reg        round_table_write;
   reg        group_table_write;
+  reg [15:0] round_number;
+  reg [5:0]  round_cal_sel;
+  reg [15:0] round_tol_pair;
+  reg [15:0] round_tol_seg;
+  reg [15:0] round_tol_early;
+  reg        eval_busy;
 
-  assign par_tag = round_tag;
+  // Look up a group's round when the group opens, and the open round's tag otherwise. A FLUSH
+  // lets the intake give a tag again within a few cycles, so a round's number and parameters
+  // are kept from that first lookup on.
+  reg [15:0] group_number;
+  reg [5:0]  group_cal_sel;
+  reg [15:0] group_tol_pair;
+  reg [15:0] group_tol_seg;
+  reg [15:0] group_tol_early;
+
+  assign par_tag = group_start ? group_tag : round_tag;
+
+  always @(posedge clk) begin
+    if (group_start) begin
+      group_number <= par_round;
+      group_cal_sel <= par_cal_sel;
+      group_tol_pair <= par_tol_pair;
+      group_tol_seg <= par_tol_seg;
+      group_tol_early <= par_tol_early;
+    end
+  end
 
   // Decide what the closed group does to the round
   wire same_round = round_active & (closed_tag == round_tag);
@@ -102,7 +127,8 @@ module fpv_angle_checker (
   wire evaluate = new_round | next_group;
   wire group_discard = closed & ~evaluate;
 
-  // Evaluation
+  // Evaluation, which reads the round's parameters from its second step on, after a new round
+  // has loaded them
   wire        eval_cal_read;
   wire [7:0]  eval_cal_addr;
   wire        eval_geo_read;
@@ -130,10 +156,10 @@ module fpv_angle_checker (
     .phase_m2     (closed_phase_m2),
     .phase_m1     (closed_phase_m1),
     .phase_0      (closed_phase_0),
-    .cal_sel      (par_cal_sel),
-    .tol_pair     (par_tol_pair),
-    .tol_seg      (par_tol_seg),
-    .tol_early    (par_tol_early),
+    .cal_sel      (round_cal_sel),
+    .tol_pair     (round_tol_pair),
+    .tol_seg      (round_tol_seg),
+    .tol_early    (round_tol_early),
     .azimuth0     (round_azimuth0),
     .elevation0   (round_elevation0),
     .cal_read     (eval_cal_read),
@@ -191,7 +217,9 @@ module fpv_angle_checker (
     geo_captured <= geo_rdata;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // Reset the table port at a clock edge. The table pins follow these registers, and an
+  // asynchronous clear could move them inside the macros' setup and hold window and spoil a word.
+  always @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_geo <= 1'b0;
@@ -220,10 +248,26 @@ module fpv_angle_checker (
     end
   end
 
+  // Track the evaluation in progress
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eval_busy <= 1'b0;
+    end else if (evaluate) begin
+      eval_busy <= 1'b1;
+    end else if (eval_done) begin
+      eval_busy <= 1'b0;
+    end
+  end
+
+  // Close the open round as MISSING once the intake has given its tag to a newer round, which only
+  // a FLUSH allows. Its later groups could not be told from the newer round's.
+  wire       tag_reused = round_active & ~group_start & (par_round != round_number);
+  wire       reuse_close = tag_reused & ~evaluate & ~eval_busy;
+
   // Fold the evaluated group into the round
   wire       eval_first_fail = eval_done & ~round_failed & eval_fail;
   wire       eval_final = eval_done & (eval_segment == 2'd3);
-  wire       issue = end_missing | eval_final;
+  wire       issue = end_missing | eval_final | reuse_close;
   wire       table_written = round_table_write | table_write;
 
   reg  [2:0] final_reason;
@@ -235,7 +279,7 @@ module fpv_angle_checker (
       final_reason = round_reason;
       final_chain = round_chain;
       final_segment = round_segment;
-    end else if (end_missing) begin
+    end else if (end_missing | reuse_close) begin
       final_reason = REASON_MISSING;
       final_chain = 2'd0;
       final_segment = round_expected;
@@ -268,6 +312,11 @@ module fpv_angle_checker (
       round_azimuth0 <= 16'd0;
       round_elevation0 <= 16'd0;
       round_table_write <= 1'b0;
+      round_number <= 16'd0;
+      round_cal_sel <= 6'd0;
+      round_tol_pair <= 16'd0;
+      round_tol_seg <= 16'd0;
+      round_tol_early <= 16'd0;
     end else if (new_round) begin
       round_active <= 1'b1;
       round_tag <= closed_tag;
@@ -280,6 +329,11 @@ module fpv_angle_checker (
       round_azimuth0 <= 16'd0;
       round_elevation0 <= 16'd0;
       round_table_write <= group_table_write | table_write;
+      round_number <= group_number;
+      round_cal_sel <= group_cal_sel;
+      round_tol_pair <= group_tol_pair;
+      round_tol_seg <= group_tol_seg;
+      round_tol_early <= group_tol_early;
     end else begin
       if (round_active) begin
         round_table_write <= table_written;
@@ -298,7 +352,7 @@ module fpv_angle_checker (
         round_azimuth0 <= eval_azimuth;
         round_elevation0 <= eval_elevation;
       end
-      if (eval_final) begin
+      if (eval_final | reuse_close) begin
         round_active <= 1'b0;
       end
     end
@@ -314,7 +368,7 @@ module fpv_angle_checker (
       verdict_valid <= issue;
       ev_discard <= report_discard | group_discard;
       if (issue) begin
-        verdict <= {round_elevation0, round_azimuth0, 1'b0, round_fp0, par_round, final_segment, final_chain, 1'b0, final_reason};
+        verdict <= {round_elevation0, round_azimuth0, 1'b0, round_fp0, round_number, final_segment, final_chain, 1'b0, final_reason};
       end
     end
   end

@@ -49,8 +49,9 @@ module fpv_angle_eval (
 
   reg [4:0] step;
 
-  // Sequence the evaluation
-  always @(posedge clk or negedge rst_n) begin
+  // Sequence the evaluation. The table reads follow the step and the need flag, so both are
+  // reset at a clock edge to keep a core reset out of the macros' setup and hold window.
+  always @(posedge clk) begin
     if (!rst_n) begin
       step <= 5'd0;
     end else if (start) begin
@@ -196,7 +197,7 @@ module fpv_angle_eval (
   reg       compare_enable;
   reg [2:0] compare_reason;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       need <= 1'b0;
       fail <= 1'b0;

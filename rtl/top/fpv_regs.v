@@ -255,8 +255,10 @@ module fpv_regs (
   wire reg_write = (state == REG) && acc_write;
   wire event_clear_write = reg_write && (reg_index == R_EVENT);
 
-  // Access sequence
-  always @(posedge clk or negedge rst_n) begin
+  // Access sequence. It drives the table macros' pins through the checker, so it is reset at a
+  // clock edge, and the table fields are not reset at all. An asynchronous clear could move those
+  // pins inside the macros' setup and hold window during a write and spoil a stored word.
+  always @(posedge clk) begin
     if (!rst_n) begin
       state     <= IDLE;
       reg_index <= 4'd0;
@@ -264,10 +266,6 @@ module fpv_regs (
       acc_rdata <= 32'd0;
       acc_err   <= 1'b0;
       tab_req   <= 1'b0;
-      tab_sel   <= 1'b0;
-      tab_write <= 1'b0;
-      tab_addr  <= 8'd0;
-      tab_wdata <= 32'd0;
       log_req   <= 1'b0;
       log_addr  <= 8'd0;
       rb_req    <= 4'd0;
@@ -291,12 +289,8 @@ module fpv_regs (
           end else if (in_regs) begin
             state <= REG;
           end else if (in_cal || in_geo) begin
-            tab_req   <= 1'b1;
-            tab_sel   <= in_geo;
-            tab_write <= acc_write;
-            tab_addr  <= acc_addr[9:2];
-            tab_wdata <= acc_wdata;
-            state     <= TAB;
+            tab_req <= 1'b1;
+            state   <= TAB;
           end else if (in_log) begin
             log_req  <= 1'b1;
             log_addr <= acc_addr[10:3];
@@ -348,6 +342,16 @@ module fpv_regs (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Table fields, loaded at each decode and used only while tab_req is high
+  always @(posedge clk) begin
+    if (state == DECODE) begin
+      tab_sel   <= in_geo;
+      tab_write <= acc_write;
+      tab_addr  <= acc_addr[9:2];
+      tab_wdata <= acc_wdata;
     end
   end
 

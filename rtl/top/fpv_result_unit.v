@@ -44,8 +44,10 @@ module fpv_result_unit (
 
   wire [63:0] log_dout;
 
-  // Register the verdict where it enters the unit
-  always @(posedge clk or negedge rst_n) begin
+  // Register the verdict where it enters the unit. This flag, the log pointer and the log's
+  // enables are reset at a clock edge, and the log index is not reset. An asynchronous clear could
+  // move the log's pins inside its setup and hold window during a write and spoil a stored entry.
+  always @(posedge clk) begin
     if (!rst_n) begin
       new_valid <= 1'b0;
     end else begin
@@ -121,11 +123,10 @@ module fpv_result_unit (
   // Log every verdict, a verdict that has reached the unit goes ahead of a waiting read
   wire start_read = log_req && (read_state == READ_IDLE) && !new_valid && !verdict_valid;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       log_en      <= 1'b0;
       log_write   <= 1'b0;
-      log_index   <= 8'd0;
       log_ptr     <= 8'd0;
       log_count   <= 9'd0;
       last_result <= 64'd0;
@@ -133,21 +134,21 @@ module fpv_result_unit (
       log_en    <= new_valid | start_read;
       log_write <= new_valid;
       if (new_valid) begin
-        log_index   <= log_ptr;
         log_ptr     <= log_ptr + 8'd1;
         last_result <= new_result;
         if (log_count != 9'd256) begin
           log_count <= log_count + 9'd1;
         end
-      end else if (start_read) begin
-        log_index <= log_addr;
       end
     end
   end
 
   always @(posedge clk) begin
     if (new_valid) begin
+      log_index <= log_ptr;
       log_wdata <= new_result;
+    end else if (start_read) begin
+      log_index <= log_addr;
     end
   end
 
