@@ -259,6 +259,31 @@ proc add_clock_buffer {input x y master name} {
   return $output
 }
 
+# Give a clock port that drives more than the fanout limit a root buffer at the centre of its loads.
+# The tree builder hangs a small tree's leaf buffers on the port itself.
+proc buffer_clock_root {port master fanout} {
+  set input [[[ord::get_db_block] findBTerm $port] getNet]
+  set loads [$input getITerms]
+  if {[llength $loads] <= $fanout} {
+    return
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    set box [$load getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+  set y [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set output [add_clock_buffer $input $x $y $master ${port}_root]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  puts "clock: $port drove [llength $loads] pins, now through ${port}_root ($master)"
+}
+
 # Build a balanced tree along a line of sinks ({x iterm} each, sorted by x) from a buffer at x.
 # Each half of the sinks is reached through a repeater halfway to its own centre, so every sink
 # sits at the same wire length and buffer count from the root when the sinks are evenly spaced.

@@ -37,6 +37,7 @@ foreach net [get_nets {clk_rx clk_rx_tree*}] {
 # against the partitions'.
 clock_tree_synthesis -clk_nets {clk_core clk_apb} -buf_list [clock_buffers $kit_dir/clock_cells.txt] \
   -sink_clustering_size $clock_fanout -max_skew $clock_max_skew
+buffer_clock_root clk_apb sg13g2_buf_16 $clock_fanout
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
