@@ -99,8 +99,8 @@ TopMetal2 straps cross them at any offset. The partitions route signals on Metal
 the top routes its signals up to TopMetal2.
 
 The GDS carries no metal fill. Over the whole strip, before fill, the metals cover 28.6%
-(Metal1), 12.6% (Metal2), 15.6% (Metal3), 12.5% (Metal4), 9.9% (Metal5), 10.9% (TopMetal1) and
-16.2% (TopMetal2) of the outline, measured by ``scripts/layer_density.py`` on the top's GDS of run
+(Metal1), 12.6% (Metal2), 15.5% (Metal3), 12.4% (Metal4), 10.0% (Metal5), 10.9% (TopMetal1) and
+16.1% (TopMetal2) of the outline, measured by ``scripts/layer_density.py`` on the top's GDS of run
 ``top-route-b``. Fill every layer at chip level to the kit's density rules.
 
 The static drop limit of 3% per rail is shared out as 1.5% to the top and 1.5% to the partition.

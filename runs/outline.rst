@@ -87,7 +87,10 @@ die height, 914 + 20 + 280                           1,214 um
 die area                                             6.632 mm2, 4.50:1
 ==================================================== ===================
 
-Run ``outline-1337`` placed it at 57.84%. After routing (run ``chain-route-b``, ``chain-route.rst``)
+The core of that outline falls 299 um2 (0.02%) short of the core needed, so the cell area of
+``outline-plan`` would fill it to 60.02%. One more row would have added 3.78 um of height for a
+difference well inside the spread between runs, so the outline was kept. Run ``outline-1337``
+placed it at 57.84%. After routing (run ``chain-route-b``, ``chain-route.rst``)
 the cells fill 59.94% of the core less the banks::
 
     final: 33863 cells, 2 macros, utilization 59.94%, hold cells 0.45% of cell area
