@@ -130,13 +130,16 @@ ci:
 
 # Whole sign-off outside CI: every level from a clean build to GDS, the sign-off command at each
 # level, then the project's own checks. Every step runs, and the target fails if any step failed.
+# The top is made in a make call of its own after the partition's views, which its synthesis
+# reads only when they exist at the start of the call.
 SIGNOFF_CHECKS := check check-layout scan xprop targets flat eqcheck
 
 signoff:
 	rm -rf $(BUILD)/kit $(BUILD)/fpv_chain $(BUILD)/fpv_top $(BUILD)/signoff
 	$(MAKE) kit
-	$(MAKE) synth
-	$(MAKE) gds abstract
+	$(MAKE) synth-fpv_chain
+	$(MAKE) abstract $(CHAIN_BUILD)/final.gds
+	$(MAKE) gds
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  echo "signoff: signoff/$$level.toml"; \
