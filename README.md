@@ -50,6 +50,9 @@ do not depend on each other, and prints the time of each:
 - the equivalence proof of each level's routed netlist against its RTL,
 - the audit, the floorplan checks and the layout check's bad inputs.
 
+A run in a clean clone took 22 minutes. The layout of both levels through GDS took about five of
+them, and the top's mutant runs took the longest.
+
 The layout check (`scripts/check_layout.py`) reads the files that the final stage writes. It fails
 on an unconstrained endpoint in any mode, a constraint that names nothing, an illegal macro or
 cell placement, a supply pin off its net or a supply net in pieces, a net or pin that no wire
