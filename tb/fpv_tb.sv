@@ -1643,6 +1643,22 @@ module fpv_tb;
     end
   endtask
 
+  // Open a round with one sign word and flush it, so that its number is used up
+  task automatic burn_round_number();
+    round_plan plan;
+    plan = clean_plan(1);
+    write_round_params(plan.params);
+    plan.params.number = 16'(next_round_number);
+    next_round_number++;
+    expect_verdict(int'(plan.params.number), '0, EXPECT_NONE);
+    queue_signs(plan, 1);
+    while (sign_queue.size() > 0) begin
+      @(posedge clk_core);
+    end
+    repeat (10) @(posedge clk_core);
+    reg_write(ADDR_CTRL, 32'd3);
+  endtask
+
   task automatic run_sign_flow();
     round_plan completed;
     round_plan plan;
@@ -1756,6 +1772,197 @@ module fpv_tb;
     launch_aligned(next);
     wait_verdict(int'(plan.params.number), 20000);
     wait_verdict(int'(next.params.number), 20000);
+
+    // FLUSH in segment 3 of a tag-0 round at L = 1 with the next two rounds in their buffers, so that the intake
+    // opens a round of tag 0 again while the checker still has the flushed round open
+    note("flush in segment 3 with the round's tag given again");
+    wait_rx_idle();
+    while (next_round_number % 4 != 0) begin
+      burn_round_number();
+    end
+    plan = quiet_plan(1);
+    plan.trigger_word = 3 * segment_words(1) + 112;
+    for (int c = 0; c < 4; c++) begin
+      plan.present[3][c] = 0;
+    end
+    plan.intend(REASON_MISSING);
+    issue_round(plan, 1);
+    fork
+      launch_aligned(plan);
+    join_none
+    victim = quiet_plan(1);
+    issue_round(victim, 1);
+    expect_verdict(int'(victim.params.number), '0, EXPECT_NONE);
+    next = quiet_plan(1);
+    issue_round(next, 1);
+    expect_verdict(int'(next.params.number), '0, EXPECT_NONE);
+    wait_trigger(plan);
+    reg_write(ADDR_CTRL, 32'd3);
+    wait_rx_idle();
+    event_check(32'h0F0, "flush in segment 3");
+    begin
+      round_plan after [$];
+      for (int k = 0; k < 2; k++) begin
+        after.push_back(quiet_plan(1));
+        after[k].intend(REASON_ACCEPT);
+      end
+      run_plans(after, 20000);
+      if (after[1].params.number[1:0] != 2'd0) begin
+        fail("bench: the second round after the flush does not reuse tag 0");
+      end
+    end
+    wait_verdict(int'(plan.params.number), 100);
+
+    // FLUSH in segment 1 of a tag-0 round, then the tag given again to the first round that runs, whose
+    // segment-0 group carries the open round's tag and whose segment-1 group is the one that round expects
+    note("flush in segment 1 with the round's tag given to the next round that runs");
+    wait_rx_idle();
+    while (next_round_number % 4 != 0) begin
+      burn_round_number();
+    end
+    plan = clean_plan(2);
+    plan.trigger_word = 570;
+    for (int s = 1; s < 4; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        plan.present[s][c] = 0;
+      end
+    end
+    plan.intend(REASON_MISSING);
+    issue_round(plan, 1);
+    fork
+      launch_aligned(plan);
+    join_none
+    victim = clean_plan(2);
+    issue_round(victim, 1);
+    expect_verdict(int'(victim.params.number), '0, EXPECT_NONE);
+    wait_trigger(plan);
+    reg_write(ADDR_CTRL, 32'd3);
+    wait_rx_idle();
+    event_check(32'h0F0, "flush in segment 1");
+    while (next_round_number % 4 != 0) begin
+      burn_round_number();
+    end
+    begin
+      round_plan after [$];
+      after.push_back(quiet_plan(1));
+      after[0].intend(REASON_ACCEPT);
+      run_plans(after, 20000);
+      if (after[0].params.number[1:0] != 2'd0) begin
+        fail("bench: the round after the flush does not reuse tag 0");
+      end
+    end
+    wait_verdict(int'(plan.params.number), 100);
+
+    // Stray strobe on chain 2 alone with every queue empty: the chain loses the next round and only that one
+    note("stray strobe on one chain with empty queues");
+    wait_rx_idle();
+    repeat (100) @(posedge clk_core);
+    @(negedge clk_rx);
+    begin
+      rx_item_t item;
+      item.data = {rng.next(), 16'(rng.next())};
+      item.valid = 1;
+      item.start = 1;
+      item.marker = 0;
+      rx_queue[2].push_back(item);
+    end
+    wait_rx_idle();
+    repeat (100) @(posedge clk_core);
+    event_check(32'h004, "stray strobe on chain 2");
+    begin
+      round_plan after [$];
+      for (int k = 0; k < 3; k++) begin
+        after.push_back(quiet_plan(1));
+      end
+      for (int s = 0; s < 4; s++) begin
+        after[0].present[s][2] = 0;
+      end
+      after[0].intend(REASON_MISSING);
+      after[1].intend(REASON_ACCEPT);
+      after[2].intend(REASON_ACCEPT);
+      run_plans(after, 20000);
+    end
+    wait_rx_idle();
+    event_check(32'h004, "round after the stray strobe");
+
+    // Stray strobe on chain 2 alone 100 words before a round's strobe, with that round's mark at the head. The
+    // chain starts the round there, runs 50 signs ahead of the others and out of signs, and aborts. It then
+    // misses the round's own strobe, drops the round after it, and is back in step from the third.
+    note("stray strobe on one chain with the next mark at the head");
+    begin
+      round_plan after [$];
+      int skew [4];
+      for (int k = 0; k < 4; k++) begin
+        after.push_back(quiet_plan(1));
+      end
+      for (int s = 0; s < 4; s++) begin
+        after[1].present[s][2] = 0;
+        after[2].present[s][2] = 0;
+      end
+      after[0].intend(REASON_ACCEPT);
+      after[1].intend(REASON_MISSING);
+      after[2].intend(REASON_MISSING);
+      after[3].intend(REASON_ACCEPT);
+      skew = '{100, 100, 100, 100};
+      fork
+        begin
+          foreach (after[k]) begin
+            issue_round(after[k], 1);
+          end
+        end
+        begin
+          launch_aligned(after[0]);
+          launch(after[1], skew);
+          rx_queue[2][rx_queue[2].size() - after[1].words[2].size() - 100].start = 1;
+          launch_aligned(after[2]);
+          launch_aligned(after[3]);
+        end
+      join
+      foreach (after[k]) begin
+        wait_verdict(int'(after[k].params.number), 20000);
+      end
+    end
+    wait_rx_idle();
+    repeat (400) @(posedge clk_core);
+    event_check(32'h044, "stray strobe with the next mark at the head");
+
+    // Back-to-back round at L = 1 that loses its word 5 and aborts at word 6, so that its clearing dump runs while
+    // the previous round's segment-3 search and phases are still on their way. That round's last report must keep
+    // its own tag and segment, and the round must complete.
+    note("abort at once behind a round's last segment");
+    begin
+      round_plan after [$];
+      int skew [4];
+      for (int k = 0; k < 3; k++) begin
+        after.push_back(quiet_plan(1));
+      end
+      after[0].intend(REASON_ACCEPT);
+      after[2].intend(REASON_ACCEPT);
+      skew = '{0, 0, 0, 0};
+      fork
+        begin
+          foreach (after[k]) begin
+            issue_round(after[k], 1);
+            if (k == 1) begin
+              expect_verdict(int'(after[k].params.number), '0, EXPECT_NONE);
+            end
+          end
+        end
+        begin
+          launch_aligned(after[0]);
+          launch(after[1], skew);
+          for (int c = 0; c < 4; c++) begin
+            rx_queue[c][rx_queue[c].size() - after[1].words[c].size() + 5].valid = 0;
+          end
+        end
+      join
+      wait_verdict(int'(after[0].params.number), 20000);
+      wait_rx_idle();
+      event_check(32'h0F0, "abort behind the last segment");
+      cir_check(after[0], 2);
+      launch_aligned(after[2]);
+      wait_verdict(int'(after[2].params.number), 20000);
+    end
 
     // Sample clock at twice the core's rate in segment 1, so that every FIFO drops words and its chain aborts
     note("FIFO overflow in mid-round");
@@ -2614,6 +2821,39 @@ module fpv_tb;
       apb_expect(ADDR_TOL_PAIR, 32'h0077, "no write replayed after the APB reset");
     end
 
+    // Core reset at each core cycle of a geometry write. The entry takes the old or the new word, and its
+    // neighbours and entry 0 keep theirs.
+    geo_write(0, rng.next());
+    for (int k = 0; k < 24; k++) begin
+      int index;
+      logic [31:0] fresh;
+      index = 100 + 2 * k;
+      for (int i = index - 1; i <= index + 1; i++) begin
+        geo_write(i, rng.next());
+      end
+      fresh = rng.next();
+      fork
+        apb_access(1, ADDR_GEO + 16'(4 * index), fresh, value, write_error);
+        begin
+          @(posedge clk_apb);
+          #(real'(k) * core_period + 1.1 + real'(k % 5) * 1.3);
+          pulse_resets(1, 0, 0, RESET_MIN);
+        end
+      join
+      after_core_reset();
+      settled_read(ADDR_GEO + 16'(4 * index), value);
+      if (value !== geo_shadow[index] && value !== fresh) begin
+        fail($sformatf("core reset at cycle %0d of a geometry write: GEO[%0d] 0x%08h, neither 0x%08h nor 0x%08h",
+                       k, index, value, geo_shadow[index], fresh));
+      end
+      note($sformatf("core reset at cycle %0d of a geometry write: GEO[%0d] holds the %s word", k, index,
+                     (value === fresh) ? "new" : "old"));
+      geo_shadow[index] = value;
+      apb_expect(ADDR_GEO + 16'(4 * (index - 1)), geo_shadow[index - 1], "GEO below the written entry");
+      apb_expect(ADDR_GEO + 16'(4 * (index + 1)), geo_shadow[index + 1], "GEO above the written entry");
+      apb_expect(ADDR_GEO, geo_shadow[0], "GEO[0] after a core reset in a geometry write");
+    end
+
     // A read across both resets at once
     for (int k = 0; k < 8; k++) begin
       fork
@@ -2675,6 +2915,72 @@ module fpv_tb;
       setup_run(0, 1);
       passing_round(1, $sformatf("after the core reset at cycle %0d", k));
       wait_rx_idle();
+    end
+
+    // Core reset in each core cycle around a verdict's log write, and in the checker's table reads before it.
+    // The entry below holds the verdict of the round before, which must survive, and the entry at LOG_PTR is
+    // the one being written. The rounds after each reset use the tables, so a spoiled entry in use also shows
+    // in their verdicts.
+    begin
+      int offsets [12];
+      offsets = '{-20, -17, -14, -11, -2, -2, -1, -1, 0, 0, 1, 1};
+      for (int t = 0; t < 12; t++) begin
+        round_plan first;
+        round_plan trial;
+        longint delay;
+        longint target;
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [31:0] status;
+        logic [63:0] earlier;
+        logic [15:0] kept_entry;
+        logic [15:0] written_entry;
+        first = quiet_plan(1);
+        first.intend(REASON_ACCEPT);
+        issue_round(first, 1);
+        launch_aligned(first);
+        wait_verdict(int'(first.params.number), 20000);
+        delay = got_first_cycle[int'(first.params.number)] - last_mark(first);
+        apb_read(ADDR_STATUS, status);
+        kept_entry = ADDR_LOG + 16'(8 * ((status[11:4] + 255) % 256));
+        written_entry = ADDR_LOG + 16'(8 * status[11:4]);
+        apb_read(written_entry, low);
+        apb_read(written_entry + 16'd4, high);
+        earlier = {high, low};
+        trial = quiet_plan(1);
+        trial.intend(REASON_ACCEPT);
+        issue_round(trial, 1);
+        launch_aligned(trial);
+        while (!(trial.latency_seen[0] && trial.latency_seen[1] && trial.latency_seen[2] &&
+                 trial.latency_seen[3])) begin
+          @(posedge clk_core);
+        end
+        target = last_mark(trial) + delay + longint'(offsets[t]);
+        while (core_cycles < target) begin
+          @(posedge clk_core);
+        end
+        #(core_period * ((t % 2 == 0) ? 0.3 : 0.75));
+        note($sformatf("core reset %0d cycles from the log write of round %0d", offsets[t], trial.params.number));
+        pulse_resets(1, 0, 0, RESET_MIN);
+        after_core_reset();
+        settled_read(kept_entry, low);
+        apb_read(kept_entry + 16'd4, high);
+        if ({high, low} !== first.verdict) begin
+          fail($sformatf("core reset %0d cycles from a log write: entry at 0x%04h 0x%016h, expected 0x%016h",
+                         offsets[t], kept_entry, {high, low}, first.verdict));
+        end
+        apb_read(written_entry, low);
+        apb_read(written_entry + 16'd4, high);
+        if ({high, low} !== earlier && {high, low} !== trial.verdict) begin
+          fail($sformatf("core reset %0d cycles from a log write: entry at 0x%04h 0x%016h, not 0x%016h or 0x%016h",
+                         offsets[t], written_entry, {high, low}, earlier, trial.verdict));
+        end
+        note($sformatf("log entry at 0x%04h holds the %s word", written_entry,
+                       ({high, low} === trial.verdict) ? "new" : "old"));
+        setup_run(0, 1);
+        wait_rx_idle();
+      end
+      passing_round(1, "after the resets around log writes");
     end
     finish_checks(32'd0, "reset_sweep_fifo");
   endtask

@@ -9,9 +9,24 @@ which=${1:-all}
 shift || true
 
 runs=(workload fullrate fp_edges fp_spread mismatch sign_flow reg_rounds backpressure apb_map reset_alone
-      reset_sweep_apb reset_sweep_fifo)
+      reset_sweep_apb reset_sweep_fifo queue_bound)
 if [ $# -gt 0 ]; then
   runs=("$@")
+fi
+
+# The queue bound run has a bench of its own, built from the sign path's units
+queue_bound=0
+bench_runs=()
+for name in "${runs[@]}"; do
+  if [ "$name" = queue_bound ]; then
+    queue_bound=1
+  else
+    bench_runs+=("$name")
+  fi
+done
+random_runs=()
+if [ ${#bench_runs[@]} -gt 0 ]; then
+  random_runs=(reset_alone reset_sweep_apb)
 fi
 
 # A patched copy of the RTL may stand in for the design (tb/run_faults.sh)
@@ -29,6 +44,15 @@ sources=(
   "$sram"/RM_IHPSG13_1P_512x32_c2_bm_bist.v
   "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   "$root"/tests/unit/models/sg13g2_slgcp_1.v
+)
+queue_sources=(
+  "$root"/tb/fpv_queue_tb.sv
+  "$rtl"/top/fpv_sign_intake.v
+  "$rtl"/top/fpv_sign_streamer.v
+  "$rtl"/chain/fpv_sign_queue.v
+  "$rtl"/common/fpv_sram_512x32.v
+  "$sram"/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+  "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 )
 failed=0
 
@@ -65,13 +89,24 @@ if [ "$which" = all ] || [ "$which" = verilator ]; then
      "$root"/model/fpv_model_pkg.sv "$root"/tb/fpv_model_check.sv > build.log 2>&1 &&
      ./obj_dir/fpv_model_check > "$log" 2>&1) || echo "BENCH FAIL model check did not build or run" >> "$log"
   report verilator model_check "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
-  echo "building the testbench in Verilator"
-  if ! (cd "$work/verilator" && verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL --top-module fpv_tb \
-        -o fpv_tb "${sources[@]}" > build.log 2>&1); then
-    echo "Verilator build failed, see $work/verilator/build.log"
-    exit 1
+  if [ $queue_bound -eq 1 ]; then
+    mkdir -p "$work/queue"
+    log=$work/queue/verilator.log
+    start=$(date +%s.%N)
+    (cd "$work/queue" && verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module fpv_queue_tb \
+       -o fpv_queue_tb "${queue_sources[@]}" > build.log 2>&1 && ./obj_dir/fpv_queue_tb > "$log" 2>&1) ||
+      echo "BENCH FAIL queue bound bench did not build or run" >> "$log"
+    report verilator queue_bound "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
   fi
-  for name in "${runs[@]}"; do
+  if [ ${#bench_runs[@]} -gt 0 ]; then
+    echo "building the testbench in Verilator"
+    if ! (cd "$work/verilator" && verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL --top-module fpv_tb \
+          -o fpv_tb "${sources[@]}" > build.log 2>&1); then
+      echo "Verilator build failed, see $work/verilator/build.log"
+      exit 1
+    fi
+  fi
+  for name in "${bench_runs[@]}"; do
     log=$work/verilator/$name.log
     start=$(date +%s.%N)
     (cd "$root" && "$work/verilator/obj_dir/fpv_tb" "+test=$name" +period_ns=7.8125 > "$log" 2>&1)
@@ -79,7 +114,7 @@ if [ "$which" = all ] || [ "$which" = verilator ]; then
   done
 
   # Resets again from a random start state of every register and memory
-  for name in reset_alone reset_sweep_apb; do
+  for name in "${random_runs[@]}"; do
     log=$work/verilator/$name.random.log
     start=$(date +%s.%N)
     (cd "$root" && "$work/verilator/obj_dir/fpv_tb" "+test=$name" +period_ns=7.8125 +verilator+rand+reset+2 \
@@ -97,7 +132,14 @@ if [ "$which" = all ] || [ "$which" = sim ]; then
   (cd "$root" && "$simulator" "$work/sim/model" fpv_model_check model/fpv_model_pkg.sv tb/fpv_model_check.sv \
      > "$log" 2>&1)
   report sim model_check "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
-  for name in "${runs[@]}"; do
+  if [ $queue_bound -eq 1 ]; then
+    log=$work/sim/queue_bound.log
+    start=$(date +%s.%N)
+    (cd "$root" && "$simulator" "$work/sim/queue" fpv_queue_tb --define FUNCTIONAL "${queue_sources[@]}" \
+       > "$log" 2>&1)
+    report sim queue_bound "$log" "$(echo "$(date +%s.%N) - $start" | bc)"
+  fi
+  for name in "${bench_runs[@]}"; do
     log=$work/sim/$name.log
     start=$(date +%s.%N)
     (cd "$root" && "$simulator" "$work/sim/bench" fpv_tb --define FUNCTIONAL "${sources[@]}" "+test=$name" \
@@ -106,7 +148,7 @@ if [ "$which" = all ] || [ "$which" = sim ]; then
   done
 
   # Resets again from a random start state of the design
-  for name in reset_alone reset_sweep_apb; do
+  for name in "${random_runs[@]}"; do
     log=$work/sim/$name.random.log
     start=$(date +%s.%N)
     (cd "$root" && "$simulator" "$work/sim/bench" fpv_tb --define FUNCTIONAL --random-start 11 fpv_top \

@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # Bench runs on deliberately broken RTL, each of which must fail
+# Usage: tb/run_faults.sh [verilator|sim]
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${BENCH_WORK:-/var/cache/suita-fpv/bench/faults}
+simulator=${1:-verilator}
 missed=0
 
-# Patch a copy of the RTL, run the named runs in Verilator, and expect a failing run
+# Patch a copy of the RTL, run the named runs, and expect a failing run
 expect_failure() {
   local patch=$1
   shift
@@ -21,19 +23,35 @@ expect_failure() {
     missed=$((missed + 1))
     return
   fi
-  if BENCH_RTL="$work/$name/rtl" BENCH_WORK="$work/$name/bench" bash "$root/tb/run_bench.sh" verilator "$@" \
+  if BENCH_RTL="$work/$name/rtl" BENCH_WORK="$work/$name/bench" bash "$root/tb/run_bench.sh" "$simulator" "$@" \
        > "$work/$name/log" 2>&1; then
     echo "faults: $name MISSED, every run passed (log $work/$name/log)"
     missed=$((missed + 1))
   else
     echo "faults: $name caught"
-    grep -m 3 '^verilator .* FAIL\|^    BENCH FAIL' "$work/$name/log" | cut -c1-160 | sed 's/^/    /'
+    grep -m 3 "^$simulator .* FAIL\|^    BENCH FAIL" "$work/$name/log" | cut -c1-160 | sed 's/^/    /'
   fi
 }
 
 # APB around a core reset
 expect_failure "$root/tests/faults/bench_apb_waits_for_link.patch" reset_alone reset_sweep_apb
 expect_failure "$root/tests/faults/bench_apb_error_forwards_access.patch" reset_alone reset_sweep_apb
+
+# Missed strobes, reports and rounds after a flush
+expect_failure "$root/tests/faults/chain_skip_rearm.patch" sign_flow
+expect_failure "$root/tests/faults/chain_report_tag_late.patch" sign_flow
+expect_failure "$root/tests/faults/chain_report_segment_late.patch" sign_flow
+expect_failure "$root/tests/faults/chain_clear_cancels_report.patch" sign_flow
+expect_failure "$root/tests/faults/top_checker_no_reuse_close.patch" sign_flow
+expect_failure "$root/tests/faults/top_checker_number_at_verdict.patch" sign_flow
+
+# Resets across the bridge and around the tables and the log
+expect_failure "$root/tests/faults/top_bridge_reset_per_side.patch" reset_alone reset_sweep_apb
+expect_failure "$root/tests/faults/top_table_addr_async.patch" reset_sweep_apb
+expect_failure "$root/tests/faults/top_log_index_async.patch" reset_sweep_fifo
+
+# Sign queue bound
+expect_failure "$root/tests/faults/top_streamer_threshold_25.patch" queue_bound
 
 echo "faults: $missed missed"
 [ "$missed" -eq 0 ]
