@@ -6,13 +6,17 @@ The plan was reviewed from the requirements and the plan alone before design wor
 cases were worked through it step by step: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
 The first nine rows below come from that review. The revised plan was then worked through again,
-which gave the last four rows. The fixes are now part of the Suita-FPV specification.
+which gave the next four rows. A review of the plan and the RTL before RTL freeze gave the rows
+after them. The fixes are now part of the Suita-FPV specification.
 
 In the last column, ``workload`` and the other names in code type are runs of the top-level
 testbench. ``workload`` is the sustained workload, ``fullrate`` runs whole rounds with ``clk_rx``
-at the core's rate, and the others are directed runs. The floorplan and target checks are the
-project's scripts ``scripts/check_floorplan.py`` and ``scripts/check_targets.py``, and the early
-sign-off run is the one that CI makes on each placed level.
+at the core's rate, and the others are directed runs. ``queue_bound`` is the run of a small
+testbench of the sign intake, the streamer and four sign queues. A fault named in the last column
+is a patch in ``tests/faults`` that ``tb/run_faults.sh`` applies to a copy of the RTL, and each one
+must make the runs named with it fail. The floorplan and target checks are the project's scripts
+``scripts/check_floorplan.py`` and ``scripts/check_targets.py``, and the early sign-off run is the
+one that CI makes on each placed level.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +125,72 @@ sign-off run is the one that CI makes on each placed level.
      - Each chain reports the phases of taps FP-2 to FP+1, and the checker compares taps e-1
        and e, with e the earliest first path.
      - ``fp_spread`` (first paths one tap apart)
+   * - After a FLUSH in segment 1 of a round of tag 0, the intake opens new rounds and gives tag 0
+       again to the second of them, at L = 1 within about ten cycles, while the flushed round is
+       still open in the checker. The new round's entry in the per-tag table replaces the open
+       round's. The open round's verdict takes the new round's number and parameters, and the new
+       round's groups of segments 1 to 3 complete the flushed round, which can then read ACCEPT.
+     - high
+     - The checker looks up a group's round number, CAL_SEL and tolerances when the group opens,
+       and a round keeps those of its segment-0 group. When the intake gives the open round's tag
+       to a new round, the checker ends the open round with MISSING as soon as no group is being
+       evaluated.
+     - ``sign_flow`` (FLUSH in segment 1 and in segment 3 with tag 0 given again), faults
+       ``top_checker_no_reuse_close`` and ``top_checker_number_at_verdict``
+   * - A stray strobe on one chain with an empty queue sets its skip flag, which drops the next
+       round's mark and signs. That round's strobe then finds no mark and sets the flag again, so
+       the chain loses every later round until FLUSH.
+     - medium
+     - A strobe missed before the chain has dropped all 256L entries of the round that the skip
+       flag took does not set the flag again, because it is that round's own strobe. The chain
+       loses one round. A stray strobe on every chain, with the next round's signs dropped before
+       its strobe comes, still needs FLUSH, since it looks the same as a strobe that came before
+       its signs.
+     - ``sign_flow`` (stray strobe on one chain with empty queues, and with the next mark at the
+       head), fault ``chain_skip_rearm``
+   * - A segment's report leaves 224 cycles after its dump start, when the next round may have
+       started or the round may have aborted. No run showed that the report keeps the tag and
+       segment of its own dump, or that the clearing dump after an abort leaves the report of
+       the round before alone.
+     - medium
+     - No fault. The chain takes the tag and segment at the dump start, and an abort withdraws
+       only the aborted round's own reports. The runs below now show both.
+     - ``sign_flow`` (a round that aborts at its word 6 right behind a completed round, whose
+       verdict and CIR are checked), every run with rounds back to back, faults
+       ``chain_report_tag_late``, ``chain_report_segment_late`` and ``chain_clear_cancels_report``
+   * - A reset of one side of the APB bridge alone clears that side's toggle while the other side
+       may be sampling it. The other side could take the clear for a toggle, and replay or answer
+       an access.
+     - medium
+     - No fault. Both ends of the bridge are cleared by the AND of the two resets, asserted at
+       both ends at once, so the far end's synchronizer is cleared together with the toggle. A
+       false toggle would need the clear to reach the far end over two of its clock cycles late,
+       15.6 ns at the core end and 62.5 ns at the APB end.
+     - ``reset_alone`` and ``reset_sweep_apb`` (each reset alone, also in each core cycle of an
+       access), fault ``top_bridge_reset_per_side``
+   * - The registers in front of the tables' and the log's pins were reset asynchronously. A core
+       reset asserted just before a clock edge changes the enable, write or address pin inside
+       the macro's setup and hold window and can spoil a stored entry, which must survive the
+       reset.
+     - high
+     - The enable and write registers, and those that select the address and data, are reset
+       at a clock edge from the synchronized core reset, and the address and data registers are
+       not reset. The pins change only after a clock edge, where timing checks them, and an
+       access under way is done whole or not at all. The CIR banks and sign buffers keep
+       asynchronous resets, since nothing in them outlives a core reset.
+     - ``reset_sweep_apb`` (core reset in each cycle of a geometry write), ``reset_sweep_fifo``
+       (core reset around a verdict's log write and the checker's table reads), faults
+       ``top_table_addr_async`` and ``top_log_index_async``. RTL simulation has no setup
+       window, so these runs show only that no other entry changes. The window rests on the
+       timing of the macro pins.
+   * - The specification counted the level seen by the sign streamer as six cycles old, which
+       bounds a queue at 29 entries. Counted from the RTL, the streamer first sees a push seven
+       cycles after it decided on it, and a queue reaches 30 of its 32 entries.
+     - low
+     - The threshold of 24 stands, with 2 entries spare. The specification gives the count
+       again.
+     - ``queue_bound`` (every queue held to 30 in every cycle, and queues that take no signs stop
+       at exactly 30), fault ``top_streamer_threshold_25``
 
 The same passes found these sound: the tap and window indexing against the direct sum, the
 accumulator range with the clip, the dump inside the gap at all segment lengths, the verdict

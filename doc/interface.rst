@@ -146,8 +146,8 @@ out of reset, an access is answered as follows.
      - as usual
 
 An access that is already waiting when ``rst_core_n`` falls also ends with ``apb_pslverr`` 1, and a
-table write carried in it may or may not have been done. When ``rst_apb_n`` falls during an
-access, the core completes its part and the answer is discarded.
+table write carried in it may or may not have been done. No other table entry changes. When
+``rst_apb_n`` falls during an access, the core completes its part and the answer is discarded.
 
 ==============  ============================================  ===========================================
 Port            While the logic behind it is in reset         After the reset
@@ -376,8 +376,14 @@ checker group                   report of another tag or segment while    the re
                                                                           GROUP_DISCARD is set
 checker round                   segment-0 group with the tag of the       the group is discarded, GROUP_DISCARD is
                                 round already open                        set, and the round goes on
+checker round                   round open, and the intake giving its     the open round ends with MISSING (chain 0,
+                                tag to a new round after a FLUSH          the segment expected next) once no group is
+                                                                          being evaluated
 chain round timeline            strobe during a clearing dump, or         the strobe is missed, and the chain sends
-                                without a mark at the queue head          MISSED and sets its skip flag
+                                without a mark at the queue head          MISSED and sets its skip flag, except
+                                                                          before it has dropped all entries of the
+                                                                          round that the flag took, when the flag
+                                                                          stays clear
 calibration or geometry table   checker read and APB access in the same   the checker goes first and the APB access
                                 cycle                                     waits
 calibration or geometry table   APB write while a round is open           the write is done and the round's reason
@@ -395,7 +401,8 @@ round parameter registers       write whose access is in progress while   either
 CTRL.FLUSH                      flush, and a sign word taken in the same  the word is discarded with the partly
                                 cycle                                     received round
 CTRL.FLUSH                      flush, and rounds in the chains and the   the chains abort, and the checker, result
-                                checker                                   queue and log go on
+                                checker                                   queue and log go on, with the round open in
+                                                                          the checker ended as above
 EVENT bit                       event and a write of 1 to its bit in the  the bit stays set
                                 same cycle
 ==============================  ========================================  ============================================

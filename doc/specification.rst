@@ -202,8 +202,9 @@ checker.
 
 The chains receive their share (L, NF_LOG2, NF_FACTOR, PEAK_FRACTION and the tag) with the
 round-start mark, and the checker looks up the round number, CAL_SEL and the tolerances by the
-tag that each report carries. A change of segment length therefore reaches the chains only with
-the first round whose signs were counted at the new length.
+tag of each group of reports when the group opens (see Rounds). A change of segment length
+therefore reaches the chains only with the first round whose signs were counted at the new
+length.
 
 Sign streamer
 -------------
@@ -245,14 +246,24 @@ A strobe word is missed when the head of the queue is not a mark (the queue is e
 signs of another round), when a dump or a clearing dump is running, or when a flush reaches the
 chain in the same cycle. The chain sends a MISSED report, stays idle and sets its skip flag. While
 the flag is set, the next mark that reaches the head is dropped together with the entries behind it
-up to, but not including, the following mark, and then the flag clears. The signs of the missed
-round, which are usually late rather than lost, are thus not used for the round after it. A strobe
-that arrives while the skip flag is set is missed as well.
+up to, but not including, the following mark, and the flag clears when that mark is dropped. The
+signs of the missed round, which are usually late rather than lost, are thus not used for the round
+after it. A strobe that arrives while the skip flag is set is missed as well.
+
+The chain counts the entries it drops after the mark that the skip flag took, against the 256L
+entries of that round (L from the mark's parameters). A strobe that is missed before all of them
+have been dropped is reported, but it does not set the flag again, because it is that round's own
+strobe. A strobe missed after that sets the flag as usual.
 
 A stray strobe, one for which the security engine sends no round at all, also sets the skip flag.
-The flag then drops the next round's signs, and that chain stays one round out of step with the
-others until software sends FLUSH. The same holds when the security engine will not deliver a
-missed round's signs.
+The chain then loses the next round. It drops that round's mark and signs, misses its strobe, and
+takes the round after it in step with the other chains. This needs the lost round's strobe to come
+before all of its signs have been dropped. Chains that are in step ensure it, because they hold
+the streamer at its threshold until that strobe, so the dropping chain runs its queue empty after
+at most a few dozen of the round's 256L signs. When every chain took the stray strobe, nothing
+holds the streamer. A strobe that comes after all the round's signs have been dropped then sets
+the skip flag again, and the chains lose every round until software sends FLUSH. The same holds
+when the security engine will not deliver a missed round's signs.
 
 Aborts
 ------
@@ -269,7 +280,8 @@ A chain in a round aborts it when one of these happens:
 The chain sends an ABORT report and returns to idle. It then drops queue entries until a mark
 reaches the head, which leaves the next round's signs in place. After ``sq_flush`` the queue is
 already empty. Before it takes another strobe, the chain runs a clearing dump of TAPS/2 cycles
-(52).
+(52). A clearing dump writes no bank and leaves the report of the round before, which may still
+be on its way, as it is.
 
 An abort also withdraws every segment report of that round that has not yet left the chain,
 including one whose dump has started. The ABORT report takes its place, so an aborted round never
@@ -284,7 +296,8 @@ the intake's word count and sends ``sq_flush`` to all four chains. Each chain em
 aborts any round in progress and clears its skip flag and its drop state. No sign read from a
 buffer before the flush reaches a queue after it. Round numbers keep counting, and the number of
 a flushed round is not given again. FLUSH leaves the checker, the result unit and the log as
-they are.
+they are. A round that stays open in the checker ends with a MISSING verdict when the intake gives
+its tag to a new round (see Rounds).
 
 Use FLUSH to realign the chains with the security engine after a missed round whose signs will
 not come, or after a stray strobe.
@@ -396,6 +409,15 @@ MISSING verdict, with chain 0 and the segment that was expected next, unless an 
 already failed it, in which case it keeps that reason. A round whose segment 0 no chain reports
 gets no verdict, and only its EVENT bits show it.
 
+The checker looks up the round number, CAL_SEL and the tolerances by the group's tag in the cycle
+after the group's first report arrives, and a round keeps those of its segment-0 group until its
+verdict. A FLUSH lets the intake give a tag again while a round of that tag is still open in the
+checker, and at L = 1 the second round after the flush can open about ten cycles after it. The
+lookup at the group's opening comes before that, because a report that leaves a chain after the
+flush has reached it is withdrawn. When the intake gives the open round's tag to a new round, the
+checker ends the open round with a MISSING verdict in the same way, as soon as no group
+evaluation is under way. Its later groups could not be told from those of the new round.
+
 Checks
 ------
 
@@ -491,7 +513,14 @@ segment's dump starts, and readback uses the other bank, so in practice a readba
 wait.
 
 The tables and the log are not reset. Their contents are undefined after power-up and survive
-all resets.
+all resets. Every register that drives an enable, write, address or data pin of the tables or the
+log, or that selects the address or data that reaches it, is reset at a clock edge from the
+synchronized core reset, or not at all. Their pins then change only after a clock edge, where
+timing checks them, and a core reset cannot move them inside the macros' setup and hold window.
+In the first cycle of a core reset, the enable and write registers can take either value, while
+the address and data do not change, so an access under way is done whole or not at all. The CIR
+banks and the sign buffers keep asynchronous resets on their drivers, because nothing in them
+outlives a core reset.
 
 
 Clocks
@@ -518,7 +547,10 @@ reset is asserted asynchronously and released through a 2-flop synchronizer in e
 uses it. Both ends of a crossing are reset by the AND of the two domains' resets, synchronized
 separately into each end's clock. A reset of either domain therefore clears both ends (both FIFO
 pointers, both bridge toggles), and neither end resumes until both resets are high and its
-synchronizer has released.
+synchronizer has released. A toggle cleared at one end of the bridge meets a synchronizer at
+the other end that is cleared at the same moment, so neither end takes the clear for a toggle. A
+false toggle would need the clear to reach the far end more than two of that end's clock cycles
+late.
 
 Each reset must stay low for at least 125 ns in functional mode. That is four periods of
 ``clk_apb``, the slowest clock. In that time each synchronizer sees at least two edges of its
@@ -528,11 +560,11 @@ may be asserted and released in any order, alone or together.
 ================  ===========================================  ==================================
 Reset alone       Cleared                                      Kept
 ================  ===========================================  ==================================
-``rst_core_n``    all core logic of both levels, with buffers  tables and log contents, CIR bank
-                  and queues empty, the chains idle, the       contents (but no round is
-                  result queue empty, LOG_PTR, LOG_COUNT and   completed and CIR_ROUND shows
-                  round numbers 0, registers at their reset    valid 0)
-                  values, and by the handshake both FIFO
+``rst_core_n``    all core logic of both levels, with buffers  tables and log contents. The CIR
+                  and queues empty, the chains idle, the       banks are not cleared, but no
+                  result queue empty, LOG_PTR, LOG_COUNT and   round is completed, CIR_ROUND
+                  round numbers 0, registers at their reset    shows valid 0 and their contents
+                  values, and by the handshake both FIFO       are undefined.
                   write sides and the bridge's APB end
 ``rst_rx_n``      both pointers of the four FIFOs, and a       core registers, sign buffers,
                   chain in a round aborts it                   queues, checker and results
@@ -769,12 +801,14 @@ wire (2.7 mm).
 Queue threshold
 ---------------
 
-A level seen by the streamer is six cycles old. The sign is pushed at edge 5, the partition
-registers its level at edge 5 and the top registers it again at edge 6. When the streamer sees 23,
-at most five earlier pushes are still on their way and it makes one more. A queue then holds at
-most 23 + 6 = 29 entries. That is 3 below the 32 entries, and no push finds a queue full. With one
-sign taken per two words and up to one pushed per cycle, the queue stays near the threshold during
-a round.
+The streamer decides on a push in the cycle before edge 0 of the sign path. The sign reaches the
+partition's input register at edge 4 and is written to the queue at edge 5, where the queue's
+level register counts it. The top registers the level at edge 6, so the streamer first sees a push
+in the cycle after edge 6, seven cycles after it decided on it. When the streamer sees 23, the
+pushes of the six cycles before are not yet counted, and it makes one more. A queue then holds at
+most 23 + 7 = 30 entries, 2 below its 32, and no push finds a queue full. Queues that take no
+signs stop at exactly 30. With one sign taken per two words and up to one pushed per cycle, the
+queue stays near the threshold during a round.
 
 FIFO depth
 ----------
