@@ -27,7 +27,7 @@ set west_units {u_angle_checker u_regs u_apb_slave u_apb_bridge u_result}
 set capture_depth 20.0
 set fence_gap 100.0
 set south_margin_density 10
-set macro_halo 1.2
+set macro_halo 2.4
 set partition_halo 2.0
 set row_min_width 30.0
 
