@@ -259,29 +259,37 @@ proc add_clock_buffer {input x y master name} {
   return $output
 }
 
-# Give a clock port that drives more than the fanout limit a root buffer at the centre of its loads.
-# The tree builder hangs a small tree's leaf buffers on the port itself.
+# Split the loads of a clock port that drives more than the fanout limit into groups by x, each
+# behind a buffer at its centre. The tree builder hangs a small tree's leaf buffers on the port.
 proc buffer_clock_root {port master fanout} {
   set input [[[ord::get_db_block] findBTerm $port] getNet]
-  set loads [$input getITerms]
-  if {[llength $loads] <= $fanout} {
+  set loads {}
+  foreach load [$input getITerms] {
+    set box [$load getBBox]
+    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $load]
+  }
+  set count [llength $loads]
+  if {$count <= $fanout} {
     return
   }
-  set xs {}
-  set ys {}
-  foreach load $loads {
-    set box [$load getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  set groups [expr {($count + $fanout - 1) / $fanout}]
+  if {$groups > $fanout} {
+    error "$port drives $count pins, more than one level of $fanout buffers can take"
   }
-  set x [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
-  set y [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-  set output [add_clock_buffer $input $x $y $master ${port}_root]
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
+  set loads [lsort -integer -index 0 $loads]
+  set size [expr {($count + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x [microns [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]]
+    set y [microns [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]]
+    set output [add_clock_buffer $input $x $y $master ${port}_root_$group]
+    foreach member $members {
+      set load [lindex $member 2]
+      $load disconnect
+      $load connect $output
+    }
   }
-  puts "clock: $port drove [llength $loads] pins, now through ${port}_root ($master)"
+  puts "clock: $port drove $count pins, now $groups buffers ($master) of at most $size"
 }
 
 # Build a balanced tree along a line of sinks ({x iterm} each, sorted by x) from a buffer at x.
