@@ -106,21 +106,25 @@ early:
 HANDOFF := $(BUILD)/handoff
 CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-handoff: gds abstract
+handoff: gds abstract top_abstract resolved_sdc
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	set -e; \
 	for level in $(LEVELS); do \
 	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
 	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/$$level.lef; \
 	  for pair in $(CORNER_NAMES); do \
 	    cp $(BUILD)/$$level/final.$${pair%%:*}.spef $(HANDOFF)/$${level}_$${pair#*:}.spef; \
+	    cp $(BUILD)/$$level/views/$${level}_$${pair#*:}.lib $(HANDOFF)/$${level}_$${pair#*:}.lib; \
 	  done; \
-	  for mode in func shift; do \
+	  for mode in $(SDC_MODES); do \
 	    cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level.$$mode.sdc; \
+	    for corner in $(MODEL_CORNERS); do \
+	      cp $(BUILD)/$$level/views/$${level}_$${mode}_$$corner.sdc $(HANDOFF)/$${level}_$${mode}_$$corner.sdc; \
+	    done; \
 	  done; \
 	done
-	cp $(CHAIN_VIEWS)/fpv_chain.lef $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib) $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 

@@ -13,7 +13,11 @@ TOP_SDC ?= constraints/fpv_top.func.sdc
 CHAIN_SHIFT_SDC ?= constraints/fpv_chain.shift.sdc
 TOP_SHIFT_SDC ?= constraints/fpv_top.shift.sdc
 CHAIN_VIEWS := $(CHAIN_BUILD)/views
+TOP_VIEWS := $(TOP_BUILD)/views
 MODEL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SDC_MODES := func shift
+RESOLVED_SDC := $(foreach mode,$(SDC_MODES),$(foreach corner,$(MODEL_CORNERS),\
+  $(CHAIN_VIEWS)/fpv_chain_$(mode)_$(corner).sdc $(TOP_VIEWS)/fpv_top_$(mode)_$(corner).sdc))
 
 FLOW_COMMON := flow/common/setup.tcl flow/common/floorplan.tcl flow/common/tracks.tcl
 REPAIR_CORNERS := slow fast
@@ -54,6 +58,18 @@ define layout_stage
 	  || { tail -30 $(BUILD)/$(1)/$(2)$(3).log; echo "layout: $(1) $(2)$(3) failed, see $(BUILD)/$(1)/$(2)$(3).log"; exit 1; }
 endef
 
+# Write one level's constraints resolved on its final layout: level, mode, corner, the two SDC
+# files. The open timer that sign-off runs writes them, because the router picks other reference
+# registers near the mean clock arrival, which moved port slack by up to 1.2 ps from sign-off's.
+define resolve_sdc
+	@mkdir -p $(BUILD)/$(1)/views
+	@echo "layout: $(1) resolved_sdc_$(2)_$(3)"
+	@LEVEL=$(1) LEVEL_BUILD=$(BUILD)/$(1) KIT_DIR=$(KIT_DIR) THREADS=$(LAYOUT_THREADS) \
+	  SDC=$(4) SHIFT_SDC=$(5) PARTITION_BUILD=$(CHAIN_BUILD) MODE=$(2) CORNER=$(firstword $(subst _, ,$(3))) \
+	  $(OPENROAD) -exit -no_init flow/common/resolved_sdc.tcl > $(BUILD)/$(1)/resolved_sdc_$(2)_$(3).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/resolved_sdc_$(2)_$(3).log; echo "layout: $(1) resolved_sdc_$(2)_$(3) failed, see $(BUILD)/$(1)/resolved_sdc_$(2)_$(3).log"; exit 1; }
+endef
+
 .PHONY: floorplan grid place cts route final gds abstract images placed_images
 
 floorplan: $(CHAIN_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.odb
@@ -65,6 +81,10 @@ final: $(CHAIN_BUILD)/final.odb $(TOP_BUILD)/final.odb
 gds: $(CHAIN_BUILD)/final.gds $(TOP_BUILD)/final.gds
 abstract: $(CHAIN_VIEWS)/fpv_chain.lef $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib)
 placed_images: doc/images/fpv_chain_placed.png doc/images/fpv_top_placed.png
+
+.PHONY: top_abstract resolved_sdc
+top_abstract: $(TOP_VIEWS)/fpv_top.lef $(MODEL_CORNERS:%=$(TOP_VIEWS)/fpv_top_%.lib)
+resolved_sdc: $(RESOLVED_SDC)
 
 # Chain partition
 $(CHAIN_BUILD)/floorplan.odb: flow/fpv_chain/floorplan.tcl flow/fpv_chain/settings.tcl flow/common/scan.tcl $(FLOW_COMMON) \
@@ -99,6 +119,14 @@ $(CHAIN_VIEWS)/fpv_chain.lef: $(CHAIN_BUILD)/final.odb flow/fpv_chain/abstract.t
 $(CHAIN_VIEWS)/fpv_chain_%.lib: $(CHAIN_BUILD)/final.odb flow/fpv_chain/timing_model.tcl $(CHAIN_SDC)
 	$(call layout_stage,fpv_chain,timing_model,_$*,CORNER=$(firstword $(subst _, ,$*)))
 
+# Constraints as sign-off resolves them, one mode and corner a session, because each corner's
+# port budgets count from a reference register of its own
+$(CHAIN_VIEWS)/fpv_chain_func_%.sdc: $(CHAIN_BUILD)/final.odb flow/common/resolved_sdc.tcl $(CHAIN_SDC)
+	$(call resolve_sdc,fpv_chain,func,$*,$(CHAIN_SDC),$(CHAIN_SHIFT_SDC))
+
+$(CHAIN_VIEWS)/fpv_chain_shift_%.sdc: $(CHAIN_BUILD)/final.odb flow/common/resolved_sdc.tcl $(CHAIN_SHIFT_SDC)
+	$(call resolve_sdc,fpv_chain,shift,$*,$(CHAIN_SDC),$(CHAIN_SHIFT_SDC))
+
 # Top level
 $(TOP_BUILD)/floorplan.odb: flow/fpv_top/floorplan.tcl flow/fpv_top/settings.tcl flow/common/scan.tcl $(FLOW_COMMON) \
     $(TOP_BUILD)/synth/fpv_top.v $(TOP_SDC) $(KIT_DIR)/approved.txt $(CHAIN_VIEWS)/fpv_chain.lef $(CHAIN_VIEWS)/fpv_chain_slow_1p08V_125C.lib
@@ -125,6 +153,21 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/fpv_top/final.tcl
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(CHAIN_BUILD)/final.gds flow/common/gds.py
 	$(call stream_gds,fpv_top,$(TOP_STREAM_LEFS),$(TOP_STREAM_GDS))
+
+$(TOP_VIEWS)/fpv_top.lef: $(TOP_BUILD)/final.odb flow/fpv_top/abstract.tcl $(CHAIN_VIEWS)/fpv_chain.lef
+	$(call layout_stage,fpv_top,abstract)
+
+$(TOP_VIEWS)/fpv_top_%.lib: $(TOP_BUILD)/final.odb flow/fpv_top/timing_model.tcl $(TOP_SDC) \
+    $(CHAIN_VIEWS)/fpv_chain.lef $(CHAIN_VIEWS)/fpv_chain_%.lib
+	$(call layout_stage,fpv_top,timing_model,_$*,CORNER=$(firstword $(subst _, ,$*)))
+
+$(TOP_VIEWS)/fpv_top_func_%.sdc: $(TOP_BUILD)/final.odb flow/common/resolved_sdc.tcl $(TOP_SDC) \
+    $(CHAIN_VIEWS)/fpv_chain.lef $(CHAIN_VIEWS)/fpv_chain_%.lib
+	$(call resolve_sdc,fpv_top,func,$*,$(TOP_SDC),$(TOP_SHIFT_SDC))
+
+$(TOP_VIEWS)/fpv_top_shift_%.sdc: $(TOP_BUILD)/final.odb flow/common/resolved_sdc.tcl $(TOP_SHIFT_SDC) \
+    $(CHAIN_VIEWS)/fpv_chain.lef $(CHAIN_VIEWS)/fpv_chain_%.lib
+	$(call resolve_sdc,fpv_top,shift,$*,$(TOP_SDC),$(TOP_SHIFT_SDC))
 
 # Pictures of the placed and routed levels, drawn from the DEF and reduced to a small palette
 IMAGE_LEFS := $(TOP_STREAM_LEFS)

@@ -1,0 +1,32 @@
+# Top level timing view, one corner a session
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/fpv_top/settings.tcl
+
+set macro_masters [lsort -unique [lmap entry $macro_row {lindex $entry 0}]]
+read_memories $macro_masters
+read_partition $::env(PARTITION_BUILD) $partition_master
+read_db $build_dir/final.odb
+
+# Drop the driving cells, which the model would count into every arc
+set constraints [open $::env(SDC)]
+set text [string map {"\\\n" " "} [read $constraints]]
+close $constraints
+file mkdir $build_dir/views
+set model_sdc $build_dir/views/${design}_$cell_corner.sdc
+set out [open $model_sdc w]
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $out $line
+  }
+}
+close $out
+
+# Read the corner's extracted wires ahead of the constraints, as sign-off does, so that the port
+# budgets take their reference registers from the built trees as laid out
+source $platform_dir/setRC.tcl
+read_spef $build_dir/final.$corner.spef
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${design}_$cell_corner $build_dir/views/${design}_$cell_corner.lib
