@@ -134,23 +134,28 @@ and ties included, must keep to that list.
 Hand-off
 ========
 
-The flow writes the hand-off views of each level into its build folder. ``make gds`` streams
-the layouts, ``make final`` writes the routed netlists and parasitics, and ``make abstract``
-writes the partition's abstract and timing model. None of these runs sign-off, and the README
-states the block's sign-off status.
+The flow writes the hand-off views of each level into its build folder. ``make gds``,
+``make final`` and ``make abstract`` write the layouts, the routed netlists and parasitics and the
+partition's views, and ``make handoff`` adds the top's views and the resolved constraints and
+collects every file of the table below, with its SHA-256 sum, in ``build/handoff``. None of these
+runs sign-off, and the README states the block's sign-off status.
 
-========================  ==========================  ==========================================
-View                      fpv_chain                   fpv_top
-========================  ==========================  ==========================================
-GDS                       partition layout            block layout, with the partitions and
-                                                      macros merged
-LEF                       abstract of the partition
-Liberty                   timing model, slow,
-                          typical and fast corners
-netlist                   routed netlist              routed netlist
-SPEF                      three corners               three corners
-SDC                       func and shift modes        func and shift modes
-========================  ==========================  ==========================================
+========  ================================  ================================
+View      fpv_chain                         fpv_top
+========  ================================  ================================
+GDS       partition layout                  block layout, with the partitions
+                                            and macros merged
+LEF       abstract of the partition         abstract of the block
+Liberty   timing model, slow, typical and   timing model, slow, typical and
+          fast corners                      fast corners
+netlist   routed netlist                    routed netlist
+SPEF      three corners                     three corners
+SDC       func and shift modes as           func and shift modes as
+          committed, and each mode          committed, and each mode
+          resolved at each corner, with     resolved at each corner, with
+          the port budgets' reference       the port budgets' reference
+          registers named                   registers named
+========  ================================  ================================
 
 The three SPEF files of a level come from one extraction, because the platform's extraction rules
 hold a single model. The three files therefore hold the same parasitics, and timing at the typical
