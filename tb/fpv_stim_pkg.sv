@@ -377,4 +377,86 @@ package fpv_stim_pkg;
     endfunction
   endclass
 
+  // Taps of a round placed to the unit: each set tap gets its CIR value exactly, without noise
+  class tap_design;
+    int sum_i [4][4][TAPS];
+    int sum_q [4][4][TAPS];
+
+    function new();
+      for (int c = 0; c < 4; c++) begin
+        for (int s = 0; s < 4; s++) begin
+          for (int t = 0; t < TAPS; t++) begin
+            sum_i[c][s][t] = 0;
+            sum_q[c][s][t] = 0;
+          end
+        end
+      end
+    endfunction
+
+    // Aim the accumulators between two CIR steps, so that dropping bits 1:0 gives the value
+    function void set_tap(int c, int s, int t, int value_i, int value_q);
+      sum_i[c][s][t] = 4 * value_i + 2;
+      sum_q[c][s][t] = 4 * value_q + 2;
+    endfunction
+
+    // Split a sum over the pulses of a segment, the first pulses taking the remainder
+    function int pulse_share(int sum, int pulses, int p);
+      int share;
+      int rest;
+      share = sum / pulses;
+      rest = sum - share * pulses;
+      if (rest > 0 && p < rest) begin
+        return share + 1;
+      end
+      if (rest < 0 && p < -rest) begin
+        return share - 1;
+      end
+      return share;
+    endfunction
+
+    // Samples of every chain's round. Each tap's share rides on its pulse's sign, so the tap sums to the
+    // value. Set taps must lie within eight of each other, apart from taps that no other set tap meets
+    // modulo 8, because a chip then feeds one set tap only.
+    function void build(round_plan plan);
+      int pulses;
+      int per_segment;
+      pulses = 64 * plan.len();
+      per_segment = segment_words(plan.len());
+      for (int c = 0; c < 4; c++) begin
+        plan.words[c].delete();
+        for (int s = 0; s < 4; s++) begin
+          int chip_i[];
+          int chip_q[];
+          chip_i = new[4 * per_segment];
+          chip_q = new[4 * per_segment];
+          foreach (chip_i[k]) begin
+            chip_i[k] = 0;
+            chip_q[k] = 0;
+          end
+          for (int t = 0; t < TAPS; t++) begin
+            if (sum_i[c][s][t] != 0 || sum_q[c][s][t] != 0) begin
+              for (int p = 0; p < pulses; p++) begin
+                int n_sign;
+                int weight;
+                n_sign = s * pulses + p;
+                weight = plan.signs[n_sign / 32][n_sign % 32] ? -1 : 1;
+                chip_i[8 * p + t] += weight * pulse_share(sum_i[c][s][t], pulses, p);
+                chip_q[8 * p + t] += weight * pulse_share(sum_q[c][s][t], pulses, p);
+              end
+            end
+          end
+          for (int w = 0; w < per_segment; w++) begin
+            logic [47:0] word;
+            for (int i = 0; i < 4; i++) begin
+              word[12 * i + 6 +: 6] = 6'(chip_i[4 * w + i]);
+              word[12 * i +: 6] = 6'(chip_q[4 * w + i]);
+            end
+            plan.words[c].push_back(word);
+          end
+        end
+      end
+      plan.words_built = 1;
+    endfunction
+  endclass
+
 endpackage

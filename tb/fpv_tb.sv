@@ -1438,7 +1438,162 @@ module fpv_tb;
     plans.push_back(plan);
 
     run_plans(plans, 20000);
+    run_threshold_steps();
     finish_checks(32'd0, "fp_spread");
+  endtask
+
+  // ---------------------------------------------------------------- first paths on a threshold step
+
+  // Threshold of one segment's CIR under a round's first-path settings
+  function automatic int step_threshold(const ref logic [31:0] cir [TAPS], input round_params_t params);
+    int shift;
+    longint sum;
+    longint peak;
+    longint by_floor;
+    longint by_peak;
+    shift = int'(params.nf_log2);
+    sum = 0;
+    peak = 0;
+    for (int d = 0; d < (1 << shift); d++) begin
+      sum += longint'(magnitude(cir[d]));
+    end
+    for (int d = 0; d < TAPS; d++) begin
+      if (longint'(magnitude(cir[d])) > peak) begin
+        peak = longint'(magnitude(cir[d]));
+      end
+    end
+    by_floor = ((sum >> shift) * longint'(params.nf_factor)) >> 4;
+    by_peak = (peak * longint'(params.peak_fraction)) >> 8;
+    return int'((by_floor > by_peak) ? by_floor : by_peak);
+  endfunction
+
+  // Set tap t to the magnitude |I| + |Q| = size, in a quadrant of its own
+  function automatic void place_tap(tap_design placed, int c, int s, int t, int size);
+    int value_i;
+    int value_q;
+    value_i = rng.range(size / 4, size - size / 4);
+    value_q = size - value_i;
+    placed.set_tap(c, s, t, (rng.below(2) == 0) ? value_i : -value_i, (rng.below(2) == 0) ? value_q : -value_q);
+  endfunction
+
+  // Round k of the threshold steps. In every chain and segment tap t-2 is two under the first path's
+  // magnitude and the peak is at t+3, with nothing between. Round k puts tap t on the threshold when k is
+  // even and one under it when k is odd, so that a threshold or a magnitude off by one moves the first
+  // path by two or three taps. Rounds 0 to 7 take the threshold from the peak, rounds 8 to 11 from the
+  // noise floor of tap 0, and each bit of the factor that applies is 0 in one round and 1 in another.
+  function automatic round_plan step_plan(int k);
+    logic [7:0] factors [4];
+    round_plan plan;
+    tap_design placed;
+    bit on_step;
+    bit by_floor;
+    int t;
+    int peak;
+    int floor;
+    int threshold;
+    int size;
+    factors = '{8'h6A, 8'h95, 8'h73, 8'h8C};
+    on_step = (k % 2) == 0;
+    by_floor = k >= 8;
+    plan = new_plan(1);
+    plan.params.tol_pair = 16'hFFFF;
+    plan.params.tol_seg = 16'hFFFF;
+    plan.params.tol_early = 16'hFFFF;
+    peak = rng.range(200, 250);
+    floor = rng.range(12, 16);
+    if (by_floor) begin
+      plan.params.nf_log2 = 3'd0;
+      plan.params.nf_factor = factors[(k / 2) % 4];
+      plan.params.peak_fraction = 8'h20;
+      threshold = (floor * int'(plan.params.nf_factor)) >> 4;
+    end else begin
+      plan.params.nf_log2 = 3'd2;
+      plan.params.nf_factor = 8'h10;
+      plan.params.peak_fraction = factors[(k / 2) % 4];
+      threshold = (peak * int'(plan.params.peak_fraction)) >> 8;
+    end
+    size = on_step ? threshold : threshold - 1;
+
+    // Keep the set taps off multiples of 8, where tap 0's chips lie
+    t = 8 * rng.range(2, 10) + 3 + (k / 2) % 2;
+    placed = new();
+    for (int c = 0; c < 4; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        place_tap(placed, c, s, t - 2, size - 1);
+        place_tap(placed, c, s, t, size);
+        place_tap(placed, c, s, t + 3, peak);
+        if (by_floor) begin
+          place_tap(placed, c, s, 0, floor);
+        end
+      end
+    end
+
+    // Draw signs until no side lobe of the set taps reaches the threshold ahead of them
+    for (int tries = 0; tries < 20; tries++) begin
+      bit fits;
+      placed.build(plan);
+      fits = 1;
+      for (int c = 0; c < 4; c++) begin
+        for (int s = 0; s < 4; s++) begin
+          logic [31:0] cir [TAPS];
+          report_t report;
+          correlate(plan.words[c], plan.signs, 1, s, cir);
+          report = first_path(cir, plan.params.nf_log2, plan.params.nf_factor, plan.params.peak_fraction);
+          if (step_threshold(cir, plan.params) != threshold || int'(magnitude(cir[t])) != size ||
+              int'(report.fp) != (on_step ? t : t + 3) || report.code != CODE_OK) begin
+            fits = 0;
+          end
+        end
+      end
+      if (fits) begin
+        note($sformatf("threshold step %0d: first path %0d, tap %0d at %0d against a threshold of %0d from the %s",
+                       k, on_step ? t : t + 3, t, size, threshold, by_floor ? "noise floor" : "peak"));
+        plan.intend(REASON_ACCEPT);
+        return plan;
+      end
+      plan.signs.delete();
+      for (int w = 0; w < sign_words_per_round(1); w++) begin
+        plan.signs.push_back(rng.next());
+      end
+    end
+    fail($sformatf("bench: threshold step %0d found no signs that keep its taps on the step", k));
+    return plan;
+  endfunction
+
+  // The sample stream stops between rounds after five idle words, so that the FIFO pointers rest at a new
+  // place each time, six of them with Gray bit 2 set. Each round's last gap word also carries sts_start,
+  // which inside a round is an ordinary word, so that a FIFO that hands it out again once the stream has
+  // stopped starts a round that the bench does not expect.
+  task automatic run_threshold_steps();
+    round_plan plans[$];
+    int skew [4];
+    note("first paths on a threshold step, the sample stream stopping between rounds");
+    for (int k = 0; k < 12; k++) begin
+      plans.push_back(step_plan(k));
+    end
+    rx_idle_valid = 0;
+    skew = '{5, 5, 5, 5};
+    fork
+      begin
+        foreach (plans[i]) begin
+          issue_round(plans[i], 1);
+        end
+      end
+      begin
+        foreach (plans[i]) begin
+          wait_rx_idle();
+          repeat (20) @(posedge clk_core);
+          launch(plans[i], skew);
+          for (int c = 0; c < 4; c++) begin
+            rx_queue[c][rx_queue[c].size() - 1].start = 1;
+          end
+        end
+      end
+    join
+    foreach (plans[i]) begin
+      wait_verdict(int'(plans[i].params.number), 20000);
+    end
+    rx_idle_valid = 1;
   endtask
 
   // ---------------------------------------------------------------- angle mismatches and tolerance limits
