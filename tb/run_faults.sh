@@ -53,10 +53,11 @@ expect_failure "$root/tests/faults/top_log_index_async.patch" reset_sweep_fifo
 # Sign queue bound
 expect_failure "$root/tests/faults/top_streamer_threshold_25.patch" queue_bound
 
-# First paths on a threshold step
+# First paths on a threshold step, and the sample stream stopping between rounds
 expect_failure "$root/tests/faults/chain_peak_fraction_bit2_set.patch" fp_spread
 expect_failure "$root/tests/faults/chain_product_addend_bit3.patch" fp_spread
 expect_failure "$root/tests/faults/chain_even_magnitude_sign_count.patch" fp_spread
+expect_failure "$root/tests/faults/chain_fifo_write_gray_bit2_lost.patch" fp_spread
 
 echo "faults: $missed missed"
 [ "$missed" -eq 0 ]
