@@ -25,16 +25,13 @@ foreach line [split $text "\n"] {
 }
 close $out
 
-# Time the built trees, so that the model carries the partition's clock insertion delay
+# Time the built trees on the extracted wires, so that the model carries the partition's clock
+# insertion delay and the port budgets count from the mean arrival as sign-off finds it
+source $platform_dir/setRC.tcl
+read_spef $build_dir/$stage.$corner.spef
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-if {[file exists $build_dir/$stage.$corner.spef]} {
-  read_spef $build_dir/$stage.$corner.spef
-} else {
-  estimate_parasitics -placement
-}
 
 # Record the spread of register clock arrivals behind each clock pin, for the top's skew report
 set out [open $build_dir/views/${design}_$cell_corner.latency w]
