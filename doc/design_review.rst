@@ -191,6 +191,34 @@ one that CI makes on each placed level.
        again.
      - ``queue_bound`` (every queue held to 30 in every cycle, and queues that take no signs stop
        at exactly 30), fault ``top_streamer_threshold_25``
+   * - The top times the samples from its port, since it has no clk_rx register, while the
+       partition took them at 0 ns from its own mean clock arrival. Between the two budgets lay
+       the top's clk_rx tree up to the partition's pin and the partition's own tree, 0.33 to
+       0.38 ns at the fast corner, which neither level's hold repair saw.
+     - medium
+     - The partition takes the samples as early as -0.5 ns from its mean clock arrival and pads
+       each sample input once. The top's 834 hold cells at its sample ports went with it.
+     - sign-off of both levels (hold slack in both modes), ``make flat`` (hold across the
+       hierarchy), runs ``chain-route-c`` and ``top-route-b``
+   * - Reset assertion is bounded at 6.0 ns from the top's port, cut into 3.0 ns for the top and
+       3.0 ns inside each partition. The top's leg to partition 0, at the far end of the strip
+       from the reset pins, is close to 3.0 ns by itself.
+     - low
+     - No fault. The top's leg to partition 0 measures 2.92 ns at the slow corner, and flat
+       timing, which bounds the whole path from the port at 6.0 ns, finds the longest at 3.90 ns.
+     - ``make flat`` (path delay group, run ``top-route-b``)
+   * - The routed strip has no metal fill. TopMetal1 and TopMetal2 cover about 11% and 16% of
+       the outline, under the kit's minimum global density of 25% (TM1.c, TM2.c), which
+       sign-off's DRC does not read for a block.
+     - medium
+     - Fill is left to chip level, where the whole die is filled at once. The integration notes
+       give each layer's density before fill.
+     - ``scripts/layer_density.py`` on the top's GDS (run ``top-route-b``)
+   * - The outline table gives a core of 1,207,519 um2 where 1,207,818 um2 is needed at 60%.
+     - low
+     - The core is 299 um2 short, so the cell area would fill it to 60.02%. The specification
+       and the outline record now say so, and the routed partition measures 60.49%.
+     - run record Partition outline
 
 The same passes found these sound: the tap and window indexing against the direct sum, the
 accumulator range with the clip, the dump inside the gap at all segment lengths, the verdict

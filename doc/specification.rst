@@ -743,7 +743,10 @@ die area                                             6,632,082 um2, 5.3% under 7
 The cell area was measured on the 104-tap partition placed at the plan's outline of 1,371 by
 1,010 um and taken through the clock tree stage, where it grew by 3.5% over placement. The
 routed partition at 1,337 by 914 um has 33,863 cells, which fill 59.94% of the core less the
-banks (run ``chain-route-b``). A first derivation with the plan's top strip of 215 um gave 1,297
+banks (run ``chain-route-b``). The core of the outline falls 299 um2 short of the core needed,
+so the measured cell area would fill it to 60.02%, and one more row was not worth its 3.78 um.
+After the RTL changes before freeze the routed partition has 34,124 cells at 60.49% (run
+``chain-route-d``). A first derivation with the plan's top strip of 215 um gave 1,297
 by 943 um and a strip of 5,303 by 1,178 um (run ``outline-1297``). It was set aside when the top
 strip rose to 280 um. The derivation and its runs are kept in the run record Partition outline.
 
