@@ -32,7 +32,7 @@ measured, with the run that measured each figure.
 | Core-clock skew across levels | 0.8 ns | not measured yet (top not routed) | |
 | Partition DRC and LVS | clean | clean | sign-off run `so_chain_full` |
 
-What is open stands in `signoff/pending` and `tb/pending`, each row with its figure.
+What is open stands in `signoff/pending`, each row with its figure.
 
 ## Building
 
