@@ -1,0 +1,16 @@
+name,figure,value
+fpv_chain,bench_verdict_latency_cycles,314
+fpv_chain,bench_words_per_cycle,1
+fpv_chain,cell_area_um2,617662
+fpv_chain,core_area_um2,1.20752e+06
+fpv_chain,die_area_um2,1.22202e+06
+fpv_chain,excepted_endpoints,9224
+fpv_chain,exceptions,17
+fpv_chain,hold_slack_ns,0.050199
+fpv_chain,max_delays_ns,29
+fpv_chain,period_ns,7.8125
+fpv_chain,power_mw,44.7278
+fpv_chain,setup_slack_ns,0.60087
+fpv_chain,synth_cells,29548
+fpv_chain,timed_endpoints,30799
+fpv_chain,wire_length_um,1.50192e+06
