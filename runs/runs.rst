@@ -20,7 +20,13 @@ top-1337          fpv_top global route      0.431   0.000   -0.465    0.0%      
 chain-route-a     fpv_chain routed, GDS     0.812   0.000   0.015     0.0%      0     1.222
 chain-route-b     fpv_chain routed, GDS     0.247   0.000   0.052     0.0%      0     1.222
 top-route-a       fpv_top routed, GDS       0.202   0.000   0.048     0.0%      0     6.632
+chain-route-c     fpv_chain routed, GDS     0.617   0.000   0.087     0.0%      0     1.222
+top-route-b       fpv_top routed, GDS       0.875   0.000   0.062     0.0%      0     6.632
+chain-route-d     fpv_chain routed, GDS     0.685   0.000   0.089     0.0%      0     1.222
+top-route-c       fpv_top routed, GDS       0.825   0.000   0.035     0.0%      0     6.632
 ================= ========================= ======= ======= ========= ========= ===== =======
 
 Records: ``outline.rst`` (outline runs), ``top-routability.rst`` (top runs, placed slack before
-the clock tree), ``chain-route.rst`` (partition routing, extracted slack), ``top-route.rst``.
+the clock tree), ``chain-route.rst`` (partition routing, extracted slack), ``top-route.rst``,
+``route-b.rst`` (hold budgets at the partition pins), ``freeze.rst`` (the frozen RTL to GDS and
+the whole sign-off runs).
