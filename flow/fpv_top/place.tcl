@@ -21,9 +21,15 @@ stitch_scan_chains $scan_chains $scan_chain_limit $scan_band $build_dir/scan_cha
 buffer_scan_enable scan_en $scan_enable_fanout $scan_band
 set_dont_touch [get_cells {scan_enable_buffer_* scan_out_buffer_*}]
 
-# Buffer the signal ports; test_mode is held by case analysis, which buffer_ports passes over
+# Buffer the signal ports. test_mode and the scan inputs are held by case analysis, which
+# buffer_ports passes over, so they get theirs one by one.
 buffer_ports
 insert_buffer -buffer_cell $port_buffer -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
+foreach port [get_ports scan_in*] {
+  set bit [regsub -all {[^0-9]} [get_name $port] ""]
+  insert_buffer -buffer_cell $port_buffer -net [get_name $port] -buffer_name scan_in_buffer_$bit \
+    -net_name scan_in_buffered_$bit
+}
 
 # Place again for timing at the real clock
 global_placement -timing_driven -skip_initial_place -density $place_density
