@@ -10,29 +10,44 @@ antenna pairs and of the four segments against calibration and geometry tables, 
 restricted cell list at 128 MHz, as one chain partition (`fpv_chain`) hardened once and placed
 four times under the top level (`fpv_top`).
 
-![Placed top level](doc/images/fpv_top_placed.png)
+![Routed top level](doc/images/fpv_top_routed.png)
 
-The design is **not signed off**. The table gives the specification's targets against what was
-measured, with the run that measured each figure.
+The partition is signed off (`SIGNOFF PASS`). The top's run passes 28 checks and stays open
+(`SIGNOFF OPEN`) on 25 of 30 mutants caught (the bar is 26) and on the command's placement check,
+which stops on the top's rows (a tool fault). The table gives the specification's targets against
+what was measured on the frozen RTL at commit 5ebbd8f, the layout's last change, with the run
+that measured each figure. Runs `chain-route-d` and `top-route-c` and the sign-off runs are
+recorded in `runs/freeze.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.8125 ns | partition routed setup WNS +0.233 ns | sign-off run `so_chain_full` at commit c4cb0de |
-| Hold, slow and fast | 0 ns | partition func mode met, shift mode -0.92 ns at input ports | sign-off run `so_chain_full` |
+| Core clock, slow corner (1.08 V, 125 C) | 7.8125 ns | setup slack +0.601 ns (partition), +0.247 ns (top), +0.685 ns across the hierarchy | sign-off of each level, `make flat` |
+| Hold, slow and fast corners, both modes | 0 ns | +0.050 ns (partition), +0.025 ns (top), +0.042 ns across the hierarchy | sign-off of each level, `make flat` |
 | Verdict latency | 600 cycles | 314 cycles | bench run `workload` |
-| Words per core cycle and chain | 0.99 | 1.0000 | bench run `fullrate` |
-| Partition cells | about 29,000 | 29,391 at synthesis | `runs/trial-synthesis.rst` |
-| Top cells | about 18,000 | 10,873 at synthesis | `runs/trial-synthesis.rst` |
-| Partition utilization | 60% | 59.94% routed | run `chain-route-b` (`runs/runs.rst`) |
+| Words per core cycle and chain | 0.99 | 1.0 | bench run `fullrate` |
+| Partition cells | about 29,000 | 29,548 at synthesis, 34,124 placed | `chain-route-d` |
+| Top cells | about 18,000 | 11,480 at synthesis, 17,236 placed | `top-route-c` |
+| Partition utilization | 60% | 60.49% routed | `chain-route-d` |
 | Strip area | 7 mm2 | 6.63 mm2 (5,463 x 1,214 um) | `runs/outline.rst` |
-| Top channels | 25 um | 25 um | `make targets` (channels) |
-| Hold cells | 2% of cell area | partition 0.45% | run `chain-route-b` |
-| Scan chains | 1,500 flops | partition 978 at most, top 1,375 at most | `make scan` |
-| Static IR drop | 1.5% per level | not measured yet | |
-| Core-clock skew across levels | 0.8 ns | not measured yet (top not routed) | |
-| Partition DRC and LVS | clean | clean | sign-off run `so_chain_full` |
+| Top channels | 25 um | 25 um | `make targets` |
+| Core-clock skew across partitions and top | 0.8 ns | 0.324 ns over 22,502 registers | `make flat` |
+| Hold cells, one delay cell only | 2% of cell area | partition 1.20%, top 0.83%, `sg13g2_dlygate4sd2_1` only | `make targets` |
+| Scan chains | 1,500 flops | partition 981 at most, top 1,445 at most, 27 chains flushed | `make scan` |
+| Static IR drop | 1.5% per level | partition 0.091%, top 0.148% | sign-off of each level |
+| DRC and LVS | clean | partition clean, top clean (partition from its own run) | sign-off of each level |
+| Coverage, mutants | 90%, 85% | partition 100% lines, 99.7% branches, 27 of 30; top 99.9% lines, 99.4% branches, 25 of 30 | sign-off of each level |
 
-What is open stands in `signoff/pending`, each row with its figure.
+What is open stands in `signoff/pending`, each row with its figure. Metal fill is left to chip
+level (see the integration notes, section Supply).
+
+## RTL freeze
+
+The RTL is frozen as of commit 24ec73a. The outline that 60% partition utilization gives is a
+partition of 1,337 x 914 um, four of them in a row with three 25 um channels and two 20 um
+margins, which makes a die 4 x 1,337 + 3 x 25 + 2 x 20 = 5,463 um wide and 914 + 20 + 280 =
+1,214 um high (20 um south margin, 280 um top strip), 6.63 mm2 (the Suita-FPV specification,
+section Floorplan, and `runs/outline.rst`). After freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Building
 
