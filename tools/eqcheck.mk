@@ -18,7 +18,7 @@ EQ_BOXES_fpv_top := --blackbox fpv_chain
 comma := ,
 eq_quoted = $(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))
 
-.PHONY: eqcheck eqcheck-fpv_chain eqcheck-fpv_top eqcheck-fault
+.PHONY: eqcheck eqcheck-fpv_chain eqcheck-fpv_top equivalence equivalence-fpv_chain equivalence-fpv_top eqcheck-fault
 
 eqcheck: eqcheck-fpv_chain eqcheck-fpv_top
 
@@ -73,3 +73,8 @@ eqcheck-fault: FORCE
 	else \
 	  echo "eqcheck: the damaged netlist failed, as it must"; \
 	fi
+
+# Tool-neutral names that the Makefile, CI and documents use
+equivalence: eqcheck
+equivalence-fpv_chain: eqcheck-fpv_chain
+equivalence-fpv_top: eqcheck-fpv_top
