@@ -136,7 +136,7 @@ ci:
 # level, then the project's own checks. Every step runs, and the target fails if any step failed.
 # The top is made in a make call of its own after the partition's views, which its synthesis
 # reads only when they exist at the start of the call.
-SIGNOFF_CHECKS := check check-layout scan xprop targets flat eqcheck
+SIGNOFF_CHECKS := check check-layout scan xprop targets flat equivalence
 
 signoff:
 	rm -rf $(BUILD)/kit $(BUILD)/fpv_chain $(BUILD)/fpv_top $(BUILD)/signoff

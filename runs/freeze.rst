@@ -40,7 +40,7 @@ instance:
 The skew is taken over the block's 22,502 clk_core registers against the 0.8 ns limit. No SDC
 sets a clock-path slew limit, so the clock slew is reported and not judged. On the same
 databases ``make check``, ``make check-layout``, ``make scan`` (27 chains flushed at 25 MHz),
-``make xprop`` and ``make eqcheck`` (both levels equivalent to their RTL with scan off) pass.
+``make xprop`` and ``make equivalence`` (both levels equivalent to their RTL with scan off) pass.
 
 Sign-off
 --------

@@ -67,7 +67,7 @@ layout_level() {
   local level=$1
   local short=$2
   if ! step "${short}_place" make "$BUILD/$level/place.odb"; then
-    for name in "early_$short" "${short}_route" "check_layout_$short" "eqcheck_$short" "${short}_gds"; do
+    for name in "early_$short" "${short}_route" "check_layout_$short" "equivalence_$short" "${short}_gds"; do
       not_run "$name" "${short}_place"
     done
     return 1
@@ -75,14 +75,14 @@ layout_level() {
   step "early_$short" signoff_partial "signoff/$level.toml" "$BUILD/ci/early_$level" --early "$BUILD/$level/place.def" &
   local early=$!
   if ! step "${short}_route" make "$BUILD/$level/final.odb"; then
-    for name in "check_layout_$short" "eqcheck_$short" "${short}_gds"; do
+    for name in "check_layout_$short" "equivalence_$short" "${short}_gds"; do
       not_run "$name" "${short}_route"
     done
     wait "$early"
     return 1
   fi
   step "check_layout_$short" make "check-layout-$level"
-  step "eqcheck_$short" make "eqcheck-$level" &
+  step "equivalence_$short" make "equivalence-$level" &
   local proof=$!
   step "${short}_gds" make "$BUILD/$level/final.gds"
   local streamed=$?

@@ -1,4 +1,4 @@
-# Clock tree helpers
+# Clock tree procedures
 
 # Clock cells of the kit's list, buffers alone, so that every tap of a tree keeps the clock's polarity
 proc clock_buffers {file} {

@@ -1,4 +1,4 @@
-# Floorplan helpers
+# Floorplan procedures
 
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]

@@ -1,4 +1,4 @@
-# Routing helpers
+# Routing procedures
 
 # Let hold repair use the delay cell, and bar it again afterwards
 # Hold repair takes the delay cell alone, so the plain buffers are barred while it runs

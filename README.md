@@ -90,7 +90,7 @@ example `fpv_top_layout_slack`). A listed kind that passes must be removed.
 | `make check-faults` | the layout check on each bad input in `tests/cases/layout`, which must give its own verdict |
 | `make scan`, `make xprop` | scan shift through every chain, four-state reset simulation |
 | `make targets`, `make flat` | targets that sign-off does not measure, timing across the hierarchy |
-| `make eqcheck` | the last netlist of each level against its RTL |
+| `make equivalence` | the last netlist of each level against its RTL |
 | `make handoff` | GDS, netlist, SPEF of each corner and SDC of each mode of both levels, with the partition's LEF and Liberty, in `build/handoff` |
 | `make signoff` | every level from a clean build to GDS, a whole `signoff run` at each level, then the audit and the floorplan, layout, scan, reset, target, flat timing and equivalence checks, outside CI |
 
