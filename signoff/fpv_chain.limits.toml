@@ -42,3 +42,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
+
+# Outline at RTL freeze: 1,337 x 914 um at 60% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1222100

@@ -94,3 +94,8 @@ max = 600
 [[goal]]
 figure = "bench_words_per_cycle"
 min = 0.99
+
+# Outline at RTL freeze: four 1,337 x 914 um partitions at 60% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6632100
