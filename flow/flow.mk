@@ -58,6 +58,24 @@ define layout_stage
 	  || { tail -30 $(BUILD)/$(1)/$(2)$(3).log; echo "layout: $(1) $(2)$(3) failed, see $(BUILD)/$(1)/$(2)$(3).log"; exit 1; }
 endef
 
+# Extract one level's final layout at one corner: level, corner. The open timer's extraction runs
+# here, because the router's own has no way to scale its result to a corner's RC.
+define extract_corner
+	@echo "layout: $(1) parasitics_$(2)"
+	@LEVEL=$(1) LEVEL_BUILD=$(BUILD)/$(1) THREADS=$(LAYOUT_THREADS) PARTITION_BUILD=$(CHAIN_BUILD) CORNER=$(2) \
+	  $(OPENROAD) -exit -no_init flow/common/parasitics.tcl > $(BUILD)/$(1)/parasitics_$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/parasitics_$(2).log; echo "layout: $(1) parasitics_$(2) failed, see $(BUILD)/$(1)/parasitics_$(2).log"; exit 1; }
+endef
+
+# Final stage: write the layout, extract it at each corner, then time it on those extractions
+define final_stage
+	$(call layout_stage,$(1),final,,CORNERS="$(REPAIR_CORNERS)")
+	$(call extract_corner,$(1),slow)
+	$(call extract_corner,$(1),typ)
+	$(call extract_corner,$(1),fast)
+	$(call layout_stage,$(1),final_timing,,CORNERS="$(REPAIR_CORNERS)")
+endef
+
 # Write one level's constraints resolved on its final layout: level, mode, corner, the two SDC
 # files. The open timer that sign-off runs writes them, because the router picks other reference
 # registers near the mean clock arrival, which moved port slack by up to 1.2 ps from sign-off's.
@@ -106,8 +124,8 @@ $(CHAIN_BUILD)/route.odb: $(CHAIN_BUILD)/cts.odb flow/fpv_chain/route.tcl flow/c
 $(CHAIN_BUILD)/eco.odb: $(CHAIN_BUILD)/route.odb flow/fpv_chain/eco.tcl
 	$(call layout_stage,fpv_chain,eco,,CORNERS="$(REPAIR_CORNERS)")
 
-$(CHAIN_BUILD)/final.odb: $(CHAIN_BUILD)/eco.odb flow/fpv_chain/final.tcl
-	$(call layout_stage,fpv_chain,final,,CORNERS="$(REPAIR_CORNERS)")
+$(CHAIN_BUILD)/final.odb: $(CHAIN_BUILD)/eco.odb flow/fpv_chain/final.tcl flow/fpv_chain/final_timing.tcl flow/common/parasitics.tcl
+	$(call final_stage,fpv_chain)
 
 $(CHAIN_BUILD)/final.gds: $(CHAIN_BUILD)/final.odb flow/common/gds.py
 	$(call stream_gds,fpv_chain,$(CHAIN_STREAM_LEFS),$(CHAIN_STREAM_GDS))
@@ -148,8 +166,8 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/fpv_top/route.tcl flow/common/
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/fpv_top/eco.tcl
 	$(call layout_stage,fpv_top,eco,,CORNERS="$(REPAIR_CORNERS)")
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/fpv_top/final.tcl
-	$(call layout_stage,fpv_top,final,,CORNERS="$(REPAIR_CORNERS)")
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/fpv_top/final.tcl flow/fpv_top/final_timing.tcl flow/common/parasitics.tcl
+	$(call final_stage,fpv_top)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(CHAIN_BUILD)/final.gds flow/common/gds.py
 	$(call stream_gds,fpv_top,$(TOP_STREAM_LEFS),$(TOP_STREAM_GDS))

@@ -20,12 +20,3 @@ write_verilog $build_dir/final.v
 # Count the router's violations and the antenna faults left
 detailed_route -check_only -output_drc $build_dir/final_drc.rpt
 check_antennas -report_file $build_dir/final_antenna.rpt
-
-# Write one SPEF for each corner. The platform's extraction rules hold a single model, so the
-# files share one extraction.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach name {slow typ fast} {
-  write_spef $build_dir/final.$name.spef
-}
-read_spef $build_dir/final.slow.spef
-report_stage final extracted

@@ -23,23 +23,3 @@ write_verilog $build_dir/final.v
 # Count the router's violations and the antenna faults left
 detailed_route -check_only -output_drc $build_dir/final_drc.rpt
 check_antennas -report_file $build_dir/final_antenna.rpt
-
-# Write one SPEF for each corner. The platform's extraction rules hold a single model, so the
-# files share one extraction.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach name {slow typ fast} {
-  write_spef $build_dir/final.$name.spef
-}
-read_spef $build_dir/final.slow.spef
-report_stage final extracted
-
-# Report how far the core clock spreads over the registers of the whole block
-foreach corner $corners {
-  set latency_file $::env(PARTITION_BUILD)/views/${partition_master}_[dict get $cell_corners $corner].latency
-  foreach clock {clk_core clk_rx} {
-    set spread [report_block_clock $clock $corner $partition_master $latency_file]
-    if {$spread > $block_clock_spread} {
-      puts "clock: $clock at $corner spreads over more than the $block_clock_spread ns allowed"
-    }
-  }
-}
