@@ -6,6 +6,11 @@ create_clock -name clk_rx -period 40.0 [get_ports clk_rx]
 set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Clock-path transition
+# Keep every clock pin at or below the memories' 0.35 ns table point, because their next point
+# is 0.60 ns and clock-to-output would be interpolated over that wide step.
+set_max_transition -clock_path 0.35 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

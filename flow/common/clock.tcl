@@ -96,7 +96,7 @@ proc tree_taps {net_name} {
 # Join each memory's clock pin to the tree net, near the memory, whose arrival lies the lead ahead
 # of the mean arrival at the registers that capture its reads. Nets that drive more than the
 # given fanout are passed over.
-proc hang_macro_clocks {detached lead radius fanout} {
+proc hang_macro_clocks {detached lead radius fanout {driver {}} {reach 0}} {
   set block [ord::get_db_block]
   foreach entry $detached {
     lassign $entry name pin root
@@ -150,6 +150,16 @@ proc hang_macro_clocks {detached lead radius fanout} {
     [$inst findITerm $pin] connect $net
     puts [format "clock: %s/%s on %s, %.0f um away, tap at %.3f ns, registers at %.3f ns (%d)" \
       $name $pin [$net getName] $distance $arrival $mean [llength $arrivals]]
+
+    # Drive a far pin from a buffer of its own at the tap, so that the long wire keeps a sharp edge
+    if {$driver ne {} && $distance > $reach} {
+      set tap_box [[[$net getFirstOutput] getInst] getBBox]
+      set location [list [microns [$tap_box xMin]] [microns [$tap_box yMin]]]
+      set label [string map {. _} $name]_clock
+      insert_buffer -buffer_cell $driver -load_pins [get_pins $name/$pin] -location $location \
+        -buffer_name ${label}_driver -net_name $label
+      puts "clock: $name/$pin driven by its own $driver at the tap"
+    }
   }
 }
 

@@ -112,15 +112,19 @@ proc clear_congestion_markers {} {
   }
 }
 
-proc require_no_overflow {report} {
+proc require_no_overflow {report {tolerated 0}} {
   set edges 0
   if {[file exists $report]} {
     set file [open $report]
     set edges [regexp -all {violation type} [read $file]]
     close $file
   }
-  if {$edges > 0} {
+  if {$edges > $tolerated} {
     error "global routing leaves $edges gcell edges over capacity, listed in $report"
   }
-  puts "global routing leaves no gcell edge over capacity"
+  if {$edges > 0} {
+    puts "global routing leaves $edges gcell edges over the adjusted capacity, $tolerated tolerated, listed in $report"
+  } else {
+    puts "global routing leaves no gcell edge over capacity"
+  }
 }

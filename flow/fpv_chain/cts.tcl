@@ -15,6 +15,11 @@ source $platform_dir/setRC.tcl
 # Take the banks off clk_core, so that the tree does not balance them with the registers
 set bank_clocks [detach_macro_clocks $bank_master A_CLK]
 
+# Aim the tree at the cells' own clock slew. Left to the SDC's clock-path limit, the builder
+# widened its leaves to 185 ps, and the core clock's skew across the hierarchy rose from 0.32 to
+# 0.79 ns at the slow corner.
+configure_cts_characterization -max_slew $clock_tree_slew
+
 # Build the clk_core and clk_rx trees of buffers from drive 2 up
 clock_tree_synthesis -buf_list [clock_buffers $kit_dir/clock_cells.txt] -sink_clustering_size $clock_fanout \
   -max_skew $clock_max_skew

@@ -48,6 +48,7 @@ set place_density 0.66
 # Clock tree
 set clock_fanout 8
 set clock_max_skew 0.15
+set clock_tree_slew 0.1
 set macro_clock_lead 0.5
 set macro_tap_radius 800.0
 

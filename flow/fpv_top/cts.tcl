@@ -32,6 +32,11 @@ foreach net [get_nets {clk_rx clk_rx_tree*}] {
   assign_ndr -ndr margin_tree -net [get_full_name $net]
 }
 
+# Aim the tree at the cells' own clock slew. Left to the SDC's clock-path limit, the builder
+# widened its leaves to 185 ps, and the core clock's skew across the hierarchy rose from 0.32 to
+# 0.79 ns at the slow corner.
+configure_cts_characterization -max_slew $clock_tree_slew
+
 # Build the clk_core and clk_apb trees of buffers from drive 2 up. The partitions' clock pins are
 # sinks whose insertion delay comes from their timing views, so the top's registers are balanced
 # against the partitions'.
@@ -42,7 +47,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Clock the memories from a tap ahead of their read registers
-hang_macro_clocks $macro_clocks $macro_clock_lead $macro_tap_radius [expr {$clock_fanout - 1}]
+hang_macro_clocks $macro_clocks $macro_clock_lead $macro_tap_radius [expr {$clock_fanout - 1}] \
+  $macro_clock_driver $macro_clock_reach
 estimate_parasitics -placement
 report_macro_clocks $macro_clocks
 

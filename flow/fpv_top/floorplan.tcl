@@ -57,10 +57,11 @@ set row_x1 [expr {$x - $macro_gap}]
 set block [ord::get_db_block]
 
 # Fence the checker, APB and result units west of the row, beside the result log and the tables
-# that they share. The fence starts above the band, which stays free along the whole strip for the
-# partitions' north pins and the buffers of long nets, and the registers that capture macro reads
-# stay free to sit at the pins. A channel between the fence and the row leaves the fence's buses
-# room to turn into the band.
+# that they share. Below the macros a band stays free along the whole strip for the partitions'
+# north pins and the buffers of long nets, and the registers that capture macro reads stay free to
+# sit at the pins. A channel between the fence and the row leaves the fence's buses room to turn
+# into the band. The fence reaches 30 um down into the band, because with its edge at the band
+# its cells filled 86% of it and crowded the global routes along that edge.
 set band_y1 $core_y1
 foreach {inst master} $row_insts {
   set band_y1 [expr {min($band_y1, [microns [[[$block findInst $inst] getBBox] yMin]] - $macro_halo)}]
@@ -68,7 +69,7 @@ foreach {inst master} $row_insts {
 set captures [macro_capture_registers]
 if {[llength $west_units]} {
   set west_x1 [expr {[lindex [unit_block_span $west_units] 0] - $macro_halo - $fence_gap}]
-  fence_units west_units $west_units [list $core_x0 $band_y1 $west_x1 $core_y1] $captures
+  fence_units west_units $west_units [list $core_x0 [expr {$band_y1 - $fence_drop}] $west_x1 $core_y1] $captures
 }
 
 # Keep the read registers at the macros' pins
@@ -78,8 +79,36 @@ fence_macro_captures $macro_masters $capture_depth
 set margin_y1 [expr {[lindex $partition_origin 1] - $partition_halo}]
 create_blockage -region [list $core_x0 $core_y0 $core_x1 $margin_y1] -max_density $south_margin_density
 
-# Cut the rows under blocks and their own halos, and drop the pieces in channels and margins, which stay plain
-cut_rows -row_min_width $row_min_width
+# Cut the rows under blocks and their own halos. The pieces in the channels and side margins of
+# the partitions' band stay, so that every row height of the core has a row, under hard blockages
+# that keep them plain.
+cut_rows
+set partition_boxes {}
+foreach partition $partitions {
+  set box [[$block findInst $partition] getBBox]
+  lappend partition_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+}
+set partition_boxes [lsort -real -index 0 $partition_boxes]
+set row_band_y0 [expr {[lindex $partition_boxes 0 1] - $partition_halo}]
+set row_band_y1 [expr {[lindex $partition_boxes 0 3] + $partition_halo}]
+set channel_x0 $core_x0
+foreach box $partition_boxes {
+  create_blockage -region [list $channel_x0 $row_band_y0 [expr {[lindex $box 0] - $partition_halo}] $row_band_y1]
+  set channel_x0 [expr {[lindex $box 2] + $partition_halo}]
+}
+create_blockage -region [list $channel_x0 $row_band_y0 $core_x1 $row_band_y1]
+
+# Keep the gaps between the north macros plain as well, for the pins that come down them
+set macro_boxes {}
+foreach {inst master} $row_insts {
+  set box [[$block findInst $inst] getBBox]
+  lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+}
+set macro_boxes [lsort -real -index 0 $macro_boxes]
+foreach west [lrange $macro_boxes 0 end-1] east [lrange $macro_boxes 1 end] {
+  set gap_y0 [expr {min([lindex $west 1], [lindex $east 1]) - $macro_halo}]
+  create_blockage -region [list [expr {[lindex $west 2] + $macro_halo}] $gap_y0 [expr {[lindex $east 0] - $macro_halo}] $core_y1]
+}
 
 # Put sample pins under their partition
 set index 0

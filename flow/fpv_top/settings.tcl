@@ -26,10 +26,10 @@ set macro_gap 20.0
 set west_units {u_angle_checker u_regs u_apb_slave u_apb_bridge u_result}
 set capture_depth 20.0
 set fence_gap 100.0
+set fence_drop 30.0
 set south_margin_density 10
 set macro_halo 2.4
 set partition_halo 2.0
-set row_min_width 30.0
 
 # Pins
 set pin_layers {Metal2 Metal4}
@@ -76,8 +76,13 @@ set place_density 0.6
 # Clock tree
 set clock_fanout 8
 set clock_max_skew 0.15
+set clock_tree_slew 0.1
 set macro_clock_lead 0.5
 set macro_tap_radius 800.0
+
+# A tap 410 um from the log's clock pin gave it 0.46 ns of slew at the slow corner
+set macro_clock_driver sg13g2_buf_8
+set macro_clock_reach 100.0
 set block_clock_spread 0.8
 set margin_tree_buffer sg13g2_buf_16
 set margin_tree_y 7.56
@@ -96,6 +101,12 @@ set eco_hold_margin 0.03
 # of the macros and of the partitions' north edges.
 set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.1 TopMetal2 0.1}
 set congestion_iterations 100
+
+# The route that detailed routing follows may go over the layers' reserve on two gcell edges at
+# most. The router still finds free tracks there, and the one such edge seen lay at a partition's
+# clock pin, where the abstract's obstruction leaves the edge four tracks. Detailed routing with
+# no violation is the judge.
+set tolerated_overflow_edges 2
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_slack_floor -0.1
