@@ -467,7 +467,8 @@ Verdict
 
 Each verdict is written to the result log, kept as the last result and queued for the ``res_``
 port. The queue holds four verdicts. A verdict that finds it full is logged but not queued, and
-EVENT.RES_DROP is set. The log is circular over 256 entries. The result word is given in the
+EVENT.RES_DROP is set, unless ``res_ready`` takes the head of the queue in the same cycle, in
+which case the verdict is queued. The log is circular over 256 entries. The result word is given in the
 Suita-FPV interface, section Result word.
 
 The verdict of a round leaves the checker 22 core cycles after its segment-3 group closes, and
@@ -552,10 +553,27 @@ the other end that is cleared at the same moment, so neither end takes the clear
 false toggle would need the clear to reach the far end more than two of that end's clock cycles
 late.
 
-Each reset must stay low for at least 125 ns in functional mode. That is four periods of
-``clk_apb``, the slowest clock. In that time each synchronizer sees at least two edges of its
-clock while the reset is low, and both ends of each crossing are in reset together. The resets
-may be asserted and released in any order, alone or together.
+In functional mode each reset has the minimum length below. A length must let every
+synchronizer that the reset clears, its own and those at the far end of each crossing it reaches,
+see at least two edges of its clock while the reset is low, so that both ends of every crossing
+are in reset together and the far end has registered it. The slowest clock that a reset reaches
+sets its length.
+
+================  ============================================  ==============  ==============
+Reset             Reaches                                       Slowest clock   Minimum length
+================  ============================================  ==============  ==============
+``rst_core_n``    core logic of both levels, the FIFOs' write   ``clk_apb``     125 ns
+                  sides and the bridge's APB end
+``rst_apb_n``     APB slave and both ends of the bridge         ``clk_apb``     125 ns
+``rst_rx_n``      both sides of the four FIFOs                  ``clk_rx``      125 ns
+================  ============================================  ==============  ==============
+
+125 ns is four periods of ``clk_apb``, two edges with a period to spare on each side. For
+``rst_rx_n`` two edges of ``clk_rx`` and ``clk_core`` would take less, but the same 125 ns is kept
+so that one length serves all three resets, and the testbench applies every reset at exactly that
+length, alone, together and in each cycle of a transfer across the FIFO and the bridge. The
+resets may be asserted and released in any order. In shift mode ``test_mode`` bypasses the
+synchronizers, and the tester holds the resets high while it shifts.
 
 ================  ===========================================  ==================================
 Reset alone       Cleared                                      Kept
@@ -682,7 +700,20 @@ lines wider than 5 um that run side by side for over 50 um, in straps and rings 
 4 um lines stay below that width.
 
 The static drop budget of 3% per rail is shared out as 1.5% to each level, because the drops of
-the two levels add. The top is analysed with the chip's supply at its north and south edges.
+the two levels add. Each level is analysed with the supply held ideal over its own supply pins,
+the top over the whole length of its TopMetal2 straps and the partition over its TopMetal1
+straps. The drop of the chip's grid up to those straps is not part of either figure.
+
+Antennas at the pins
+--------------------
+
+The partition's abstract carries antenna areas for the partition's own side of each pin, so the
+top's router cannot see the gate that a wire into a partition pin ends on. Before global routing
+the top therefore places an ``sg13g2_antennanp`` diode beside each input pin of the partitions
+and beside each gate input that a partition output drives. The top of the frozen design holds
+685 such diodes (run ``top-route-c``). Both levels then repair the remaining antenna faults with
+diodes on the global routes and again after the ECO's routing, and their final check counts none
+(runs ``chain-route-d`` and ``top-route-c``).
 
 
 Clocking
@@ -709,6 +740,20 @@ macros' input hold of up to 1.05 ns at the slow corner. In the routed partition 
 pins lead their read registers by 0.54 and 0.56 ns (run ``chain-route-b``). Clock trees use no
 drive-1 buffers or inverters.
 
+Across the hierarchy of the frozen design, ``clk_core`` reaches its 22,502 registers between
+1.875 and 2.199 ns after the port at the slow corner, a skew of 0.324 ns, and 0.183 ns at the fast
+corner (``make flat`` on runs ``chain-route-d`` and ``top-route-c``).
+
+Clock-path transition
+---------------------
+
+No SDC of either level sets a transition limit on clock paths yet, so the trees are built to the
+Liberty limits and the fanout of 8 alone. Sign-off holds the slew at register clock pins to
+150 ps at the typical corner. Flat timing reads the slew at all 32,728 pins of the clock trees
+and reports the worst without judging it: 0.307 ns at the slow corner and 0.134 ns at the fast
+corner, both at the clock pin of sign buffer 0 (``u_intake.u_sign_buf0.u_macro/A_CLK``), in
+runs ``chain-route-d`` and ``top-route-c``.
+
 
 Sizes and margins
 =================
@@ -716,8 +761,10 @@ Sizes and margins
 Cells and outline
 -----------------
 
-The partition synthesizes to 29,391 cells at TAPS = 104 and holds two macros. The top was
-planned at about 18,000 cells and five macros. The partition outline is derived from the placed
+The partition synthesized to 29,391 cells at TAPS = 104 in the trial, and to 29,548 cells as
+frozen (run ``chain-route-d``). It holds two macros. The top was planned at about 18,000 cells
+and five macros, and synthesizes to 11,480 cells as frozen (run ``top-route-c``). The whole block
+places 153,732 cells, four partitions of 34,124 and a top of 17,236. The partition outline is derived from the placed
 area, so that after clock tree synthesis and repair the standard cells fill 60% of the core less
 the two CIR banks. The strip follows from it. Four partitions with three 25 um channels and two
 20 um margins make the die's width, and the partition, the 20 um south margin and the 280 um top
@@ -833,29 +880,49 @@ Scan
 
 Five chains of 1,500 flops give 7,500 places on ``clk_core`` in each partition, against 3,744
 accumulator flops at TAPS = 104 and the control logic. The top's two ``clk_core`` chains give
-3,000.
+3,000. The frozen design's chains, as stitched in runs ``chain-route-d`` and ``top-route-c``,
+are these.
+
+=========  ========  ======  ========================
+Level      Clock     Chains  Flops in each
+=========  ========  ======  ========================
+fpv_chain  clk_core  5       981, 981, 981, 981, 979
+fpv_chain  clk_rx    1       429
+fpv_top    clk_core  2       1,445, 1,445
+fpv_top    clk_apb   1       97
+=========  ========  ======  ========================
+
+The top's ``clk_core`` chains leave 55 places each, so a change that adds more than about 110
+core flops to the top needs a third chain and a scan port.
 
 Partition port budgets
 ----------------------
 
-The partition's budgets are cut from the top's. In functional mode they count from the
-partition's mean clock arrival at its registers, and in shift mode from its clock pin.
+The partition's budgets are cut from the top's. In both modes they count from the partition's
+mean clock arrival at its registers, because shift uses the functional clock trees. The table
+gives the least and the largest delay outside the partition.
 
-===========================================  ========  =====  ===========  ============
-Ports                                        Clock     Mode   Input delay  Output delay
-===========================================  ========  =====  ===========  ============
-``rx_data``, ``rx_valid``, ``rx_sts_start``  clk_rx    func   0 to 3.0 ns
+===========================================  ========  =====  ===============  ===============
+Ports                                        Clock     Mode   Input delay      Output delay
+===========================================  ========  =====  ===============  ===============
+``rx_data``, ``rx_valid``, ``rx_sts_start``  clk_rx    func   -0.5 to 3.0 ns
 ``sq_`` inputs, ``rb_req``, ``rb_addr``      clk_core  func   0 to 4.5 ns
-``sq_level``, ``rpt_`` and ``rb_`` outputs   clk_core  func                0 to 4.5 ns
-``scan_in`` and ``scan_out`` bits 0 to 4     clk_core  func   0 to 4.5 ns  0 to 4.5 ns
-``scan_in`` and ``scan_out`` bit 5           clk_rx    func   0 to 4.5 ns  0 to 4.5 ns
-all ports                                    own       shift  0 to 12 ns   0 to 12 ns
-===========================================  ========  =====  ===========  ============
+``sq_level``, ``rpt_`` and ``rb_`` outputs   clk_core  func                    0 to 4.5 ns
+``scan_out`` bits 0 to 4                     clk_core  func                    0 to 4.5 ns
+``scan_out`` bit 5                           clk_rx    func                    0 to 4.5 ns
+``scan_in``                                  none      func   held at 0
+north interface, both directions             clk_core  shift  0 to 12 ns       0 to 12 ns
+``scan_in`` and ``scan_out`` bits 0 to 4     clk_core  shift  -1.2 to 12 ns    0 to 12 ns
+samples, ``scan_in`` and ``scan_out`` bit 5  clk_rx    shift  -0.5 to 12 ns    0 to 12 ns
+===========================================  ========  =====  ===============  ===============
 
 Samples enter the top 2.8 ns after ``clk_rx`` and reach the south pins through a port buffer and
-about 20 um of wire, so the partition takes them at 3.0 ns. The top delays them by at least its
-own ``clk_rx`` insertion up to the partition's clock pin, so they are never earlier than the
-partition's clock, and the minimum is 0 ns.
+about 20 um of wire, so the partition takes them at 3.0 ns. The top has no ``clk_rx`` register of
+its own and times the samples from its port. At the fast corner, where hold binds, the top's
+``clk_rx`` tree reaches the partition's clock pin 0.25 ns after the port, and the partition's own
+tree adds about 0.2 ns up to its mean register. A sample can therefore arrive 0.45 ns ahead of
+that register's clock, and the partition takes it as early as -0.5 ns. Its hold repair pads each
+sample input once, inside the partition.
 
 The ``sq_``, ``rb_`` and ``rpt_`` ports join registers in the top's band to registers just inside
 the north edge. Of the 7.8125 ns period less 0.23 ns of uncertainty, the top takes 4.5 ns on each
@@ -864,7 +931,173 @@ strip of buffered wire. That leaves the partition 3.08 ns from pin to register a
 to pin. Hold counts from 0 ns at the north pins, and the top repairs any early skew beyond its
 own clock-to-output.
 
-In shift mode the top gives its scan ports 10 ns each way and reaches the partition's north pins
-through up to 2 ns of wire, so the partition takes 12 ns. The assertion of ``rst_core_n`` and
-``rst_rx_n`` is bounded at 3.0 ns from the partition's pin, half of the top's 6.0 ns from its
-port, and their release is timed after the synchronizers.
+The scan inputs are held at 0 in functional mode, where every flop takes its data input, so they
+are not timed there. Timing them would charge their shift-mode hold delay to a setup check of a
+path that is never used. In shift mode the top gives its scan ports 10 ns each way and reaches
+the partition's north pins through up to 2 ns of wire, so the partition takes 12 ns. The scan
+inputs come straight from the top's pins, which they reach at about the time the clock edge
+enters the top. At the fast corner the top's ``clk_core`` tree takes 0.5 ns to the partition's
+clock pin and the partition's own tree 0.6 ns to its mean register, so scan inputs 0 to 4 can
+arrive 1.1 ns ahead of that register's clock (minimum -1.2 ns). Scan input 5 shares the samples'
+``clk_rx`` minimum of -0.5 ns.
+
+The assertion of ``rst_core_n`` and ``rst_rx_n`` is bounded at 3.0 ns from the partition's pin in
+functional mode, half of the top's 6.0 ns from its port, and at 20 ns in shift mode. Their
+release is timed after the synchronizers (see Timing exceptions).
+
+
+Timing exceptions
+=================
+
+Both levels have one SDC for each mode (``func`` and ``shift``), with 5% derates early and late on
+cells and nets, the specification's uncertainties (0.23 ns setup, 0.05 ns hold) and every input
+driven by ``sg13g2_buf_4`` with 20 fF on every output. No multicycle path is set, and no false
+path lies inside one clock. Every exception is listed below with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Level and mode
+     - Exception
+     - Reason
+   * - both, func
+     - ``scan_en`` and ``test_mode`` held at 0 by case analysis
+     - Scan is off. The scan multiplexers select data, the clock gates follow their enables and
+       the reset synchronizers are in use.
+   * - both, func
+     - ``scan_in`` held at 0 by case analysis
+     - Every flop takes its data input, so a scan input reaches no capture. Its shift-mode hold
+       delay would otherwise count against a functional setup check.
+   * - both, shift
+     - ``scan_en`` and ``test_mode`` held at 1 by case analysis
+     - Every flop takes its scan input, every clock gate is open and the reset synchronizers
+       pass the raw resets.
+   * - top, shift
+     - ``sts_``, ``res_ready``, ``rxN_`` and APB inputs held at 0 by case analysis
+     - The tester holds every functional input steady while it shifts, and no flop takes its
+       data input then.
+   * - partition, both
+     - ``clk_rx`` to ``clk_core`` and back: ``set_max_delay 6.0 -ignore_clock_latency`` and
+       ``set_false_path -hold``
+     - The clocks are asynchronous. The sample FIFO's Gray pointers and the words they qualify
+       are bounded below one period of either clock, so that the bits of a pointer land within
+       one sampling edge of each other and a word settles before its pointer is seen. Hold has no
+       meaning across.
+   * - top, both
+     - ``clk_apb`` to ``clk_core`` and back: ``set_max_delay 6.0 -ignore_clock_latency`` and
+       ``set_false_path -hold``
+     - The clocks are asynchronous. The bridge's toggles cross through 2-flop synchronizers, and
+       the address, data and direction words they qualify are held until the toggle has passed
+       both stages. 6.0 ns keeps each path under one core period.
+   * - top, func
+     - ``set_max_delay 6.0 -ignore_clock_latency`` from ``rst_core_n``, ``rst_rx_n`` and
+       ``rst_apb_n``, and ``set_false_path -hold`` from them
+     - The resets assert asynchronously and reach only reset synchronizers, here and in the
+       partitions. Their release is timed at the synchronizers' outputs. Each partition takes
+       3.0 ns of the bound behind its pin.
+   * - partition, func
+     - ``set_max_delay 3.0 -ignore_clock_latency`` from ``rst_core_n`` and ``rst_rx_n``, and
+       ``set_false_path -hold`` from them
+     - As at the top, with the partition's half of the 6.0 ns bound.
+   * - both, shift
+     - ``set_max_delay 20.0 -ignore_clock_latency`` from the reset ports, and
+       ``set_false_path -hold`` from them
+     - In test mode the resets bypass their synchronizers and reach every flop's clear pin. The
+       tester holds them released while it shifts, so only their assertion is bounded, at half
+       the shift period.
+
+The top's SDC bounds no ``clk_rx`` to ``clk_core`` path, because the only such crossing lies
+inside the partitions. Flat timing (``make flat``) applies the partition's own bounds to it.
+
+
+Corners and parasitics
+======================
+
+Timing is checked at three corners. Setup binds at the slow corner and hold at the fast one, and
+sign-off checks both at every corner and in both modes.
+
+=========  ====================  ===============  ==============  ===================
+Corner     Name                  Cells            SRAM macros     Extraction
+=========  ====================  ===============  ==============  ===================
+slow       ``slow_1p08V_125C``   1.08 V, 125 C    1.08 V, 125 C   maximum RC
+typical    ``typ_1p20V_25C``     1.20 V, 25 C     1.20 V, 25 C    nominal RC
+fast       ``fast_1p32V_m40C``   1.32 V, -40 C    1.32 V, -55 C   minimum RC
+=========  ====================  ===============  ==============  ===================
+
+The kit characterizes the SRAM macros at -55 C for the fast corner, and that view stands in for
+-40 C. Every macro has its own view at each corner, so no figure here rests on a typical-only
+model. The top's own timing, in the flow and in its sign-off run, reads each partition through
+the partition's timing view, an abstract whose arcs are the worst over each pin's paths. Those
+figures are estimates. Flat timing (``make flat``) reads both routed netlists with each
+partition's parasitics under its instance and gives the block's figures without the abstract.
+
+The flow extracts each routed level once, with the platform's extraction rules, which hold a
+single model. The three SPEF files that it writes for a level therefore hold the same parasitics,
+and the flow's own timing at the typical and fast corners uses the wires of the slow corner.
+Sign-off extracts the layout again at each corner, with the minimum and maximum RC about 11% from
+nominal, and its figures are the ones this document quotes as sign-off slack.
+
+
+Targets
+=======
+
+The targets hold at the slow corner (1.08 V, 125 C), and hold is met at the fast corner as well.
+No target is relaxed. The README gives the measured figure of each against its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Limit
+     - Checked by
+   * - core clock
+     - 7.8125 ns (128 MHz)
+     - sign-off of each level, ``make flat``
+   * - setup and hold uncertainty
+     - 0.23 ns and 0.05 ns
+     - the SDC of every mode, read by sign-off
+   * - input delay at the block's ports
+     - samples 2.8 ns, ``sts_`` and ``res_ready`` 3.5 ns, APB 12.5 ns
+     - sign-off of the top
+   * - output delay at the block's ports
+     - ``res_`` and ``sts_ready`` 3.9 ns, APB 14 ns
+     - sign-off of the top
+   * - verdict latency
+     - 600 core cycles
+     - testbench run ``workload`` (``FIGURE verdict_latency_cycles``)
+   * - throughput
+     - one word per core cycle and chain (0.99 in the sign-off goal)
+     - testbench run ``fullrate`` (``FIGURE words_per_cycle``)
+   * - partition utilization
+     - 60% of the core less the CIR banks
+     - floorplan check
+   * - plain top channels
+     - 25 um at most
+     - ``make targets`` (channels)
+   * - strip area
+     - 7 mm2, and the outline's 6,632,100 um2 (partition 1,222,100 um2)
+     - ``make targets`` (channels), sign-off goal ``die_area_um2``
+   * - core-clock skew over partitions and top
+     - 0.8 ns
+     - ``make targets`` (skew, from ``make flat``)
+   * - hold cells
+     - 2% of each level's cell area, ``sg13g2_dlygate4sd2_1`` only
+     - ``make targets`` (hold)
+   * - static IR drop
+     - 3% per rail, 1.5% to each level
+     - sign-off of each level, ``make targets`` (ir)
+   * - TopMetal2 spacing beside lines wider than 5 um
+     - 5 um over runs longer than 50 um
+     - ``make targets`` (topmetal2)
+   * - scan chains
+     - 1,500 flops, one clock and one edge each
+     - ``make targets`` (chains), ``make scan``
+   * - cells
+     - partition about 29,000, top about 18,000
+     - the run records of synthesis and layout
+
+The locked sign-off limits give 58,000 cells for the partition and 36,000 for the top. These are
+ceilings at twice each level's estimate, because synthesis settings alone can move a count by
+about half. They are not the planned sizes, which stay the figures above.
