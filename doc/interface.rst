@@ -206,7 +206,8 @@ TOL_PAIR           [15:0]     TOL_PAIR          RW      tolerance between redund
 TOL_SEG            [15:0]     TOL_SEG           RW      tolerance against segment 0, unsigned
 TOL_EARLY          [15:0]     TOL_EARLY         RW      tolerance between taps e-1 and e, unsigned
 STATUS             [0]        STS_READY         RO      value of ``sts_ready``
-STATUS             [2:1]      BUFFERS_FULL      RO      sign buffers holding a complete round not yet streamed
+STATUS             [2:1]      BUFFERS_FULL      RO      number of sign buffers (0 to 2) holding a complete round
+                                                        not yet streamed
 STATUS             [3]        ROUND_OPEN        RO      the checker has a round open
 STATUS             [11:4]     LOG_PTR           RO      log index of the next verdict
 STATUS             [20:12]    LOG_COUNT         RO      verdicts in the log, 0 to 256
@@ -394,7 +395,9 @@ result log                      a verdict overwrites an entry between     the tw
 LAST_RESULT_LO and HI           a verdict between the reads of the two    the halves come from different verdicts.
                                 halves                                    Read LO, HI and LO again, and compare the
                                                                           round numbers.
-result queue                    a verdict while four are queued           not queued, logged, and RES_DROP set
+result queue                    a verdict while four are queued           queued when ``res_ready`` takes the head
+                                                                          in the same cycle, and otherwise not
+                                                                          queued, logged, and RES_DROP set
 round parameter registers       write, and rounds already opened          opened rounds keep their parameters
 round parameter registers       write whose access is in progress while   either the round or the one after it takes
                                 a round's first sign word is taken        the new value
