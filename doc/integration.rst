@@ -4,8 +4,19 @@ Suita-FPV integration notes
 
 Suita-FPV is delivered as one hard block, a strip of 5,463 by 1,214 um (6.63 mm2) on IHP SG13G2. It
 holds four placed copies of the chain partition ``fpv_chain``, the top's logic and 13 SRAM macros.
-You place it in R0 between the receiver front end, which it faces with its south edge, and the MCU
-and security subsystem on its north side. Route no chip-level signals over the strip.
+The figures in these notes come from the frozen design's layout, runs ``chain-route-d`` and
+``top-route-c`` (run record Frozen RTL to GDS and sign-off), unless another run is named.
+
+
+Placement
+=========
+
+Place the block in R0, with its south edge facing the receiver front end and its north edge
+facing the MCU and security subsystem. Inside the block the four partitions sit in a row at
+y = 20 um, at x = 20, 1,382, 2,744 and 4,106 um, all in R0, and the five macros of the top sit in
+one row along the north edge, all in R0 with their pins facing south. The block uses every
+routing layer from Metal1 to TopMetal2 over its whole outline, so route no chip-level signals
+over the strip.
 
 
 Pins
@@ -18,15 +29,19 @@ tables, and the ``sts_`` ports with ``rst_core_n`` and ``rst_rx_n`` in the gap b
 sign buffers, east of the centre. The scan pins of each partition sit above it, and the APB ports,
 the ``res_`` ports and the remaining clock, reset and test ports sit west of the macro row. The
 exact places are given in the Suita-FPV specification, section Pins, and the ports themselves in
-the Suita-FPV interface, section Top ports. Pins are on Metal2 and Metal4.
+the Suita-FPV interface, section Top ports.
 
-=====  ====  ===================================================================
-Edge   Pins  Ports
-=====  ====  ===================================================================
-south  201   ``rxN_data``, ``rxN_valid`` and ``rxN_sts_start`` for N = 0 to 3,
-             and ``clk_rx``
-north  246   clocks, resets, ``sts_``, ``res_``, APB and scan
-=====  ====  ===================================================================
+Signal pins are on the two vertical pin layers, Metal2 and Metal4. The supply pins are the top's
+TopMetal2 straps (see Supply). The counts below are read from the final DEF of run
+``top-route-c``.
+
+=====  ====  ======  ======  ===================================================================
+Edge   Pins  Metal2  Metal4  Ports
+=====  ====  ======  ======  ===================================================================
+south  201   193     8       ``rxN_data``, ``rxN_valid`` and ``rxN_sts_start`` for N = 0 to 3,
+                             and ``clk_rx``
+north  246   166     80      clocks, resets, ``sts_``, ``res_``, APB and scan
+=====  ====  ======  ======  ===================================================================
 
 
 Clocks and resets
@@ -47,8 +62,8 @@ The resets ``rst_core_n``, ``rst_rx_n`` and ``rst_apb_n`` are active low and may
 without a clock. Hold each one low for at least 125 ns in functional mode. You may assert and
 release them in any order, alone or together, because each crossing inside the block waits until
 both of its domains are out of reset. The release is synchronized inside the block. In shift
-mode ``test_mode`` bypasses the synchronizers and the reset pins act directly. What each reset
-clears is given in the Suita-FPV specification, section Resets.
+mode ``test_mode`` bypasses the synchronizers and the reset pins act directly, so hold them high
+while you shift. What each reset clears is given in the Suita-FPV specification, section Resets.
 
 
 Port budgets
@@ -58,64 +73,125 @@ These are the specification's budgets at the block's pins, at the slow corner (1
 with 0.23 ns setup and 50 ps hold uncertainty. Each input is assumed to be driven by
 ``sg13g2_buf_4`` and each output to drive 20 fF. In functional mode the delays count from the
 block's mean clock arrival at its registers, and in shift mode from the clock pin. Hold is met
-inside the block for an external delay of 0 ns, and hold is also checked at the fast corner.
-The sample ports have no register of their own at the top, so their hold counts from the
-``clk_rx`` pin and the hold delay sits inside each partition, behind its south pins.
+inside the block for an external delay of 0 ns, at the slow and at the fast corner. The sample
+ports have no register of their own at the top, so their hold counts from the ``clk_rx`` pin and
+the hold delay sits inside each partition, behind its south pins.
 
-==========================================  ========  ===========  ============
-Ports                                       Clock     Input delay  Output delay
-==========================================  ========  ===========  ============
-sample ports (``rxN_``)                     clk_rx    2.8 ns
-``sts_data``, ``sts_valid``, ``res_ready``  clk_core  3.5 ns
-``res_data``, ``res_valid``, ``sts_ready``  clk_core               3.9 ns
-APB inputs                                  clk_apb   12.5 ns
-APB outputs                                 clk_apb                14 ns
-scan outputs in functional mode             own                    3.9 ns
-scan ports in shift mode                    own       10 ns        10 ns
-==========================================  ========  ===========  ============
+=================================================  ========  =====  ===========  ============
+Ports                                              Clock     Mode   Input delay  Output delay
+=================================================  ========  =====  ===========  ============
+sample ports (``rxN_``)                            clk_rx    func   2.8 ns
+``sts_data``, ``sts_valid``, ``res_ready``         clk_core  func   3.5 ns
+``res_data``, ``res_valid``, ``sts_ready``         clk_core  func                3.9 ns
+APB inputs                                         clk_apb   func   12.5 ns
+APB outputs                                        clk_apb   func                14 ns
+``scan_out``                                       own       func                3.9 ns
+``scan_in``, ``scan_en``, ``test_mode``            none      func   held at 0
+``scan_in``, ``scan_out``                          own       shift  10 ns        10 ns
+``res_data``, ``res_valid``, ``sts_ready``         clk_core  shift               10 ns
+APB outputs                                        clk_apb   shift               10 ns
+``rxN_``, ``sts_``, ``res_ready``, APB inputs      none      shift  held steady
+``scan_en``, ``test_mode``                         none      shift  held at 1
+=================================================  ========  =====  ===========  ============
 
-The assertion of each reset is timed to at most 6.0 ns from its pin to the reset synchronizers,
-and its release is timed after them. The partition's own budgets, cut from these, are given in
-the Suita-FPV specification, section Partition port budgets.
+Each reset's assertion is timed to at most 6.0 ns from its pin to the reset synchronizers in
+functional mode, and to 20 ns in shift mode. Its release is timed after the synchronizers. The
+clock of each scan bit is given in the Suita-FPV interface, section Top ports. The partition's
+own budgets, cut from these, are given in the Suita-FPV specification, section Partition port
+budgets.
 
-``scan_en``, ``test_mode`` and the scan inputs must be held at 0 in functional mode. In shift mode
-every functional input (``rxN_``, ``sts_``, ``res_ready`` and the APB inputs) must be held steady,
-because the shift constraints take them as constants. While ``scan_en`` is high no flop takes its
-data input, so those inputs are not timed in that mode.
+Hold every functional input steady in shift mode. The shift constraints take those inputs as
+constants, because no flop takes its data input while ``scan_en`` is high, so they are not timed
+in that mode.
+
+
+Antennas at the pins
+====================
+
+Each signal port of the block has its own port buffer (``sg13g2_buf_4``), and the block's
+final antenna check counts no fault with its pins taken as they are. Wires that the
+chip adds up to a pin add their area to the gate of that buffer, which the block's check did not
+see. Check those wires at chip level against the kit's antenna rules, with the gate and diffusion
+areas that the block's abstract gives for its pins. Inside the block, the top protects the
+partitions' pins with diodes (see the Suita-FPV specification, section Antennas at the pins).
 
 
 Supply
 ======
 
 The block has one supply (VDD) and one ground (VSS). The top's grid ends in horizontal TopMetal2
-straps that run east to west across the whole strip, in pairs of 4 um lines 2 um apart at a pitch
-of 51.6 um, and these straps are the block's supply pins. Connect the chip's supply to them at the
-north and south edges. The block's own TopMetal2 lines stay below the 5 um width at which the
-kit's rule TM2.bR asks 5 um of spacing. Where a chip TopMetal2 line wider than 5 um runs beside
-one of the block's for over 50 um, keep them 5 um apart.
+straps, 24 for each net, in pairs of 4 um lines 2 um apart at a pitch of 51.6 um. They run east to
+west across the whole strip and end about 3 um inside its west and east edges, and they are the block's
+supply pins. Connect the chip's supply to every strap. The block's own TopMetal2 lines stay below
+the 5 um width at which the kit's rule TM2.bR asks 5 um of spacing. Where a chip TopMetal2 line
+wider than 5 um runs beside one of the block's for over 50 um, keep them 5 um apart.
 
 Inside the block, each partition's supply pins are vertical TopMetal1 straps, and the top's
 TopMetal2 straps cross them at any offset. The partitions route signals on Metal1 to Metal5, and
-the top routes its signals up to TopMetal2.
+the top routes its signals on Metal2 to TopMetal2.
 
-The GDS carries no metal fill. Over the whole strip, before fill, the metals cover 28.6%
-(Metal1), 12.6% (Metal2), 15.5% (Metal3), 12.4% (Metal4), 10.0% (Metal5), 10.9% (TopMetal1) and
-16.1% (TopMetal2) of the outline, measured by ``scripts/layer_density.py`` on the top's GDS of run
-``top-route-b``. Fill every layer at chip level to the kit's density rules.
+The static drop limit of 3% per rail is shared out between the block's two levels, 1.5% to the
+top and 1.5% to the partition, because the drops of the two levels add. Sign-off computes each
+level's drop with the supply held ideal over that level's supply pins: the top's 24 TopMetal2
+straps of each net along their whole length, and the partition's TopMetal1 straps (17 for VDD and
+18 for VSS).
 
-The static drop limit of 3% per rail is shared out as 1.5% to the top and 1.5% to the partition.
-Both figures are computed with the supply held ideal at the strip's north and south edges, so
-the drop of the chip's own grid up to those edges comes on top.
+=====  =========  ==========  =====================
+Rail   fpv_top    fpv_chain   block, the two added
+=====  =========  ==========  =====================
+VDD    0.148%     0.091%      0.239%
+VSS    0.142%     0.061%      0.203%
+=====  =========  ==========  =====================
+
+These come from the whole sign-off runs of both levels on the frozen design. The drop of the
+chip's grid up to the straps, and along them where the chip feeds them only at their ends, comes
+on top of the block's figure and is not included in it.
 
 
-Scan
-====
+Metal fill and density
+======================
 
-The block has full scan in 27 chains of at most 1,500 flops, shifted at 25 MHz with ``scan_en``
-and ``test_mode`` at 1. The bit of each chain and its clock are given in the Suita-FPV
-interface, section Top ports. A chain stays in one clock domain and on one clock edge, and the
-restricted cell list has no latch for a lockup stage. Join the block's chains at chip level only
-with chains of the same clock.
+The GDS carries no metal fill, and fill is left to chip level, where the whole die is filled at
+once. Over the whole strip, before fill, the metals cover the outline as below, measured by
+``scripts/layer_density.py`` on the top's GDS of run ``top-route-b``. The same script on the GDS
+of run ``top-route-c``, the frozen design's layout, gives figures within 0.4 points of these.
+
+=========  ==================
+Layer      Density before fill
+=========  ==================
+Metal1     28.6%
+Metal2     12.6%
+Metal3     15.5%
+Metal4     12.4%
+Metal5     10.0%
+TopMetal1  10.9%
+TopMetal2  16.1%
+=========  ==================
+
+TopMetal1 and TopMetal2 lie under the kit's minimum global density of 25% (rules TM1.c and TM2.c).
+Fill every layer at chip level to the kit's density rules. Sign-off's DRC of the block did not
+check density.
+
+
+Scan and test mode
+==================
+
+The block has full scan in 27 chains, shifted at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
+In functional mode hold ``scan_en``, ``test_mode`` and every ``scan_in`` bit at 0. A chain stays
+in one clock domain and on one clock edge, and the restricted cell list has no latch for a
+lockup stage, so join the block's chains at chip level only with chains of the same clock.
+
+=============  =========  ============  ======================
+Bits           Level      Clock         Flops in each chain
+=============  =========  ============  ======================
+6c to 6c+4     chain c    ``clk_core``  981, 981, 981, 981, 979
+6c+5           chain c    ``clk_rx``    429
+24, 25         top        ``clk_core``  1,445
+26             top        ``clk_apb``   97
+=============  =========  ============  ======================
+
+``make scan`` flushes every chain of the last netlists that the flow wrote, at 25 MHz, through
+the block's own scan ports.
 
 
 Cell list
@@ -134,34 +210,65 @@ and ties included, must keep to that list.
 Hand-off
 ========
 
-The flow writes the hand-off views of each level into its build folder. ``make gds``,
-``make final`` and ``make abstract`` write the layouts, the routed netlists and parasitics and the
-partition's views, and ``make handoff`` adds the top's views and the resolved constraints and
-collects every file of the table below, with its SHA-256 sum, in ``build/handoff``. None of these
-runs sign-off, and the README states the block's sign-off status.
+``make handoff`` collects the views of both levels, with a SHA-256 sum of each, in
+``build/handoff``. It builds what is missing first (the layouts, the partition's and the top's
+abstracts and timing views, and the resolved constraints), but it runs no sign-off. The README
+states the block's sign-off status.
 
-========  ================================  ================================
-View      fpv_chain                         fpv_top
-========  ================================  ================================
-GDS       partition layout                  block layout, with the partitions
-                                            and macros merged
-LEF       abstract of the partition         abstract of the block
-Liberty   timing model, slow, typical and   timing model, slow, typical and
-          fast corners                      fast corners
-netlist   routed netlist                    routed netlist
-SPEF      three corners                     three corners
-SDC       func and shift modes as           func and shift modes as
-          committed, and each mode          committed, and each mode
-          resolved at each corner, with     resolved at each corner, with
-          the port budgets' reference       the port budgets' reference
-          registers named                   registers named
-========  ================================  ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 20 12 26
 
-The three SPEF files of a level come from one extraction, because the platform's extraction rules
-hold a single model. The three files therefore hold the same parasitics, and timing at the typical
-and fast corners uses the same wires as at the slow corner.
+   * - Level
+     - Kind
+     - Corner
+     - Mode
+     - File
+   * - both
+     - layout (GDS), the top's with the partitions and macros merged
+     - all
+     - all
+     - ``LEVEL.gds``
+   * - both
+     - abstract (LEF)
+     - all
+     - all
+     - ``LEVEL.lef``
+   * - both
+     - routed netlist (Verilog)
+     - all
+     - all
+     - ``LEVEL.v``
+   * - both
+     - timing model (Liberty)
+     - slow, typical, fast
+     - func
+     - ``LEVEL_CORNER.lib``
+   * - both
+     - parasitics (SPEF)
+     - slow, typical, fast
+     - all
+     - ``LEVEL_CORNER.spef``
+   * - both
+     - constraints as committed (SDC)
+     - all
+     - func, shift
+     - ``LEVEL.MODE.sdc``
+   * - both
+     - constraints resolved on the final layout, with the port budgets' reference registers
+       named (SDC)
+     - slow, typical, fast
+     - func, shift
+     - ``LEVEL_MODE_CORNER.sdc``
+   * - none
+     - SHA-256 sums of the files above
+     -
+     -
+     - ``SHA256SUMS``
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The
+LEVEL is ``fpv_chain`` or ``fpv_top``, MODE is ``func`` or ``shift``, and CORNER is
+``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. The three SPEF files of a level
+hold the same parasitics (see the Suita-FPV specification, section Corners and parasitics). The
 hand-off also contains the setup script with its approved cell list, and the README, which opens
 with what the design is, a picture of the layout and its targets against the measured results.
 The SRAM macros are the kit's own and are taken from the installed kit, not copied into the
