@@ -59,4 +59,17 @@ drive 2 to 16 only and drive at most 8 pins each; clk_core reaches the registers
 Sign-off still fails hold in shift on 125 to 190 paths from functional inputs to D pins, which
 the committed shift constraints leave timed; they need a hold exception there, with the reason
 above. The SPEF files of the three corners come from one extraction, since the platform's rules
-hold a single model. DRC and LVS by the kit's decks, IR drop and power were not run.
+hold a single model.
+
+The whole sign-off run on ``chain-route-b`` (``SIGNOFF FAIL``, 21 checks passed) also passed DRC
+and LVS by the kit's decks. Its bench, coverage, mutant, gate simulation, power and IR checks could
+not run, because the bench did not build without a view of the sign buffer macro in the
+partition's configuration, and a check that cannot run fails::
+
+    PASS  lvs          10 of 10 items passed, 250 s
+    PASS  drc          3 of 3 items passed, 707 s
+    ERROR ir           0 of 1 items passed, 62 s
+            error run: the bench does not build: %Error-MODMISSING: rtl/common/fpv_sram_512x32.v:13:3: ...
+
+The static drop and power of the partition were first measured in the run record Hold budgets at
+the partition pins.

@@ -4,9 +4,9 @@ Frozen RTL to GDS and sign-off
 The RTL was frozen after the last review fixes, at the commit that keeps a flushed round's
 verdict on its own number, stops a stray strobe from costing every later round and keeps the
 tables and the log safe from a core reset. Runs ``chain-route-d`` and ``top-route-c`` take that
-RTL from synthesis to GDS and views, with the flow as ``route-b.rst`` left it, the top's memory
-halo at 2.4 um, clk_apb's port split into two leaf groups and the top's scan inputs buffered at
-their ports.
+RTL from synthesis to GDS and views, with the flow as the run record Hold budgets at the
+partition pins left it, the top's memory halo at 2.4 um, clk_apb's port split into two leaf
+groups and the top's scan inputs buffered at their ports.
 
 ========================= ================== ==================
 Figure                    ``chain-route-d``  ``top-route-c``
@@ -63,7 +63,7 @@ Its static drop is 0.091% of the supply against the 1.5% share, its clock skew a
 registers 0.137 ns, coverage 100% of lines and 99.7% of branches, and 27 of 30 mutants are
 caught.
 
-The top's whole run (``signoff run signoff/fpv_top.toml --record``, 41 minutes) passes 28 checks,
+The top's whole run (``signoff run signoff/fpv_top.toml --record``, 34 minutes) passes 28 checks,
 among them DRC with the partition taken from its own run, LVS, the static drop and the partition's
 run under ``levels``. Two stay open, each with its row in ``signoff/pending``.
 
@@ -87,5 +87,6 @@ partition's slow view (0.247 ns). Flat timing of the same path with the partitio
 and wires leaves more, since the view's arcs are the worst over each pin's paths. The static drop
 is 0.148% (VDD) and 0.142% (VSS), and ``make targets`` holds each level's drop, read from these
 two runs, to its 1.5% share. The placement item is the command's legality check stopping on the
-top's rows, which leave out the partitions' band (run record ``route-b.rst``). The mutant row
+top's rows, which leave out the partitions' band (run record Hold budgets at the partition
+pins). The mutant row
 gives the reason each of the five survivors stays.

@@ -73,7 +73,7 @@ DEF to (``placed_utilization``).
 A taller top strip
 ------------------
 
-The top's routability fix (``top-routability.rst``) needs a top strip of 280 um. At 4.5:1 and the
+The top's routability fix (run record Top routability) needs a top strip of 280 um. At 4.5:1 and the
 same core, the partition becomes shorter and wider:
 
 ==================================================== ===================
@@ -90,7 +90,7 @@ die area                                             6.632 mm2, 4.50:1
 The core of that outline falls 299 um2 (0.02%) short of the core needed, so the cell area of
 ``outline-plan`` would fill it to 60.02%. One more row would have added 3.78 um of height for a
 difference well inside the spread between runs, so the outline was kept. Run ``outline-1337``
-placed it at 57.84%. After routing (run ``chain-route-b``, ``chain-route.rst``)
+placed it at 57.84%. After routing (run ``chain-route-b``, run record Partition routing)
 the cells fill 59.94% of the core less the banks::
 
     final: 33863 cells, 2 macros, utilization 59.94%, hold cells 0.45% of cell area

@@ -1,32 +1,51 @@
 Runs
 ====
 
-Each row is one layout run that decided something. Slack is at the slow corner for setup and the
-worse of slow and fast for hold, in ns, on placement estimates unless the stage says otherwise.
-Overflow is the share of the die above the global router's capacity, DRC the router's violation
-count, and area the die in mm2.
+Each row is one run that decided something, and the last column names the run record that holds
+its reports, diagnosis and fix. Slack is in ns, setup at the slow corner and hold the worst of
+every corner and mode that the run timed. Layout rows give the flow's slack, on placement
+estimates before routing and on extracted wires after it. Sign-off rows give the sign-off
+command's slack, and flat rows the timing across the hierarchy. Overflow is the share of the die
+above the global router's capacity. DRC is the router's violation count in a layout row and the
+kit's deck in a sign-off row. Area is the die in mm2. A dash marks a figure that the run does not
+make.
 
-================= ========================= ======= ======= ========= ========= ===== =======
-Run               Stage reached             WNS     TNS     Hold WNS  Overflow  DRC   Area
-================= ========================= ======= ======= ========= ========= ===== =======
-outline-plan      fpv_chain clock tree      1.002   0.000   0.051     not run   -     1.385
-outline-1297      fpv_chain clock tree      0.891   0.000   0.050     not run   -     1.223
-outline-1337      fpv_chain placement       0.624   0.000   -0.453    not run   -     1.222
-top-plan-215      fpv_top global route      -0.942  -35.202 -0.580    13.8%     -     6.972
-top-plan-280      fpv_top global route      -0.080  -0.741  -0.515    3.1%      -     7.336
-top-west-215      fpv_top global route      0.284   0.000   -0.252    4.3%      -     6.972
-top-west-280      fpv_top global route      -0.603  -0.603  -0.469    0.0%      -     7.336
-top-1337          fpv_top global route      0.431   0.000   -0.465    0.0%      -     6.632
-chain-route-a     fpv_chain routed, GDS     0.812   0.000   0.015     0.0%      0     1.222
-chain-route-b     fpv_chain routed, GDS     0.247   0.000   0.052     0.0%      0     1.222
-top-route-a       fpv_top routed, GDS       0.202   0.000   0.048     0.0%      0     6.632
-chain-route-c     fpv_chain routed, GDS     0.617   0.000   0.087     0.0%      0     1.222
-top-route-b       fpv_top routed, GDS       0.875   0.000   0.062     0.0%      0     6.632
-chain-route-d     fpv_chain routed, GDS     0.685   0.000   0.089     0.0%      0     1.222
-top-route-c       fpv_top routed, GDS       0.825   0.000   0.035     0.0%      0     6.632
-================= ========================= ======= ======= ========= ========= ===== =======
+=========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
+Run                         Stage reached              WNS     TNS     Hold WNS  Overflow  DRC   Area    Record
+=========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
+trial-synthesis             fpv_chain synthesis,       -       -       -         -         -     -       Trial synthesis and the window
+                            TAPS 88 to 128                                                               length
+outline-plan                fpv_chain clock tree       1.002   0.000   0.051     not run   -     1.385   Partition outline
+outline-1297                fpv_chain clock tree       0.891   0.000   0.050     not run   -     1.223   Partition outline
+outline-1337                fpv_chain placement        0.624   0.000   -0.453    not run   -     1.222   Partition outline
+top-plan-215                fpv_top global route       -0.942  -35.202 -0.580    13.8%     -     6.972   Top routability
+top-plan-280                fpv_top global route       -0.080  -0.741  -0.515    3.1%      -     7.336   Top routability
+top-west-215                fpv_top global route       0.284   0.000   -0.252    4.3%      -     6.972   Top routability
+top-west-280                fpv_top global route       -0.603  -0.603  -0.469    0.0%      -     7.336   Top routability
+top-1337                    fpv_top global route       0.431   0.000   -0.465    0.0%      -     6.632   Top routability
+chain-route-a               fpv_chain routed, GDS      0.812   0.000   0.015     0.0%      0     1.222   Partition routing
+chain-route-a sign-off      fpv_chain sign-off, FAIL   0.736   0.000   -1.011    -         -     1.222   Partition routing
+chain-route-b               fpv_chain routed, GDS      0.247   0.000   0.052     0.0%      0     1.222   Partition routing
+chain-route-b sign-off      fpv_chain sign-off, FAIL   0.233   0.000   -0.920    -         0     1.222   Partition routing
+top-route-a                 fpv_top routed, GDS        0.202   0.000   0.048     0.0%      0     6.632   Top routing
+chain-route-c               fpv_chain routed, GDS      0.617   0.000   0.087     0.0%      0     1.222   Hold budgets at the partition pins
+chain-route-c sign-off      fpv_chain sign-off, FAIL   0.510   0.000   0.058     -         0     1.222   Hold budgets at the partition pins
+top-route-b                 fpv_top routed, GDS        0.875   0.000   0.062     0.0%      0     6.632   Hold budgets at the partition pins
+top-route-b flat            flat timing, PASS          0.617   0.000   0.060     -         -     6.632   Hold budgets at the partition pins
+top-route-b sign-off        fpv_top sign-off, FAIL     0.720   0.000   0.050     -         56    6.632   Hold budgets at the partition pins
+chain-route-d               fpv_chain routed, GDS      0.685   0.000   0.089     0.0%      0     1.222   Frozen RTL to GDS and sign-off
+top-route-c                 fpv_top routed, GDS        0.844   0.000   0.042     0.0%      0     6.632   Frozen RTL to GDS and sign-off
+top-route-c flat            flat timing, PASS          0.685   0.000   0.042     -         -     6.632   Frozen RTL to GDS and sign-off
+chain-route-d sign-off      fpv_chain sign-off, PASS   0.601   0.000   0.050     -         0     1.222   Frozen RTL to GDS and sign-off
+top-route-c sign-off        fpv_top sign-off, OPEN     0.247   0.000   0.025     -         0     6.632   Frozen RTL to GDS and sign-off
+=========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
-Records: ``outline.rst`` (outline runs), ``top-routability.rst`` (top runs, placed slack before
-the clock tree), ``chain-route.rst`` (partition routing, extracted slack), ``top-route.rst``,
-``route-b.rst`` (hold budgets at the partition pins), ``freeze.rst`` (the frozen RTL to GDS and
-the whole sign-off runs).
+The trial syntheses are timed by no layout. Their counts decided the window length, 104 taps,
+and stand in their record. The record of the sign-off of ``chain-route-a`` gives its timing and
+its placement, macro, grid, routing and antenna checks, and no DRC count. The top's
+sign-off runs read each partition through its timing view, so their slack is an estimate, and
+the flat rows time the same layouts with the partitions' own netlists and parasitics.
+
+Every record in this folder is named in the table: Trial synthesis and the window length,
+Partition outline, Top routability, Partition routing, Top routing, Hold budgets at the partition
+pins, and Frozen RTL to GDS and sign-off.

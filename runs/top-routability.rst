@@ -13,7 +13,7 @@ Two changes cure it. The result log moves to the west end of the macro row, and 
 joins the west fence beside it, so that the verdict and register traffic stays local and the
 result pins sit north-west of the row; 288 nets then cross the centre. The top strip grows from
 215 to 280 um, which widens the band under the sign buffers from 19 to 84 um; the partition
-outline is derived again for it (``outline.rst``), and the die stays at 6.63 mm2. The core clock
+outline is derived again for it (run record Partition outline), and the die stays at 6.63 mm2. The core clock
 pin moves to the gap between the two tables, at the strip's centre, and the sign intake and the
 resets keep the gap between the sign buffers. The read registers of every macro now sit in a
 20 um strip along its pins, as in the partition.

@@ -41,13 +41,13 @@ top's own logic 151. The plan's figure had room for logic that the design does n
 logic is added to reach it. The whole block then holds about 128,400 cells at synthesis
 (4 x 29,391 + 10,873), against the specification's 134,000 as placed.
 
-Note that the locked sign-off limits name 58,000 cells for the partition and 36,000 for the top,
-twice the specification's figures. The sign-off size check allows 1.5 times the locked value, so
-it cannot catch a partition over the specification's size. The project compares its own counts
-with 29,000 and 18,000 in this record instead.
+The locked sign-off limits give 58,000 cells for the partition and 36,000 for the top. They are
+ceilings at twice each level's estimate, because synthesis settings alone can move a count by
+about half. They are not the planned sizes, which stay the specification's 29,000 and 18,000, and
+this record compares the counts with those.
 
 Unchecked
 ---------
 
 The counts come from synthesis alone. Placed counts, with scan flops, clock trees and repair
-buffers, are in ``outline.rst`` and ``runs.rst``.
+buffers, are in the run record Partition outline and the run table.
