@@ -801,6 +801,32 @@ The tallest top macro (the 512x32, 191.34 um) leaves a band of 84 um in the top 
 partitions, which the top's routing needs (see Floorplan). The macro row is 2,531 um long with
 its gaps, which leaves about 1,466 um on each side of it.
 
+Margins and halos
+-----------------
+
+=============================================  =======  ===================================================
+Margin                                         Size     What it holds, or why
+=============================================  =======  ===================================================
+south margin of the strip                      20 um    the top's sample port buffers and the ``clk_rx``
+                                                        tree, with room for the partitions' south pins
+west and east margins of the strip             20 um    one TopMetal1 supply pair (10 um), and the north
+                                                        pins stay 20 um from the corners
+channels between partitions                    25 um    the specification's limit, holding one TopMetal1
+                                                        supply pair
+partition halo at the top                      2 um     keeps the top's cells and rows off the partition
+                                                        edges
+macro halo at the top                          2.4 um   at 1.2 um the top's cells left 1.8 um of P-well
+                                                        between N-wells along the macros (NW.b1, run
+                                                        ``top-route-b``)
+bank halo in the partition                     5 um     keeps the partition's cells and rows off the banks
+read-register strip, top and partition         20, 30   each read is captured at the macro pins with no
+                                               um       logic between (see Macro read path)
+gap between the west fence and the macro row   100 um   the fence's buses turn into the band there, and a
+                                                        global route without it overflowed at the fence's
+                                                        mouth (run ``top-route-a``)
+rows narrower than 30 um at the top            none     dropped, so channels and margins stay plain
+=============================================  =======  ===================================================
+
 Verdict latency
 ---------------
 
