@@ -38,7 +38,7 @@ recorded in `runs/freeze.rst`.
 | Coverage, mutants | 90%, 85% | partition 100% lines, 99.7% branches, 27 of 30; top 99.9% lines, 99.4% branches, 25 of 30 | sign-off of each level |
 
 What is open stands in `signoff/pending`, each row with its figure. Metal fill is left to chip
-level (see the integration notes, section Supply).
+level (see the integration notes, section Metal fill and density).
 
 ## RTL freeze
 
