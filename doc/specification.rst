@@ -1060,7 +1060,7 @@ partition's parasitics under its instance and gives the block's figures without 
 
 The flow extracts each routed level once, with the platform's extraction rules, which hold a
 single model. The three SPEF files that it writes for a level therefore hold the same parasitics,
-and the flow's own timing at the typical and fast corners uses the wires of the slow corner.
+and the flow's own timing uses the same wires at every corner.
 Sign-off extracts the layout again at each corner, with the minimum and maximum RC about 11% from
 nominal, and its figures are the ones this document quotes as sign-off slack.
 
