@@ -91,7 +91,7 @@ example `fpv_top_layout_slack`). A listed kind that passes must be removed.
 | `make scan`, `make xprop` | scan shift through every chain, four-state reset simulation |
 | `make targets`, `make flat` | targets that sign-off does not measure, timing across the hierarchy |
 | `make equivalence` | the last netlist of each level against its RTL |
-| `make handoff` | GDS, netlist, SPEF of each corner and SDC of each mode of both levels, with the partition's LEF and Liberty, in `build/handoff` |
+| `make handoff` | GDS, LEF, netlist, Liberty and SPEF of each corner, and SDC of each mode as committed and resolved at each corner, of both levels, in `build/handoff` |
 | `make signoff` | every level from a clean build to GDS, a whole `signoff run` at each level, then the audit and the floorplan, layout, scan, reset, target, flat timing and equivalence checks, outside CI |
 
 `build/` is not committed. Make it a link to a folder of your own before the first build if you
