@@ -267,8 +267,8 @@ states the block's sign-off status.
      - ``SHA256SUMS``
 
 LEVEL is ``fpv_chain`` or ``fpv_top``, MODE is ``func`` or ``shift``, and CORNER is
-``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. The three SPEF files of a level
-hold the same parasitics (see the Suita-FPV specification, section Corners and parasitics). The
+``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. Each SPEF file holds the
+parasitics of its own corner (see the Suita-FPV specification, section Corners and parasitics). The
 hand-off also contains the setup script with its approved cell list, and the README, which opens
 with what the design is, a picture of the layout and its targets against the measured results.
 The SRAM macros are the kit's own and are taken from the installed kit, not copied into the

@@ -631,8 +631,15 @@ registers of each macro are held in a 20 um strip along its pins. Between the pa
 macro row runs a band of rows, 84 um high under the sign buffers and 157 um under the 256-word
 macros. It holds the read registers, the spine register, the cells at the partitions' north pins
 and the buffers of long nets. The angle checker, the registers, the APB slave, the APB bridge and
-the result unit are fenced west of the macro row, above the band and beside the tables and the
-log that they use. The top routes its signals up to TopMetal2.
+the result unit are fenced west of the macro row, beside the tables and the log that they use.
+The fence reaches 30 um down into the band, because with its edge at the band its cells filled
+86% of it and crowded the global routes along that edge. The top routes its signals up to
+TopMetal2.
+
+The top's rows cover the whole core and are cut only at the partitions, the macros and their
+halos, so every row height of the core has a row. Hard placement blockages keep the pieces in the
+channels, in the west and east margins beside the partitions and in the gaps between the macros
+free of cells.
 
 The result log sits at the west end of the row, next to the checker and the registers, because
 a global route of the placed top with the log and the result unit at the east end overflowed on
@@ -707,13 +714,14 @@ straps. The drop of the chip's grid up to those straps is not part of either fig
 Antennas at the pins
 --------------------
 
-The partition's abstract carries antenna areas for the partition's own side of each pin, so the
-top's router cannot see the gate that a wire into a partition pin ends on. Before global routing
-the top therefore places an ``sg13g2_antennanp`` diode beside each input pin of the partitions
-and beside each gate input that a partition output drives. The top of the frozen design holds
-685 such diodes (run ``top-route-c``). Both levels then repair the remaining antenna faults with
-diodes on the global routes and again after the ECO's routing, and their final check counts none
-(runs ``chain-route-d`` and ``top-route-c``).
+The partition's abstract carries antenna areas for its own side of each pin (gate area on
+inputs, diffusion area on outputs, and the partition's metal), so the top's router and antenna
+check see the gates that a wire into a partition pin ends on. Before global routing the top also
+places an ``sg13g2_antennanp`` diode beside each input pin of the partitions and beside each gate
+input that a partition output drives. Both levels then repair the remaining antenna faults with
+diodes on the final global routes and again after the ECO's routing, and their final check
+counts none. The kit's antenna deck, in a stricter form that credits only diodes, is run on the
+top's GDS by ``make signoff`` (see the README for its result).
 
 
 Clocking
@@ -747,12 +755,18 @@ corner (``make flat`` on runs ``chain-route-d`` and ``top-route-c``).
 Clock-path transition
 ---------------------
 
-No SDC of either level sets a transition limit on clock paths yet, so the trees are built to the
-Liberty limits and the fanout of 8 alone. Sign-off holds the slew at register clock pins to
-150 ps at the typical corner. Flat timing reads the slew at all 32,728 pins of the clock trees
-and reports the worst without judging it: 0.307 ns at the slow corner and 0.134 ns at the fast
-corner, both at the clock pin of sign buffer 0 (``u_intake.u_sign_buf0.u_macro/A_CLK``), in
-runs ``chain-route-d`` and ``top-route-c``.
+Every SDC limits the transition on clock paths to 0.35 ns (``set_max_transition -clock_path``).
+The SRAM macros' timing tables have points at 0.35 and 0.60 ns of clock transition, so the limit
+keeps every memory clock pin within the first point. The trees are built for 0.1 ns at the
+registers, because the tree builder otherwise aims its leaves at the SDC's limit, which raised the
+core clock's skew across the hierarchy from 0.32 to 0.79 ns at the slow corner. A memory clock
+pin more than 100 um from its tap gets its own ``sg13g2_buf_8`` at the tap, since a 410 um tap
+wire gave the result log's clock pin 0.46 ns of transition.
+
+Flat timing (``make flat``) reads the transition at every pin of the clock trees (buffers, gates,
+memory and register clock pins) at each corner and mode, and fails where one is over the SDC's
+limit. In run ``closure-b`` the worst is 0.247 ns at the slow corner and 0.133 ns at the fast
+corner.
 
 
 Sizes and margins
@@ -1058,11 +1072,25 @@ the partition's timing view, an abstract whose arcs are the worst over each pin'
 figures are estimates. Flat timing (``make flat``) reads both routed netlists with each
 partition's parasitics under its instance and gives the block's figures without the abstract.
 
-The flow extracts each routed level once, with the platform's extraction rules, which hold a
-single model. The three SPEF files that it writes for a level therefore hold the same parasitics,
-and the flow's own timing uses the same wires at every corner.
-Sign-off extracts the layout again at each corner, with the minimum and maximum RC about 11% from
-nominal, and its figures are the ones this document quotes as sign-off slack.
+The flow extracts each routed level once for each corner, with the platform's extraction rules
+(the ones sign-off reads) and the open timer's extractor, and scales the result to the corner's
+RC. The factors come from the kit's own maximum, nominal and minimum extraction rules, which on the
+routed partition give 11.7% more and 12.2% less total wire capacitance than nominal, and 9.7% more
+and less resistance.
+
+========  ===========  ============
+Corner    Capacitance  Resistance
+========  ===========  ============
+slow      x 1.12       x 1.10
+typical   x 1.00       x 1.00
+fast      x 0.88       x 0.90
+========  ===========  ============
+
+The final stage's timing, the partition's timing views, the resolved constraints, flat timing and
+the hand-off read these files, each at its own corner. Sign-off extracts the layout again and
+scales capacitance alone, so the flow's resistance is a little more pessimistic than sign-off's
+at the slow and the fast corner. The flow's repair stages before the final one still time the
+routed wires with the router's own extraction at nominal RC.
 
 
 Targets
