@@ -102,29 +102,41 @@ early:
 	signoff run signoff/fpv_chain.toml --early $(BUILD)/fpv_chain/place.def
 	signoff run signoff/fpv_top.toml --early $(BUILD)/fpv_top/place.def
 
-# Hand-off views of both levels, collected from the flow's outputs
+# Hand-off views of both levels, collected from the flow's outputs. Each file gets a row in a
+# table of the views (level, kind, corner, mode, file), which the integration notes can show.
 HANDOFF := $(BUILD)/handoff
 CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-handoff: gds abstract top_abstract resolved_sdc
+handoff: gds abstract top_abstract resolved_sdc supply_netlist
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	set -e; \
+	view() { cp $$1 $(HANDOFF)/$$2; printf '%s\t%s\t%s\t%s\t%s\n' $$3 "$$4" $$5 $$6 $$2 >> $(HANDOFF)/views.tsv; }; \
 	for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/$$level.lef; \
+	  view $(BUILD)/$$level/final.gds $$level.gds $$level GDS - -; \
+	  view $(BUILD)/$$level/views/$$level.lef $$level.lef $$level LEF - -; \
+	  view $(BUILD)/$$level/final.v $$level.v $$level "netlist" - -; \
+	  view $(BUILD)/$$level/final.pg.v $${level}_pg.v $$level "netlist with supplies" - -; \
 	  for pair in $(CORNER_NAMES); do \
-	    cp $(BUILD)/$$level/final.$${pair%%:*}.spef $(HANDOFF)/$${level}_$${pair#*:}.spef; \
-	    cp $(BUILD)/$$level/views/$${level}_$${pair#*:}.lib $(HANDOFF)/$${level}_$${pair#*:}.lib; \
+	    corner=$${pair%%:*}; \
+	    name=$${pair#*:}; \
+	    view $(BUILD)/$$level/views/$${level}_$$name.lib $${level}_$$name.lib $$level Liberty $$corner -; \
+	    view $(BUILD)/$$level/final.$$corner.spef $${level}_$$name.spef $$level SPEF $$corner -; \
 	  done; \
 	  for mode in $(SDC_MODES); do \
-	    cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level.$$mode.sdc; \
-	    for corner in $(MODEL_CORNERS); do \
-	      cp $(BUILD)/$$level/views/$${level}_$${mode}_$$corner.sdc $(HANDOFF)/$${level}_$${mode}_$$corner.sdc; \
+	    view constraints/$$level.$$mode.sdc $$level.$$mode.sdc $$level "SDC as committed" - $$mode; \
+	    for pair in $(CORNER_NAMES); do \
+	      name=$${pair#*:}; \
+	      view $(BUILD)/$$level/views/$${level}_$${mode}_$$name.sdc $${level}_$${mode}_$$name.sdc $$level \
+	        "SDC resolved" $${pair%%:*} $$mode; \
 	    done; \
 	  done; \
-	done
+	done; \
+	view scripts/setup_kit.py setup_kit.py - "setup script" - -; \
+	view kit/approved_cells.txt approved_cells.txt - "approved cells" - -; \
+	view README.md README.md - README - -
+	python3 scripts/handoff_table.py $(HANDOFF)/views.tsv -o $(HANDOFF)/views.rst
+	rm $(HANDOFF)/views.tsv
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 

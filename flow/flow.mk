@@ -82,9 +82,10 @@ gds: $(CHAIN_BUILD)/final.gds $(TOP_BUILD)/final.gds
 abstract: $(CHAIN_VIEWS)/fpv_chain.lef $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib)
 placed_images: doc/images/fpv_chain_placed.png doc/images/fpv_top_placed.png
 
-.PHONY: top_abstract resolved_sdc
+.PHONY: top_abstract resolved_sdc supply_netlist
 top_abstract: $(TOP_VIEWS)/fpv_top.lef $(MODEL_CORNERS:%=$(TOP_VIEWS)/fpv_top_%.lib)
 resolved_sdc: $(RESOLVED_SDC)
+supply_netlist: $(CHAIN_BUILD)/final.pg.v $(TOP_BUILD)/final.pg.v
 
 # Chain partition
 $(CHAIN_BUILD)/floorplan.odb: flow/fpv_chain/floorplan.tcl flow/fpv_chain/settings.tcl flow/common/scan.tcl $(FLOW_COMMON) \
@@ -114,6 +115,9 @@ $(CHAIN_BUILD)/final.gds: $(CHAIN_BUILD)/final.odb flow/common/gds.py
 
 $(CHAIN_VIEWS)/fpv_chain.lef: $(CHAIN_BUILD)/final.odb flow/fpv_chain/abstract.tcl
 	$(call layout_stage,fpv_chain,abstract)
+
+$(CHAIN_BUILD)/final.pg.v: $(CHAIN_BUILD)/final.odb flow/fpv_chain/netlist.tcl
+	$(call layout_stage,fpv_chain,netlist)
 
 # One corner a session, so that no view takes another corner's delays
 $(CHAIN_VIEWS)/fpv_chain_%.lib: $(CHAIN_BUILD)/final.odb flow/fpv_chain/timing_model.tcl $(CHAIN_SDC)
@@ -156,6 +160,10 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(CHAIN_BUILD)/final.gds flow/com
 
 $(TOP_VIEWS)/fpv_top.lef: $(TOP_BUILD)/final.odb flow/fpv_top/abstract.tcl $(CHAIN_VIEWS)/fpv_chain.lef
 	$(call layout_stage,fpv_top,abstract)
+
+$(TOP_BUILD)/final.pg.v: $(TOP_BUILD)/final.odb flow/fpv_top/netlist.tcl $(CHAIN_VIEWS)/fpv_chain.lef \
+    $(CHAIN_VIEWS)/fpv_chain_slow_1p08V_125C.lib
+	$(call layout_stage,fpv_top,netlist)
 
 $(TOP_VIEWS)/fpv_top_%.lib: $(TOP_BUILD)/final.odb flow/fpv_top/timing_model.tcl $(TOP_SDC) \
     $(CHAIN_VIEWS)/fpv_chain.lef $(CHAIN_VIEWS)/fpv_chain_%.lib
