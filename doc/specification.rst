@@ -765,7 +765,7 @@ wire gave the result log's clock pin 0.46 ns of transition.
 
 Flat timing (``make flat``) reads the transition at every pin of the clock trees (buffers, gates,
 memory and register clock pins) at each corner and mode, and fails where one is over the SDC's
-limit. In run ``closure-b`` the worst is 0.247 ns at the slow corner and 0.133 ns at the fast
+limit. In run ``closure-f`` the worst is 0.247 ns at the slow corner and 0.133 ns at the fast
 corner.
 
 

@@ -38,6 +38,18 @@ top-route-c                 fpv_top routed, GDS        0.844   0.000   0.042    
 top-route-c flat            flat timing, PASS          0.685   0.000   0.042     -         -     6.632   Frozen RTL to GDS and sign-off
 chain-route-d sign-off      fpv_chain sign-off, PASS   0.601   0.000   0.050     -         0     1.222   Frozen RTL to GDS and sign-off
 top-route-c sign-off        fpv_top sign-off, OPEN     0.247   0.000   0.025     -         0     6.632   Frozen RTL to GDS and sign-off
+closure-a                   fpv_chain routed, GDS      0.891   0.000   0.057     0.0%      0     1.222   Closure on the frozen RTL
+closure-a                   fpv_top global route, stop -       -       -         0.4%      -     6.632   Closure on the frozen RTL
+closure-b                   fpv_top routed, GDS        0.751   0.000   0.050     0.0%      0     6.632   Closure on the frozen RTL
+closure-b flat              flat timing, FAIL          0.745   0.000   0.050     -         -     6.632   Closure on the frozen RTL
+closure-c                   fpv_chain routed, GDS      0.859   0.000   0.054     0.0%      0     1.222   Closure on the frozen RTL
+closure-c                   fpv_top routed, GDS        0.549   0.000   0.047     0.0%      0     6.632   Closure on the frozen RTL
+closure-c flat              flat timing, FAIL          0.545   0.000   0.047     -         -     6.632   Closure on the frozen RTL
+closure-d                   fpv_top global route, stop -       -       -         0.3%      -     6.632   Closure on the frozen RTL
+closure-e                   fpv_top global route, stop -       -       -         0.3%      -     6.632   Closure on the frozen RTL
+closure-f                   fpv_top routed, GDS        0.554   0.000   0.019     0.0%      0     6.632   Closure on the frozen RTL
+closure-f flat              flat timing, PASS          0.550   0.000   0.019     -         -     6.632   Closure on the frozen RTL
+top-model                   fpv_top model check, FAIL  -       -       -         -         -     6.632   Top timing model against the layout
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The trial syntheses are timed by no layout. Their counts decided the window length, 104 taps,
@@ -48,4 +60,4 @@ the flat rows time the same layouts with the partitions' own netlists and parasi
 
 Every record in this folder is named in the table: Trial synthesis and the window length,
 Partition outline, Top routability, Partition routing, Top routing, Hold budgets at the partition
-pins, and Frozen RTL to GDS and sign-off.
+pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, and Top timing model against the layout.
