@@ -76,3 +76,6 @@ $(TOP_SYNTH)/fpv_top.v: $(TOP_SYNTH)/inputs.sha256
 	cat $(@D)/counts.txt
 
 FORCE:
+
+# Equivalence proof of each level
+include tools/eqcheck.mk
