@@ -13,7 +13,6 @@ export BUILD THREADS
 all: place
 
 include tools/tools.mk
-include tools/eqcheck.mk
 include flow/flow.mk
 
 # Restricted cell views
