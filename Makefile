@@ -7,7 +7,7 @@ THREADS ?= 4
 
 export BUILD THREADS
 
-.PHONY: all kit synth floorplan place handoff bench check audit early ci signoff clean scan xprop targets flat \
+.PHONY: all kit synth floorplan place handoff bench check audit audit-faults early ci signoff clean scan xprop targets flat \
   check-layout check-layout-fpv_chain check-layout-fpv_top check-faults
 
 all: place
@@ -25,12 +25,54 @@ $(BUILD)/kit/approved.txt: scripts/setup_kit.py kit/approved_cells.txt
 bench:
 	bash tb/run_bench.sh
 
+# Netlists and layouts that the flow writes at each level, by stage: level, build folder. The
+# hand-off copies are audited once make handoff has written its folder, and must then all be there.
+LAYOUT_STAGES := floorplan grid place cts groute route eco final
+audit_files = $(2)/$(1)/synth/$(1).v $(2)/$(1)/synth/$(1).hier.v \
+  $(LAYOUT_STAGES:%=$(2)/$(1)/%.def) $(2)/$(1)/final.v
+AUDIT_FILES = $(foreach level,$(LEVELS),$(call audit_files,$(level),$(BUILD))) \
+  $(if $(wildcard $(HANDOFF)),$(LEVELS:%=$(HANDOFF)/%.v))
+
 # Project checks
 audit:
-	python3 scripts/audit_cells.py --approved kit/approved_cells.txt \
-	  $(BUILD)/fpv_chain/synth/fpv_chain.v $(BUILD)/fpv_top/synth/fpv_top.v \
-	  $(BUILD)/fpv_chain/place.def $(BUILD)/fpv_top/place.def \
-	  $(BUILD)/fpv_chain/final.def $(BUILD)/fpv_top/final.def
+	python3 scripts/audit_cells.py --approved kit/approved_cells.txt $(AUDIT_FILES)
+
+# Bad inputs of the audit. Each file case is read beside the clean netlist and must fail. The
+# audit target itself then runs on a scratch build of clean cases, which must pass whole and
+# fail with one stage's DEF or one hand-off netlist taken away.
+AUDIT_CASES := audit_banned_mux4.v audit_clock_buf1.v audit_tristate.def audit_eco_delay.def
+AUDIT_SCRATCH := $(BUILD)/audit_cases
+
+define audit_scratch
+	rm -rf $(AUDIT_SCRATCH); \
+	for file in $(foreach level,$(LEVELS),$(call audit_files,$(level),$(AUDIT_SCRATCH))); do \
+	  mkdir -p $$(dirname $$file); \
+	  cp tests/cases/audit_clean.$${file##*.} $$file; \
+	done
+endef
+
+# Report one case: name, expected outcome (pass or fail), command
+define audit_case
+	if $(3) > $(AUDIT_SCRATCH).log 2>&1; then outcome=pass; else outcome=fail; fi; \
+	echo "audit-faults: $(1): $$outcome, $$(grep -m 1 -E 'FAIL|  |passed' $(AUDIT_SCRATCH).log | sed 's/^audit: *//')"; \
+	[ $$outcome = $(2) ] || { echo "audit-faults: $(1) should $(2)"; missed=$$((missed + 1)); }
+endef
+
+audit-faults:
+	@missed=0; \
+	for case in $(AUDIT_CASES); do \
+	  $(call audit_case,$$case,fail,python3 scripts/audit_cells.py tests/cases/audit_clean.v tests/cases/$$case); \
+	done; \
+	$(audit_scratch); \
+	$(call audit_case,every stage clean,pass,$(MAKE) -s --no-print-directory audit BUILD=$(AUDIT_SCRATCH)); \
+	rm $(AUDIT_SCRATCH)/fpv_top/eco.def; \
+	$(call audit_case,no eco.def at the top,fail,$(MAKE) -s --no-print-directory audit BUILD=$(AUDIT_SCRATCH)); \
+	$(audit_scratch); \
+	mkdir -p $(AUDIT_SCRATCH)/handoff; \
+	cp tests/cases/audit_clean.v $(AUDIT_SCRATCH)/handoff/fpv_chain.v; \
+	$(call audit_case,no hand-off netlist of the top,fail,$(MAKE) -s --no-print-directory audit BUILD=$(AUDIT_SCRATCH)); \
+	echo "audit-faults: $$missed of $$(( $(words $(AUDIT_CASES)) + 3 )) cases gave another outcome"; \
+	[ $$missed -eq 0 ]
 
 check: audit
 	python3 scripts/check_floorplan.py --level fpv_chain --build $(BUILD)

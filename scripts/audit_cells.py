@@ -216,6 +216,10 @@ def main():
 
     failed = 0
     for path in files:
+        if not os.path.isfile(path):
+            say(f"FAIL: {path} is missing")
+            failed += 1
+            continue
         try:
             reader = def_designs if re.search(r"\.def(\.gz)?$", path) else verilog_designs
             designs = reader(path)
