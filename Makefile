@@ -8,7 +8,7 @@ THREADS ?= 4
 export BUILD THREADS
 
 .PHONY: all kit synth floorplan place handoff bench check audit audit-faults early ci signoff clean scan xprop targets flat \
-  check-layout check-layout-fpv_chain check-layout-fpv_top check-faults
+  antenna antenna-fpv_chain antenna-fpv_top antenna-faults check-layout check-layout-fpv_chain check-layout-fpv_top check-faults
 
 all: place
 
@@ -108,6 +108,22 @@ targets:
 flat:
 	STA=$(PNR) THREADS=$(TOOL_THREADS) FLAT_OUT=$(FLAT_OUT) bash scripts/flat_timing.sh
 
+# Strict antenna check of each level's GDS, which credits only diodes and drivers joined at or
+# below each metal. It runs outside CI, since the top takes about a quarter of an hour.
+ANTENNA_OUT ?= $(BUILD)/antenna
+ANTENNA_DEFS_fpv_chain = fpv_chain=$(CHAIN_BUILD)/final.def
+ANTENNA_DEFS_fpv_top = fpv_top=$(TOP_BUILD)/final.def fpv_chain=$(CHAIN_BUILD)/final.def
+
+antenna: antenna-fpv_chain antenna-fpv_top
+
+antenna-fpv_chain antenna-fpv_top: antenna-%:
+	THREADS=$(TOOL_THREADS) PYTHON=$(PYTHON_EXE) bash scripts/antenna_strict.sh $(BUILD)/$*/final.gds $* $(ANTENNA_OUT)/$* \
+	  $(ANTENNA_DEFS_$*:%=--def %) $(TOP_STREAM_LEFS:%=--lef %)
+
+# Bad inputs of the antenna check
+antenna-faults:
+	PYTHON=$(PYTHON_EXE) LEFS="$(CELL_LEFS)" bash tests/faults/run_antenna_faults.sh $(BUILD)/antenna_cases
+
 # Routed layout of each level against the faults that CI stops on
 check-layout: check-layout-fpv_chain check-layout-fpv_top
 
@@ -177,7 +193,7 @@ ci:
 # level, then the project's own checks. Every step runs, and the target fails if any step failed.
 # The top is made in a make call of its own after the partition's views, which its synthesis
 # reads only when they exist at the start of the call.
-SIGNOFF_CHECKS := check check-layout scan xprop targets flat equivalence
+SIGNOFF_CHECKS := check check-layout scan xprop targets flat equivalence antenna
 
 signoff:
 	rm -rf $(BUILD)/kit $(BUILD)/fpv_chain $(BUILD)/fpv_top $(BUILD)/signoff
