@@ -8,7 +8,7 @@ THREADS ?= 4
 export BUILD THREADS
 
 .PHONY: all kit synth floorplan place handoff bench check audit audit-faults early ci signoff clean scan xprop targets flat \
-  antenna antenna-fpv_chain antenna-fpv_top antenna-faults check-layout check-layout-fpv_chain check-layout-fpv_top check-faults
+  antenna antenna-fpv_chain antenna-fpv_top antenna-faults flat-faults check-layout check-layout-fpv_chain check-layout-fpv_top check-faults
 
 all: place
 
@@ -107,6 +107,11 @@ targets:
 # Timing across the hierarchy, one session for each mode and corner
 flat:
 	STA=$(PNR) THREADS=$(TOOL_THREADS) FLAT_OUT=$(FLAT_OUT) bash scripts/flat_timing.sh
+
+# Bad inputs of the flat timing: a missing or partial SPEF, a clock-path slew limit under the
+# tree's slew, no such limit at all, a slowed partition tree and a shift clock with no setup room
+flat-faults:
+	STA=$(PNR) THREADS=$(TOOL_THREADS) FAULTS='flat_*' bash tests/faults/run_dft_faults.sh
 
 # Strict antenna check of each level's GDS, which credits only diodes and drivers joined at or
 # below each metal. It runs outside CI, since the top takes about a quarter of an hour.

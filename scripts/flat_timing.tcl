@@ -256,29 +256,66 @@ if {$count > 0} {
   }
 }
 
-# Read the slew at every pin of the clock trees: buffers, gates, memories and register clocks
+# Sort the clock-tree pins by kind: register and macro clock pins, buffer and inverter pins,
+# and gates (clock gates and any logic on the clock path)
+set register_clock_pins {}
+foreach pin [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+proc clock_pin_kind {pin full_name} {
+  set cell [$pin instance]
+  set master [get_property $cell ref_name]
+  if {[get_property $cell is_macro] || [string match RM_IHPSG13_* $master]} {
+    return macro_clock
+  }
+  if {[dict exists $::register_clock_pins $full_name]} {
+    return register_clock
+  }
+  if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    return buffer_[get_property $pin direction]
+  }
+  return gate
+}
+set pin_kinds {buffer_input buffer_output gate register_clock macro_clock}
+
+# Take the tightest clock-path limit that reaches each clock-tree pin, and compare both edges.
+# A pin that carries no clock in this mode is held to the tightest limit of all.
 set clock_pins 0
 set over 0
+set unlimited 0
 set worst_slew ""
-set slew_file $out_dir/flat_timing_$session.clock_slew
-set slew_list [open $slew_file w]
+set worst_by_kind {}
+set worst_by_side {}
+set judged {}
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} {
     continue
   }
   incr clock_pins
-  set scopes *
-  if {[dict size $clock_slew_limits]} {
-    lappend scopes {*}[lmap clock [get_property $pin clocks] {get_name $clock}]
+  set full_name [get_full_name $pin]
+  set kind [clock_pin_kind $pin $full_name]
+  set level [expr {[regexp {^(u_chain\d)/} $full_name -> name] ? $name : "top"}]
+  set scopes [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {![llength $scopes]} {
+    set scopes [dict keys $clock_slew_limits]
   }
+  lappend scopes *
+  set pin_limited 0
   foreach edge {rise fall} {
     set slew [get_property $pin slew_max_$edge]
     if {![string is double -strict $slew]} {
-      lappend failures "no $edge slew at [get_full_name $pin]"
+      lappend failures "no $edge slew at $full_name"
       continue
     }
     if {$worst_slew eq "" || $slew > [lindex $worst_slew 0]} {
-      set worst_slew [list $slew [get_full_name $pin] $edge]
+      set worst_slew [list $slew $full_name $edge]
+    }
+    if {![dict exists $worst_by_kind $kind] || $slew > [lindex [dict get $worst_by_kind $kind] 0]} {
+      dict set worst_by_kind $kind [list $slew $full_name $edge $level]
+    }
+    set side [expr {$level eq "top" ? "top" : "partitions"}]
+    if {![dict exists $worst_by_side $kind $side] || $slew > [lindex [dict get $worst_by_side $kind $side] 0]} {
+      dict set worst_by_side $kind $side [list $slew $full_name $edge]
     }
     set limit ""
     foreach scope $scopes {
@@ -289,29 +326,77 @@ foreach pin [get_pins -hierarchical *] {
         }
       }
     }
-    if {$limit ne "" && $slew > $limit} {
+    if {$limit eq ""} {
+      continue
+    }
+    set pin_limited 1
+    lappend judged [list [expr {$slew - $limit}] $slew $limit $full_name $edge $kind $level]
+    if {$slew > $limit} {
       incr over
-      puts $slew_list "[get_full_name $pin] $edge [format %.3f $slew] ns, limit $limit ns"
+    }
+  }
+  if {!$pin_limited} {
+    incr unlimited
+  }
+}
+
+# List the pins over the limit and print the worst ones
+set judged [lsort -real -decreasing -index 0 $judged]
+set slew_file $out_dir/flat_timing_$session.clock_slew
+set slew_list [open $slew_file w]
+foreach entry $judged {
+  lassign $entry margin slew limit full_name edge kind level
+  if {$margin <= 0.0} {
+    break
+  }
+  puts $slew_list "$full_name $edge [format %.3f $slew] ns, limit $limit ns, $kind, $level"
+}
+close $slew_list
+set printed {}
+foreach entry $judged {
+  lassign $entry margin slew limit full_name edge kind level
+  if {[dict exists $printed $full_name]} {
+    continue
+  }
+  dict set printed $full_name 1
+  puts "flat timing: clock slew [format %.3f $slew] ns ($edge), limit $limit ns, [string map {_ " "} $kind] pin in $level: $full_name"
+  if {[dict size $printed] == 10} {
+    break
+  }
+}
+foreach kind $pin_kinds {
+  foreach side {top partitions} {
+    if {[dict exists $worst_by_side $kind $side]} {
+      lassign [dict get $worst_by_side $kind $side] slew full_name edge
+      puts "flat timing: clock slew worst at a [string map {_ " "} $kind] pin in the $side [format %.3f $slew] ns ($edge): $full_name"
     }
   }
 }
-close $slew_list
+
+# Judge the tree against the SDC's limits
 if {$clock_pins == 0} {
   lappend failures "no clock-tree pin found"
   set worst_slew [list 0.0 none none]
 }
 lassign $worst_slew worst_slew_ns worst_slew_pin worst_slew_edge
-if {[dict size $clock_slew_limits]} {
-  set slew_limit_text [join [lmap {scope edges} $clock_slew_limits {string cat "$scope " [join [lmap {edge value} $edges {string cat "$edge $value"}] ", "]}] "; "]
-  puts "flat timing: clock slew worst [format %.3f $worst_slew_ns] ns ($worst_slew_edge) at $worst_slew_pin over\
-    $clock_pins clock-tree pins, $over over the SDC's limits ($slew_limit_text ns)"
-  if {$over > 0} {
-    lappend failures "$over clock-tree slews over the SDC's limit (list in $slew_file)"
-  }
-} else {
+if {![dict size $clock_slew_limits]} {
   set slew_limit_text none
-  puts "flat timing: clock slew worst [format %.3f $worst_slew_ns] ns ($worst_slew_edge) at $worst_slew_pin over\
-    $clock_pins clock-tree pins, not judged because the SDC sets no clock-path slew limit"
+  lappend failures "the SDC sets no clock-path slew limit (set_max_transition -clock_path)"
+} else {
+  set slew_limit_text [join [lmap {scope edges} $clock_slew_limits {string cat "$scope " [join [lmap {edge value} $edges {string cat "$edge $value"}] ", "]}] "; "]
+}
+if {[dict size $clock_slew_limits]} {
+  set judgement "$over over the SDC's limits ($slew_limit_text ns)"
+} else {
+  set judgement "none judged"
+}
+puts "flat timing: clock slew worst [format %.3f $worst_slew_ns] ns ($worst_slew_edge) at $worst_slew_pin over\
+  $clock_pins clock-tree pins, $judgement"
+if {$over > 0} {
+  lappend failures "$over clock-tree slews over the SDC's limit (list in $slew_file)"
+}
+if {$unlimited > 0 && [dict size $clock_slew_limits]} {
+  lappend failures "$unlimited clock-tree pins have no clock-path slew limit"
 }
 
 # Write the figures for the target checks
@@ -340,6 +425,15 @@ puts $figures "clock_slew_worst_ns [format %.3f $worst_slew_ns]"
 puts $figures "clock_slew_worst_pin $worst_slew_pin"
 puts $figures "clock_slew_limit_ns [string map {" " _} $slew_limit_text]"
 puts $figures "clock_slew_over $over"
+puts $figures "clock_slew_unlimited_pins $unlimited"
+foreach kind $pin_kinds {
+  if {[dict exists $worst_by_kind $kind]} {
+    lassign [dict get $worst_by_kind $kind] slew full_name edge level
+    puts $figures "clock_slew_${kind}_ns [format %.3f $slew]"
+    puts $figures "clock_slew_${kind}_pin $full_name"
+    puts $figures "clock_slew_${kind}_level $level"
+  }
+}
 puts $figures "seconds [format %.1f $seconds]"
 foreach file $inputs {
   puts $figures "input [file normalize $file]"

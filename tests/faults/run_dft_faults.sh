@@ -9,10 +9,16 @@ cases=$root/tests/cases/targets
 mkdir -p "$work"
 missed=0
 
+# Run only the cases whose names match FAULTS (a shell pattern), all by default
+wanted() {
+  [[ $1 == ${FAULTS:-*} ]]
+}
+
 # Run one check on a bad input and expect it to fail
 expect_failure() {
   local name=$1
   shift
+  wanted "$name" || return 0
   echo "faults: $name"
   if "$@" > "$work/$name.log" 2>&1; then
     echo "faults: $name MISSED, the check passed (log $work/$name.log)"
@@ -27,6 +33,7 @@ expect_failure_for() {
   local name=$1
   local reason=$2
   shift 2
+  wanted "$name" || return 0
   echo "faults: $name"
   if "$@" > "$work/$name.log" 2>&1; then
     echo "faults: $name MISSED, the check passed (log $work/$name.log)"
@@ -40,10 +47,12 @@ expect_failure_for() {
 }
 
 # Scan chain with one register bypassed
-netlist=$("$root/scripts/level_netlist.sh" fpv_chain "$work/netlists") || exit 1
-python3 "$root/tests/faults/scan_bypass_register.py" --netlist "$netlist" --chains "$build/fpv_chain/scan_chains.txt" \
-  --chain 1 --position 500 --out "$work/fpv_chain.bypass.v" || exit 1
-expect_failure scan_bypass "$root/scripts/scan_shift.sh" fpv_chain "$work/fpv_chain.bypass.v"
+if wanted scan_bypass; then
+  netlist=$("$root/scripts/level_netlist.sh" fpv_chain "$work/netlists") || exit 1
+  python3 "$root/tests/faults/scan_bypass_register.py" --netlist "$netlist" --chains "$build/fpv_chain/scan_chains.txt" \
+    --chain 1 --position 500 --out "$work/fpv_chain.bypass.v" || exit 1
+  expect_failure scan_bypass "$root/scripts/scan_shift.sh" fpv_chain "$work/fpv_chain.bypass.v"
+fi
 
 # sts_ready without its reset
 expect_failure xprop_sts_ready "$root/scripts/xprop_reset.sh" "$root/tests/faults/xprop_sts_ready_no_reset.patch"
@@ -88,6 +97,8 @@ expect_failure_for flat_one_net_spef "drivers unannotated and" \
   flat func one_net_spef env TOP_SPEF="$cases/flat_one_net.spef"
 expect_failure_for flat_clock_slew "clock-tree slews over the SDC's limit" \
   flat func clock_slew env FLAT_SDC="$cases/flat_clock_slew.sdc"
+expect_failure_for flat_clock_slew_none "the SDC sets no clock-path slew limit" \
+  flat func clock_slew_none env FLAT_SDC="$cases/flat_clock_slew_none.sdc"
 expect_failure_for flat_skew "ns over 0.8 ns" \
   flat func skew env FLAT_SDC="$cases/flat_skew.sdc"
 expect_failure_for flat_setup "FLAT TIMING FAIL: setup slack -" \
