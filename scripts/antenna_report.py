@@ -59,18 +59,15 @@ def read_report(path, top):
     if not any(name.startswith("Ant.b_") and limits[name] for name in limits):
         raise Unreadable(f"{path} has no metal antenna rule")
 
-    # Placements of cells other than the top
-    placements = {}
+    # One placement of each cell other than the top, which the report keeps as a sample
+    samples = {}
     cells = root.find("cells")
     for cell in cells if cells is not None else []:
         name = cell.findtext("name", "")
-        references = []
-        for reference in cell.iter("reference"):
-            parent = reference.findtext("parent", "")
-            if parent != top:
-                raise Unreadable(f"cell {name} sits in {parent}, not in {top}")
-            references.append(db.DCplxTrans.from_s(reference.findtext("trans", "")))
-        placements[name] = references
+        for reference in cell.iter("ref"):
+            if reference.findtext("parent", "") != top:
+                raise Unreadable(f"cell {name} sits in {reference.findtext('parent', '')}, not in {top}")
+            samples.setdefault(name, []).append(db.DCplxTrans.from_s(reference.findtext("trans", "")))
 
     items = []
     for item in root.find("items"):
@@ -100,18 +97,13 @@ def read_report(path, top):
                 raise Unreadable(f"value '{text[:80]}' in {category}")
         if not boxes:
             raise Unreadable(f"item of {category} with no shape")
+        if cell != top and cell not in samples:
+            raise Unreadable(f"item in cell {cell}, which has no placement in {top}")
         box = boxes[0]
         for other in boxes[1:]:
             box += other
-        if cell == top:
-            transforms = [db.DCplxTrans()]
-        elif placements.get(cell):
-            transforms = placements[cell]
-        else:
-            raise Unreadable(f"item in cell {cell}, which has no placement in {top}")
-        for transform in transforms:
-            items.append((category, limits[category], box.transformed(transform), ratios))
-    return items
+        items.append((category, limits[category], cell, box, ratios))
+    return items, samples
 
 
 class Placement:
@@ -180,7 +172,7 @@ def read_sizes(paths):
     for path in paths:
         with open(path) as handle:
             text = handle.read()
-        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+        for match in re.finditer(r"^[ \t]*MACRO[ \t]+(\S+)[ \t]*$(.*?)^[ \t]*END[ \t]+\1[ \t]*$", text, re.M | re.S):
             size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
             if size:
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
@@ -212,15 +204,42 @@ def main():
     options = parser.parse_args()
 
     try:
-        items = read_report(options.report, options.top)
+        items, samples = read_report(options.report, options.top)
     except Unreadable as error:
         say(f"FAIL: {error}")
         return 1
     say(f"{len(items)} items in {options.report}")
+    sizes = read_sizes(options.lef)
+    placements = {}
+    for entry in options.defs:
+        design, _, path = entry.partition("=")
+        try:
+            placements[design] = Placement(path, sizes)
+        except (OSError, Unreadable) as error:
+            say(f"FAIL: cannot read the placement of {design} ({error})")
+            return 1
+
+    # Place each item in the top. A report keeps an item of a cell once, in that cell's own
+    # coordinates, for all its placements, which the top's DEF then gives.
+    contexts = {}
+    for _, _, cell, _, _ in items:
+        if cell in contexts:
+            continue
+        if cell == options.top:
+            contexts[cell] = [("", cell, db.DCplxTrans())]
+        elif options.top in placements:
+            contexts[cell] = [(component[4], cell, None) for component in placements[options.top].components
+                              if component[5] == cell]
+            if not contexts[cell]:
+                say(f"FAIL: the report holds items of {cell}, which the placement of {options.top} lacks")
+                return 1
+        else:
+            contexts[cell] = [("", options.top, transform) for transform in samples[cell]]
+            say(f"note: items of {cell} are shown at the report's sample placement, without a placement of {options.top}")
 
     # Take each gate's worst ratio against its rule's limit
     gates = {}
-    for category, limit, box, ratios in items:
+    for category, limit, cell, box, ratios in items:
         try:
             names = layer_sums(category)
         except Unreadable as error:
@@ -233,28 +252,27 @@ def main():
             return 1
         else:
             ratio = sum(ratios[name] for name in names)
-        key = (round(box.left, 3), round(box.bottom, 3), round(box.right, 3), round(box.top, 3))
         if ratio is not None and not limit:
             say(f"FAIL: {category} has no limit")
             return 1
         weight = float("inf") if ratio is None else ratio / limit
-        if key not in gates or weight > gates[key]["weight"]:
-            gates[key] = {"category": category, "limit": limit, "ratio": ratio, "weight": weight, "box": box}
+        for instance, design, transform in contexts[cell]:
+            where = box.transformed(transform) if transform else box
+            key = (instance, design, round(where.left, 3), round(where.bottom, 3), round(where.right, 3), round(where.top, 3))
+            if key not in gates or weight > gates[key]["weight"]:
+                gates[key] = {"category": category, "limit": limit, "ratio": ratio, "weight": weight, "box": where,
+                              "within": instance, "start": design}
 
     # Name the cell under each gate, through the partitions
-    sizes = read_sizes(options.lef)
-    placements = {}
-    for entry in options.defs:
-        design, _, path = entry.partition("=")
-        try:
-            placements[design] = Placement(path, sizes)
-        except (OSError, Unreadable) as error:
-            say(f"FAIL: cannot read the placement of {design} ({error})")
-            return 1
     for gate in gates.values():
         point = gate["box"].center()
         x, y = point.x, point.y
-        design, prefix, gate["instance"], gate["master"], gate["design"] = options.top, "", None, None, None
+        design = gate["start"]
+        prefix = gate["within"] + "/" if gate["within"] else ""
+        gate["instance"], gate["master"], gate["design"] = None, None, None
+        if gate["within"] and design not in placements:
+            gate["instance"], gate["master"], gate["design"] = gate["within"], design, options.top
+            gate["local"] = gate["within"]
         while design in placements:
             component = placements[design].find(x, y)
             if component is None:
@@ -288,11 +306,20 @@ def main():
             gate["verdict"] = "FAIL"
             failed += 1
 
-    # Print the worst gates
-    worst = sorted(gates.values(), key=lambda gate: -gate["weight"])
+    # Print the worst inputs, once for the several gates of one cell input
+    worst = []
+    shown_keys = set()
+    for gate in sorted(gates.values(), key=lambda gate: -gate["weight"]):
+        key = (gate["instance"] or (gate["within"], gate["box"].center().to_s()), gate["category"],
+               None if gate["ratio"] is None else round(gate["ratio"], 1))
+        if key not in shown_keys:
+            shown_keys.add(key)
+            worst.append(gate)
     for gate in worst[:options.show]:
         ratio = "no ratio" if gate["ratio"] is None else f"ratio {gate['ratio']:.1f}"
         where = f"at ({gate['box'].center().x:.2f}, {gate['box'].center().y:.2f})"
+        if gate["within"]:
+            where += f" of {gate['within']}"
         cell = "no placed cell found"
         if gate["instance"]:
             inputs = sorted((pin, net) for pin, net in nets[gate["design"]][gate["local"]].items()
@@ -307,7 +334,8 @@ def main():
     # Verdict
     over = [gate for gate in gates.values() if gate["verdict"] != "below"]
     top_ratio = max((gate["ratio"] for gate in gates.values() if gate["ratio"] is not None), default=None)
-    say(f"{len(gates)} gates reported, {len(over)} at or over their limit, {listed} listed, {failed} failing;"
+    say(f"{len(gates)} gates on {len(worst)} cell inputs reported, {len(over)} gates at or over their limit,"
+        f" {listed} listed, {failed} failing;"
         f" worst ratio {'none' if top_ratio is None else f'{top_ratio:.1f}'}")
     if listed_names is not None and listed == 0:
         say(f"FAIL: {options.pending} lists {options.top}_antenna, but no gate needs it; remove that row")
