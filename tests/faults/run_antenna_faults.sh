@@ -31,10 +31,13 @@ expect() {
   fi
 }
 
-# Draw the case layouts: gates at ratios of 150 and 210, one more at 300, and one at 150 alone
+# Draw the case layouts: gates at ratios of 150 and 210, one more at 300, one at 150 alone, and
+# the first two in a cell placed twice
 "$python" "$cases/antenna_gds.py" --ratio 150 --ratio 210 --out "$work/listed.gds" || exit 1
 "$python" "$cases/antenna_gds.py" --ratio 150 --ratio 210 --ratio 300 --out "$work/high.gds" || exit 1
 "$python" "$cases/antenna_gds.py" --ratio 150 --out "$work/clean.gds" || exit 1
+"$python" "$cases/antenna_gds.py" --ratio 150 --ratio 210 --parent antenna_parent --at 0 --at 100 \
+  --out "$work/parent.gds" || exit 1
 place=(--def "antenna_case=$cases/antenna_case.def" "${lefs[@]}")
 
 # Judge each layout
@@ -46,6 +49,9 @@ expect over_allowance fail "FAIL   Ant.b_Metal1     ratio 300.0" \
   env THREADS=1 bash "$check" "$work/high.gds" antenna_case "$work/high" "${place[@]}" --pending "$cases/pending_listed"
 expect stale_row fail "no gate needs it; remove that row" \
   env THREADS=1 bash "$check" "$work/clean.gds" antenna_case "$work/clean" "${place[@]}" --pending "$cases/pending_listed"
+expect second_placement fail "FAIL   Ant.b_Metal1     ratio 210.0  limit 200 at (0.50, 10.50) of u_right u_right/u_listed" \
+  env THREADS=1 bash "$check" "$work/parent.gds" antenna_parent "$work/parent" "${place[@]}" \
+  --def "antenna_parent=$cases/antenna_parent.def" --lef "$cases/antenna_case.lef" --pending "$cases/pending_parent"
 expect missing_gds fail "FAIL: no GDS at $work/absent.gds" \
   env THREADS=1 bash "$check" "$work/absent.gds" antenna_case "$work/absent"
 expect wrong_top fail "FAIL: the deck ended" \

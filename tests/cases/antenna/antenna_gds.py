@@ -32,6 +32,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write a layout whose gates carry Metal1 at given antenna ratios.")
     parser.add_argument("--top", default="antenna_case")
     parser.add_argument("--ratio", type=float, action="append", required=True, help="one gate for each ratio")
+    parser.add_argument("--parent", help="draw the gates in a cell that this top places at each --at")
+    parser.add_argument("--at", type=float, action="append", default=[], help="x of a placement, in um")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -40,6 +42,12 @@ def main():
     cell = layout.create_cell(options.top)
     for index, ratio in enumerate(options.ratio):
         add_gate(cell, layout, 0.0, index * 10.0, ratio)
+
+    # Place the gate cell in a parent, where the deck keeps its items in the cell's coordinates
+    if options.parent:
+        parent = layout.create_cell(options.parent)
+        for x in options.at:
+            parent.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(x, 0.0)))
     layout.write(options.out)
     print(f"antenna case: {options.out}, gates at ratios {', '.join(str(ratio) for ratio in options.ratio)}")
 
