@@ -77,6 +77,15 @@ fails when one of its reports is missing or cannot be read. A known miss is list
 `unconstrained`, `unmatched`, `macros`, `placement`, `supply`, `unrouted`, `drc` and `slack` (for
 example `fpv_top_layout_slack`). A listed kind that passes must be removed.
 
+The strict antenna check (`make antenna`, `scripts/antenna_strict.sh`) runs the kit's antenna
+deck on each level's GDS, edited at run time so that a net is protected at a metal only by a diode
+or a driver that joins it at or below that metal. The kit's own deck credits a driver that only a
+higher metal joins, and can pass nets that cross a partition's edge. The check prints the worst
+ratios with their cells and nets. A gate at or over the limit of 200 (20 for the via rules) fails,
+unless its ratio is at most 1.1 times the limit and its cell is named in the row
+`LEVEL_antenna` of `signoff/pending` (for example `fpv_top_antenna u_chain0/hold7163 ...`).
+A missing GDS or report, or a report that cannot be read, fails.
+
 | Target | What it builds or checks |
 |---|---|
 | `make kit` | restricted cell views in `build/kit` from the installed kit, checked against `kit/approved_cells.txt` |
@@ -84,15 +93,19 @@ example `fpv_top_layout_slack`). A listed kind that passes must be removed.
 | `make place` | both levels through placement |
 | `make gds`, `make abstract` | both levels routed, with ECO, to GDS, and the partition's abstract and timing views |
 | `make bench` | every testbench run in both simulators |
-| `make audit` | every synthesized netlist and every placed and final DEF against the approved cell list |
+| `make audit` | every netlist and DEF that synthesis and each layout stage write at both levels, and the hand-off netlists once `make handoff` has run, against the approved cell list |
+| `make audit-faults` | the audit on banned cells, a drive-1 clock buffer, an ECO delay cell off the list, and a stage DEF or hand-off netlist taken away |
 | `make check` | the audit and the floorplan checks |
 | `make check-layout` | the routed layout of each level against the faults that CI stops on |
 | `make check-faults` | the layout check on each bad input in `tests/cases/layout`, which must give its own verdict |
 | `make scan`, `make xprop` | scan shift through every chain, four-state reset simulation |
-| `make targets`, `make flat` | targets that sign-off does not measure, timing across the hierarchy |
+| `make targets`, `make flat` | targets that sign-off does not measure, timing across the hierarchy with the clock-tree slew against the SDC's clock-path limit |
+| `make flat-faults` | the flat timing on its bad inputs in `tests/cases/targets` |
+| `make antenna` | the strict antenna check of each level's GDS, outside CI |
+| `make antenna-faults` | the strict antenna check on the layouts and reports in `tests/cases/antenna` |
 | `make equivalence` | the last netlist of each level against its RTL |
 | `make handoff` | GDS, netlist, SPEF of each corner and SDC of each mode of both levels, with the partition's LEF and Liberty, in `build/handoff` |
-| `make signoff` | every level from a clean build to GDS, a whole `signoff run` at each level, then the audit and the floorplan, layout, scan, reset, target, flat timing and equivalence checks, outside CI |
+| `make signoff` | every level from a clean build to GDS, a whole `signoff run` at each level, then the audit and the floorplan, layout, scan, reset, target, flat timing, equivalence and strict antenna checks, outside CI |
 
 `build/` is not committed. Make it a link to a folder of your own before the first build if you
 want the results kept elsewhere.
