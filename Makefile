@@ -31,7 +31,7 @@ LAYOUT_STAGES := floorplan grid place cts groute route eco final
 audit_files = $(2)/$(1)/synth/$(1).v $(2)/$(1)/synth/$(1).hier.v \
   $(LAYOUT_STAGES:%=$(2)/$(1)/%.def) $(2)/$(1)/final.v
 AUDIT_FILES = $(foreach level,$(LEVELS),$(call audit_files,$(level),$(BUILD))) \
-  $(if $(wildcard $(HANDOFF)),$(LEVELS:%=$(HANDOFF)/%.v))
+  $(if $(wildcard $(HANDOFF)),$(LEVELS:%=$(HANDOFF)/%.v) $(LEVELS:%=$(HANDOFF)/%_pg.v))
 
 # Project checks
 audit:
@@ -210,15 +210,21 @@ ci:
 # level, then the project's own checks. Every step runs, and the target fails if any step failed.
 # The top is made in a make call of its own after the partition's views, which its synthesis
 # reads only when they exist at the start of the call.
-SIGNOFF_CHECKS := check check-layout scan xprop targets flat equivalence antenna
+SIGNOFF_CHECKS := check check-layout scan xprop flat targets equivalence
 
+# The strict antenna check runs beside the sign-off runs, since its deck takes most of half an hour
+# on one core.
 signoff:
-	rm -rf $(BUILD)/kit $(BUILD)/fpv_chain $(BUILD)/fpv_top $(BUILD)/signoff
+	rm -rf $(BUILD)/kit $(BUILD)/fpv_chain $(BUILD)/fpv_top $(BUILD)/signoff $(HANDOFF)
 	$(MAKE) kit
 	$(MAKE) synth-fpv_chain
 	$(MAKE) abstract $(CHAIN_BUILD)/final.gds
 	$(MAKE) gds
+	$(MAKE) handoff
 	@failed=""; \
+	echo "signoff: make antenna, log in $(BUILD)/antenna.log"; \
+	$(MAKE) antenna > $(BUILD)/antenna.log 2>&1 & \
+	antenna=$$!; \
 	for level in $(LEVELS); do \
 	  echo "signoff: signoff/$$level.toml"; \
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(THREADS) || failed="$$failed $$level"; \
@@ -227,6 +233,8 @@ signoff:
 	  echo "signoff: make $$check"; \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
+	wait $$antenna || failed="$$failed antenna"; \
+	cat $(BUILD)/antenna.log; \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: failed:$$failed"; \
 	  exit 1; \
