@@ -1706,7 +1706,125 @@ module fpv_tb;
     end
 
     run_plans(plans, 20000);
+    phase_bins_round();
     finish_checks(32'd0, "mismatch");
+  endtask
+
+  // ---------------------------------------------------------------- phase on the edges of the geometry's bins
+
+  // Tap values at which a CORDIC that shifts y by the wrong amount in its steps 8 to 13 is off by 3 units of
+  // phase: +3 at (3, 309) and -3 at (310, 2). tests/faults/cordic_shift_taps.py lists such values.
+  localparam int PHASE_TAP = 45;
+  localparam int PHASE_SELECT = 12;
+  localparam int PHASE_I [2] = '{3, 310};
+  localparam int PHASE_Q [2] = '{309, 2};
+  localparam int PHASE_UNITS [2] = '{1014, 10};
+
+  // Every chain gets the same taps, so that each pair's difference is its calibration entry negated. The
+  // entries put pair 0 on the lowest and pair 1 on the highest unit of azimuth bin 37, and pair 3 on the
+  // lowest and pair 2 on the highest unit of elevation bin 200. With TOL_PAIR at 0, a phase error of 1 to 15
+  // units at tap e of any one chain, either way, then moves one pair of a compared couple into the next bin.
+  localparam int PHASE_DIFFERENCE [4] = '{16 * 37, 16 * 37 + 15, 16 * 200 + 15, 16 * 200};
+
+  function automatic round_plan phase_plan();
+    round_plan plan;
+    tap_design placed;
+    plan = new_plan(1);
+    plan.params.cal_sel = 6'(PHASE_SELECT);
+    plan.params.tol_pair = 16'd0;
+    plan.params.tol_seg = 16'd0;
+    plan.params.tol_early = 16'd0;
+    plan.params.nf_log2 = 3'd2;
+    plan.params.nf_factor = 8'h10;
+    plan.params.peak_fraction = 8'h80;
+
+    // Segments 0 and 1 take the first value at tap e, segments 2 and 3 the second
+    placed = new();
+    for (int c = 0; c < 4; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        placed.set_tap(c, s, PHASE_TAP - 2, -60, 41);
+        placed.set_tap(c, s, PHASE_TAP - 1, 70, -52);
+        placed.set_tap(c, s, PHASE_TAP, PHASE_I[s / 2], PHASE_Q[s / 2]);
+        placed.set_tap(c, s, PHASE_TAP + 1, -150, -120);
+      end
+    end
+
+    // Draw signs until no side lobe reaches the threshold ahead of tap e
+    for (int tries = 0; tries < 20; tries++) begin
+      bit fits;
+      placed.build(plan);
+      fits = 1;
+      for (int c = 0; c < 4; c++) begin
+        for (int s = 0; s < 4; s++) begin
+          logic [31:0] cir [TAPS];
+          report_t report;
+          correlate(plan.words[c], plan.signs, 1, s, cir);
+          report = first_path(cir, plan.params.nf_log2, plan.params.nf_factor, plan.params.peak_fraction);
+          if (report.code != CODE_OK || int'(report.fp) != PHASE_TAP) begin
+            fits = 0;
+          end else if (int'(report.phase_0) != PHASE_UNITS[s / 2]) begin
+            fail($sformatf("bench: model phase %0d at tap e of segment %0d, typed %0d", report.phase_0, s,
+                           PHASE_UNITS[s / 2]));
+          end
+        end
+      end
+      if (fits) begin
+        plan.intend(REASON_ACCEPT);
+        return plan;
+      end
+      plan.signs.delete();
+      for (int w = 0; w < sign_words_per_round(1); w++) begin
+        plan.signs.push_back(rng.next());
+      end
+    end
+    fail("bench: no signs keep the first path of the phase round at its tap");
+    return plan;
+  endfunction
+
+  // The model must fail the round when the phase of tap e moves in any one chain and segment
+  function automatic void phase_plan_sensitive(round_plan plan);
+    int moves [4];
+    moves = '{-3, -1, 1, 3};
+    for (int c = 0; c < 4; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        foreach (moves[m]) begin
+          report_t moved [4][4];
+          bit present [4][4];
+          group_trace_t trace [4];
+          logic [63:0] verdict;
+          bit issued;
+          moved = plan.reports;
+          present = plan.present;
+          moved[s][c].phase_0 = moved[s][c].phase_0 + 12'(moves[m]);
+          verdict = check_round(moved, present, plan.params, cal_shadow, geo_shadow, 0, issued, trace);
+          if (verdict[3:0] != REASON_PAIR) begin
+            fail($sformatf("bench: phase round gives %s with chain %0d segment %0d moved by %0d",
+                           verdict_text(verdict), c, s, moves[m]));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // One round at segment length 1 whose verdict turns on the last unit of every phase at tap e
+  task automatic phase_bins_round();
+    round_plan plan;
+    round_plan plans[$];
+    note("phase round: tap e at the edges of the geometry's bins");
+    for (int p = 0; p < 4; p++) begin
+      cal_write(4 * PHASE_SELECT + p, {20'(rng.next()), 12'(-PHASE_DIFFERENCE[p])});
+    end
+    plan = phase_plan();
+    plan.predict(cal_shadow, geo_shadow);
+    phase_plan_sensitive(plan);
+    plans.push_back(plan);
+    run_plans(plans, 20000);
+  endtask
+
+  task automatic run_phase_bins();
+    setup_run(1, 1);
+    phase_bins_round();
+    finish_checks(32'd0, "phase_bins");
   endtask
 
   // ---------------------------------------------------------------- sign flow: late signs, missed strobe, flush
@@ -3283,6 +3401,15 @@ module fpv_tb;
     if (test_name == "mismatch") begin
       run_known = 1;
       run_mismatch();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "phase_bins") begin
+      run_known = 1;
+      run_phase_bins();
       conclude();
     end
   end

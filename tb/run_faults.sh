@@ -59,5 +59,8 @@ expect_failure "$root/tests/faults/chain_product_addend_bit3.patch" fp_spread
 expect_failure "$root/tests/faults/chain_even_magnitude_sign_count.patch" fp_spread
 expect_failure "$root/tests/faults/chain_fifo_write_gray_bit2_lost.patch" fp_spread
 
+# Phase of tap e on the edges of the geometry's bins
+expect_failure "$root/tests/faults/chain_cordic_y_shift_bit3.patch" phase_bins
+
 echo "faults: $missed missed"
 [ "$missed" -eq 0 ]
