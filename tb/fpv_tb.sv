@@ -1713,17 +1713,22 @@ module fpv_tb;
   // ---------------------------------------------------------------- phase on the edges of the geometry's bins
 
   // Tap values at which a CORDIC that shifts y by the wrong amount in its steps 8 to 13 is off by 3 units of
-  // phase: +3 at (3, 309) and -3 at (310, 2). tests/faults/cordic_shift_taps.py lists such values.
+  // phase, +3 at (3, 309) and -3 at (310, 2), and taps of the same phases that such a CORDIC gets right.
+  // tests/faults/cordic_shift_taps.py lists them.
   localparam int PHASE_TAP = 45;
   localparam int PHASE_SELECT = 12;
   localparam int PHASE_I [2] = '{3, 310};
   localparam int PHASE_Q [2] = '{309, 2};
+  localparam int STEADY_I [2] = '{4, 309};
+  localparam int STEADY_Q [2] = '{309, 3};
   localparam int PHASE_UNITS [2] = '{1014, 10};
 
-  // Every chain gets the same taps, so that each pair's difference is its calibration entry negated. The
-  // entries put pair 0 on the lowest and pair 1 on the highest unit of azimuth bin 37, and pair 3 on the
-  // lowest and pair 2 on the highest unit of elevation bin 200. With TOL_PAIR at 0, a phase error of 1 to 15
-  // units at tap e of any one chain, either way, then moves one pair of a compared couple into the next bin.
+  // Every chain has the same phase at tap e, so that each pair's difference is its calibration entry
+  // negated. The entries put pair 0 on the lowest and pair 1 on the highest unit of azimuth bin 37, and pair
+  // 3 on the lowest and pair 2 on the highest unit of elevation bin 200. With TOL_PAIR at 0, a phase error of
+  // 1 to 15 units at tap e, either way, then moves one pair of a compared couple into the next bin, unless
+  // all four chains make the same error. Chains 2 and 3 take the steady taps in segments 2 and 3, so that
+  // an error of every chain's CORDIC shows there as an error of chains 0 and 1 alone.
   localparam int PHASE_DIFFERENCE [4] = '{16 * 37, 16 * 37 + 15, 16 * 200 + 15, 16 * 200};
 
   function automatic round_plan phase_plan();
@@ -1738,13 +1743,17 @@ module fpv_tb;
     plan.params.nf_factor = 8'h10;
     plan.params.peak_fraction = 8'h80;
 
-    // Segments 0 and 1 take the first value at tap e, segments 2 and 3 the second
+    // Segments 0 and 2 take the first phase at tap e, segments 1 and 3 the second
     placed = new();
     for (int c = 0; c < 4; c++) begin
       for (int s = 0; s < 4; s++) begin
         placed.set_tap(c, s, PHASE_TAP - 2, -60, 41);
         placed.set_tap(c, s, PHASE_TAP - 1, 70, -52);
-        placed.set_tap(c, s, PHASE_TAP, PHASE_I[s / 2], PHASE_Q[s / 2]);
+        if (s >= 2 && c >= 2) begin
+          placed.set_tap(c, s, PHASE_TAP, STEADY_I[s % 2], STEADY_Q[s % 2]);
+        end else begin
+          placed.set_tap(c, s, PHASE_TAP, PHASE_I[s % 2], PHASE_Q[s % 2]);
+        end
         placed.set_tap(c, s, PHASE_TAP + 1, -150, -120);
       end
     end
@@ -1762,9 +1771,9 @@ module fpv_tb;
           report = first_path(cir, plan.params.nf_log2, plan.params.nf_factor, plan.params.peak_fraction);
           if (report.code != CODE_OK || int'(report.fp) != PHASE_TAP) begin
             fits = 0;
-          end else if (int'(report.phase_0) != PHASE_UNITS[s / 2]) begin
-            fail($sformatf("bench: model phase %0d at tap e of segment %0d, typed %0d", report.phase_0, s,
-                           PHASE_UNITS[s / 2]));
+          end else if (int'(report.phase_0) != PHASE_UNITS[s % 2]) begin
+            fail($sformatf("bench: model phase %0d at tap e of chain %0d segment %0d, typed %0d", report.phase_0,
+                           c, s, PHASE_UNITS[s % 2]));
           end
         end
       end
@@ -1781,12 +1790,12 @@ module fpv_tb;
     return plan;
   endfunction
 
-  // The model must fail the round when the phase of tap e moves in any one chain and segment
+  // The model must fail the round when the phase of tap e moves in some chains of a segment but not in all
   function automatic void phase_plan_sensitive(round_plan plan);
     int moves [4];
     moves = '{-3, -1, 1, 3};
-    for (int c = 0; c < 4; c++) begin
-      for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 4; s++) begin
+      for (int chains = 1; chains < 15; chains++) begin
         foreach (moves[m]) begin
           report_t moved [4][4];
           bit present [4][4];
@@ -1795,11 +1804,15 @@ module fpv_tb;
           bit issued;
           moved = plan.reports;
           present = plan.present;
-          moved[s][c].phase_0 = moved[s][c].phase_0 + 12'(moves[m]);
+          for (int c = 0; c < 4; c++) begin
+            if (chains[c]) begin
+              moved[s][c].phase_0 = moved[s][c].phase_0 + 12'(moves[m]);
+            end
+          end
           verdict = check_round(moved, present, plan.params, cal_shadow, geo_shadow, 0, issued, trace);
           if (verdict[3:0] != REASON_PAIR) begin
-            fail($sformatf("bench: phase round gives %s with chain %0d segment %0d moved by %0d",
-                           verdict_text(verdict), c, s, moves[m]));
+            fail($sformatf("bench: phase round gives %s with chains 0x%h of segment %0d moved by %0d",
+                           verdict_text(verdict), chains[3:0], s, moves[m]));
           end
         end
       end

@@ -43,10 +43,21 @@ def main():
                 found.append((-abs(move), abs(value_i) + abs(value_q), value_i, value_q, right, move))
     print(f"{len(found)} of {taps} taps change phase")
 
-    # Print the largest moves, smallest taps first
+    # Print the largest moves, smallest taps first, each with the nearest tap of its phase that keeps it
     found.sort()
     for _, _, value_i, value_q, right, move in found[:args.count]:
-        print(f"I {value_i:5d}  Q {value_q:5d}  phase {right:4d}  moved by {move:+d}")
+        steady = []
+        for step_i in range(-8, 9):
+            for step_q in range(-8, 9):
+                near_i = value_i + step_i
+                near_q = value_q + step_q
+                if phase(near_i, near_q) == right and phase(near_i, near_q, mask) == right:
+                    steady.append((abs(step_i) + abs(step_q), near_i, near_q))
+        text = f"I {value_i:5d}  Q {value_q:5d}  phase {right:4d}  moved by {move:+d}"
+        if steady:
+            _, near_i, near_q = min(steady)
+            text += f"  kept at I {near_i} Q {near_q}"
+        print(text)
 
 
 if __name__ == "__main__":
