@@ -29,4 +29,4 @@ top-route-c       fpv_top routed, GDS       0.825   0.000   0.035     0.0%      
 Records: ``outline.rst`` (outline runs), ``top-routability.rst`` (top runs, placed slack before
 the clock tree), ``chain-route.rst`` (partition routing, extracted slack), ``top-route.rst``,
 ``route-b.rst`` (hold budgets at the partition pins), ``freeze.rst`` (the frozen RTL to GDS and
-the whole sign-off runs).
+the whole sign-off runs), ``top-mutants.rst`` (the top's surviving mutants).
