@@ -49,6 +49,7 @@ closure-d                   fpv_top global route, stop -       -       -        
 closure-e                   fpv_top global route, stop -       -       -         0.3%      -     6.632   Closure on the frozen RTL
 closure-f                   fpv_top routed, GDS        0.554   0.000   0.019     0.0%      0     6.632   Closure on the frozen RTL
 closure-f flat              flat timing, PASS          0.550   0.000   0.019     -         -     6.632   Closure on the frozen RTL
+so_top_mut                  fpv_top mutants, PASS      -       -       -         -         -     6.632   Top mutants
 top-model                   fpv_top model check, FAIL  -       -       -         -         -     6.632   Top timing model against the layout
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
@@ -60,4 +61,4 @@ the flat rows time the same layouts with the partitions' own netlists and parasi
 
 Every record in this folder is named in the table: Trial synthesis and the window length,
 Partition outline, Top routability, Partition routing, Top routing, Hold budgets at the partition
-pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, and Top timing model against the layout.
+pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, and Top timing model against the layout.
