@@ -235,10 +235,15 @@ states the block's sign-off status.
      - all
      - ``LEVEL.lef``
    * - both
-     - routed netlist (Verilog)
+     - routed netlist (Verilog), for simulation
      - all
      - all
      - ``LEVEL.v``
+   * - both
+     - routed netlist with supply pins (Verilog), for the chip's LVS
+     - all
+     - all
+     - ``LEVEL_pg.v``
    * - both
      - timing model (Liberty)
      - slow, typical, fast
@@ -269,7 +274,9 @@ states the block's sign-off status.
 LEVEL is ``fpv_chain`` or ``fpv_top``, MODE is ``func`` or ``shift``, and CORNER is
 ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. Each SPEF file holds the
 parasitics of its own corner (see the Suita-FPV specification, section Corners and parasitics). The
-hand-off also contains the setup script with its approved cell list, and the README, which opens
+hand-off also contains the setup script (``setup_kit.py``) with its approved cell list
+(``approved_cells.txt``), the table of these views as generated (``views.rst``), and the README, which opens
 with what the design is, a picture of the layout and its targets against the measured results.
 The SRAM macros are the kit's own and are taken from the installed kit, not copied into the
-hand-off.
+hand-off. The SHA-256 sums of the Release 1.0 hand-off are listed in its run record,
+Release 1.0.

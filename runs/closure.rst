@@ -72,3 +72,17 @@ From ``flat_timing_func_slow.txt`` of ``closure-f``::
 
 The partition of ``closure-f`` has 34,679 cells at 61.09% utilization and 1.23% hold cells. The
 top has 17,396 cells and 1.28% hold cells.
+
+Sign-off
+--------
+
+Whole sign-off runs of ``closure-f`` (recorded in ``runs/signoff.csv``)::
+
+  SIGNOFF PASS fpv_chain: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF OPEN fpv_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+The partition's setup slack was 0.866 ns and its hold slack 0.055 ns, the top's 0.568 and
+0.013 ns. The command's placement check passed on the top (3 of 3 items), so its row left the open
+items. The top stayed open on 25 of 30 mutants, which the phase round of record Top mutants then
+raised to 26. The sign-off's extraction gave the partition 232.7 pF of wire at the slow corner and
+182.8 pF at the fast one, against 231.2 and 181.6 pF in the flow's own corner files.

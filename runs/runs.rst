@@ -51,6 +51,11 @@ closure-f                   fpv_top routed, GDS        0.554   0.000   0.019    
 closure-f flat              flat timing, PASS          0.550   0.000   0.019     -         -     6.632   Closure on the frozen RTL
 so_top_mut                  fpv_top mutants, PASS      -       -       -         -         -     6.632   Top mutants
 top-model                   fpv_top model check, FAIL  -       -       -         -         -     6.632   Top timing model against the layout
+closure-f sign-off          fpv_chain sign-off, PASS   0.866   0.000   0.055     -         0     1.222   Closure on the frozen RTL
+closure-f sign-off          fpv_top sign-off, OPEN     0.568   0.000   0.013     -         0     6.632   Closure on the frozen RTL
+release-1.0                 fpv_chain sign-off, PASS   0.866   0.000   0.055     -         0     1.222   Release 1.0
+release-1.0                 fpv_top sign-off, PASS     0.568   0.000   0.013     -         0     6.632   Release 1.0
+release-1.0 flat            flat timing, PASS          0.550   0.000   0.019     -         -     6.632   Release 1.0
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The trial syntheses are timed by no layout. Their counts decided the window length, 104 taps,
@@ -61,4 +66,4 @@ the flat rows time the same layouts with the partitions' own netlists and parasi
 
 Every record in this folder is named in the table: Trial synthesis and the window length,
 Partition outline, Top routability, Partition routing, Top routing, Hold budgets at the partition
-pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, and Top timing model against the layout.
+pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, Top timing model against the layout, and Release 1.0.

@@ -12,33 +12,41 @@ four times under the top level (`fpv_top`).
 
 ![Routed top level](doc/images/fpv_top_routed.png)
 
-The partition is signed off (`SIGNOFF PASS`). The top's run passes 28 checks and stays open
-(`SIGNOFF OPEN`) on 25 of 30 mutants caught (the bar is 26) and on the command's placement check,
-which stops on the top's rows (a tool fault). The table gives the specification's targets against
-what was measured on the frozen RTL at commit 5ebbd8f, the layout's last change, with the run
-that measured each figure. Runs `chain-route-d` and `top-route-c` and the sign-off runs are
-recorded in `runs/freeze.rst`.
+This is Release 1.0, commit c74a95d. One `make signoff` from a clean checkout of that commit gave
+`SIGNOFF PASS` at both levels, and every project check passed (the audit, the floorplan, layout,
+scan, four-state reset, target, flat timing, equivalence and strict antenna checks). The design is
+signed off, and `signoff/pending` lists no open item. The table gives the specification's targets
+against that run's figures. The run and its hand-off sums are in the run record Release 1.0, and
+the layout runs that led to it in the record Closure on the frozen RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.8125 ns | setup slack +0.601 ns (partition), +0.247 ns (top), +0.685 ns across the hierarchy | sign-off of each level, `make flat` |
-| Hold, slow and fast corners, both modes | 0 ns | +0.050 ns (partition), +0.025 ns (top), +0.042 ns across the hierarchy | sign-off of each level, `make flat` |
+| Core clock, slow corner (1.08 V, 125 C) | 7.8125 ns | setup slack +0.866 ns (partition), +0.568 ns (top), +0.550 ns across the hierarchy | sign-off of each level, `make flat` |
+| Hold, slow and fast corners, both modes | 0 ns | +0.055 ns (partition), +0.013 ns (top), +0.019 ns across the hierarchy, all at the fast corner | sign-off of each level, `make flat` |
 | Verdict latency | 600 cycles | 314 cycles | bench run `workload` |
 | Words per core cycle and chain | 0.99 | 1.0 | bench run `fullrate` |
-| Partition cells | about 29,000 | 29,548 at synthesis, 34,124 placed | `chain-route-d` |
-| Top cells | about 18,000 | 11,480 at synthesis, 17,236 placed | `top-route-c` |
-| Partition utilization | 60% | 60.49% routed | `chain-route-d` |
-| Strip area | 7 mm2 | 6.63 mm2 (5,463 x 1,214 um) | `runs/outline.rst` |
+| Partition cells | about 29,000 | 29,548 at synthesis, 34,679 placed | sign-off of `fpv_chain` |
+| Top cells | about 18,000 | 11,507 at synthesis, 17,396 placed | sign-off of `fpv_top` |
+| Partition utilization | 60% | 61.09% routed | `closure-f` |
+| Strip area | 7 mm2 | 6.632 mm2 (5,463 x 1,214 um) | `make targets` |
 | Top channels | 25 um | 25 um | `make targets` |
-| Core-clock skew across partitions and top | 0.8 ns | 0.324 ns over 22,502 registers | `make flat` |
-| Hold cells, one delay cell only | 2% of cell area | partition 1.20%, top 0.83%, `sg13g2_dlygate4sd2_1` only | `make targets` |
+| Core-clock skew across partitions and top | 0.8 ns | 0.333 ns over 22,502 registers | `make flat` |
+| Clock-path transition | 0.35 ns (SDC) | 0.247 ns at the slow corner | `make flat` |
+| Hold cells, one delay cell only | 2% of cell area | partition 1.227%, top 1.279%, `sg13g2_dlygate4sd2_1` the only delay cell | `make targets` |
 | Scan chains | 1,500 flops | partition 981 at most, top 1,445 at most, 27 chains flushed | `make scan` |
-| Static IR drop | 1.5% per level | partition 0.091%, top 0.148% | sign-off of each level |
-| DRC and LVS | clean | partition clean, top clean (partition from its own run) | sign-off of each level |
-| Coverage, mutants | 90%, 85% | partition 100% lines, 99.7% branches, 27 of 30; top 99.9% lines, 99.4% branches, 25 of 30 | sign-off of each level |
+| Static IR drop | 1.5% per level | partition 0.061%, top 0.164% | sign-off of each level, `make targets` |
+| Antenna ratio, diodes alone credited | 200 | 178.9 (partition), 194.6 (top) | `make antenna` |
+| DRC and LVS | clean | clean at both levels | sign-off of each level |
+| Coverage, mutants | 90%, 85% | partition 100% lines, 99.69% branches, 27 of 30; top 99.88% lines, 99.45% branches, 26 of 30 | sign-off of each level |
+| Cell list | approved cells only | 26 netlists and DEF files of every stage and the hand-off, 0 cells off the list | `make check` |
 
-What is open stands in `signoff/pending`, each row with its figure. Metal fill is left to chip
-level (see the integration notes, section Metal fill and density).
+The top's hold slack of 13 ps at the fast corner is small: a change to the top's layout needs a
+new whole sign-off run. The top's Liberty model gives clock-to-output arcs up to 0.2 ns early at
+the slow corner for outputs with a long wire inside the block (`scan_out`, `apb_prdata[4]`), and
+carries setup arcs on the three reset pins that the constraints bound by a maximum delay instead.
+Both are described, with the fix proposed, in the run record Top timing model against the layout,
+and remain open. Metal fill is left to chip level (see the integration notes, section Metal fill
+and density).
 
 ## RTL freeze
 
@@ -46,14 +54,15 @@ The RTL is frozen as of commit 24ec73a. The outline that 60% partition utilizati
 partition of 1,337 x 914 um, four of them in a row with three 25 um channels and two 20 um
 margins, which makes a die 4 x 1,337 + 3 x 25 + 2 x 20 = 5,463 um wide and 914 + 20 + 280 =
 1,214 um high (20 um south margin, 280 um top strip), 6.63 mm2 (the Suita-FPV specification,
-section Floorplan, and `runs/outline.rst`). After freeze an RTL change needs a reason from a
+section Floorplan, and the run record Partition outline). After freeze an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Building
 
 You need the installed `signoff` command (the project's sign-off), the team's synthesis,
-place-and-route, simulation and equivalence tools named in `tools/README.rst`, and the open tools
-Yosys, OpenROAD, Verilator and KLayout with IHP SG13G2 in `$PDK_ROOT/ihp-sg13g2`.
+place-and-route, simulation and equivalence tools described in `tools/`, and the open tools
+Yosys, OpenROAD, Verilator and KLayout with IHP SG13G2 in `$PDK_ROOT/ihp-sg13g2`. Only a `signoff run`
+that ends in `SIGNOFF PASS` counts as signed off.
 
 The test command is `make ci` (run by `.ci/run`). It runs these steps, side by side where they
 do not depend on each other, and prints the time of each:
@@ -65,7 +74,7 @@ do not depend on each other, and prints the time of each:
 - the equivalence proof of each level's routed netlist against its RTL,
 - the audit, the floorplan checks and the layout check's bad inputs.
 
-A run in a clean clone took 22 minutes. The layout of both levels through GDS took about five of
+A run in a clean clone of the release commit took 21 minutes. The layout of both levels through GDS took about five of
 them, and the top's mutant runs took the longest.
 
 The layout check (`scripts/check_layout.py`) reads the files that the final stage writes. It fails
