@@ -280,3 +280,8 @@ with what the design is, a picture of the layout and its targets against the mea
 The SRAM macros are the kit's own and are taken from the installed kit, not copied into the
 hand-off. The SHA-256 sums of the Release 1.0 hand-off are listed in its run record,
 Release 1.0.
+
+In ``fpv_top.gds`` the cell ``RM_IHPSG13_1P_256x64_c2_bm_bist`` holds each of its shapes twice,
+once from the kit's GDS and once from the partition's. The shapes coincide, and the block's DRC
+and LVS pass, but a tool that counts shapes or area sees the cell double. Replace that cell with
+the kit's own when you merge the block.

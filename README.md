@@ -45,7 +45,9 @@ new whole sign-off run. The top's Liberty model gives clock-to-output arcs up to
 the slow corner for outputs with a long wire inside the block (`scan_out`, `apb_prdata[4]`), and
 carries setup arcs on the three reset pins that the constraints bound by a maximum delay instead.
 Both are described, with the fix proposed, in the run record Top timing model against the layout,
-and remain open. Metal fill is left to chip level (see the integration notes, section Metal fill
+and remain open. In the top's GDS the cell of the 256 x 64 SRAM holds each of its shapes
+twice, because the top merges that cell from the kit's GDS (for the result log) and again from
+the partition's GDS. DRC and LVS pass on it, but the duplicate shapes are not yet removed. Metal fill is left to chip level (see the integration notes, section Metal fill
 and density).
 
 ## RTL freeze
