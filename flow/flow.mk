@@ -138,7 +138,7 @@ $(CHAIN_BUILD)/final.pg.v: $(CHAIN_BUILD)/final.odb flow/fpv_chain/netlist.tcl
 	$(call layout_stage,fpv_chain,netlist)
 
 # One corner a session, so that no view takes another corner's delays
-$(CHAIN_VIEWS)/fpv_chain_%.lib: $(CHAIN_BUILD)/final.odb flow/fpv_chain/timing_model.tcl $(CHAIN_SDC)
+$(CHAIN_VIEWS)/fpv_chain_%.lib: $(CHAIN_BUILD)/final.odb flow/fpv_chain/timing_model.tcl flow/common/model_loads.tcl $(CHAIN_SDC)
 	$(call layout_stage,fpv_chain,timing_model,_$*,CORNER=$(firstword $(subst _, ,$*)))
 
 # Constraints as sign-off resolves them, one mode and corner a session, because each corner's
@@ -183,7 +183,7 @@ $(TOP_BUILD)/final.pg.v: $(TOP_BUILD)/final.odb flow/fpv_top/netlist.tcl $(CHAIN
     $(CHAIN_VIEWS)/fpv_chain_slow_1p08V_125C.lib
 	$(call layout_stage,fpv_top,netlist)
 
-$(TOP_VIEWS)/fpv_top_%.lib: $(TOP_BUILD)/final.odb flow/fpv_top/timing_model.tcl $(TOP_SDC) \
+$(TOP_VIEWS)/fpv_top_%.lib: $(TOP_BUILD)/final.odb flow/fpv_top/timing_model.tcl flow/common/model_loads.tcl $(TOP_SDC) \
     $(CHAIN_VIEWS)/fpv_chain.lef $(CHAIN_VIEWS)/fpv_chain_%.lib
 	$(call layout_stage,fpv_top,timing_model,_$*,CORNER=$(firstword $(subst _, ,$*)))
 

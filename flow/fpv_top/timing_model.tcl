@@ -20,6 +20,12 @@ foreach line [split $text "\n"] {
     puts $out $line
   }
 }
+
+# Keep the reset pins out of the model
+# Every reset reaches only synchronizers, so a reset pin follows no clock. The committed
+# constraints bound its assertion by a maximum delay instead, which a model cannot carry. The
+# integration notes give the chip that bound.
+puts $out "set_false_path -from \[get_ports rst_*\]"
 close $out
 
 # Read the corner's extracted wires ahead of the constraints, as sign-off does, so that the port
@@ -29,4 +35,10 @@ read_spef $build_dir/final.$corner.spef
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${design}_$cell_corner $build_dir/views/${design}_$cell_corner.lib
+
+# Write the model, then index its output tables by the load outside the block
+file mkdir $build_dir/views/written
+set written $build_dir/views/written/${design}_$cell_corner.lib
+write_timing_model -library_name ${design}_$cell_corner $written
+source $flow_dir/common/model_loads.tcl
+reindex_output_loads $written $build_dir/views/${design}_$cell_corner.lib
