@@ -65,6 +65,30 @@ both of its domains are out of reset. The release is synchronized inside the blo
 mode ``test_mode`` bypasses the synchronizers and the reset pins act directly, so hold them high
 while you shift. What each reset clears is given in the Suita-FPV specification, section Resets.
 
+The block's timing models carry no check on the three reset pins, because every reset reaches
+only synchronizers and follows no clock. Inside the block, assertion reaches every register within
+6.0 ns of the pin in functional mode and within 20 ns in shift mode, which the block's own
+constraints hold. At chip level, keep the reset pins out of the clock checks and bound the
+assertion up to the pins by your own budget less the block's share. With the block placed as
+``u_fpv`` and your assertion budgets in ``reset_assert`` (functional) and ``reset_assert_shift``
+(shift), in nanoseconds:
+
+.. code-block:: tcl
+
+   # Suita-FPV resets, functional mode
+   set fpv_resets [get_pins {u_fpv/rst_core_n u_fpv/rst_rx_n u_fpv/rst_apb_n}]
+   set_max_delay [expr {$reset_assert - 6.0}] -ignore_clock_latency -to $fpv_resets
+   set_false_path -hold -to $fpv_resets
+
+   # Suita-FPV resets, shift mode
+   set fpv_resets [get_pins {u_fpv/rst_core_n u_fpv/rst_rx_n u_fpv/rst_apb_n}]
+   set_max_delay [expr {$reset_assert_shift - 20.0}] -ignore_clock_latency -to $fpv_resets
+   set_false_path -hold -to $fpv_resets
+
+If you time the block from its netlist and SPEF instead of its models, bound the whole path from
+your reset source through these pins by the full budget, and give the hold checks of the reset
+paths the same false path.
+
 
 Port budgets
 ============
@@ -245,7 +269,8 @@ states the block's sign-off status.
      - all
      - ``LEVEL_pg.v``
    * - both
-     - timing model (Liberty)
+     - timing model (Liberty), output arcs indexed by the load outside the block, no check on
+       the reset pins
      - slow, typical, fast
      - func
      - ``LEVEL_CORNER.lib``
@@ -261,7 +286,7 @@ states the block's sign-off status.
      - ``LEVEL.MODE.sdc``
    * - both
      - constraints resolved on the final layout, with the port budgets' reference registers
-       named (SDC)
+       named (SDC). The top's shift files are equal at every corner (see below).
      - slow, typical, fast
      - func, shift
      - ``LEVEL_MODE_CORNER.sdc``
@@ -273,7 +298,12 @@ states the block's sign-off status.
 
 LEVEL is ``fpv_chain`` or ``fpv_top``, MODE is ``func`` or ``shift``, and CORNER is
 ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. Each SPEF file holds the
-parasitics of its own corner (see the Suita-FPV specification, section Corners and parasitics). The
+parasitics of its own corner (see the Suita-FPV specification, section Corners and parasitics).
+The top's resolved shift constraints are the same at the slow, typical and fast corner, and that
+is correct. In shift mode the top sets its port budgets against the clock pins themselves, as the
+tester sees them, so they name no reference register and nothing in them depends on the corner.
+The partition's shift budgets, and the top's functional ones, count from the mean clock arrival
+at the registers, whose reference register and latency differ by corner. The
 hand-off also contains the setup script (``setup_kit.py``) with its approved cell list
 (``approved_cells.txt``), the table of these views as generated (``views.rst``), and the README, which opens
 with what the design is, a picture of the layout and its targets against the measured results.
