@@ -8,7 +8,8 @@ THREADS ?= 4
 export BUILD THREADS
 
 .PHONY: all kit synth floorplan place handoff bench check audit audit-faults early ci signoff clean scan xprop targets flat \
-  antenna antenna-fpv_chain antenna-fpv_top antenna-faults flat-faults check-layout check-layout-fpv_chain check-layout-fpv_top check-faults
+  antenna antenna-fpv_chain antenna-fpv_top antenna-faults flat-faults check-layout check-layout-fpv_chain check-layout-fpv_top check-faults \
+  gds-check gds-check-faults
 
 all: place
 
@@ -158,6 +159,21 @@ check-faults:
 	done; \
 	echo "check-faults: $$missed of $(words $(LAYOUT_CASES)) cases gave another verdict"; \
 	[ $$missed -eq 0 ]
+
+# Cells of each level's merged GDS against the DEF and the GDS files that the merge read
+GDS_CHECK = $(PYTHON_EXE) scripts/check_gds_cells.py --level $(1) --def $(BUILD)/$(1)/final.def \
+  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map $(foreach lef,$(2),--lef $(abspath $(lef))) \
+  $(BUILD)/$(1)/final.gds $(3)
+
+gds-check:
+	@status=0; \
+	$(call GDS_CHECK,fpv_chain,$(CHAIN_STREAM_LEFS),$(CHAIN_STREAM_GDS)) || status=1; \
+	$(call GDS_CHECK,fpv_top,$(TOP_STREAM_LEFS),$(TOP_STREAM_GDS)) || status=1; \
+	exit $$status
+
+# Bad inputs of the GDS cell check, written under the build folder from the kit's cells
+gds-check-faults:
+	PYTHON=$(PYTHON_EXE) bash tests/faults/run_gds_faults.sh $(BUILD)/gds_cases $(KIT_GDS)
 
 # Sign-off of the constraints before routing
 early:
