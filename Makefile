@@ -226,7 +226,7 @@ ci:
 # level, then the project's own checks. Every step runs, and the target fails if any step failed.
 # The top is made in a make call of its own after the partition's views, which its synthesis
 # reads only when they exist at the start of the call.
-SIGNOFF_CHECKS := check check-layout scan xprop flat targets equivalence
+SIGNOFF_CHECKS := check check-layout scan xprop flat targets equivalence gds-check
 
 # The strict antenna check runs beside the sign-off runs, since its deck takes most of half an hour
 # on one core.

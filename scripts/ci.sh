@@ -123,6 +123,14 @@ step floorplan_chain python3 scripts/check_floorplan.py --level fpv_chain --buil
 step floorplan_top python3 scripts/check_floorplan.py --level fpv_top --build "$BUILD"
 step check_faults make check-faults
 
+# Cells of the merged GDS, once both levels are streamed, and the check's bad inputs
+step gds_check_faults make gds-check-faults
+if [ "$(cat "$LOG_DIR/chain_gds.result" "$LOG_DIR/top_gds.result" 2>/dev/null | grep -c '^passed')" -eq 2 ]; then
+  step gds_check make gds-check
+else
+  not_run gds_check "the GDS of both levels"
+fi
+
 wait "$function_job"
 
 # Summary, with each step's time
