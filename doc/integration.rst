@@ -281,7 +281,11 @@ The SRAM macros are the kit's own and are taken from the installed kit, not copi
 hand-off. The SHA-256 sums of the Release 1.0 hand-off are listed in its run record,
 Release 1.0.
 
-In ``fpv_top.gds`` the cell ``RM_IHPSG13_1P_256x64_c2_bm_bist`` holds each of its shapes twice,
-once from the kit's GDS and once from the partition's. The shapes coincide, and the block's DRC
-and LVS pass, but a tool that counts shapes or area sees the cell double. Replace that cell with
-the kit's own when you merge the block.
+Each cell is defined once in ``fpv_top.gds``, and the standard cells and SRAM macros hold exactly
+the shapes of the kit's GDS, which the partition and the top both reference. The kit's GDS of
+the 512 x 32 SRAM gives three of its inner cells (``RM_IHPSG13_1P_COLCTRL2``,
+``RM_IHPSG13_1P_DLY_MUX`` and ``RSC_IHPSG13_CDLYX1``) another layout than the other two SRAMs
+give cells of the same names, so the top keeps that macro's versions under those names with
+``_RM_IHPSG13_1P_512x32_c2_bm_bist`` appended. If you read the kit's SRAM files again at chip
+level, keep one definition of each cell in the same way, because adding one file's cells into
+another's cells of the same name changes both macros.

@@ -45,9 +45,7 @@ new whole sign-off run. The top's Liberty model gives clock-to-output arcs up to
 the slow corner for outputs with a long wire inside the block (`scan_out`, `apb_prdata[4]`), and
 carries setup arcs on the three reset pins that the constraints bound by a maximum delay instead.
 Both are described, with the fix proposed, in the run record Top timing model against the layout,
-and remain open. In the top's GDS the cell of the 256 x 64 SRAM holds each of its shapes
-twice, because the top merges that cell from the kit's GDS (for the result log) and again from
-the partition's GDS. DRC and LVS pass on it, but the duplicate shapes are not yet removed. Metal fill is left to chip level (see the integration notes, section Metal fill
+and remain open. Metal fill is left to chip level (see the integration notes, section Metal fill
 and density).
 
 ## RTL freeze
@@ -74,7 +72,8 @@ do not depend on each other, and prints the time of each:
 - `signoff run --early` on each placed level,
 - the layout check of each routed level,
 - the equivalence proof of each level's routed netlist against its RTL,
-- the audit, the floorplan checks and the layout check's bad inputs.
+- the audit, the floorplan checks and the layout check's bad inputs,
+- the GDS cell check of both levels and its bad inputs.
 
 A run in a clean clone of the release commit took 21 minutes. The layout of both levels through GDS took about five of
 them, and the top's mutant runs took the longest.
@@ -109,6 +108,8 @@ A missing GDS or report, or a report that cannot be read, fails.
 | `make check` | the audit and the floorplan checks |
 | `make check-layout` | the routed layout of each level against the faults that CI stops on |
 | `make check-faults` | the layout check on each bad input in `tests/cases/layout`, which must give its own verdict |
+| `make gds-check` | every cell of each level's merged GDS against its source cell in the DEF or the GDS files that the merge read, by layer and datatype, shapes and instances, with no shape or instance repeated beyond its source |
+| `make gds-check-faults` | the GDS cell check on the layouts that `tests/cases/gds/gds_cases.py` writes in `build/gds_cases` (a kit cell with a shape repeated, moved or lost, a repeated instance, a wrongly renamed cell, a missing or unreadable file), each of which must fail with its own message, and on two clean merges, which must pass |
 | `make scan`, `make xprop` | scan shift through every chain, four-state reset simulation |
 | `make targets`, `make flat` | targets that sign-off does not measure, timing across the hierarchy with the clock-tree slew against the SDC's clock-path limit |
 | `make flat-faults` | the flat timing on its bad inputs in `tests/cases/targets` |
@@ -116,7 +117,7 @@ A missing GDS or report, or a report that cannot be read, fails.
 | `make antenna-faults` | the strict antenna check on the layouts and reports in `tests/cases/antenna` |
 | `make equivalence` | the last netlist of each level against its RTL |
 | `make handoff` | GDS, LEF, netlist with and without supply pins, Liberty and SPEF of each corner, and SDC of each mode as committed and resolved at each corner, of both levels, with the setup script, its approved cell list and a table of the views, in `build/handoff` |
-| `make signoff` | every level from a clean build to GDS, a whole `signoff run` at each level, then the audit and the floorplan, layout, scan, reset, target, flat timing, equivalence and strict antenna checks, outside CI |
+| `make signoff` | every level from a clean build to GDS, a whole `signoff run` at each level, then the audit and the floorplan, layout, scan, reset, target, flat timing, equivalence, GDS cell and strict antenna checks, outside CI |
 
 `build/` is not committed. Make it a link to a folder of your own before the first build if you
 want the results kept elsewhere.
