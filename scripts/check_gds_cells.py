@@ -195,12 +195,19 @@ def main():
         print(f"{tag}: FAIL, {len(failures)} files could not be read")
         return 1
     merged = layouts[args.merged]
+    tops = [cell.name for cell in merged.top_cells()]
+    if len(tops) != 1:
+        failures.append(f"{args.merged} has {len(tops)} top cells, not one: {' '.join(tops[:8])}")
+    elif def_layout and not def_layout.has_cell(tops[0]):
+        failures.append(f"top cell {tops[0]} of {args.merged} is not in {args.def_file}")
+    for line in failures:
+        print(f"{tag}: FAIL {line}", flush=True)
     merged_cells = Cells(merged)
     source_cells = {path: Cells(layouts[path]) for path in args.sources}
     merged_names = {cell.name for cell in merged.each_cell()}
 
-    # Find the renamed copies. The merge gives a source cell whose name holds a different cell
-    # already the name NAME_TOP, where TOP is the single top cell of its file.
+    # Find the renamed copies. The merge names a source cell NAME_TOP when the layout already holds
+    # another cell called NAME, where TOP is the single top cell of the source cell's file.
     renamed = {}
     for path in args.sources:
         tops = layouts[path].top_cells()
@@ -262,7 +269,7 @@ def main():
 
     # Summary
     print(f"{tag}: {len(alone)} cells without a source cell, checked for repeated shapes alone: "
-          f"{' '.join(alone[:8])}{' ...' if len(alone) > 8 else ''}")
+          f"{' '.join(alone[:8]) or '-'}{' ...' if len(alone) > 8 else ''}")
     print(f"{tag}: {len(renamed)} source cells kept under a new name: "
           f"{' '.join(f'{original} as {copy}' for copy, (_, original) in sorted(renamed.items())) or '-'}")
     verdict = "FAIL" if failures else "PASS"

@@ -54,6 +54,8 @@ expect doubled_via fail "FAIL VIA_case: 1 shapes appear twice or more on 19/0" \
   run "$work/doubled_via.gds" "$kit" "$work/block.gds"
 expect wrong_rename fail "FAIL VIA_case_case_block differs from its source in $work/block_wide_via.gds" \
   run "$work/wrong_rename.gds" "$kit" "$work/block_wide_via.gds"
+expect stray_cell fail "FAIL $work/stray_cell.gds has 2 top cells, not one: " \
+  run "$work/stray_cell.gds" "$kit" "$work/block.gds"
 expect stale_block fail "FAIL sg13g2_inv_1 differs from its source in $work/block_stale.gds" \
   run "$work/clean.gds" "$kit" "$work/block_stale.gds"
 

@@ -142,6 +142,11 @@ def main():
     box(layout, renamed, METAL2, -100, -145, 100, 145)
     write(layout, "wrong_rename.gds")
 
+    # A kit cell left unplaced beside the top
+    layout = merged(kit, clean_block)
+    copy_cell(layout, kit, "sg13g2_buf_1")
+    write(layout, "stray_cell.gds")
+
     # A file that is not GDS
     path = os.path.join(args.out, "garbled.gds")
     with open(path, "w") as garbled:
