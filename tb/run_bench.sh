@@ -4,7 +4,10 @@
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${BENCH_WORK:-/var/cache/suita-fpv/bench/run}
+
+# Keep the work folder absolute, because each run starts in a folder of its own
+work=$(realpath -m "${BENCH_WORK:-${BUILD:-$root/build}/bench/run}")
+
 which=${1:-all}
 shift || true
 

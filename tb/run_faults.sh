@@ -4,7 +4,7 @@
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${BENCH_WORK:-/var/cache/suita-fpv/bench/faults}
+work=$(realpath -m "${BENCH_WORK:-${BUILD:-$root/build}/bench/faults}")
 simulator=${1:-verilator}
 missed=0
 
