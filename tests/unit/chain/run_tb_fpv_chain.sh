@@ -4,7 +4,7 @@ set -euo pipefail
 
 taps=${1:-128}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work=${CHAIN_TB_DIR:-/var/cache/suita-fpv/chain/tb_taps$taps}
+work=${CHAIN_TB_DIR:-${BUILD:-$root/build}/unit/chain/tb_taps$taps}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$work"
