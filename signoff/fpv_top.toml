@@ -58,22 +58,19 @@ from = ["u_apb_slave.req_write", "u_apb_slave.req_addr", "u_apb_slave.req_wdata"
 reason = "request and answer words, held until the other side has taken them behind its synchronized toggle"
 
 # Resets
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_rx_n"]
-to = ["u_chain*.rst_core_n", "u_chain*.rst_rx_n"]
-modes = ["func"]
-reason = "each partition releases its resets through its own synchronizers, which its own sign-off checks"
-
+# The partition's model carries no check on its reset pins, so the resets that enter the
+# partitions cross no clock here. Each partition releases them through its own synchronizers,
+# which its own sign-off checks.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_apb_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through the top's reset synchronizers of each clock"
 
+# rst_rx_n reaches only the partitions, so it has no entry here
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_rx_n", "rst_apb_n"]
+from = ["rst_core_n", "rst_apb_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets released while it shifts"
 
