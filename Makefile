@@ -113,6 +113,46 @@ flat:
 flat-faults:
 	STA=$(PNR) THREADS=$(TOOL_THREADS) FAULTS='flat_*' bash tests/faults/run_dft_faults.sh
 
+# Timing models of both levels against their own layouts, one run for each level and corner.
+# The runs may go side by side under make -j, each on a pinned share of the machine.
+MODEL_CHECK_OUT ?= $(BUILD)/model_check
+MODEL_CHECK_THREADS ?= 2
+MODEL_CHECK_RUNS := $(foreach level,$(LEVELS),$(foreach corner,slow typ fast,model-check-$(level)-$(corner)))
+
+.PHONY: model-check model-check-faults $(MODEL_CHECK_RUNS)
+
+# Every run goes on after another fails, and the target fails if any run did not pass.
+model-check:
+	@$(MAKE) --no-print-directory -k $(MODEL_CHECK_RUNS); \
+	status=$$?; \
+	for run in $(MODEL_CHECK_RUNS:model-check-%=%); do \
+	  echo "model-check: $$run $$(grep -h -m 1 '^model: \(PASS\|FAIL\)$$' $(MODEL_CHECK_OUT)/$$run.log 2>/dev/null || echo 'gave no verdict')"; \
+	done; \
+	exit $$status
+
+$(MODEL_CHECK_RUNS): model-check-%:
+	@mkdir -p $(MODEL_CHECK_OUT)
+	@echo "model-check: $(subst -, at ,$*), log in $(MODEL_CHECK_OUT)/$*.log"
+	@LEVEL=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) LEVEL_BUILD=$(BUILD)/$(word 1,$(subst -, ,$*)) \
+	  PARTITION_BUILD=$(CHAIN_BUILD) KIT_DIR=$(KIT_DIR) SDC=constraints/$(word 1,$(subst -, ,$*)).func.sdc \
+	  THREADS=$(MODEL_CHECK_THREADS) REPORT=$(MODEL_CHECK_OUT)/$*.rpt \
+	  $(OPENROAD) -exit -no_init scripts/check_model.tcl > $(MODEL_CHECK_OUT)/$*.log 2>&1; \
+	status=$$?; \
+	if grep -q '^model: \(PASS\|FAIL\)$$' $(MODEL_CHECK_OUT)/$*.log; then \
+	  sed -n '/^model: .* every arc within/,$$p' $(MODEL_CHECK_OUT)/$*.log; \
+	else \
+	  tail -20 $(MODEL_CHECK_OUT)/$*.log; \
+	  echo "model-check: $* did not finish, exit $$status"; \
+	  status=1; \
+	fi; \
+	exit $$status
+
+# Bad inputs of the model check: the copies that the cases in tests/cases/model describe, each of
+# which must fail for its own reason
+model-check-faults:
+	THREADS=$(MODEL_CHECK_THREADS) python3 scripts/model_cases.py --build $(BUILD) --openroad $(OPENROAD) \
+	  --out $(MODEL_CHECK_OUT)/cases --jobs 3
+
 # Strict antenna check of each level's GDS, which credits only diodes and drivers joined at or
 # below each metal. It runs outside CI, since the top takes about a quarter of an hour.
 ANTENNA_OUT ?= $(BUILD)/antenna
