@@ -124,7 +124,7 @@ MODEL_CHECK_RUNS := $(foreach level,$(LEVELS),$(foreach corner,slow typ fast,mod
 
 # Every run goes on after another fails, and the target fails if any run did not pass.
 model-check:
-	@$(MAKE) --no-print-directory -k $(MODEL_CHECK_RUNS); \
+	@$(MAKE) --no-print-directory -k -j 3 $(MODEL_CHECK_RUNS); \
 	status=$$?; \
 	for run in $(MODEL_CHECK_RUNS:model-check-%=%); do \
 	  echo "model-check: $$run $$(grep -h -m 1 '^model: \(PASS\|FAIL\)$$' $(MODEL_CHECK_OUT)/$$run.log 2>/dev/null || echo 'gave no verdict')"; \
@@ -266,7 +266,7 @@ ci:
 # level, then the project's own checks. Every step runs, and the target fails if any step failed.
 # The top is made in a make call of its own after the partition's views, which its synthesis
 # reads only when they exist at the start of the call.
-SIGNOFF_CHECKS := check check-layout scan xprop flat targets equivalence gds-check
+SIGNOFF_CHECKS := check check-layout scan xprop flat targets equivalence gds-check model-check
 
 # The strict antenna check runs beside the sign-off runs, since its deck takes most of half an hour
 # on one core.

@@ -48,9 +48,10 @@ foreach clock [all_clocks] {
 }
 close $out
 
-# Write the model, then index its output tables by the load outside the block
+# Write the model, then index its output tables by the load outside the block and give its
+# pulse widths the reconvergence credit
 file mkdir $build_dir/views/written
 set written $build_dir/views/written/${design}_$cell_corner.lib
 write_timing_model -library_name ${design}_$cell_corner $written
 source $flow_dir/common/model_loads.tcl
-reindex_output_loads $written $build_dir/views/${design}_$cell_corner.lib
+rewrite_model $written $build_dir/views/${design}_$cell_corner.lib [pulse_width_credits]
