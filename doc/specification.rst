@@ -1092,6 +1092,19 @@ scales capacitance alone, so the flow's resistance is a little more pessimistic 
 at the slow and the fast corner. The flow's repair stages before the final one still time the
 routed wires with the router's own extraction at nominal RC.
 
+Each level's timing view is written from its final layout, one corner a session, with the
+corner's extraction and the functional constraints without port drivers. The writer indexes each
+output table by the driver's whole load, the block's own wire included, so the model stage
+rewrites the view. Each output table is indexed by the load outside the block, and output pins
+carry no capacitance, so a timer reads the same delay whether or not it adds an output pin's
+capacitance to the net. Each clock pin's minimum pulse width takes the clock reconvergence
+credit that sign-off takes. Reset pins carry no check, because every reset reaches only
+synchronizers, and the integration notes give the bound that stands in for it (section Clocks
+and resets). ``make model-check`` times each level's layout in the open timer at the slow, typical
+and fast corner and fails when any arc of the view (setup, hold, clock to output, insertion delay,
+minimum pulse width, minimum period) differs from the layout by more than 2% of its clock's
+period, stands on one side only, or when a reset pin carries a check.
+
 
 Targets
 =======

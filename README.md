@@ -108,6 +108,8 @@ A missing GDS or report, or a report that cannot be read, fails.
 | `make check` | the audit and the floorplan checks |
 | `make check-layout` | the routed layout of each level against the faults that CI stops on |
 | `make check-faults` | the layout check on each bad input in `tests/cases/layout`, which must give its own verdict |
+| `make model-check` | each level's Liberty model at the slow, typical and fast corner against the open timer's timing of its layout (setup, hold, clock to output at the load outside the block, insertion delay, minimum pulse width, minimum period), every arc within 2% of its clock's period, and no check on a reset pin |
+| `make model-check-faults` | the model check on copies of a model that `scripts/model_cases.py` writes from the cases in `tests/cases/model` (an arc moved, a group dropped, a check added to a reset pin), each of which must fail for its own reason |
 | `make gds-check` | every cell of each level's merged GDS against its source cell in the DEF or the GDS files that the merge read, by layer and datatype, shapes and instances, with no shape or instance repeated beyond its source |
 | `make gds-check-faults` | the GDS cell check on the layouts that `tests/cases/gds/gds_cases.py` writes in `build/gds_cases` (a kit cell with a shape repeated, moved or lost, a repeated instance, a wrongly renamed cell, an unplaced cell, a missing or unreadable file), each of which must fail with its own message, and on two clean merges, which must pass |
 | `make scan`, `make xprop` | scan shift through every chain, four-state reset simulation |
@@ -117,7 +119,7 @@ A missing GDS or report, or a report that cannot be read, fails.
 | `make antenna-faults` | the strict antenna check on the layouts and reports in `tests/cases/antenna` |
 | `make equivalence` | the last netlist of each level against its RTL |
 | `make handoff` | GDS, LEF, netlist with and without supply pins, Liberty and SPEF of each corner, and SDC of each mode as committed and resolved at each corner, of both levels, with the setup script, its approved cell list and a table of the views, in `build/handoff` |
-| `make signoff` | every level from a clean build to GDS, a whole `signoff run` at each level, then the audit and the floorplan, layout, scan, reset, target, flat timing, equivalence, GDS cell and strict antenna checks, outside CI |
+| `make signoff` | every level from a clean build to GDS, a whole `signoff run` at each level, then the audit and the floorplan, layout, scan, reset, target, flat timing, equivalence, GDS cell, timing model and strict antenna checks, outside CI |
 
 `build/` is not committed. Make it a link to a folder of your own before the first build if you
 want the results kept elsewhere.
