@@ -40,13 +40,13 @@ the layout runs that led to it in the record Closure on the frozen RTL.
 | Coverage, mutants | 90%, 85% | partition 100% lines, 99.69% branches, 27 of 30; top 99.88% lines, 99.45% branches, 26 of 30 | sign-off of each level |
 | Cell list | approved cells only | 26 netlists and DEF files of every stage and the hand-off, 0 cells off the list | `make check` |
 
-The top's hold slack of 13 ps at the fast corner is small: a change to the top's layout needs a
-new whole sign-off run. The top's Liberty model gives clock-to-output arcs up to 0.2 ns early at
-the slow corner for outputs with a long wire inside the block (`scan_out`, `apb_prdata[4]`), and
-carries setup arcs on the three reset pins that the constraints bound by a maximum delay instead.
-Both are described, with the fix proposed, in the run record Top timing model against the layout,
-and remain open. Metal fill is left to chip level (see the integration notes, section Metal fill
-and density).
+Each level's Liberty model indexes its output arcs by the load outside the block, gives its
+clock pins' minimum pulse width the reconvergence credit that sign-off takes, and carries no check
+on the reset pins, whose bound the integration notes give (section Clocks and resets). `make
+model-check` holds every arc of both levels' models within 2% of its clock's period of the layout's
+timing at the slow, typical and fast corner (run record Timing models of both levels). Each cell of
+the merged GDS is defined once, with its source's shapes (run record Merged GDS cells). Metal fill
+is left to chip level (see the integration notes, section Metal fill and density).
 
 ## RTL freeze
 
