@@ -21,11 +21,11 @@ fpv_top,core_area_um2,6.5803e+06
 fpv_top,die_area_um2,6.63208e+06
 fpv_top,excepted_endpoints,3900
 fpv_top,exceptions,20
-fpv_top,hold_slack_ns,0.012701
+fpv_top,hold_slack_ns,0.067696
 fpv_top,max_delays_ns,26
 fpv_top,period_ns,7.8125
 fpv_top,power_mw,201.873
-fpv_top,setup_slack_ns,0.567833
+fpv_top,setup_slack_ns,0.156773
 fpv_top,synth_cells,11507
 fpv_top,timed_endpoints,16395
 fpv_top,wire_length_um,2.02595e+06
