@@ -56,6 +56,25 @@ closure-f sign-off          fpv_top sign-off, OPEN     0.568   0.000   0.013    
 release-1.0                 fpv_chain sign-off, PASS   0.866   0.000   0.055     -         0     1.222   Release 1.0
 release-1.0                 fpv_top sign-off, PASS     0.568   0.000   0.013     -         0     6.632   Release 1.0
 release-1.0 flat            flat timing, PASS          0.550   0.000   0.019     -         -     6.632   Release 1.0
+model-before                both levels model check,   -       -       -         -         -     -       Timing models of both levels
+                            FAIL
+gds-before                  fpv_top GDS check,         -       -       -         -         -     6.632   Merged GDS cells
+                            FAIL
+gds-after                   both levels GDS check,     -       -       -         -         -     6.632   Merged GDS cells
+                            PASS
+model-after-release-layout  fpv_top model check, PASS  -       -       -         -         -     6.632   Timing models of both levels
+so_slack_newmodel           fpv_top slack, PASS        0.568   0.000   0.013     -         -     6.632   Timing models of both levels
+top-1.0.1                   fpv_top routed, GDS        0.142   0.000   0.064     0.0%      0     6.632   Timing models of both levels
+top-1.0.1 flat              flat timing, PASS          0.135   0.000   0.054     -         -     6.632   Timing models of both levels
+model-after                 both levels model check,   -       -       -         -         -     -       Timing models of both levels
+                            PASS
+dry-1.0.1                   fpv_chain sign-off, PASS   0.866   0.000   0.055     -         0     1.222   Release 1.0.1
+dry-1.0.1                   fpv_top sign-off, stopped  -       -       -         -         -     6.632   Release 1.0.1
+rel101-a                    fpv_chain sign-off, PASS   0.866   0.000   0.055     -         0     1.222   Release 1.0.1
+rel101-a                    fpv_top sign-off, FAIL     0.157   0.000   0.068     -         0     6.632   Release 1.0.1
+release-1.0.1               fpv_chain sign-off, PASS   0.866   0.000   0.055     -         0     1.222   Release 1.0.1
+release-1.0.1               fpv_top sign-off, PASS     0.157   0.000   0.068     -         0     6.632   Release 1.0.1
+release-1.0.1 flat          flat timing, PASS          0.135   0.000   0.054     -         -     6.632   Release 1.0.1
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The trial syntheses are timed by no layout. Their counts decided the window length, 104 taps,
@@ -66,4 +85,5 @@ the flat rows time the same layouts with the partitions' own netlists and parasi
 
 Every record in this folder is named in the table: Trial synthesis and the window length,
 Partition outline, Top routability, Partition routing, Top routing, Hold budgets at the partition
-pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, Top timing model against the layout, and Release 1.0.
+pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, Top timing model against the layout, Release 1.0, Timing models of both levels, Merged
+GDS cells, and Release 1.0.1.

@@ -12,32 +12,36 @@ four times under the top level (`fpv_top`).
 
 ![Routed top level](doc/images/fpv_top_routed.png)
 
-This is Release 1.0, commit c74a95d. One `make signoff` from a clean checkout of that commit gave
+This is Release 1.0.1, commit 0a529a3. One `make signoff` from a clean checkout of that commit gave
 `SIGNOFF PASS` at both levels, and every project check passed (the audit, the floorplan, layout,
-scan, four-state reset, target, flat timing, equivalence and strict antenna checks). The design is
-signed off, and `signoff/pending` lists no open item. The table gives the specification's targets
-against that run's figures. The run and its hand-off sums are in the run record Release 1.0, and
-the layout runs that led to it in the record Closure on the frozen RTL.
+scan, four-state reset, target, flat timing, equivalence, GDS cell, timing model and strict
+antenna checks). The design is signed off, and `signoff/pending` lists no open item. The table
+gives the specification's targets against that run's figures. The run and its hand-off sums are in
+the run record Release 1.0.1. Release 1.0.1 corrects the timing models and the merged GDS of
+Release 1.0 (commit c74a95d, run record Release 1.0), whose RTL and constraints it keeps. The
+top's layout changed with its netlist, which synthesis drew from the corrected partition model.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.8125 ns | setup slack +0.866 ns (partition), +0.568 ns (top), +0.550 ns across the hierarchy | sign-off of each level, `make flat` |
-| Hold, slow and fast corners, both modes | 0 ns | +0.055 ns (partition), +0.013 ns (top), +0.019 ns across the hierarchy, all at the fast corner | sign-off of each level, `make flat` |
+| Core clock, slow corner (1.08 V, 125 C) | 7.8125 ns | setup slack +0.866 ns (partition), +0.157 ns (top), +0.135 ns across the hierarchy | sign-off of each level, `make flat` |
+| Hold, slow and fast corners, both modes | 0 ns | +0.055 ns (partition), +0.068 ns (top), +0.054 ns across the hierarchy, all at the fast corner | sign-off of each level, `make flat` |
 | Verdict latency | 600 cycles | 314 cycles | bench run `workload` |
 | Words per core cycle and chain | 0.99 | 1.0 | bench run `fullrate` |
 | Partition cells | about 29,000 | 29,548 at synthesis, 34,679 placed | sign-off of `fpv_chain` |
-| Top cells | about 18,000 | 11,507 at synthesis, 17,396 placed | sign-off of `fpv_top` |
+| Top cells | about 18,000 | 11,507 at synthesis, 16,822 placed | sign-off of `fpv_top` |
 | Partition utilization | 60% | 61.09% routed | `closure-f` |
 | Strip area | 7 mm2 | 6.632 mm2 (5,463 x 1,214 um) | `make targets` |
 | Top channels | 25 um | 25 um | `make targets` |
-| Core-clock skew across partitions and top | 0.8 ns | 0.333 ns over 22,502 registers | `make flat` |
-| Clock-path transition | 0.35 ns (SDC) | 0.247 ns at the slow corner | `make flat` |
-| Hold cells, one delay cell only | 2% of cell area | partition 1.227%, top 1.279%, `sg13g2_dlygate4sd2_1` the only delay cell | `make targets` |
+| Core-clock skew across partitions and top | 0.8 ns | 0.334 ns over 22,502 registers | `make flat` |
+| Clock-path transition | 0.35 ns (SDC) | 0.206 ns at the slow corner | `make flat` |
+| Hold cells, one delay cell only | 2% of cell area | partition 1.227%, top 0.813%, `sg13g2_dlygate4sd2_1` the only delay cell | `make targets` |
 | Scan chains | 1,500 flops | partition 981 at most, top 1,445 at most, 27 chains flushed | `make scan` |
-| Static IR drop | 1.5% per level | partition 0.061%, top 0.164% | sign-off of each level, `make targets` |
-| Antenna ratio, diodes alone credited | 200 | 178.9 (partition), 194.6 (top) | `make antenna` |
+| Static IR drop | 1.5% per level | partition 0.061%, top 0.199% | sign-off of each level, `make targets` |
+| Antenna ratio, diodes alone credited | 200 | 178.9 (partition), 195.8 (top) | `make antenna` |
 | DRC and LVS | clean | clean at both levels | sign-off of each level |
 | Coverage, mutants | 90%, 85% | partition 100% lines, 99.69% branches, 27 of 30; top 99.88% lines, 99.45% branches, 26 of 30 | sign-off of each level |
+| Timing models against the layout | 2% of the clock's period | worst +0.059 ns against 0.156 ns over both levels and three corners, no check on a reset pin | `make model-check` |
+| Merged GDS | each cell once, as its source | 206 cells (partition), 279 cells (top), none differing or repeated | `make gds-check` |
 | Cell list | approved cells only | 26 netlists and DEF files of every stage and the hand-off, 0 cells off the list | `make check` |
 
 Each level's Liberty model indexes its output arcs by the load outside the block, gives its
@@ -75,7 +79,7 @@ do not depend on each other, and prints the time of each:
 - the audit, the floorplan checks and the layout check's bad inputs,
 - the GDS cell check of both levels and its bad inputs.
 
-A run in a clean clone of the release commit took 21 minutes. The layout of both levels through GDS took about five of
+A run in a clean clone of the release commit took 18 minutes (run ci8). The layout of both levels through GDS took about five of
 them, and the top's mutant runs took the longest.
 
 The layout check (`scripts/check_layout.py`) reads the files that the final stage writes. It fails
