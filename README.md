@@ -19,7 +19,9 @@ antenna checks). The design is signed off, and `signoff/pending` lists no open i
 gives the specification's targets against that run's figures. The run and its hand-off sums are in
 the run record Release 1.0.1. Release 1.0.1 corrects the timing models and the merged GDS of
 Release 1.0 (commit c74a95d, run record Release 1.0), whose RTL and constraints it keeps. The
-top's layout changed with its netlist, which synthesis drew from the corrected partition model.
+top's layout changed with its netlist, which synthesis drew from the corrected partition model,
+and its setup slack at sign-off is now 0.157 ns, against 0.568 ns in Release 1.0 (run record
+Timing models of both levels).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
