@@ -308,8 +308,8 @@ hand-off also contains the setup script (``setup_kit.py``) with its approved cel
 (``approved_cells.txt``), the table of these views as generated (``views.rst``), and the README, which opens
 with what the design is, a picture of the layout and its targets against the measured results.
 The SRAM macros are the kit's own and are taken from the installed kit, not copied into the
-hand-off. The SHA-256 sums of the Release 1.0 hand-off are listed in its run record,
-Release 1.0.
+hand-off. The SHA-256 sums of the Release 1.0.1 hand-off are listed in its run record,
+Release 1.0.1.
 
 Each cell is defined once in ``fpv_top.gds``, and the standard cells and SRAM macros hold exactly
 the shapes of the kit's GDS, which the partition and the top both reference. The kit's GDS of
