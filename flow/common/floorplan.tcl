@@ -210,3 +210,38 @@ proc remove_partial_blockages {} {
     }
   }
 }
+
+# Registers that drive a partition's sign queue inputs directly
+proc spine_registers {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || ![string match sq_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "Q"} {
+          dict set names [[$driver getInst] getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# Hold the named cells in a box
+proc fence_cells {name cells box} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $cells {
+    $group addInst [$block findInst $cell]
+  }
+  puts "fenced [llength $cells] cells into $name at $box"
+}

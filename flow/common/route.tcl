@@ -128,3 +128,56 @@ proc require_no_overflow {report {tolerated 0}} {
     puts "global routing leaves no gcell edge over capacity"
   }
 }
+
+# Put a diode beside each sink of the nets whose global route runs over a macro on Metal5 or
+# above. No cell site lies under such a run, so antenna repair can't break it there, and the run
+# can be long enough to break the rule at a plain gate input.
+proc protect_over_macro_sinks {partition diode} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $diode]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $partition} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set nets 0
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set over 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] < 5} {
+        continue
+      }
+      set box [$guide getBox]
+      foreach macro $macros {
+        if {[$box xMin] >= [$macro xMin] && [$box xMax] <= [$macro xMax] && [$box yMin] >= [$macro yMin] && [$box yMax] <= [$macro yMax]} {
+          set over 1
+          break
+        }
+      }
+      if {$over} {
+        break
+      }
+    }
+    if {!$over} {
+      continue
+    }
+    incr nets
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] getName] in [list $partition $diode]} {
+        continue
+      }
+      set box [$load getBBox]
+      set cell [odb::dbInst_create $block $diode_master "macro_route_diode_$count"]
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      incr count
+    }
+  }
+  puts "antenna: $count diodes at the sinks of $nets nets routed over macros"
+}

@@ -2,9 +2,9 @@
 
 set design fpv_chain
 
-# Outline
-set die_width 1337.0
-set die_height 914.0
+# Outline: 2,711 sites by 245 rows of core, which start at 3.78 um
+set die_width 1307.04
+set die_height 932.76
 set core_margin 2.88
 set target_utilization 60.0
 set placed_utilization 57.8
@@ -27,7 +27,7 @@ set top_signal_layer Metal5
 set rail_width 0.44
 set strap_layer TopMetal1
 set strap_width 4.0
-set strap_pitch 75.6
+set strap_pitch 74.3
 set strap_offset 20.0
 set bank_strap_width 2.0
 set bank_strap_pitch 12.0

@@ -33,7 +33,7 @@ foreach partition $partitions {
 
 # Find the macros of the north row, west to east
 set row_insts {}
-set row_width [expr {$macro_gap * ([llength $macro_row] - 1)}]
+set row_width [tcl::mathop::+ {*}$macro_gaps]
 foreach entry $macro_row {
   lassign $entry master pattern
   set found [lsearch -all -inline -glob [insts_of $master] $pattern]
@@ -44,15 +44,19 @@ foreach entry $macro_row {
   set row_width [expr {$row_width + [lindex [master_size $master] 0]}]
 }
 
-# Centre the row on the strip with the macros' tops on the core's north edge, pins facing south
-set row_x0 [expr {round(($die_width - $row_width) / 2.0 / 0.48) * 0.48}]
+# End the row over the east edge of the last partition, so that the sign buffers lie over chain 3
+# alone, with the macros' tops on the core's north edge and pins facing south
+set east_partition [[ord::get_db_block] findInst [lindex $partitions end]]
+set row_x1 [microns [[$east_partition getBBox] xMax]]
+set row_x0 [expr {floor(($row_x1 - $row_width) / 0.48) * 0.48}]
 set x $row_x0
-foreach {inst master} $row_insts {
+foreach {inst master} $row_insts gap [concat $macro_gaps 0.0] {
   lassign [master_size $master] width height
   place_block $inst $x [expr {$core_y1 - $height}] R0 $macro_halo
-  set x [expr {$x + $width + $macro_gap}]
+  set x [expr {$x + $width + $gap}]
 }
-set row_x1 [expr {$x - $macro_gap}]
+set row_x1 $x
+puts "macro row from $row_x0 to $row_x1 um"
 
 set block [ord::get_db_block]
 
@@ -60,8 +64,7 @@ set block [ord::get_db_block]
 # that they share. Below the macros a band stays free along the whole strip for the partitions'
 # north pins and the buffers of long nets, and the registers that capture macro reads stay free to
 # sit at the pins. A channel between the fence and the row leaves the fence's buses room to turn
-# into the band. The fence reaches 30 um down into the band, because with its edge at the band
-# its cells filled 86% of it and crowded the global routes along that edge.
+# into the band. The fence may reach down into the band by fence_drop.
 set band_y1 $core_y1
 foreach {inst master} $row_insts {
   set band_y1 [expr {min($band_y1, [microns [[[$block findInst $inst] getBBox] yMin]] - $macro_halo)}]
@@ -74,6 +77,26 @@ if {[llength $west_units]} {
 
 # Keep the read registers at the macros' pins
 fence_macro_captures $macro_masters $capture_depth
+
+# Hold the spine register midway between the sign queue pins of the first and last partitions,
+# at the band's south edge, so that its legs to chain 0 and chain 3 are equal
+set queue_xs {}
+foreach partition [list [lindex $partitions 0] [lindex $partitions end]] {
+  set xs {}
+  foreach iterm [[$block findInst $partition] getITerms] {
+    if {[$iterm isInputSignal] && [string match sq_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    }
+  }
+  lappend queue_xs [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]]
+}
+set spine_x [expr {([lindex $queue_xs 0] + [lindex $queue_xs 1]) / 2.0}]
+set spine_y0 [expr {[microns [[[$block findInst [lindex $partitions 0]] getBBox] yMax]] + $partition_halo}]
+set spine [spine_registers $partition_master]
+fence_cells spine_register $spine \
+  [list [expr {$spine_x - $spine_width / 2.0}] $spine_y0 [expr {$spine_x + $spine_width / 2.0}] [expr {$spine_y0 + $spine_height}]]
+puts "sign queue pins at [join $queue_xs { and }] um, spine register at $spine_x um"
 
 # Keep the south margin nearly free for the port buffers and the clk_rx tree
 set margin_y1 [expr {[lindex $partition_origin 1] - $partition_halo}]
@@ -135,9 +158,14 @@ foreach partition $partitions {
 set receive_x [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
 set_io_pin_constraint -pin_names [ports_matching {clk_rx}] -region bottom:[expr {$receive_x - 5}]-[expr {$receive_x + 5}]
 
-# Bring the core clock down the gap at the strip's centre, and the sign intake and the resets
-# that reach every partition down the gap between the sign buffers
-set gap_patterns {}
+# Bring the core clock in at the strip's centre
+set centre_x [expr {$die_width / 2.0}]
+set_io_pin_constraint -pin_names [ports_matching $centre_pins] -region top:[expr {$centre_x - 5}]-[expr {$centre_x + 5}]
+
+# Bring the sign intake and the resets that reach every partition down the gap between the sign
+# buffers
+set gap_patterns $centre_pins
+set used_gaps {}
 foreach entry $gap_pins {
   lassign $entry patterns west_pattern east_pattern
   set west [$block findInst [lsearch -inline -glob $row_insts $west_pattern]]
@@ -146,11 +174,19 @@ foreach entry $gap_pins {
   set gap_x1 [microns [[$east getBBox] xMin]]
   set_io_pin_constraint -pin_names [ports_matching $patterns] -region top:$gap_x0-$gap_x1
   set gap_patterns [concat $gap_patterns $patterns]
+  lappend used_gaps $gap_x0
 }
 
-# Put each partition's scan pins on the north edge over it, where the macro row leaves room
+# Put each partition's scan pins on the north edge over it, where the macro row leaves room: west
+# or east of the row, or in a gap between macros that no other pins use
 set west_span [list $pin_margin [expr {$row_x0 - $pin_margin}]]
 set east_span [list [expr {$row_x1 + $pin_margin}] [expr {$die_width - $pin_margin}]]
+set spans [list $west_span $east_span]
+foreach west [lrange $macro_boxes 0 end-1] east [lrange $macro_boxes 1 end] {
+  if {[lindex $west 2] ni $used_gaps} {
+    lappend spans [list [lindex $west 2] [lindex $east 0]]
+  }
+}
 set index 0
 set scan_pins {}
 foreach partition $partitions {
@@ -159,7 +195,7 @@ foreach partition $partitions {
   set x1 [microns [$box xMax]]
   set best {}
   set best_overlap -1e9
-  foreach span [list $west_span $east_span] {
+  foreach span $spans {
     lassign $span s0 s1
     set overlap [expr {min($x1, $s1) - max($x0, $s0)}]
     if {$overlap > $best_overlap} {

@@ -46,5 +46,61 @@ detailed_placement
 improve_placement
 check_placement
 
+# Count the nets that must pass the west edge of the sign buffers from a pin in the band below
+# them, against the horizontal Metal3 and Metal5 tracks of that band
+set block [ord::get_db_block]
+set buffer_x0 1e12
+set buffer_y0 1e12
+foreach name [insts_of [lindex [lsearch -inline -index 1 $macro_row *buf0*] 0]] {
+  set box [[$block findInst $name] getBBox]
+  set buffer_x0 [expr {min($buffer_x0, [$box xMin])}]
+  set buffer_y0 [expr {min($buffer_y0, [$box yMin])}]
+}
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set west 0
+  set east_below 0
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {[$box xMax] < $buffer_x0} {
+      set west 1
+    } elseif {[$box yMax] < $buffer_y0} {
+      set east_below 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    if {[$box xMax] < $buffer_x0} {
+      set west 1
+    } elseif {[$box yMax] < $buffer_y0} {
+      set east_below 1
+    }
+  }
+  incr crossing [expr {$west && $east_below}]
+}
+set band [expr {[microns $buffer_y0] - $macro_halo - [lindex $partition_origin 1] - [lindex [master_size $partition_master] 1] - $partition_halo}]
+puts "sign buffers: $crossing nets pass their west edge at x = [microns $buffer_x0] um from pins below them;\
+  the band of $band um has [expr {2 * int($band / 0.42)}] Metal3 and Metal5 tracks"
+
 report_stage place
+
+# Report the placed slack of each leg of the sign path: bit select to spine, spine to each
+# partition's queue, and each queue level back to its register
+proc leg_slack {from to} {
+  set paths [find_timing_paths -from $from -to $to -path_delay max]
+  if {![llength $paths]} {
+    error "no path from $from to $to"
+  }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+puts "sign path: bit select to spine [leg_slack [get_cells u_streamer.s3_*] [get_cells u_streamer.sq_*]] ns"
+foreach partition [insts_of $partition_master] {
+  set index [regsub -all {[^0-9]} $partition ""]
+  puts "sign path: spine to $partition [leg_slack [get_cells u_streamer.sq_*] [get_pins $partition/sq_*]] ns,\
+    queue level [leg_slack [get_pins $partition/sq_level*] [get_cells u_streamer.level$index*]] ns"
+}
+
 save_stage place

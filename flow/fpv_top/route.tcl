@@ -41,6 +41,13 @@ detailed_placement
 check_placement
 global_route -end_incremental
 
+# Protect the sinks of the nets that the repaired routes lift over the macros
+protect_over_macro_sinks $partition_master $antenna_cell
+global_connect
+fence_added_cells
+detailed_placement
+check_placement
+
 # Route the repaired design globally once more from the start, which spreads what the incremental
 # routes of the repairs leave crowded
 file delete $build_dir/congestion.rpt

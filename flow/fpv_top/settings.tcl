@@ -2,9 +2,9 @@
 
 set design fpv_top
 
-# Outline
-set die_width 5463.0
-set die_height 1214.0
+# Outline: four partitions with their channels and margins, and 313 rows of core
+set die_width 5343.16
+set die_height 1188.3
 set core_margin {3.78 1.38 2.88 2.88}
 
 # Partitions in a row at the south, in chain order
@@ -12,21 +12,26 @@ set partition_master fpv_chain
 set partition_origin {20.0 20.0}
 set partition_gap 25.0
 
-# Macros in one row along the north edge, west to east: master and instance name pattern
+# Macros in one row along the north edge, west to east, ending over the last partition: master
+# and instance name pattern
 set macro_row {
-  {RM_IHPSG13_1P_256x64_c2_bm_bist *log*}
   {RM_IHPSG13_1P_256x32_c2_bm_bist *geo*}
   {RM_IHPSG13_1P_256x32_c2_bm_bist *cal*}
+  {RM_IHPSG13_1P_256x64_c2_bm_bist *log*}
   {RM_IHPSG13_1P_512x32_c2_bm_bist *buf0*}
   {RM_IHPSG13_1P_512x32_c2_bm_bist *buf1*}
 }
-set macro_gap 20.0
+# Gaps between neighbours of the row, west to east. The sign intake's 36 pins come down the gap
+# between the sign buffers, which is wider for them.
+set macro_gaps {20.0 20.0 20.0 40.0}
 
 # Units fenced west of the macro row, by instance name
 set west_units {u_angle_checker u_regs u_apb_slave u_apb_bridge u_result}
 set capture_depth 20.0
 set fence_gap 100.0
-set fence_drop 30.0
+set fence_drop 0.0
+set spine_width 120.0
+set spine_height 30.0
 set south_margin_density 10
 set macro_halo 2.4
 set partition_halo 2.0
@@ -34,8 +39,8 @@ set partition_halo 2.0
 # Pins
 set pin_layers {Metal2 Metal4}
 set south_pins {rx* clk_rx}
+set centre_pins {clk_core}
 set gap_pins {
-  {{clk_core} *geo* *cal*}
   {{sts_* rst_core_n rst_rx_n} *buf0* *buf1*}
 }
 set pin_margin 20.0
@@ -71,7 +76,7 @@ set scan_enable_fanout 8
 
 # Placement
 set port_buffer sg13g2_buf_4
-set place_density 0.6
+set place_density 0.5
 
 # Clock tree
 set clock_fanout 8
@@ -94,12 +99,13 @@ set setup_margin 0.05
 set hold_margin 0.05
 set hold_cell sg13g2_dlygate4sd2_1
 
-# The ECO times extracted wires, close to sign-off's, so it pads hold by a narrow margin only
-set eco_hold_margin 0.03
+# The ECO times its own extraction of the routed wires, which read the sign intake's input hold
+# 0.03 ns better than the corner extractions of the final stage, so it pads hold to 0.07 ns
+set eco_hold_margin 0.07
 
 # Global and detailed routing. The adjustments keep part of Metal2 and Metal3 free for the pins
 # of the macros and of the partitions' north edges.
-set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.1 TopMetal2 0.1}
+set layer_adjustments {Metal2 0.3 Metal3 0.05 Metal4 0.1 Metal5 0.05 TopMetal1 0.0 TopMetal2 0.0}
 set congestion_iterations 100
 
 # The route that detailed routing follows may go over the layers' reserve on two gcell edges at
