@@ -18,6 +18,9 @@ HOLD_SHARE_PCT = 2.0
 HOLD_DELAY_CELL = "sg13g2_dlygate4sd2_1"
 CHANNEL_UM = 25.0
 STRIP_UM2 = 7.0e6
+DIE_AREA_GOAL_UM2 = 6.35e6
+DIE_ASPECT_RATIO = 4.5
+DIE_ASPECT_TOLERANCE_PCT = 1.0
 IR_DROP_LEVEL_PCT = 1.5
 IR_DROP_RAIL_PCT = 3.0
 CORE_SKEW_NS = 0.8
@@ -112,7 +115,7 @@ def check_hold(args):
     return check.verdict()
 
 
-# Channels beside the partitions and the strip's area
+# Channels beside the partitions, the die's area and its aspect ratio
 def check_channels(args):
     check = Check("channels")
     def_file = level_def(args, "fpv_top")
@@ -142,9 +145,19 @@ def check_channels(args):
     for name, gap, _ in channels:
         check.item(0.0 <= gap <= CHANNEL_UM, f"channel {name}: {gap:.2f} um, limit {CHANNEL_UM:.0f} um")
 
-    area = (die[2] - die[0]) * (die[3] - die[1])
-    print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+    # Hold the die to the specification's area and to the outline's own goals
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    area = die_width * die_height
+    ratio = die_width / die_height if die_height > 0 else 0.0
+    print(f"die {die_width:.2f} x {die_height:.2f} um, {area:.0f} um2, aspect ratio {ratio:.4f}:1")
     check.item(area <= STRIP_UM2, f"strip area {area / 1e6:.3f} mm2, limit {STRIP_UM2 / 1e6:.0f} mm2")
+    check.item(area <= DIE_AREA_GOAL_UM2, f"die area {area / 1e6:.3f} mm2, goal {DIE_AREA_GOAL_UM2 / 1e6:.2f} mm2")
+    lowest = DIE_ASPECT_RATIO * (1.0 - DIE_ASPECT_TOLERANCE_PCT / 100.0)
+    highest = DIE_ASPECT_RATIO * (1.0 + DIE_ASPECT_TOLERANCE_PCT / 100.0)
+    check.item(lowest <= ratio <= highest,
+               f"die aspect ratio {ratio:.4f}:1, goal {DIE_ASPECT_RATIO}:1 within {DIE_ASPECT_TOLERANCE_PCT:.0f}% "
+               f"({lowest:.3f} to {highest:.3f})")
     return check.verdict()
 
 
@@ -495,7 +508,7 @@ def main():
     hold.add_argument("--partition-lef")
     hold.set_defaults(run=check_hold)
 
-    channels = commands.add_parser("channels", help="top channel widths and strip area, from the top's DEF")
+    channels = commands.add_parser("channels", help="top channel widths, die area and aspect ratio, from the top's DEF")
     channels.add_argument("--def", dest="def_file", help="DEF (default BUILD/fpv_top/final.def)")
     channels.add_argument("--partition-lef")
     channels.set_defaults(run=check_channels)
