@@ -65,6 +65,10 @@ expect_failure_for hold_other_delay "FAIL  sg13g2_dlygate4sd2_1 is the only dela
   python3 "$targets" hold --level fpv_chain --def "$cases/hold_other_delay.def"
 expect_failure_for channels_wide "FAIL  channel" \
   python3 "$targets" channels --def "$cases/channels_wide.def" --partition-lef "$cases/partition.lef"
+expect_failure_for die_ratio "FAIL  die aspect ratio 4.9664:1" \
+  python3 "$targets" channels --def "$cases/die_ratio.def" --partition-lef "$cases/partition_wide.lef"
+expect_failure_for die_area "FAIL  die area 6.480 mm2, goal 6.35 mm2" \
+  python3 "$targets" channels --def "$cases/die_area.def" --partition-lef "$cases/partition_wide.lef"
 expect_failure_for topmetal2_close "FAIL  no TopMetal2 line beside" \
   python3 "$targets" topmetal2 --def "$cases/topmetal2_close.def"
 expect_failure_for topmetal2_signal "FAIL  no TopMetal2 line beside" \
