@@ -80,3 +80,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement; the RTL ties scan_out low"
+
+# Die goal of the next outline
+[[goal]]
+figure = "die_area_um2"
+max = 6350000
