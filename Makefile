@@ -215,6 +215,29 @@ gds-check:
 gds-check-faults:
 	PYTHON=$(PYTHON_EXE) bash tests/faults/run_gds_faults.sh $(BUILD)/gds_cases $(KIT_GDS)
 
+# Power of both levels by group, from their sign-off runs
+.PHONY: power-table power-table-faults
+
+power-table:
+	python3 scripts/power_table.py $(BUILD)/signoff/fpv_chain $(BUILD)/signoff/fpv_top
+
+# Bad inputs of the power table, each of which must fail with the message in its expect file
+POWER_CASES := $(patsubst %/expect,%,$(wildcard tests/cases/power/*/expect))
+
+power-table-faults:
+	@missed=0; \
+	for case in $(POWER_CASES); do \
+	  name=$$(basename $$case); \
+	  if message=$$(python3 scripts/power_table.py $$case 2>&1); then outcome=pass; else outcome=fail; fi; \
+	  echo "power-table-faults: $$name: $$outcome, $$(echo "$$message" | tail -n 1)"; \
+	  if [ $$outcome = pass ] || ! echo "$$message" | grep -qF "$$(cat $$case/expect)"; then \
+	    echo "power-table-faults: $$name should fail with '$$(cat $$case/expect)'"; \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "power-table-faults: $$missed of $(words $(POWER_CASES)) cases gave another outcome"; \
+	[ $(words $(POWER_CASES)) -gt 0 ] && [ $$missed -eq 0 ]
+
 # Sign-off of the constraints before routing
 early:
 	signoff run signoff/fpv_chain.toml --early $(BUILD)/fpv_chain/place.def

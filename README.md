@@ -118,6 +118,8 @@ A missing GDS or report, or a report that cannot be read, fails.
 | `make model-check-faults` | the model check on copies of a model that `scripts/model_cases.py` writes from the cases in `tests/cases/model` (an arc moved, a group dropped, a check added to a reset pin), each of which must fail for its own reason |
 | `make gds-check` | every cell of each level's merged GDS against its source cell in the DEF or the GDS files that the merge read, by layer and datatype, shapes and instances, with no shape or instance repeated beyond its source |
 | `make gds-check-faults` | the GDS cell check on the layouts that `tests/cases/gds/gds_cases.py` writes in `build/gds_cases` (a kit cell with a shape repeated, moved or lost, a repeated instance, a wrongly renamed cell, an unplaced cell, a missing or unreadable file), each of which must fail with its own message, and on two clean merges, which must pass |
+| `make power-table` | each level's power at the workload by group (internal, switching, leakage) and the macro group by instance, from the sign-off runs in `build/signoff` |
+| `make power-table-faults` | the power table on its bad inputs in `tests/cases/power` (no power check, an unreadable row), each of which must fail with its own message |
 | `make scan`, `make xprop` | scan shift through every chain, four-state reset simulation |
 | `make targets`, `make flat` | targets that sign-off does not measure, timing across the hierarchy with the clock-tree slew against the SDC's clock-path limit |
 | `make flat-faults` | the flat timing on its bad inputs in `tests/cases/targets` |
