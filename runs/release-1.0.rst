@@ -35,7 +35,14 @@ Line and branch coverage               100%, 99.69%         99.88%, 99.45%
 Mutants caught                         90.0% (27 of 30)     86.7% (26 of 30)
 =====================================  ===================  ===================
 
-The top's power includes 179.8 mW of the SRAM macros at the workload's activity.
+The top's power includes 179.8 mW in its macro group at the workload's activity.
+
+.. note::
+
+   Corrected. This sentence first gave the 179.8 mW as the power of the SRAM macros. The macro
+   group holds the four partition instances, each counted with the partition's own sign-off
+   figure (44.95 mW), and the top's five SRAMs, which took 0.01 mW in Release 1.0.1. See the run
+   record Power at the workload.
 
 Project checks
 --------------
