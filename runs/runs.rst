@@ -83,7 +83,8 @@ its placement, macro, grid, routing and antenna checks, and no DRC count. The to
 sign-off runs read each partition through its timing view, so their slack is an estimate, and
 the flat rows time the same layouts with the partitions' own netlists and parasitics.
 
-Every record in this folder is named in the table: Trial synthesis and the window length,
+Every record in this folder but one is named in the table: Trial synthesis and the window length,
 Partition outline, Top routability, Partition routing, Top routing, Hold budgets at the partition
 pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, Top timing model against the layout, Release 1.0, Timing models of both levels, Merged
-GDS cells, and Release 1.0.1.
+GDS cells, and Release 1.0.1. The record Power at the workload reads the sign-off output of
+``release-1.0.1`` and made no run, so it has no row.
