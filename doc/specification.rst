@@ -618,35 +618,67 @@ Floorplan
 Strip
 -----
 
-The block is a strip of 5,463 by 1,214 um (6.63 mm2, 4.5 to 1) between the receiver front end to
-the south and the MCU and security subsystem to the north. The four partitions, 1,337 by 914 um
-each, sit in a row at y = 20 um in chain order from west to east, 25 um apart, with margins of
-20 um at the west, south and east edges. The south margin holds the top's buffers for the sample
-ports and the ``clk_rx`` tree, and placement keeps it nearly free of other cells.
+The block is a strip of 5,343.16 by 1,188.30 um (6.349 mm2, 4.50 to 1) between the receiver
+front end to the south and the MCU and security subsystem to the north. The four partitions,
+1,307.04 by 931.86 um each, sit in a row at y = 20 um in chain order from west to east, 25 um
+apart, with margins of 20 um at the west, south and east edges. Chain c lies at
+x = 20 + 1,332.04c um (20, 1,352.04, 2,684.08 and 4,016.12 um), and the partitions' north edges
+lie at y = 951.86 um. The south margin holds the top's buffers for the sample ports and the
+``clk_rx`` tree, and placement keeps it nearly free of other cells.
 
-The top's region is the northern 280 um. Its five macros sit in one row along the north edge,
-20 um apart and centred on the strip, with pins facing south. From west to east they are the
-result log, the geometry table, the calibration table, sign buffer 0 and sign buffer 1. The read
-registers of each macro are held in a 20 um strip along its pins. Between the partitions and the
-macro row runs a band of rows, 84 um high under the sign buffers and 157 um under the 256-word
-macros. It holds the read registers, the spine register, the cells at the partitions' north pins
-and the buffers of long nets. The angle checker, the registers, the APB slave, the APB bridge and
-the result unit are fenced west of the macro row, beside the tables and the log that they use.
-The fence reaches 30 um down into the band, because with its edge at the band its cells filled
-86% of it and crowded the global routes along that edge. The top routes its signals up to
-TopMetal2.
+The top's region is the northern 236.44 um. Its five macros sit in one row along the north edge,
+20 um apart, with pins facing south and their tops on the north edge of the top's core
+(y = 1,186.92 um). The read registers of each macro are held in a 20 um strip along its pins.
+
+==================  ==========  =====================  ===================
+Macro               Size        Width by height, um    West edge x, um
+==================  ==========  =====================  ===================
+result log          256x64      784.48 x 118.78        2,792.12
+geometry table      256x32      416.64 x 118.78        3,596.60
+calibration table   256x32      416.64 x 118.78        4,033.24
+sign buffer 0       512x32      416.64 x 191.34        4,469.88
+sign buffer 1       512x32      416.64 x 191.34        4,906.52
+==================  ==========  =====================  ===================
+
+The row is not centred on the strip. Its east end lines up with the east edge of chain 3
+(x = 5,323.16 um), so both sign buffers lie over chain 3. Only the nets of chain 3's north pins
+and the sign path then have to pass under them. The result log sits at the west end, next to the
+units that use it, because with the log and the result unit at the east end the verdict and
+register buses ran the whole length of the row and the global route of the placed top
+overflowed (run record Top routability).
+
+Between the partitions and the macro row runs a band of rows. Under the sign buffers it reaches
+from the partitions' north edges to the buffers' south edges (y = 995.58 um), 43.72 um, of which
+39.32 um lie between the partitions' halo and the macros' halo. Under the 256-word macros it is
+116.28 um high. The band holds the read registers, the spine register, the cells at the
+partitions' north pins and the buffers of long nets. Finding R10 of the Release 1.1 outline
+review (Suita-FPV design review) asks for a band of about 36 um under the sign buffers together
+with routing over them.
+
+The macros block Metal1 to Metal4 only, and the top routes its signals on Metal2 to TopMetal2.
+Within the band under the sign buffers, Metal3 and Metal5 give 39.32 / 0.42 = 93.6 horizontal
+tracks each, about 187 together, less the Metal3 that the macros' pin rows take. Over the
+buffers, the top's Metal5 straps (see Power grid) leave 22 um of every 24 um free, which is about
+(191.34 / 24) x 22 / 0.42 = 417 horizontal Metal5 tracks over each buffer. The nets that the band
+cannot hold are routed there. TopMetal1 and TopMetal2 pass over the whole row outside the supply
+straps.
+
+The angle checker, the registers, the APB slave, the APB bridge and the result unit are fenced
+west of the macro row, beside the tables and the log that they use. The fence reaches from the
+west edge of the core to 100 um short of the result log's halo (x = 2,689.72 um), and from the
+band's top, the halo line of the sign buffers (y = 993.18 um), to the north edge of the core. It
+covers chains 0 and 1 and the west end of chain 2. The band below it stays free for the
+partitions' north buses.
 
 The top's rows cover the whole core and are cut only at the partitions, the macros and their
 halos, so every row height of the core has a row. Hard placement blockages keep the pieces in the
 channels, in the west and east margins beside the partitions and in the gaps between the macros
 free of cells.
 
-The result log sits at the west end of the row, next to the checker and the registers, because
-a global route of the placed top with the log and the result unit at the east end overflowed on
-about a tenth of the die. The verdict and the register buses then ran the whole length of the
-macro row through a band of 19 um under the sign buffers. Moving the log west and raising the
-strip from 215 to 280 um removed the overflow (runs ``top-plan-215`` and ``top-1337``, run record
-Top routability).
+Release 1.0.1 used partitions of 1,337 by 914 um under a top region of 280 um, in which the
+top's own cells filled only about 23% of the area outside the macros (run ``top-route-a``).
+Release 1.1 takes that area back with a new outline of both levels, and the run record Partition
+outline keeps the derivation of the earlier one.
 
 Partition
 ---------
@@ -656,14 +688,16 @@ facing south) and the other along the south edge (MX, pins facing north), both w
 and the read registers of each are held in a 30 um strip along its pins. The sample ports,
 ``clk_rx`` and ``rst_rx_n`` (52 pins) are on the south edge, and all other ports (132 pins) are on
 the north edge. Both groups lie east of the banks, from 20 um past the banks' east end to 20 um
-short of the partition's east edge. The rest of the logic is placed by timing-driven placement.
+short of the partition's east edge. That is x = 807.36 to 1,287.04 um in the partition, 479.68 um
+of each edge (509.64 um at the width of Release 1.0.1). The rest of the logic is placed by
+timing-driven placement.
 
 Pins
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 10 45
+   :widths: 40 10 50
 
    * - Top ports
      - Edge
@@ -676,17 +710,20 @@ Pins
      - midway between the partitions' ``clk_rx`` pins
    * - ``clk_core``
      - north
-     - in the gap between the geometry and calibration tables, near the strip's centre
+     - at the strip's centre (x = 2,671.6 um), over the west fence
    * - ``sts_data``, ``sts_valid``, ``sts_ready``, ``rst_core_n``, ``rst_rx_n``
      - north
-     - in the gap between the two sign buffers
+     - in the 20 um gap between the two sign buffers (x = 4,886.52 to 4,906.52 um)
    * - ``scan_in`` and ``scan_out`` bits 6c to 6c+5
      - north
-     - over partition c, outside the macro row
+     - over partition c where the macro row leaves room: chains 0 and 1 west of the row, chain
+       2 on its part west of the row (x = 2,684.08 to 2,772.12 um), chain 3 in the gap between
+       the calibration table and sign buffer 0 (x = 4,449.88 to 4,469.88 um)
    * - APB ports, ``res_`` ports, ``clk_apb``, ``rst_apb_n``, ``scan_en``, ``test_mode``, and
        scan bits 24 to 26
      - north
-     - west of the macro row, over the fenced units
+     - west of the macro row over the fenced units, from x = 20 um to 20 um short of the row
+       (2,772.12 um)
 
 Pins of both levels are on Metal2 and Metal4 on the north and south edges.
 
@@ -694,22 +731,25 @@ Power grid
 ----------
 
 Partitions route signals on Metal1 to Metal5. Their grid has Metal1 rails, vertical TopMetal1
-straps (4 um at a pitch of 75.6 um) that are the partition's supply pins, and Metal5 straps
-(2 um at 12 um) over the banks that cross the banks' vertical Metal4 supply pins and join the
-TopMetal1 straps.
+straps that are the partition's supply pins, and Metal5 straps (2 um at 12 um) over the banks
+that cross the banks' vertical Metal4 supply pins and join the TopMetal1 straps. The TopMetal1
+straps are 4 um wide at a pitch of 74.3 um from x = 20 um. The 18 straps end 19.94 um short of
+the east edge. The pitch of 75.6 um used in Release 1.0.1 would put the eighteenth strap past the
+core of the narrower partition.
 
 The top has Metal1 rails and vertical TopMetal1 straps in its own area, with one TopMetal1 pair
-down each channel and side margin. Horizontal TopMetal2 pairs (4 um lines, 2 um apart, at a
-pitch of 51.6 um) run east to west across the strip, cross each partition's TopMetal1 straps
-whatever the partition's offset, and are the top's supply pins. Metal5 straps (2 um at 24 um)
-cross the top macros' Metal4 supply pins. The kit's rule TM2.bR asks 5 um between TopMetal2
-lines wider than 5 um that run side by side for over 50 um, in straps and rings alike. The top's
-4 um lines stay below that width.
+down each channel and side margin at the channels' new places. Horizontal TopMetal2 pairs (4 um
+lines, 2 um apart, at a pitch of 51.6 um) run east to west across the strip, cross each
+partition's TopMetal1 straps whatever their pitch and offset, and are the top's supply pins.
+Metal5 straps (2 um at 24 um) cross the top macros' Metal4 supply pins. The kit's rule TM2.bR asks
+5 um between TopMetal2 lines wider than 5 um that run side by side for over 50 um, in straps and
+rings alike. The top's 4 um lines stay below that width.
 
-The static drop budget of 3% per rail is shared out as 1.5% to each level, because the drops of
-the two levels add. Each level is analysed with the supply held ideal over its own supply pins,
-the top over the whole length of its TopMetal2 straps and the partition over its TopMetal1
-straps. The drop of the chip's grid up to those straps is not part of either figure.
+The static drop budget of 3% per rail is shared out as 1.5% to each level, because the drops of the
+two levels add, and each level must stay within its share. Each level is analysed with the supply
+held ideal over its own supply pins, the top over the whole length of its TopMetal2 straps and the
+partition over its TopMetal1 straps. The drop of the chip's grid up to those straps is not part of
+either figure.
 
 Antennas at the pins
 --------------------
@@ -720,14 +760,20 @@ check see the gates that a wire into a partition pin ends on. Before global rout
 places an ``sg13g2_antennanp`` diode beside each input pin of the partitions and beside each gate
 input that a partition output drives. Both levels then repair the remaining antenna faults with
 diodes on the final global routes and again after the ECO's routing, and their final check
-counts none. The kit's antenna deck, in a stricter form that credits only diodes, is run on the
-top's GDS by ``make signoff`` (see the README for its result).
+counts none.
+
+A net lifted over both sign buffers runs about 853 um of Metal5 (2 x 416.64 + 20 um) with no
+cell site beneath it, where a repair cannot insert a diode (finding R12 of the Release 1.1
+outline review). The top's route stage therefore places a diode beside each sink of every net
+whose global route crosses a macro on Metal5 or above, before its antenna repair. The kit's
+antenna deck, in a stricter form that credits only diodes, is run on the routed top's GDS by
+``make signoff`` (see the README for its result).
 
 
 Clocking
 ========
 
-``clk_core`` enters at the north edge between the geometry and calibration tables. The clock
+``clk_core`` enters at the north edge at the strip's centre, over the west fence. The clock
 tree stage builds its tree, and that of ``clk_apb``, from buffers of drive 2 and up, at most 8
 loads each. The partitions' ``clk_core`` pins are sinks of the tree whose insertion delay comes
 from the partition's timing view, so that the top's registers are balanced against the
@@ -750,7 +796,8 @@ drive-1 buffers or inverters.
 
 Across the hierarchy of the frozen design, ``clk_core`` reaches its 22,502 registers between
 1.875 and 2.199 ns after the port at the slow corner, a skew of 0.324 ns, and 0.183 ns at the fast
-corner (``make flat`` on runs ``chain-route-d`` and ``top-route-c``).
+corner (``make flat`` on runs ``chain-route-d`` and ``top-route-c``). The runs named in this
+section were made on the outline of Release 1.0.1.
 
 Clock-path transition
 ---------------------
@@ -777,43 +824,55 @@ Cells and outline
 
 The partition synthesized to 29,391 cells at TAPS = 104 in the trial, and to 29,548 cells as
 frozen (run ``chain-route-d``). It holds two macros. The top was planned at about 18,000 cells
-and five macros, and synthesizes to 11,480 cells as frozen (run ``top-route-c``). The whole block
-places 153,732 cells, four partitions of 34,124 and a top of 17,236. The partition outline is derived from the placed
-area, so that after clock tree synthesis and repair the standard cells fill 60% of the core less
-the two CIR banks. The strip follows from it. Four partitions with three 25 um channels and two
-20 um margins make the die's width, and the partition, the 20 um south margin and the 280 um top
-strip make its height. At 4.5 to 1 the partition's height is then the one free figure, and the
-smallest height whose core, snapped to sites and rows, holds the cells at 60% is taken.
+and five macros, and synthesizes to 11,480 cells as frozen (run ``top-route-c``). As frozen, the
+whole block places 153,732 cells, four partitions of 34,124 and a top of 17,236.
 
-===================================================  ==============================================
-Item                                                 Value
-===================================================  ==============================================
-cell area after clock tree and repair                612,874 um2 (run ``outline-plan``)
-core free of macros at 60%                           1,021,457 um2
-two CIR banks, 2 x 784.48 x 118.78 um                186,361 um2
-core needed                                          1,207,818 um2
-partition outline                                    1,337 x 914 um, 1,222,018 um2
-core of that outline, 2,773 sites by 240 rows        1,331.04 x 907.20 um, 1,207,519 um2
-four partitions                                      4,888,072 um2
-top strip, margins and channels                      1,744,010 um2
-die width, 4 x 1,337 + 3 x 25 + 2 x 20               5,463 um
-die height, 914 + 20 + 280                           1,214 um
-die area                                             6,632,082 um2, 5.3% under 7 mm2
-===================================================  ==============================================
+The outline is derived from the die. The die must stay within 6.35 mm2, with an aspect ratio within
+1% of 4.5 to 1. Four partitions, three 25 um channels and two 20 um margins make its width, and the
+20 um south margin, the partition and the top region make its height. The partition keeps about the
+core area of Release 1.0.1, so that the same cells fill about 60% of it, and stays within the
+partition's area goal of 1,222,100 um2. The site is 0.48 by 3.78 um. The partition's core margin is
+2.88 um on every side. The top's core has a margin of 3.78 um at the south, 1.38 um at the north
+and 2.88 um at the west and east, and rows of 3.78 um.
 
-The cell area was measured on the 104-tap partition placed at the plan's outline of 1,371 by
-1,010 um and taken through the clock tree stage, where it grew by 3.5% over placement. The
-routed partition at 1,337 by 914 um has 33,863 cells, which fill 59.94% of the core less the
-banks (run ``chain-route-b``). The core of the outline falls 299 um2 short of the core needed,
-so the measured cell area would fill it to 60.02%, and one more row was not worth its 3.78 um.
-After the RTL changes before freeze the routed partition has 34,124 cells at 60.49% (run
-``chain-route-d``). A first derivation with the plan's top strip of 215 um gave 1,297
-by 943 um and a strip of 5,303 by 1,178 um (run ``outline-1297``). It was set aside when the top
-strip rose to 280 um. The derivation and its runs are kept in the run record Partition outline.
+=======================================================  ==========================================
+Item                                                     Value
+=======================================================  ==========================================
+die width at 6.35 mm2 and 4.5 to 1                       at most sqrt(6,350,000 x 4.5) = 5,345.5 um
+partition width, (5,345.5 - 3 x 25 - 2 x 20) / 4         at most 1,307.6 um
+partition core, 2,711 sites by 245 rows                  1,301.28 x 926.10 um, 1,205,115 um2
+partition outline, core and 2 x 2.88 um                  1,307.04 x 931.86 um, 1,217,978 um2
+two CIR banks, 2 x 784.48 x 118.78 um                    186,361 um2
+core free of macros                                      1,018,754 um2
+die width, 4 x 1,307.04 + 3 x 25 + 2 x 20                5,343.16 um
+top's core, 313 rows                                     y = 3.78 to 1,186.92 um
+die height, 3.78 + 313 x 3.78 + 1.38                     1,188.30 um
+top region, 1,188.30 - 20 - 931.86                       236.44 um
+die area, 5,343.16 x 1,188.30                            6,349,277 um2, 0.01% under 6.35 mm2 and
+                                                         9.3% under 7 mm2
+aspect ratio, 5,343.16 / 1,188.30                        4.4965 to 1, 0.08% under 4.5
+=======================================================  ==========================================
 
-The tallest top macro (the 512x32, 191.34 um) leaves a band of 84 um in the top strip above the
-partitions, which the top's routing needs (see Floorplan). The macro row is 2,531 um long with
-its gaps, which leaves about 1,466 um on each side of it.
+The partition has 245 rows because 246 rows would give an outline of 1,307.04 x 935.64 um
+(1,222,919 um2), over the area goal. The site count is set by the top's rows. At 2,712 sites the
+die would be 5,345.08 um wide, and 6.35 mm2 would then allow 1,188.01 um of height. That holds
+only 312 rows of the top's core and leaves a band of 35.5 um between halos under the sign
+buffers. At 2,711 sites, 6.35 mm2 allows 1,188.44 um, and 313 rows fit, which gives the 39.32 um
+band of the Floorplan section.
+
+Release 1.0.1 used a partition of 1,337 by 914 um with a core of 2,773 sites by 240 rows
+(1,331.04 x 907.20 um, 1,207,519 um2) and a free core of 1,021,158 um2. The new partition is
+30 um narrower and 17.86 um taller, and its core is 0.2% smaller. The cell area of run
+``outline-plan`` after clock tree and repair (612,874 um2, run record Partition outline) fills
+60.16% of the new free core, against 60.02% of the earlier one. The routed partition of
+``closure-f`` filled 61.09% of the earlier free core, and the same cells would fill about 0.2%
+more of the new one (61.2%). This is an estimate from the earlier layout, and the floorplan check
+holds the layout on this outline to the 60% target.
+
+The tallest top macro (the 512x32, 191.34 um) leaves a band of 43.72 um above the partitions
+under the sign buffers, and the 256-word macros (118.78 um) leave 116.28 um. In Release 1.0.1 the
+band was 84 um and 157 um. The macro row is 784.48 + 4 x 416.64 + 4 x 20 = 2,531.04 um long with
+its gaps. It ends at the east edge of chain 3, which leaves 2,792.12 um of the strip west of it.
 
 Margins and halos
 -----------------
@@ -827,6 +886,14 @@ west and east margins of the strip             20 um    one TopMetal1 supply pai
                                                         pins stay 20 um from the corners
 channels between partitions                    25 um    the specification's limit, holding one TopMetal1
                                                         supply pair
+partition core margin, every side              2.88 um  six site widths, as in Release 1.0.1
+top's core margin, south                       3.78 um  one row
+top's core margin, north                       1.38 um  as in Release 1.0.1, with the core between the
+                                                        two exactly 313 rows
+top's core margin, west and east               2.88 um  six site widths, as in Release 1.0.1
+band under the sign buffers                    39.32    between the halos, for the partitions' north
+                                               um       buses, the sign path and the read registers, with
+                                                        Metal5 over the buffers for the rest (see Floorplan)
 partition halo at the top                      2 um     keeps the top's cells and rows off the partition
                                                         edges
 macro halo at the top                          2.4 um   at 1.2 um the top's cells left 1.8 um of P-well
@@ -838,6 +905,9 @@ read-register strip, top and partition         20, 30   each read is captured at
 gap between the west fence and the macro row   100 um   the fence's buses turn into the band there, and a
                                                         global route without it overflowed at the fence's
                                                         mouth (run ``top-route-a``)
+west fence below the band's top                none     the fence is about twice as wide as in Release
+                                                        1.0.1, where it reached 30 um down into the band
+                                                        because its cells filled 86% of it
 rows narrower than 30 um at the top            none     dropped, so channels and margins stay plain
 =============================================  =======  ===================================================
 
@@ -883,10 +953,13 @@ Sign path
 ---------
 
 The requirement allows a sign to reach the partitions at most seven cycles after its buffer read.
-It arrives at edge 4, which leaves three cycles. The spine register is placed by timing, and its
-leg to the north pins of the farthest partition must fit in one cycle. The partition port
-budgets below leave the top 4.5 ns for that leg, which covers about half the strip of buffered
-wire (2.7 mm).
+It arrives at edge 4, which leaves three cycles. The spine register (edge 3, the streamer's
+``sq_`` output registers) is held in a small region at the band's south edge, midway between the
+sign queue pins of chain 0 and those of chain 3, at about x = 3,065 um. Its legs to chain 0 and
+chain 3 are then equal at about 2.0 mm. The bit-select leg (edge 2), from the capture registers
+at the sign buffers' pins to the spine register, is about 1.4 to 2.3 mm long and must fit in one
+cycle. The queue level registers (edge 6) are placed by timing. The partition port budgets below
+leave the top 4.5 ns on its side of the north pins, which covers about 2.7 mm of buffered wire.
 
 Queue threshold
 ---------------
