@@ -6,7 +6,8 @@ The plan was reviewed from the requirements and the plan alone before design wor
 working concrete cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own hazards. That
 review gave R1 to R9. The revised plan was worked through again, which gave R10 to R13, and a
-review of the plan and the RTL before RTL freeze gave R14 to R23. Every fix is now part of the
+review of the plan and the RTL before RTL freeze gave R14 to R23. The new outline of Release 1.1
+was worked through on its own (section Release 1.1 outline). Every fix is now part of the
 Suita-FPV specification.
 
 In the last column, names in code type are runs of the top-level testbench (``workload`` is the
@@ -214,5 +215,60 @@ that they gave.
   280 um, which removed the overflow (runs ``top-plan-215`` and ``top-1337``, run record Top
   routability). The die is 5,463 by 1,214 um (6.63 mm2).
 
-The Suita-FPV specification gives the figures and their derivation in its sections Window length,
-Floorplan and Sizes and margins.
+The outline that these changes gave is the one of Release 1.0.1. Release 1.1 replaces it (section
+Release 1.1 outline), and the Suita-FPV specification gives the current figures and their
+derivation in its sections Window length, Floorplan and Sizes and margins.
+
+
+Release 1.1 outline
+===================
+
+Release 1.1 gives both levels a new outline at 4.5 to 1 and leaves the RTL and the testbench as
+they are. The outline was worked through against the routing tracks under and over the macro row,
+the aspect ratio and the antennas of long wires at the top. This review numbers its findings on its
+own, and the specification cites them as findings of the Release 1.1 outline review. The Floorplan
+section written for the new outline has not yet had an independent review, and its findings will be
+added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R10
+     - With a top region of 228 um, the band under the sign buffers is about 32 um high. Metal3
+       and Metal5 at 0.42 um give about 152 tracks there, while about 165 nets must pass: chain
+       3's north buses (about 144), the sign path to and from the spine register, chain 3's
+       queue level bits, the resets and the clock trunk. The buffers' 376 south-edge pins and 64
+       capture registers sit in the same band. Without routing over the macros the band needs 35
+       to 43 um, which takes the die to 6.36 to 6.41 mm2.
+     - high
+     - The sign buffers' Metal5 straps are planned first, and the free Metal5 tracks over both
+       buffers are counted against the excess before placement. The outline gives a band of
+       about 36 um, here 39.32 um between halos.
+     - net count under the sign buffers at placement, global-route overflow of each floorplan,
+       detailed routing only once global routing has no overflow
+   * - R11
+     - The partition row fixes the die's width at 5,463 um, so a top region of 228 um gives
+       4.70 to 1 against the requirement's 4.5 to 1. At 6.35 mm2, 4.5 to 1 needs a die at most
+       5,346 um wide, narrower than the partition row alone (5,423 um).
+     - high
+     - Both levels get a new outline. The partition keeps its area at about 1,307 by 935 um and
+       the top region becomes about 232 um, for a die of about 5,342 by 1,187 um. The
+       derivation gives 1,307.04 by 931.86 um, 236.44 um and 5,343.16 by 1,188.30 um.
+     - outline and aspect ratio in ``make targets``, die-area goal in the top's sign-off
+       configuration, sign-off of the partition
+   * - R12
+     - A net lifted over both sign buffers runs about 853 um of Metal5 with no cell site beneath
+       it. Into an ``sg13g2_buf_4`` input that is an antenna ratio of about 540, over the limit of
+       200, and the strict antenna check of Release 1.0.1 already found 195.8 at the top (run
+       record Release 1.0.1).
+     - medium
+     - A diode, or a jump to a top metal, at the sink of each net that crosses a macro, and the
+       strict antenna check after routing. The top's route stage places a diode beside each such
+       sink before its antenna repair.
+     - strict antenna check of the routed top (``make antenna``)
