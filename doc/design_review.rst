@@ -249,7 +249,7 @@ added here.
      - high
      - The sign buffers' Metal5 straps are planned first, and the free Metal5 tracks over both
        buffers are counted against the excess before placement. The outline gives a band of
-       about 36 um, here 39.32 um between halos.
+       about 36 um, here 38.42 um between halos.
      - net count under the sign buffers at placement, global-route overflow of each floorplan,
        detailed routing only once global routing has no overflow
    * - R11
@@ -259,7 +259,7 @@ added here.
      - high
      - Both levels get a new outline. The partition keeps its area at about 1,307 by 935 um and
        the top region becomes about 232 um, for a die of about 5,342 by 1,187 um. The
-       derivation gives 1,307.04 by 931.86 um, 236.44 um and 5,343.16 by 1,188.30 um.
+       derivation gives 1,307.04 by 932.76 um, 235.54 um and 5,343.16 by 1,188.30 um.
      - outline and aspect ratio in ``make targets``, die-area goal in the top's sign-off
        configuration, sign-off of the partition
    * - R12

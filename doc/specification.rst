@@ -620,44 +620,49 @@ Strip
 
 The block is a strip of 5,343.16 by 1,188.30 um (6.349 mm2, 4.50 to 1) between the receiver
 front end to the south and the MCU and security subsystem to the north. The four partitions,
-1,307.04 by 931.86 um each, sit in a row at y = 20 um in chain order from west to east, 25 um
+1,307.04 by 932.76 um each, sit in a row at y = 20 um in chain order from west to east, 25 um
 apart, with margins of 20 um at the west, south and east edges. Chain c lies at
 x = 20 + 1,332.04c um (20, 1,352.04, 2,684.08 and 4,016.12 um), and the partitions' north edges
-lie at y = 951.86 um. The south margin holds the top's buffers for the sample ports and the
+lie at y = 952.76 um. The south margin holds the top's buffers for the sample ports and the
 ``clk_rx`` tree, and placement keeps it nearly free of other cells.
 
-The top's region is the northern 236.44 um. Its five macros sit in one row along the north edge,
-20 um apart, with pins facing south and their tops on the north edge of the top's core
-(y = 1,186.92 um). The read registers of each macro are held in a 20 um strip along its pins.
+The top's region is the northern 235.54 um. Its five macros sit in one row along the north edge,
+with pins facing south and their tops on the north edge of the top's core (y = 1,186.92 um).
+They stand 20 um apart, and 40 um between the two sign buffers, whose gap takes the 36 pins of
+the sign intake and the resets. The read registers of each macro are held in a 20 um strip along its pins.
 
 ==================  ==========  =====================  ===================
 Macro               Size        Width by height, um    West edge x, um
 ==================  ==========  =====================  ===================
-result log          256x64      784.48 x 118.78        2,792.12
-geometry table      256x32      416.64 x 118.78        3,596.60
-calibration table   256x32      416.64 x 118.78        4,033.24
-sign buffer 0       512x32      416.64 x 191.34        4,469.88
-sign buffer 1       512x32      416.64 x 191.34        4,906.52
+geometry table      256x32      416.64 x 118.78        2,772.00
+calibration table   256x32      416.64 x 118.78        3,208.64
+result log          256x64      784.48 x 118.78        3,645.28
+sign buffer 0       512x32      416.64 x 191.34        4,449.76
+sign buffer 1       512x32      416.64 x 191.34        4,906.40
 ==================  ==========  =====================  ===================
 
 The row is not centred on the strip. Its east end lines up with the east edge of chain 3
-(x = 5,323.16 um), so both sign buffers lie over chain 3. Only the nets of chain 3's north pins
-and the sign path then have to pass under them. The result log sits at the west end, next to the
-units that use it, because with the log and the result unit at the east end the verdict and
-register buses ran the whole length of the row and the global route of the placed top
-overflowed (run record Top routability).
+(x = 5,323.04 um, with the row's west edge on the 0.48 um grid), so both sign buffers lie over
+chain 3. Only the nets of chain 3's north pins and the sign path then have to pass under them. The
+two tables sit at the west end of the row, next to the checker, because the checker evaluates a
+table read in the cycle after its capture at the table's pins. With the result log at the west
+end instead, the path from the calibration table's read register to the evaluation missed setup
+by 0.06 ns after routing (run ``r11-log-west``). The log's accesses are registered at both ends, so
+its buses can run the length of the tables. With the log and the result unit at the east end of
+the row, as first planned for Release 1.0, the verdict and register buses had to pass under the
+sign buffers, and the global route overflowed (run record Top routability).
 
 Between the partitions and the macro row runs a band of rows. Under the sign buffers it reaches
-from the partitions' north edges to the buffers' south edges (y = 995.58 um), 43.72 um, of which
-39.32 um lie between the partitions' halo and the macros' halo. Under the 256-word macros it is
-116.28 um high. The band holds the read registers, the spine register, the cells at the
+from the partitions' north edges to the buffers' south edges (y = 995.58 um), 42.82 um, of which
+38.42 um lie between the partitions' halo and the macros' halo. Under the 256-word macros it is
+115.38 um high. The band holds the read registers, the spine register, the cells at the
 partitions' north pins and the buffers of long nets. Finding R10 of the Release 1.1 outline
 review (Suita-FPV design review) asks for a band of about 36 um under the sign buffers together
 with routing over them.
 
 The macros block Metal1 to Metal4 only, and the top routes its signals on Metal2 to TopMetal2.
-Within the band under the sign buffers, Metal3 and Metal5 give 39.32 / 0.42 = 93.6 horizontal
-tracks each, about 187 together, less the Metal3 that the macros' pin rows take. Over the
+Within the band under the sign buffers, Metal3 and Metal5 give 38.42 / 0.42 = 91.5 horizontal
+tracks each, about 182 together, less the Metal3 that the macros' pin rows take. Over the
 buffers, the top's Metal5 straps (see Power grid) leave 22 um of every 24 um free, which is about
 (191.34 / 24) x 22 / 0.42 = 417 horizontal Metal5 tracks over each buffer. The nets that the band
 cannot hold are routed there. TopMetal1 and TopMetal2 pass over the whole row outside the supply
@@ -665,7 +670,7 @@ straps.
 
 The angle checker, the registers, the APB slave, the APB bridge and the result unit are fenced
 west of the macro row, beside the tables and the log that they use. The fence reaches from the
-west edge of the core to 100 um short of the result log's halo (x = 2,689.72 um), and from the
+west edge of the core to 100 um short of the geometry table's halo (x = 2,669.60 um), and from the
 band's top, the halo line of the sign buffers (y = 993.18 um), to the north edge of the core. It
 covers chains 0 and 1 and the west end of chain 2. The band below it stays free for the
 partitions' north buses.
@@ -710,20 +715,20 @@ Pins
      - midway between the partitions' ``clk_rx`` pins
    * - ``clk_core``
      - north
-     - at the strip's centre (x = 2,671.6 um), over the west fence
+     - at the strip's centre (x = 2,671.58 um), over the west fence
    * - ``sts_data``, ``sts_valid``, ``sts_ready``, ``rst_core_n``, ``rst_rx_n``
      - north
-     - in the 20 um gap between the two sign buffers (x = 4,886.52 to 4,906.52 um)
+     - in the 40 um gap between the two sign buffers (x = 4,866.40 to 4,906.40 um)
    * - ``scan_in`` and ``scan_out`` bits 6c to 6c+5
      - north
      - over partition c where the macro row leaves room: chains 0 and 1 west of the row, chain
-       2 on its part west of the row (x = 2,684.08 to 2,772.12 um), chain 3 in the gap between
-       the calibration table and sign buffer 0 (x = 4,449.88 to 4,469.88 um)
+       2 on its part west of the row (x = 2,684.08 to 2,752.00 um), chain 3 in the gap between
+       the result log and sign buffer 0 (x = 4,429.76 to 4,449.76 um)
    * - APB ports, ``res_`` ports, ``clk_apb``, ``rst_apb_n``, ``scan_en``, ``test_mode``, and
        scan bits 24 to 26
      - north
      - west of the macro row over the fenced units, from x = 20 um to 20 um short of the row
-       (2,772.12 um)
+       (2,752.00 um)
 
 Pins of both levels are on Metal2 and Metal4 on the north and south edges.
 
@@ -831,8 +836,9 @@ The outline is derived from the die. The die must stay within 6.35 mm2, with an 
 1% of 4.5 to 1. Four partitions, three 25 um channels and two 20 um margins make its width, and the
 20 um south margin, the partition and the top region make its height. The partition keeps about the
 core area of Release 1.0.1, so that the same cells fill about 60% of it, and stays within the
-partition's area goal of 1,222,100 um2. The site is 0.48 by 3.78 um. The partition's core margin is
-2.88 um on every side. The top's core has a margin of 3.78 um at the south, 1.38 um at the north
+partition's area goal of 1,222,100 um2. The site is 0.48 by 3.78 um. The partition's rows start at
+y = 3.78 um, one row above its edge, and its core margin is 2.88 um on the other three sides. The
+top's core has a margin of 3.78 um at the south, 1.38 um at the north
 and 2.88 um at the west and east, and rows of 3.78 um.
 
 =======================================================  ==========================================
@@ -841,38 +847,38 @@ Item                                                     Value
 die width at 6.35 mm2 and 4.5 to 1                       at most sqrt(6,350,000 x 4.5) = 5,345.5 um
 partition width, (5,345.5 - 3 x 25 - 2 x 20) / 4         at most 1,307.6 um
 partition core, 2,711 sites by 245 rows                  1,301.28 x 926.10 um, 1,205,115 um2
-partition outline, core and 2 x 2.88 um                  1,307.04 x 931.86 um, 1,217,978 um2
+partition outline, core and its margins                  1,307.04 x 932.76 um, 1,219,154 um2
 two CIR banks, 2 x 784.48 x 118.78 um                    186,361 um2
 core free of macros                                      1,018,754 um2
 die width, 4 x 1,307.04 + 3 x 25 + 2 x 20                5,343.16 um
 top's core, 313 rows                                     y = 3.78 to 1,186.92 um
 die height, 3.78 + 313 x 3.78 + 1.38                     1,188.30 um
-top region, 1,188.30 - 20 - 931.86                       236.44 um
+top region, 1,188.30 - 20 - 932.76                       235.54 um
 die area, 5,343.16 x 1,188.30                            6,349,277 um2, 0.01% under 6.35 mm2 and
                                                          9.3% under 7 mm2
 aspect ratio, 5,343.16 / 1,188.30                        4.4965 to 1, 0.08% under 4.5
 =======================================================  ==========================================
 
-The partition has 245 rows because 246 rows would give an outline of 1,307.04 x 935.64 um
-(1,222,919 um2), over the area goal. The site count is set by the top's rows. At 2,712 sites the
+The partition has 245 rows because 246 rows would give an outline of 1,307.04 x 936.54 um
+(1,224,096 um2), over the area goal. The site count is set by the top's rows. At 2,712 sites the
 die would be 5,345.08 um wide, and 6.35 mm2 would then allow 1,188.01 um of height. That holds
-only 312 rows of the top's core and leaves a band of 35.5 um between halos under the sign
-buffers. At 2,711 sites, 6.35 mm2 allows 1,188.44 um, and 313 rows fit, which gives the 39.32 um
+only 312 rows of the top's core and leaves a band of 34.6 um between halos under the sign
+buffers. At 2,711 sites, 6.35 mm2 allows 1,188.44 um, and 313 rows fit, which gives the 38.42 um
 band of the Floorplan section.
 
 Release 1.0.1 used a partition of 1,337 by 914 um with a core of 2,773 sites by 240 rows
 (1,331.04 x 907.20 um, 1,207,519 um2) and a free core of 1,021,158 um2. The new partition is
-30 um narrower and 17.86 um taller, and its core is 0.2% smaller. The cell area of run
+29.96 um narrower and 18.76 um taller, and its core is 0.2% smaller. The cell area of run
 ``outline-plan`` after clock tree and repair (612,874 um2, run record Partition outline) fills
 60.16% of the new free core, against 60.02% of the earlier one. The routed partition of
 ``closure-f`` filled 61.09% of the earlier free core, and the same cells would fill about 0.2%
 more of the new one (61.2%). This is an estimate from the earlier layout, and the floorplan check
 holds the layout on this outline to the 60% target.
 
-The tallest top macro (the 512x32, 191.34 um) leaves a band of 43.72 um above the partitions
-under the sign buffers, and the 256-word macros (118.78 um) leave 116.28 um. In Release 1.0.1 the
-band was 84 um and 157 um. The macro row is 784.48 + 4 x 416.64 + 4 x 20 = 2,531.04 um long with
-its gaps. It ends at the east edge of chain 3, which leaves 2,792.12 um of the strip west of it.
+The tallest top macro (the 512x32, 191.34 um) leaves a band of 42.82 um above the partitions
+under the sign buffers, and the 256-word macros (118.78 um) leave 115.38 um. In Release 1.0.1 the
+band was 84 um and 157 um. The macro row is 784.48 + 4 x 416.64 + 3 x 20 + 40 = 2,551.04 um long
+with its gaps. It ends at the east edge of chain 3, which leaves 2,772 um of the strip west of it.
 
 Margins and halos
 -----------------
@@ -891,7 +897,7 @@ top's core margin, south                       3.78 um  one row
 top's core margin, north                       1.38 um  as in Release 1.0.1, with the core between the
                                                         two exactly 313 rows
 top's core margin, west and east               2.88 um  six site widths, as in Release 1.0.1
-band under the sign buffers                    39.32    between the halos, for the partitions' north
+band under the sign buffers                    38.42    between the halos, for the partitions' north
                                                um       buses, the sign path and the read registers, with
                                                         Metal5 over the buffers for the rest (see Floorplan)
 partition halo at the top                      2 um     keeps the top's cells and rows off the partition
