@@ -226,9 +226,11 @@ Release 1.1 outline
 Release 1.1 gives both levels a new outline at 4.5 to 1 and leaves the RTL and the testbench as
 they are. The outline was worked through against the routing tracks under and over the macro row,
 the aspect ratio and the antennas of long wires at the top. This review numbers its findings on its
-own, and the specification cites them as findings of the Release 1.1 outline review. The Floorplan
-section written for the new outline has not yet had an independent review, and its findings will be
-added here.
+own, and the specification cites them as findings of the Release 1.1 outline review. R10 to R12
+came from the plan. The specification's Floorplan section for the new outline, with its sizes and
+the sign path, was then reviewed from the requirements and the specification alone, after the first
+layout of the outline. That review gave R13 to R21. The figures under Covered by are from the runs
+named, in the run records Release 1.1 outline and Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +265,8 @@ added here.
      - outline and aspect ratio in ``make targets``, die-area goal in the top's sign-off
        configuration, sign-off of the partition
    * - R12
-     - A net lifted over both sign buffers runs about 853 um of Metal5 with no cell site beneath
+     - A net lifted over both sign buffers runs about 853 um of Metal5 (873 um with the 40 um gap
+       that the layout gives them) with no cell site beneath
        it. Into an ``sg13g2_buf_4`` input that is an antenna ratio of about 540, over the limit of
        200, and the strict antenna check of Release 1.0.1 already found 195.8 at the top (run
        record Release 1.0.1).
@@ -272,3 +275,80 @@ added here.
        strict antenna check after routing. The top's route stage places a diode beside each such
        sink before its antenna repair.
      - strict antenna check of the routed top (``make antenna``)
+   * - R13
+     - ``rst_core_n`` and ``rst_rx_n`` enter in the gap between the sign buffers at x = 4,866 to
+       4,906 um. To chain 0's north pins ``rst_core_n`` runs at least 3,795 um, and ``rst_rx_n``
+       to chain 0's south pin at least 4,728 um down a channel. At the 1.15 to 1.26 ns per mm
+       that the port budgets allow, that is 4.4 to 6.0 ns, over the top's half (3.0 ns) of the
+       6.0 ns reset bound, and no check at the top holds the top's leg to that half.
+     - medium
+     - The pins stay in the gap, where the plan puts the resets that reach every partition. The
+       bound that matters is the whole 6.0 ns from the port to each reset register, which
+       ``make flat`` checks across the hierarchy. The specification's split is a budget for the
+       partition's leg, and the partition's own sign-off holds it. Moving ``rst_rx_n`` to the
+       south edge beside ``clk_rx`` and ``rst_core_n`` to the centre would shorten both and stays
+       open for a later release.
+     - ``make flat``: ``rst_core_n`` to chain 0's synchronizers arrives at 4.67 ns at the slow
+       corner, slack 1.10 ns (run ``r11-top-m``, and the release run)
+   * - R14
+     - The specification's targets still gave the earlier outline's area (6,632,100 um2) as the
+       strip's goal, so a die of 2,712 sites and 313 rows (6,351,559 um2) would pass.
+     - medium
+     - The targets name the goal of 6.35 mm2 at 4.5 to 1 within 1%. ``make targets`` checks the
+       area and the ratio, and the top's sign-off configuration holds ``die_area_um2`` to
+       6,350,000 um2.
+     - ``make targets`` and its bad inputs ``die_ratio`` and ``die_area``
+   * - R15
+     - The cell area of run ``outline-plan`` fills 60.16% of the new free core, and the routed
+       cells of Release 1.0.1 would fill about 61.2%, so the partition is over 60% if the target is
+       a ceiling.
+     - medium
+     - No change. The target is the set point from which the outline was derived, as in Release
+       1.0.1 (61.09% routed), and the floorplan check holds placement to it. The outline cannot
+       grow: 246 rows pass the partition's area goal, and 2,712 sites leave the top 312 rows.
+     - floorplan check in ``make check``; routed utilization in the release record
+   * - R16
+     - Four of the five top macros and three of the four partitions are off the 0.48 um site grid
+       (partitions at 20 + 1,332.04c um), so the partition's pins land at a different offset from
+       the routing tracks in each copy. The row's east end (5,323.04 um) is also 0.12 um short of
+       chain 3's east edge.
+     - low
+     - No change. The macros and partitions are placed exactly, as in Release 1.0.1, where the
+       same offsets routed clean, and the router reaches off-grid pins. The 0.12 um is the row's
+       west edge on the 0.48 um grid, as the specification says.
+     - router violations (0) and LVS of the top
+   * - R17
+     - The cell counts are compared on two bases: the partition at synthesis against 29,000, the
+       top as placed against 18,000.
+     - low
+     - No change for this release, which keeps the RTL. The README gives both counts of each
+       level.
+     - README table
+   * - R18
+     - The fence ends at x = 2,669.60 um, 14.48 um short of chain 2, and ``clk_core`` at
+       2,671.58 um lies just east of it, while the text said the fence covers the west end of
+       chain 2 and the pin sits over it. The APB pin span also overlaps chain 2's scan pins and
+       ``clk_core``.
+     - low
+     - Text corrected. The pin placer keeps the spans' pins apart.
+     - floorplan check of pin sides; router violations (0)
+   * - R19
+     - A net over both sign buffers runs 2 x 416.64 + 40 = 873 um, not 853 um, and the gap between
+       them has no cell sites either.
+     - low
+     - Figure corrected. The route stage's diodes sit at the sinks, outside the gap.
+     - strict antenna check of the routed top
+   * - R20
+     - The margins table gave the partition 2.88 um of core margin on every side, while its rows
+       start at 3.78 um.
+     - low
+     - Table corrected: 3.78 um at the south, 2.88 um elsewhere.
+     - floorplan check of the outline against the settings
+   * - R21
+     - The ``clk_rx`` tree's text, read literally, puts each half's repeater at a sink, which
+       leaves one branch 0 um and the other 1,332 um long.
+     - low
+     - Text corrected: the repeater stands halfway from the root to the half's centre, and a
+       buffer at that centre drives the half's two pins, as the clock script builds it.
+     - the top's sign-off slack on each partition's sample inputs, which the ``clk_rx`` arrival
+       at each partition moves

@@ -672,7 +672,7 @@ The angle checker, the registers, the APB slave, the APB bridge and the result u
 west of the macro row, beside the tables and the log that they use. The fence reaches from the
 west edge of the core to 100 um short of the geometry table's halo (x = 2,669.60 um), and from the
 band's top, the halo line of the sign buffers (y = 993.18 um), to the north edge of the core. It
-covers chains 0 and 1 and the west end of chain 2. The band below it stays free for the
+covers chains 0 and 1 and ends 14.48 um short of chain 2. The band below it stays free for the
 partitions' north buses.
 
 The top's rows cover the whole core and are cut only at the partitions, the macros and their
@@ -715,7 +715,7 @@ Pins
      - midway between the partitions' ``clk_rx`` pins
    * - ``clk_core``
      - north
-     - at the strip's centre (x = 2,671.58 um), over the west fence
+     - at the strip's centre (x = 2,671.58 um), just east of the west fence
    * - ``sts_data``, ``sts_valid``, ``sts_ready``, ``rst_core_n``, ``rst_rx_n``
      - north
      - in the 40 um gap between the two sign buffers (x = 4,866.40 to 4,906.40 um)
@@ -767,7 +767,7 @@ input that a partition output drives. Both levels then repair the remaining ante
 diodes on the final global routes and again after the ECO's routing, and their final check
 counts none.
 
-A net lifted over both sign buffers runs about 853 um of Metal5 (2 x 416.64 + 20 um) with no
+A net lifted over both sign buffers runs about 873 um of Metal5 (2 x 416.64 + 40 um) with no
 cell site beneath it, where a repair cannot insert a diode (finding R12 of the Release 1.1
 outline review). The top's route stage therefore places a diode beside each sink of every net
 whose global route crosses a macro on Metal5 or above, before its antenna repair. The kit's
@@ -778,7 +778,7 @@ antenna deck, in a stricter form that credits only diodes, is run on the routed 
 Clocking
 ========
 
-``clk_core`` enters at the north edge at the strip's centre, over the west fence. The clock
+``clk_core`` enters at the north edge at the strip's centre, just east of the west fence. The clock
 tree stage builds its tree, and that of ``clk_apb``, from buffers of drive 2 and up, at most 8
 loads each. The partitions' ``clk_core`` pins are sinks of the tree whose insertion delay comes
 from the partition's timing view, so that the top's registers are balanced against the
@@ -789,7 +789,8 @@ broadcast lands in all four partitions in the same cycle. Inside the routed part
 
 ``clk_rx`` enters at the south edge midway between the partitions' ``clk_rx`` pins. Its tree is
 a line of ``sg13g2_buf_16`` buffers in the south margin, in which each half of the sinks is
-reached through a repeater halfway to its own centre, so that the four branches match in wire
+reached through a repeater halfway from the root to the half's centre and a buffer at that
+centre, which drives the half's two pins, so that the four branches match in wire
 length and buffer count. ``clk_apb`` enters west of the macro row and reaches the APB side of the
 bridge only.
 
@@ -892,7 +893,8 @@ west and east margins of the strip             20 um    one TopMetal1 supply pai
                                                         pins stay 20 um from the corners
 channels between partitions                    25 um    the specification's limit, holding one TopMetal1
                                                         supply pair
-partition core margin, every side              2.88 um  six site widths, as in Release 1.0.1
+partition core margin, south                   3.78 um  one row, where the rows start
+partition core margin, west, east and north    2.88 um  six site widths, as in Release 1.0.1
 top's core margin, south                       3.78 um  one row
 top's core margin, north                       1.38 um  as in Release 1.0.1, with the core between the
                                                         two exactly 313 rows
@@ -1223,8 +1225,9 @@ No target is relaxed. The README gives the measured figure of each against its l
      - 25 um at most
      - ``make targets`` (channels)
    * - strip area
-     - 7 mm2, and the outline's 6,632,100 um2 (partition 1,222,100 um2)
-     - ``make targets`` (channels), sign-off goal ``die_area_um2``
+     - 7 mm2, and the outline's goal of 6.35 mm2 at 4.5 to 1 within 1% (partition
+       1,222,100 um2)
+     - ``make targets`` (channels), sign-off goal ``die_area_um2`` of each level
    * - core-clock skew over partitions and top
      - 0.8 ns
      - ``make targets`` (skew, from ``make flat``)
