@@ -103,16 +103,14 @@ set hold_cell sg13g2_dlygate4sd2_1
 # 0.03 ns better than the corner extractions of the final stage, so it pads hold to 0.07 ns
 set eco_hold_margin 0.07
 
-# Global and detailed routing. The adjustments keep part of Metal2 and Metal3 free for the pins
-# of the macros and of the partitions' north edges.
-set layer_adjustments {Metal2 0.3 Metal3 0.05 Metal4 0.1 Metal5 0.05 TopMetal1 0.0 TopMetal2 0.0}
+# Global and detailed routing. The adjustments keep part of Metal2 and Metal4 free for the pins of
+# the macros and of the partitions' north edges. The nets that the band can't hold climb over the
+# macro row, so Metal5 and the top metals keep no reserve, and Metal3 little.
+set layer_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.1 Metal5 0.05 TopMetal1 0.0 TopMetal2 0.0}
 set congestion_iterations 100
 
-# The route that detailed routing follows may go over the layers' reserve on two gcell edges at
-# most. The router still finds free tracks there, and the one such edge seen lay at a partition's
-# clock pin, where the abstract's obstruction leaves the edge four tracks. Detailed routing with
-# no violation is the judge.
-set tolerated_overflow_edges 2
+# The route that detailed routing follows must have no gcell edge over capacity
+set tolerated_overflow_edges 0
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_slack_floor -0.1
