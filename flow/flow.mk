@@ -167,7 +167,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/fpv_top/cts.tcl flow/common/cl
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/fpv_top/route.tcl flow/common/route.tcl
 	$(call layout_stage,fpv_top,route,,CORNERS="$(REPAIR_CORNERS)")
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/fpv_top/eco.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/fpv_top/eco.tcl flow/common/scan.tcl
 	$(call layout_stage,fpv_top,eco,,CORNERS="$(REPAIR_CORNERS)")
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/fpv_top/final.tcl flow/fpv_top/final_timing.tcl flow/common/parasitics.tcl

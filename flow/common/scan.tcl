@@ -317,3 +317,55 @@ proc buffer_scan_enable {scan_enable fanout band} {
   }
   puts "scan: scan enable tree of $buffers buffers in $level levels"
 }
+
+# Buffers of the scan enable tree, and the plain buffers that drive them, smaller than a master
+proc scan_enable_drivers_below {master} {
+  set block [ord::get_db_block]
+  set size [[[ord::get_db] findMaster $master] getWidth]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match scan_enable_buffer_* [$inst getName]]} {
+      continue
+    }
+    set drivers [list $inst]
+    set net [[$inst findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    foreach driver $drivers {
+      if {[[$driver getMaster] getWidth] < $size} {
+        dict set names [$driver getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# Give each named instance another master with the same pins
+proc resize_to {names master} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $cell
+    $inst setDoNotTouch $kept
+  }
+  puts "eco: [llength $names] buffers of the scan enable tree resized to $master"
+}
+
+# Nets into and out of the scan enable tree's buffers, as a dictionary of names
+proc scan_enable_nets {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_enable_buffer_* [$inst getName]]} {
+      foreach pin {A X} {
+        dict set names [[[$inst findITerm $pin] getNet] getName] 1
+      }
+    }
+  }
+  return $names
+}

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/fpv_top/settings.tcl
 source $flow_dir/common/floorplan.tcl
 source $flow_dir/common/route.tcl
+source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
 
 set macro_masters [lsort -unique [lmap entry $macro_row {lindex $entry 0}]]
@@ -19,11 +20,26 @@ set_routing_layers -signal $signal_layers
 extract_routed
 report_stage route extracted
 
-# Repair what the extracted wires miss, hold above all, then route the changed nets again
-if {[timing_missed]} {
+# Repair what the extracted wires miss, hold above all, then route the changed nets again. The
+# scan enable tree's nets run up to 1.9 mm, and sign-off read up to 2.96 ns of slew on them where
+# this extraction gives 0.47 ns, so the tree gets larger buffers and, with every other net held,
+# a repeater at least every max_wire_length.
+set small_drivers [scan_enable_drivers_below $scan_enable_tree_buffer]
+set enable_nets [scan_enable_nets]
+if {[timing_missed] || [llength $small_drivers]} {
   remove_fillers
   global_route -start_incremental
   extract_routed
+  resize_to $small_drivers $scan_enable_tree_buffer
+  set held {}
+  foreach net [get_nets *] {
+    if {![dict exists $enable_nets [get_full_name $net]]} {
+      lappend held $net
+    }
+  }
+  set_dont_touch $held
+  repair_design -max_wire_length $max_wire_length
+  unset_dont_touch $held
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   allow_hold_cell $hold_cell
