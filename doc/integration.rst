@@ -2,10 +2,11 @@
 Suita-FPV integration notes
 ===========================
 
-Suita-FPV is delivered as one hard block, a strip of 5,463 by 1,214 um (6.63 mm2) on IHP SG13G2. It
-holds four placed copies of the chain partition ``fpv_chain``, the top's logic and 13 SRAM macros.
-The figures in these notes come from the frozen design's layout, runs ``chain-route-d`` and
-``top-route-c`` (run record Frozen RTL to GDS and sign-off), unless another run is named.
+Suita-FPV is delivered as one hard block, a strip of 5,343.16 by 1,188.30 um (6.349 mm2) on IHP
+SG13G2. It holds four placed copies of the chain partition ``fpv_chain``, the top's logic and 13
+SRAM macros. The outline, the places of the partitions, macros, pins and supply straps, the pin
+counts and the scan chains in these notes are read from the final layout of run ``release-1.1``
+(run record Release 1.1). Figures that come from an earlier run name that run.
 
 
 Placement
@@ -13,34 +14,78 @@ Placement
 
 Place the block in R0, with its south edge facing the receiver front end and its north edge
 facing the MCU and security subsystem. Inside the block the four partitions sit in a row at
-y = 20 um, at x = 20, 1,382, 2,744 and 4,106 um, all in R0, and the five macros of the top sit in
-one row along the north edge, all in R0 with their pins facing south. The block uses every
-routing layer from Metal1 to TopMetal2 over its whole outline, so route no chip-level signals
-over the strip.
+y = 20 um with 25 um channels between them, and the five macros of the top sit in one row along
+the north edge with their pins facing south and their tops at y = 1,186.92 um. Every one of them
+is placed in R0.
+
+=======================================  ==========================  ==================  =================
+Instance                                 Contents                    Lower left, um      Size, um
+=======================================  ==========================  ==================  =================
+``u_chain0``                             partition of chain 0        20.00, 20.00        1,307.04 x 932.76
+``u_chain1``                             partition of chain 1        1,352.04, 20.00     1,307.04 x 932.76
+``u_chain2``                             partition of chain 2        2,684.08, 20.00     1,307.04 x 932.76
+``u_chain3``                             partition of chain 3        4,016.12, 20.00     1,307.04 x 932.76
+``u_angle_checker.u_geo_table.u_macro``  geometry table (256x32)     2,772.00, 1,068.14  416.64 x 118.78
+``u_angle_checker.u_cal_table.u_macro``  calibration table (256x32)  3,208.64, 1,068.14  416.64 x 118.78
+``u_result.u_result_log.u_macro``        result log (256x64)         3,645.28, 1,068.14  784.48 x 118.78
+``u_intake.u_sign_buf0.u_macro``         sign buffer 0 (512x32)      4,449.76, 995.58    416.64 x 191.34
+``u_intake.u_sign_buf1.u_macro``         sign buffer 1 (512x32)      4,906.40, 995.58    416.64 x 191.34
+=======================================  ==========================  ==================  =================
+
+The block uses every routing layer from Metal1 to TopMetal2 over its whole outline, so route no
+chip-level signals over the strip.
 
 
 Pins
 ====
 
 The sample ports of chain N sit on the south edge under partition N, in chain order from west to
-east, with ``clk_rx`` midway between the partitions' ``clk_rx`` pins. All other ports are on the
-north edge. ``clk_core`` sits near the strip's centre, between the geometry and calibration
-tables, and the ``sts_`` ports with ``rst_core_n`` and ``rst_rx_n`` in the gap between the two
-sign buffers, east of the centre. The scan pins of each partition sit above it, and the APB ports,
-the ``res_`` ports and the remaining clock, reset and test ports sit west of the macro row. The
-exact places are given in the Suita-FPV specification, section Pins, and the ports themselves in
+east. ``clk_rx`` is on the south edge at x = 2,958.24 um, 0.14 um west of the midpoint of the
+partitions' ``clk_rx`` pins (2,958.38 um). All other ports are on the north edge. ``clk_core``
+is at x = 2,667.36 um, 4.22 um west of the strip's centre and above the east end of the fence
+that holds the top's logic west of the macro row (x = 2.88 to 2,669.60 um). The ``sts_`` ports,
+``rst_core_n`` and ``rst_rx_n`` sit in the 40 um gap between the two sign buffers. The scan pins
+of each partition lie over it where the macro row leaves room, and the APB ports, the ``res_``
+ports and the remaining clock, reset and test ports sit west of the macro row. The rules that
+place them are given in the Suita-FPV specification, section Pins, and the ports themselves in
 the Suita-FPV interface, section Top ports.
 
+The table gives the span of each group's pin centres. Each signal pin is 0.2 um wide and 0.72 um
+deep, at y = 0 to 0.72 um on the south edge and y = 1,187.58 to 1,188.30 um on the north edge.
+
+=================================================  =====  ======================
+Ports                                              Edge   x, um
+=================================================  =====  ======================
+``rx0_data``, ``rx0_valid``, ``rx0_sts_start``     south  831.84 to 1,099.68
+``rx1_data``, ``rx1_valid``, ``rx1_sts_start``     south  2,164.32 to 2,432.16
+``clk_rx``                                         south  2,958.24
+``rx2_data``, ``rx2_valid``, ``rx2_sts_start``     south  3,495.84 to 3,764.64
+``rx3_data``, ``rx3_valid``, ``rx3_sts_start``     south  4,828.32 to 5,096.16
+``scan_in`` bits 24 to 26                          north  20.64 to 21.60
+``scan_in`` and ``scan_out`` bits 0 to 5           north  897.12 to 1,302.24
+``scan_en``, ``test_mode``                         north  1,253.28
+``res_data``, ``res_valid``, ``res_ready``         north  1,764.96 to 2,103.84
+``scan_in`` and ``scan_out`` bits 6 to 11          north  2,228.64 to 2,633.76
+APB ports                                          north  2,242.08 to 2,494.56
+``rst_apb_n``                                      north  2,335.20
+``clk_apb``                                        north  2,359.20
+``clk_core``                                       north  2,667.36
+``scan_out`` bits 24 to 26                         north  2,745.12 to 2,746.08
+``scan_in`` and ``scan_out`` bits 12 to 17         north  2,747.04 to 2,751.84
+``scan_in`` and ``scan_out`` bits 18 to 23         north  4,444.32 to 4,449.12
+``sts_`` ports, ``rst_core_n``, ``rst_rx_n``       north  4,866.72 to 4,906.08
+=================================================  =====  ======================
+
 Signal pins are on the two vertical pin layers, Metal2 and Metal4. The supply pins are the top's
-TopMetal2 straps (see Supply). The counts below are read from the final DEF of run
-``top-route-c``.
+TopMetal2 straps (see Supply). The counts below are read from the PINS section of the final DEF
+of run ``release-1.1``, which holds these 447 signal pins and the two supply pins.
 
 =====  ====  ======  ======  ===================================================================
 Edge   Pins  Metal2  Metal4  Ports
 =====  ====  ======  ======  ===================================================================
-south  201   193     8       ``rxN_data``, ``rxN_valid`` and ``rxN_sts_start`` for N = 0 to 3,
+south  201   191     10      ``rxN_data``, ``rxN_valid`` and ``rxN_sts_start`` for N = 0 to 3,
                              and ``clk_rx``
-north  246   166     80      clocks, resets, ``sts_``, ``res_``, APB and scan
+north  246   165     81      clocks, resets, ``sts_``, ``res_``, APB and scan
 =====  ====  ======  ======  ===================================================================
 
 
@@ -53,9 +98,9 @@ the clock pins, and its insertion delays are part of the timing views.
 ==========  ====================  ========================  ================================
 Clock       Functional mode       Shift mode                Pin
 ==========  ====================  ========================  ================================
-clk_core    7.8125 ns (128 MHz)   40 ns (25 MHz)            north, near the centre
-clk_rx      8.012 ns (124.8 MHz)  40 ns (25 MHz)            south, near the centre
-clk_apb     31.25 ns (32 MHz)     40 ns (25 MHz)            north, west of the macro row
+clk_core    7.8125 ns (128 MHz)   40 ns (25 MHz)            north, x = 2,667.36 um
+clk_rx      8.012 ns (124.8 MHz)  40 ns (25 MHz)            south, x = 2,958.24 um
+clk_apb     31.25 ns (32 MHz)     40 ns (25 MHz)            north, x = 2,359.20 um
 ==========  ====================  ========================  ================================
 
 The resets ``rst_core_n``, ``rst_rx_n`` and ``rst_apb_n`` are active low and may be asserted
@@ -97,9 +142,11 @@ These are the specification's budgets at the block's pins, at the slow corner (1
 with 0.23 ns setup and 50 ps hold uncertainty. Each input is assumed to be driven by
 ``sg13g2_buf_4`` and each output to drive 20 fF. In functional mode the delays count from the
 block's mean clock arrival at its registers, and in shift mode from the clock pin. Hold is met
-inside the block for an external delay of 0 ns, at the slow and at the fast corner. The sample
-ports have no register of their own at the top, so their hold counts from the ``clk_rx`` pin and
-the hold delay sits inside each partition, behind its south pins.
+inside the block for an external delay of 0 ns, at the slow and at the fast corner. In the final
+timing of run ``release-1.1``, with extracted parasitics, the worst hold slack is 0.081 ns in the
+top and 0.075 ns in the partition, both at the fast corner. The sample ports have no register of
+their own at the top, so their hold counts from the ``clk_rx`` pin and the hold delay sits inside
+each partition, behind its south pins.
 
 =================================================  ========  =====  ===========  ============
 Ports                                              Clock     Mode   Input delay  Output delay
@@ -132,23 +179,26 @@ in that mode.
 Antennas at the pins
 ====================
 
-Each signal port of the block has its own port buffer (``sg13g2_buf_4``), and the block's
-final antenna check counts no fault with its pins taken as they are. Wires that the
-chip adds up to a pin add their area to the gate of that buffer, which the block's check did not
-see. Check those wires at chip level against the kit's antenna rules, with the gate and diffusion
-areas that the block's abstract gives for its pins. Inside the block, the top protects the
-partitions' pins with diodes (see the Suita-FPV specification, section Antennas at the pins).
+Each signal port of the block has its own port buffer (``sg13g2_buf_4``). The final antenna
+check of the frozen design's layout (runs ``chain-route-d`` and ``top-route-c``, on the outline
+of Release 1.0.1) counted no fault with the pins taken as they are. Wires that the chip adds up
+to a pin add their area to the gate of that buffer, which the block's check did not see. Check
+those wires at chip level against the kit's antenna rules, with the gate and diffusion areas that
+the block's abstract gives for its pins. Inside the block, the top protects the partitions' pins
+with diodes (see the Suita-FPV specification, section Antennas at the pins).
 
 
 Supply
 ======
 
 The block has one supply (VDD) and one ground (VSS). The top's grid ends in horizontal TopMetal2
-straps, 24 for each net, in pairs of 4 um lines 2 um apart at a pitch of 51.6 um. They run east to
-west across the whole strip and end about 3 um inside its west and east edges, and they are the block's
-supply pins. Connect the chip's supply to every strap. The block's own TopMetal2 lines stay below
-the 5 um width at which the kit's rule TM2.bR asks 5 um of spacing. Where a chip TopMetal2 line
-wider than 5 um runs beside one of the block's for over 50 um, keep them 5 um apart.
+straps, 23 for each net, in pairs of 4 um lines 2 um apart at a pitch of 51.6 um. The centres of
+the lowest pair lie at y = 4.0 um (VSS) and 10.0 um (VDD), and those of the highest at
+y = 1,139.2 um (VSS) and 1,145.2 um (VDD). The straps run east to west across the whole strip,
+from x = 2.88 to 5,340.00 um, and they are the block's supply pins. Connect the chip's supply to
+every strap. The block's own TopMetal2 lines stay below the 5 um width at which the kit's rule
+TM2.bR asks 5 um of spacing. Where a chip TopMetal2 line wider than 5 um runs beside one of the
+block's for over 50 um, keep them 5 um apart.
 
 Inside the block, each partition's supply pins are vertical TopMetal1 straps, and the top's
 TopMetal2 straps cross them at any offset. The partitions route signals on Metal1 to Metal5, and
@@ -156,7 +206,7 @@ the top routes its signals on Metal2 to TopMetal2.
 
 The static drop limit of 3% per rail is shared out between the block's two levels, 1.5% to the
 top and 1.5% to the partition, because the drops of the two levels add. Sign-off computes each
-level's drop with the supply held ideal over that level's supply pins: the top's 24 TopMetal2
+level's drop with the supply held ideal over that level's supply pins: the top's 23 TopMetal2
 straps of each net along their whole length, and the partition's TopMetal1 straps (17 for VDD and
 18 for VSS).
 
@@ -167,9 +217,11 @@ VDD    0.148%     0.091%      0.239%
 VSS    0.142%     0.061%      0.203%
 =====  =========  ==========  =====================
 
-These come from the whole sign-off runs of both levels on the frozen design. The drop of the
-chip's grid up to the straps, and along them where the chip feeds them only at their ends, comes
-on top of the block's figure and is not included in it.
+These come from the whole sign-off runs of both levels on the frozen design's layout (runs
+``chain-route-d`` and ``top-route-c``), on the outline of Release 1.0.1, whose top had 24
+TopMetal2 straps of each net. The drop of the layout of run ``release-1.1`` is not given here.
+The drop of the chip's grid up to the straps, and along them where the chip feeds them only at
+their ends, comes on top of the block's figure and is not included in it.
 
 
 Metal fill and density
@@ -179,6 +231,8 @@ The GDS carries no metal fill, and fill is left to chip level, where the whole d
 once. Over the whole strip, before fill, the metals cover the outline as below, measured by
 ``scripts/layer_density.py`` on the top's GDS of run ``top-route-b``. The same script on the GDS
 of run ``top-route-c``, the frozen design's layout, gives figures within 0.4 points of these.
+Both layouts are on the outline of Release 1.0.1, and the script has not been run on the GDS of
+run ``release-1.1``.
 
 =========  ==================
 Layer      Density before fill
@@ -204,6 +258,9 @@ The block has full scan in 27 chains, shifted at 25 MHz with ``scan_en`` and ``t
 In functional mode hold ``scan_en``, ``test_mode`` and every ``scan_in`` bit at 0. A chain stays
 in one clock domain and on one clock edge, and the restricted cell list has no latch for a
 lockup stage, so join the block's chains at chip level only with chains of the same clock.
+
+The chain lengths below are read from the scan connections in the final DEFs of run
+``release-1.1``.
 
 =============  =========  ============  ======================
 Bits           Level      Clock         Flops in each chain
