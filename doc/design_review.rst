@@ -330,7 +330,8 @@ named, in the run records Release 1.1 outline and Release 1.1.
        chain 2 and the pin sits over it. The APB pin span also overlaps chain 2's scan pins and
        ``clk_core``.
      - low
-     - Text corrected. The pin placer keeps the spans' pins apart.
+     - Text corrected. The pin may lie within 5 um of the strip's centre, and the layout puts it
+       at 2,667.36 um, over the fence's east end. The pin placer keeps the spans' pins apart.
      - floorplan check of pin sides; router violations (0)
    * - R19
      - A net over both sign buffers runs 2 x 416.64 + 40 = 873 um, not 853 um, and the gap between

@@ -715,7 +715,7 @@ Pins
      - midway between the partitions' ``clk_rx`` pins
    * - ``clk_core``
      - north
-     - at the strip's centre (x = 2,671.58 um), just east of the west fence
+     - within 5 um of the strip's centre (2,671.58 um), over the east end of the west fence
    * - ``sts_data``, ``sts_valid``, ``sts_ready``, ``rst_core_n``, ``rst_rx_n``
      - north
      - in the 40 um gap between the two sign buffers (x = 4,866.40 to 4,906.40 um)
@@ -778,7 +778,7 @@ antenna deck, in a stricter form that credits only diodes, is run on the routed 
 Clocking
 ========
 
-``clk_core`` enters at the north edge at the strip's centre, just east of the west fence. The clock
+``clk_core`` enters at the north edge at the strip's centre, over the east end of the west fence. The clock
 tree stage builds its tree, and that of ``clk_apb``, from buffers of drive 2 and up, at most 8
 loads each. The partitions' ``clk_core`` pins are sinks of the tree whose insertion delay comes
 from the partition's timing view, so that the top's registers are balanced against the
