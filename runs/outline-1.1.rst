@@ -5,7 +5,7 @@ Release 1.1 moves both levels to a smaller outline at 4.5 to 1. The partition ke
 area on 2,711 sites by 245 rows (1,307.04 x 932.76 um), and the die becomes 5,343.16 x 1,188.30
 um, 6.349 mm2 against 6.632 mm2 in Release 1.0.1. The derivation is in the Suita-FPV
 specification, section Cells and outline. The runs below were made at four threads on commits
-between 23f0821 and c085415, in a scratch build that started from the synthesized netlists of
+between 23f0821 and baa1792, in a scratch build that started from the synthesized netlists of
 Release 1.0.1. The RTL did not change, and the top was synthesized again only because it reads
 the partition's new timing model.
 
@@ -24,17 +24,32 @@ above them (``r11-chain-b``). That outline is 1,219,154 um2, within the partitio
 1,222,100 um2. The TopMetal1 straps moved to a pitch of 74.3 um from 20 um, so that the last of
 the 18 straps ends 19.94 um short of the east edge.
 
-=============================  =============  =============  =============
-Partition, flow's final stage  Release 1.0.1  r11-chain-a    r11-chain-b
-=============================  =============  =============  =============
-Outline, um                    1,337 x 914    1,307 x 931.9  1,307 x 932.8
-Rows                           240            244            245
-Utilization                    61.09%         61.62%         61.51%
-Setup slack, slow              0.859 ns       0.743 ns       1.068 ns
-Hold slack, fast               0.054 ns       0.055 ns       0.057 ns
-Hold cells, share of area      1.227%         1.105%         1.069%
-Router violations              0              0              0
-=============================  =============  =============  =============
+The sign-off of ``r11-chain-b`` (run ``so-chain-b``) passed every check but ``record``, which
+failed on the new setup slack (1.070 ns against the recorded 0.866 ns) and power (45.861 mW
+against 44.952 mW). Its hold slack was 0.046 ns, under Release 1.0.1's 0.055 ns, on a scan input
+in shift mode at the fast corner::
+
+  hold/shift/fast_1p32V_m40C 0.046019 ns (at least 0), scan_in[5] to u_fifo.entry_data[1][2]$_DFFE_PP_/SCD
+
+The ECO had read that path 0.014 ns better on its own extraction than the final stage's corner
+extractions did. An ECO hold margin of 0.07 ns (``r11-chain-c``) took the hold cells to 1.676%,
+over Release 1.0.1's 1.227%, and 0.05 ns (``r11-chain-d``) gave 0.075 ns for 1.193%, which was
+kept. Spreading the partition's pins 2.88 um apart (``r11-chain-e``, for the top's routes into
+the north pins, below) moved the placement so far that setup fell to 0.494 ns and the hold cells
+rose to 1.507%, so the pins stay packed.
+
+=============================  =============  =============  =============  =============  =============
+Partition, flow's final stage  Release 1.0.1  r11-chain-a    r11-chain-b    r11-chain-c    r11-chain-d
+=============================  =============  =============  =============  =============  =============
+Outline, um                    1,337 x 914    1,307 x 931.9  1,307 x 932.8  1,307 x 932.8  1,307 x 932.8
+Rows                           240            244            245            245            245
+Utilization                    61.09%         61.62%         61.51%         -              -
+Setup slack, slow              0.859 ns       0.743 ns       1.068 ns       1.068 ns       1.068 ns
+Hold slack, fast               0.054 ns       0.055 ns       0.057 ns       0.096 ns       0.075 ns
+Hold slack, shift, fast        -              -              0.041 ns       0.096 ns       0.075 ns
+Hold cells, share of area      1.227%         1.105%         1.069%         1.676%         1.193%
+Router violations              0              0              0              0              0
+=============================  =============  =============  =============  =============  =============
 
 Top
 ---
@@ -119,27 +134,87 @@ r11-top-m                 0.530    158        0       0.730   0.074  0.802%    0
 The placed slack of ``r11-top-b`` was set by ``rst_rx_n``, which runs from the gap between the sign
 buffers to chain 0's south pin, about 5 mm, and took 7.02 ns against its 6.0 ns bound through the
 placement's ``sg13g2_buf_1`` length buffers. The same path met in every other run, where
-placement buffered it with larger cells, and timing repair holds it after placement. Its slack is
-given below for the chosen run.
+placement buffered it with larger cells, and timing repair holds it after placement. Review
+finding R13 covers the reset pins' place.
+
+The top was then synthesized again on the model of ``r11-chain-d`` and laid out on the
+floorplan of ``r11-top-m`` (``r11-top-n``). Its final global route left one edge over the adjusted
+capacity, above chain 1's north pins, where the partition's pin placer packs 55 pins into 29 um
+of edge (x = 807 to 836 um in the partition, at its pitch of 0.96 um on Metal2 and Metal4)::
+
+  2174.4000 979.2000 capacity:7 usage:7 congestion:1   srcs: ... net:scan_enable_buffer_0_71_out
+
+Keeping the fence 60 um above the partitions, so that the band under it is taller
+(``r11-top-o``), left 3 edges. A Metal2 reserve of 0.2 in place of 0.3, which gives the routes
+that climb from those pins through the band more vertical tracks, left none (``r11-top-p``). The
+route stage now tolerates no edge over capacity, where it had tolerated two.
+
+========================  =======  =========  ======  ======  =====  ========  =========
+Run                       Placed   Nets past  GR      Setup   Hold   Hold      Router
+                          setup    buffers    edges   slow    fast   cells     violations
+========================  =======  =========  ======  ======  =====  ========  =========
+r11-top-n                 -        158        1       0.794   0.081  0.769%    0
+r11-top-o                 -        175        3       -       -      -         -
+r11-top-p                 -        158        0       0.738   0.081  0.776%    0
+========================  =======  =========  ======  ======  =====  ========  =========
+
+Scan enable slew
+----------------
+
+A sign-off run of the top on ``r11-top-p`` with every check but DRC (``so-top-a``) failed the
+electrical check on five level-1 buffers of the scan enable tree::
+
+  fail slew/func/slow_1p08V_125C: 5 pins over; worst scan_enable_buffer_1_24/A 2.956 ns (at most
+    2.507), scan_enable_buffer_1_5/A 2.901 ns (at most 2.507)
+
+Their nets run up to 1.9 mm from repair buffers of drive 2 that placement had put in the tree
+(``fanout6839``, ``load_slew6836``). The ECO never saw them: its own extraction put the worst at
+0.47 ns, and the open timer on the final corner extraction at 2.02 ns. Holding every pin to 1.5 ns
+in the ECO (``r11-top-s1``) changed nothing for that reason. Larger drivers alone
+(``r11-top-s2``, every buffer of the tree and its plain drivers as ``sg13g2_buf_8``) left 2.09 ns
+on the open timer, so the wire dominates. A repeater every 800 um on every net of the top
+(``r11-top-s3``) added about 750 buffers and broke setup (-0.519 ns). The ECO now does both only on
+the scan enable tree's nets, with every other net held (``r11-top-s4``): 434 buffers resized and
+26 repeaters, setup 0.740 ns, hold 0.094 ns, hold cells 0.857%, and the worst pin at 0.21 ns on
+the open timer. Sign-off's slack and electrical checks then passed on it (``so-top-el``: setup
+0.737 ns, hold 0.094 ns). Placement and global routing did not change.
+
+A narrower fence of 1,400 um, from x = 1,269.6 um to the fence's east edge, was tried for the
+clock skew below (``r11-top-q``). Its global route used 20.7% of the tracks against 24.1%, but left
+3 edges over capacity and a placed slack of 0.188 ns, so the fence keeps the whole width.
+
+Clock skew
+----------
+
+``make flat`` on ``r11-top-s4`` gives a core-clock skew of 0.397 ns at the slow corner, against
+0.334 ns in Release 1.0.1 and the limit of 0.8 ns. The latest register is in the fence
+(``u_regs.event_bits[1]``, 2.334 ns), the earliest in chain 2 (1.937 ns). In Release 1.0.1 they
+were a register of the same unit (2.203 ns) and a register of chain 1 (1.869 ns), so both ends
+came later and the top's end by more. The cause was not traced further than that. The 63 ps are
+given back against a limit of 0.8 ns for the smaller outline, and the narrower fence, which would
+have brought the fence's registers nearer the clock pin, did not route (``r11-top-q``).
 
 Chosen floorplan
 ----------------
 
-``r11-top-m`` is the floorplan of Release 1.1. Its placement reports::
+``r11-top-p`` with the ECO of ``r11-top-s4``, on the partition of ``r11-chain-d``, is the layout
+of Release 1.1 (commit baa1792). Its placement and route stages report::
 
   sign buffers: 158 nets pass their west edge at x = 4449.76 um from pins below them; the band
     of 38.42 um has 182 Metal3 and Metal5 tracks
-  sign path: bit select to spine 4.586 ns
-  sign path: spine to u_chain0 2.739 ns, queue level 5.143 ns
-  sign path: spine to u_chain1 5.063 ns, queue level 6.373 ns
-  sign path: spine to u_chain2 5.395 ns, queue level 6.583 ns
-  sign path: spine to u_chain3 2.885 ns, queue level 4.722 ns
+  sign path: bit select to spine 4.482 ns
+  sign path: spine to u_chain0 2.679 ns, queue level 5.177 ns
+  sign path: spine to u_chain1 5.149 ns, queue level 6.458 ns
+  sign path: spine to u_chain2 5.213 ns, queue level 6.481 ns
+  sign path: spine to u_chain3 4.354 ns, queue level 4.721 ns
+  antenna: 149 diodes at the sinks of 103 nets routed over macros
 
 The spine register sits at x = 3,030.86 um, midway between chain 0's queue pins (1,032.80 um)
-and chain 3's (5,028.92 um), so its two outer legs differ by 0.146 ns of placed slack. The count
-of nets past the sign buffers is 158, near the review's estimate of about 165, and 24 fewer than
-the band's tracks. The rest of the figures of this layout are those of the release run, in the
-run record Release 1.1.
+and chain 3's (5,028.92 um). Both outer legs meet the partition budget with 2.7 ns or more of
+placed slack, and the bit-select leg from the sign buffers with 4.5 ns. The count of nets past the
+sign buffers is 158, near the review's estimate of about 165, and 24 fewer than the band's
+tracks. The rest of the figures of this layout are those of the release run, in the run record
+Release 1.1.
 
 Not done
 --------
