@@ -75,7 +75,40 @@ rel101-a                    fpv_top sign-off, FAIL     0.157   0.000   0.068    
 release-1.0.1               fpv_chain sign-off, PASS   0.866   0.000   0.055     -         0     1.222   Release 1.0.1
 release-1.0.1               fpv_top sign-off, PASS     0.157   0.000   0.068     -         0     6.632   Release 1.0.1
 release-1.0.1 flat          flat timing, PASS          0.135   0.000   0.054     -         -     6.632   Release 1.0.1
+r11-chain-a                 fpv_chain routed, GDS      0.743   0.000   0.055     0.0%      0     1.218   Release 1.1 outline
+r11-chain-b                 fpv_chain routed, GDS      1.068   0.000   0.041     0.0%      0     1.219   Release 1.1 outline
+so-chain-b                  fpv_chain sign-off, FAIL   1.070   0.000   0.046     -         0     1.219   Release 1.1 outline
+r11-chain-c                 fpv_chain routed           1.068   0.000   0.096     0.0%      0     1.219   Release 1.1 outline
+r11-chain-d                 fpv_chain routed, GDS      1.068   0.000   0.075     0.0%      0     1.219   Release 1.1 outline
+r11-chain-e                 fpv_chain routed           0.494   0.000   0.078     0.0%      0     1.219   Release 1.1 outline
+r11-top-a                   fpv_top global route       0.533   -       -         33 edges  -     6.349   Release 1.1 outline
+r11-top-b                   fpv_top global route       -1.016  -       -         21 edges  -     6.349   Release 1.1 outline
+r11-top-c                   fpv_top global route       0.097   -       -         39 edges  -     6.349   Release 1.1 outline
+r11-top-d                   fpv_top global route       0.533   -       -         13 edges  -     6.349   Release 1.1 outline
+r11-top-e                   fpv_top global route       0.533   -       -         4 edges   -     6.349   Release 1.1 outline
+r11-top-f                   fpv_top global route       -       -       -         6 edges   -     6.349   Release 1.1 outline
+r11-top-g                   fpv_top routed, GDS        -0.063  -0.075  0.049     0.0%      0     6.349   Release 1.1 outline
+r11-top-h                   fpv_top routed, GDS        0.595   0.000   0.048     2 edges   0     6.349   Release 1.1 outline
+r11-top-i                   fpv_top global route       0.530   -       -         3 edges   -     6.349   Release 1.1 outline
+r11-top-j                   fpv_top global route       -       -       -         7 edges   -     6.349   Release 1.1 outline
+r11-top-k                   fpv_top routed, GDS        0.730   0.000   0.038     0.0%      0     6.349   Release 1.1 outline
+r11-top-l                   fpv_top routed, GDS        0.730   0.000   0.082     0.0%      0     6.349   Release 1.1 outline
+r11-top-m                   fpv_top routed, GDS        0.730   0.000   0.074     0.0%      0     6.349   Release 1.1 outline
+r11-top-n                   fpv_top routed, GDS        0.794   0.000   0.081     1 edge    0     6.349   Release 1.1 outline
+r11-top-o                   fpv_top global route       -       -       -         3 edges   -     6.349   Release 1.1 outline
+r11-top-p                   fpv_top routed, GDS        0.738   0.000   0.081     0.0%      0     6.349   Release 1.1 outline
+so-top-a                    fpv_top sign-off, FAIL     0.736   0.000   0.072     -         -     6.349   Release 1.1 outline
+r11-top-s3                  fpv_top routed, GDS        -0.519  -       0.094     0.0%      0     6.349   Release 1.1 outline
+r11-top-s4                  fpv_top routed, GDS        0.740   0.000   0.094     0.0%      0     6.349   Release 1.1 outline
+so-top-el                   fpv_top slack and          0.737   0.000   0.094     -         -     6.349   Release 1.1 outline
+                            electrical, PASS
+r11-top-s4 flat             flat timing, PASS          0.810   0.000   0.069     -         -     6.349   Release 1.1 outline
+r11-top-q                   fpv_top global route       0.188   -       -         3 edges   -     6.349   Release 1.1 outline
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
+
+The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
+over the adjusted capacity, since every such route had free tracks on each of them; 0.0% means no
+edge over. Runs that stopped at global routing give their placed setup slack.
 
 The trial syntheses are timed by no layout. Their counts decided the window length, 104 taps,
 and stand in their record. The record of the sign-off of ``chain-route-a`` gives its timing and
@@ -85,6 +118,7 @@ the flat rows time the same layouts with the partitions' own netlists and parasi
 
 Every record in this folder but one is named in the table: Trial synthesis and the window length,
 Partition outline, Top routability, Partition routing, Top routing, Hold budgets at the partition
-pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, Top timing model against the layout, Release 1.0, Timing models of both levels, Merged
-GDS cells, and Release 1.0.1. The record Power at the workload reads the sign-off output of
-``release-1.0.1`` and made no run, so it has no row.
+pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, Top timing model
+against the layout, Release 1.0, Timing models of both levels, Merged GDS cells, Release 1.0.1,
+Release 1.1 outline and Release 1.1. The record Power at the workload reads the sign-off output
+of ``release-1.0.1`` and made no run, so it has no row.
