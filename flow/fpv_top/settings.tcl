@@ -118,5 +118,8 @@ set congestion_iterations 100
 # The route that detailed routing follows must have no gcell edge over capacity
 set tolerated_overflow_edges 0
 set antenna_cell sg13g2_antennanp
-set antenna_margin 10
+
+# Antenna repair leaves each net this share, in percent, below the limit. The strict antenna check,
+# which credits diodes alone, found 198.9 against 200 on the new outline with 10%.
+set antenna_margin 20
 set route_slack_floor -0.1
