@@ -181,3 +181,30 @@ proc protect_over_macro_sinks {partition diode} {
   }
   puts "antenna: $count diodes at the sinks of $nets nets routed over macros"
 }
+
+# Put a diode beside each gate input that a signal input port drives. A port brings no diffusion
+# into the block, so the wire from the pin is guarded by diodes alone, and the strict antenna
+# check found such nets near the limit that antenna repair had passed.
+proc protect_port_inputs {partition diode} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $diode]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] getName] in [list $partition $diode]} {
+        continue
+      }
+      set box [$load getBBox]
+      set cell [odb::dbInst_create $block $diode_master "port_diode_$count"]
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      incr count
+    }
+  }
+  puts "antenna: $count diodes beside the gates that input ports drive"
+}

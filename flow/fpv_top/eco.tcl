@@ -45,6 +45,7 @@ if {[timing_missed] || [llength $small_drivers]} {
   allow_hold_cell $hold_cell
   repair_timing -hold -hold_margin $eco_hold_margin
   bar_hold_cell $hold_cell
+  protect_port_inputs $partition_master $antenna_cell
   global_connect
   fence_added_cells
   detailed_placement
