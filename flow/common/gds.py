@@ -205,7 +205,10 @@ def main():
     if errors:
         return 1
 
-    merged.write(args.out)
+    # Write no time stamps, so that the same layout streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"wrote {args.out}")
     return 0
 
