@@ -292,7 +292,10 @@ ci:
 SIGNOFF_CHECKS := check check-layout scan xprop flat targets equivalence gds-check model-check
 
 # The strict antenna check runs beside the sign-off runs, since its deck takes most of half an hour
-# on one core.
+# on one core. The sign-off runs may take more threads than the layout, whose result depends on its
+# own thread count.
+SIGNOFF_THREADS ?= $(THREADS)
+
 signoff:
 	rm -rf $(BUILD)/kit $(BUILD)/fpv_chain $(BUILD)/fpv_top $(BUILD)/signoff $(HANDOFF)
 	$(MAKE) kit
@@ -306,7 +309,7 @@ signoff:
 	antenna=$$!; \
 	for level in $(LEVELS); do \
 	  echo "signoff: signoff/$$level.toml"; \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(THREADS) || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_THREADS) || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: make $$check"; \
