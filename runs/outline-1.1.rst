@@ -5,7 +5,7 @@ Release 1.1 moves both levels to a smaller outline at 4.5 to 1. The partition ke
 area on 2,711 sites by 245 rows (1,307.04 x 932.76 um), and the die becomes 5,343.16 x 1,188.30
 um, 6.349 mm2 against 6.632 mm2 in Release 1.0.1. The derivation is in the Suita-FPV
 specification, section Cells and outline. The runs below were made at four threads on commits
-between 23f0821 and baa1792, in a scratch build that started from the synthesized netlists of
+between 23f0821 and d53bf10, in a scratch build that started from the synthesized netlists of
 Release 1.0.1. The RTL did not change, and the top was synthesized again only because it reads
 the partition's new timing model.
 
@@ -194,11 +194,38 @@ came later and the top's end by more. The cause was not traced further than that
 given back against a limit of 0.8 ns for the smaller outline, and the narrower fence, which would
 have brought the fence's registers nearer the clock pin, did not route (``r11-top-q``).
 
+Antennas at the input ports
+---------------------------
+
+The strict antenna check on ``r11-top-s4`` passed, but its worst ratios, 198.9 on ``scan_in[11]``
+(Metal5, at ``scan_in_buffer_11429``) and 198.6 on ``sts_data[22]`` (TopMetal2), stood above Release
+1.0.1's 195.8. Both are input port nets, whose pins bring no diffusion into the block, so only a
+diode guards their gates. Antenna repair with 20% of margin in place of 10% left both as they were,
+since its own check counted them safe. The ECO now puts a diode beside every gate that a signal
+input port drives (323 diodes), and the strict check then found 195.0 at worst
+(``u_streamer.capture0[24]``, Metal4). The margin of 20% was kept. Sign-off's slack and
+electrical checks passed on that layout (setup 0.721 ns, hold 0.094 ns).
+
+Sign-off ahead of the release
+-----------------------------
+
+``so-chain-d`` signed off the partition of ``r11-chain-d`` whole with ``--record``, which renewed
+the partition's figures in ``runs/signoff.csv`` (setup 1.070 ns, hold 0.074 ns, 45.86 mW), and
+passed. ``so-top-b``, a whole run of the top with ``--record``, was stopped, because the top's
+layout was rebuilt under it for the port diodes. The partition's GDS had also been streamed again
+from the same DEF by then, and the top's ``levels`` check refused it: the new file differed from
+the judged one in its time stamps alone. The GDS is now written without time stamps, so that the
+same layout always gives the same file, and ``so-chain-e`` signed off the partition again (30
+checks passed, record included, in 20 minutes at ten threads). ``so-top-rec`` then ran the top's
+figure checks with ``levels`` and ``--record`` (setup 0.721 ns, hold 0.094 ns, 206.05 mW, die
+6,349,277 um2), whose figures the release run is held to. No whole run of the top's final layout
+came before the release run.
+
 Chosen floorplan
 ----------------
 
-``r11-top-p`` with the ECO of ``r11-top-s4``, on the partition of ``r11-chain-d``, is the layout
-of Release 1.1 (commit baa1792). Its placement and route stages report::
+``r11-top-p`` with the ECO of ``r11-top-s4`` and the port diodes, on the partition of
+``r11-chain-d``, is the layout of Release 1.1 (commit d53bf10). Its placement and route stages report::
 
   sign buffers: 158 nets pass their west edge at x = 4449.76 um from pins below them; the band
     of 38.42 um has 182 Metal3 and Metal5 tracks
@@ -208,6 +235,7 @@ of Release 1.1 (commit baa1792). Its placement and route stages report::
   sign path: spine to u_chain2 5.213 ns, queue level 6.481 ns
   sign path: spine to u_chain3 4.354 ns, queue level 4.721 ns
   antenna: 149 diodes at the sinks of 103 nets routed over macros
+  antenna: 323 diodes beside the gates that input ports drive
 
 The spine register sits at x = 3,030.86 um, midway between chain 0's queue pins (1,032.80 um)
 and chain 3's (5,028.92 um). Both outer legs meet the partition budget with 2.7 ns or more of

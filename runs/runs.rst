@@ -104,6 +104,11 @@ so-top-el                   fpv_top slack and          0.737   0.000   0.094    
                             electrical, PASS
 r11-top-s4 flat             flat timing, PASS          0.810   0.000   0.069     -         -     6.349   Release 1.1 outline
 r11-top-q                   fpv_top global route       0.188   -       -         3 edges   -     6.349   Release 1.1 outline
+so-chain-d                  fpv_chain sign-off, PASS   1.070   0.000   0.074     -         0     1.219   Release 1.1 outline
+so-top-b                    fpv_top sign-off, stopped  -       -       -         -         -     6.349   Release 1.1 outline
+so-chain-e                  fpv_chain sign-off, PASS   1.070   0.000   0.074     -         0     1.219   Release 1.1 outline
+so-top-rec                  fpv_top sign-off figures,  0.721   0.000   0.094     -         -     6.349   Release 1.1 outline
+                            PARTIAL
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
