@@ -770,7 +770,9 @@ counts none.
 A net lifted over both sign buffers runs about 873 um of Metal5 (2 x 416.64 + 40 um) with no
 cell site beneath it, where a repair cannot insert a diode (finding R12 of the Release 1.1
 outline review). The top's route stage therefore places a diode beside each sink of every net
-whose global route crosses a macro on Metal5 or above, before its antenna repair. The kit's
+whose global route crosses a macro on Metal5 or above, before its antenna repair. Its ECO also
+places a diode beside every gate that a signal input port drives, because a port brings no
+diffusion into the block and the wire from the pin is guarded by diodes alone. The kit's
 antenna deck, in a stricter form that credits only diodes, is run on the routed top's GDS by
 ``make signoff`` (see the README for its result).
 
