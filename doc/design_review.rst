@@ -288,8 +288,9 @@ named, in the run records Release 1.1 outline and Release 1.1.
        partition's leg, and the partition's own sign-off holds it. Moving ``rst_rx_n`` to the
        south edge beside ``clk_rx`` and ``rst_core_n`` to the centre would shorten both and stays
        open for a later release.
-     - ``make flat``: ``rst_core_n`` to chain 0's synchronizers arrives at 4.67 ns at the slow
-       corner, slack 1.10 ns (run ``r11-top-m``, and the release run)
+     - ``make flat`` of run ``release-1.1``: ``rst_core_n`` reaches chain 0's reset logic at
+       4.30 ns at the slow corner, 1.70 ns inside the bound, and no path of the flat run misses
+       (worst setup slack 0.810 ns)
    * - R14
      - The specification's targets still gave the earlier outline's area (6,632,100 um2) as the
        strip's goal, so a die of 2,712 sites and 313 rows (6,351,559 um2) would pass.

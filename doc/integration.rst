@@ -143,7 +143,7 @@ with 0.23 ns setup and 50 ps hold uncertainty. Each input is assumed to be drive
 ``sg13g2_buf_4`` and each output to drive 20 fF. In functional mode the delays count from the
 block's mean clock arrival at its registers, and in shift mode from the clock pin. Hold is met
 inside the block for an external delay of 0 ns, at the slow and at the fast corner. In the final
-timing of run ``release-1.1``, with extracted parasitics, the worst hold slack is 0.081 ns in the
+timing of run ``release-1.1``, with extracted parasitics, the worst hold slack is 0.094 ns in the
 top and 0.075 ns in the partition, both at the fast corner. The sample ports have no register of
 their own at the top, so their hold counts from the ``clk_rx`` pin and the hold delay sits inside
 each partition, behind its south pins.
@@ -213,37 +213,43 @@ straps of each net along their whole length, and the partition's TopMetal1 strap
 =====  =========  ==========  =====================
 Rail   fpv_top    fpv_chain   block, the two added
 =====  =========  ==========  =====================
-VDD    0.148%     0.091%      0.239%
-VSS    0.142%     0.061%      0.203%
+VDD    0.120%     0.057%      0.177%
+VSS    0.153%     0.048%      0.201%
 =====  =========  ==========  =====================
 
-These come from the whole sign-off runs of both levels on the frozen design's layout (runs
-``chain-route-d`` and ``top-route-c``), on the outline of Release 1.0.1, whose top had 24
-TopMetal2 straps of each net. The drop of the layout of run ``release-1.1`` is not given here.
+These come from the sign-off runs of both levels in run ``release-1.1``.
 The drop of the chip's grid up to the straps, and along them where the chip feeds them only at
 their ends, comes on top of the block's figure and is not included in it.
 
+
+Power
+=====
+
+At the testbench's workload (typical corner, 1.20 V and 25 C, clocks at their functional
+periods), sign-off gives the block 206.05 mW in run ``release-1.1``: 45.86 mW for each of the four
+partitions and 22.59 mW for the top's own logic and SRAMs. The partition's figure comes from one
+gate-level run at the top's workload and stands for all four copies. The SRAMs' share (0.34 mW over
+the 13 macros) rests on the kit's SRAM models, in which the analysis counts the access energy
+only in part, so plan the supply with some headroom for it. The run record Power at the workload
+explains the figure and its groups.
 
 Metal fill and density
 ======================
 
 The GDS carries no metal fill, and fill is left to chip level, where the whole die is filled at
 once. Over the whole strip, before fill, the metals cover the outline as below, measured by
-``scripts/layer_density.py`` on the top's GDS of run ``top-route-b``. The same script on the GDS
-of run ``top-route-c``, the frozen design's layout, gives figures within 0.4 points of these.
-Both layouts are on the outline of Release 1.0.1, and the script has not been run on the GDS of
-run ``release-1.1``.
+``scripts/layer_density.py`` on the top's GDS of run ``release-1.1``.
 
 =========  ==================
 Layer      Density before fill
 =========  ==================
-Metal1     28.6%
-Metal2     12.6%
-Metal3     15.5%
-Metal4     12.4%
-Metal5     10.0%
-TopMetal1  10.9%
-TopMetal2  16.1%
+Metal1     29.8%
+Metal2     13.4%
+Metal3     17.1%
+Metal4     13.3%
+Metal5     10.9%
+TopMetal1  11.3%
+TopMetal2  16.6%
 =========  ==================
 
 TopMetal1 and TopMetal2 lie under the kit's minimum global density of 25% (rules TM1.c and TM2.c).

@@ -151,4 +151,7 @@ timer run with joint state probabilities was made.
 Release 1.1
 -----------
 
-The figures of Release 1.1 are given in the run record of that release.
+The run record Release 1.1 gives that release's power by level and group from ``make
+power-table``: 45.86 mW for the partition and 206.05 mW for the top, of which 183.46 mW are the
+four partitions at their own run's figure, 0.010 mW the top's five SRAMs and 22.59 mW the top's
+own cells. The make-up is the one described above.

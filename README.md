@@ -12,39 +12,49 @@ four times under the top level (`fpv_top`).
 
 ![Routed top level](doc/images/fpv_top_routed.png)
 
-This is Release 1.0.1, commit 0a529a3. One `make signoff` from a clean checkout of that commit gave
+This is Release 1.1, commit d53bf10. One `make signoff` from a clean checkout of that commit gave
 `SIGNOFF PASS` at both levels, and every project check passed (the audit, the floorplan, layout,
 scan, four-state reset, target, flat timing, equivalence, GDS cell, timing model and strict
 antenna checks). The design is signed off, and `signoff/pending` lists no open item. The table
-gives the specification's targets against that run's figures. The run and its hand-off sums are in
-the run record Release 1.0.1. Release 1.0.1 corrects the timing models and the merged GDS of
-Release 1.0 (commit c74a95d, run record Release 1.0), whose RTL and constraints it keeps. The
-top's layout changed with its netlist, which synthesis drew from the corrected partition model,
-and its setup slack at sign-off is now 0.157 ns, against 0.568 ns in Release 1.0 (run record
-Timing models of both levels).
+gives the specification's targets against that run's figures. The run, its hand-off sums and a
+table of the figures against Release 1.0.1 are in the run record Release 1.1.
+
+Release 1.1 moves both levels to a smaller outline at 4.5 to 1: a die of 5,343.16 x 1,188.30 um
+(6.349 mm2) with partitions of 1,307.04 x 932.76 um, against 5,463 x 1,214 um (6.632 mm2) in
+Release 1.0.1. The top's macro row now ends over chain 3, with the sign buffers at its east end
+and the tables and the result log west of them, and the top region is 235.54 um high instead of
+280 um (the Suita-FPV specification, section Floorplan, and the run record Release 1.1 outline).
+The RTL, the testbench and the constraints are those of Release 1.0.1. The core-clock skew across
+the hierarchy rose from 0.334 to 0.397 ns, which the record Release 1.1 outline explains.
+
+Release 1.0.1 is commit 0a529a3 (run record Release 1.0.1). To rebuild it, check out that commit
+in a clean clone beside the locked limits, leave `build/` empty and run `make signoff`, as for
+this release. Its layouts come out as recorded there, but for the GDS files, which that release
+wrote with time stamps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.8125 ns | setup slack +0.866 ns (partition), +0.157 ns (top), +0.135 ns across the hierarchy | sign-off of each level, `make flat` |
-| Hold, slow and fast corners, both modes | 0 ns | +0.055 ns (partition), +0.068 ns (top), +0.054 ns across the hierarchy, all at the fast corner | sign-off of each level, `make flat` |
+| Core clock, slow corner (1.08 V, 125 C) | 7.8125 ns | setup slack +1.070 ns (partition), +0.721 ns (top), +0.810 ns across the hierarchy | sign-off of each level, `make flat` |
+| Hold, slow and fast corners, both modes | 0 ns | +0.074 ns (partition), +0.094 ns (top), +0.069 ns across the hierarchy, all at the fast corner | sign-off of each level, `make flat` |
 | Verdict latency | 600 cycles | 314 cycles | bench run `workload` |
 | Words per core cycle and chain | 0.99 | 1.0 | bench run `fullrate` |
-| Partition cells | about 29,000 | 29,548 at synthesis, 34,679 placed | sign-off of `fpv_chain` |
-| Top cells | about 18,000 | 11,507 at synthesis, 16,822 placed | sign-off of `fpv_top` |
-| Partition utilization | 60% | 61.09% routed | `closure-f` |
-| Strip area | 7 mm2 | 6.632 mm2 (5,463 x 1,214 um) | `make targets` |
+| Partition cells | about 29,000 | 29,548 at synthesis, 34,653 placed | sign-off of `fpv_chain` |
+| Top cells | about 18,000 | 11,497 at synthesis, 17,291 placed | sign-off of `fpv_top` |
+| Partition utilization | 60% | 61.58% routed | flow's final stage of `release-1.1` |
+| Strip area | 7 mm2, goal 6.35 mm2 at 4.5 to 1 within 1% | 6.349 mm2 (5,343.16 x 1,188.30 um), 4.4965 to 1 | `make targets`, sign-off goal |
 | Top channels | 25 um | 25 um | `make targets` |
-| Core-clock skew across partitions and top | 0.8 ns | 0.334 ns over 22,502 registers | `make flat` |
-| Clock-path transition | 0.35 ns (SDC) | 0.206 ns at the slow corner | `make flat` |
-| Hold cells, one delay cell only | 2% of cell area | partition 1.227%, top 0.813%, `sg13g2_dlygate4sd2_1` the only delay cell | `make targets` |
+| Core-clock skew across partitions and top | 0.8 ns | 0.397 ns over 22,502 registers | `make flat` |
+| Clock-path transition | 0.35 ns (SDC) | 0.230 ns at the slow corner | `make flat` |
+| Hold cells, one delay cell only | 2% of cell area | partition 1.193%, top 0.852%, `sg13g2_dlygate4sd2_1` the only delay cell | `make targets` |
 | Scan chains | 1,500 flops | partition 981 at most, top 1,445 at most, 27 chains flushed | `make scan` |
-| Static IR drop | 1.5% per level | partition 0.061%, top 0.199% | sign-off of each level, `make targets` |
-| Antenna ratio, diodes alone credited | 200 | 178.9 (partition), 195.8 (top) | `make antenna` |
+| Static IR drop | 1.5% per level | partition 0.057%, top 0.153% | sign-off of each level, `make targets` |
+| Antenna ratio, diodes alone credited | 200 | 175.5 (partition), 195.0 (top) | `make antenna` |
 | DRC and LVS | clean | clean at both levels | sign-off of each level |
 | Coverage, mutants | 90%, 85% | partition 100% lines, 99.69% branches, 27 of 30; top 99.88% lines, 99.45% branches, 26 of 30 | sign-off of each level |
-| Timing models against the layout | 2% of the clock's period | worst +0.059 ns against 0.156 ns over both levels and three corners, no check on a reset pin | `make model-check` |
-| Merged GDS | each cell once, as its source | 206 cells (partition), 279 cells (top), none differing or repeated | `make gds-check` |
+| Timing models against the layout | 2% of the clock's period | worst +0.039 ns against 0.156 ns, +0.048 ns against 0.625 ns, over both levels and three corners, no check on a reset pin | `make model-check` |
+| Merged GDS | each cell once, as its source | 207 cells (partition), 282 cells (top), none differing or repeated | `make gds-check` |
 | Cell list | approved cells only | 26 netlists and DEF files of every stage and the hand-off, 0 cells off the list | `make check` |
+| Power at the workload, typical corner | none | partition 45.86 mW; top 206.05 mW, of which 183.46 mW are the four partitions at their own run's figure (estimate: SRAM access energy counted only in part) | sign-off of each level, `make power-table` |
 
 Each level's Liberty model indexes its output arcs by the load outside the block, gives its
 clock pins' minimum pulse width the reconvergence credit that sign-off takes, and carries no check
@@ -56,12 +66,14 @@ is left to chip level (see the integration notes, section Metal fill and density
 
 ## RTL freeze
 
-The RTL is frozen as of commit 24ec73a. The outline that 60% partition utilization gives is a
-partition of 1,337 x 914 um, four of them in a row with three 25 um channels and two 20 um
-margins, which makes a die 4 x 1,337 + 3 x 25 + 2 x 20 = 5,463 um wide and 914 + 20 + 280 =
-1,214 um high (20 um south margin, 280 um top strip), 6.63 mm2 (the Suita-FPV specification,
-section Floorplan, and the run record Partition outline). After freeze an RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+The RTL is frozen as of commit 24ec73a. The outline of Release 1.1 keeps the partition's core
+area at 60% utilization on 2,711 sites by 245 rows, a partition of 1,307.04 x 932.76 um. Four of
+them in a row with three 25 um channels and two 20 um margins make a die 5,343.16 um wide, and the
+20 um south margin, the partition and a top region of 235.54 um make it 1,188.30 um high,
+6.349 mm2 at 4.4965 to 1 (the Suita-FPV specification, section Cells and outline). Releases 1.0
+and 1.0.1 used a partition of 1,337 x 914 um and a die of 5,463 x 1,214 um (run record Partition
+outline). After freeze an RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
 
 ## Building
 
