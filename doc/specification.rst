@@ -805,7 +805,9 @@ drive-1 buffers or inverters.
 Across the hierarchy of the frozen design, ``clk_core`` reaches its 22,502 registers between
 1.875 and 2.199 ns after the port at the slow corner, a skew of 0.324 ns, and 0.183 ns at the fast
 corner (``make flat`` on runs ``chain-route-d`` and ``top-route-c``). The runs named in this
-section were made on the outline of Release 1.0.1.
+section were made on the outline of Release 1.0.1 unless said otherwise. On the outline of
+Release 1.1 (run ``release-1.1``) the registers lie between 1.937 and 2.334 ns at the slow corner,
+a skew of 0.397 ns, and 0.154 ns at the fast corner.
 
 Clock-path transition
 ---------------------
@@ -821,7 +823,7 @@ wire gave the result log's clock pin 0.46 ns of transition.
 Flat timing (``make flat``) reads the transition at every pin of the clock trees (buffers, gates,
 memory and register clock pins) at each corner and mode, and fails where one is over the SDC's
 limit. In run ``closure-f`` the worst is 0.247 ns at the slow corner and 0.133 ns at the fast
-corner.
+corner, and in run ``release-1.1`` 0.230 ns at the slow corner.
 
 
 Sizes and margins

@@ -139,7 +139,7 @@ A missing GDS or report, or a report that cannot be read, fails.
 | `make antenna-faults` | the strict antenna check on the layouts and reports in `tests/cases/antenna` |
 | `make equivalence` | the last netlist of each level against its RTL |
 | `make handoff` | GDS, LEF, netlist with and without supply pins, Liberty and SPEF of each corner, and SDC of each mode as committed and resolved at each corner, of both levels, with the setup script, its approved cell list and a table of the views, in `build/handoff` |
-| `make signoff` | every level from a clean build to GDS, a whole `signoff run` at each level, then the audit and the floorplan, layout, scan, reset, target, flat timing, equivalence, GDS cell, timing model and strict antenna checks, outside CI |
+| `make signoff` | every level from a clean build to GDS, a whole `signoff run` at each level, then the audit and the floorplan, layout, scan, reset, target, flat timing, equivalence, GDS cell, timing model and strict antenna checks, outside CI; `SIGNOFF_THREADS` sets the sign-off runs' threads, while the layout keeps `THREADS` (4), on which its result depends |
 
 `build/` is not committed. Make it a link to a folder of your own before the first build if you
 want the results kept elsewhere.
