@@ -112,6 +112,7 @@ so-top-rec                  fpv_top sign-off figures,  0.721   0.000   0.094    
 release-1.1                 fpv_chain sign-off, PASS   1.070   0.000   0.074     -         0     1.219   Release 1.1
 release-1.1                 fpv_top sign-off, PASS     0.721   0.000   0.094     -         0     6.349   Release 1.1
 release-1.1 flat            flat timing, PASS          0.810   0.000   0.069     -         -     6.349   Release 1.1
+ci9                         CI, PASS                   -       -       -         -         -     6.349   Release 1.1
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges

@@ -93,7 +93,7 @@ do not depend on each other, and prints the time of each:
 - the audit, the floorplan checks and the layout check's bad inputs,
 - the GDS cell check of both levels and its bad inputs.
 
-A run in a clean clone of the release commit took 18 minutes (run ci8). The layout of both levels through GDS took about five of
+A run in a clean clone of the release commit took 17 minutes (run ci9). The layout of both levels through GDS took about four of
 them, and the top's mutant runs took the longest.
 
 The layout check (`scripts/check_layout.py`) reads the files that the final stage writes. It fails
