@@ -967,8 +967,8 @@ Sign path
 The requirement allows a sign to reach the partitions at most seven cycles after its buffer read.
 It arrives at edge 4, which leaves three cycles. The spine register (edge 3, the streamer's
 ``sq_`` output registers) is held in a small region at the band's south edge, midway between the
-sign queue pins of chain 0 and those of chain 3, at about x = 3,065 um. Its legs to chain 0 and
-chain 3 are then equal at about 2.0 mm. The bit-select leg (edge 2), from the capture registers
+sign queue pins of chain 0 and those of chain 3, at x = 3,030.86 um in the layout. Its legs to
+chain 0 and chain 3 are then equal at about 2.0 mm. The bit-select leg (edge 2), from the capture registers
 at the sign buffers' pins to the spine register, is about 1.4 to 2.3 mm long and must fit in one
 cycle. The queue level registers (edge 6) are placed by timing. The partition port budgets below
 leave the top 4.5 ns on its side of the north pins, which covers about 2.7 mm of buffered wire.
