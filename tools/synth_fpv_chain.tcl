@@ -27,12 +27,16 @@ set_keep_registers
 # Group cells by module for the unit counts; logic still crosses module borders
 set_keep_hierarchy -all -across
 
-# Read the partition
+# Read the partition, from a patched copy where RTL_DIR names one
+set rtl_dir rtl
+if {[info exists ::env(RTL_DIR)]} {
+  set rtl_dir $::env(RTL_DIR)
+}
 set options {}
 foreach parameter $parameters {
   lappend options -parameter $parameter
 }
-read_rtl -top fpv_chain {*}$options [lsort [glob rtl/common/*.v]] [lsort [glob rtl/chain/*.v]]
+read_rtl -top fpv_chain {*}$options [lsort [glob $rtl_dir/common/*.v]] [lsort [glob $rtl_dir/chain/*.v]]
 read_sdc -read_dir /opt/signoff constraints/fpv_chain.func.sdc
 
 # Build and write

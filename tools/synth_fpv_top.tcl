@@ -37,8 +37,13 @@ set_keep_registers
 # Group cells by module for the unit counts; logic still crosses module borders
 set_keep_hierarchy -all -across
 
-# Read the top, with the partition as a hardened block
-read_rtl -top fpv_top -blackbox fpv_chain [lsort [glob rtl/common/*.v]] [lsort [glob rtl/top/*.v]] rtl/chain/fpv_chain.v
+# Read the top, with the partition as a hardened block, from a patched copy where RTL_DIR names one
+set rtl_dir rtl
+if {[info exists ::env(RTL_DIR)]} {
+  set rtl_dir $::env(RTL_DIR)
+}
+read_rtl -top fpv_top -blackbox fpv_chain [lsort [glob $rtl_dir/common/*.v]] [lsort [glob $rtl_dir/top/*.v]] \
+  $rtl_dir/chain/fpv_chain.v
 read_sdc -read_dir /opt/signoff constraints/fpv_top.func.sdc
 
 # Build and write

@@ -24,8 +24,11 @@ CHAIN_PARAMETERS ?=
 
 CHAIN_SYNTH := $(BUILD)/fpv_chain/synth
 TOP_SYNTH := $(BUILD)/fpv_top/synth
-CHAIN_SOURCES = $(sort $(wildcard rtl/common/*.v rtl/chain/*.v))
-TOP_SOURCES = $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/chain/fpv_chain.v
+# RTL folder, which a patched copy may replace
+RTL_DIR ?= rtl
+export RTL_DIR
+CHAIN_SOURCES = $(sort $(wildcard $(RTL_DIR)/common/*.v $(RTL_DIR)/chain/*.v))
+TOP_SOURCES = $(sort $(wildcard $(RTL_DIR)/common/*.v $(RTL_DIR)/top/*.v)) $(RTL_DIR)/chain/fpv_chain.v
 
 .PHONY: synth synth-fpv_chain synth-fpv_top tools-check FORCE
 
