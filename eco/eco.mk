@@ -29,3 +29,34 @@ $(ECO_BUILD)/tb/applied: $(ECO_TB_PATCHES) $(wildcard tb/*)
 
 $(ECO_BUILD)/model/applied: $(ECO_MODEL_PATCHES) $(wildcard model/*)
 	$(call eco_copy,model,$(ECO_MODEL_PATCHES))
+
+# ECO stage of one level on its Release 1.1 database: level, further environment. The new database
+# goes to the ECO's own build folder, whose later stages are the flow's.
+define eco_stage
+	@mkdir -p $(ECO_BUILD)/$(1)
+	@echo "eco: $(1) on $(BUILD)/$(1)/final.odb"
+	@LEVEL_BUILD=$(ECO_BUILD)/$(1) KIT_DIR=$(KIT_DIR) THREADS=$(LAYOUT_THREADS) ECO_START=$(BUILD)/$(1)/final.odb \
+	  SDC=$(if $(filter fpv_chain,$(1)),$(CHAIN_SDC),$(TOP_SDC)) \
+	  SHIFT_SDC=$(if $(filter fpv_chain,$(1)),$(CHAIN_SHIFT_SDC),$(TOP_SHIFT_SDC)) \
+	  PARTITION_BUILD=$(ECO_BUILD)/fpv_chain CORNERS="$(REPAIR_CORNERS)" $(2) \
+	  $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS)) $(PNR) -exit eco/$(1).tcl > $(ECO_BUILD)/$(1)/eco.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/$(1)/eco.log; echo "eco: $(1) failed, see $(ECO_BUILD)/$(1)/eco.log"; exit 1; }
+	@grep '^eco: ' $(ECO_BUILD)/$(1)/eco.log
+endef
+
+# Later stages of the ECO'd levels, made by the flow's own rules in the ECO's build folder. The
+# ECO's database stands in for the one that the flow's timing ECO would write.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT_DIR=$(KIT_DIR) RTL_DIR=$(ECO_BUILD)/rtl \
+  -o $(ECO_BUILD)/fpv_chain/eco.odb -o $(ECO_BUILD)/fpv_top/eco.odb
+
+.PHONY: eco eco-fpv_chain eco-fpv_top
+
+eco: eco-fpv_chain eco-fpv_top
+
+$(ECO_BUILD)/fpv_chain/eco.odb: $(CHAIN_BUILD)/final.odb eco/fpv_chain.tcl eco/common.tcl
+	$(call eco_stage,fpv_chain)
+
+eco-fpv_chain: $(ECO_BUILD)/fpv_chain/eco.odb $(ECO_BUILD)/rtl/applied
+	$(ECO_MAKE) synth-fpv_chain $(ECO_BUILD)/fpv_chain/final.gds abstract $(ECO_BUILD)/fpv_chain/final.pg.v
+	cmp $(CHAIN_VIEWS)/fpv_chain.lef $(ECO_BUILD)/fpv_chain/views/fpv_chain.lef
+	@echo "eco: the partition's abstract is unchanged"
