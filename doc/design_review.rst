@@ -225,12 +225,13 @@ Release 1.1 outline
 
 Release 1.1 gives both levels a new outline at 4.5 to 1 and leaves the RTL and the testbench as
 they are. The outline was worked through against the routing tracks under and over the macro row,
-the aspect ratio and the antennas of long wires at the top. This review numbers its findings on its
-own, and the specification cites them as findings of the Release 1.1 outline review. R10 to R12
-came from the plan. The specification's Floorplan section for the new outline, with its sizes and
-the sign path, was then reviewed from the requirements and the specification alone, after the first
-layout of the outline. That review gave R13 to R21. The figures under Covered by are from the runs
-named, in the run records Release 1.1 outline and Release 1.1.
+the aspect ratio and the antennas of long wires at the top. Its findings are numbered O1 to O12,
+apart from the R numbers of the first table, and the specification cites them as findings of the
+Release 1.1 outline review. O1 to O3 came from the plan. The specification's Floorplan section
+for the new outline, with its sizes and the sign path, was then reviewed from the requirements and
+the specification alone, after the first layout of the outline. That review gave O4 to O12. The
+figures under Covered by are from the runs named, in the run records Release 1.1 outline and
+Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +242,7 @@ named, in the run records Release 1.1 outline and Release 1.1.
      - Severity
      - Fix, or reason for none
      - Covered by
-   * - R10
+   * - O1
      - With a top region of 228 um, the band under the sign buffers is about 32 um high. Metal3
        and Metal5 at 0.42 um give about 152 tracks there, while about 165 nets must pass: chain
        3's north buses (about 144), the sign path to and from the spine register, chain 3's
@@ -254,7 +255,7 @@ named, in the run records Release 1.1 outline and Release 1.1.
        about 36 um, here 38.42 um between halos.
      - net count under the sign buffers at placement, global-route overflow of each floorplan,
        detailed routing only once global routing has no overflow
-   * - R11
+   * - O2
      - The partition row fixes the die's width at 5,463 um, so a top region of 228 um gives
        4.70 to 1 against the requirement's 4.5 to 1. At 6.35 mm2, 4.5 to 1 needs a die at most
        5,346 um wide, narrower than the partition row alone (5,423 um).
@@ -264,7 +265,7 @@ named, in the run records Release 1.1 outline and Release 1.1.
        derivation gives 1,307.04 by 932.76 um, 235.54 um and 5,343.16 by 1,188.30 um.
      - outline and aspect ratio in ``make targets``, die-area goal in the top's sign-off
        configuration, sign-off of the partition
-   * - R12
+   * - O3
      - A net lifted over both sign buffers runs about 853 um of Metal5 (873 um with the 40 um gap
        that the layout gives them) with no cell site beneath
        it. Into an ``sg13g2_buf_4`` input that is an antenna ratio of about 540, over the limit of
@@ -275,7 +276,7 @@ named, in the run records Release 1.1 outline and Release 1.1.
        strict antenna check after routing. The top's route stage places a diode beside each such
        sink before its antenna repair.
      - strict antenna check of the routed top (``make antenna``)
-   * - R13
+   * - O4
      - ``rst_core_n`` and ``rst_rx_n`` enter in the gap between the sign buffers at x = 4,866 to
        4,906 um. To chain 0's north pins ``rst_core_n`` runs at least 3,795 um, and ``rst_rx_n``
        to chain 0's south pin at least 4,728 um down a channel. At the 1.15 to 1.26 ns per mm
@@ -291,7 +292,7 @@ named, in the run records Release 1.1 outline and Release 1.1.
      - ``make flat`` of run ``release-1.1``: ``rst_core_n`` reaches chain 0's reset logic at
        4.30 ns at the slow corner, 1.70 ns inside the bound, and no path of the flat run misses
        (worst setup slack 0.810 ns)
-   * - R14
+   * - O5
      - The specification's targets still gave the earlier outline's area (6,632,100 um2) as the
        strip's goal, so a die of 2,712 sites and 313 rows (6,351,559 um2) would pass.
      - medium
@@ -299,7 +300,7 @@ named, in the run records Release 1.1 outline and Release 1.1.
        area and the ratio, and the top's sign-off configuration holds ``die_area_um2`` to
        6,350,000 um2.
      - ``make targets`` and its bad inputs ``die_ratio`` and ``die_area``
-   * - R15
+   * - O6
      - The cell area of run ``outline-plan`` fills 60.16% of the new free core, and the routed
        cells of Release 1.0.1 would fill about 61.2%, so the partition is over 60% if the target is
        a ceiling.
@@ -308,7 +309,7 @@ named, in the run records Release 1.1 outline and Release 1.1.
        1.0.1 (61.09% routed), and the floorplan check holds placement to it. The outline cannot
        grow: 246 rows pass the partition's area goal, and 2,712 sites leave the top 312 rows.
      - floorplan check in ``make check``; routed utilization in the release record
-   * - R16
+   * - O7
      - Four of the five top macros and three of the four partitions are off the 0.48 um site grid
        (partitions at 20 + 1,332.04c um), so the partition's pins land at a different offset from
        the routing tracks in each copy. The row's east end (5,323.04 um) is also 0.12 um short of
@@ -318,14 +319,14 @@ named, in the run records Release 1.1 outline and Release 1.1.
        same offsets routed clean, and the router reaches off-grid pins. The 0.12 um is the row's
        west edge on the 0.48 um grid, as the specification says.
      - router violations (0) and LVS of the top
-   * - R17
+   * - O8
      - The cell counts are compared on two bases: the partition at synthesis against 29,000, the
        top as placed against 18,000.
      - low
      - No change for this release, which keeps the RTL. The README gives both counts of each
        level.
      - README table
-   * - R18
+   * - O9
      - The fence ends at x = 2,669.60 um, 14.48 um short of chain 2, and ``clk_core`` at
        2,671.58 um lies just east of it, while the text said the fence covers the west end of
        chain 2 and the pin sits over it. The APB pin span also overlaps chain 2's scan pins and
@@ -334,19 +335,19 @@ named, in the run records Release 1.1 outline and Release 1.1.
      - Text corrected. The pin may lie within 5 um of the strip's centre, and the layout puts it
        at 2,667.36 um, over the fence's east end. The pin placer keeps the spans' pins apart.
      - floorplan check of pin sides; router violations (0)
-   * - R19
+   * - O10
      - A net over both sign buffers runs 2 x 416.64 + 40 = 873 um, not 853 um, and the gap between
        them has no cell sites either.
      - low
      - Figure corrected. The route stage's diodes sit at the sinks, outside the gap.
      - strict antenna check of the routed top
-   * - R20
+   * - O11
      - The margins table gave the partition 2.88 um of core margin on every side, while its rows
        start at 3.78 um.
      - low
      - Table corrected: 3.78 um at the south, 2.88 um elsewhere.
      - floorplan check of the outline against the settings
-   * - R21
+   * - O12
      - The ``clk_rx`` tree's text, read literally, puts each half's repeater at a sink, which
        leaves one branch 0 um and the other 1,332 um long.
      - low

@@ -656,7 +656,7 @@ Between the partitions and the macro row runs a band of rows. Under the sign buf
 from the partitions' north edges to the buffers' south edges (y = 995.58 um), 42.82 um, of which
 38.42 um lie between the partitions' halo and the macros' halo. Under the 256-word macros it is
 115.38 um high. The band holds the read registers, the spine register, the cells at the
-partitions' north pins and the buffers of long nets. Finding R10 of the Release 1.1 outline
+partitions' north pins and the buffers of long nets. Finding O1 of the Release 1.1 outline
 review (Suita-FPV design review) asks for a band of about 36 um under the sign buffers together
 with routing over them.
 
@@ -768,7 +768,7 @@ diodes on the final global routes and again after the ECO's routing, and their f
 counts none.
 
 A net lifted over both sign buffers runs about 873 um of Metal5 (2 x 416.64 + 40 um) with no
-cell site beneath it, where a repair cannot insert a diode (finding R12 of the Release 1.1
+cell site beneath it, where a repair cannot insert a diode (finding O3 of the Release 1.1
 outline review). The top's route stage therefore places a diode beside each sink of every net
 whose global route crosses a macro on Metal5 or above, before its antenna repair. Its ECO also
 places a diode beside every gate that a signal input port drives, because a port brings no

@@ -98,7 +98,7 @@ tracks on both (a partition clock pin and the bit select under sign buffer 0). L
 on Metal2 and Metal4 (``r11-top-i``, 3 edges) and a 40% density cap in the band under the sign
 buffers (``r11-top-j``, 7 edges, and 190 nets past the buffers) made it worse, and were dropped.
 
-Review finding R12 asks for a diode at the sink of each net that runs over the macros, where no
+Review finding O3 asks for a diode at the sink of each net that runs over the macros, where no
 cell site lies under the wire. The route stage now takes the nets whose global route after the
 repairs has a piece on Metal5 or above that lies over a macro, and puts a diode beside each of
 their sink pins before the final global route (``r11-top-k``)::
@@ -135,7 +135,7 @@ The placed slack of ``r11-top-b`` was set by ``rst_rx_n``, which runs from the g
 buffers to chain 0's south pin, about 5 mm, and took 7.02 ns against its 6.0 ns bound through the
 placement's ``sg13g2_buf_1`` length buffers. The same path met in every other run, where
 placement buffered it with larger cells, and timing repair holds it after placement. Review
-finding R13 covers the reset pins' place.
+finding O4 covers the reset pins' place.
 
 The top was then synthesized again on the model of ``r11-chain-d`` and laid out on the
 floorplan of ``r11-top-m`` (``r11-top-n``). Its final global route left one edge over the adjusted
@@ -249,5 +249,5 @@ Not done
 
 No run tried an outline other than the one derived in the specification, since the first
 outline closed. Jumps to a top metal at the sinks of the over-macro nets, the review's other fix
-for R12, were not tried. The overflow counts above are the router's edge counts, not a share of
+for O3, were not tried. The overflow counts above are the router's edge counts, not a share of
 the die, and the runs that stopped at global routing have no routed figures.
