@@ -406,6 +406,9 @@ CTRL.FLUSH                      flush, and a sign word taken in the same  the wo
 CTRL.FLUSH                      flush, and rounds in the chains and the   the chains abort, and the checker, result
                                 checker                                   queue and log go on, with the round open in
                                                                           the checker ended as above
+CTRL.FLUSH                      flush reaching a chain, and a strobe in   the strobe is missed, and the chain sends
+                                the same cycle                            MISSED and sets its skip flag. A flag set
+                                                                          before that cycle is cleared.
 EVENT bit                       event and a write of 1 to its bit in the  the bit stays set
                                 same cycle
 ==============================  ========================================  ============================================

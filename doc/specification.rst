@@ -291,13 +291,15 @@ segment 3.
 Flush
 -----
 
-A write of 1 to CTRL.FLUSH discards both sign buffers and the partly received round, restarts
-the intake's word count and sends ``sq_flush`` to all four chains. Each chain empties its queue,
-aborts any round in progress and clears its skip flag and its drop state. No sign read from a
-buffer before the flush reaches a queue after it. Round numbers keep counting, and the number of
-a flushed round is not given again. FLUSH leaves the checker, the result unit and the log as
-they are. A round that stays open in the checker ends with a MISSING verdict when the intake gives
-its tag to a new round (see Rounds).
+A write of 1 to CTRL.FLUSH discards both sign buffers and the partly received round, restarts the
+intake's word count and sends ``sq_flush`` to all four chains. Each chain empties its queue, aborts
+any round in progress, and clears its drop state, its count of dropped entries and a skip flag set
+before the flush. A strobe that arrives in the cycle in which ``sq_flush`` reaches the chain is
+missed and sets the skip flag, whatever the count was, because the signs of its round can still come
+after the flush. No sign read from a buffer before the flush reaches a queue after it. Round numbers
+keep counting, and the number of a flushed round is not given again. FLUSH leaves the checker, the
+result unit and the log as they are. A round that stays open in the checker ends with a MISSING
+verdict when the intake gives its tag to a new round (see Rounds).
 
 Use FLUSH to realign the chains with the security engine after a missed round whose signs will
 not come, or after a stray strobe.
