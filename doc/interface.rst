@@ -372,6 +372,10 @@ sign queue                      push into a full queue                    the en
                                                                           aborts
 report output of a chain        MISSED or ABORT report and a segment      the segment report keeps its time, and the
                                 report that is due                        other waits
+report output of a chain        abort of a round, and a segment report    the report is withdrawn when beat 0 would
+                                of that round that is due                 appear on ``rpt_data`` after the cycle of
+                                                                          the abort, and otherwise it is sent whole
+                                                                          with the ABORT report after it
 checker group                   report of another tag or segment while    the report is discarded, its chain counts
                                 a group is open                           as missing in the open group, and
                                                                           GROUP_DISCARD is set

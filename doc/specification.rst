@@ -283,10 +283,13 @@ already empty. Before it takes another strobe, the chain runs a clearing dump of
 (52). A clearing dump writes no bank and leaves the report of the round before, which may still
 be on its way, as it is.
 
-An abort also withdraws every segment report of that round that has not yet left the chain,
-including one whose dump has started. The ABORT report takes its place, so an aborted round never
-completes and never moves the readback bank, even when the abort comes in the last gap of
-segment 3.
+An abort also withdraws every segment report of that round whose beat 0 would appear on
+``rpt_data`` after the cycle in which the chain sees the abort, including one whose dump has
+started and one that is due in the next cycle. The ABORT report takes its place. A report whose
+beat 0 is already on the port in the cycle of the abort is sent whole, and the ABORT report
+follows it. An aborted round never completes and never moves the readback bank, even when the
+abort comes in the last gap of segment 3, because its segment-3 report is due more than 100
+cycles after that gap ends.
 
 Flush
 -----
