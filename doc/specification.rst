@@ -526,7 +526,9 @@ timing checks them, and a core reset cannot move them inside the macros' setup a
 In the first cycle of a core reset, the enable and write registers can take either value, while
 the address and data do not change, so an access under way is done whole or not at all. The CIR
 banks and the sign buffers keep asynchronous resets on their drivers, because nothing in them
-outlives a core reset.
+outlives a core reset. The project check ``make macro-resets`` lists every asynchronously reset
+register in the fan-in cone of a macro's enable, write, address or data pins at each level, with
+the CIR banks and the sign buffers exempt.
 
 
 Clocks
