@@ -72,8 +72,12 @@ ready. ``rxN_sts_start`` marks word 0 of a round and is looked at only in a vali
 in the same ``clk_rx`` cycle on all four chains. Keep ``rxN_valid`` high from the strobe word to
 the last gap word of segment 3, which is word 4(128L + 128) - 1 of the round. A low cycle in
 between aborts the round in that chain. Between rounds ``rxN_valid`` may be low for any time.
-After a core reset and after an aborted round, a chain runs a clearing dump of 52 core cycles,
-and a strobe that comes during it is missed.
+After a core reset, a chain runs a clearing dump of 52 core cycles, and a strobe that comes during
+it is missed. The same holds after a round that aborts between the first word of a segment and the
+segment's dump start, at word 128L + 24 counted from the segment's first word. A round that aborts
+later in a segment's gap needs no clearing dump, because the dump of that segment, 52 cycles from
+its start, clears the array. A strobe that comes while that dump runs is missed, and one after it is
+taken as usual.
 
 Signs
 -----
@@ -384,8 +388,8 @@ checker round                   segment-0 group with the tag of the       the gr
 checker round                   round open, and the intake giving its     the open round ends with MISSING (chain 0,
                                 tag to a new round after a FLUSH          the segment expected next) once no group is
                                                                           being evaluated
-chain round timeline            strobe during a clearing dump, or         the strobe is missed, and the chain sends
-                                without a mark at the queue head          MISSED and sets its skip flag, except
+chain round timeline            strobe during any dump, or without a      the strobe is missed, and the chain sends
+                                mark at the queue head                    MISSED and sets its skip flag, except
                                                                           before it has dropped all entries of the
                                                                           round that the flag took, when the flag
                                                                           stays clear

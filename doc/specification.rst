@@ -117,9 +117,10 @@ After the tail, the accumulators shift toward the head by two taps a cycle (tap 
 d+2, and zeros enter at the tail). Taps 2w and 2w+1 leave as word w of the segment's CIR. The
 dump takes TAPS/2 cycles (52) and leaves the array cleared for the next segment.
 
-The same shift without a write to the bank clears the array after a core reset and after an
-aborted round. This clearing dump also takes TAPS/2 cycles, and a strobe that arrives while it
-runs is missed (see Missed strobe).
+The same shift without a write to the bank clears the array after a core reset, and after an
+aborted round that leaves sums in the array that no dump has cleared (see Aborts). This clearing
+dump also takes TAPS/2 cycles, and a strobe that arrives while it runs is missed (see Missed
+strobe).
 
 
 Round timeline
@@ -279,9 +280,16 @@ A chain in a round aborts it when one of these happens:
 
 The chain sends an ABORT report and returns to idle. It then drops queue entries until a mark
 reaches the head, which leaves the next round's signs in place. After ``sq_flush`` the queue is
-already empty. Before it takes another strobe, the chain runs a clearing dump of TAPS/2 cycles
-(52). A clearing dump writes no bank and leaves the report of the round before, which may still
-be on its way, as it is.
+already empty.
+
+After an abort the chain runs a clearing dump of TAPS/2 cycles (52) before it takes another strobe,
+if it has fed a word to the correlator since its last dump started. That is the case for an abort
+from the first word of a segment until that segment's dump starts, and the array then holds sums
+that no dump has cleared. A clearing dump writes no bank and leaves the report of the round before,
+which may still be on its way, as it is. An abort later in a segment's gap, after its dump has
+started (for example at the last gap words of segment 3), needs no clearing dump, because that dump
+clears the array. The chain then takes the next strobe as soon as any dump that is still running has
+ended.
 
 An abort also withdraws every segment report of that round whose beat 0 would appear on
 ``rpt_data`` after the cycle in which the chain sees the abort, including one whose dump has
