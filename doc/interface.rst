@@ -223,7 +223,8 @@ ROUND_NEXT         [15:0]     ROUND_NEXT        RO      number of the next round
 LAST_RESULT_LO     [31:0]     RESULT_LO         RO      bits [31:0] of the newest verdict
 LAST_RESULT_HI     [31:0]     RESULT_HI         RO      bits [63:32] of the newest verdict
 CIR_ROUND          [3c+2]     VALID             RO      chain c has a completed round
-CIR_ROUND          [3c+1:3c]  TAG               RO      tag of chain c's last completed round
+CIR_ROUND          [3c+1:3c]  TAG               RO      tag of chain c's last completed round, the two low bits
+                                                        of its round number, repeating every four rounds
 =================  =========  ================  ======  ========================================================
 
 A write to CTRL sets ENABLE from bit 0 in the same write, so write 0x3 to flush and keep the
@@ -255,6 +256,17 @@ Addresses           Name        Access  Content
 The windows have no reset value. The
 newest verdict is log entry LOG_PTR - 1 (mod 256). Before a chain completes its first round its
 CIR reads return undefined data.
+
+To tell which round a block of CIR reads came from, read CIR_ROUND before and after the block. When
+a chain's VALID and TAG read the same both times, all reads of that chain in the block came from one
+round, provided that the block, from the first CIR_ROUND read to the second, took less than three
+round times at the smallest segment length in use. A round is four segments of 128L + 128 words,
+512(L + 1) in all, and words come at most one per ``clk_rx`` cycle, so a round lasts at least 8.2 us
+at L = 1 and the limit there is 24.6 us. The tag repeats every four completed rounds, and the
+completions of one chain are at least one round time apart, so a shorter block cannot span four of
+them. A longer block, such as all 416 taps of a chain at 125 ns a read (52 us), can read the same
+tag across four or more completions. Read such a block only while the rounds are held off, with no
+round in progress in the chain when the block starts and no strobe reaching it until the block ends.
 
 
 Result word
@@ -367,9 +379,10 @@ CIR bank of a chain             dump write or search read, and a          dump a
                                                                           does not occur in normal operation.
 CIR readback                    a CIR read, and the segment-3 report      the read returns the round that is last
                                 that completes a newer round              completed when the chain takes the request.
-                                                                          When CIR_ROUND reads the same before and
-                                                                          after a block of reads, all reads of the
-                                                                          block came from that round.
+                                                                          Equal CIR_ROUND values before and after a
+                                                                          block of reads prove one round only for a
+                                                                          block shorter than the limit in section
+                                                                          Memory windows.
 sign buffers                    intake write and streamer read            never the same buffer
 sign queue                      push and pop in the same cycle            both are done
 sign queue                      push into a full queue                    the entry is lost and the round in progress
