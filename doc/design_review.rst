@@ -7,12 +7,14 @@ working concrete cases through it: area and pin counts against the floorplan, ti
 across boundaries and corners, the clock and power plans, and the design's own hazards. That
 review gave R1 to R9. The revised plan was worked through again, which gave R10 to R13, and a
 review of the plan and the RTL before RTL freeze gave R14 to R23. The new outline of Release 1.1
-was worked through on its own (section Release 1.1 outline). Every fix is now part of the
-Suita-FPV specification.
+was worked through on its own (section Release 1.1 outline), and so were the released RTL and
+the plan of its functional ECO (section Release 1.2 functional ECO). Every fix to the design is
+now part of the Suita-FPV specification or interface.
 
 In the last column, names in code type are runs of the top-level testbench (``workload`` is the
 sustained workload and ``fullrate`` runs whole rounds with ``clk_rx`` at the core's rate), except
-``queue_bound``, a small testbench of the intake, the streamer and four sign queues. A fault is a
+``queue_bound``, a small testbench of the intake, the streamer and four sign queues, and the bench
+cases and make targets that the section Release 1.2 functional ECO names as such. A fault is a
 patch in ``tests/faults`` that ``tb/run_faults.sh`` applies to a copy of the RTL, and the runs
 named with it must fail on it.
 
@@ -355,3 +357,155 @@ Release 1.1.
        buffer at that centre drives the half's two pins, as the clock script builds it.
      - the top's sign-off slack on each partition's sample inputs, which the ``clk_rx`` arrival
        at each partition moves
+
+
+Release 1.2 functional ECO
+==========================
+
+Release 1.1 (commit d53bf10) is signed off, and its RTL, testbench, constraints and layout scripts
+stay as they are. Release 1.2 corrects the function as an ECO on the routed databases of Release
+1.1, with each RTL fix as a patch in ``eco/`` that make applies to a copy of the RTL.
+
+The released RTL was read against the requirements, the specification and the interface without
+simulation, commonest cases first, by a reviewer who had no part in it. That review gave F1 to F5.
+Each finding was then checked by reading the RTL of commit d53bf10 (the round timeline, the report
+unit, the angle checker and the registers), and each holds as stated. The patches in ``eco/`` were
+read against the same files, and each does what its row says. The check found three more points,
+which the text fixes below take in. A round that aborts after its segment's dump has started lets
+that dump run to its end, and a strobe during it is missed, a case that the interface's table of
+meeting requests did not list (F4). An abort in the cycles between a segment's last gap word and
+the next segment's first word starts no clearing dump either, because the RTL asks whether a word
+was fed since the last dump started (F4). A chain's round completions are at least 512(L + 1)
+words apart, with L of the later round, even when L changes between rounds, so the bound of F5
+holds at the smallest L in use.
+
+A bench case for an RTL fix must fail on Release 1.1's RTL and pass on the patched RTL. The cases
+for F4 and F5 check the new text, so they must pass on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A strobe popped in the cycle in which ``sq_flush`` reaches the chain is missed and
+       reported, but the flush clears the skip flag in that cycle and overrides the miss that
+       should set it. When that round's signs then arrive late, the intake opens them as a new
+       round and the chain correlates the next round with them. Chains whose strobe comes a
+       cycle later set the flag, so the chains stay one round apart until the next FLUSH.
+     - high
+     - RTL fix (``rtl_f1_flush_strobe_sets_skip.patch``). A strobe missed in the flush cycle
+       sets the skip flag, as the specification's section Missed strobe says. The flush still
+       clears the drop state, the count of dropped entries and any skip flag set before.
+     - bench case ``f1_flush_strobe`` in run RUN
+   * - F2
+     - An abort in the cycle before a segment report's beat 0 appears on ``rpt_data``, or in
+       the cycle before that, does not withdraw the report, because the report unit looks only
+       at the registered cancel. At L = 2, with a gap-flagged word on one chain at D + 222 (D
+       the first dump cycle of segment 0), that chain's segment-0 report leaves at D + 224 and
+       the ABORT follows it. The round fails as MISSING at segment 1, with fp0, az0 and el0 from
+       the withdrawn report, where by the specification's section Aborts the report is
+       withdrawn and the round fails at segment 0.
+     - medium
+     - RTL fix (``rtl_f2_abort_holds_beat0.patch``). Beat 0 also needs no abort of the round in
+       its cycle (``cancel_now``, the abort ahead of its register) and none in the cycle before
+       (``cancel``). A report is withdrawn when its round aborts before the cycle in which its
+       beat 0 would appear on the port, and a report whose beat 0 is already on the port goes
+       out whole. No new register and no new partition pin.
+     - bench case ``f2_abort_near_beat0`` in run RUN
+   * - F3
+     - The calibration table's address is formed from ``round_cal_sel``, which has an
+       asynchronous reset, while the evaluation step that drives the table's enable is reset at
+       a clock edge. A core reset during evaluation steps 2 to 7 with CAL_SEL not 0 moves
+       address bits while the enable is high, inside the macro's setup and hold window. The
+       specification's section Memories rules this out, and R18 missed the register.
+     - medium
+     - RTL fix (``rtl_f3_cal_sel_clock_edge_reset.patch``). ``round_cal_sel`` is reset at a
+       clock edge from the synchronized core reset, to the same value 0.
+       ``make macro-resets`` lists every asynchronously reset register in the fan-in cone of a
+       macro's enable, write, address or data pins at each level. The CIR banks and the sign
+       buffers are exempt, as the section Memories says.
+     - ``make macro-resets`` (fails on Release 1.1's top netlist, passes on the ECO's)
+   * - F4
+     - An abort after a segment's dump has started, for example on a gap-flagged last gap word
+       of segment 3 at L = 1, starts no clearing dump, because the dump start cleared ``dirty``,
+       the record of a word fed since then. The chain takes the next strobe, where the
+       interface's section Samples said that a strobe in the 52 cycles after an abort is
+       missed.
+     - medium
+     - Text fix, no RTL change. After an abort a chain runs a clearing dump only if it fed a
+       word to the correlator since its last dump started. An abort later in a segment's gap
+       leaves no uncleared sums, because that segment's dump clears the array, and the chain
+       takes the next strobe once any running dump has ended. The specification (sections Dump
+       and Aborts) and the interface (sections Samples and Where requests meet) now say so. The
+       RTL's behaviour is the useful one, since a second clearing dump would only make the
+       chain miss a strobe for 52 cycles.
+     - bench case ``f4_abort_after_dump`` in run RUN, which checks the new text and must pass on
+       Release 1.1's RTL and on the patched RTL
+   * - F5
+     - CIR_ROUND gives each chain's last completed round as a 2-bit tag. With rounds back to
+       back at L = 1 (8.2 us each) and a block read of all 416 taps of a chain (at least 52 us),
+       four, eight or twelve rounds can complete between the two CIR_ROUND reads that, by the
+       interface, prove the block consistent.
+     - medium
+     - Text fix, no RTL change. The tag repeats every four completed rounds, and completions of
+       one chain are at least one round time, 512(L + 1) words, apart. Equal CIR_ROUND values
+       prove a block consistent only when the block, from the first CIR_ROUND read to the
+       second, takes less than three round times (24.6 us at L = 1), and a longer block must be
+       read with the rounds held off. The interface (CIR_ROUND, section Memory windows and
+       section Where requests meet) now says so. The round of the readback bank is known only
+       inside the partition and reaches the top on ``rb_round`` (a valid bit and a 2-bit tag
+       per chain). A tag that cannot alias needs more of these pins, and new partition pins
+       would change the frozen outline and LEF.
+     - bench case ``f5_cir_block_read`` in run RUN, which checks the new text and must pass on
+       Release 1.1's RTL and on the patched RTL
+
+The plan of the ECO was then read against the requirements, the sign-off command's documentation
+and the released project, which gave E1 to E3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Both design descriptions already list twelve bench runs, the most that sign-off takes.
+       The cases for F1, F2, F4 and F5 as runs of their own would give 13 to 16 runs, and the
+       bench check of both ECO configurations would fail.
+     - high
+     - The new cases go inside existing runs, each with its own pass or fail line, and the bench
+       time that they add is measured.
+     - bench check of both ECO configurations; bench time in the Release 1.2 ECO record
+   * - E2
+     - A text fix leaves the RTL as it is, so the case of F4 or F5 passes on Release 1.1's RTL,
+       and the rule that a case fails on Release 1.1's RTL and passes on the patch cannot hold
+       for it.
+     - medium
+     - That rule applies to RTL fixes only. The cases of F4 and F5 check the new text and pass
+       on both RTLs, and their rows say so.
+     - review table rows F4 and F5
+   * - E3
+     - A register added by the ECO at the nearest clock leaf or scan enable buffer would be a
+       ninth load where both trees are built to a fanout of 8, the kit's limit, and the
+       electrical check would fail.
+     - medium
+     - No fix needs a new register. One that did would join the nearest clock leaf buffer with
+       fewer than eight sinks and the nearest scan chain, and the ECO stage checks fanout before
+       routing.
+     - fanout report of each level's ECO stage; sign-off's electrical check of the ECO
+       configurations
+
+The same reading found these sound: an ECO configuration that includes its level's locked limits
+passes the lock check, an ECO stage can be added without editing a locked file, the levels check
+finds the ECO'd partition by its GDS, the record check is kept per configuration, the frozen
+placement check skips filler and antenna cells, the partition's abstract can stay the same, the
+constraints name no internal register, F3's register is the only one that breaks the rule of the
+section Memories, and F2 needs no new register.
