@@ -7,12 +7,14 @@ working concrete cases through it: area and pin counts against the floorplan, ti
 across boundaries and corners, the clock and power plans, and the design's own hazards. That
 review gave R1 to R9. The revised plan was worked through again, which gave R10 to R13, and a
 review of the plan and the RTL before RTL freeze gave R14 to R23. The new outline of Release 1.1
-was worked through on its own (section Release 1.1 outline). Every fix is now part of the
-Suita-FPV specification.
+was worked through on its own (section Release 1.1 outline), and so were the released RTL and
+the plan of its functional ECO (section Release 1.2 functional ECO). Every fix to the design is
+now part of the Suita-FPV specification or interface.
 
 In the last column, names in code type are runs of the top-level testbench (``workload`` is the
 sustained workload and ``fullrate`` runs whole rounds with ``clk_rx`` at the core's rate), except
-``queue_bound``, a small testbench of the intake, the streamer and four sign queues. A fault is a
+``queue_bound``, a small testbench of the intake, the streamer and four sign queues, and the bench
+cases and make targets that the section Release 1.2 functional ECO names as such. A fault is a
 patch in ``tests/faults`` that ``tb/run_faults.sh`` applies to a copy of the RTL, and the runs
 named with it must fail on it.
 
@@ -225,12 +227,13 @@ Release 1.1 outline
 
 Release 1.1 gives both levels a new outline at 4.5 to 1 and leaves the RTL and the testbench as
 they are. The outline was worked through against the routing tracks under and over the macro row,
-the aspect ratio and the antennas of long wires at the top. This review numbers its findings on its
-own, and the specification cites them as findings of the Release 1.1 outline review. R10 to R12
-came from the plan. The specification's Floorplan section for the new outline, with its sizes and
-the sign path, was then reviewed from the requirements and the specification alone, after the first
-layout of the outline. That review gave R13 to R21. The figures under Covered by are from the runs
-named, in the run records Release 1.1 outline and Release 1.1.
+the aspect ratio and the antennas of long wires at the top. Its findings are numbered O1 to O12,
+apart from the R numbers of the first table, and the specification cites them as findings of the
+Release 1.1 outline review. O1 to O3 came from the plan. The specification's Floorplan section
+for the new outline, with its sizes and the sign path, was then reviewed from the requirements and
+the specification alone, after the first layout of the outline. That review gave O4 to O12. The
+figures under Covered by are from the runs named, in the run records Release 1.1 outline and
+Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +244,7 @@ named, in the run records Release 1.1 outline and Release 1.1.
      - Severity
      - Fix, or reason for none
      - Covered by
-   * - R10
+   * - O1
      - With a top region of 228 um, the band under the sign buffers is about 32 um high. Metal3
        and Metal5 at 0.42 um give about 152 tracks there, while about 165 nets must pass: chain
        3's north buses (about 144), the sign path to and from the spine register, chain 3's
@@ -254,7 +257,7 @@ named, in the run records Release 1.1 outline and Release 1.1.
        about 36 um, here 38.42 um between halos.
      - net count under the sign buffers at placement, global-route overflow of each floorplan,
        detailed routing only once global routing has no overflow
-   * - R11
+   * - O2
      - The partition row fixes the die's width at 5,463 um, so a top region of 228 um gives
        4.70 to 1 against the requirement's 4.5 to 1. At 6.35 mm2, 4.5 to 1 needs a die at most
        5,346 um wide, narrower than the partition row alone (5,423 um).
@@ -264,7 +267,7 @@ named, in the run records Release 1.1 outline and Release 1.1.
        derivation gives 1,307.04 by 932.76 um, 235.54 um and 5,343.16 by 1,188.30 um.
      - outline and aspect ratio in ``make targets``, die-area goal in the top's sign-off
        configuration, sign-off of the partition
-   * - R12
+   * - O3
      - A net lifted over both sign buffers runs about 853 um of Metal5 (873 um with the 40 um gap
        that the layout gives them) with no cell site beneath
        it. Into an ``sg13g2_buf_4`` input that is an antenna ratio of about 540, over the limit of
@@ -275,7 +278,7 @@ named, in the run records Release 1.1 outline and Release 1.1.
        strict antenna check after routing. The top's route stage places a diode beside each such
        sink before its antenna repair.
      - strict antenna check of the routed top (``make antenna``)
-   * - R13
+   * - O4
      - ``rst_core_n`` and ``rst_rx_n`` enter in the gap between the sign buffers at x = 4,866 to
        4,906 um. To chain 0's north pins ``rst_core_n`` runs at least 3,795 um, and ``rst_rx_n``
        to chain 0's south pin at least 4,728 um down a channel. At the 1.15 to 1.26 ns per mm
@@ -291,7 +294,7 @@ named, in the run records Release 1.1 outline and Release 1.1.
      - ``make flat`` of run ``release-1.1``: ``rst_core_n`` reaches chain 0's reset logic at
        4.30 ns at the slow corner, 1.70 ns inside the bound, and no path of the flat run misses
        (worst setup slack 0.810 ns)
-   * - R14
+   * - O5
      - The specification's targets still gave the earlier outline's area (6,632,100 um2) as the
        strip's goal, so a die of 2,712 sites and 313 rows (6,351,559 um2) would pass.
      - medium
@@ -299,7 +302,7 @@ named, in the run records Release 1.1 outline and Release 1.1.
        area and the ratio, and the top's sign-off configuration holds ``die_area_um2`` to
        6,350,000 um2.
      - ``make targets`` and its bad inputs ``die_ratio`` and ``die_area``
-   * - R15
+   * - O6
      - The cell area of run ``outline-plan`` fills 60.16% of the new free core, and the routed
        cells of Release 1.0.1 would fill about 61.2%, so the partition is over 60% if the target is
        a ceiling.
@@ -308,7 +311,7 @@ named, in the run records Release 1.1 outline and Release 1.1.
        1.0.1 (61.09% routed), and the floorplan check holds placement to it. The outline cannot
        grow: 246 rows pass the partition's area goal, and 2,712 sites leave the top 312 rows.
      - floorplan check in ``make check``; routed utilization in the release record
-   * - R16
+   * - O7
      - Four of the five top macros and three of the four partitions are off the 0.48 um site grid
        (partitions at 20 + 1,332.04c um), so the partition's pins land at a different offset from
        the routing tracks in each copy. The row's east end (5,323.04 um) is also 0.12 um short of
@@ -318,14 +321,14 @@ named, in the run records Release 1.1 outline and Release 1.1.
        same offsets routed clean, and the router reaches off-grid pins. The 0.12 um is the row's
        west edge on the 0.48 um grid, as the specification says.
      - router violations (0) and LVS of the top
-   * - R17
+   * - O8
      - The cell counts are compared on two bases: the partition at synthesis against 29,000, the
        top as placed against 18,000.
      - low
      - No change for this release, which keeps the RTL. The README gives both counts of each
        level.
      - README table
-   * - R18
+   * - O9
      - The fence ends at x = 2,669.60 um, 14.48 um short of chain 2, and ``clk_core`` at
        2,671.58 um lies just east of it, while the text said the fence covers the west end of
        chain 2 and the pin sits over it. The APB pin span also overlaps chain 2's scan pins and
@@ -334,19 +337,19 @@ named, in the run records Release 1.1 outline and Release 1.1.
      - Text corrected. The pin may lie within 5 um of the strip's centre, and the layout puts it
        at 2,667.36 um, over the fence's east end. The pin placer keeps the spans' pins apart.
      - floorplan check of pin sides; router violations (0)
-   * - R19
+   * - O10
      - A net over both sign buffers runs 2 x 416.64 + 40 = 873 um, not 853 um, and the gap between
        them has no cell sites either.
      - low
      - Figure corrected. The route stage's diodes sit at the sinks, outside the gap.
      - strict antenna check of the routed top
-   * - R20
+   * - O11
      - The margins table gave the partition 2.88 um of core margin on every side, while its rows
        start at 3.78 um.
      - low
      - Table corrected: 3.78 um at the south, 2.88 um elsewhere.
      - floorplan check of the outline against the settings
-   * - R21
+   * - O12
      - The ``clk_rx`` tree's text, read literally, puts each half's repeater at a sink, which
        leaves one branch 0 um and the other 1,332 um long.
      - low
@@ -354,3 +357,155 @@ named, in the run records Release 1.1 outline and Release 1.1.
        buffer at that centre drives the half's two pins, as the clock script builds it.
      - the top's sign-off slack on each partition's sample inputs, which the ``clk_rx`` arrival
        at each partition moves
+
+
+Release 1.2 functional ECO
+==========================
+
+Release 1.1 (commit d53bf10) is signed off, and its RTL, testbench, constraints and layout scripts
+stay as they are. Release 1.2 corrects the function as an ECO on the routed databases of Release
+1.1, with each RTL fix as a patch in ``eco/`` that make applies to a copy of the RTL.
+
+The released RTL was read against the requirements, the specification and the interface without
+simulation, commonest cases first, by a reviewer who had no part in it. That review gave F1 to F5.
+Each finding was then checked by reading the RTL of commit d53bf10 (the round timeline, the report
+unit, the angle checker and the registers), and each holds as stated. The patches in ``eco/`` were
+read against the same files, and each does what its row says. The check found three more points,
+which the text fixes below take in. A round that aborts after its segment's dump has started lets
+that dump run to its end, and a strobe during it is missed, a case that the interface's table of
+meeting requests did not list (F4). An abort in the cycles between a segment's last gap word and
+the next segment's first word starts no clearing dump either, because the RTL asks whether a word
+was fed since the last dump started (F4). A chain's round completions are at least 512(L + 1)
+words apart, with L of the later round, even when L changes between rounds, so the bound of F5
+holds at the smallest L in use.
+
+A bench case for an RTL fix must fail on Release 1.1's RTL and pass on the patched RTL. The cases
+for F4 and F5 check the new text, so they must pass on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A strobe popped in the cycle in which ``sq_flush`` reaches the chain is missed and
+       reported, but the flush clears the skip flag in that cycle and overrides the miss that
+       should set it. When that round's signs then arrive late, the intake opens them as a new
+       round and the chain correlates the next round with them. Chains whose strobe comes a
+       cycle later set the flag, so the chains stay one round apart until the next FLUSH.
+     - high
+     - RTL fix (``rtl_f1_flush_strobe_sets_skip.patch``). A strobe missed in the flush cycle
+       sets the skip flag, as the specification's section Missed strobe says. The flush still
+       clears the drop state, the count of dropped entries and any skip flag set before.
+     - bench case ``f1_flush_strobe`` in run RUN
+   * - F2
+     - An abort in the cycle before a segment report's beat 0 appears on ``rpt_data``, or in
+       the cycle before that, does not withdraw the report, because the report unit looks only
+       at the registered cancel. At L = 2, with a gap-flagged word on one chain at D + 222 (D
+       the first dump cycle of segment 0), that chain's segment-0 report leaves at D + 224 and
+       the ABORT follows it. The round fails as MISSING at segment 1, with fp0, az0 and el0 from
+       the withdrawn report, where by the specification's section Aborts the report is
+       withdrawn and the round fails at segment 0.
+     - medium
+     - RTL fix (``rtl_f2_abort_holds_beat0.patch``). Beat 0 also needs no abort of the round in
+       its cycle (``cancel_now``, the abort ahead of its register) and none in the cycle before
+       (``cancel``). A report is withdrawn when its round aborts before the cycle in which its
+       beat 0 would appear on the port, and a report whose beat 0 is already on the port goes
+       out whole. No new register and no new partition pin.
+     - bench case ``f2_abort_near_beat0`` in run RUN
+   * - F3
+     - The calibration table's address is formed from ``round_cal_sel``, which has an
+       asynchronous reset, while the evaluation step that drives the table's enable is reset at
+       a clock edge. A core reset during evaluation steps 2 to 7 with CAL_SEL not 0 moves
+       address bits while the enable is high, inside the macro's setup and hold window. The
+       specification's section Memories rules this out, and R18 missed the register.
+     - medium
+     - RTL fix (``rtl_f3_cal_sel_clock_edge_reset.patch``). ``round_cal_sel`` is reset at a
+       clock edge from the synchronized core reset, to the same value 0.
+       ``make macro-resets`` lists every asynchronously reset register in the fan-in cone of a
+       macro's enable, write, address or data pins at each level. The CIR banks and the sign
+       buffers are exempt, as the section Memories says.
+     - ``make macro-resets`` (fails on Release 1.1's top netlist, passes on the ECO's)
+   * - F4
+     - An abort after a segment's dump has started, for example on a gap-flagged last gap word
+       of segment 3 at L = 1, starts no clearing dump, because the dump start cleared ``dirty``,
+       the record of a word fed since then. The chain takes the next strobe, where the
+       interface's section Samples said that a strobe in the 52 cycles after an abort is
+       missed.
+     - medium
+     - Text fix, no RTL change. After an abort a chain runs a clearing dump only if it fed a
+       word to the correlator since its last dump started. An abort later in a segment's gap
+       leaves no uncleared sums, because that segment's dump clears the array, and the chain
+       takes the next strobe once any running dump has ended. The specification (sections Dump
+       and Aborts) and the interface (sections Samples and Where requests meet) now say so. The
+       RTL's behaviour is the useful one, since a second clearing dump would only make the
+       chain miss a strobe for 52 cycles.
+     - bench case ``f4_abort_after_dump`` in run RUN, which checks the new text and must pass on
+       Release 1.1's RTL and on the patched RTL
+   * - F5
+     - CIR_ROUND gives each chain's last completed round as a 2-bit tag. With rounds back to
+       back at L = 1 (8.2 us each) and a block read of all 416 taps of a chain (at least 52 us),
+       four, eight or twelve rounds can complete between the two CIR_ROUND reads that, by the
+       interface, prove the block consistent.
+     - medium
+     - Text fix, no RTL change. The tag repeats every four completed rounds, and completions of
+       one chain are at least one round time, 512(L + 1) words, apart. Equal CIR_ROUND values
+       prove a block consistent only when the block, from the first CIR_ROUND read to the
+       second, takes less than three round times (24.6 us at L = 1), and a longer block must be
+       read with the rounds held off. The interface (CIR_ROUND, section Memory windows and
+       section Where requests meet) now says so. The round of the readback bank is known only
+       inside the partition and reaches the top on ``rb_round`` (a valid bit and a 2-bit tag
+       per chain). A tag that cannot alias needs more of these pins, and new partition pins
+       would change the frozen outline and LEF.
+     - bench case ``f5_cir_block_read`` in run RUN, which checks the new text and must pass on
+       Release 1.1's RTL and on the patched RTL
+
+The plan of the ECO was then read against the requirements, the sign-off command's documentation
+and the released project, which gave E1 to E3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Both design descriptions already list twelve bench runs, the most that sign-off takes.
+       The cases for F1, F2, F4 and F5 as runs of their own would give 13 to 16 runs, and the
+       bench check of both ECO configurations would fail.
+     - high
+     - The new cases go inside existing runs, each with its own pass or fail line, and the bench
+       time that they add is measured.
+     - bench check of both ECO configurations; bench time in the Release 1.2 ECO record
+   * - E2
+     - A text fix leaves the RTL as it is, so the case of F4 or F5 passes on Release 1.1's RTL,
+       and the rule that a case fails on Release 1.1's RTL and passes on the patch cannot hold
+       for it.
+     - medium
+     - That rule applies to RTL fixes only. The cases of F4 and F5 check the new text and pass
+       on both RTLs, and their rows say so.
+     - review table rows F4 and F5
+   * - E3
+     - A register added by the ECO at the nearest clock leaf or scan enable buffer would be a
+       ninth load where both trees are built to a fanout of 8, the kit's limit, and the
+       electrical check would fail.
+     - medium
+     - No fix needs a new register. One that did would join the nearest clock leaf buffer with
+       fewer than eight sinks and the nearest scan chain, and the ECO stage checks fanout before
+       routing.
+     - fanout report of each level's ECO stage; sign-off's electrical check of the ECO
+       configurations
+
+The same reading found these sound: an ECO configuration that includes its level's locked limits
+passes the lock check, an ECO stage can be added without editing a locked file, the levels check
+finds the ECO'd partition by its GDS, the record check is kept per configuration, the frozen
+placement check skips filler and antenna cells, the partition's abstract can stay the same, the
+constraints name no internal register, F3's register is the only one that breaks the rule of the
+section Memories, and F2 needs no new register.

@@ -72,8 +72,12 @@ ready. ``rxN_sts_start`` marks word 0 of a round and is looked at only in a vali
 in the same ``clk_rx`` cycle on all four chains. Keep ``rxN_valid`` high from the strobe word to
 the last gap word of segment 3, which is word 4(128L + 128) - 1 of the round. A low cycle in
 between aborts the round in that chain. Between rounds ``rxN_valid`` may be low for any time.
-After a core reset and after an aborted round, a chain runs a clearing dump of 52 core cycles,
-and a strobe that comes during it is missed.
+After a core reset, a chain runs a clearing dump of 52 core cycles, and a strobe that comes during
+it is missed. The same holds after a round that aborts between the first word of a segment and the
+segment's dump start, at word 128L + 24 counted from the segment's first word. A round that aborts
+later in a segment's gap needs no clearing dump, because the dump of that segment, 52 cycles from
+its start, clears the array. A strobe that comes while that dump runs is missed, and one after it is
+taken as usual.
 
 Signs
 -----
@@ -219,7 +223,8 @@ ROUND_NEXT         [15:0]     ROUND_NEXT        RO      number of the next round
 LAST_RESULT_LO     [31:0]     RESULT_LO         RO      bits [31:0] of the newest verdict
 LAST_RESULT_HI     [31:0]     RESULT_HI         RO      bits [63:32] of the newest verdict
 CIR_ROUND          [3c+2]     VALID             RO      chain c has a completed round
-CIR_ROUND          [3c+1:3c]  TAG               RO      tag of chain c's last completed round
+CIR_ROUND          [3c+1:3c]  TAG               RO      tag of chain c's last completed round, the two low bits
+                                                        of its round number, repeating every four rounds
 =================  =========  ================  ======  ========================================================
 
 A write to CTRL sets ENABLE from bit 0 in the same write, so write 0x3 to flush and keep the
@@ -251,6 +256,17 @@ Addresses           Name        Access  Content
 The windows have no reset value. The
 newest verdict is log entry LOG_PTR - 1 (mod 256). Before a chain completes its first round its
 CIR reads return undefined data.
+
+To tell which round a block of CIR reads came from, read CIR_ROUND before and after the block. When
+a chain's VALID and TAG read the same both times, all reads of that chain in the block came from one
+round, provided that the block, from the first CIR_ROUND read to the second, took less than three
+round times at the smallest segment length in use. A round is four segments of 128L + 128 words,
+512(L + 1) in all, and words come at most one per ``clk_rx`` cycle, so a round lasts at least 8.2 us
+at L = 1 and the limit there is 24.6 us. The tag repeats every four completed rounds, and the
+completions of one chain are at least one round time apart, so a shorter block cannot span four of
+them. A longer block, such as all 416 taps of a chain at 125 ns a read (52 us), can read the same
+tag across four or more completions. Read such a block only while the rounds are held off, with no
+round in progress in the chain when the block starts and no strobe reaching it until the block ends.
 
 
 Result word
@@ -363,15 +379,20 @@ CIR bank of a chain             dump write or search read, and a          dump a
                                                                           does not occur in normal operation.
 CIR readback                    a CIR read, and the segment-3 report      the read returns the round that is last
                                 that completes a newer round              completed when the chain takes the request.
-                                                                          When CIR_ROUND reads the same before and
-                                                                          after a block of reads, all reads of the
-                                                                          block came from that round.
+                                                                          Equal CIR_ROUND values before and after a
+                                                                          block of reads prove one round only for a
+                                                                          block shorter than the limit in section
+                                                                          Memory windows.
 sign buffers                    intake write and streamer read            never the same buffer
 sign queue                      push and pop in the same cycle            both are done
 sign queue                      push into a full queue                    the entry is lost and the round in progress
                                                                           aborts
 report output of a chain        MISSED or ABORT report and a segment      the segment report keeps its time, and the
                                 report that is due                        other waits
+report output of a chain        abort of a round, and a segment report    the report is withdrawn when beat 0 would
+                                of that round that is due                 appear on ``rpt_data`` after the cycle of
+                                                                          the abort, and otherwise it is sent whole
+                                                                          with the ABORT report after it
 checker group                   report of another tag or segment while    the report is discarded, its chain counts
                                 a group is open                           as missing in the open group, and
                                                                           GROUP_DISCARD is set
@@ -380,8 +401,8 @@ checker round                   segment-0 group with the tag of the       the gr
 checker round                   round open, and the intake giving its     the open round ends with MISSING (chain 0,
                                 tag to a new round after a FLUSH          the segment expected next) once no group is
                                                                           being evaluated
-chain round timeline            strobe during a clearing dump, or         the strobe is missed, and the chain sends
-                                without a mark at the queue head          MISSED and sets its skip flag, except
+chain round timeline            strobe during any dump, or without a      the strobe is missed, and the chain sends
+                                mark at the queue head                    MISSED and sets its skip flag, except
                                                                           before it has dropped all entries of the
                                                                           round that the flag took, when the flag
                                                                           stays clear
@@ -406,6 +427,9 @@ CTRL.FLUSH                      flush, and a sign word taken in the same  the wo
 CTRL.FLUSH                      flush, and rounds in the chains and the   the chains abort, and the checker, result
                                 checker                                   queue and log go on, with the round open in
                                                                           the checker ended as above
+CTRL.FLUSH                      flush reaching a chain, and a strobe in   the strobe is missed, and the chain sends
+                                the same cycle                            MISSED and sets its skip flag. A flag set
+                                                                          before that cycle is cleared.
 EVENT bit                       event and a write of 1 to its bit in the  the bit stays set
                                 same cycle
 ==============================  ========================================  ============================================

@@ -117,9 +117,10 @@ After the tail, the accumulators shift toward the head by two taps a cycle (tap 
 d+2, and zeros enter at the tail). Taps 2w and 2w+1 leave as word w of the segment's CIR. The
 dump takes TAPS/2 cycles (52) and leaves the array cleared for the next segment.
 
-The same shift without a write to the bank clears the array after a core reset and after an
-aborted round. This clearing dump also takes TAPS/2 cycles, and a strobe that arrives while it
-runs is missed (see Missed strobe).
+The same shift without a write to the bank clears the array after a core reset, and after an
+aborted round that leaves sums in the array that no dump has cleared (see Aborts). This clearing
+dump also takes TAPS/2 cycles, and a strobe that arrives while it runs is missed (see Missed
+strobe).
 
 
 Round timeline
@@ -279,25 +280,37 @@ A chain in a round aborts it when one of these happens:
 
 The chain sends an ABORT report and returns to idle. It then drops queue entries until a mark
 reaches the head, which leaves the next round's signs in place. After ``sq_flush`` the queue is
-already empty. Before it takes another strobe, the chain runs a clearing dump of TAPS/2 cycles
-(52). A clearing dump writes no bank and leaves the report of the round before, which may still
-be on its way, as it is.
+already empty.
 
-An abort also withdraws every segment report of that round that has not yet left the chain,
-including one whose dump has started. The ABORT report takes its place, so an aborted round never
-completes and never moves the readback bank, even when the abort comes in the last gap of
-segment 3.
+After an abort the chain runs a clearing dump of TAPS/2 cycles (52) before it takes another strobe,
+if it has fed a word to the correlator since its last dump started. That is the case for an abort
+from the first word of a segment until that segment's dump starts, and the array then holds sums
+that no dump has cleared. A clearing dump writes no bank and leaves the report of the round before,
+which may still be on its way, as it is. An abort later in a segment's gap, after its dump has
+started (for example at the last gap words of segment 3), needs no clearing dump, because that dump
+clears the array. The chain then takes the next strobe as soon as any dump that is still running has
+ended.
+
+An abort also withdraws every segment report of that round whose beat 0 would appear on
+``rpt_data`` after the cycle in which the chain sees the abort, including one whose dump has
+started and one that is due in the next cycle. The ABORT report takes its place. A report whose
+beat 0 is already on the port in the cycle of the abort is sent whole, and the ABORT report
+follows it. An aborted round never completes and never moves the readback bank, even when the
+abort comes in the last gap of segment 3, because its segment-3 report is due more than 100
+cycles after that gap ends.
 
 Flush
 -----
 
-A write of 1 to CTRL.FLUSH discards both sign buffers and the partly received round, restarts
-the intake's word count and sends ``sq_flush`` to all four chains. Each chain empties its queue,
-aborts any round in progress and clears its skip flag and its drop state. No sign read from a
-buffer before the flush reaches a queue after it. Round numbers keep counting, and the number of
-a flushed round is not given again. FLUSH leaves the checker, the result unit and the log as
-they are. A round that stays open in the checker ends with a MISSING verdict when the intake gives
-its tag to a new round (see Rounds).
+A write of 1 to CTRL.FLUSH discards both sign buffers and the partly received round, restarts the
+intake's word count and sends ``sq_flush`` to all four chains. Each chain empties its queue, aborts
+any round in progress, and clears its drop state, its count of dropped entries and a skip flag set
+before the flush. A strobe that arrives in the cycle in which ``sq_flush`` reaches the chain is
+missed and sets the skip flag, whatever the count was, because the signs of its round can still come
+after the flush. No sign read from a buffer before the flush reaches a queue after it. Round numbers
+keep counting, and the number of a flushed round is not given again. FLUSH leaves the checker, the
+result unit and the log as they are. A round that stays open in the checker ends with a MISSING
+verdict when the intake gives its tag to a new round (see Rounds).
 
 Use FLUSH to realign the chains with the security engine after a missed round whose signs will
 not come, or after a stray strobe.
@@ -521,7 +534,9 @@ timing checks them, and a core reset cannot move them inside the macros' setup a
 In the first cycle of a core reset, the enable and write registers can take either value, while
 the address and data do not change, so an access under way is done whole or not at all. The CIR
 banks and the sign buffers keep asynchronous resets on their drivers, because nothing in them
-outlives a core reset.
+outlives a core reset. The project check ``make macro-resets`` lists every asynchronously reset
+register in the fan-in cone of a macro's enable, write, address or data pins at each level, with
+the CIR banks and the sign buffers exempt.
 
 
 Clocks
@@ -656,7 +671,7 @@ Between the partitions and the macro row runs a band of rows. Under the sign buf
 from the partitions' north edges to the buffers' south edges (y = 995.58 um), 42.82 um, of which
 38.42 um lie between the partitions' halo and the macros' halo. Under the 256-word macros it is
 115.38 um high. The band holds the read registers, the spine register, the cells at the
-partitions' north pins and the buffers of long nets. Finding R10 of the Release 1.1 outline
+partitions' north pins and the buffers of long nets. Finding O1 of the Release 1.1 outline
 review (Suita-FPV design review) asks for a band of about 36 um under the sign buffers together
 with routing over them.
 
@@ -768,7 +783,7 @@ diodes on the final global routes and again after the ECO's routing, and their f
 counts none.
 
 A net lifted over both sign buffers runs about 873 um of Metal5 (2 x 416.64 + 40 um) with no
-cell site beneath it, where a repair cannot insert a diode (finding R12 of the Release 1.1
+cell site beneath it, where a repair cannot insert a diode (finding O3 of the Release 1.1
 outline review). The top's route stage therefore places a diode beside each sink of every net
 whose global route crosses a macro on Metal5 or above, before its antenna repair. Its ECO also
 places a diode beside every gate that a signal input port drives, because a port brings no
