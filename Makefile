@@ -216,6 +216,45 @@ gds-check:
 gds-check-faults:
 	PYTHON=$(PYTHON_EXE) bash tests/faults/run_gds_faults.sh $(BUILD)/gds_cases $(KIT_GDS)
 
+# Asynchronously reset registers behind the macro pins of each level: netlist, cell Liberty, extra options
+.PHONY: macro-resets macro-resets-faults
+
+MACRO_RESETS = python3 scripts/check_macro_resets.py $(1) --liberty $(2) \
+  $(TOP_MEMORIES:%=--liberty $(SRAM_LIB)/%_slow_1p08V_125C.lib) $(3)
+
+macro-resets:
+	@status=0; \
+	$(call MACRO_RESETS,$(CHAIN_BUILD)/final.v,$(SLOW_CELLS)) || status=1; \
+	$(call MACRO_RESETS,$(TOP_BUILD)/final.v,$(SLOW_CELLS),--partition $(CHAIN_VIEW_SLOW)) || status=1; \
+	exit $$status
+
+# Bad inputs of the reset check. Each case is a netlist with any partition model beside it, read
+# with the PDK's cell Liberty so that no build is needed. Its expect file gives the outcome and a
+# line that the output must contain.
+MACRO_RESETS_CASES := $(patsubst %/expect,%,$(wildcard tests/cases/macro_resets/*/expect))
+MACRO_RESETS_CELLS := $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+macro-resets-faults:
+	@missed=0; \
+	mkdir -p $(BUILD)/macro_resets_cases; \
+	for case in $(MACRO_RESETS_CASES); do \
+	  name=$$(basename $$case); \
+	  log=$(BUILD)/macro_resets_cases/$$name.log; \
+	  models=$$(for model in $$case/*.lib; do [ -e $$model ] && echo "--partition $$model"; done); \
+	  if $(call MACRO_RESETS,$$case/netlist.v,$(MACRO_RESETS_CELLS),$$models) > $$log 2>&1; \
+	  then outcome=pass; else outcome=fail; fi; \
+	  expected=$$(head -n 1 $$case/expect); \
+	  message=$$(sed -n 2p $$case/expect); \
+	  if [ $$outcome = "$$expected" ] && grep -qF -- "$$message" $$log; then \
+	    echo "macro-resets-faults: $$name: $$outcome, $$message"; \
+	  else \
+	    echo "macro-resets-faults: $$name: $$outcome, not $$expected with '$$message' (log in $$log)"; \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "macro-resets-faults: $$missed of $(words $(MACRO_RESETS_CASES)) cases gave another outcome"; \
+	[ $(words $(MACRO_RESETS_CASES)) -gt 0 ] && [ $$missed -eq 0 ]
+
 # Power of both levels by group, from their sign-off runs
 .PHONY: power-table power-table-faults
 
