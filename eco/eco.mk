@@ -60,3 +60,12 @@ eco-fpv_chain: $(ECO_BUILD)/fpv_chain/eco.odb $(ECO_BUILD)/rtl/applied
 	$(ECO_MAKE) synth-fpv_chain $(ECO_BUILD)/fpv_chain/final.gds abstract $(ECO_BUILD)/fpv_chain/final.pg.v
 	cmp $(CHAIN_VIEWS)/fpv_chain.lef $(ECO_BUILD)/fpv_chain/views/fpv_chain.lef
 	@echo "eco: the partition's abstract is unchanged"
+
+# The top's ECO reads the ECO'd partition's views, so the partition goes first
+$(ECO_BUILD)/fpv_top/eco.odb: $(TOP_BUILD)/final.odb eco/fpv_top.tcl eco/common.tcl \
+    $(wildcard $(ECO_BUILD)/fpv_chain/views/fpv_chain*)
+	$(call eco_stage,fpv_top)
+
+eco-fpv_top: eco-fpv_chain
+	$(MAKE) --no-print-directory $(ECO_BUILD)/fpv_top/eco.odb
+	$(ECO_MAKE) synth-fpv_top $(ECO_BUILD)/fpv_top/final.gds top_abstract resolved_sdc supply_netlist
