@@ -15,7 +15,6 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
 
 # Restricted cell views
 kit: $(BUILD)/kit/approved.txt
@@ -29,7 +28,7 @@ bench:
 
 # Netlists and layouts that the flow writes at each level, by stage: level, build folder. The
 # hand-off copies are audited once make handoff has written its folder, and must then all be there.
-LAYOUT_STAGES := floorplan grid place cts groute route eco final
+LAYOUT_STAGES ?= floorplan grid place cts groute route eco final
 audit_files = $(2)/$(1)/synth/$(1).v $(2)/$(1)/synth/$(1).hier.v \
   $(LAYOUT_STAGES:%=$(2)/$(1)/%.def) $(2)/$(1)/final.v
 AUDIT_FILES = $(foreach level,$(LEVELS),$(call audit_files,$(level),$(BUILD))) \
@@ -76,9 +75,12 @@ audit-faults:
 	echo "audit-faults: $$missed of $$(( $(words $(AUDIT_CASES)) + 3 )) cases gave another outcome"; \
 	[ $$missed -eq 0 ]
 
+# The floorplan check reads the placed DEF, or the final one of an ECO'd layout
+FLOORPLAN_STAGE ?= place
+
 check: audit
-	python3 scripts/check_floorplan.py --level fpv_chain --build $(BUILD)
-	python3 scripts/check_floorplan.py --level fpv_top --build $(BUILD)
+	python3 scripts/check_floorplan.py --level fpv_chain --build $(BUILD) --def $(BUILD)/fpv_chain/$(FLOORPLAN_STAGE).def
+	python3 scripts/check_floorplan.py --level fpv_top --build $(BUILD) --def $(BUILD)/fpv_top/$(FLOORPLAN_STAGE).def
 
 # Scan shift through every chain at 25 MHz
 scan:
@@ -365,3 +367,6 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Functional ECO of Release 1.1
+include eco/eco.mk

@@ -42,6 +42,7 @@ define eco_stage
 	  $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS)) $(PNR) -exit eco/$(1).tcl > $(ECO_BUILD)/$(1)/eco.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD)/$(1)/eco.log; echo "eco: $(1) failed, see $(ECO_BUILD)/$(1)/eco.log"; exit 1; }
 	@grep '^eco: ' $(ECO_BUILD)/$(1)/eco.log
+	@cp $(BUILD)/$(1)/scan_chains.txt $(ECO_BUILD)/$(1)/scan_chains.txt
 endef
 
 # Later stages of the ECO'd levels, made by the flow's own rules in the ECO's build folder. The
@@ -69,3 +70,31 @@ $(ECO_BUILD)/fpv_top/eco.odb: $(TOP_BUILD)/final.odb eco/fpv_top.tcl eco/common.
 eco-fpv_top: eco-fpv_chain
 	$(MAKE) --no-print-directory $(ECO_BUILD)/fpv_top/eco.odb
 	$(ECO_MAKE) synth-fpv_top $(ECO_BUILD)/fpv_top/final.gds top_abstract resolved_sdc supply_netlist
+
+# Hand-off views of the ECO'd levels, in build/eco/handoff
+.PHONY: eco-handoff eco-checks $(ECO_CHECKS:%=eco-%)
+
+eco-handoff:
+	$(ECO_MAKE) handoff
+
+# Project checks on the ECO'd layouts. The floorplan check reads the final DEF, since the ECO writes
+# no placed one, and the drop comes from the ECO configurations' sign-off runs.
+ECO_SIGNOFF_RUNS := $(BUILD)/signoff/fpv_chain_eco1 $(BUILD)/signoff/fpv_top_eco1
+ECO_CHECKS := $(SIGNOFF_CHECKS) macro-resets
+ECO_CHECK = $(ECO_MAKE) LAYOUT_STAGES="eco final" FLOORPLAN_STAGE=final IR_RUNS="$(ECO_SIGNOFF_RUNS)"
+
+$(ECO_CHECKS:%=eco-%): eco-%:
+	$(ECO_CHECK) $*
+
+# Every check runs, and the target fails if any failed
+eco-checks:
+	@failed=""; \
+	for check in $(ECO_CHECKS); do \
+	  echo "eco-checks: make $$check on $(ECO_BUILD)"; \
+	  $(ECO_CHECK) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "eco-checks: failed:$$failed"; \
+	  exit 1; \
+	fi; \
+	echo "eco-checks: every check passed"

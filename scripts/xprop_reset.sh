@@ -10,13 +10,13 @@ work=${DFT_WORK:-$build/dft}/xprop
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
 
-# Simulate a patched copy of the RTL when a patch is given
-rtl=$root/rtl
+# Simulate the RTL that RTL_DIR names (default rtl), or a copy of it with a patch applied
+rtl=$(realpath -m "${RTL_DIR:-$root/rtl}")
 if [ -n "$patch_file" ]; then
   patch_file=$(cd "$(dirname "$patch_file")" && pwd)/$(basename "$patch_file")
   rm -rf "$work/patched"
   mkdir -p "$work/patched"
-  cp -r "$root/rtl" "$work/patched/rtl"
+  cp -r "$rtl" "$work/patched/rtl"
   echo "xprop: applying $patch_file to a copy of the RTL"
   patch -s -p1 -d "$work/patched" < "$patch_file"
   rtl=$work/patched/rtl
