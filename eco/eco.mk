@@ -34,6 +34,7 @@ $(ECO_BUILD)/model/applied: $(ECO_MODEL_PATCHES) $(wildcard model/*)
 # goes to the ECO's own build folder, whose later stages are the flow's.
 define eco_stage
 	@mkdir -p $(ECO_BUILD)/$(1)
+	@rm -f $(ECO_BUILD)/$(1)/final.odb
 	@echo "eco: $(1) on $(BUILD)/$(1)/final.odb"
 	@LEVEL_BUILD=$(ECO_BUILD)/$(1) KIT_DIR=$(KIT_DIR) THREADS=$(LAYOUT_THREADS) ECO_START=$(BUILD)/$(1)/final.odb \
 	  SDC=$(if $(filter fpv_chain,$(1)),$(CHAIN_SDC),$(TOP_SDC)) \
@@ -46,7 +47,8 @@ define eco_stage
 endef
 
 # Later stages of the ECO'd levels, made by the flow's own rules in the ECO's build folder. The
-# ECO's database stands in for the one that the flow's timing ECO would write.
+# ECO's database stands in for the one that the flow's timing ECO would write, and a new one
+# removes the final database, so that every later stage is made again.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT_DIR=$(KIT_DIR) RTL_DIR=$(ECO_BUILD)/rtl \
   -o $(ECO_BUILD)/fpv_chain/eco.odb -o $(ECO_BUILD)/fpv_top/eco.odb
 
@@ -72,18 +74,18 @@ eco-fpv_top: eco-fpv_chain
 	$(ECO_MAKE) synth-fpv_top $(ECO_BUILD)/fpv_top/final.gds top_abstract resolved_sdc supply_netlist
 
 # Hand-off views of the ECO'd levels, in build/eco/handoff
-.PHONY: eco-handoff eco-checks $(ECO_CHECKS:%=eco-%)
+.PHONY: eco-handoff eco-checks
 
 eco-handoff:
 	$(ECO_MAKE) handoff
 
 # Project checks on the ECO'd layouts. The floorplan check reads the final DEF, since the ECO writes
 # no placed one, and the drop comes from the ECO configurations' sign-off runs.
-ECO_SIGNOFF_RUNS := $(BUILD)/signoff/fpv_chain_eco1 $(BUILD)/signoff/fpv_top_eco1
+ECO_SIGNOFF_RUNS = $(ECO_CONFIGS:%=$(BUILD)/signoff/%)
 ECO_CHECKS := $(SIGNOFF_CHECKS) macro-resets
 ECO_CHECK = $(ECO_MAKE) LAYOUT_STAGES="eco final" FLOORPLAN_STAGE=final IR_RUNS="$(ECO_SIGNOFF_RUNS)"
 
-$(ECO_CHECKS:%=eco-%): eco-%:
+$(ECO_CHECKS:%=eco-%) eco-antenna: eco-%:
 	$(ECO_CHECK) $*
 
 # Every check runs, and the target fails if any failed

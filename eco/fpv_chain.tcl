@@ -61,7 +61,9 @@ puts "eco: report start decode [$start_n getName], [llength [eco_loads $start_n]
 
 set cancel [eco_pin_net u_timeline.cancel\$_DFF_PP0_ Q]
 set cancel_now [eco_pin_net u_timeline.cancel\$_DFF_PP0_ D]
-set start_held_n [eco_add_cell eco_report_withhold sg13g2_or3_1 [list A $start_n B $cancel C $cancel_now] X]
+# The abort is decided late in the cycle, so it takes the OR3's fastest input, and the double-drive
+# cell drives the eight loads
+set start_held_n [eco_add_cell eco_report_withhold sg13g2_or3_2 [list A $start_n B $cancel C $cancel_now] X]
 eco_move_loads $start_n $start_held_n [list eco_report_withhold]
 
 # Place, check fanout, route and time
