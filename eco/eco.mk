@@ -85,7 +85,7 @@ ECO_SIGNOFF_RUNS = $(ECO_CONFIGS:%=$(BUILD)/signoff/%)
 ECO_CHECKS := $(SIGNOFF_CHECKS) macro-resets
 ECO_CHECK = $(ECO_MAKE) LAYOUT_STAGES="eco final" FLOORPLAN_STAGE=final IR_RUNS="$(ECO_SIGNOFF_RUNS)"
 
-$(ECO_CHECKS:%=eco-%) eco-antenna: eco-%:
+$(ECO_CHECKS:%=eco-%) eco-antenna eco-equivalence-fpv_chain eco-equivalence-fpv_top: eco-%:
 	$(ECO_CHECK) $*
 
 # Every check runs, and the target fails if any failed
