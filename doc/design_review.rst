@@ -400,7 +400,12 @@ for F4 and F5 check the new text, so they must pass on both.
      - high
      - RTL fix (``rtl_f1_flush_strobe_sets_skip.patch``). A strobe missed in the flush cycle
        sets the skip flag, as the specification's section Missed strobe says. The flush still
-       clears the drop state, the count of dropped entries and any skip flag set before.
+       clears the drop state, the count of dropped entries and any skip flag set before. This
+       closes the split between a strobe in the flush cycle and one in the cycle after. A chain
+       whose strobe is missed in the cycle before the flush still loses its flag to the flush,
+       so chains whose strobes fall on both sides of the flush can still end a round apart. The
+       interface's table of meeting requests says so and asks software to write FLUSH away from
+       the strobes. That weakness stays open.
      - bench case ``f1_flush_strobe`` in run RUN
    * - F2
      - An abort in the cycle before a segment report's beat 0 appears on ``rpt_data``, or in
@@ -508,4 +513,5 @@ passes the lock check, an ECO stage can be added without editing a locked file, 
 finds the ECO'd partition by its GDS, the record check is kept per configuration, the frozen
 placement check skips filler and antenna cells, the partition's abstract can stay the same, the
 constraints name no internal register, F3's register is the only one that breaks the rule of the
-section Memories, and F2 needs no new register.
+section Memories (``make macro-resets`` on Release 1.1's netlists finds only its six bits), and F2
+needs no new register.

@@ -429,7 +429,10 @@ CTRL.FLUSH                      flush, and rounds in the chains and the   the ch
                                                                           the checker ended as above
 CTRL.FLUSH                      flush reaching a chain, and a strobe in   the strobe is missed, and the chain sends
                                 the same cycle                            MISSED and sets its skip flag. A flag set
-                                                                          before that cycle is cleared.
+                                                                          before that cycle is cleared, so a chain
+                                                                          whose strobe came a cycle earlier keeps no
+                                                                          flag. Write FLUSH away from the strobes to
+                                                                          keep the chains in step.
 EVENT bit                       event and a write of 1 to its bit in the  the bit stays set
                                 same cycle
 ==============================  ========================================  ============================================
