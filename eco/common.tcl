@@ -119,6 +119,22 @@ proc eco_copy_with_room {net limit} {
   error "eco: no copy of [$net getName] with fewer than $limit loads"
 }
 
+# The net that a chain of buffers starts from
+proc eco_unbuffered {net} {
+  while 1 {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # Registers in the fan-in cone of a net, as instance names, through at most depth cells
 proc eco_cone_registers {net depth} {
   set driver {}

@@ -59,12 +59,16 @@ if {$cone ne [lsort $expected]} {
 }
 puts "eco: report start decode [$start_n getName], [llength [eco_loads $start_n]] loads"
 
+# The abort is decided late in the cycle. So the withheld start takes the abort from ahead of its
+# buffers and ANDs it with the segment's live flag itself, which gives the cancel register's next
+# state two gates nearer the report. The decode and the registered cancel go in through an OR2.
 set cancel [eco_pin_net u_timeline.cancel\$_DFF_PP0_ Q]
-set cancel_now [eco_pin_net u_timeline.cancel\$_DFF_PP0_ D]
-# The abort is decided late in the cycle, so it takes the OR3's fastest input, and the double-drive
-# cell drives the eight loads
-set start_held_n [eco_add_cell eco_report_withhold sg13g2_or3_2 [list A $start_n B $cancel C $cancel_now] X]
-eco_move_loads $start_n $start_held_n [list eco_report_withhold]
+set abort_now [eco_copy_with_room [eco_unbuffered [eco_pin_net u_timeline.abort\$_DFF_PP0_ D]] $clock_fanout]
+set segment_live [eco_copy_with_room [eco_pin_net u_timeline.segment_live\$_DFFE_PP0P_ Q] $clock_fanout]
+set start_cancelled_n [eco_add_cell eco_report_cancelled sg13g2_or2_1 [list A $start_n B $cancel] X]
+set start_held_n [eco_add_cell eco_report_withhold sg13g2_a21o_2 \
+  [list A1 $abort_now A2 $segment_live B1 $start_cancelled_n] X]
+eco_move_loads $start_n $start_held_n [list eco_report_cancelled]
 
 # Place, check fanout, route and time
 eco_place $eco_cells
