@@ -13,7 +13,7 @@ gds = "build/eco/fpv_chain/final.gds"
 start = "build/fpv_chain/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# Two gates are added, and eight nets change pins. The partition has 34,655 placed cells and
+# Three gates are added, and ten nets change pins. The partition has 34,655 placed cells and
 # 34,880 nets, so 1% is 346 cells and 348 nets.
 [[goal]]
 figure = "cells_moved"
