@@ -252,6 +252,73 @@ proc eco_place {names} {
   puts "eco: [llength $fillers] fillers, $removed removed"
 }
 
+# Repair slew, capacitance, fanout and hold on the ECO's own nets, on the extracted wires of the
+# first route. Every other signal net is held for the repair, and the cells that it adds are placed
+# like the ECO's own and routed in a second round.
+proc eco_repair {hold_margin hold_cell drc_report} {
+  set first_round $::eco_touched
+  global_route -start_incremental
+  set held {}
+  foreach net [$::eco_block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [lsearch -exact $::eco_touched [$net getName]] < 0 && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  foreach inst [$::eco_block getInsts] {
+    if {[lsearch -exact $::eco_cells [$inst getName]] < 0 && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set before {}
+  foreach inst [$::eco_block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_design
+  allow_hold_cell $hold_cell
+  repair_timing -hold -hold_margin $hold_margin
+  bar_hold_cell $hold_cell
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+
+  # Take in the cells and nets that the repair added, and every net whose wires it took away
+  set ::eco_touched {}
+  foreach net [$::eco_block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      eco_touch $net
+    }
+  }
+  set added {}
+  foreach inst [$::eco_block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added [$inst getName]
+      lappend ::eco_cells [$inst getName]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          eco_touch [$iterm getNet]
+        }
+      }
+    }
+  }
+  puts "eco: repair added [llength $added] cells: $added"
+  puts "eco: repair changed [llength $::eco_touched] nets: $::eco_touched"
+  if {[llength $::eco_touched]} {
+    if {[llength $added]} {
+      eco_place $added
+    }
+    eco_check_fanout $::clock_fanout
+    eco_route $drc_report
+    extract_routed
+  } else {
+    global_route -end_incremental
+  }
+  foreach name $first_round {
+    eco_touch [$::eco_block findNet $name]
+  }
+}
+
 # Fanout of every touched net against the cells' limit, ahead of routing
 proc eco_check_fanout {limit} {
   set over 0

@@ -70,11 +70,12 @@ set start_held_n [eco_add_cell eco_report_withhold sg13g2_a21o_2 \
   [list A1 $abort_now A2 $segment_live B1 $start_cancelled_n] X]
 eco_move_loads $start_n $start_held_n [list eco_report_cancelled]
 
-# Place, check fanout, route and time
+# Place, check fanout, route, repair the ECO's own nets and time
 eco_place $eco_cells
 eco_check_fanout $clock_fanout
 eco_route $build_dir/eco_drc.rpt
 extract_routed
+eco_repair $eco_hold_margin $hold_cell $build_dir/eco_drc.rpt
 eco_report_paths
 report_stage eco extracted
 puts "eco: cells added $eco_cells"

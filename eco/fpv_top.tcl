@@ -39,11 +39,12 @@ foreach register $registers {
   eco_reconnect $register RESET_B $tie
 }
 
-# Place, check fanout, route and time
+# Place, check fanout, route, repair the ECO's own nets and time
 eco_place $eco_cells
 eco_check_fanout $clock_fanout
 eco_route $build_dir/eco_drc.rpt
 extract_routed
+eco_repair $eco_hold_margin $hold_cell $build_dir/eco_drc.rpt
 eco_report_paths
 report_stage eco extracted
 puts "eco: cells added $eco_cells"
