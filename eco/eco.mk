@@ -74,7 +74,7 @@ eco-fpv_top: eco-fpv_chain
 	$(ECO_MAKE) synth-fpv_top $(ECO_BUILD)/fpv_top/final.gds top_abstract resolved_sdc supply_netlist
 
 # Hand-off views of the ECO'd levels, in build/eco/handoff
-.PHONY: eco-handoff eco-checks
+.PHONY: eco-handoff eco-checks eco-liberty-changes
 
 eco-handoff:
 	$(ECO_MAKE) handoff
@@ -100,3 +100,13 @@ eco-checks:
 	  exit 1; \
 	fi; \
 	echo "eco-checks: every check passed"
+
+# Timing model tables of each ECO'd level against Release 1.1's, at each corner
+eco-liberty-changes:
+	@for level in $(LEVELS); do \
+	  for corner in $(MODEL_CORNERS); do \
+	    echo "eco: $$level at $$corner"; \
+	    python3 scripts/liberty_changes.py $(BUILD)/$$level/views/$${level}_$$corner.lib \
+	      $(ECO_BUILD)/$$level/views/$${level}_$$corner.lib || exit 1; \
+	  done; \
+	done
