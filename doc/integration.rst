@@ -6,7 +6,8 @@ Suita-FPV is delivered as one hard block, a strip of 5,343.16 by 1,188.30 um (6.
 SG13G2. It holds four placed copies of the chain partition ``fpv_chain``, the top's logic and 13
 SRAM macros. The outline, the places of the partitions, macros, pins and supply straps, the pin
 counts and the scan chains in these notes are read from the final layout of run ``release-1.1``
-(run record Release 1.1). Figures that come from an earlier run name that run.
+(run record Release 1.1). Release 1.2 keeps all of them (section Changes in Release 1.2). Figures
+that come from an earlier run name that run.
 
 
 Placement
@@ -292,6 +293,29 @@ restricted views from the installed kit at build time and checks them against th
 approved list (``kit/approved_cells.txt``), which holds 69 standard cells, 8 of them marked for
 clock trees, and the three SRAM macros. Any chip-level change to the block, ECO buffers, fillers
 and ties included, must keep to that list.
+
+
+Changes in Release 1.2
+======================
+
+Release 1.2 is a functional ECO on the routed layouts of Release 1.1 (run record Release 1.2
+functional ECO). The outline, the pins, their order and layers, the clock entry, the supply grid
+and the placement of every cell of Release 1.1 are unchanged, and so are both abstracts: the
+LEF files of the partition and the top are the same bytes as in Release 1.1. Three cells were
+added in the partition and seven in the top, in free sites, and only the nets that they join were
+routed again. No cell moved.
+
+Every other view is new and must replace the Release 1.1 one: both GDS files, both netlists, the
+SPEF files and the timing models. In the timing models no arc was added or removed, and no table
+value moved by more than 1.1 ps at any corner (``make eco-liberty-changes``). The behaviour at the
+ports changed in two corner cases, which the Suita-FPV interface describes: a strobe that meets a
+flush in the same cycle now sets the chain's skip flag, and an abort in the two cycles before a
+segment report's first beat now withdraws that report. The interface also gives two rules as
+they always held in the RTL: when a clearing dump follows an abort, and how long a block of CIR
+reads may take for CIR_ROUND to prove it consistent.
+
+``make eco-handoff`` writes the Release 1.2 views to ``build/eco/handoff``, in the same form as
+below.
 
 
 Hand-off

@@ -72,6 +72,8 @@ $(ECO_BUILD)/fpv_top/eco.odb: $(TOP_BUILD)/final.odb eco/fpv_top.tcl eco/common.
 eco-fpv_top: eco-fpv_chain
 	$(MAKE) --no-print-directory $(ECO_BUILD)/fpv_top/eco.odb
 	$(ECO_MAKE) synth-fpv_top $(ECO_BUILD)/fpv_top/final.gds top_abstract resolved_sdc supply_netlist
+	cmp $(TOP_VIEWS)/fpv_top.lef $(ECO_BUILD)/fpv_top/views/fpv_top.lef
+	@echo "eco: the top's abstract is unchanged"
 
 # Hand-off views of the ECO'd levels, in build/eco/handoff
 .PHONY: eco-handoff eco-checks eco-liberty-changes
