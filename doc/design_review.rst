@@ -406,7 +406,7 @@ for F4 and F5 check the new text, so they must pass on both.
        so chains whose strobes fall on both sides of the flush can still end a round apart. The
        interface's table of meeting requests says so and asks software to write FLUSH away from
        the strobes. That weakness stays open.
-     - bench case ``f1_flush_strobe`` in run RUN
+     - bench case ``f1_flush_strobe`` in run ``sign_flow``, which fails on Release 1.1's RTL (``make eco-bench-release``)
    * - F2
      - An abort in the cycle before a segment report's beat 0 appears on ``rpt_data``, or in
        the cycle before that, does not withdraw the report, because the report unit looks only
@@ -421,7 +421,7 @@ for F4 and F5 check the new text, so they must pass on both.
        (``cancel``). A report is withdrawn when its round aborts before the cycle in which its
        beat 0 would appear on the port, and a report whose beat 0 is already on the port goes
        out whole. No new register and no new partition pin.
-     - bench case ``f2_abort_near_beat0`` in run RUN
+     - bench case ``f2_abort_beat0`` in run ``backpressure``, which fails on Release 1.1's RTL (``make eco-bench-release``)
    * - F3
      - The calibration table's address is formed from ``round_cal_sel``, which has an
        asynchronous reset, while the evaluation step that drives the table's enable is reset at
@@ -434,7 +434,7 @@ for F4 and F5 check the new text, so they must pass on both.
        ``make macro-resets`` lists every asynchronously reset register in the fan-in cone of a
        macro's enable, write, address or data pins at each level. The CIR banks and the sign
        buffers are exempt, as the section Memories says.
-     - ``make macro-resets`` (fails on Release 1.1's top netlist, passes on the ECO's)
+     - ``make macro-resets`` (fails on Release 1.1's top netlist, passes on the ECO's) and its bad inputs, ``make macro-resets-faults``
    * - F4
      - An abort after a segment's dump has started, for example on a gap-flagged last gap word
        of segment 3 at L = 1, starts no clearing dump, because the dump start cleared ``dirty``,
@@ -449,7 +449,7 @@ for F4 and F5 check the new text, so they must pass on both.
        and Aborts) and the interface (sections Samples and Where requests meet) now say so. The
        RTL's behaviour is the useful one, since a second clearing dump would only make the
        chain miss a strobe for 52 cycles.
-     - bench case ``f4_abort_after_dump`` in run RUN, which checks the new text and must pass on
+     - bench case ``f4_abort_last_gap`` in run ``sign_flow``, which checks the new text and must pass on
        Release 1.1's RTL and on the patched RTL
    * - F5
      - CIR_ROUND gives each chain's last completed round as a 2-bit tag. With rounds back to
@@ -466,7 +466,7 @@ for F4 and F5 check the new text, so they must pass on both.
        inside the partition and reaches the top on ``rb_round`` (a valid bit and a 2-bit tag
        per chain). A tag that cannot alias needs more of these pins, and new partition pins
        would change the frozen outline and LEF.
-     - bench case ``f5_cir_block_read`` in run RUN, which checks the new text and must pass on
+     - bench case ``f5_block_read`` in run ``apb_map``, which checks the new text and must pass on
        Release 1.1's RTL and on the patched RTL
 
 The plan of the ECO was then read against the requirements, the sign-off command's documentation
