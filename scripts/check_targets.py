@@ -401,8 +401,9 @@ def check_ir(args):
         except ValueError as error:
             check.item(False, f"{report} is not JSON ({error})")
             continue
+        # A run names its configuration, and its top is the level (fpv_chain_eco1 signs off fpv_chain)
         name = data.get("name", run)
-        levels.append(name)
+        levels.append(data.get("top", name))
 
         # Judge only a run of the layout that the build holds now
         for path, digest in (data.get("inputs") or {}).items():
