@@ -76,7 +76,7 @@ eco-fpv_top: eco-fpv_chain
 	@echo "eco: the top's abstract is unchanged"
 
 # Hand-off views of the ECO'd levels, in build/eco/handoff
-.PHONY: eco-handoff eco-checks eco-liberty-changes
+.PHONY: eco-handoff eco-checks eco-liberty-changes eco-images
 
 eco-handoff:
 	$(ECO_MAKE) handoff
@@ -167,3 +167,7 @@ eco-bench-faults: eco-sources | $(ECO_BUILD)/tests
 	done; \
 	echo "eco-bench-faults: $$missed faults missed"; \
 	[ $$missed -eq 0 ]
+
+# Pictures of the ECO'd layouts, drawn from their final DEF files into doc/images
+eco-images:
+	$(ECO_MAKE) images
