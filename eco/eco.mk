@@ -69,7 +69,7 @@ $(ECO_BUILD)/fpv_top/eco.odb: $(TOP_BUILD)/final.odb eco/fpv_top.tcl eco/common.
     $(wildcard $(ECO_BUILD)/fpv_chain/views/fpv_chain*)
 	$(call eco_stage,fpv_top)
 
-eco-fpv_top: eco-fpv_chain
+eco-fpv_top: eco-fpv_chain $(TOP_VIEWS)/fpv_top.lef
 	$(MAKE) --no-print-directory $(ECO_BUILD)/fpv_top/eco.odb
 	$(ECO_MAKE) synth-fpv_top $(ECO_BUILD)/fpv_top/final.gds top_abstract resolved_sdc supply_netlist
 	cmp $(TOP_VIEWS)/fpv_top.lef $(ECO_BUILD)/fpv_top/views/fpv_top.lef
