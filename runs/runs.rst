@@ -113,6 +113,22 @@ release-1.1                 fpv_chain sign-off, PASS   1.070   0.000   0.074    
 release-1.1                 fpv_top sign-off, PASS     0.721   0.000   0.094     -         0     6.349   Release 1.1
 release-1.1 flat            flat timing, PASS          0.810   0.000   0.069     -         -     6.349   Release 1.1
 ci9                         CI, PASS                   -       -       -         -         -     6.349   Release 1.1
+eco12-chain-a               fpv_chain ECO, GDS         1.116   0.000   0.100     -         0     1.219   Release 1.2 functional ECO
+eco12-chain-a sign-off      fpv_chain_eco1 partial     0.963   0.000   0.074     -         -     1.219   Release 1.2 functional ECO
+eco12-chain-b sign-off      fpv_chain_eco1 partial     1.013   0.000   0.074     -         0     1.219   Release 1.2 functional ECO
+eco12-chain-c               fpv_chain ECO, GDS         1.116   0.000   0.100     -         0     1.219   Release 1.2 functional ECO
+eco12-top                   fpv_top ECO, GDS           0.799   0.000   0.096     -         0     6.349   Release 1.2 functional ECO
+so-eco-chain-rec            fpv_chain_eco1 sign-off,   1.070   0.000   0.074     -         0     1.219   Release 1.2 functional ECO
+                            PASS
+so-eco-top-rec              fpv_top_eco1 sign-off,     0.721   0.000   0.094     -         0     6.349   Release 1.2 functional ECO
+                            PASS
+eco12 flat                  flat timing, PASS          0.810   0.000   0.066     -         -     6.349   Release 1.2 functional ECO
+ci12                        CI, PASS                   -       -       -         -         -     6.349   Release 1.2 functional ECO
+release-1.2                 fpv_chain_eco1 sign-off,   1.070   0.000   0.074     -         0     1.219   Release 1.2
+                            PASS
+release-1.2                 fpv_top_eco1 sign-off,     0.721   0.000   0.094     -         0     6.349   Release 1.2
+                            PASS
+release-1.2 flat            flat timing, PASS          0.810   0.000   0.066     -         -     6.349   Release 1.2
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
@@ -129,5 +145,5 @@ Every record in this folder but one is named in the table: Trial synthesis and t
 Partition outline, Top routability, Partition routing, Top routing, Hold budgets at the partition
 pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, Top timing model
 against the layout, Release 1.0, Timing models of both levels, Merged GDS cells, Release 1.0.1,
-Release 1.1 outline and Release 1.1. The record Power at the workload reads the sign-off output
+Release 1.1 outline, Release 1.1, Release 1.2 functional ECO and Release 1.2. The record Power at the workload reads the sign-off output
 of ``release-1.0.1`` and made no run, so it has no row.
