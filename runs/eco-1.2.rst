@@ -117,12 +117,9 @@ Proofs
 ------
 
 ``make eco-equivalence-fpv_chain`` and ``make eco-equivalence-fpv_top`` prove each ECO'd routed
-netlist equal to the patched RTL in ``build/eco/rtl``, with scan held off as for Release 1.1::
-
-  eqcheck: fpv_chain exit 0 after 6 s
-  eqcheck: fpv_top exit 0 after 1 s
-
-The same proofs against Release 1.1's RTL fail, as they must, and each names a cell of the ECO::
+netlist equal to the patched RTL in ``build/eco/rtl``, with scan held off as for Release 1.1. Both
+proofs ended with exit 0, after 6 s and 1 s. The same proofs against Release 1.1's RTL fail, as
+they must, and each names a cell of the ECO::
 
   NOT-EQUIVALENT | the designs differ at sq_level[0] in frame 12; suspect cell eco_skip_flush (sg13g2_a21o_1)
   NOT-EQUIVALENT | the designs differ at u_angle_checker.u_cal_table.u_macro.A_ADDR[7] in frame 1678;
