@@ -240,6 +240,15 @@ that loads ``sent_tag``, which no dump can reach in the window where it would ma
 test shows that, and none was added. The partition's three survivors lie in logic that the ECO
 did not touch.
 
+CI
+--
+
+Run ``ci12`` (commit bd647ba, in a clean clone with an empty home folder, beside the record run of
+the top) passed 28 steps in 23 minutes 29 seconds. It rebuilt Release 1.1 with its DEF sums and
+gave the ECO'd DEF files of the scratch build. Run ``ci12b`` (commit 9d779bd, with the bench
+patches) passed 28 steps in 15 minutes 7 seconds. The ECO stage of both levels took 354 s of the
+first run, and the ECO configurations' function checks 19 and 23 minutes beside the layout.
+
 What was not run
 ----------------
 

@@ -122,7 +122,9 @@ Power at the workload, top           206.05 mW        206.05 mW
 Not run
 -------
 
-The release run does not include CI (run ``ci12`` in a clean clone, with an empty home folder),
+The release run does not include CI (run ``ci12b`` on commit 9d779bd, which builds what b48c252
+builds, in a clean clone with an empty home folder: 28 steps passed, 0 failed, in 15 minutes 7
+seconds),
 the bad-input targets (``check-faults``, ``audit-faults``, ``flat-faults``, ``antenna-faults``,
 ``gds-check-faults``, ``model-check-faults``, ``power-table-faults``, ``macro-resets-faults``) or
 the bench targets of the ECO (``eco-bench``, ``eco-bench-release``, ``eco-bench-faults``), whose

@@ -129,6 +129,7 @@ release-1.2                 fpv_chain_eco1 sign-off,   1.070   0.000   0.074    
 release-1.2                 fpv_top_eco1 sign-off,     0.721   0.000   0.094     -         0     6.349   Release 1.2
                             PASS
 release-1.2 flat            flat timing, PASS          0.810   0.000   0.066     -         -     6.349   Release 1.2
+ci12b                       CI, PASS                   -       -       -         -         -     6.349   Release 1.2
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges

@@ -117,7 +117,8 @@ do not depend on each other, and prints the time of each:
 
 Release 1.1's RTL and testbench are locked, so CI does not run the bench and mutants of its own
 configurations (`signoff/fpv_chain.toml`, `signoff/fpv_top.toml`) again. A run in a clean clone
-with an empty home took 23 minutes (run ci12), most of it in the top's mutant runs.
+with an empty home took 15 minutes (run ci12b, on commit 9d779bd), most of it in the top's
+mutant runs.
 
 The layout check (`scripts/check_layout.py`) reads the files that the final stage writes. It fails
 on an unconstrained endpoint in any mode, a constraint that names nothing, an illegal macro or
