@@ -221,7 +221,8 @@ On the patched RTL all twelve runs passed in both simulators. ``make eco-bench-f
 two broken copies of the patched RTL (``tests/cases/eco``), and the F4 and F5 cases each failed on
 their own fault. The twelve runs took 12.56 s before the cases and 12.96 s after them in
 Verilator, and 8.12 s and 8.02 s in the team's simulator, the least of five repeats on a loaded
-machine. The cases add about 0.7 s, against 40 s for all runs together. Sign-off's own simulation
+machine. In Verilator the three runs that hold the cases took 0.73 s more together (1.53, 1.13
+and 0.63 s before, 1.75, 1.28 and 0.99 s after), against 40 s for all runs together. Sign-off's own simulation
 took 18.5 s for the partition's configuration and 11.1 s for the top's.
 
 =====================  ====================  ====================
