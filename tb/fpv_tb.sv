@@ -99,13 +99,37 @@ module fpv_tb;
   int errors = 0;
   bit finished = 0;
 
+  string case_name = "";
+  string case_reason = "";
+  int case_errors = 0;
+
   function automatic void fail(string text);
     $display("BENCH FAIL %0.1f ns: %s", $realtime, text);
+    if (case_name != "" && case_reason == "") begin
+      case_reason = text;
+    end
     errors++;
   endfunction
 
   function automatic void note(string text);
     $display("[%0.1f ns] %s", $realtime, text);
+  endfunction
+
+  // Directed cases inside a run: each prints one CASE line, and any failure in it also fails the run
+  function automatic void case_open(string name);
+    case_name = name;
+    case_reason = "";
+    case_errors = errors;
+    note($sformatf("case %s", name));
+  endfunction
+
+  function automatic void case_close();
+    if (errors == case_errors) begin
+      $display("CASE %s PASS", case_name);
+    end else begin
+      $display("CASE %s FAIL %s", case_name, case_reason);
+    end
+    case_name = "";
   endfunction
 
   // ---------------------------------------------------------------- clocks
@@ -1945,6 +1969,200 @@ module fpv_tb;
     reg_write(ADDR_CTRL, 32'd3);
   endtask
 
+  // ---------------------------------------------------------------- FLUSH in the strobe cycle
+
+  // Strobe offset of the first trial, in rx words after the FLUSH write's first APB edge, about two words
+  // ahead of the first trial in which the flush falls between the strobes of two chains
+  localparam int FLUSH_STROBE_FIRST = 8;
+
+  // One trial. Round V's mark is at every queue head when FLUSH is written, and V's strobes reach chains 0
+  // to 3 on consecutive rx words, offset words after the write's first APB edge. A chain that pops its
+  // strobe before the flush starts V and aborts it. One that pops it with the flush or after misses V and
+  // sets its skip flag. V's signs then come late, as round L, followed by round N.
+  task automatic flush_strobe_trial(input int offset, output logic [3:0] aborted, output logic [3:0] missed);
+    round_plan victim;
+    round_plan late;
+    round_plan next;
+    logic [31:0] events;
+    int skew [4];
+
+    // Put the mark of V at every queue head
+    wait_rx_idle();
+    victim = quiet_plan(1);
+    write_round_params(victim.params);
+    victim.params.number = 16'(next_round_number);
+    next_round_number++;
+    victim.build_words(rng);
+    expect_verdict(int'(victim.params.number), '0, EXPECT_NONE);
+    queue_signs(victim, -1);
+    wait_signs_done(victim);
+    repeat (20) @(posedge clk_core);
+
+    // Write FLUSH and send the strobes around its arrival
+    skew = '{0, 1, 2, 3};
+    fork
+      reg_write(ADDR_CTRL, 32'd3);
+      begin
+        @(posedge clk_apb);
+        repeat (offset) @(negedge clk_rx);
+        rx_append(victim, skew);
+      end
+    join
+    repeat (40) @(posedge clk_core);
+    rx_purge();
+    repeat (40) @(posedge clk_core);
+    apb_read(ADDR_EVENT, events);
+    aborted = events[7:4];
+    missed = events[3:0];
+    if (events[31:8] != 0 || (aborted | missed) != 4'hF || (aborted & missed) != 0) begin
+      fail($sformatf("flush trial at %0d words: EVENT 0x%03h, expected one ABORT or MISSED bit per chain", offset,
+                     events));
+    end
+    if (events != 0) begin
+      apb_write(ADDR_EVENT, events);
+    end
+    note($sformatf("flush trial at %0d words: chains 0b%04b aborted round %0d, chains 0b%04b missed its strobe",
+                   offset, aborted, victim.params.number, missed));
+
+    // Send the signs of V again, as round L, and round N behind them
+    late = quiet_plan(1);
+    late.signs = victim.signs;
+    issue_round(late, 1);
+    expect_verdict(int'(late.params.number), '0, EXPECT_NONE);
+    next = quiet_plan(1);
+    next.intend(REASON_ACCEPT);
+    issue_round(next, 1);
+    wait_signs_done(next);
+    repeat (600) @(posedge clk_core);
+
+    // Every chain missed V, so every chain dropped L and takes N
+    if (aborted == 4'b0000) begin
+      launch_aligned(next);
+      wait_verdict(int'(next.params.number), 20000);
+      wait_rx_idle();
+      repeat (100) @(posedge clk_core);
+      event_check(32'd0, $sformatf("round %0d after the late signs", next.params.number));
+      return;
+    end
+
+    // Chains that aborted V hold L at their heads and take a stray strobe, and the others miss it. FLUSH
+    // then ends the round that the stray strobe started.
+    rx_stray_strobe(2);
+    wait_rx_idle();
+    repeat (100) @(posedge clk_core);
+    expect_verdict(int'(next.params.number), '0, EXPECT_NONE);
+    reg_write(ADDR_CTRL, 32'd3);
+    repeat (100) @(posedge clk_core);
+    event_check({24'd0, aborted, missed}, $sformatf("stray strobe after the late signs of round %0d",
+                                                    victim.params.number));
+  endtask
+
+  // Move the strobes one rx word later in each trial, from trials in which chains abort V to the first in
+  // which every chain misses it. A trial between them has the flush between the strobes of two chains,
+  // and the first chain to miss V then pops its strobe in the flush cycle or in the cycle after.
+  task automatic run_flush_strobe_case();
+    logic [3:0] aborted;
+    logic [3:0] missed;
+    int offset;
+    bit abort_seen;
+    bit split_seen;
+    bit clear_seen;
+    case_open("f1_flush_strobe");
+    offset = FLUSH_STROBE_FIRST;
+    abort_seen = 0;
+    split_seen = 0;
+    clear_seen = 0;
+    for (int trial = 0; trial < 12 && !clear_seen; trial++) begin
+      flush_strobe_trial(offset, aborted, missed);
+      if (aborted != 4'b0000) begin
+        abort_seen = 1;
+        split_seen |= missed != 4'b0000;
+        offset++;
+      end else if (abort_seen) begin
+        clear_seen = 1;
+      end else begin
+        offset -= 4;
+      end
+    end
+    if (!split_seen) begin
+      fail("bench: no flush trial had the flush between the strobes of two chains");
+    end
+    if (!clear_seen) begin
+      fail("bench: no flush trial had every strobe at or after the flush");
+    end
+    case_close();
+  endtask
+
+  // ---------------------------------------------------------------- aborts in the last gap words
+
+  // Rounds at L = 1 back to back, in which some chains lose one of the last gap words of segment 3, so that
+  // the next word aborts the round. The dump of segment 3 has already cleared the array, so no clearing
+  // dump follows, and the next round's strobe, one to three words after the abort, is taken.
+  task automatic run_abort_last_gap_case();
+    int holes [3];
+    logic [3:0] aborting [3];
+    round_plan plans [$];
+    logic [31:0] readback_before;
+    logic [31:0] readback_after;
+    holes = '{2, 3, 4};
+    aborting = '{4'b1111, 4'b0010, 4'b0101};
+    case_open("f4_abort_last_gap");
+    for (int k = 0; k < 4; k++) begin
+      plans.push_back(quiet_plan(1));
+      if (k < 3) begin
+        for (int c = 0; c < 4; c++) begin
+          plans[k].present[3][c] = !aborting[k][c];
+        end
+        plans[k].intend(REASON_MISSING);
+      end else begin
+        plans[k].intend(REASON_ACCEPT);
+      end
+    end
+    plans[0].trigger_word = round_words(1) - 1;
+    wait_rx_idle();
+    repeat (400) @(posedge clk_core);
+    apb_read(ADDR_CIR_ROUND, readback_before);
+    fork
+      begin
+        foreach (plans[k]) begin
+          issue_round(plans[k], 1);
+        end
+      end
+      begin
+        foreach (plans[k]) begin
+          launch_aligned(plans[k]);
+          if (k < 3) begin
+            note($sformatf("round %0d: chains 0b%04b lose gap word %0d of segment 3 and abort %0d word%s %s",
+                           plans[k].params.number, aborting[k], 128 - holes[k], holes[k] - 1,
+                           (holes[k] == 2) ? "" : "s", "ahead of the next strobe"));
+            for (int c = 0; c < 4; c++) begin
+              if (aborting[k][c]) begin
+                rx_queue[c][rx_queue[c].size() - plans[k].words[c].size() + round_words(1) - holes[k]].valid = 0;
+              end
+            end
+          end
+        end
+      end
+      begin
+        // The round that every chain aborted leaves the readback on the round before
+        wait_trigger(plans[0]);
+        repeat (20) @(posedge clk_core);
+        apb_read(ADDR_CIR_ROUND, readback_after);
+        if (readback_after[11:0] !== readback_before[11:0]) begin
+          fail($sformatf("CIR_ROUND 0x%03h after round %0d aborted in its last gap words, 0x%03h before it",
+                         readback_after[11:0], plans[0].params.number, readback_before[11:0]));
+        end
+      end
+    join
+    foreach (plans[k]) begin
+      wait_verdict(int'(plans[k].params.number), 20000);
+    end
+    wait_rx_idle();
+    repeat (100) @(posedge clk_core);
+    event_check(32'h0F0, "aborts in the last gap words");
+    case_close();
+  endtask
+
   task automatic run_sign_flow();
     round_plan completed;
     round_plan plan;
@@ -2275,6 +2493,8 @@ module fpv_tb;
     event_check(32'h0F0, "FIFO overflow in mid-round");
     passing_round(2, "after the FIFO overflow");
     wait_verdict(int'(plan.params.number), 100);
+    run_abort_last_gap_case();
+    run_flush_strobe_case();
     finish_checks(32'd0, "sign_flow");
   endtask
 
@@ -2468,6 +2688,64 @@ module fpv_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- aborts around a report's beat 0
+
+  // Beat 0 of a segment report leaves REPORT_DELAY cycles after the first dump cycle, which is the cycle
+  // after the chain pops the gap word TAPS/4 - 2. With clk_rx at the core's rate the words pop in
+  // consecutive cycles, so a hole in place of word w aborts the round in the cycle in which word w + 1
+  // would have popped.
+  localparam int REPORT_DELAY = 224;
+
+  // One chain of each round aborts a given number of cycles before beat 0 of its report of one segment.
+  // One or more cycles before, the report is withdrawn and the chain is missing from that segment on. At
+  // beat 0 or later, the report has left, and the chain is missing from the next segment on.
+  task automatic run_abort_beat0_case();
+    int befores [5];
+    round_plan plan;
+    befores = '{3, 2, 1, 0, -1};
+    case_open("f2_abort_beat0");
+    for (int k = 0; k < 5; k++) begin
+      int chain;
+      int segment;
+      int beat0;
+      int hole;
+      bit withdrawn;
+      chain = k % 4;
+      segment = k % 3;
+      beat0 = segment * segment_words(1) + 128 + TAPS / 4 - 2 + 1 + REPORT_DELAY;
+      hole = beat0 - befores[k] - 1;
+      withdrawn = befores[k] >= 1;
+      plan = quiet_plan(1);
+      for (int s = segment; s < 4; s++) begin
+        plan.present[s][chain] = (s == segment) && !withdrawn;
+      end
+      plan.intend(REASON_MISSING);
+      note($sformatf("round %0d: chain %0d aborts %0d cycle%s %s beat 0 of its segment %0d report, which %s",
+                     next_round_number, chain, (befores[k] < 0) ? -befores[k] : befores[k],
+                     (befores[k] == 1 || befores[k] == -1) ? "" : "s", (befores[k] < 0) ? "after" : "before",
+                     segment, withdrawn ? "is withdrawn" : "leaves"));
+      issue_round(plan, 1);
+      launch_aligned(plan);
+      rx_queue[chain][rx_queue[chain].size() - plan.words[chain].size() + hole].valid = 0;
+      if (plan.verdict[7:6] != 2'(withdrawn ? segment : segment + 1) || plan.verdict[5:4] != 2'(chain)) begin
+        fail($sformatf("bench: model gives %s for the abort of round %0d", verdict_text(plan.verdict),
+                       plan.params.number));
+      end
+    end
+    wait_verdict(int'(plan.params.number), 20000);
+    wait_rx_idle();
+    repeat (400) @(posedge clk_core);
+    event_check(32'h0F0, "aborts around beat 0");
+
+    // A clean round once the last abort is over
+    plan = quiet_plan(1);
+    plan.intend(REASON_ACCEPT);
+    issue_round(plan, 1);
+    launch_aligned(plan);
+    wait_verdict(int'(plan.params.number), 20000);
+    case_close();
+  endtask
+
   task automatic run_backpressure();
     round_plan plans[$];
     round_plan more[$];
@@ -2554,7 +2832,169 @@ module fpv_tb;
     @(posedge clk_core);
     #(SKEW);
     res_ready = 1;
+    run_abort_beat0_case();
     finish_checks(32'd0, "backpressure");
+  endtask
+
+  // ---------------------------------------------------------------- CIR block reads under back-to-back rounds
+
+  // CIR_ROUND gives a 2-bit tag, which repeats every four completed rounds. Equal tags before and after a
+  // block of CIR reads prove that the block came from one round only when fewer than four rounds can
+  // complete in the chain during it, which holds when the block takes less than three round times.
+
+  // Read CIR words of chain c between two CIR_ROUND reads. The span runs from the start of the first
+  // CIR_ROUND read to the end of the second.
+  task automatic cir_block(input int c, input int indices [$], output logic [31:0] values [$],
+                           output logic [2:0] tag_first, output logic [2:0] tag_last, output real span);
+    logic [31:0] value;
+    realtime start;
+    values.delete();
+    start = $realtime;
+    apb_read(ADDR_CIR_ROUND, value);
+    tag_first = value[3 * c +: 3];
+    foreach (indices[k]) begin
+      apb_read(ADDR_CIR + 16'(c * 'h800 + (indices[k] / TAPS) * 'h200 + 4 * (indices[k] % TAPS)), value);
+      values.push_back(value);
+    end
+    apb_read(ADDR_CIR_ROUND, value);
+    tag_last = value[3 * c +: 3];
+    span = $realtime - start;
+  endtask
+
+  function automatic bit cir_holds(round_plan plan, int c, int index, logic [31:0] value);
+    return plan.cir[c][index / TAPS][index % TAPS] === value;
+  endfunction
+
+  // Rounds at L = 1 back to back. Short blocks of eight words are read until two of them see equal tags,
+  // and each of those must hold one round's words. Then a block of all 416 words of the chain starts right
+  // after a round completes, while four more rounds complete, so that its tags agree although its words
+  // come from five rounds. Only the order is checked there: each word comes from the round last completed
+  // when it was read, so the rounds never go back.
+  task automatic run_block_read_case(round_plan completed);
+    round_plan plans [$];
+    round_plan candidates [$];
+    real round_ns;
+    int c;
+    case_open("f5_block_read");
+    c = 1;
+    round_ns = real'(round_words(1)) * rx_period;
+    for (int k = 0; k < 7; k++) begin
+      round_plan plan;
+      plan = new_plan(1);
+      plan.plan_clean(rng.range(24, 90), rng.range(-70, 70), rng.range(-45, 45), 24.0, 1.5, 2, rng);
+      plans.push_back(plan);
+    end
+    candidates.push_back(completed);
+    foreach (plans[k]) begin
+      candidates.push_back(plans[k]);
+    end
+    fork
+      run_plans(plans, 20000);
+      begin
+        int indices [$];
+        logic [31:0] values [$];
+        logic [2:0] tag_first;
+        logic [2:0] tag_last;
+        real span;
+        int equal_blocks;
+        int start_round;
+        int current;
+        int rounds_seen;
+
+        // Read short blocks again until the tags agree
+        wait_verdict(int'(plans[0].params.number), 20000);
+        equal_blocks = 0;
+        for (int tries = 0; tries < 5 && equal_blocks < 2; tries++) begin
+          int owners [$];
+          indices.delete();
+          for (int s = 0; s < 4; s++) begin
+            indices.push_back(s * TAPS + rng.below(TAPS));
+            indices.push_back(s * TAPS + rng.below(TAPS));
+          end
+          cir_block(c, indices, values, tag_first, tag_last, span);
+          if (span >= 3.0 * round_ns) begin
+            fail($sformatf("bench: a short block took %0.0f ns, three rounds take %0.0f ns", span,
+                           3.0 * round_ns));
+          end
+          if (tag_first != tag_last) begin
+            note($sformatf("short block of %0.0f ns: CIR_ROUND tag %0d, then %0d, so it is read again", span,
+                           tag_first[1:0], tag_last[1:0]));
+            continue;
+          end
+          equal_blocks++;
+          foreach (candidates[r]) begin
+            bit all;
+            all = candidates[r].params.number[1:0] == tag_first[1:0];
+            foreach (indices[k]) begin
+              all &= cir_holds(candidates[r], c, indices[k], values[k]);
+            end
+            if (all) begin
+              owners.push_back(r);
+            end
+          end
+          if (tag_first[2] !== 1'b1 || owners.size() != 1) begin
+            fail($sformatf("short block of %0.0f ns with CIR_ROUND tag %0d before and after it: %0d rounds %s",
+                           span, tag_first[1:0], owners.size(), "of that tag hold its words"));
+          end else begin
+            note($sformatf("short block of %0.0f ns with CIR_ROUND tag %0d before and after it: %s %0d", span,
+                           tag_first[1:0], "every word is of round", candidates[owners[0]].params.number));
+          end
+        end
+        if (equal_blocks < 2) begin
+          fail("no two short blocks saw equal CIR_ROUND tags");
+        end
+
+        // Read the long block from the completion of round 2
+        wait_verdict(int'(plans[2].params.number), 20000);
+        if (core_cycles - got_first_cycle[int'(plans[2].params.number)] > 100) begin
+          fail("bench: the short blocks ran past the start of the long block");
+        end
+        indices.delete();
+        for (int k = 0; k < 4 * TAPS; k++) begin
+          indices.push_back(k);
+        end
+        cir_block(c, indices, values, tag_first, tag_last, span);
+
+        // Follow the words through the rounds, from the last round completed at the start
+        start_round = 3;
+        current = start_round;
+        rounds_seen = 1;
+        foreach (values[k]) begin
+          int found;
+          found = -1;
+          for (int r = current; r < candidates.size() && found < 0; r++) begin
+            if (cir_holds(candidates[r], c, indices[k], values[k])) begin
+              found = r;
+            end
+          end
+          if (found < 0) begin
+            fail($sformatf("long block: word %0d reads 0x%08h, of no round from round %0d on", indices[k], values[k],
+                           candidates[current].params.number));
+            break;
+          end
+          if (found != current) begin
+            rounds_seen++;
+          end
+          current = found;
+        end
+        note($sformatf("long block of %0d words in %0.0f ns (%0.1f round times): CIR_ROUND tag %0d, then %0d",
+                       indices.size(), span, span / round_ns, tag_first[1:0], tag_last[1:0]));
+        note($sformatf("long block: its words are of %0d rounds, %0d to %0d", rounds_seen,
+                       candidates[start_round].params.number, candidates[current].params.number));
+        if (tag_first[2] !== 1'b1 || tag_last[2] !== 1'b1) begin
+          fail($sformatf("long block: CIR_ROUND shows no completed round of chain %0d", c));
+        end
+        if (candidates[start_round].params.number[1:0] != tag_first[1:0]) begin
+          fail($sformatf("long block: CIR_ROUND tag %0d before it, round %0d had completed", tag_first[1:0],
+                         candidates[start_round].params.number));
+        end
+        if (candidates[current].params.number[1:0] != tag_last[1:0]) begin
+          fail($sformatf("long block: CIR_ROUND tag %0d after it, its last word is of round %0d", tag_last[1:0],
+                         candidates[current].params.number));
+        end
+      end
+    join
+    case_close();
   endtask
 
   // ---------------------------------------------------------------- APB map
@@ -2740,6 +3180,7 @@ module fpv_tb;
                  $sformatf("CIR tap %0d past the window", tap));
     end
     apb_expect(ADDR_CIR + 16'('h800 * 2 + 'h200 * 3 + 4 * 127), 32'd0, "CIR tap 127");
+    run_block_read_case(plans[2]);
     finish_checks(32'd0, "apb_map");
   endtask
 

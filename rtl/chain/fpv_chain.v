@@ -127,6 +127,7 @@ module fpv_chain #(
   wire        abort;
   wire [1:0]  abort_tag;
   wire [1:0]  abort_segment;
+  wire        cancel_now;
   wire        cancel;
 
   fpv_round_timeline #(
@@ -168,6 +169,7 @@ module fpv_chain #(
     .abort          (abort),
     .abort_tag      (abort_tag),
     .abort_segment  (abort_segment),
+    .cancel_now     (cancel_now),
     .cancel         (cancel)
   );
 
@@ -293,6 +295,7 @@ module fpv_chain #(
     .dump_first    (dump_first),
     .segment_tag   (segment_tag),
     .segment       (segment),
+    .cancel_now    (cancel_now),
     .cancel        (cancel),
     .missed        (missed),
     .abort         (abort),

@@ -8,6 +8,7 @@ module fpv_report #(
   input  wire        dump_first,
   input  wire [1:0]  segment_tag,
   input  wire [1:0]  segment,
+  input  wire        cancel_now,
   input  wire        cancel,
   input  wire        missed,
   input  wire        abort,
@@ -105,7 +106,9 @@ module fpv_report #(
   reg         scheduled;
   reg  [7:0]  timer;
 
-  wire        start_segment = scheduled & (timer == REPORT_DELAY - 8'd1);
+  // Hold beat 0 back when the round aborts in this cycle or the one before. The registered
+  // cancel comes a cycle after the abort, too late for a report that is due now.
+  wire        start_segment = scheduled & (timer == REPORT_DELAY - 8'd1) & ~cancel_now & ~cancel;
   wire        near_segment = scheduled & (timer >= REPORT_DELAY - 8'd4);
 
   always @(posedge clk or negedge rst_n) begin

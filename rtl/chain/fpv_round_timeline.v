@@ -39,6 +39,7 @@ module fpv_round_timeline #(
   output reg        abort,
   output reg  [1:0] abort_tag,
   output reg  [1:0] abort_segment,
+  output wire       cancel_now,
   output reg        cancel
 );
 
@@ -93,6 +94,7 @@ module fpv_round_timeline #(
   assign window_clear = abort_now | store_start;
   assign dump_start = store_start | (clear_pending & ~in_round & ~dump_busy);
   assign dump_store = store_start;
+  assign cancel_now = abort_now & segment_live;
 
   // Count words, rows and segments
   always @(posedge clk or negedge rst_n) begin
@@ -194,7 +196,9 @@ module fpv_round_timeline #(
       drop <= 1'b0;
       skip_left <= 14'd0;
     end else if (flush) begin
-      skip <= 1'b0;
+      // A strobe missed in the flush cycle sets the flag like any other missed strobe, because
+      // the signs of its round can still arrive after the flush.
+      skip <= miss;
       drop <= 1'b0;
       skip_left <= 14'd0;
     end else begin
@@ -241,7 +245,7 @@ module fpv_round_timeline #(
     end else begin
       missed <= miss;
       abort <= abort_now;
-      cancel <= abort_now & segment_live;
+      cancel <= cancel_now;
       if (abort_now) begin
         abort_tag <= round_tag;
         abort_segment <= current_segment;
