@@ -78,3 +78,23 @@ eqcheck-fault: FORCE
 equivalence: eqcheck
 equivalence-fpv_chain: eqcheck-fpv_chain
 equivalence-fpv_top: eqcheck-fpv_top
+
+# Prove one level's RTL in CHECK_RTL_DIR equal to the RTL in REF_RTL_DIR: the checked RTL is
+# synthesized in a scratch build of its own, and that netlist is proved against the reference RTL
+CHECK_RTL_DIR ?= rtl
+REF_RTL_DIR ?=
+RTL_PROOF_BUILD = $(EQ_WORK)/rtl-$*
+
+.PHONY: eqcheck-rtl eqcheck-rtl-fpv_chain eqcheck-rtl-fpv_top
+
+eqcheck-rtl: eqcheck-rtl-fpv_chain eqcheck-rtl-fpv_top
+
+eqcheck-rtl-fpv_chain eqcheck-rtl-fpv_top: eqcheck-rtl-%: FORCE
+	@[ -n "$(REF_RTL_DIR)" ] && [ -d "$(REF_RTL_DIR)" ] || { echo "eqcheck: no reference RTL folder '$(REF_RTL_DIR)'"; exit 1; }
+	@echo "eqcheck: $* netlist from the RTL in $(CHECK_RTL_DIR), reference from the RTL in $(REF_RTL_DIR)"
+	@rm -rf $(RTL_PROOF_BUILD)
+	@$(MAKE) --no-print-directory synth-$* BUILD=$(RTL_PROOF_BUILD) KIT_DIR=$(abspath $(KIT_DIR)) \
+	  RTL_DIR=$(CHECK_RTL_DIR) CHAIN_VIEW_SLOW=none > $(EQ_WORK)/rtl-$*.synth.log 2>&1 \
+	  || { tail -20 $(EQ_WORK)/rtl-$*.synth.log; exit 1; }
+	@$(MAKE) --no-print-directory eqcheck-$* BUILD=$(RTL_PROOF_BUILD) KIT_DIR=$(abspath $(KIT_DIR)) \
+	  RTL_DIR=$(REF_RTL_DIR) EQ_WORK=$(RTL_PROOF_BUILD)/proof EQ_NETLIST=$(RTL_PROOF_BUILD)/$*/synth/$*.v

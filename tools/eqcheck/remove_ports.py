@@ -31,6 +31,11 @@ def main():
                               r"\1wire\2" + port + ";", body, count=1, flags=re.M)
         if count != 1:
             sys.exit(f"remove_ports: no output declaration of {port}")
+
+        # Drop a second wire declaration of the same net, which a non-ANSI header may carry
+        declaration = r"^\s*wire\s+(?:\[\d+:\d+\]\s+)?" + re.escape(port) + r"\s*;\n"
+        first = re.search(declaration, body, flags=re.M)
+        body = body[:first.end()] + re.sub(declaration, "", body[first.end():], flags=re.M)
         print(f"remove_ports: {port} of {args.top} is a wire in {args.out}")
 
     ports = ",\n    ".join(names)
