@@ -327,13 +327,11 @@ handoff: gds abstract top_abstract resolved_sdc supply_netlist
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off outside CI: Release 1.1 from a clean build to GDS, its functional ECO at both
-# levels, the sign-off command on each ECO configuration, then the project's own checks on the ECO'd
-# layouts. Every step runs, and the target fails if any step failed. The top is made in a make
-# call of its own after the partition's views, which its synthesis reads only when they exist at
-# the start of the call.
-SIGNOFF_CHECKS := check check-layout scan xprop flat targets equivalence gds-check model-check
-ECO_CONFIGS := fpv_chain_eco1 fpv_top_eco1
+# Whole sign-off outside CI: every level from a clean build to GDS and views, the sign-off command
+# at each level, then the project's own checks. Every step runs, and the target fails if any step
+# failed. The top is made in a make call of its own after the partition's views, which its
+# synthesis reads only when they exist at the start of the call.
+SIGNOFF_CHECKS := check check-layout scan xprop flat targets equivalence gds-check model-check macro-resets
 
 # The strict antenna check runs beside the sign-off runs, since its deck takes most of half an hour
 # on one core. The sign-off runs may take more threads than the layout, whose result depends on its
@@ -341,27 +339,23 @@ ECO_CONFIGS := fpv_chain_eco1 fpv_top_eco1
 SIGNOFF_THREADS ?= $(THREADS)
 
 signoff:
-	rm -rf $(BUILD)/kit $(BUILD)/fpv_chain $(BUILD)/fpv_top $(BUILD)/eco $(BUILD)/signoff $(HANDOFF)
+	rm -rf $(BUILD)/kit $(BUILD)/fpv_chain $(BUILD)/fpv_top $(BUILD)/signoff $(HANDOFF)
 	$(MAKE) kit
 	$(MAKE) synth-fpv_chain
 	$(MAKE) abstract $(CHAIN_BUILD)/final.gds
 	$(MAKE) gds
-	@echo "signoff: Release 1.1 layouts"
-	@sha256sum $(CHAIN_BUILD)/final.def $(TOP_BUILD)/final.def
-	$(MAKE) eco-sources
-	$(MAKE) eco
-	$(MAKE) eco-handoff
+	$(MAKE) handoff
 	@failed=""; \
-	echo "signoff: make antenna on $(ECO_BUILD), log in $(BUILD)/antenna.log"; \
-	$(MAKE) eco-antenna > $(BUILD)/antenna.log 2>&1 & \
+	echo "signoff: make antenna, log in $(BUILD)/antenna.log"; \
+	$(MAKE) antenna > $(BUILD)/antenna.log 2>&1 & \
 	antenna=$$!; \
-	for config in $(ECO_CONFIGS); do \
-	  echo "signoff: signoff/$$config.toml"; \
-	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_THREADS) || failed="$$failed $$config"; \
+	for level in $(LEVELS); do \
+	  echo "signoff: signoff/$$level.toml"; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_THREADS) || failed="$$failed $$level"; \
 	done; \
-	for check in $(ECO_CHECKS); do \
-	  echo "signoff: make $$check on $(ECO_BUILD)"; \
-	  $(MAKE) eco-$$check || failed="$$failed $$check"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$antenna || failed="$$failed antenna"; \
 	cat $(BUILD)/antenna.log; \
@@ -369,10 +363,7 @@ signoff:
 	  echo "signoff: failed:$$failed"; \
 	  exit 1; \
 	fi; \
-	echo "signoff: both ECO configurations and every check passed"
+	echo "signoff: both levels and every check passed"
 
 clean:
 	rm -rf $(BUILD)/*
-
-# Functional ECO of Release 1.1
-include eco/eco.mk

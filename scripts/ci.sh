@@ -96,16 +96,11 @@ step tools bash -c 'for tool in make python3 signoff verilator yosys openroad; d
 # Restricted cell views
 step kit make kit
 
-# Patched copies of the RTL and the testbench for the functional ECO
-step eco_sources make eco-sources
-
-# Design, testbench, mutants and coverage of the ECO configurations at both levels, beside the
-# layout. Release 1.1's RTL and testbench are locked, so its own configurations' bench and mutants
-# are not run again here.
+# Design, testbench, mutants and coverage of both levels, beside the layout
 (
-  step signoff_function_chain signoff_partial signoff/fpv_chain_eco1.toml "$BUILD/ci/signoff_fpv_chain_eco1" \
+  step signoff_function_chain signoff_partial signoff/fpv_chain.toml "$BUILD/ci/signoff_fpv_chain" \
     --only lock,design,bench,mutants,coverage &
-  step signoff_function_top signoff_partial signoff/fpv_top_eco1.toml "$BUILD/ci/signoff_fpv_top_eco1" \
+  step signoff_function_top signoff_partial signoff/fpv_top.toml "$BUILD/ci/signoff_fpv_top" \
     --only lock,design,bench,mutants,coverage &
   wait
 ) &
@@ -120,22 +115,6 @@ if step synth make synth; then
   fi
 else
   not_run layout synth
-fi
-
-# Functional ECO of both levels on the routed databases, then the proof of each ECO'd netlist
-# against the patched RTL
-if [ "$(cat "$LOG_DIR/chain_gds.result" "$LOG_DIR/top_gds.result" 2>/dev/null | grep -c '^passed')" -eq 2 ]; then
-  if step eco make eco; then
-    step eco_equivalence_chain make eco-equivalence-fpv_chain &
-    eco_proof=$!
-    step eco_equivalence_top make eco-equivalence-fpv_top
-    wait "$eco_proof"
-  else
-    not_run eco_equivalence_chain eco
-    not_run eco_equivalence_top eco
-  fi
-else
-  not_run eco "the layouts of both levels"
 fi
 
 # Cell list, floorplan targets and the layout check's bad inputs

@@ -44,6 +44,10 @@ expect_failure "$root/tests/faults/chain_report_segment_late.patch" sign_flow
 expect_failure "$root/tests/faults/chain_clear_cancels_report.patch" sign_flow
 expect_failure "$root/tests/faults/top_checker_no_reuse_close.patch" sign_flow
 expect_failure "$root/tests/faults/top_checker_number_at_verdict.patch" sign_flow
+expect_failure "$root/tests/faults/chain_abort_clears_always.patch" sign_flow
+
+# Block reads of the readback window
+expect_failure "$root/tests/faults/chain_readback_tag_bit1.patch" apb_map
 
 # Resets across the bridge and around the tables and the log
 expect_failure "$root/tests/faults/top_bridge_reset_per_side.patch" reset_alone reset_sweep_apb

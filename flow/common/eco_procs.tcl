@@ -1,4 +1,4 @@
-# Functional ECO procedures
+# ECO procedures on a routed database
 
 set eco_block [ord::get_db_block]
 set eco_cells {}
