@@ -98,3 +98,6 @@ eqcheck-rtl-fpv_chain eqcheck-rtl-fpv_top: eqcheck-rtl-%: FORCE
 	  || { tail -20 $(EQ_WORK)/rtl-$*.synth.log; exit 1; }
 	@$(MAKE) --no-print-directory eqcheck-$* BUILD=$(RTL_PROOF_BUILD) KIT_DIR=$(abspath $(KIT_DIR)) \
 	  RTL_DIR=$(REF_RTL_DIR) EQ_WORK=$(RTL_PROOF_BUILD)/proof EQ_NETLIST=$(RTL_PROOF_BUILD)/$*/synth/$*.v
+
+.PHONY: equivalence-rtl
+equivalence-rtl: eqcheck-rtl
