@@ -24,7 +24,7 @@ The sums of all 33 files under ``rtl/`` and ``tb/`` were compared as one list an
 RTL by proof
 ------------
 
-``make eqcheck-rtl REF_RTL_DIR=...`` synthesizes the RTL of ``rtl/`` in a scratch build and
+``make equivalence-rtl REF_RTL_DIR=...`` synthesizes the RTL of ``rtl/`` in a scratch build and
 proves that netlist against the reference RTL at each level, with scan held off and the
 partition a black box at the top, as the netlist proofs of the flow do. Run ``fold-proof`` took
 the patched copy of b48c252 as the reference:
