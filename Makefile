@@ -82,6 +82,32 @@ check: audit
 	python3 scripts/check_floorplan.py --level fpv_chain --build $(BUILD) --def $(BUILD)/fpv_chain/$(FLOORPLAN_STAGE).def
 	python3 scripts/check_floorplan.py --level fpv_top --build $(BUILD) --def $(BUILD)/fpv_top/$(FLOORPLAN_STAGE).def
 
+# Signal pins of each routed level against its pin table. Only the top's two resets leave the table.
+PIN_CHECK = python3 scripts/check_pins.py
+MOVED_PINS := rst_core_n rst_rx_n
+
+.PHONY: pins pins-faults
+
+pins:
+	@status=0; \
+	$(PIN_CHECK) --table flow/fpv_chain/pins.txt $(CHAIN_BUILD)/final.def || status=1; \
+	$(PIN_CHECK) --table flow/fpv_top/pins.txt $(MOVED_PINS:%=--moved %) $(TOP_BUILD)/final.def || status=1; \
+	exit $$status
+
+# Bad inputs of the pin check: the partition's table with one pin a track off, and the top's
+# layout without its two resets named as moved
+pins-faults:
+	@mkdir -p $(BUILD)/pin_cases
+	@awk '!/^#/ && !done { $$3 = sprintf("%.3f", $$3 + 0.48); done = 1 } { print }' flow/fpv_chain/pins.txt \
+	  > $(BUILD)/pin_cases/fpv_chain.moved.txt
+	@missed=0; \
+	if $(PIN_CHECK) --table $(BUILD)/pin_cases/fpv_chain.moved.txt $(CHAIN_BUILD)/final.def; then \
+	  missed=$$((missed + 1)); echo "pins-faults: a pin a track off passed"; fi; \
+	if $(PIN_CHECK) --table flow/fpv_top/pins.txt $(TOP_BUILD)/final.def; then \
+	  missed=$$((missed + 1)); echo "pins-faults: the top's unlisted resets passed"; fi; \
+	echo "pins-faults: $$missed of 2 cases passed"; \
+	[ $$missed -eq 0 ]
+
 # Scan shift through every chain at 25 MHz
 scan:
 	bash scripts/scan_shift.sh fpv_chain
@@ -331,7 +357,7 @@ ci:
 # at each level, then the project's own checks. Every step runs, and the target fails if any step
 # failed. The top is made in a make call of its own after the partition's views, which its
 # synthesis reads only when they exist at the start of the call.
-SIGNOFF_CHECKS := check check-layout scan xprop flat targets equivalence gds-check model-check macro-resets
+SIGNOFF_CHECKS := check pins check-layout scan xprop flat targets equivalence gds-check model-check macro-resets
 
 # The strict antenna check runs beside the sign-off runs, since its deck takes most of half an hour
 # on one core. The sign-off runs may take more threads than the layout, whose result depends on its

@@ -188,6 +188,20 @@ if {$hold_wns < 0.0} {
   lappend failures "hold slack [format %.3f $hold_wns] ns"
 }
 
+# Report each reset's longest leg, to the reset register farthest from its pin
+foreach port {rst_core_n rst_rx_n rst_apb_n} {
+  set ends [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    lappend failures "no timed path from $port"
+    continue
+  }
+  set end [lindex $ends 0]
+  set arrival [get_property $end arrival]
+  set slack [get_property $end slack]
+  set pin [get_full_name [get_property $end endpoint]]
+  puts "flat timing: reset $port reaches $pin after [format %.3f $arrival] ns, slack [format %.3f $slack] ns"
+}
+
 # Take the core clock's arrival at every register of the top and the partitions, midway
 # between its early and late arrival as sign-off does, so that the derates count once in the
 # slack and not again in the skew. Memories are left out because their clock tap runs early by

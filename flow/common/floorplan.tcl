@@ -245,3 +245,20 @@ proc fence_cells {name cells box} {
   }
   puts "fenced [llength $cells] cells into $name at $box"
 }
+
+# Place the signal pins of a table at their recorded centres, layers and sizes. A pin placed so is
+# firm, and place_pins leaves it where it is.
+proc place_pin_table {file} {
+  set table [open $file]
+  set count 0
+  foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer x y width depth
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $depth]
+    incr count
+  }
+  close $table
+  return $count
+}

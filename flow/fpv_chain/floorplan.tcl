@@ -38,14 +38,15 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Keep the read registers at the banks' pins
 fence_macro_captures $bank_master $capture_depth
 
-# Sample pins on the south edge east of the south bank, all others on the north edge east of the north bank
+# Put the pins where Release 1.1 had them, since the top and the chip connect to them there. The
+# table follows the rule that placed them: sample pins on the south edge east of the south bank,
+# all others on the north edge east of the north bank.
 set south [ports_matching $south_pins]
 set north [ports_except $south_pins]
-set pins_x0 [expr {$core_x0 + $bank_width + $pin_margin}]
-set pins_x1 [expr {$die_width - $pin_margin}]
-set_io_pin_constraint -pin_names $south -region bottom:$pins_x0-$pins_x1
-set_io_pin_constraint -pin_names $north -region top:$pins_x0-$pins_x1
-place_pins -hor_layers Metal3 -ver_layers $pin_layers
+set placed [place_pin_table $flow_dir/fpv_chain/pins.txt]
+if {$placed != [llength $south] + [llength $north]} {
+  error "the pin table holds $placed pins, the partition has [expr {[llength $south] + [llength $north]}]"
+}
 puts "pins: [llength $south] south, [llength $north] north"
 
 # Swap the registers for scan registers ahead of the grid

@@ -133,89 +133,25 @@ foreach west [lrange $macro_boxes 0 end-1] east [lrange $macro_boxes 1 end] {
   create_blockage -region [list [expr {[lindex $west 2] + $macro_halo}] $gap_y0 [expr {[lindex $east 0] - $macro_halo}] $core_y1]
 }
 
-# Put sample pins under their partition
-set index 0
-foreach partition $partitions {
-  set inst [$block findInst $partition]
-  set xs {}
-  foreach iterm [$inst getITerms] {
-    if {[string match rx_* [[$iterm getMTerm] getName]]} {
-      set box [$iterm getBBox]
-      lappend xs [microns [$box xMin]] [microns [$box xMax]]
-    }
-  }
-  set_io_pin_constraint -pin_names [ports_matching [list rx${index}_*]] \
-    -region bottom:[tcl::mathfunc::min {*}$xs]-[tcl::mathfunc::max {*}$xs]
-  incr index
-}
+# Put every pin but the two resets where Release 1.1 had them, since the chip connects to them
+# there. The table follows the rules that placed them: sample pins under their partition, clk_rx
+# midway between the partitions' clk_rx pins, clk_core at the strip's centre, the sign intake down
+# the gap between the sign buffers, each partition's scan pins on the north edge over it, and the
+# APB, result and test pins north-west of the macro row.
+set placed [place_pin_table $flow_dir/fpv_top/pins.txt]
 
-# Put clk_rx midway between the partitions' clk_rx pins, where the margin tree's root balances them
-set xs {}
-foreach partition $partitions {
-  set box [[[$block findInst $partition] findITerm clk_rx] getBBox]
-  lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+# Put each reset beside its clock, rst_rx_n on the south edge and rst_core_n at the strip's centre,
+# which shortens their legs to the partitions' reset synchronizers
+foreach {reset clock edge} $reset_pins {
+  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set clock_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set_io_pin_constraint -pin_names $reset -region $edge:[expr {$clock_x - $reset_pin_reach}]-[expr {$clock_x + $reset_pin_reach}]
+  incr placed
 }
-set receive_x [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
-set_io_pin_constraint -pin_names [ports_matching {clk_rx}] -region bottom:[expr {$receive_x - 5}]-[expr {$receive_x + 5}]
-
-# Bring the core clock in at the strip's centre
-set centre_x [expr {$die_width / 2.0}]
-set_io_pin_constraint -pin_names [ports_matching $centre_pins] -region top:[expr {$centre_x - 5}]-[expr {$centre_x + 5}]
-
-# Bring the sign intake and the resets that reach every partition down the gap between the sign
-# buffers
-set gap_patterns $centre_pins
-set used_gaps {}
-foreach entry $gap_pins {
-  lassign $entry patterns west_pattern east_pattern
-  set west [$block findInst [lsearch -inline -glob $row_insts $west_pattern]]
-  set east [$block findInst [lsearch -inline -glob $row_insts $east_pattern]]
-  set gap_x0 [microns [[$west getBBox] xMax]]
-  set gap_x1 [microns [[$east getBBox] xMin]]
-  set_io_pin_constraint -pin_names [ports_matching $patterns] -region top:$gap_x0-$gap_x1
-  set gap_patterns [concat $gap_patterns $patterns]
-  lappend used_gaps $gap_x0
-}
-
-# Put each partition's scan pins on the north edge over it, where the macro row leaves room: west
-# or east of the row, or in a gap between macros that no other pins use
-set west_span [list $pin_margin [expr {$row_x0 - $pin_margin}]]
-set east_span [list [expr {$row_x1 + $pin_margin}] [expr {$die_width - $pin_margin}]]
-set spans [list $west_span $east_span]
-foreach west [lrange $macro_boxes 0 end-1] east [lrange $macro_boxes 1 end] {
-  if {[lindex $west 2] ni $used_gaps} {
-    lappend spans [list [lindex $west 2] [lindex $east 0]]
-  }
-}
-set index 0
-set scan_pins {}
-foreach partition $partitions {
-  set box [[$block findInst $partition] getBBox]
-  set x0 [microns [$box xMin]]
-  set x1 [microns [$box xMax]]
-  set best {}
-  set best_overlap -1e9
-  foreach span $spans {
-    lassign $span s0 s1
-    set overlap [expr {min($x1, $s1) - max($x0, $s0)}]
-    if {$overlap > $best_overlap} {
-      set best_overlap $overlap
-      set best [list [expr {max($x0, $s0)}] [expr {min($x1, $s1)}]]
-    }
-  }
-  set bits [lmap bit {0 1 2 3 4 5} {expr {6 * $index + $bit}}]
-  set names [concat [lmap bit $bits {string cat "scan_in\[" $bit "\]"}] [lmap bit $bits {string cat "scan_out\[" $bit "\]"}]]
-  set_io_pin_constraint -pin_names $names -region top:[join $best -]
-  foreach name $names {
-    lappend scan_pins [string map {[ \\[ ] \\]} $name]
-  }
-  incr index
-}
-
-# Put the APB, result and test pins north-west of the row, over the units that they serve
-set_io_pin_constraint -pin_names [ports_except [concat $south_pins $gap_patterns $scan_pins]] \
-  -region top:[join $west_span -]
 place_pins -hor_layers Metal3 -ver_layers $pin_layers
+if {$placed != [llength [ports_except {}]]} {
+  error "the pin table and the resets place $placed pins, the top has [llength [ports_except {}]]"
+}
 
 # Swap the registers for scan registers ahead of the grid
 replace_scan_flops scan_en

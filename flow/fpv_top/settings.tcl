@@ -38,12 +38,9 @@ set partition_halo 2.0
 
 # Pins
 set pin_layers {Metal2 Metal4}
-set south_pins {rx* clk_rx}
-set centre_pins {clk_core}
-set gap_pins {
-  {{sts_* rst_core_n rst_rx_n} *buf0* *buf1*}
-}
-set pin_margin 20.0
+set south_pins {rx* clk_rx rst_rx_n}
+set reset_pins {rst_rx_n clk_rx bottom rst_core_n clk_core top}
+set reset_pin_reach 5.0
 
 # Routing
 set signal_layers Metal2-TopMetal2
