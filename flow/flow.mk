@@ -113,7 +113,8 @@ $(CHAIN_BUILD)/floorplan.odb: flow/fpv_chain/floorplan.tcl flow/fpv_chain/settin
 $(CHAIN_BUILD)/grid.odb: $(CHAIN_BUILD)/floorplan.odb flow/fpv_chain/grid.tcl
 	$(call layout_stage,fpv_chain,grid)
 
-$(CHAIN_BUILD)/place.odb: $(CHAIN_BUILD)/grid.odb flow/fpv_chain/place.tcl flow/common/scan.tcl flow/common/report.tcl
+$(CHAIN_BUILD)/place.odb: $(CHAIN_BUILD)/grid.odb flow/fpv_chain/place.tcl flow/common/scan.tcl \
+    flow/common/spares.tcl flow/common/report.tcl
 	$(call layout_stage,fpv_chain,place)
 
 $(CHAIN_BUILD)/cts.odb: $(CHAIN_BUILD)/place.odb flow/fpv_chain/cts.tcl flow/common/clock.tcl $(CHAIN_SDC)
@@ -157,7 +158,8 @@ $(TOP_BUILD)/floorplan.odb: flow/fpv_top/floorplan.tcl flow/fpv_top/settings.tcl
 $(TOP_BUILD)/grid.odb: $(TOP_BUILD)/floorplan.odb flow/fpv_top/grid.tcl
 	$(call layout_stage,fpv_top,grid)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/grid.odb flow/fpv_top/place.tcl flow/common/scan.tcl flow/common/report.tcl
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/grid.odb flow/fpv_top/place.tcl flow/common/scan.tcl \
+    flow/common/spares.tcl flow/common/report.tcl
 	$(call layout_stage,fpv_top,place)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/fpv_top/cts.tcl flow/common/clock.tcl $(TOP_SDC) \

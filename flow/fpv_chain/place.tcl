@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/fpv_chain/settings.tcl
 source $flow_dir/common/floorplan.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/common/report.tcl
 
 read_memories $bank_master
@@ -13,6 +14,9 @@ source $platform_dir/setRC.tcl
 
 # Place once to find where the scan registers lie
 global_placement -density $place_density
+
+# Add the spare groups, fixed on their grid, so that their registers join the chains
+place_spare_cells $spare_grids $spare_free_regions $build_dir/spare_cells.txt
 
 # Stitch the chains by location and buffer the scan enable
 stitch_scan_chains $scan_chains $scan_chain_limit $scan_band $build_dir/scan_chains.txt

@@ -45,6 +45,29 @@ set scan_enable_fanout 8
 set port_buffer sg13g2_buf_4
 set place_density 0.66
 
+# Spare cells for metal-only changes. A group sits at the centre of each cell of a grid over the
+# core (x0 y0 x1 y1 in um, columns, rows), and every other group holds a scan register on
+# clk_core. A grid point in a bank's halo or read strip moves to the nearest free row.
+set spare_grids {
+  {2.88 3.78 1304.16 929.88 4 4 alternate}
+}
+set spare_group {
+  sg13g2_inv_2 2
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 1
+  sg13g2_and2_1 1
+  sg13g2_or2_1 1
+  sg13g2_a21o_1 1
+  sg13g2_mux2_1 1
+  sg13g2_buf_2 1
+  sg13g2_dlygate4sd2_1 1
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flop_clock clk_core
+set spare_scan_enable scan_en
+set spare_tie_fanout 8
+set spare_free_regions {}
+
 # Clock tree
 set clock_fanout 8
 set clock_max_skew 0.15

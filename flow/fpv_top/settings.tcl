@@ -75,6 +75,32 @@ set scan_enable_fanout 8
 set port_buffer sg13g2_buf_4
 set place_density 0.5
 
+# Spare cells for metal-only changes. A group sits at the centre of each cell of a grid (x0 y0 x1
+# y1 in um, columns, rows), and every other group of the north grids holds a scan register on
+# clk_core: west of the macro row, in the band under it, and in the south margin without
+# registers, which clk_core does not reach. A grid point in a keep-out moves to the nearest free row.
+set spare_grids {
+  {2.88 954.76 2769.60 1186.92 5 2 alternate}
+  {2769.60 954.76 5340.00 993.18 4 1 alternate}
+  {2.88 3.78 5340.00 18.00 2 1 none}
+}
+set spare_group {
+  sg13g2_inv_2 2
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 1
+  sg13g2_and2_1 1
+  sg13g2_or2_1 1
+  sg13g2_a21o_1 1
+  sg13g2_mux2_1 1
+  sg13g2_buf_2 1
+  sg13g2_dlygate4sd2_1 1
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flop_clock clk_core
+set spare_scan_enable scan_en
+set spare_tie_fanout 8
+set spare_free_regions {west_units}
+
 # Clock tree
 set clock_fanout 8
 set clock_max_skew 0.15
