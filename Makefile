@@ -209,6 +209,10 @@ check-layout-fpv_chain check-layout-fpv_top: check-layout-%:
 # laid over it, and must end with the verdict that its expect file gives.
 LAYOUT_CASES := $(patsubst %/expect,%,$(wildcard tests/cases/layout/*/expect))
 
+# Bad inputs of the floorplan check. Each case is a placed DEF with its scan chain list, which the
+# check must fail, and every line of its expect file must appear in its output.
+FLOORPLAN_CASES := $(patsubst %/expect,%,$(wildcard tests/cases/floorplan/*/expect))
+
 check-faults:
 	@missed=0; \
 	for case in $(LAYOUT_CASES); do \
@@ -226,8 +230,22 @@ check-faults:
 	    missed=$$((missed + 1)); \
 	  fi; \
 	done; \
-	echo "check-faults: $$missed of $(words $(LAYOUT_CASES)) cases gave another verdict"; \
-	[ $$missed -eq 0 ]
+	for case in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$case); \
+	  log=$(BUILD)/layout_cases/$$name.log; \
+	  mkdir -p $(BUILD)/layout_cases; \
+	  if python3 scripts/check_floorplan.py --level fpv_chain --def $$case/place.def --chains $$case/scan_chains.txt \
+	    > $$log 2>&1; then outcome=pass; else outcome=fail; fi; \
+	  absent=$$(while read -r line; do grep -qF -- "$$line" $$log || echo "$$line"; done < $$case/expect); \
+	  if [ $$outcome = fail ] && [ -z "$$absent" ]; then \
+	    echo "check-faults: $$name fails with its $$(wc -l < $$case/expect) expected lines"; \
+	  else \
+	    echo "check-faults: $$name: $$outcome, missing '$$(echo "$$absent" | head -n 1)' (log in $$log)"; \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "check-faults: $$missed of $(words $(LAYOUT_CASES) $(FLOORPLAN_CASES)) cases gave another verdict"; \
+	[ $(words $(FLOORPLAN_CASES)) -gt 0 ] && [ $$missed -eq 0 ]
 
 # Cells of each level's merged GDS against the DEF and the GDS files that the merge read
 GDS_CHECK = $(PYTHON_EXE) scripts/check_gds_cells.py --level $(1) --def $(BUILD)/$(1)/final.def \

@@ -1086,6 +1086,118 @@ functional mode, half of the top's 6.0 ns from its port, and at 20 ns in shift m
 release is timed after the synchronizers (see Timing exceptions).
 
 
+ECOs and spare cells
+====================
+
+Each level carries a set of spare cells, so that a late fix can be made in the metal layers alone.
+The spares stand in groups on a regular grid over the standard-cell area, with their inputs tied
+low and their outputs open. The placement stage creates them after its first global placement,
+abutted in one row at each grid point and fixed there (status FIRM), so the other cells are
+placed and legalized around them. The gates and the tie cells are marked dont_touch, which keeps
+every repair from removing, resizing or using them. Spares count in every area, cell and
+utilization figure of the flow and of the checks. The hold-cell figure of ``make targets`` counts
+the spare delay cells too (16 at each level, 232 um2).
+
+Spare set
+---------
+
+A group holds the gates of the table's first nine rows (two inverters, two NAND2 and one of each
+other), three ``sg13g2_tielo`` cells for their inputs (at most 8 loads each, the cells' fanout
+limit), and in every other group a scan register with an ``sg13g2_tiehi`` for its reset. The count
+columns give the cells of each level. The reach columns give the largest Manhattan distance from
+any point of the cell rows, outside hard placement blockages, to the centre of the nearest spare of
+that cell. The floorplan check reads this table.
+
+========================  ===============  ====================  =========  ==============
+Cell                      Partition count  Partition reach (um)  Top count  Top reach (um)
+========================  ===============  ====================  =========  ==============
+``sg13g2_inv_2``          32               320                   32         1,350
+``sg13g2_nand2_1``        32               320                   32         1,350
+``sg13g2_nor2_1``         16               320                   16         1,350
+``sg13g2_and2_1``         16               320                   16         1,350
+``sg13g2_or2_1``          16               320                   16         1,350
+``sg13g2_a21o_1``         16               320                   16         1,350
+``sg13g2_mux2_1``         16               320                   16         1,350
+``sg13g2_buf_2``          16               320                   16         1,350
+``sg13g2_dlygate4sd2_1``  16               320                   16         1,350
+``sg13g2_sdfrbpq_1``      8                530                   7          1,950
+``sg13g2_tielo``          48               -                     48         -
+``sg13g2_tiehi``          8                -                     7          -
+========================  ===============  ====================  =========  ==============
+
+Grid
+----
+
+A group is placed at the centre of each cell of a grid. A centre that falls in a macro's halo, a
+read-register strip, the spine register's region or a hard placement blockage moves to the
+nearest free place in the rows, and the placement stage lists each group's grid point and place in
+``spare_cells.txt`` of its build folder.
+
+=========  =====================================  ================  =================  =========
+Level      Area, um                               Columns by rows   Pitch, um          Registers
+=========  =====================================  ================  =================  =========
+Partition  core, 2.88 to 1,304.16 by 3.78 to      4 by 4            325.32 by 231.53   alternate
+           929.88
+Top        west of the macro row, 2.88 to         5 by 2            553.34 by 116.08   alternate
+           2,769.60 by 954.76 to 1,186.92
+Top        band under the macro row, 2,769.60     4 by 1            642.60 by 38.42    alternate
+           to 5,340.00 by 954.76 to 993.18
+Top        south margin, 2.88 to 5,340.00 by      2 by 1            2,668.56 by 14.22  none
+           3.78 to 18.00
+=========  =====================================  ================  =================  =========
+
+Spare registers are clocked by ``clk_core``. The south margin of the top holds only port buffers
+and the ``clk_rx`` tree, which ``clk_core`` does not reach, so its groups hold no register. In the
+partition the four groups next to the banks move out of the banks' read-register strips, by up to
+43 um.
+
+Size
+----
+
+A group's gates and ties take 130.63 um2, and a register with its tie adds 70.76 um2. The
+partition's free core (core less the CIR banks) is 1,018,754 um2. The floorplan check allows a
+utilization of up to 62%, and Release 1.2 ended at 61.58%, so about 4,300 um2 remained. A quarter
+of a point of utilization (2,547 um2) sets the size: 16 groups and 8 registers take
+16 x 130.63 + 8 x 70.76 = 2,656 um2, or 0.26 points. The top is sized the same way from its own
+free area. Its core of 5,337.12 by 1,183.14 um (6,314,560 um2) less the four partitions and the
+five macros (5,228,216 um2) leaves 1,086,344 um2, of which a quarter of a point is 2,716 um2. Its
+16 groups and 7 registers take 2,585 um2, or 0.24 points. If a final
+partition passes 62%, whole groups are removed, starting with a grid row.
+
+The reach of a regular grid is half a pitch in each direction from its farthest corner, 162.7 +
+115.8 = 278.4 um in the partition. Half a group's width (about 27 um) and the groups that moved
+add to that, which gives the partition's limit of 320 um for a gate. A register sits in every
+other group, so the nearest one can be one pitch further away (231.5 um), which gives 530 um. At
+the top, the south margin has the longest pitch and sets the limit for a gate: half its pitch and
+half its height (1,334.3 + 7.1 um) with the group's offset give 1,350 um. The top's registers sit
+in the north grids only, and the margin's east end lies 964 um across and 968 um up from the
+nearest one, which gives 1,950 um. In the top's north region alone, every point lies within about
+550 um of each kind of gate.
+
+Metal-only change
+-----------------
+
+A metal-only change keeps every base layer up to and including the contacts. The cells, their
+places and the tie cells stay, and only wires and vias from Metal1 up are changed. To use spares
+for a fix:
+
+#. Pick the nearest unused spare of each cell that the fix needs. The floorplan check prints how
+   many spares still have their outputs open.
+#. For a gate, cut each input that the fix uses from its tie net and wire it to its new driver,
+   then wire the output to its new loads. Inputs that the fix does not use stay tied. A tie cell
+   may be left with no load.
+#. For a register, rewire only ``D`` (from its tie to the new logic), ``RESET_B`` (from its
+   ``sg13g2_tiehi`` to the reset of its clock domain, ``rst_core_n`` after its synchronizer) and
+   ``Q`` (add the new load). ``CLK`` stays on its leaf of the clock tree, ``SCE`` on its leaf of the
+   scan-enable tree, and ``SCD`` and ``Q`` keep their places in the chain. The chain's order, its
+   list and its shift hold are then unchanged, and the enable tree keeps its loads.
+#. Write the change as an ECO script on the routed database with the ECO procedures of the flow
+   (incremental global route, the changed nets' wires removed and routed again, detailed route).
+   Keep the base layers under a ``[frozen]`` table in the ECO's sign-off configuration.
+#. Run the floorplan check, ``make scan``, ``make audit`` and sign-off on the changed layout. The
+   floorplan check still finds the whole set, because a used spare keeps its name, and the scan
+   check still finds every register on its chain.
+
 Timing exceptions
 =================
 

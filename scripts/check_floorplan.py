@@ -10,6 +10,8 @@ import sys
 import tomllib
 
 SIDES = {"N": "north", "S": "south", "E": "east", "W": "west"}
+LEVEL_LABELS = {"fpv_chain": "Partition", "fpv_top": "Top"}
+SPARE_SECTION = "Spare set"
 
 
 def tcl_settings(path):
@@ -99,6 +101,136 @@ def lef_pin_x(path, macro, pin):
     if not rect:
         return None
     return (float(rect.group(1)) + float(rect.group(2))) / 2.0
+
+
+def lef_inputs(paths):
+    """Signal input pins of every LEF macro."""
+    inputs = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+                inputs[macro] = set()
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "INPUT":
+                inputs[macro].add(pin)
+            elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                inputs[macro].discard(pin)
+            elif words[:2] == ["END", pin]:
+                pin = None
+    return inputs
+
+
+def spec_spares(path, level):
+    """Spare set of one level from the specification's table: {cell: (count, reach in um or None)}."""
+    lines = open(path).read().splitlines()
+    start = next((i for i in range(len(lines) - 1) if lines[i].strip() == SPARE_SECTION
+                  and set(lines[i + 1].strip()) <= set("=-~^") and lines[i + 1].strip()), None)
+    if start is None:
+        raise ValueError(f"no section '{SPARE_SECTION}'")
+    borders = [i for i in range(start + 2, len(lines)) if re.fullmatch(r"=+( +=+)+", lines[i].strip() or "x")]
+    if len(borders) < 3:
+        raise ValueError(f"no table in section '{SPARE_SECTION}'")
+    border = lines[borders[0]]
+    columns = [(m.start(), m.end()) for m in re.finditer(r"=+", border)]
+
+    def cells(line):
+        return [line[a:b if k + 1 < len(columns) else None].strip() for k, (a, b) in enumerate(columns)]
+
+    header = cells(lines[borders[0] + 1])
+    label = LEVEL_LABELS[level]
+    try:
+        count_column = header.index(f"{label} count")
+        reach_column = header.index(f"{label} reach (um)")
+        cell_column = header.index("Cell")
+    except ValueError as error:
+        raise ValueError(f"table header {header}: {error}")
+    spares = {}
+    for line in lines[borders[1] + 1:borders[2]]:
+        if not line.strip():
+            continue
+        row = cells(line)
+        cell = row[cell_column].strip("`")
+        count = int(row[count_column].replace(",", ""))
+        reach = None if row[reach_column] in ("", "-", "none") else float(row[reach_column].replace(",", ""))
+        if count:
+            spares[cell] = (count, reach)
+    if not spares:
+        raise ValueError(f"the table in section '{SPARE_SECTION}' lists no spare of {level}")
+    return spares
+
+
+def placement_blockages(path):
+    """Hard placement blockages of a DEF file as x0, y0, x1, y1 in um."""
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    block = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    boxes = []
+    if not block:
+        return boxes
+    for entry in block.group(1).split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-" or words[1] != "PLACEMENT" or "PARTIAL" in words or "SOFT" in words:
+            continue
+        rect = re.search(r"RECT\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        if rect:
+            boxes.append(tuple(float(v) / units for v in rect.groups()))
+    return boxes
+
+
+def cell_segments(rows, sizes, blockages):
+    """Stretches of the cell rows outside hard placement blockages: x0, x1 and the row's centre y."""
+    segments = []
+    for site, x, y, count_x, count_y, step_x in rows:
+        height = sizes.get(site, (step_x, 3.78))[1]
+        for index in range(count_y):
+            y0 = y + index * height
+            pieces = [(x, x + count_x * step_x)]
+            for bx0, by0, bx1, by1 in blockages:
+                if by0 >= y0 + height - 1e-6 or by1 <= y0 + 1e-6:
+                    continue
+                cut = []
+                for a, b in pieces:
+                    if bx1 <= a or bx0 >= b:
+                        cut.append((a, b))
+                        continue
+                    if bx0 > a:
+                        cut.append((a, bx0))
+                    if bx1 < b:
+                        cut.append((bx1, b))
+                pieces = cut
+            segments += [(a, b, y0 + height / 2.0) for a, b in pieces if b - a > 1e-6]
+    return segments
+
+
+def farthest_point(segments, points, step=1.0):
+    """Largest Manhattan distance from a point of the segments to the nearest of the points, and where.
+    Each segment is sampled every step um, and two passes along it carry the distance at a slope of one,
+    which is exact at the samples."""
+    worst, where = 0.0, None
+    for x0, x1, y in segments:
+        count = int((x1 - x0) / step) + 1
+        xs = [min(x0 + i * step, x1) for i in range(count)]
+        if xs[-1] < x1:
+            xs.append(x1)
+            count += 1
+        distance = [float("inf")] * count
+        for px, py in points:
+            rise = abs(y - py)
+            index = min(max(int((px - x0) / step), 0), count - 1)
+            for i in (index, min(index + 1, count - 1)):
+                distance[i] = min(distance[i], abs(xs[i] - px) + rise)
+        for i in range(1, count):
+            distance[i] = min(distance[i], distance[i - 1] + xs[i] - xs[i - 1])
+        for i in range(count - 2, -1, -1):
+            distance[i] = min(distance[i], distance[i + 1] + xs[i + 1] - xs[i])
+        for i in range(count):
+            if distance[i] > worst:
+                worst, where = distance[i], (xs[i], y)
+    return worst, where
 
 
 def def_sections(path):
@@ -217,6 +349,7 @@ def main():
     parser.add_argument("--chains", help="scan chain list (default BUILD/LEVEL/scan_chains.txt)")
     parser.add_argument("--limits", help="locked limits (default signoff/LEVEL.limits.toml)")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files for cell sizes")
+    parser.add_argument("--specification", help="specification with the spare set (default doc/specification.rst)")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -224,6 +357,7 @@ def main():
     settings_file = args.settings or os.path.join(root, "flow", args.level, "settings.tcl")
     chains_file = args.chains or os.path.join(args.build, args.level, "scan_chains.txt")
     limits_file = args.limits or os.path.join(root, "signoff", args.level + ".limits.toml")
+    specification_file = args.specification or os.path.join(root, "doc", "specification.rst")
     # Cell sizes from the platform's LEF, which the flow reads, and the kit's memories it lacks
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     pdk = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -231,7 +365,7 @@ def main():
     lefs += sorted(glob.glob(os.path.join(pdk, "sg13g2_sram", "lef", "RM_IHPSG13_1P_*.lef")))
     lefs += args.lef
 
-    for path in [def_file, settings_file, chains_file, limits_file] + lefs:
+    for path in [def_file, settings_file, chains_file, limits_file, specification_file] + lefs:
         if not os.path.isfile(path):
             print(f"FAIL  cannot read {path}")
             return 1
@@ -239,6 +373,7 @@ def main():
     print(f"reading {settings_file}")
     print(f"reading {chains_file}")
     print(f"reading {limits_file}")
+    print(f"reading {specification_file}")
     print(f"reading {len(lefs)} LEF files for cell sizes")
 
     settings = tcl_settings(settings_file)
@@ -449,6 +584,48 @@ def main():
     plain_registers = [component_name(c["name"]) for c in components if re.match(r"sg13g2_dfrbp", c["master"])]
     check.item(not plain_registers, f"no register left without scan ({len(plain_registers)} found)")
     check.item(scan_registers == listed, f"{len(scan_registers)} scan registers, {len(listed)} on chains")
+
+    # Spare cells against the specification's set
+    try:
+        wanted = spec_spares(specification_file, args.level)
+    except ValueError as error:
+        check.item(False, f"spare set of {args.level} in {specification_file}: {error}")
+        wanted = {}
+    spares = [c for c in components if component_name(c["name"]).startswith("spare_")]
+    found = {}
+    for spare in spares:
+        found.setdefault(spare["master"], []).append(spare)
+    for cell in sorted(set(wanted) | set(found)):
+        count = len(found.get(cell, []))
+        expected = wanted.get(cell, (0, None))[0]
+        check.item(count == expected, f"{cell}: {count} spare cells, the specification gives {expected}")
+    segments = cell_segments(rows, sizes, placement_blockages(def_file))
+    print(f"cell rows: {len(segments)} stretches of {sum(b - a for a, b, _ in segments):.0f} um outside hard blockages")
+    for cell, (count, limit) in sorted(wanted.items()):
+        if limit is None:
+            continue
+        centres = [(s["x"] + sizes[cell][0] / 2.0, s["y"] + sizes[cell][1] / 2.0)
+                   for s in found.get(cell, []) if s["status"] is not None and cell in sizes]
+        if not centres or not segments:
+            check.item(False, f"{cell}: no placed spare or no cell row to measure its reach")
+            continue
+        reach, where = farthest_point(segments, centres)
+        check.item(reach <= limit, f"{cell}: every point of the cell rows within {reach:.1f} um of a spare "
+                   f"(Manhattan), the specification gives {limit:.0f} um; farthest at {where[0]:.1f} {where[1]:.2f}")
+
+    # Spare inputs tied or wired, and how many spares are still unused
+    connected = set()
+    for entry in nets_text.split(";"):
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0]):
+            connected.add((component_name(instance), pin))
+    inputs = lef_inputs(lefs)
+    open_inputs = [f"{component_name(s['name'])}/{pin}" for s in spares
+                   for pin in sorted(inputs.get(s["master"], ())) if (component_name(s["name"]), pin) not in connected]
+    check.item(not open_inputs, f"{len(spares)} spare cells with every input connected ({len(open_inputs)} open"
+               + (f", such as {open_inputs[0]})" if open_inputs else ")"))
+    unused = [s for s in spares if inputs.get(s["master"]) is not None
+              and not any((component_name(s["name"]), pin) in connected for pin in ("X", "Y", "Q", "Q_N", "L_LO", "L_HI"))]
+    print(f"{len(spares) - len(unused)} spare cells drive a net, {len(unused)} have their outputs open")
 
     print(f"{check.failures} failures")
     return 1 if check.failures else 0
