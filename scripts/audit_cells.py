@@ -230,7 +230,8 @@ def main():
         for design in designs:
             counts, faults = audit(design, approved)
             total = sum(counts.values())
-            say(f"read {path}: {design.top}, {total} instances of {len(counts)} cells")
+            spares = sum(1 for name in design.instances if name.lstrip("\\").startswith("spare_"))
+            say(f"read {path}: {design.top}, {total} instances of {len(counts)} cells, {spares} of them spares")
             for fault in faults[:50]:
                 say(f"  {fault}")
             if len(faults) > 50:
