@@ -81,7 +81,21 @@ set annotation [read [set channel [open $annotation_file]]]
 close $channel
 if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  puts "flat timing: $unannotated drivers unannotated, $partial partly unannotated"
+
+  # Leave out outputs without a net, such as those of unused spare cells, which have nothing to annotate
+  regexp {unannotated drivers\.(.*?)Found} $annotation -> list_text
+  set listed [regexp -all -line -inline {^ (\S+)$} $list_text]
+  set open_outputs 0
+  foreach {line pin} $listed {
+    if {[llength [get_nets -quiet -of_objects [get_pins -quiet $pin]]] == 0} {
+      incr open_outputs
+    }
+  }
+  if {[llength $listed] / 2 != $unannotated} {
+    lappend failures "listed [expr {[llength $listed] / 2}] unannotated drivers of $unannotated in $annotation_file"
+  }
+  set unannotated [expr {$unannotated - $open_outputs}]
+  puts "flat timing: $unannotated drivers unannotated, $partial partly unannotated, $open_outputs open outputs without a net"
   if {$unannotated > 0 || $partial > 0} {
     lappend failures "$unannotated drivers unannotated and $partial partly unannotated (list in $annotation_file)"
   }
