@@ -136,20 +136,21 @@ proc place_spare_group {group x y with_flop keep_outs_name} {
       lappend cells [odb::dbInst_create $block [$db findMaster $master] "spare_${group}_[llength $cells]"]
     }
   }
-  set flop {}
+  # Add the register, clocked from the root and enabled from the port, with its reset tied off
+  set register {}
+  set high {}
   if {$with_flop} {
-    set flop [odb::dbInst_create $block [$db findMaster $::spare_flop] "spare_${group}_flop"]
-    [$flop findITerm CLK] connect [port_net $::spare_flop_clock]
-    [$flop findITerm SCE] connect [port_net $::spare_scan_enable]
+    set register [odb::dbInst_create $block [$db findMaster $::spare_flop] "spare_${group}_flop"]
+    [$register findITerm CLK] connect [port_net $::spare_flop_clock]
+    [$register findITerm SCE] connect [port_net $::spare_scan_enable]
     set high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "spare_${group}_tiehi"]
     set net [odb::dbNet_create $block "spare_${group}_high"]
     [$high findITerm L_HI] connect $net
-    [$flop findITerm RESET_B] connect $net
+    [$register findITerm RESET_B] connect $net
     $net setDoNotTouch 1
-    lappend flop $high
   }
-  set ties [tie_inputs $group [concat $cells [lindex $flop 0]] $::spare_tie_fanout]
-  set members [concat $cells $ties $flop]
+  set ties [tie_inputs $group [concat $cells $register] $::spare_tie_fanout]
+  set members [concat $cells $ties $register $high]
 
   # Abut the group in the nearest row with room
   set width 0
@@ -167,11 +168,11 @@ proc place_spare_group {group x y with_flop keep_outs_name} {
   }
   lappend keep_outs [list [expr {$left - $width}] $bottom $left [[$row getBBox] yMax]]
 
-  # Hold the gates and ties from every repair; the register stays free for the clock tree
-  foreach inst [concat $cells $ties [lrange $flop 1 end]] {
+  # Hold the gates and ties from every repair. The register stays free, or the tree builder stops.
+  foreach inst [concat $cells $ties $high] {
     $inst setDoNotTouch 1
   }
-  return [list [microns [expr {$left - $width}]] [microns $bottom] [llength $members] [llength $flop]]
+  return [list [microns [expr {$left - $width}]] [microns $bottom] [llength $members] [llength $register]]
 }
 
 # Place a group at the centre of every cell of each grid, with a scan register in all, alternate or
@@ -192,11 +193,11 @@ proc place_spare_cells {grids free_regions file} {
         set y [expr {$y0 + ($row + 0.5) * $pitch_y}]
         set with_flop [expr {$registers eq "all" || ($registers eq "alternate" && ($row + $column) % 2 == 0)}]
         set group [format %02d $groups]
-        lassign [place_spare_group $group $x $y $with_flop keep_outs] left bottom count flop
+        lassign [place_spare_group $group $x $y $with_flop keep_outs] left bottom count registers_placed
         puts $out "group $group grid [format {%.2f %.2f} $x $y] placed [format {%.2f %.2f} $left $bottom] cells $count"
         incr groups
         incr cells $count
-        incr flops [expr {$flop > 0}]
+        incr flops $registers_placed
       }
     }
   }
