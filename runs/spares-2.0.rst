@@ -33,7 +33,8 @@ Runs
 ``spare-c``
   Both levels at the committed settings (commits 0d372a3 to a0985a0). The top's global route left
   no edge over capacity, so the congestion in the band is marginal and moves with small changes of
-  the placement. This is the run whose checks are listed below.
+  the placement. This is the run whose checks are listed below. The later cleanup of the spare
+  script (2a781e1) gave byte-equal placed and final DEF files at both levels.
 
 Figures
 -------
@@ -85,6 +86,7 @@ floorplan check, placed and final DEF       0 failures at both levels
                                             0.395 ns)
 ``make flat``                               FLAT TIMING PASS (setup 0.046 ns, hold 0.071 ns)
 ``make check-faults``                       0 of 19 cases gave another verdict
+``make audit-faults``                       0 of 7 cases gave another outcome
 ``make flat-faults``                        0 missed
 ``make equivalence``                        both levels equivalent
 sign-off, partition, ``spare_chain``        SIGNOFF PARTIAL, all 15 groups passed
