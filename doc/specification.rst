@@ -1184,8 +1184,8 @@ for a fix:
 #. Pick the nearest unused spare of each cell that the fix needs. The floorplan check prints how
    many spares still have their outputs open.
 #. Clear dont_touch on each spare that you use and on each tie net that you cut from it. The
-   database refuses to connect or disconnect a pin of a dont_touch cell or net (ODB-0369, ODB-0370
-   and ODB-0372). Set it again on the tie nets once the change is made.
+   database refuses to connect or disconnect a pin of a dont_touch cell or net. Set it again on
+   the tie nets once the change is made.
 #. For a gate, cut each input that the fix uses from its tie net and wire it to its new driver,
    then wire the output to its new loads. Inputs that the fix does not use stay tied. A tie cell
    may be left with no load.
