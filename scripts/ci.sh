@@ -123,6 +123,15 @@ step floorplan_chain python3 scripts/check_floorplan.py --level fpv_chain --buil
 step floorplan_top python3 scripts/check_floorplan.py --level fpv_top --build "$BUILD"
 step check_faults make check-faults
 
+# Pins of both routed levels against their tables, and the check's bad inputs
+if [ "$(cat "$LOG_DIR/chain_route.result" "$LOG_DIR/top_route.result" 2>/dev/null | grep -c '^passed')" -eq 2 ]; then
+  step pins make pins
+  step pins_faults make pins-faults
+else
+  not_run pins "the routed layouts of both levels"
+  not_run pins_faults "the routed layouts of both levels"
+fi
+
 # Cells of the merged GDS, once both levels are streamed, and the check's bad inputs
 step gds_check_faults make gds-check-faults
 if [ "$(cat "$LOG_DIR/chain_gds.result" "$LOG_DIR/top_gds.result" 2>/dev/null | grep -c '^passed')" -eq 2 ]; then
