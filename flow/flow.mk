@@ -97,11 +97,13 @@ cts: $(CHAIN_BUILD)/cts.odb $(TOP_BUILD)/cts.odb
 route: $(CHAIN_BUILD)/route.odb $(TOP_BUILD)/route.odb
 final: $(CHAIN_BUILD)/final.odb $(TOP_BUILD)/final.odb
 gds: $(CHAIN_BUILD)/final.gds $(TOP_BUILD)/final.gds
-abstract: $(CHAIN_VIEWS)/fpv_chain.lef $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib)
+abstract: $(CHAIN_VIEWS)/fpv_chain.lef $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib) \
+  $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_shift_%.lib)
 placed_images: doc/images/fpv_chain_placed.png doc/images/fpv_top_placed.png
 
 .PHONY: top_abstract resolved_sdc supply_netlist
-top_abstract: $(TOP_VIEWS)/fpv_top.lef $(MODEL_CORNERS:%=$(TOP_VIEWS)/fpv_top_%.lib)
+top_abstract: $(TOP_VIEWS)/fpv_top.lef $(MODEL_CORNERS:%=$(TOP_VIEWS)/fpv_top_%.lib) \
+  $(MODEL_CORNERS:%=$(TOP_VIEWS)/fpv_top_shift_%.lib)
 resolved_sdc: $(RESOLVED_SDC)
 supply_netlist: $(CHAIN_BUILD)/final.pg.v $(TOP_BUILD)/final.pg.v
 
@@ -140,6 +142,11 @@ $(CHAIN_BUILD)/final.pg.v: $(CHAIN_BUILD)/final.odb flow/fpv_chain/netlist.tcl
 # One corner a session, so that no view takes another corner's delays
 $(CHAIN_VIEWS)/fpv_chain_%.lib: $(CHAIN_BUILD)/final.odb flow/fpv_chain/timing_model.tcl flow/common/model_loads.tcl $(CHAIN_SDC)
 	$(call layout_stage,fpv_chain,timing_model,_$*,CORNER=$(firstword $(subst _, ,$*)))
+
+# Shift views come from the shift constraints, with scan_en and test_mode held
+$(CHAIN_VIEWS)/fpv_chain_shift_%.lib: $(CHAIN_BUILD)/final.odb flow/fpv_chain/timing_model.tcl flow/common/model_loads.tcl \
+    $(CHAIN_SHIFT_SDC)
+	$(call layout_stage,fpv_chain,timing_model,_shift_$*,CORNER=$(firstword $(subst _, ,$*)) MODE=shift)
 
 # Constraints as sign-off resolves them, one mode and corner a session, because each corner's
 # port budgets count from a reference register of its own
@@ -186,6 +193,10 @@ $(TOP_BUILD)/final.pg.v: $(TOP_BUILD)/final.odb flow/fpv_top/netlist.tcl $(CHAIN
 $(TOP_VIEWS)/fpv_top_%.lib: $(TOP_BUILD)/final.odb flow/fpv_top/timing_model.tcl flow/common/model_loads.tcl $(TOP_SDC) \
     $(CHAIN_VIEWS)/fpv_chain.lef $(CHAIN_VIEWS)/fpv_chain_%.lib
 	$(call layout_stage,fpv_top,timing_model,_$*,CORNER=$(firstword $(subst _, ,$*)))
+
+$(TOP_VIEWS)/fpv_top_shift_%.lib: $(TOP_BUILD)/final.odb flow/fpv_top/timing_model.tcl flow/common/model_loads.tcl \
+    $(TOP_SHIFT_SDC) $(CHAIN_VIEWS)/fpv_chain.lef $(CHAIN_VIEWS)/fpv_chain_shift_%.lib
+	$(call layout_stage,fpv_top,timing_model,_shift_$*,CORNER=$(firstword $(subst _, ,$*)) MODE=shift)
 
 $(TOP_VIEWS)/fpv_top_func_%.sdc: $(TOP_BUILD)/final.odb flow/common/resolved_sdc.tcl $(TOP_SDC) \
     $(CHAIN_VIEWS)/fpv_chain.lef $(CHAIN_VIEWS)/fpv_chain_%.lib

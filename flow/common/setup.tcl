@@ -71,11 +71,15 @@ proc read_memories {names} {
   }
 }
 
-# Read the partition's abstract and its timing view at each corner of the session
-proc read_partition {build master} {
+# Read the partition's abstract and its timing view of the mode at each corner of the session
+proc read_partition {build master {mode func}} {
   read_lef $build/views/$master.lef
   foreach corner $::corners {
-    read_corner_liberty $corner $build/views/${master}_[dict get $::cell_corners $corner].lib
+    set name [dict get $::cell_corners $corner]
+    if {$mode eq "shift"} {
+      set name shift_$name
+    }
+    read_corner_liberty $corner $build/views/${master}_$name.lib
   }
 }
 

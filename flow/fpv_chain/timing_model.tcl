@@ -1,4 +1,4 @@
-# Chain partition timing view, one corner a session
+# Chain partition timing view, one corner and one mode a session
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/fpv_chain/settings.tcl
@@ -11,12 +11,20 @@ if {[info exists ::env(VIEW_STAGE)]} {
 read_memories $bank_master
 read_db $build_dir/$stage.odb
 
+# Take the mode's constraints
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
+set view [dict get [list func ${design}_$cell_corner shift ${design}_shift_$cell_corner] $mode]
+set mode_sdc [dict get [list func $::env(SDC) shift $::env(SHIFT_SDC)] $mode]
+
 # Drop the driving cells, which the model would count into every arc
-set constraints [open $::env(SDC)]
+set constraints [open $mode_sdc]
 set text [string map {"\\\n" " "} [read $constraints]]
 close $constraints
-file mkdir $build_dir/views
-set model_sdc $build_dir/views/${design}_$cell_corner.sdc
+file mkdir $build_dir/views/written
+set model_sdc $build_dir/views/written/$view.sdc
 set out [open $model_sdc w]
 foreach line [split $text "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -40,7 +48,7 @@ read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
 # Record the spread of register clock arrivals behind each clock pin, for the top's skew report
-set out [open $build_dir/views/${design}_$cell_corner.latency w]
+set out [open $build_dir/views/$view.latency w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set arrivals [register_clock_arrivals $name $corner]
@@ -50,8 +58,7 @@ close $out
 
 # Write the model, then index its output tables by the load outside the block and give its
 # pulse widths the reconvergence credit
-file mkdir $build_dir/views/written
-set written $build_dir/views/written/${design}_$cell_corner.lib
-write_timing_model -library_name ${design}_$cell_corner $written
+set written $build_dir/views/written/$view.lib
+write_timing_model -library_name $view $written
 source $flow_dir/common/model_loads.tcl
-rewrite_model $written $build_dir/views/${design}_$cell_corner.lib [pulse_width_credits]
+rewrite_model $written $build_dir/views/$view.lib [pulse_width_credits]

@@ -1,19 +1,27 @@
-# Top level timing view, one corner a session
+# Top level timing view, one corner and one mode a session
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/fpv_top/settings.tcl
 
+# Take the mode's constraints and the partition's view of that mode
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
+set view [dict get [list func ${design}_$cell_corner shift ${design}_shift_$cell_corner] $mode]
+set mode_sdc [dict get [list func $::env(SDC) shift $::env(SHIFT_SDC)] $mode]
+
 set macro_masters [lsort -unique [lmap entry $macro_row {lindex $entry 0}]]
 read_memories $macro_masters
-read_partition $::env(PARTITION_BUILD) $partition_master
+read_partition $::env(PARTITION_BUILD) $partition_master $mode
 read_db $build_dir/final.odb
 
 # Drop the driving cells, which the model would count into every arc
-set constraints [open $::env(SDC)]
+set constraints [open $mode_sdc]
 set text [string map {"\\\n" " "} [read $constraints]]
 close $constraints
-file mkdir $build_dir/views
-set model_sdc $build_dir/views/${design}_$cell_corner.sdc
+file mkdir $build_dir/views/written
+set model_sdc $build_dir/views/written/$view.sdc
 set out [open $model_sdc w]
 foreach line [split $text "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -38,8 +46,7 @@ set_propagated_clock [all_clocks]
 
 # Write the model, then index its output tables by the load outside the block and give its
 # pulse widths the reconvergence credit
-file mkdir $build_dir/views/written
-set written $build_dir/views/written/${design}_$cell_corner.lib
-write_timing_model -library_name ${design}_$cell_corner $written
+set written $build_dir/views/written/$view.lib
+write_timing_model -library_name $view $written
 source $flow_dir/common/model_loads.tcl
-rewrite_model $written $build_dir/views/${design}_$cell_corner.lib [pulse_width_credits]
+rewrite_model $written $build_dir/views/$view.lib [pulse_width_credits]
