@@ -168,7 +168,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/grid.odb flow/fpv_top/place.tcl flow/common
 	$(call layout_stage,fpv_top,place)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/fpv_top/cts.tcl flow/common/clock.tcl $(TOP_SDC) \
-    $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib)
+    $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib) $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_shift_%.lib)
 	$(call layout_stage,fpv_top,cts,,CORNERS="$(REPAIR_CORNERS)")
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/fpv_top/route.tcl flow/common/route.tcl

@@ -71,23 +71,37 @@ proc read_memories {names} {
   }
 }
 
-# Read the partition's abstract and its timing view of the mode at each corner of the session
+# Read the partition's abstract and its timing view of the mode at each corner of the session.
+# Where the session has shift scenes, the shift view is read ahead of the functional one, which
+# then holds the corners' own scenes, and corner_libraries gives the shift scenes the shift view.
+# The timer takes the partition's pins from the first view read and fills a group that a later
+# view lacks from it: the shift view adds only the scan_in checks, which the functional constraints
+# hold at 0.
+set partition_views {func {} shift {}}
 proc read_partition {build master {mode func}} {
   read_lef $build/views/$master.lef
   foreach corner $::corners {
     set name [dict get $::cell_corners $corner]
-    if {$mode eq "shift"} {
-      set name shift_$name
+    if {$mode eq "shift" || [llength $::modes]} {
+      read_corner_liberty $corner $build/views/${master}_shift_$name.lib
+      dict lappend ::partition_views shift ${master}_shift_$name
     }
-    read_corner_liberty $corner $build/views/${master}_$name.lib
+    if {$mode ne "shift"} {
+      read_corner_liberty $corner $build/views/${master}_$name.lib
+      dict lappend ::partition_views func ${master}_$name
+    }
   }
 }
 
-# Libraries read for one corner: cells, memories and partition views
-proc corner_libraries {corner} {
+# Libraries read for one corner and mode: cells, memories and the mode's partition view
+proc corner_libraries {corner {mode func}} {
   set names {}
   set marks [list [dict get $::cell_corners $corner] [dict get $::memory_corners $corner]]
+  set other [dict get $::partition_views [expr {$mode eq "shift" ? "func" : "shift"}]]
   foreach library [get_libs *] {
+    if {[get_name $library] in $other} {
+      continue
+    }
     foreach mark $marks {
       if {[string match *$mark* [file tail [get_property $library filename]]]} {
         lappend names [get_name $library]
@@ -123,7 +137,7 @@ proc read_constraints {} {
   if {$::scenes eq $::corners} {
     foreach {mode file} [lrange $::modes 2 end] {
       foreach corner $::corners {
-        define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+        define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner $mode]
         lappend ::scenes ${mode}_$corner
       }
     }
