@@ -20,14 +20,35 @@ lib = "build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
 name = "fast_1p32V_m40C"
 lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
+# Shift corners: the same cells and extraction, with the partition's shift view
+[[corner]]
+name = "shift_slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = "build/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "shift_typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = "build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "shift_fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # Modes
 [[mode]]
 name = "func"
 sdc = ["constraints/fpv_top.func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fpv_top.shift.sdc"]
+corners = ["shift_slow_1p08V_125C", "shift_typ_1p20V_25C", "shift_fast_1p32V_m40C"]
 
 # Sign buffers, tables, result log and the CIR banks inside the partitions
 [[macro]]
@@ -44,7 +65,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "fpv_chain"
 lef = "build/fpv_chain/views/fpv_chain.lef"
 gds = "build/fpv_chain/final.gds"
-lib = { slow = "build/fpv_chain/views/fpv_chain_slow_1p08V_125C.lib", typical = "build/fpv_chain/views/fpv_chain_typ_1p20V_25C.lib", fast = "build/fpv_chain/views/fpv_chain_fast_1p32V_m40C.lib" }
+lib = { slow_1p08V_125C = "build/fpv_chain/views/fpv_chain_slow_1p08V_125C.lib", typ_1p20V_25C = "build/fpv_chain/views/fpv_chain_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/fpv_chain/views/fpv_chain_fast_1p32V_m40C.lib", shift_slow_1p08V_125C = "build/fpv_chain/views/fpv_chain_shift_slow_1p08V_125C.lib", shift_typ_1p20V_25C = "build/fpv_chain/views/fpv_chain_shift_typ_1p20V_25C.lib", shift_fast_1p32V_m40C = "build/fpv_chain/views/fpv_chain_shift_fast_1p32V_m40C.lib" }
 
 # APB bridge crossing
 [[crossing]]
