@@ -303,7 +303,8 @@ handoff: gds abstract top_abstract resolved_sdc supply_netlist
 	  for pair in $(CORNER_NAMES); do \
 	    corner=$${pair%%:*}; \
 	    name=$${pair#*:}; \
-	    view $(BUILD)/$$level/views/$${level}_$$name.lib $${level}_$$name.lib $$level Liberty $$corner -; \
+	    view $(BUILD)/$$level/views/$${level}_$$name.lib $${level}_$$name.lib $$level Liberty $$corner func; \
+	    view $(BUILD)/$$level/views/$${level}_shift_$$name.lib $${level}_shift_$$name.lib $$level Liberty $$corner shift; \
 	    view $(BUILD)/$$level/final.$$corner.spef $${level}_$$name.spef $$level SPEF $$corner -; \
 	  done; \
 	  for mode in $(SDC_MODES); do \

@@ -362,6 +362,12 @@ states the block's sign-off status.
      - func
      - ``LEVEL_CORNER.lib``
    * - both
+     - timing model (Liberty) of scan shift, with ``scan_en`` and ``test_mode`` held at 1, as the
+       functional model otherwise
+     - slow, typical, fast
+     - shift
+     - ``LEVEL_shift_CORNER.lib``
+   * - both
      - parasitics (SPEF)
      - slow, typical, fast
      - all
@@ -386,6 +392,16 @@ states the block's sign-off status.
 LEVEL is ``fpv_chain`` or ``fpv_top``, MODE is ``func`` or ``shift``, and CORNER is
 ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. Each SPEF file holds the
 parasitics of its own corner (see the Suita-FPV specification, section Corners and parasitics).
+
+Each level has two timing models at each corner, one for each mode. Time functional mode with
+``LEVEL_CORNER.lib``, which is written from the functional constraints, and scan shift with
+``LEVEL_shift_CORNER.lib``, which is written from the shift constraints. The shift model holds
+setup and hold at every ``scan_in`` pin and clock to output at every ``scan_out`` pin, timed on
+the shift clocks through the chains as built. The functional model has no check at ``scan_in``,
+because those pins are held at 0 in functional mode, so it cannot stand in for the shift model.
+The top reads the partition's shift model wherever it times shift mode: in its own repair, in its
+shift model and in its sign-off. ``make model-check`` compares both models of each level at each
+corner with the timing of that level's layout, and holds every shift-mode arc within 50 ps of it.
 The top's resolved shift constraints are the same at the slow, typical and fast corner, and that
 is correct. In shift mode the top sets its port budgets against the clock pins themselves, as the
 tester sees them, so they name no reference register and nothing in them depends on the corner.
