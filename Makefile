@@ -117,11 +117,13 @@ flat:
 flat-faults:
 	STA=$(PNR) THREADS=$(TOOL_THREADS) FAULTS='flat_*' bash tests/faults/run_dft_faults.sh
 
-# Timing models of both levels against their own layouts, one run for each level and corner.
-# The runs may go side by side under make -j, each on a pinned share of the machine.
+# Timing models of both levels against their own layouts, one run for each level, corner and
+# mode. A shift run is named LEVEL-CORNER-shift. The runs may go side by side under make -j, each
+# on a pinned share of the machine.
 MODEL_CHECK_OUT ?= $(BUILD)/model_check
 MODEL_CHECK_THREADS ?= 2
-MODEL_CHECK_RUNS := $(foreach level,$(LEVELS),$(foreach corner,slow typ fast,model-check-$(level)-$(corner)))
+MODEL_CHECK_RUNS := $(foreach level,$(LEVELS),$(foreach corner,slow typ fast,\
+  model-check-$(level)-$(corner) model-check-$(level)-$(corner)-shift))
 
 .PHONY: model-check model-check-faults $(MODEL_CHECK_RUNS)
 
@@ -134,11 +136,16 @@ model-check:
 	done; \
 	exit $$status
 
+model_check_level = $(word 1,$(subst -, ,$(1)))
+model_check_corner = $(word 2,$(subst -, ,$(1)))
+model_check_mode = $(or $(word 3,$(subst -, ,$(1))),func)
+
 $(MODEL_CHECK_RUNS): model-check-%:
 	@mkdir -p $(MODEL_CHECK_OUT)
-	@echo "model-check: $(subst -, at ,$*), log in $(MODEL_CHECK_OUT)/$*.log"
-	@LEVEL=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) LEVEL_BUILD=$(BUILD)/$(word 1,$(subst -, ,$*)) \
-	  PARTITION_BUILD=$(CHAIN_BUILD) KIT_DIR=$(KIT_DIR) SDC=constraints/$(word 1,$(subst -, ,$*)).func.sdc \
+	@echo "model-check: $(call model_check_level,$*) at $(call model_check_corner,$*) in $(call model_check_mode,$*) mode, log in $(MODEL_CHECK_OUT)/$*.log"
+	@LEVEL=$(call model_check_level,$*) CORNER=$(call model_check_corner,$*) MODE=$(call model_check_mode,$*) \
+	  LEVEL_BUILD=$(BUILD)/$(call model_check_level,$*) PARTITION_BUILD=$(CHAIN_BUILD) KIT_DIR=$(KIT_DIR) \
+	  SDC=constraints/$(call model_check_level,$*).$(call model_check_mode,$*).sdc \
 	  THREADS=$(MODEL_CHECK_THREADS) REPORT=$(MODEL_CHECK_OUT)/$*.rpt \
 	  $(OPENROAD) -exit -no_init scripts/check_model.tcl > $(MODEL_CHECK_OUT)/$*.log 2>&1; \
 	status=$$?; \

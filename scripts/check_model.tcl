@@ -4,20 +4,41 @@ set level $::env(LEVEL)
 set corner $::env(CORNER)
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
+set view_corner [dict get [list func $cell_corner shift shift_$cell_corner] $mode]
 set build_dir $::env(LEVEL_BUILD)
-set model_file $build_dir/views/${level}_$cell_corner.lib
+set model_file $build_dir/views/${level}_$view_corner.lib
 if {[info exists ::env(MODEL)]} {
   set model_file $::env(MODEL)
 }
-set report_file $build_dir/model_check_$cell_corner.rpt
+set report_file $build_dir/model_check_$view_corner.rpt
 if {[info exists ::env(REPORT)]} {
   set report_file $::env(REPORT)
 }
 
-# A model arc may stray from the layout's timing by this share of its clock's period
+# A functional arc may stray from the layout's timing by this share of its clock's period
 set limit_percent 2.0
 if {[info exists ::env(LIMIT_PERCENT)]} {
   set limit_percent $::env(LIMIT_PERCENT)
+}
+
+# Hold a shift arc to a fixed bound instead. Two percent of the 40 ns shift period would pass a
+# scan input hold arc that is wrong by several times the partition's shift hold margin of about
+# 75 ps.
+set limit_shift_ns 0.050
+
+# The clock pins' pulse width and minimum period are held to that bound only where the model asks
+# less than the layout needs. Where it asks more, they keep the functional share of the period.
+# The model writer's timer puts a pulse width check on clock gate pins that this timer does not
+# report, so the model asks up to 60 ps more at clk_core than this timer needs, in both modes.
+proc arc_limit {kind clock difference} {
+  if {$::mode eq "shift" && ($kind ni {pulse period} || $difference < 0)} {
+    return $::limit_shift_ns
+  }
+  return [expr {$::limit_percent / 100.0 * $::period($clock)}]
 }
 set_thread_count $::env(THREADS)
 
@@ -171,7 +192,7 @@ proc need {file} {
   return $file
 }
 
-puts "model: $level at $corner, reading $model_file"
+puts "model: $level at $corner in $mode mode, reading $model_file"
 lassign [read_model [need $model_file]] templates arcs
 puts "model: [llength $arcs] timing groups"
 
@@ -204,7 +225,7 @@ if {[info exists partition_master]} {
   set partition_cell $partition_master
   set partition_dir $::env(PARTITION_BUILD)
   read_lef [need $partition_dir/views/$partition_master.lef]
-  set partition_model [need $partition_dir/views/${partition_master}_$cell_corner.lib]
+  set partition_model [need $partition_dir/views/${partition_master}_$view_corner.lib]
   read_liberty $partition_model
   lassign [read_model $partition_model] partition_templates partition_arcs
   foreach arc $partition_arcs {
@@ -506,11 +527,11 @@ set only_layout [lsort [array names layout_time]]
 
 # Write every arc, then the worst difference of each kind
 set channel [open $report_file w]
-puts $channel "# $level $corner, model $model_file"
+puts $channel "# $level $corner $mode, model $model_file"
 puts $channel "kind pin clock edge model_ns layout_ns difference_ns limit_ns layout_pin"
 foreach row $checked {
   lassign $row kind pin clock edge value layout where
-  set limit [expr {$limit_percent / 100.0 * $period($clock)}]
+  set limit [arc_limit $kind $clock [expr {$value - $layout}]]
   puts $channel [format "%s %s %s %s %.4f %.4f %+.4f %.4f %s" $kind $pin $clock $edge $value $layout \
     [expr {$value - $layout}] $limit [expr {$where eq "" ? "-" : $where}]]
 }
@@ -532,7 +553,11 @@ foreach pin $reset_pins {
 close $channel
 
 puts ""
-puts "model: $level at $corner, every arc within $limit_percent% of its clock's period"
+if {$mode eq "shift"} {
+  puts "model: $level at $corner in shift mode, every arc within [format %.3f $limit_shift_ns] ns, pulse width and period above it within $limit_percent% of the period"
+} else {
+  puts "model: $level at $corner, every arc within $limit_percent% of its clock's period"
+}
 puts [format "%-10s %5s %-16s %-8s %-5s %9s %9s %9s %7s" kind arcs "worst pin" clock edge model layout diff limit]
 foreach kind {setup hold late early tree_early tree_late pulse period} {
   set worst {}
@@ -545,7 +570,7 @@ foreach kind {setup hold late early tree_early tree_late pulse period} {
     }
     incr count
     set difference [expr {$value - $layout}]
-    set limit [expr {$limit_percent / 100.0 * $period($clock)}]
+    set limit [arc_limit $kind $clock $difference]
     if {abs($difference) > $limit} {
       incr over
     }

@@ -22,7 +22,7 @@ class CaseError(Exception):
 
 
 def read_case(path):
-    case = {"related_pin": "-", "group": "any"}
+    case = {"related_pin": "-", "group": "any", "mode": "func"}
     with open(path) as text:
         for line in text:
             line = line.strip()
@@ -93,7 +93,7 @@ def shift_tables(body, shift):
         numbers = re.sub(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?",
                          lambda number: f"{float(number.group(0)) + shift:.5f}", match.group(2))
         return match.group(1) + numbers + ");"
-    pattern = r"((?:%s)\([^)]*\) \{\s*values\()([^;]*)\);" % "|".join(TABLES)
+    pattern = r"((?:%s)\([^)]*\) \{\s*(?:index_[12]\([^)]*\);\s*)*values\()([^;]*)\);" % "|".join(TABLES)
     moved, count = re.subn(pattern, shift_values, body)
     if not count:
         raise CaseError("the group has no delay or constraint table")
@@ -133,8 +133,9 @@ def run_case(path, args):
     name = os.path.splitext(os.path.basename(path))[0]
     try:
         case = read_case(path)
-        level, corner = case["level"], case["corner"]
-        model = f"{args.build}/{level}/views/{level}_{CORNERS[corner]}.lib"
+        level, corner, mode = case["level"], case["corner"], case["mode"]
+        view = {"func": "", "shift": "shift_"}[mode] + CORNERS[corner]
+        model = f"{args.build}/{level}/views/{level}_{view}.lib"
         with open(model) as text:
             original = text.read()
         edited = edit_model(original, case)
@@ -147,11 +148,11 @@ def run_case(path, args):
     os.makedirs(work, exist_ok=True)
     with open(f"{work}/model.lib", "w") as text:
         text.write(edited)
-    say(f"{name}: {level} at {corner}, {case['edit']} {case['timing_type']} of {case['pin']}")
+    say(f"{name}: {level} at {corner} in {mode} mode, {case['edit']} {case['timing_type']} of {case['pin']}")
     environment = dict(os.environ, MODEL=f"{work}/model.lib", REPORT=f"{work}/arcs.rpt",
-                       LEVEL=level, CORNER=corner, LEVEL_BUILD=f"{args.build}/{level}",
+                       LEVEL=level, CORNER=corner, MODE=mode, LEVEL_BUILD=f"{args.build}/{level}",
                        PARTITION_BUILD=f"{args.build}/fpv_chain", KIT_DIR=f"{args.build}/kit",
-                       SDC=f"constraints/{level}.func.sdc", THREADS=os.environ.get("THREADS", "2"))
+                       SDC=f"constraints/{level}.{mode}.sdc", THREADS=os.environ.get("THREADS", "2"))
     run = subprocess.run([args.openroad, "-exit", "-no_init", "scripts/check_model.tcl"],
                          env=environment, capture_output=True, text=True)
     with open(f"{work}/check.log", "w") as log:
