@@ -392,16 +392,6 @@ states the block's sign-off status.
 LEVEL is ``fpv_chain`` or ``fpv_top``, MODE is ``func`` or ``shift``, and CORNER is
 ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. Each SPEF file holds the
 parasitics of its own corner (see the Suita-FPV specification, section Corners and parasitics).
-
-Each level has two timing models at each corner, one for each mode. Time functional mode with
-``LEVEL_CORNER.lib``, which is written from the functional constraints, and scan shift with
-``LEVEL_shift_CORNER.lib``, which is written from the shift constraints. The shift model holds
-setup and hold at every ``scan_in`` pin and clock to output at every ``scan_out`` pin, timed on
-the shift clocks through the chains as built. The functional model has no check at ``scan_in``,
-because those pins are held at 0 in functional mode, so it cannot stand in for the shift model.
-The top reads the partition's shift model wherever it times shift mode: in its own repair, in its
-shift model and in its sign-off. ``make model-check`` compares both models of each level at each
-corner with the timing of that level's layout, and holds every shift-mode arc within 50 ps of it.
 The top's resolved shift constraints are the same at the slow, typical and fast corner, and that
 is correct. In shift mode the top sets its port budgets against the clock pins themselves, as the
 tester sees them, so they name no reference register and nothing in them depends on the corner.
@@ -413,6 +403,17 @@ with what the design is, a picture of the layout and its targets against the mea
 The SRAM macros are the kit's own and are taken from the installed kit, not copied into the
 hand-off. The SHA-256 sums of the Release 1.0.1 hand-off are listed in its run record,
 Release 1.0.1.
+
+Each level has two timing models at each corner, one for each mode. Time functional mode with
+``LEVEL_CORNER.lib``, which is written from the functional constraints, and scan shift with
+``LEVEL_shift_CORNER.lib``, which is written from the shift constraints. The shift model holds
+setup and hold at every ``scan_in`` pin and clock to output at every ``scan_out`` pin, timed on
+the shift clocks through the chains as built. The functional model has no check at ``scan_in``,
+because those pins are held at 0 in functional mode, so it cannot stand in for the shift model.
+The top reads the partition's shift model wherever it times shift mode: in its own repair, in its
+shift model and in its sign-off. ``make model-check`` compares both models of each level at each
+corner with the timing of that level's layout. In the shift models every setup, hold,
+clock-to-output and insertion delay arc lies within 50 ps of it.
 
 Each cell is defined once in ``fpv_top.gds``, and the standard cells and SRAM macros hold exactly
 the shapes of the kit's GDS, which the partition and the top both reference. The kit's GDS of
