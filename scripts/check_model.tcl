@@ -26,8 +26,8 @@ if {[info exists ::env(LIMIT_PERCENT)]} {
 }
 
 # Hold a shift arc to a fixed bound instead. Two percent of the 40 ns shift period would pass a
-# scan input hold arc that is wrong by several times the partition's shift hold margin of about
-# 75 ps.
+# scan input hold arc that is wrong by several times the partition's shift hold slack, which is
+# under 0.1 ns.
 set limit_shift_ns 0.050
 
 # The clock pins' pulse width and minimum period are held to that bound only where the model asks
@@ -40,6 +40,7 @@ proc arc_limit {kind clock difference} {
   }
   return [expr {$::limit_percent / 100.0 * $::period($clock)}]
 }
+
 set_thread_count $::env(THREADS)
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
