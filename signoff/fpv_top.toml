@@ -102,6 +102,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement; the RTL ties scan_out low"
 
+# Power at the functional typical corner, since the shift corners take the same roles
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+
 # Die goal of the next outline
 [[goal]]
 figure = "die_area_um2"
