@@ -52,7 +52,7 @@ define layout_stage
 	@LEVEL_BUILD=$(BUILD)/$(1) KIT_DIR=$(KIT_DIR) THREADS=$(LAYOUT_THREADS) \
 	  NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=$(if $(filter fpv_chain,$(1)),$(CHAIN_SDC),$(TOP_SDC)) \
 	  SHIFT_SDC=$(if $(filter fpv_chain,$(1)),$(CHAIN_SHIFT_SDC),$(TOP_SHIFT_SDC)) \
-	  PARTITION_BUILD=$(CHAIN_BUILD) $(4) \
+	  PARTITION_BUILD=$(CHAIN_BUILD) OPENROAD=$(OPENROAD) $(4) \
 	  $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS)) $(PNR) -exit flow/$(1)/$(2).tcl \
 	  > $(BUILD)/$(1)/$(2)$(3).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/$(2)$(3).log; echo "layout: $(1) $(2)$(3) failed, see $(BUILD)/$(1)/$(2)$(3).log"; exit 1; }
@@ -122,7 +122,7 @@ $(CHAIN_BUILD)/cts.odb: $(CHAIN_BUILD)/place.odb flow/fpv_chain/cts.tcl flow/com
 $(CHAIN_BUILD)/route.odb: $(CHAIN_BUILD)/cts.odb flow/fpv_chain/route.tcl flow/common/route.tcl
 	$(call layout_stage,fpv_chain,route,,CORNERS="$(REPAIR_CORNERS)")
 
-$(CHAIN_BUILD)/eco.odb: $(CHAIN_BUILD)/route.odb flow/fpv_chain/eco.tcl
+$(CHAIN_BUILD)/eco.odb: $(CHAIN_BUILD)/route.odb flow/fpv_chain/eco.tcl flow/common/route.tcl flow/common/parasitics.tcl
 	$(call layout_stage,fpv_chain,eco,,CORNERS="$(REPAIR_CORNERS)")
 
 $(CHAIN_BUILD)/final.odb: $(CHAIN_BUILD)/eco.odb flow/fpv_chain/final.tcl flow/fpv_chain/final_timing.tcl flow/common/parasitics.tcl
@@ -167,7 +167,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/fpv_top/cts.tcl flow/common/cl
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/fpv_top/route.tcl flow/common/route.tcl
 	$(call layout_stage,fpv_top,route,,CORNERS="$(REPAIR_CORNERS)")
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/fpv_top/eco.tcl flow/common/scan.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/fpv_top/eco.tcl flow/common/route.tcl flow/common/parasitics.tcl
 	$(call layout_stage,fpv_top,eco,,CORNERS="$(REPAIR_CORNERS)")
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/fpv_top/final.tcl flow/fpv_top/final_timing.tcl flow/common/parasitics.tcl

@@ -7,13 +7,12 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set_thread_count $::env(THREADS)
 
-# Scale the nominal extraction to each corner's RC: slow takes the kit's maximum, fast its
-# minimum. The factors are the ratios of total wire capacitance and resistance that the kit's
-# maximum and minimum extraction rules give against its nominal ones on the routed partition.
+# Scale the nominal extraction to each corner as sign-off does: capacitance by 1.12 at the slow
+# corner and 0.88 at the fast one, resistance not at all
 set rc_factors {
-  slow {resistance 1.10 capacitance 1.12}
+  slow {resistance 1.00 capacitance 1.12}
   typ {resistance 1.00 capacitance 1.00}
-  fast {resistance 0.90 capacitance 0.88}
+  fast {resistance 1.00 capacitance 0.88}
 }
 
 # Read the technology, the cells, the memories and the partition's abstract
@@ -34,7 +33,12 @@ foreach master $memories {
 if {[info exists partition_master]} {
   read_lef $::env(PARTITION_BUILD)/views/$partition_master.lef
 }
-read_def $build_dir/final.def
+# Read the final layout, or the layout that a repair stage names
+set layout $build_dir/final.def
+if {[info exists ::env(LAYOUT_DEF)]} {
+  set layout $::env(LAYOUT_DEF)
+}
+read_def $layout
 
 # Extract with the platform's rules, which sign-off reads too, and scale the result. A second
 # extraction in one session inherits the first one's scaling, so each corner runs alone.
@@ -45,5 +49,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 if {$resistance != 1.0 || $capacitance != 1.0} {
   adjust_rc -res_factor $resistance -cc_factor $capacitance -gndc_factor $capacitance
 }
-write_spef $build_dir/final.$corner.spef
+set spef $build_dir/final.$corner.spef
+if {[info exists ::env(LAYOUT_SPEF)]} {
+  set spef $::env(LAYOUT_SPEF)
+}
+write_spef $spef
 puts "parasitics: $corner corner, resistance x$resistance, capacitance x$capacitance"

@@ -42,9 +42,167 @@ proc require_slack {floor} {
   puts "setup slack $wns ns, at or above $floor ns"
 }
 
-# Extract the routed wires with the platform's rules and hand them to the timer
-proc extract_routed {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+# Extract the routed wires at each corner of the session, as the final stage does, and time each
+# scene on its own corner's wires. The open timer extracts, because the router's own extraction
+# gives one unscaled result, which reached the first scene alone and left the others on estimates.
+proc extract_routed {name} {
+  set layout $::build_dir/$name.def
+  write_def $layout
+  set timer openroad
+  if {[info exists ::env(OPENROAD)]} {
+    set timer $::env(OPENROAD)
+  }
+  foreach corner $::corners {
+    set log $::build_dir/${name}_parasitics_$corner.log
+    puts "parasitics: $name at the $corner corner"
+    set command [list env LEVEL=$::design CORNER=$corner LAYOUT_DEF=$layout LAYOUT_SPEF=$::build_dir/$name.$corner.spef \
+      $timer -exit -no_init $::flow_dir/common/parasitics.tcl]
+    if {[catch {exec {*}$command > $log 2>@1}]} {
+      error "extraction of $name at the $corner corner failed, see $log"
+    }
+  }
+  foreach scene $::scenes {
+    set corner [lindex [split $scene _] end]
+    read_spef -corner $scene $::build_dir/$name.$corner.spef
+  }
+}
+
+# Nets of the scan enable tree: the port's net and every net behind the buffers and inverters
+# that it reaches
+proc scan_enable_tree_nets {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  set names {}
+  set pending [list [$bterm getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $names [$net getName]]} {
+      continue
+    }
+    dict set names [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# Worst slew at clock pins, at pins of the scan enable tree and at other pins, over the pins that
+# the timer checks against a slew limit
+proc worst_slews {enable_nets options} {
+  # Give the report as a whole command, because the open timer runs it at the global level
+  set command [list report_check_types -max_slew {*}$options -max_count 100000000 -digits 4 -no_line_splits]
+  sta::with_output_to_variable listing $command
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_full_name $source] 1
+    }
+  }
+  set worst {clock 0.0 enable 0.0 signal 0.0 clock_pin - enable_pin - signal_pin -}
+  foreach line [split $listing "\n"] {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin_name limit slew slack]} {
+      continue
+    }
+    set kind signal
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin]} {
+      if {[llength [get_property $pin clocks]]} {
+        set kind clock
+      } elseif {[dict exists $enable_nets [get_name [get_nets -quiet -of_objects $pin]]]} {
+        set kind enable
+      }
+    } elseif {[dict exists $clock_ports $pin_name]} {
+      set kind clock
+    } elseif {[dict exists $enable_nets $pin_name]} {
+      set kind enable
+    }
+    if {$slew > [dict get $worst $kind]} {
+      dict set worst $kind $slew
+      dict set worst ${kind}_pin $pin_name
+    }
+  }
+  return $worst
+}
+
+# Write the worst slews and the worst setup and hold slack at each scene, for the comparison with
+# sign-off
+proc report_correlation {name} {
+  set enable_nets [scan_enable_tree_nets scan_en]
+  set out [open $::build_dir/$name.correlation w]
+  puts $out [format "%-12s %9s %9s %9s %9s %9s" scene clock enable signal setup hold]
+  set pins {}
+  foreach scene $::scenes {
+    release_case_ports
+    set options {}
+    if {[llength $::scenes] > 1} {
+      set options [list -scenes $scene]
+      set_mode [expr {[string match shift_* $scene] ? "shift" : "func"}]
+    }
+    set worst [worst_slews $enable_nets $options]
+    hold_case_ports
+    set corner {}
+    if {[llength $::scenes] > 1} {
+      set corner [list -corner $scene]
+    }
+    puts $out [format "%-12s %9.4f %9.4f %9.4f %9.4f %9.4f" $scene [dict get $worst clock] [dict get $worst enable] \
+      [dict get $worst signal] [worst_slack -max {*}$corner] [worst_slack -min {*}$corner]]
+    lappend pins "$scene [dict get $worst clock_pin] [dict get $worst enable_pin] [dict get $worst signal_pin]"
+  }
+  puts $out "worst pins:\n[join $pins \n]"
+  close $out
+  if {[llength $::modes]} {
+    set_mode [lindex $::modes 0]
+  }
+  set file [open $::build_dir/$name.correlation]
+  puts "correlation figures of $name:\n[read -nonewline $file]"
+  close $file
+}
+
+# Case analysis on ports in each mode's constraints: mode, line and the ports it names
+proc case_port_lines {} {
+  set lines {}
+  foreach {mode file} $::modes {
+    set sdc [open $file]
+    foreach line [split [read $sdc] "\n"] {
+      if {[regexp {^set_case_analysis\s+\S+\s+(\[get_ports .*\])\s*$} $line -> ports]} {
+        lappend lines $mode $line $ports
+      }
+    }
+    close $sdc
+  }
+  return $lines
+}
+
+# Lift the case analysis on ports while slews are repaired or measured, and put it back after.
+# The router's timer gives a net that case analysis holds no slew at its driver, where sign-off's
+# timer computes one, so the scan enable tree showed a tenth of the slew that sign-off reads.
+proc release_case_ports {} {
+  foreach {mode line ports} [case_port_lines] {
+    set_mode $mode
+    unset_case_analysis [subst $ports]
+  }
+  set_mode [lindex $::modes 0]
+}
+
+proc hold_case_ports {} {
+  foreach {mode line ports} [case_port_lines] {
+    set_mode $mode
+    eval $line
+  }
+  set_mode [lindex $::modes 0]
 }
 
 # Whether any corner misses setup or hold, or a net breaks a slew or fanout limit. Loads are left
@@ -53,12 +211,13 @@ proc timing_missed {} {
   if {[worst_of_scenes max] < 0.0 || [worst_of_scenes min] < 0.0} {
     return 1
   }
+  release_case_ports
+  set count 0
   foreach kind {slew fanout} {
-    if {[sta::max_${kind}_violation_count] > 0} {
-      return 1
-    }
+    incr count [sta::max_${kind}_violation_count]
   }
-  return 0
+  hold_case_ports
+  return [expr {$count > 0}]
 }
 
 # Put a diode beside each input pin of the partitions and beside each gate input that a partition

@@ -13,19 +13,24 @@ read_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 
-# Time the extracted wires
-extract_routed
+# Time each scene on its corner's extraction of the routed wires
+extract_routed route
 report_stage route extracted
+report_correlation route
 
-# Repair what the extracted wires miss, then route the changed nets again
-if {[timing_missed]} {
+# Repair what the extracted wires miss, route the changed nets again and extract once more
+set round 0
+while {[timing_missed] && $round < $eco_rounds} {
+  incr round
+  puts "eco: repair round $round"
   remove_fillers
   global_route -start_incremental
-  extract_routed
+  release_case_ports
   repair_design
+  hold_case_ports
   repair_timing -setup -setup_margin $setup_margin
   allow_hold_cell $hold_cell
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $routed_hold_margin
   bar_hold_cell $hold_cell
   global_connect
   detailed_placement
@@ -37,10 +42,12 @@ if {[timing_missed]} {
   filler_placement [fill_cells $kit_dir/fill_cells.txt]
   global_connect
   check_antennas -report_file $build_dir/eco_antenna.rpt
-  extract_routed
-} else {
+  extract_routed eco_$round
+}
+if {$round == 0} {
   puts "eco: the routed design meets timing and limits, nothing to repair"
 }
 
 report_stage eco extracted
+report_correlation eco
 save_stage eco

@@ -57,9 +57,9 @@ set setup_margin 0.05
 set hold_margin 0.1
 set hold_cell sg13g2_dlygate4sd2_1
 
-# The ECO times its own extraction of the routed wires, which read a scan input's hold in shift
-# mode 0.014 ns better than the corner extractions of the final stage, so it pads hold to 0.05 ns
-set eco_hold_margin 0.05
+# Hold repair on the extracted wires aims lower than the repairs on estimates above, as at the top
+set routed_hold_margin 0.05
+set eco_rounds 3
 
 # Global and detailed routing. The adjustments keep part of Metal2 and Metal3 free for pin access.
 set layer_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}

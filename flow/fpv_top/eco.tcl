@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/fpv_top/settings.tcl
 source $flow_dir/common/floorplan.tcl
 source $flow_dir/common/route.tcl
-source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
 
 set macro_masters [lsort -unique [lmap entry $macro_row {lindex $entry 0}]]
@@ -16,36 +15,30 @@ read_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 
-# Time the extracted wires
-extract_routed
+# Time each scene on its corner's extraction of the routed wires
+extract_routed route
 report_stage route extracted
+report_correlation route
 
-# Repair what the extracted wires miss, hold above all, then route the changed nets again. The
-# scan enable tree's nets run up to 1.9 mm, and sign-off read up to 2.96 ns of slew on them where
-# this extraction gives 0.47 ns, so the tree gets larger buffers and, with every other net held,
-# a repeater at least every max_wire_length.
-set small_drivers [scan_enable_drivers_below $scan_enable_tree_buffer]
-set enable_nets [scan_enable_nets]
-if {[timing_missed] || [llength $small_drivers]} {
+# Repair what the extracted wires miss, hold above all, route the changed nets again and extract
+# once more. Diodes go beside the gates that input ports drive in the first round only, because
+# the procedure would put a second one beside each gate in a later round.
+set round 0
+while {[timing_missed] && $round < $eco_rounds} {
+  incr round
+  puts "eco: repair round $round"
   remove_fillers
   global_route -start_incremental
-  extract_routed
-  resize_to $small_drivers $scan_enable_tree_buffer
-  set held {}
-  foreach net [get_nets *] {
-    if {![dict exists $enable_nets [get_full_name $net]]} {
-      lappend held $net
-    }
-  }
-  set_dont_touch $held
-  repair_design -max_wire_length $max_wire_length
-  unset_dont_touch $held
+  release_case_ports
   repair_design
+  hold_case_ports
   repair_timing -setup -setup_margin $setup_margin
   allow_hold_cell $hold_cell
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $hold_margin
   bar_hold_cell $hold_cell
-  protect_port_inputs $partition_master $antenna_cell
+  if {$round == 1} {
+    protect_port_inputs $partition_master $antenna_cell
+  }
   global_connect
   fence_added_cells
   detailed_placement
@@ -57,10 +50,12 @@ if {[timing_missed] || [llength $small_drivers]} {
   filler_placement [fill_cells $kit_dir/fill_cells.txt]
   global_connect
   check_antennas -report_file $build_dir/eco_antenna.rpt
-  extract_routed
-} else {
+  extract_routed eco_$round
+}
+if {$round == 0} {
   puts "eco: the routed design meets timing and limits, nothing to repair"
 }
 
 report_stage eco extracted
+report_correlation eco
 save_stage eco

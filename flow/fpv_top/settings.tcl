@@ -98,16 +98,7 @@ set margin_tree_spacing *2
 set setup_margin 0.05
 set hold_margin 0.05
 set hold_cell sg13g2_dlygate4sd2_1
-
-# Sign-off read 2.96 ns of slew at a scan enable buffer, over the cell's limit of 2.51 ns, on a net
-# that the ECO's extraction put at 0.47 ns, so the ECO drives the scan enable tree with this size
-# and puts a repeater on every net at least this often, in um
-set scan_enable_tree_buffer sg13g2_buf_8
-set max_wire_length 800
-
-# The ECO times its own extraction of the routed wires, which read the sign intake's input hold
-# 0.03 ns better than the corner extractions of the final stage, so it pads hold to 0.07 ns
-set eco_hold_margin 0.07
+set eco_rounds 3
 
 # Global and detailed routing. The adjustments keep part of Metal2 and Metal4 free for the pins of
 # the macros and of the partitions' north edges. The nets that the band can't hold climb over the
