@@ -44,7 +44,7 @@ proc require_slack {floor} {
 
 # Extract the routed wires at each corner of the session, as the final stage does, and time each
 # scene on its own corner's wires. The open timer extracts, because the router's own extraction
-# gives one unscaled result, which reached the first scene alone and left the others on estimates.
+# gives every scene one nominal result that can't be scaled to a corner.
 proc extract_routed {name} {
   set layout $::build_dir/$name.def
   write_def $layout
