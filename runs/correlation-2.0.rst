@@ -95,7 +95,10 @@ Correlation
 -----------
 
 Run ``corr-c`` is both levels built from the folded RTL with the fix, through the final stage
-(``make abstract``, then ``make build/fpv_top/final.odb``, at four threads). The sign-off figures
+(``make abstract``, then ``make build/fpv_top/final.odb``, at four threads). A second build from
+the committed scripts gave the same final DEF files (SHA-256 ``03e71004...`` for the partition and
+``85308a0a...`` for the top). The top's ECO stage, with its two rounds and six extractions, took
+under a minute. The sign-off figures
 come from ``signoff run signoff/fpv_chain.toml --only timing --out build/signoff/corr_chain_c -j 4``
 and the same for the top (``corr_top_c``), which passed all eight timing groups at both levels.
 Slews are in ns, and the difference is the ECO stage's figure less sign-off's. The targets are 10%

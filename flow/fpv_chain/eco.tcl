@@ -14,7 +14,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 
 # Time each scene on its corner's extraction of the routed wires
-extract_routed route
+extract_routed eco_0
 report_stage route extracted
 report_correlation route
 
