@@ -171,10 +171,15 @@ proc report_correlation {name} {
   close $file
 }
 
-# Case analysis on ports in each mode's constraints: mode, line and the ports it names
+# Case analysis on ports in each mode's constraints, or in the one set of a session without
+# modes: mode, line and the ports it names
 proc case_port_lines {} {
+  set sources $::modes
+  if {![llength $sources]} {
+    set sources [list {} $::env(SDC)]
+  }
   set lines {}
-  foreach {mode file} $::modes {
+  foreach {mode file} $sources {
     set sdc [open $file]
     foreach line [split [read $sdc] "\n"] {
       if {[regexp {^set_case_analysis\s+\S+\s+(\[get_ports .*\])\s*$} $line -> ports]} {
@@ -191,18 +196,26 @@ proc case_port_lines {} {
 # timer computes one, so the scan enable tree showed a tenth of the slew that sign-off reads.
 proc release_case_ports {} {
   foreach {mode line ports} [case_port_lines] {
-    set_mode $mode
+    if {$mode ne ""} {
+      set_mode $mode
+    }
     unset_case_analysis [subst $ports]
   }
-  set_mode [lindex $::modes 0]
+  if {[llength $::modes]} {
+    set_mode [lindex $::modes 0]
+  }
 }
 
 proc hold_case_ports {} {
   foreach {mode line ports} [case_port_lines] {
-    set_mode $mode
+    if {$mode ne ""} {
+      set_mode $mode
+    }
     eval $line
   }
-  set_mode [lindex $::modes 0]
+  if {[llength $::modes]} {
+    set_mode [lindex $::modes 0]
+  }
 }
 
 # Whether any corner misses setup or hold, or a net breaks a slew or fanout limit. Loads are left
