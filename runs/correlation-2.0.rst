@@ -154,10 +154,14 @@ repair the top's ECO stage read 2.848 ns on ``scan_enable_buffer_1_5/A``, over t
 (140 hold buffers, 13 repeaters), the partition one (89 hold buffers).
 
 The setup differences are the router's timer, not the parasitics. The open timer on the flow's own
-``final.slow.spef`` of the partition gives 0.347 ns, as sign-off does, on the same path
+extractions gives sign-off's figures, 2.669 ns on the top's ``final.fast.spef`` and 0.347 ns on the
+partition's ``final.slow.spef``, the latter on the same path
 (``u_correlator.odd_word`` to ``g_column[11].g_row[1].u_pair.odd_i[17]``). The router's timer reads
-one gate of it, the ``sg13g2_o21ai_1`` instance ``u_pair._580_``, at 0.23 ns against 0.187 ns, and
-agrees on the other stages to its report's 10 ps resolution.
+one gate of it, the ``sg13g2_o21ai_1`` instance ``u_pair._580_`` (A2 falling to Y rising), at
+0.226 ns against 0.186 ns, and agrees on the other stages within a few ps. Both timers' delay
+reports give that arc the same table delay, 0.177 ns for an input slew of 0.199 ns and a load of
+3.2 fF, which the 5% derate takes to 0.186 ns, so the router's timer adds 40 ps of its own there.
+The cause of that addition was not found.
 
 Before and after
 ----------------
