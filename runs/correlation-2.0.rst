@@ -32,8 +32,9 @@ The last row repeats the 2.956 ns that sign-off read on the same pin,
 the gap, and each alone hides most of it.
 
 The first is the extraction. The old stage extracted with the router's own extractor and handed
-the result to the timer, which annotated every scene with it, the shift scenes included (no driver
-was left without parasitics). That result is nominal and can't be scaled to a corner, and its wire
+the result to the timer, which annotated every scene with it, the shift scenes included. The count
+of drivers without parasitics was the same after either extraction (none in the partition, 44 at
+the top). That result is nominal and can't be scaled to a corner, and its wire
 resistance is a third of what the open timer's extractor, which sign-off runs, gives on the same
 wires. Over all nets of that route, at nominal RC::
 
@@ -98,11 +99,11 @@ Run ``corr-c`` is both levels built from the folded RTL with the fix, through th
 (``make abstract``, then ``make build/fpv_top/final.odb``, at four threads). A second build from
 the committed scripts gave the same final DEF files (SHA-256 ``03e71004...`` for the partition and
 ``85308a0a...`` for the top). The top's ECO stage, with its two rounds and six extractions, took
-under a minute. The sign-off figures
-come from ``signoff run signoff/fpv_chain.toml --only timing --out build/signoff/corr_chain_c -j 4``
-and the same for the top (``corr_top_c``), which passed all eight timing groups at both levels.
-Slews are in ns, and the difference is the ECO stage's figure less sign-off's. The targets are 10%
-on slew, 10 ps on hold and 50 ps on setup. Both modes read the same slews at a corner, in the flow
+under a minute. The sign-off figures come from
+``signoff run signoff/fpv_chain.toml --only timing --out build/signoff/corr_chain_c -j 4`` and the
+same for the top (``corr_top_c``), which passed all eight timing groups at both levels. Figures
+are in ns, and the difference is the ECO stage's figure less sign-off's. The targets are 10% on
+slew, 10 ps on hold and 50 ps on setup. Both modes read the same slews at a corner, in the flow
 and in sign-off, so shift rows give slack only.
 
 Partition (``corr-c``, sign-off ``corr_chain_c``):
@@ -219,7 +220,7 @@ setup above its 0.05 ns margin. The partition has 0.299 ns of setup at its clock
 against 0.820 ns in Release 1.2, and its worst path on the final layout runs through the
 correlator's accumulator (``u_correlator.odd_word`` to an ``odd_i[17]`` register). Its route stage
 already holds 1.42% of hold cells (1.03% in Release 1.2), and its ECO adds 0.21 points, where
-Release 1.2's added 0.16. The top loses its slack at routing: global routing leaves 0.596 ns and
+Release 1.2's added 0.16. The top loses its slack at routing. Global routing leaves 0.596 ns and
 the extracted route 0.265 ns, and the final layout's worst path runs in the sign streamer
 (``u_streamer.stream_buf`` to ``last_word[5]``). Neither was traced further here.
 
