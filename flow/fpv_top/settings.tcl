@@ -105,10 +105,8 @@ set eco_rounds 3
 set layer_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0}
 set congestion_iterations 100
 
-# The route that detailed routing follows may leave one gcell edge over the adjusted capacity. On
-# the folded RTL it leaves one Metal3 edge at the sign input pins of the north edge, by one track,
-# which detailed routing closes.
-set tolerated_overflow_edges 1
+# The route that detailed routing follows must have no gcell edge over capacity
+set tolerated_overflow_edges 0
 set antenna_cell sg13g2_antennanp
 
 # Antenna repair leaves each net this share, in percent, below the limit. The strict antenna check,
