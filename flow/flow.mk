@@ -52,7 +52,7 @@ define layout_stage
 	@LEVEL_BUILD=$(BUILD)/$(1) KIT_DIR=$(KIT_DIR) THREADS=$(LAYOUT_THREADS) \
 	  NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=$(if $(filter fpv_chain,$(1)),$(CHAIN_SDC),$(TOP_SDC)) \
 	  SHIFT_SDC=$(if $(filter fpv_chain,$(1)),$(CHAIN_SHIFT_SDC),$(TOP_SHIFT_SDC)) \
-	  PARTITION_BUILD=$(CHAIN_BUILD) $(4) \
+	  PARTITION_BUILD=$(CHAIN_BUILD) OPENROAD=$(OPENROAD) $(4) \
 	  $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS)) $(PNR) -exit flow/$(1)/$(2).tcl \
 	  > $(BUILD)/$(1)/$(2)$(3).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/$(2)$(3).log; echo "layout: $(1) $(2)$(3) failed, see $(BUILD)/$(1)/$(2)$(3).log"; exit 1; }
@@ -97,11 +97,13 @@ cts: $(CHAIN_BUILD)/cts.odb $(TOP_BUILD)/cts.odb
 route: $(CHAIN_BUILD)/route.odb $(TOP_BUILD)/route.odb
 final: $(CHAIN_BUILD)/final.odb $(TOP_BUILD)/final.odb
 gds: $(CHAIN_BUILD)/final.gds $(TOP_BUILD)/final.gds
-abstract: $(CHAIN_VIEWS)/fpv_chain.lef $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib)
+abstract: $(CHAIN_VIEWS)/fpv_chain.lef $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib) \
+  $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_shift_%.lib)
 placed_images: doc/images/fpv_chain_placed.png doc/images/fpv_top_placed.png
 
 .PHONY: top_abstract resolved_sdc supply_netlist
-top_abstract: $(TOP_VIEWS)/fpv_top.lef $(MODEL_CORNERS:%=$(TOP_VIEWS)/fpv_top_%.lib)
+top_abstract: $(TOP_VIEWS)/fpv_top.lef $(MODEL_CORNERS:%=$(TOP_VIEWS)/fpv_top_%.lib) \
+  $(MODEL_CORNERS:%=$(TOP_VIEWS)/fpv_top_shift_%.lib)
 resolved_sdc: $(RESOLVED_SDC)
 supply_netlist: $(CHAIN_BUILD)/final.pg.v $(TOP_BUILD)/final.pg.v
 
@@ -123,7 +125,7 @@ $(CHAIN_BUILD)/cts.odb: $(CHAIN_BUILD)/place.odb flow/fpv_chain/cts.tcl flow/com
 $(CHAIN_BUILD)/route.odb: $(CHAIN_BUILD)/cts.odb flow/fpv_chain/route.tcl flow/common/route.tcl
 	$(call layout_stage,fpv_chain,route,,CORNERS="$(REPAIR_CORNERS)")
 
-$(CHAIN_BUILD)/eco.odb: $(CHAIN_BUILD)/route.odb flow/fpv_chain/eco.tcl
+$(CHAIN_BUILD)/eco.odb: $(CHAIN_BUILD)/route.odb flow/fpv_chain/eco.tcl flow/common/route.tcl flow/common/parasitics.tcl
 	$(call layout_stage,fpv_chain,eco,,CORNERS="$(REPAIR_CORNERS)")
 
 $(CHAIN_BUILD)/final.odb: $(CHAIN_BUILD)/eco.odb flow/fpv_chain/final.tcl flow/fpv_chain/final_timing.tcl flow/common/parasitics.tcl
@@ -141,6 +143,11 @@ $(CHAIN_BUILD)/final.pg.v: $(CHAIN_BUILD)/final.odb flow/fpv_chain/netlist.tcl
 # One corner a session, so that no view takes another corner's delays
 $(CHAIN_VIEWS)/fpv_chain_%.lib: $(CHAIN_BUILD)/final.odb flow/fpv_chain/timing_model.tcl flow/common/model_loads.tcl $(CHAIN_SDC)
 	$(call layout_stage,fpv_chain,timing_model,_$*,CORNER=$(firstword $(subst _, ,$*)))
+
+# Shift views come from the shift constraints, with scan_en and test_mode held
+$(CHAIN_VIEWS)/fpv_chain_shift_%.lib: $(CHAIN_BUILD)/final.odb flow/fpv_chain/timing_model.tcl flow/common/model_loads.tcl \
+    $(CHAIN_SHIFT_SDC)
+	$(call layout_stage,fpv_chain,timing_model,_shift_$*,CORNER=$(firstword $(subst _, ,$*)) MODE=shift)
 
 # Constraints as sign-off resolves them, one mode and corner a session, because each corner's
 # port budgets count from a reference register of its own
@@ -163,13 +170,13 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/grid.odb flow/fpv_top/place.tcl flow/common
 	$(call layout_stage,fpv_top,place)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/fpv_top/cts.tcl flow/common/clock.tcl $(TOP_SDC) \
-    $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib)
+    $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_%.lib) $(MODEL_CORNERS:%=$(CHAIN_VIEWS)/fpv_chain_shift_%.lib)
 	$(call layout_stage,fpv_top,cts,,CORNERS="$(REPAIR_CORNERS)")
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/fpv_top/route.tcl flow/common/route.tcl
 	$(call layout_stage,fpv_top,route,,CORNERS="$(REPAIR_CORNERS)")
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/fpv_top/eco.tcl flow/common/scan.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/fpv_top/eco.tcl flow/common/route.tcl flow/common/parasitics.tcl
 	$(call layout_stage,fpv_top,eco,,CORNERS="$(REPAIR_CORNERS)")
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/fpv_top/final.tcl flow/fpv_top/final_timing.tcl flow/common/parasitics.tcl
@@ -188,6 +195,10 @@ $(TOP_BUILD)/final.pg.v: $(TOP_BUILD)/final.odb flow/fpv_top/netlist.tcl $(CHAIN
 $(TOP_VIEWS)/fpv_top_%.lib: $(TOP_BUILD)/final.odb flow/fpv_top/timing_model.tcl flow/common/model_loads.tcl $(TOP_SDC) \
     $(CHAIN_VIEWS)/fpv_chain.lef $(CHAIN_VIEWS)/fpv_chain_%.lib
 	$(call layout_stage,fpv_top,timing_model,_$*,CORNER=$(firstword $(subst _, ,$*)))
+
+$(TOP_VIEWS)/fpv_top_shift_%.lib: $(TOP_BUILD)/final.odb flow/fpv_top/timing_model.tcl flow/common/model_loads.tcl \
+    $(TOP_SHIFT_SDC) $(CHAIN_VIEWS)/fpv_chain.lef $(CHAIN_VIEWS)/fpv_chain_shift_%.lib
+	$(call layout_stage,fpv_top,timing_model,_shift_$*,CORNER=$(firstword $(subst _, ,$*)) MODE=shift)
 
 $(TOP_VIEWS)/fpv_top_func_%.sdc: $(TOP_BUILD)/final.odb flow/common/resolved_sdc.tcl $(TOP_SDC) \
     $(CHAIN_VIEWS)/fpv_chain.lef $(CHAIN_VIEWS)/fpv_chain_%.lib
