@@ -1138,8 +1138,8 @@ Level      Area, um                               Columns by rows   Pitch, um   
 =========  =====================================  ================  =================  =========
 Partition  core, 2.88 to 1,304.16 by 3.78 to      4 by 4            325.32 by 231.53   alternate
            929.88
-Top        west of the macro row, 2.88 to         5 by 2            553.34 by 116.08   alternate
-           2,769.60 by 954.76 to 1,186.92
+Top        west of the macro row, 2.88 to         5 by 2            553.34 by 96.87    alternate
+           2,769.60 by 993.18 to 1,186.92
 Top        band under the macro row, 2,769.60     4 by 1            642.60 by 38.42    alternate
            to 5,340.00 by 954.76 to 993.18
 Top        south margin, 2.88 to 5,340.00 by      2 by 1            2,668.56 by 14.22  none
@@ -1147,7 +1147,9 @@ Top        south margin, 2.88 to 5,340.00 by      2 by 1            2,668.56 by 
 =========  =====================================  ================  =================  =========
 
 Spare registers are clocked by ``clk_core``. The south margin of the top holds only port buffers
-and the ``clk_rx`` tree, which ``clk_core`` does not reach, so its groups hold no register. In the
+and the ``clk_rx`` tree, which ``clk_core`` does not reach, so its groups hold no register. West of
+the macro row the grid starts at the fence's south edge, so no group sits in the band where the
+partitions' north buses turn into the fence. In the
 partition the four groups next to the banks move out of the banks' read-register strips, by up to
 43 um.
 

@@ -77,10 +77,12 @@ set place_density 0.5
 
 # Spare cells for metal-only changes. A group sits at the centre of each cell of a grid (x0 y0 x1
 # y1 in um, columns, rows), and every other group of the north grids holds a scan register on
-# clk_core: west of the macro row, in the band under it, and in the south margin without
+# clk_core: in the west fence, in the band under the macro row, and in the south margin without
 # registers, which clk_core does not reach. A grid point in a keep-out moves to the nearest free row.
+# The west grid starts at the fence, since groups in the band below it crowded the partitions'
+# north buses there.
 set spare_grids {
-  {2.88 954.76 2769.60 1186.92 5 2 alternate}
+  {2.88 993.18 2769.60 1186.92 5 2 alternate}
   {2769.60 954.76 5340.00 993.18 4 1 alternate}
   {2.88 3.78 5340.00 18.00 2 1 none}
 }
