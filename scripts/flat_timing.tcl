@@ -87,7 +87,8 @@ if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   set listed [regexp -all -line -inline {^ (\S+)$} $list_text]
   set open_outputs 0
   foreach {line pin} $listed {
-    if {[llength [get_nets -quiet -of_objects [get_pins -quiet $pin]]] == 0} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {![llength $net] || $net eq "NULL"} {
       incr open_outputs
     }
   }

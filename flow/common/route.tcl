@@ -119,9 +119,11 @@ proc worst_slews {enable_nets options} {
     set kind signal
     set pin [get_pins -quiet $pin_name]
     if {[llength $pin]} {
+      # An open output, such as a spare cell's, has no net, which the database gives as NULL
+      set net [get_nets -quiet -of_objects $pin]
       if {[llength [get_property $pin clocks]]} {
         set kind clock
-      } elseif {[dict exists $enable_nets [get_name [get_nets -quiet -of_objects $pin]]]} {
+      } elseif {[llength $net] && $net ne "NULL" && [dict exists $enable_nets [get_name $net]]} {
         set kind enable
       }
     } elseif {[dict exists $clock_ports $pin_name]} {
