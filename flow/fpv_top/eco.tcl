@@ -34,7 +34,7 @@ while {[timing_missed] && $round < $eco_rounds} {
   hold_case_ports
   repair_timing -setup -setup_margin $setup_margin
   allow_hold_cell $hold_cell
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
   bar_hold_cell $hold_cell
   if {$round == 1} {
     protect_port_inputs $partition_master $antenna_cell

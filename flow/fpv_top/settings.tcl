@@ -95,6 +95,10 @@ set margin_tree_spacing *2
 set setup_margin 0.05
 set hold_margin 0.05
 set hold_cell sg13g2_dlygate4sd2_1
+
+# The hold cells of the sign inputs sit at the intake's data pins, where they also delay sts_valid,
+# so hold repair keeps this much setup slack where it can
+set hold_setup_margin 0.6
 set eco_rounds 3
 
 # Global and detailed routing. The adjustments keep part of Metal2 and Metal4 free for the pins of
