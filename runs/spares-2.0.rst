@@ -117,7 +117,8 @@ floorplan check, placed and final DEF       0 failures at both levels
                                             0.555 ns)
 ``make flat``                               FLAT TIMING PASS
 ``make check-faults``                       0 of 19 cases gave another verdict
-``make audit-faults``, ``make flat-faults``  every case gave its outcome
+``make audit-faults``                       0 of 7 cases gave another outcome
+``make flat-faults``                        0 missed
 ``make equivalence``                        both levels equivalent
 ``make model-check``                        all 12 runs passed
 sign-off, partition, ``spare_chain``        SIGNOFF PARTIAL, all 15 groups passed
@@ -128,13 +129,13 @@ sign-off early, both placed DEF files       SIGNOFF PARTIAL, 3 groups passed at 
 The spare reach, in um, that the floorplan check measured on the final DEF files against the
 specification's limits:
 
-======================  =========  =========  =========  =========
-Cell                    Partition  Limit      Top        Limit
-======================  =========  =========  =========  =========
-``sg13g2_inv_2``        299.6      320        1,299.4    1,350
-``sg13g2_dlygate4sd2_1``  283.7    320        1,312.7    1,350
-``sg13g2_sdfrbpq_1``    490.1      530        1,915.4    1,950
-======================  =========  =========  =========  =========
+========================  =========  =========  =========  =========
+Cell                      Partition  Limit      Top        Limit
+========================  =========  =========  =========  =========
+``sg13g2_inv_2``          299.6      320        1,299.4    1,350
+``sg13g2_dlygate4sd2_1``  283.7      320        1,312.7    1,350
+``sg13g2_sdfrbpq_1``      490.1      530        1,915.4    1,950
+========================  =========  =========  =========  =========
 
 The other gates lie between 280.6 and 295.8 um in the partition and between 1,294.4 and
 1,309.6 um at the top. In the top's north region every gate lies within 551 um.
