@@ -52,6 +52,11 @@ correlation with sign-off had landed (a361e9c). The figures below come from the 
   tolerated 3 edges (not committed), and the router closed the edge with no violation. The top's
   figures and checks below are from that layout.
 
+``spare-f``
+  The top again after merging f070864, which keeps setup slack in the top's hold repair. The route
+  stage stopped on the same edge, and the copy that tolerated it gave a final DEF equal to
+  ``spare-e``'s but for the order of the fence's members, with the same figures.
+
 Figures
 -------
 
