@@ -131,10 +131,10 @@ set eco_rounds 3
 
 # Global and detailed routing. The adjustments keep part of Metal2 and Metal4 free for the pins of
 # the macros and of the partitions' north edges. The nets that the band can't hold climb over the
-# macro row, so Metal5 and the top metals keep no reserve, and Metal3 little. A Metal4 reserve of
-# 0.1 left two edges one track over it on the folded RTL's netlist, and detailed routing needs no
-# more than 0.05 there.
-set layer_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0}
+# macro row, so Metal5 and the top metals keep no reserve, and Metal3 little. The routes that climb
+# from chain 1's crowded north pins through the band below the fence need the vertical tracks, so
+# Metal2 and Metal4 keep only 0.1 and 0.05.
+set layer_adjustments {Metal2 0.1 Metal3 0.05 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0}
 set congestion_iterations 100
 
 # The route that detailed routing follows must have no gcell edge over capacity
