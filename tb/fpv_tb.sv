@@ -2093,6 +2093,194 @@ module fpv_tb;
     case_close();
   endtask
 
+  // ---------------------------------------------------------------- FLUSH swept across the strobes
+
+  // Strobe offset of the first trial, in rx words after the FLUSH write's first APB edge, and the trials of
+  // one sweep. The flush reaches the chains near offset 10.
+  localparam int FLUSH_SWEEP_FIRST = 5;
+  localparam int FLUSH_SWEEP_TRIALS = 12;
+
+  realtime rx_rise_time = 0.0;
+  always @(posedge clk_rx) rx_rise_time = $realtime;
+
+  // Wait for a rising APB edge that follows a rising rx edge by phase_ns to phase_ns + 0.8 ns. The rx
+  // phase at APB edges moves by 0.8 ns per APB cycle, so every trial of a sweep starts at the same phase
+  // and the strobes move by one rx word from trial to trial.
+  task automatic align_rx_phase(real phase_ns);
+    real phase;
+    for (int tries = 0; tries < 40; tries++) begin
+      @(posedge clk_apb);
+      #(0.1);
+      phase = $realtime - 0.1 - rx_rise_time;
+      if (phase >= phase_ns && phase < phase_ns + 0.8) begin
+        return;
+      end
+    end
+    fail($sformatf("bench: no APB edge %0.1f ns after an rx edge", phase_ns));
+  endtask
+
+  function automatic void rx_word(int c, bit valid, bit start);
+    rx_item_t item;
+    item.data = {rng.next(), 16'(rng.next())};
+    item.valid = valid;
+    item.start = start;
+    item.marker = 0;
+    rx_queue[c].push_back(item);
+  endfunction
+
+  // Send a round's signs that no chain completes, without rx words or a model of its own
+  task automatic signs_only_round(output round_plan plan);
+    plan = quiet_plan(1);
+    write_round_params(plan.params);
+    plan.params.number = 16'(next_round_number);
+    next_round_number++;
+    expect_verdict(int'(plan.params.number), '0, EXPECT_NONE);
+    queue_signs(plan, -1);
+    wait_signs_done(plan);
+  endtask
+
+  // One trial. Chains dry[k] start round P, lose a word, abort, and run their queues empty while chains
+  // holding[k] keep P's mark at their heads and the streamer at its threshold. Pair k then gets its strobes on
+  // one rx word, k words after pair 0. A holding chain shows the side of the flush: it starts P and aborts when
+  // it pops the strobe before the flush cycle, and misses P in that cycle or after. Its dry partner misses the
+  // strobe either way, and must end with the skip flag exactly when the holding chain missed P.
+  task automatic flush_sweep_trial(input int offset, input real phase_ns, input int holding [2], input int dry [2],
+                                   output logic [1:0] after);
+    round_plan held;
+    round_plan probe;
+    logic [31:0] events;
+    logic [31:0] wanted;
+    logic [3:0] flagged;
+    logic [3:0] side;
+
+    // Put the mark of P at every queue head
+    wait_rx_idle();
+    repeat (100) @(posedge clk_core);
+    signs_only_round(held);
+    repeat (20) @(posedge clk_core);
+
+    // Start P on the dry chains, which abort at the word after the hole
+    @(negedge clk_rx);
+    foreach (dry[k]) begin
+      rx_word(dry[k], 1, 1);
+      repeat (6) rx_word(dry[k], 1, 0);
+      rx_word(dry[k], 0, 0);
+    end
+    repeat (60) @(posedge clk_core);
+
+    // Write FLUSH and send the strobes around its arrival
+    align_rx_phase(phase_ns);
+    fork
+      reg_write(ADDR_CTRL, 32'd3);
+      begin
+        @(posedge clk_apb);
+        repeat (offset) @(negedge clk_rx);
+        foreach (holding[k]) begin
+          repeat (k) begin
+            rx_word(holding[k], 1, 0);
+            rx_word(dry[k], 1, 0);
+          end
+          rx_word(holding[k], 1, 1);
+          rx_word(dry[k], 1, 1);
+        end
+      end
+    join
+    repeat (80) @(posedge clk_core);
+
+    // Learn each holding chain's side from its ABORT or MISSED bit; every dry chain aborted P and missed
+    apb_read(ADDR_EVENT, events);
+    wanted = '0;
+    foreach (holding[k]) begin
+      after[k] = events[holding[k]];
+      side[holding[k]] = after[k];
+      side[dry[k]] = after[k];
+      wanted[holding[k] + (after[k] ? 0 : 4)] = 1;
+      wanted[dry[k]] = 1;
+      wanted[dry[k] + 4] = 1;
+    end
+    if (events !== wanted) begin
+      fail($sformatf("flush sweep at %0d words: EVENT 0x%03h, expected 0x%03h", offset, events, wanted));
+    end
+    if (events != 0) begin
+      apb_write(ADDR_EVENT, events);
+    end
+
+    // Send another round's signs. A flagged chain drops them, and the others hold their mark, take a stray
+    // strobe, and abort at the next FLUSH.
+    signs_only_round(probe);
+    repeat (600) @(posedge clk_core);
+    rx_stray_strobe(2);
+    wait_rx_idle();
+    repeat (100) @(posedge clk_core);
+    reg_write(ADDR_CTRL, 32'd3);
+    repeat (100) @(posedge clk_core);
+    apb_read(ADDR_EVENT, events);
+    flagged = events[3:0];
+    if (events[31:8] != 0 || events[7:4] != ~flagged) begin
+      fail($sformatf("flush sweep at %0d words: EVENT 0x%03h after the stray strobe, expected one ABORT or MISSED bit per chain",
+                     offset, events));
+    end
+    if (events != 0) begin
+      apb_write(ADDR_EVENT, events);
+    end
+    if (flagged != side) begin
+      fail($sformatf("flush sweep at %0d words: skip flags 0b%04b, expected 0b%04b from the side of each pair's strobe",
+                     offset, flagged, side));
+    end
+    note($sformatf("flush sweep at %0d words: pairs %0d%0d and %0d%0d %s and %s the flush, skip flags 0b%04b",
+                   offset, holding[0], dry[0], holding[1], dry[1], after[0] ? "at or after" : "before",
+                   after[1] ? "at or after" : "before", flagged));
+  endtask
+
+  // Move the strobes one rx word later in each trial, from every strobe before the flush to every strobe at or
+  // after it, with each chain holding P in one sweep and running dry in the other
+  task automatic run_flush_sweep_case();
+    int holding [2];
+    int dry [2];
+    real phase_ns;
+    logic [1:0] after;
+    int first_after [2];
+    bit split_seen;
+    case_open("f1_flush_sweep");
+    split_seen = 0;
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      if (sweep == 0) begin
+        holding = '{0, 2};
+        dry = '{1, 3};
+        phase_ns = 1.0;
+      end else begin
+        holding = '{3, 1};
+        dry = '{2, 0};
+        phase_ns = 5.0;
+      end
+      first_after = '{-1, -1};
+      for (int trial = 0; trial < FLUSH_SWEEP_TRIALS; trial++) begin
+        flush_sweep_trial(FLUSH_SWEEP_FIRST + trial, phase_ns, holding, dry, after);
+        for (int k = 0; k < 2; k++) begin
+          if (after[k] && first_after[k] < 0) begin
+            first_after[k] = trial;
+          end else if (!after[k] && first_after[k] >= 0) begin
+            fail($sformatf("flush sweep: pair %0d before the flush at %0d words, after it at fewer", k,
+                           FLUSH_SWEEP_FIRST + trial));
+          end
+        end
+        split_seen |= after == 2'b10;
+        if (after == 2'b01) begin
+          fail($sformatf("flush sweep at %0d words: the later pair's strobe came before the flush and the earlier one's after it",
+                         FLUSH_SWEEP_FIRST + trial));
+        end
+      end
+      if (first_after[1] < 3 || first_after[0] < 0 || first_after[0] > FLUSH_SWEEP_TRIALS - 4) begin
+        fail($sformatf("bench: sweep %0d does not run from three trials before the strobes to three after them (first trials after the flush %0d and %0d)",
+                       sweep, first_after[0], first_after[1]));
+      end
+    end
+    if (!split_seen) begin
+      fail("bench: no flush sweep trial had the flush between the strobes of the two pairs");
+    end
+    case_close();
+  endtask
+
   // ---------------------------------------------------------------- aborts in the last gap words
 
   // Rounds at L = 1 back to back, in which some chains lose one of the last gap words of segment 3, so that
@@ -2495,6 +2683,7 @@ module fpv_tb;
     wait_verdict(int'(plan.params.number), 100);
     run_abort_last_gap_case();
     run_flush_strobe_case();
+    run_flush_sweep_case();
     finish_checks(32'd0, "sign_flow");
   endtask
 
