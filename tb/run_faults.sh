@@ -39,6 +39,8 @@ expect_failure "$root/tests/faults/bench_apb_error_forwards_access.patch" reset_
 
 # Missed strobes, reports and rounds after a flush
 expect_failure "$root/tests/faults/chain_skip_rearm.patch" sign_flow
+expect_failure "$root/tests/faults/chain_flush_clears_skip.patch" sign_flow
+expect_failure "$root/tests/faults/chain_flush_keeps_late_skip.patch" sign_flow
 expect_failure "$root/tests/faults/chain_report_tag_late.patch" sign_flow
 expect_failure "$root/tests/faults/chain_report_segment_late.patch" sign_flow
 expect_failure "$root/tests/faults/chain_clear_cancels_report.patch" sign_flow
