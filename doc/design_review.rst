@@ -403,10 +403,18 @@ for F4 and F5 check the new text, so they must pass on both.
        clears the drop state, the count of dropped entries and any skip flag set before. This
        closes the split between a strobe in the flush cycle and one in the cycle after. A chain
        whose strobe is missed in the cycle before the flush still loses its flag to the flush,
-       so chains whose strobes fall on both sides of the flush can still end a round apart. The
-       interface's table of meeting requests says so and asks software to write FLUSH away from
-       the strobes. That weakness stays open.
-     - bench case ``f1_flush_strobe`` in run ``sign_flow``, which fails on Release 1.1's RTL (``make eco-bench-release``)
+       so chains whose strobes fall on both sides of the flush can still end a round apart.
+       Release 2.0 keeps this and the rule for software, because no change inside the chains or
+       the sign intake can bring all four chains to one skip state at every offset of the flush
+       from their strobes. A flag set long before the flush must be cleared and a strobe missed
+       long after it must set one, so each chain's outcome turns at some offset, and chains one
+       cycle apart can straddle it (the specification's section Flush). The interface's table of
+       meeting requests now gives the rule as no strobe word from the setup phase of the FLUSH
+       write until its access ends.
+     - bench cases ``f1_flush_strobe`` in run ``sign_flow``, which fails on Release 1.1's RTL
+       (``make eco-bench-release``), and ``f1_flush_sweep`` in the same run, which checks each
+       chain's flag against the side of its strobe and fails on the two broken flag copies of
+       ``tb/run_faults.sh``
    * - F2
      - An abort in the cycle before a segment report's beat 0 appears on ``rpt_data``, or in
        the cycle before that, does not withdraw the report, because the report unit looks only

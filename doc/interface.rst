@@ -427,12 +427,17 @@ CTRL.FLUSH                      flush, and a sign word taken in the same  the wo
 CTRL.FLUSH                      flush, and rounds in the chains and the   the chains abort, and the checker, result
                                 checker                                   queue and log go on, with the round open in
                                                                           the checker ended as above
-CTRL.FLUSH                      flush reaching a chain, and a strobe in   the strobe is missed, and the chain sends
-                                the same cycle                            MISSED and sets its skip flag. A flag set
-                                                                          before that cycle is cleared, so a chain
-                                                                          whose strobe came a cycle earlier keeps no
-                                                                          flag. Write FLUSH away from the strobes to
-                                                                          keep the chains in step.
+CTRL.FLUSH                      flush reaching a chain, and a strobe      a strobe popped in the flush cycle or later
+                                popped in that cycle, before it or after  is missed, and the chain sends MISSED and
+                                it                                        keeps its skip flag. One popped earlier
+                                                                          starts its round, which the flush aborts,
+                                                                          or is missed and loses its flag to the
+                                                                          flush. Chains whose strobes fall on both
+                                                                          sides end a round apart (the Suita-FPV
+                                                                          specification, section Flush). Send no
+                                                                          strobe word from the setup phase of the
+                                                                          FLUSH write until its access ends, so that
+                                                                          all four chains fall on one side.
 EVENT bit                       event and a write of 1 to its bit in the  the bit stays set
                                 same cycle
 ==============================  ========================================  ============================================
