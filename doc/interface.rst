@@ -427,17 +427,18 @@ CTRL.FLUSH                      flush, and a sign word taken in the same  the wo
 CTRL.FLUSH                      flush, and rounds in the chains and the   the chains abort, and the checker, result
                                 checker                                   queue and log go on, with the round open in
                                                                           the checker ended as above
-CTRL.FLUSH                      flush reaching a chain, and a strobe      a strobe popped in the flush cycle or later
-                                popped in that cycle, before it or after  is missed, and the chain sends MISSED and
-                                it                                        keeps its skip flag. One popped earlier
-                                                                          starts its round, which the flush aborts,
-                                                                          or is missed and loses its flag to the
-                                                                          flush. Chains whose strobes fall on both
-                                                                          sides end a round apart (the Suita-FPV
-                                                                          specification, section Flush). Send no
-                                                                          strobe word from the setup phase of the
-                                                                          FLUSH write until its access ends, so that
-                                                                          all four chains fall on one side.
+CTRL.FLUSH                      flush reaching a chain, and a strobe      a strobe popped in the flush cycle, or
+                                popped in that cycle, before it or after  later before a mark reaches the emptied
+                                it                                        queue, is missed, and the chain sends
+                                                                          MISSED and ends with its skip flag set. One
+                                                                          popped earlier starts its round, which the
+                                                                          flush aborts, or is missed and loses its
+                                                                          flag to the flush. Chains whose strobes
+                                                                          fall on both sides end a round apart (the
+                                                                          Suita-FPV specification, section Flush).
+                                                                          Send no strobe word from the setup phase of
+                                                                          the FLUSH write until its access ends, so
+                                                                          that all four chains fall on one side.
 EVENT bit                       event and a write of 1 to its bit in the  the bit stays set
                                 same cycle
 ==============================  ========================================  ============================================

@@ -318,9 +318,9 @@ not come, or after a stray strobe.
 What a chain keeps depends on the cycle in which it pops its strobe word, counted from the cycle in
 which ``sq_flush`` reaches it. A strobe popped before that cycle either starts the round, which the
 flush then aborts, or is missed and loses its skip flag to the flush. The chain ends without the
-flag and takes the next round's signs for its next strobe. A strobe popped in the flush cycle or
-later is missed, and the chain keeps the flag and drops the next round. ``sq_flush`` reaches the four
-chains in the same cycle, but each chain pops its strobe through its own FIFO crossing, so the
+flag and takes the next round's signs for its next strobe. A strobe popped in the flush cycle, or
+later while the emptied queue holds no mark, is missed, and the chain ends with the flag set and
+drops the next round. ``sq_flush`` reaches the four chains in the same cycle, but each chain pops its strobe through its own FIFO crossing, so the
 strobes of one round can be popped a cycle or more apart. A FLUSH that falls between them leaves the
 chains a round apart until the next FLUSH. The Suita-FPV interface therefore asks you to keep the
 strobes away from the FLUSH write.
