@@ -320,18 +320,18 @@ which ``sq_flush`` reaches it. A strobe popped before that cycle either starts t
 flush then aborts, or is missed and loses its skip flag to the flush. The chain ends without the
 flag and takes the next round's signs for its next strobe. A strobe popped in the flush cycle, or
 later while the emptied queue holds no mark, is missed, and the chain ends with the flag set and
-drops the next round. ``sq_flush`` reaches the four chains in the same cycle, but each chain pops its strobe through its own FIFO crossing, so the
-strobes of one round can be popped a cycle or more apart. A FLUSH that falls between them leaves the
-chains a round apart until the next FLUSH. The Suita-FPV interface therefore asks you to keep the
-strobes away from the FLUSH write.
+drops the next round. ``sq_flush`` reaches the four chains in the same cycle, but each chain pops
+its strobe through its own FIFO crossing, so the strobes of one round can be popped in different
+cycles. A FLUSH that falls between them leaves the chains a round apart until the next FLUSH. The
+Suita-FPV interface therefore asks you to keep the strobes away from the FLUSH write.
 
 No change inside the chains or the sign intake removes this split. A skip flag set long before the
 flush must be cleared, because that is what FLUSH is for, and a strobe missed long after it must set
 the flag like any missed strobe. Each chain's outcome thus turns from one to the other at some cycle
 offset from the flush, and for some FLUSH two chains whose strobes are a cycle apart lie on both
-sides of that offset. Keeping a flag that was set in a window before the flush only moves the offset.
-Only a decision made for all four chains together could keep them in step, and neither a chain nor
-the intake sees another chain's strobe.
+sides of that offset. Keeping a flag that was set in a window before the flush only moves the
+offset. Only a decision made for all four chains together could keep them in step, and neither a
+chain nor the intake sees another chain's strobe.
 
 
 First path

@@ -16,7 +16,8 @@ A chain decides on its strobe word in the cycle in which the timeline sees it. `
 reaches its ``flush`` register in the sign queue (``fpv_sign_queue.v``, line 47) in the same cycle
 at all four chains, while each chain pops its strobe through its own FIFO crossing
 (``fpv_sample_fifo.v``, line 148). The strobes of one round, raised in one ``clk_rx`` cycle, can
-therefore be popped one or more core cycles apart. The timeline (``fpv_round_timeline.v``) then
+therefore be popped in different core cycles, since each crossing's synchronizers resolve on
+their own. The timeline (``fpv_round_timeline.v``) then
 gives three outcomes::
 
   73   wire start_ok = head_valid & head_mark & ~skip & ~clear_pending & ~dump_busy & ~flush;
