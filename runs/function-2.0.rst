@@ -162,6 +162,8 @@ func-d    sign-off of ``fpv_top`` (second command)     SIGNOFF PARTIAL, design, 
                                                        and mutants passed, lock not applicable
 func-e    ``make xprop``                               XPROP PASS, no control output unknown
                                                        after each reset alone and all together
+func-f    ``bash tb/run_bench.sh verilator``           16 of 16 runs passed (47 minutes, most of
+                                                       it the build)
 ========  ===========================================  ==========================================
 
 Against Release 1.2 (sign-off figures of the ECO configurations in ``runs/signoff.csv``, and the
@@ -202,12 +204,16 @@ fault, because it no longer applied after the fold (run ``func-b``).
 What was not checked
 --------------------
 
-The lock check was not applicable in runs ``func-c`` and ``func-d``, because the locked limits
-were not reachable from the checkout that ran them. Both limits files are unchanged since commit
-6c6637e, and a byte comparison with the locked copies found them equal. The runs left out every
-layout, timing and gate-level check, as asked (SIGNOFF PARTIAL). ``tb/run_bench.sh`` was not run
-in Verilator; the sign-off runs built the bench in Verilator and passed every run there. The bench
-cannot see the cycle of a strobe against the flush, so the sweep checks each dry chain against a
-holding chain that popped its strobe in the same cycle, not against a cycle count. Its strobes
-start 5 to 16 words after the write's setup edge, all inside the access, so the rule's claim for
-strobes outside the access rests on the order of the trials and the path given above.
+The lock check was not applicable in runs ``func-c`` and ``func-d``, because the locked limits were
+not reachable from the checkout that ran them. Both limits files are unchanged since commit 6c6637e,
+and a byte comparison with the locked copies found them equal. The runs left out every layout,
+timing and gate-level check, as asked (SIGNOFF PARTIAL), so the new case has not run on a netlist.
+The sweep ran and passed in both simulators (``func-a``, ``func-f`` and the sign-off runs' own
+Verilator build).
+
+The bench cannot see the cycle of a strobe against the flush, so the sweep checks each dry chain
+against a holding chain that popped its strobe in the same cycle, not against a cycle count. Its
+strobes start 5 to 16 words after the write's setup edge, all inside the access, so the rule's claim
+for strobes outside the access rests on the order of the trials and on the path given above. The
+surviving mutant is answered by the argument above alone, with no formal proof, because the
+difference needs some 256 cycles from a round's start.
