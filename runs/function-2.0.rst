@@ -206,10 +206,10 @@ What was not checked
 
 The lock check was not applicable in runs ``func-c`` and ``func-d``, because the locked limits were
 not reachable from the checkout that ran them. Both limits files are unchanged since commit 6c6637e,
-and a byte comparison with the locked copies found them equal. The runs left out every layout,
-timing and gate-level check, as asked (SIGNOFF PARTIAL), so the new case has not run on a netlist.
-The sweep ran and passed in both simulators (``func-a``, ``func-f`` and the sign-off runs' own
-Verilator build).
+and a byte comparison with the locked copies found them equal. Both runs were limited to the
+function checks (SIGNOFF PARTIAL), so every layout, timing and gate-level check was left out and the
+new case has not run on a netlist. The sweep ran and passed in both simulators (``func-a``,
+``func-f`` and the sign-off runs' own Verilator build).
 
 The bench cannot see the cycle of a strobe against the flush, so the sweep checks each dry chain
 against a holding chain that popped its strobe in the same cycle, not against a cycle count. Its
