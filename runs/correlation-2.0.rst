@@ -239,3 +239,81 @@ What failed or went unchecked
   router's timer is its cause.
 * The procedures that the special case used (``scan_enable_drivers_below``, ``resize_to`` and
   ``scan_enable_nets`` in the scan script) are no longer called by the ECO stage.
+
+On the Release 2.0 layout
+-------------------------
+
+The Release 2.0 layout adds the spare cells, takes its pins from the tables and moves the resets.
+Sign-off's whole runs ``r20-record-chain`` and ``r20-record-top`` passed it (SIGNOFF PASS at both
+levels). Run ``corr2`` reads their timing sessions with ``flow/common/correlation.tcl`` in func and
+shift at the slow and fast corners of each level, and the script repeated sign-off's worst slack
+in all eight sessions. The ECO stage's figures are the ``eco.correlation`` files of the build that
+those runs signed off (the same ``final.def`` by SHA-256). The top's shift mode now times at its
+own corners, ``shift_slow_1p08V_125C`` and ``shift_fast_1p32V_m40C``. They read the same cell views
+as the func corners and parasitic files identical to theirs, so both modes again read the same
+slews and the shift rows give slack only. Every figure meets its target.
+
+Partition (``corr2``, sign-off ``r20-record-chain``):
+
+========================== =========== =========== ========== =======
+Figure                     ECO stage   Sign-off    Difference Target
+========================== =========== =========== ========== =======
+func slow, clock slew      0.1966      0.1967      -0.1%      met
+func slow, enable slew     0.6462      0.6465      0.0%       met
+func slow, signal slew     1.1389      1.1397      -0.1%      met
+func slow, setup slack     0.9859      1.0214      -35.5 ps   met
+func slow, hold slack      0.2815      0.2812      +0.3 ps    met
+func fast, clock slew      0.0964      0.0964      0.0%       met
+func fast, enable slew     0.2310      0.2313      -0.1%      met
+func fast, signal slew     0.3992      0.3973      +0.5%      met
+func fast, setup slack     2.2350      2.2376      -2.6 ps    met
+func fast, hold slack      0.1037      0.1037      0.0 ps     met
+shift slow, setup slack    3.5906      3.5907      -0.1 ps    met
+shift slow, hold slack     0.2816      0.2812      +0.4 ps    met
+shift fast, setup slack    5.1320      5.1321      -0.1 ps    met
+shift fast, hold slack     0.1037      0.1037      0.0 ps     met
+========================== =========== =========== ========== =======
+
+Top (``corr2``, sign-off ``r20-record-top``):
+
+========================== =========== =========== ========== =======
+Figure                     ECO stage   Sign-off    Difference Target
+========================== =========== =========== ========== =======
+func slow, clock slew      0.3321      0.3321      0.0%       met
+func slow, enable slew     2.2677      2.2636      +0.2%      met
+func slow, signal slew     1.7811      1.7832      -0.1%      met
+func slow, setup slack     0.6462      0.6860      -39.8 ps   met
+func slow, hold slack      0.2826      0.2822      +0.4 ps    met
+func fast, clock slew      0.2282      0.2282      0.0%       met
+func fast, enable slew     1.2778      1.2777      0.0%       met
+func fast, signal slew     1.0159      1.0159      0.0%       met
+func fast, setup slack     2.5580      2.5515      +6.5 ps    met
+func fast, hold slack      0.0572      0.0570      +0.2 ps    met
+shift slow, setup slack    4.3224      4.3227      -0.3 ps    met
+shift slow, hold slack     0.2826      0.2822      +0.4 ps    met
+shift fast, setup slack    5.3097      5.3097      0.0 ps     met
+shift fast, hold slack     0.0572      0.0570      +0.2 ps    met
+========================== =========== =========== ========== =======
+
+The flow and sign-off name the same worst pins. The enable pins are
+``u_correlator.g_column[6].u_gate_even.u_gate/SCE`` in the partition and
+``scan_enable_buffer_1_24/A`` at the top. Before its repair the top's ECO stage read 2.546 ns on
+``scan_enable_buffer_1_6/A``, over the limit of 2.507 ns, and its first round brought that net
+under it. The top took two repair rounds (201 hold buffers, 8 repeaters), the partition one (182
+hold buffers).
+
+No figure misses its target. The setup differences at the slow corner, 35.5 ps in the partition
+and 39.8 ps at the top, come closest, and both have the sign of ``corr-c``'s. They are the router's
+timer again and not the parasitics. The open timer on the flow's own final extractions
+(``final.slow.spef`` and ``final.fast.spef`` of each level) repeats sign-off's slews and slack at
+both corners to the last digit. Sign-off's worst path in the partition runs from
+``u_correlator.odd_word`` to ``g_column[9].g_row[0].u_pair.odd_q[17]``, through the same
+accumulator as in ``corr-c``. At the top it runs from ``u_angle_checker.u_eval.step[3]`` into the
+geometry table's macro (``u_angle_checker.u_geo_table.u_macro``). The router's own worst paths
+were not read, because no figure missed.
+
+Not compared on this layout:
+
+* The typical corners, as on ``corr-c``.
+* The flow's extractions on the router's own database. The open timer can't read that database
+  (its schema revision is newer), so that check read sign-off's database of the same DEF.
