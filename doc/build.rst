@@ -1,0 +1,156 @@
+======================
+Building Suita-FPV
+======================
+
+Suita-FPV is built from RTL to GDS by make, one level at a time: the chain partition
+``fpv_chain`` first, then the top level ``fpv_top``, whose synthesis and layout read the
+partition's abstract and timing views. Every result comes from the committed files and goes to
+``build/``, which is not committed. Make ``build/`` a link to a folder of your own before the
+first build if you want the results kept elsewhere.
+
+
+What you need
+=============
+
+You need the installed ``signoff`` command, which is the project's sign-off, the team's
+synthesis, place-and-route, simulation and equivalence tools described in ``tools/``, and the open
+tools Yosys, OpenROAD, Verilator and KLayout, with IHP SG13G2 in ``$PDK_ROOT/ihp-sg13g2``. Only a
+``signoff run`` that ends in ``SIGNOFF PASS`` counts as signed off.
+
+
+A whole build
+=============
+
+``make signoff`` builds both levels from an empty build folder to GDS and hand-off views, runs
+``signoff run`` on ``signoff/fpv_chain.toml`` and then on ``signoff/fpv_top.toml``, and then every
+project check (the audit and the floorplan, layout, scan, four-state reset, target, flat timing,
+equivalence, GDS cell, timing model, macro reset and strict antenna checks). Every step runs, and
+the target fails if any step failed. ``SIGNOFF_THREADS`` sets the sign-off runs' threads, while
+the layout keeps ``THREADS`` (4), on which its result depends. ``make handoff`` then collects the
+views for chip integration in ``build/handoff``, with a table of the views and their sums.
+
+The layout stages of each level are ``floorplan``, ``grid``, ``place``, ``cts``, ``groute``,
+``route``, ``eco`` and ``final``, each of which saves its database in ``build/LEVEL``. A stage is
+made again only when its inputs change, so after an edit you restart from the stage that the
+edit touches. The final stage extracts the routed level once for each corner and times it on
+those extractions.
+
+
+Continuous integration
+======================
+
+The test command is ``make ci`` (run by ``.ci/run``). It runs these steps, side by side where they
+do not depend on each other, and prints the time of each:
+
+- ``signoff run --only lock,design,bench,mutants,coverage`` on both levels' configurations,
+- synthesis and the layout of both levels at full size, through detailed routing, the timing ECO
+  and GDS,
+- ``signoff run --early`` on each placed level,
+- the layout check of each routed level,
+- the equivalence proof of each level's routed netlist against its RTL,
+- the audit, the floorplan check with the spare cells, and the layout check's bad inputs,
+- the GDS cell check of both levels and its bad inputs.
+
+
+Targets
+=======
+
+=====================================  ==============================================================================
+Target                                 What it builds or checks
+=====================================  ==============================================================================
+``make kit``                           restricted cell views in ``build/kit`` from the installed kit, checked against
+                                       ``kit/approved_cells.txt``
+``make synth``                         netlists of both levels
+``make place``                         both levels through placement
+``make gds``, ``make abstract``        both levels routed to GDS, and the partition's abstract and timing views
+``make bench``                         every testbench run in both simulators
+``make audit``                         every netlist and DEF that synthesis and each layout stage write at both
+                                       levels, and the hand-off netlists once ``make handoff`` has run, against the
+                                       approved cell list
+``make audit-faults``                  the audit on banned cells, a drive-1 clock buffer, a delay cell off the
+                                       list, and a stage DEF or hand-off netlist taken away
+``make check``                         the audit and the floorplan checks
+``make check-layout``                  the routed layout of each level against the faults that CI stops on
+``make check-faults``                  the layout and floorplan checks on each bad input in ``tests/cases``, which
+                                       must give its own verdict
+``make model-check``                   each level's Liberty views against the open timer's timing of its layout
+``make model-check-faults``            the model check on damaged copies of the views, each of which must fail for
+                                       its own reason
+``make gds-check``                     every cell of each level's merged GDS against its source cell, by layer and
+                                       datatype, shapes and instances, with nothing repeated beyond its source
+``make gds-check-faults``              the GDS cell check on the bad layouts that ``tests/cases/gds/gds_cases.py``
+                                       writes, each of which must fail with its own message, and on two clean merges
+``make power-table``                   each level's power at the workload by group, from the sign-off runs
+``make power-table-faults``            the power table on its bad inputs in ``tests/cases/power``
+``make scan``, ``make xprop``          scan shift through every chain, four-state reset simulation
+``make targets``, ``make flat``        targets that sign-off does not measure, and timing across the hierarchy
+                                       with the clock-tree slew and each reset's longest leg
+``make flat-faults``                   the flat timing on its bad inputs in ``tests/cases/targets``
+``make antenna``                       the strict antenna check of each level's GDS, outside CI
+``make antenna-faults``                the strict antenna check on the layouts and reports in ``tests/cases/antenna``
+``make equivalence``                   the last netlist of each level against its RTL
+``make equivalence-rtl``               the RTL of ``rtl/`` against the RTL in ``REF_RTL_DIR``, at both levels
+``make macro-resets``                  every asynchronously reset register in the fan-in of a macro's enable, write,
+                                       address or data pins, and ``make macro-resets-faults`` on its bad inputs
+``make handoff``                       GDS, LEF, netlists, Liberty, SPEF and SDC of both levels for chip
+                                       integration, in ``build/handoff``
+``make signoff``                       the whole build and sign-off described above, outside CI
+=====================================  ==============================================================================
+
+
+The layout check
+================
+
+The layout check (``scripts/check_layout.py``) reads the files that the final stage writes. It
+fails on an unconstrained endpoint in any mode, a constraint that names nothing, an illegal macro
+or cell placement, a supply pin off its net or a supply net in pieces, a net or pin that no wire
+reaches, a router violation, and negative setup or hold slack at any corner and mode. It also
+fails when one of its reports is missing or cannot be read. A known miss is listed in
+``signoff/pending`` with its figure under the key ``LEVEL_layout_KIND``, where the kind is one of
+``unconstrained``, ``unmatched``, ``macros``, ``placement``, ``supply``, ``unrouted``, ``drc`` and
+``slack`` (for example ``fpv_top_layout_slack``). A listed kind that passes must be removed.
+
+
+The strict antenna check
+========================
+
+The strict antenna check (``make antenna``, ``scripts/antenna_strict.sh``) runs the kit's antenna
+deck on each level's GDS, edited at run time so that a net is protected at a metal only by a
+diode or a driver that joins it at or below that metal. The kit's own deck credits a driver that
+only a higher metal joins, and can pass nets that cross a partition's edge. The check prints the
+worst ratios with their cells and nets. A gate at or over the limit of 200 (20 for the via rules)
+fails, unless its ratio is at most 1.1 times the limit and its cell is named in the row
+``LEVEL_antenna`` of ``signoff/pending``. A missing GDS or report, or a report that cannot be read,
+fails.
+
+
+Earlier releases
+================
+
+Each release is rebuilt from its own commit. Check out the commit in a clean clone beside the
+locked limits, leave ``build/`` empty and run ``make signoff``. Release 1.2 (commit b48c252)
+rebuilds Release 1.1's layouts and applies its functional ECO to them, Release 1.1 is commit
+d53bf10 and Release 1.0.1 commit 0a529a3. The run records of those releases give their figures
+and hand-off sums.
+
+
+Folders
+=======
+
+================  ===========================================================================
+Folder            Contents
+================  ===========================================================================
+``rtl/``          Verilog of both levels (``common``, ``chain``, ``top``)
+``model/``        reference model of the testbench
+``tb/``           self-checking testbench and its fault runs
+``constraints/``  SDC by level and mode (``func``, ``shift``)
+``flow/``         floorplan, power grid, scan, spare cells, placement, clock tree, routing and ECO stages
+``designs/``      design description of the partition (the top's own is ``design.json``)
+``tools/``        everything that names the team's tools, with their versions
+``kit/``          approved cell list
+``scripts/``      setup script and the project's own checks
+``signoff/``      sign-off configurations, the specification's limits and open items
+``doc/``          specification, interface, integration notes, design review and this guide
+``runs/``         run table and run records
+``tests/``        unit testbenches, check inputs (``tests/cases``) and deliberate faults (``tests/faults``)
+================  ===========================================================================
