@@ -8,8 +8,9 @@ across boundaries and corners, the clock and power plans, and the design's own h
 review gave R1 to R9. The revised plan was worked through again, which gave R10 to R13, and a
 review of the plan and the RTL before RTL freeze gave R14 to R23. The new outline of Release 1.1
 was worked through on its own (section Release 1.1 outline), and so were the released RTL and
-the plan of its functional ECO (section Release 1.2 functional ECO). Every fix to the design is
-now part of the Suita-FPV specification or interface.
+the plan of its functional ECO (section Release 1.2 functional ECO) and the plan of Release 2.0
+(section Release 2.0 plan). Every fix to the design is now part of the Suita-FPV specification or
+interface.
 
 In the last column, names in code type are runs of the top-level testbench (``workload`` is the
 sustained workload and ``fullrate`` runs whole rounds with ``clk_rx`` at the core's rate), except
@@ -285,15 +286,17 @@ Release 1.1.
        that the port budgets allow, that is 4.4 to 6.0 ns, over the top's half (3.0 ns) of the
        6.0 ns reset bound, and no check at the top holds the top's leg to that half.
      - medium
-     - The pins stay in the gap, where the plan puts the resets that reach every partition. The
-       bound that matters is the whole 6.0 ns from the port to each reset register, which
-       ``make flat`` checks across the hierarchy. The specification's split is a budget for the
-       partition's leg, and the partition's own sign-off holds it. Moving ``rst_rx_n`` to the
-       south edge beside ``clk_rx`` and ``rst_core_n`` to the centre would shorten both and stays
-       open for a later release.
-     - ``make flat`` of run ``release-1.1``: ``rst_core_n`` reaches chain 0's reset logic at
-       4.30 ns at the slow corner, 1.70 ns inside the bound, and no path of the flat run misses
-       (worst setup slack 0.810 ns)
+     - Releases 1.1 and 1.2 kept the pins in the gap and held the whole 6.0 ns from the port to
+       each reset register with ``make flat``. The specification's split is a budget for the
+       partition's leg, and the partition's own sign-off holds it. Release 2.0 closes the finding
+       by moving the two pins: ``rst_rx_n`` to the south edge beside ``clk_rx`` (x = 2,963.04 um)
+       and ``rst_core_n`` to the middle of the north edge beside ``clk_core``
+       (x = 2,672.16 um). No other pin of either level moved.
+     - ``make flat`` at the slow corner in functional mode. On the layouts of Release 1.2
+       ``rst_core_n`` reaches chain 0's write reset synchronizer after 4.304 ns (slack 1.460 ns)
+       and ``rst_rx_n`` takes 3.298 ns (slack 2.466 ns). In run ``r20-base``,
+       with the pins moved, they take 3.266 ns (slack 2.493 ns, to chain 3's read reset
+       synchronizer) and 1.851 ns (slack 3.908 ns)
    * - O5
      - The specification's targets still gave the earlier outline's area (6,632,100 um2) as the
        strip's goal, so a die of 2,712 sites and 313 rows (6,351,559 um2) would pass.
@@ -515,3 +518,102 @@ placement check skips filler and antenna cells, the partition's abstract can sta
 constraints name no internal register, F3's register is the only one that breaks the rule of the
 section Memories (``make macro-resets`` on Release 1.1's netlists finds only its six bits), and F2
 needs no new register.
+
+
+Release 2.0 plan
+================
+
+Release 2.0 is a new layout of both levels from an RTL that holds the fixes of Release 1.2, in the
+same outline. Each level gains a set of spare cells for metal-only changes, the top's two reset
+pins move, the flow's repair stages read the parasitics as sign-off does, and both levels get
+timing models of scan shift. A review of the plan against the requirements, the sign-off
+command's documentation and Release 1.2 gave G1 to G5. Each finding was checked against the file
+that it names before the plan was changed. In the last column, the runs are those of the run
+records named there, and the release run is ``release-2.0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Spare scan registers kept off the chains fail the floorplan check, which requires every
+       ``sg13g2_sdf*`` instance to be on a chain, at both levels in CI and in ``make signoff``.
+       A spare register that a metal-only fix later uses would also be a working register
+       outside every chain, which breaks full scan. Joining it to a chain in metal puts a ninth
+       load on a scan-enable leaf built to eight (as in E3), and the new shift hop has no delay
+       cell for its hold.
+     - high
+     - Spare registers are stitched into the ``clk_core`` chains when the layout is built, with
+       ``D`` tied, the scan enable on its tree and the clock on the clock tree, before either
+       tree is built. The flow then repairs their shift hold and counts their loads, and the set
+       holds the one delay cell. A metal-only use rewires only ``D``, the reset and ``Q`` (the
+       specification's section ECOs and spare cells).
+     - ``make scan`` and the scan and spare parts of the floorplan check, on runs ``spare-d`` and
+       ``spare-e`` (record Spare cells of Release 2.0) and on the release run: every scan
+       register is on a chain, with 8 spare registers in the partition's chains and 7 in the
+       top's. The spare part fails on its bad input ``tests/cases/floorplan/spares_sparse``
+       (``make check-faults``).
+   * - G2
+     - The lock held ``rtl/``, ``tb/``, ``constraints/`` and ``flow/`` as at Release 1.1, so the
+       first landing of the folded RTL fails the lock check in CI at both levels. Refreshing the
+       lock instead would make a clean rebuild of Release 1.2 fail its own lock check.
+     - medium
+     - These folders leave the lock, and only the limits stay in it. Releases 1.1 and 1.2 then
+       still pass the lock check when rebuilt from their own commits.
+     - the lock check in CI and in the release run, where the partition's sign-off passed it
+       (2 of 2 items). FIGURE: the lock check of the top's sign-off in run release-2.0. No
+       rebuild of Release 1.1 or 1.2 against the present lock is recorded.
+   * - G3
+     - The correlation target as first written is already met. The final stage agrees with
+       sign-off within 3 ps of slack (record Release 1.2: final stage 1.068 and 0.724 ns of
+       setup slack, sign-off 1.070 and 0.721 ns). The 0.47 ns of slew came from the post-route
+       repair stage, which timed every corner on one unscaled extraction. A fix of the final
+       stage alone would pass while that stage still misread the layout, and sign-off would fail
+       at 2.96 ns against the 2.507 ns limit once the special case went. A hold target of 50 ps
+       would also hide the repair stage's known hold offsets of 14 and 30 ps.
+     - medium
+     - The target applies to the post-route and ECO stages, on a layout built without the
+       special case, at the slow and fast corners: slew within 10%, hold slack within 10 ps and
+       setup slack within 50 ps.
+     - the correlation tables of the record Flow parasitics against sign-off (run ``corr-c``:
+       slew within 0.5%, hold within 0.3 ps and setup within 43.5 ps at both levels, corners and
+       modes), and sign-off's electrical and slack checks of the release run
+   * - G4
+     - The partition's free core is 1,018,754 um2. At 61.58% the cells take 627,349 um2, and the
+       floorplan check's ceiling of 62% leaves 4,279 um2, about 27 spare groups with no margin.
+       A repair change such as the hold margin of run ``r11-chain-c`` added about 3,000 um2
+       (hold cells from 1.193% to 1.676%), so a correlated repair and a useful spare set
+       together can pass 62%.
+     - medium
+     - The partition's spare set takes about a quarter of a point (16 groups with 8 registers,
+       2,656 um2), sized on the layout with correlated parasitics, and is cut by whole groups if
+       the final partition passes 62%.
+     - the floorplan check's utilization on the final DEF (within 2 points of 60%): 61.61% in run
+       ``spare-d`` (record Spare cells of Release 2.0) and in the release run, so no group was
+       cut
+   * - G5
+     - The model check allows each arc 2% of its clock's period, 0.8 ns in shift mode, while the
+       partition's shift hold margin is about 75 ps. A ``scan_in`` hold arc wrong by 0.5 ns would
+       pass and mislead both the top's shift sign-off and chip integration.
+     - medium
+     - Each shift-mode arc is held within 50 ps of the layout's timing. The minimum pulse width
+       and period of a clock pin are held to 50 ps where the model asks less than the layout
+       needs, and to 2% of the period where it asks more, because the model writer's timer
+       checks pulse width at the clock gates and sign-off's timer does not.
+     - ``make model-check`` in both modes, 12 runs, which passed in runs ``model-b`` and
+       ``model-e`` with the scan port arcs within 5.6 ps, and its shift fault cases
+       ``scan_in_hold_shift``, ``scan_out_late_shift`` and ``clk_core_pulse_shift``, each of
+       which fails (``make model-check-faults``, run ``model-d``, record Shift-mode timing
+       models)
+
+The same review found these sound: the moved reset pins shorten the worst legs (``rst_rx_n`` to
+about 2 mm to chains 0 and 3, from 4.7 mm, and ``rst_core_n`` to at most about 2.9 mm, from
+3.8 mm) and leave 34 pins in the gap between the sign buffers. The spares are added at placement,
+outside the synthesized netlist, so the cell limits still hold. Every net of a metal-only change
+keeps a Metal1 driver for its antenna ratio, and CI is about six minutes shorter without the ECO
+stage of Release 1.2.
