@@ -130,6 +130,74 @@ release-1.2                 fpv_top_eco1 sign-off,     0.721   0.000   0.094    
                             PASS
 release-1.2 flat            flat timing, PASS          0.810   0.000   0.066     -         -     6.349   Release 1.2
 ci12b                       CI, PASS                   -       -       -         -         -     6.349   Release 1.2
+fold-files                  RTL and bench, EQUAL       -       -       -         -         -     -       Release 1.2 fixes folded into
+                                                                                                         the RTL
+fold-proof                  RTL proofs, PASS           -       -       -         -         -     -       Release 1.2 fixes folded into
+                                                                                                         the RTL
+fold-proof-bad              RTL proofs, FAIL           -       -       -         -         -     -       Release 1.2 fixes folded into
+                                                                                                         the RTL
+corr-diag                   fpv_top slew diagnosis     -       -       -         -         -     6.349   Flow parasitics against sign-off
+corr-a                      fpv_top ECO stage          0.106   0.000   0.068     -         -     6.349   Flow parasitics against sign-off
+corr-a sign-off             fpv_top timing, PARTIAL    0.152   0.000   0.063     -         -     6.349   Flow parasitics against sign-off
+corr-b                      fpv_chain ECO stage        -       -       0.103     -         -     1.219   Flow parasitics against sign-off
+corr-c                      fpv_chain ECO stage        0.304   0.000   0.104     -         0     1.219   Flow parasitics against sign-off
+corr-c                      fpv_top ECO stage          0.263   0.000   0.052     1 edge    0     6.349   Flow parasitics against sign-off
+corr-c sign-off             fpv_chain timing, PARTIAL  0.347   0.000   0.104     -         -     1.219   Flow parasitics against sign-off
+corr-c sign-off             fpv_top timing, PARTIAL    0.264   0.000   0.053     -         -     6.349   Flow parasitics against sign-off
+model-base                  fpv_top route stage, stop  -       -       -         2 edges   -     6.349   Shift-mode timing models
+model-a                     both levels model check,   -       -       -         -         -     -       Shift-mode timing models
+                            FAIL
+model-b                     both levels model check,   -       -       -         -         -     -       Shift-mode timing models
+                            PASS
+model-c                     model check faults, PASS   -       -       -         -         -     -       Shift-mode timing models
+model-d                     model check faults, PASS   -       -       -         -         -     -       Shift-mode timing models
+model_chain                 fpv_chain timing, PARTIAL  -       -       -         -         -     1.219   Shift-mode timing models
+model_top                   fpv_top timing, FAIL       -       -       -         -         -     6.349   Shift-mode timing models
+model_top_funcview          fpv_top timing, FAIL       -       -       -         -         -     6.349   Shift-mode timing models
+model_top_power             fpv_top power, PARTIAL     -       -       -         -         -     6.349   Shift-mode timing models
+model-e                     both levels model check,   -       -       -         -         -     -       Shift-mode timing models
+                            PASS
+r20-layout-a                fpv_top global route, stop -       -       -         2 edges   -     6.349   Release 2.0 layout
+r20-top-a                   fpv_top global route, stop -       -       -         3 edges   -     6.349   Release 2.0 layout
+r20-top-c                   fpv_top global route, stop -       -       -         3 edges   -     6.349   Release 2.0 layout
+r20-top-b                   fpv_top routed             0.671   -       -         0.0%      0     6.349   Release 2.0 layout
+r20-base                    fpv_chain routed, final    0.815   0.000   0.079     -         -     1.219   Release 2.0 layout
+r20-base                    fpv_top routed, final      0.714   0.000   0.082     -         -     6.349   Release 2.0 layout
+r20-base flat               flat timing                0.714   0.000   0.079     -         -     6.349   Release 2.0 layout
+r20-chain-m                 fpv_chain routed, final    1.414   0.000   0.069     -         -     1.219   Release 2.0 layout
+r20-chain-n                 fpv_chain routed, final    0.764   0.000   0.079     -         -     1.219   Release 2.0 layout
+spare-a                     fpv_chain sign-off,        0.816   0.000   0.074     -         -     1.219   Spare cells of Release 2.0
+                            PARTIAL
+spare-base                  fpv_top route stage, stop  -       -       -         3 edges   -     6.349   Spare cells of Release 2.0
+spare-c                     fpv_chain sign-off,        1.021   0.000   -         -         -     1.219   Spare cells of Release 2.0
+                            PARTIAL
+spare-c                     fpv_top sign-off, FAIL     -       -       -         -         -     6.349   Spare cells of Release 2.0
+r20-merge-a                 fpv_chain routed, final    0.817   0.000   0.099     -         -     1.219   Release 2.0 layout
+r20-merge-a                 fpv_top routed, final      0.376   0.000   0.052     -         -     6.349   Release 2.0 layout
+spare-base2                 fpv_chain sign-off,        0.818   0.000   0.099     -         -     1.219   Spare cells of Release 2.0
+                            PARTIAL
+spare-base2                 fpv_top sign-off, PARTIAL  0.295   0.000   0.054     -         -     6.349   Spare cells of Release 2.0
+spare-base2 flat            flat timing                0.455   0.000   0.052     -         -     6.349   Spare cells of Release 2.0
+spare-d                     fpv_chain sign-off,        1.021   0.000   0.104     -         -     1.219   Spare cells of Release 2.0
+                            PARTIAL
+spare-d                     fpv_top route stage, stop  -       -       -         3 edges   -     6.349   Spare cells of Release 2.0
+spare-e                     fpv_top sign-off, PARTIAL  0.217   0.000   0.072     1 edge    0     6.349   Spare cells of Release 2.0
+spare-e flat                flat timing, PASS          0.216   0.000   0.067     -         -     6.349   Spare cells of Release 2.0
+r20-top-e                   fpv_top routed, final      0.487   0.000   0.053     -         -     6.349   Release 2.0 layout
+r20-top-f                   fpv_top route stage, stop  -       -       -         -         -     6.349   Release 2.0 layout
+r20-top-g                   fpv_top final, no change   -       -       -         -         -     6.349   Release 2.0 layout
+spare-f                     fpv_top final, as spare-e  -       -       -         1 edge    0     6.349   Spare cells of Release 2.0
+r20-top-h                   fpv_top route stage, stop  -       -       -         1 edge    -     6.349   Release 2.0 layout
+r20-top-i                   fpv_top route stage, stop  -       -       -         -         -     6.349   Release 2.0 layout
+r20-top-j                   fpv_top global route       -       -       -         0.0%      -     6.349   Release 2.0 layout
+func-a                      bench, PASS                -       -       -         -         -     -       Release 2.0 function
+func-b                      bench faults, FAIL         -       -       -         -         -     -       Release 2.0 function
+func-b2                     bench faults, PASS         -       -       -         -         -     -       Release 2.0 function
+func-c                      fpv_chain function,        -       -       -         -         -     -       Release 2.0 function
+                            PARTIAL
+func-d                      fpv_top function, PARTIAL  -       -       -         -         -     -       Release 2.0 function
+func-e                      four-state reset, PASS     -       -       -         -         -     -       Release 2.0 function
+func-f                      bench in Verilator, PASS   -       -       -         -         -     -       Release 2.0 function
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
@@ -142,9 +210,17 @@ its placement, macro, grid, routing and antenna checks, and no DRC count. The to
 sign-off runs read each partition through its timing view, so their slack is an estimate, and
 the flat rows time the same layouts with the partitions' own netlists and parasitics.
 
+The rows of Release 2.0 give a dash also for a figure that the run's record does not give. The
+layout rows of ``corr-a`` to ``corr-c`` give the ECO stage's slack, which the correlation compares
+with sign-off's, and the edge counts of the top's route stage are those over the adjusted capacity
+that the stage stopped on or was let through with. Sign-off rows marked PARTIAL ran only the groups that their record
+names.
+
 Every record in this folder but one is named in the table: Trial synthesis and the window length,
 Partition outline, Top routability, Partition routing, Top routing, Hold budgets at the partition
 pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, Top timing model
 against the layout, Release 1.0, Timing models of both levels, Merged GDS cells, Release 1.0.1,
-Release 1.1 outline, Release 1.1, Release 1.2 functional ECO and Release 1.2. The record Power at the workload reads the sign-off output
-of ``release-1.0.1`` and made no run, so it has no row.
+Release 1.1 outline, Release 1.1, Release 1.2 functional ECO, Release 1.2, Release 1.2 fixes
+folded into the RTL, Flow parasitics against sign-off, Shift-mode timing models, Spare cells of
+Release 2.0, Release 2.0 layout and Release 2.0 function. The record Power at the workload reads
+the sign-off output of ``release-1.0.1`` and made no run, so it has no row.
