@@ -21,19 +21,23 @@ tools Yosys, OpenROAD, Verilator and KLayout, with IHP SG13G2 in ``$PDK_ROOT/ihp
 A whole build
 =============
 
-``make signoff`` builds both levels from an empty build folder to GDS and hand-off views, runs
-``signoff run`` on ``signoff/fpv_chain.toml`` and then on ``signoff/fpv_top.toml``, and then every
-project check (the audit and the floorplan, layout, scan, four-state reset, target, flat timing,
-equivalence, GDS cell, timing model, macro reset and strict antenna checks). Every step runs, and
-the target fails if any step failed. ``SIGNOFF_THREADS`` sets the sign-off runs' threads, while
-the layout keeps ``THREADS`` (4), on which its result depends. ``make handoff`` then collects the
-views for chip integration in ``build/handoff``, with a table of the views and their sums.
+``make signoff`` empties the build folder, builds both levels to GDS, abstracts and timing views,
+and collects the hand-off views in ``build/handoff`` (``make handoff``). It then runs
+``signoff run`` on ``signoff/fpv_chain.toml`` and on ``signoff/fpv_top.toml``, and every project
+check: the audit and the floorplan, pin, layout, scan, four-state reset, flat timing, target,
+equivalence, GDS cell, timing model and macro reset checks. The strict antenna check runs beside
+the sign-off runs. Every step runs, and the target fails if any step failed. ``SIGNOFF_THREADS``
+sets the sign-off runs' threads, while the layout keeps ``THREADS`` (4), on which its result
+depends.
 
-The layout stages of each level are ``floorplan``, ``grid``, ``place``, ``cts``, ``groute``,
-``route``, ``eco`` and ``final``, each of which saves its database in ``build/LEVEL``. A stage is
-made again only when its inputs change, so after an edit you restart from the stage that the
-edit touches. The final stage extracts the routed level once for each corner and times it on
-those extractions.
+The layout stages of each level are ``floorplan``, ``grid``, ``place``, ``cts``, ``route``,
+``eco`` and ``final``. Each saves its database in ``build/LEVEL``, and the route stage also saves
+its global route as ``groute``. A stage is made again only when its inputs change, so after an
+edit you restart from the stage that the edit touches. The place stage adds the spare cells and
+stitches the spare registers into the scan chains. The ECO stage repairs the routed level on
+extractions of each corner, made as sign-off makes them, and writes its slews and slack in
+``route.correlation`` and ``eco.correlation``. The final stage extracts the routed level once for
+each corner and times it on those extractions.
 
 
 Continuous integration
@@ -43,13 +47,20 @@ The test command is ``make ci`` (run by ``.ci/run``). It runs these steps, side 
 do not depend on each other, and prints the time of each:
 
 - ``signoff run --only lock,design,bench,mutants,coverage`` on both levels' configurations,
-- synthesis and the layout of both levels at full size, through detailed routing, the timing ECO
-  and GDS,
+- synthesis and the layout of both levels at full size, through detailed routing, the ECO stage,
+  the final stage and GDS, and the partition's abstract and timing views,
 - ``signoff run --early`` on each placed level,
 - the layout check of each routed level,
 - the equivalence proof of each level's routed netlist against its RTL,
-- the audit, the floorplan check with the spare cells, and the layout check's bad inputs,
+- the audit, the floorplan check of both levels with its scan and spare parts, and the bad inputs
+  of the layout and floorplan checks,
+- the pin check of both routed levels and its bad inputs,
 - the GDS cell check of both levels and its bad inputs.
+
+A step that fails is reported as listed when ``signoff/pending`` names it with its figure, and
+CI fails on any other.
+
+FIGURE: the time of a CI run in a clean clone on the release commit, and the run's name.
 
 
 Targets
@@ -61,21 +72,43 @@ Target                                 What it builds or checks
 ``make kit``                           restricted cell views in ``build/kit`` from the installed kit, checked against
                                        ``kit/approved_cells.txt``
 ``make synth``                         netlists of both levels
-``make place``                         both levels through placement
-``make gds``, ``make abstract``        both levels routed to GDS, and the partition's abstract and timing views
+``make place``, ``make final``         both levels through placement or the final stage (``make floorplan``,
+                                       ``grid``, ``cts`` and ``route`` stop at theirs)
+``make gds``, ``make abstract``        both levels routed to GDS, and the partition's abstract and timing views of
+                                       both modes
+``make top_abstract``                  the top's abstract and timing views of both modes
 ``make bench``                         every testbench run in both simulators
+``make early``                         ``signoff run --early`` on each level's placed DEF
 ``make audit``                         every netlist and DEF that synthesis and each layout stage write at both
                                        levels, and the hand-off netlists once ``make handoff`` has run, against the
                                        approved cell list
 ``make audit-faults``                  the audit on banned cells, a drive-1 clock buffer, a delay cell off the
                                        list, and a stage DEF or hand-off netlist taken away
-``make check``                         the audit and the floorplan checks
+``make check``                         the audit and the floorplan check of both placed levels: outline,
+                                       utilization, macros, pin sides, routing layers, TopMetal2 spacing, scan
+                                       chains, and the spare set (each spare cell's count against the
+                                       specification's table, its reach over the cell rows, and every spare input
+                                       tied). ``FLOORPLAN_STAGE=final`` reads the final DEF instead.
 ``make check-layout``                  the routed layout of each level against the faults that CI stops on
-``make check-faults``                  the layout and floorplan checks on each bad input in ``tests/cases``, which
+``make check-faults``                  the layout and floorplan checks on each bad input in ``tests/cases/layout``
+                                       and ``tests/cases/floorplan`` (among them ``spares_sparse``, a spare set too
+                                       small and too sparse, with an extra cell and an open input), each of which
                                        must give its own verdict
-``make model-check``                   each level's Liberty views against the open timer's timing of its layout
-``make model-check-faults``            the model check on damaged copies of the views, each of which must fail for
-                                       its own reason
+``make pins``                          the signal pins of each routed level against its pin table
+                                       (``flow/LEVEL/pins.txt``, written by ``scripts/pin_table.py`` from Release
+                                       1.1's final DEF). Only the top's ``rst_core_n`` and ``rst_rx_n`` may leave
+                                       the table.
+``make pins-faults``                   the pin check on the partition's table with one pin a track off, and on the
+                                       top's layout without its two resets named as moved, each of which must fail
+``make model-check``                   both Liberty views of each level, functional and shift, at the slow, typical
+                                       and fast corner (12 runs) against the open timer's timing of its layout.
+                                       Every functional arc must lie within 2% of its clock's period and every
+                                       shift arc within 50 ps (a clock pin's pulse width and period within 2% where
+                                       the model asks more than the layout needs), and no reset pin may carry a
+                                       check.
+``make model-check-faults``            the model check on damaged copies of the views that the cases in
+                                       ``tests/cases/model`` describe, three of them shift views, each of which must
+                                       fail for its own reason
 ``make gds-check``                     every cell of each level's merged GDS against its source cell, by layer and
                                        datatype, shapes and instances, with nothing repeated beyond its source
 ``make gds-check-faults``              the GDS cell check on the bad layouts that ``tests/cases/gds/gds_cases.py``
@@ -92,8 +125,11 @@ Target                                 What it builds or checks
 ``make equivalence-rtl``               the RTL of ``rtl/`` against the RTL in ``REF_RTL_DIR``, at both levels
 ``make macro-resets``                  every asynchronously reset register in the fan-in of a macro's enable, write,
                                        address or data pins, and ``make macro-resets-faults`` on its bad inputs
-``make handoff``                       GDS, LEF, netlists, Liberty, SPEF and SDC of both levels for chip
-                                       integration, in ``build/handoff``
+``make handoff``                       GDS, LEF, netlists, Liberty of both modes, SPEF and SDC of both levels for
+                                       chip integration, with the setup script and a table of the views, in
+                                       ``build/handoff``
+``make images``                        the pictures of both routed levels in ``doc/images``
+``make ci``                            the CI steps above
 ``make signoff``                       the whole build and sign-off described above, outside CI
 =====================================  ==============================================================================
 
@@ -144,7 +180,8 @@ Folder            Contents
 ``model/``        reference model of the testbench
 ``tb/``           self-checking testbench and its fault runs
 ``constraints/``  SDC by level and mode (``func``, ``shift``)
-``flow/``         floorplan, power grid, scan, spare cells, placement, clock tree, routing and ECO stages
+``flow/``         floorplan, power grid, scan, spare cells, placement, clock tree, routing and ECO
+                  stages, and each level's pin table
 ``designs/``      design description of the partition (the top's own is ``design.json``)
 ``tools/``        everything that names the team's tools, with their versions
 ``kit/``          approved cell list
