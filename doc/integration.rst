@@ -5,9 +5,9 @@ Suita-FPV integration notes
 Suita-FPV is delivered as one hard block, a strip of 5,343.16 by 1,188.30 um (6.349 mm2) on IHP
 SG13G2. It holds four placed copies of the chain partition ``fpv_chain``, the top's logic and 13
 SRAM macros. The outline, the places of the partitions, macros, pins and supply straps, the pin
-counts and the scan chains in these notes are read from the final layout of run ``release-1.1``
-(run record Release 1.1). Release 1.2 keeps all of them (section Changes in Release 1.2). Figures
-that come from an earlier run name that run.
+counts and the scan chains in these notes are read from the final layout of run ``release-2.0``.
+Release 2.0 is a new layout of both levels in the outline of Release 1.1, with two reset pins
+moved (section Changes in Release 2.0). Figures that come from an earlier run name that run.
 
 
 Placement
@@ -42,10 +42,11 @@ Pins
 
 The sample ports of chain N sit on the south edge under partition N, in chain order from west to
 east. ``clk_rx`` is on the south edge at x = 2,958.24 um, 0.14 um west of the midpoint of the
-partitions' ``clk_rx`` pins (2,958.38 um). All other ports are on the north edge. ``clk_core``
-is at x = 2,667.36 um, 4.22 um west of the strip's centre and above the east end of the fence
-that holds the top's logic west of the macro row (x = 2.88 to 2,669.60 um). The ``sts_`` ports,
-``rst_core_n`` and ``rst_rx_n`` sit in the 40 um gap between the two sign buffers. The scan pins
+partitions' ``clk_rx`` pins (2,958.38 um), and ``rst_rx_n`` sits 4.80 um east of it. All other
+ports are on the north edge. ``clk_core`` is at x = 2,667.36 um, 4.22 um west of the strip's
+centre and above the east end of the fence that holds the top's logic west of the macro row
+(x = 2.88 to 2,669.60 um), and ``rst_core_n`` sits 4.80 um east of it. The ``sts_`` ports sit in
+the 40 um gap between the two sign buffers. The scan pins
 of each partition lie over it where the macro row leaves room, and the APB ports, the ``res_``
 ports and the remaining clock, reset and test ports sit west of the macro row. The rules that
 place them are given in the Suita-FPV specification, section Pins, and the ports themselves in
@@ -60,6 +61,7 @@ Ports                                              Edge   x, um
 ``rx0_data``, ``rx0_valid``, ``rx0_sts_start``     south  831.84 to 1,099.68
 ``rx1_data``, ``rx1_valid``, ``rx1_sts_start``     south  2,164.32 to 2,432.16
 ``clk_rx``                                         south  2,958.24
+``rst_rx_n``                                       south  2,963.04
 ``rx2_data``, ``rx2_valid``, ``rx2_sts_start``     south  3,495.84 to 3,764.64
 ``rx3_data``, ``rx3_valid``, ``rx3_sts_start``     south  4,828.32 to 5,096.16
 ``scan_in`` bits 24 to 26                          north  20.64 to 21.60
@@ -71,22 +73,24 @@ APB ports                                          north  2,242.08 to 2,494.56
 ``rst_apb_n``                                      north  2,335.20
 ``clk_apb``                                        north  2,359.20
 ``clk_core``                                       north  2,667.36
+``rst_core_n``                                     north  2,672.16
 ``scan_out`` bits 24 to 26                         north  2,745.12 to 2,746.08
 ``scan_in`` and ``scan_out`` bits 12 to 17         north  2,747.04 to 2,751.84
 ``scan_in`` and ``scan_out`` bits 18 to 23         north  4,444.32 to 4,449.12
-``sts_`` ports, ``rst_core_n``, ``rst_rx_n``       north  4,866.72 to 4,906.08
+``sts_`` ports                                     north  4,866.72 to 4,906.08
 =================================================  =====  ======================
 
 Signal pins are on the two vertical pin layers, Metal2 and Metal4. The supply pins are the top's
 TopMetal2 straps (see Supply). The counts below are read from the PINS section of the final DEF
-of run ``release-1.1``, which holds these 447 signal pins and the two supply pins.
+of run ``release-2.0``, which holds these 447 signal pins and the two supply pins.
 
 =====  ====  ======  ======  ===================================================================
 Edge   Pins  Metal2  Metal4  Ports
 =====  ====  ======  ======  ===================================================================
-south  201   191     10      ``rxN_data``, ``rxN_valid`` and ``rxN_sts_start`` for N = 0 to 3,
-                             and ``clk_rx``
-north  246   165     81      clocks, resets, ``sts_``, ``res_``, APB and scan
+south  202   192     10      ``rxN_data``, ``rxN_valid`` and ``rxN_sts_start`` for N = 0 to 3,
+                             ``clk_rx`` and ``rst_rx_n``
+north  245   165     80      ``clk_core``, ``clk_apb``, ``rst_core_n``, ``rst_apb_n``, ``sts_``,
+                             ``res_``, APB and scan
 =====  ====  ======  ======  ===================================================================
 
 
@@ -144,8 +148,8 @@ with 0.23 ns setup and 50 ps hold uncertainty. Each input is assumed to be drive
 ``sg13g2_buf_4`` and each output to drive 20 fF. In functional mode the delays count from the
 block's mean clock arrival at its registers, and in shift mode from the clock pin. Hold is met
 inside the block for an external delay of 0 ns, at the slow and at the fast corner. In the final
-timing of run ``release-1.1``, with extracted parasitics, the worst hold slack is 0.094 ns in the
-top and 0.075 ns in the partition, both at the fast corner. The sample ports have no register of
+timing of run ``release-2.0``, with extracted parasitics, the worst hold slack is 0.057 ns in the
+top and 0.104 ns in the partition, both at the fast corner. The sample ports have no register of
 their own at the top, so their hold counts from the ``clk_rx`` pin and the hold delay sits inside
 each partition, behind its south pins.
 
@@ -214,11 +218,13 @@ straps of each net along their whole length, and the partition's TopMetal1 strap
 =====  =========  ==========  =====================
 Rail   fpv_top    fpv_chain   block, the two added
 =====  =========  ==========  =====================
-VDD    0.120%     0.057%      0.177%
-VSS    0.153%     0.048%      0.201%
+VDD    FIGURE     FIGURE      FIGURE
+VSS    FIGURE     FIGURE      FIGURE
 =====  =========  ==========  =====================
 
-These come from the sign-off runs of both levels in run ``release-1.1``.
+FIGURE: the static drop of each rail at each level from the sign-off runs of run release-2.0.
+
+These come from the sign-off runs of both levels in run ``release-2.0``.
 The drop of the chip's grid up to the straps, and along them where the chip feeds them only at
 their ends, comes on top of the block's figure and is not included in it.
 
@@ -227,10 +233,14 @@ Power
 =====
 
 At the testbench's workload (typical corner, 1.20 V and 25 C, clocks at their functional
-periods), sign-off gives the block 206.05 mW in run ``release-1.1``: 45.86 mW for each of the four
-partitions and 22.59 mW for the top's own logic and SRAMs. The partition's figure comes from one
-gate-level run at the top's workload and stands for all four copies. The SRAMs' share (0.34 mW over
-the 13 macros) rests on the kit's SRAM models, in which the analysis counts the access energy
+periods), sign-off gives the block FIGURE mW in run ``release-2.0``: FIGURE mW for each of the
+four partitions and FIGURE mW for the top's own logic and SRAMs.
+
+FIGURE: the block's, the partition's and the top's own power, and the SRAMs' share, from the
+sign-off runs of run release-2.0.
+
+The partition's figure comes from one gate-level run at the top's workload and stands for all
+four copies. The SRAMs' share rests on the kit's SRAM models, in which the analysis counts the access energy
 only in part, so plan the supply with some headroom for it. The run record Power at the workload
 explains the figure and its groups.
 
@@ -239,18 +249,18 @@ Metal fill and density
 
 The GDS carries no metal fill, and fill is left to chip level, where the whole die is filled at
 once. Over the whole strip, before fill, the metals cover the outline as below, measured by
-``scripts/layer_density.py`` on the top's GDS of run ``release-1.1``.
+``scripts/layer_density.py`` on the top's GDS of run ``release-2.0``.
 
 =========  ==================
 Layer      Density before fill
 =========  ==================
 Metal1     29.8%
-Metal2     13.4%
-Metal3     17.1%
-Metal4     13.3%
-Metal5     10.9%
+Metal2     13.2%
+Metal3     17.3%
+Metal4     13.0%
+Metal5     11.0%
 TopMetal1  11.3%
-TopMetal2  16.6%
+TopMetal2  16.3%
 =========  ==================
 
 TopMetal1 and TopMetal2 lie under the kit's minimum global density of 25% (rules TM1.c and TM2.c).
@@ -266,17 +276,20 @@ In functional mode hold ``scan_en``, ``test_mode`` and every ``scan_in`` bit at 
 in one clock domain and on one clock edge, and the restricted cell list has no latch for a
 lockup stage, so join the block's chains at chip level only with chains of the same clock.
 
-The chain lengths below are read from the scan connections in the final DEFs of run
-``release-1.1``.
+The chain lengths below are read from the chain lists that the flow wrote for run
+``release-2.0`` (``scan_chains.txt`` of each level's build folder). They include the spare scan
+registers: two in each of chains 6c, 6c+1, 6c+3 and 6c+4 of every partition, five in chain 24 and
+two in chain 25. A spare register shifts like any other flop. Its data input is tied low and its
+reset tied inactive, so it captures 0 until a metal-only change uses it.
 
-=============  =========  ============  ======================
+=============  =========  ============  ===========================
 Bits           Level      Clock         Flops in each chain
-=============  =========  ============  ======================
-6c to 6c+4     chain c    ``clk_core``  981, 981, 981, 981, 979
+=============  =========  ============  ===========================
+6c to 6c+4     chain c    ``clk_core``  983, 983, 983, 983, 979
 6c+5           chain c    ``clk_rx``    429
-24, 25         top        ``clk_core``  1,445
+24, 25         top        ``clk_core``  1,449, 1,448
 26             top        ``clk_apb``   97
-=============  =========  ============  ======================
+=============  =========  ============  ===========================
 
 ``make scan`` flushes every chain of the last netlists that the flow wrote, at 25 MHz, through
 the block's own scan ports.
@@ -295,27 +308,64 @@ clock trees, and the three SRAM macros. Any chip-level change to the block, ECO 
 and ties included, must keep to that list.
 
 
+Changes in Release 2.0
+======================
+
+Release 2.0 is a new layout of both levels from RTL. Its RTL holds the fixes of Release 1.2 and is
+proved equal to Release 1.2's patched RTL at both levels (run record Release 1.2 fixes folded into
+the RTL), so the behaviour at the ports is that of Release 1.2. The outline, the places of the
+partitions and macros, the supply straps and every signal pin but two are those of Releases 1.1
+and 1.2.
+
+Every view is new and must replace its Release 1.2 version: both GDS files, both LEF files, both
+netlists, the SPEF files, the timing models and the resolved constraints. Both timing models now
+have a shift-mode version at each corner (section Hand-off). The top's LEF differs from the one
+of Releases 1.1 and 1.2 in the geometry of two pins alone. Every other pin keeps its layer and
+rectangle, and the size, the obstructions and the supply pins are the same. The partition's pins
+are unchanged. The antenna figures of most pins changed with the new routing (393 of the top's 449
+pins and 183 of the partition's 186), so check the chip's wires to the pins against the new LEF.
+
+==============  ======================================  ======================================
+Port            Releases 1.1 and 1.2                    Release 2.0
+==============  ======================================  ======================================
+``rst_core_n``  north edge, x = 4,873.44 um, Metal2     north edge, x = 2,672.16 um, Metal2
+``rst_rx_n``    north edge, x = 4,872.48 um, Metal4     south edge, x = 2,963.04 um, Metal2
+==============  ======================================  ======================================
+
+The two resets left the gap between the sign buffers, so that their paths to the partitions at
+the far end of the strip are shorter (the Suita-FPV design review, row O4). ``rst_rx_n`` now sits
+beside ``clk_rx`` and ``rst_core_n`` beside ``clk_core``. Their constraints are unchanged (section
+Clocks and resets).
+
+Each level now holds a set of spare cells for metal-only changes: 240 cells in each copy of the
+partition and 238 in the top, in 16 groups on a regular grid. Each group holds simple gates, a
+delay cell and, in every other group, a scan register, with their inputs tied by ``sg13g2_tielo``
+and ``sg13g2_tiehi`` cells and their outputs open (the Suita-FPV specification, section ECOs and
+spare cells). The spares are in the netlists and the GDS and count in every cell and area figure.
+A timer reports their 880 open outputs (176 in the top and in each partition) as drivers without
+a net. Keep every spare through any chip-level netlist step, because a later metal-only change of
+the block will use them. The spare scan registers, 8 in each partition and 7 in the top, are on
+the ``clk_core`` chains, so the chain lengths changed (section Scan and test mode).
+
+
 Changes in Release 1.2
 ======================
 
-Release 1.2 is a functional ECO on the routed layouts of Release 1.1 (run record Release 1.2
-functional ECO). The outline, the pins, their order and layers, the clock entry, the supply grid
-and the placement of every cell of Release 1.1 are unchanged, and so are both abstracts: the
-LEF files of the partition and the top are the same bytes as in Release 1.1. Three cells were
-added in the partition and seven in the top, in free sites, and only the nets that they join were
-routed again. No cell moved.
+Release 1.2 was a functional ECO on the routed layouts of Release 1.1 (run record Release 1.2
+functional ECO). It kept the outline, the pins, their order and layers, the clock entry, the
+supply grid and the placement of every cell of Release 1.1, and both abstracts: the LEF files of
+the partition and the top were the same bytes as in Release 1.1. Three cells were added in the
+partition and seven in the top, in free sites, and only the nets that they join were routed again.
+No cell moved.
 
-Every other view is new and must replace the Release 1.1 one: both GDS files, both netlists, the
-SPEF files and the timing models. In the timing models no arc was added or removed, and no table
-value moved by more than 1.1 ps at any corner (``make eco-liberty-changes``). The behaviour at the
-ports changed in two corner cases, which the Suita-FPV interface describes: a strobe that meets a
-flush in the same cycle now sets the chain's skip flag, and an abort in the two cycles before a
-segment report's first beat now withdraws that report. The interface also gives two rules as
-they always held in the RTL: when a clearing dump follows an abort, and how long a block of CIR
-reads may take for CIR_ROUND to prove it consistent.
-
-``make eco-handoff`` writes the Release 1.2 views to ``build/eco/handoff``, in the same form as
-below.
+Every other view was new and replaced the Release 1.1 one: both GDS files, both netlists, the SPEF
+files and the timing models. In the timing models no arc was added or removed, and no table value
+moved by more than 1.1 ps at any corner. The behaviour at the ports changed in two corner cases,
+which the Suita-FPV interface describes: a strobe that meets a flush in the same cycle now sets
+the chain's skip flag, and an abort in the two cycles before a segment report's first beat now
+withdraws that report. The interface also gives two rules as they always held in the RTL: when a
+clearing dump follows an abort, and how long a block of CIR reads may take for CIR_ROUND to prove
+it consistent. Release 1.2 and its views are built from that release's own commit.
 
 
 Hand-off
