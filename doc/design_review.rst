@@ -289,14 +289,14 @@ Release 1.1.
      - Releases 1.1 and 1.2 kept the pins in the gap and held the whole 6.0 ns from the port to
        each reset register with ``make flat``. The specification's split is a budget for the
        partition's leg, and the partition's own sign-off holds it. Release 2.0 closes the finding
-       by moving the two pins: ``rst_rx_n`` to the south edge beside ``clk_rx`` (x = 2,963.04 um)
-       and ``rst_core_n`` to the middle of the north edge beside ``clk_core``
+       by moving the two pins, ``rst_rx_n`` to the south edge beside ``clk_rx``
+       (x = 2,963.04 um) and ``rst_core_n`` to the middle of the north edge beside ``clk_core``
        (x = 2,672.16 um). No other pin of either level moved.
      - ``make flat`` at the slow corner in functional mode. On the layouts of Release 1.2
        ``rst_core_n`` reaches chain 0's write reset synchronizer after 4.304 ns (slack 1.460 ns)
-       and ``rst_rx_n`` takes 3.298 ns (slack 2.466 ns). In run ``r20-base``,
-       with the pins moved, they take 3.266 ns (slack 2.493 ns, to chain 3's read reset
-       synchronizer) and 1.851 ns (slack 3.908 ns)
+       and ``rst_rx_n`` takes 3.298 ns (slack 2.466 ns). In run ``r20-base``, with the pins
+       moved, they take 3.266 ns (slack 2.493 ns, to chain 3's read reset synchronizer) and
+       1.851 ns (slack 3.908 ns)
    * - O5
      - The specification's targets still gave the earlier outline's area (6,632,100 um2) as the
        strip's goal, so a die of 2,712 sites and 313 rows (6,351,559 um2) would pass.
