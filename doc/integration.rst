@@ -318,11 +318,11 @@ partitions and macros, the supply straps and every signal pin but two are those 
 and 1.2.
 
 Every view is new and must replace its Release 1.2 version: both GDS files, both LEF files, both
-netlists, the SPEF files, the timing models and the resolved constraints. Both timing models now
-have a shift-mode version at each corner (section Hand-off). The top's LEF differs from the one
-of Releases 1.1 and 1.2 in the geometry of two pins alone. Every other pin keeps its layer and
-rectangle, and the size, the obstructions and the supply pins are the same. The partition's pins
-are unchanged. The antenna figures of most pins changed with the new routing (393 of the top's 449
+netlists, the SPEF files, the timing models and the resolved constraints. Each level's timing
+model now also comes in a shift-mode version at each corner (section Hand-off). The top's LEF
+differs from the one of Releases 1.1 and 1.2 in the geometry of two pins alone. Every other pin
+keeps its layer and rectangle, and the size, the obstructions and the supply pins are the same.
+The partition's LEF keeps every pin's layer and rectangle too. The antenna figures of most pins changed with the new routing (393 of the top's 449
 pins and 183 of the partition's 186), so check the chip's wires to the pins against the new LEF.
 
 ==============  ======================================  ======================================
@@ -338,10 +338,10 @@ beside ``clk_rx`` and ``rst_core_n`` beside ``clk_core``. Their constraints are 
 Clocks and resets).
 
 Each level now holds a set of spare cells for metal-only changes: 240 cells in each copy of the
-partition and 238 in the top, in 16 groups on a regular grid. Each group holds simple gates, a
-delay cell and, in every other group, a scan register, with their inputs tied by ``sg13g2_tielo``
-and ``sg13g2_tiehi`` cells and their outputs open (the Suita-FPV specification, section ECOs and
-spare cells). The spares are in the netlists and the GDS and count in every cell and area figure.
+partition and 238 in the top, in 16 groups on a regular grid. A group holds ten simple gates and
+a delay cell, and every other group also a scan register. Their inputs are tied by
+``sg13g2_tielo`` and ``sg13g2_tiehi`` cells and their outputs are open (the Suita-FPV
+specification, section ECOs and spare cells). The spares are in the netlists and the GDS and count in every cell and area figure.
 A timer reports their 880 open outputs (176 in the top and in each partition) as drivers without
 a net. Keep every spare through any chip-level netlist step, because a later metal-only change of
 the block will use them. The spare scan registers, 8 in each partition and 7 in the top, are on
