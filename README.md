@@ -33,10 +33,10 @@ against Release 1.2's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.8125 ns | setup slack FIGURE: partition sign-off setup slack, FIGURE: top sign-off setup slack, +0.554 ns across the hierarchy | sign-off of each level, `make flat` |
-| Hold, slow and fast corners, both modes | 0 ns | FIGURE: partition sign-off hold slack, FIGURE: top sign-off hold slack, +0.057 ns across the hierarchy at the fast corner | sign-off of each level, `make flat` |
-| Verdict latency | 600 cycles | FIGURE: verdict_latency_cycles of the release run's bench run `workload` | bench run `workload` |
-| Words per core cycle and chain | 0.99 | FIGURE: words_per_cycle of the release run's bench run `fullrate` | bench run `fullrate` |
+| Core clock, slow corner (1.08 V, 125 C) | 7.8125 ns | setup slack +1.021 ns (partition), FIGURE: top sign-off setup slack, +0.554 ns across the hierarchy | sign-off of each level, `make flat` |
+| Hold, slow and fast corners, both modes | 0 ns | +0.104 ns (partition), FIGURE: top sign-off hold slack, +0.057 ns across the hierarchy, at the fast corner | sign-off of each level, `make flat` |
+| Verdict latency | 600 cycles | 314 cycles | bench run `workload` |
+| Words per core cycle and chain | 0.99 | 1.0 | bench run `fullrate` |
 | Partition cells | about 29,000 | 29,508 at synthesis, 34,769 placed with 240 spares | synthesis, flow's final stage |
 | Top cells | about 18,000 | 11,490 at synthesis, 18,497 placed with 238 spares | synthesis, flow's final stage |
 | Partition utilization | 60% | 61.61% routed | flow's final stage, floorplan check |
@@ -46,15 +46,15 @@ against Release 1.2's.
 | Clock-path transition | 0.35 ns (SDC) | 0.332 ns at the slow corner | `make flat` |
 | Hold cells, one delay cell only | 2% of cell area | partition 1.555%, top 1.014%, spare delay cells included, `sg13g2_dlygate4sd2_1` the only delay cell | `make targets` |
 | Scan chains | 1,500 flops | partition 983 at most, top 1,449 at most, 27 chains flushed, spare registers included | floorplan check, `make scan` |
-| Static IR drop | 1.5% per level | FIGURE: partition and top drop of the release run | sign-off of each level, `make targets` |
+| Static IR drop | 1.5% per level | partition 0.068%, FIGURE: top drop | sign-off of each level, `make targets` |
 | Antenna ratio, diodes alone credited | 200 | FIGURE: strict antenna worst of the partition and the top | `make antenna` |
-| DRC and LVS | clean | FIGURE: DRC and LVS of both levels in the release run | sign-off of each level |
-| Coverage, mutants | 90%, 85% | FIGURE: line and branch coverage and mutants caught at each level | sign-off of each level |
+| DRC and LVS | clean | clean in the partition, FIGURE: DRC and LVS of the top | sign-off of each level |
+| Coverage, mutants | 90%, 85% | partition 100% lines, 99.69% branches, 27 of 30; FIGURE: top coverage and mutants | sign-off of each level |
 | Timing models against the layout | 2% of the clock's period, 50 ps for shift arcs | all 12 runs passed: worst +0.051 ns against 0.160 ns (partition, `clk_rx` period, slow corner), shift arcs within 39.1 ps (partition, hold at `rb_req`, slow corner), no check on a reset pin | `make model-check` |
 | Macro pins reset at a clock edge | no asynchronous reset in the fan-in of a table's or the log's enable, write, address or data pins | none at either level | `make macro-resets` |
 | Merged GDS | each cell once, as its source | 207 cells (partition), 283 cells (top), none differing or repeated | `make gds-check` |
 | Cell list | approved cells only | 22 netlists and DEF files of synthesis and every layout stage, 0 cells off the list; FIGURE: the hand-off netlists | `make audit` |
-| Power at the workload, typical corner | none | FIGURE: partition and top power (estimate: SRAM access energy counted only in part) | sign-off of each level |
+| Power at the workload, typical corner | none | partition 45.33 mW; FIGURE: top power with the four partitions (estimate: SRAM access energy counted only in part) | sign-off of each level |
 
 ## Open points
 
@@ -63,14 +63,14 @@ The table holds Release 1.2's figures, which the plan of Release 2.0 set as floo
 
 | Figure | Release 1.2 | Release 2.0 | Reason for a figure given back |
 |---|---|---|---|
-| Partition setup, hold | 1.070, 0.074 | FIGURE: partition sign-off setup and hold slack | FIGURE: reason if given back |
+| Partition setup, hold | 1.070, 0.074 | 1.021, 0.104 | FIGURE: reason for the setup slack |
 | Top setup, hold | 0.721, 0.094 | FIGURE: top sign-off setup and hold slack | The top's repair on extracted wires now aims at 0.05 ns of hold. Release 1.2's 0.094 ns rested on an extra margin that made up for the old extraction (run record Flow parasitics against sign-off). FIGURE: reason for the setup slack |
 | Flat setup, hold | 0.810, 0.066 | 0.554, 0.057 | FIGURE: reason |
 | Core-clock skew | 0.398 ns | 0.516 ns | FIGURE: reason |
 | Clock-path transition | 0.230 ns | 0.332 ns, at the top's `clkbuf_3_0_0_clk_core/A` | FIGURE: reason |
 | Hold cells, partition and top | 1.193%, 0.852% | 1.555%, 1.014% | The 16 spare delay cells of each level count. FIGURE: reason for the rest |
 | Strict antenna worst, partition and top | 175.5, 189.4 | FIGURE: strict antenna worst of both levels | FIGURE: reason if given back |
-| Static drop, partition and top | 0.057%, 0.153% | FIGURE: drop of both levels | FIGURE: reason if given back |
+| Static drop, partition and top | 0.057%, 0.153% | 0.068%, FIGURE: top drop | FIGURE: reason |
 
 These points stay open:
 
