@@ -47,7 +47,7 @@ against Release 1.2's.
 | Hold cells, one delay cell only | 2% of cell area | partition 1.555%, top 1.014%, spare delay cells included, `sg13g2_dlygate4sd2_1` the only delay cell | `make targets` |
 | Scan chains | 1,500 flops | partition 983 at most, top 1,449 at most, 27 chains flushed, spare registers included | floorplan check, `make scan` |
 | Static IR drop | 1.5% per level | partition 0.068%, FIGURE: top drop | sign-off of each level, `make targets` |
-| Antenna ratio, diodes alone credited | 200 | 179.9 (partition), FIGURE: top strict antenna worst | `make antenna` |
+| Antenna ratio, diodes alone credited | 200 | 179.9 (partition), 190.1 (top) | `make antenna` |
 | DRC and LVS | clean | clean in the partition, FIGURE: DRC and LVS of the top | sign-off of each level |
 | Coverage, mutants | 90%, 85% | partition 100% lines, 99.69% branches, 27 of 30; FIGURE: top coverage and mutants | sign-off of each level |
 | Timing models against the layout | 2% of the clock's period, 50 ps for shift arcs | all 12 runs passed: worst +0.051 ns against 0.160 ns (partition, `clk_rx` period, slow corner), shift arcs within 39.1 ps (partition, hold at `rb_req`, slow corner), no check on a reset pin | `make model-check` |
@@ -69,7 +69,7 @@ The table holds Release 1.2's figures, which the plan of Release 2.0 set as floo
 | Core-clock skew | 0.398 ns | 0.516 ns | FIGURE: reason |
 | Clock-path transition | 0.230 ns | 0.332 ns, at the top's `clkbuf_3_0_0_clk_core/A` | FIGURE: reason |
 | Hold cells, partition and top | 1.193%, 0.852% | 1.555%, 1.014% | The 16 spare delay cells of each level count. FIGURE: reason for the rest |
-| Strict antenna worst, partition and top | 175.5, 189.4 | 179.9, FIGURE: top strict antenna worst | FIGURE: reason |
+| Strict antenna worst, partition and top | 175.5, 189.4 | 179.9, 190.1 | FIGURE: reason |
 | Static drop, partition and top | 0.057%, 0.153% | 0.068%, FIGURE: top drop | FIGURE: reason |
 
 These points stay open:
