@@ -565,9 +565,8 @@ records named there, and the release run is ``release-2.0``.
      - medium
      - These folders leave the lock, and only the limits stay in it. Releases 1.1 and 1.2 then
        still pass the lock check when rebuilt from their own commits.
-     - the lock check in CI and in the release run, where the partition's sign-off passed it
-       (2 of 2 items). FIGURE: the lock check of the top's sign-off in run release-2.0. No
-       rebuild of Release 1.1 or 1.2 against the present lock is recorded.
+     - the lock check in CI and in the release run, where the sign-off of each level passed it
+       (2 of 2 items). No rebuild of Release 1.1 or 1.2 against the present lock is recorded.
    * - G3
      - The correlation target as first written is already met. The final stage agrees with
        sign-off within 3 ps of slack (record Release 1.2: final stage 1.068 and 0.724 ns of
@@ -582,7 +581,8 @@ records named there, and the release run is ``release-2.0``.
        setup slack within 50 ps.
      - the correlation tables of the record Flow parasitics against sign-off (run ``corr-c``:
        slew within 0.5%, hold within 0.3 ps and setup within 43.5 ps at both levels, corners and
-       modes), and sign-off's electrical and slack checks of the release run
+       modes), and sign-off's electrical and slack checks of the release run, which passed at
+       both levels
    * - G4
      - The partition's free core is 1,018,754 um2. At 61.58% the cells take 627,349 um2, and the
        floorplan check's ceiling of 62% leaves 4,279 um2, about 27 spare groups with no margin.
