@@ -415,7 +415,7 @@ for F4 and F5 check the new text, so they must pass on both.
        meeting requests now gives the rule as no strobe word from the setup phase of the FLUSH
        write until its access ends.
      - bench cases ``f1_flush_strobe`` in run ``sign_flow``, which fails on Release 1.1's RTL
-       (``make eco-bench-release``), and ``f1_flush_sweep`` in the same run, which checks each
+       (``make eco-bench-release`` of Release 1.2), and ``f1_flush_sweep`` in the same run, which checks each
        chain's flag against the side of its strobe and fails on the two broken flag copies of
        ``tb/run_faults.sh``
    * - F2

@@ -218,12 +218,9 @@ straps of each net along their whole length, and the partition's TopMetal1 strap
 =====  =========  ==========  =====================
 Rail   fpv_top    fpv_chain   block, the two added
 =====  =========  ==========  =====================
-VDD    FIGURE     0.068%      FIGURE
-VSS    FIGURE     0.062%      FIGURE
+VDD    0.118%     0.068%      0.186%
+VSS    0.135%     0.062%      0.197%
 =====  =========  ==========  =====================
-
-FIGURE: the top's static drop of each rail, and the sums, from the top's sign-off in run
-release-2.0.
 
 These come from the sign-off runs of both levels in run ``release-2.0``.
 The drop of the chip's grid up to the straps, and along them where the chip feeds them only at
@@ -233,17 +230,13 @@ their ends, comes on top of the block's figure and is not included in it.
 Power
 =====
 
-At the testbench's workload (typical corner, 1.20 V and 25 C, clocks at their functional
-periods), sign-off gives the block FIGURE mW in run ``release-2.0``: 45.33 mW for each of the
-four partitions and FIGURE mW for the top's own logic and SRAMs.
-
-FIGURE: the block's and the top's own power, and the SRAMs' share over the 13 macros, from the
-top's sign-off in run release-2.0.
-
-The partition's figure comes from one gate-level run at the top's workload and stands for all
-four copies. The SRAMs' share rests on the kit's SRAM models, in which the analysis counts the access energy
-only in part, so plan the supply with some headroom for it. The run record Power at the workload
-explains the figure and its groups.
+At the testbench's workload (typical corner, 1.20 V and 25 C, clocks at their functional periods),
+sign-off gives the block 203.28 mW in run ``release-2.0``: 45.33 mW for each of the four partitions
+and 21.98 mW for the top's own logic and SRAMs. The partition's figure comes from one gate-level
+run at the top's workload and stands for all four copies. The SRAMs' share (0.34 mW over the 13
+macros) rests on the kit's SRAM models, in which the analysis counts the access energy only in
+part, so plan the supply with some headroom for it. The run record Power at the workload explains
+the figure and its groups.
 
 Metal fill and density
 ======================

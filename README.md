@@ -23,9 +23,12 @@ where Release 1.1 put it. The flow's repair stages now read the parasitics as si
 both levels have timing models of scan shift beside the functional ones. The integration notes
 list what changed for chip integration.
 
-FIGURE: the verdict of run release-2.0 (one make signoff from a clean checkout of the release
-commit: SIGNOFF PASS or not at each level, and every project check), its time, and the run record
-that holds it.
+In run `release-2.0` the sign-off of both levels gave `SIGNOFF PASS`, and the audit and the
+floorplan, pin, layout, scan, flat timing, equivalence, GDS cell, timing model, macro reset and
+strict antenna checks passed. `signoff/pending` lists no open item.
+
+FIGURE: the four-state reset and target checks of run release-2.0, whether the run was one make
+signoff from a clean checkout of the release commit, its time, and the run record that holds it.
 
 The table gives the specification's targets against the figures of run `release-2.0`. The layout
 runs that led to it are in the run record Release 2.0 layout, and Open points sets the figures
@@ -33,8 +36,8 @@ against Release 1.2's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.8125 ns | setup slack +1.021 ns (partition), FIGURE: top sign-off setup slack, +0.554 ns across the hierarchy | sign-off of each level, `make flat` |
-| Hold, slow and fast corners, both modes | 0 ns | +0.104 ns (partition), FIGURE: top sign-off hold slack, +0.057 ns across the hierarchy, at the fast corner | sign-off of each level, `make flat` |
+| Core clock, slow corner (1.08 V, 125 C) | 7.8125 ns | setup slack +1.021 ns (partition), +0.686 ns (top), +0.554 ns across the hierarchy | sign-off of each level, `make flat` |
+| Hold, slow and fast corners, both modes | 0 ns | +0.104 ns (partition), +0.057 ns (top), +0.057 ns across the hierarchy, all at the fast corner | sign-off of each level, `make flat` |
 | Verdict latency | 600 cycles | 314 cycles | bench run `workload` |
 | Words per core cycle and chain | 0.99 | 1.0 | bench run `fullrate` |
 | Partition cells | about 29,000 | 29,508 at synthesis, 34,769 placed with 240 spares | synthesis, flow's final stage |
@@ -46,15 +49,15 @@ against Release 1.2's.
 | Clock-path transition | 0.35 ns (SDC) | 0.332 ns at the slow corner | `make flat` |
 | Hold cells, one delay cell only | 2% of cell area | partition 1.555%, top 1.014%, spare delay cells included, `sg13g2_dlygate4sd2_1` the only delay cell | `make targets` |
 | Scan chains | 1,500 flops | partition 983 at most, top 1,449 at most, 27 chains flushed, spare registers included | floorplan check, `make scan` |
-| Static IR drop | 1.5% per level | partition 0.068%, FIGURE: top drop | sign-off of each level, `make targets` |
+| Static IR drop | 1.5% per level | partition 0.068%, top 0.135% | sign-off of each level, `make targets` |
 | Antenna ratio, diodes alone credited | 200 | 179.9 (partition), 190.1 (top) | `make antenna` |
-| DRC and LVS | clean | clean in the partition, FIGURE: DRC and LVS of the top | sign-off of each level |
-| Coverage, mutants | 90%, 85% | partition 100% lines, 99.69% branches, 27 of 30; FIGURE: top coverage and mutants | sign-off of each level |
+| DRC and LVS | clean | clean at both levels | sign-off of each level |
+| Coverage, mutants | 90%, 85% | partition 100% lines, 99.69% branches, 27 of 30; top 99.88% lines, 99.45% branches, 26 of 30 | sign-off of each level |
 | Timing models against the layout | 2% of the clock's period, 50 ps for shift arcs | all 12 runs passed: worst +0.051 ns against 0.160 ns (partition, `clk_rx` period, slow corner), shift arcs within 39.1 ps (partition, hold at `rb_req`, slow corner), no check on a reset pin | `make model-check` |
 | Macro pins reset at a clock edge | no asynchronous reset in the fan-in of a table's or the log's enable, write, address or data pins | none at either level | `make macro-resets` |
 | Merged GDS | each cell once, as its source | 207 cells (partition), 283 cells (top), none differing or repeated | `make gds-check` |
 | Cell list | approved cells only | 22 netlists and DEF files of synthesis and every layout stage, 0 cells off the list; FIGURE: the hand-off netlists | `make audit` |
-| Power at the workload, typical corner | none | partition 45.33 mW; FIGURE: top power with the four partitions (estimate: SRAM access energy counted only in part) | sign-off of each level |
+| Power at the workload, typical corner | none | partition 45.33 mW; top 203.28 mW, of which 181.30 mW are the four partitions at their own run's figure (estimate: SRAM access energy counted only in part) | sign-off of each level |
 
 ## Open points
 
@@ -64,13 +67,13 @@ The table holds Release 1.2's figures, which the plan of Release 2.0 set as floo
 | Figure | Release 1.2 | Release 2.0 | Reason for a figure given back |
 |---|---|---|---|
 | Partition setup, hold | 1.070, 0.074 | 1.021, 0.104 | FIGURE: reason for the setup slack |
-| Top setup, hold | 0.721, 0.094 | FIGURE: top sign-off setup and hold slack | The top's repair on extracted wires now aims at 0.05 ns of hold. Release 1.2's 0.094 ns rested on an extra margin that made up for the old extraction (run record Flow parasitics against sign-off). FIGURE: reason for the setup slack |
+| Top setup, hold | 0.721, 0.094 | 0.686, 0.057 | The top's repair on extracted wires now aims at 0.05 ns of hold. Release 1.2's 0.094 ns rested on an extra margin that made up for the old extraction (run record Flow parasitics against sign-off). FIGURE: reason for the setup slack |
 | Flat setup, hold | 0.810, 0.066 | 0.554, 0.057 | FIGURE: reason |
 | Core-clock skew | 0.398 ns | 0.516 ns | FIGURE: reason |
 | Clock-path transition | 0.230 ns | 0.332 ns, at the top's `clkbuf_3_0_0_clk_core/A` | FIGURE: reason |
 | Hold cells, partition and top | 1.193%, 0.852% | 1.555%, 1.014% | The 16 spare delay cells of each level count. FIGURE: reason for the rest |
 | Strict antenna worst, partition and top | 175.5, 189.4 | 179.9, 190.1 | FIGURE: reason |
-| Static drop, partition and top | 0.057%, 0.153% | 0.068%, FIGURE: top drop | FIGURE: reason |
+| Static drop, partition and top | 0.057%, 0.153% | 0.068%, 0.135% | FIGURE: reason for the partition's drop |
 
 These points stay open:
 
@@ -86,8 +89,8 @@ These points stay open:
   Shift-mode timing models).
 - A strobe missed a cycle before a FLUSH reaches the chains still loses its skip flag, so chains
   whose strobes fall on both sides of the flush can end a round apart. No change inside the chains
-  or the sign intake can avoid that, and the interface asks software to send no strobe word while
-  a FLUSH write is in progress. One of the top's surviving mutants changes no output, which an
+  or the sign intake can avoid that, and the interface asks software to send no strobe word from
+  the setup phase of a FLUSH write until its access ends. One of the top's surviving mutants changes no output, which an
   argument from the RTL shows, without a test (run record Release 2.0 function).
 
 ## Building and testing
