@@ -90,8 +90,9 @@ These points stay open:
 - A strobe missed a cycle before a FLUSH reaches the chains still loses its skip flag, so chains
   whose strobes fall on both sides of the flush can end a round apart. No change inside the chains
   or the sign intake can avoid that, and the interface asks software to send no strobe word from
-  the setup phase of a FLUSH write until its access ends. One of the top's surviving mutants changes no output, which an
-  argument from the RTL shows, without a test (run record Release 2.0 function).
+  the setup phase of a FLUSH write until its access ends. One of the top's surviving mutants
+  changes no output, which an argument from the RTL shows, without a test (run record Release 2.0
+  function).
 
 ## Building and testing
 
@@ -100,8 +101,8 @@ tools Yosys, OpenROAD, Verilator and KLayout with IHP SG13G2 in `$PDK_ROOT/ihp-s
 command is `make ci`, which `.ci/run` runs. `make signoff` builds both levels from an empty build
 folder to GDS and hand-off views, runs the sign-off command on both and then every project check,
 outside CI. Only a `signoff run` that ends in `SIGNOFF PASS` counts as signed off. The guide
-Building Suita-FPV (`doc/build.rst`) gives the make targets, the folders and what CI runs, and
-`runs/` holds the run table and records.
+Building Suita-FPV in `doc/` gives the make targets, the folders and what CI runs, and `runs/`
+holds the run table and records.
 
 The RTL has been frozen since commit 24ec73a. Any later RTL change names in its commit the report,
 review or failing test that asks for it.
