@@ -43,14 +43,13 @@ Pins
 The sample ports of chain N sit on the south edge under partition N, in chain order from west to
 east. ``clk_rx`` is on the south edge at x = 2,958.24 um, 0.14 um west of the midpoint of the
 partitions' ``clk_rx`` pins (2,958.38 um), and ``rst_rx_n`` sits 4.80 um east of it. All other
-ports are on the north edge. ``clk_core`` is at x = 2,667.36 um, 4.22 um west of the strip's
-centre and above the east end of the fence that holds the top's logic west of the macro row
-(x = 2.88 to 2,669.60 um), and ``rst_core_n`` sits 4.80 um east of it. The ``sts_`` ports sit in
-the 40 um gap between the two sign buffers. The scan pins
-of each partition lie over it where the macro row leaves room, and the APB ports, the ``res_``
-ports and the remaining clock, reset and test ports sit west of the macro row. The rules that
-place them are given in the Suita-FPV specification, section Pins, and the ports themselves in
-the Suita-FPV interface, section Top ports.
+ports are on the north edge. ``clk_core`` is at x = 2,667.36 um, 4.22 um west of the strip's centre
+and above the east end of the fence that holds the top's logic west of the macro row (x = 2.88 to
+2,669.60 um), and ``rst_core_n`` sits 4.80 um east of it. The ``sts_`` ports sit in the 40 um gap
+between the two sign buffers. The scan pins of each partition lie over it where the macro row
+leaves room, and the APB ports, the ``res_`` ports and the remaining clock, reset and test ports
+sit west of the macro row. The rules that place them are given in the Suita-FPV specification,
+section Pins, and the ports themselves in the Suita-FPV interface, section Top ports.
 
 The table gives the span of each group's pin centres. Each signal pin is 0.2 um wide and 0.72 um
 deep, at y = 0 to 0.72 um on the south edge and y = 1,187.58 to 1,188.30 um on the north edge.
