@@ -23,7 +23,7 @@ clk_core           in   1                north          core clock, 128 MHz
 clk_rx             in   1                south          sample clock of all four chains, 124.8 MHz
 clk_apb            in   1                north          APB clock, 32 MHz
 rst_core_n         in   1      async     north          reset of the core domain
-rst_rx_n           in   1      async     north          reset of the sample domain
+rst_rx_n           in   1      async     south          reset of the sample domain
 rst_apb_n          in   1      async     north          reset of the APB domain
 rxN_data           in   48     clk_rx    south          four samples, sample i in bits
                                                         [12i+11:12i], I in the upper six bits

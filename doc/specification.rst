@@ -746,10 +746,16 @@ Pins
    * - ``clk_rx``
      - south
      - midway between the partitions' ``clk_rx`` pins
+   * - ``rst_rx_n``
+     - south
+     - within 5 um of ``clk_rx``
    * - ``clk_core``
      - north
      - within 5 um of the strip's centre (2,671.58 um), over the east end of the west fence
-   * - ``sts_data``, ``sts_valid``, ``sts_ready``, ``rst_core_n``, ``rst_rx_n``
+   * - ``rst_core_n``
+     - north
+     - within 5 um of ``clk_core``
+   * - ``sts_data``, ``sts_valid``, ``sts_ready``
      - north
      - in the 40 um gap between the two sign buffers (x = 4,866.40 to 4,906.40 um)
    * - ``scan_in`` and ``scan_out`` bits 6c to 6c+5
