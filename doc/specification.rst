@@ -769,7 +769,12 @@ Pins
      - west of the macro row over the fenced units, from x = 20 um to 20 um short of the row
        (2,752.00 um)
 
-Pins of both levels are on Metal2 and Metal4 on the north and south edges.
+Pins of both levels are on Metal2 and Metal4 on the north and south edges. Since Release 2.0
+the floorplan takes every signal pin from a table of Release 1.1's final layout
+(``flow/fpv_chain/pins.txt`` and ``flow/fpv_top/pins.txt``), which the rules above placed, so that
+a new synthesis cannot move a pin that the top or the chip connects to. Only the top's two resets
+are placed by their rows above. ``make pins`` fails on any pin of a routed level that differs from
+its table.
 
 Power grid
 ----------
