@@ -60,7 +60,8 @@ do not depend on each other, and prints the time of each:
 A step that fails is reported as listed when ``signoff/pending`` names it with its figure, and
 CI fails on any other.
 
-FIGURE: the time of a CI run in a clean clone on the release commit, and the run's name.
+A run in a clean clone with an empty home folder took 15 minutes (run ``ci20``), most of it in
+the top's mutant runs.
 
 
 Targets

@@ -198,6 +198,16 @@ func-c                      fpv_chain function,        -       -       -        
 func-d                      fpv_top function, PARTIAL  -       -       -         -         -     -       Release 2.0 function
 func-e                      four-state reset, PASS     -       -       -         -         -     -       Release 2.0 function
 func-f                      bench in Verilator, PASS   -       -       -         -         -     -       Release 2.0 function
+r20-flat-before             Release 1.2 flat, resets   0.810   0.000   0.066     -         -     6.349   Release 2.0 layout
+r20-top-k                   fpv_top route stage, stop  -       -       -         1 edge    -     6.349   Release 2.0 layout
+r20-top-l                   fpv_top route stage, stop  -       -       -         1 edge    -     6.349   Release 2.0 layout
+r20-record-chain            fpv_chain sign-off, PASS   1.021   0.000   0.104     -         0     1.219   Release 2.0 layout
+r20-record-top              fpv_top sign-off, PASS     0.686   0.000   0.057     -         0     6.349   Release 2.0 layout
+corr2                       both levels correlation    -       -       -         -         -     -       Flow parasitics against sign-off
+ci20                        CI, PASS                   -       -       -         -         -     6.349   Release 2.0
+release-2.0                 fpv_chain sign-off, PASS   1.021   0.000   0.104     -         0     1.219   Release 2.0
+release-2.0                 fpv_top sign-off, PASS     0.686   0.000   0.057     0.0%      0     6.349   Release 2.0
+release-2.0 flat            flat timing, PASS          0.554   0.000   0.057     -         -     6.349   Release 2.0
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
@@ -222,5 +232,5 @@ pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, To
 against the layout, Release 1.0, Timing models of both levels, Merged GDS cells, Release 1.0.1,
 Release 1.1 outline, Release 1.1, Release 1.2 functional ECO, Release 1.2, Release 1.2 fixes
 folded into the RTL, Flow parasitics against sign-off, Shift-mode timing models, Spare cells of
-Release 2.0, Release 2.0 layout and Release 2.0 function. The record Power at the workload reads
+Release 2.0, Release 2.0 layout, Release 2.0 function and Release 2.0. The record Power at the workload reads
 the sign-off output of ``release-1.0.1`` and made no run, so it has no row.

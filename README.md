@@ -12,7 +12,7 @@ four times under the top level (`fpv_top`).
 
 ![Routed top level](doc/images/fpv_top_routed.png)
 
-This is Release 2.0, commit RELEASE_COMMIT, the block for the next mask set. Both levels are laid
+This is Release 2.0, commit 8efcbef, the block for the next mask set. Both levels are laid
 out again from an RTL that holds the fixes of Release 1.2 and is proved equal to Release 1.2's
 patched RTL (run record Release 1.2 fixes folded into the RTL), in the same outline: a die of
 6.349 mm2 at 4.4965 to 1, with the top region, channels, partition places and partition pins of
@@ -23,12 +23,12 @@ where Release 1.1 put it. The flow's repair stages now read the parasitics as si
 both levels have timing models of scan shift beside the functional ones. The integration notes
 list what changed for chip integration.
 
-In run `release-2.0` the sign-off of both levels gave `SIGNOFF PASS`, and the audit and the
-floorplan, pin, layout, scan, flat timing, equivalence, GDS cell, timing model, macro reset and
-strict antenna checks passed. `signoff/pending` lists no open item.
-
-FIGURE: the four-state reset and target checks of run release-2.0, whether the run was one make
-signoff from a clean checkout of the release commit, its time, and the run record that holds it.
+The release was built and signed off once from a clean checkout of commit 8efcbef, beside the
+locked limits, with an empty build folder: `make signoff` with the layout at four threads and the
+sign-off runs at ten took 49 minutes and ended with exit 0, and `make handoff` then collected 47
+files (run `release-2.0`, run record Release 2.0). Both levels gave `SIGNOFF PASS`, and the audit
+and the floorplan, pin, layout, scan, four-state reset, flat timing, target, equivalence, GDS cell,
+timing model, macro reset and strict antenna checks passed. `signoff/pending` lists no open item.
 
 The table gives the specification's targets against the figures of run `release-2.0`. The layout
 runs that led to it are in the run record Release 2.0 layout, and Open points sets the figures
@@ -56,30 +56,31 @@ against Release 1.2's.
 | Timing models against the layout | 2% of the clock's period, 50 ps for shift arcs | all 12 runs passed: worst +0.051 ns against 0.160 ns (partition, `clk_rx` period, slow corner), shift arcs within 39.1 ps (partition, hold at `rb_req`, slow corner), no check on a reset pin | `make model-check` |
 | Macro pins reset at a clock edge | no asynchronous reset in the fan-in of a table's or the log's enable, write, address or data pins | none at either level | `make macro-resets` |
 | Merged GDS | each cell once, as its source | 207 cells (partition), 283 cells (top), none differing or repeated | `make gds-check` |
-| Cell list | approved cells only | 22 netlists and DEF files of synthesis and every layout stage, 0 cells off the list; FIGURE: the hand-off netlists | `make audit` |
+| Cell list | approved cells only | 26 netlists and DEF files of synthesis, every layout stage and the hand-off, 0 cells off the list | `make audit` |
 | Power at the workload, typical corner | none | partition 45.33 mW; top 203.28 mW, of which 181.30 mW are the four partitions at their own run's figure (estimate: SRAM access energy counted only in part) | sign-off of each level |
 
 ## Open points
 
 The table holds Release 1.2's figures, which the plan of Release 2.0 set as floors, against run
-`release-2.0`. Slack is in ns, hold at the fast corner.
+`release-2.0`. Slack is in ns, hold at the fast corner. The run record Release 2.0 layout gives
+the paths and runs behind each reason.
 
 | Figure | Release 1.2 | Release 2.0 | Reason for a figure given back |
 |---|---|---|---|
-| Partition setup, hold | 1.070, 0.074 | 1.021, 0.104 | FIGURE: reason for the setup slack |
-| Top setup, hold | 0.721, 0.094 | 0.686, 0.057 | The top's repair on extracted wires now aims at 0.05 ns of hold. Release 1.2's 0.094 ns rested on an extra margin that made up for the old extraction (run record Flow parasitics against sign-off). FIGURE: reason for the setup slack |
-| Flat setup, hold | 0.810, 0.066 | 0.554, 0.057 | FIGURE: reason |
-| Core-clock skew | 0.398 ns | 0.516 ns | FIGURE: reason |
-| Clock-path transition | 0.230 ns | 0.332 ns, at the top's `clkbuf_3_0_0_clk_core/A` | FIGURE: reason |
-| Hold cells, partition and top | 1.193%, 0.852% | 1.555%, 1.014% | The 16 spare delay cells of each level count. FIGURE: reason for the rest |
-| Strict antenna worst, partition and top | 175.5, 189.4 | 179.9, 190.1 | FIGURE: reason |
-| Static drop, partition and top | 0.057%, 0.153% | 0.068%, 0.135% | FIGURE: reason for the partition's drop |
+| Partition setup, hold | 1.070, 0.074 | 1.021, 0.104 | The worst path runs from the correlator's `odd_word` through its fan-out buffers, and its slack follows their placement. A repair margin that held 1.070 ns took the partition over the 62% utilization ceiling. |
+| Top setup, hold | 0.721, 0.094 | 0.686, 0.057 | The top's repair on extracted wires now aims at 0.05 ns of hold. Release 1.2's 0.094 ns rested on an extra margin that made up for the old extraction (run record Flow parasitics against sign-off). The top's setup is set by `u_angle_checker.u_eval.step[3]` to the geometry table's address, and a repair margin that would hold 0.721 ns stopped the route stage on an overflowing edge. |
+| Flat setup, hold | 0.810, 0.066 | 0.554, 0.057 | The flat worst is a functional-mode path from a chain 2 register, now the last of one of its scan chains, to the top's `scan_out[13]`. Hold is the top's, as above. |
+| Core-clock skew | 0.398 ns | 0.516 ns | The tree is built afresh on the new placement, spare registers included. The latest arrival is at the APB bridge's request synchronizer, the earliest in chain 1. |
+| Clock-path transition | 0.230 ns | 0.332 ns, at the top's `clkbuf_3_0_0_clk_core/A` | A long trunk wire of the new tree, under the constraints' 0.35 ns. |
+| Hold cells, partition and top | 1.193%, 0.852% | 1.555%, 1.014% | The 16 spare delay cells of each level count. The partition's ECO stage, on sign-off's parasitics, adds 0.45 points of hold cells where it added 0.16. |
+| Strict antenna worst, partition and top | 175.5, 189.4 | 179.9, 190.1 | The partition's worst lies within its repair target of 10% under the limit. The top's worst is a net that the flow's antenna check credits with a driver joined only on a higher metal. |
+| Static drop, partition and top | 0.057%, 0.153% | 0.068%, 0.135% | The partition's rise was not traced to a cause. |
 
 These points stay open:
 
-- The partition's setup slack in the ECO stage lies 43.5 ps under sign-off's (run `corr-c`),
-  inside the 50 ps target. The router's timer adds 40 ps at one gate of that path, and the cause
-  was not found (run record Flow parasitics against sign-off).
+- The ECO stages' setup slack lies 35.5 ps (partition) and 39.8 ps (top) under sign-off's on the
+  release layout (run `corr2`), inside the 50 ps target. The router's timer adds delay at single
+  gates of those paths, and the cause was not found (run record Flow parasitics against sign-off).
 - No metal-only change has been made with the spares, so the procedure in the specification's
   section ECOs and spare cells has been tried only up to its dont_touch step (run record Spare
   cells of Release 2.0).
