@@ -574,7 +574,10 @@ records named there, and the release run is ``release-2.0``.
      - These folders leave the lock, and only the limits stay in it. Releases 1.1 and 1.2 then
        still pass the lock check when rebuilt from their own commits.
      - the lock check in CI and in the release run, where the sign-off of each level passed it
-       (2 of 2 items). No rebuild of Release 1.1 or 1.2 against the present lock is recorded.
+       (2 of 2 items). Clean clones of commits b48c252 (Release 1.2) and d53bf10 (Release 1.1)
+       beside the present lock pass ``signoff lock``, and ``make gds`` at b48c252 rebuilt Release
+       1.1's final DEF files with their recorded sums (run ``r12-rebuild``). Neither release was
+       signed off again.
    * - G3
      - The correlation target as first written is already met. The final stage agrees with
        sign-off within 3 ps of slack (record Release 1.2: final stage 1.068 and 0.724 ns of

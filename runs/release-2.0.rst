@@ -113,6 +113,11 @@ RTL proof against Release 1.2 (``make equivalence-rtl``), whose runs their recor
 typical corner is timed by sign-off but was not compared in the correlation tables. No metal-only
 change was made with the spares.
 
+Earlier releases were not signed off again. Clean clones of b48c252 (Release 1.2) and d53bf10
+(Release 1.1) beside the present lock passed ``signoff lock`` (2 of 2 locked files equal), and
+``make gds`` in the clone of b48c252 rebuilt Release 1.1's final DEF files with the sums of that
+release, ``6dad6b06...`` and ``fd36514f...`` (run ``r12-rebuild``).
+
 Hand-off
 --------
 

@@ -208,6 +208,8 @@ ci20                        CI, PASS                   -       -       -        
 release-2.0                 fpv_chain sign-off, PASS   1.021   0.000   0.104     -         0     1.219   Release 2.0
 release-2.0                 fpv_top sign-off, PASS     0.686   0.000   0.057     0.0%      0     6.349   Release 2.0
 release-2.0 flat            flat timing, PASS          0.554   0.000   0.057     -         -     6.349   Release 2.0
+r12-rebuild                 lock and make gds at       -       -       -         -         -     6.349   Release 2.0
+                            b48c252, sums equal
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
