@@ -106,7 +106,8 @@ Not run
 
 The release run does not include CI (run ``ci20`` on commit 3258ef3, which builds the same layouts
 as 8efcbef, in a clean clone with an empty home folder: 26 steps passed, 0 failed, in 14 minutes
-55 seconds), the bad-input targets (``check-faults``, ``audit-faults``, ``flat-faults``,
+55 seconds, and run ``ci21`` on commit e1c7088, which adds the release's documents: 26 steps
+passed, 0 failed, in 14 minutes 35 seconds), the bad-input targets (``check-faults``, ``audit-faults``, ``flat-faults``,
 ``antenna-faults``, ``gds-check-faults``, ``model-check-faults``, ``power-table-faults``,
 ``macro-resets-faults``, ``pins-faults``), the bench's fault runs (``tb/run_faults.sh``) or the
 RTL proof against Release 1.2 (``make equivalence-rtl``), whose runs their records give. The

@@ -205,6 +205,7 @@ r20-record-chain            fpv_chain sign-off, PASS   1.021   0.000   0.104    
 r20-record-top              fpv_top sign-off, PASS     0.686   0.000   0.057     -         0     6.349   Release 2.0 layout
 corr2                       both levels correlation    -       -       -         -         -     -       Flow parasitics against sign-off
 ci20                        CI, PASS                   -       -       -         -         -     6.349   Release 2.0
+ci21                        CI, PASS                   -       -       -         -         -     6.349   Release 2.0
 release-2.0                 fpv_chain sign-off, PASS   1.021   0.000   0.104     -         0     1.219   Release 2.0
 release-2.0                 fpv_top sign-off, PASS     0.686   0.000   0.057     0.0%      0     6.349   Release 2.0
 release-2.0 flat            flat timing, PASS          0.554   0.000   0.057     -         -     6.349   Release 2.0
