@@ -417,5 +417,8 @@ signoff:
 	fi; \
 	echo "signoff: both levels and every check passed"
 
+# Metal-only ECO of Release 2.0's partition
+include eco/eco.mk
+
 clean:
 	rm -rf $(BUILD)/*
