@@ -12,11 +12,14 @@ define eco_check_sum
 	echo "eco: $(2) is Release 2.0's layout ($${actual:0:8})"
 endef
 
-$(ECO_BUILD)/start.ok: $(CHAIN_BUILD)/final.def $(TOP_BUILD)/final.def $(ECO_START_SUMS)
+# The check runs on every call, and its stamp changes only with the sums, so that a rebuilt but equal
+# layout does not start the ECO again
+$(ECO_BUILD)/start.ok: $(CHAIN_BUILD)/final.def $(TOP_BUILD)/final.def $(ECO_START_SUMS) FORCE
 	$(call eco_check_sum,fpv_chain,$(CHAIN_BUILD)/final.def)
 	$(call eco_check_sum,fpv_top,$(TOP_BUILD)/final.def)
 	@mkdir -p $(@D)
-	@touch $@
+	@cp $(ECO_START_SUMS) $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ECO stage of the partition on Release 2.0's final database. The new database stands in for the
 # one that the flow's timing ECO writes, so the flow's later stages run in the ECO's build folder.
@@ -40,6 +43,14 @@ $(ECO_BUILD)/fpv_top/eco.odb: $(ECO_BUILD)/start.ok $(TOP_BUILD)/eco.odb
 	cp $(TOP_BUILD)/eco.def $(@D)/eco.def
 	@cp $(TOP_BUILD)/scan_chains.txt $(TOP_BUILD)/spare_cells.txt $(@D)/
 
+# The top's frozen start: Release 2.0's top as a database of the open tools, which sign-off reads,
+# because its final DEF is the very layout that the ECO's sign-off reads again
+$(TOP_BUILD)/start.odb: $(ECO_BUILD)/start.ok $(TOP_BUILD)/final.def eco/start_db.tcl
+	@echo "eco: fpv_top start database"
+	@START_LEFS="$(TOP_STREAM_LEFS)" START_DEF=$(TOP_BUILD)/final.def START_ODB=$@ \
+	  $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) eco/start_db.tcl > $(TOP_BUILD)/start.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/start.log; exit 1; }
+
 # Later stages of the ECO's levels, made by the flow's own rules in the ECO's build folder
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT_DIR=$(abspath $(KIT_DIR)) RTL_DIR=$(ECO_BUILD)/rtl \
   -o $(ECO_BUILD)/fpv_chain/eco.odb -o $(ECO_BUILD)/fpv_top/eco.odb
@@ -58,7 +69,7 @@ eco-lef-diff:
 	echo "eco: the partition's abstract differs from Release 2.0's in $$(grep -c '^[<>]' $(ECO_BUILD)/fpv_chain/lef.diff) lines"; \
 	python3 scripts/lef_pins.py $(CHAIN_VIEWS)/fpv_chain.lef $(ECO_BUILD)/fpv_chain/views/fpv_chain.lef
 
-eco-fpv_top: eco-fpv_chain $(ECO_BUILD)/fpv_top/eco.odb
+eco-fpv_top: eco-fpv_chain $(ECO_BUILD)/fpv_top/eco.odb $(TOP_BUILD)/start.odb
 	$(ECO_MAKE) synth-fpv_top $(ECO_BUILD)/fpv_top/final.gds top_abstract resolved_sdc supply_netlist
 	$(call eco_check_sum,fpv_top,$(ECO_BUILD)/fpv_top/final.def)
 

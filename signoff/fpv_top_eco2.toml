@@ -7,11 +7,11 @@ synth = "build/eco/fpv_top/synth/fpv_top.v"
 def = "build/eco/fpv_top/final.def"
 gds = "build/eco/fpv_top/final.gds"
 
-# The top's own layout does not change. Its start is the final DEF of the rebuilt Release 2.0, a
-# file of its own beside the one that the ECO's build writes and that this run reads, and the ECO
-# stage stops unless both carry Release 2.0's recorded sum.
+# The top's own layout does not change. Its start is Release 2.0's top as a database that the open
+# tools write from the rebuilt final DEF, since that DEF is the very layout that this run reads.
+# The ECO stage stops unless both final DEF files carry Release 2.0's recorded sum.
 [frozen]
-start = "build/fpv_top/final.def"
+start = "build/fpv_top/start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "netlist"]
 reason = "the top of Release 2.0 around the partition's metal-only ECO"
 
