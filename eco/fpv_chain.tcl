@@ -268,6 +268,9 @@ eco_check_fanout $clock_fanout
 
 # Route the touched nets again
 puts "eco: [llength $eco_touched] nets touched: [lsort $eco_touched]"
+set touched_file [open $build_dir/eco_touched.txt w]
+puts $touched_file [join [lsort $eco_touched] "\n"]
+close $touched_file
 foreach name $eco_touched {
   set net [$eco_block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {

@@ -55,7 +55,30 @@ $(TOP_BUILD)/start.odb: $(ECO_BUILD)/start.ok $(TOP_BUILD)/final.def eco/start_d
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT_DIR=$(abspath $(KIT_DIR)) RTL_DIR=$(ECO_BUILD)/rtl \
   -o $(ECO_BUILD)/fpv_chain/eco.odb -o $(ECO_BUILD)/fpv_top/eco.odb
 
-.PHONY: eco eco-fpv_chain eco-fpv_top eco-handoff eco-checks eco-lef-diff
+.PHONY: eco eco-fpv_chain eco-fpv_top eco-handoff eco-checks eco-lef-diff eco-nets eco-frozen eco-equivalence-release
+
+# Nets whose wiring the ECO changed, against the nets that it touched
+eco-nets:
+	python3 scripts/def_net_changes.py $(CHAIN_BUILD)/final.def $(ECO_BUILD)/fpv_chain/final.def \
+	  --touched $(ECO_BUILD)/fpv_chain/eco_touched.txt
+
+# The ECO's netlist against Release 2.0's RTL, a proof that must fail
+eco-equivalence-release:
+	@echo "eco: the ECO's partition netlist against Release 2.0's RTL, log in $(ECO_BUILD)/equivalence-release.log"
+	@if $(ECO_MAKE) equivalence-fpv_chain RTL_DIR=rtl EQ_WORK=$(abspath $(ECO_BUILD))/equivalence-release \
+	    > $(ECO_BUILD)/equivalence-release.log 2>&1; then \
+	  tail -3 $(ECO_BUILD)/equivalence-release.log; echo "eco: the proof against Release 2.0's RTL passed"; exit 1; \
+	fi; \
+	grep -i 'verdict' $(ECO_BUILD)/equivalence-release.log | tail -1 | cut -c1-300; \
+	echo "eco: the proof against Release 2.0's RTL failed, as it must"
+
+# Frozen tables and goals of both ECO configurations, a minute each
+eco-frozen:
+	@status=0; \
+	for config in $(ECO_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only frozen,goals --out $(BUILD)/signoff/frozen_$$config -j $(THREADS) || status=1; \
+	done; \
+	exit $$status
 
 eco: eco-fpv_chain eco-fpv_top
 
