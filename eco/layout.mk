@@ -55,7 +55,7 @@ $(TOP_BUILD)/start.odb: $(ECO_BUILD)/start.ok $(TOP_BUILD)/final.def eco/start_d
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) KIT_DIR=$(abspath $(KIT_DIR)) RTL_DIR=$(ECO_BUILD)/rtl \
   -o $(ECO_BUILD)/fpv_chain/eco.odb -o $(ECO_BUILD)/fpv_top/eco.odb
 
-.PHONY: eco eco-fpv_chain eco-fpv_top eco-handoff eco-checks eco-lef-diff eco-nets eco-frozen eco-equivalence-release
+.PHONY: eco eco-fpv_chain eco-fpv_top eco-handoff eco-checks eco-lef-diff eco-nets eco-frozen eco-equivalence-release eco-insertion
 
 # Nets whose wiring the ECO changed, against the nets that it touched
 eco-nets:
@@ -71,6 +71,16 @@ eco-equivalence-release:
 	fi; \
 	grep -i 'verdict' $(ECO_BUILD)/equivalence-release.log | tail -1 | cut -c1-300; \
 	echo "eco: the proof against Release 2.0's RTL failed, as it must"
+
+# The partition's clk_core insertion delay in its timing views, before and after the ECO
+eco-insertion:
+	@for corner in $(MODEL_CORNERS); do \
+	  for view in fpv_chain_$$corner fpv_chain_shift_$$corner; do \
+	    echo "eco: $$view"; \
+	    python3 scripts/liberty_changes.py --insertion clk_core $(CHAIN_VIEWS)/$$view.lib \
+	      $(ECO_BUILD)/fpv_chain/views/$$view.lib || exit 1; \
+	  done; \
+	done
 
 # Frozen tables and goals of both ECO configurations, a minute each
 eco-frozen:

@@ -36,6 +36,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("old")
     parser.add_argument("new")
+    parser.add_argument("--insertion", metavar="PIN", help="print the clock tree path tables of a clock pin")
     args = parser.parse_args()
     old = read_tables(args.old)
     new = read_tables(args.new)
@@ -60,6 +61,18 @@ def main():
     print(f"liberty: {len(old)} tables in {args.old}, {len(new)} in {args.new}")
     print(f"liberty: {changed} tables changed, the largest value by {largest[0]:.4f} at {where}")
     print(f"liberty: {only_old} tables only in the first, {only_new} only in the second")
+
+    # Insertion delay of one clock pin, its smallest and largest table value in each model
+    if args.insertion:
+        keys = sorted(key for key in old if key[0] == args.insertion and key[2] and "clock_tree_path" in key[2])
+        if not keys:
+            print(f"liberty: no clock tree path table of {args.insertion}")
+            return 1
+        for key in keys:
+            before = old[key]
+            after = new.get(key, [])
+            span = lambda values: f"{min(values):.5f} to {max(values):.5f}" if values else "missing"
+            print(f"liberty: {key[0]} {key[2]} {key[3]}: {span(before)} ns before, {span(after)} ns after")
     return 0
 
 
