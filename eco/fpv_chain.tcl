@@ -257,8 +257,25 @@ puts "eco: [$exempt getName] D [$exempt_next getName], RESET_B [$core_reset getN
 
 # The flag's set term reads the exemption in place of the count
 eco_reconnect [$set_term getName] A2 $exempt_set
+# Remove a tie net left without loads, so that its tie cell's output is open like an unused spare's
 foreach net [lsort -unique $tie_nets] {
-  $net setDoNotTouch 1
+  if {[llength [eco_loads $net]]} {
+    $net setDoNotTouch 1
+    continue
+  }
+  set name [$net getName]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach iterm [$net getITerms] {
+    set tie [$iterm getInst]
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $tie setDoNotTouch 1
+  }
+  odb::dbNet_destroy $net
+  set eco_touched [lsearch -all -inline -not -exact $eco_touched $name]
+  puts "eco: tie net $name has no load left and is removed"
 }
 
 # Time the new legs on estimated wires ahead of routing
