@@ -46,7 +46,8 @@ eco-bench: eco-sources | $(ECO_BUILD)/tests
 
 # Release 2.0's RTL under the patched bench. The cases of the RTL fixes must fail there, and those
 # of the text fix and of the stray strobe must pass.
-ECO_RELEASE_CASES :=
+ECO_RELEASE_CASES := f6_late_signs_sweep:FAIL f7_strobe_at_mark:FAIL f8_gap_first_word_seg1:PASS \
+  f6_exempt_flush_edge:PASS r15_stray_strobe_empty:PASS r15_stray_strobe_mark:PASS
 
 eco-bench-release: eco-sources | $(ECO_BUILD)/tests
 	-$(call eco_bench,$(CURDIR)/rtl,$(ECO_BUILD)/bench_release,$(ECO_BENCH_ARGS))
