@@ -67,7 +67,7 @@ eco-bench-release: eco-sources | $(ECO_BUILD)/tests
 
 # Broken copies of the patched RTL, each of which must fail one case: patch, run and case
 ECO_FAULT_SIMULATOR ?= sim
-ECO_FAULTS :=
+ECO_FAULTS := chain_exempt_cleared_late:sign_flow:f6_exempt_flush_edge
 
 eco-bench-faults: eco-sources | $(ECO_BUILD)/tests
 	@missed=0; \
