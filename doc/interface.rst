@@ -73,11 +73,14 @@ in the same ``clk_rx`` cycle on all four chains. Keep ``rxN_valid`` high from th
 the last gap word of segment 3, which is word 4(128L + 128) - 1 of the round. A low cycle in
 between aborts the round in that chain. Between rounds ``rxN_valid`` may be low for any time.
 After a core reset, a chain runs a clearing dump of 52 core cycles, and a strobe that comes during
-it is missed. The same holds after a round that aborts between the first word of a segment and the
-segment's dump start, at word 128L + 24 counted from the segment's first word. A round that aborts
-later in a segment's gap needs no clearing dump, because the dump of that segment, 52 cycles from
-its start, clears the array. A strobe that comes while that dump runs is missed, and one after it is
-taken as usual.
+it is missed. The same holds after a round that aborts after its strobe word and before the dump
+start of segment 0, at word 128L + 24, or from the second word of segment 1, 2 or 3 to that
+segment's dump start, counted from the segment's first word. A round that aborts at the first word
+of segment 1, 2 or 3 (for example because ``rxN_valid`` was low just before it) needs no clearing
+dump, because that word is not fed to the correlator and the dump of the segment before has cleared
+the array. Neither does a round that aborts later in a segment's gap, because the dump of that
+segment, 52 cycles from its start, clears the array. A strobe that comes while that dump runs is
+missed, and one after it is taken as usual.
 
 Signs
 -----

@@ -251,20 +251,57 @@ up to, but not including, the following mark, and the flag clears when that mark
 signs of the missed round, which are usually late rather than lost, are thus not used for the round
 after it. A strobe that arrives while the skip flag is set is missed as well.
 
-The chain counts the entries it drops after the mark that the skip flag took, against the 256L
-entries of that round (L from the mark's parameters). A strobe that is missed before all of them
-have been dropped is reported, but it does not set the flag again, because it is that round's own
-strobe. A strobe missed after that sets the flag as usual.
+When the skip flag takes a mark, the chain exempts the strobe of that round. The exemption starts
+in the cycle after the flag takes the mark and ends two cycles after the chain drops the 32nd entry
+behind it, so a strobe popped in the cycle after that drop is still exempt. A strobe missed while
+the exemption holds is reported, but it does not set the flag again, because it is that round's own
+strobe. Neither does a strobe missed in the cycle in which the flag takes the mark. Any other missed
+strobe sets the flag.
 
 A stray strobe, one for which the security engine sends no round at all, also sets the skip flag.
 The chain then loses the next round. It drops that round's mark and signs, misses its strobe, and
 takes the round after it in step with the other chains. This needs the lost round's strobe to come
-before all of its signs have been dropped. Chains that are in step ensure it, because they hold
-the streamer at its threshold until that strobe, so the dropping chain runs its queue empty after
-at most a few dozen of the round's 256L signs. When every chain took the stray strobe, nothing
-holds the streamer. A strobe that comes after all the round's signs have been dropped then sets
-the skip flag again, and the chains lose every round until software sends FLUSH. The same holds
-when the security engine will not deliver a missed round's signs.
+while the exemption holds. Chains that are in step ensure it, because they hold the streamer at
+its threshold until that strobe, so the dropping chain runs its queue empty after at most 29
+entries behind the mark (see Queue threshold). When every chain took the stray strobe, nothing
+holds the streamer. A strobe that comes after the exemption has ended then sets the skip flag
+again, and the chains lose every round until software sends FLUSH. The same holds when the
+security engine will not deliver a missed round's signs.
+
+When round M is missed because its signs are late, what a chain loses depends on k, the number of
+core cycles from the cycle in which its flag takes M's mark to the cycle in which it pops the
+strobe of the next round N. The table assumes that N's signs follow M's into the buffers and that
+no chain holds the streamer. The chain then drops one entry per cycle, drops the 32nd entry behind
+M's mark at k = 32, and finds N's mark at its head at k = 256L + 1, because the streamer takes one
+cycle to move from one buffer to the next (L from M's parameters).
+
+=================  =============================================  ==================================
+k                  N's strobe                                     Rounds lost
+=================  =============================================  ==================================
+256L + 1 or more   starts N on N's mark                           M
+34 to 256L         is missed and sets the flag, which drops N     M and N
+1 to 33            is missed within the exemption                 M, N and every later round
+0 or less          is missed while the flag is still set, or in   M, N and every later round
+                   the cycle in which the flag takes M's mark
+=================  =============================================  ==================================
+
+In the last two rows N's mark stays at the head once M's entries are dropped, and the strobe of
+the round after N starts on N's signs. Every later round then runs on the signs of the round before
+it until software sends FLUSH.
+
+At the ports, M's mark reaches the queue heads 9 core cycles after the intake takes M's last sign
+word when the streamer is idle, and a chain pops a strobe word 4 to 5 core cycles after the
+``clk_rx`` edge that takes it. With T the time from M's strobe to N's strobe at the ``rx`` ports, and
+M's last sign word taken D after M's strobe, k is about T - D - 5 core cycles. Signs later than T
+less about 38 core cycles therefore still need FLUSH. For back-to-back rounds at L = 1 (T is 1,024
+words, about 1,050 core cycles or 8.2 us), the chains lose M alone while D is at most about 788
+cycles (6.2 us), lose M and N while D is at most about 1,011 cycles (7.9 us), and need FLUSH for
+later signs.
+
+Chains whose strobes pop a cycle apart, through their own FIFO crossings, can fall on different
+rows of the table at its edges. At the edge between k = 33 and 34, such chains end a round apart
+until the next FLUSH. At the edge between 256L and 256L + 1, one chain loses N and another takes
+it, N ends with a MISSING verdict, and the chains are in step from the round after N.
 
 Aborts
 ------
@@ -283,13 +320,18 @@ reaches the head, which leaves the next round's signs in place. After ``sq_flush
 already empty.
 
 After an abort the chain runs a clearing dump of TAPS/2 cycles (52) before it takes another strobe,
-if it has fed a word to the correlator since its last dump started. That is the case for an abort
-from the first word of a segment until that segment's dump starts, and the array then holds sums
-that no dump has cleared. A clearing dump writes no bank and leaves the report of the round before,
-which may still be on its way, as it is. An abort later in a segment's gap, after its dump has
-started (for example at the last gap words of segment 3), needs no clearing dump, because that dump
-clears the array. The chain then takes the next strobe as soon as any dump that is still running has
-ended.
+if it has fed a word to the correlator since its last dump started. The array then holds sums that
+no dump has cleared. That is the case for an abort from the first word that a segment feeds to the
+correlator until that segment's dump starts. In segment 0 the first word fed is the strobe word, so
+every abort before the dump of segment 0 is followed by a clearing dump. A word that aborts the
+round is not fed, so an abort at the first word of segment 1, 2 or 3 (for example from its gap flag)
+needs no clearing dump, because the dump of the segment before has cleared the array. An abort from
+the second word of such a segment until its dump starts is followed by one. A clearing dump writes
+no bank and leaves the report of the round before, which may still be on its way, as it is. An abort
+later in a segment's gap, after its dump has started (for example at the last gap words of segment
+3), needs no clearing dump either, because that dump clears the array. Without a clearing dump, the
+chain takes the next strobe that finds a mark at its queue head as soon as any dump that is still
+running has ended.
 
 An abort also withdraws every segment report of that round whose beat 0 would appear on
 ``rpt_data`` after the cycle in which the chain sees the abort, including one whose dump has
@@ -304,10 +346,11 @@ Flush
 
 A write of 1 to CTRL.FLUSH discards both sign buffers and the partly received round, restarts the
 intake's word count and sends ``sq_flush`` to all four chains. Each chain empties its queue, aborts
-any round in progress, and clears its drop state, its count of dropped entries and a skip flag set
-before the flush. A strobe that arrives in the cycle in which ``sq_flush`` reaches the chain is
-missed and sets the skip flag, whatever the count was, because the signs of its round can still come
-after the flush. No sign read from a buffer before the flush reaches a queue after it. Round numbers
+any round in progress, and clears its drop state, its count of dropped entries, the exemption and
+a skip flag set before the flush. A strobe that arrives in the cycle in which ``sq_flush`` reaches
+the chain is missed and sets the skip flag, whatever the count and the exemption were, because the
+signs of its round can still come after the flush. The exemption is cleared in the flush cycle
+itself, so a strobe popped in the cycle after it sets the flag as well. No sign read from a buffer before the flush reaches a queue after it. Round numbers
 keep counting, and the number of a flushed round is not given again. FLUSH leaves the checker, the
 result unit and the log as they are. A round that stays open in the checker ends with a MISSING
 verdict when the intake gives its tag to a new round (see Rounds).
