@@ -288,7 +288,7 @@
 +  // is accepted.
 +  task automatic run_late_signs_case();
 +    int lengths [2];
-+    int leads [7];
++    int leads [8];
 +    int outcome [4];
 +    int lead_low [4];
 +    int lead_high [4];
@@ -300,7 +300,7 @@
 +      int period;
 +      len = lengths[i];
 +      period = int'(real'(round_words(len)) * rx_period / core_period);
-+      leads = '{period - 100, 256 * len + 60, 256 * len - 60, 80, 45, 10, -150};
++      leads = '{period - 100, 256 * len + 60, 256 * len - 60, 80, 45, 25, 10, -150};
 +      seen = '{0, 0, 0};
 +      foreach (leads[k]) begin
 +        int delay;
