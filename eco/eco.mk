@@ -46,7 +46,8 @@ eco-bench: eco-sources | $(ECO_BUILD)/tests
 
 # Release 2.0's RTL under the patched bench. The cases of the RTL fixes must fail there, and those
 # of the text fix and of the stray strobe must pass.
-ECO_RELEASE_CASES :=
+ECO_RELEASE_CASES := f6_late_signs_sweep:FAIL f7_strobe_at_mark:FAIL f8_gap_first_word_seg1:PASS \
+  f6_exempt_flush_edge:PASS r15_stray_strobe_empty:PASS r15_stray_strobe_mark:PASS
 
 eco-bench-release: eco-sources | $(ECO_BUILD)/tests
 	-$(call eco_bench,$(CURDIR)/rtl,$(ECO_BUILD)/bench_release,$(ECO_BENCH_ARGS))
@@ -66,7 +67,7 @@ eco-bench-release: eco-sources | $(ECO_BUILD)/tests
 
 # Broken copies of the patched RTL, each of which must fail one case: patch, run and case
 ECO_FAULT_SIMULATOR ?= sim
-ECO_FAULTS :=
+ECO_FAULTS := chain_exempt_cleared_late:sign_flow:f6_exempt_flush_edge
 
 eco-bench-faults: eco-sources | $(ECO_BUILD)/tests
 	@missed=0; \
