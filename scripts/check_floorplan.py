@@ -103,25 +103,25 @@ def lef_pin_x(path, macro, pin):
     return (float(rect.group(1)) + float(rect.group(2))) / 2.0
 
 
-def lef_inputs(paths):
-    """Signal input pins of every LEF macro."""
-    inputs = {}
+def lef_pins(paths, direction):
+    """Signal pins of one direction of every LEF macro."""
+    pins = {}
     for path in paths:
         macro = pin = None
         for line in open(path):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
-                inputs[macro] = set()
+                pins[macro] = set()
             elif macro and len(words) >= 2 and words[0] == "PIN":
                 pin = words[1]
-            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "INPUT":
-                inputs[macro].add(pin)
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] == direction:
+                pins[macro].add(pin)
             elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
-                inputs[macro].discard(pin)
+                pins[macro].discard(pin)
             elif words[:2] == ["END", pin]:
                 pin = None
-    return inputs
+    return pins
 
 
 def spec_spares(path, level):
@@ -613,19 +613,45 @@ def main():
         check.item(reach <= limit, f"{cell}: every point of the cell rows within {reach:.1f} um of a spare "
                    f"(Manhattan), the specification gives {limit:.0f} um; farthest at {where[0]:.1f} {where[1]:.2f}")
 
-    # Spare inputs tied or wired, and how many spares are still unused
-    connected = set()
+    # Spare inputs tied or wired
+    nets = []
     for entry in nets_text.split(";"):
-        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0]):
-            connected.add((component_name(instance), pin))
-    inputs = lef_inputs(lefs)
+        members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+        nets.append([(component_name(instance), pin) for instance, pin in members])
+    net_of = {member: index for index, net in enumerate(nets) for member in net}
+    inputs = lef_pins(lefs, "INPUT")
+    outputs = lef_pins(lefs, "OUTPUT")
     open_inputs = [f"{component_name(s['name'])}/{pin}" for s in spares
-                   for pin in sorted(inputs.get(s["master"], ())) if (component_name(s["name"]), pin) not in connected]
+                   for pin in sorted(inputs.get(s["master"], ())) if (component_name(s["name"]), pin) not in net_of]
     check.item(not open_inputs, f"{len(spares)} spare cells with every input connected ({len(open_inputs)} open"
                + (f", such as {open_inputs[0]})" if open_inputs else ")"))
-    unused = [s for s in spares if inputs.get(s["master"]) is not None
-              and not any((component_name(s["name"]), pin) in connected for pin in ("X", "Y", "Q", "Q_N", "L_LO", "L_HI"))]
-    print(f"{len(spares) - len(unused)} spare cells drive a net, {len(unused)} have their outputs open")
+
+    # Count the spares still unused. A gate is unused while no output has a load. A register always
+    # drives its chain, so it is unused while its D is on a tie net.
+    def loads(member):
+        return len(nets[net_of[member]]) - 1 if member in net_of else 0
+
+    tie_cells = {"sg13g2_tiehi", "sg13g2_tielo"}
+
+    def on_tie_net(member):
+        return member in net_of and any(masters.get(instance) in tie_cells and pin in outputs[masters[instance]]
+                                        for instance, pin in nets[net_of[member]])
+
+    unused = {}
+    for spare in spares:
+        name, master = component_name(spare["name"]), spare["master"]
+        if master in tie_cells:
+            continue
+        if "D" in inputs.get(master, ()) and "CLK" in inputs.get(master, ()):
+            free = on_tie_net((name, "D"))
+        else:
+            free = not any(loads((name, pin)) for pin in outputs.get(master, ()))
+        unused.setdefault(master, []).append(free)
+    order = [cell for cell in wanted if cell in unused] + sorted(set(unused) - set(wanted))
+    for cell in order:
+        print(f"{cell}: {sum(unused[cell])} of {len(unused[cell])} spares still unused")
+    print(f"{sum(sum(flags) for flags in unused.values())} of {sum(len(flags) for flags in unused.values())} "
+          f"spare gates and registers still unused, tie cells not counted")
 
     print(f"{check.failures} failures")
     return 1 if check.failures else 0
