@@ -6,6 +6,7 @@ EQ_THREADS ?= $(TOOL_THREADS)
 
 # A given netlist replaces the level's last one (a damaged copy, for instance)
 EQ_NETLIST ?=
+EQ_JOB ?= tools/eqcheck/job.yaml
 
 EQ_CLOCKS_fpv_chain := clk_core clk_rx
 EQ_CLOCKS_fpv_top := clk_core clk_rx clk_apb
@@ -50,7 +51,7 @@ if [ -d $(BUILD)/$(1)/synth/stages ]; then \
 fi; \
 sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$$libraries|" -e "s|@CLOCKS@|$(call eq_quoted,$(EQ_CLOCKS_$(1)))|" \
   -e "s|@HINTS@|$$hints|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL@|$(EQ_WALL_S)|" \
-  tools/eqcheck/job.yaml > $$work/job.yaml; \
+  $(EQ_JOB) > $$work/job.yaml; \
 echo "eqcheck: $(1) proving in $$work, budget $(EQ_WALL_S) s"; \
 start=$$SECONDS; \
 status=0; \
@@ -101,3 +102,37 @@ eqcheck-rtl-fpv_chain eqcheck-rtl-fpv_top: eqcheck-rtl-%: FORCE
 
 .PHONY: equivalence-rtl
 equivalence-rtl: eqcheck-rtl
+
+# Prove the partition with one mutant of its RTL equal to rtl/ at every output from reset. The
+# patched copy is synthesized in a scratch build, and the job lets registers differ so long as the
+# outputs agree from a reset of both domains.
+MUTANT_PATCH ?= tests/cases/mutants/report_sent_tag_every_cycle.patch
+MUTANT_WALL_S ?= 900
+MUTANT_BUILD = $(EQ_WORK)/mutant-$(basename $(notdir $(MUTANT_PATCH)))
+
+.PHONY: eqcheck-mutant eqcheck-mutant-fault
+
+eqcheck-mutant: FORCE
+	@[ -f $(MUTANT_PATCH) ] || { echo "eqcheck: no mutant patch '$(MUTANT_PATCH)'"; exit 1; }
+	@echo "eqcheck: mutant $(MUTANT_PATCH) in $(MUTANT_BUILD)"
+	@rm -rf $(MUTANT_BUILD)
+	@mkdir -p $(MUTANT_BUILD)
+	@cp -r rtl $(MUTANT_BUILD)/rtl
+	@patch -s -p1 -d $(MUTANT_BUILD) --no-backup-if-mismatch < $(MUTANT_PATCH)
+	@$(MAKE) --no-print-directory synth-fpv_chain BUILD=$(MUTANT_BUILD) KIT_DIR=$(abspath $(KIT_DIR)) \
+	  RTL_DIR=$(MUTANT_BUILD)/rtl CHAIN_VIEW_SLOW=none > $(MUTANT_BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(MUTANT_BUILD)/synth.log; exit 1; }
+	@$(MAKE) --no-print-directory eqcheck-fpv_chain BUILD=$(MUTANT_BUILD) KIT_DIR=$(abspath $(KIT_DIR)) RTL_DIR=rtl \
+	  EQ_WORK=$(MUTANT_BUILD)/proof EQ_NETLIST=$(MUTANT_BUILD)/fpv_chain/synth/fpv_chain.v \
+	  EQ_JOB=tools/eqcheck/job_reset.yaml EQ_WALL_S=$(MUTANT_WALL_S)
+
+# A mutant that starts a segment report in every cycle must be told apart, with a difference (exit 1)
+MUTANT_FAULT := tests/cases/mutants/report_start_every_cycle.patch
+
+eqcheck-mutant-fault: FORCE
+	@$(MAKE) --no-print-directory eqcheck-mutant MUTANT_PATCH=$(MUTANT_FAULT) || true
+	@if grep -q "exit 1 after" $(EQ_WORK)/mutant-$(basename $(notdir $(MUTANT_FAULT)))/proof/fpv_chain/result.txt; then \
+	  echo "eqcheck: the damaged mutant differs, as it must"; \
+	else \
+	  echo "eqcheck: the damaged mutant was not told apart"; exit 1; \
+	fi
