@@ -1213,7 +1213,8 @@ places and the tie cells stay, and only wires and vias from Metal1 up are change
 for a fix:
 
 #. Pick the nearest unused spare of each cell that the fix needs. The floorplan check prints how
-   many spares still have their outputs open.
+   many spares of each cell are still unused: a gate while no output has a load, and a register
+   while its ``D`` is on a tie net.
 #. Clear dont_touch on each spare that you use and on each tie net that you cut from it. The
    database refuses to connect or disconnect a pin of a dont_touch cell or net. Set it again on
    the tie nets once the change is made.
