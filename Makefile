@@ -503,10 +503,7 @@ mutant-proof-faults: FORCE
 
 # Metal-only ECO of Release 2.0's partition
 include eco/eco.mk
+include eco/layout.mk
 
 clean:
 	rm -rf $(BUILD)/*
-
-# Metal-only ECO of Release 2.0's partition
-include eco/eco.mk
-include eco/layout.mk
