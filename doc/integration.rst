@@ -7,7 +7,9 @@ SG13G2. It holds four placed copies of the chain partition ``fpv_chain``, the to
 SRAM macros. The outline, the places of the partitions, macros, pins and supply straps, the pin
 counts and the scan chains in these notes are read from the final layout of run ``release-2.0``.
 Release 2.0 is a new layout of both levels in the outline of Release 1.1, with two reset pins
-moved (section Changes in Release 2.0). Figures that come from an earlier run name that run.
+moved (section Changes in Release 2.0). Release 2.1 changes only the partition's metal layers
+(section Changes in Release 2.1), and none of these figures. Figures that come from an earlier
+run name that run.
 
 
 Placement
@@ -300,6 +302,42 @@ approved list (``kit/approved_cells.txt``), which holds 69 standard cells, 8 of 
 clock trees, and the three SRAM macros. Any chip-level change to the block, ECO buffers, fillers
 and ties included, must keep to that list.
 
+
+Changes in Release 2.1
+======================
+
+Release 2.1 is a metal-only change of the partition of Release 2.0 that fixes the skip flag's
+count rule (the Suita-FPV specification, section Missed strobe). Five spare cells of the
+partition take the new logic where they stand, and only wires and vias from Metal1 to Metal5
+changed. Every cell, its place and orientation, the base layers, the grid's TopMetal1 straps and
+every pin are as in Release 2.0 (run record Release 2.1 metal-only ECO). The top's layout did not
+change: its final DEF is the same file as in Release 2.0.
+
+Replace these views of the partition: its GDS, its netlists, its SPEF files and its timing
+models in both modes. The top's GDS changes only because it holds the partition's new GDS, and
+the top's netlists and LEF are the same as in Release 2.0. The top's timing models and resolved
+constraints are written again around the partition's new models.
+
+==============================  ==========================================================
+View                            Change from Release 2.0
+==============================  ==========================================================
+``fpv_chain.lef``               none, the same bytes
+``fpv_chain.gds``               wires and vias of 16 nets on Metal1 to Metal5
+``fpv_chain.v``, ``_pg.v``      one register, four gates and one tie cell reconnected, one
+                                tie net removed and four nets added
+``fpv_chain`` SPEF              the changed nets and the capacitance of their neighbours
+``fpv_chain`` Liberty, both     no arc added or removed, no value moved by more than 0.8 ps
+modes, three corners            (slow corner), ``clk_core`` insertion delay unchanged
+==============================  ==========================================================
+
+The partition's ``clk_core`` insertion delay, which the top's tree and its hold margin were
+balanced against, is the same in every view (for example 1.271 to 1.753 ns rising at the slow
+corner). The behaviour at the block's ports changes only after a missed strobe: the chains now
+lose the missed round and the next one and then run in step again when the missed round's signs
+come more than 32 words before the next strobe, where Release 2.0 kept running each round on the
+round before's signs until FLUSH (the Suita-FPV interface, section Samples, and the
+specification, section Missed strobe). Each partition now has 179 of its 184 spare gates and
+registers unused; the top's 183 are all unused.
 
 Changes in Release 2.0
 ======================
