@@ -332,11 +332,13 @@ modes, three corners            (slow corner), ``clk_core`` insertion delay unch
 
 The partition's ``clk_core`` insertion delay, which the top's tree and its hold margin were
 balanced against, is the same in every view (for example 1.271 to 1.753 ns rising at the slow
-corner). The behaviour at the block's ports changes only after a missed strobe: the chains now
-lose the missed round and the next one and then run in step again when the missed round's signs
-come more than 32 words before the next strobe, where Release 2.0 kept running each round on the
-round before's signs until FLUSH (the Suita-FPV interface, section Samples, and the
-specification, section Missed strobe). Each partition now has 179 of its 184 spare gates and
+corner). The behaviour at the block's ports changes only after a missed strobe whose round's signs
+come late. When the missed round's mark reaches the chain more than 33 cycles before the next
+strobe, the chain now loses at most the missed round and the next one and then runs in step
+again, where Release 2.0 ran each later round on the round before's signs until FLUSH once the
+signs were later than about one round time less 256L words. Signs later than one round time less
+about 38 cycles still need FLUSH (the Suita-FPV interface, section Samples, and the specification,
+section Missed strobe). Each partition now has 179 of its 184 spare gates and
 registers unused; the top's 183 are all unused.
 
 Changes in Release 2.0

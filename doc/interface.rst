@@ -406,9 +406,9 @@ checker round                   round open, and the intake giving its     the op
                                                                           being evaluated
 chain round timeline            strobe during any dump, or without a      the strobe is missed, and the chain sends
                                 mark at the queue head                    MISSED and sets its skip flag, except
-                                                                          before it has dropped all entries of the
-                                                                          round that the flag took, when the flag
-                                                                          stays clear
+                                                                          in the cycle in which the flag takes a
+                                                                          mark and while its exemption holds (see
+                                                                          Samples), when the flag stays clear
 calibration or geometry table   checker read and APB access in the same   the checker goes first and the APB access
                                 cycle                                     waits
 calibration or geometry table   APB write while a round is open           the write is done and the round's reason
