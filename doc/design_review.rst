@@ -628,3 +628,102 @@ about 2 mm to chains 0 and 3, from 4.7 mm, and ``rst_core_n`` to at most about 2
 outside the synthesized netlist, so the cell limits still hold. Every net of a metal-only change
 keeps a Metal1 driver for its antenna ratio, and CI is about six minutes shorter without the ECO
 stage of Release 1.2.
+
+Release 2.0 functional review
+=============================
+
+The RTL of Release 2.0 (commit 8efcbef) was read against the specification and the interface
+without simulation, commonest cases first. The commonest flow of a round showed no fault. Each
+finding was checked against the round timeline's RTL and the specification's sections Missed
+strobe and Aborts. F6 and F7 are fixed as a metal-only change of the partition in Release 2.1
+(run record Release 2.1 metal-only ECO), and F8 in the text. The cases are in run ``sign_flow``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F6
+     - At L = 1 every chain misses round R's strobe because R's signs are late, and sets its skip
+       flag. The signs come about 6.5 us later, and each chain takes R's mark and drops its
+       entries. R + 1's strobe comes before all 256L entries are dropped, so the count rule (R15)
+       leaves the flag clear, R + 1's mark stays at the head, and every later round runs on the
+       round before's signs until FLUSH.
+     - medium
+     - A missed strobe is exempt only while at most 32 entries behind the taken mark have been
+       dropped (register ``skip_exempt``, four spare gates). The specification gives the outcome
+       at every lateness and the window that still needs FLUSH.
+     - ``f6_late_signs_sweep`` (L = 1 and 2, four chains), failing on Release 2.0's RTL (run
+       ``eco21-bench-b``) and passing on the ECO (``eco21-bench-a``, sign-off of the release)
+   * - F7
+     - A flagged chain pops round R's strobe in the cycle in which R's mark reaches the head. The
+       miss and the mark's drop fall in one cycle, the count is still 0, and the set wins, so the
+       chain drops R and R + 1.
+     - low
+     - A strobe missed in the cycle in which the flag takes its mark leaves the flag clear.
+     - ``f7_strobe_at_mark``, failing on Release 2.0's RTL and passing on the ECO
+   * - F8
+     - The specification and interface said that an abort from a segment's first word runs a
+       clearing dump. At the first word of segments 1 to 3 the array is already clear, no dump
+       runs and the next strobe is taken.
+     - low
+     - Text fix: the clearing dump follows an abort after a word has been fed since the last
+       dump started, which is the case at segment 0's first word.
+     - ``f8_gap_first_word_seg1``, passing on both RTLs
+
+Release 2.1 plan
+================
+
+The plan of Release 2.1 was read against the requirements, the sign-off command's documentation
+and Release 2.0 as landed. The F6 and F7 rule was worked through the stray-strobe cases and found
+sound: a chain that takes no signs stops at 30 entries, so a flagged chain has dropped at most 29
+after its mark when that round's strobe comes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - ``[frozen] layers`` listing the layers that the change uses would fail on every new wire,
+       because everything that the table names must stay unchanged.
+     - high
+     - ``layers`` names only TopMetal1 and TopVia1, the partition's grid, and ``base_layers``
+       holds the metal-only rule.
+     - the frozen check of ``fpv_chain_eco2``, 9 of 9 items (run ``eco21-chain`` and the
+       release run)
+   * - H2
+     - The top's layout does not change, so a frozen start taken as its final DEF is the layout
+       that sign-off reads, and the check cannot run. A run with that start stopped with "frozen.start
+       is the final layout itself"; Release 2.0's top database as the flow writes it cannot be
+       read by sign-off's tools.
+     - medium
+     - The start is Release 2.0's top as a database of the open tools, written from its final
+       DEF (``build/fpv_top/start.odb``), and the ECO stage holds both final DEF files to
+       Release 2.0's sums.
+     - the frozen check of ``fpv_top_eco2``, 8 of 8 items
+   * - H3
+     - Counting used spares out of the floorplan check's table would fail the count on one of
+       the two layouts, and removing a register from a group moves the register reach.
+     - medium
+     - Count and reach stay over the whole placed set, and the check prints the spares still
+       unused per cell (a register while its ``D`` is tied).
+     - the floorplan check on Release 2.0's and the ECO's layouts (184 and 179 of 184 unused),
+       and its case ``spares_used`` in ``make check-faults``
+   * - H4
+     - A nets-rerouted goal at the touched nets alone fails on the router's own moves, and a
+       moved clock trunk would shift the partition's insertion delay, against which the top's
+       tree and its hold were balanced.
+     - low
+     - Nets rerouted are bounded at 1% of the partition's nets, every net beyond the touched
+       ones is listed, and the insertion delay is recorded before and after.
+     - 16 nets rerouted, 2 moved by the router and no clock net (``make eco-nets``); the
+       ``clk_core`` insertion delay unchanged in all six timing models (``make eco-insertion``)
