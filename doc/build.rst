@@ -21,14 +21,15 @@ tools Yosys, OpenROAD, Verilator and KLayout, with IHP SG13G2 in ``$PDK_ROOT/ihp
 A whole build
 =============
 
-``make signoff`` empties the build folder, builds both levels to GDS, abstracts and timing views,
-and collects the hand-off views in ``build/handoff`` (``make handoff``). It then runs
-``signoff run`` on ``signoff/fpv_chain.toml`` and on ``signoff/fpv_top.toml``, and every project
-check: the audit and the floorplan, pin, layout, scan, four-state reset, flat timing, target,
-equivalence, GDS cell, timing model and macro reset checks. The strict antenna check runs beside
-the sign-off runs. Every step runs, and the target fails if any step failed. ``SIGNOFF_THREADS``
-sets the sign-off runs' threads, while the layout keeps ``THREADS`` (4), on which its result
-depends.
+``make signoff`` builds Release 2.1. It empties the build folder and builds Release 2.0's two
+levels to GDS, abstracts and timing views. It then applies the metal-only ECO of the partition
+(below), writes the views of both levels around it in ``build/eco`` and collects them in
+``build/handoff`` (``make handoff``). It runs ``signoff run`` on ``signoff/fpv_chain_eco2.toml``
+and on ``signoff/fpv_top_eco2.toml``, and every project check on the ECO's layouts: the audit and
+the floorplan, pin, layout, scan, four-state reset, flat timing, target, equivalence, GDS cell,
+timing model and macro reset checks. The strict antenna check runs beside the sign-off runs.
+Every step runs, and the target fails if any step failed. ``SIGNOFF_THREADS`` sets the sign-off
+runs' threads, while the layout keeps ``THREADS`` (4), on which its result depends.
 
 The layout stages of each level are ``floorplan``, ``grid``, ``place``, ``cts``, ``route``,
 ``eco`` and ``final``. Each saves its database in ``build/LEVEL``, and the route stage also saves
@@ -39,6 +40,36 @@ extractions of each corner, made as sign-off makes them, and writes its slews an
 ``route.correlation`` and ``eco.correlation``. The final stage extracts the routed level once for
 each corner and times it on those extractions.
 
+The metal-only ECO
+==================
+
+Release 2.0's RTL, testbench, constraints and layout scripts stay as they are. The RTL fix and the
+new bench cases are patches in ``eco/`` that ``make eco-sources`` applies to copies in
+``build/eco/rtl``, ``build/eco/tb`` and ``build/eco/model``. ``make eco`` first checks that the
+final DEF files of both levels carry Release 2.0's sums (``eco/release-2.0.sha256``), and stops
+otherwise. The ECO stage (``eco/fpv_chain.tcl``) then wires the fix into the partition's spare
+cells on Release 2.0's final database and routes the changed nets again, and the flow's own final,
+GDS, abstract and view stages run in ``build/eco``. The top's database is taken over as it is,
+and its final DEF must again carry Release 2.0's sum. Each project check runs on the ECO's layouts
+as ``make eco-CHECK`` (``make eco-flat``, for example). These targets are the ECO's own:
+
+=====================================  ==============================================================================
+Target                                 What it builds or checks
+=====================================  ==============================================================================
+``make eco-bench``                     the patched testbench on the patched RTL (``ECO_BENCH_ARGS`` picks the
+                                       simulator and runs)
+``make eco-bench-release``             the patched testbench on Release 2.0's RTL, where the F6 and F7 cases must
+                                       fail and the others pass
+``make eco-bench-faults``              broken copies of the patched RTL, each of which a named case must fail
+``make eco-nets``                      every net whose connections or wires differ from Release 2.0's, against
+                                       the nets that the ECO touched
+``make eco-frozen``                    the frozen tables and goals of both ECO configurations
+``make eco-equivalence-release``       the ECO's partition netlist against Release 2.0's RTL, which must fail
+``make eco-lef-diff``                  the partition's abstract against Release 2.0's, pin by pin
+``make eco-insertion``                 the partition's ``clk_core`` insertion delay in Release 2.0's and the
+                                       ECO's timing models
+=====================================  ==============================================================================
+
 
 Continuous integration
 ======================
@@ -46,9 +77,14 @@ Continuous integration
 The test command is ``make ci`` (run by ``.ci/run``). It runs these steps, side by side where they
 do not depend on each other, and prints the time of each:
 
-- ``signoff run --only lock,design,bench,mutants,coverage`` on both levels' configurations,
-- synthesis and the layout of both levels at full size, through detailed routing, the ECO stage,
-  the final stage and GDS, and the partition's abstract and timing views,
+- the patched sources, then ``signoff run --only lock,design,bench,mutants,coverage`` on both ECO
+  configurations,
+- synthesis and the layout of Release 2.0's two levels at full size, through detailed routing,
+  the timing ECO stage, the final stage and GDS, and the partition's abstract and timing views,
+- the metal-only ECO on those layouts with the views of both levels around it, the list of changed
+  nets, the frozen tables and goals of both ECO configurations, the proofs of the ECO's partition
+  netlist against the patched RTL and against Release 2.0's RTL (which must fail), and the layout,
+  floorplan and pin checks of the ECO's layouts,
 - ``signoff run --early`` on each placed level,
 - the layout check of each routed level,
 - the equivalence proof of each level's routed netlist against its RTL,
@@ -126,9 +162,10 @@ Target                                 What it builds or checks
 ``make equivalence-rtl``               the RTL of ``rtl/`` against the RTL in ``REF_RTL_DIR``, at both levels
 ``make macro-resets``                  every asynchronously reset register in the fan-in of a macro's enable, write,
                                        address or data pins, and ``make macro-resets-faults`` on its bad inputs
-``make handoff``                       GDS, LEF, netlists, Liberty of both modes, SPEF and SDC of both levels for
-                                       chip integration, with the setup script and a table of the views, in
-                                       ``build/handoff``
+``make handoff``                       GDS, LEF, netlists, Liberty of both modes, SPEF and SDC of both levels of the
+                                       release (the ECO's) for chip integration, with the setup script and a table
+                                       of the views, in ``build/handoff``; ``make build-handoff`` collects them from
+                                       ``BUILD`` alone
 ``make images``                        the pictures of both routed levels in ``doc/images``
 ``make ci``                            the CI steps above
 ``make signoff``                       the whole build and sign-off described above, outside CI
@@ -165,7 +202,8 @@ Earlier releases
 ================
 
 Each release is rebuilt from its own commit. Check out the commit in a clean clone beside the
-locked limits, leave ``build/`` empty and run ``make signoff``. Release 1.2 (commit b48c252)
+locked limits, leave ``build/`` empty and run ``make signoff``. Release 2.0 is commit 8efcbef,
+and its layouts are also the start of every build of Release 2.1. Release 1.2 (commit b48c252)
 rebuilds Release 1.1's layouts and applies its functional ECO to them, Release 1.1 is commit
 d53bf10 and Release 1.0.1 commit 0a529a3. The run records of those releases give their figures
 and hand-off sums.
@@ -183,7 +221,9 @@ Folder            Contents
 ``constraints/``  SDC by level and mode (``func``, ``shift``)
 ``flow/``         floorplan, power grid, scan, spare cells, placement, clock tree, routing and ECO
                   stages, and each level's pin table
-``designs/``      design description of the partition (the top's own is ``design.json``)
+``designs/``      design descriptions of the partition and of both ECO configurations (the top's
+                  own is ``design.json``)
+``eco/``          patches, ECO stage and make rules of Release 2.1's metal-only ECO
 ``tools/``        everything that names the team's tools, with their versions
 ``kit/``          approved cell list
 ``scripts/``      setup script and the project's own checks
