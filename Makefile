@@ -467,7 +467,16 @@ mutant-proof: FORCE
 	  echo "mutant-proof: step 2 passed after $$((SECONDS - start)) s" | tee $$work/result.txt; \
 	else \
 	  verdict="no answer"; \
-	  if grep -q "DONE (FAIL" $$work/sby.log; then verdict="a counterexample"; fi; \
+	  if grep -q "DONE (FAIL" $$work/sby.log; then \
+	    steps=$$(sed -n 's/.*was asserted in frame \([0-9]*\).*/\1/p' $$work/sby.log | head -1); \
+	    (cd $$work/report_mutant && yosys-abc -c "read_aiger model/design_aiger.aig; fold; strash; read_cex engine_0/trace.aiw; testcex -a") \
+	      > $$work/testcex.log 2>&1 || true; \
+	    if grep -q "The cex is correct" $$work/testcex.log; then \
+	      verdict="a counterexample of $$steps cycles that simulation confirms"; \
+	    else \
+	      verdict="a counterexample that simulation does not confirm"; \
+	    fi; \
+	  fi; \
 	  echo "mutant-proof: step 2 failed with $$verdict (exit $$status) after $$((SECONDS - start)) s" | tee $$work/result.txt; \
 	  exit 1; \
 	fi
@@ -482,7 +491,7 @@ mutant-proof-faults: FORCE
 	  name=$${fault%%:*}; step=$${fault##*:}; \
 	  $(MAKE) --no-print-directory mutant-proof MUTANT_PATCH=tests/cases/mutants/$$name.patch || true; \
 	  expected="^mutant-proof: step $$step failed"; \
-	  [ $$step -eq 1 ] || expected="$$expected with a counterexample"; \
+	  [ $$step -eq 1 ] || expected="$$expected with a counterexample of [0-9]* cycles that simulation confirms"; \
 	  if grep -q "$$expected" $(BUILD)/mutant_proof/$$name/result.txt 2>/dev/null; then \
 	    echo "mutant-proof-faults: $$name fails at step $$step, as it must"; \
 	  else \

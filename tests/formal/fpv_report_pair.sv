@@ -32,11 +32,6 @@ module fpv_report #(
   output wire [1:0]  round_tag
 );
 
-  wire        mutant_cordic_start;
-  wire [31:0] mutant_cordic_iq;
-  wire        mutant_rpt_valid;
-  wire [31:0] mutant_rpt_data;
-  wire        mutant_round_done;
   wire [1:0]  mutant_round_tag;
 
   // Drive the partition from the design's unit
@@ -91,13 +86,13 @@ module fpv_report #(
     .tap_m1        (tap_m1),
     .tap_0         (tap_0),
     .tap_p1        (tap_p1),
-    .cordic_start  (mutant_cordic_start),
-    .cordic_iq     (mutant_cordic_iq),
+    .cordic_start  (),
+    .cordic_iq     (),
     .cordic_done   (cordic_done),
     .cordic_phase  (cordic_phase),
-    .rpt_valid     (mutant_rpt_valid),
-    .rpt_data      (mutant_rpt_data),
-    .round_done    (mutant_round_done),
+    .rpt_valid     (),
+    .rpt_data      (),
+    .round_done    (),
     .round_tag     (mutant_round_tag)
   );
 
