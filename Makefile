@@ -462,7 +462,7 @@ mutant-proof: FORCE
 	start=$$SECONDS; \
 	status=0; \
 	(cd $$work && timeout $(MUTANT_PROOF_WALL_S) sby -f report_mutant.sby > sby.log 2>&1) || status=$$?; \
-	grep -E "summary|DONE" $$work/sby.log | tail -4 | sed 's/^SBY *[0-9:]* *\[report_mutant\] */mutant-proof: /'; \
+	(grep -E "summary|DONE" $$work/sby.log || true) | tail -4 | sed 's/^SBY *[0-9:]* *\[report_mutant\] */mutant-proof: /'; \
 	if [ $$status -eq 0 ]; then \
 	  echo "mutant-proof: step 2 passed after $$((SECONDS - start)) s" | tee $$work/result.txt; \
 	else \
