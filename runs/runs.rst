@@ -211,6 +211,18 @@ release-2.0                 fpv_top sign-off, PASS     0.686   0.000   0.057    
 release-2.0 flat            flat timing, PASS          0.554   0.000   0.057     -         -     6.349   Release 2.0
 r12-rebuild                 lock and make gds at       -       -       -         -         -     6.349   Release 2.0
                             b48c252, sums equal
+m95-eq-a                    fpv_chain mutant proof,    -       -       -         -         -     -       Mutant 95 of the top's control draw
+                            no answer
+m95-eq-b                    fpv_chain mutant proof,    -       -       -         -         -     -       Mutant 95 of the top's control draw
+                            no answer
+m95-eq-c                    fpv_chain mutant proof,    -       -       -         -         -     -       Mutant 95 of the top's control draw
+                            no answer
+m95-eq-fault                mutant proof fault, PASS   -       -       -         -         -     -       Mutant 95 of the top's control draw
+m95-proof                   fpv_chain mutant proof,    -       -       -         -         -     -       Mutant 95 of the top's control draw
+                            PASS
+m95-proof-faults            mutant proof faults, FAIL  -       -       -         -         -     -       Mutant 95 of the top's control draw
+shift-sdc-func              fpv_top resolved shift SDC -       -       -         -         -     6.349   The top's resolved shift constraints
+shift-sdc-shift             fpv_top resolved shift SDC -       -       -         -         -     6.349   The top's resolved shift constraints
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
@@ -235,5 +247,6 @@ pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, To
 against the layout, Release 1.0, Timing models of both levels, Merged GDS cells, Release 1.0.1,
 Release 1.1 outline, Release 1.1, Release 1.2 functional ECO, Release 1.2, Release 1.2 fixes
 folded into the RTL, Flow parasitics against sign-off, Shift-mode timing models, Spare cells of
-Release 2.0, Release 2.0 layout, Release 2.0 function and Release 2.0. The record Power at the workload reads
+Release 2.0, Release 2.0 layout, Release 2.0 function, Release 2.0, Mutant 95 of the top's control draw
+and The top's resolved shift constraints. The record Power at the workload reads
 the sign-off output of ``release-1.0.1`` and made no run, so it has no row.
