@@ -223,6 +223,18 @@ m95-proof                   fpv_chain mutant proof,    -       -       -        
 m95-proof-faults            mutant proof faults, FAIL  -       -       -         -         -     -       Mutant 95 of the top's control draw
 shift-sdc-func              fpv_top resolved shift SDC -       -       -         -         -     6.349   The top's resolved shift constraints
 shift-sdc-shift             fpv_top resolved shift SDC -       -       -         -         -     6.349   The top's resolved shift constraints
+eco21-a                     fpv_chain metal-only ECO,  0.986   0.000   0.104     -         0     1.219   Release 2.1 metal-only ECO
+                            flat FAIL (tie net)
+eco21-b                     fpv_chain metal-only ECO   0.986   0.000   0.104     -         0     1.219   Release 2.1 metal-only ECO
+eco21-bench-b               Release 2.0 RTL, F6 and F7 -       -       -         -         -     -       Release 2.1 metal-only ECO
+                            cases FAIL as they must
+eco21-bench-c               fault copy caught          -       -       -         -         -     -       Release 2.1 metal-only ECO
+eco21-chain                 fpv_chain sign-off, PASS   1.021   0.000   0.104     -         0     1.219   Release 2.1 metal-only ECO
+eco21-top                   fpv_top sign-off, PASS     0.686   0.000   0.057     -         0     6.349   Release 2.1 metal-only ECO
+eco21-b flat                flat timing, PASS          0.548   0.000   0.057     -         -     6.349   Release 2.1 metal-only ECO
+release-2.1                 fpv_chain sign-off, PASS   1.021   0.000   0.104     -         0     1.219   Release 2.1
+release-2.1                 fpv_top sign-off, PASS     0.686   0.000   0.057     -         0     6.349   Release 2.1
+release-2.1 flat            flat timing, PASS          0.548   0.000   0.057     -         -     6.349   Release 2.1
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
@@ -247,6 +259,6 @@ pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, To
 against the layout, Release 1.0, Timing models of both levels, Merged GDS cells, Release 1.0.1,
 Release 1.1 outline, Release 1.1, Release 1.2 functional ECO, Release 1.2, Release 1.2 fixes
 folded into the RTL, Flow parasitics against sign-off, Shift-mode timing models, Spare cells of
-Release 2.0, Release 2.0 layout, Release 2.0 function, Release 2.0, Mutant 95 of the top's control draw
-and The top's resolved shift constraints. The record Power at the workload reads
+Release 2.0, Release 2.0 layout, Release 2.0 function, Release 2.0, Mutant 95 of the top's control draw,
+The top's resolved shift constraints, Release 2.1 metal-only ECO and Release 2.1. The record Power at the workload reads
 the sign-off output of ``release-1.0.1`` and made no run, so it has no row.

@@ -12,35 +12,34 @@ four times under the top level (`fpv_top`).
 
 ![Routed top level](doc/images/fpv_top_routed.png)
 
-This is Release 2.0, commit 8efcbef, the block for the next mask set. Both levels are laid
-out again from an RTL that holds the fixes of Release 1.2 and is proved equal to Release 1.2's
-patched RTL (run record Release 1.2 fixes folded into the RTL), in the same outline: a die of
-6.349 mm2 at 4.4965 to 1, with the top region, channels, partition places and partition pins of
-Release 1.1. Each level carries a set of spare cells for metal-only changes, with the spare scan
-registers on the chains. The top's `rst_rx_n` moved to the south edge beside `clk_rx` and
-`rst_core_n` to the middle of the north edge beside `clk_core`, and every other signal pin stayed
-where Release 1.1 put it. The flow's repair stages now read the parasitics as sign-off does, and
-both levels have timing models of scan shift beside the functional ones. The integration notes
-list what changed for chip integration.
+This is Release 2.1, commit c6f5ac8, a metal-only change of Release 2.0's partition. It fixes
+the chains' skip flag after a missed strobe whose signs come late (F6 and F7 in the design review,
+section Release 2.0 functional review): five spare cells of the partition take the new logic where
+they stand, and only wires and vias on Metal1 to Metal5 changed. Every cell, its place, the base
+layers, the grid and every pin are those of Release 2.0 (commit 8efcbef), which make still rebuilds
+first and which the ECO starts from once its DEF sums match. The top's own layout is Release 2.0's,
+a die of 6.349 mm2 at 4.4965 to 1. The integration notes list what changed for chip integration.
 
-The release was built and signed off once from a clean checkout of commit 8efcbef, beside the
-locked limits, with an empty build folder: `make signoff` with the layout at four threads and the
-sign-off runs at ten took 49 minutes and ended with exit 0, and `make handoff` then collected 47
-files (run `release-2.0`, run record Release 2.0). Both levels gave `SIGNOFF PASS`, and the audit
-and the floorplan, pin, layout, scan, four-state reset, flat timing, target, equivalence, GDS cell,
-timing model, macro reset and strict antenna checks passed. `signoff/pending` lists no open item.
+The release was built and signed off once from a clean checkout of commit c6f5ac8, beside the
+locked limits, with an empty build folder: `make signoff` rebuilt Release 2.0 with the layout at
+four threads, applied the ECO, ran the sign-off command at ten threads on both ECO configurations
+and every project check, took 53 minutes and ended with exit 0, and `make handoff` then collected
+47 files (run `release-2.1`, run record Release 2.1). Both ECO configurations gave `SIGNOFF
+PASS`, and the audit and the floorplan, pin, layout, scan, four-state reset, flat timing, target,
+equivalence, GDS cell, timing model, macro reset and strict antenna checks passed on the ECO's
+layouts. `signoff/pending` lists no open item.
 
-The table gives the specification's targets against the figures of run `release-2.0`. The layout
-runs that led to it are in the run record Release 2.0 layout, and Open points sets the figures
-against Release 1.2's.
+The table gives the specification's targets against the figures of run `release-2.1`. The ECO's
+own runs are in the run record Release 2.1 metal-only ECO, and Open points sets the figures
+against Release 2.0's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.8125 ns | setup slack +1.021 ns (partition), +0.686 ns (top), +0.554 ns across the hierarchy | sign-off of each level, `make flat` |
+| Core clock, slow corner (1.08 V, 125 C) | 7.8125 ns | setup slack +1.021 ns (partition), +0.686 ns (top), +0.548 ns across the hierarchy | sign-off of each level, `make flat` |
 | Hold, slow and fast corners, both modes | 0 ns | +0.104 ns (partition), +0.057 ns (top), +0.057 ns across the hierarchy, all at the fast corner | sign-off of each level, `make flat` |
 | Verdict latency | 600 cycles | 314 cycles | bench run `workload` |
 | Words per core cycle and chain | 0.99 | 1.0 | bench run `fullrate` |
-| Partition cells | about 29,000 | 29,508 at synthesis, 34,769 placed with 240 spares | synthesis, flow's final stage |
+| Partition cells | about 29,000 | 29,499 at synthesis of the patched RTL, 34,769 placed with 240 spares (5 of them used) | synthesis, flow's final stage |
 | Top cells | about 18,000 | 11,490 at synthesis, 18,497 placed with 238 spares | synthesis, flow's final stage |
 | Partition utilization | 60% | 61.61% routed | flow's final stage, floorplan check |
 | Strip area | 7 mm2, goal 6.35 mm2 at 4.5 to 1 within 1% | 6.349 mm2 (5,343.16 x 1,188.30 um), 4.4965 to 1 | `make targets`, sign-off goal |
@@ -56,52 +55,54 @@ against Release 1.2's.
 | Timing models against the layout | 2% of the clock's period, 50 ps for shift arcs | all 12 runs passed: worst +0.051 ns against 0.160 ns (partition, `clk_rx` period, slow corner), shift arcs within 39.1 ps (partition, hold at `rb_req`, slow corner), no check on a reset pin | `make model-check` |
 | Macro pins reset at a clock edge | no asynchronous reset in the fan-in of a table's or the log's enable, write, address or data pins | none at either level | `make macro-resets` |
 | Merged GDS | each cell once, as its source | 207 cells (partition), 283 cells (top), none differing or repeated | `make gds-check` |
-| Cell list | approved cells only | 26 netlists and DEF files of synthesis, every layout stage and the hand-off, 0 cells off the list | `make audit` |
+| Cell list | approved cells only | 10 netlists and DEF files of the ECO's build (synthesis of the patched RTL, the ECO and final DEF and the final netlist of each level), 0 cells off the list | `make audit` |
 | Power at the workload, typical corner | none | partition 45.33 mW; top 203.28 mW, of which 181.30 mW are the four partitions at their own run's figure (estimate: SRAM access energy counted only in part) | sign-off of each level |
 
 ## Open points
 
-The table holds Release 1.2's figures, which the plan of Release 2.0 set as floors, against run
-`release-2.0`. Slack is in ns, hold at the fast corner. The run record Release 2.0 layout gives
-the paths and runs behind each reason.
+Release 2.0's figures are the floors of Release 2.1. The table sets them against run
+`release-2.1`. Slack is in ns, hold at the fast corner.
 
-| Figure | Release 1.2 | Release 2.0 | Reason for a figure given back |
+| Figure | Release 2.0 | Release 2.1 | Reason for a figure given back |
 |---|---|---|---|
-| Partition setup, hold | 1.070, 0.074 | 1.021, 0.104 | The worst path runs from the correlator's `odd_word` through its fan-out buffers, and its slack follows their placement. A repair margin that held 1.070 ns took the partition over the 62% utilization ceiling. |
-| Top setup, hold | 0.721, 0.094 | 0.686, 0.057 | The top's repair on extracted wires now aims at 0.05 ns of hold. Release 1.2's 0.094 ns rested on an extra margin that made up for the old extraction (run record Flow parasitics against sign-off). The top's setup is set by `u_angle_checker.u_eval.step[3]` to the geometry table's address, and a repair margin that would hold 0.721 ns stopped the route stage on an overflowing edge. |
-| Flat setup, hold | 0.810, 0.066 | 0.554, 0.057 | The flat worst is a functional-mode path from a chain 2 register, now the last of one of its scan chains, to the top's `scan_out[13]`. Hold is the top's, as above. |
-| Core-clock skew | 0.398 ns | 0.516 ns | The tree is built afresh on the new placement, spare registers included. The latest arrival is at the APB bridge's request synchronizer, the earliest in chain 1. |
-| Clock-path transition | 0.230 ns | 0.332 ns, at the top's `clkbuf_3_0_0_clk_core/A` | A long trunk wire of the new tree, under the constraints' 0.35 ns. |
-| Hold cells, partition and top | 1.193%, 0.852% | 1.555%, 1.014% | The 16 spare delay cells of each level count. The partition's ECO stage, on sign-off's parasitics, adds 0.45 points of hold cells where it added 0.16. |
-| Strict antenna worst, partition and top | 175.5, 189.4 | 179.9, 190.1 | The partition's worst lies within its repair target of 10% under the limit. The top's worst is a net that the flow's antenna check credits with a driver joined only on a higher metal. |
-| Static drop, partition and top | 0.057%, 0.153% | 0.068%, 0.135% | The partition's rise was not traced to a cause. |
+| Partition setup, hold | 1.021, 0.104 | 1.021, 0.104 | |
+| Top setup, hold | 0.686, 0.057 | 0.686, 0.057 | |
+| Flat setup, hold | 0.554, 0.057 | 0.548, 0.057 | The worst path and its arrival are unchanged. Its output budget counts from the register nearest the mean clock arrival, and the new wires changed the capacitance of 198 partition nets, the timeline's clock leaf among them, so another register 5 ps earlier was picked (run record Release 2.1 metal-only ECO). |
+| Core-clock skew, clock-path transition | 0.516, 0.332 ns | 0.516, 0.332 ns | |
+| Strict antenna worst, partition and top | 179.9, 190.1 | 179.9, 190.1 | |
+| Hold cells, partition and top | 1.555%, 1.014% | 1.555%, 1.014% | |
+| Verdict latency, words per cycle | 314, 1.0 | 314, 1.0 | |
 
 These points stay open:
 
-- The ECO stages' setup slack lies 35.5 ps (partition) and 39.8 ps (top) under sign-off's on the
-  release layout (run `corr2`), inside the 50 ps target. The router's timer adds delay at single
-  gates of those paths, and the cause was not found (run record Flow parasitics against sign-off).
-- No metal-only change has been made with the spares, so the procedure in the specification's
-  section ECOs and spare cells has been tried only up to its dont_touch step (run record Spare
-  cells of Release 2.0).
-- The model check holds a clock pin's minimum pulse width and period to 50 ps in shift mode only
-  where the model asks less than the layout needs. The top's resolved shift constraints still read
-  the partition's functional model, which was not compared with the shift model (run record
-  Shift-mode timing models).
-- A strobe missed a cycle before a FLUSH reaches the chains still loses its skip flag, so chains
-  whose strobes fall on both sides of the flush can end a round apart. No change inside the chains
-  or the sign intake can avoid that, and the interface asks software to send no strobe word from
-  the setup phase of a FLUSH write until its access ends. One of the top's surviving mutants
-  changes no output, which an argument from the RTL shows, without a test (run record Release 2.0
-  function).
+- Signs of a missed round that come later than one round time less about 38 cycles still leave
+  the chains running on the round before's signs until software sends FLUSH, and at each edge of
+  the specification's windows chains whose strobes pop a cycle apart can end a round apart
+  (specification, section Missed strobe). A strobe missed a cycle before a FLUSH still loses its
+  skip flag, with the rule for software in the interface.
+- The equivalence tool gave no answer on the top's mutant 95 (the report unit's start segment
+  held in the sent-tag logic). The open model checker stands in and proves that the mutant changes
+  no partition output from reset, in functional mode. Its second bad input, an inverted tag, was
+  failed with a confirmed counterexample once, but not within the committed budget, so
+  `make mutant-proof-faults` fails as a listed miss (run record Mutant 95 of the top's control
+  draw). The proof is not in CI or in `make signoff`.
+- The top's resolved shift constraints are the same bytes whether they are resolved on the
+  partition's functional or shift model, so the hand-off keeps the flow's step (run record The
+  top's resolved shift constraints).
+- The ECO stages' setup slack lies up to 39.8 ps under sign-off's, inside the 50 ps target, and
+  the cause of the router timer's extra delay was not found (run record Flow parasitics against
+  sign-off). The model check holds a clock pin's minimum pulse width and period to 50 ps in shift
+  mode only where the model asks less than the layout needs.
+- The edge latencies of the F6 windows were measured in debug runs that are not committed; the
+  committed cases hold points on each side of each edge.
 
 ## Building and testing
 
 You need the installed `signoff` command, the team's tools described in `tools/`, and the open
 tools Yosys, OpenROAD, Verilator and KLayout with IHP SG13G2 in `$PDK_ROOT/ihp-sg13g2`. The test
-command is `make ci`, which `.ci/run` runs. `make signoff` builds both levels from an empty build
-folder to GDS and hand-off views, runs the sign-off command on both and then every project check,
-outside CI. Only a `signoff run` that ends in `SIGNOFF PASS` counts as signed off. The guide
+command is `make ci`, which `.ci/run` runs. `make signoff` rebuilds Release 2.0's two levels from an
+empty build folder, applies the metal-only ECO and writes the views of both levels around it,
+runs the sign-off command on both ECO configurations and then every project check, outside CI. Only a `signoff run` that ends in `SIGNOFF PASS` counts as signed off. The guide
 Building Suita-FPV in `doc/` gives the make targets, the folders and what CI runs, and `runs/`
 holds the run table and records.
 
@@ -109,7 +110,8 @@ The RTL has been frozen since commit 24ec73a. Any later RTL change names in its 
 review or failing test that asks for it.
 
 Earlier releases are rebuilt from their own commits. Check out the commit in a clean clone beside
-the locked limits, leave `build/` empty and run `make signoff`. Release 1.2 is commit b48c252 (run
+the locked limits, leave `build/` empty and run `make signoff`. Release 2.0 is commit 8efcbef (run
+record Release 2.0), whose layouts every build of Release 2.1 also makes first. Release 1.2 is commit b48c252 (run
 record Release 1.2), which rebuilds Release 1.1's layouts and applies its functional ECO to them.
 Release 1.1 is commit d53bf10 (run record Release 1.1) and Release 1.0.1 commit 0a529a3 (run
 record Release 1.0.1). Release 1.0.1's layouts come out as recorded, but for the GDS files, which
