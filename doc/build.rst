@@ -63,7 +63,8 @@ Target                                 What it builds or checks
 ``make eco-bench-faults``              broken copies of the patched RTL, each of which a named case must fail
 ``make eco-nets``                      every net whose connections or wires differ from Release 2.0's, against
                                        the nets that the ECO touched
-``make eco-frozen``                    the frozen tables and goals of both ECO configurations
+``make eco-frozen``                    the frozen tables of both ECO configurations (their goals are judged by the
+                                       whole sign-off runs)
 ``make eco-equivalence-release``       the ECO's partition netlist against Release 2.0's RTL, which must fail
 ``make eco-lef-diff``                  the partition's abstract against Release 2.0's, pin by pin
 ``make eco-insertion``                 the partition's ``clk_core`` insertion delay in Release 2.0's and the
@@ -82,7 +83,7 @@ do not depend on each other, and prints the time of each:
 - synthesis and the layout of Release 2.0's two levels at full size, through detailed routing,
   the timing ECO stage, the final stage and GDS, and the partition's abstract and timing views,
 - the metal-only ECO on those layouts with the views of both levels around it, the list of changed
-  nets, the frozen tables and goals of both ECO configurations, the proofs of the ECO's partition
+  nets, the frozen tables of both ECO configurations, the proofs of the ECO's partition
   netlist against the patched RTL and against Release 2.0's RTL (which must fail), and the layout,
   floorplan and pin checks of the ECO's layouts,
 - ``signoff run --early`` on each placed level,

@@ -82,11 +82,12 @@ eco-insertion:
 	  done; \
 	done
 
-# Frozen tables and goals of both ECO configurations, a minute each
+# Frozen tables of both ECO configurations, a minute each. The goals on their figures need the
+# bench's and the layout's figures too, so they are judged by the whole sign-off runs.
 eco-frozen:
 	@status=0; \
 	for config in $(ECO_CONFIGS); do \
-	  signoff run signoff/$$config.toml --only frozen,goals --out $(BUILD)/signoff/frozen_$$config -j $(THREADS) || status=1; \
+	  signoff run signoff/$$config.toml --only frozen --out $(BUILD)/signoff/frozen_$$config -j $(THREADS) || status=1; \
 	done; \
 	exit $$status
 
