@@ -154,6 +154,22 @@ next round N's strobe, a chain loses M alone for k of 256L + 1 or more, M and N 
 each failed by one of the cases in those runs. The reference model holds no queue state and needed
 no change.
 
+Mutants and coverage on the patched RTL and bench (sign-off runs of both ECO configurations with
+``--only lock,design,bench,mutants,coverage``, and again in the release run) gave 100% of lines and
+99.69% of branches with 27 of 30 mutants caught in the partition, and 99.88%, 99.45% and 26 of 30
+at the top, as in Release 2.0. Two mutants were drawn in the new ``skip_exempt`` logic (numbers 93
+and 94 of the top's control draw), and ``sign_flow`` caught both. The survivors all lie in logic that
+the ECO does not touch, and none got a new test in this release:
+
+- partition: ``fpv_cir_bank_ctrl.v`` lines 47, 75 and 108 (``readback_bank`` and ``rb_reading``
+  never reset, ``u_bank0.en`` stuck at 1), ``fpv_correlator.v`` lines 91 and 127 (``dump_count``
+  never reset, ``g_column[6].active`` stuck at 1), ``fpv_sign_queue.v`` lines 58 and 72, and
+  ``fpv_first_path.v`` line 97,
+- top: ``fpv_sign_queue.v`` line 52, ``fpv_sign_streamer.v`` line 178, ``fpv_reset_sync.v`` line 14,
+  ``fpv_sync_bit.v`` line 13, ``fpv_angle_eval.v`` line 183, and ``fpv_report.v`` line 183, the
+  mutant 95 of Release 2.0 that the record Mutant 95 of the top's control draw proves equal at
+  every partition output.
+
 Runs
 ----
 
