@@ -97,8 +97,8 @@ do not depend on each other, and prints the time of each:
 A step that fails is reported as listed when ``signoff/pending`` names it with its figure, and
 CI fails on any other.
 
-A run in a clean clone with an empty home folder took 15 minutes (run ``ci20``), most of it in
-the top's mutant runs.
+A run in a clean clone with an empty home folder took 17 minutes (run ``ci23``), most of it in
+the mutant runs of the two ECO configurations.
 
 
 Targets

@@ -100,9 +100,12 @@ and its arrival are unchanged, and its output budget now counts from another ref
 Not run
 -------
 
-The release run does not include CI (run ``ci22``, below), the ECO's bench targets
+The release run does not include CI. Run ``ci22`` (commit 7d12e32, in a clean clone with an empty
+home folder) passed 33 steps and failed ``eco_frozen``: with ``--only frozen,goals`` the goals lack
+the bench's and the layout's figures. ``make eco-frozen`` now runs the frozen check alone, and run
+``ci23`` on commit 0ad5869 passed all 34 steps in 17 minutes. Nor does it include the ECO's bench targets
 (``eco-bench``, ``eco-bench-release``, ``eco-bench-faults``, runs ``eco21-bench-a`` to ``-c``),
-``eco-nets``, ``eco-equivalence-release`` or ``eco-insertion``, the bad-input targets, or the mutant proof (``make mutant-proof``, whose fault rule is a
+``eco-nets``, ``eco-equivalence-release`` (both run in CI) or ``eco-insertion``, the bad-input targets, or the mutant proof (``make mutant-proof``, whose fault rule is a
 listed miss), whose runs their records give. Release 2.0 was not signed off again; its layouts
 were rebuilt with their sums. Earlier releases were not rebuilt.
 

@@ -235,6 +235,8 @@ eco21-b flat                flat timing, PASS          0.548   0.000   0.057    
 release-2.1                 fpv_chain sign-off, PASS   1.021   0.000   0.104     -         0     1.219   Release 2.1
 release-2.1                 fpv_top sign-off, PASS     0.686   0.000   0.057     -         0     6.349   Release 2.1
 release-2.1 flat            flat timing, PASS          0.548   0.000   0.057     -         -     6.349   Release 2.1
+ci22                        CI, FAIL (eco_frozen)      -       -       -         -         -     6.349   Release 2.1
+ci23                        CI, PASS                   -       -       -         -         -     6.349   Release 2.1
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
