@@ -136,3 +136,8 @@ eqcheck-mutant-fault: FORCE
 	else \
 	  echo "eqcheck: the damaged mutant was not told apart"; exit 1; \
 	fi
+
+# Tool-neutral names of the mutant proofs
+.PHONY: equivalence-mutant equivalence-mutant-fault
+equivalence-mutant: eqcheck-mutant
+equivalence-mutant-fault: eqcheck-mutant-fault
