@@ -13,7 +13,7 @@ on which the argument rests. The mutant is the patch
 The equivalence tool
 --------------------
 
-``make eqcheck-mutant`` copies ``rtl/``, applies the patch, synthesizes the copy and proves the
+``make equivalence-mutant`` copies ``rtl/``, applies the patch, synthesizes the copy and proves the
 netlist against the RTL of ``rtl/`` in the tool's reset mode. Both resets are held for four
 cycles, registers may differ as long as every output agrees, and ``scan_en`` and ``test_mode``
 are held at 0. A register-by-register proof cannot pass here, because the next state of
@@ -57,12 +57,12 @@ Results
 ======================  =========================================  ==============================
 Run                     Command                                    Result
 ======================  =========================================  ==============================
-``m95-eq-a``            ``make eqcheck-mutant EQ_THREADS=2``       exit 2 (no answer) after
+``m95-eq-a``            ``make equivalence-mutant EQ_THREADS=2``   exit 2 (no answer) after
                         (hints from the mutant's synthesis)        620 s
 ``m95-eq-b``            the same job by hand, 4 threads, no hints  exit 2 after 622 s
-``m95-eq-c``            as ``m95-eq-b`` with ``unset_registers:    exit 2 after 651 s
-                        chosen_after_reset``, 3 threads
-``m95-eq-fault``        ``make eqcheck-mutant-fault``              exit 1 after 2 s, difference
+``m95-eq-c``            as ``m95-eq-b``, with unset registers      exit 2 after 651 s
+                        chosen after reset, 3 threads
+``m95-eq-fault``        ``make equivalence-mutant-fault``          exit 1 after 2 s, difference
                                                                    at ``rpt_valid``, as required
 ``m95-proof``           ``make mutant-proof``                      step 1: 295 of 295 signals
                                                                    proved; step 2: PASS, PDR
