@@ -17,11 +17,9 @@ The equivalence tool
 netlist against the RTL of ``rtl/`` in the tool's reset mode. Both resets are held for four
 cycles, registers may differ as long as every output agrees, and ``scan_en`` and ``test_mode``
 are held at 0. A register-by-register proof cannot pass here, because the next state of
-``sent_tag`` differs. The tool gave no answer in three runs of 900 s each. Every run ended on the
-same verdict, cut here (the full lines are in the tools folder's log excerpt)::
-
-  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at
-  620 s; no-proof no relation between the registers was found
+``sent_tag`` differs. The tool gave no answer in three runs of 900 s each: each ended with exit 2
+once its search for a relation between the two designs' registers had used up its budget, about
+620 s, without finding one. The tool's own lines are in the log excerpt in the tools folder.
 
 The register relation that the tool looks for does not exist. The two tags differ in most cycles
 and agree only in the cycles in which the bank control reads them. That agreement follows from the
