@@ -94,13 +94,14 @@ eqcheck-rtl-fpv_chain eqcheck-rtl-fpv_top: eqcheck-rtl-%: FORCE
 	@[ -n "$(REF_RTL_DIR)" ] && [ -d "$(REF_RTL_DIR)" ] || { echo "eqcheck: no reference RTL folder '$(REF_RTL_DIR)'"; exit 1; }
 	@echo "eqcheck: $* netlist from the RTL in $(CHECK_RTL_DIR), reference from the RTL in $(REF_RTL_DIR)"
 	@rm -rf $(RTL_PROOF_BUILD)
+	@mkdir -p $(EQ_WORK)
 	@$(MAKE) --no-print-directory synth-$* BUILD=$(RTL_PROOF_BUILD) KIT_DIR=$(abspath $(KIT_DIR)) \
 	  RTL_DIR=$(CHECK_RTL_DIR) CHAIN_VIEW_SLOW=none > $(EQ_WORK)/rtl-$*.synth.log 2>&1 \
 	  || { tail -20 $(EQ_WORK)/rtl-$*.synth.log; exit 1; }
 	@$(MAKE) --no-print-directory eqcheck-$* BUILD=$(RTL_PROOF_BUILD) KIT_DIR=$(abspath $(KIT_DIR)) \
 	  RTL_DIR=$(REF_RTL_DIR) EQ_WORK=$(RTL_PROOF_BUILD)/proof EQ_NETLIST=$(RTL_PROOF_BUILD)/$*/synth/$*.v
 
-.PHONY: equivalence-rtl
+.PHONY: equivalence-rtl equivalence-rtl-fpv_chain equivalence-rtl-fpv_top
 equivalence-rtl: eqcheck-rtl
 
 # Prove the partition with one mutant of its RTL equal to rtl/ at every output from reset. The
@@ -141,3 +142,5 @@ eqcheck-mutant-fault: FORCE
 .PHONY: equivalence-mutant equivalence-mutant-fault
 equivalence-mutant: eqcheck-mutant
 equivalence-mutant-fault: eqcheck-mutant-fault
+equivalence-rtl-fpv_chain: eqcheck-rtl-fpv_chain
+equivalence-rtl-fpv_top: eqcheck-rtl-fpv_top
