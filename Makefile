@@ -7,7 +7,7 @@ THREADS ?= 4
 
 export BUILD THREADS
 
-.PHONY: all kit synth floorplan place handoff build-handoff bench check audit audit-faults early ci signoff clean scan xprop targets flat \
+.PHONY: all kit synth floorplan place handoff bench check audit audit-faults early ci signoff clean scan xprop targets flat \
   antenna antenna-fpv_chain antenna-fpv_top antenna-faults flat-faults check-layout check-layout-fpv_chain check-layout-fpv_top check-faults \
   gds-check gds-check-faults mutant-proof mutant-proof-faults
 
@@ -336,12 +336,12 @@ early:
 	signoff run signoff/fpv_chain.toml --early $(BUILD)/fpv_chain/place.def
 	signoff run signoff/fpv_top.toml --early $(BUILD)/fpv_top/place.def
 
-# Hand-off views of both levels, collected from the flow's outputs of one build folder. Each file gets a row in a
+# Hand-off views of both levels, collected from the flow's outputs. Each file gets a row in a
 # table of the views (level, kind, corner, mode, file), which the integration notes can show.
 HANDOFF := $(BUILD)/handoff
 CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-build-handoff: gds abstract top_abstract resolved_sdc supply_netlist
+handoff: gds abstract top_abstract resolved_sdc supply_netlist
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	set -e; \
@@ -379,10 +379,9 @@ build-handoff: gds abstract top_abstract resolved_sdc supply_netlist
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off outside CI: Release 2.0 from a clean build to GDS, the metal-only ECO of its
-# partition and the views of both levels around it, the sign-off command on each ECO configuration,
-# then the project's own checks on the ECO's layouts. Every step runs, and the target fails if any
-# step failed. The top is made in a make call of its own after the partition's views, which its
+# Whole sign-off outside CI: every level from a clean build to GDS and views, the sign-off command
+# at each level, then the project's own checks. Every step runs, and the target fails if any step
+# failed. The top is made in a make call of its own after the partition's views, which its
 # synthesis reads only when they exist at the start of the call.
 SIGNOFF_CHECKS := check pins check-layout scan xprop flat targets equivalence gds-check model-check macro-resets
 
@@ -392,27 +391,23 @@ SIGNOFF_CHECKS := check pins check-layout scan xprop flat targets equivalence gd
 SIGNOFF_THREADS ?= $(THREADS)
 
 signoff:
-	rm -rf $(BUILD)/kit $(BUILD)/fpv_chain $(BUILD)/fpv_top $(BUILD)/eco $(BUILD)/signoff $(HANDOFF)
+	rm -rf $(BUILD)/kit $(BUILD)/fpv_chain $(BUILD)/fpv_top $(BUILD)/signoff $(HANDOFF)
 	$(MAKE) kit
 	$(MAKE) synth-fpv_chain
 	$(MAKE) abstract $(CHAIN_BUILD)/final.gds
 	$(MAKE) gds
-	@echo "signoff: Release 2.0 layouts"
-	@sha256sum $(CHAIN_BUILD)/final.def $(TOP_BUILD)/final.def
-	$(MAKE) eco-sources
-	$(MAKE) eco
 	$(MAKE) handoff
 	@failed=""; \
-	echo "signoff: make antenna on $(ECO_BUILD), log in $(BUILD)/antenna.log"; \
-	$(MAKE) eco-antenna > $(BUILD)/antenna.log 2>&1 & \
+	echo "signoff: make antenna, log in $(BUILD)/antenna.log"; \
+	$(MAKE) antenna > $(BUILD)/antenna.log 2>&1 & \
 	antenna=$$!; \
-	for config in $(ECO_CONFIGS); do \
-	  echo "signoff: signoff/$$config.toml"; \
-	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_THREADS) || failed="$$failed $$config"; \
+	for level in $(LEVELS); do \
+	  echo "signoff: signoff/$$level.toml"; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_THREADS) || failed="$$failed $$level"; \
 	done; \
-	for check in $(ECO_CHECKS); do \
-	  echo "signoff: make $$check on $(ECO_BUILD)"; \
-	  $(MAKE) eco-$$check || failed="$$failed $$check"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$antenna || failed="$$failed antenna"; \
 	cat $(BUILD)/antenna.log; \
@@ -420,10 +415,32 @@ signoff:
 	  echo "signoff: failed:$$failed"; \
 	  exit 1; \
 	fi; \
-	echo "signoff: both ECO configurations and every check passed"
+	echo "signoff: both levels and every check passed"
 
-# Hand-off of the release: the views of the ECO's levels
-handoff: eco-handoff
+# Broken copies of the RTL that the project runs beside the bench's own fault runs, each of which
+# must make one named case of one run fail: patch, run, case
+PROJECT_FAULT_SIMULATOR ?= sim
+PROJECT_FAULTS := chain_exempt_cleared_late:sign_flow:f6_exempt_flush_edge
+
+.PHONY: project-faults
+project-faults:
+	@missed=0; \
+	[ -n "$(PROJECT_FAULTS)" ] || { echo "project-faults: no faults named"; exit 1; }; \
+	for fault in $(PROJECT_FAULTS); do \
+	  name=$${fault%%:*}; run=$${fault#*:}; run=$${run%%:*}; expected=$${fault##*:}; \
+	  work=$(abspath $(BUILD))/project_faults/$$name; \
+	  echo "project-faults: $$name, run $$run"; \
+	  rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/rtl; \
+	  if ! patch -s -p1 -d $$work < tests/faults/$$name.patch; then \
+	    echo "project-faults: $$name does not apply"; missed=$$((missed + 1)); continue; \
+	  fi; \
+	  BENCH_RTL=$$work/rtl BENCH_WORK=$$work/bench bash tb/run_bench.sh $(PROJECT_FAULT_SIMULATOR) $$run > $$work/log 2>&1; \
+	  line=$$(grep -h "^CASE $$expected " $$work/bench/$(PROJECT_FAULT_SIMULATOR)/$$run.log 2>/dev/null | head -1); \
+	  echo "project-faults: $${line:-no line of case $$expected}" | cut -c1-200; \
+	  case "$$line" in "CASE $$expected FAIL"*) ;; *) missed=$$((missed + 1)) ;; esac; \
+	done; \
+	echo "project-faults: $$missed faults missed"; \
+	[ $$missed -eq 0 ]
 
 # Proof that a mutant of the report unit changes no output of the partition from reset. The unit
 # and its mutant are first proved equal at every output and register but sent_tag and round_tag.
@@ -510,9 +527,6 @@ mutant-proof-faults: FORCE
 	echo "mutant-proof-faults: $$missed of $(words $(MUTANT_PROOF_FAULTS)) mutants gave another outcome"; \
 	[ $$missed -eq 0 ]
 
-# Metal-only ECO of Release 2.0's partition
-include eco/eco.mk
-include eco/layout.mk
 
 clean:
 	rm -rf $(BUILD)/*

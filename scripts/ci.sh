@@ -96,13 +96,11 @@ step tools bash -c 'for tool in make python3 signoff verilator yosys openroad; d
 # Restricted cell views
 step kit make kit
 
-# Patched sources of the ECO, then design, patched testbench, mutants and coverage of both ECO
-# configurations, beside the layout
-step eco_sources make eco-sources
+# Design, testbench, mutants and coverage of both levels, beside the layout
 (
-  step signoff_function_chain signoff_partial signoff/fpv_chain_eco2.toml "$BUILD/ci/signoff_fpv_chain_eco2" \
+  step signoff_function_chain signoff_partial signoff/fpv_chain.toml "$BUILD/ci/signoff_fpv_chain" \
     --only lock,design,bench,mutants,coverage &
-  step signoff_function_top signoff_partial signoff/fpv_top_eco2.toml "$BUILD/ci/signoff_fpv_top_eco2" \
+  step signoff_function_top signoff_partial signoff/fpv_top.toml "$BUILD/ci/signoff_fpv_top" \
     --only lock,design,bench,mutants,coverage &
   wait
 ) &
@@ -140,24 +138,6 @@ if [ "$(cat "$LOG_DIR/chain_gds.result" "$LOG_DIR/top_gds.result" 2>/dev/null | 
   step gds_check make gds-check
 else
   not_run gds_check "the GDS of both levels"
-fi
-
-# Metal-only ECO on the rebuilt Release 2.0, which must match its recorded sums, then the views of
-# both levels around it, the proof of the ECO netlist and the checks of the changed layout
-if [ "$(cat "$LOG_DIR/chain_gds.result" "$LOG_DIR/top_gds.result" 2>/dev/null | grep -c '^passed')" -eq 2 ] &&
-   step eco make eco; then
-  step eco_nets make eco-nets
-  step eco_frozen make eco-frozen
-  step eco_equivalence_chain bash -c "make eco-equivalence-fpv_chain && make eco-equivalence-release" &
-  eco_proof=$!
-  step eco_check_layout make eco-check-layout
-  step eco_check make eco-check
-  step eco_pins make eco-pins
-  wait "$eco_proof"
-else
-  for name in eco eco_nets eco_frozen eco_equivalence_chain eco_check_layout eco_check eco_pins; do
-    [ -f "$LOG_DIR/$name.result" ] || not_run "$name" "the Release 2.0 layouts and the ECO stage"
-  done
 fi
 
 wait "$function_job"
