@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 7.8125,
-      "target_ns": 7.8125
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "clk_rx",

@@ -1,7 +1,7 @@
 # Chain partition, functional mode
 
 # Clocks
-create_clock -name clk_core -period 7.8125 [get_ports clk_core]
+create_clock -name clk_core -period 6.25 [get_ports clk_core]
 create_clock -name clk_rx -period 8.012 [get_ports clk_rx]
 set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
