@@ -43,6 +43,15 @@ proc output_net {inst pin} {
   return $net
 }
 
+proc pin_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "port $name not found"
+  }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -231,16 +240,55 @@ proc stitch_scan_chains {chains limit band chain_file} {
     }
 
     # Cut the ordered registers into chains of equal length
-    set lists {}
+    set unit_lists {}
     set current {}
+    set length 0
     foreach unit $units {
-      set current [concat $current [lindex $unit 2]]
-      if {[llength $current] >= $target && [llength $lists] < $count - 1} {
-        lappend lists $current
+      lappend current $unit
+      incr length [llength [lindex $unit 2]]
+      if {$length >= $target && [llength $unit_lists] < $count - 1} {
+        lappend unit_lists $current
         set current {}
+        set length 0
       }
     }
-    lappend lists $current
+    lappend unit_lists $current
+
+    # End each chain at the lone register nearest its scan output pin, spares aside, so that the
+    # last leg to the pin is short in functional mode, where the port is timed
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [pin_centre "scan_out\[[expr {$first + $index}]\]"] pin_x pin_y
+      set best {}
+      for {set chain 0} {$chain < $count} {incr chain} {
+        set position 0
+        foreach unit [lindex $unit_lists $chain] {
+          lassign $unit x y members
+          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+          set name [[lindex $members 0] getName]
+          if {[llength $members] == 1 && ![info exists taken($name)] && ![string match spare_* $name]
+              && ([llength $best] == 0 || $distance < [lindex $best 0])} {
+            set best [list $distance $chain $position $unit]
+          }
+          incr position
+        }
+      }
+      if {[llength $best] == 0} {
+        error "scan: no lone register left to end chain [expr {$first + $index}]"
+      }
+      lassign $best distance chain position unit
+      set taken([[lindex $unit 2 0] getName]) 1
+      lset unit_lists $chain [lreplace [lindex $unit_lists $chain] $position $position]
+      lset unit_lists $index [concat [lindex $unit_lists $index] [list $unit]]
+      puts [format "scan: chain %d ends %.1f um from its pin" [expr {$first + $index}] $distance]
+    }
+    set lists {}
+    foreach unit_list $unit_lists {
+      set chain {}
+      foreach unit $unit_list {
+        set chain [concat $chain [lindex $unit 2]]
+      }
+      lappend lists $chain
+    }
 
     # Join each chain from its scan input to its scan output
     set index $first
