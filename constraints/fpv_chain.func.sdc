@@ -74,7 +74,8 @@ set_output_delay {*}$receive_clock -min 0.0 [get_ports {scan_out[5]}]
 # Sample FIFO crossing
 # Gray pointers and the words they qualify cross between clk_rx and clk_core. Each is bounded
 # below one period of either clock, so that the bits of a pointer land within one sampling edge
-# of each other and a word settles before its pointer is seen. Hold does not apply across.
+# of each other and a word settles before its pointer is seen. The shorter period is the core's
+# 6.25 ns, less 0.23 ns of uncertainty, so 6.0 ns still fits. Hold does not apply across.
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_core]
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx]
 set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_core]
@@ -83,6 +84,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]
 # Asynchronous resets
 # Both resets assert asynchronously and reach only reset synchronizers: rst_core_n the core one,
 # and both through the FIFO's combined reset. Their assertion is bounded at 3.0 ns from the pin,
-# which leaves the top 3.0 ns of its 6.0 ns bound; release is timed after the synchronizers.
+# which leaves the top 3.0 ns of its 6.0 ns bound, one core period of 6.25 ns less uncertainty.
+# Release is timed after the synchronizers.
 set_max_delay 3.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n}]

@@ -75,7 +75,8 @@ foreach {clock bits} [list $core_clock $core_scan $receive_clock $receive_scan $
 # The request toggle and the address, write data and direction it qualifies cross from clk_apb
 # to clk_core; the acknowledge toggle and the read data and error it qualifies cross back. The
 # qualified words are held until their toggle has passed two synchronizer stages, so each path
-# is bounded below one core period and hold does not apply across.
+# is bounded below one core period (6.25 ns less 0.23 ns of uncertainty) and hold does not apply
+# across.
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
@@ -83,7 +84,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 
 # Asynchronous resets
 # The three resets assert asynchronously and reach only reset synchronizers, here and inside
-# the partitions. Their assertion is bounded at 6.0 ns from the port, of which each partition
-# takes 3.0 ns behind its pin; release is timed after the synchronizers.
+# the partitions. Their assertion is bounded at 6.0 ns from the port, below one core period of
+# 6.25 ns less uncertainty, so that every synchronizer is reset by the next core edge. Each
+# partition takes 3.0 ns behind its pin. Release is timed after the synchronizers.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]
