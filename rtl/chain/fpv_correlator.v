@@ -52,17 +52,14 @@ module fpv_correlator #(
   // Register the phase of the word
   reg         feed_even;
   reg         feed_odd;
-  reg         odd_word;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       feed_even <= 1'b0;
       feed_odd <= 1'b0;
-      odd_word <= 1'b0;
     end else begin
       feed_even <= feed & ~odd;
       feed_odd <= feed & odd;
-      odd_word <= odd;
     end
   end
 
@@ -121,6 +118,19 @@ module fpv_correlator #(
       wire active = plus[column] | minus[column];
       wire clock_even;
       wire clock_odd;
+
+      // Register the phase once per column, for that column's tap pairs only.
+      // The copies are equal, and keep stops synthesis from joining them into
+      // one register whose fan-out spans the whole array.
+      (* keep *) reg odd_word;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          odd_word <= 1'b0;
+        end else begin
+          odd_word <= odd;
+        end
+      end
 
       fpv_clock_gate u_gate_even (
         .clk         (clk),
