@@ -106,9 +106,11 @@ odd word updates tap 8j + 4 + i, for j = 0 to TAPS/8-1. A word thus updates TAPS
 
 Each window entry has a valid bit. Entries for pulses before pulse 0 or after pulse 64L-1 are
 invalid and add nothing, which keeps the head and the tail of the segment exact. Taps 8j + i and
-8j + 4 + i update on alternate words and share one I adder and one Q adder. Each phase's
-accumulators sit behind a clock gate enabled on that phase. The add of a pulse into a tap
-completes in one cycle.
+8j + 4 + i update on alternate words and share one I adder and one Q adder. The word's phase,
+which picks the tap that each shared adder serves, is held in one register per column j (taps 8j
+to 8j + 7) that drives only that column's four tap pairs, and all copies reset and load together,
+so they always agree. Each phase's accumulators sit behind a clock gate enabled on that phase. The
+add of a pulse into a tap completes in one cycle.
 
 Dump
 ----
