@@ -8,8 +8,10 @@ set scan_masters {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 
-# Buffers of the scan enable tree and of the chains' ends
+# Buffers of the scan enable tree and of the chains' ends. The leaves, two thirds of the tree,
+# each drive eight scan pins nearby, which a drive of 2 meets at the shift period.
 set scan_enable_buffer sg13g2_buf_4
+set scan_enable_leaf_buffer sg13g2_buf_2
 set scan_out_buffer sg13g2_buf_2
 
 # Order located items along rows of a band, west to east and back
@@ -323,6 +325,7 @@ proc stitch_scan_chains {chains limit band chain_file} {
 proc buffer_scan_enable {scan_enable fanout band} {
   set block [ord::get_db_block]
   set root [port_net $scan_enable]
+  set leaf_master [[ord::get_db] findMaster $::scan_enable_leaf_buffer]
   set master [[ord::get_db] findMaster $::scan_enable_buffer]
   set loads {}
   foreach iterm [$root getITerms] {
@@ -346,7 +349,7 @@ proc buffer_scan_enable {scan_enable fanout band} {
       set x [expr {$sum_x / [llength $group]}]
       set y [expr {$sum_y / [llength $group]}]
       set name "scan_enable_buffer_${level}_[expr {$i / $fanout}]"
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block [expr {$level == 0 ? $leaf_master : $master}] $name]
       $buffer setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
       $buffer setPlacementStatus PLACED
       set net [odb::dbNet_create $block "${name}_out"]
