@@ -41,6 +41,7 @@ module fpv_sign_streamer (
   reg        stream_buf;
   reg        first;
   reg [8:0]  word;
+  reg [8:0]  read_word;
   reg [4:0]  bit_index;
   reg [8:0]  last_word;
   reg [1:0]  round_tag;
@@ -60,11 +61,15 @@ module fpv_sign_streamer (
   reg        s1_mark;
   reg [4:0]  s1_bit;
 
-  // Stage 2: word at the macro pins
+  // Stage 2
   reg        s2_valid;
   reg        s2_buf;
   reg        s2_mark;
   reg [4:0]  s2_bit;
+
+  // Word at the macro pins, two edges after its read
+  reg [1:0]  read_settle;
+  reg [1:0]  read_capture;
   reg [31:0] capture0;
   reg [31:0] capture1;
 
@@ -92,10 +97,16 @@ module fpv_sign_streamer (
   wire room = (level0 < 6'd24) && (level1 < 6'd24) && (level2 < 6'd24) && (level3 < 6'd24);
   wire issue = active & room & ~flush;
   wire last_sign = (bit_index == 5'd31) && (word == last_word);
-  wire fetch = issue & (bit_index == 5'd0);
+
+  // Read each word a cycle or more ahead of its first sign, word 0 when the round is taken and
+  // every later one with the last sign of the word before, so that the push round trip stays at
+  // seven cycles
+  wire start = ~active & buf_ready[stream_buf] & ~flush;
+  wire ahead = issue & (bit_index == 5'd31) & (word != last_word);
+  wire fetch = start | ahead;
 
   assign rd_en   = {fetch & stream_buf, fetch & ~stream_buf};
-  assign rd_addr = word;
+  assign rd_addr = read_word;
   assign str_tag = stream_buf ? buf_tag1 : buf_tag0;
 
   wire [5:0] len_minus_one = str_len[6] ? 6'd63 : str_len[5:0] - 6'd1;
@@ -107,6 +118,7 @@ module fpv_sign_streamer (
       stream_buf <= 1'b0;
       first      <= 1'b0;
       word       <= 9'd0;
+      read_word  <= 9'd0;
       bit_index  <= 5'd0;
       last_word  <= 9'd0;
       round_tag  <= 2'd0;
@@ -120,16 +132,18 @@ module fpv_sign_streamer (
       stream_buf <= 1'b0;
       first      <= 1'b0;
       word       <= 9'd0;
+      read_word  <= 9'd0;
       bit_index  <= 5'd0;
       buf_free   <= 2'd0;
     end else begin
       buf_free <= 2'd0;
 
       // Take the next full buffer with its round parameters
-      if (!active && buf_ready[stream_buf]) begin
+      if (start) begin
         active    <= 1'b1;
         first     <= 1'b1;
         word      <= 9'd0;
+        read_word <= 9'd1;
         bit_index <= 5'd0;
         last_word <= {len_minus_one, 3'b111};
         round_tag <= str_tag;
@@ -146,9 +160,13 @@ module fpv_sign_streamer (
         if (bit_index == 5'd31) begin
           word <= word + 9'd1;
         end
+        if (ahead) begin
+          read_word <= read_word + 9'd1;
+        end
         if (last_sign) begin
           active     <= 1'b0;
           stream_buf <= ~stream_buf;
+          read_word  <= 9'd0;
           if (stream_buf) begin
             buf_free <= 2'b10;
           end else begin
@@ -174,7 +192,7 @@ module fpv_sign_streamer (
     end
   end
 
-  // Stage 2, captured right at the macro outputs
+  // Stage 2
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -189,12 +207,27 @@ module fpv_sign_streamer (
     end
   end
 
-  // Load every cycle, so that no gate sits between the macro and its capture register. A
-  // macro output holds its word until the next read of that buffer, which comes only after
-  // the word's last bit has been selected.
+  // Time the capture of each read
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_settle  <= 2'd0;
+      read_capture <= 2'd0;
+    end else begin
+      read_settle  <= rd_en;
+      read_capture <= read_settle;
+    end
+  end
+
+  // Load two edges after the read, because the macro's clock to output at the slow corner is
+  // longer than the core period. The buffer is not accessed on the edge between, and the
+  // constraints give this path a multicycle of two.
   always @(posedge clk) begin
-    capture0 <= rd_data0;
-    capture1 <= rd_data1;
+    if (read_capture[0]) begin
+      capture0 <= rd_data0;
+    end
+    if (read_capture[1]) begin
+      capture1 <= rd_data1;
+    end
   end
 
   // Stage 3, bit select
