@@ -210,17 +210,28 @@ length.
 Sign streamer
 -------------
 
-The streamer sends full buffers in round order. Each sign reaches all four sign queues in the
-same cycle, through the same five registers on the way to each partition.
+The streamer sends full buffers in round order. A sign buffer read takes two core cycles (see
+Macro read path), so the streamer reads each word ahead of its signs. It reads word 0 in the cycle
+in which it takes a full buffer, and every later word in the cycle in which it pushes the last sign
+of the word before. The capture register at the macro's pins loads the word on the second edge
+after the read and keeps it until the next read of that buffer, at least 32 cycles later.
+Neither the streamer nor the intake accesses the buffer on the edge between.
+
+Each sign reaches all four sign queues in the same cycle, through the same registers on the way to
+each partition. The edges below are counted from the read, for the first sign of a word pushed one
+cycle after its read, which is the earliest. The push decision falls in the cycle before edge 1.
+Every other sign, and one that waits at the threshold, takes the same registers from edge 1 on,
+counted from its own push, with its word already in the capture register.
 
 ====  =========================================================
 Edge  Register
 ====  =========================================================
 0     sign buffer read
-1     macro output captured at the macro's pins
-2     bit select
-3     spine register, one for all four partitions
-4     input register of the partition's sign queue
+1     push, mark and bit index, while the macro output settles
+2     macro output captured at the macro's pins
+3     bit select
+4     spine register, one for all four partitions
+5     input register of the partition's sign queue
 ====  =========================================================
 
 The first sign of a round carries the round-start mark, the tag and the chain parameters. The
@@ -233,8 +244,8 @@ Sign queue
 Each partition keeps 32 entries of sign, mark and tag, and one pending register for the parameters
 that came with the last mark. A round has at least 256 signs. A queue therefore holds at most one
 mark, and one pending register is enough. The queue level counts the entries held. A push into a
-full queue loses the entry and aborts the round in progress. This does not happen while the
-streamer keeps to its threshold (see Sizes and margins).
+full queue loses the entry and aborts the round in progress. This does not happen, because a queue
+holds at most 30 entries while the streamer keeps to its threshold (see Queue threshold).
 
 When the strobe word is popped and the head of the queue is a mark, the chain pops that entry as
 the sign of pulse 0, copies the pending parameters into its round registers and starts the round.
@@ -256,7 +267,8 @@ in the cycle after the flag takes the mark and ends two cycles after the chain d
 behind it, so a strobe popped in the cycle after that drop is still exempt. A strobe missed while
 the exemption holds is reported, but it does not set the flag again, because it is that round's own
 strobe. Neither does a strobe missed in the cycle in which the flag takes the mark. Any other missed
-strobe sets the flag.
+strobe sets the flag. The 32 entries leave a margin of 3 over the 29 that a chain can drop behind
+the mark while other chains hold the streamer (see Queue threshold).
 
 A stray strobe, one for which the security engine sends no round at all, also sets the skip flag.
 The chain then loses the next round. It drops that round's mark and signs, misses its strobe, and
@@ -273,7 +285,7 @@ core cycles from the cycle in which its flag takes M's mark to the cycle in whic
 strobe of the next round N. The table assumes that N's signs follow M's into the buffers and that
 no chain holds the streamer. The chain then drops one entry per cycle, drops the 32nd entry behind
 M's mark at k = 32, and finds N's mark at its head at k = 256L + 1, because the streamer takes one
-cycle to move from one buffer to the next (L from M's parameters).
+cycle, in which it reads N's word 0, to move from one buffer to the next (L from M's parameters).
 
 =================  =============================================  ==================================
 k                  N's strobe                                     Rounds lost
@@ -290,13 +302,20 @@ the round after N starts on N's signs. Every later round then runs on the signs 
 it until software sends FLUSH.
 
 At the ports, M's mark reaches the queue heads 9 core cycles after the intake takes M's last sign
-word when the streamer is idle, and a chain pops a strobe word 4 to 5 core cycles after the
-``clk_rx`` edge that takes it. With T the time from M's strobe to N's strobe at the ``rx`` ports, and
-M's last sign word taken D after M's strobe, k is about T - D - 5 core cycles. Signs later than T
-less about 38 core cycles therefore still need FLUSH. For back-to-back rounds at L = 1 (T is 1,024
-words, about 1,050 core cycles or 8.2 us), the chains lose M alone while D is at most about 788
-cycles (6.2 us), lose M and N while D is at most about 1,011 cycles (7.9 us), and need FLUSH for
-later signs.
+word when the streamer is idle. The buffer is ready two cycles after that word, the streamer reads
+word 0 in the next cycle, and the mark is written to the queues at edge 6 of the sign path. A chain
+pops a strobe word 4 to 5 core cycles after the ``clk_rx`` edge that takes it. With T the time from
+M's strobe to N's strobe at the ``rx`` ports, and M's last sign word taken D after M's strobe, k is
+about T - D - 5 core cycles. The windows of D follow from the rows of the table. For back-to-back
+rounds at L = 1, T is 1,024 words, 8.2 us or about 1,313 core cycles at 6.25 ns.
+
+==========================  ========================  =======================
+D after M's strobe          At L = 1, back to back    Rounds lost
+==========================  ========================  =======================
+T - 262 cycles or less      up to 1,051 (6.6 us)      M
+T - 261 to T - 39 cycles    1,052 to 1,274            M and N
+T - 38 cycles or more       1,275 (8.0 us) or more    every round until FLUSH
+==========================  ========================  =======================
 
 Chains whose strobes pop a cycle apart, through their own FIFO crossings, can fall on different
 rows of the table at its edges. At the edge between k = 33 and 34, such chains end a round apart
@@ -1052,25 +1071,41 @@ Sign path
 ---------
 
 The requirement allows a sign to reach the partitions at most seven cycles after its buffer read.
-It arrives at edge 4, which leaves three cycles. The spine register (edge 3, the streamer's
+It arrives at edge 5, which leaves two cycles. The spine register (edge 4, the streamer's
 ``sq_`` output registers) is held in a small region at the band's south edge, midway between the
 sign queue pins of chain 0 and those of chain 3, at x = 3,030.86 um in the layout. Its legs to
-chain 0 and chain 3 are then equal at about 2.0 mm. The bit-select leg (edge 2), from the capture registers
+chain 0 and chain 3 are then equal at about 2.0 mm. The bit-select leg (edge 3), from the capture registers
 at the sign buffers' pins to the spine register, is about 1.4 to 2.3 mm long and must fit in one
-cycle. The queue level registers (edge 6) are placed by timing. The partition port budgets below
+cycle. The queue level registers (edge 7) are placed by timing. The partition port budgets below
 leave the top 4.5 ns on its side of the north pins, which covers about 2.7 mm of buffered wire.
 
 Queue threshold
 ---------------
 
-The streamer decides on a push in the cycle before edge 0 of the sign path. The sign reaches the
-partition's input register at edge 4 and is written to the queue at edge 5, where the queue's
-level register counts it. The top registers the level at edge 6, so the streamer first sees a push
-in the cycle after edge 6, seven cycles after it decided on it. When the streamer sees 23, the
-pushes of the six cycles before are not yet counted, and it makes one more. A queue then holds at
-most 23 + 7 = 30 entries, 2 below its 32, and no push finds a queue full. Queues that take no
-signs stop at exactly 30. With one sign taken per two words and up to one pushed per cycle, the
-queue stays near the threshold during a round.
+The streamer decides on a push in the cycle before edge 1 of the sign path, at least one cycle
+after the read of the sign's word. The sign reaches the partition's input register at edge 5 and
+is written to the queue at edge 6, where the queue's level register counts it. The top registers
+the level at edge 7, so the streamer first sees a push in the cycle after edge 7, seven cycles
+after it decided on it. When the streamer sees 23, the pushes of the six cycles before are not yet
+counted, and it makes one more. A queue then holds at most 23 + 7 = 30 entries, 2 below its 32, and
+no push finds a queue full. Queues that take no signs stop at exactly 30. A queue that begins
+with a mark then holds the mark and 29 entries behind it. With one sign taken per two words and up
+to one pushed per cycle, the queue stays near the threshold during a round.
+
+====================================================  ======
+Figure                                                Value
+====================================================  ======
+cycles from the push decision to the queue write      6
+cycles from the push decision to the level it sees    7
+threshold, pushes while every level is below          24
+bound, 23 + 7                                         30
+entries behind a mark in a held queue, at most        29
+entries that the skip flag's exemption covers         32
+====================================================  ======
+
+The word is read ahead to keep this round trip. A streamer that read each word in the cycle of
+its first sign's push would see the level one cycle later, eight cycles after the decision, and
+would need a threshold of 23 for the same bound.
 
 FIFO depth
 ----------
@@ -1082,10 +1117,23 @@ leave three spare, which also covers ``clk_rx`` at the core's rate.
 Macro read path
 ---------------
 
-At the slow corner the sign buffer read leaves 7.8125 - 0.23 - 6.4 = 1.18 ns for the capture
-register's setup and the derate, and the early macro clock adds 0.5 ns to that. On the 256-word
-macros 5.2 ns leave 2.38 ns before the early clock. These figures rest on the kit's macro
-timing model.
+The 512x32 sign buffers read in 6.4 ns at the slow corner, more than the 6.25 - 0.23 = 6.02 ns
+that one core cycle leaves after the setup uncertainty, so their read takes two cycles. The
+capture register loads only on the second edge after the read (see Sign streamer), and the buffer
+is not accessed on the edge between, so the macro's output holds the read word from the end of
+its read until that edge. The constraints therefore give the path from the sign buffers' clock
+pins to their capture registers a multicycle of 2 for setup and 1 for hold, which keeps the hold
+check at the edge of the read. ``make multicycle-proof`` proves that enable sequence from reset.
+
+==============  =========  ======  ===================================
+Macro           Read, ns   Cycles  Left before the 0.5 ns early clock
+==============  =========  ======  ===================================
+512x32 sign     6.4        2       2 x 6.25 - 0.23 - 6.4 = 5.87 ns
+256x32, 256x64  5.2        1       6.25 - 0.23 - 5.2 = 0.82 ns
+==============  =========  ======  ===================================
+
+The margin covers the capture register's setup, its enable and the derate. These figures rest on
+the kit's macro timing model.
 
 Scan
 ----
