@@ -15,6 +15,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/formal/formal.mk
 
 # Restricted cell views
 kit: $(BUILD)/kit/approved.txt

@@ -71,6 +71,22 @@ foreach {clock bits} [list $core_clock $core_scan $receive_clock $receive_scan $
   set_output_delay {*}$clock -min 0.0 $scan_out_ports
 }
 
+# Sign buffer reads
+# A capture register loads only on the second edge after its buffer's read, and neither buffer is
+# read or written on the edge between, as the multicycle proof of the sign buffer reads shows. The
+# read's 6.4 ns clock-to-output at the slow corner then has two core periods, and hold stays on the
+# edge of the read.
+set sign_buffers [get_cells -quiet {u_intake.u_sign_buf0.u_macro u_intake.u_sign_buf1.u_macro}]
+set sign_captures [get_cells -quiet {u_streamer.capture0* u_streamer.capture1*}]
+
+# Synthesis keeps the units as modules, where the same cells have hierarchical names
+if {[llength $sign_buffers] == 0} {
+  set sign_buffers [get_cells {u_intake/u_sign_buf0/u_macro u_intake/u_sign_buf1/u_macro}]
+  set sign_captures [get_cells {u_streamer/capture0* u_streamer/capture1*}]
+}
+set_multicycle_path -setup 2 -from $sign_buffers -to $sign_captures
+set_multicycle_path -hold 1 -from $sign_buffers -to $sign_captures
+
 # APB bridge crossing
 # The request toggle and the address, write data and direction it qualifies cross from clk_apb
 # to clk_core; the acknowledge toggle and the read data and error it qualifies cross back. The
