@@ -28,6 +28,8 @@ def main():
     parser.add_argument("--slot", type=float, default=0.96, help="pin pitch on one layer")
     parser.add_argument("--slot-offset", type=float, default=0.48)
     parser.add_argument("--keep-within", type=float, default=2.0, help="leave a port that is this near its pin")
+    parser.add_argument("--window", type=float, nargs=3, action="append", default=[], metavar=("CHAIN", "X0", "X1"),
+                        help="place a partition's ports between these x in um, clear of a crowded pin group")
     args = parser.parse_args()
 
     header, rows = read_table(args.top)
@@ -59,9 +61,12 @@ def main():
                 print(f"scan_out_pins: {port} stays on {row[1]} at x = {row[2]:.3f} um, {row[2] - target:+.3f} um from partition {chain}'s pin")
                 continue
             index = round((target - args.slot_offset) / args.slot)
+            windows = [(x0, x1) for number, x0, x1 in args.window if int(number) == chain]
             candidates = sorted((index + step for step in range(-40, 41)), key=lambda k: abs(args.slot_offset + k * args.slot - target))
             for k in candidates:
                 x = round(args.slot_offset + k * args.slot, 3)
+                if windows and not any(x0 <= x <= x1 for x0, x1 in windows):
+                    continue
                 if (pin[1], x) not in taken:
                     break
             else:

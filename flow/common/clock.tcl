@@ -43,28 +43,39 @@ proc pin_arrival {pin} {
   return $rise
 }
 
-# Clock pins of the registers whose data input a memory output drives, through buffers
+# Clock pins of the registers whose data input a memory output drives, through up to three
+# levels of logic, so that a register that takes the output through its enable logic counts
 proc capture_clock_pins {inst} {
   set pins {}
   set queue {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend queue [$iterm getNet]
+      lappend queue [list [$iterm getNet] 0]
     }
   }
+  set seen {}
   while {[llength $queue]} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net depth
     set queue [lrange $queue 1 end]
     foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
       set cell [$load getInst]
+      set master [$cell getMaster]
       if {[[$load getMTerm] getName] eq "D"} {
         lappend pins [get_pins [$cell getName]/CLK]
-      } elseif {[string match sg13g2_buf_* [[$cell getMaster] getName]] && [$load isInputSignal]} {
-        lappend queue [[$cell findITerm X] getNet]
+      } elseif {$depth < 3 && ![$master isSequential] && ![$master isBlock] && ![dict exists $seen [$cell getName]]} {
+        dict set seen [$cell getName] 1
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$depth + 1}]]
+          }
+        }
       }
     }
   }
-  return $pins
+  return [lsort -unique $pins]
 }
 
 # Outputs of the buffers in a clock's tree from its root net down, without passing a clock gate
