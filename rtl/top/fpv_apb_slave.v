@@ -9,9 +9,9 @@ module fpv_apb_slave (
   input  wire        apb_penable,
   input  wire        apb_pwrite,
   input  wire [31:0] apb_pwdata,
-  output reg  [31:0] apb_prdata,
-  output reg         apb_pready,
-  output reg         apb_pslverr,
+  output wire [31:0] apb_prdata,
+  output wire        apb_pready,
+  output wire        apb_pslverr,
 
   output reg         req_start,
   output reg         req_write,
@@ -27,18 +27,27 @@ module fpv_apb_slave (
   localparam WAIT = 2'd1;
   localparam RESP = 2'd2;
 
-  reg [1:0] state;
+  reg [1:0]  state;
+  reg [31:0] answer_rdata;
+  reg        answer_err;
+
+  // Answer a forwarded access in the cycle that its acknowledge leaves the synchronizer, and an
+  // access refused on the link from the RESP state
+  wire answer_now = (state == WAIT) & rsp_done;
+
+  assign apb_pready  = answer_now | (state == RESP);
+  assign apb_pslverr = apb_pready & answer_err;
+  assign apb_prdata  = answer_rdata;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      req_start   <= 1'b0;
-      req_write   <= 1'b0;
-      req_addr    <= 16'd0;
-      req_wdata   <= 32'd0;
-      apb_prdata  <= 32'd0;
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
+      state        <= IDLE;
+      req_start    <= 1'b0;
+      req_write    <= 1'b0;
+      req_addr     <= 16'd0;
+      req_wdata    <= 32'd0;
+      answer_rdata <= 32'd0;
+      answer_err   <= 1'b0;
     end else begin
       req_start <= 1'b0;
       case (state)
@@ -55,38 +64,37 @@ module fpv_apb_slave (
               req_start <= 1'b1;
               state     <= WAIT;
             end else begin
-              apb_prdata  <= 32'd0;
-              apb_pready  <= 1'b1;
-              apb_pslverr <= 1'b1;
-              state       <= RESP;
+              answer_rdata <= 32'd0;
+              answer_err   <= 1'b1;
+              state        <= RESP;
             end
           end
         end
 
         WAIT: begin
           if (rsp_done) begin
-            if (rsp_err | req_write) begin
-              apb_prdata <= 32'd0;
-            end else begin
-              apb_prdata <= rsp_rdata;
-            end
-            apb_pready  <= 1'b1;
-            apb_pslverr <= rsp_err;
-            state       <= RESP;
+            state <= IDLE;
           end else if (!link_up) begin
-            apb_prdata  <= 32'd0;
-            apb_pready  <= 1'b1;
-            apb_pslverr <= 1'b1;
-            state       <= RESP;
+            answer_rdata <= 32'd0;
+            answer_err   <= 1'b1;
+            state        <= RESP;
+          end else begin
+            // Sample the held answer at every edge of the wait. Only the sample taken at the edge
+            // that brings the acknowledge out of its synchronizer is shown with apb_pready, and the
+            // answer words were launched with the acknowledge, so they had settled by then.
+            if (rsp_err | req_write) begin
+              answer_rdata <= 32'd0;
+            end else begin
+              answer_rdata <= rsp_rdata;
+            end
+            answer_err <= rsp_err;
           end
         end
 
         // End with the access phase, or when the master leaves the bus
         default: begin
           if (apb_penable || !apb_psel) begin
-            apb_pready  <= 1'b0;
-            apb_pslverr <= 1'b0;
-            state       <= IDLE;
+            state <= IDLE;
           end
         end
       endcase
