@@ -102,11 +102,13 @@ APB3
 ----
 
 An access has a setup cycle (``apb_psel`` high, ``apb_penable`` low) and an access phase
-(``apb_penable`` high) that lasts until ``apb_pready`` is high. The bridge to ``clk_core`` adds
-wait cycles to each access, and an access to a table, the log or a CIR waits longer while the
-checker, a verdict write or a chain holds the memory. The number of wait cycles is not fixed, so
-a master must accept any number. ``apb_pslverr`` and, for reads, ``apb_prdata`` are valid only in
-the cycle with ``apb_pready`` high. ``apb_prdata`` has no meaning when ``apb_pslverr`` is 1.
+(``apb_penable`` high) that lasts until ``apb_pready`` is high. The bridge to ``clk_core`` adds wait
+cycles to each access. A register access has four wait cycles at either core clock grade, so
+``apb_pready`` is high in its fifth access cycle. A read of a table, the log or a CIR takes one or
+two more while its memory is free, and an access to one of them waits longer while the checker, a
+verdict write or a chain holds the memory. The number of wait cycles is not fixed, so a master must
+accept any number. ``apb_pslverr`` and, for reads, ``apb_prdata`` are valid only in the cycle with
+``apb_pready`` high. ``apb_prdata`` has no meaning when ``apb_pslverr`` is 1.
 
 Accesses are carried out one at a time in the order they arrive. A write has taken effect in the
 core before its ``apb_pready`` is returned, and later accesses see it.
@@ -153,8 +155,12 @@ out of reset, an access is answered as follows.
      - as usual
 
 An access that is already waiting when ``rst_core_n`` falls also ends with ``apb_pslverr`` 1, and a
-table write carried in it may or may not have been done. No other table entry changes. When
-``rst_apb_n`` falls during an access, the core completes its part and the answer is discarded.
+table write carried in it may or may not have been done. No other table entry changes. This holds
+for an access whose ``apb_pready`` is already high when ``rst_core_n`` falls, because ``apb_pready``
+is formed from the bridge's acknowledge synchronizer, which the reset clears at once. ``apb_pready``
+then falls within the cycle, and the access is answered with ``apb_pslverr`` 1 once the APB side has
+seen the reset. When ``rst_apb_n`` falls during an access, the core completes its part and the
+answer is discarded.
 
 ==============  ============================================  ===========================================
 Port            While the logic behind it is in reset         After the reset

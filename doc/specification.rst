@@ -617,6 +617,16 @@ The three clocks are asynchronous to each other. The sample FIFO and the APB bri
 crossings. The bridge passes one access at a time by a request and acknowledge pair of toggles,
 each through a 2-flop synchronizer.
 
+The APB slave loads the request words at the edge that ends the setup cycle and toggles the
+request at the next edge. The core side takes the words once the toggle has left its
+synchronizer, carries out the access and toggles the acknowledge together with the answer words.
+The slave samples the answer words at every edge of the wait and raises ``apb_pready`` in the
+cycle that follows the edge on which the acknowledge leaves its own synchronizer, showing the
+sample taken at that edge. The answer words last changed with the acknowledge, at least one
+``clk_apb`` cycle earlier, so that sample has settled. A register access spends six to seven core
+cycles in the core side, which at either grade lies between one and two ``clk_apb`` cycles, so it
+ends in its fifth access cycle (the Suita-FPV interface, section APB3).
+
 
 Resets
 ======
