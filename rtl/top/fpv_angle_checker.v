@@ -162,11 +162,11 @@ module fpv_angle_checker (
     .tol_early    (round_tol_early),
     .azimuth0     (round_azimuth0),
     .elevation0   (round_elevation0),
-    .cal_read     (eval_cal_read),
-    .cal_addr     (eval_cal_addr),
+    .cal_next_read (eval_cal_read),
+    .cal_next_addr (eval_cal_addr),
     .cal_data     (cal_captured[11:0]),
-    .geo_read     (eval_geo_read),
-    .geo_addr     (eval_geo_addr),
+    .geo_next_read (eval_geo_read),
+    .geo_next_addr (eval_geo_addr),
     .geo_data     (geo_captured),
     .done         (eval_done),
     .fail         (eval_fail),
@@ -178,25 +178,52 @@ module fpv_angle_checker (
     .elevation    (eval_elevation)
   );
 
-  // Table port: evaluation reads first, then one APB access at a time
+  // Table port: evaluation reads first, then one APB access at a time. The evaluation names its
+  // reads a cycle ahead, and an access is issued only into a cycle that the evaluation leaves free.
+  reg issued;
+  reg issued_write;
   reg read_pending;
   reg read_geo;
 
   wire table_busy = tab_sel ? eval_geo_read : eval_cal_read;
-  wire access = tab_req & ~read_pending & ~tab_ack & ~table_busy;
+  wire access = tab_req & ~issued & ~read_pending & ~tab_ack & ~table_busy;
   wire table_write = access & tab_write;
 
-  wire        cal_enable = eval_cal_read | (access & ~tab_sel);
-  wire        geo_enable = eval_geo_read | (access & tab_sel);
-  wire [7:0]  cal_addr = eval_cal_read ? eval_cal_addr : tab_addr;
-  wire [7:0]  geo_addr = eval_geo_read ? eval_geo_addr : tab_addr;
+  // Drive every enable, write and address pin of the tables straight from a register, which
+  // removes the step decode and the port select from the macros' input paths. The write data
+  // comes from the register block's own register.
+  reg         cal_enable;
+  reg         cal_write;
+  reg  [7:0]  cal_addr;
+  reg         geo_enable;
+  reg         geo_write;
+  reg  [7:0]  geo_addr;
   wire [31:0] cal_rdata;
   wire [31:0] geo_rdata;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cal_enable <= 1'b0;
+      cal_write <= 1'b0;
+      geo_enable <= 1'b0;
+      geo_write <= 1'b0;
+    end else begin
+      cal_enable <= eval_cal_read | (access & ~tab_sel);
+      cal_write <= table_write & ~tab_sel;
+      geo_enable <= eval_geo_read | (access & tab_sel);
+      geo_write <= table_write & tab_sel;
+    end
+  end
+
+  always @(posedge clk) begin
+    cal_addr <= eval_cal_read ? eval_cal_addr : tab_addr;
+    geo_addr <= eval_geo_read ? eval_geo_addr : tab_addr;
+  end
 
   fpv_sram_256x32 u_cal_table (
     .clk   (clk),
     .en    (cal_enable),
-    .write (table_write & ~tab_sel),
+    .write (cal_write),
     .addr  (cal_addr),
     .wdata (tab_wdata),
     .rdata (cal_rdata)
@@ -205,7 +232,7 @@ module fpv_angle_checker (
   fpv_sram_256x32 u_geo_table (
     .clk   (clk),
     .en    (geo_enable),
-    .write (table_write & tab_sel),
+    .write (geo_write),
     .addr  (geo_addr),
     .wdata (tab_wdata),
     .rdata (geo_rdata)
@@ -217,15 +244,20 @@ module fpv_angle_checker (
     geo_captured <= geo_rdata;
   end
 
-  // Reset the table port at a clock edge. The table pins follow these registers, and an
-  // asynchronous clear could move them inside the macros' setup and hold window and spoil a word.
+  // Acknowledge a write once it is in the pin registers, from which the macro takes it at the
+  // next edge even if a core reset starts in between, and a read when its word is captured.
+  // These registers decide the table enables, so they reset at a clock edge like the enables.
   always @(posedge clk) begin
     if (!rst_n) begin
+      issued <= 1'b0;
+      issued_write <= 1'b0;
       read_pending <= 1'b0;
       read_geo <= 1'b0;
       tab_ack <= 1'b0;
     end else begin
-      read_pending <= access & ~tab_write;
+      issued <= access;
+      issued_write <= table_write;
+      read_pending <= issued & ~issued_write;
       tab_ack <= table_write | read_pending;
       if (access) begin
         read_geo <= tab_sel;
@@ -235,7 +267,7 @@ module fpv_angle_checker (
 
   assign tab_rdata = read_geo ? geo_captured : cal_captured;
 
-  // Reset the calibration set at a clock edge, since it forms the calibration table's address
+  // Reset the calibration set at a clock edge, since it forms the calibration table's next address
   always @(posedge clk) begin
     if (!rst_n) begin
       round_cal_sel <= 6'd0;

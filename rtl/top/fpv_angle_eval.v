@@ -21,11 +21,11 @@ module fpv_angle_eval (
   input  wire [15:0]  azimuth0,
   input  wire [15:0]  elevation0,
 
-  output wire         cal_read,
-  output reg  [7:0]   cal_addr,
+  output wire         cal_next_read,
+  output reg  [7:0]   cal_next_addr,
   input  wire [11:0]  cal_data,
-  output wire         geo_read,
-  output wire [7:0]   geo_addr,
+  output wire         geo_next_read,
+  output wire [7:0]   geo_next_addr,
   input  wire [31:0]  geo_data,
 
   output wire         done,
@@ -49,8 +49,7 @@ module fpv_angle_eval (
 
   reg [4:0] step;
 
-  // Sequence the evaluation. The table reads follow the step and the need flag, so both are
-  // reset at a clock edge to keep a core reset out of the macros' setup and hold window.
+  // Sequence the evaluation
   always @(posedge clk) begin
     if (!rst_n) begin
       step <= 5'd0;
@@ -178,6 +177,7 @@ module fpv_angle_eval (
   reg        need;
 
   wire step_select = (step == 5'd1);
+  wire need_checks = ~(skip_checks | missing_any | edge_any | spread_fail);
 
   always @(posedge clk) begin
     if (step_select) begin
@@ -204,7 +204,7 @@ module fpv_angle_eval (
       reason <= 3'd0;
       chain <= 2'd0;
     end else if (step_select) begin
-      need <= ~(skip_checks | missing_any | edge_any | spread_fail);
+      need <= need_checks;
       fail <= missing_any | edge_any | spread_fail;
       if (missing_any) begin
         reason <= REASON_MISSING;
@@ -225,27 +225,31 @@ module fpv_angle_eval (
     end
   end
 
-  // Read the calibration entry of each item's pair
+  // Read the calibration entry of each item's pair in steps 2 to 7
   // Items: 0 pair 0 at e-1, 1 pair 0 at e, 2 pair 1 at e, 3 pair 2 at e-1, 4 pair 2 at e, 5 pair 3 at e
-  reg cal_step;
+  // The checker registers the address at the table's pins, so it is formed one step ahead, with
+  // the need flag that step 1 is about to set.
+  reg cal_next_step;
 
   always @(*) begin
-    cal_step = 1'b1;
+    cal_next_step = 1'b1;
     case (step)
-      5'd2: cal_addr = {cal_sel, 2'd0};
-      5'd3: cal_addr = {cal_sel, 2'd0};
-      5'd4: cal_addr = {cal_sel, 2'd1};
-      5'd5: cal_addr = {cal_sel, 2'd2};
-      5'd6: cal_addr = {cal_sel, 2'd2};
-      5'd7: cal_addr = {cal_sel, 2'd3};
+      5'd1: cal_next_addr = {cal_sel, 2'd0};
+      5'd2: cal_next_addr = {cal_sel, 2'd0};
+      5'd3: cal_next_addr = {cal_sel, 2'd1};
+      5'd4: cal_next_addr = {cal_sel, 2'd2};
+      5'd5: cal_next_addr = {cal_sel, 2'd2};
+      5'd6: cal_next_addr = {cal_sel, 2'd3};
       default: begin
-        cal_addr = {cal_sel, 2'd3};
-        cal_step = 1'b0;
+        cal_next_addr = {cal_sel, 2'd3};
+        cal_next_step = 1'b0;
       end
     endcase
   end
 
-  assign cal_read = need & cal_step;
+  wire need_next = step_select ? need_checks : need;
+
+  assign cal_next_read = ~start & need_next & cal_next_step;
 
   // Subtract the pair's phases one step later, in line with the captured entry
   reg [11:0] minuend;
@@ -281,19 +285,18 @@ module fpv_angle_eval (
   end
 
   reg [11:0] phase_difference;
-  reg [7:0]  geo_index;
-
-  // Keep only bits 11:4 of the corrected difference, with the borrow out of bits 3:0
-  wire low_borrow = (phase_difference[3:0] < cal_data[3:0]);
 
   always @(posedge clk) begin
     phase_difference <= minuend - subtrahend;
-    geo_index <= phase_difference[11:4] - cal_data[11:4] - {7'd0, low_borrow};
   end
 
-  // Look up the angle of the corrected difference
-  assign geo_read = need & (step >= 5'd5) & (step <= 5'd10);
-  assign geo_addr = geo_index;
+  // Look up the angle of the corrected difference in steps 5 to 10. The checker's address
+  // register at the table's pins takes the index, which keeps only bits 11:4 of the corrected
+  // difference, with the borrow out of bits 3:0.
+  wire low_borrow = (phase_difference[3:0] < cal_data[3:0]);
+
+  assign geo_next_read = ~start & need & (step >= 5'd4) & (step <= 5'd9);
+  assign geo_next_addr = phase_difference[11:4] - cal_data[11:4] - {7'd0, low_borrow};
 
   reg [15:0] angle0;
   reg [15:0] angle1;

@@ -418,7 +418,7 @@ module tb_angle_checker;
     issued = cycle;
     do @(posedge clk); while (!tab_ack);
     rdata = tab_rdata;
-    if (cycle - issued > (write ? 1 : 2)) apb_waited++;
+    if (cycle - issued > (write ? 1 : 3)) apb_waited++;
     if (write) begin
       if (sel) geo_model[addr] = wdata;
       else cal_model[addr] = wdata;
