@@ -227,8 +227,10 @@ module fpv_angle_eval (
 
   // Read the calibration entry of each item's pair in steps 2 to 7
   // Items: 0 pair 0 at e-1, 1 pair 0 at e, 2 pair 1 at e, 3 pair 2 at e-1, 4 pair 2 at e, 5 pair 3 at e
-  // The checker registers the address at the table's pins, so it is formed one step ahead, with
-  // the need flag that step 1 is about to set.
+  // The checker registers the address at the table's pins, so it is formed one step ahead. Step
+  // 1 asks for the first entry before the quick checks have set the need flag, which keeps the
+  // spread check out of the table's enable and the port's arbitration, and a group that fails
+  // them ignores the word.
   reg cal_next_step;
 
   always @(*) begin
@@ -247,9 +249,7 @@ module fpv_angle_eval (
     endcase
   end
 
-  wire need_next = step_select ? need_checks : need;
-
-  assign cal_next_read = ~start & need_next & cal_next_step;
+  assign cal_next_read = ~start & (step_select | need) & cal_next_step;
 
   // Subtract the pair's phases one step later, in line with the captured entry
   reg [11:0] minuend;
