@@ -535,6 +535,14 @@ segment-0 group to its verdict, sets the round's reason to TABLE_WRITE (7). It o
 other reason, leaves the other fields as computed and sets chain and segment to 0. A round that
 passes all checks is accepted (ACCEPT, 0).
 
+The evaluation of a group takes 20 core cycles, counted as steps 1 to 20 from the cycle after
+the group closes. Step 1 makes the first three checks. The calibration table is read in steps 2
+to 7 and the geometry table in steps 5 to 10, one entry a step. Each word is captured at the
+table's pins in the step after its read and used in the step after that. The checker forms the
+address of each read one step ahead, so that the tables' enable, write and address pins come
+straight from registers. The first calibration entry is read even when one of the first three
+checks fails the group, and the group then ignores it.
+
 
 Verdict
 =======
@@ -544,6 +552,11 @@ port. The queue holds four verdicts. A verdict that finds it full is logged but 
 EVENT.RES_DROP is set, unless ``res_ready`` takes the head of the queue in the same cycle, in
 which case the verdict is queued. The log is circular over 256 entries. The result word is given in the
 Suita-FPV interface, section Result word.
+
+``res_data`` and ``res_valid`` are the outputs of the queue's head registers. ``res_ready`` has
+no register in front of the queue and acts in the cycle in which it is high, so the head that it
+takes leaves at that edge and the next head shows after it. A registered ``res_ready`` would let
+the MAC timing unit see the taken verdict again with ``res_valid`` high.
 
 The verdict of a round leaves the checker 22 core cycles after its segment-3 group closes, and
 ``res_valid`` rises 24 cycles after the close when the result queue is empty. ``res_valid`` must
@@ -586,6 +599,16 @@ chain's last completed round, and readback reads its bank. A round whose segment
 never sent leaves the readback bank as it was. The search of a segment ends before the next
 segment's dump starts, and readback uses the other bank, so in practice a readback does not
 wait.
+
+The enable, write and address pins of the two tables are driven straight from registers in
+the checker, and their data pins from the register block's own write data register. The
+checker's reads are loaded into these registers one cycle ahead, so a read still takes the table
+in the step that it belongs to (see Checks). An APB access is loaded in a cycle that no checker
+read claims for the next cycle. A table write is acknowledged to the register block in the cycle
+in which it sits in the pin registers, and the table takes it at the end of that cycle, so a
+core reset that starts in that cycle no longer stops it. A table read is acknowledged two cycles
+later than that, with its word captured at the table's pins, which is one cycle later than in
+Release 2.1.
 
 The tables and the log are not reset. Their contents are undefined after power-up and survive
 all resets. Every register that drives an enable, write, address or data pin of the tables or the
@@ -1014,23 +1037,28 @@ Verdict latency
 ---------------
 
 The budget runs from the word of segment 3's last pulse at the ``rx`` port to ``res_valid``.
+The table gives core cycles at both periods of the core clock. Only the step paced by ``clk_rx``
+changes with the period.
 
-========================================================  ===========
-Step                                                      Core cycles
-========================================================  ===========
-FIFO write, pointer synchronizer and pop                  about 5
-26 words to the dump start at the ``clk_rx`` rate         27
-first dump cycle                                          1
-first dump cycle to beat 0 of the report (REPORT_DELAY)   224
-report register in the band, beats 1 and 2                3
-group window                                              32
-evaluation, verdict and result queue to ``res_valid``     24
-total                                                     about 316
-========================================================  ===========
+========================================================  ==========  ==========
+Step                                                      7.8125 ns   6.25 ns
+========================================================  ==========  ==========
+FIFO write, pointer synchronizer and pop                  about 5     about 5
+26 words to the dump start at the ``clk_rx`` rate          27          34
+first dump cycle                                          1           1
+first dump cycle to beat 0 of the report (REPORT_DELAY)   224         224
+report register in the band, beats 1 and 2                3           3
+group window                                              32          32
+evaluation, verdict and result queue to ``res_valid``     24          24
+total                                                     about 316   about 323
+========================================================  ==========  ==========
 
 The requirement is 600 cycles. The testbench run ``workload`` measures 314 cycles for its worst
-round (``FIGURE verdict_latency_cycles``). REPORT_DELAY holds the dump of 52 cycles, the search
-of 52 reads with its threshold steps and four CORDIC phases of at most 16 cycles each.
+round at 7.8125 ns and 321 cycles at 6.25 ns (``FIGURE verdict_latency_cycles``), which is
+2.006 us at 160 MHz against 2.453 us at 128 MHz. The table reads add no cycle, because the
+checker loads each read's address into the pin registers one step ahead (see Checks).
+REPORT_DELAY holds the dump of 52 cycles, the search of 52 reads with its threshold steps and four
+CORDIC phases of at most 16 cycles each.
 
 Throughput
 ----------
