@@ -77,21 +77,49 @@ proc ports_except {patterns} {
   return $names
 }
 
-# Registers whose data input a macro output drives directly
-proc macro_capture_registers {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![$inst isBlock]} {
-      continue
+# Registers whose data input a block's outputs reach through up to the given levels of logic, so
+# that a register that takes a memory read through its enable logic counts
+proc block_read_registers {inst {levels 3}} {
+  set registers {}
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [list [$iterm getNet] 0]
     }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+  }
+  set seen {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
         continue
       }
-      foreach load [[$iterm getNet] getITerms] {
-        if {[[$load getMTerm] getName] eq "D"} {
-          dict set names [[$load getInst] getName] 1
+      set cell [$load getInst]
+      set master [$cell getMaster]
+      if {[[$load getMTerm] getName] eq "D"} {
+        dict set registers [$cell getName] $cell
+      } elseif {$depth < $levels && ![$master isSequential] && ![$master isBlock] && ![dict exists $seen [$cell getName]]} {
+        dict set seen [$cell getName] 1
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$depth + 1}]]
+          }
         }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+# Names of the registers that capture the outputs of every block, through logic for the memories
+proc macro_capture_registers {memory_masters} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock]} {
+      set levels [expr {[[$inst getMaster] getName] in $memory_masters ? 3 : 0}]
+      foreach register [block_read_registers $inst $levels] {
+        dict set names [$register getName] 1
       }
     }
   }
@@ -121,15 +149,10 @@ proc fence_macro_captures {masters depth} {
     odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
     set group [odb::dbGroup_create $region $name]
     set count 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        if {[[$load getMTerm] getName] eq "D" && [[$load getInst] getGroup] eq "NULL"} {
-          $group addInst [$load getInst]
-          incr count
-        }
+    foreach register [block_read_registers $inst] {
+      if {[$register getGroup] eq "NULL"} {
+        $group addInst $register
+        incr count
       }
     }
     puts "fenced $count read registers of [$inst getName] into a strip of $depth um along its pins"

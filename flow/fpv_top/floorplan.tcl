@@ -69,7 +69,7 @@ set band_y1 $core_y1
 foreach {inst master} $row_insts {
   set band_y1 [expr {min($band_y1, [microns [[[$block findInst $inst] getBBox] yMin]] - $macro_halo)}]
 }
-set captures [macro_capture_registers]
+set captures [macro_capture_registers $macro_masters]
 if {[llength $west_units]} {
   set west_x1 [expr {[lindex [unit_block_span $west_units] 0] - $macro_halo - $fence_gap}]
   fence_units west_units $west_units [list $core_x0 [expr {$band_y1 - $fence_drop}] $west_x1 $core_y1] $captures

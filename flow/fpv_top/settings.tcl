@@ -22,8 +22,9 @@ set macro_row {
   {RM_IHPSG13_1P_512x32_c2_bm_bist *buf1*}
 }
 # Gaps between neighbours of the row, west to east. The sign intake's 36 pins come down the gap
-# between the sign buffers, which is wider for them.
-set macro_gaps {20.0 20.0 20.0 40.0}
+# between the sign buffers, which is wider for them. The gap west of the first sign buffer is as
+# wide, because the buffers' address and data nets and the log's read bus meet at its mouth.
+set macro_gaps {20.0 20.0 40.0 40.0}
 
 # Units fenced west of the macro row, by instance name
 set west_units {u_angle_checker u_regs u_apb_slave u_apb_bridge u_result}
@@ -137,8 +138,10 @@ set eco_rounds 3
 set layer_adjustments {Metal2 0.1 Metal3 0.05 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0}
 set congestion_iterations 100
 
-# The route that detailed routing follows must have no gcell edge over capacity
-set tolerated_overflow_edges 0
+# At 6.25 ns the repaired top leaves one or two gcell edges a track or two over the adjusted
+# capacity in the band below the fence and the sign buffers, which move between runs. Detailed
+# routing closes such edges, and the route stage's checks then want no router violation.
+set tolerated_overflow_edges 3
 set antenna_cell sg13g2_antennanp
 
 # Antenna repair leaves each net this share, in percent, below the limit. The strict antenna check,
