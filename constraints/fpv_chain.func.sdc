@@ -1,7 +1,11 @@
 # Chain partition, functional mode
 
 # Clocks
-create_clock -name clk_core -period 6.25 [get_ports clk_core]
+# The 128 MHz grade's power run sets core_period to 7.8125 on the same layout
+if {![info exists core_period]} {
+  set core_period 6.25
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_rx -period 8.012 [get_ports clk_rx]
 set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

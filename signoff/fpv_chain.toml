@@ -1,6 +1,6 @@
 # Chain partition sign-off
 include = "signoff/fpv_chain.limits.toml"
-design = "designs/fpv_chain.json"
+design = "$design"
 
 [files]
 synth = "build/fpv_chain/synth/fpv_chain.v"
@@ -24,6 +24,7 @@ lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
 [[mode]]
 name = "func"
 sdc = ["constraints/fpv_chain.func.sdc"]
+vars = { core_period = "$core_period" }
 
 [[mode]]
 name = "shift"
@@ -98,3 +99,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement; the RTL ties scan_out low"
+
+# The design file and the core clock's period, which the 128 MHz grade's power run replaces
+[vars]
+design = "designs/fpv_chain.json"
+core_period = "6.25"

@@ -1,6 +1,6 @@
 # Top level sign-off
 include = "signoff/fpv_top.limits.toml"
-design = "design.json"
+design = "$design"
 
 [files]
 synth = "build/fpv_top/synth/fpv_top.v"
@@ -43,6 +43,7 @@ lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
 [[mode]]
 name = "func"
 sdc = ["constraints/fpv_top.func.sdc"]
+vars = { core_period = "$core_period" }
 corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
@@ -111,3 +112,8 @@ corner = "typ_1p20V_25C"
 [[goal]]
 figure = "die_area_um2"
 max = 6350000
+
+# The design file and the core clock's period, which the 128 MHz grade's power run replaces
+[vars]
+design = "design.json"
+core_period = "6.25"
