@@ -91,7 +91,7 @@ layout_level() {
 }
 
 # Tools the flow needs
-step tools bash -c 'for tool in make python3 signoff verilator yosys openroad; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done; make -s tools-check'
+step tools bash -c 'for tool in make python3 signoff verilator yosys sby openroad; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done; make -s tools-check'
 
 # Restricted cell views
 step kit make kit
@@ -105,6 +105,15 @@ step kit make kit
   wait
 ) &
 function_job=$!
+
+# Multicycle proof of the sign buffer reads and its bad inputs, and the project's own fault run,
+# beside the layout
+(
+  step multicycle_proof make multicycle-proof
+  step multicycle_proof_faults make multicycle-proof-faults
+  step project_faults make project-faults
+) &
+proof_job=$!
 
 # Synthesis and layout at full size, the partition first, since the top reads its views
 if step synth make synth; then
@@ -140,7 +149,7 @@ else
   not_run gds_check "the GDS of both levels"
 fi
 
-wait "$function_job"
+wait "$function_job" "$proof_job"
 
 # Summary, with each step's time
 passed_count=0
