@@ -15,6 +15,20 @@ read_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 
+# Pad the sign intake's data registers by a further port_hold_margin. Flat timing counts the
+# partitions' registers into the mean clock arrival that the sign inputs' budgets start from, and
+# at the fast corner that mean lay up to 0.12 ns ahead of the top's own (runs top-t5 and top-t6).
+# sts_valid reaches the same registers through their enables.
+set_mode func
+set port_clock_pins {}
+foreach pin [get_fanout -from [get_ports {sts_data*}] -flat -endpoints_only] {
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    lappend port_clock_pins [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
+  }
+}
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_margin}] $port_clock_pins
+puts "eco: [llength $port_clock_pins] registers behind the sign inputs get $port_hold_margin ns more hold"
+
 # Time each scene on its corner's extraction of the routed wires
 extract_routed eco_0
 report_stage route extracted

@@ -128,6 +128,11 @@ set hold_cell sg13g2_dlygate4sd2_1
 # The hold cells of the sign inputs sit at the intake's data pins, where they also delay sts_valid,
 # so hold repair keeps this much setup slack where it can
 set hold_setup_margin 0.6
+
+# The constraints' hold uncertainty, and what the sign intake's data registers get on top of it
+# while the routed layout is repaired
+set hold_uncertainty 0.05
+set port_hold_margin 0.2
 set eco_rounds 3
 
 # Global and detailed routing. The adjustments keep part of Metal2 and Metal4 free for the pins of
