@@ -40,12 +40,13 @@ set_load 0.020 [all_outputs]
 # partition's own tree adds about 0.2 ns up to its mean register, so a sample can arrive 0.45 ns
 # ahead of that register's clock (minimum -0.5 ns, with margin). The partition carries that hold
 # delay itself, once for each input. The sq_, rb_ and rpt_ ports join
-# top band registers to registers just inside the north edge. Of the 7.8125 ns period, less
-# 0.23 ns of uncertainty, the top gets 4.5 ns on each side of the north pins: the 0.8 ns of
+# top band registers to registers just inside the north edge. Of the 6.25 ns period, less
+# 0.23 ns of uncertainty, the top keeps 4.5 ns on each side of the north pins: the 0.8 ns of
 # core-clock skew that the specification allows between top and partitions, a clock-to-output
-# and up to half the strip of buffered wire (about 2.8 mm). That leaves the partition 3.08 ns
-# from pin to register and from register to pin. Hold counts from 0 ns on the north pins, and
-# the top repairs any early skew beyond its own clock-to-output.
+# and up to half the strip of buffered wire (about 2.8 mm). That leaves the partition 1.52 ns
+# from pin to register and from register to pin, which its registers just inside the north edge
+# meet. Hold counts from 0 ns on the north pins, and the top repairs any early skew beyond its own
+# clock-to-output.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set receive_clock [at_mean_arrival clk_rx]
