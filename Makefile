@@ -384,7 +384,8 @@ ci:
 # at each level, then the project's own checks. Every step runs, and the target fails if any step
 # failed. The top is made in a make call of its own after the partition's views, which its
 # synthesis reads only when they exist at the start of the call.
-SIGNOFF_CHECKS := check pins check-layout scan xprop flat targets equivalence gds-check model-check macro-resets
+SIGNOFF_CHECKS := check pins check-layout scan xprop flat targets equivalence gds-check model-check macro-resets \
+  multicycle-proof multicycle-proof-faults project-faults power-128
 
 # The strict antenna check runs beside the sign-off runs, since its deck takes most of half an hour
 # on one core. The sign-off runs may take more threads than the layout, whose result depends on its
@@ -417,6 +418,26 @@ signoff:
 	  exit 1; \
 	fi; \
 	echo "signoff: both levels and every check passed"
+
+# Power of the 128 MHz grade on the same layouts: one power-only sign-off run for each level, with
+# the workload at 7.8125 ns from a copy of its design file and the constraints' core period set to
+# match
+POWER_GRADE_PERIOD := 7.8125
+POWER_GRADE_DESIGNS := fpv_chain:designs/fpv_chain.json fpv_top:design.json
+
+.PHONY: power-128
+power-128:
+	@mkdir -p $(BUILD)/power_128
+	@failed=""; \
+	for entry in $(POWER_GRADE_DESIGNS); do \
+	  level=$${entry%%:*}; design=$${entry#*:}; \
+	  python3 scripts/design_period.py $$design --clock clk_core --period $(POWER_GRADE_PERIOD) \
+	    -o $(BUILD)/power_128/$$level.json || { failed="$$failed $$level"; continue; }; \
+	  signoff run signoff/$$level.toml --only power -D design=$(BUILD)/power_128/$$level.json \
+	    -D core_period=$(POWER_GRADE_PERIOD) --out $(BUILD)/signoff/power_128_$$level -j $(SIGNOFF_THREADS) \
+	    || failed="$$failed $$level"; \
+	done; \
+	[ -z "$$failed" ] || { echo "power-128: failed:$$failed"; exit 1; }
 
 # Broken copies of the RTL that the project runs beside the bench's own fault runs, each of which
 # must make one named case of one run fail: patch, run, case
