@@ -237,6 +237,44 @@ release-2.1                 fpv_top sign-off, PASS     0.686   0.000   0.057    
 release-2.1 flat            flat timing, PASS          0.548   0.000   0.057     -         -     6.349   Release 2.1
 ci22                        CI, FAIL (eco_frozen)      -       -       -         -         -     6.349   Release 2.1
 ci23                        CI, PASS                   -       -       -         -         -     6.349   Release 2.1
+fold-3.0-files              RTL and bench, EQUAL       -       -       -         -         -     -       Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+fold-3.0-proof              RTL proofs, PASS           -       -       -         -         -     -       Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+g30-base                    fpv_chain routed           0.104   -       -         -         -     1.219   Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+g30-base                    fpv_top global route       -1.032  -       -         2 edges   -     6.349   Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+g30-chain-a                 fpv_chain global route     0.023   -       -         1 edge    -     1.219   Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+g30-chain-b                 fpv_chain routed, final    0.063   -       0.065     -         0     1.219   Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+so-chain-30a                fpv_chain sign-off, FAIL   -       -       -         -         -     1.219   Release 3.0 speed grade: RTL
+                            (bench, coverage)                                                            changes and placed trials
+g30-top-a                   fpv_top clock tree, stop   -       -       -         -         -     6.349   Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+g30-top-b                   fpv_top global route       0.233   -       -         1 edge    -     6.349   Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+g30-top-c                   fpv_top global route       -       -       -         3 edges   -     6.349   Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+g30-top-d                   fpv_top global route       -       -       -         2 edges   -     6.349   Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+g30-top-e                   fpv_top routed, final      0.076   -       0.055     -         0     6.349   Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+g30-top-e flat              flat timing, FAIL (hold)   0.056   -       -0.051    -         -     6.349   Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+g30-top-f flat              flat timing                -       -       0.002     -         -     6.349   Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+g30-top-g flat              flat timing, hold cells    -       -       0.055     -         -     6.349   Release 3.0 speed grade: RTL
+                            over 2%                                                                      changes and placed trials
+g30-top-h                   TODO-FIGURE(g30-top-h)     -       -       -         -         -     6.349   Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+bench-top-30                bench at 6.25 ns, PASS     -       -       -         -         -     -       Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+func-chain-30               TODO-FIGURE(func-chain-30) -       -       -         -         -     -       Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+func-top-30                 TODO-FIGURE(func-top-30)   -       -       -         -         -     -       Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
@@ -255,6 +293,12 @@ with sign-off's, and the edge counts of the top's route stage are those over the
 that the stage stopped on or was let through with. Sign-off rows marked PARTIAL ran only the groups that their record
 names.
 
+The rows of Release 3.0 are timed at the 6.25 ns core period. A layout row gives the slack of the
+last stage that the run timed, placement, clock tree or routing, except the top of ``g30-base``,
+which gives its placed slack, and its overflow counts edges over the adjusted capacity. The rows
+``g30-top-f flat`` and ``g30-top-g flat`` give only the flat hold, the one figure that their
+margin was meant to move.
+
 Every record in this folder but one is named in the table: Trial synthesis and the window length,
 Partition outline, Top routability, Partition routing, Top routing, Hold budgets at the partition
 pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, Top timing model
@@ -262,5 +306,6 @@ against the layout, Release 1.0, Timing models of both levels, Merged GDS cells,
 Release 1.1 outline, Release 1.1, Release 1.2 functional ECO, Release 1.2, Release 1.2 fixes
 folded into the RTL, Flow parasitics against sign-off, Shift-mode timing models, Spare cells of
 Release 2.0, Release 2.0 layout, Release 2.0 function, Release 2.0, Mutant 95 of the top's control draw,
-The top's resolved shift constraints, Release 2.1 metal-only ECO and Release 2.1. The record Power at the workload reads
+The top's resolved shift constraints, Release 2.1 metal-only ECO, Release 2.1 and Release 3.0 speed grade: RTL changes
+and placed trials. The record Power at the workload reads
 the sign-off output of ``release-1.0.1`` and made no run, so it has no row.
