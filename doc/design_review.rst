@@ -727,3 +727,90 @@ after its mark when that round's strobe comes.
        ones is listed, and the insertion delay is recorded before and after.
      - 16 nets rerouted, 2 moved by the router and no clock net (``make eco-nets``); the
        ``clk_core`` insertion delay unchanged in all six timing models (``make eco-insertion``)
+
+Release 3.0 plan
+================
+
+Release 3.0 is a faster grade of the block: ``clk_core`` at 6.25 ns (160 MHz) in a new layout of
+both levels, from Release 2.1's RTL with its patches folded in and the changes that the shorter
+period needs, in the same outline and with the same pins but twelve ``scan_out`` ports. The same
+layout serves the 128 MHz grade. A review of the plan against the requirements, the sign-off
+command's documentation and Release 2.1 as landed gave S1 to S5, each checked against the file
+or the documentation that it names before the plan was changed. In the last column, the runs are
+those of the run record Release 3.0 speed grade: RTL changes and placed trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A two-cycle sign buffer read moves every later register of the sign path by one edge. A
+       push decided in cycle t is written at t + 6 and seen in the level at t + 8, so a queue
+       can hold 23 + 8 = 31 entries. ``queue_bound`` fails on its bound of 30, and the
+       specification's queue threshold, R15's 29 entries behind a held mark and the F6
+       exemption's 30-entry argument no longer hold.
+     - high
+     - The streamer reads each word ahead, word 0 when it takes the buffer and every later word
+       with the last sign of the word before, and the capture register loads on the second edge
+       after the read. The sign reaches the queues at edge 5, the round trip stays seven cycles,
+       the threshold 24 and the bound 30, and the specification derives the threshold, R15 and
+       F6 again from it. A multicycle path of 2 (hold 1) covers the read.
+     - ``queue_bound``, which catches the fault ``top_streamer_threshold_25`` (a queue reaches
+       31), and ``sign_flow``, which catches the re-targeted ``chain_skip_rearm``;
+       ``make multicycle-proof`` (8 assertions proved by PDR) and its three bad inputs, each
+       failing with a counterexample (``make multicycle-proof-faults``)
+   * - S2
+     - Growing the partition by one row (3.78 um) gives 1,224,095 um2 against the locked die goal
+       of 1,222,100 um2, which fails the partition's sign-off. The partition was at 61.61% of the
+       floorplan check's 62%, and repair for 6.25 ns was likely to need more.
+     - high
+     - The outline stays. The levers are, in order, the per-column phase registers, the chain
+       ends at the ``scan_out`` pins and scan-enable leaves of drive 2. A partition that still
+       cannot fit is a listed miss with its best figure.
+     - the placed trials: ``g30-base`` ended at 62.39%, ``g30-chain-b`` at 61.54% with 0.063 ns
+       of setup; the floorplan check and the die goal in ``so-chain-30a``
+   * - S3
+     - The sign-off bench takes its period from the design file's first clock. With only the SDC
+       at 6.25 ns, every bench run, coverage, the mutants and the workload's activity would stay
+       at 7.8125 ns while the period goal passed.
+     - medium
+     - Both design files give ``clk_core`` a ``period_ns`` and ``target_ns`` of 6.25. The core
+       period is a variable of the functional constraints and the sign-off configurations, and
+       ``scripts/design_period.py`` writes a design file at 7.8125 ns for one power-only run on
+       the same layout.
+     - ``bench-top-30`` (``PASS bench 17 of 17`` at 6.25 ns); ``func-chain-30`` and
+       ``func-top-30`` TODO-FIGURE(func runs); the power runs at both periods
+       TODO-FIGURE(power runs)
+   * - S4
+     - A register on ``res_ready`` makes the unit see a pop a cycle late, so ``res_data`` shows
+       the taken verdict again with ``res_valid`` high and the MAC takes it twice. ``sts_valid``
+       to the intake carried 0.89 ns of hold cells with 0.38 ns of slack at 7.8125 ns, which
+       would be -1.18 ns at 6.25 ns.
+     - medium
+     - No RTL change: ``res_data``, ``res_valid`` and ``sts_ready`` already come from registers,
+       and ``res_ready`` and ``sts_valid`` act in their own cycle. Two rewrites of the result
+       port were slower after synthesis and were dropped. The intake's write registers behind
+       ``sts_data`` get a hold margin in the repair.
+     - ``backpressure`` in ``bench-top-30``; flat hold of ``g30-top-e`` (-0.051 ns), ``g30-top-f``
+       (0.002 ns) and ``g30-top-g`` (0.055 ns, hold cells 2.347%), ``g30-top-h``
+       TODO-FIGURE(g30-top-h); the top's port budgets in its sign-off, not yet run
+   * - S5
+     - The locked bench is Release 2.0's with the Release 2.1 patch applied, which no release
+       commit holds, so a clean rebuild of Release 2.1 or earlier beside the new lock fails
+       ``lock`` on ``tb/fpv_tb.sv``.
+     - low
+     - Release 2.1 and the earlier releases were each recorded beside the limits alone at their
+       release, and the lock returns to the limits alone after Release 3.0.
+     - the lock check of ``fold-3.0-files`` (0 of 9 locked files missing or changed); the lock's
+       return to the limits alone is still to come
+
+The same review found these sound: the 256-word table and bank reads stay single-cycle on the
+macro clock lead, the 512x32 read needs two cycles (about 6.8 ns with OCV), the FIFO depth and
+the crossing and reset bounds hold at 6.25 ns, the verdict latency stays under 600 cycles and
+under Release 2.1's 2.453 us, IR drop scaled by the higher frequency stays far below 1.5%, and
+shift at 25 MHz does not change.
