@@ -4,12 +4,14 @@ Suita-FPV integration notes
 
 Suita-FPV is delivered as one hard block, a strip of 5,343.16 by 1,188.30 um (6.349 mm2) on IHP
 SG13G2. It holds four placed copies of the chain partition ``fpv_chain``, the top's logic and 13
-SRAM macros. The outline, the places of the partitions, macros, pins and supply straps, the pin
-counts and the scan chains in these notes are read from the final layout of run ``release-2.0``.
-Release 2.0 is a new layout of both levels in the outline of Release 1.1, with two reset pins
-moved (section Changes in Release 2.0). Release 2.1 changes only the partition's metal layers
-(section Changes in Release 2.1), and none of these figures. Figures that come from an earlier
-run name that run.
+SRAM macros. Release 3.0 runs the core clock at 160 MHz, and the same layout serves a 128 MHz
+grade (section Changes in Release 3.0). It is a new layout of both levels in the outline of
+Releases 2.0 and 2.1, with the same pins but twelve ``scan_out`` ports. The pins and scan chains
+in these notes are those of Release 3.0. The places of the partitions, macros and supply straps,
+the pin counts and the other figures are read from the final layout of run ``release-2.0``, or
+name the run that they come from. Release 2.0 is a new layout of both levels in the outline of
+Release 1.1, with two reset pins moved (section Changes in Release 2.0), and Release 2.1 changed
+only the partition's metal layers (section Changes in Release 2.1).
 
 
 Placement
@@ -35,8 +37,10 @@ Instance                                 Contents                    Lower left,
 ``u_intake.u_sign_buf1.u_macro``         sign buffer 1 (512x32)      4,906.40, 995.58    416.64 x 191.34
 =======================================  ==========================  ==================  =================
 
-The block uses every routing layer from Metal1 to TopMetal2 over its whole outline, so route no
-chip-level signals over the strip.
+In Release 3.0 the gap west of the first sign buffer is 40 um, so the macros west of it sit
+further west than the table shows (TODO-FIGURE(Release 3.0 macro places)). The block uses every
+routing layer from Metal1 to TopMetal2 over its whole outline, so route no chip-level signals over
+the strip.
 
 
 Pins
@@ -49,7 +53,8 @@ ports are on the north edge. ``clk_core`` is at x = 2,667.36 um, 4.22 um west of
 and above the east end of the fence that holds the top's logic west of the macro row (x = 2.88 to
 2,669.60 um), and ``rst_core_n`` sits 4.80 um east of it. The ``sts_`` ports sit in the 40 um gap
 between the two sign buffers. The scan pins of each partition lie over it where the macro row
-leaves room, and the APB ports, the ``res_`` ports and the remaining clock, reset and test ports
+leaves room. Every ``scan_out`` port of a partition's chains lies over or near that partition's
+own ``scan_out`` pin, those of partition 3 in a free stretch among the ``sts_`` pins. The APB ports, the ``res_`` ports and the remaining clock, reset and test ports
 sit west of the macro row. The rules that place them are given in the Suita-FPV specification,
 section Pins, and the ports themselves in the Suita-FPV interface, section Top ports.
 
@@ -76,14 +81,17 @@ APB ports                                          north  2,242.08 to 2,494.56
 ``clk_core``                                       north  2,667.36
 ``rst_core_n``                                     north  2,672.16
 ``scan_out`` bits 24 to 26                         north  2,745.12 to 2,746.08
-``scan_in`` and ``scan_out`` bits 12 to 17         north  2,747.04 to 2,751.84
-``scan_in`` and ``scan_out`` bits 18 to 23         north  4,444.32 to 4,449.12
+``scan_in`` bits 12 to 17                          north  2,749.92 to 2,751.84
+``scan_out`` bits 12 to 17                         north  3,561.12 to 3,566.88
+``scan_in`` bits 18 to 23                          north  4,447.20 to 4,449.12
 ``sts_`` ports                                     north  4,866.72 to 4,906.08
+``scan_out`` bits 18 to 23                         north  4,884.96 to 4,887.84
 =================================================  =====  ======================
 
 Signal pins are on the two vertical pin layers, Metal2 and Metal4. The supply pins are the top's
 TopMetal2 straps (see Supply). The counts below are read from the PINS section of the final DEF
-of run ``release-2.0``, which holds these 447 signal pins and the two supply pins.
+of run ``release-2.0``, which holds these 447 signal pins and the two supply pins. Release 3.0
+moves two of the north edge's Metal4 pins to Metal2 (section Changes in Release 3.0).
 
 =====  ====  ======  ======  ===================================================================
 Edge   Pins  Metal2  Metal4  Ports
@@ -101,13 +109,14 @@ Clocks and resets
 Provide three clocks with no phase relation between them. The block balances its own trees from
 the clock pins, and its insertion delays are part of the timing views.
 
-==========  ====================  ========================  ================================
-Clock       Functional mode       Shift mode                Pin
-==========  ====================  ========================  ================================
-clk_core    7.8125 ns (128 MHz)   40 ns (25 MHz)            north, x = 2,667.36 um
-clk_rx      8.012 ns (124.8 MHz)  40 ns (25 MHz)            south, x = 2,958.24 um
-clk_apb     31.25 ns (32 MHz)     40 ns (25 MHz)            north, x = 2,359.20 um
-==========  ====================  ========================  ================================
+==========  ======================================  ================  ================================
+Clock       Functional mode                         Shift mode        Pin
+==========  ======================================  ================  ================================
+clk_core    6.25 ns (160 MHz), or 7.8125 ns         40 ns (25 MHz)    north, x = 2,667.36 um
+            (128 MHz) for the 128 MHz grade
+clk_rx      8.012 ns (124.8 MHz)                    40 ns (25 MHz)    south, x = 2,958.24 um
+clk_apb     31.25 ns (32 MHz)                       40 ns (25 MHz)    north, x = 2,359.20 um
+==========  ======================================  ================  ================================
 
 The resets ``rst_core_n``, ``rst_rx_n`` and ``rst_apb_n`` are active low and may be asserted
 without a clock. Hold each one low for at least 125 ns in functional mode. You may assert and
@@ -271,19 +280,18 @@ In functional mode hold ``scan_en``, ``test_mode`` and every ``scan_in`` bit at 
 in one clock domain and on one clock edge, and the restricted cell list has no latch for a
 lockup stage, so join the block's chains at chip level only with chains of the same clock.
 
-The chain lengths below are read from the chain lists that the flow wrote for run
-``release-2.0`` (``scan_chains.txt`` of each level's build folder). They include the spare scan
-registers: two in each of chains 6c, 6c+1, 6c+3 and 6c+4 of every partition, five in chain 24 and
-two in chain 25. A spare register shifts like any other flop. Its data input is tied low and its
-reset tied inactive, so it captures 0 until a metal-only change uses it.
+The chain lengths below are read from the chains as placed in the Release 3.0 layouts (runs
+``g30-chain-b`` and ``g30-top-e``). They include the spare scan registers. A spare register shifts
+like any other flop. Its data input is tied low and its reset tied inactive, so it captures 0
+until a metal-only change uses it. Each chain ends at the register nearest its ``scan_out`` pin.
 
 =============  =========  ============  ===========================
 Bits           Level      Clock         Flops in each chain
 =============  =========  ============  ===========================
-6c to 6c+4     chain c    ``clk_core``  983, 983, 983, 983, 979
+6c to 6c+4     chain c    ``clk_core``  986, 986, 986, 986, 980
 6c+5           chain c    ``clk_rx``    429
-24, 25         top        ``clk_core``  1,449, 1,448
-26             top        ``clk_apb``   97
+24, 25         top        ``clk_core``  1,463, 1,461
+26             top        ``clk_apb``   96
 =============  =========  ============  ===========================
 
 ``make scan`` flushes every chain of the last netlists that the flow wrote, at 25 MHz, through
@@ -302,6 +310,81 @@ approved list (``kit/approved_cells.txt``), which holds 69 standard cells, 8 of 
 clock trees, and the three SRAM macros. Any chip-level change to the block, ECO buffers, fillers
 and ties included, must keep to that list.
 
+
+Changes in Release 3.0
+======================
+
+Release 3.0 is a speed grade of the block. ``clk_core`` runs at 6.25 ns (160 MHz) in place of
+7.8125 ns (128 MHz), and the same layout also serves a 128 MHz grade. The die, the outline, the
+partitions' places, the supply straps and every pin but twelve ``scan_out`` ports are those of
+Release 2.1. The sample clock, the APB clock, shift mode, the port budgets in nanoseconds and the
+reset lengths do not change. The RTL holds Release 2.1's fix and is proved equal to Release 2.1's
+patched RTL at both levels, so the behaviour at the ports is that of Release 2.1 but for the APB
+answer and the latency below (run record Release 3.0 speed grade: RTL changes and placed trials).
+
+Both levels are laid out again, so every view is new and must replace its Release 2.1 version:
+both GDS files, both LEF files, both netlists, the SPEF files, the timing models of both modes and
+the resolved constraints. The partition's LEF keeps every pin. The top's LEF keeps every pin but
+the ``scan_out`` ports of partitions 2 and 3, which now sit on the north edge over or near their
+partitions' own ``scan_out`` pins, so that each chain's last hop is short. Two of them move from
+Metal4 to Metal2, and the north edge then holds 167 pins on Metal2 and 78 on Metal4. Every moved
+port stays at y = 1,187.94 um:
+
+================  ========================  ========================
+Port              Release 2.1               Release 3.0
+================  ========================  ========================
+``scan_out[12]``  2,748.96 um, Metal4       3,561.12 um, Metal2
+``scan_out[13]``  2,748.96 um, Metal2       3,562.08 um, Metal2
+``scan_out[14]``  2,748.00 um, Metal4       3,563.04 um, Metal4
+``scan_out[15]``  2,748.00 um, Metal2       3,564.96 um, Metal2
+``scan_out[16]``  2,747.04 um, Metal4       3,564.96 um, Metal4
+``scan_out[17]``  2,747.04 um, Metal2       3,566.88 um, Metal2
+``scan_out[18]``  4,446.24 um, Metal4       4,887.84 um, Metal2
+``scan_out[19]``  4,446.24 um, Metal2       4,886.88 um, Metal2
+``scan_out[20]``  4,445.28 um, Metal4       4,887.84 um, Metal4
+``scan_out[21]``  4,445.28 um, Metal2       4,885.92 um, Metal2
+``scan_out[22]``  4,444.32 um, Metal4       4,886.88 um, Metal4
+``scan_out[23]``  4,444.32 um, Metal2       4,884.96 um, Metal2
+================  ========================  ========================
+
+The ports of partitions 0 and 1 (``scan_out[0]`` to ``scan_out[11]``) were already over their
+partitions' pins and stay. Ports 18 to 23 sit in a free stretch among the ``sts_`` pins, 5 to
+14 um west of partition 3's pins. The chains now end at the register nearest each ``scan_out`` pin,
+so their lengths changed (section Scan and test mode).
+
+The partition's ``clk_core`` insertion delay in its timing views is
+TODO-FIGURE(clk_core insertion delay) at the slow corner, against 1.271 to 1.753 ns rising in
+Release 2.1. The timing models are written at 6.25 ns and serve both grades.
+
+The verdict follows a round's last pulse by 321 core cycles at 160 MHz (2.006 us), against 314
+cycles (2.453 us) at 128 MHz in Release 2.1. Only the step paced by ``clk_rx`` takes a different
+number of core cycles at the two periods (the Suita-FPV specification, section Verdict latency).
+At 128 MHz on Release 3.0's RTL the latency is TODO-FIGURE(verdict latency at 128 MHz).
+
+The APB slave now raises ``apb_pready`` one ``clk_apb`` cycle earlier, in the cycle in which the
+acknowledge leaves its synchronizer. A register access takes 4 wait states at both grades, where
+Release 2.1 took 5. Read data, ``apb_pready`` and ``apb_pslverr`` are no longer driven straight
+from registers, so check their output budgets against the new timing models. A core reset that
+falls in the cycle in which ``apb_pready`` is high now ends that access with ``apb_pslverr``, as
+for an access that is still waiting (the Suita-FPV interface, section APB in and after reset).
+
+The 128 MHz grade needs no layout of its own. The layout meets its timing at 6.25 ns, and at
+7.8125 ns every setup path has 1.5625 ns more room, the two-cycle sign buffer read twice that.
+Hold does not depend on the period, and the crossing and reset bounds of 6.0 ns stay below one
+period less uncertainty at either grade. Run the core at the grade's period and keep every other
+constraint. The power of the 128 MHz grade comes from one power-only sign-off run on the same
+layout with the core period set to 7.8125 ns.
+
+======================  ===================================  ===================================
+Power at the workload   160 MHz                              128 MHz
+======================  ===================================  ===================================
+each partition          TODO-FIGURE(power 160, partition)    TODO-FIGURE(power 128, partition)
+top's own logic, SRAMs  TODO-FIGURE(power 160, top)          TODO-FIGURE(power 128, top)
+block                   TODO-FIGURE(power 160, block)        TODO-FIGURE(power 128, block)
+======================  ===================================  ===================================
+
+Release 2.1 drew 203.28 mW at 128 MHz (section Power). The spare cells are placed again by the
+same rule. Release 2.1's fix is now part of the RTL, so every spare is unused.
 
 Changes in Release 2.1
 ======================
