@@ -14,21 +14,22 @@ What you need
 
 You need the installed ``signoff`` command, which is the project's sign-off, the team's
 synthesis, place-and-route, simulation and equivalence tools described in ``tools/``, and the open
-tools Yosys, OpenROAD, Verilator and KLayout, with IHP SG13G2 in ``$PDK_ROOT/ihp-sg13g2``. Only a
-``signoff run`` that ends in ``SIGNOFF PASS`` counts as signed off.
+tools Yosys, SymbiYosys (``sby``), OpenROAD, Verilator and KLayout, with IHP SG13G2 in
+``$PDK_ROOT/ihp-sg13g2``. Only a ``signoff run`` that ends in ``SIGNOFF PASS`` counts as signed
+off.
 
 
 A whole build
 =============
 
-``make signoff`` builds Release 2.1. It empties the build folder and builds Release 2.0's two
-levels to GDS, abstracts and timing views. It then applies the metal-only ECO of the partition
-(below), writes the views of both levels around it in ``build/eco`` and collects them in
-``build/handoff`` (``make handoff``). It runs ``signoff run`` on ``signoff/fpv_chain_eco2.toml``
-and on ``signoff/fpv_top_eco2.toml``, and every project check on the ECO's layouts: the audit and
-the floorplan, pin, layout, scan, four-state reset, flat timing, target, equivalence, GDS cell,
-timing model and macro reset checks. The strict antenna check runs beside the sign-off runs.
-Every step runs, and the target fails if any step failed. ``SIGNOFF_THREADS`` sets the sign-off
+``make signoff`` builds Release 3.0 from ``rtl/``. It empties the build folder, builds the
+partition to GDS, abstract and timing views and then the top, and collects the views of both
+levels in ``build/handoff`` (``make handoff``). It runs ``signoff run`` on
+``signoff/fpv_chain.toml`` and on ``signoff/fpv_top.toml``, and every project check on the
+layouts: the audit, which also reads the hand-off netlists, and the floorplan, pin, layout, scan,
+four-state reset, flat timing, target, equivalence, GDS cell, timing model and macro reset checks.
+The strict antenna check runs beside the sign-off runs. Every step runs, and the target fails if
+any step failed. ``SIGNOFF_THREADS`` sets the sign-off
 runs' threads, while the layout keeps ``THREADS`` (4), on which its result depends.
 
 The layout stages of each level are ``floorplan``, ``grid``, ``place``, ``cts``, ``route``,
@@ -40,36 +41,29 @@ extractions of each corner, made as sign-off makes them, and writes its slews an
 ``route.correlation`` and ``eco.correlation``. The final stage extracts the routed level once for
 each corner and times it on those extractions.
 
-The metal-only ECO
-==================
 
-Release 2.0's RTL, testbench, constraints and layout scripts stay as they are. The RTL fix and the
-new bench cases are patches in ``eco/`` that ``make eco-sources`` applies to copies in
-``build/eco/rtl``, ``build/eco/tb`` and ``build/eco/model``. ``make eco`` first checks that the
-final DEF files of both levels carry Release 2.0's sums (``eco/release-2.0.sha256``), and stops
-otherwise. The ECO stage (``eco/fpv_chain.tcl``) then wires the fix into the partition's spare
-cells on Release 2.0's final database and routes the changed nets again, and the flow's own final,
-GDS, abstract and view stages run in ``build/eco``. The top's database is taken over as it is,
-and its final DEF must again carry Release 2.0's sum. Each project check runs on the ECO's layouts
-as ``make eco-CHECK`` (``make eco-flat``, for example). These targets are the ECO's own:
+The 128 MHz grade
+=================
 
-=====================================  ==============================================================================
-Target                                 What it builds or checks
-=====================================  ==============================================================================
-``make eco-bench``                     the patched testbench on the patched RTL (``ECO_BENCH_ARGS`` picks the
-                                       simulator and runs)
-``make eco-bench-release``             the patched testbench on Release 2.0's RTL, where the F6 and F7 cases must
-                                       fail and the others pass
-``make eco-bench-faults``              broken copies of the patched RTL, each of which a named case must fail
-``make eco-nets``                      every net whose connections or wires differ from Release 2.0's, against
-                                       the nets that the ECO touched
-``make eco-frozen``                    the frozen tables of both ECO configurations (their goals are judged by the
-                                       whole sign-off runs)
-``make eco-equivalence-release``       the ECO's partition netlist against Release 2.0's RTL, which must fail
-``make eco-lef-diff``                  the partition's abstract against Release 2.0's, pin by pin
-``make eco-insertion``                 the partition's ``clk_core`` insertion delay in Release 2.0's and the
-                                       ECO's timing models
-=====================================  ==============================================================================
+Both grades use the one layout, which ``make signoff`` builds and signs off at 6.25 ns. The core period is the
+variable ``core_period`` of the functional constraints (6.25 ns unless it is set), and both
+sign-off configurations hold it in ``[vars]`` beside the design file. The 128 MHz grade's power
+comes from one power-only sign-off run of each level on the built layout, with a design file
+whose core clock is at 7.8125 ns, so that the workload is also simulated at that period. For the
+partition:
+
+.. code-block:: sh
+
+   mkdir -p build/power_128
+   python3 scripts/design_period.py designs/fpv_chain.json --clock clk_core --period 7.8125 \
+       -o build/power_128/fpv_chain.json
+   signoff run signoff/fpv_chain.toml -D design=build/power_128/fpv_chain.json \
+       -D core_period=7.8125 --only power --out build/power_128/fpv_chain
+
+The top's run is the same with ``design.json`` and ``signoff/fpv_top.toml``. A power-only run
+judges no timing, and none is needed, because a layout that meets 6.25 ns has more room on every
+setup path at 7.8125 ns, its hold does not depend on the period, and the crossing and reset
+bounds of 6.0 ns are the same at both.
 
 
 Continuous integration
@@ -78,14 +72,13 @@ Continuous integration
 The test command is ``make ci`` (run by ``.ci/run``). It runs these steps, side by side where they
 do not depend on each other, and prints the time of each:
 
-- the patched sources, then ``signoff run --only lock,design,bench,mutants,coverage`` on both ECO
-  configurations,
-- synthesis and the layout of Release 2.0's two levels at full size, through detailed routing,
-  the timing ECO stage, the final stage and GDS, and the partition's abstract and timing views,
-- the metal-only ECO on those layouts with the views of both levels around it, the list of changed
-  nets, the frozen tables of both ECO configurations, the proofs of the ECO's partition
-  netlist against the patched RTL and against Release 2.0's RTL (which must fail), and the layout,
-  floorplan and pin checks of the ECO's layouts,
+- a check that every tool that CI needs is installed, ``sby`` among them,
+- ``signoff run --only lock,design,bench,mutants,coverage`` on both levels,
+- the multicycle proof of the sign buffer reads and its three bad inputs (``make multicycle-proof``
+  and ``make multicycle-proof-faults``), then the project's own fault run (``make
+  project-faults``),
+- synthesis and the layout of both levels at full size, through detailed routing, the timing ECO
+  stage, the final stage and GDS, and the partition's abstract and timing views,
 - ``signoff run --early`` on each placed level,
 - the layout check of each routed level,
 - the equivalence proof of each level's routed netlist against its RTL,
@@ -97,8 +90,7 @@ do not depend on each other, and prints the time of each:
 A step that fails is reported as listed when ``signoff/pending`` names it with its figure, and
 CI fails on any other.
 
-A run in a clean clone with an empty home folder took 17 minutes (run ``ci23``), most of it in
-the mutant runs of the two ECO configurations.
+A run in a clean clone with an empty home folder took TODO-FIGURE(CI time at Release 3.0).
 
 
 Targets
@@ -134,8 +126,9 @@ Target                                 What it builds or checks
                                        must give its own verdict
 ``make pins``                          the signal pins of each routed level against its pin table
                                        (``flow/LEVEL/pins.txt``, written by ``scripts/pin_table.py`` from Release
-                                       1.1's final DEF). Only the top's ``rst_core_n`` and ``rst_rx_n`` may leave
-                                       the table.
+                                       1.1's final DEF, with the top's ``scan_out`` rows of partitions 2 and 3
+                                       placed by ``scripts/scan_out_pins.py``). Only the top's ``rst_core_n`` and
+                                       ``rst_rx_n`` may leave the table.
 ``make pins-faults``                   the pin check on the partition's table with one pin a track off, and on the
                                        top's layout without its two resets named as moved, each of which must fail
 ``make model-check``                   both Liberty views of each level, functional and shift, at the slow, typical
@@ -161,10 +154,21 @@ Target                                 What it builds or checks
 ``make antenna-faults``                the strict antenna check on the layouts and reports in ``tests/cases/antenna``
 ``make equivalence``                   the last netlist of each level against its RTL
 ``make equivalence-rtl``               the RTL of ``rtl/`` against the RTL in ``REF_RTL_DIR``, at both levels
+                                       (``make equivalence-rtl-fpv_chain`` and ``equivalence-rtl-fpv_top`` take
+                                       one level). The RTL of ``rtl/`` is synthesized in a scratch build, and
+                                       its netlist is proved against the reference RTL. The target fails
+                                       without ``REF_RTL_DIR``.
+``make multicycle-proof``              the proof from reset that each sign buffer capture register loads only on
+                                       the second edge after a read of its buffer, with no access on the edge
+                                       between, which the constraints' multicycle path assumes
+``make multicycle-proof-faults``       the same proof on the three broken streamers in ``tests/cases/formal``,
+                                       each of which must fail with a counterexample
+``make project-faults``                broken copies of the RTL in ``tests/faults`` that the project runs beside
+                                       the bench's own fault runs, each of which one named bench case must fail
 ``make macro-resets``                  every asynchronously reset register in the fan-in of a macro's enable, write,
                                        address or data pins, and ``make macro-resets-faults`` on its bad inputs
-``make handoff``                       GDS, LEF, netlists, Liberty of both modes, SPEF and SDC of both levels of the
-                                       release (the ECO's) for chip integration, with the setup script and a table
+``make handoff``                       GDS, LEF, netlists, Liberty of both modes, SPEF and SDC of both levels
+                                       for chip integration, with the setup script and a table
                                        of the views, in ``build/handoff``; ``make build-handoff`` collects them from
                                        ``BUILD`` alone
 ``make images``                        the pictures of both routed levels in ``doc/images``
@@ -203,8 +207,9 @@ Earlier releases
 ================
 
 Each release is rebuilt from its own commit. Check out the commit in a clean clone beside the
-locked limits, leave ``build/`` empty and run ``make signoff``. Release 2.0 is commit 8efcbef,
-and its layouts are also the start of every build of Release 2.1. Release 1.2 (commit b48c252)
+locked limits, leave ``build/`` empty and run ``make signoff``. Release 2.1 is commit c6f5ac8,
+which builds Release 2.0's layouts and applies the metal-only ECO of the partition to them, and
+Release 2.0 is commit 8efcbef. Release 1.2 (commit b48c252)
 rebuilds Release 1.1's layouts and applies its functional ECO to them, Release 1.1 is commit
 d53bf10 and Release 1.0.1 commit 0a529a3. The run records of those releases give their figures
 and hand-off sums.
@@ -222,14 +227,13 @@ Folder            Contents
 ``constraints/``  SDC by level and mode (``func``, ``shift``)
 ``flow/``         floorplan, power grid, scan, spare cells, placement, clock tree, routing and ECO
                   stages, and each level's pin table
-``designs/``      design descriptions of the partition and of both ECO configurations (the top's
-                  own is ``design.json``)
-``eco/``          patches, ECO stage and make rules of Release 2.1's metal-only ECO
+``designs/``      design description of the partition (the top's own is ``design.json``)
 ``tools/``        everything that names the team's tools, with their versions
 ``kit/``          approved cell list
 ``scripts/``      setup script and the project's own checks
 ``signoff/``      sign-off configurations, the specification's limits and open items
 ``doc/``          specification, interface, integration notes, design review and this guide
 ``runs/``         run table and run records
-``tests/``        unit testbenches, check inputs (``tests/cases``) and deliberate faults (``tests/faults``)
+``tests/``        unit testbenches, proofs (``tests/formal``), check inputs (``tests/cases``) and
+                  deliberate faults (``tests/faults``)
 ================  ===========================================================================
