@@ -9,10 +9,10 @@ segment to SRAM, finds the leading edge and measures the phase of the taps aroun
 compares the angles seen by redundant antenna pairs and by the four segments, and sends one
 64-bit verdict per round to the MAC timing unit.
 
-The block is built on IHP SG13G2 with the product line's restricted cell list and runs at
-128 MHz at the slow corner (1.08 V, 125 C). You find the ports, registers, report beats and the
-result word in the Suita-FPV interface, and what the chip must provide in the Suita-FPV
-integration notes.
+The block is built on IHP SG13G2 with the product line's restricted cell list, and its core
+runs at 160 MHz at the slow corner (1.08 V, 125 C). A 128 MHz grade uses the same layout with
+the core clock at 7.8125 ns. You find the ports, registers, report beats and the result word in
+the Suita-FPV interface, and what the chip must provide in the Suita-FPV integration notes.
 
 
 Levels and units
@@ -650,10 +650,13 @@ Clocks
 ===========  ====================  ===================================================
 Clock        Period                Reaches
 ===========  ====================  ===================================================
-clk_core     7.8125 ns (128 MHz)   all registers but those below
+clk_core     6.25 ns (160 MHz)     all registers but those below
 clk_rx       8.012 ns (124.8 MHz)  write side of each partition's sample FIFO
 clk_apb      31.25 ns (32 MHz)     APB side of the bridge
 ===========  ====================  ===================================================
+
+The 128 MHz grade runs ``clk_core`` at 7.8125 ns on the same layout. Every setup path then has
+more room, and hold does not depend on the period.
 
 The three clocks are asynchronous to each other. The sample FIFO and the APB bridge are the only
 crossings. The bridge passes one access at a time by a request and acknowledge pair of toggles,
@@ -1180,19 +1183,23 @@ Scan
 
 Five chains of 1,500 flops give 7,500 places on ``clk_core`` in each partition, against 3,744
 accumulator flops at TAPS = 104 and the control logic. The top's two ``clk_core`` chains give
-3,000. The frozen design's chains, as stitched in runs ``chain-route-d`` and ``top-route-c``,
-are these.
+3,000. The chains are stitched by location, and each ends at the register nearest its
+``scan_out`` pin, so that the last hop to the top's ``scan_out`` port is short in functional
+mode. In the Release 3.0 layout each partition's ``clk_core`` chains end 9.8 to 29.3 um from
+their pins. Its ``clk_rx`` chain ends 780 um from its pin, because no ``clk_rx`` register lies
+near the north pins. The chains as placed in the Release 3.0 layouts (runs ``g30-chain-b`` and
+``g30-top-e``) are these.
 
 =========  ========  ======  ========================
 Level      Clock     Chains  Flops in each
 =========  ========  ======  ========================
-fpv_chain  clk_core  5       981, 981, 981, 981, 979
+fpv_chain  clk_core  5       986, 986, 986, 986, 980
 fpv_chain  clk_rx    1       429
-fpv_top    clk_core  2       1,445, 1,445
-fpv_top    clk_apb   1       97
+fpv_top    clk_core  2       1,463, 1,461
+fpv_top    clk_apb   1       96
 =========  ========  ======  ========================
 
-The top's ``clk_core`` chains leave 55 places each, so a change that adds more than about 110
+The top's ``clk_core`` chains leave 37 and 39 places, so a change that adds more than about 76
 core flops to the top needs a third chain and a scan port.
 
 Partition port budgets
@@ -1225,11 +1232,11 @@ that register's clock, and the partition takes it as early as -0.5 ns. Its hold 
 sample input once, inside the partition.
 
 The ``sq_``, ``rb_`` and ``rpt_`` ports join registers in the top's band to registers just inside
-the north edge. Of the 7.8125 ns period less 0.23 ns of uncertainty, the top takes 4.5 ns on each
-side of the north pins for the 0.8 ns of core-clock skew, a clock-to-output and up to half the
-strip of buffered wire. That leaves the partition 3.08 ns from pin to register and from register
-to pin. Hold counts from 0 ns at the north pins, and the top repairs any early skew beyond its
-own clock-to-output.
+the north edge. Of the 6.25 ns period less 0.23 ns of uncertainty, 6.02 ns, the top keeps 4.5 ns
+on each side of the north pins for the 0.8 ns of core-clock skew, a clock-to-output and up to half
+the strip of buffered wire. That leaves the partition 1.52 ns from pin to register and from
+register to pin. At 7.8125 ns the same split leaves the partition 3.08 ns. Hold counts from
+0 ns at the north pins, and the top repairs any early skew beyond its own clock-to-output.
 
 The scan inputs are held at 0 in functional mode, where every flop takes its data input, so they
 are not timed there. Timing them would charge their shift-mode hold delay to a setup check of a
@@ -1505,8 +1512,8 @@ No target is relaxed. The README gives the measured figure of each against its l
      - Limit
      - Checked by
    * - core clock
-     - 7.8125 ns (128 MHz)
-     - sign-off of each level, ``make flat``
+     - 6.25 ns (160 MHz), and 7.8125 ns (128 MHz) for the 128 MHz grade on the same layout
+     - sign-off of each level at 6.25 ns, ``make flat``
    * - setup and hold uncertainty
      - 0.23 ns and 0.05 ns
      - the SDC of every mode, read by sign-off
