@@ -1383,8 +1383,9 @@ Timing exceptions
 
 Both levels have one SDC for each mode (``func`` and ``shift``), with 5% derates early and late on
 cells and nets, the specification's uncertainties (0.23 ns setup, 0.05 ns hold) and every input
-driven by ``sg13g2_buf_4`` with 20 fF on every output. No multicycle path is set, and no false
-path lies inside one clock. Every exception is listed below with its reason.
+driven by ``sg13g2_buf_4`` with 20 fF on every output. One multicycle path is set, on the sign
+buffer reads, and a proof covers it. No false path lies inside one clock. Every exception is
+listed below with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -1405,6 +1406,13 @@ path lies inside one clock. Every exception is listed below with its reason.
      - ``scan_en`` and ``test_mode`` held at 1 by case analysis
      - Every flop takes its scan input, every clock gate is open and the reset synchronizers
        pass the raw resets.
+   * - top, func
+     - ``set_multicycle_path -setup 2`` and ``-hold 1`` from the two sign buffer macros to the
+       streamer's capture registers (``u_streamer.capture0*`` and ``u_streamer.capture1*``)
+     - The 512x32 read takes 6.4 ns at the slow corner, more than one core period. A capture
+       register loads only on the second edge after its buffer's read, and the buffer has no
+       access on the edge between, which ``make multicycle-proof`` proves from reset (section
+       Macro read path). The hold check stays on the edge of the read.
    * - top, shift
      - ``sts_``, ``res_ready``, ``rxN_`` and APB inputs held at 0 by case analysis
      - The tester holds every functional input steady while it shifts, and no flop takes its
