@@ -1292,12 +1292,11 @@ Cell                      Partition count  Partition reach (um)  Top count  Top 
 ``sg13g2_tiehi``          8                -                     7          -
 ========================  ===============  ====================  =========  ==============
 
-The metal-only change of Release 2.1 (section Metal-only change) uses five spares of the
-partition's group 15: one ``sg13g2_sdfrbpq_1``, one ``sg13g2_inv_2``, one ``sg13g2_nor2_1``, one
-``sg13g2_and2_1`` and one ``sg13g2_a21o_1``. Each copy of the partition therefore has 7 unused spare
-registers, 31 inverters and 15 each of NOR2, AND2 and A21O left, 179 of its 184 gates and
-registers. The group's ``sg13g2_tiehi`` no longer drives a net. The top's spares are all unused.
-The used spares stay in place and still count in the table above.
+The metal-only change of Release 2.1 (section Metal-only change) used five spares of group 15 in
+Release 2.0's partition layout: one ``sg13g2_sdfrbpq_1``, one ``sg13g2_inv_2``, one
+``sg13g2_nor2_1``, one ``sg13g2_and2_1`` and one ``sg13g2_a21o_1``. Release 3.0 holds that fix in
+its RTL and is laid out afresh, so every spare of both levels is unused again. A spare that a
+later change uses stays in place and still counts in the table above.
 
 Grid
 ----
