@@ -33,9 +33,9 @@ chain      Release 2.0's RTL    not equivalent (exit 1)                17 s
 =========  ===================  =====================================  =================
 
 Commit 359dd4a made the RTL proof target create its work folder before its scratch synthesis
-writes a log there. Commit d48c29b then removed ``eco/``, the ECO's design files and sign-off configurations,
-and its make and CI rules, so ``make signoff`` and ``make handoff`` build both levels from
-``rtl/`` again. The broken copy ``chain_exempt_cleared_late`` moved to ``tests/faults`` and runs in
+writes a log there. Commit d48c29b then removed ``eco/``, the ECO's design files and sign-off
+configurations, and its make and CI rules, so ``make signoff`` and ``make handoff`` build both
+levels from ``rtl/`` again. The broken copy ``chain_exempt_cleared_late`` moved to ``tests/faults`` and runs in
 ``make project-faults``, outside the locked bench, where it still fails its case::
 
   CASE f6_exempt_flush_edge FAIL flush sweep at 12 words: skip flags 0b1011, expected 0b1111
@@ -65,14 +65,14 @@ word is read ahead, the push's round trip stays seven cycles, the threshold stay
 every level is below 24) and the queue bound stays 30 (review S1). Three faults had to be
 re-targeted to the new streamer (commits 492cc7f and bbefed3). ``top_streamer_threshold_25`` is
 caught by ``queue_bound``, where a queue reaches 31, and ``top_streamer_no_flow_control`` applies
-again. ``chain_skip_rearm`` no longer applied after the fold and now targets Release 2.1's
+cleanly again. ``chain_skip_rearm`` no longer applied after the fold and now targets Release 2.1's
 exemption rule, where ``sign_flow`` catches it (``r15_stray_strobe_empty`` and
 ``r15_stray_strobe_mark`` fail).
 
 The multicycle path is proved, not assumed (commit 4288033, ``tests/formal``). From reset, PDR
 proves 8 assertions: each capture register loads only on the second edge after a read of its
 buffer, the buffer has no access on the edge between, the register takes the word that the read
-returned, and every read that the streamer asks for reaches the macro. On main::
+returned, and every read that the streamer asks for reaches the macro. On the committed design::
 
   proved, 8 assertions by PDR in 103 s
 
@@ -123,7 +123,7 @@ Placed trials
 
 Every trial was taken to the stage named in the table. A placed trial must come within 5% of the
 period (-0.31 ns) before the layout is routed. Utilization is the partition's share of its free
-core, and the top's of its own. Overflow counts the gcell edges over the adjusted capacity.
+core, and the top's of its own, at the last stage that reported it. Overflow counts the gcell edges over the adjusted capacity.
 
 =============  =====  ==============  ========  ========  ===========  ========  ==========================================
 Run            Level  Stage           WNS, ns   Hold, ns  Utilization  Overflow  What changed next
@@ -219,8 +219,9 @@ Port hold margin. In ``g30-top-e`` the top's own hold met, but the flat timing g
 setup and -0.051 ns of hold at the fast corner. The failing paths run from ``sts_data`` to
 ``u_intake.write_data``. The budget of ``sts_data`` counts from the flat mean clock arrival, and
 those registers are clocked 0.24 ns after it at the fast corner. The flat core-clock skew is
-0.400 ns at the slow corner and 0.275 ns at the fast one, and the worst clock slew 0.281 ns. An extra hold margin in the repair was tried on the
-registers behind the ``sts_`` ports and ``res_ready``:
+0.400 ns at the slow corner and 0.275 ns at the fast one, and the worst clock slew 0.281 ns. An
+extra hold margin in the repair was tried on the registers behind the ``sts_`` ports and
+``res_ready``:
 
 =============  ======================================  ==================================  ==========
 Run            Margin                                  Hold cells                          Flat hold
@@ -244,9 +245,9 @@ were changed (commit 1979af7). One case failed there, ``f8_gap_first_word_seg1``
 
   chain 0's next strobe came 51 cycles after the gap-flagged word, too late to show that no clearing dump ran
 
-The limit is TAPS/2 - 2 = 50 cycles. At 7.8125 ns the case measured 46. The case waits for the APB
-access that follows the gap word before the signs of the next round are sent, and that access is
-paced by ``clk_apb``, so it costs more core cycles at the shorter period. In core cycles from the
+The limit is TAPS/2 - 2 = 50 cycles. At 7.8125 ns the case measured 46. In the case an APB access
+follows the gap word, and the next round's signs are sent after it. The access is paced by
+``clk_apb``, so it costs more core cycles at the shorter period. In core cycles from the
 gap word, at 6.25 ns:
 
 ========  ==============================================================
@@ -291,8 +292,8 @@ Against Release 2.1
 -------------------
 
 Release 2.1's figures are its sign-off's and flat timing's at 7.8125 ns. Release 3.0's are the
-flow's own and the flat timing's at 6.25 ns, from ``g30-chain-b`` and ``g30-top-e``, because no
-sign-off of the final layouts has run yet.
+flow's own and the flat timing's at 6.25 ns, from ``g30-chain-b`` and ``g30-top-e``, because this
+record holds no sign-off timing of the final layouts.
 
 ================================  ===============  ===================
 Figure                            Release 2.1      Release 3.0
@@ -322,8 +323,8 @@ Failed or not run
 - The flat hold of ``g30-top-e`` fails by 0.051 ns at ``u_intake.write_data``. ``g30-top-f`` meets
   it with 0.002 ns, ``g30-top-g`` breaks the hold-cell target, and ``g30-top-h`` is
   TODO-FIGURE(g30-top-h).
-- No sign-off of the top at 6.25 ns has run, and the partition's (``so-chain-30a``) ran before the
-  APB fix, so its bench and coverage failed.
+- No whole sign-off run of the top at 6.25 ns is recorded here. The partition's (``so-chain-30a``)
+  ran before the APB fix, so its bench and coverage failed.
 - The ``clk_rx`` chain of the partition ends 780 um from its pin.
 - The checker's unit test (``tests/unit/checker/run.sh``, not in CI) fails on some random seeds:
   4 of 12 on the new RTL and 6 of 12 on Release 2.1's. It is a listed weakness, not a pass.
