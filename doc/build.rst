@@ -28,7 +28,8 @@ levels in ``build/handoff`` (``make handoff``). It runs ``signoff run`` on
 ``signoff/fpv_chain.toml`` and on ``signoff/fpv_top.toml``, and every project check on the
 layouts: the audit, which also reads the hand-off netlists, and the floorplan, pin, layout, scan,
 four-state reset, flat timing, target, equivalence, GDS cell, timing model and macro reset checks.
-The strict antenna check runs beside the sign-off runs. Every step runs, and the target fails if
+It also runs the multicycle proof with its bad inputs, the project's own fault run and the power
+run of the 128 MHz grade (below). The strict antenna check runs beside the sign-off runs. Every step runs, and the target fails if
 any step failed. ``SIGNOFF_THREADS`` sets the sign-off
 runs' threads, while the layout keeps ``THREADS`` (4), on which its result depends.
 
@@ -45,25 +46,18 @@ each corner and times it on those extractions.
 The 128 MHz grade
 =================
 
-Both grades use the one layout, which ``make signoff`` builds and signs off at 6.25 ns. The core period is the
-variable ``core_period`` of the functional constraints (6.25 ns unless it is set), and both
-sign-off configurations hold it in ``[vars]`` beside the design file. The 128 MHz grade's power
-comes from one power-only sign-off run of each level on the built layout, with a design file
-whose core clock is at 7.8125 ns, so that the workload is also simulated at that period. For the
-partition:
+Both grades use the one layout, which ``make signoff`` builds and signs off at 6.25 ns. The core
+period is the variable ``core_period`` of the functional constraints (6.25 ns unless it is set),
+and both sign-off configurations hold it in ``[vars]`` beside the design file. ``make power-128``
+gives the 128 MHz grade's power from one power-only sign-off run of each level on the built
+layout. It copies each level's design file with the core clock at 7.8125 ns
+(``scripts/design_period.py``), so that the workload is also simulated at that period, and passes
+both to ``signoff run --only power`` with ``-D design=...`` and ``-D core_period=7.8125``. The
+results go to ``build/signoff/power_128_LEVEL``.
 
-.. code-block:: sh
-
-   mkdir -p build/power_128
-   python3 scripts/design_period.py designs/fpv_chain.json --clock clk_core --period 7.8125 \
-       -o build/power_128/fpv_chain.json
-   signoff run signoff/fpv_chain.toml -D design=build/power_128/fpv_chain.json \
-       -D core_period=7.8125 --only power --out build/power_128/fpv_chain
-
-The top's run is the same with ``design.json`` and ``signoff/fpv_top.toml``. A power-only run
-judges no timing, and none is needed, because a layout that meets 6.25 ns has more room on every
-setup path at 7.8125 ns, its hold does not depend on the period, and the crossing and reset
-bounds of 6.0 ns are the same at both.
+A power-only run judges no timing, and none is needed, because a layout that meets 6.25 ns has
+more room on every setup path at 7.8125 ns, its hold does not depend on the period, and the
+crossing and reset bounds of 6.0 ns are the same at both.
 
 
 Continuous integration
@@ -146,6 +140,8 @@ Target                                 What it builds or checks
                                        writes, each of which must fail with its own message, and on two clean merges
 ``make power-table``                   each level's power at the workload by group, from the sign-off runs
 ``make power-table-faults``            the power table on its bad inputs in ``tests/cases/power``
+``make power-128``                     the power of both levels at the 128 MHz grade's period on the same
+                                       layouts (see The 128 MHz grade)
 ``make scan``, ``make xprop``          scan shift through every chain, four-state reset simulation
 ``make targets``, ``make flat``        targets that sign-off does not measure, and timing across the hierarchy
                                        with the clock-tree slew and each reset's longest leg
