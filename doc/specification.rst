@@ -9,10 +9,10 @@ segment to SRAM, finds the leading edge and measures the phase of the taps aroun
 compares the angles seen by redundant antenna pairs and by the four segments, and sends one
 64-bit verdict per round to the MAC timing unit.
 
-The block is built on IHP SG13G2 with the product line's restricted cell list and runs at
-128 MHz at the slow corner (1.08 V, 125 C). You find the ports, registers, report beats and the
-result word in the Suita-FPV interface, and what the chip must provide in the Suita-FPV
-integration notes.
+The block is built on IHP SG13G2 with the product line's restricted cell list, and its core
+runs at 160 MHz at the slow corner (1.08 V, 125 C). A 128 MHz grade uses the same layout with
+the core clock at 7.8125 ns. You find the ports, registers, report beats and the result word in
+the Suita-FPV interface, and what the chip must provide in the Suita-FPV integration notes.
 
 
 Levels and units
@@ -650,10 +650,13 @@ Clocks
 ===========  ====================  ===================================================
 Clock        Period                Reaches
 ===========  ====================  ===================================================
-clk_core     7.8125 ns (128 MHz)   all registers but those below
+clk_core     6.25 ns (160 MHz)     all registers but those below
 clk_rx       8.012 ns (124.8 MHz)  write side of each partition's sample FIFO
 clk_apb      31.25 ns (32 MHz)     APB side of the bridge
 ===========  ====================  ===================================================
+
+The 128 MHz grade runs ``clk_core`` at 7.8125 ns on the same layout. Every setup path then has
+more room, and hold does not depend on the period.
 
 The three clocks are asynchronous to each other. The sample FIFO and the APB bridge are the only
 crossings. The bridge passes one access at a time by a request and acknowledge pair of toggles,
@@ -1180,19 +1183,23 @@ Scan
 
 Five chains of 1,500 flops give 7,500 places on ``clk_core`` in each partition, against 3,744
 accumulator flops at TAPS = 104 and the control logic. The top's two ``clk_core`` chains give
-3,000. The frozen design's chains, as stitched in runs ``chain-route-d`` and ``top-route-c``,
-are these.
+3,000. The chains are stitched by location, and each ends at the register nearest its
+``scan_out`` pin, so that the last hop to the top's ``scan_out`` port is short in functional
+mode. In the Release 3.0 layout each partition's ``clk_core`` chains end 9.8 to 29.3 um from
+their pins. Its ``clk_rx`` chain ends 780 um from its pin, because no ``clk_rx`` register lies
+near the north pins. The chains as placed in the Release 3.0 layouts (runs ``g30-chain-b`` and
+``g30-top-e``) are these.
 
 =========  ========  ======  ========================
 Level      Clock     Chains  Flops in each
 =========  ========  ======  ========================
-fpv_chain  clk_core  5       981, 981, 981, 981, 979
+fpv_chain  clk_core  5       986, 986, 986, 986, 980
 fpv_chain  clk_rx    1       429
-fpv_top    clk_core  2       1,445, 1,445
-fpv_top    clk_apb   1       97
+fpv_top    clk_core  2       1,463, 1,461
+fpv_top    clk_apb   1       96
 =========  ========  ======  ========================
 
-The top's ``clk_core`` chains leave 55 places each, so a change that adds more than about 110
+The top's ``clk_core`` chains leave 37 and 39 places, so a change that adds more than about 76
 core flops to the top needs a third chain and a scan port.
 
 Partition port budgets
@@ -1225,11 +1232,11 @@ that register's clock, and the partition takes it as early as -0.5 ns. Its hold 
 sample input once, inside the partition.
 
 The ``sq_``, ``rb_`` and ``rpt_`` ports join registers in the top's band to registers just inside
-the north edge. Of the 7.8125 ns period less 0.23 ns of uncertainty, the top takes 4.5 ns on each
-side of the north pins for the 0.8 ns of core-clock skew, a clock-to-output and up to half the
-strip of buffered wire. That leaves the partition 3.08 ns from pin to register and from register
-to pin. Hold counts from 0 ns at the north pins, and the top repairs any early skew beyond its
-own clock-to-output.
+the north edge. Of the 6.25 ns period less 0.23 ns of uncertainty, 6.02 ns, the top keeps 4.5 ns
+on each side of the north pins for the 0.8 ns of core-clock skew, a clock-to-output and up to half
+the strip of buffered wire. That leaves the partition 1.52 ns from pin to register and from
+register to pin. At 7.8125 ns the same split leaves the partition 3.08 ns. Hold counts from
+0 ns at the north pins, and the top repairs any early skew beyond its own clock-to-output.
 
 The scan inputs are held at 0 in functional mode, where every flop takes its data input, so they
 are not timed there. Timing them would charge their shift-mode hold delay to a setup check of a
@@ -1285,12 +1292,11 @@ Cell                      Partition count  Partition reach (um)  Top count  Top 
 ``sg13g2_tiehi``          8                -                     7          -
 ========================  ===============  ====================  =========  ==============
 
-The metal-only change of Release 2.1 (section Metal-only change) uses five spares of the
-partition's group 15: one ``sg13g2_sdfrbpq_1``, one ``sg13g2_inv_2``, one ``sg13g2_nor2_1``, one
-``sg13g2_and2_1`` and one ``sg13g2_a21o_1``. Each copy of the partition therefore has 7 unused spare
-registers, 31 inverters and 15 each of NOR2, AND2 and A21O left, 179 of its 184 gates and
-registers. The group's ``sg13g2_tiehi`` no longer drives a net. The top's spares are all unused.
-The used spares stay in place and still count in the table above.
+The metal-only change of Release 2.1 (section Metal-only change) used five spares of group 15 in
+Release 2.0's partition layout: one ``sg13g2_sdfrbpq_1``, one ``sg13g2_inv_2``, one
+``sg13g2_nor2_1``, one ``sg13g2_and2_1`` and one ``sg13g2_a21o_1``. Release 3.0 holds that fix in
+its RTL and is laid out afresh, so every spare of both levels is unused again. A spare that a
+later change uses stays in place and still counts in the table above.
 
 Grid
 ----
@@ -1376,8 +1382,9 @@ Timing exceptions
 
 Both levels have one SDC for each mode (``func`` and ``shift``), with 5% derates early and late on
 cells and nets, the specification's uncertainties (0.23 ns setup, 0.05 ns hold) and every input
-driven by ``sg13g2_buf_4`` with 20 fF on every output. No multicycle path is set, and no false
-path lies inside one clock. Every exception is listed below with its reason.
+driven by ``sg13g2_buf_4`` with 20 fF on every output. One multicycle path is set, on the sign
+buffer reads, and a proof covers it. No false path lies inside one clock. Every exception is
+listed below with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -1398,6 +1405,13 @@ path lies inside one clock. Every exception is listed below with its reason.
      - ``scan_en`` and ``test_mode`` held at 1 by case analysis
      - Every flop takes its scan input, every clock gate is open and the reset synchronizers
        pass the raw resets.
+   * - top, func
+     - ``set_multicycle_path -setup 2`` and ``-hold 1`` from the two sign buffer macros to the
+       streamer's capture registers (``u_streamer.capture0*`` and ``u_streamer.capture1*``)
+     - The 512x32 read takes 6.4 ns at the slow corner, more than one core period. A capture
+       register loads only on the second edge after its buffer's read, and the buffer has no
+       access on the edge between, which ``make multicycle-proof`` proves from reset (section
+       Macro read path). The hold check stays on the edge of the read.
    * - top, shift
      - ``sts_``, ``res_ready``, ``rxN_`` and APB inputs held at 0 by case analysis
      - The tester holds every functional input steady while it shifts, and no flop takes its
@@ -1505,8 +1519,8 @@ No target is relaxed. The README gives the measured figure of each against its l
      - Limit
      - Checked by
    * - core clock
-     - 7.8125 ns (128 MHz)
-     - sign-off of each level, ``make flat``
+     - 6.25 ns (160 MHz), and 7.8125 ns (128 MHz) for the 128 MHz grade on the same layout
+     - sign-off of each level at 6.25 ns, ``make flat``
    * - setup and hold uncertainty
      - 0.23 ns and 0.05 ns
      - the SDC of every mode, read by sign-off
