@@ -19,7 +19,7 @@ the Suita-FPV specification, section Pins.
 =================  ===  =====  ========  =============  ==============================================
 Port               Dir  Width  Clock     Edge           Meaning
 =================  ===  =====  ========  =============  ==============================================
-clk_core           in   1                north          core clock, 128 MHz
+clk_core           in   1                north          core clock, 160 MHz, or 128 MHz in that grade
 clk_rx             in   1                south          sample clock of all four chains, 124.8 MHz
 clk_apb            in   1                north          APB clock, 32 MHz
 rst_core_n         in   1      async     north          reset of the core domain
@@ -341,7 +341,7 @@ scan_in         in   6      shift     chains 0 to 4 on ``clk_core``, 5 on ``clk_
 scan_out        out  6      shift     driven 0 in the RTL
 ==============  ===  =====  ========  ==================================================================
 
-The ``sq_`` inputs are captured by the partition's input register (edge 4 of the sign path) and
+The ``sq_`` inputs are captured by the partition's input register (edge 5 of the sign path) and
 written to the queue at the next edge. ``sq_len``, ``sq_nf``, ``sq_nff``, ``sq_pkf`` and ``sq_tag``
 count only with ``sq_push`` and ``sq_mark`` both high. ``sq_level`` comes from a register. A
 readback answer comes at least one cycle after ``rb_req`` (four cycles when the bank is free), and

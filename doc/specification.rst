@@ -589,9 +589,10 @@ Memories
 ========
 
 All macros are the kit's single-port ``RM_IHPSG13_1P_*_c2_bm_bist``. The BIST inputs are tied
-inactive, ``A_BM`` is tied high and ``A_DLY`` is tied to 1. Each read is captured by a register
-at the macro's output pins with no logic in between. At the slow corner a read takes 5.2 ns on
-the 256-word macros and 6.4 ns on the 512x32.
+inactive, ``A_BM`` is tied high and ``A_DLY`` is tied to 1. Each read of a 256-word macro is
+captured by a register at the macro's output pins with no logic in between. The sign buffers'
+capture registers load through an enable on the second edge after the read (section Macro read
+path). At the slow corner a read takes 5.2 ns on the 256-word macros and 6.4 ns on the 512x32.
 
 =========  ======  =====  ========================  =========================================
 Level      Macro   Count  Use                       Where requests meet, and the outcome
