@@ -100,6 +100,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement; the RTL ties scan_out low"
 
+# The 160 MHz grade: the core clock's period, which the limits allow up to 7.8125 ns
+[[goal]]
+figure = "period_clk_core_ns"
+max = 6.25
+
 # The design file and the core clock's period, which the 128 MHz grade's power run replaces
 [vars]
 design = "designs/fpv_chain.json"

@@ -113,6 +113,11 @@ corner = "typ_1p20V_25C"
 figure = "die_area_um2"
 max = 6350000
 
+# The 160 MHz grade: the core clock's period, which the limits allow up to 7.8125 ns
+[[goal]]
+figure = "period_clk_core_ns"
+max = 6.25
+
 # The design file and the core clock's period, which the 128 MHz grade's power run replaces
 [vars]
 design = "design.json"
