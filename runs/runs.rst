@@ -267,13 +267,13 @@ g30-top-f flat              flat timing                -       -       0.002    
                                                                                                          changes and placed trials
 g30-top-g flat              flat timing, hold cells    -       -       0.055     -         -     6.349   Release 3.0 speed grade: RTL
                             over 2%                                                                      changes and placed trials
-g30-top-h                   TODO-FIGURE(g30-top-h)     -       -       -         -         -     6.349   Release 3.0 speed grade: RTL
+g30-top-h                   fpv_top routed, flat       0.055   0.000   0.055     2 edges   0     6.349   Release 3.0 speed grade: RTL
                                                                                                          changes and placed trials
 bench-top-30                bench at 6.25 ns, PASS     -       -       -         -         -     -       Release 3.0 speed grade: RTL
                                                                                                          changes and placed trials
-func-chain-30               TODO-FIGURE(func-chain-30) -       -       -         -         -     -       Release 3.0 speed grade: RTL
+func-chain-30               fpv_chain function, PASS   -       -       -         -         -     -       Release 3.0 speed grade: RTL
                                                                                                          changes and placed trials
-func-top-30                 TODO-FIGURE(func-top-30)   -       -       -         -         -     -       Release 3.0 speed grade: RTL
+func-top-30                 fpv_top function, PASS     -       -       -         -         -     -       Release 3.0 speed grade: RTL
                                                                                                          changes and placed trials
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
