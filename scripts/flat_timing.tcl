@@ -217,6 +217,36 @@ foreach port {rst_core_n rst_rx_n rst_apb_n} {
   puts "flat timing: reset $port reaches $pin after [format %.3f $arrival] ns, slack [format %.3f $slack] ns"
 }
 
+# Report the worst setup and hold path of each port group of the core clock's interfaces
+foreach {name direction ports} {
+  sts_in from {sts_data* sts_valid}
+  res_ready from {res_ready}
+  res_out to {res_data* res_valid}
+  sts_ready to {sts_ready}
+  scan_out to {scan_out*}
+} {
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -$direction [get_ports $ports] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      if {$mode eq "func"} {
+        lappend failures "no timed $check path $direction $ports"
+      }
+      continue
+    }
+    # One path comes for each clock's group: keep the worst
+    set worst [lindex $paths 0]
+    foreach path $paths {
+      if {[get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    set slack [get_property $worst slack]
+    set start [get_full_name [get_property $worst startpoint]]
+    set end [get_full_name [get_property $worst endpoint]]
+    puts "flat timing: port $name $check slack [format %.3f $slack] ns, $start to $end"
+  }
+}
+
 # Take the core clock's arrival at every register of the top and the partitions, midway
 # between its early and late arrival as sign-off does, so that the derates count once in the
 # slack and not again in the skew. Memories are left out because their clock tap runs early by
