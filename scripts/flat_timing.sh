@@ -40,7 +40,7 @@ for mode in $modes; do
     status=$?
     tenths=$((($(date +%s%N) - start) / 100000000))
     seconds=$((tenths / 10)).$((tenths % 10))
-    grep '^flat timing: \(.* unannotated\|setup\|hold\|reset\|port\|core-clock skew\|clock slew\)' "$log"
+    grep '^flat timing: \(.* unannotated\|setup\|hold\|reset\|port\|sign broadcast\|core-clock skew\|clock slew\)' "$log"
     verdict=$(grep '^FLAT TIMING \(PASS\|FAIL\)' "$log" | tail -n 1)
 
     # Pass a session only on its own verdict and a clean exit

@@ -217,6 +217,20 @@ foreach port {rst_core_n rst_rx_n rst_apb_n} {
   puts "flat timing: reset $port reaches $pin after [format %.3f $arrival] ns, slack [format %.3f $slack] ns"
 }
 
+# Report the worst setup and hold path of the sign broadcast's last hop, from the spine register
+# to the partitions' queues
+foreach {check delay} {setup max hold min} {
+  set paths [find_timing_paths -from [get_cells {u_streamer.sq_*}] -to [get_cells {u_chain*/u_queue.*}] \
+    -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    lappend failures "no timed $check path of the sign broadcast"
+    continue
+  }
+  set path [lindex $paths 0]
+  puts "flat timing: sign broadcast $check slack [format %.3f [get_property $path slack]] ns,\
+    [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+}
+
 # Report the worst setup and hold path of each port group of the core clock's interfaces
 foreach {name direction ports} {
   sts_in from {sts_data* sts_valid}
