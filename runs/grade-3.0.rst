@@ -319,6 +319,34 @@ margin at the ports will add more. The other give-backs, and the power at both g
 the 128 MHz power run on the partition at 7.8125 ns gave 45.911 mW. It only showed that the run
 works, and its figure is not the grade's.
 
+Sign-off of the kept layouts
+----------------------------
+
+The layouts of ``g30-chain-b`` and ``g30-top-h`` were run through the sign-off command at 6.25 ns
+before the release. ``so-chain-30b`` passed 29 checks, among them timing (setup 0.076 ns, hold
+0.065 ns at the fast corner), DRC, LVS, IR drop (0.068%), gate simulation, mutants and coverage.
+``so-top-30a`` passed 29 checks with setup 0.076 ns and hold 0.055 ns, crossings and clocks
+included. Both failed only ``record``, whose figures still held Release 2.1's (period, setup
+slack, latency, power, cells), and the top also ``levels``, which read an older partition run
+made before the APB change. The recording runs that follow write Release 3.0's figures.
+
+Run ``flat-30`` gives the paths across the hierarchy on the same layouts::
+
+  flat timing: sign broadcast setup slack 0.549 ns, u_streamer.sq_nff[2] to u_chain0/u_queue.pending_nff[2]
+  flat timing: port sts_in setup slack 0.297 ns, sts_data[21] to u_intake.write_data[21]
+  flat timing: port res_out setup slack 0.039 ns, u_result.res_data[49] to res_data[49]
+  flat timing: port scan_out setup slack 0.366 ns, u_chain1/u_report.rpt_data[6] to scan_out[10]
+  flat timing: port res_ready hold slack 0.065 ns, res_ready to u_result.queue3[56]
+
+The sign broadcast's last hop and every port group meet 6.25 ns, so the top's trunk was kept as
+it was. Skew is 0.400 ns at the slow corner and the worst clock-path transition 0.281 ns, at the
+input of the top's first-level buffer ``clkbuf_1_0_0_clk_core``. The new port and broadcast
+reports fail a session that times none of their paths, as the broadcast's did when it was first
+named by the partitions' module pins, which the flat netlist does not hold.
+
+At the 128 MHz grade's period, the locked bench script (run ``bench128-30``, 7.8125 ns) gives 314
+cycles of verdict latency and 1.0 words per cycle on the new RTL, as on Release 2.1.
+
 Failed or not run
 -----------------
 

@@ -275,6 +275,14 @@ func-chain-30               fpv_chain function, PASS   -       -       -        
                                                                                                          changes and placed trials
 func-top-30                 fpv_top function, PASS     -       -       -         -         -     -       Release 3.0 speed grade: RTL
                                                                                                          changes and placed trials
+so-chain-30b                fpv_chain sign-off, FAIL   0.076   0.000   0.065     -         0     1.219   Release 3.0 speed grade: RTL
+                            (record)                                                                     changes and placed trials
+so-top-30a                  fpv_top sign-off, FAIL     0.076   0.000   0.055     -         0     6.349   Release 3.0 speed grade: RTL
+                            (levels, record)                                                             changes and placed trials
+flat-30                     flat timing, PASS          0.056   0.000   0.055     -         -     6.349   Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
+bench128-30                 bench at 7.8125 ns, PASS   -       -       -         -         -     -       Release 3.0 speed grade: RTL
+                                                                                                         changes and placed trials
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
