@@ -784,8 +784,8 @@ those of the run record Release 3.0 speed grade: RTL changes and placed trials.
        ``scripts/design_period.py`` writes a design file at 7.8125 ns for one power-only run on
        the same layout.
      - ``bench-top-30`` (``PASS bench 17 of 17`` at 6.25 ns); ``func-chain-30`` and
-       ``func-top-30`` TODO-FIGURE(func runs); the power runs at both periods
-       TODO-FIGURE(power runs)
+       ``func-top-30`` (bench, coverage and mutants at 6.25 ns, all passed); the power runs of
+       the release at both periods (``make power-128``)
    * - S4
      - A register on ``res_ready`` makes the unit see a pop a cycle late, so ``res_data`` shows
        the taken verdict again with ``res_valid`` high and the MAC takes it twice. ``sts_valid``
@@ -797,8 +797,9 @@ those of the run record Release 3.0 speed grade: RTL changes and placed trials.
        port were slower after synthesis and were dropped. The intake's write registers behind
        ``sts_data`` get a hold margin in the repair.
      - ``backpressure`` in ``bench-top-30``; flat hold of ``g30-top-e`` (-0.051 ns), ``g30-top-f``
-       (0.002 ns) and ``g30-top-g`` (0.055 ns, hold cells 2.347%), ``g30-top-h``
-       TODO-FIGURE(g30-top-h); the top's port budgets in its sign-off, not yet run
+       (0.002 ns), ``g30-top-g`` (0.055 ns, hold cells 2.347%) and ``g30-top-h`` (0.055 ns, hold
+       cells 1.388%); the top's port budgets in ``so-top-30a`` (slack and clocks passed) and the
+       port paths of ``flat-30`` (``sts_`` 0.297 ns setup, 0.092 ns hold)
    * - S5
      - The locked bench is Release 2.0's with the Release 2.1 patch applied, which no release
        commit holds, so a clean rebuild of Release 2.1 or earlier beside the new lock fails
