@@ -30,15 +30,15 @@ Instance                                 Contents                    Lower left,
 ``u_chain1``                             partition of chain 1        1,352.04, 20.00     1,307.04 x 932.76
 ``u_chain2``                             partition of chain 2        2,684.08, 20.00     1,307.04 x 932.76
 ``u_chain3``                             partition of chain 3        4,016.12, 20.00     1,307.04 x 932.76
-``u_angle_checker.u_geo_table.u_macro``  geometry table (256x32)     2,772.00, 1,068.14  416.64 x 118.78
-``u_angle_checker.u_cal_table.u_macro``  calibration table (256x32)  3,208.64, 1,068.14  416.64 x 118.78
-``u_result.u_result_log.u_macro``        result log (256x64)         3,645.28, 1,068.14  784.48 x 118.78
-``u_intake.u_sign_buf0.u_macro``         sign buffer 0 (512x32)      4,449.76, 995.58    416.64 x 191.34
-``u_intake.u_sign_buf1.u_macro``         sign buffer 1 (512x32)      4,906.40, 995.58    416.64 x 191.34
+``u_angle_checker.u_geo_table.u_macro``  geometry table (256x32)     2,751.84, 1,068.14  416.64 x 118.78
+``u_angle_checker.u_cal_table.u_macro``  calibration table (256x32)  3,188.48, 1,068.14  416.64 x 118.78
+``u_result.u_result_log.u_macro``        result log (256x64)         3,625.12, 1,068.14  784.48 x 118.78
+``u_intake.u_sign_buf0.u_macro``         sign buffer 0 (512x32)      4,449.60, 995.58    416.64 x 191.34
+``u_intake.u_sign_buf1.u_macro``         sign buffer 1 (512x32)      4,906.24, 995.58    416.64 x 191.34
 =======================================  ==========================  ==================  =================
 
-In Release 3.0 the gap west of the first sign buffer is 40 um, so the macros west of it sit
-further west than the table shows (TODO-FIGURE(Release 3.0 macro places)). The block uses every
+The places are Release 3.0's. The gap west of the first sign buffer is now 40 um, so the three
+macros west of it sit about 20 um further west than in Release 2.1. The block uses every
 routing layer from Metal1 to TopMetal2 over its whole outline, so route no chip-level signals over
 the strip.
 
@@ -352,9 +352,9 @@ partitions' pins and stay. Ports 18 to 23 sit in a free stretch among the ``sts_
 14 um west of partition 3's pins. The chains now end at the register nearest each ``scan_out`` pin,
 so their lengths changed (section Scan and test mode).
 
-The partition's ``clk_core`` insertion delay in its timing views is
-TODO-FIGURE(clk_core insertion delay) at the slow corner, against 1.271 to 1.753 ns rising in
-Release 2.1. The timing models are written at 6.25 ns and serve both grades.
+The partition's ``clk_core`` insertion delay in its timing views is 1.114 to 1.600 ns rising at
+the slow corner (the longest clock-tree path over the view's slew table), against 1.271 to
+1.753 ns in Release 2.1, so rebalance the chip's clock to the new views. The timing models are written at 6.25 ns and serve both grades.
 
 The verdict follows a round's last pulse by 321 core cycles at 160 MHz (2.006 us), against 314
 cycles (2.453 us) at 128 MHz in Release 2.1. Only the step paced by ``clk_rx`` takes a different
