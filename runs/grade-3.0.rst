@@ -328,7 +328,10 @@ before the release. ``so-chain-30b`` passed 29 checks, among them timing (setup 
 ``so-top-30a`` passed 29 checks with setup 0.076 ns and hold 0.055 ns, crossings and clocks
 included. Both failed only ``record``, whose figures still held Release 2.1's (period, setup
 slack, latency, power, cells), and the top also ``levels``, which read an older partition run
-made before the APB change. The recording runs that follow write Release 3.0's figures.
+made before the APB change. The recording runs ``so-chain-30-record`` and ``so-top-30-record``
+(``signoff run --record`` on the same layouts) then gave ``SIGNOFF PASS`` with 29 and 30 checks
+passed, the top's ``levels`` reading the partition's recording run, and wrote Release 3.0's
+figures to ``runs/signoff.csv``.
 
 Run ``flat-30`` gives the paths across the hierarchy on the same layouts::
 

@@ -283,6 +283,10 @@ flat-30                     flat timing, PASS          0.056   0.000   0.055    
                                                                                                          changes and placed trials
 bench128-30                 bench at 7.8125 ns, PASS   -       -       -         -         -     -       Release 3.0 speed grade: RTL
                                                                                                          changes and placed trials
+so-chain-30-record          fpv_chain sign-off, PASS   0.076   0.000   0.065     -         0     1.219   Release 3.0 speed grade: RTL
+                            (recording)                                                                  changes and placed trials
+so-top-30-record            fpv_top sign-off, PASS     0.076   0.000   0.055     -         0     6.349   Release 3.0 speed grade: RTL
+                            (recording)                                                                  changes and placed trials
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
