@@ -293,31 +293,35 @@ and 15 of 20, with 100% and 99.696%.
 Against Release 2.1
 -------------------
 
-Release 2.1's figures are its sign-off's and flat timing's at 7.8125 ns. Release 3.0's are the
-flow's own and the flat timing's at 6.25 ns, from ``g30-chain-b`` and ``g30-top-e``, because this
-record holds no sign-off timing of the final layouts.
+Release 2.1's figures are its release run's at 7.8125 ns. Release 3.0's are those of the recording
+sign-off runs and of ``flat-30`` at 6.25 ns, on the layouts of ``g30-chain-b`` and ``g30-top-h``.
 
 ================================  ===============  ===================
 Figure                            Release 2.1      Release 3.0
 ================================  ===============  ===================
 Core period                       7.8125 ns        6.25 ns
-Partition setup, hold             1.021, 0.104     0.063, 0.065
+Partition setup, hold             1.021, 0.104     0.076, 0.065
 Top setup, hold                   0.686, 0.057     0.076, 0.055
-Flat setup, hold                  0.548, 0.057     0.056, -0.051
+Flat setup, hold                  0.548, 0.057     0.056, 0.055
 Core-clock skew                   0.516 ns         0.400 ns
 Clock-path transition             0.332 ns         0.281 ns
-Hold cells, partition, top        1.555%, 1.014%   1.153%, 1.173%
+Hold cells, partition, top        1.555%, 1.014%   1.153%, 1.388%
+Static drop, partition, top       0.068%, 0.135%   0.068%, 0.143%
+Strict antenna, partition, top    179.9, 190.1     179.8, 196.6
 Partition utilization             61.61%           61.54%
 Verdict latency                   314 cycles,      321 cycles,
                                   2.453 us         2.006 us
 Words a cycle                     1.0              1.0
 ================================  ===============  ===================
 
-Skew and clock-path transition are held. The top's hold cells rise by 0.16 points and the hold
-margin at the ports will add more. The other give-backs, and the power at both grades
-(TODO-FIGURE(power 160 MHz), TODO-FIGURE(power 128 MHz)), wait for the sign-off runs. A test of
-the 128 MHz power run on the partition at 7.8125 ns gave 45.911 mW. It only showed that the run
-works, and its figure is not the grade's.
+Skew, clock-path transition, the partition's hold cells and drop and its antenna ratio are held.
+The partition's hold is worst at the CIR bank's data pin (``u_banks.write_data[28]`` to bank 1's
+``A_DIN[28]``, whose hold time is 0.359 ns at the fast corner), where the routed hold repair stops
+at its 0.05 ns aim. The top's is worst between two registers of the angle checker
+(``u_eval.fail_segment[1]`` to ``round_segment[1]``), also at that aim. The top's hold cells rise
+with the 0.2 ns margin on the intake's data registers, and its worst antenna ratio, 196.6 against
+200, is at the input of one of those cells (``hold7155`` at x = 4,602.84 um, Ant.b on
+TopMetal1). The top's drop rises with the core clock's power.
 
 Sign-off of the kept layouts
 ----------------------------
@@ -356,11 +360,14 @@ Failed or not run
 - The flat hold of ``g30-top-e`` fails by 0.051 ns at ``u_intake.write_data``. ``g30-top-f`` meets
   it with 0.002 ns, ``g30-top-g`` breaks the hold-cell target, and ``g30-top-h`` meets it with
   0.055 ns at 1.388% of hold cells.
-- No whole sign-off run of the top at 6.25 ns is recorded here. The partition's (``so-chain-30a``)
-  ran before the APB fix, so its bench and coverage failed.
+- The partition's first sign-off run (``so-chain-30a``) ran before the APB fix, so its bench and
+  coverage failed; the later runs passed them.
 - The ``clk_rx`` chain of the partition ends 780 um from its pin.
 - The checker's unit test (``tests/unit/checker/run.sh``, not in CI) fails on some random seeds:
   4 of 12 on the new RTL and 6 of 12 on Release 2.1's. It is a listed weakness, not a pass.
 - The locked ``tb/run_bench.sh`` in Verilator at 7.8125 ns did not finish building on the loaded
-  machine, so it was not run. The Verilator build inside sign-off's bench at 6.25 ns passed.
-- The power at both grades is not measured yet.
+  machine in two of the runs behind this record; it passed in one other. The Verilator build
+  inside sign-off's bench at 6.25 ns passed in every sign-off run.
+- The power at both grades is measured in the release run (run record Release 3.0).
+- The stock RTL proof of the equivalence tool gave no answer on the per-column phase registers
+  (exit 2, no relation found for the copies); the proof from reset passed and is the one cited.
