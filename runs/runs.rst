@@ -287,6 +287,10 @@ so-chain-30-record          fpv_chain sign-off, PASS   0.076   0.000   0.065    
                             (recording)                                                                  changes and placed trials
 so-top-30-record            fpv_top sign-off, PASS     0.076   0.000   0.055     -         0     6.349   Release 3.0 speed grade: RTL
                             (recording)                                                                  changes and placed trials
+ci30                        CI, FAIL (coverage build   -       -       -         -         -     6.349   Release 3.0
+                            killed, memory)
+release-3.0-a               fpv_top sign-off, ERROR    -       -       -         -         -     6.349   Release 3.0
+                            (disk full)
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
