@@ -375,15 +375,18 @@ period less uncertainty at either grade. Run the core at the grade's period and 
 constraint. The power of the 128 MHz grade comes from one power-only sign-off run on the same
 layout with the core period set to 7.8125 ns.
 
-======================  ===================================  ===================================
-Power at the workload   160 MHz                              128 MHz
-======================  ===================================  ===================================
-each partition          TODO-FIGURE(power 160, partition)    TODO-FIGURE(power 128, partition)
-top's own logic, SRAMs  TODO-FIGURE(power 160, top)          TODO-FIGURE(power 128, top)
-block                   TODO-FIGURE(power 160, block)        TODO-FIGURE(power 128, block)
-======================  ===================================  ===================================
+======================  ==========  ==========
+Power at the workload   160 MHz     128 MHz
+======================  ==========  ==========
+each partition          49.27 mW    45.91 mW
+top's own logic, SRAMs  28.33 mW    22.85 mW
+block                   225.40 mW   206.49 mW
+======================  ==========  ==========
 
-Release 2.1 drew 203.28 mW at 128 MHz (section Power). The spare cells are placed again by the
+The figures are the typical corner's, from run ``release-3.0``: the sign-off runs at 160 MHz and
+``make power-128`` at 128 MHz. The block's 128 MHz total adds four times the partition's own
+128 MHz figure to the top's own part, since the top's power-only run counts each partition at its
+160 MHz run's figure. Release 2.1 drew 203.28 mW at 128 MHz (section Power). The spare cells are placed again by the
 same rule. Release 2.1's fix is now part of the RTL, so every spare is unused.
 
 Changes in Release 2.1

@@ -302,8 +302,8 @@ Figure                            Release 2.1      Release 3.0
 Core period                       7.8125 ns        6.25 ns
 Partition setup, hold             1.021, 0.104     0.076, 0.065
 Top setup, hold                   0.686, 0.057     0.076, 0.055
-Flat setup, hold                  0.548, 0.057     0.056, 0.055
-Core-clock skew                   0.516 ns         0.400 ns
+Flat setup, hold                  0.548, 0.057     0.039, 0.055
+Core-clock skew                   0.516 ns         0.403 ns
 Clock-path transition             0.332 ns         0.281 ns
 Hold cells, partition, top        1.555%, 1.014%   1.153%, 1.388%
 Static drop, partition, top       0.068%, 0.135%   0.068%, 0.143%
@@ -346,7 +346,8 @@ Run ``flat-30`` gives the paths across the hierarchy on the same layouts::
   flat timing: port res_ready hold slack 0.065 ns, res_ready to u_result.queue3[56]
 
 The sign broadcast's last hop and every port group meet 6.25 ns, so the top's trunk was kept as
-it was. Skew is 0.400 ns at the slow corner and the worst clock-path transition 0.281 ns, at the
+it was. Flat setup is worst at the result port's output (0.039 ns at ``res_data[49]``, against its
+3.9 ns budget). Skew is 0.403 ns at the slow corner and the worst clock-path transition 0.281 ns, at the
 input of the top's first-level buffer ``clkbuf_1_0_0_clk_core``. The new port and broadcast
 reports fail a session that times none of their paths, as the broadcast's did when it was first
 named by the partitions' module pins, which the flat netlist does not hold.

@@ -279,7 +279,7 @@ so-chain-30b                fpv_chain sign-off, FAIL   0.076   0.000   0.065    
                             (record)                                                                     changes and placed trials
 so-top-30a                  fpv_top sign-off, FAIL     0.076   0.000   0.055     -         0     6.349   Release 3.0 speed grade: RTL
                             (levels, record)                                                             changes and placed trials
-flat-30                     flat timing, PASS          0.056   0.000   0.055     -         -     6.349   Release 3.0 speed grade: RTL
+flat-30                     flat timing, PASS          0.039   0.000   0.055     -         -     6.349   Release 3.0 speed grade: RTL
                                                                                                          changes and placed trials
 bench128-30                 bench at 7.8125 ns, PASS   -       -       -         -         -     -       Release 3.0 speed grade: RTL
                                                                                                          changes and placed trials
@@ -291,6 +291,9 @@ ci30                        CI, FAIL (coverage build   -       -       -        
                             killed, memory)
 release-3.0-a               fpv_top sign-off, ERROR    -       -       -         -         -     6.349   Release 3.0
                             (disk full)
+release-3.0                 fpv_chain sign-off, PASS   0.076   0.000   0.065     -         0     1.219   Release 3.0
+release-3.0                 fpv_top sign-off, PASS     0.076   0.000   0.055     -         0     6.349   Release 3.0
+release-3.0 flat            flat timing, PASS          0.039   0.000   0.055     -         -     6.349   Release 3.0
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
@@ -322,6 +325,6 @@ against the layout, Release 1.0, Timing models of both levels, Merged GDS cells,
 Release 1.1 outline, Release 1.1, Release 1.2 functional ECO, Release 1.2, Release 1.2 fixes
 folded into the RTL, Flow parasitics against sign-off, Shift-mode timing models, Spare cells of
 Release 2.0, Release 2.0 layout, Release 2.0 function, Release 2.0, Mutant 95 of the top's control draw,
-The top's resolved shift constraints, Release 2.1 metal-only ECO, Release 2.1 and Release 3.0 speed grade: RTL changes
-and placed trials. The record Power at the workload reads
+The top's resolved shift constraints, Release 2.1 metal-only ECO, Release 2.1, Release 3.0 speed grade: RTL changes
+and placed trials and Release 3.0. The record Power at the workload reads
 the sign-off output of ``release-1.0.1`` and made no run, so it has no row.

@@ -12,7 +12,7 @@ four times under the top level (`fpv_top`). A 128 MHz grade runs the same layout
 
 ![Routed top level](doc/images/fpv_top_routed.png)
 
-This is Release 3.0, the 160 MHz speed grade: a new layout of both levels from Release
+This is Release 3.0, commit 1013385, the 160 MHz speed grade: a new layout of both levels from Release
 2.1's RTL with the changes of the run record Release 3.0 speed grade. The sign buffers are read in
 two cycles, under a multicycle path that a formal proof covers, the tables take their addresses
 straight from registers, the correlator has one phase register per column, the APB answer comes one
@@ -21,16 +21,21 @@ straight from registers, the correlator has one phase register per column, the A
 `scan_out` ports, which now sit over their partitions' pins. The integration notes list what
 changed for chip integration, and why the 128 MHz grade needs no layout of its own.
 
-The release is built and signed off from a clean checkout of its commit, beside the locked
-limits, with an empty build folder, by `make signoff` and then `make handoff`; the run record
-Release 3.0 gives that run. `signoff/pending` and `tb/pending` list no open item.
+The release was built and signed off from a clean checkout of commit 1013385, beside the locked
+limits, with an empty build folder: `make signoff` rebuilt both levels with the layout at four
+threads, ran the sign-off command at ten threads on both levels and every project check, and
+ended with exit 0 after 66 minutes, and `make handoff` then collected 47 files (run
+`release-3.0`, run record Release 3.0). Both levels gave `SIGNOFF PASS` at 6.25 ns, and the
+audit (the hand-off netlists included) and the floorplan, pin, layout, scan, four-state reset,
+flat timing, target, equivalence, GDS cell, timing model, macro reset, strict antenna, multicycle
+proof, fault and 128 MHz power checks passed. `signoff/pending` and `tb/pending` list no open
+item. A first run of the same commit stopped when the disk filled during the top's sign-off.
 
-The table gives the specification's targets against the figures of the layouts that the release
-rebuilds (runs `so-chain-30b`, `so-top-30a`, `flat-30`, run record Release 3.0 speed grade).
+The table gives the specification's targets against the figures of run `release-3.0`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 6.25 ns | setup slack +0.076 ns (partition), +0.076 ns (top), +0.056 ns across the hierarchy | sign-off of each level, `make flat` |
+| Core clock, slow corner (1.08 V, 125 C) | 6.25 ns | setup slack +0.076 ns (partition), +0.076 ns (top), +0.039 ns across the hierarchy (`res_data[49]`) | sign-off of each level, `make flat` |
 | Hold, slow and fast corners, both modes | 0 ns | +0.065 ns (partition), +0.055 ns (top), +0.055 ns across the hierarchy, all at the fast corner | sign-off of each level, `make flat` |
 | Port paths at the slow corner, setup (fast corner, hold) | 0 ns | `sts_` inputs 0.297 (0.092), `res_ready` 0.693 (0.065), `res_` outputs 0.039 (0.230), `sts_ready` 0.431 (0.389), `scan_out` 0.366 (0.189), sign broadcast's last hop 0.549 (0.545) ns, flat | `make flat` |
 | Verdict latency | 600 cycles | 321 cycles, 2.006 us (314 cycles, 2.453 us at 128 MHz) | bench run `workload` |
@@ -39,30 +44,30 @@ rebuilds (runs `so-chain-30b`, `so-top-30a`, `flat-30`, run record Release 3.0 s
 | Top cells | about 18,000 | 11,675 at synthesis, 18,568 placed with 238 spares | synthesis, flow's final stage |
 | Partition utilization | 60%, at most 62% | 61.54% routed | flow's final stage, floorplan check |
 | Strip area | 7 mm2, goal 6.35 mm2 at 4.5 to 1 within 1% | 6.349 mm2 (5,343.16 x 1,188.30 um), 4.4965 to 1 | `make targets`, sign-off goal |
-| Core-clock skew across partitions and top | 0.8 ns | 0.400 ns over 22,620 registers | `make flat` |
+| Core-clock skew across partitions and top | 0.8 ns | 0.403 ns over 22,620 registers | `make flat` |
 | Clock-path transition | 0.35 ns (SDC) | 0.281 ns at the slow corner | `make flat` |
 | Hold cells, one delay cell only | 2% of cell area | partition 1.153%, top 1.388%, `sg13g2_dlygate4sd2_1` the only delay cell | `make targets` |
 | Scan chains | 1,500 flops | partition 986 at most, top 1,463 at most, 27 chains shifted | floorplan check, `make scan` |
-| Static IR drop | 1.5% per level | partition 0.068%, top 0.143% | sign-off of each level |
+| Static IR drop | 1.5% per level | partition 0.068%, top 0.142% | sign-off of each level |
 | Antenna ratio, diodes alone credited | 200 | 179.8 (partition), 196.6 (top) | `make antenna` |
 | DRC and LVS | clean | clean at both levels | sign-off of each level |
 | Coverage, mutants | 90%, 85% | partition 100% lines, 99.70% branches, 27 of 30; top 99.89% lines, 99.46% branches, 26 of 30 | sign-off of each level |
-| Power at the workload, typical corner | none | at 160 MHz partition 49.26 mW, top 224.07 mW with the four partitions at their own run's figure; at 128 MHz from `make power-128` (run record Release 3.0) | sign-off of each level, `make power-128` |
+| Power at the workload, typical corner | none | 160 MHz: partition 49.27 mW, block 225.40 mW (the top's own part 28.33 mW); 128 MHz on the same layout: partition 45.91 mW, block 206.49 mW (top's own part 22.85 mW) | sign-off of each level, `make power-128` |
 
 ## Open points
 
-Release 2.1's figures are its floors. The table sets them against the same runs. Slack is in
+Release 2.1's figures are its floors. The table sets them against run `release-3.0`. Slack is in
 ns, hold at the fast corner.
 
 | Figure | Release 2.1 | Release 3.0 | Reason for a figure given back |
 |---|---|---|---|
 | Partition setup, hold | 1.021, 0.104 | 0.076, 0.065 | The period is 1.5625 ns shorter. Hold is worst at the CIR bank's data pin (`u_banks.write_data[28]` to bank 1's `A_DIN[28]`, the macro's hold 0.359 ns), which the routed hold repair leaves at its 0.05 ns aim. |
 | Top setup, hold | 0.686, 0.057 | 0.076, 0.055 | Shorter period. Hold is worst between two registers of the angle checker (`u_eval.fail_segment[1]` to `round_segment[1]`), at the repair's 0.05 ns aim. |
-| Flat setup, hold | 0.548, 0.057 | 0.056, 0.055 | Shorter period; the flat worst setup is now the partition's own correlator path. |
-| Core-clock skew, clock-path transition | 0.516, 0.332 ns | 0.400, 0.281 ns | |
+| Flat setup, hold | 0.548, 0.057 | 0.039, 0.055 | Shorter period; the flat worst setup is the result port's output `res_data[49]` against its 3.9 ns budget. |
+| Core-clock skew, clock-path transition | 0.516, 0.332 ns | 0.403, 0.281 ns | |
 | Strict antenna worst, partition and top | 179.9, 190.1 | 179.8, 196.6 | The top's worst is a hold cell of the sign intake on a net that climbs to TopMetal1 over the sign buffers (ratio 196.6 at x = 4,602.84 um). The cell is one of those that pad the intake's data registers for the flat timing. |
 | Hold cells, partition and top | 1.555%, 1.014% | 1.153%, 1.388% | The top pads the sign intake's 32 data registers by 0.2 ns more, since flat timing counts the partitions' registers into the mean clock arrival of the sign inputs' budgets (run record Release 3.0 speed grade). |
-| Static IR drop, partition and top | 0.068%, 0.135% | 0.068%, 0.143% | The core clock's power rises with its frequency. |
+| Static IR drop, partition and top | 0.068%, 0.135% | 0.068%, 0.142% | The core clock's power rises with its frequency. |
 | Verdict latency, words per cycle | 314, 1.0 | 321 (2.006 us), 1.0 | The `clk_rx`-paced step of a round takes more core cycles at the shorter period; in ns the latency falls. |
 
 These points stay open:
