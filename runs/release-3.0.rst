@@ -144,8 +144,12 @@ Not run
 -------
 
 The release run does not include CI. Run ``ci30`` (commit 89644c1) lost its partition coverage
-build to the memory killer while two sign-off runs ran beside it; run ``ci31`` on commit 5e904df
-ran alone (record in the run table). Nor does it include the bench in the team's simulator at
+build to the memory killer while two sign-off runs ran beside it. Run ``ci31`` on commit 5e904df
+(the release commit and records), alone in a clean clone with an empty home folder, passed all 29
+steps in 17 minutes 44 seconds: the bench, mutants and coverage of both levels at 6.25 ns, the
+flow of both levels through detailed routing with early sign-off, the equivalence of the last
+netlists, the layout, floorplan, pin, audit and GDS checks, the multicycle proof with its bad
+inputs and the project's own fault run. Nor does it include the bench in the team's simulator at
 7.8125 ns (run ``bench128-30``), the mutant proof of the top's mutant 95, the bad-input targets
 other than those above, or a rebuild of Release 2.1 or earlier.
 

@@ -294,6 +294,8 @@ release-3.0-a               fpv_top sign-off, ERROR    -       -       -        
 release-3.0                 fpv_chain sign-off, PASS   0.076   0.000   0.065     -         0     1.219   Release 3.0
 release-3.0                 fpv_top sign-off, PASS     0.076   0.000   0.055     -         0     6.349   Release 3.0
 release-3.0 flat            flat timing, PASS          0.039   0.000   0.055     -         -     6.349   Release 3.0
+ci31                        CI, PASS (29 steps,        -       -       -         -         -     6.349   Release 3.0
+                            18 min)
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
