@@ -1,0 +1,130 @@
+# Chain partition sign-off, functional ECO of Release 3.0 (Release 3.1)
+include = "signoff/fpv_chain.limits.toml"
+design = "$design"
+
+[files]
+synth = "build/eco/fpv_chain/synth/fpv_chain.v"
+def = "build/eco/fpv_chain/final.def"
+gds = "build/eco/fpv_chain/final.gds"
+
+# The partition's layout and netlist stay Release 3.0's. Its bench, coverage and mutants run on the
+# ECO's patched RTL and bench around it.
+[frozen]
+start = "build/fpv_chain/start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "netlist"]
+reason = "Release 3.0's partition, unchanged under the top's functional ECO"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+# Restricted cell views, derived by scripts/setup_kit.py
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fpv_chain.func.sdc"]
+vars = { core_period = "$core_period" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fpv_chain.shift.sdc"]
+
+# CIR banks
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The top's memories, which the partition's bench simulates around it
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Port budgets, cut from the top's and derived in the partition's functional constraints
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["sq_*", "rb_*", "rpt_*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Sample FIFO crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry_*"]
+reason = "FIFO words and their flags, read only below the synchronized write pointer"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rx_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through the reset synchronizers of each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_rx_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets released while it shifts"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after placement; the RTL ties scan_out low"
+
+# The 160 MHz grade: the core clock's period, which the limits allow up to 7.8125 ns
+[[goal]]
+figure = "period_clk_core_ns"
+max = 6.25
+
+# The design file and the core clock's period, which the 128 MHz grade's power run replaces
+[vars]
+design = "designs/fpv_chain_eco3.json"
+core_period = "6.25"
