@@ -79,13 +79,13 @@ eco-equivalence-release:
 	grep -i 'verdict' $(ECO_BUILD)/equivalence-release.log | tail -1 | cut -c1-300; \
 	echo "eco: the proof against Release 3.0's RTL failed, as it must"
 
-# Frozen tables and goals of both ECO configurations, a minute each
+# Frozen tables of both ECO configurations, a minute each. Their goals need figures of a full run.
 ECO_CONFIGS := fpv_chain_eco3 fpv_top_eco3
 
 eco-frozen:
 	@status=0; \
 	for config in $(ECO_CONFIGS); do \
-	  signoff run signoff/$$config.toml --only frozen,goals --out $(BUILD)/signoff/frozen_$$config -j $(THREADS) || status=1; \
+	  signoff run signoff/$$config.toml --only frozen --out $(BUILD)/signoff/frozen_$$config -j $(THREADS) || status=1; \
 	done; \
 	exit $$status
 
