@@ -9,7 +9,7 @@ export BUILD THREADS
 
 .PHONY: all kit synth floorplan place handoff build-handoff bench check audit audit-faults early ci signoff clean scan xprop targets flat \
   antenna antenna-fpv_chain antenna-fpv_top antenna-faults flat-faults check-layout check-layout-fpv_chain check-layout-fpv_top check-faults \
-  gds-check gds-check-faults mutant-proof mutant-proof-faults
+  gds-check gds-check-faults mutant-proof mutant-proof-faults survivor-proofs survivor-proofs-faults
 
 all: place
 
@@ -390,7 +390,7 @@ SIGNOFF_CHECKS := check pins check-layout scan xprop flat targets equivalence gd
 
 # Checks of the ECO itself, made in the main build folder
 ECO_OWN_CHECKS := eco-bench-release eco-unit eco-unit-faults eco-nets eco-equivalence-release reset-paths-faults \
-  mutant-proof mutant-proof-faults
+  mutant-proof mutant-proof-faults survivor-proofs survivor-proofs-faults
 
 # The strict antenna check runs beside the sign-off runs, since its deck takes most of half an hour
 # on one core. The sign-off runs may take more threads than the layout, whose result depends on its
@@ -483,11 +483,14 @@ power-128:
 	[ -z "$$failed" ] || { echo "power-128: failed:$$failed"; exit 1; }
 
 # Broken copies of the RTL that the project runs beside the bench's own fault runs, each of which
-# must make one named case of one run fail: patch, run, case. The RTL folder and the bench may be
-# patched copies.
+# must make one named case of one run fail: patch, run, case. The RTL folder and the bench are the
+# ECO's patched copies, to which the three faults of the APB bridge apply.
 BENCH_DIR ?= tb
 PROJECT_FAULT_SIMULATOR ?= sim
-PROJECT_FAULTS := chain_exempt_cleared_late:sign_flow:f6_exempt_flush_edge
+PROJECT_FAULTS := chain_exempt_cleared_late:sign_flow:f6_exempt_flush_edge \
+  top_ack_pair_cleared_by_core_reset:reset_sweep_apb:p1_core_reset_phases \
+  top_link_sync_stage1_set:reset_sweep_apb:p1_link_release_edge \
+  top_link_takes_rx_reset:reset_sweep_apb:p1_rx_reset_phases
 
 .PHONY: project-faults
 project-faults:
@@ -501,7 +504,7 @@ project-faults:
 	  if ! patch -s -p1 -d $$work < tests/faults/$$name.patch; then \
 	    echo "project-faults: $$name does not apply"; missed=$$((missed + 1)); continue; \
 	  fi; \
-	  BENCH_RTL=$$work/rtl BENCH_WORK=$$work/bench bash $(BENCH_DIR)/run_bench.sh $(PROJECT_FAULT_SIMULATOR) $$run > $$work/log 2>&1; \
+	  BENCH_RTL=$$work/rtl BENCH_WORK=$$work/bench BENCH_SIM=$(CURDIR)/tools/sim/bench.sh bash $(BENCH_DIR)/run_bench.sh $(PROJECT_FAULT_SIMULATOR) $$run > $$work/log 2>&1; \
 	  line=$$(grep -h "^CASE $$expected " $$work/bench/$(PROJECT_FAULT_SIMULATOR)/$$run.log 2>/dev/null | head -1); \
 	  echo "project-faults: $${line:-no line of case $$expected}" | cut -c1-200; \
 	  case "$$line" in "CASE $$expected FAIL"*) ;; *) missed=$$((missed + 1)) ;; esac; \
@@ -519,7 +522,7 @@ MUTANT_PROOF_WALL_S ?= 2400
 MUTANT_PROOF = $(BUILD)/mutant_proof/$(basename $(notdir $(MUTANT_PATCH)))
 MUTANT_PROOF_LIBS := $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(CHAIN_MEMORIES)_slow_1p08V_125C.lib
 
-mutant-proof: FORCE
+mutant-proof: $(BUILD)/kit/approved.txt FORCE
 	@set -euo pipefail; \
 	work=$(MUTANT_PROOF); \
 	echo "mutant-proof: $(MUTANT_PATCH) in $$work"; \

@@ -133,34 +133,43 @@ and it does not answer in that time (``apb_pready`` and ``apb_pslverr`` 0). An a
 phase falls in the last cycles of that reset is taken in its access phase and answered after wait
 states.
 
-The APB side learns of a core reset through a synchronizer, and the bridge's two ends leave reset
-only when both resets are high and their own synchronizers have released. With the APB slave
-out of reset, an access is answered as follows.
+A core reset or a sample reset never changes an APB output between two rising edges of
+``clk_apb``, and a sample reset (``rst_rx_n``) changes no APB output at all. The APB side learns
+of a core reset through a synchronizer on ``clk_apb``, and the table below gives its answers with
+the APB slave out of reset. The edges are rising edges of ``clk_apb``, counted from the reset's
+edge at the port. If the reset falls or rises at least 6 ns before an edge, that edge is edge 1.
+If it comes closer to the edge, edge 1 is that edge or the next.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 50 50
 
-   * - The access starts
+   * - The access, with ``rst_core_n`` falling
      - Answer
-   * - within 3 ``clk_apb`` cycles after ``rst_core_n`` falls
-     - ``apb_pslverr`` 1 after up to 3 wait cycles, with no effect
-   * - later, while ``rst_core_n`` is low
-     - ``apb_pslverr`` 1 in its first access cycle, with no effect
-   * - after both resets are high, until the handshake has released both sides of the bridge,
-       which takes at most 6 ``clk_apb`` cycles after the later reset rises plus 3 ``clk_core``
-       cycles
-     - ``apb_pslverr`` 1 in its first access cycle, with no effect
-   * - after that
-     - as usual
+   * - would have ``apb_pready`` high from edge 1 or earlier
+     - as without the reset, with its read data and ``apb_pslverr``, and a write is done
+   * - would have ``apb_pready`` high from edge 2
+     - as without the reset, or as in the next row
+   * - any other access whose setup cycle ends on edge 2 or earlier
+     - ``apb_pslverr`` 1 in the cycle from edge 3, so at most three wait cycles after the fall
+   * - setup cycle ends on edge 3 or later, until the link is up again
+     - ``apb_pslverr`` 1 in its first access cycle
 
-An access that is already waiting when ``rst_core_n`` falls also ends with ``apb_pslverr`` 1, and a
-table write carried in it may or may not have been done. No other table entry changes. This holds
-for an access whose ``apb_pready`` is already high when ``rst_core_n`` falls, because ``apb_pready``
-is formed from the bridge's acknowledge synchronizer, which the reset clears at once. ``apb_pready``
-then falls within the cycle, and the access is answered with ``apb_pslverr`` 1 once the APB side has
-seen the reset. When ``rst_apb_n`` falls during an access, the core completes its part and the
-answer is discarded.
+An access that ends with ``apb_pslverr`` 1 has no effect, with one exception. A table write in an
+access that was waiting when the reset fell may or may not have been done, so the entry holds the
+old or the new word, and no other entry changes. A register write has no lasting effect in any
+case, because the core reset returns every register to its reset value. Tables and the log keep
+their contents over a core reset.
+
+The link is up again from a fixed edge after the later of the two resets rises. With edge 1 the
+first edge after that rise, counted as above, an access whose setup cycle ends on edge 5 or earlier
+gets ``apb_pslverr`` 1 and has no effect, and one whose setup cycle ends on edge 6 or later is
+carried out as usual. This holds for ``rst_core_n`` and for ``rst_apb_n``. After an APB reset the
+slave itself stays in reset up to edge 2, so an access whose setup cycle ends on edge 1 or 2 is
+answered in the cycle from edge 3.
+
+When ``rst_apb_n`` falls during an access, ``apb_pready`` and ``apb_pslverr`` fall at once, the core
+completes its part of the access and the answer is discarded.
 
 ==============  ============================================  ===========================================
 Port            While the logic behind it is in reset         After the reset
@@ -408,8 +417,9 @@ checker group                   report of another tag or segment while    the re
 checker round                   segment-0 group with the tag of the       the group is discarded, GROUP_DISCARD is
                                 round already open                        set, and the round goes on
 checker round                   round open, and the intake giving its     the open round ends with MISSING (chain 0,
-                                tag to a new round after a FLUSH          the segment expected next) once no group is
-                                                                          being evaluated
+                                tag to a new round (after a FLUSH, or     the segment expected next) once no group is
+                                while a round opened by a stray report    being evaluated, or keeps the reason of a
+                                of that tag is open)                      check that already failed it
 chain round timeline            strobe during any dump, or without a      the strobe is missed, and the chain sends
                                 mark at the queue head                    MISSED and sets its skip flag, except
                                                                           in the cycle in which the flag takes a

@@ -679,13 +679,23 @@ Resets
 
 Each clock domain has its own active-low reset (``rst_core_n``, ``rst_rx_n``, ``rst_apb_n``). A
 reset is asserted asynchronously and released through a 2-flop synchronizer in each level that
-uses it. Both ends of a crossing are reset by the AND of the two domains' resets, synchronized
-separately into each end's clock. A reset of either domain therefore clears both ends (both FIFO
-pointers, both bridge toggles), and neither end resumes until both resets are high and its
-synchronizer has released. A toggle cleared at one end of the bridge meets a synchronizer at
-the other end that is cleared at the same moment, so neither end takes the clear for a toggle. A
-false toggle would need the clear to reach the far end more than two of that end's clock cycles
-late.
+uses it. Both ends of a crossing are cleared together, so that neither end takes the other's
+clear for a toggle.
+
+Both pointers of a sample FIFO are reset by the AND of ``rst_rx_n`` and ``rst_core_n``,
+synchronized separately into each side's clock, so a reset of either domain clears both sides,
+and neither side resumes until both resets are high and its synchronizer has released.
+
+The APB bridge's request and acknowledge toggles, their synchronizers and seen registers, and the
+words that they qualify (the request words, ``rsp_rdata`` and ``rsp_err``) are reset at both ends
+by ``rst_apb_n`` alone. A core reset leaves them as they are. It drops the access in hand on the
+core side, and while the core is in reset the core side's request-seen register follows its
+synchronizer, so that a request that arrives then is dropped and none is carried out when the
+reset ends. The APB side learns of a core reset only through ``link_up``, a register on
+``clk_apb`` that the AND of both resets clears through a synchronizer, so a core reset never
+changes an APB output between ``clk_apb`` edges. The slave answers every access with an error
+while ``link_up`` is low. An acknowledge that left the core before the reset still reaches the
+slave and is answered normally.
 
 In functional mode each reset has the minimum length below. A length must let every
 synchronizer that the reset clears, its own and those at the far end of each crossing it reaches,
@@ -693,11 +703,20 @@ see at least two edges of its clock while the reset is low, so that both ends of
 are in reset together and the far end has registered it. The slowest clock that a reset reaches
 sets its length.
 
+A core reset must also outlast the last request that the APB side can send after it falls. That
+request is toggled on the third ``clk_apb`` edge after the fall, or on the fourth if the fall came
+less than 6 ns before the first of them, so at most 99.75 ns after the fall. It leaves the core side's
+synchronizer within three ``clk_core`` edges (two, and one more if the synchronizer goes
+metastable), and the core side comes out of reset on the second ``clk_core`` edge after
+``rst_core_n`` rises. The request is therefore dropped if the reset lasts 99.75 ns plus three core
+periods (123.2 ns at 128 MHz, 118.5 ns at 160 MHz). A request that arrived later would be carried
+out after the reset although the APB side had answered it with an error.
+
 ================  ============================================  ==============  ==============
 Reset             Reaches                                       Slowest clock   Minimum length
 ================  ============================================  ==============  ==============
 ``rst_core_n``    core logic of both levels, the FIFOs' write   ``clk_apb``     125 ns
-                  sides and the bridge's APB end
+                  sides and ``link_up`` on the APB side
 ``rst_apb_n``     APB slave and both ends of the bridge         ``clk_apb``     125 ns
 ``rst_rx_n``      both sides of the four FIFOs                  ``clk_rx``      125 ns
 ================  ============================================  ==============  ==============
@@ -716,8 +735,9 @@ Reset alone       Cleared                                      Kept
                   and queues empty, the chains idle, the       banks are not cleared, but no
                   result queue empty, LOG_PTR, LOG_COUNT and   round is completed, CIR_ROUND
                   round numbers 0, registers at their reset    shows valid 0 and their contents
-                  values, and by the handshake both FIFO       are undefined.
-                  write sides and the bridge's APB end
+                  values, both FIFO write sides by the         are undefined. The bridge's
+                  handshake, and the access in hand in the     toggles and answer words.
+                  bridge
 ``rst_rx_n``      both pointers of the four FIFOs, and a       core registers, sign buffers,
                   chain in a round aborts it                   queues, checker and results
 ``rst_apb_n``     the APB slave and both bridge ends, and an   registers and memories

@@ -38,17 +38,20 @@ $(ECO_BUILD)/tests/applied: $(ECO_TESTS_PATCHES) $(shell find tests -type f 2>/d
 # Patched bench on an RTL folder: RTL, work folder, simulator and runs
 ECO_BENCH_ARGS ?= all
 
-eco_bench = rm -f $(2)/*/*.log; BENCH_RTL=$(1) BENCH_WORK=$(abspath $(2)) \
+eco_bench = rm -f $(2)/*/*.log; BENCH_RTL=$(1) BENCH_WORK=$(abspath $(2)) BENCH_SIM=$(CURDIR)/tools/sim/bench.sh \
   bash $(ECO_BUILD)/tb/run_bench.sh $(3)
 
 eco-bench: eco-sources
 	$(call eco_bench,$(abspath $(ECO_BUILD)/rtl),$(ECO_BUILD)/bench,$(ECO_BENCH_ARGS))
 
-# Release 3.0's RTL under the patched bench. Each case of an RTL fix must fail there.
-ECO_RELEASE_CASES ?=
+# Release 3.0's RTL under the patched bench, in the run that holds the APB cases. The case of the
+# RTL fix must fail there, and the sample reset's and the release edge's cases, which test what
+# the fix keeps, must pass.
+ECO_RELEASE_ARGS ?= sim reset_sweep_apb
+ECO_RELEASE_CASES := p1_core_reset_phases:FAIL p1_rx_reset_phases:PASS p1_link_release_edge:PASS
 
 eco-bench-release: eco-sources
-	-$(call eco_bench,$(CURDIR)/rtl,$(ECO_BUILD)/bench_release,$(ECO_BENCH_ARGS))
+	-$(call eco_bench,$(CURDIR)/rtl,$(ECO_BUILD)/bench_release,$(ECO_RELEASE_ARGS))
 	@missed=0; \
 	[ -n "$(ECO_RELEASE_CASES)" ] || { echo "eco-bench-release: no cases named"; exit 1; }; \
 	for simulator in verilator sim; do \
