@@ -311,6 +311,46 @@ clock trees, and the three SRAM macros. Any chip-level change to the block, ECO 
 and ties included, must keep to that list.
 
 
+Changes in Release 3.1
+======================
+
+Release 3.1 is a functional change of Release 3.0's top on its routed layout. Two spare cells of
+the top (an AND gate and a multiplexer) take the new logic where they stand, and only wires and
+vias changed: every cell, its place and orientation, the base layers, the clock tree and every pin
+are those of Release 3.0 (run record Release 3.1 functional ECO). The partition did not change at
+all. Its views are Release 3.0's, the same files.
+
+The change is at the APB port. A core reset (``rst_core_n``) no longer changes ``apb_pready``,
+``apb_pslverr`` or ``apb_prdata`` between two rising edges of ``clk_apb``, and a sample reset
+(``rst_rx_n``) changes no APB output at all. The bridge's handshake is now cleared by
+``rst_apb_n`` alone, so an access whose acknowledge has left the core before a core reset falls is
+answered normally, and only an access still waiting ends with ``apb_pslverr`` 1. The link comes up
+again on the fifth rising edge of ``clk_apb`` after the later of ``rst_core_n`` and ``rst_apb_n``
+rises: an access whose setup cycle ends on that edge or earlier gets ``apb_pslverr`` 1, and one
+whose setup cycle ends on the sixth edge or later is carried out (the Suita-FPV interface, section
+APB in and after reset, gives every phase). The wait states of an access without a reset are
+Release 3.0's, 4 for a register access at both grades. ``rst_apb_n`` still clears the slave at
+once, as before.
+
+Replace these views of the top: its GDS, its netlists, its SPEF files, its timing models in both
+modes and its resolved constraints. The top's LEF is the same bytes as Release 3.0's.
+
+==============================  ==========================================================
+View                            Change from Release 3.0
+==============================  ==========================================================
+``fpv_top.lef``                 none, the same bytes
+``fpv_top.gds``                 wires and vias of 15 nets on Metal1 to Metal5
+``fpv_top.v``, ``_pg.v``        two spare gates, nine register pins and one multiplexer
+                                input reconnected, two nets added
+``fpv_top`` SPEF                the changed nets and the capacitance of their neighbours
+``fpv_top`` Liberty, both       no arc added or removed, no value moved by more than
+modes, three corners            11.8 ps (``apb_psel`` setup, slow corner)
+``fpv_chain`` views             none, the same files
+==============================  ==========================================================
+
+The top now has 181 of its 183 spare gates and registers unused, and each partition all 184 of
+its own.
+
 Changes in Release 3.0
 ======================
 
