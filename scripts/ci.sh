@@ -109,12 +109,15 @@ step eco_sources make eco-sources
 function_job=$!
 
 # Multicycle proof of the sign buffer reads and its bad inputs, the project's own fault run on the
-# patched RTL and bench, and the angle checker's unit test at four seeds, beside the layout
+# patched RTL and bench, the angle checker's unit test at four seeds, and the proofs of the top's
+# mutant survivors with their bad inputs, beside the layout
 (
   step multicycle_proof make multicycle-proof
   step multicycle_proof_faults make multicycle-proof-faults
   step project_faults make eco-project-faults
   step unit_checker make eco-unit ECO_UNIT_SEEDS="1 2 5 7"
+  step survivor_proofs make survivor-proofs
+  step survivor_proofs_faults make survivor-proofs-faults
 ) &
 proof_job=$!
 
