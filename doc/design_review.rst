@@ -815,3 +815,115 @@ macro clock lead, the 512x32 read needs two cycles (about 6.8 ns with OCV), the 
 the crossing and reset bounds hold at 6.25 ns, the verdict latency stays under 600 cycles and
 under Release 2.1's 2.453 us, IR drop scaled by the higher frequency stays far below 1.5%, and
 shift at 25 MHz does not change.
+
+Release 3.0 functional review
+=============================
+
+Release 3.0 as landed (commit 1013385) was read against the specification and the interface, and
+the checker's unit test was run at six seeds of 300 random rounds on its RTL. In the last column,
+the runs are those of the run record Release 3.1 functional ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - ``apb_pready`` is ``(state == WAIT) & rsp_done``, and ``rsp_done`` comes from the
+       acknowledge's synchronizer and seen register, which the link reset clears asynchronously
+       when ``rst_core_n`` falls. A core reset in the cycle in which the acknowledge leaves the
+       synchronizer drops ``apb_pready`` and ``apb_pslverr`` between ``clk_apb`` edges. No timing
+       check sees it.
+     - high
+     - Both toggle pairs and their words clear on ``rst_apb_n`` alone, a core reset drops only the
+       access in hand and reaches the APB side through ``link_up`` at a ``clk_apb`` edge, and the
+       core side's request-seen register follows its synchronizer during a core reset. The early
+       answer stays. Functional ECO of the top on two spare cells.
+     - ``p1_core_reset_phases``, ``p1_rx_reset_phases`` and the APB output watch in run
+       ``reset_sweep_apb`` (the first and the watch fail on Release 3.0's RTL,
+       ``eco31-bench-release``); ``make reset-paths`` (no path on the ECO's netlist, the path to
+       ``apb_pready`` on Release 3.0's); ``eco31-project-faults``
+   * - P2
+     - The checker's unit test fails at seeds 1, 2, 3, 5 and 6 of 300 rounds: a verdict with
+       reason MISSING where the test expects none (seed 5: ``a306``), then the next verdict
+       differs.
+     - medium
+     - The test's model was at fault. A stray segment-0 report with an old tag opens a round of
+       that tag, and when the intake gives the tag again the checker ends that round with MISSING
+       and its kept reason, as the specification's section Rounds states. The model now ends it
+       too, and keeps the round's number, CAL_SEL and tolerances from its first group. No RTL
+       change.
+     - ``make eco-unit`` at seeds 1 to 12 (``eco31-unit``), and at seeds 1, 2, 5 and 7 in CI;
+       ``make eco-unit-faults`` (7 faults, one of them ``tag_reuse_ignored``)
+   * - P3
+     - Fourteen survivors of Release 2.1's record and the survivors of Release 3.0's draws have no
+       case, and the mutant proof's bad input gave no answer within its budget.
+     - medium
+     - Each survivor gets a case or a proof that no input tells it apart (run record Release 3.1
+       functional ECO, section Surviving mutants). The bad input keeps the inverted tag, since no
+       mutant that passes step 1 can fail before the first ``round_done``, about 1,180 cycles
+       after reset.
+     - mutant checks of both ECO configurations; ``make survivor-proofs`` and its bad inputs;
+       ``make mutant-proof`` and ``make mutant-proof-faults``
+
+Release 3.1 plan
+================
+
+The plan of Release 3.1 was read against the requirements, the sign-off command's documentation
+and Release 3.0 as landed, without simulation. Each finding was checked against the named file
+or that documentation before the plan was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - Clearing only the APB end of the acknowledge pair leaves ``ack_toggle``, ``rsp_rdata`` and
+       ``rsp_err`` clearing on a core reset. After an odd number of accesses the APB end takes that
+       clear for an acknowledge, and a write that the core never received ends with
+       ``apb_pslverr`` 0.
+     - high
+     - Both ends of each pair, with their words, clear on ``rst_apb_n`` alone, and the core side
+       reloads its request-seen register from its synchronizer during a core reset.
+     - ``p1_core_reset_phases``; the broken copy ``top_ack_pair_cleared_by_core_reset`` fails it
+       (``eco31-project-faults``)
+   * - Q2
+     - With ``apb_pready`` already high when ``rst_core_n`` falls, the fixed slave completes the
+       access normally, against Release 3.0's text. A monitor over every reset would also fail on
+       ``rst_apb_n``, which still clears the slave at once.
+     - medium
+     - The interface states the outcome of each phase and the exact release edge, and the watch
+       covers ``rst_core_n`` and ``rst_rx_n`` with ``rst_apb_n`` high. The wait count does not
+       change.
+     - ``p1_core_reset_phases`` and ``p1_link_release_edge``; the watch in ``reset_sweep_apb``
+   * - Q3
+     - ``[frozen] placement`` counts a removed cell and ``clock_tree`` an added register, so a
+       patch that removes a cell or adds a register fails the frozen check.
+     - medium
+     - The ECO removes no cell and adds no register, since two spares take its logic, so the
+       ``except`` lists are empty. The frozen check counts 0 cells added, removed or moved.
+     - ``make eco-frozen``; the frozen check of both ECO configurations in ``release-3.1``
+   * - Q4
+     - The unit test built from ``rtl/``, so an RTL fix in ``eco/`` would leave it failing.
+     - medium
+     - The test and its fault run take their RTL folder from ``CHECKER_RTL``, which the ECO's
+       rules set to the patched copy.
+     - ``make eco-unit`` and ``make eco-unit-faults``
+   * - Q5
+     - The top's mutant 19 frees the APB side one ``clk_apb`` edge early after a reset, inside the
+       interface's release window, so no case could fail it.
+     - medium
+     - The interface now gives the exact edge (the fifth after the later reset rises), and
+       ``p1_link_release_edge`` tests edges 1 to 6 after each reset. The partition's ECO
+       configuration runs the patched bench and keeps its netlist under ``[frozen]``.
+     - ``p1_link_release_edge``; the broken copy ``top_link_sync_stage1_set`` fails it; the mutant
+       check of ``fpv_top_eco3``
