@@ -390,11 +390,11 @@ SIGNOFF_CHECKS := check pins check-layout scan xprop flat targets equivalence gd
 
 # Checks of the ECO itself, made in the main build folder
 ECO_OWN_CHECKS := eco-bench-release eco-unit eco-unit-faults eco-nets eco-equivalence-release reset-paths-faults \
-  mutant-proof mutant-proof-faults survivor-proofs survivor-proofs-faults
+  survivor-proofs survivor-proofs-faults
 
-# The strict antenna check runs beside the sign-off runs, since its deck takes most of half an hour
-# on one core. The sign-off runs may take more threads than the layout, whose result depends on its
-# own thread count.
+# The strict antenna check and the mutant proofs run beside the sign-off runs, since each takes a
+# quarter to half an hour on one core. The sign-off runs may take more threads than the layout,
+# whose result depends on its own thread count.
 SIGNOFF_THREADS ?= $(THREADS)
 
 signoff:
@@ -412,6 +412,9 @@ signoff:
 	echo "signoff: make eco-antenna, log in $(BUILD)/antenna.log"; \
 	$(MAKE) eco-antenna > $(BUILD)/antenna.log 2>&1 & \
 	antenna=$$!; \
+	echo "signoff: make mutant-proof mutant-proof-faults, log in $(BUILD)/mutant_proof.log"; \
+	$(MAKE) -k mutant-proof mutant-proof-faults > $(BUILD)/mutant_proof.log 2>&1 & \
+	proofs=$$!; \
 	for config in $(ECO_CONFIGS); do \
 	  echo "signoff: signoff/$$config.toml"; \
 	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_THREADS) || failed="$$failed $$config"; \
@@ -426,6 +429,8 @@ signoff:
 	done; \
 	wait $$antenna || failed="$$failed antenna"; \
 	cat $(BUILD)/antenna.log; \
+	wait $$proofs || failed="$$failed mutant-proof"; \
+	grep -E '^mutant-proof' $(BUILD)/mutant_proof.log; \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: failed:$$failed"; \
 	  exit 1; \
