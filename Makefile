@@ -390,7 +390,7 @@ SIGNOFF_CHECKS := check pins check-layout scan xprop flat targets equivalence gd
 
 # Checks of the ECO itself, made in the main build folder
 ECO_OWN_CHECKS := eco-bench-release eco-unit eco-unit-faults eco-nets eco-equivalence-release reset-paths-faults \
-  survivor-proofs survivor-proofs-faults
+  survivor-proofs survivor-proofs-faults pair-proofs pair-proofs-faults
 
 # The strict antenna check and the mutant proofs run beside the sign-off runs, since each takes a
 # quarter to half an hour on one core. The sign-off runs may take more threads than the layout,

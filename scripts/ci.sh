@@ -110,7 +110,7 @@ function_job=$!
 
 # Multicycle proof of the sign buffer reads and its bad inputs, the project's own fault run on the
 # patched RTL and bench, the angle checker's unit test at four seeds, and the proofs of the top's
-# mutant survivors with their bad inputs, beside the layout
+# and the partition's mutant survivors with their bad inputs, beside the layout
 (
   step multicycle_proof make multicycle-proof
   step multicycle_proof_faults make multicycle-proof-faults
@@ -118,6 +118,8 @@ function_job=$!
   step unit_checker make eco-unit ECO_UNIT_SEEDS="1 2 5 7"
   step survivor_proofs make survivor-proofs
   step survivor_proofs_faults make survivor-proofs-faults
+  step pair_proofs make pair-proofs
+  step pair_proofs_faults make pair-proofs-faults
 ) &
 proof_job=$!
 
