@@ -204,10 +204,10 @@ Target                                 What it builds or checks
                                        runs)
 ``make eco-bench-release``             the patched bench's run ``reset_sweep_apb`` on Release 3.0's RTL, where the
                                        core reset case must fail and the sample reset and release edge cases pass
-``make eco-unit``, ``eco-unit-faults`` the checker's unit test on the patched RTL at ``ECO_UNIT_SEEDS`` (1 to 12),
-                                       and its fault run
-``make eco-nets``, ``make eco-frozen`` the top's nets whose wiring the ECO changed, against those it touched, and
-                                       the frozen check of both ECO configurations
+``make eco-unit``                      the checker's unit test on the patched RTL at ``ECO_UNIT_SEEDS`` (1 to 12), and
+                                       ``make eco-unit-faults`` its fault run
+``make eco-nets``                      the top's nets whose wiring the ECO changed, against those it touched, and
+                                       ``make eco-frozen`` the frozen check of both ECO configurations
 ``make eco-equivalence-release``       the ECO's top netlist against Release 3.0's RTL, which must fail
 ``make reset-paths``                   paths from ``rst_core_n`` and ``rst_rx_n`` to every ``apb_`` output of the top's
                                        final netlist, through the registers' clear arcs, of which there must be
