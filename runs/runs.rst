@@ -296,6 +296,20 @@ release-3.0                 fpv_top sign-off, PASS     0.076   0.000   0.055    
 release-3.0 flat            flat timing, PASS          0.039   0.000   0.055     -         -     6.349   Release 3.0
 ci31                        CI, PASS (29 steps,        -       -       -         -         -     6.349   Release 3.0
                             18 min)
+eco31-a                     fpv_top ECO, proof FAIL    -       -       -         -         0     6.349   Release 3.1 functional ECO
+                            (stale patched copies)
+eco31-b                     fpv_top ECO, routed, GDS   0.660   -       0.350     -         0     6.349   Release 3.1 functional ECO
+                            (through the two spares)
+eco31-chain-a               fpv_chain sign-off,        0.076   0.000   0.065     -         0     1.219   Release 3.1 functional ECO
+                            PARTIAL (layout groups)
+eco31-top-a                 fpv_top sign-off, PARTIAL  0.076   0.000   0.055     -         0     6.349   Release 3.1 functional ECO
+                            (layout groups)
+eco31-chain-fn              fpv_chain sign-off,        -       -       -         -         -     1.219   Release 3.1 functional ECO
+                            PARTIAL (function groups)
+eco31-top-fn                fpv_top sign-off, PARTIAL  -       -       -         -         -     6.349   Release 3.1 functional ECO
+                            (function groups)
+ci32                        CI, PASS (42 steps,        -       -       -         -         -     6.349   Release 3.1 functional ECO
+                            19 min)
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
@@ -320,6 +334,9 @@ which gives its placed slack, and its overflow counts edges over the adjusted ca
 ``g30-top-f flat`` and ``g30-top-g flat`` give only the flat hold, the one figure that their
 margin was meant to move.
 
+The layout row of ``eco31-b`` gives the slack of the paths through the ECO's two spare cells, the
+only paths that it changed, at the slow corner for setup and the fast corner for hold.
+
 Every record in this folder but one is named in the table: Trial synthesis and the window length,
 Partition outline, Top routability, Partition routing, Top routing, Hold budgets at the partition
 pins, Frozen RTL to GDS and sign-off, Closure on the frozen RTL, Top mutants, Top timing model
@@ -328,5 +345,5 @@ Release 1.1 outline, Release 1.1, Release 1.2 functional ECO, Release 1.2, Relea
 folded into the RTL, Flow parasitics against sign-off, Shift-mode timing models, Spare cells of
 Release 2.0, Release 2.0 layout, Release 2.0 function, Release 2.0, Mutant 95 of the top's control draw,
 The top's resolved shift constraints, Release 2.1 metal-only ECO, Release 2.1, Release 3.0 speed grade: RTL changes
-and placed trials and Release 3.0. The record Power at the workload reads
+and placed trials, Release 3.0, Release 3.1 functional ECO and Release 3.1. The record Power at the workload reads
 the sign-off output of ``release-1.0.1`` and made no run, so it has no row.
