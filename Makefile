@@ -388,8 +388,9 @@ ci:
 SIGNOFF_CHECKS := check pins check-layout scan xprop flat targets equivalence gds-check model-check macro-resets \
   multicycle-proof multicycle-proof-faults project-faults power-128
 
-# Checks of the ECO itself, made in the main build folder
-ECO_OWN_CHECKS := eco-bench-release eco-unit eco-unit-faults eco-nets eco-equivalence-release reset-paths-faults \
+# Checks of the ECO itself, made in the main build folder, where the audit also reads every stage
+# of Release 3.0 that the ECO starts from
+ECO_OWN_CHECKS := audit eco-bench-release eco-unit eco-unit-faults eco-nets eco-equivalence-release reset-paths-faults \
   survivor-proofs survivor-proofs-faults pair-proofs pair-proofs-faults
 
 # The strict antenna check and the mutant proofs run beside the sign-off runs, since each takes a

@@ -94,11 +94,12 @@ eco-handoff: eco
 	$(ECO_MAKE) build-handoff HANDOFF=$(abspath $(HANDOFF))
 
 # Project checks on the ECO's layouts. The floorplan check reads the final DEF, since the ECO
-# writes no placed one, and the drop comes from the ECO configurations' sign-off runs.
+# writes no placed one, the drop comes from the ECO configurations' sign-off runs, and the audit
+# reads the hand-off netlists from the release's hand-off folder.
 ECO_SIGNOFF_RUNS = $(ECO_CONFIGS:%=$(abspath $(BUILD))/signoff/%)
 ECO_CHECKS := $(SIGNOFF_CHECKS) reset-paths
 ECO_CHECK = $(ECO_MAKE) LAYOUT_STAGES="eco final" FLOORPLAN_STAGE=final IR_RUNS="$(ECO_SIGNOFF_RUNS)" \
-  BENCH_DIR=$(ECO_BUILD)/tb
+  BENCH_DIR=$(ECO_BUILD)/tb HANDOFF=$(abspath $(HANDOFF))
 
 $(ECO_CHECKS:%=eco-%) eco-antenna eco-equivalence-fpv_chain eco-equivalence-fpv_top eco-images: eco-%:
 	$(ECO_CHECK) $*
