@@ -98,8 +98,9 @@ do not depend on each other, and prints the time of each:
   configurations, which run the patched bench on the patched RTL,
 - the multicycle proof of the sign buffer reads and its three bad inputs (``make multicycle-proof``
   and ``make multicycle-proof-faults``), the project's own fault run on the patched RTL and bench
-  (``make eco-project-faults``) and the checker's unit test at seeds 1, 2, 5 and 7 (``make
-  eco-unit``),
+  (``make eco-project-faults``), the checker's unit test at seeds 1, 2, 5 and 7 (``make
+  eco-unit``), and the proofs of the mutant survivors with their bad inputs (``make
+  survivor-proofs``, ``make pair-proofs`` and their ``-faults`` targets),
 - synthesis and the layout of both levels of Release 3.0 at full size, through detailed routing,
   the timing ECO stage, the final stage and GDS, and the partition's abstract and timing views,
 - ``signoff run --early`` on each placed level,
@@ -117,7 +118,8 @@ do not depend on each other, and prints the time of each:
 A step that fails is reported as listed when ``signoff/pending`` names it with its figure, and
 CI fails on any other.
 
-A run in a clean clone with an empty home folder took 18 minutes (run ``ci31``, 29 steps).
+A run in a clean clone with an empty home folder took 19 minutes (run ``ci32``, 42 steps, before
+the partition's pair proofs joined, which take under two minutes beside the layout).
 
 
 Targets

@@ -318,7 +318,7 @@ Release 3.1 is a functional change of Release 3.0's top on its routed layout. Tw
 the top (an AND gate and a multiplexer) take the new logic where they stand, and only wires and
 vias changed: every cell, its place and orientation, the base layers, the clock tree and every pin
 are those of Release 3.0 (run record Release 3.1 functional ECO). The partition did not change at
-all. Its views are Release 3.0's, the same files.
+all. Its views are Release 3.0's, the same bytes but for the date line of each SPEF file.
 
 The change is at the APB port. A core reset (``rst_core_n``) no longer changes ``apb_pready``,
 ``apb_pslverr`` or ``apb_prdata`` between two rising edges of ``clk_apb``, and a sample reset
@@ -345,7 +345,7 @@ View                            Change from Release 3.0
 ``fpv_top`` SPEF                the changed nets and the capacitance of their neighbours
 ``fpv_top`` Liberty, both       no arc added or removed, no value moved by more than
 modes, three corners            11.8 ps (``apb_psel`` setup, slow corner)
-``fpv_chain`` views             none, the same files
+``fpv_chain`` views             none; the SPEF files differ in their date line alone
 ==============================  ==========================================================
 
 The top now has 181 of its 183 spare gates and registers unused, and each partition all 184 of
