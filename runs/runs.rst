@@ -310,6 +310,14 @@ eco31-top-fn                fpv_top sign-off, PARTIAL  -       -       -        
                             (function groups)
 ci32                        CI, PASS (42 steps,        -       -       -         -         -     6.349   Release 3.1 functional ECO
                             19 min)
+release-3.1-a               fpv_top_eco3 sign-off,     0.076   0.000   0.055     -         0     6.349   Release 3.1
+                            PASS (audit without the
+                            hand-off netlists)
+release-3.1                 fpv_chain_eco3 sign-off,   0.076   0.000   0.065     -         0     1.219   Release 3.1
+                            PASS
+release-3.1                 fpv_top_eco3 sign-off,     0.076   0.000   0.055     -         0     6.349   Release 3.1
+                            PASS
+release-3.1 flat            flat timing, PASS          0.039   0.000   0.055     -         -     6.349   Release 3.1
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
