@@ -214,9 +214,9 @@ the top's mutant 19, which the new release-edge case catches, and a new one of t
 logic (mutant 107 below). Every other survivor either changes nothing that the design reads, or
 only data that the interface leaves undefined. Each was answered by a proof beside the design
 from reset, with every input free and the resets free after the first, or stays listed with its
-reason. The equivalence tool was tried first on each (``make eqcheck-mutant``, mode ``reset``,
+reason. The equivalence tool was tried first on each (``make equivalence-mutant``, mode ``reset``,
 600 to 900 s). It proved mutant 101 of the partition equal in 6 s and gave no answer on most of
-the others, so the open model checker stands in (``tools/eqcheck/survivors-3.1.log``). Where it
+the others, so the open model checker stands in (log excerpt in the tools folder). Where it
 reported a difference, the difference lies outside what the design can reach: at the partition's
 own ports for a queue that the top's streamer never fills (8), at a bank macro's enable pins,
 which it compares as outputs (97), and for mutant 23 only where a clock edge meets the end of a
@@ -306,7 +306,7 @@ both by hand on the committed scripts and again in run ``release-3.1``.
    * - ``fpv_correlator.v:88``, ``dump_count`` never reset
      - control 101, 91
      - the equivalence tool: EQUIVALENT in 6 s, and the pair proof
-     - ``make eqcheck-mutant``; ``eco31-pairs`` (6 s)
+     - ``make equivalence-mutant``; ``eco31-pairs`` (6 s)
    * - ``fpv_first_path.v:97``, ``last_dump`` at every dump word
      - control 109, 97
      - open: no answer in 2,400 s
