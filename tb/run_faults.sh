@@ -52,7 +52,9 @@ expect_failure "$root/tests/faults/chain_abort_clears_always.patch" sign_flow
 expect_failure "$root/tests/faults/chain_readback_tag_bit1.patch" apb_map
 
 # Resets across the bridge and around the tables and the log
-expect_failure "$root/tests/faults/top_bridge_reset_per_side.patch" reset_alone reset_sweep_apb
+expect_failure "$root/tests/faults/top_ack_pair_cleared_by_core_reset.patch" reset_sweep_apb
+expect_failure "$root/tests/faults/top_link_sync_stage1_set.patch" reset_sweep_apb
+expect_failure "$root/tests/faults/top_link_takes_rx_reset.patch" reset_sweep_apb
 expect_failure "$root/tests/faults/top_table_addr_async.patch" reset_sweep_apb
 expect_failure "$root/tests/faults/top_log_index_async.patch" reset_sweep_fifo
 

@@ -6,6 +6,7 @@ module fpv_apb_bridge (
   input  wire        rst_apb_n,
   input  wire        rst_core_n,
   input  wire        rst_apb_sync_n,
+  input  wire        rst_core_sync_n,
   input  wire        test_mode,
 
   input  wire        req_start,
@@ -29,7 +30,7 @@ module fpv_apb_bridge (
 
   wire link_rst_n;
   wire link_apb_rst_n;
-  wire link_core_rst_n;
+  wire pair_core_rst_n;
   wire ack_toggle;
   wire ack_sync;
 
@@ -37,7 +38,7 @@ module fpv_apb_bridge (
   reg req_toggle;
   reg ack_seen;
 
-  // Either domain's reset clears both ends of the crossing
+  // Either domain's reset takes the link down
   assign link_rst_n = rst_apb_n & rst_core_n;
 
   fpv_reset_sync u_rst_link_apb (
@@ -47,11 +48,14 @@ module fpv_apb_bridge (
     .rst_out_n (link_apb_rst_n)
   );
 
+  // The toggle pairs and the words that they qualify are cleared at both ends by the APB reset
+  // alone. A core reset must not clear them, or one end could take the other's clear for a toggle
+  // and answer an access that the core never carried out.
   fpv_reset_sync u_rst_link_core (
     .clk       (clk_core),
-    .rst_in_n  (link_rst_n),
+    .rst_in_n  (rst_apb_n),
     .test_mode (test_mode),
-    .rst_out_n (link_core_rst_n)
+    .rst_out_n (pair_core_rst_n)
   );
 
   // Report the link state to the slave through a synchronizer, because the link reset asserts
@@ -72,8 +76,8 @@ module fpv_apb_bridge (
   );
 
   // Toggle one request per access
-  always @(posedge clk_apb or negedge link_apb_rst_n) begin
-    if (!link_apb_rst_n) begin
+  always @(posedge clk_apb or negedge rst_apb_sync_n) begin
+    if (!rst_apb_sync_n) begin
       req_toggle <= 1'b0;
     end else if (req_start) begin
       req_toggle <= ~req_toggle;
@@ -83,13 +87,13 @@ module fpv_apb_bridge (
   // Detect the returning acknowledge
   fpv_sync_bit u_sync_ack (
     .clk   (clk_apb),
-    .rst_n (link_apb_rst_n),
+    .rst_n (rst_apb_sync_n),
     .d     (ack_toggle),
     .q     (ack_sync)
   );
 
-  always @(posedge clk_apb or negedge link_apb_rst_n) begin
-    if (!link_apb_rst_n) begin
+  always @(posedge clk_apb or negedge rst_apb_sync_n) begin
+    if (!rst_apb_sync_n) begin
       ack_seen <= 1'b0;
     end else begin
       ack_seen <= ack_sync;
@@ -100,7 +104,8 @@ module fpv_apb_bridge (
 
   fpv_apb_core u_core (
     .clk        (clk_core),
-    .rst_n      (link_core_rst_n),
+    .rst_n      (pair_core_rst_n),
+    .core_rst_n (rst_core_sync_n),
     .req_toggle (req_toggle),
     .req_write  (req_write),
     .req_addr   (req_addr),

@@ -3,6 +3,7 @@
 module fpv_apb_core (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        core_rst_n,
 
   input  wire        req_toggle,
   input  wire        req_write,
@@ -23,6 +24,8 @@ module fpv_apb_core (
 );
 
   wire req_sync;
+
+  wire access_rst_n;
 
   reg req_seen;
   reg awaiting;
@@ -48,29 +51,46 @@ module fpv_apb_core (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      req_seen   <= 1'b0;
-      awaiting   <= 1'b0;
-      ack_toggle <= 1'b0;
-      acc_valid  <= 1'b0;
-      rsp_rdata  <= 32'd0;
-      rsp_err    <= 1'b0;
+  // A core reset drops the access in hand but leaves the toggle pairs and the answer words
+  assign access_rst_n = rst_n & core_rst_n;
+
+  always @(posedge clk or negedge access_rst_n) begin
+    if (!access_rst_n) begin
+      awaiting  <= 1'b0;
+      acc_valid <= 1'b0;
     end else begin
       acc_valid <= issue;
 
       if (issue) begin
-        req_seen <= req_sync;
         awaiting <= 1'b1;
       end
 
-      // Hold the answer and acknowledge
       if (acc_done && awaiting) begin
-        awaiting   <= 1'b0;
-        rsp_rdata  <= acc_rdata;
-        rsp_err    <= acc_err;
-        ack_toggle <= ~ack_toggle;
+        awaiting <= 1'b0;
       end
+    end
+  end
+
+  // Follow the request synchronizer while the core is in reset, so that a request that arrives
+  // then is dropped and none is replayed when the reset ends
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_seen <= 1'b0;
+    end else if (issue || !core_rst_n) begin
+      req_seen <= req_sync;
+    end
+  end
+
+  // Hold the answer and acknowledge
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_toggle <= 1'b0;
+      rsp_rdata  <= 32'd0;
+      rsp_err    <= 1'b0;
+    end else if (acc_done && awaiting) begin
+      rsp_rdata  <= acc_rdata;
+      rsp_err    <= acc_err;
+      ack_toggle <= ~ack_toggle;
     end
   end
 

@@ -449,6 +449,7 @@ module fpv_top (
     .rst_apb_n      (rst_apb_n),
     .rst_core_n     (rst_core_n),
     .rst_apb_sync_n (rst_apb_sync_n),
+    .rst_core_sync_n(rst_core_sync_n),
     .test_mode      (test_mode),
     .req_start      (req_start),
     .req_write      (req_write),

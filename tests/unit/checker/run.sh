@@ -9,11 +9,15 @@ rounds=${ROUNDS:-300}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
+# A patched copy of the RTL may stand in for rtl/
+rtl=$(realpath "${CHECKER_RTL:-$root/rtl}")
+echo "rtl: $rtl"
+
 sources=(
-  "$root/rtl/top/fpv_angle_checker.v"
-  "$root/rtl/top/fpv_angle_eval.v"
-  "$root/rtl/top/fpv_report_collect.v"
-  "$root/rtl/common/fpv_sram_256x32.v"
+  "$rtl/top/fpv_angle_checker.v"
+  "$rtl/top/fpv_angle_eval.v"
+  "$rtl/top/fpv_report_collect.v"
+  "$rtl/common/fpv_sram_256x32.v"
   "$kit/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
   "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )

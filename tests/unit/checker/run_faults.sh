@@ -5,15 +5,16 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD:-$root/build}/unit/checker_faults
 rounds=${ROUNDS:-100}
+rtl=$(realpath "${CHECKER_RTL:-$root/rtl}")
 failed=0
+echo "rtl: $rtl"
 
 for patch in "$root"/tests/unit/checker/faults/*.patch; do
   name=$(basename "$patch" .patch)
   tree=$out/$name
   rm -rf "$tree"
-  mkdir -p "$tree/tests/unit"
-  cp -r "$root/rtl" "$tree/"
-  cp -r "$root/tests/unit/checker" "$tree/tests/unit/"
+  mkdir -p "$tree"
+  cp -r "$rtl" "$tree/rtl"
 
   # Apply the fault to a copy of the RTL
   if ! patch -s -p1 -d "$tree" < "$patch"; then
@@ -23,7 +24,7 @@ for patch in "$root"/tests/unit/checker/faults/*.patch; do
   fi
 
   # The testbench must fail on it
-  if LINT=0 BUILD="$tree/build" ROUNDS="$rounds" "$tree/tests/unit/checker/run.sh" > "$tree/run.log" 2>&1; then
+  if LINT=0 CHECKER_RTL="$tree/rtl" BUILD="$tree/build" ROUNDS="$rounds" "$root/tests/unit/checker/run.sh" > "$tree/run.log" 2>&1; then
     echo "fault $name: not detected"
     failed=1
   elif grep -q "^\[.*ERROR" "$tree/run.log"; then
