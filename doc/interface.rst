@@ -89,7 +89,8 @@ A word moves at a rising edge of ``clk_core`` with ``sts_valid`` and ``sts_ready
 ``sts_ready`` does not depend on ``sts_valid`` in the same cycle. Hold ``sts_data`` and
 ``sts_valid`` until the word is taken. A round takes 8L words, with L the SEG_LEN value when its
 first word is taken. ``sts_ready`` is low in and after a core reset until CTRL.ENABLE is set,
-while ENABLE is 0, and while both sign buffers hold rounds that are not yet streamed.
+while ENABLE is 0, and while both sign buffers hold complete rounds whose last signs are not yet
+pushed.
 
 Results
 -------
@@ -104,7 +105,7 @@ APB3
 An access has a setup cycle (``apb_psel`` high, ``apb_penable`` low) and an access phase
 (``apb_penable`` high) that lasts until ``apb_pready`` is high. The bridge to ``clk_core`` adds wait
 cycles to each access. A register access has four wait cycles at either core clock grade, so
-``apb_pready`` is high in its fifth access cycle. A read of a table, the log or a CIR takes one or
+``apb_pready`` is high in its fifth access cycle. A read of a table, the log or a CIR takes up to
 two more while its memory is free, and an access to one of them waits longer while the checker, a
 verdict write or a chain holds the memory. The number of wait cycles is not fixed, so a master must
 accept any number. ``apb_pslverr`` and, for reads, ``apb_prdata`` are valid only in the cycle with
@@ -229,7 +230,7 @@ TOL_SEG            [15:0]     TOL_SEG           RW      tolerance against segmen
 TOL_EARLY          [15:0]     TOL_EARLY         RW      tolerance between taps e-1 and e, unsigned
 STATUS             [0]        STS_READY         RO      value of ``sts_ready``
 STATUS             [2:1]      BUFFERS_FULL      RO      number of sign buffers (0 to 2) holding a complete round
-                                                        not yet streamed
+                                                        whose last sign is not yet pushed
 STATUS             [3]        ROUND_OPEN        RO      the checker has a round open
 STATUS             [11:4]     LOG_PTR           RO      log index of the next verdict
 STATUS             [20:12]    LOG_COUNT         RO      verdicts in the log, 0 to 256
@@ -436,8 +437,9 @@ LAST_RESULT_LO and HI           a verdict between the reads of the two    the ha
                                 halves                                    Read LO, HI and LO again, and compare the
                                                                           round numbers.
 result queue                    a verdict while four are queued           queued when ``res_ready`` takes the head
-                                                                          in the same cycle, and otherwise not
-                                                                          queued, logged, and RES_DROP set
+                                                                          at the edge at which the verdict enters
+                                                                          the queue, and otherwise not queued,
+                                                                          logged, and RES_DROP set
 round parameter registers       write, and rounds already opened          opened rounds keep their parameters
 round parameter registers       write whose access is in progress while   either the round or the one after it takes
                                 a round's first sign word is taken        the new value

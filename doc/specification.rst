@@ -438,8 +438,9 @@ the same two taps in chains whose first paths differ by one.
 Each chain sends one report of three beats per segment. Beat 0 leaves exactly REPORT_DELAY =
 224 core cycles after the first dump cycle of that segment, whatever FP is. After each report
 the port stays idle for at least one cycle. MISSED and ABORT reports go out as soon as the port
-is free, and they wait while a segment report is due within the next four cycles, so a segment
-report always keeps its time. The beats are given in the Suita-FPV interface, section Report
+is free, and they start only where the next segment report's beat 0 comes at least four cycles
+after their own beat 0, so a segment report always keeps its time. A MISSED or ABORT report that
+comes while one of its kind waits replaces it. The beats are given in the Suita-FPV interface, section Report
 beats.
 
 
@@ -570,8 +571,9 @@ Verdict
 
 Each verdict is written to the result log, kept as the last result and queued for the ``res_``
 port. The queue holds four verdicts. A verdict that finds it full is logged but not queued, and
-EVENT.RES_DROP is set, unless ``res_ready`` takes the head of the queue in the same cycle, in
-which case the verdict is queued. The log is circular over 256 entries. The result word is given in the
+EVENT.RES_DROP is set, unless ``res_ready`` takes the head at the edge at which the verdict
+enters the queue (the edge at which ``res_valid`` rises when the queue is empty), in which case the
+verdict is queued. The log is circular over 256 entries. The result word is given in the
 Suita-FPV interface, section Result word.
 
 ``res_data`` and ``res_valid`` are the outputs of the queue's head registers. ``res_ready`` has
