@@ -241,9 +241,8 @@ EVENT              [9]        GROUP_DISCARD     RW1C    the checker discarded a 
 ROUND_NEXT         [15:0]     ROUND_NEXT        RO      number of the next round the intake opens
 LAST_RESULT_LO     [31:0]     RESULT_LO         RO      bits [31:0] of the newest verdict
 LAST_RESULT_HI     [31:0]     RESULT_HI         RO      bits [63:32] of the newest verdict
-CIR_ROUND          [3c+2]     VALID             RO      chain c has a completed round
-CIR_ROUND          [3c+1:3c]  TAG               RO      tag of chain c's last completed round, the two low bits
-                                                        of its round number, repeating every four rounds
+CIR_ROUND          [3c+2]     VALID             RO      chain c has completed a round since the core reset
+CIR_ROUND          [3c+1:3c]  COUNT             RO      number of rounds that chain c has completed, modulo 4
 =================  =========  ================  ======  ========================================================
 
 A write to CTRL sets ENABLE from bit 0 in the same write, so write 0x3 to flush and keep the
@@ -277,14 +276,15 @@ newest verdict is log entry LOG_PTR - 1 (mod 256). Before a chain completes its 
 CIR reads return undefined data.
 
 To tell which round a block of CIR reads came from, read CIR_ROUND before and after the block. When
-a chain's VALID and TAG read the same both times, all reads of that chain in the block came from one
+a chain's VALID and COUNT read the same both times, all reads of that chain in the block came from one
 round, provided that the block, from the first CIR_ROUND read to the second, took less than three
 round times at the smallest segment length in use. A round is four segments of 128L + 128 words,
 512(L + 1) in all, and words come at most one per ``clk_rx`` cycle, so a round lasts at least 8.2 us
-at L = 1 and the limit there is 24.6 us. The tag repeats every four completed rounds, and the
+at L = 1 and the limit there is 24.6 us. COUNT steps by one with each round that the chain
+completes, whatever rounds it lost in between, so it repeats only after four completions, and the
 completions of one chain are at least one round time apart, so a shorter block cannot span four of
 them. A longer block, such as all 416 taps of a chain at 125 ns a read (52 us), can read the same
-tag across four or more completions. Read such a block only while the rounds are held off, with no
+COUNT across four or more completions. Read such a block only while the rounds are held off, with no
 round in progress in the chain when the block starts and no strobe reaching it until the block ends.
 
 

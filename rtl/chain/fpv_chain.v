@@ -209,7 +209,6 @@ module fpv_chain #(
   wire [5:0]  search_addr;
   wire [63:0] search_data;
   wire        round_done;
-  wire [1:0]  round_tag;
 
   fpv_cir_bank_ctrl #(
     .TAPS (TAPS)
@@ -228,7 +227,6 @@ module fpv_chain #(
     .search_addr (search_addr),
     .search_data (search_data),
     .round_done  (round_done),
-    .round_tag   (round_tag),
     .rb_req      (rb_req),
     .rb_addr     (rb_addr),
     .rb_valid    (rb_valid),
@@ -315,8 +313,7 @@ module fpv_chain #(
     .cordic_phase  (cordic_phase),
     .rpt_valid     (rpt_valid),
     .rpt_data      (rpt_data),
-    .round_done    (round_done),
-    .round_tag     (round_tag)
+    .round_done    (round_done)
   );
 
   // Scan chains are stitched after placement

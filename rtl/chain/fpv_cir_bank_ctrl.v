@@ -17,7 +17,6 @@ module fpv_cir_bank_ctrl #(
   input  wire [5:0]  search_addr,
   output wire [63:0] search_data,
   input  wire        round_done,
-  input  wire [1:0]  round_tag,
   input  wire        rb_req,
   input  wire [8:0]  rb_addr,
   output reg         rb_valid,
@@ -43,7 +42,8 @@ module fpv_cir_bank_ctrl #(
     write_data <= head_word;
   end
 
-  // Pick the bank of the round at each segment dump, never the readback bank
+  // Pick the bank of the round at each segment dump, never the readback bank, and count the
+  // rounds completed
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_bank <= 1'b1;
@@ -55,7 +55,8 @@ module fpv_cir_bank_ctrl #(
       end
       if (round_done) begin
         readback_bank <= current_bank;
-        rb_round <= {1'b1, round_tag};
+        rb_round[2] <= 1'b1;
+        rb_round[1:0] <= rb_round[1:0] + 2'd1;
       end
     end
   end

@@ -28,8 +28,7 @@ module fpv_report #(
   input  wire [11:0] cordic_phase,
   output reg         rpt_valid,
   output reg  [31:0] rpt_data,
-  output wire        round_done,
-  output wire [1:0]  round_tag
+  output wire        round_done
 );
 
   // Cycles from the first dump cycle to beat 0 of the segment report
@@ -134,7 +133,6 @@ module fpv_report #(
   reg         missed_pending;
   reg  [1:0]  beat;
   reg         event_report;
-  reg  [1:0]  sent_tag;
   reg  [1:0]  sent_segment;
 
   wire        port_free = (beat == 2'd0) & ~start_segment & ~near_segment;
@@ -175,7 +173,6 @@ module fpv_report #(
     if (!rst_n) begin
       beat <= 2'd0;
       event_report <= 1'b0;
-      sent_tag <= 2'd0;
       sent_segment <= 2'd0;
       rpt_valid <= 1'b0;
       rpt_data <= 32'd0;
@@ -183,7 +180,6 @@ module fpv_report #(
       if (start_segment) begin
         beat <= 2'd1;
         event_report <= 1'b0;
-        sent_tag <= segment_tag;
         sent_segment <= segment;
         rpt_valid <= 1'b1;
         rpt_data <= segment_beat;
@@ -213,6 +209,5 @@ module fpv_report #(
 
   // A round is complete once its segment-3 report has gone out
   assign round_done = (beat == 2'd3) & ~event_report & (sent_segment == 2'd3);
-  assign round_tag = sent_tag;
 
 endmodule
