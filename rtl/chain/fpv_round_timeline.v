@@ -53,13 +53,22 @@ module fpv_round_timeline #(
   reg  [1:0] current_segment;
   reg  [6:0] round_length;
   reg  [1:0] round_tag;
-  reg        skip;
   reg        drop;
-  reg  [13:0] skip_left;
-  reg        skip_exempt;
   reg        dirty;
   reg        clear_pending;
   reg        segment_live;
+  reg  [6:0] window_length;
+  reg [15:0] window_left;
+  reg        window_open;
+  reg [15:0] strobe_age;
+  reg        strobe_recent;
+  reg        bound;
+  reg        claim;
+  reg  [2:0] idle_words;
+  reg        armed;
+  reg        read_side_was_up;
+  reg [15:0] expiry_count;
+  reg        expiry_reached;
 
   // Place the word in the segment: body rows, then the tail and gap row
   wire in_body = position_high != round_length;
@@ -69,29 +78,53 @@ module fpv_round_timeline #(
   wire need_sign = in_body & ~position_low[0];
   wire late = need_sign & (~head_valid | head_mark);
 
-  // Start a round on a strobe that finds a mark at the head
-  wire strobe = ~in_round & word_valid & word_sts_start;
-  wire start_ok = head_valid & head_mark & ~skip & ~clear_pending & ~dump_busy & ~flush;
-  wire begin_round = strobe & start_ok;
-  wire miss = strobe & ~start_ok;
+  // Sort the popped word
+  wire word_flagged = word_gap | word_ovf;
+  wire strobe_word = word_valid & word_sts_start;
+  wire lost_before = word_valid & word_flagged & ~word_sts_start;
+  wire head_is_mark = head_valid & head_mark;
+  wire side_fall = read_side_was_up & ~read_side_up;
 
-  // Fail the round on a flagged word, late signs, a lost sign, a FIFO reset or a flush
-  wire word_error = word_valid & (word_gap | word_ovf | late);
+  // Two strobes less than 512(L + 1) core cycles apart cannot both start rounds, since a round's
+  // words take longer. The later one takes over the round that the earlier one started, consumed
+  // or claims, and the earlier one was a stray strobe.
+  wire inherit = strobe_recent & (bound | claim);
+  wire new_strobe = strobe_word & ~inherit;
+
+  // Start a round on a new strobe that finds a mark at the head
+  wire start_ok = head_is_mark & ~clear_pending & ~dump_busy & ~flush;
+  wire begin_round = new_strobe & ~in_round & start_ok;
+  wire miss = strobe_word & ~begin_round;
+
+  // Fail the round on a flagged word, a strobe, late signs, a lost sign, a FIFO reset or a flush
+  wire word_error = word_valid & (word_flagged | word_sts_start | late);
   wire abort_now = in_round & (flush | overflow | ~read_side_up | word_error);
   wire advance = in_round & word_valid & ~abort_now;
   wire end_of_round = advance & last_word & (current_segment == 2'd3);
   wire store_start = advance & dump_word;
 
-  // Drop the rest of a failed round, and the whole round of a missed strobe
+  // Expire a round whose mark waits longer than 384(L + 1) idle cycles after a strobe may have
+  // been lost, since its own strobe would have come by then
+  wire [6:0] head_size = {1'b0, pending_len} + 7'd2;
+  wire [15:0] expiry_limit = {1'b0, head_size, 8'd0} + {2'b0, head_size, 7'd0};
+  wire expiry_run = armed & ~in_round & ~window_open & ~drop & ~claim & head_is_mark & ~flush & ~strobe_word;
+  wire expire = expiry_run & expiry_reached;
+
+  // Consume the round at the head: for a new strobe that cannot start it, for the claim of a
+  // missed strobe when the round's mark arrives, and when it expires
+  wire consume_missed = new_strobe & ~begin_round & head_is_mark & ~flush;
+  wire consume_claim = claim & ~in_round & ~drop & head_is_mark & ~flush & ~new_strobe;
+  wire consume = consume_missed | consume_claim | expire;
+
+  // Drop the rest of a failed or consumed round
   wire drop_pop = ~in_round & drop & head_valid & ~head_mark;
-  wire skip_pop = ~in_round & ~drop & skip & head_valid & head_mark;
 
   assign feed = begin_round | (advance & feed_word);
   assign odd = in_round & position_low[0];
   assign sign_enter = begin_round | (advance & feed_word & ~position_low[0]);
   assign sign_valid = begin_round | in_body;
   assign sign_value = head_sign;
-  assign pop = begin_round | (advance & need_sign) | drop_pop | skip_pop;
+  assign pop = begin_round | (advance & need_sign) | drop_pop | consume;
   assign window_clear = abort_now | store_start;
   assign dump_start = store_start | (clear_pending & ~in_round & ~dump_busy);
   assign dump_store = store_start;
@@ -134,7 +167,7 @@ module fpv_round_timeline #(
   // Copy the mark's parameters into the round registers
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      round_length <= 7'd64;
+      round_length <= 7'd1;
       round_tag <= 2'd0;
       round_nf <= 3'd0;
       round_nff <= 8'd0;
@@ -190,55 +223,112 @@ module fpv_round_timeline #(
     end
   end
 
-  // Queue clean-up after a failed or missed round
+  // Drop entries after a failed or consumed round until the next mark
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skip <= 1'b0;
       drop <= 1'b0;
-      skip_left <= 14'd0;
-      skip_exempt <= 1'b0;
     end else if (flush) begin
-      // A strobe missed in the flush cycle sets the flag like any other missed strobe, because
-      // the signs of its round can still arrive after the flush.
-      skip <= miss;
       drop <= 1'b0;
-      skip_left <= 14'd0;
-      skip_exempt <= 1'b0;
+    end else if (abort_now | consume) begin
+      drop <= 1'b1;
+    end else if (~in_round & drop & head_is_mark) begin
+      drop <= 1'b0;
+    end else if (begin_round) begin
+      drop <= 1'b0;
+    end
+  end
+
+  // Time each strobe's round in words and in core cycles, 512(L + 1) of each. A strobe that finds
+  // no mark takes the L of the last round started.
+  wire [6:0] window_size = window_length + 7'd1;
+  wire [6:0] strobe_size = head_is_mark ? {1'b0, pending_len} + 7'd2 : round_length + 7'd1;
+  wire [6:0] next_size = new_strobe ? strobe_size : window_size;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_length <= 7'd1;
+      window_left <= 16'd0;
+      window_open <= 1'b0;
+      strobe_age <= 16'd0;
+      strobe_recent <= 1'b0;
+    end else if (strobe_word) begin
+      window_length <= next_size - 7'd1;
+      window_left <= {next_size, 9'd0} - 16'd1;
+      window_open <= 1'b1;
+      strobe_age <= 16'd1;
+      strobe_recent <= 1'b1;
     end else begin
-      if (abort_now) begin
-        drop <= 1'b1;
-      end else if (skip_pop) begin
-        drop <= 1'b1;
-      end else if (~in_round & drop & head_valid & head_mark) begin
-        drop <= 1'b0;
-      end else if (begin_round) begin
-        drop <= 1'b0;
+      if (word_valid & window_open) begin
+        window_left <= window_left - 16'd1;
+        if (window_left == 16'd1) begin
+          window_open <= 1'b0;
+        end
       end
-
-      // Count the entries left of the round that the flag took, 256L less its mark
-      if (abort_now) begin
-        skip_left <= 14'd0;
-      end else if (skip_pop) begin
-        skip_left <= {pending_len, 8'hFF};
-      end else if (~in_round & drop & head_valid & head_mark) begin
-        skip_left <= 14'd0;
-      end else if (drop_pop & (skip_left != 14'd0)) begin
-        skip_left <= skip_left - 14'd1;
+      if (strobe_recent) begin
+        strobe_age <= strobe_age + 16'd1;
+        if (strobe_age == {window_size, 9'd0} - 16'd1) begin
+          strobe_recent <= 1'b0;
+        end
       end
+    end
+  end
 
-      // Exempt a strobe missed while at most 32 entries after the mark that the flag took have
-      // been dropped: it is that round's own strobe, since a queue that takes no signs stops at
-      // 30 entries. Bit 5 of the count clears in the cycle after the 32nd entry is dropped, and
-      // the exemption one cycle later. A flush clears it in its own cycle, so that a strobe in
-      // the cycle after a flush sets the flag.
-      skip_exempt <= skip_pop | (skip_exempt & skip_left[5]);
+  // Note whether the last strobe, or the stray strobe that it took over from, bound a round
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound <= 1'b0;
+    end else if (begin_round | consume_missed | consume_claim) begin
+      bound <= 1'b1;
+    end else if (new_strobe) begin
+      bound <= 1'b0;
+    end
+  end
 
-      // Set the flag for any other missed strobe, but not for one missed in the cycle in which
-      // the flag takes its mark, which is that round's strobe too
-      if (miss & ~skip_exempt & ~skip_pop) begin
-        skip <= 1'b1;
-      end else if (skip_pop) begin
-        skip <= 1'b0;
+  // Claim the round of a missed strobe whose mark has not come yet, while that round's words come.
+  // The claim lapses at the round's last word or when the words stop for seven cycles.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_words <= 3'd0;
+    end else if (word_valid) begin
+      idle_words <= 3'd0;
+    end else if (idle_words != 3'd7) begin
+      idle_words <= idle_words + 3'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claim <= 1'b0;
+    end else if (flush) begin
+      claim <= new_strobe;
+    end else if (new_strobe) begin
+      claim <= ~begin_round & ~head_is_mark;
+    end else if (consume_claim | ~window_open | (idle_words == 3'd7)) begin
+      claim <= 1'b0;
+    end
+  end
+
+  // Arm the expiry where a strobe may have been lost: in a sample reset or before a flagged word.
+  // Only a fall of the read side counts, since the read side also starts low after a core reset.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_side_was_up <= 1'b0;
+      armed <= 1'b0;
+      expiry_count <= 16'd0;
+      expiry_reached <= 1'b0;
+    end else begin
+      read_side_was_up <= read_side_up;
+      if (flush | strobe_word) begin
+        armed <= 1'b0;
+      end else if (lost_before | side_fall) begin
+        armed <= 1'b1;
+      end
+      if (expiry_run & ~expire) begin
+        expiry_count <= expiry_count + 16'd1;
+        expiry_reached <= expiry_count == expiry_limit - 16'd2;
+      end else begin
+        expiry_count <= 16'd0;
+        expiry_reached <= 1'b0;
       end
     end
   end
