@@ -82,6 +82,12 @@ the array. Neither does a round that aborts later in a segment's gap, because th
 segment, 52 cycles from its start, clears the array. A strobe that comes while that dump runs is
 missed, and one after it is taken as usual.
 
+A strobe inside a round aborts it. A chain pairs each strobe with the round whose mark is at the
+head of its sign queue, and a strobe that comes less than 512(L + 1) core cycles after another
+strobe that bound a round is taken as the same round's, since one of the two must be a stray
+strobe. The Suita-FPV specification, section Pairing strobes with rounds, gives the rules and what
+each lost word, sample reset, stray strobe or late round costs.
+
 Signs
 -----
 
@@ -91,6 +97,19 @@ A word moves at a rising edge of ``clk_core`` with ``sts_valid`` and ``sts_ready
 first word is taken. ``sts_ready`` is low in and after a core reset until CTRL.ENABLE is set,
 while ENABLE is 0, and while both sign buffers hold complete rounds whose last signs are not yet
 pushed.
+
+Deliver the signs of each round within two bounds, counted in core cycles at the ports:
+
+* The round's strobe comes within 384(L + 1) - 16 cycles of the later of two times: the end of the
+  round before it (the ``clk_rx`` edge of its last gap word) and the edge at which the round's last
+  sign word is taken. Back-to-back rounds with signs delivered as soon as a buffer is free meet it.
+  When rounds are further apart, hold the signs back.
+* Signs that come after the round's strobe have their last word taken at least 16 cycles before
+  the round's last gap word reaches the ``rx`` ports.
+
+Within these bounds, a lost word, a sample reset, a stray strobe or a late round costs at most the
+round that it hits and the one after it. Outside them, normal operation is unchanged, but such an
+input can leave the chains taking each round's strobe for the round before until a FLUSH.
 
 Results
 -------
@@ -422,10 +441,12 @@ checker round                   round open, and the intake giving its     the op
                                 while a round opened by a stray report    being evaluated, or keeps the reason of a
                                 of that tag is open)                      check that already failed it
 chain round timeline            strobe during any dump, or without a      the strobe is missed, and the chain sends
-                                mark at the queue head                    MISSED and sets its skip flag, except
-                                                                          in the cycle in which the flag takes a
-                                                                          mark and while its exemption holds (see
-                                                                          Samples), when the flag stays clear
+                                mark at the queue head                    MISSED and consumes the round at the head,
+                                                                          or claims the next mark that arrives
+                                                                          while the missed round's words come
+chain round timeline            strobe less than 512(L + 1) core cycles   the later strobe takes over the round of
+                                after a strobe that bound a round         the earlier one, and a round in progress
+                                                                          aborts
 calibration or geometry table   checker read and APB access in the same   the checker goes first and the APB access
                                 cycle                                     waits
 calibration or geometry table   APB write while a round is open           the write is done and the round's reason
@@ -451,10 +472,10 @@ CTRL.FLUSH                      flush, and rounds in the chains and the   the ch
 CTRL.FLUSH                      flush reaching a chain, and a strobe      a strobe popped in the flush cycle, or
                                 popped in that cycle, before it or after  later before a mark reaches the emptied
                                 it                                        queue, is missed, and the chain sends
-                                                                          MISSED and ends with its skip flag set. One
-                                                                          popped earlier starts its round, which the
-                                                                          flush aborts, or is missed and loses its
-                                                                          flag to the flush. Chains whose strobes
+                                                                          MISSED and ends with a claim. One popped
+                                                                          earlier starts its round, which the flush
+                                                                          aborts, or is missed and loses its claim
+                                                                          to the flush. Chains whose strobes
                                                                           fall on both sides end a round apart (the
                                                                           Suita-FPV specification, section Flush).
                                                                           Send no strobe word from the setup phase of

@@ -121,8 +121,8 @@ dump takes TAPS/2 cycles (52) and leaves the array cleared for the next segment.
 
 The same shift without a write to the bank clears the array after a core reset, and after an
 aborted round that leaves sums in the array that no dump has cleared (see Aborts). This clearing
-dump also takes TAPS/2 cycles, and a strobe that arrives while it runs is missed (see Missed
-strobe).
+dump also takes TAPS/2 cycles, and a strobe that arrives while it runs is missed (see Pairing
+strobes with rounds).
 
 
 Round timeline
@@ -144,8 +144,8 @@ Words of a round
 
 Each chain runs its own timeline and counts the words it pops. While idle, it drops words until
 one arrives with ``sts_start`` set. That word (the strobe word) is word 0 of the round, and its
-sample 0 is chip 0 of segment 0. A word with ``sts_start`` set inside a round is an ordinary
-word.
+sample 0 is chip 0 of segment 0. A word with ``sts_start`` set inside a round aborts it (see
+Pairing strobes with rounds).
 
 With L the round's segment length, segment k (0 to 3) begins at word W(k) = k(128L + 128), so
 segment k begins at chip 33,280k when L = 64. Words are used as follows, with r counted from
@@ -253,76 +253,75 @@ When the strobe word is popped and the head of the queue is a mark, the chain po
 the sign of pulse 0, copies the pending parameters into its round registers and starts the round.
 It then pops one sign on each even word while the pulse is inside the segment.
 
-Missed strobe
--------------
+Pairing strobes with rounds
+---------------------------
 
-A strobe word is missed when the head of the queue is not a mark (the queue is empty, or holds
-signs of another round), when a dump or a clearing dump is running, or when a flush reaches the
-chain in the same cycle. The chain sends a MISSED report, stays idle and sets its skip flag. While
-the flag is set, the next mark that reaches the head is dropped together with the entries behind it
-up to, but not including, the following mark, and the flag clears when that mark is dropped. The
-signs of the missed round, which are usually late rather than lost, are thus not used for the round
-after it. A strobe that arrives while the skip flag is set is missed as well.
+A strobe carries no round number, so each chain pairs its strobes with the rounds in its sign
+queue by order and by time. Every strobe word that the chain pops counts, whether the chain is idle
+or in a round. A strobe word inside a round aborts that round (see Aborts), because a strobe marks
+only word 0 of a round.
 
-When the skip flag takes a mark, the chain exempts the strobe of that round. The exemption starts
-in the cycle after the flag takes the mark and ends two cycles after the chain drops the 32nd entry
-behind it, so a strobe popped in the cycle after that drop is still exempt. A strobe missed while
-the exemption holds is reported, but it does not set the flag again, because it is that round's own
-strobe. Neither does a strobe missed in the cycle in which the flag takes the mark. Any other missed
-strobe sets the flag. The 32 entries leave a margin of 3 over the 29 that a chain can drop behind
-the mark while other chains hold the streamer (see Queue threshold).
+A round's words take at least 512(L + 1) core cycles, since words come at most one per ``clk_rx``
+cycle and the core clock is faster than ``clk_rx`` at both grades. Two strobes that the chain pops
+less than 512(L + 1) core cycles apart therefore cannot both start rounds, and one of them is a
+stray strobe. When the earlier one started a round, consumed one or holds a claim (see below), the
+later one takes that over and binds no round of its own. A round that the earlier one started
+aborts, and a claim stays. L is here that of the round that the earlier strobe started or consumed,
+and otherwise that of the last round started (1 after a core reset).
 
-A stray strobe, one for which the security engine sends no round at all, also sets the skip flag.
-The chain then loses the next round. It drops that round's mark and signs, misses its strobe, and
-takes the round after it in step with the other chains. This needs the lost round's strobe to come
-while the exemption holds. Chains that are in step ensure it, because they hold the streamer at
-its threshold until that strobe, so the dropping chain runs its queue empty after at most 29
-entries behind the mark (see Queue threshold). When every chain took the stray strobe, nothing
-holds the streamer. A strobe that comes after the exemption has ended then sets the skip flag
-again, and the chains lose every round until software sends FLUSH. The same holds when the
-security engine will not deliver a missed round's signs.
+Any other strobe binds the round whose mark is at the head of the queue:
 
-When round M is missed because its signs are late, what a chain loses depends on k, the number of
-core cycles from the cycle in which its flag takes M's mark to the cycle in which it pops the
-strobe of the next round N. The table assumes that N's signs follow M's into the buffers and that
-no chain holds the streamer. The chain then drops one entry per cycle, drops the 32nd entry behind
-M's mark at k = 32, and finds N's mark at its head at k = 256L + 1, because the streamer takes one
-cycle, in which it reads N's word 0, to move from one buffer to the next (L from M's parameters).
+* It starts that round when no dump or clearing dump is running and no flush reaches the chain in
+  the same cycle.
+* Otherwise it is missed and consumes the round. The chain pops the mark and drops the entries
+  behind it up to, but not including, the next mark.
+* When no mark is at the head (the queue is empty, or the chain is still dropping the rest of an
+  earlier round), it is missed and sets a claim. The claim consumes the next mark that reaches the
+  head while the missed round's words come, the 512(L + 1) words from the strobe word on. It lapses
+  after the last of them, and when no word has come for seven core cycles. The signs of a missed
+  round, which are usually late rather than lost, are thus not used for the round after it.
 
-=================  =============================================  ==================================
-k                  N's strobe                                     Rounds lost
-=================  =============================================  ==================================
-256L + 1 or more   starts N on N's mark                           M
-34 to 256L         is missed and sets the flag, which drops N     M and N
-1 to 33            is missed within the exemption                 M, N and every later round
-0 or less          is missed while the flag is still set, or in   M, N and every later round
-                   the cycle in which the flag takes M's mark
-=================  =============================================  ==================================
+Each missed strobe sends a MISSED report. A round whose strobe never reaches the chain (lost with
+its word in a low ``rxN_valid`` cycle, or in a sample reset) would be taken by the next strobe.
+After a sample reset, and after a popped word other than a strobe word whose gap or overflow flag
+shows that words were lost before it, the chain therefore times the mark at its head. Once the
+512(L + 1) words of the last strobe's round have been popped, a mark that stays at the head of the
+idle chain for 384(L + 1) core cycles (L from that mark) is consumed, since its strobe would have
+come by then. The next strobe word ends this timing.
 
-In the last two rows N's mark stays at the head once M's entries are dropped, and the strobe of
-the round after N starts on N's signs. Every later round then runs on the signs of the round before
-it until software sends FLUSH.
+These rules need two bounds on the signs, which the Suita-FPV interface states at the ports. A
+round's strobe comes within 384(L + 1) - 16 core cycles of the later of the end of the round before
+it and the taking of its own last sign word. A round whose signs are late has its last sign word
+taken at least 16 core cycles before its last gap word reaches the ``rx`` ports. Within them, each
+input below, alone, costs at most the round that it hits and the one after it, and every later
+round pairs with its own signs.
 
-At the ports, M's mark reaches the queue heads 9 core cycles after the intake takes M's last sign
-word when the streamer is idle. The buffer is ready two cycles after that word, the streamer reads
-word 0 in the next cycle, and the mark is written to the queues at edge 6 of the sign path. A chain
-pops a strobe word 4 to 5 core cycles after the ``clk_rx`` edge that takes it. With T the time from
-M's strobe to N's strobe at the ``rx`` ports, and M's last sign word taken D after M's strobe, k is
-about T - D - 5 core cycles. The windows of D follow from the rows of the table. For back-to-back
-rounds at L = 1, T is 1,024 words, 8.2 us or about 1,313 core cycles at 6.25 ns.
+=====================================  ==============================================================
+Input                                  Rounds lost
+=====================================  ==============================================================
+low ``rxN_valid`` in round R           R, which aborts
+low ``rxN_valid`` at the last gap      R, whose words come one short, so that the next strobe word
+word of round R                        aborts it with its gap flag. That strobe consumes R + 1 in this
+                                       chain, and R + 1 ends MISSING.
+low ``rxN_valid`` at the strobe word   A, consumed 384(L + 1) core cycles after the later of the
+of round A, or a sample reset over it  reset or lost word and the end of the round before. B as well
+                                       when A's entries are still being dropped at B's strobe, which
+                                       then claims B.
+stray strobe while a mark is at the    the round of that mark, which the stray strobe starts or
+head                                   consumes and whose own strobe takes it over
+stray strobe while no mark is at the   none when the words stop after it, and otherwise the round
+head                                   whose mark arrives while its claim holds
+strobes before CTRL.ENABLE is set      none when ENABLE is set after their words have ended
+signs of round M late                  M, which the claim consumes, and N as well when N's strobe comes
+                                       while M's entries are still being dropped (about 256L cycles
+                                       after M's mark arrives), since N's strobe then claims N
+=====================================  ==============================================================
 
-==========================  ========================  =======================
-D after M's strobe          At L = 1, back to back    Rounds lost
-==========================  ========================  =======================
-T - 262 cycles or less      up to 1,051 (6.6 us)      M
-T - 261 to T - 39 cycles    1,052 to 1,274            M and N
-T - 38 cycles or more       1,275 (8.0 us) or more    every round until FLUSH
-==========================  ========================  =======================
-
-Chains whose strobes pop a cycle apart, through their own FIFO crossings, can fall on different
-rows of the table at its edges. At the edge between k = 33 and 34, such chains end a round apart
-until the next FLUSH. At the edge between 256L and 256L + 1, one chain loses N and another takes
-it, N ends with a MISSING verdict, and the chains are in step from the round after N.
+A stray strobe that finds no mark and is followed by valid words looks at the ports like a round
+whose signs are late, and a mark that arrives while those words come is taken as its round's. Signs
+later than the bound, or never delivered, leave the chains taking each round's strobe for the round
+before until software sends FLUSH. So does setting CTRL.ENABLE while the words of a strobe that came
+before it still come, when the first round's signs arrive in that time.
 
 Aborts
 ------
@@ -330,6 +329,7 @@ Aborts
 A chain in a round aborts it when one of these happens:
 
 * it pops a word with the gap or overflow flag set, other than the strobe word,
+* it pops a word with ``sts_start`` set,
 * it needs a valid sign and its queue is empty or has the next round's mark at its head (late
   signs),
 * its FIFO read side is in reset (``rst_rx_n``, or the crossing's reset handshake),
@@ -367,36 +367,33 @@ Flush
 
 A write of 1 to CTRL.FLUSH discards both sign buffers and the partly received round, restarts the
 intake's word count and sends ``sq_flush`` to all four chains. Each chain empties its queue, aborts
-any round in progress, and clears its drop state, its count of dropped entries, the exemption and
-a skip flag set before the flush. A strobe that arrives in the cycle in which ``sq_flush`` reaches
-the chain is missed and sets the skip flag, whatever the count and the exemption were, because the
-signs of its round can still come after the flush. The exemption is cleared in the flush cycle
-itself, so a strobe popped in the cycle after it sets the flag as well. No sign read from a buffer before the flush reaches a queue after it. Round numbers
-keep counting, and the number of a flushed round is not given again. FLUSH leaves the checker, the
-result unit and the log as they are. A round that stays open in the checker ends with a MISSING
-verdict when the intake gives its tag to a new round (see Rounds).
+any round in progress, and clears its drop state, its claim and the timing of its head mark. A new
+strobe that arrives in the cycle in which ``sq_flush`` reaches the chain is missed and sets a claim,
+because the signs of its round can still come after the flush. No sign read from a buffer before the
+flush reaches a queue after it. Round numbers keep counting, and the number of a flushed round is
+not given again. FLUSH leaves the checker, the result unit and the log as they are. A round that
+stays open in the checker ends with a MISSING verdict when the intake gives its tag to a new round
+(see Rounds).
 
-Use FLUSH to realign the chains with the security engine after a missed round whose signs will
-not come, or after a stray strobe.
+Use FLUSH to realign the chains with the security engine after signs later than the bounds of
+section Pairing strobes with rounds, or signs that will not come.
 
 What a chain keeps depends on the cycle in which it pops its strobe word, counted from the cycle in
 which ``sq_flush`` reaches it. A strobe popped before that cycle either starts the round, which the
-flush then aborts, or is missed and loses its skip flag to the flush. The chain ends without the
-flag and takes the next round's signs for its next strobe. A strobe popped in the flush cycle, or
-later while the emptied queue holds no mark, is missed, and the chain ends with the flag set and
-drops the next round. ``sq_flush`` reaches the four chains in the same cycle, but each chain pops
-its strobe through its own FIFO crossing, so the strobes of one round can be popped in different
-cycles. A FLUSH that falls between them leaves the chains a round apart until the next FLUSH. The
-Suita-FPV interface therefore asks you to keep the strobes away from the FLUSH write.
+flush then aborts, or is missed and loses its claim to the flush. The chain then takes the next
+round's signs for its next strobe. A strobe popped in the flush cycle, or later while the emptied
+queue holds no mark, is missed, and its claim consumes the next round whose mark arrives while its
+words come. ``sq_flush`` reaches the four chains in the same cycle, but each chain pops its strobe
+through its own FIFO crossing, so the strobes of one round can be popped in different cycles. A
+FLUSH that falls between them leaves the chains a round apart until the next FLUSH. The Suita-FPV
+interface therefore asks you to keep the strobes away from the FLUSH write.
 
-No change inside the chains or the sign intake removes this split. A skip flag set long before the
-flush must be cleared, because that is what FLUSH is for, and a strobe missed long after it must set
-the flag like any missed strobe. Each chain's outcome thus turns from one to the other at some cycle
+No change inside the chains or the sign intake removes this split. A claim set long before the
+flush must be cleared, because that is what FLUSH is for, and a strobe missed long after it must
+claim like any missed strobe. Each chain's outcome thus turns from one to the other at some cycle
 offset from the flush, and for some FLUSH two chains whose strobes are a cycle apart lie on both
-sides of that offset. Keeping a flag that was set in a window before the flush only moves the
-offset. Only a decision made for all four chains together could keep them in step, and neither a
-chain nor the intake sees another chain's strobe.
-
+sides of that offset. Only a decision made for all four chains together could keep them in step,
+and neither a chain nor the intake sees another chain's strobe.
 
 First path
 ==========
@@ -424,7 +421,7 @@ Code  Name       Meaning
 1     EDGE_LOW   FP = 0
 2     EDGE_HIGH  FP = TAPS-1 (103)
 3     NONE       no tap reaches the threshold
-4     MISSED     strobe not taken (see Missed strobe)
+4     MISSED     strobe not taken (see Pairing strobes with rounds)
 5     ABORT      round aborted (see Aborts)
 ====  =========  ==============================================
 
@@ -1166,7 +1163,6 @@ cycles from the push decision to the level it sees    7
 threshold, pushes while every level is below          24
 bound, 23 + 7                                         30
 entries behind a mark in a held queue, at most        29
-entries that the skip flag's exemption covers         32
 ====================================================  ======
 
 The word is read ahead to keep this round trip. A streamer that read each word in the cycle of
