@@ -60,14 +60,13 @@ module fpv_round_timeline #(
   reg  [6:0] window_length;
   reg [15:0] window_left;
   reg        window_open;
-  reg [15:0] strobe_age;
+  reg [15:0] timer;
   reg        strobe_recent;
   reg        bound;
   reg        claim;
   reg  [2:0] idle_words;
   reg        armed;
   reg        read_side_was_up;
-  reg [15:0] expiry_count;
   reg        expiry_reached;
 
   // Place the word in the segment: body rows, then the tail and gap row
@@ -107,7 +106,7 @@ module fpv_round_timeline #(
   // been lost, since its own strobe would have come by then
   wire [6:0] head_size = {1'b0, pending_len} + 7'd2;
   wire [15:0] expiry_limit = {1'b0, head_size, 8'd0} + {2'b0, head_size, 7'd0};
-  wire expiry_run = armed & ~in_round & ~window_open & ~drop & ~claim & head_is_mark & ~flush & ~strobe_word;
+  wire expiry_run = armed & ~strobe_recent & ~in_round & ~window_open & ~drop & ~claim & head_is_mark & ~flush & ~strobe_word;
   wire expire = expiry_run & expiry_reached;
 
   // Consume the round at the head: for a new strobe that cannot start it, for the claim of a
@@ -249,27 +248,42 @@ module fpv_round_timeline #(
       window_length <= 7'd1;
       window_left <= 16'd0;
       window_open <= 1'b0;
-      strobe_age <= 16'd0;
-      strobe_recent <= 1'b0;
     end else if (strobe_word) begin
       window_length <= next_size - 7'd1;
       window_left <= {next_size, 9'd0} - 16'd1;
       window_open <= 1'b1;
-      strobe_age <= 16'd1;
+    end else if (word_valid & window_open) begin
+      window_left <= window_left - 16'd1;
+      if (window_left == 16'd1) begin
+        window_open <= 1'b0;
+      end
+    end
+  end
+
+  // One timer counts the cycles since the last strobe while it is recent, and then the cycles that
+  // the head mark waits for the expiry
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer <= 16'd0;
+      strobe_recent <= 1'b0;
+      expiry_reached <= 1'b0;
+    end else if (strobe_word) begin
+      timer <= 16'd1;
       strobe_recent <= 1'b1;
+      expiry_reached <= 1'b0;
+    end else if (strobe_recent) begin
+      if (timer == {window_size, 9'd0} - 16'd1) begin
+        timer <= 16'd0;
+        strobe_recent <= 1'b0;
+      end else begin
+        timer <= timer + 16'd1;
+      end
+    end else if (expiry_run & ~expire) begin
+      timer <= timer + 16'd1;
+      expiry_reached <= timer == expiry_limit - 16'd2;
     end else begin
-      if (word_valid & window_open) begin
-        window_left <= window_left - 16'd1;
-        if (window_left == 16'd1) begin
-          window_open <= 1'b0;
-        end
-      end
-      if (strobe_recent) begin
-        strobe_age <= strobe_age + 16'd1;
-        if (strobe_age == {window_size, 9'd0} - 16'd1) begin
-          strobe_recent <= 1'b0;
-        end
-      end
+      timer <= 16'd0;
+      expiry_reached <= 1'b0;
     end
   end
 
@@ -314,21 +328,12 @@ module fpv_round_timeline #(
     if (!rst_n) begin
       read_side_was_up <= 1'b0;
       armed <= 1'b0;
-      expiry_count <= 16'd0;
-      expiry_reached <= 1'b0;
     end else begin
       read_side_was_up <= read_side_up;
       if (flush | strobe_word) begin
         armed <= 1'b0;
       end else if (lost_before | side_fall) begin
         armed <= 1'b1;
-      end
-      if (expiry_run & ~expire) begin
-        expiry_count <= expiry_count + 16'd1;
-        expiry_reached <= expiry_count == expiry_limit - 16'd2;
-      end else begin
-        expiry_count <= 16'd0;
-        expiry_reached <= 1'b0;
       end
     end
   end
