@@ -267,7 +267,7 @@ less than 512(L + 1) core cycles apart therefore cannot both start rounds, and o
 stray strobe. When the earlier one started a round, consumed one or holds a claim (see below), the
 later one takes that over and binds no round of its own. A round that the earlier one started
 aborts, and a claim stays. L is here that of the round that the earlier strobe started or consumed,
-and otherwise that of the last round started (1 after a core reset).
+and otherwise that of the last round started or consumed (1 after a core reset).
 
 Any other strobe binds the round whose mark is at the head of the queue:
 

@@ -57,7 +57,6 @@ module fpv_round_timeline #(
   reg        dirty;
   reg        clear_pending;
   reg        segment_live;
-  reg  [6:0] window_length;
   reg [15:0] window_left;
   reg        window_open;
   reg [15:0] timer;
@@ -163,16 +162,23 @@ module fpv_round_timeline #(
     end
   end
 
-  // Copy the mark's parameters into the round registers
+  // Copy the mark's parameters into the round registers. The length is also taken from a round
+  // that a missed strobe consumes, since it times that strobe's round.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_length <= 7'd1;
+    end else if (begin_round | consume_missed) begin
+      round_length <= {1'b0, pending_len} + 7'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       round_tag <= 2'd0;
       round_nf <= 3'd0;
       round_nff <= 8'd0;
       round_pkf <= 8'd0;
     end else if (begin_round) begin
-      round_length <= {1'b0, pending_len} + 7'd1;
       round_tag <= head_tag;
       round_nf <= pending_nf;
       round_nff <= pending_nff;
@@ -237,19 +243,16 @@ module fpv_round_timeline #(
     end
   end
 
-  // Time each strobe's round in words and in core cycles, 512(L + 1) of each. A strobe that finds
-  // no mark takes the L of the last round started.
-  wire [6:0] window_size = window_length + 7'd1;
-  wire [6:0] strobe_size = head_is_mark ? {1'b0, pending_len} + 7'd2 : round_length + 7'd1;
-  wire [6:0] next_size = new_strobe ? strobe_size : window_size;
+  // Time each strobe's round in words and in core cycles, 512(L + 1) of each. A strobe that binds
+  // no mark takes the L of the last round started or consumed.
+  wire [6:0] window_size = round_length + 7'd1;
+  wire [6:0] next_size = (begin_round | consume_missed) ? {1'b0, pending_len} + 7'd2 : window_size;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_length <= 7'd1;
       window_left <= 16'd0;
       window_open <= 1'b0;
     end else if (strobe_word) begin
-      window_length <= next_size - 7'd1;
       window_left <= {next_size, 9'd0} - 16'd1;
       window_open <= 1'b1;
     end else if (word_valid & window_open) begin
