@@ -82,11 +82,14 @@ the array. Neither does a round that aborts later in a segment's gap, because th
 segment, 52 cycles from its start, clears the array. A strobe that comes while that dump runs is
 missed, and one after it is taken as usual.
 
-A strobe inside a round aborts it. A chain pairs each strobe with the round whose mark is at the
-head of its sign queue, and a strobe that comes less than 512(L + 1) core cycles after another
-strobe that bound a round is taken as the same round's, since one of the two must be a stray
-strobe. The Suita-FPV specification, section Pairing strobes with rounds, gives the rules and what
-each lost word, sample reset, stray strobe or late round costs.
+A chain pairs each strobe with the round whose mark is at the head of its sign queue. A strobe that
+comes less than 512(L + 1) core cycles, or less than 512(L + 1) words with none lost, after the last
+strobe that bound a round is taken as that round's, since one of the two must be a stray strobe. A
+strobe inside a round is an ordinary word unless the round aborts at it. After a sample reset or a
+low ``rxN_valid`` cycle outside a round, send the next strobe before 256(L + 1) further valid words
+follow the end of a round's words, or keep ``rxN_valid`` low until it, and keep ``rst_rx_n`` low for
+less than 512(L + 1) ``clk_rx`` cycles. The Suita-FPV specification, section Pairing strobes with
+rounds, gives the rules and what each lost word, sample reset, stray strobe or late round costs.
 
 Signs
 -----
@@ -98,18 +101,11 @@ first word is taken. ``sts_ready`` is low in and after a core reset until CTRL.E
 while ENABLE is 0, and while both sign buffers hold complete rounds whose last signs are not yet
 pushed.
 
-Deliver the signs of each round within two bounds, counted in core cycles at the ports:
-
-* The round's strobe comes within 384(L + 1) - 16 cycles of the later of two times: the end of the
-  round before it (the ``clk_rx`` edge of its last gap word) and the edge at which the round's last
-  sign word is taken. Back-to-back rounds with signs delivered as soon as a buffer is free meet it.
-  When rounds are further apart, hold the signs back.
-* Signs that come after the round's strobe have their last word taken at least 16 cycles before
-  the round's last gap word reaches the ``rx`` ports.
-
-Within these bounds, a lost word, a sample reset, a stray strobe or a late round costs at most the
-round that it hits and the one after it. Outside them, normal operation is unchanged, but such an
-input can leave the chains taking each round's strobe for the round before until a FLUSH.
+A round whose strobe comes before its signs is lost. Take its last sign word at least 16 core cycles
+before the round's last gap word reaches the ``rx`` ports, so that the chains drop its signs and
+take the next round with its own. Signs that come later, or never, leave each later round on the
+signs of the round before until a FLUSH. After a FLUSH, deliver the signs of the first round whose
+strobe comes after the FLUSH access ends, since the rounds already taken are discarded.
 
 Results
 -------
@@ -444,9 +440,9 @@ chain round timeline            strobe during any dump, or without a      the st
                                 mark at the queue head                    MISSED and consumes the round at the head,
                                                                           or claims the next mark that arrives
                                                                           while the missed round's words come
-chain round timeline            strobe less than 512(L + 1) core cycles   the later strobe takes over the round of
-                                after a strobe that bound a round         the earlier one, and a round in progress
-                                                                          aborts
+chain round timeline            strobe less than 512(L + 1) core cycles,  the later strobe takes over the round of
+                                or as many words with none lost, after a  the earlier one, and a round in progress
+                                strobe that bound a round                 aborts
 calibration or geometry table   checker read and APB access in the same   the checker goes first and the APB access
                                 cycle                                     waits
 calibration or geometry table   APB write while a round is open           the write is done and the round's reason

@@ -144,8 +144,8 @@ Words of a round
 
 Each chain runs its own timeline and counts the words it pops. While idle, it drops words until
 one arrives with ``sts_start`` set. That word (the strobe word) is word 0 of the round, and its
-sample 0 is chip 0 of segment 0. A word with ``sts_start`` set inside a round aborts it (see
-Pairing strobes with rounds).
+sample 0 is chip 0 of segment 0. A word with ``sts_start`` set inside a round is an ordinary
+word, unless the round aborts at it (see Pairing strobes with rounds).
 
 With L the round's segment length, segment k (0 to 3) begins at word W(k) = k(128L + 128), so
 segment k begins at chip 33,280k when L = 64. Words are used as follows, with r counted from
@@ -257,44 +257,50 @@ Pairing strobes with rounds
 ---------------------------
 
 A strobe carries no round number, so each chain pairs its strobes with the rounds in its sign
-queue by order and by time. Every strobe word that the chain pops counts, whether the chain is idle
-or in a round. A strobe word inside a round aborts that round (see Aborts), because a strobe marks
-only word 0 of a round.
+queue by order and by time. A strobe word counts while the chain is idle, and inside a round only
+when the round aborts at that word (for example because the word before it was lost). Any other
+strobe word inside a round is an ordinary word of the round.
 
-A round's words take at least 512(L + 1) core cycles, since words come at most one per ``clk_rx``
-cycle and the core clock is faster than ``clk_rx`` at both grades. Two strobes that the chain pops
-less than 512(L + 1) core cycles apart therefore cannot both start rounds, and one of them is a
-stray strobe. When the earlier one started a round, consumed one or holds a claim (see below), the
-later one takes that over and binds no round of its own. A round that the earlier one started
-aborts, and a claim stays. L is here that of the round that the earlier strobe started or consumed,
-and otherwise that of the last round started or consumed (1 after a core reset).
+A round's 512(L + 1) words take at least 512(L + 1) core cycles, because the core clock is faster
+than ``clk_rx`` at both grades. A strobe that comes less than 512(L + 1) core cycles after the last
+new strobe (below), or less than 512(L + 1) words after it with no word lost in between, cannot
+start a round of its own, and one of the two is a stray strobe. When the last new strobe started a
+round, consumed one or holds a claim, the later strobe takes that over and binds no round of its
+own. A round that the earlier strobe started aborts, and a claim stays. L is here that of the last
+round started or consumed (1 after a core reset). A sample reset ends this time, since the sample
+stream starts afresh after it.
 
-Any other strobe binds the round whose mark is at the head of the queue:
+Any other strobe is a new strobe, and it binds the round whose mark is at the head of the queue:
 
-* It starts that round when no dump or clearing dump is running and no flush reaches the chain in
-  the same cycle.
+* It starts that round when the chain is idle, no dump or clearing dump is running and no flush
+  reaches the chain in the same cycle.
 * Otherwise it is missed and consumes the round. The chain pops the mark and drops the entries
-  behind it up to, but not including, the next mark.
+  behind it up to, but not including, the next mark. A strobe word at which a round aborts is
+  always missed in this way, since the chain cannot start a round in the cycle of an abort.
 * When no mark is at the head (the queue is empty, or the chain is still dropping the rest of an
   earlier round), it is missed and sets a claim. The claim consumes the next mark that reaches the
-  head while the missed round's words come, the 512(L + 1) words from the strobe word on. It lapses
-  after the last of them, and when no word has come for seven core cycles. The signs of a missed
-  round, which are usually late rather than lost, are thus not used for the round after it.
+  head, when that mark comes before 512(L + 1) words have been popped since the strobe word,
+  counted with the L of that mark. It lapses when the mark comes later, and when no word has come
+  for seven core cycles. The signs of a missed round, which are usually late rather than lost, are
+  thus not used for the round after it. No strobe sets a claim before the first mark after a core
+  reset has reached the head, since no round can have been missed then.
 
 Each missed strobe sends a MISSED report. A round whose strobe never reaches the chain (lost with
 its word in a low ``rxN_valid`` cycle, or in a sample reset) would be taken by the next strobe.
 After a sample reset, and after a popped word other than a strobe word whose gap or overflow flag
-shows that words were lost before it, the chain therefore times the mark at its head. Once the
-512(L + 1) words of the last strobe's round have been popped, a mark that stays at the head of the
-idle chain for 384(L + 1) core cycles (L from that mark) is consumed, since its strobe would have
-come by then. The next strobe word ends this timing.
+shows that words were lost before it, the chain therefore counts the valid words for which a mark
+waits at the head of the idle chain, once 512(L + 1) words have been popped since the last new
+strobe. At 256(L + 1) words (L from that mark) the round is consumed, since its strobe would have
+come by then, and the chain takes its words to go on for another 256(L + 1) words. The next strobe
+word ends this counting.
 
-These rules need two bounds on the signs, which the Suita-FPV interface states at the ports. A
-round's strobe comes within 384(L + 1) - 16 core cycles of the later of the end of the round before
-it and the taking of its own last sign word. A round whose signs are late has its last sign word
-taken at least 16 core cycles before its last gap word reaches the ``rx`` ports. Within them, each
-input below, alone, costs at most the round that it hits and the one after it, and every later
-round pairs with its own signs.
+These rules need three bounds at the ports, which the Suita-FPV interface states. A round whose
+strobe finds no signs has its last sign word taken at least 16 core cycles before its last gap word
+reaches the ``rx`` ports. After a sample reset or a lost word, at most 256(L + 1) valid words come
+between the end of a round's words and the next strobe. A sample reset lasts less than 512(L + 1)
+``clk_rx`` cycles, so that it covers at most one strobe. Within them, each input below, alone, costs
+at most the round that it hits and the one after it, and every later round pairs with its own
+signs.
 
 =====================================  ==============================================================
 Input                                  Rounds lost
@@ -303,25 +309,26 @@ low ``rxN_valid`` in round R           R, which aborts
 low ``rxN_valid`` at the last gap      R, whose words come one short, so that the next strobe word
 word of round R                        aborts it with its gap flag. That strobe consumes R + 1 in this
                                        chain, and R + 1 ends MISSING.
-low ``rxN_valid`` at the strobe word   A, consumed 384(L + 1) core cycles after the later of the
-of round A, or a sample reset over it  reset or lost word and the end of the round before. B as well
-                                       when A's entries are still being dropped at B's strobe, which
-                                       then claims B.
+low ``rxN_valid`` at the strobe word   A, consumed after 256(L + 1) of its words. B is taken, since
+of round A, or a sample reset over it  A's entries are dropped before B's strobe.
 stray strobe while a mark is at the    the round of that mark, which the stray strobe starts or
-head                                   consumes and whose own strobe takes it over
-stray strobe while no mark is at the   none when the words stop after it, and otherwise the round
-head                                   whose mark arrives while its claim holds
-strobes before CTRL.ENABLE is set      none when ENABLE is set after their words have ended
+head                                   consumes and whose own strobe takes it over, when that strobe
+                                       comes within the time above
+stray strobe while no mark is at the   none when no mark arrives while its claim holds, and otherwise
+head                                   the round of the mark that it consumes, whose own strobe takes
+                                       the claim over
+strobes before CTRL.ENABLE is set      none, since they set no claim
 signs of round M late                  M, which the claim consumes, and N as well when N's strobe comes
                                        while M's entries are still being dropped (about 256L cycles
                                        after M's mark arrives), since N's strobe then claims N
 =====================================  ==============================================================
 
-A stray strobe that finds no mark and is followed by valid words looks at the ports like a round
-whose signs are late, and a mark that arrives while those words come is taken as its round's. Signs
-later than the bound, or never delivered, leave the chains taking each round's strobe for the round
-before until software sends FLUSH. So does setting CTRL.ENABLE while the words of a strobe that came
-before it still come, when the first round's signs arrive in that time.
+A stray strobe followed by valid words looks at the ports like a round whose signs are late. When
+the next round's mark arrives while those words come and that round's strobe comes later than the
+time above, the stray strobe's claim consumes that round and the round's own strobe claims the
+next. Each later strobe then starts on the signs of the round after its own until software sends
+FLUSH. Signs later than the bound, or never delivered, leave each later strobe on the signs of the
+round before its own.
 
 Aborts
 ------
@@ -329,7 +336,6 @@ Aborts
 A chain in a round aborts it when one of these happens:
 
 * it pops a word with the gap or overflow flag set, other than the strobe word,
-* it pops a word with ``sts_start`` set,
 * it needs a valid sign and its queue is empty or has the next round's mark at its head (late
   signs),
 * its FIFO read side is in reset (``rst_rx_n``, or the crossing's reset handshake),

@@ -57,16 +57,16 @@ module fpv_round_timeline #(
   reg        dirty;
   reg        clear_pending;
   reg        segment_live;
-  reg [15:0] window_left;
-  reg        window_open;
+  reg [15:0] words_since;
+  reg        window_exact;
   reg [15:0] timer;
   reg        strobe_recent;
   reg        bound;
   reg        claim;
-  reg  [2:0] idle_words;
+  reg  [2:0] idle_cycles;
+  reg        marked;
   reg        armed;
   reg        read_side_was_up;
-  reg        expiry_reached;
 
   // Place the word in the segment: body rows, then the tail and gap row
   wire in_body = position_high != round_length;
@@ -83,35 +83,45 @@ module fpv_round_timeline #(
   wire head_is_mark = head_valid & head_mark;
   wire side_fall = read_side_was_up & ~read_side_up;
 
-  // Two strobes less than 512(L + 1) core cycles apart cannot both start rounds, since a round's
-  // words take longer. The later one takes over the round that the earlier one started, consumed
-  // or claims, and the earlier one was a stray strobe.
-  wire inherit = strobe_recent & (bound | claim);
-  wire new_strobe = strobe_word & ~inherit;
+  // Fail the round on a flagged word, late signs, a lost sign, a FIFO reset or a flush
+  wire word_error = word_valid & (word_flagged | late);
+  wire abort_now = in_round & (flush | overflow | ~read_side_up | word_error);
+
+  // Count a strobe word while idle, and in a round only when the round aborts at it, as after a
+  // lost word. Any other strobe word in a round is an ordinary word.
+  wire strobe_event = strobe_word & (~in_round | abort_now);
+
+  // A strobe's round lasts 512(L + 1) words, which take at least as many core cycles. A strobe
+  // that comes within that time of the strobe that bound a round, counted in cycles, or in words
+  // while none was lost, cannot start a round of its own. It takes over the earlier strobe's round
+  // or claim, and one of the two was a stray strobe.
+  wire [6:0] window_size = round_length + 7'd1;
+  wire window_open = words_since[15:9] < window_size;
+  wire inherit = (bound | claim) & (strobe_recent | (window_open & window_exact));
+  wire new_strobe = strobe_event & ~inherit;
 
   // Start a round on a new strobe that finds a mark at the head
   wire start_ok = head_is_mark & ~clear_pending & ~dump_busy & ~flush;
   wire begin_round = new_strobe & ~in_round & start_ok;
-  wire miss = strobe_word & ~begin_round;
+  wire miss = strobe_event & ~begin_round;
 
-  // Fail the round on a flagged word, a strobe, late signs, a lost sign, a FIFO reset or a flush
-  wire word_error = word_valid & (word_flagged | word_sts_start | late);
-  wire abort_now = in_round & (flush | overflow | ~read_side_up | word_error);
+  // Advance through the round
   wire advance = in_round & word_valid & ~abort_now;
   wire end_of_round = advance & last_word & (current_segment == 2'd3);
   wire store_start = advance & dump_word;
 
-  // Expire a round whose mark waits longer than 384(L + 1) idle cycles after a strobe may have
-  // been lost, since its own strobe would have come by then
+  // Consume a head mark that waits 256(L + 1) words once the last strobe's round time has passed,
+  // when a sample reset or a lost word may have cost its strobe
   wire [6:0] head_size = {1'b0, pending_len} + 7'd2;
-  wire [15:0] expiry_limit = {1'b0, head_size, 8'd0} + {2'b0, head_size, 7'd0};
-  wire expiry_run = armed & ~strobe_recent & ~in_round & ~window_open & ~drop & ~claim & head_is_mark & ~flush & ~strobe_word;
-  wire expire = expiry_run & expiry_reached;
+  wire expiry_run = armed & ~strobe_recent & ~in_round & ~window_open & ~drop & ~claim & head_is_mark & ~flush & ~strobe_event;
+  wire expire = expiry_run & (timer[15:8] == {1'b0, head_size}) & (timer[7:0] == 8'd0);
 
-  // Consume the round at the head: for a new strobe that cannot start it, for the claim of a
-  // missed strobe when the round's mark arrives, and when it expires
+  // Consume the round at the head for a new strobe that cannot start it, for a claim whose mark
+  // comes within that round's time after the strobe, and when it expires
+  wire claim_due = claim & ~in_round & ~drop & head_is_mark & ~flush & ~new_strobe;
+  wire claim_fresh = words_since[15:9] < head_size;
   wire consume_missed = new_strobe & ~begin_round & head_is_mark & ~flush;
-  wire consume_claim = claim & ~in_round & ~drop & head_is_mark & ~flush & ~new_strobe;
+  wire consume_claim = claim_due & claim_fresh;
   wire consume = consume_missed | consume_claim | expire;
 
   // Drop the rest of a failed or consumed round
@@ -163,11 +173,11 @@ module fpv_round_timeline #(
   end
 
   // Copy the mark's parameters into the round registers. The length is also taken from a round
-  // that a missed strobe consumes, since it times that strobe's round.
+  // that is consumed, since it times that round's words.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_length <= 7'd1;
-    end else if (begin_round | consume_missed) begin
+    end else if (begin_round | consume) begin
       round_length <= {1'b0, pending_len} + 7'd1;
     end
   end
@@ -243,54 +253,58 @@ module fpv_round_timeline #(
     end
   end
 
-  // Time each strobe's round in words and in core cycles, 512(L + 1) of each. A strobe that binds
-  // no mark takes the L of the last round started or consumed.
-  wire [6:0] window_size = round_length + 7'd1;
-  wire [6:0] next_size = (begin_round | consume_missed) ? {1'b0, pending_len} + 7'd2 : window_size;
-
+  // Count the words popped since the last new strobe, itself included, and note a lost word among
+  // them. An expired round's words are taken to end 256(L + 1) words later.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_left <= 16'd0;
-      window_open <= 1'b0;
-    end else if (strobe_word) begin
-      window_left <= {next_size, 9'd0} - 16'd1;
-      window_open <= 1'b1;
-    end else if (word_valid & window_open) begin
-      window_left <= window_left - 16'd1;
-      if (window_left == 16'd1) begin
-        window_open <= 1'b0;
+      words_since <= 16'hFFFF;
+      window_exact <= 1'b0;
+    end else if (new_strobe) begin
+      words_since <= 16'd1;
+      window_exact <= 1'b1;
+    end else if (expire) begin
+      words_since <= {1'b0, head_size, 8'd0};
+      window_exact <= 1'b0;
+    end else begin
+      if (word_valid & (words_since != 16'hFFFF)) begin
+        words_since <= words_since + 16'd1;
+      end
+      if (lost_before | side_fall) begin
+        window_exact <= 1'b0;
       end
     end
   end
 
-  // One timer counts the cycles since the last strobe while it is recent, and then the cycles that
-  // the head mark waits for the expiry
+  // One timer counts the core cycles since that strobe while it is recent, and then the words that
+  // the head mark waits for the expiry. A sample reset ends the recent time, since the stream
+  // starts afresh after it.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timer <= 16'd0;
       strobe_recent <= 1'b0;
-      expiry_reached <= 1'b0;
-    end else if (strobe_word) begin
+    end else if (new_strobe) begin
       timer <= 16'd1;
       strobe_recent <= 1'b1;
-      expiry_reached <= 1'b0;
+    end else if (side_fall) begin
+      timer <= 16'd0;
+      strobe_recent <= 1'b0;
     end else if (strobe_recent) begin
-      if (timer == {window_size, 9'd0} - 16'd1) begin
+      if ((timer[15:9] == window_size - 7'd1) & (&timer[8:0])) begin
         timer <= 16'd0;
         strobe_recent <= 1'b0;
       end else begin
         timer <= timer + 16'd1;
       end
     end else if (expiry_run & ~expire) begin
-      timer <= timer + 16'd1;
-      expiry_reached <= timer == expiry_limit - 16'd2;
+      if (word_valid) begin
+        timer <= timer + 16'd1;
+      end
     end else begin
       timer <= 16'd0;
-      expiry_reached <= 1'b0;
     end
   end
 
-  // Note whether the last strobe, or the stray strobe that it took over from, bound a round
+  // Note whether the last new strobe bound a round
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bound <= 1'b0;
@@ -301,15 +315,21 @@ module fpv_round_timeline #(
     end
   end
 
-  // Claim the round of a missed strobe whose mark has not come yet, while that round's words come.
-  // The claim lapses at the round's last word or when the words stop for seven cycles.
+  // Claim the round of a missed strobe whose mark has not come yet. No round can be missed before
+  // the first mark after a core reset, and the claim lapses when the words stop for seven cycles.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_words <= 3'd0;
-    end else if (word_valid) begin
-      idle_words <= 3'd0;
-    end else if (idle_words != 3'd7) begin
-      idle_words <= idle_words + 3'd1;
+      idle_cycles <= 3'd0;
+      marked <= 1'b0;
+    end else begin
+      if (word_valid) begin
+        idle_cycles <= 3'd0;
+      end else if (idle_cycles != 3'd7) begin
+        idle_cycles <= idle_cycles + 3'd1;
+      end
+      if (head_is_mark) begin
+        marked <= 1'b1;
+      end
     end
   end
 
@@ -317,10 +337,10 @@ module fpv_round_timeline #(
     if (!rst_n) begin
       claim <= 1'b0;
     end else if (flush) begin
-      claim <= new_strobe;
+      claim <= new_strobe & marked;
     end else if (new_strobe) begin
-      claim <= ~begin_round & ~head_is_mark;
-    end else if (consume_claim | ~window_open | (idle_words == 3'd7)) begin
+      claim <= ~begin_round & ~head_is_mark & marked;
+    end else if (claim_due | (idle_cycles == 3'd7)) begin
       claim <= 1'b0;
     end
   end
@@ -333,7 +353,7 @@ module fpv_round_timeline #(
       armed <= 1'b0;
     end else begin
       read_side_was_up <= read_side_up;
-      if (flush | strobe_word) begin
+      if (flush | strobe_event) begin
         armed <= 1'b0;
       end else if (lost_before | side_fall) begin
         armed <= 1'b1;
