@@ -280,8 +280,7 @@ Any other strobe is a new strobe, and it binds the round whose mark is at the he
 * When no mark is at the head (the queue is empty, or the chain is still dropping the rest of an
   earlier round), it is missed and sets a claim. The claim consumes the next mark that reaches the
   head, when that mark comes before 512(L + 1) words have been popped since the strobe word,
-  counted with the L of that mark. It lapses when the mark comes later, and when no word has come
-  for seven core cycles. The signs of a missed round, which are usually late rather than lost, are
+  counted with the L of that mark, and lapses when the mark comes later. The signs of a missed round, which are usually late rather than lost, are
   thus not used for the round after it. No strobe sets a claim before the first mark after a core
   reset has reached the head, since no round can have been missed then.
 
@@ -314,9 +313,9 @@ of round A, or a sample reset over it  A's entries are dropped before B's strobe
 stray strobe while a mark is at the    the round of that mark, which the stray strobe starts or
 head                                   consumes and whose own strobe takes it over, when that strobe
                                        comes within the time above
-stray strobe while no mark is at the   none when no mark arrives while its claim holds, and otherwise
-head                                   the round of the mark that it consumes, whose own strobe takes
-                                       the claim over
+stray strobe while no mark is at the   the round of the next mark when it arrives within the stray
+head                                   strobe's count of words, since the claim consumes it and its
+                                       own strobe takes the claim over, and otherwise none
 strobes before CTRL.ENABLE is set      none, since they set no claim
 signs of round M late                  M, which the claim consumes, and N as well when N's strobe comes
                                        while M's entries are still being dropped (about 256L cycles

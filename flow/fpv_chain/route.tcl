@@ -39,7 +39,7 @@ global_route -end_incremental
 file delete $build_dir/congestion.rpt
 clear_congestion_markers
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $build_dir/congestion.rpt -verbose
-require_no_overflow $build_dir/congestion.rpt
+require_no_overflow $build_dir/congestion.rpt $tolerated_overflow_edges
 
 # Put diodes on the inputs of long nets, on the routes that detailed routing follows
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

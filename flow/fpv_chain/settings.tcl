@@ -87,6 +87,11 @@ set eco_rounds 3
 # Global and detailed routing. The adjustments keep part of Metal2 and Metal3 free for pin access.
 set layer_adjustments {Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set congestion_iterations 100
+
+# The repaired partition can leave up to three gcell edges a track over the adjusted capacity of
+# Metal1, whose adjustment leaves a fifth of its tracks, at the bank's readback pins. Detailed
+# routing closes such edges, and the route stage's checks then want no router violation.
+set tolerated_overflow_edges 3
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_slack_floor -0.1

@@ -63,7 +63,6 @@ module fpv_round_timeline #(
   reg        strobe_recent;
   reg        bound;
   reg        claim;
-  reg  [2:0] idle_cycles;
   reg        marked;
   reg        armed;
   reg        read_side_was_up;
@@ -316,20 +315,12 @@ module fpv_round_timeline #(
   end
 
   // Claim the round of a missed strobe whose mark has not come yet. No round can be missed before
-  // the first mark after a core reset, and the claim lapses when the words stop for seven cycles.
+  // the first mark after a core reset.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_cycles <= 3'd0;
       marked <= 1'b0;
-    end else begin
-      if (word_valid) begin
-        idle_cycles <= 3'd0;
-      end else if (idle_cycles != 3'd7) begin
-        idle_cycles <= idle_cycles + 3'd1;
-      end
-      if (head_is_mark) begin
-        marked <= 1'b1;
-      end
+    end else if (head_is_mark) begin
+      marked <= 1'b1;
     end
   end
 
@@ -340,7 +331,7 @@ module fpv_round_timeline #(
       claim <= new_strobe & marked;
     end else if (new_strobe) begin
       claim <= ~begin_round & ~head_is_mark & marked;
-    end else if (claim_due | (idle_cycles == 3'd7)) begin
+    end else if (claim_due) begin
       claim <= 1'b0;
     end
   end
