@@ -454,19 +454,29 @@ RESET_PATHS = RESET_PATHS_LEFS="$(TOP_STREAM_LEFS)" \
 reset-paths:
 	@$(call RESET_PATHS,$(TOP_BUILD)/final.v) | grep '^reset-paths: ' | cut -c1-300; exit $${PIPESTATUS[0]}
 
-# Bad input: Release 3.0's top netlist, in which a core reset clears the acknowledge synchronizer
-# behind apb_pready
-RELEASE_TOP_NETLIST ?= $(BUILD)/fpv_top/final.v
+# Bad input: a top synthesized from a copy of rtl/ in which the link reset clears the APB end of the
+# acknowledge pair, as in Release 3.0, so that rst_core_n reaches apb_pready. Its synthesis reads
+# the partition's timing view, as the top's own does.
+RESET_PATHS_CASE := tests/cases/reset_paths/apb_ack_pair_on_link_reset.patch
+RESET_PATHS_CASE_BUILD = $(abspath $(BUILD))/reset_paths_cases
 
-reset-paths-faults:
-	@mkdir -p $(BUILD)/reset_paths_cases
-	@if $(call RESET_PATHS,$(RELEASE_TOP_NETLIST)) > $(BUILD)/reset_paths_cases/release.log 2>&1; then \
-	  echo "reset-paths-faults: Release 3.0's netlist passed"; exit 1; \
+reset-paths-faults: $(BUILD)/kit/approved.txt
+	@rm -rf $(RESET_PATHS_CASE_BUILD)
+	@mkdir -p $(RESET_PATHS_CASE_BUILD)
+	@cp -r rtl $(RESET_PATHS_CASE_BUILD)/rtl
+	@patch -s -p1 -d $(RESET_PATHS_CASE_BUILD) --no-backup-if-mismatch < $(RESET_PATHS_CASE)
+	@echo "reset-paths-faults: synthesis of the top with $(RESET_PATHS_CASE), log in $(RESET_PATHS_CASE_BUILD)/synth.log"
+	@$(MAKE) --no-print-directory synth-fpv_top BUILD=$(RESET_PATHS_CASE_BUILD) KIT_DIR=$(abspath $(KIT_DIR)) \
+	  RTL_DIR=$(RESET_PATHS_CASE_BUILD)/rtl CHAIN_VIEW_SLOW=$(abspath $(CHAIN_VIEW_SLOW)) TOOL_THREADS=$(TOOL_THREADS) \
+	  > $(RESET_PATHS_CASE_BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(RESET_PATHS_CASE_BUILD)/synth.log; echo "reset-paths-faults: synthesis failed"; exit 1; }
+	@if $(call RESET_PATHS,$(RESET_PATHS_CASE_BUILD)/fpv_top/synth/fpv_top.v) > $(RESET_PATHS_CASE_BUILD)/query.log 2>&1; then \
+	  echo "reset-paths-faults: the faulty top passed"; exit 1; \
 	fi; \
-	line=$$(grep -m 1 '^reset-paths: rst_core_n reaches' $(BUILD)/reset_paths_cases/release.log); \
+	line=$$(grep -m 1 '^reset-paths: rst_core_n reaches' $(RESET_PATHS_CASE_BUILD)/query.log); \
 	echo "$${line:-reset-paths-faults: no line for rst_core_n}"; \
-	case "$$line" in *"apb_pready"*) echo "reset-paths-faults: Release 3.0's netlist fails, as it must" ;; \
-	  *) echo "reset-paths-faults: the query did not find the path to apb_pready"; exit 1 ;; esac
+	case "$$line" in *"apb_pready"*) echo "reset-paths-faults: the faulty top fails, as it must" ;; \
+	  *) tail -5 $(RESET_PATHS_CASE_BUILD)/query.log; echo "reset-paths-faults: the query did not find the path to apb_pready"; exit 1 ;; esac
 
 # Power of the 128 MHz grade on the same layouts: one power-only sign-off run for each level, with
 # the workload at 7.8125 ns from a copy of its design file and the constraints' core period set to
