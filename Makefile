@@ -528,6 +528,33 @@ project-faults:
 	echo "project-faults: $$missed faults missed"; \
 	[ $$missed -eq 0 ]
 
+# Angle checker unit test on rtl/: seeds, random rounds of each. The first seed also runs the lint.
+UNIT_CHECKER_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+UNIT_CHECKER_ROUNDS ?= 300
+
+.PHONY: unit-checker unit-checker-faults
+
+unit-checker:
+	@mkdir -p $(BUILD)/unit
+	@failed=""; \
+	[ -n "$(UNIT_CHECKER_SEEDS)" ] || { echo "unit-checker: no seeds named"; exit 1; }; \
+	for seed in $(UNIT_CHECKER_SEEDS); do \
+	  lint=0; [ $$seed = $(firstword $(UNIT_CHECKER_SEEDS)) ] && lint=1; \
+	  log=$(BUILD)/unit/checker_seed$$seed.log; \
+	  if BUILD=$(abspath $(BUILD)) SEED=$$seed ROUNDS=$(UNIT_CHECKER_ROUNDS) LINT=$$lint \
+	    bash tests/unit/checker/run.sh > $$log 2>&1; then \
+	    echo "unit-checker: seed $$seed passed"; \
+	  else \
+	    echo "unit-checker: seed $$seed failed: $$(grep -v '^\(rtl\|lint\|build\|run\):' $$log | tail -1 | cut -c1-160)"; \
+	    failed="$$failed $$seed"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "unit-checker: failed seeds:$$failed"; exit 1; }
+
+# Broken copies of the checker in tests/unit/checker/faults, each of which the unit test must fail
+unit-checker-faults:
+	BUILD=$(abspath $(BUILD)) bash tests/unit/checker/run_faults.sh
+
 # Proof that a mutant of the report unit changes no output of the partition from reset. The unit
 # and its mutant are first proved equal at every output and register but sent_tag and round_tag.
 # Both then run side by side in the partition on the same inputs, and round_tag must agree in
