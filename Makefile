@@ -7,7 +7,7 @@ THREADS ?= 4
 
 export BUILD THREADS
 
-.PHONY: all kit synth floorplan place handoff build-handoff bench check audit audit-faults early ci signoff clean scan xprop targets flat \
+.PHONY: all kit synth floorplan place handoff bench check audit audit-faults early ci signoff clean scan xprop targets flat \
   antenna antenna-fpv_chain antenna-fpv_top antenna-faults flat-faults check-layout check-layout-fpv_chain check-layout-fpv_top check-faults \
   gds-check gds-check-faults mutant-proof mutant-proof-faults survivor-proofs survivor-proofs-faults
 
@@ -342,7 +342,7 @@ early:
 HANDOFF := $(BUILD)/handoff
 CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-build-handoff: gds abstract top_abstract resolved_sdc supply_netlist
+handoff: gds abstract top_abstract resolved_sdc supply_netlist
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	set -e; \
@@ -380,66 +380,51 @@ build-handoff: gds abstract top_abstract resolved_sdc supply_netlist
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off outside CI: Release 3.0 from a clean build to GDS, the functional ECO of its top
-# and the views around it, the sign-off command on each ECO configuration, then the project's own
-# checks on the ECO's layouts and the ECO's own checks. Every step runs, and the target fails if
-# any step failed. The top is made in a make call of its own after the partition's views, which its
+# Whole sign-off outside CI: every level from a clean build to GDS and views, the sign-off command
+# at each level, then the project's own checks. Every step runs, and the target fails if any step
+# failed. The top is made in a make call of its own after the partition's views, which its
 # synthesis reads only when they exist at the start of the call.
 SIGNOFF_CHECKS := check pins check-layout scan xprop flat targets equivalence gds-check model-check macro-resets \
-  multicycle-proof multicycle-proof-faults project-faults power-128
+  multicycle-proof multicycle-proof-faults project-faults power-128 reset-paths reset-paths-faults \
+  reset-assertion reset-assertion-faults unit-checker unit-checker-faults survivor-proofs survivor-proofs-faults \
+  pair-proofs pair-proofs-faults
 
-# Checks of the ECO itself, made in the main build folder, where the audit also reads every stage
-# of Release 3.0 that the ECO starts from
-ECO_OWN_CHECKS := audit eco-bench-release eco-unit eco-unit-faults eco-nets eco-equivalence-release reset-paths-faults \
-  survivor-proofs survivor-proofs-faults pair-proofs pair-proofs-faults
-
-# The strict antenna check and the mutant proofs run beside the sign-off runs, since each takes a
-# quarter to half an hour on one core. The sign-off runs may take more threads than the layout,
-# whose result depends on its own thread count.
+# The strict antenna check runs beside the sign-off runs, since its deck takes most of half an hour
+# on one core. The sign-off runs may take more threads than the layout, whose result depends on its
+# own thread count.
 SIGNOFF_THREADS ?= $(THREADS)
 
+# Make runs a recipe line that names $(MAKE) even in a dry run, so the block of sign-off runs and
+# checks below stops at once under make -n, after make has printed it.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 signoff:
-	rm -rf $(BUILD)/kit $(BUILD)/fpv_chain $(BUILD)/fpv_top $(BUILD)/eco $(BUILD)/signoff $(HANDOFF)
+	rm -rf $(BUILD)/kit $(BUILD)/fpv_chain $(BUILD)/fpv_top $(BUILD)/signoff $(HANDOFF)
 	$(MAKE) kit
 	$(MAKE) synth-fpv_chain
 	$(MAKE) abstract $(CHAIN_BUILD)/final.gds
 	$(MAKE) gds
-	@echo "signoff: Release 3.0 layouts"
-	@sha256sum $(CHAIN_BUILD)/final.def $(TOP_BUILD)/final.def
-	$(MAKE) eco-sources
-	$(MAKE) eco
 	$(MAKE) handoff
-	@failed=""; \
-	echo "signoff: make eco-antenna, log in $(BUILD)/antenna.log"; \
-	$(MAKE) eco-antenna > $(BUILD)/antenna.log 2>&1 & \
+	@[ -z "$(DRY_RUN)" ] || exit 0; \
+	failed=""; \
+	echo "signoff: make antenna, log in $(BUILD)/antenna.log"; \
+	$(MAKE) antenna > $(BUILD)/antenna.log 2>&1 & \
 	antenna=$$!; \
-	echo "signoff: make mutant-proof mutant-proof-faults, log in $(BUILD)/mutant_proof.log"; \
-	$(MAKE) -k mutant-proof mutant-proof-faults > $(BUILD)/mutant_proof.log 2>&1 & \
-	proofs=$$!; \
-	for config in $(ECO_CONFIGS); do \
-	  echo "signoff: signoff/$$config.toml"; \
-	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_THREADS) || failed="$$failed $$config"; \
+	for level in $(LEVELS); do \
+	  echo "signoff: signoff/$$level.toml"; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_THREADS) || failed="$$failed $$level"; \
 	done; \
-	for check in $(ECO_CHECKS); do \
-	  echo "signoff: make $$check on $(ECO_BUILD)"; \
-	  $(MAKE) eco-$$check || failed="$$failed $$check"; \
-	done; \
-	for check in $(ECO_OWN_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$antenna || failed="$$failed antenna"; \
 	cat $(BUILD)/antenna.log; \
-	wait $$proofs || failed="$$failed mutant-proof"; \
-	grep -E '^mutant-proof' $(BUILD)/mutant_proof.log; \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: failed:$$failed"; \
 	  exit 1; \
 	fi; \
-	echo "signoff: both ECO configurations and every check passed"
-
-# Hand-off of the release: the views of the ECO's levels
-handoff: eco-handoff
+	echo "signoff: both levels and every check passed"
 
 # No path from the core and sample resets to an APB output on the top's final netlist. The query
 # follows the registers' clear arcs, so a reset that clears a register behind an output between
@@ -480,28 +465,26 @@ reset-paths-faults: $(BUILD)/kit/approved.txt
 
 # Power of the 128 MHz grade on the same layouts: one power-only sign-off run for each level, with
 # the workload at 7.8125 ns from a copy of its design file and the constraints' core period set to
-# match. Each run names its level, configuration and design file.
+# match
 POWER_GRADE_PERIOD := 7.8125
-POWER_GRADE_RUNS ?= fpv_chain:fpv_chain:designs/fpv_chain.json fpv_top:fpv_top:design.json
+POWER_GRADE_DESIGNS := fpv_chain:designs/fpv_chain.json fpv_top:design.json
 
 .PHONY: power-128
 power-128:
 	@mkdir -p $(BUILD)/power_128
 	@failed=""; \
-	for entry in $(POWER_GRADE_RUNS); do \
-	  level=$${entry%%:*}; config=$${entry#*:}; config=$${config%%:*}; design=$${entry##*:}; \
+	for entry in $(POWER_GRADE_DESIGNS); do \
+	  level=$${entry%%:*}; design=$${entry#*:}; \
 	  python3 scripts/design_period.py $$design --clock clk_core --period $(POWER_GRADE_PERIOD) \
 	    -o $(BUILD)/power_128/$$level.json || { failed="$$failed $$level"; continue; }; \
-	  signoff run signoff/$$config.toml --only power -D design=$(BUILD)/power_128/$$level.json \
+	  signoff run signoff/$$level.toml --only power -D design=$(BUILD)/power_128/$$level.json \
 	    -D core_period=$(POWER_GRADE_PERIOD) --out $(BUILD)/signoff/power_128_$$level -j $(SIGNOFF_THREADS) \
 	    || failed="$$failed $$level"; \
 	done; \
 	[ -z "$$failed" ] || { echo "power-128: failed:$$failed"; exit 1; }
 
 # Broken copies of the RTL that the project runs beside the bench's own fault runs, each of which
-# must make one named case of one run fail: patch, run, case. The RTL folder and the bench are the
-# ECO's patched copies, to which the three faults of the APB bridge apply.
-BENCH_DIR ?= tb
+# must make one named case of one run fail: patch, run, case
 PROJECT_FAULT_SIMULATOR ?= sim
 PROJECT_FAULTS := chain_exempt_cleared_late:sign_flow:f6_exempt_flush_edge \
   top_ack_pair_cleared_by_core_reset:reset_sweep_apb:p1_core_reset_phases \
@@ -516,11 +499,11 @@ project-faults:
 	  name=$${fault%%:*}; run=$${fault#*:}; run=$${run%%:*}; expected=$${fault##*:}; \
 	  work=$(abspath $(BUILD))/project_faults/$$name; \
 	  echo "project-faults: $$name, run $$run"; \
-	  rm -rf $$work; mkdir -p $$work; cp -r $(RTL_DIR) $$work/rtl; \
+	  rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/rtl; \
 	  if ! patch -s -p1 -d $$work < tests/faults/$$name.patch; then \
 	    echo "project-faults: $$name does not apply"; missed=$$((missed + 1)); continue; \
 	  fi; \
-	  BENCH_RTL=$$work/rtl BENCH_WORK=$$work/bench BENCH_SIM=$(CURDIR)/tools/sim/bench.sh bash $(BENCH_DIR)/run_bench.sh $(PROJECT_FAULT_SIMULATOR) $$run > $$work/log 2>&1; \
+	  BENCH_RTL=$$work/rtl BENCH_WORK=$$work/bench bash tb/run_bench.sh $(PROJECT_FAULT_SIMULATOR) $$run > $$work/log 2>&1; \
 	  line=$$(grep -h "^CASE $$expected " $$work/bench/$(PROJECT_FAULT_SIMULATOR)/$$run.log 2>/dev/null | head -1); \
 	  echo "project-faults: $${line:-no line of case $$expected}" | cut -c1-200; \
 	  case "$$line" in "CASE $$expected FAIL"*) ;; *) missed=$$((missed + 1)) ;; esac; \
@@ -639,10 +622,6 @@ mutant-proof-faults: FORCE
 	done; \
 	echo "mutant-proof-faults: $$missed of $(words $(MUTANT_PROOF_FAULTS)) mutants gave another outcome"; \
 	[ $$missed -eq 0 ]
-
-# Functional ECO of Release 3.0
-include eco/eco.mk
-include eco/layout.mk
 
 clean:
 	rm -rf $(BUILD)/*
