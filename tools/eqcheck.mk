@@ -106,15 +106,15 @@ equivalence-rtl: eqcheck-rtl
 
 # Prove the partition with one mutant of its RTL equal to rtl/ at every output from reset. The
 # patched copy is synthesized in a scratch build, and the job lets registers differ so long as the
-# outputs agree from a reset of both domains.
-MUTANT_PATCH ?= tests/cases/mutants/report_sent_tag_every_cycle.patch
+# outputs agree from a reset of both domains. MUTANT_PATCH names the mutant.
+MUTANT_PATCH ?=
 MUTANT_WALL_S ?= 900
 MUTANT_BUILD = $(EQ_WORK)/mutant-$(basename $(notdir $(MUTANT_PATCH)))
 
 .PHONY: eqcheck-mutant eqcheck-mutant-fault
 
 eqcheck-mutant: FORCE
-	@[ -f $(MUTANT_PATCH) ] || { echo "eqcheck: no mutant patch '$(MUTANT_PATCH)'"; exit 1; }
+	@[ -f "$(MUTANT_PATCH)" ] || { echo "eqcheck: no mutant patch '$(MUTANT_PATCH)'"; exit 1; }
 	@echo "eqcheck: mutant $(MUTANT_PATCH) in $(MUTANT_BUILD)"
 	@rm -rf $(MUTANT_BUILD)
 	@mkdir -p $(MUTANT_BUILD)
