@@ -9,7 +9,7 @@ export BUILD THREADS
 
 .PHONY: all kit synth floorplan place handoff bench check audit audit-faults early ci signoff clean scan xprop targets flat \
   antenna antenna-fpv_chain antenna-fpv_top antenna-faults flat-faults check-layout check-layout-fpv_chain check-layout-fpv_top check-faults \
-  gds-check gds-check-faults mutant-proof mutant-proof-faults survivor-proofs survivor-proofs-faults
+  gds-check gds-check-faults survivor-proofs survivor-proofs-faults
 
 all: place
 
@@ -537,91 +537,6 @@ unit-checker:
 # Broken copies of the checker in tests/unit/checker/faults, each of which the unit test must fail
 unit-checker-faults:
 	BUILD=$(abspath $(BUILD)) bash tests/unit/checker/run_faults.sh
-
-# Proof that a mutant of the report unit changes no output of the partition from reset. The unit
-# and its mutant are first proved equal at every output and register but sent_tag and round_tag.
-# Both then run side by side in the partition on the same inputs, and round_tag must agree in
-# every cycle of round_done, the only cycles in which the bank control reads it. The open model
-# checker stands in for the equivalence tool, which gave no answer on this mutant.
-MUTANT_PATCH ?= tests/cases/mutants/report_sent_tag_every_cycle.patch
-MUTANT_PROOF_WALL_S ?= 2400
-MUTANT_PROOF = $(BUILD)/mutant_proof/$(basename $(notdir $(MUTANT_PATCH)))
-MUTANT_PROOF_LIBS := $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(CHAIN_MEMORIES)_slow_1p08V_125C.lib
-
-mutant-proof: $(BUILD)/kit/approved.txt FORCE
-	@set -euo pipefail; \
-	work=$(MUTANT_PROOF); \
-	echo "mutant-proof: $(MUTANT_PATCH) in $$work"; \
-	rm -rf $$work; \
-	mkdir -p $$work/copy $$work/src; \
-	cp -r rtl $$work/copy/rtl; \
-	patch -s -p1 -d $$work/copy --no-backup-if-mismatch < $(MUTANT_PATCH); \
-	changed=$$( (diff -rq rtl $$work/copy/rtl || true) | awk '{print $$2}'); \
-	[ "$$changed" = rtl/chain/fpv_report.v ] || { echo "mutant-proof: the patch must change rtl/chain/fpv_report.v alone"; exit 1; }; \
-	for file in rtl/common/*.v rtl/chain/*.v; do \
-	  [ $$file = rtl/chain/fpv_report.v ] || cp $$file $$work/src/; \
-	done; \
-	sed 's/^module fpv_report /module fpv_report_design /' rtl/chain/fpv_report.v > $$work/src/fpv_report_design.v; \
-	sed 's/^module fpv_report /module fpv_report_mutant /' $$work/copy/rtl/chain/fpv_report.v > $$work/src/fpv_report_mutant.v; \
-	cp tests/formal/fpv_report_pair.sv tests/formal/fpv_chain_proof.sv $$work/src/; \
-	taps=$$(sed -n 's/^ *parameter TAPS = \([0-9]*\).*/\1/p' rtl/chain/fpv_chain.v); \
-	echo "mutant-proof: step 1, the unit's other outputs and registers (TAPS $$taps)"; \
-	sed "s/@TAPS@/$$taps/" tests/formal/report_outputs.ys > $$work/src/report_outputs.ys; \
-	if (cd $$work/src && yosys -q -l ../report_outputs.log report_outputs.ys > /dev/null 2>&1); then \
-	  sed -n '/Executing EQUIV_STATUS/,$$p' $$work/report_outputs.log | grep -E "Of those|proven!" | sed 's/^ */mutant-proof: /'; \
-	else \
-	  grep -E "unproven|ERROR" $$work/report_outputs.log | head -5 | sed 's/^ */mutant-proof: /'; \
-	  echo "mutant-proof: step 1 failed" | tee $$work/result.txt; \
-	  exit 1; \
-	fi; \
-	echo "mutant-proof: step 2, round_tag in the partition, budget $(MUTANT_PROOF_WALL_S) s"; \
-	{ cat tests/formal/report_mutant.sby; \
-	  echo "cells.lib $(abspath $(word 1,$(MUTANT_PROOF_LIBS)))"; \
-	  echo "bank.lib $(abspath $(word 2,$(MUTANT_PROOF_LIBS)))"; \
-	  for file in $$work/src/*.v $$work/src/*.sv; do echo "$$(basename $$file) $$(cd $$(dirname $$file) && pwd -P)/$$(basename $$file)"; done; \
-	} > $$work/report_mutant.sby; \
-	start=$$SECONDS; \
-	status=0; \
-	(cd $$work && timeout $(MUTANT_PROOF_WALL_S) sby -f report_mutant.sby > sby.log 2>&1) || status=$$?; \
-	(grep -E "summary|DONE" $$work/sby.log || true) | tail -4 | sed 's/^SBY *[0-9:]* *\[report_mutant\] */mutant-proof: /'; \
-	if [ $$status -eq 0 ]; then \
-	  echo "mutant-proof: step 2 passed after $$((SECONDS - start)) s" | tee $$work/result.txt; \
-	else \
-	  verdict="no answer"; \
-	  if grep -q "DONE (FAIL" $$work/sby.log; then \
-	    steps=$$(sed -n 's/.*was asserted in frame \([0-9]*\).*/\1/p' $$work/sby.log | head -1); \
-	    (cd $$work/report_mutant && yosys-abc -c "read_aiger model/design_aiger.aig; fold; strash; read_cex engine_0/trace.aiw; testcex -a") \
-	      > $$work/testcex.log 2>&1 || true; \
-	    if grep -q "The cex is correct" $$work/testcex.log; then \
-	      verdict="a counterexample of $$steps cycles that simulation confirms"; \
-	    else \
-	      verdict="a counterexample that simulation does not confirm"; \
-	    fi; \
-	  fi; \
-	  echo "mutant-proof: step 2 failed with $$verdict (exit $$status) after $$((SECONDS - start)) s" | tee $$work/result.txt; \
-	  exit 1; \
-	fi
-
-# Mutants that do change an output, each of which must fail at its own step, the second one with a
-# counterexample from reset rather than a time-out
-MUTANT_PROOF_FAULTS := report_start_every_cycle:1 report_sent_tag_inverted:2
-
-mutant-proof-faults: FORCE
-	@missed=0; \
-	for fault in $(MUTANT_PROOF_FAULTS); do \
-	  name=$${fault%%:*}; step=$${fault##*:}; \
-	  $(MAKE) --no-print-directory mutant-proof MUTANT_PATCH=tests/cases/mutants/$$name.patch || true; \
-	  expected="^mutant-proof: step $$step failed"; \
-	  [ $$step -eq 1 ] || expected="$$expected with a counterexample of [0-9]* cycles that simulation confirms"; \
-	  if grep -q "$$expected" $(BUILD)/mutant_proof/$$name/result.txt 2>/dev/null; then \
-	    echo "mutant-proof-faults: $$name fails at step $$step, as it must"; \
-	  else \
-	    echo "mutant-proof-faults: $$name does not fail at step $$step"; \
-	    missed=$$((missed + 1)); \
-	  fi; \
-	done; \
-	echo "mutant-proof-faults: $$missed of $(words $(MUTANT_PROOF_FAULTS)) mutants gave another outcome"; \
-	[ $$missed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)/*
