@@ -96,26 +96,24 @@ step tools bash -c 'for tool in make python3 signoff verilator yosys sby openroa
 # Restricted cell views
 step kit make kit
 
-# Patched sources of the ECO, then design, patched testbench, mutants and coverage of both ECO
-# configurations, beside the layout. The release is the ECO, so its bench is the one that counts.
-step eco_sources make eco-sources
+# Design, testbench, mutants and coverage of both levels, beside the layout
 (
-  step signoff_function_chain signoff_partial signoff/fpv_chain_eco3.toml "$BUILD/ci/signoff_fpv_chain_eco3" \
+  step signoff_function_chain signoff_partial signoff/fpv_chain.toml "$BUILD/ci/signoff_fpv_chain" \
     --only lock,design,bench,mutants,coverage &
-  step signoff_function_top signoff_partial signoff/fpv_top_eco3.toml "$BUILD/ci/signoff_fpv_top_eco3" \
+  step signoff_function_top signoff_partial signoff/fpv_top.toml "$BUILD/ci/signoff_fpv_top" \
     --only lock,design,bench,mutants,coverage &
   wait
 ) &
 function_job=$!
 
-# Multicycle proof of the sign buffer reads and its bad inputs, the project's own fault run on the
-# patched RTL and bench, the angle checker's unit test at four seeds, and the proofs of the top's
-# and the partition's mutant survivors with their bad inputs, beside the layout
+# Multicycle proof of the sign buffer reads and its bad inputs, the project's own fault run, the
+# angle checker's unit test at four seeds, and the proofs of the top's and the partition's mutant
+# survivors with their bad inputs, beside the layout
 (
   step multicycle_proof make multicycle-proof
   step multicycle_proof_faults make multicycle-proof-faults
-  step project_faults make eco-project-faults
-  step unit_checker make eco-unit ECO_UNIT_SEEDS="1 2 5 7"
+  step project_faults make project-faults
+  step unit_checker make unit-checker UNIT_CHECKER_SEEDS="1 2 5 7"
   step survivor_proofs make survivor-proofs
   step survivor_proofs_faults make survivor-proofs-faults
   step pair_proofs make pair-proofs
@@ -157,25 +155,22 @@ else
   not_run gds_check "the GDS of both levels"
 fi
 
-# Functional ECO on the rebuilt Release 3.0, which must match its recorded sums, then the views of
-# the top around it, the proof of the ECO netlist and the checks of the changed layout
-if [ "$(cat "$LOG_DIR/chain_gds.result" "$LOG_DIR/top_gds.result" 2>/dev/null | grep -c '^passed')" -eq 2 ] &&
-   step eco make eco; then
-  step eco_nets make eco-nets
-  step eco_frozen make eco-frozen
-  step eco_equivalence_top bash -c "make eco-equivalence-fpv_top && make eco-equivalence-release" &
-  eco_proof=$!
-  step eco_check_layout make eco-check-layout
-  step eco_check make eco-check
-  step eco_pins make eco-pins
-  step reset_paths make eco-reset-paths
-  step reset_paths_faults make reset-paths-faults
-  wait "$eco_proof"
+# Reset paths to the APB outputs on the top's final netlist, and the bad input, a faulty top
+# synthesized against the partition's views
+if [ "$(cat "$LOG_DIR/top_route.result" 2>/dev/null | cut -d' ' -f1)" = passed ]; then
+  step reset_paths make reset-paths
 else
-  for name in eco eco_nets eco_frozen eco_equivalence_top eco_check_layout eco_check eco_pins reset_paths reset_paths_faults; do
-    [ -f "$LOG_DIR/$name.result" ] || not_run "$name" "the Release 3.0 layouts and the ECO stage"
-  done
+  not_run reset_paths "the top's routed layout"
 fi
+if [ "$(cat "$LOG_DIR/chain_views.result" 2>/dev/null | cut -d' ' -f1)" = passed ]; then
+  step reset_paths_faults make reset-paths-faults
+else
+  not_run reset_paths_faults "the partition's views"
+fi
+
+# Paths from each reset's assertion to registers that it does not clear, and the bad input
+step reset_assertion make reset-assertion
+step reset_assertion_faults make reset-assertion-faults
 
 wait "$function_job" "$proof_job"
 
