@@ -22,23 +22,20 @@ off.
 A whole build
 =============
 
-``make signoff`` builds Release 3.1. It empties the build folder and builds Release 3.0 from
-``rtl/``: the partition to GDS, abstract and timing views, then the top. It prints the sums of both
-final DEF files, applies the ECO's patches to copies in ``build/eco`` (``make eco-sources``), runs
-the functional ECO of the top on Release 3.0's routed database (``make eco``, below) and collects
-the views of both levels of Release 3.1 in ``build/handoff`` (``make handoff``). It runs
-``signoff run`` on ``signoff/fpv_chain_eco3.toml`` and on ``signoff/fpv_top_eco3.toml``, every
-project check on the ECO's layouts (``make eco-CHECK``): the audit, which also reads the hand-off
-netlists, and the floorplan, pin, layout, scan, four-state reset, flat timing, target,
-equivalence, GDS cell, timing model and macro reset checks, the multicycle proof with its bad
-inputs, the project's own fault run, the power run of the 128 MHz grade and the reset path query.
-It then runs the ECO's own checks: the patched bench on Release 3.0's RTL, the checker's unit
-test at twelve seeds and its fault run, the nets that the ECO changed, the proof of the ECO's
-netlist against Release 3.0's RTL, which must fail, the reset path query on Release 3.0's netlist,
-which must find a path, and the mutant proofs with their bad inputs. The strict antenna check runs
-beside the sign-off runs. Every step runs, and the target fails if any step failed.
-``SIGNOFF_THREADS`` sets the sign-off runs' threads, while the layout keeps ``THREADS`` (4), on
-which its result depends.
+``make signoff`` builds the release from ``rtl/``. It empties the build folder, builds the
+partition to GDS, abstract and timing views and then the top, and collects the views of both
+levels in ``build/handoff`` (``make handoff``). It runs ``signoff run`` on
+``signoff/fpv_chain.toml`` and on ``signoff/fpv_top.toml``, and every project check on the
+layouts: the audit, which also reads the hand-off netlists, and the floorplan, pin, layout, scan,
+four-state reset, flat timing, target, equivalence, GDS cell, timing model and macro reset checks.
+It also runs the multicycle proof, the project's own fault run, the power run of the 128 MHz
+grade (below), the reset path query and the reset assertion check, the checker's unit test at
+twelve seeds with its fault run, and the proofs of the mutant survivors. The proofs, the reset
+path query and the reset assertion check also run on their bad inputs, each of which must fail.
+The strict antenna check runs beside the sign-off runs. Every step runs, and the target fails if
+any step failed. ``SIGNOFF_THREADS`` sets the sign-off runs' threads, while the layout keeps
+``THREADS`` (4), on which its result depends. ``make -n signoff`` prints the sign-off runs and
+checks without running them.
 
 The layout stages of each level are ``floorplan``, ``grid``, ``place``, ``cts``, ``route``,
 ``eco`` and ``final``. Each saves its database in ``build/LEVEL``, and the route stage also saves
@@ -67,26 +64,6 @@ more room on every setup path at 7.8125 ns, its hold does not depend on the peri
 crossing and reset bounds of 6.0 ns are the same at both.
 
 
-The functional ECO
-==================
-
-Release 3.1 is Release 3.0 with a functional ECO of its top. ``rtl/``, ``tb/``, ``constraints/``
-and ``flow/`` hold Release 3.0, and ``eco/`` holds the change: the RTL patch
-(``eco/rtl_*.patch``), the bench patch (``eco/tb_*.patch``), the unit test's patch
-(``eco/tests_*.patch``), the ECO script on the routed top (``eco/fpv_top.tcl``) and Release 3.0's
-final DEF sums (``eco/release-3.0.sha256``). ``make eco-sources`` copies ``rtl/``, ``tb/``,
-``model/`` and ``tests/`` to ``build/eco`` and applies the patches in name order. ``make eco``
-checks that the rebuilt final DEF files of both levels carry the recorded sums, runs the ECO script
-on the top's final database and writes ``build/eco/fpv_top/eco.odb``. The flow's own rules then
-synthesize the patched RTL and make the top's final, GDS, abstract, timing model, resolved
-constraint and supply netlist stages in ``build/eco``. The partition does not change, so
-``build/eco/fpv_chain`` is a link to Release 3.0's partition. ``make eco-CHECK`` runs a project
-check on the ECO's build folder, and ``make eco-checks`` runs them all.
-
-The ECO's configurations keep each level's Release 3.0 database as the ``[frozen]`` start
-(``build/LEVEL/start.odb``, written from the final DEF). The top keeps its ports, pins, outline,
-placement, base layers and clock tree. The partition also keeps its netlist.
-
 Continuous integration
 ======================
 
@@ -94,15 +71,14 @@ The test command is ``make ci`` (run by ``.ci/run``). It runs these steps, side 
 do not depend on each other, and prints the time of each:
 
 - a check that every tool that CI needs is installed, ``sby`` among them,
-- ``make eco-sources``, then ``signoff run --only lock,design,bench,mutants,coverage`` on both ECO
-  configurations, which run the patched bench on the patched RTL,
+- ``signoff run --only lock,design,bench,mutants,coverage`` on both levels,
 - the multicycle proof of the sign buffer reads and its three bad inputs (``make multicycle-proof``
-  and ``make multicycle-proof-faults``), the project's own fault run on the patched RTL and bench
-  (``make eco-project-faults``), the checker's unit test at seeds 1, 2, 5 and 7 (``make
-  eco-unit``), and the proofs of the mutant survivors with their bad inputs (``make
-  survivor-proofs``, ``make pair-proofs`` and their ``-faults`` targets),
-- synthesis and the layout of both levels of Release 3.0 at full size, through detailed routing,
-  the timing ECO stage, the final stage and GDS, and the partition's abstract and timing views,
+  and ``make multicycle-proof-faults``), the project's own fault run (``make project-faults``),
+  the checker's unit test at seeds 1, 2, 5 and 7 (``make unit-checker``), and the proofs of the
+  mutant survivors with their bad inputs (``make survivor-proofs``, ``make pair-proofs`` and their
+  ``-faults`` targets),
+- synthesis and the layout of both levels at full size, through detailed routing, the timing ECO
+  stage, the final stage and GDS, and the partition's abstract and timing views,
 - ``signoff run --early`` on each placed level,
 - the layout check of each routed level,
 - the equivalence proof of each level's routed netlist against its RTL,
@@ -110,16 +86,15 @@ do not depend on each other, and prints the time of each:
   of the layout and floorplan checks,
 - the pin check of both routed levels and its bad inputs,
 - the GDS cell check of both levels and its bad inputs,
-- the functional ECO of the top (``make eco``), the nets that it changed, the frozen check of both
-  ECO configurations, the proof of the ECO's netlist against the patched RTL and against Release
-  3.0's RTL, the layout, floorplan and pin checks of the ECO's top, and the reset path query on the
-  ECO's netlist and on Release 3.0's.
+- the reset path query on the top's final netlist (``make reset-paths``) and on its bad input
+  (``make reset-paths-faults``), and the reset assertion check with its bad input (``make
+  reset-assertion`` and ``make reset-assertion-faults``).
 
 A step that fails is reported as listed when ``signoff/pending`` names it with its figure, and
 CI fails on any other.
 
-A run in a clean clone with an empty home folder took 19 minutes (run ``ci32``, 42 steps, before
-the partition's pair proofs joined, which take under two minutes beside the layout).
+The steps are arranged to finish in about 30 minutes with four threads a run. CI of this release
+has not yet run in full, because its first layout is still to be built.
 
 
 Targets
@@ -198,29 +173,26 @@ Target                                 What it builds or checks
                                        the bench's own fault runs, each of which one named bench case must fail
 ``make macro-resets``                  every asynchronously reset register in the fan-in of a macro's enable, write,
                                        address or data pins, and ``make macro-resets-faults`` on its bad inputs
-``make eco-project-faults``            the project's fault run on the patched RTL and bench, with the three broken
-                                       bridges of the ECO
-``make eco-sources``, ``make eco``     the patched copies in ``build/eco``, and the ECO of the top with its later
-                                       stages (section The functional ECO)
-``make eco-bench``                     the patched bench on the patched RTL (``ECO_BENCH_ARGS`` picks simulator and
-                                       runs)
-``make eco-bench-release``             the patched bench's run ``reset_sweep_apb`` on Release 3.0's RTL, where the
-                                       core reset case must fail and the sample reset and release edge cases pass
-``make eco-unit``                      the checker's unit test on the patched RTL at ``ECO_UNIT_SEEDS`` (1 to 12), and
-                                       ``make eco-unit-faults`` its fault run
-``make eco-nets``                      the top's nets whose wiring the ECO changed, against those it touched, and
-                                       ``make eco-frozen`` the frozen check of both ECO configurations
-``make eco-equivalence-release``       the ECO's top netlist against Release 3.0's RTL, which must fail
+``make unit-checker``                  the angle checker's unit test at ``UNIT_CHECKER_SEEDS`` (1 to 12), and
+                                       ``make unit-checker-faults`` on the broken checkers in
+                                       ``tests/unit/checker/faults``, each of which it must fail
 ``make reset-paths``                   paths from ``rst_core_n`` and ``rst_rx_n`` to every ``apb_`` output of the top's
                                        final netlist, through the registers' clear arcs, of which there must be
-                                       none; ``make reset-paths-faults`` runs it on Release 3.0's netlist, where it
-                                       must find the path to ``apb_pready``
+                                       none. ``make reset-paths-faults`` runs it on a top synthesized from a copy
+                                       of ``rtl/`` whose APB end of the acknowledge pair is cleared by the link
+                                       reset (``tests/cases/reset_paths``), where it must find the path from
+                                       ``rst_core_n`` to ``apb_pready``. Both read the partition's views.
+``make reset-assertion``               paths from each reset port's assertion to registers that this reset does not
+                                       clear, and ``make reset-assertion-faults`` on its bad input
 ``make survivor-proofs``               the proofs that four survivors of the top's mutant draw change nothing that
                                        the design reads, and ``make survivor-proofs-faults`` on five broken mutants
-``make handoff``                       GDS, LEF, netlists, Liberty of both modes, SPEF and SDC of both levels of
-                                       Release 3.1 for chip integration, with the setup script and a table of the
-                                       views, in ``build/handoff``; ``make build-handoff`` collects them from
-                                       ``BUILD`` alone
+``make pair-proofs``                   the proofs that five survivors of the partition's mutant draw change no
+                                       output, each beside the design, and ``make pair-proofs-faults`` on five
+                                       broken copies. ``make pair-proofs-open`` holds the proofs that give no
+                                       answer yet.
+``make handoff``                       GDS, LEF, netlists, Liberty of both modes, SPEF and SDC of both levels for
+                                       chip integration, with the setup script and a table of the views, in
+                                       ``build/handoff``
 ``make images``                        the pictures of both routed levels in ``doc/images``
 ``make ci``                            the CI steps above
 ``make signoff``                       the whole build and sign-off described above, outside CI
@@ -257,7 +229,9 @@ Earlier releases
 ================
 
 Each release is rebuilt from its own commit. Check out the commit in a clean clone beside the
-locked limits, leave ``build/`` empty and run ``make signoff``. Release 2.1 is commit c6f5ac8,
+locked limits, leave ``build/`` empty and run ``make signoff``. The functional ECO of Release 3.1
+and its sign-off configurations are kept in ``eco/`` and run at commit 8589fa8, so build Release
+3.1 there. Release 3.0 is commit 1013385. Release 2.1 is commit c6f5ac8,
 which builds Release 2.0's layouts and applies the metal-only ECO of the partition to them, and
 Release 2.0 is commit 8efcbef. Release 1.2 (commit b48c252)
 rebuilds Release 1.1's layouts and applies its functional ECO to them, Release 1.1 is commit
@@ -281,7 +255,10 @@ Folder            Contents
 ``tools/``        everything that names the team's tools, with their versions
 ``kit/``          approved cell list
 ``scripts/``      setup script and the project's own checks
-``signoff/``      sign-off configurations, the specification's limits and open items
+``signoff/``      sign-off configurations of this release, the specification's limits and open
+                  items
+``eco/``          the functional ECO of Release 3.1 with its patches, script and sign-off
+                  configurations
 ``doc/``          specification, interface, integration notes, design review and this guide
 ``runs/``         run table and run records
 ``tests/``        unit testbenches, proofs (``tests/formal``), check inputs (``tests/cases``) and
