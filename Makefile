@@ -7,9 +7,9 @@ THREADS ?= 4
 
 export BUILD THREADS
 
-.PHONY: all kit synth floorplan place handoff build-handoff bench check audit audit-faults early ci signoff clean scan xprop targets flat \
+.PHONY: all kit synth floorplan place handoff bench check audit audit-faults early ci signoff clean scan xprop targets flat \
   antenna antenna-fpv_chain antenna-fpv_top antenna-faults flat-faults check-layout check-layout-fpv_chain check-layout-fpv_top check-faults \
-  gds-check gds-check-faults mutant-proof mutant-proof-faults survivor-proofs survivor-proofs-faults
+  gds-check gds-check-faults survivor-proofs survivor-proofs-faults
 
 all: place
 
@@ -342,7 +342,7 @@ early:
 HANDOFF := $(BUILD)/handoff
 CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-build-handoff: gds abstract top_abstract resolved_sdc supply_netlist
+handoff: gds abstract top_abstract resolved_sdc supply_netlist
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	set -e; \
@@ -380,66 +380,51 @@ build-handoff: gds abstract top_abstract resolved_sdc supply_netlist
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off outside CI: Release 3.0 from a clean build to GDS, the functional ECO of its top
-# and the views around it, the sign-off command on each ECO configuration, then the project's own
-# checks on the ECO's layouts and the ECO's own checks. Every step runs, and the target fails if
-# any step failed. The top is made in a make call of its own after the partition's views, which its
+# Whole sign-off outside CI: every level from a clean build to GDS and views, the sign-off command
+# at each level, then the project's own checks. Every step runs, and the target fails if any step
+# failed. The top is made in a make call of its own after the partition's views, which its
 # synthesis reads only when they exist at the start of the call.
 SIGNOFF_CHECKS := check pins check-layout scan xprop flat targets equivalence gds-check model-check macro-resets \
-  multicycle-proof multicycle-proof-faults project-faults power-128
+  multicycle-proof multicycle-proof-faults project-faults power-128 reset-paths reset-paths-faults \
+  reset-assertion reset-assertion-faults unit-checker unit-checker-faults survivor-proofs survivor-proofs-faults \
+  pair-proofs pair-proofs-faults
 
-# Checks of the ECO itself, made in the main build folder, where the audit also reads every stage
-# of Release 3.0 that the ECO starts from
-ECO_OWN_CHECKS := audit eco-bench-release eco-unit eco-unit-faults eco-nets eco-equivalence-release reset-paths-faults \
-  survivor-proofs survivor-proofs-faults pair-proofs pair-proofs-faults
-
-# The strict antenna check and the mutant proofs run beside the sign-off runs, since each takes a
-# quarter to half an hour on one core. The sign-off runs may take more threads than the layout,
-# whose result depends on its own thread count.
+# The strict antenna check runs beside the sign-off runs, since its deck takes most of half an hour
+# on one core. The sign-off runs may take more threads than the layout, whose result depends on its
+# own thread count.
 SIGNOFF_THREADS ?= $(THREADS)
 
+# Make runs a recipe line that names $(MAKE) even in a dry run, so the block of sign-off runs and
+# checks below stops at once under make -n, after make has printed it.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 signoff:
-	rm -rf $(BUILD)/kit $(BUILD)/fpv_chain $(BUILD)/fpv_top $(BUILD)/eco $(BUILD)/signoff $(HANDOFF)
+	rm -rf $(BUILD)/kit $(BUILD)/fpv_chain $(BUILD)/fpv_top $(BUILD)/signoff $(HANDOFF)
 	$(MAKE) kit
 	$(MAKE) synth-fpv_chain
 	$(MAKE) abstract $(CHAIN_BUILD)/final.gds
 	$(MAKE) gds
-	@echo "signoff: Release 3.0 layouts"
-	@sha256sum $(CHAIN_BUILD)/final.def $(TOP_BUILD)/final.def
-	$(MAKE) eco-sources
-	$(MAKE) eco
 	$(MAKE) handoff
-	@failed=""; \
-	echo "signoff: make eco-antenna, log in $(BUILD)/antenna.log"; \
-	$(MAKE) eco-antenna > $(BUILD)/antenna.log 2>&1 & \
+	@[ -z "$(DRY_RUN)" ] || exit 0; \
+	failed=""; \
+	echo "signoff: make antenna, log in $(BUILD)/antenna.log"; \
+	$(MAKE) antenna > $(BUILD)/antenna.log 2>&1 & \
 	antenna=$$!; \
-	echo "signoff: make mutant-proof mutant-proof-faults, log in $(BUILD)/mutant_proof.log"; \
-	$(MAKE) -k mutant-proof mutant-proof-faults > $(BUILD)/mutant_proof.log 2>&1 & \
-	proofs=$$!; \
-	for config in $(ECO_CONFIGS); do \
-	  echo "signoff: signoff/$$config.toml"; \
-	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_THREADS) || failed="$$failed $$config"; \
+	for level in $(LEVELS); do \
+	  echo "signoff: signoff/$$level.toml"; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_THREADS) || failed="$$failed $$level"; \
 	done; \
-	for check in $(ECO_CHECKS); do \
-	  echo "signoff: make $$check on $(ECO_BUILD)"; \
-	  $(MAKE) eco-$$check || failed="$$failed $$check"; \
-	done; \
-	for check in $(ECO_OWN_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$antenna || failed="$$failed antenna"; \
 	cat $(BUILD)/antenna.log; \
-	wait $$proofs || failed="$$failed mutant-proof"; \
-	grep -E '^mutant-proof' $(BUILD)/mutant_proof.log; \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: failed:$$failed"; \
 	  exit 1; \
 	fi; \
-	echo "signoff: both ECO configurations and every check passed"
-
-# Hand-off of the release: the views of the ECO's levels
-handoff: eco-handoff
+	echo "signoff: both levels and every check passed"
 
 # No path from the core and sample resets to an APB output on the top's final netlist. The query
 # follows the registers' clear arcs, so a reset that clears a register behind an output between
@@ -454,44 +439,52 @@ RESET_PATHS = RESET_PATHS_LEFS="$(TOP_STREAM_LEFS)" \
 reset-paths:
 	@$(call RESET_PATHS,$(TOP_BUILD)/final.v) | grep '^reset-paths: ' | cut -c1-300; exit $${PIPESTATUS[0]}
 
-# Bad input: Release 3.0's top netlist, in which a core reset clears the acknowledge synchronizer
-# behind apb_pready
-RELEASE_TOP_NETLIST ?= $(BUILD)/fpv_top/final.v
+# Bad input: a top synthesized from a copy of rtl/ in which the link reset clears the APB end of the
+# acknowledge pair, as in Release 3.0, so that rst_core_n reaches apb_pready. Its synthesis reads
+# the partition's timing view, as the top's own does.
+RESET_PATHS_CASE := tests/cases/reset_paths/apb_ack_pair_on_link_reset.patch
+RESET_PATHS_CASE_BUILD = $(abspath $(BUILD))/reset_paths_cases
 
-reset-paths-faults:
-	@mkdir -p $(BUILD)/reset_paths_cases
-	@if $(call RESET_PATHS,$(RELEASE_TOP_NETLIST)) > $(BUILD)/reset_paths_cases/release.log 2>&1; then \
-	  echo "reset-paths-faults: Release 3.0's netlist passed"; exit 1; \
+reset-paths-faults: $(BUILD)/kit/approved.txt
+	@rm -rf $(RESET_PATHS_CASE_BUILD)
+	@mkdir -p $(RESET_PATHS_CASE_BUILD)
+	@cp -r rtl $(RESET_PATHS_CASE_BUILD)/rtl
+	@patch -s -p1 -d $(RESET_PATHS_CASE_BUILD) --no-backup-if-mismatch < $(RESET_PATHS_CASE)
+	@echo "reset-paths-faults: synthesis of the top with $(RESET_PATHS_CASE), log in $(RESET_PATHS_CASE_BUILD)/synth.log"
+	@$(MAKE) --no-print-directory synth-fpv_top BUILD=$(RESET_PATHS_CASE_BUILD) KIT_DIR=$(abspath $(KIT_DIR)) \
+	  RTL_DIR=$(RESET_PATHS_CASE_BUILD)/rtl CHAIN_VIEW_SLOW=$(abspath $(CHAIN_VIEW_SLOW)) TOOL_THREADS=$(TOOL_THREADS) \
+	  > $(RESET_PATHS_CASE_BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(RESET_PATHS_CASE_BUILD)/synth.log; echo "reset-paths-faults: synthesis failed"; exit 1; }
+	@if $(call RESET_PATHS,$(RESET_PATHS_CASE_BUILD)/fpv_top/synth/fpv_top.v) > $(RESET_PATHS_CASE_BUILD)/query.log 2>&1; then \
+	  echo "reset-paths-faults: the faulty top passed"; exit 1; \
 	fi; \
-	line=$$(grep -m 1 '^reset-paths: rst_core_n reaches' $(BUILD)/reset_paths_cases/release.log); \
+	line=$$(grep -m 1 '^reset-paths: rst_core_n reaches' $(RESET_PATHS_CASE_BUILD)/query.log); \
 	echo "$${line:-reset-paths-faults: no line for rst_core_n}"; \
-	case "$$line" in *"apb_pready"*) echo "reset-paths-faults: Release 3.0's netlist fails, as it must" ;; \
-	  *) echo "reset-paths-faults: the query did not find the path to apb_pready"; exit 1 ;; esac
+	case "$$line" in *"apb_pready"*) echo "reset-paths-faults: the faulty top fails, as it must" ;; \
+	  *) tail -5 $(RESET_PATHS_CASE_BUILD)/query.log; echo "reset-paths-faults: the query did not find the path to apb_pready"; exit 1 ;; esac
 
 # Power of the 128 MHz grade on the same layouts: one power-only sign-off run for each level, with
 # the workload at 7.8125 ns from a copy of its design file and the constraints' core period set to
-# match. Each run names its level, configuration and design file.
+# match
 POWER_GRADE_PERIOD := 7.8125
-POWER_GRADE_RUNS ?= fpv_chain:fpv_chain:designs/fpv_chain.json fpv_top:fpv_top:design.json
+POWER_GRADE_DESIGNS := fpv_chain:designs/fpv_chain.json fpv_top:design.json
 
 .PHONY: power-128
 power-128:
 	@mkdir -p $(BUILD)/power_128
 	@failed=""; \
-	for entry in $(POWER_GRADE_RUNS); do \
-	  level=$${entry%%:*}; config=$${entry#*:}; config=$${config%%:*}; design=$${entry##*:}; \
+	for entry in $(POWER_GRADE_DESIGNS); do \
+	  level=$${entry%%:*}; design=$${entry#*:}; \
 	  python3 scripts/design_period.py $$design --clock clk_core --period $(POWER_GRADE_PERIOD) \
 	    -o $(BUILD)/power_128/$$level.json || { failed="$$failed $$level"; continue; }; \
-	  signoff run signoff/$$config.toml --only power -D design=$(BUILD)/power_128/$$level.json \
+	  signoff run signoff/$$level.toml --only power -D design=$(BUILD)/power_128/$$level.json \
 	    -D core_period=$(POWER_GRADE_PERIOD) --out $(BUILD)/signoff/power_128_$$level -j $(SIGNOFF_THREADS) \
 	    || failed="$$failed $$level"; \
 	done; \
 	[ -z "$$failed" ] || { echo "power-128: failed:$$failed"; exit 1; }
 
 # Broken copies of the RTL that the project runs beside the bench's own fault runs, each of which
-# must make one named case of one run fail: patch, run, case. The RTL folder and the bench are the
-# ECO's patched copies, to which the three faults of the APB bridge apply.
-BENCH_DIR ?= tb
+# must make one named case of one run fail: patch, run, case
 PROJECT_FAULT_SIMULATOR ?= sim
 PROJECT_FAULTS := chain_exempt_cleared_late:sign_flow:f6_exempt_flush_edge \
   top_ack_pair_cleared_by_core_reset:reset_sweep_apb:p1_core_reset_phases \
@@ -506,11 +499,11 @@ project-faults:
 	  name=$${fault%%:*}; run=$${fault#*:}; run=$${run%%:*}; expected=$${fault##*:}; \
 	  work=$(abspath $(BUILD))/project_faults/$$name; \
 	  echo "project-faults: $$name, run $$run"; \
-	  rm -rf $$work; mkdir -p $$work; cp -r $(RTL_DIR) $$work/rtl; \
+	  rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/rtl; \
 	  if ! patch -s -p1 -d $$work < tests/faults/$$name.patch; then \
 	    echo "project-faults: $$name does not apply"; missed=$$((missed + 1)); continue; \
 	  fi; \
-	  BENCH_RTL=$$work/rtl BENCH_WORK=$$work/bench BENCH_SIM=$(CURDIR)/tools/sim/bench.sh bash $(BENCH_DIR)/run_bench.sh $(PROJECT_FAULT_SIMULATOR) $$run > $$work/log 2>&1; \
+	  BENCH_RTL=$$work/rtl BENCH_WORK=$$work/bench bash tb/run_bench.sh $(PROJECT_FAULT_SIMULATOR) $$run > $$work/log 2>&1; \
 	  line=$$(grep -h "^CASE $$expected " $$work/bench/$(PROJECT_FAULT_SIMULATOR)/$$run.log 2>/dev/null | head -1); \
 	  echo "project-faults: $${line:-no line of case $$expected}" | cut -c1-200; \
 	  case "$$line" in "CASE $$expected FAIL"*) ;; *) missed=$$((missed + 1)) ;; esac; \
@@ -518,94 +511,32 @@ project-faults:
 	echo "project-faults: $$missed faults missed"; \
 	[ $$missed -eq 0 ]
 
-# Proof that a mutant of the report unit changes no output of the partition from reset. The unit
-# and its mutant are first proved equal at every output and register but sent_tag and round_tag.
-# Both then run side by side in the partition on the same inputs, and round_tag must agree in
-# every cycle of round_done, the only cycles in which the bank control reads it. The open model
-# checker stands in for the equivalence tool, which gave no answer on this mutant.
-MUTANT_PATCH ?= tests/cases/mutants/report_sent_tag_every_cycle.patch
-MUTANT_PROOF_WALL_S ?= 2400
-MUTANT_PROOF = $(BUILD)/mutant_proof/$(basename $(notdir $(MUTANT_PATCH)))
-MUTANT_PROOF_LIBS := $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(CHAIN_MEMORIES)_slow_1p08V_125C.lib
+# Angle checker unit test on rtl/: seeds, random rounds of each. The first seed also runs the lint.
+UNIT_CHECKER_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+UNIT_CHECKER_ROUNDS ?= 300
 
-mutant-proof: $(BUILD)/kit/approved.txt FORCE
-	@set -euo pipefail; \
-	work=$(MUTANT_PROOF); \
-	echo "mutant-proof: $(MUTANT_PATCH) in $$work"; \
-	rm -rf $$work; \
-	mkdir -p $$work/copy $$work/src; \
-	cp -r rtl $$work/copy/rtl; \
-	patch -s -p1 -d $$work/copy --no-backup-if-mismatch < $(MUTANT_PATCH); \
-	changed=$$( (diff -rq rtl $$work/copy/rtl || true) | awk '{print $$2}'); \
-	[ "$$changed" = rtl/chain/fpv_report.v ] || { echo "mutant-proof: the patch must change rtl/chain/fpv_report.v alone"; exit 1; }; \
-	for file in rtl/common/*.v rtl/chain/*.v; do \
-	  [ $$file = rtl/chain/fpv_report.v ] || cp $$file $$work/src/; \
-	done; \
-	sed 's/^module fpv_report /module fpv_report_design /' rtl/chain/fpv_report.v > $$work/src/fpv_report_design.v; \
-	sed 's/^module fpv_report /module fpv_report_mutant /' $$work/copy/rtl/chain/fpv_report.v > $$work/src/fpv_report_mutant.v; \
-	cp tests/formal/fpv_report_pair.sv tests/formal/fpv_chain_proof.sv $$work/src/; \
-	taps=$$(sed -n 's/^ *parameter TAPS = \([0-9]*\).*/\1/p' rtl/chain/fpv_chain.v); \
-	echo "mutant-proof: step 1, the unit's other outputs and registers (TAPS $$taps)"; \
-	sed "s/@TAPS@/$$taps/" tests/formal/report_outputs.ys > $$work/src/report_outputs.ys; \
-	if (cd $$work/src && yosys -q -l ../report_outputs.log report_outputs.ys > /dev/null 2>&1); then \
-	  sed -n '/Executing EQUIV_STATUS/,$$p' $$work/report_outputs.log | grep -E "Of those|proven!" | sed 's/^ */mutant-proof: /'; \
-	else \
-	  grep -E "unproven|ERROR" $$work/report_outputs.log | head -5 | sed 's/^ */mutant-proof: /'; \
-	  echo "mutant-proof: step 1 failed" | tee $$work/result.txt; \
-	  exit 1; \
-	fi; \
-	echo "mutant-proof: step 2, round_tag in the partition, budget $(MUTANT_PROOF_WALL_S) s"; \
-	{ cat tests/formal/report_mutant.sby; \
-	  echo "cells.lib $(abspath $(word 1,$(MUTANT_PROOF_LIBS)))"; \
-	  echo "bank.lib $(abspath $(word 2,$(MUTANT_PROOF_LIBS)))"; \
-	  for file in $$work/src/*.v $$work/src/*.sv; do echo "$$(basename $$file) $$(cd $$(dirname $$file) && pwd -P)/$$(basename $$file)"; done; \
-	} > $$work/report_mutant.sby; \
-	start=$$SECONDS; \
-	status=0; \
-	(cd $$work && timeout $(MUTANT_PROOF_WALL_S) sby -f report_mutant.sby > sby.log 2>&1) || status=$$?; \
-	(grep -E "summary|DONE" $$work/sby.log || true) | tail -4 | sed 's/^SBY *[0-9:]* *\[report_mutant\] */mutant-proof: /'; \
-	if [ $$status -eq 0 ]; then \
-	  echo "mutant-proof: step 2 passed after $$((SECONDS - start)) s" | tee $$work/result.txt; \
-	else \
-	  verdict="no answer"; \
-	  if grep -q "DONE (FAIL" $$work/sby.log; then \
-	    steps=$$(sed -n 's/.*was asserted in frame \([0-9]*\).*/\1/p' $$work/sby.log | head -1); \
-	    (cd $$work/report_mutant && yosys-abc -c "read_aiger model/design_aiger.aig; fold; strash; read_cex engine_0/trace.aiw; testcex -a") \
-	      > $$work/testcex.log 2>&1 || true; \
-	    if grep -q "The cex is correct" $$work/testcex.log; then \
-	      verdict="a counterexample of $$steps cycles that simulation confirms"; \
-	    else \
-	      verdict="a counterexample that simulation does not confirm"; \
-	    fi; \
-	  fi; \
-	  echo "mutant-proof: step 2 failed with $$verdict (exit $$status) after $$((SECONDS - start)) s" | tee $$work/result.txt; \
-	  exit 1; \
-	fi
+.PHONY: unit-checker unit-checker-faults
 
-# Mutants that do change an output, each of which must fail at its own step, the second one with a
-# counterexample from reset rather than a time-out
-MUTANT_PROOF_FAULTS := report_start_every_cycle:1 report_sent_tag_inverted:2
-
-mutant-proof-faults: FORCE
-	@missed=0; \
-	for fault in $(MUTANT_PROOF_FAULTS); do \
-	  name=$${fault%%:*}; step=$${fault##*:}; \
-	  $(MAKE) --no-print-directory mutant-proof MUTANT_PATCH=tests/cases/mutants/$$name.patch || true; \
-	  expected="^mutant-proof: step $$step failed"; \
-	  [ $$step -eq 1 ] || expected="$$expected with a counterexample of [0-9]* cycles that simulation confirms"; \
-	  if grep -q "$$expected" $(BUILD)/mutant_proof/$$name/result.txt 2>/dev/null; then \
-	    echo "mutant-proof-faults: $$name fails at step $$step, as it must"; \
+unit-checker:
+	@mkdir -p $(BUILD)/unit
+	@failed=""; \
+	[ -n "$(UNIT_CHECKER_SEEDS)" ] || { echo "unit-checker: no seeds named"; exit 1; }; \
+	for seed in $(UNIT_CHECKER_SEEDS); do \
+	  lint=0; [ $$seed = $(firstword $(UNIT_CHECKER_SEEDS)) ] && lint=1; \
+	  log=$(BUILD)/unit/checker_seed$$seed.log; \
+	  if BUILD=$(abspath $(BUILD)) SEED=$$seed ROUNDS=$(UNIT_CHECKER_ROUNDS) LINT=$$lint \
+	    bash tests/unit/checker/run.sh > $$log 2>&1; then \
+	    echo "unit-checker: seed $$seed passed"; \
 	  else \
-	    echo "mutant-proof-faults: $$name does not fail at step $$step"; \
-	    missed=$$((missed + 1)); \
+	    echo "unit-checker: seed $$seed failed: $$(grep -v '^\(rtl\|lint\|build\|run\):' $$log | tail -1 | cut -c1-160)"; \
+	    failed="$$failed $$seed"; \
 	  fi; \
 	done; \
-	echo "mutant-proof-faults: $$missed of $(words $(MUTANT_PROOF_FAULTS)) mutants gave another outcome"; \
-	[ $$missed -eq 0 ]
+	[ -z "$$failed" ] || { echo "unit-checker: failed seeds:$$failed"; exit 1; }
 
-# Functional ECO of Release 3.0
-include eco/eco.mk
-include eco/layout.mk
+# Broken copies of the checker in tests/unit/checker/faults, each of which the unit test must fail
+unit-checker-faults:
+	BUILD=$(abspath $(BUILD)) bash tests/unit/checker/run_faults.sh
 
 clean:
 	rm -rf $(BUILD)/*
