@@ -58,6 +58,7 @@ module fpv_round_timeline #(
   reg        clear_pending;
   reg        segment_live;
   reg [15:0] words_since;
+  reg        window_open;
   reg        window_exact;
   reg [15:0] timer;
   reg        strobe_recent;
@@ -95,7 +96,6 @@ module fpv_round_timeline #(
   // while none was lost, cannot start a round of its own. It takes over the earlier strobe's round
   // or claim, and one of the two was a stray strobe.
   wire [6:0] window_size = round_length + 7'd1;
-  wire window_open = words_since[15:9] < window_size;
   wire inherit = (bound | claim) & (strobe_recent | (window_open & window_exact));
   wire new_strobe = strobe_event & ~inherit;
 
@@ -252,21 +252,28 @@ module fpv_round_timeline #(
     end
   end
 
-  // Count the words popped since the last new strobe, itself included, and note a lost word among
-  // them. An expired round's words are taken to end 256(L + 1) words later.
+  // Count the words popped since the last new strobe, itself included, close its window after
+  // 512(L + 1) of them, and note a lost word among them. An expired round's words are taken to end
+  // 256(L + 1) words later.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       words_since <= 16'hFFFF;
+      window_open <= 1'b0;
       window_exact <= 1'b0;
     end else if (new_strobe) begin
       words_since <= 16'd1;
+      window_open <= 1'b1;
       window_exact <= 1'b1;
     end else if (expire) begin
       words_since <= {1'b0, head_size, 8'd0};
+      window_open <= 1'b1;
       window_exact <= 1'b0;
     end else begin
       if (word_valid & (words_since != 16'hFFFF)) begin
         words_since <= words_since + 16'd1;
+      end
+      if (word_valid & ((words_since[15:9] >= window_size) | ((words_since[15:9] == window_size - 7'd1) & (&words_since[8:0])))) begin
+        window_open <= 1'b0;
       end
       if (lost_before | side_fall) begin
         window_exact <= 1'b0;
