@@ -523,9 +523,10 @@ module tb_fpv_chain;
     $display("  readback of round %0d checked", r);
   endtask
 
-  task automatic check_rb_round(int r);
+  // Compare rb_round with the count of rounds completed since reset
+  task automatic check_rb_round(int completed);
     checks++;
-    if (rb_round !== {1'b1, 2'(round_tag[r])}) fail($sformatf("rb_round %b, expected round %0d", rb_round, r));
+    if (rb_round !== {1'b1, 2'(completed)}) fail($sformatf("rb_round %b, expected %0d rounds completed", rb_round, completed));
   endtask
 
   task automatic wait_cycles(int n);
@@ -583,9 +584,9 @@ module tb_fpv_chain;
     wait_words_sent();
     wait_cycles(30);
     checks++;
-    if (rb_round !== {1'b1, 2'(round_tag[0])}) fail("round 0 not complete during round 1");
+    if (rb_round !== {1'b1, 2'd1}) fail("round 0 not complete during round 1");
     wait_reports_done();
-    check_rb_round(1);
+    check_rb_round(2);
     read_back(1);
 
     $display("strobe without a mark, then the skipped round 2 and round 3");
@@ -624,7 +625,7 @@ module tb_fpv_chain;
     send_round_words(5, -1);
     wait_words_sent();
     wait_reports_done();
-    check_rb_round(5);
+    check_rb_round(4);
     read_back(5);
 
     $display("round 6 fails on a clk_rx reset in segment 2");
@@ -644,7 +645,7 @@ module tb_fpv_chain;
     rst_rx_n = 1'b1;
     wait_words_sent();
     wait_reports_done();
-    check_rb_round(5);
+    check_rb_round(4);
 
     $display("round 7 fails on a flush in segment 0");
     send_round_signs(7);
@@ -671,7 +672,7 @@ module tb_fpv_chain;
     send_round_words(8, -1);
     wait_words_sent();
     wait_reports_done();
-    check_rb_round(5);
+    check_rb_round(4);
     send_round_signs(9);
     wait_cycles(100);
     expect_round(9, 4);
@@ -679,7 +680,7 @@ module tb_fpv_chain;
     send_round_words(9, -1);
     wait_words_sent();
     wait_reports_done();
-    check_rb_round(9);
+    check_rb_round(5);
     read_back(9);
 
     $display("round 10 has no path: code NONE in every segment");
@@ -694,7 +695,7 @@ module tb_fpv_chain;
     send_round_words(10, -1);
     wait_words_sent();
     wait_reports_done();
-    check_rb_round(10);
+    check_rb_round(6);
 
     wait_cycles(50);
     if (expected_dumps.size() != 0) fail($sformatf("%0d dumps never came", expected_dumps.size()));
