@@ -36,7 +36,6 @@ module @NAME@ #(
   wire [5:0]  search_addr;
   wire [63:0] search_data;
   wire        round_done;
-  wire [1:0]  round_tag;
 
   @BANKS@ #(
     .TAPS (TAPS)
@@ -55,7 +54,6 @@ module @NAME@ #(
     .search_addr (search_addr),
     .search_data (search_data),
     .round_done  (round_done),
-    .round_tag   (round_tag),
     .rb_req      (rb_req),
     .rb_addr     (rb_addr),
     .rb_valid    (rb_valid),
@@ -139,8 +137,7 @@ module @NAME@ #(
     .cordic_phase  (cordic_phase),
     .rpt_valid     (rpt_valid),
     .rpt_data      (rpt_data),
-    .round_done    (round_done),
-    .round_tag     (round_tag)
+    .round_done    (round_done)
   );
 
 endmodule
