@@ -523,9 +523,10 @@ module tb_fpv_chain;
     $display("  readback of round %0d checked", r);
   endtask
 
-  task automatic check_rb_round(int r);
+  // Compare rb_round with the count of rounds completed since reset
+  task automatic check_rb_round(int completed);
     checks++;
-    if (rb_round !== {1'b1, 2'(round_tag[r])}) fail($sformatf("rb_round %b, expected round %0d", rb_round, r));
+    if (rb_round !== {1'b1, 2'(completed)}) fail($sformatf("rb_round %b, expected %0d rounds completed", rb_round, completed));
   endtask
 
   task automatic wait_cycles(int n);
@@ -583,20 +584,23 @@ module tb_fpv_chain;
     wait_words_sent();
     wait_cycles(30);
     checks++;
-    if (rb_round !== {1'b1, 2'(round_tag[0])}) fail("round 0 not complete during round 1");
+    if (rb_round !== {1'b1, 2'd1}) fail("round 0 not complete during round 1");
     wait_reports_done();
-    check_rb_round(1);
+    check_rb_round(2);
     read_back(1);
 
-    $display("strobe without a mark, then the skipped round 2 and round 3");
+    $display("strobe without a mark claims round 2, then round 3");
     expect_event(4, 0, 0);
     send_strobe_alone();
     wait_cycles(40);
     send_round_signs(2);
     send_round_signs(3);
-    wait_cycles(400);
+
+    // Hold round 3's strobe until 512(L + 1) cycles after the stray one, L of round 1. A strobe
+    // any closer takes over the round that the stray one consumed and is missed as well.
+    wait_cycles(512 * (round_len[1] + 1) + 100);
     checks++;
-    if (!(dut.head_mark && dut.head_valid && dut.u_queue.head_tag == 2'(round_tag[3]))) fail("round 3 mark not at the head after the skip");
+    if (!(dut.head_mark && dut.head_valid && dut.u_queue.head_tag == 2'(round_tag[3]))) fail("round 3 mark not at the head after the claim");
     expect_round(3, 4);
     expect_segment_reports(3);
     send_round_words(3, -1);
@@ -607,7 +611,6 @@ module tb_fpv_chain;
 
     $display("round 4 fails on a gap in segment 1, then round 5");
     send_round_signs(4);
-    send_round_signs(5);
     wait_cycles(40);
     expect_round(4, 1);
     expect_event(5, round_tag[4], 1);
@@ -616,6 +619,10 @@ module tb_fpv_chain;
     wait_reports_done();
     check_rb_round(3);
     read_back(3);
+
+    // Send round 5's signs after the readback. The gap arms the timing of the head mark, which
+    // would consume a mark that waits 384(L + 1) cycles for its strobe.
+    send_round_signs(5);
     wait_cycles(100);
     checks++;
     if (!(dut.head_mark && dut.head_valid && dut.u_queue.head_tag == 2'(round_tag[5]))) fail("round 5 mark not at the head after the abort");
@@ -624,7 +631,7 @@ module tb_fpv_chain;
     send_round_words(5, -1);
     wait_words_sent();
     wait_reports_done();
-    check_rb_round(5);
+    check_rb_round(4);
     read_back(5);
 
     $display("round 6 fails on a clk_rx reset in segment 2");
@@ -644,7 +651,7 @@ module tb_fpv_chain;
     rst_rx_n = 1'b1;
     wait_words_sent();
     wait_reports_done();
-    check_rb_round(5);
+    check_rb_round(4);
 
     $display("round 7 fails on a flush in segment 0");
     send_round_signs(7);
@@ -671,7 +678,7 @@ module tb_fpv_chain;
     send_round_words(8, -1);
     wait_words_sent();
     wait_reports_done();
-    check_rb_round(5);
+    check_rb_round(4);
     send_round_signs(9);
     wait_cycles(100);
     expect_round(9, 4);
@@ -679,7 +686,7 @@ module tb_fpv_chain;
     send_round_words(9, -1);
     wait_words_sent();
     wait_reports_done();
-    check_rb_round(9);
+    check_rb_round(5);
     read_back(9);
 
     $display("round 10 has no path: code NONE in every segment");
@@ -694,7 +701,7 @@ module tb_fpv_chain;
     send_round_words(10, -1);
     wait_words_sent();
     wait_reports_done();
-    check_rb_round(10);
+    check_rb_round(6);
 
     wait_cycles(50);
     if (expected_dumps.size() != 0) fail($sformatf("%0d dumps never came", expected_dumps.size()));
