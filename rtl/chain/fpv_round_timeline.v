@@ -65,6 +65,7 @@ module fpv_round_timeline #(
   reg        bound;
   reg        claim;
   reg        marked;
+  reg  [2:0] idle_cycles;
   reg        armed;
   reg        read_side_was_up;
 
@@ -322,12 +323,20 @@ module fpv_round_timeline #(
   end
 
   // Claim the round of a missed strobe whose mark has not come yet. No round can be missed before
-  // the first mark after a core reset.
+  // the first mark after a core reset, and the claim lapses when the words stop for seven cycles.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marked <= 1'b0;
-    end else if (head_is_mark) begin
-      marked <= 1'b1;
+      idle_cycles <= 3'd0;
+    end else begin
+      if (head_is_mark) begin
+        marked <= 1'b1;
+      end
+      if (word_valid) begin
+        idle_cycles <= 3'd0;
+      end else if (idle_cycles != 3'd7) begin
+        idle_cycles <= idle_cycles + 3'd1;
+      end
     end
   end
 
@@ -338,7 +347,7 @@ module fpv_round_timeline #(
       claim <= new_strobe & marked;
     end else if (new_strobe) begin
       claim <= ~begin_round & ~head_is_mark & marked;
-    end else if (claim_due) begin
+    end else if (claim_due | (idle_cycles == 3'd7)) begin
       claim <= 1'b0;
     end
   end
