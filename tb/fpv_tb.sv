@@ -1102,17 +1102,18 @@ module fpv_tb;
     end
   endtask
 
-  // Read back CIR taps of the last completed round and compare with the model
+  // Read back CIR taps of the last completed round and compare with the model. CIR_ROUND counts completions,
+  // not rounds, so it must show a completed round in every chain and read the same after the readback.
   task automatic cir_check(round_plan plan, int taps_per_segment);
     logic [31:0] value;
-    logic [31:0] round_reg;
-    logic [11:0] wanted_round;
-    wanted_round = {3'b100 | 3'(plan.params.number[1:0]), 3'b100 | 3'(plan.params.number[1:0]),
-                    3'b100 | 3'(plan.params.number[1:0]), 3'b100 | 3'(plan.params.number[1:0])};
-    apb_read(ADDR_CIR_ROUND, round_reg);
-    if (round_reg[11:0] !== wanted_round) begin
-      fail($sformatf("CIR_ROUND 0x%03h, expected 0x%03h for round %0d", round_reg[11:0], wanted_round,
-                     plan.params.number));
+    logic [31:0] round_before;
+    logic [31:0] round_after;
+    apb_read(ADDR_CIR_ROUND, round_before);
+    for (int c = 0; c < 4; c++) begin
+      if (round_before[3 * c + 2] !== 1'b1) begin
+        fail($sformatf("CIR_ROUND 0x%03h shows no completed round of chain %0d before the readback of round %0d",
+                       round_before[11:0], c, plan.params.number));
+      end
     end
     for (int c = 0; c < 4; c++) begin
       for (int s = 0; s < 4; s++) begin
@@ -1131,9 +1132,10 @@ module fpv_tb;
         end
       end
     end
-    apb_read(ADDR_CIR_ROUND, round_reg);
-    if (round_reg[11:0] !== wanted_round) begin
-      fail($sformatf("CIR_ROUND changed to 0x%03h during the readback", round_reg[11:0]));
+    apb_read(ADDR_CIR_ROUND, round_after);
+    if (round_after[11:0] !== round_before[11:0]) begin
+      fail($sformatf("CIR_ROUND changed from 0x%03h to 0x%03h during the readback of round %0d", round_before[11:0],
+                     round_after[11:0], plan.params.number));
     end
   endtask
 
@@ -3456,26 +3458,26 @@ module fpv_tb;
 
   // ---------------------------------------------------------------- CIR block reads under back-to-back rounds
 
-  // CIR_ROUND gives a 2-bit tag, which repeats every four completed rounds. Equal tags before and after a
-  // block of CIR reads prove that the block came from one round only when fewer than four rounds can
-  // complete in the chain during it, which holds when the block takes less than three round times.
+  // CIR_ROUND gives each chain's count of completed rounds modulo 4. Equal counts before and after a block of
+  // CIR reads prove that the block came from one round only when fewer than four rounds can complete in the
+  // chain during it, which holds when the block takes less than three round times.
 
   // Read CIR words of chain c between two CIR_ROUND reads. The span runs from the start of the first
   // CIR_ROUND read to the end of the second.
   task automatic cir_block(input int c, input int indices [$], output logic [31:0] values [$],
-                           output logic [2:0] tag_first, output logic [2:0] tag_last, output real span);
+                           output logic [2:0] round_first, output logic [2:0] round_last, output real span);
     logic [31:0] value;
     realtime start;
     values.delete();
     start = $realtime;
     apb_read(ADDR_CIR_ROUND, value);
-    tag_first = value[3 * c +: 3];
+    round_first = value[3 * c +: 3];
     foreach (indices[k]) begin
       apb_read(ADDR_CIR + 16'(c * 'h800 + (indices[k] / TAPS) * 'h200 + 4 * (indices[k] % TAPS)), value);
       values.push_back(value);
     end
     apb_read(ADDR_CIR_ROUND, value);
-    tag_last = value[3 * c +: 3];
+    round_last = value[3 * c +: 3];
     span = $realtime - start;
   endtask
 
@@ -3483,9 +3485,9 @@ module fpv_tb;
     return plan.cir[c][index / TAPS][index % TAPS] === value;
   endfunction
 
-  // Rounds at L = 1 back to back. Short blocks of eight words are read until two of them see equal tags,
+  // Rounds at L = 1 back to back. Short blocks of eight words are read until two of them see equal counts,
   // and each of those must hold one round's words. Then a block of all 416 words of the chain starts right
-  // after a round completes, while four more rounds complete, so that its tags agree although its words
+  // after a round completes, while four more rounds complete, so that its counts agree although its words
   // come from five rounds. Only the order is checked there: each word comes from the round last completed
   // when it was read, so the rounds never go back.
   task automatic run_block_read_case(round_plan completed);
@@ -3493,9 +3495,19 @@ module fpv_tb;
     round_plan candidates [$];
     real round_ns;
     int c;
+    logic [31:0] value;
+    logic [1:0] base;
     case_open("f5_block_read");
     c = 1;
     round_ns = real'(round_words(1)) * rx_period;
+
+    // Count of the round completed before the case; candidate r then has count base + r
+    apb_read(ADDR_CIR_ROUND, value);
+    base = value[3 * c +: 2];
+    if (value[3 * c + 2] !== 1'b1) begin
+      fail($sformatf("CIR_ROUND 0x%03h shows no completed round of chain %0d after round %0d", value[11:0], c,
+                     completed.params.number));
+    end
     for (int k = 0; k < 7; k++) begin
       round_plan plan;
       plan = new_plan(1);
@@ -3511,15 +3523,15 @@ module fpv_tb;
       begin
         int indices [$];
         logic [31:0] values [$];
-        logic [2:0] tag_first;
-        logic [2:0] tag_last;
+        logic [2:0] round_first;
+        logic [2:0] round_last;
         real span;
         int equal_blocks;
         int start_round;
         int current;
         int rounds_seen;
 
-        // Read short blocks again until the tags agree
+        // Read short blocks again until the counts agree
         wait_verdict(int'(plans[0].params.number), 20000);
         equal_blocks = 0;
         for (int tries = 0; tries < 5 && equal_blocks < 2; tries++) begin
@@ -3529,20 +3541,20 @@ module fpv_tb;
             indices.push_back(s * TAPS + rng.below(TAPS));
             indices.push_back(s * TAPS + rng.below(TAPS));
           end
-          cir_block(c, indices, values, tag_first, tag_last, span);
+          cir_block(c, indices, values, round_first, round_last, span);
           if (span >= 3.0 * round_ns) begin
             fail($sformatf("bench: a short block took %0.0f ns, three rounds take %0.0f ns", span,
                            3.0 * round_ns));
           end
-          if (tag_first != tag_last) begin
-            note($sformatf("short block of %0.0f ns: CIR_ROUND tag %0d, then %0d, so it is read again", span,
-                           tag_first[1:0], tag_last[1:0]));
+          if (round_first != round_last) begin
+            note($sformatf("short block of %0.0f ns: CIR_ROUND count %0d, then %0d, so it is read again", span,
+                           round_first[1:0], round_last[1:0]));
             continue;
           end
           equal_blocks++;
           foreach (candidates[r]) begin
             bit all;
-            all = candidates[r].params.number[1:0] == tag_first[1:0];
+            all = 2'(base + r) == round_first[1:0];
             foreach (indices[k]) begin
               all &= cir_holds(candidates[r], c, indices[k], values[k]);
             end
@@ -3550,16 +3562,16 @@ module fpv_tb;
               owners.push_back(r);
             end
           end
-          if (tag_first[2] !== 1'b1 || owners.size() != 1) begin
-            fail($sformatf("short block of %0.0f ns with CIR_ROUND tag %0d before and after it: %0d rounds %s",
-                           span, tag_first[1:0], owners.size(), "of that tag hold its words"));
+          if (round_first[2] !== 1'b1 || owners.size() != 1) begin
+            fail($sformatf("short block of %0.0f ns with CIR_ROUND count %0d before and after it: %0d rounds %s",
+                           span, round_first[1:0], owners.size(), "of that count hold its words"));
           end else begin
-            note($sformatf("short block of %0.0f ns with CIR_ROUND tag %0d before and after it: %s %0d", span,
-                           tag_first[1:0], "every word is of round", candidates[owners[0]].params.number));
+            note($sformatf("short block of %0.0f ns with CIR_ROUND count %0d before and after it: %s %0d", span,
+                           round_first[1:0], "every word is of round", candidates[owners[0]].params.number));
           end
         end
         if (equal_blocks < 2) begin
-          fail("no two short blocks saw equal CIR_ROUND tags");
+          fail("no two short blocks saw equal CIR_ROUND counts");
         end
 
         // Read the long block from the completion of round 2
@@ -3571,7 +3583,7 @@ module fpv_tb;
         for (int k = 0; k < 4 * TAPS; k++) begin
           indices.push_back(k);
         end
-        cir_block(c, indices, values, tag_first, tag_last, span);
+        cir_block(c, indices, values, round_first, round_last, span);
 
         // Follow the words through the rounds, from the last round completed at the start
         start_round = 3;
@@ -3595,20 +3607,20 @@ module fpv_tb;
           end
           current = found;
         end
-        note($sformatf("long block of %0d words in %0.0f ns (%0.1f round times): CIR_ROUND tag %0d, then %0d",
-                       indices.size(), span, span / round_ns, tag_first[1:0], tag_last[1:0]));
+        note($sformatf("long block of %0d words in %0.0f ns (%0.1f round times): CIR_ROUND count %0d, then %0d",
+                       indices.size(), span, span / round_ns, round_first[1:0], round_last[1:0]));
         note($sformatf("long block: its words are of %0d rounds, %0d to %0d", rounds_seen,
                        candidates[start_round].params.number, candidates[current].params.number));
-        if (tag_first[2] !== 1'b1 || tag_last[2] !== 1'b1) begin
+        if (round_first[2] !== 1'b1 || round_last[2] !== 1'b1) begin
           fail($sformatf("long block: CIR_ROUND shows no completed round of chain %0d", c));
         end
-        if (candidates[start_round].params.number[1:0] != tag_first[1:0]) begin
-          fail($sformatf("long block: CIR_ROUND tag %0d before it, round %0d had completed", tag_first[1:0],
-                         candidates[start_round].params.number));
+        if (2'(base + start_round) != round_first[1:0]) begin
+          fail($sformatf("long block: CIR_ROUND count %0d before it, %0d once round %0d had completed",
+                         round_first[1:0], 2'(base + start_round), candidates[start_round].params.number));
         end
-        if (candidates[current].params.number[1:0] != tag_last[1:0]) begin
-          fail($sformatf("long block: CIR_ROUND tag %0d after it, its last word is of round %0d", tag_last[1:0],
-                         candidates[current].params.number));
+        if (2'(base + current) != round_last[1:0]) begin
+          fail($sformatf("long block: CIR_ROUND count %0d after it, %0d once round %0d, of its last word, had completed",
+                         round_last[1:0], 2'(base + current), candidates[current].params.number));
         end
       end
     join
