@@ -3627,6 +3627,138 @@ module fpv_tb;
     case_close();
   endtask
 
+  // Round X completes in every chain, rounds X+1 to X+3 abort in every chain before their first dump, and
+  // round X+4 completes while a block of 40 CIR words of chain 0, segment 1, is read near its end. Every
+  // chain's COUNT must step by one with each completion, whatever rounds were lost between, and a block
+  // whose CIR_ROUND reads agree must hold the words of one round.
+  localparam int COUNT_BLOCK_WORDS = 40;
+
+  task automatic run_count_lost_rounds_case();
+    round_plan plans [$];
+    logic [31:0] value;
+    logic [1:0] base [4];
+    real round_ns;
+    case_open("cir_count_lost_rounds");
+    round_ns = real'(round_words(1)) * rx_period;
+    wait_rx_idle();
+    repeat (400) @(posedge clk_core);
+
+    // Counts of the chains before X, 0 before a chain's first completion
+    apb_read(ADDR_CIR_ROUND, value);
+    for (int c = 0; c < 4; c++) begin
+      base[c] = value[3 * c + 2] ? value[3 * c +: 2] : 2'd0;
+    end
+    for (int k = 0; k < 5; k++) begin
+      plans.push_back(quiet_plan(1));
+      plans[k].intend(REASON_ACCEPT);
+    end
+    fork
+      begin
+        foreach (plans[k]) begin
+          issue_round(plans[k], 1);
+          if (k >= 1 && k <= 3) begin
+            expect_verdict(int'(plans[k].params.number), '0, EXPECT_NONE);
+          end
+        end
+      end
+      begin
+        foreach (plans[k]) begin
+          launch_aligned(plans[k]);
+          if (k >= 1 && k <= 3) begin
+            int hole;
+            hole = rng.range(10, 59);
+            note($sformatf("round %0d loses word %0d on every chain", plans[k].params.number, hole));
+            for (int c = 0; c < 4; c++) begin
+              rx_queue[c][rx_queue[c].size() - round_words(1) + hole].valid = 0;
+            end
+          end
+        end
+      end
+      begin
+        int indices [$];
+        logic [31:0] values [$];
+        logic [2:0] round_first;
+        logic [2:0] round_last;
+        real span;
+        int owner [$];
+        int first_late;
+        string wanted;
+
+        // One completion since the start
+        wait_verdict(int'(plans[0].params.number), 20000);
+        apb_read(ADDR_CIR_ROUND, value);
+        wanted = "";
+        for (int c = 0; c < 4; c++) begin
+          if (value[3 * c +: 3] !== {1'b1, 2'(base[c] + 1)}) begin
+            wanted = $sformatf("%s chain %0d valid 1 count %0d", wanted, c, 2'(base[c] + 1));
+          end
+        end
+        if (wanted != "") begin
+          fail($sformatf("CIR_ROUND 0x%03h after round %0d completed, expected%s", value[11:0],
+                         plans[0].params.number, wanted));
+        end
+
+        // Block of chain 0, segment 1, from the last pulse of X+4's segment 3
+        while (!plans[4].latency_seen[0]) begin
+          @(posedge clk_core);
+        end
+        for (int t = 0; t < COUNT_BLOCK_WORDS; t++) begin
+          indices.push_back(TAPS + t);
+        end
+        cir_block(0, indices, values, round_first, round_last, span);
+        note($sformatf("block of %0d words in %0.0f ns: chain 0 valid %0d count %0d before it, valid %0d count %0d after it",
+                       indices.size(), span, round_first[2], round_first[1:0], round_last[2], round_last[1:0]));
+
+        // Round of each word, and the first word of X+4
+        first_late = -1;
+        foreach (values[k]) begin
+          if (cir_holds(plans[4], 0, indices[k], values[k])) begin
+            owner.push_back(4);
+            if (first_late < 0) begin
+              first_late = k;
+            end
+          end else if (cir_holds(plans[0], 0, indices[k], values[k])) begin
+            owner.push_back(0);
+          end else begin
+            owner.push_back(-1);
+            fail($sformatf("block word %0d (tap %0d) reads 0x%08h, of neither round %0d nor round %0d", k,
+                           indices[k] % TAPS, values[k], plans[0].params.number, plans[4].params.number));
+          end
+        end
+
+        // Equal reads must mean one round
+        if (round_first === round_last && first_late > 0 && owner[0] == 0) begin
+          fail($sformatf("chain 0 reads valid %0d count %0d in CIR_ROUND before and after a block of %0.0f ns, under %0.0f ns, yet words 0 to %0d are of round %0d and %0d to %0d of round %0d",
+                         round_first[2], round_first[1:0], span, 3.0 * round_ns, first_late - 1, plans[0].params.number,
+                         first_late, values.size() - 1, plans[4].params.number));
+        end
+        for (int k = first_late + 1; first_late >= 0 && k < owner.size(); k++) begin
+          if (owner[k] == 0) begin
+            fail($sformatf("block word %0d is of round %0d again after word %0d of round %0d", k,
+                           plans[0].params.number, first_late, plans[4].params.number));
+          end
+        end
+        if (round_first !== {1'b1, 2'(base[0] + 1)} || round_last !== {1'b1, 2'(base[0] + 2)}) begin
+          fail($sformatf("chain 0 reads count %0d in CIR_ROUND before the block and %0d after it, expected %0d and %0d",
+                         round_first[1:0], round_last[1:0], 2'(base[0] + 1), 2'(base[0] + 2)));
+        end
+
+        // The block must span the completion and keep to the limit
+        if (first_late <= 0 || owner[0] != 0) begin
+          fail($sformatf("bench: the block does not span the completion of round %0d", plans[4].params.number));
+        end
+        if (span >= 3.0 * round_ns) begin
+          fail($sformatf("bench: the block took %0.0f ns, three rounds take %0.0f ns", span, 3.0 * round_ns));
+        end
+      end
+    join
+    wait_verdict(int'(plans[4].params.number), 20000);
+    wait_rx_idle();
+    repeat (100) @(posedge clk_core);
+    event_check(32'h0F0, "rounds aborted before their first dump");
+    case_close();
+  endtask
+
   // ---------------------------------------------------------------- APB map
 
   task automatic run_apb_map();
@@ -3811,6 +3943,7 @@ module fpv_tb;
     end
     apb_expect(ADDR_CIR + 16'('h800 * 2 + 'h200 * 3 + 4 * 127), 32'd0, "CIR tap 127");
     run_block_read_case(plans[2]);
+    run_count_lost_rounds_case();
     finish_checks(32'd0, "apb_map");
   endtask
 
