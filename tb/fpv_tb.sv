@@ -12,6 +12,8 @@ module fpv_tb;
   localparam int EXPECT_NONE = 2;
   localparam int EXPECT_LATER = 3;
   localparam int EXPECT_LOG_ONLY = 4;
+  localparam int EXPECT_OWN = 5;
+  localparam int EXPECT_LOSABLE = 6;
 
   // Marker kinds on driven words
   localparam int MARK_STROBE = 1;
@@ -855,6 +857,7 @@ module fpv_tb;
   longint res_first_cycle = 0;
   int worst_latency = -1;
   bit measure_latency = 0;
+  round_plan pairing_plans [$];
 
   // Take verdicts, and hold res_data steady while it waits; core_cycles here counts the edge that drove them
   always @(negedge clk_core) begin
@@ -948,9 +951,77 @@ module fpv_tb;
         fail($sformatf("round %0d verdict must be dropped from res_, got %s", number,
                        verdict_text(got_word[number])));
       end
+      EXPECT_OWN: begin
+        if (got_word[number] !== expect_word[number]) begin
+          fail(pairing_text(number, "must get its own verdict"));
+        end
+      end
+      EXPECT_LOSABLE: begin
+        if (got_word[number] !== expect_word[number] && !missing_of_own(got_word[number], expect_word[number])) begin
+          fail(pairing_text(number, "may be lost, but a verdict must be its own or MISSING"));
+        end
+      end
       default: begin
       end
     endcase
+  endfunction
+
+  // A lost round may still end MISSING, with the figures of its own segment 0 when that segment passed
+  function automatic bit missing_of_own(logic [63:0] verdict, logic [63:0] own);
+    if (verdict[3:0] != REASON_MISSING || verdict[23:8] != own[23:8]) begin
+      return 0;
+    end
+    if (verdict[7:6] == 2'd0) begin
+      return verdict[63:24] == '0;
+    end
+    return verdict[63:24] == own[63:24];
+  endfunction
+
+  // Verdict of one round's samples correlated with another round's signs, under the second round's number
+  function automatic logic [63:0] crossed_verdict(round_plan samples, round_plan signs);
+    report_t reports [4][4];
+    bit present [4][4];
+    group_trace_t trace [4];
+    bit issued;
+    for (int c = 0; c < 4; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [31:0] segment_cir [TAPS];
+        correlate(samples.words[c], signs.signs, signs.len(), s, segment_cir);
+        reports[s][c] = first_path(segment_cir, signs.params.nf_log2, signs.params.nf_factor,
+                                   signs.params.peak_fraction);
+        present[s][c] = 1;
+      end
+    end
+    return check_round(reports, present, signs.params, cal_shadow, geo_shadow, 0, issued, trace);
+  endfunction
+
+  // Name the rule a verdict broke, and the rounds of the case whose samples with this round's signs give it.
+  // A verdict whose segment 0 failed carries no figures of it, so more than one round can fit.
+  function automatic string pairing_text(int number, string rule);
+    string text;
+    string sources;
+    int found;
+    text = $sformatf("round %0d %s (%s), got %s", number, rule, verdict_text(expect_word[number]),
+                     verdict_text(got_word[number]));
+    if (!plans_by_number.exists(number)) begin
+      return text;
+    end
+    sources = "";
+    found = 0;
+    foreach (pairing_plans[k]) begin
+      int other;
+      other = int'(pairing_plans[k].params.number);
+      if (other != number && pairing_plans[k].words_built &&
+          crossed_verdict(pairing_plans[k], plans_by_number[number]) === got_word[number]) begin
+        sources = {sources, (found == 0) ? "" : " or ", $sformatf("%0d", other)};
+        found++;
+      end
+    end
+    if (found > 0) begin
+      text = {text, $sformatf(", the model's verdict of the samples of round %s with the signs of round %0d", sources,
+                              number)};
+    end
+    return text;
   endfunction
 
   function automatic void expect_verdict(int number, logic [63:0] verdict, int kind);
@@ -967,6 +1038,9 @@ module fpv_tb;
     foreach (expect_kind[number]) begin
       if (expect_kind[number] == EXPECT_VERDICT || expect_kind[number] == EXPECT_LOG_ONLY) begin
         entries.push_back(expect_word[number]);
+      end else if ((expect_kind[number] == EXPECT_OWN || expect_kind[number] == EXPECT_LOSABLE) &&
+                   got_word.exists(number)) begin
+        entries.push_back(got_word[number]);
       end
     end
   endfunction
@@ -997,6 +1071,15 @@ module fpv_tb;
 
   // Give a round its number, its registers and its signs, and predict it
   task automatic issue_round(round_plan plan, bit wait_intake);
+    number_round(plan);
+    queue_signs(plan, -1);
+    if (wait_intake) begin
+      wait_until_intake(plan);
+    end
+  endtask
+
+  // Give a round its number and its registers, and predict it, without handing over its signs
+  task automatic number_round(round_plan plan);
     plan.params.number = 16'(next_round_number);
     write_round_params(plan.params);
     next_round_number++;
@@ -1011,10 +1094,6 @@ module fpv_tb;
       note(plan.describe());
     end
     expect_verdict(int'(plan.params.number), plan.verdict, plan.issued ? EXPECT_VERDICT : EXPECT_NONE);
-    queue_signs(plan, -1);
-    if (wait_intake) begin
-      wait_until_intake(plan);
-    end
   endtask
 
   task automatic wait_until_intake(round_plan plan);
@@ -2774,6 +2853,301 @@ module fpv_tb;
     case_close();
   endtask
 
+  // ---------------------------------------------------------------- strobes paired with their own signs
+
+  // Each case sends rounds at L = 1 whose own verdicts are ACCEPT, with the security engine two buffers ahead,
+  // and disturbs one of them. The rounds that the disturbance may lose can end MISSING, give no verdict or
+  // give their own. Every later round must give exactly its own verdict. Verdicts are judged as they arrive.
+
+  // Open a case with count rounds of clean samples
+  task automatic pairing_open(input string name, input int count, output round_plan plans [$]);
+    case_open(name);
+    wait_rx_idle();
+    repeat (100) @(posedge clk_core);
+    plans.delete();
+    for (int k = 0; k < count; k++) begin
+      plans.push_back(quiet_plan(1));
+      plans[k].intend(REASON_ACCEPT);
+    end
+    pairing_plans = plans;
+  endtask
+
+  // Issue a round and give its verdict the rule of the case
+  task automatic pairing_issue(round_plan plan, int kind);
+    issue_round(plan, 1);
+    expect_verdict(int'(plan.params.number), plan.verdict, kind);
+  endtask
+
+  // Issue the rounds in order: the first lost ones may be lost, the rest must give their own verdicts
+  task automatic pairing_issue_all(round_plan plans [$], int lost);
+    foreach (plans[k]) begin
+      pairing_issue(plans[k], (k < lost) ? EXPECT_LOSABLE : EXPECT_OWN);
+    end
+  endtask
+
+  // Cycles of no round on every chain
+  function automatic void rx_filler(int count, bit valid);
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < count; k++) begin
+        rx_word(c, valid, 0);
+      end
+    end
+  endfunction
+
+  // Send the first round once the signs of the first two are in, after idle words of no round
+  task automatic pairing_send_first(round_plan plans [$], int idle_words, int wait_cycles);
+    int skew [4];
+    wait_signs_done(plans[0]);
+    wait_signs_done(plans[1]);
+    repeat (wait_cycles) @(posedge clk_core);
+    @(negedge clk_rx);
+    skew = '{idle_words, idle_words, idle_words, idle_words};
+    rx_append(plans[0], skew);
+  endtask
+
+  // Send a round once its signs are in, behind the words still queued and a gap of gap cycles. The gap starts
+  // with one cycle of rx_valid low and goes on with valid words of no round.
+  task automatic pairing_send_behind(round_plan plan, int gap);
+    int skew [4];
+    wait_signs_done(plan);
+    if (rx_idle()) begin
+      note($sformatf("round %0d follows idle cycles, because its signs came after the words before it",
+                     plan.params.number));
+    end
+    if (gap > 0) begin
+      rx_filler(1, 0);
+      rx_filler(gap - 1, 1);
+    end
+    skew = '{0, 0, 0, 0};
+    rx_append(plan, skew);
+  endtask
+
+  // Wait for the verdicts, judge the rounds that gave none, and check the EVENT bits that the disturbance
+  // must set
+  task automatic pairing_close(round_plan plans [$], logic [31:0] events_wanted);
+    logic [31:0] events;
+    int cycles;
+    bit waiting;
+    wait_rx_idle();
+    cycles = 0;
+    waiting = 1;
+    while (waiting && cycles < 3000) begin
+      @(posedge clk_core);
+      cycles++;
+      waiting = 0;
+      foreach (plans[k]) begin
+        waiting |= expect_kind[int'(plans[k].params.number)] == EXPECT_OWN &&
+                   !got_word.exists(int'(plans[k].params.number));
+      end
+    end
+    repeat (300) @(posedge clk_core);
+    foreach (plans[k]) begin
+      int number;
+      number = int'(plans[k].params.number);
+      if (got_word.exists(number)) begin
+        note($sformatf("round %0d: %s", number, verdict_text(got_word[number])));
+      end else if (expect_kind[number] == EXPECT_OWN) begin
+        fail($sformatf("round %0d must get its own verdict (%s), got none", number, verdict_text(expect_word[number])));
+      end else begin
+        note($sformatf("round %0d: no verdict", number));
+      end
+    end
+    if (sign_queue.size() != 0) begin
+      fail("bench: signs of the case are still waiting for the intake");
+    end
+    apb_read(ADDR_EVENT, events);
+    note($sformatf("EVENT 0x%03h", events));
+    if ((events & events_wanted) != events_wanted) begin
+      fail($sformatf("EVENT 0x%03h, expected bits 0x%03h set", events, events_wanted));
+    end
+    if (events != 0) begin
+      apb_write(ADDR_EVENT, events);
+    end
+
+    // The case is judged; FLUSH only keeps chains that it left out of step from spilling into the next case
+    reg_write(ADDR_CTRL, 32'd3);
+    repeat (100) @(posedge clk_core);
+    apb_read(ADDR_EVENT, events);
+    if (events != 0) begin
+      apb_write(ADDR_EVENT, events);
+    end
+    pairing_plans.delete();
+    case_close();
+  endtask
+
+  // Chain 0 loses round 1's last gap word, so that round 2's strobe word comes straight after the hole. Round 1
+  // ends MISSING for chain 0 in segment 3, round 2 may be lost, and rounds 3 to 6 give their own verdicts.
+  task automatic run_pairing_gap_word_case();
+    round_plan plans [$];
+    int chain;
+    pairing_open("pairing_last_gap_word", 6, plans);
+    chain = 0;
+    plans[0].present[3][chain] = 0;
+    plans[0].intend(REASON_MISSING);
+    fork
+      begin
+        pairing_issue(plans[0], EXPECT_OWN);
+        pairing_issue(plans[1], EXPECT_LOSABLE);
+        for (int k = 2; k < plans.size(); k++) begin
+          pairing_issue(plans[k], EXPECT_OWN);
+        end
+      end
+      begin
+        pairing_send_first(plans, 0, 40);
+        rx_queue[chain][rx_queue[chain].size() - 1].valid = 0;
+        note($sformatf("round %0d: chain %0d loses word %0d, and round %0d's strobe word follows", 
+                       plans[0].params.number, chain, round_words(1) - 1, plans[1].params.number));
+        for (int k = 1; k < plans.size(); k++) begin
+          pairing_send_behind(plans[k], 0);
+        end
+      end
+    join
+    pairing_close(plans, 32'(1 << (EVENT_ABORT + chain)));
+  endtask
+
+  // Round A's strobe word is lost on every chain, in a sample reset that falls five rx cycles ahead of it, or
+  // in a cycle with rx_valid low. A may be lost, B too, and C to E give their own verdicts.
+  task automatic run_pairing_strobe_lost_case(bit reset);
+    round_plan plans [$];
+    pairing_open(reset ? "pairing_rx_reset_strobe" : "pairing_strobe_word_lost", 5, plans);
+    fork
+      pairing_issue_all(plans, 2);
+      begin
+        pairing_send_first(plans, 12, 40);
+        if (reset) begin
+          while (rx_queue[0].size() > round_words(1) + 4) begin
+            @(posedge clk_rx);
+            #(SKEW + 0.5);
+          end
+          note($sformatf("rst_rx_n falls five rx cycles ahead of round %0d's strobe word", plans[0].params.number));
+          pulse_resets(0, 1, 0, RESET_MIN);
+        end else begin
+          for (int c = 0; c < 4; c++) begin
+            rx_queue[c][rx_queue[c].size() - round_words(1)].valid = 0;
+          end
+          note($sformatf("rx_valid low in the cycle of round %0d's strobe word", plans[0].params.number));
+        end
+        for (int k = 1; k < plans.size(); k++) begin
+          pairing_send_behind(plans[k], 0);
+        end
+      end
+    join
+    pairing_close(plans, 32'd0);
+  endtask
+
+  // One valid strobe word of no round on every chain, then rounds R1 to R3, each 20 cycles after the one
+  // before. The cycle after the stray strobe has rx_valid low, so that a chain that starts on R1's mark there
+  // aborts at once, and the valid words that follow keep R1's strobe apart from that abort. R1 may be lost,
+  // R2 too, and R3 gives its own verdict.
+  task automatic run_pairing_stray_case();
+    round_plan plans [$];
+    pairing_open("pairing_stray_strobe", 3, plans);
+    fork
+      pairing_issue_all(plans, 2);
+      begin
+        wait_signs_done(plans[0]);
+        wait_signs_done(plans[1]);
+        repeat (40) @(posedge clk_core);
+        @(negedge clk_rx);
+        for (int c = 0; c < 4; c++) begin
+          rx_word(c, 1, 1);
+        end
+        note($sformatf("stray strobe 20 cycles ahead of round %0d", plans[0].params.number));
+        for (int k = 0; k < plans.size(); k++) begin
+          pairing_send_behind(plans[k], 20);
+        end
+      end
+    join
+    pairing_close(plans, 32'd0);
+  endtask
+
+  // A core reset, two rounds of samples while ENABLE is still 0, whose signs never come, then ENABLE and rounds
+  // 0 to 4. Rounds 0 and 1 may be lost, and rounds 2 to 4 give their own verdicts.
+  task automatic run_pairing_before_enable_case();
+    round_plan plans [$];
+    case_open("pairing_strobes_before_enable");
+    wait_rx_idle();
+    repeat (100) @(posedge clk_core);
+    pulse_resets(1, 0, 0, RESET_MIN);
+    after_core_reset();
+    @(posedge clk_apb);
+    wait_link_settled();
+    reg_write(ADDR_SEG_LEN, 32'd1);
+    @(negedge clk_rx);
+    for (int c = 0; c < 4; c++) begin
+      rx_noise_round(c, 0, round_words(1), 0);
+      rx_noise_round(c, 0, round_words(1), 0);
+    end
+    note("two rounds of samples while ENABLE is 0");
+    wait_rx_idle();
+    reg_write(ADDR_CTRL, 32'd1);
+    for (int k = 0; k < 5; k++) begin
+      plans.push_back(quiet_plan(1));
+      plans[k].intend(REASON_ACCEPT);
+    end
+    pairing_plans = plans;
+
+    // Strobe of round 0 some time after its mark, as from a front end that starts a while after ENABLE
+    fork
+      pairing_issue_all(plans, 2);
+      begin
+        pairing_send_first(plans, 0, 150);
+        for (int k = 1; k < plans.size(); k++) begin
+          pairing_send_behind(plans[k], 0);
+        end
+      end
+    join
+    pairing_close(plans, 32'd0);
+  endtask
+
+  // Round M's strobe finds no signs. M's last sign word is taken a round time less 20 core cycles after M's
+  // strobe, with N's signs at once behind it, and N's strobe comes a round time after M's, then P. M and N may
+  // be lost, and P gives its own verdict.
+  localparam int LATE_SIGNS_AHEAD = 20;
+
+  // Core cycles from handing a round's eight sign words to the engine to the intake taking the last one
+  localparam int SIGN_WORDS_TAKEN = 8;
+
+  task automatic run_pairing_late_signs_case();
+    round_plan plans [$];
+    int round_cycles;
+    longint target;
+    int skew [4];
+    pairing_open("pairing_late_signs", 3, plans);
+    round_cycles = int'(real'(round_words(1)) * rx_period / core_period);
+    number_round(plans[0]);
+    expect_verdict(int'(plans[0].params.number), plans[0].verdict, EXPECT_LOSABLE);
+    number_round(plans[1]);
+    expect_verdict(int'(plans[1].params.number), plans[1].verdict, EXPECT_LOSABLE);
+    @(negedge clk_rx);
+    skew = '{0, 0, 0, 0};
+    rx_append(plans[0], skew);
+    rx_append(plans[1], skew);
+
+    // Hand over M's signs and N's so that M's last word is taken on the target cycle
+    while (!plans[0].strobe_seen[0]) begin
+      @(posedge clk_core);
+    end
+    target = plans[0].strobe_cycle[0] + longint'(round_cycles - LATE_SIGNS_AHEAD);
+    while (core_cycles < target - SIGN_WORDS_TAKEN) begin
+      @(posedge clk_core);
+    end
+    queue_signs(plans[0], -1);
+    queue_signs(plans[1], -1);
+    wait_signs_done(plans[0]);
+    note($sformatf("round %0d's last sign word taken %0d core cycles after its strobe, a round is %0d",
+                   plans[0].params.number, signs_done_cycle[plans[0].id] - plans[0].strobe_cycle[0], round_cycles));
+    if (signs_done_cycle[plans[0].id] != target) begin
+      fail($sformatf("bench: round %0d's last sign word taken on cycle %0d, planned for %0d", plans[0].params.number,
+                     signs_done_cycle[plans[0].id], target));
+    end
+    fork
+      pairing_issue(plans[2], EXPECT_OWN);
+      pairing_send_behind(plans[2], 0);
+    join
+    pairing_close(plans, 32'd0);
+  endtask
+
   task automatic run_sign_flow();
     round_plan completed;
     round_plan plan;
@@ -3115,6 +3489,13 @@ module fpv_tb;
     run_strobe_at_mark_case();
     run_late_signs_case();
     run_exempt_flush_case();
+    run_pairing_gap_word_case();
+    run_pairing_strobe_lost_case(1);
+    run_pairing_strobe_lost_case(0);
+    run_pairing_stray_case();
+    run_pairing_late_signs_case();
+    finish_checks(32'd0, "sign_flow before the core reset");
+    run_pairing_before_enable_case();
     finish_checks(32'd0, "sign_flow");
   endtask
 
