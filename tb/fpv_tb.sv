@@ -12,6 +12,8 @@ module fpv_tb;
   localparam int EXPECT_NONE = 2;
   localparam int EXPECT_LATER = 3;
   localparam int EXPECT_LOG_ONLY = 4;
+  localparam int EXPECT_OWN = 5;
+  localparam int EXPECT_LOSABLE = 6;
 
   // Marker kinds on driven words
   localparam int MARK_STROBE = 1;
@@ -855,6 +857,7 @@ module fpv_tb;
   longint res_first_cycle = 0;
   int worst_latency = -1;
   bit measure_latency = 0;
+  round_plan pairing_plans [$];
 
   // Take verdicts, and hold res_data steady while it waits; core_cycles here counts the edge that drove them
   always @(negedge clk_core) begin
@@ -948,9 +951,77 @@ module fpv_tb;
         fail($sformatf("round %0d verdict must be dropped from res_, got %s", number,
                        verdict_text(got_word[number])));
       end
+      EXPECT_OWN: begin
+        if (got_word[number] !== expect_word[number]) begin
+          fail(pairing_text(number, "must get its own verdict"));
+        end
+      end
+      EXPECT_LOSABLE: begin
+        if (got_word[number] !== expect_word[number] && !missing_of_own(got_word[number], expect_word[number])) begin
+          fail(pairing_text(number, "may be lost, but a verdict must be its own or MISSING"));
+        end
+      end
       default: begin
       end
     endcase
+  endfunction
+
+  // A lost round may still end MISSING, with the figures of its own segment 0 when that segment passed
+  function automatic bit missing_of_own(logic [63:0] verdict, logic [63:0] own);
+    if (verdict[3:0] != REASON_MISSING || verdict[23:8] != own[23:8]) begin
+      return 0;
+    end
+    if (verdict[7:6] == 2'd0) begin
+      return verdict[63:24] == '0;
+    end
+    return verdict[63:24] == own[63:24];
+  endfunction
+
+  // Verdict of one round's samples correlated with another round's signs, under the second round's number
+  function automatic logic [63:0] crossed_verdict(round_plan samples, round_plan signs);
+    report_t reports [4][4];
+    bit present [4][4];
+    group_trace_t trace [4];
+    bit issued;
+    for (int c = 0; c < 4; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [31:0] segment_cir [TAPS];
+        correlate(samples.words[c], signs.signs, signs.len(), s, segment_cir);
+        reports[s][c] = first_path(segment_cir, signs.params.nf_log2, signs.params.nf_factor,
+                                   signs.params.peak_fraction);
+        present[s][c] = 1;
+      end
+    end
+    return check_round(reports, present, signs.params, cal_shadow, geo_shadow, 0, issued, trace);
+  endfunction
+
+  // Name the rule a verdict broke, and the rounds of the case whose samples with this round's signs give it.
+  // A verdict whose segment 0 failed carries no figures of it, so more than one round can fit.
+  function automatic string pairing_text(int number, string rule);
+    string text;
+    string sources;
+    int found;
+    text = $sformatf("round %0d %s (%s), got %s", number, rule, verdict_text(expect_word[number]),
+                     verdict_text(got_word[number]));
+    if (!plans_by_number.exists(number)) begin
+      return text;
+    end
+    sources = "";
+    found = 0;
+    foreach (pairing_plans[k]) begin
+      int other;
+      other = int'(pairing_plans[k].params.number);
+      if (other != number && pairing_plans[k].words_built &&
+          crossed_verdict(pairing_plans[k], plans_by_number[number]) === got_word[number]) begin
+        sources = {sources, (found == 0) ? "" : " or ", $sformatf("%0d", other)};
+        found++;
+      end
+    end
+    if (found > 0) begin
+      text = {text, $sformatf(", the model's verdict of the samples of round %s with the signs of round %0d", sources,
+                              number)};
+    end
+    return text;
   endfunction
 
   function automatic void expect_verdict(int number, logic [63:0] verdict, int kind);
@@ -967,6 +1038,9 @@ module fpv_tb;
     foreach (expect_kind[number]) begin
       if (expect_kind[number] == EXPECT_VERDICT || expect_kind[number] == EXPECT_LOG_ONLY) begin
         entries.push_back(expect_word[number]);
+      end else if ((expect_kind[number] == EXPECT_OWN || expect_kind[number] == EXPECT_LOSABLE) &&
+                   got_word.exists(number)) begin
+        entries.push_back(got_word[number]);
       end
     end
   endfunction
@@ -997,6 +1071,15 @@ module fpv_tb;
 
   // Give a round its number, its registers and its signs, and predict it
   task automatic issue_round(round_plan plan, bit wait_intake);
+    number_round(plan);
+    queue_signs(plan, -1);
+    if (wait_intake) begin
+      wait_until_intake(plan);
+    end
+  endtask
+
+  // Give a round its number and its registers, and predict it, without handing over its signs
+  task automatic number_round(round_plan plan);
     plan.params.number = 16'(next_round_number);
     write_round_params(plan.params);
     next_round_number++;
@@ -1011,10 +1094,6 @@ module fpv_tb;
       note(plan.describe());
     end
     expect_verdict(int'(plan.params.number), plan.verdict, plan.issued ? EXPECT_VERDICT : EXPECT_NONE);
-    queue_signs(plan, -1);
-    if (wait_intake) begin
-      wait_until_intake(plan);
-    end
   endtask
 
   task automatic wait_until_intake(round_plan plan);
@@ -1102,17 +1181,18 @@ module fpv_tb;
     end
   endtask
 
-  // Read back CIR taps of the last completed round and compare with the model
+  // Read back CIR taps of the last completed round and compare with the model. CIR_ROUND counts completions,
+  // not rounds, so it must show a completed round in every chain and read the same after the readback.
   task automatic cir_check(round_plan plan, int taps_per_segment);
     logic [31:0] value;
-    logic [31:0] round_reg;
-    logic [11:0] wanted_round;
-    wanted_round = {3'b100 | 3'(plan.params.number[1:0]), 3'b100 | 3'(plan.params.number[1:0]),
-                    3'b100 | 3'(plan.params.number[1:0]), 3'b100 | 3'(plan.params.number[1:0])};
-    apb_read(ADDR_CIR_ROUND, round_reg);
-    if (round_reg[11:0] !== wanted_round) begin
-      fail($sformatf("CIR_ROUND 0x%03h, expected 0x%03h for round %0d", round_reg[11:0], wanted_round,
-                     plan.params.number));
+    logic [31:0] round_before;
+    logic [31:0] round_after;
+    apb_read(ADDR_CIR_ROUND, round_before);
+    for (int c = 0; c < 4; c++) begin
+      if (round_before[3 * c + 2] !== 1'b1) begin
+        fail($sformatf("CIR_ROUND 0x%03h shows no completed round of chain %0d before the readback of round %0d",
+                       round_before[11:0], c, plan.params.number));
+      end
     end
     for (int c = 0; c < 4; c++) begin
       for (int s = 0; s < 4; s++) begin
@@ -1131,9 +1211,10 @@ module fpv_tb;
         end
       end
     end
-    apb_read(ADDR_CIR_ROUND, round_reg);
-    if (round_reg[11:0] !== wanted_round) begin
-      fail($sformatf("CIR_ROUND changed to 0x%03h during the readback", round_reg[11:0]));
+    apb_read(ADDR_CIR_ROUND, round_after);
+    if (round_after[11:0] !== round_before[11:0]) begin
+      fail($sformatf("CIR_ROUND changed from 0x%03h to 0x%03h during the readback of round %0d", round_before[11:0],
+                     round_after[11:0], plan.params.number));
     end
   endtask
 
@@ -2772,6 +2853,301 @@ module fpv_tb;
     case_close();
   endtask
 
+  // ---------------------------------------------------------------- strobes paired with their own signs
+
+  // Each case sends rounds at L = 1 whose own verdicts are ACCEPT, with the security engine two buffers ahead,
+  // and disturbs one of them. The rounds that the disturbance may lose can end MISSING, give no verdict or
+  // give their own. Every later round must give exactly its own verdict. Verdicts are judged as they arrive.
+
+  // Open a case with count rounds of clean samples
+  task automatic pairing_open(input string name, input int count, output round_plan plans [$]);
+    case_open(name);
+    wait_rx_idle();
+    repeat (100) @(posedge clk_core);
+    plans.delete();
+    for (int k = 0; k < count; k++) begin
+      plans.push_back(quiet_plan(1));
+      plans[k].intend(REASON_ACCEPT);
+    end
+    pairing_plans = plans;
+  endtask
+
+  // Issue a round and give its verdict the rule of the case
+  task automatic pairing_issue(round_plan plan, int kind);
+    issue_round(plan, 1);
+    expect_verdict(int'(plan.params.number), plan.verdict, kind);
+  endtask
+
+  // Issue the rounds in order: the first lost ones may be lost, the rest must give their own verdicts
+  task automatic pairing_issue_all(round_plan plans [$], int lost);
+    foreach (plans[k]) begin
+      pairing_issue(plans[k], (k < lost) ? EXPECT_LOSABLE : EXPECT_OWN);
+    end
+  endtask
+
+  // Cycles of no round on every chain
+  function automatic void rx_filler(int count, bit valid);
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < count; k++) begin
+        rx_word(c, valid, 0);
+      end
+    end
+  endfunction
+
+  // Send the first round once the signs of the first two are in, after idle words of no round
+  task automatic pairing_send_first(round_plan plans [$], int idle_words, int wait_cycles);
+    int skew [4];
+    wait_signs_done(plans[0]);
+    wait_signs_done(plans[1]);
+    repeat (wait_cycles) @(posedge clk_core);
+    @(negedge clk_rx);
+    skew = '{idle_words, idle_words, idle_words, idle_words};
+    rx_append(plans[0], skew);
+  endtask
+
+  // Send a round once its signs are in, behind the words still queued and a gap of gap cycles. The gap starts
+  // with one cycle of rx_valid low and goes on with valid words of no round.
+  task automatic pairing_send_behind(round_plan plan, int gap);
+    int skew [4];
+    wait_signs_done(plan);
+    if (rx_idle()) begin
+      note($sformatf("round %0d follows idle cycles, because its signs came after the words before it",
+                     plan.params.number));
+    end
+    if (gap > 0) begin
+      rx_filler(1, 0);
+      rx_filler(gap - 1, 1);
+    end
+    skew = '{0, 0, 0, 0};
+    rx_append(plan, skew);
+  endtask
+
+  // Wait for the verdicts, judge the rounds that gave none, and check the EVENT bits that the disturbance
+  // must set
+  task automatic pairing_close(round_plan plans [$], logic [31:0] events_wanted);
+    logic [31:0] events;
+    int cycles;
+    bit waiting;
+    wait_rx_idle();
+    cycles = 0;
+    waiting = 1;
+    while (waiting && cycles < 3000) begin
+      @(posedge clk_core);
+      cycles++;
+      waiting = 0;
+      foreach (plans[k]) begin
+        waiting |= expect_kind[int'(plans[k].params.number)] == EXPECT_OWN &&
+                   !got_word.exists(int'(plans[k].params.number));
+      end
+    end
+    repeat (300) @(posedge clk_core);
+    foreach (plans[k]) begin
+      int number;
+      number = int'(plans[k].params.number);
+      if (got_word.exists(number)) begin
+        note($sformatf("round %0d: %s", number, verdict_text(got_word[number])));
+      end else if (expect_kind[number] == EXPECT_OWN) begin
+        fail($sformatf("round %0d must get its own verdict (%s), got none", number, verdict_text(expect_word[number])));
+      end else begin
+        note($sformatf("round %0d: no verdict", number));
+      end
+    end
+    if (sign_queue.size() != 0) begin
+      fail("bench: signs of the case are still waiting for the intake");
+    end
+    apb_read(ADDR_EVENT, events);
+    note($sformatf("EVENT 0x%03h", events));
+    if ((events & events_wanted) != events_wanted) begin
+      fail($sformatf("EVENT 0x%03h, expected bits 0x%03h set", events, events_wanted));
+    end
+    if (events != 0) begin
+      apb_write(ADDR_EVENT, events);
+    end
+
+    // The case is judged; FLUSH only keeps chains that it left out of step from spilling into the next case
+    reg_write(ADDR_CTRL, 32'd3);
+    repeat (100) @(posedge clk_core);
+    apb_read(ADDR_EVENT, events);
+    if (events != 0) begin
+      apb_write(ADDR_EVENT, events);
+    end
+    pairing_plans.delete();
+    case_close();
+  endtask
+
+  // Chain 0 loses round 1's last gap word, so that round 2's strobe word comes straight after the hole. Round 1
+  // ends MISSING for chain 0 in segment 3, round 2 may be lost, and rounds 3 to 6 give their own verdicts.
+  task automatic run_pairing_gap_word_case();
+    round_plan plans [$];
+    int chain;
+    pairing_open("pairing_last_gap_word", 6, plans);
+    chain = 0;
+    plans[0].present[3][chain] = 0;
+    plans[0].intend(REASON_MISSING);
+    fork
+      begin
+        pairing_issue(plans[0], EXPECT_OWN);
+        pairing_issue(plans[1], EXPECT_LOSABLE);
+        for (int k = 2; k < plans.size(); k++) begin
+          pairing_issue(plans[k], EXPECT_OWN);
+        end
+      end
+      begin
+        pairing_send_first(plans, 0, 40);
+        rx_queue[chain][rx_queue[chain].size() - 1].valid = 0;
+        note($sformatf("round %0d: chain %0d loses word %0d, and round %0d's strobe word follows", 
+                       plans[0].params.number, chain, round_words(1) - 1, plans[1].params.number));
+        for (int k = 1; k < plans.size(); k++) begin
+          pairing_send_behind(plans[k], 0);
+        end
+      end
+    join
+    pairing_close(plans, 32'(1 << (EVENT_ABORT + chain)));
+  endtask
+
+  // Round A's strobe word is lost on every chain, in a sample reset that falls five rx cycles ahead of it, or
+  // in a cycle with rx_valid low. A may be lost, B too, and C to E give their own verdicts.
+  task automatic run_pairing_strobe_lost_case(bit reset);
+    round_plan plans [$];
+    pairing_open(reset ? "pairing_rx_reset_strobe" : "pairing_strobe_word_lost", 5, plans);
+    fork
+      pairing_issue_all(plans, 2);
+      begin
+        pairing_send_first(plans, 12, 40);
+        if (reset) begin
+          while (rx_queue[0].size() > round_words(1) + 4) begin
+            @(posedge clk_rx);
+            #(SKEW + 0.5);
+          end
+          note($sformatf("rst_rx_n falls five rx cycles ahead of round %0d's strobe word", plans[0].params.number));
+          pulse_resets(0, 1, 0, RESET_MIN);
+        end else begin
+          for (int c = 0; c < 4; c++) begin
+            rx_queue[c][rx_queue[c].size() - round_words(1)].valid = 0;
+          end
+          note($sformatf("rx_valid low in the cycle of round %0d's strobe word", plans[0].params.number));
+        end
+        for (int k = 1; k < plans.size(); k++) begin
+          pairing_send_behind(plans[k], 0);
+        end
+      end
+    join
+    pairing_close(plans, 32'd0);
+  endtask
+
+  // One valid strobe word of no round on every chain, then rounds R1 to R3, each 20 cycles after the one
+  // before. The cycle after the stray strobe has rx_valid low, so that a chain that starts on R1's mark there
+  // aborts at once, and the valid words that follow keep R1's strobe apart from that abort. R1 may be lost,
+  // R2 too, and R3 gives its own verdict.
+  task automatic run_pairing_stray_case();
+    round_plan plans [$];
+    pairing_open("pairing_stray_strobe", 3, plans);
+    fork
+      pairing_issue_all(plans, 2);
+      begin
+        wait_signs_done(plans[0]);
+        wait_signs_done(plans[1]);
+        repeat (40) @(posedge clk_core);
+        @(negedge clk_rx);
+        for (int c = 0; c < 4; c++) begin
+          rx_word(c, 1, 1);
+        end
+        note($sformatf("stray strobe 20 cycles ahead of round %0d", plans[0].params.number));
+        for (int k = 0; k < plans.size(); k++) begin
+          pairing_send_behind(plans[k], 20);
+        end
+      end
+    join
+    pairing_close(plans, 32'd0);
+  endtask
+
+  // A core reset, two rounds of samples while ENABLE is still 0, whose signs never come, then ENABLE and rounds
+  // 0 to 4. Rounds 0 and 1 may be lost, and rounds 2 to 4 give their own verdicts.
+  task automatic run_pairing_before_enable_case();
+    round_plan plans [$];
+    case_open("pairing_strobes_before_enable");
+    wait_rx_idle();
+    repeat (100) @(posedge clk_core);
+    pulse_resets(1, 0, 0, RESET_MIN);
+    after_core_reset();
+    @(posedge clk_apb);
+    wait_link_settled();
+    reg_write(ADDR_SEG_LEN, 32'd1);
+    @(negedge clk_rx);
+    for (int c = 0; c < 4; c++) begin
+      rx_noise_round(c, 0, round_words(1), 0);
+      rx_noise_round(c, 0, round_words(1), 0);
+    end
+    note("two rounds of samples while ENABLE is 0");
+    wait_rx_idle();
+    reg_write(ADDR_CTRL, 32'd1);
+    for (int k = 0; k < 5; k++) begin
+      plans.push_back(quiet_plan(1));
+      plans[k].intend(REASON_ACCEPT);
+    end
+    pairing_plans = plans;
+
+    // Strobe of round 0 some time after its mark, as from a front end that starts a while after ENABLE
+    fork
+      pairing_issue_all(plans, 2);
+      begin
+        pairing_send_first(plans, 0, 150);
+        for (int k = 1; k < plans.size(); k++) begin
+          pairing_send_behind(plans[k], 0);
+        end
+      end
+    join
+    pairing_close(plans, 32'd0);
+  endtask
+
+  // Round M's strobe finds no signs. M's last sign word is taken a round time less 20 core cycles after M's
+  // strobe, with N's signs at once behind it, and N's strobe comes a round time after M's, then P. M and N may
+  // be lost, and P gives its own verdict.
+  localparam int LATE_SIGNS_AHEAD = 20;
+
+  // Core cycles from handing a round's eight sign words to the engine to the intake taking the last one
+  localparam int SIGN_WORDS_TAKEN = 8;
+
+  task automatic run_pairing_late_signs_case();
+    round_plan plans [$];
+    int round_cycles;
+    longint target;
+    int skew [4];
+    pairing_open("pairing_late_signs", 3, plans);
+    round_cycles = int'(real'(round_words(1)) * rx_period / core_period);
+    number_round(plans[0]);
+    expect_verdict(int'(plans[0].params.number), plans[0].verdict, EXPECT_LOSABLE);
+    number_round(plans[1]);
+    expect_verdict(int'(plans[1].params.number), plans[1].verdict, EXPECT_LOSABLE);
+    @(negedge clk_rx);
+    skew = '{0, 0, 0, 0};
+    rx_append(plans[0], skew);
+    rx_append(plans[1], skew);
+
+    // Hand over M's signs and N's so that M's last word is taken on the target cycle
+    while (!plans[0].strobe_seen[0]) begin
+      @(posedge clk_core);
+    end
+    target = plans[0].strobe_cycle[0] + longint'(round_cycles - LATE_SIGNS_AHEAD);
+    while (core_cycles < target - SIGN_WORDS_TAKEN) begin
+      @(posedge clk_core);
+    end
+    queue_signs(plans[0], -1);
+    queue_signs(plans[1], -1);
+    wait_signs_done(plans[0]);
+    note($sformatf("round %0d's last sign word taken %0d core cycles after its strobe, a round is %0d",
+                   plans[0].params.number, signs_done_cycle[plans[0].id] - plans[0].strobe_cycle[0], round_cycles));
+    if (signs_done_cycle[plans[0].id] != target) begin
+      fail($sformatf("bench: round %0d's last sign word taken on cycle %0d, planned for %0d", plans[0].params.number,
+                     signs_done_cycle[plans[0].id], target));
+    end
+    fork
+      pairing_issue(plans[2], EXPECT_OWN);
+      pairing_send_behind(plans[2], 0);
+    join
+    pairing_close(plans, 32'd0);
+  endtask
+
   task automatic run_sign_flow();
     round_plan completed;
     round_plan plan;
@@ -3113,6 +3489,13 @@ module fpv_tb;
     run_strobe_at_mark_case();
     run_late_signs_case();
     run_exempt_flush_case();
+    run_pairing_gap_word_case();
+    run_pairing_strobe_lost_case(1);
+    run_pairing_strobe_lost_case(0);
+    run_pairing_stray_case();
+    run_pairing_late_signs_case();
+    finish_checks(32'd0, "sign_flow before the core reset");
+    run_pairing_before_enable_case();
     finish_checks(32'd0, "sign_flow");
   endtask
 
@@ -3456,26 +3839,26 @@ module fpv_tb;
 
   // ---------------------------------------------------------------- CIR block reads under back-to-back rounds
 
-  // CIR_ROUND gives a 2-bit tag, which repeats every four completed rounds. Equal tags before and after a
-  // block of CIR reads prove that the block came from one round only when fewer than four rounds can
-  // complete in the chain during it, which holds when the block takes less than three round times.
+  // CIR_ROUND gives each chain's count of completed rounds modulo 4. Equal counts before and after a block of
+  // CIR reads prove that the block came from one round only when fewer than four rounds can complete in the
+  // chain during it, which holds when the block takes less than three round times.
 
   // Read CIR words of chain c between two CIR_ROUND reads. The span runs from the start of the first
   // CIR_ROUND read to the end of the second.
   task automatic cir_block(input int c, input int indices [$], output logic [31:0] values [$],
-                           output logic [2:0] tag_first, output logic [2:0] tag_last, output real span);
+                           output logic [2:0] round_first, output logic [2:0] round_last, output real span);
     logic [31:0] value;
     realtime start;
     values.delete();
     start = $realtime;
     apb_read(ADDR_CIR_ROUND, value);
-    tag_first = value[3 * c +: 3];
+    round_first = value[3 * c +: 3];
     foreach (indices[k]) begin
       apb_read(ADDR_CIR + 16'(c * 'h800 + (indices[k] / TAPS) * 'h200 + 4 * (indices[k] % TAPS)), value);
       values.push_back(value);
     end
     apb_read(ADDR_CIR_ROUND, value);
-    tag_last = value[3 * c +: 3];
+    round_last = value[3 * c +: 3];
     span = $realtime - start;
   endtask
 
@@ -3483,9 +3866,9 @@ module fpv_tb;
     return plan.cir[c][index / TAPS][index % TAPS] === value;
   endfunction
 
-  // Rounds at L = 1 back to back. Short blocks of eight words are read until two of them see equal tags,
+  // Rounds at L = 1 back to back. Short blocks of eight words are read until two of them see equal counts,
   // and each of those must hold one round's words. Then a block of all 416 words of the chain starts right
-  // after a round completes, while four more rounds complete, so that its tags agree although its words
+  // after a round completes, while four more rounds complete, so that its counts agree although its words
   // come from five rounds. Only the order is checked there: each word comes from the round last completed
   // when it was read, so the rounds never go back.
   task automatic run_block_read_case(round_plan completed);
@@ -3493,9 +3876,19 @@ module fpv_tb;
     round_plan candidates [$];
     real round_ns;
     int c;
+    logic [31:0] value;
+    logic [1:0] base;
     case_open("f5_block_read");
     c = 1;
     round_ns = real'(round_words(1)) * rx_period;
+
+    // Count of the round completed before the case; candidate r then has count base + r
+    apb_read(ADDR_CIR_ROUND, value);
+    base = value[3 * c +: 2];
+    if (value[3 * c + 2] !== 1'b1) begin
+      fail($sformatf("CIR_ROUND 0x%03h shows no completed round of chain %0d after round %0d", value[11:0], c,
+                     completed.params.number));
+    end
     for (int k = 0; k < 7; k++) begin
       round_plan plan;
       plan = new_plan(1);
@@ -3511,15 +3904,15 @@ module fpv_tb;
       begin
         int indices [$];
         logic [31:0] values [$];
-        logic [2:0] tag_first;
-        logic [2:0] tag_last;
+        logic [2:0] round_first;
+        logic [2:0] round_last;
         real span;
         int equal_blocks;
         int start_round;
         int current;
         int rounds_seen;
 
-        // Read short blocks again until the tags agree
+        // Read short blocks again until the counts agree
         wait_verdict(int'(plans[0].params.number), 20000);
         equal_blocks = 0;
         for (int tries = 0; tries < 5 && equal_blocks < 2; tries++) begin
@@ -3529,20 +3922,20 @@ module fpv_tb;
             indices.push_back(s * TAPS + rng.below(TAPS));
             indices.push_back(s * TAPS + rng.below(TAPS));
           end
-          cir_block(c, indices, values, tag_first, tag_last, span);
+          cir_block(c, indices, values, round_first, round_last, span);
           if (span >= 3.0 * round_ns) begin
             fail($sformatf("bench: a short block took %0.0f ns, three rounds take %0.0f ns", span,
                            3.0 * round_ns));
           end
-          if (tag_first != tag_last) begin
-            note($sformatf("short block of %0.0f ns: CIR_ROUND tag %0d, then %0d, so it is read again", span,
-                           tag_first[1:0], tag_last[1:0]));
+          if (round_first != round_last) begin
+            note($sformatf("short block of %0.0f ns: CIR_ROUND count %0d, then %0d, so it is read again", span,
+                           round_first[1:0], round_last[1:0]));
             continue;
           end
           equal_blocks++;
           foreach (candidates[r]) begin
             bit all;
-            all = candidates[r].params.number[1:0] == tag_first[1:0];
+            all = 2'(base + r) == round_first[1:0];
             foreach (indices[k]) begin
               all &= cir_holds(candidates[r], c, indices[k], values[k]);
             end
@@ -3550,16 +3943,16 @@ module fpv_tb;
               owners.push_back(r);
             end
           end
-          if (tag_first[2] !== 1'b1 || owners.size() != 1) begin
-            fail($sformatf("short block of %0.0f ns with CIR_ROUND tag %0d before and after it: %0d rounds %s",
-                           span, tag_first[1:0], owners.size(), "of that tag hold its words"));
+          if (round_first[2] !== 1'b1 || owners.size() != 1) begin
+            fail($sformatf("short block of %0.0f ns with CIR_ROUND count %0d before and after it: %0d rounds %s",
+                           span, round_first[1:0], owners.size(), "of that count hold its words"));
           end else begin
-            note($sformatf("short block of %0.0f ns with CIR_ROUND tag %0d before and after it: %s %0d", span,
-                           tag_first[1:0], "every word is of round", candidates[owners[0]].params.number));
+            note($sformatf("short block of %0.0f ns with CIR_ROUND count %0d before and after it: %s %0d", span,
+                           round_first[1:0], "every word is of round", candidates[owners[0]].params.number));
           end
         end
         if (equal_blocks < 2) begin
-          fail("no two short blocks saw equal CIR_ROUND tags");
+          fail("no two short blocks saw equal CIR_ROUND counts");
         end
 
         // Read the long block from the completion of round 2
@@ -3571,7 +3964,7 @@ module fpv_tb;
         for (int k = 0; k < 4 * TAPS; k++) begin
           indices.push_back(k);
         end
-        cir_block(c, indices, values, tag_first, tag_last, span);
+        cir_block(c, indices, values, round_first, round_last, span);
 
         // Follow the words through the rounds, from the last round completed at the start
         start_round = 3;
@@ -3595,23 +3988,155 @@ module fpv_tb;
           end
           current = found;
         end
-        note($sformatf("long block of %0d words in %0.0f ns (%0.1f round times): CIR_ROUND tag %0d, then %0d",
-                       indices.size(), span, span / round_ns, tag_first[1:0], tag_last[1:0]));
+        note($sformatf("long block of %0d words in %0.0f ns (%0.1f round times): CIR_ROUND count %0d, then %0d",
+                       indices.size(), span, span / round_ns, round_first[1:0], round_last[1:0]));
         note($sformatf("long block: its words are of %0d rounds, %0d to %0d", rounds_seen,
                        candidates[start_round].params.number, candidates[current].params.number));
-        if (tag_first[2] !== 1'b1 || tag_last[2] !== 1'b1) begin
+        if (round_first[2] !== 1'b1 || round_last[2] !== 1'b1) begin
           fail($sformatf("long block: CIR_ROUND shows no completed round of chain %0d", c));
         end
-        if (candidates[start_round].params.number[1:0] != tag_first[1:0]) begin
-          fail($sformatf("long block: CIR_ROUND tag %0d before it, round %0d had completed", tag_first[1:0],
-                         candidates[start_round].params.number));
+        if (2'(base + start_round) != round_first[1:0]) begin
+          fail($sformatf("long block: CIR_ROUND count %0d before it, %0d once round %0d had completed",
+                         round_first[1:0], 2'(base + start_round), candidates[start_round].params.number));
         end
-        if (candidates[current].params.number[1:0] != tag_last[1:0]) begin
-          fail($sformatf("long block: CIR_ROUND tag %0d after it, its last word is of round %0d", tag_last[1:0],
-                         candidates[current].params.number));
+        if (2'(base + current) != round_last[1:0]) begin
+          fail($sformatf("long block: CIR_ROUND count %0d after it, %0d once round %0d, of its last word, had completed",
+                         round_last[1:0], 2'(base + current), candidates[current].params.number));
         end
       end
     join
+    case_close();
+  endtask
+
+  // Round X completes in every chain, rounds X+1 to X+3 abort in every chain before their first dump, and
+  // round X+4 completes while a block of 40 CIR words of chain 0, segment 1, is read near its end. Every
+  // chain's COUNT must step by one with each completion, whatever rounds were lost between, and a block
+  // whose CIR_ROUND reads agree must hold the words of one round.
+  localparam int COUNT_BLOCK_WORDS = 40;
+
+  task automatic run_count_lost_rounds_case();
+    round_plan plans [$];
+    logic [31:0] value;
+    logic [1:0] base [4];
+    real round_ns;
+    case_open("cir_count_lost_rounds");
+    round_ns = real'(round_words(1)) * rx_period;
+    wait_rx_idle();
+    repeat (400) @(posedge clk_core);
+
+    // Counts of the chains before X, 0 before a chain's first completion
+    apb_read(ADDR_CIR_ROUND, value);
+    for (int c = 0; c < 4; c++) begin
+      base[c] = value[3 * c + 2] ? value[3 * c +: 2] : 2'd0;
+    end
+    for (int k = 0; k < 5; k++) begin
+      plans.push_back(quiet_plan(1));
+      plans[k].intend(REASON_ACCEPT);
+    end
+    fork
+      begin
+        foreach (plans[k]) begin
+          issue_round(plans[k], 1);
+          if (k >= 1 && k <= 3) begin
+            expect_verdict(int'(plans[k].params.number), '0, EXPECT_NONE);
+          end
+        end
+      end
+      begin
+        foreach (plans[k]) begin
+          launch_aligned(plans[k]);
+          if (k >= 1 && k <= 3) begin
+            int hole;
+            hole = rng.range(10, 59);
+            note($sformatf("round %0d loses word %0d on every chain", plans[k].params.number, hole));
+            for (int c = 0; c < 4; c++) begin
+              rx_queue[c][rx_queue[c].size() - round_words(1) + hole].valid = 0;
+            end
+          end
+        end
+      end
+      begin
+        int indices [$];
+        logic [31:0] values [$];
+        logic [2:0] round_first;
+        logic [2:0] round_last;
+        real span;
+        int owner [$];
+        int first_late;
+        string wanted;
+
+        // One completion since the start
+        wait_verdict(int'(plans[0].params.number), 20000);
+        apb_read(ADDR_CIR_ROUND, value);
+        wanted = "";
+        for (int c = 0; c < 4; c++) begin
+          if (value[3 * c +: 3] !== {1'b1, 2'(base[c] + 1)}) begin
+            wanted = $sformatf("%s chain %0d valid 1 count %0d", wanted, c, 2'(base[c] + 1));
+          end
+        end
+        if (wanted != "") begin
+          fail($sformatf("CIR_ROUND 0x%03h after round %0d completed, expected%s", value[11:0],
+                         plans[0].params.number, wanted));
+        end
+
+        // Block of chain 0, segment 1, from the last pulse of X+4's segment 3
+        while (!plans[4].latency_seen[0]) begin
+          @(posedge clk_core);
+        end
+        for (int t = 0; t < COUNT_BLOCK_WORDS; t++) begin
+          indices.push_back(TAPS + t);
+        end
+        cir_block(0, indices, values, round_first, round_last, span);
+        note($sformatf("block of %0d words in %0.0f ns: chain 0 valid %0d count %0d before it, valid %0d count %0d after it",
+                       indices.size(), span, round_first[2], round_first[1:0], round_last[2], round_last[1:0]));
+
+        // Round of each word, and the first word of X+4
+        first_late = -1;
+        foreach (values[k]) begin
+          if (cir_holds(plans[4], 0, indices[k], values[k])) begin
+            owner.push_back(4);
+            if (first_late < 0) begin
+              first_late = k;
+            end
+          end else if (cir_holds(plans[0], 0, indices[k], values[k])) begin
+            owner.push_back(0);
+          end else begin
+            owner.push_back(-1);
+            fail($sformatf("block word %0d (tap %0d) reads 0x%08h, of neither round %0d nor round %0d", k,
+                           indices[k] % TAPS, values[k], plans[0].params.number, plans[4].params.number));
+          end
+        end
+
+        // Equal reads must mean one round
+        if (round_first === round_last && first_late > 0 && owner[0] == 0) begin
+          fail($sformatf("chain 0 reads valid %0d count %0d in CIR_ROUND before and after a block of %0.0f ns, under %0.0f ns, yet words 0 to %0d are of round %0d and %0d to %0d of round %0d",
+                         round_first[2], round_first[1:0], span, 3.0 * round_ns, first_late - 1, plans[0].params.number,
+                         first_late, values.size() - 1, plans[4].params.number));
+        end
+        for (int k = first_late + 1; first_late >= 0 && k < owner.size(); k++) begin
+          if (owner[k] == 0) begin
+            fail($sformatf("block word %0d is of round %0d again after word %0d of round %0d", k,
+                           plans[0].params.number, first_late, plans[4].params.number));
+          end
+        end
+        if (round_first !== {1'b1, 2'(base[0] + 1)} || round_last !== {1'b1, 2'(base[0] + 2)}) begin
+          fail($sformatf("chain 0 reads count %0d in CIR_ROUND before the block and %0d after it, expected %0d and %0d",
+                         round_first[1:0], round_last[1:0], 2'(base[0] + 1), 2'(base[0] + 2)));
+        end
+
+        // The block must span the completion and keep to the limit
+        if (first_late <= 0 || owner[0] != 0) begin
+          fail($sformatf("bench: the block does not span the completion of round %0d", plans[4].params.number));
+        end
+        if (span >= 3.0 * round_ns) begin
+          fail($sformatf("bench: the block took %0.0f ns, three rounds take %0.0f ns", span, 3.0 * round_ns));
+        end
+      end
+    join
+    wait_verdict(int'(plans[4].params.number), 20000);
+    wait_rx_idle();
+    repeat (100) @(posedge clk_core);
+    event_check(32'h0F0, "rounds aborted before their first dump");
     case_close();
   endtask
 
@@ -3799,6 +4324,7 @@ module fpv_tb;
     end
     apb_expect(ADDR_CIR + 16'('h800 * 2 + 'h200 * 3 + 4 * 127), 32'd0, "CIR tap 127");
     run_block_read_case(plans[2]);
+    run_count_lost_rounds_case();
     finish_checks(32'd0, "apb_map");
   endtask
 
