@@ -82,14 +82,24 @@ the array. Neither does a round that aborts later in a segment's gap, because th
 segment, 52 cycles from its start, clears the array. A strobe that comes while that dump runs is
 missed, and one after it is taken as usual.
 
-A chain pairs each strobe with the round whose mark is at the head of its sign queue. A strobe that
-comes less than 512(L + 1) core cycles, or less than 512(L + 1) words with none lost, after the last
-strobe that bound a round is taken as that round's, since one of the two must be a stray strobe. A
-strobe inside a round is an ordinary word unless the round aborts at it. After a sample reset or a
-low ``rxN_valid`` cycle outside a round, send the next strobe before 256(L + 1) further valid words
-follow the end of a round's words, or keep ``rxN_valid`` low until it, and keep ``rst_rx_n`` low for
-less than 512(L + 1) ``clk_rx`` cycles. The Suita-FPV specification, section Pairing strobes with
-rounds, gives the rules and what each lost word, sample reset, stray strobe or late round costs.
+A chain pairs each strobe with the round whose mark is at the head of its sign queue. A strobe inside
+a round is an ordinary word unless the round aborts at it. A strobe that comes less than 512(L + 1)
+core cycles, or less than 512(L + 1) words with none lost, after a strobe that bound a round is
+taken as that round's, since one of the two must be a stray strobe. Keep to these bounds, within
+which a lost word, a sample reset, a stray strobe or a late round costs at most the round that it
+hits and the one after it (the Suita-FPV specification, section Pairing strobes with rounds):
+
+* A sample reset, or a run of low ``rxN_valid`` over a strobe word, ends before 256(L + 1) - 8 words
+  of that round have gone by.
+* After a sample reset or a low ``rxN_valid`` cycle, at most 256(L + 1) valid words come before the
+  next strobe, counted from the later of the reset or low cycle and the end of the last round's
+  512(L + 1) words. Keeping ``rxN_valid`` low between rounds meets this.
+* A stray strobe, one that starts no round, comes less than 512(L + 1) core cycles before the next
+  round's strobe, or with ``rxN_valid`` low after it.
+* After clearing CTRL.ENABLE, set it again only while ``rxN_valid`` is low between rounds.
+
+Outside them, a single such input can leave each later round on the signs of another round until
+a FLUSH.
 
 Signs
 -----
@@ -103,9 +113,10 @@ pushed.
 
 A round whose strobe comes before its signs is lost. Take its last sign word at least 16 core cycles
 before the round's last gap word reaches the ``rx`` ports, so that the chains drop its signs and
-take the next round with its own. Signs that come later, or never, leave each later round on the
-signs of the round before until a FLUSH. After a FLUSH, deliver the signs of the first round whose
-strobe comes after the FLUSH access ends, since the rounds already taken are discarded.
+take the next round with its own, and deliver the first round after a core reset before its strobe.
+Signs that come later, or never, can leave each later round on the signs of another round until a
+FLUSH. After a FLUSH, deliver the signs of the first round whose strobe comes after the FLUSH access
+ends, since the rounds already taken are discarded.
 
 Results
 -------
@@ -359,7 +370,7 @@ rb_req          in   1      clk_core  CIR readback request, one cycle
 rb_addr         in   9      clk_core  ``{segment[1:0], tap[6:0]}``
 rb_valid        out  1      clk_core  answer to ``rb_req``, one cycle
 rb_data         out  32     clk_core  ``{I[15:0], Q[15:0]}`` of the tap, 0 for a tap at or above TAPS
-rb_round        out  3      clk_core  ``{valid, tag[1:0]}`` of the last completed round
+rb_round        out  3      clk_core  ``{valid, count[1:0]}``, rounds completed modulo 4
 scan_en         in   1                scan shift enable
 test_mode       in   1                test mode
 scan_in         in   6      shift     chains 0 to 4 on ``clk_core``, 5 on ``clk_rx``

@@ -261,16 +261,16 @@ queue by order and by time. A strobe word counts while the chain is idle, and in
 when the round aborts at that word (for example because the word before it was lost). Any other
 strobe word inside a round is an ordinary word of the round.
 
-A round's 512(L + 1) words take at least 512(L + 1) core cycles, because the core clock is faster
-than ``clk_rx`` at both grades. A strobe that comes less than 512(L + 1) core cycles after the last
-new strobe (below), or less than 512(L + 1) words after it with no word lost in between, cannot
-start a round of its own, and one of the two is a stray strobe. When the last new strobe started a
-round, consumed one or holds a claim, the later strobe takes that over and binds no round of its
-own. A round that the earlier strobe started aborts, and a claim stays. L is here that of the last
-round started or consumed (1 after a core reset). A sample reset ends this time, since the sample
-stream starts afresh after it.
+A strobe that the chain counts is a new strobe unless it takes over. It takes over when the last
+new strobe started a round, consumed one or holds a claim (see below), and it comes less than
+512(L + 1) core cycles after that strobe, or less than 512(L + 1) words after it with no word lost
+in between and no sample reset. A round's 512(L + 1) words take at least as many core cycles,
+because the core clock is faster than ``clk_rx`` at both grades, so two such strobes cannot both
+start rounds and one of them is a stray strobe. The later one binds no round of its own: a round
+that the earlier one started aborts, and a claim stays. L is here that of the last round started or
+consumed (1 after a core reset). A strobe that takes over restarts neither count.
 
-Any other strobe is a new strobe, and it binds the round whose mark is at the head of the queue:
+A new strobe binds the round whose mark is at the head of the queue:
 
 * It starts that round when the chain is idle, no dump or clearing dump is running and no flush
   reaches the chain in the same cycle.
@@ -278,28 +278,31 @@ Any other strobe is a new strobe, and it binds the round whose mark is at the he
   behind it up to, but not including, the next mark. A strobe word at which a round aborts is
   always missed in this way, since the chain cannot start a round in the cycle of an abort.
 * When no mark is at the head (the queue is empty, or the chain is still dropping the rest of an
-  earlier round), it is missed and sets a claim. The claim consumes the next mark that reaches the
-  head, when that mark comes before 512(L + 1) words have been popped since the strobe word,
-  counted with the L of that mark, and lapses when the mark comes later. The signs of a missed round, which are usually late rather than lost, are
-  thus not used for the round after it. No strobe sets a claim before the first mark after a core
-  reset has reached the head, since no round can have been missed then.
+  earlier round), it is missed and sets a claim, which replaces any claim before it. The claim
+  consumes the next mark that reaches the head, when that mark comes before 512(L + 1) words have
+  been popped since the strobe word, counted with the L of that mark. It lapses when the mark comes
+  later, and when no word has been popped for seven core cycles. The signs of a missed round, which
+  are usually late rather than lost, are thus not used for the round after it. No strobe sets a
+  claim before the first mark after a core reset has reached the head.
 
 Each missed strobe sends a MISSED report. A round whose strobe never reaches the chain (lost with
 its word in a low ``rxN_valid`` cycle, or in a sample reset) would be taken by the next strobe.
 After a sample reset, and after a popped word other than a strobe word whose gap or overflow flag
-shows that words were lost before it, the chain therefore counts the valid words for which a mark
-waits at the head of the idle chain, once 512(L + 1) words have been popped since the last new
-strobe. At 256(L + 1) words (L from that mark) the round is consumed, since its strobe would have
-come by then, and the chain takes its words to go on for another 256(L + 1) words. The next strobe
-word ends this counting.
+shows that words were lost before it, the chain therefore counts the words that it pops while a mark
+waits at its head and it is idle, from the later of that event and the end of the last new strobe's
+512(L + 1) words. At 256(L + 1) words (L from that mark) the round is consumed, since its strobe
+would have come by then, and the chain takes the consumed round's words to go on for another
+256(L + 1) words, in which a strobe is a new strobe. The next strobe word ends this counting.
 
-These rules need three bounds at the ports, which the Suita-FPV interface states. A round whose
-strobe finds no signs has its last sign word taken at least 16 core cycles before its last gap word
-reaches the ``rx`` ports. After a sample reset or a lost word, at most 256(L + 1) valid words come
-between the end of a round's words and the next strobe. A sample reset lasts less than 512(L + 1)
-``clk_rx`` cycles, so that it covers at most one strobe. Within them, each input below, alone, costs
-at most the round that it hits and the one after it, and every later round pairs with its own
-signs.
+These rules need four bounds at the ports, which the Suita-FPV interface states. A sample reset, or
+a run of low ``rxN_valid`` over a strobe word, ends before 256(L + 1) - 8 words of that round have
+gone by. After a sample reset or a lost word, at most 256(L + 1) valid words come, counted as the
+chain counts them, before the next strobe. A round whose strobe finds no signs has its last sign
+word taken at least 16 core cycles before its last gap word reaches the ``rx`` ports, and the first
+round after a core reset has its signs before its strobe. A stray strobe comes less than 512(L + 1)
+core cycles before the next round's strobe, or while no mark waits with no word after it for seven
+cycles. Within them, each input below, alone, costs at most the round that it hits and the one
+after it, and every later round pairs with its own signs.
 
 =====================================  ==============================================================
 Input                                  Rounds lost
@@ -308,26 +311,26 @@ low ``rxN_valid`` in round R           R, which aborts
 low ``rxN_valid`` at the last gap      R, whose words come one short, so that the next strobe word
 word of round R                        aborts it with its gap flag. That strobe consumes R + 1 in this
                                        chain, and R + 1 ends MISSING.
-low ``rxN_valid`` at the strobe word   A, consumed after 256(L + 1) of its words. B is taken, since
-of round A, or a sample reset over it  A's entries are dropped before B's strobe.
-stray strobe while a mark is at the    the round of that mark, which the stray strobe starts or
-head                                   consumes and whose own strobe takes it over, when that strobe
-                                       comes within the time above
-stray strobe while no mark is at the   the round of the next mark when it arrives within the stray
-head                                   strobe's count of words, since the claim consumes it and its
-                                       own strobe takes the claim over, and otherwise none
+low ``rxN_valid`` at the strobe word   A, consumed after 256(L + 1) of its words. B is taken when A's
+of round A, or a sample reset over it  entries are dropped before B's strobe (a loss of up to about
+                                       250 words at L = 1), and otherwise claimed and lost.
+stray strobe while a mark is at the    the round of that mark. When its words stop after the stray
+head                                   strobe, the round aborts and its own strobe takes it over.
+                                       When they go on, the round runs from the stray strobe, its own
+                                       strobe is an ordinary word, and its verdict comes from samples
+                                       that start early.
+stray strobe while no mark is at the   none, since the claim lapses when the words stop
+head
 strobes before CTRL.ENABLE is set      none, since they set no claim
 signs of round M late                  M, which the claim consumes, and N as well when N's strobe comes
                                        while M's entries are still being dropped (about 256L cycles
                                        after M's mark arrives), since N's strobe then claims N
 =====================================  ==============================================================
 
-A stray strobe followed by valid words looks at the ports like a round whose signs are late. When
-the next round's mark arrives while those words come and that round's strobe comes later than the
-time above, the stray strobe's claim consumes that round and the round's own strobe claims the
-next. Each later strobe then starts on the signs of the round after its own until software sends
-FLUSH. Signs later than the bound, or never delivered, leave each later strobe on the signs of the
-round before its own.
+At the ports a stray strobe outside its bound looks like a round whose signs are late, or like a
+real round, and the chain takes it as one. Then, as after signs later than their bound or never
+delivered, or CTRL.ENABLE set again while the words of a strobe that came while it was clear still
+come, each later strobe can start on the signs of another round until software sends FLUSH.
 
 Aborts
 ------
