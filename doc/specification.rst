@@ -262,9 +262,9 @@ when the round aborts at that word (for example because the word before it was l
 strobe word inside a round is an ordinary word of the round.
 
 A strobe that the chain counts is a new strobe unless it takes over. It takes over when the last
-new strobe started a round, consumed one or holds a claim (see below), and it comes less than
-512(L + 1) core cycles after that strobe, or less than 512(L + 1) words after it with no word lost
-in between and no sample reset. A round's 512(L + 1) words take at least as many core cycles,
+new strobe started a round, consumed one or holds a claim (see below), no sample reset came in
+between, and it comes less than 512(L + 1) core cycles after that strobe, or less than 512(L + 1)
+words after it with no word lost in between. A round's 512(L + 1) words take at least as many core cycles,
 because the core clock is faster than ``clk_rx`` at both grades, so two such strobes cannot both
 start rounds and one of them is a stray strobe. The later one binds no round of its own: a round
 that the earlier one started aborts, and a claim stays. L is here that of the last round started or
