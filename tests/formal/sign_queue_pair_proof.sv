@@ -329,17 +329,17 @@ module fpv_sign_queue_pair_proof (
                       u_timeline_mutant.dirty == u_timeline_design.dirty &&
                       u_timeline_mutant.clear_pending == u_timeline_design.clear_pending &&
                       u_timeline_mutant.drop == u_timeline_design.drop &&
-                      u_timeline_mutant.window_length == u_timeline_design.window_length &&
-                      u_timeline_mutant.window_left == u_timeline_design.window_left &&
+                      u_timeline_mutant.words_since == u_timeline_design.words_since &&
                       u_timeline_mutant.window_open == u_timeline_design.window_open &&
+                      u_timeline_mutant.window_exact == u_timeline_design.window_exact &&
                       u_timeline_mutant.timer == u_timeline_design.timer &&
                       u_timeline_mutant.strobe_recent == u_timeline_design.strobe_recent &&
                       u_timeline_mutant.bound == u_timeline_design.bound &&
                       u_timeline_mutant.claim == u_timeline_design.claim &&
-                      u_timeline_mutant.idle_words == u_timeline_design.idle_words &&
+                      u_timeline_mutant.marked == u_timeline_design.marked &&
+                      u_timeline_mutant.idle_cycles == u_timeline_design.idle_cycles &&
                       u_timeline_mutant.armed == u_timeline_design.armed &&
                       u_timeline_mutant.read_side_was_up == u_timeline_design.read_side_was_up &&
-                      u_timeline_mutant.expiry_reached == u_timeline_design.expiry_reached &&
                       u_timeline_mutant.missed == u_timeline_design.missed &&
                       u_timeline_mutant.abort == u_timeline_design.abort &&
                       u_timeline_mutant.abort_tag == u_timeline_design.abort_tag &&
