@@ -10,7 +10,7 @@ module fpv_sample_fifo (
   input  wire [47:0] rx_data,
   input  wire        rx_valid,
   input  wire        rx_sts_start,
-  output reg         word_valid,
+  output wire        word_valid,
   output reg  [47:0] word_data,
   output reg         word_sts_start,
   output reg         word_gap,
@@ -18,10 +18,9 @@ module fpv_sample_fifo (
   output wire        read_side_up
 );
 
-  // Either reset clears both ends of the crossing
+  // Either reset clears the write side at once
   wire combined_reset_n = rst_rx_n & rst_core_n;
   wire write_reset_n;
-  wire read_reset_n;
 
   fpv_reset_sync u_write_reset (
     .clk       (clk_rx),
@@ -30,11 +29,13 @@ module fpv_sample_fifo (
     .rst_out_n (write_reset_n)
   );
 
-  fpv_reset_sync u_read_reset (
-    .clk       (clk_core),
-    .rst_in_n  (combined_reset_n),
-    .test_mode (test_mode),
-    .rst_out_n (read_reset_n)
+  // Clear the read side on a sample reset at a core edge, so that no core register that the
+  // sample reset keeps sees its assertion between edges. The core reset still clears it at once.
+  fpv_sync_bit u_read_reset (
+    .clk   (clk_core),
+    .rst_n (core_reset_n),
+    .d     (rst_rx_n),
+    .q     (read_side_up)
   );
 
   // Entries, written in the receive domain
@@ -49,6 +50,7 @@ module fpv_sample_fifo (
   reg  [3:0]  read_gray;
   wire [3:0]  read_gray_synced;
   wire [3:0]  write_gray_synced;
+  reg         word_held;
 
   reg         written_once;
   reg         gap_pending;
@@ -67,16 +69,16 @@ module fpv_sample_fifo (
 
       fpv_sync_bit u_write_to_read (
         .clk   (clk_core),
-        .rst_n (read_reset_n),
+        .rst_n (core_reset_n),
         .d     (write_gray[bit_index]),
         .q     (write_gray_synced[bit_index])
       );
     end
   endgenerate
 
-  // Write side
+  // Write no entry in reset, because the read side may take slot 0 until its own clear
   wire        full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
-  wire        write_enable = rx_valid & ~full;
+  wire        write_enable = rx_valid & ~full & write_reset_n;
   wire [3:0]  write_binary_next = write_binary + 4'd1;
   wire [2:0]  write_slot = write_binary[2:0];
 
@@ -112,19 +114,11 @@ module fpv_sample_fifo (
     end
   end
 
-  // Store the entry
+  // Store the entry. Its flags have no reset, like its word, so that a sample reset does not change
+  // an entry that the read side may still take.
   always @(posedge clk_rx) begin
     if (write_enable) begin
       entry_data[write_slot] <= rx_data;
-    end
-  end
-
-  always @(posedge clk_rx or negedge write_reset_n) begin
-    if (!write_reset_n) begin
-      entry_sts_start <= 8'd0;
-      entry_gap <= 8'd0;
-      entry_ovf <= 8'd0;
-    end else if (write_enable) begin
       entry_sts_start[write_slot] <= rx_sts_start;
       entry_gap[write_slot] <= gap_pending;
       entry_ovf[write_slot] <= ovf_pending;
@@ -136,16 +130,23 @@ module fpv_sample_fifo (
   wire [3:0]  read_binary_next = read_binary + 4'd1;
   wire [2:0]  read_slot = read_binary[2:0];
 
-  always @(posedge clk_core or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  always @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       read_binary <= 4'd0;
       read_gray <= 4'd0;
-      word_valid <= 1'b0;
+      word_held <= 1'b0;
+      word_sts_start <= 1'b0;
+      word_gap <= 1'b0;
+      word_ovf <= 1'b0;
+    end else if (!read_side_up) begin
+      read_binary <= 4'd0;
+      read_gray <= 4'd0;
+      word_held <= 1'b0;
       word_sts_start <= 1'b0;
       word_gap <= 1'b0;
       word_ovf <= 1'b0;
     end else begin
-      word_valid <= ~empty;
+      word_held <= ~empty;
       if (!empty) begin
         read_binary <= read_binary_next;
         read_gray <= read_binary_next ^ {1'b0, read_binary_next[3:1]};
@@ -162,12 +163,8 @@ module fpv_sample_fifo (
     end
   end
 
-  // Tell the core when the read side is in reset
-  fpv_sync_bit u_read_side_up (
-    .clk   (clk_core),
-    .rst_n (core_reset_n),
-    .d     (read_reset_n),
-    .q     (read_side_up)
-  );
+  // Hide the word taken in the cycle before the clear. A sample reset clears the write pointer at
+  // once, and its synchronizer may show the fall one edge before read_side_up falls.
+  assign word_valid = word_held & read_side_up;
 
 endmodule

@@ -5,7 +5,6 @@ module fpv_fifo_pair (
   input  wire        clk_core,
   input  wire        rst_rx_n,
   input  wire        rst_core_n,
-  input  wire        core_reset_n,
   input  wire [47:0] rx_data,
   input  wire        rx_valid,
   input  wire        rx_sts_start
@@ -35,9 +34,19 @@ module fpv_fifo_pair (
     if (first) begin
       assume (!rst_rx_n);
       assume (!rst_core_n);
-      assume (!core_reset_n);
     end
   end
+
+  // Take the core reset through the partition's own synchronizer, since the read side's pointer
+  // synchronizers clear on it alone
+  wire core_reset_n;
+
+  fpv_reset_sync u_core_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (1'b0),
+    .rst_out_n (core_reset_n)
+  );
 
   fpv_sample_fifo u_design (
     .clk_rx         (clk_rx),
@@ -78,6 +87,9 @@ module fpv_fifo_pair (
   // Power up the entries and the word register, which have no reset, alike in both copies
   always @* begin
     if (first) begin
+      assume (u_mutant.entry_sts_start == u_design.entry_sts_start);
+      assume (u_mutant.entry_gap == u_design.entry_gap);
+      assume (u_mutant.entry_ovf == u_design.entry_ovf);
       assume (u_mutant.entry_data[0] == u_design.entry_data[0]);
       assume (u_mutant.entry_data[1] == u_design.entry_data[1]);
       assume (u_mutant.entry_data[2] == u_design.entry_data[2]);
@@ -90,11 +102,11 @@ module fpv_fifo_pair (
     end
   end
 
-  // Help the induction. The write side's progress since the last reset, in receive edges, is
-  // bounded by the edges that the read side's synchronizer allows, so Gray bit 2 stays 0 while
-  // the read side is in reset.
-  wire       read_stage1 = u_design.u_read_reset.stage1;
-  wire       read_stage2 = u_design.u_read_reset.stage2;
+  // Help the induction. The write side's progress since the last core reset, in receive edges,
+  // is bounded by the edges that the core reset's synchronizer allows, so Gray bit 2 stays 0 while
+  // the read side's pointer synchronizers are in reset.
+  wire       core_stage1 = u_core_reset.stage1;
+  wire       core_stage2 = u_core_reset.stage2;
   wire       write_stage1 = u_design.u_write_reset.stage1;
   wire       write_stage2 = u_design.u_write_reset.stage2;
   wire [3:0] write_count = u_design.write_binary;
@@ -123,8 +135,7 @@ module fpv_fifo_pair (
       assert (u_mutant.word_gap == u_design.word_gap);
       assert (u_mutant.word_ovf == u_design.word_ovf);
       assert (u_mutant.word_data == u_design.word_data);
-      assert (u_mutant.u_read_side_up.stage1 == u_design.u_read_side_up.stage1);
-      assert (u_mutant.u_read_side_up.stage2 == u_design.u_read_side_up.stage2);
+      assert (u_mutant.word_held == u_design.word_held);
       assert (u_mutant.entry_data[0] == u_design.entry_data[0]);
       assert (u_mutant.entry_data[1] == u_design.entry_data[1]);
       assert (u_mutant.entry_data[2] == u_design.entry_data[2]);
@@ -149,21 +160,21 @@ module fpv_fifo_pair (
       assert (u_mutant.g_pointer_sync[3].g_synced.u_write_to_read.stage2 == u_design.g_pointer_sync[3].u_write_to_read.stage2);
       assert (u_mutant.g_pointer_sync[2].g_bit2.stage2 == u_design.g_pointer_sync[2].u_write_to_read.stage2);
       assert (rx_edges <= 2'd2);
-      assert (!read_stage2 || read_stage1);
+      assert (!core_stage2 || core_stage1);
       assert (!write_stage2 || write_stage1);
       assert (u_design.write_gray == (write_count ^ {1'b0, write_count[3:1]}));
       if (!write_stage2) begin
         assert (write_count == 4'd0);
         assert (u_design.write_gray == 4'd0);
       end
-      if (!read_stage1) begin
+      if (!core_stage1) begin
         assert (progress <= {3'd0, rx_edges});
       end
-      if (read_stage1 && !read_stage2) begin
+      if (core_stage1 && !core_stage2) begin
         assert (progress <= {3'd0, rx_edges} + 5'd2);
         assert (!mutant_stage1);
       end
-      if (read_stage2) begin
+      if (core_stage2) begin
         assert (mutant_stage1 == design_stage1);
       end
     end
