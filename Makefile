@@ -468,6 +468,64 @@ reset-paths-faults:
 	case "$$line" in *"apb_pready"*) echo "reset-paths-faults: Release 3.0's netlist fails, as it must" ;; \
 	  *) echo "reset-paths-faults: the query did not find the path to apb_pready"; exit 1 ;; esac
 
+# Registers that a reset's assertion reaches between clock edges although the reset does not clear
+# them, on each level's netlist. The walk follows the registers' clear arcs, and the top is read
+# with the partition's netlist so that it goes on into the partitions. CI gives the synthesized
+# netlists and make signoff the final ones.
+RESET_ASSERTION_CHAIN ?= $(CHAIN_SYNTH)/fpv_chain.v
+RESET_ASSERTION_TOP ?= $(TOP_SYNTH)/fpv_top.v
+RESET_ASSERTION_RESETS_fpv_chain := rst_core_n rst_rx_n
+RESET_ASSERTION_RESETS_fpv_top := rst_core_n rst_rx_n rst_apb_n
+
+# Run the check on one level: level, netlists, log
+define reset_assertion
+	RESET_ASSERTION_LIBS="$(SLOW_CELLS) $(TOP_MEMORIES:%=$(SRAM_LIB)/%_slow_1p08V_125C.lib)" \
+	  RESET_ASSERTION_NETLISTS="$(2)" RESET_ASSERTION_TOP=$(1) RESET_ASSERTION_RESETS="$(RESET_ASSERTION_RESETS_$(1))" \
+	  RESET_ASSERTION_HOLD="scan_en test_mode" RESET_ASSERTION_FIRST_STAGE="*.stage1" RESET_ASSERTION_SCAN_PORTS="SCD SCE" \
+	  $(PNR) -exit scripts/reset_assertion.tcl > $(3) 2>&1; \
+	status=$$?; \
+	grep '^reset-assertion: ' $(3) || tail -n 20 $(3); \
+	[ $$status -eq 0 ] && [ "$$(grep '^reset-assertion: ' $(3) | tail -n 1)" = "reset-assertion: PASS" ]
+endef
+
+.PHONY: reset-assertion reset-assertion-fpv_chain reset-assertion-fpv_top reset-assertion-faults
+
+reset-assertion:
+	@status=0; \
+	$(MAKE) --no-print-directory reset-assertion-fpv_chain || status=1; \
+	$(MAKE) --no-print-directory reset-assertion-fpv_top || status=1; \
+	exit $$status
+
+reset-assertion-fpv_chain:
+	@mkdir -p $(BUILD)/reset_assertion
+	@$(call reset_assertion,fpv_chain,$(RESET_ASSERTION_CHAIN),$(BUILD)/reset_assertion/fpv_chain.log)
+
+reset-assertion-fpv_top:
+	@mkdir -p $(BUILD)/reset_assertion
+	@$(call reset_assertion,fpv_top,$(RESET_ASSERTION_TOP) $(RESET_ASSERTION_CHAIN),$(BUILD)/reset_assertion/fpv_top.log)
+
+# Bad input: Release 3.1's read side of the sample FIFO, which the sample reset clears between core
+# edges, in a partition synthesized from a patched copy of the RTL. The check must fail on a sign
+# queue register that the sample reset reaches.
+RESET_ASSERTION_FAULT := chain_fifo_read_side_async_reset
+
+reset-assertion-faults: $(KIT_DIR)/approved.txt
+	@work=$(abspath $(BUILD))/reset_assertion/$(RESET_ASSERTION_FAULT); \
+	rm -rf $$work; mkdir -p $$work; cp -r $(RTL_DIR) $$work/rtl; \
+	echo "reset-assertion-faults: $(RESET_ASSERTION_FAULT), synthesized in $$work"; \
+	patch -s -p1 -d $$work < tests/faults/$(RESET_ASSERTION_FAULT).patch \
+	  || { echo "reset-assertion-faults: the patch does not apply"; exit 1; }; \
+	$(MAKE) --no-print-directory synth-fpv_chain BUILD=$$work/build KIT_DIR=$(abspath $(KIT_DIR)) RTL_DIR=$$work/rtl \
+	  > $$work/synth.log 2>&1 || { tail -n 20 $$work/synth.log; echo "reset-assertion-faults: synthesis failed"; exit 1; }; \
+	if ($(call reset_assertion,fpv_chain,$$work/build/fpv_chain/synth/fpv_chain.v,$$work/check.log)) > $$work/lines.txt; then \
+	  echo "reset-assertion-faults: the check passed Release 3.1's read side"; exit 1; \
+	fi; \
+	grep -E 'FAIL|clears' $$work/lines.txt; \
+	line=$$(grep -m 1 -E '^reset-assertion:   rst_rx_n: .* -> u_queue\.(read_pointer|sq_level)\[[0-9]+\]/D$$' $$work/lines.txt); \
+	[ -n "$$line" ] || { echo "reset-assertion-faults: no line names rst_rx_n and a sign queue register"; exit 1; }; \
+	echo "$$line"; \
+	echo "reset-assertion-faults: Release 3.1's read side fails, as it must"
+
 # Power of the 128 MHz grade on the same layouts: one power-only sign-off run for each level, with
 # the workload at 7.8125 ns from a copy of its design file and the constraints' core period set to
 # match. Each run names its level, configuration and design file.

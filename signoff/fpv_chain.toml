@@ -85,7 +85,7 @@ reason = "FIFO words and their flags, read only below the synchronized write poi
 scheme = "reset"
 from = ["rst_core_n", "rst_rx_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through the reset synchronizers of each clock"
+reason = "asynchronous resets, each released through the synchronizers of the clocks that it clears. rst_core_n asserts at once on the core logic and, with rst_rx_n, on the sample FIFO's write side. rst_rx_n reaches clk_core only through the data pin of a two-flop synchronizer, so that the FIFO's read side is cleared at a clk_core edge and no core register that the sample reset keeps sees its assertion between edges (make reset-assertion)"
 
 [[crossing]]
 scheme = "other"
