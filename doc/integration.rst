@@ -126,9 +126,11 @@ mode ``test_mode`` bypasses the synchronizers and the reset pins act directly, s
 while you shift. What each reset clears is given in the Suita-FPV specification, section Resets.
 
 The block's timing models carry no check on the three reset pins, because every reset reaches
-only synchronizers and follows no clock. Inside the block, assertion reaches every register within
-6.0 ns of the pin in functional mode and within 20 ns in shift mode, which the block's own
-constraints hold. At chip level, keep the reset pins out of the clock checks and bound the
+only synchronizers and follows no clock. Inside the block, assertion reaches every register that
+it clears at once within 6.0 ns of the pin in functional mode and within 20 ns in shift mode, which
+the block's own constraints hold. A sample reset clears the read side of each partition's sample
+FIFO on the second or third ``clk_core`` edge after ``rst_rx_n`` falls, so that it changes no core
+register between two edges. At chip level, keep the reset pins out of the clock checks and bound the
 assertion up to the pins by your own budget less the block's share. With the block placed as
 ``u_fpv`` and your assertion budgets in ``reset_assert`` (functional) and ``reset_assert_shift``
 (shift), in nanoseconds:

@@ -681,12 +681,21 @@ Resets
 
 Each clock domain has its own active-low reset (``rst_core_n``, ``rst_rx_n``, ``rst_apb_n``). A
 reset is asserted asynchronously and released through a 2-flop synchronizer in each level that
-uses it. Both ends of a crossing are cleared together, so that neither end takes the other's
-clear for a toggle.
+uses it. Both ends of a crossing are cleared together, or the later end ignores what the earlier
+end's clear sends it until its own clear (the sample FIFO below), so that neither end takes the
+other's clear for a toggle.
 
-Both pointers of a sample FIFO are reset by the AND of ``rst_rx_n`` and ``rst_core_n``,
-synchronized separately into each side's clock, so a reset of either domain clears both sides,
-and neither side resumes until both resets are high and its synchronizer has released.
+Either reset clears both sides of a sample FIFO. The write side is cleared at once by the AND of
+``rst_rx_n`` and ``rst_core_n`` through its reset synchronizer on ``clk_rx``. The read side is
+cleared at once by the core reset. A sample reset reaches the read side only through a 2-flop
+synchronizer of ``rst_rx_n`` on ``clk_core``, so the read side is cleared on the second or third
+``clk_core`` edge after ``rst_rx_n`` falls, and no core register that a sample reset keeps changes
+between two edges. Until then the read side delivers the words it holds. It hides the word taken
+in the cycle in which its synchronizer shows the reset, because the write pointer's fall to zero
+can pass the pointer's own synchronizer one edge earlier. The write side writes no entry while it
+is in reset, and the entries have no reset, so a sample reset changes no entry that the read side
+may still take. Neither side resumes until both resets are high and its synchronizers have
+released.
 
 The APB bridge's request and acknowledge toggles, their synchronizers and seen registers, and the
 words that they qualify (the request words, ``rsp_rdata`` and ``rsp_err``) are reset at both ends
