@@ -472,8 +472,8 @@ reset-paths-faults:
 # them, on each level's netlist. The walk follows the registers' clear arcs, and the top is read
 # with the partition's netlist so that it goes on into the partitions. CI gives the synthesized
 # netlists and make signoff the final ones.
-RESET_ASSERTION_CHAIN ?= $(CHAIN_SYNTH)/fpv_chain.v
-RESET_ASSERTION_TOP ?= $(TOP_SYNTH)/fpv_top.v
+RESET_ASSERTION_CHAIN_NETLIST ?= $(CHAIN_SYNTH)/fpv_chain.v
+RESET_ASSERTION_TOP_NETLIST ?= $(TOP_SYNTH)/fpv_top.v
 RESET_ASSERTION_RESETS_fpv_chain := rst_core_n rst_rx_n
 RESET_ASSERTION_RESETS_fpv_top := rst_core_n rst_rx_n rst_apb_n
 
@@ -498,11 +498,11 @@ reset-assertion:
 
 reset-assertion-fpv_chain:
 	@mkdir -p $(BUILD)/reset_assertion
-	@$(call reset_assertion,fpv_chain,$(RESET_ASSERTION_CHAIN),$(BUILD)/reset_assertion/fpv_chain.log)
+	@$(call reset_assertion,fpv_chain,$(RESET_ASSERTION_CHAIN_NETLIST),$(BUILD)/reset_assertion/fpv_chain.log)
 
 reset-assertion-fpv_top:
 	@mkdir -p $(BUILD)/reset_assertion
-	@$(call reset_assertion,fpv_top,$(RESET_ASSERTION_TOP) $(RESET_ASSERTION_CHAIN),$(BUILD)/reset_assertion/fpv_top.log)
+	@$(call reset_assertion,fpv_top,$(RESET_ASSERTION_TOP_NETLIST) $(RESET_ASSERTION_CHAIN_NETLIST),$(BUILD)/reset_assertion/fpv_top.log)
 
 # Bad input: Release 3.1's read side of the sample FIFO, which the sample reset clears between core
 # edges, in a partition synthesized from a patched copy of the RTL. The check must fail on a sign

@@ -216,10 +216,10 @@ Target                                 What it builds or checks
                                        none; ``make reset-paths-faults`` runs it on Release 3.0's netlist, where it
                                        must find the path to ``apb_pready``
 ``make reset-assertion``               every register that a reset's assertion reaches between clock edges through
-                                       logic and clear arcs, although the reset does not clear it, in the
-                                       partition's netlist (``RESET_ASSERTION_CHAIN``) and in the top's read with
-                                       it (``RESET_ASSERTION_TOP``), of which there must be none. Registers without a
-                                       live clear pin and the first stages of synchronizers are left out.
+                                       logic and clear arcs, although the reset does not clear it, in the partition's
+                                       netlist (``RESET_ASSERTION_CHAIN_NETLIST``) and in the top's read with it
+                                       (``RESET_ASSERTION_TOP_NETLIST``), of which there must be none. Registers
+                                       without a live clear pin and the first stages of synchronizers are left out.
                                        ``make reset-assertion-faults`` runs it on a partition synthesized with
                                        Release 3.1's FIFO read side, where it must name ``rst_rx_n`` and the sign
                                        queue's ``read_pointer`` or ``sq_level``
