@@ -268,7 +268,8 @@ foreach reset [need RESET_ASSERTION_RESETS] {
         }
       } elseif {[get_property $instance is_memory] || [get_property $instance is_macro]} {
         lappend macros $name
-      } elseif {![llength [get_timing_edges -from $pin]]} {
+      } elseif {![llength [get_timing_edges -from $pin]]
+                && [llength [get_pins -of_objects $instance -filter "direction == output"]]} {
         lappend blocks $name
       }
     }
