@@ -182,8 +182,14 @@ Target                                 What it builds or checks
                                        of ``rtl/`` whose APB end of the acknowledge pair is cleared by the link
                                        reset (``tests/cases/reset_paths``), where it must find the path from
                                        ``rst_core_n`` to ``apb_pready``. Both read the partition's views.
-``make reset-assertion``               paths from each reset port's assertion to registers that this reset does not
-                                       clear, and ``make reset-assertion-faults`` on its bad input
+``make reset-assertion``               every register that a reset's assertion reaches between clock edges through
+                                       logic and clear arcs, although the reset does not clear it, in the partition's
+                                       netlist (``RESET_ASSERTION_CHAIN_NETLIST``) and in the top's read with it
+                                       (``RESET_ASSERTION_TOP_NETLIST``), of which there must be none. Registers
+                                       without a live clear pin and the first stages of synchronizers are left out.
+                                       ``make reset-assertion-faults`` runs it on a partition synthesized with
+                                       Release 3.1's FIFO read side, where it must name ``rst_rx_n`` and the sign
+                                       queue's ``read_pointer`` or ``sq_level``
 ``make survivor-proofs``               the proofs that four survivors of the top's mutant draw change nothing that
                                        the design reads, and ``make survivor-proofs-faults`` on five broken mutants
 ``make pair-proofs``                   the proofs that five survivors of the partition's mutant draw change no
