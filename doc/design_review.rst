@@ -927,3 +927,196 @@ or that documentation before the plan was changed.
        configuration runs the patched bench and keeps its netlist under ``[frozen]``.
      - ``p1_link_release_edge``; the broken copy ``top_link_sync_stage1_set`` fails it; the mutant
        check of ``fpv_top_eco3``
+
+Release 3.1 functional review
+=============================
+
+Release 3.1 as landed (commit 8589fa8) was read against the specification, the interface and the
+integration notes. Each failing case below was confirmed by a bench case or a check that fails on
+Release 3.1's RTL (the broken copies ``release31_round_pairing``, ``release31_cir_round`` and
+``chain_fifo_read_side_async_reset`` put it back). In the last column, the runs are those of the run
+record Release 4.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A chain pairs each strobe with whatever mark heads its queue, and an idle chain removes no
+       entry, so one lost, stray or late strobe leaves the queue a round off its strobes until
+       FLUSH: a lost last gap word (round 2's strobe popped as round 1's last word), a sample reset
+       or a low ``rxN_valid`` cycle over a strobe, a stray strobe, strobes before ENABLE, and signs
+       of a missed round that come late. All four chains then correlate with the same wrong signs,
+       so the angle checks pass.
+     - high
+     - The timeline pairs strobes with rounds by the rules of the specification's section Pairing
+       strobes with rounds: every counted strobe binds one round, a strobe within a round's time of
+       one that bound a round takes it over, a missed strobe claims a late mark within its round's
+       words, and after a sample reset or lost word a waiting mark is consumed once its strobe is
+       overdue. The skip flag and its exemption are gone, and the interface states the bounds.
+     - ``pairing_last_gap_word``, ``pairing_rx_reset_strobe``, ``pairing_strobe_word_lost``,
+       ``pairing_stray_strobe``, ``pairing_strobes_before_enable`` and ``pairing_late_signs`` in run
+       ``sign_flow``, each failing on ``release31_round_pairing`` (``make project-faults``)
+   * - R2
+     - CIR_ROUND's TAG was the two low bits of the round number, which step by more than one when
+       a chain loses rounds, so two reads that agree can bracket words of two rounds (rounds 1 to 3
+       aborted, then a block read across the completion of round 4 reads 0x924 before and after).
+     - medium
+     - The field is now COUNT, the rounds that the chain has completed modulo 4, which steps by one
+       with each completion, so the bracket of the interface's section Memory windows holds.
+     - ``cir_count_lost_rounds`` in run ``apb_map``, failing on ``release31_cir_round``
+   * - R3
+     - The sample FIFO's read side was cleared from ``rst_rx_n`` through a reset synchronizer that
+       asserts at once, so ``word_valid`` and the word flags could fall within a ``clk_core`` cycle
+       while ``pop`` fed the sign queue's ``read_pointer`` and ``sq_level``, which the sample reset
+       does not clear. The level could end one off the entries held until FLUSH. Simulation cannot
+       show it, and the crossing entry's reason covered only the release.
+     - high
+     - A two-flop synchronizer of ``rst_rx_n`` clears the read side at a ``clk_core`` edge and is
+       ``read_side_up``. The core reset still clears it at once. The crossing entry's reason covers
+       the assertion.
+     - ``make reset-assertion`` (no register found on the final netlists) and
+       ``make reset-assertion-faults`` (Release 3.1's read side, where ``rst_rx_n`` reaches the sign
+       queue's registers)
+
+Release 4.0 plan
+================
+
+The section Pairing strobes with rounds was read twice against the requirements, the
+specification and the interface alone, without the RTL or simulation, by working cycle counts
+through its rules at L = 1 and 64 and at both grades. Each finding was checked against the text
+before the text and the RTL were changed. S1 to S9 are the first reading's findings and S10 to S19
+the second's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - After a lost strobe, the idle timer consumed round A's mark and then timed B's mark from its
+       arrival, before A's words had ended, so B's strobe after a pause within the bound found no
+       mark and every later round shifted.
+     - high
+     - The count is of words, not cycles, and a consumed round's words are taken to run on for
+       256(L + 1) words, in which a strobe is a new strobe.
+     - ``pairing_rx_reset_strobe``, ``pairing_strobe_word_lost``
+   * - S2
+     - A sample reset that covers two strobes cannot be told from one that covers one.
+     - high
+     - The interface bounds a sample reset, and a run of low ``rxN_valid`` over a strobe word, to
+       end before 256(L + 1) - 8 words of that round (S10).
+     - the interface's bound; no case
+   * - S3
+     - A stray strobe's claim lasted 512(L + 1) words while the takeover counted cycles, so at
+       160 MHz the real strobe of the round that the claim consumed came outside the takeover.
+     - high
+     - The takeover also counts words while none is lost. A stray strobe followed by words can
+       still look like a round with late signs (S13).
+     - ``pairing_stray_strobe``
+   * - S4
+     - Strobes before ENABLE set claims that consumed the first rounds after it.
+     - high
+     - No claim is set before the first mark after a core reset.
+     - ``pairing_strobes_before_enable``
+   * - S5
+     - A claim timed with the last round's L lapsed before the late mark of a longer round.
+     - high
+     - A claim consumes a mark while the words since its strobe are fewer than 512(L + 1) with the
+       L of that mark.
+     - none
+   * - S6
+     - The text did not say whether a strobe that takes over restarts the window, or whether claims
+       stack.
+     - medium
+     - A strobe that takes over restarts neither count, and a new claim replaces an open one.
+     - none (text)
+   * - S7
+     - For a lost last gap word, the rules and the table gave different outcomes.
+     - low
+     - A strobe word at which a round aborts is always missed, and consumes the next round.
+     - ``pairing_last_gap_word``
+   * - S8
+     - The early bound on the signs (a round's strobe within 384(L + 1) - 16 cycles of its signs)
+       could not be met by an engine that fills both buffers when rounds are far apart.
+     - medium
+     - The bound is gone. The expiry counts valid words, so rounds far apart with ``rxN_valid`` low
+       between them need no bound on the signs.
+     - ``pairing_rx_reset_strobe``
+   * - S9
+     - The ports did not say which round's signs come after FLUSH.
+     - medium
+     - The interface's section Signs says so.
+     - none (text)
+   * - S10
+     - A sample reset of 600 ``clk_rx`` cycles over a strobe leaves fewer than 256(L + 1) of the
+       round's words to count, so the next strobe starts the lost round.
+     - high
+     - The bound of S2 (a reset or dropout over a strobe ends before 256(L + 1) - 8 words).
+     - the interface's bound; no case
+   * - S11
+     - The first round after a core reset cannot be late, since no claim is set before the first
+       mark.
+     - high
+     - The interface asks for the first round's signs before its strobe. Taking ENABLE to the
+       chains would need a new partition port, which this release does not add.
+     - the interface's bound; no case
+   * - S12
+     - With the lapse on a pause removed, a claim whose words stop waited for any later mark.
+     - high
+     - The claim lapses again after seven cycles without a word.
+     - ``pairing_strobes_before_enable``
+   * - S13
+     - A stray strobe more than 512(L + 1) cycles ahead of a real one, or followed by a round time
+       of words, looks at the ports like a real round or one with late signs.
+     - high
+     - No rule inside a chain tells them apart. The interface bounds where a stray strobe may come
+       (within 512(L + 1) cycles before the next round's strobe, or with ``rxN_valid`` low after
+       it) and states the outcome outside that.
+     - the interface's bound; ``pairing_stray_strobe`` inside it
+   * - S14
+     - A stray strobe followed by valid words starts the round early, and its own strobe is then an
+       ordinary word.
+     - medium
+     - Only the hit round is affected, and the table says so.
+     - none (text)
+   * - S15
+     - The bound on valid words after a reset or lost word was counted from another point than the
+       chain's count.
+     - medium
+     - The interface counts from the later of the event and the end of the last round's words, as
+       the chain does.
+     - none (text)
+   * - S16
+     - Three readings decided between pairing and shifting: whether a reset ends the word count,
+       whether a strobe in a consumed round's run-on is new, and which L the wait uses.
+     - medium
+     - The text gives each: a reset ends the takeover but not the count of the round's words, a
+       strobe in the run-on is new, and the wait uses the last round's L and the count the mark's.
+     - ``pairing_rx_reset_strobe``
+   * - S17
+     - After a strobe that bound nothing, the text forbade the next strobe to start a round.
+     - medium
+     - A strobe takes over only from one that bound a round or holds a claim.
+     - ``pairing_strobes_before_enable``
+   * - S18
+     - CTRL.ENABLE cleared and set again while a round's words come lets a claim consume the first
+       round after it.
+     - medium
+     - The interface asks for ENABLE to be set again only while ``rxN_valid`` is low between rounds.
+     - the interface's bound; no case
+   * - S19
+     - Smaller points of wording (claims replacing each other, the outcome of signs never
+       delivered, the count's first word).
+     - low
+     - The text now gives each.
+     - none (text)
