@@ -24,8 +24,7 @@ module fpv_apb_core (
 );
 
   wire req_sync;
-
-  wire access_rst_n;
+  wire core_live;
 
   reg req_seen;
   reg awaiting;
@@ -35,6 +34,15 @@ module fpv_apb_core (
     .rst_n (rst_n),
     .d     (req_toggle),
     .q     (req_sync)
+  );
+
+  // See the core reset at a clock edge, so that its assertion reaches no register of this side
+  // between edges. The toggle pairs and answer words keep their values through a core reset.
+  fpv_sync_bit u_sync_core (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_rst_n),
+    .q     (core_live)
   );
 
   // The register block may still finish an access from before a link reset, so a new one
@@ -52,10 +60,11 @@ module fpv_apb_core (
   end
 
   // A core reset drops the access in hand but leaves the toggle pairs and the answer words
-  assign access_rst_n = rst_n & core_rst_n;
-
-  always @(posedge clk or negedge access_rst_n) begin
-    if (!access_rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awaiting  <= 1'b0;
+      acc_valid <= 1'b0;
+    end else if (!core_live) begin
       awaiting  <= 1'b0;
       acc_valid <= 1'b0;
     end else begin
@@ -76,7 +85,7 @@ module fpv_apb_core (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_seen <= 1'b0;
-    end else if (issue || !core_rst_n) begin
+    end else if (issue || !core_live) begin
       req_seen <= req_sync;
     end
   end
