@@ -127,9 +127,10 @@ if [ $status -eq 0 ] && grep -q "DONE (PASS" "$work/sby.log"; then
   exit 0
 fi
 if grep -q "DONE (FAIL" "$work/sby.log" && [ -s "$work/$job/engine_0/trace.vcd" ]; then
-  steps=$(sed -n 's/.*failed assertion .* step \([0-9]*\).*/\1/p' "$work/sby.log" | head -1)
-  where=$(sed -n 's/.*failed assertion .* at \([^ ]*\) step.*/\1/p' "$work/sby.log" | head -1)
-  echo "$name: failed with a counterexample of $steps cycles at $where (trace $work/$job/engine_0/trace.vcd)" |
+  # Take the step from the engine's frame, since the summary leaves it out for a failure in step 0
+  steps=$(sed -n -e 's/.*was asserted in frame \([0-9]*\).*/\1/p' -e 's/.*failed assertion .* step \([0-9]*\)$/\1/p' "$work/sby.log" | head -1)
+  where=$(sed -n 's/.*failed assertion .* at \([^ ]*\).*/\1/p' "$work/sby.log" | head -1)
+  echo "$name: failed with a counterexample at step $steps on $where (trace $work/$job/engine_0/trace.vcd)" |
     tee "$work/result.txt"
   exit 1
 fi
