@@ -119,10 +119,11 @@ endef
 pair-proofs-faults:
 	@missed=0; \
 	$(call pair_fault,correlator_dump_starts_at_one,$(CHAIN_PROOF),) \
+	$(call pair_fault,correlator_sign_polarity_swapped,$(CHAIN_PROOF),) \
 	$(call pair_fault,correlator_dumping_reset_high,$(CHAIN_PROOF),) \
 	$(call pair_fault,correlator_column6_no_dump_shift,$(CHAIN_PROOF),column) \
 	$(call pair_fault,bank0_no_readback,$(CHAIN_PROOF),state) \
 	$(call pair_fault,queue_pending_len_flipped,$(QUEUE_PROOF),pending) \
 	$(call pair_fault,streamer_threshold_26,$(QUEUE_PROOF),) \
-	echo "pair-proofs-faults: $$missed of 6 bad copies gave another outcome"; \
+	echo "pair-proofs-faults: $$missed of 7 bad copies gave another outcome"; \
 	[ $$missed -eq 0 ]

@@ -80,8 +80,8 @@ module fpv_front_pair_proof (
     .cancel         ()
   );
 
-  // Correlators of the design and of the mutant. The sums of the tap pairs are cut and left free,
-  // because they reach no control signal.
+  // Correlators of the design and of the mutant. The tap pairs are cut and their sums left free,
+  // so the head word is covered by comparing the tap pairs' inputs.
   wire        dump_valid_design;
   wire        dump_first_design;
   wire [5:0]  dump_index_design;
@@ -147,6 +147,46 @@ module fpv_front_pair_proof (
   always @(*) begin
     if (first_cycle) begin
       assume (!rst_n);
+    end
+  end
+
+  // Compare the tap pairs' inputs from the first clock edge on
+  wire same_taps_in = u_correlator_mutant.plus == u_correlator_design.plus &&
+                      u_correlator_mutant.minus == u_correlator_design.minus &&
+                      u_correlator_mutant.feed_even == u_correlator_design.feed_even &&
+                      u_correlator_mutant.feed_odd == u_correlator_design.feed_odd &&
+                      u_correlator_mutant.dumping == u_correlator_design.dumping &&
+                      u_correlator_mutant.sample_i[0] == u_correlator_design.sample_i[0] &&
+                      u_correlator_mutant.sample_i[1] == u_correlator_design.sample_i[1] &&
+                      u_correlator_mutant.sample_i[2] == u_correlator_design.sample_i[2] &&
+                      u_correlator_mutant.sample_i[3] == u_correlator_design.sample_i[3] &&
+                      u_correlator_mutant.sample_q[0] == u_correlator_design.sample_q[0] &&
+                      u_correlator_mutant.sample_q[1] == u_correlator_design.sample_q[1] &&
+                      u_correlator_mutant.sample_q[2] == u_correlator_design.sample_q[2] &&
+                      u_correlator_mutant.sample_q[3] == u_correlator_design.sample_q[3] &&
+                      u_correlator_mutant.negated_i[0] == u_correlator_design.negated_i[0] &&
+                      u_correlator_mutant.negated_i[1] == u_correlator_design.negated_i[1] &&
+                      u_correlator_mutant.negated_i[2] == u_correlator_design.negated_i[2] &&
+                      u_correlator_mutant.negated_i[3] == u_correlator_design.negated_i[3] &&
+                      u_correlator_mutant.negated_q[0] == u_correlator_design.negated_q[0] &&
+                      u_correlator_mutant.negated_q[1] == u_correlator_design.negated_q[1] &&
+                      u_correlator_mutant.negated_q[2] == u_correlator_design.negated_q[2] &&
+                      u_correlator_mutant.negated_q[3] == u_correlator_design.negated_q[3];
+
+  genvar column;
+  generate
+    for (column = 0; column < TAPS / 8; column = column + 1) begin : g_column
+      always @(*) begin
+        if (!first_cycle) begin
+          assert (u_correlator_mutant.g_column[column].odd_word == u_correlator_design.g_column[column].odd_word);
+        end
+      end
+    end
+  endgenerate
+
+  always @(*) begin
+    if (!first_cycle) begin
+      assert (same_taps_in);
     end
   end
 
