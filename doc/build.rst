@@ -187,7 +187,7 @@ Target                                 What it builds or checks
 ``make survivor-proofs``               the proofs that four survivors of the top's mutant draw change nothing that
                                        the design reads, and ``make survivor-proofs-faults`` on five broken mutants
 ``make pair-proofs``                   the proofs that five survivors of the partition's mutant draw change no
-                                       output, each beside the design, and ``make pair-proofs-faults`` on seven
+                                       output, each beside the design, and ``make pair-proofs-faults`` on eight
                                        broken copies. ``make pair-proofs-open`` holds the proofs that give no
                                        answer yet.
 ``make handoff``                       GDS, LEF, netlists, Liberty of both modes, SPEF and SDC of both levels for

@@ -125,5 +125,6 @@ pair-proofs-faults:
 	$(call pair_fault,bank0_no_readback,$(CHAIN_PROOF),state) \
 	$(call pair_fault,queue_pending_len_flipped,$(QUEUE_PROOF),pending) \
 	$(call pair_fault,streamer_threshold_26,$(QUEUE_PROOF),) \
-	echo "pair-proofs-faults: $$missed of 7 bad copies gave another outcome"; \
+	$(call pair_fault,streamer_mark_every_sign,$(QUEUE_PROOF),pending) \
+	echo "pair-proofs-faults: $$missed of 8 bad copies gave another outcome"; \
 	[ $$missed -eq 0 ]

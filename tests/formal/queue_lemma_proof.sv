@@ -150,4 +150,65 @@ module fpv_queue_lemma_proof (
     end
   end
 
+`ifdef PENDING_LEMMA
+  // Invariants that make the pending lemma inductive, proved with it. A round has at least 256
+  // signs and the queue never holds more than 30, so a mark is in flight or queued only while its
+  // own round streams, and the streamer's count of issued signs is one more than the signs behind
+  // the mark. A flush is excused for the two cycles in which it empties the pipeline and the queue.
+  wire        mark_s1 = u_streamer.s1_valid & u_streamer.s1_mark;
+  wire        mark_s2 = u_streamer.s2_valid & u_streamer.s2_mark;
+  wire        mark_s3 = u_streamer.s3_valid & u_streamer.s3_mark;
+  wire        mark_spine = sq_push & sq_mark;
+  wire        mark_push = u_queue.push & u_queue.push_mark;
+
+  // Count the marks among the queue's entries and the entries behind a queued mark
+  reg  [5:0]  marks_queued;
+  reg  [5:0]  behind_queued;
+  reg  [4:0]  offset;
+
+  always @(*) begin
+    marks_queued = 6'd0;
+    behind_queued = 6'd0;
+    for (int j = 0; j < 32; j++) begin
+      offset = j[4:0] - u_queue.read_pointer;
+      if ({1'b0, offset} < sq_level0 && u_queue.entries[j][2]) begin
+        marks_queued = marks_queued + 6'd1;
+        behind_queued = sq_level0 - 6'd1 - {1'b0, offset};
+      end
+    end
+  end
+
+  wire [2:0]  marks_in_flight = mark_s1 + mark_s2 + mark_s3 + mark_spine + mark_push;
+  wire [6:0]  marks = marks_in_flight + marks_queued;
+
+  // Signs issued after the mark, wherever it is
+  wire [13:0] issued = {u_streamer.word, u_streamer.bit_index};
+  wire [13:0] after_s1 = 14'd0;
+  wire [13:0] after_s2 = u_streamer.s1_valid;
+  wire [13:0] after_s3 = after_s2 + u_streamer.s2_valid;
+  wire [13:0] after_spine = after_s3 + u_streamer.s3_valid;
+  wire [13:0] after_push = after_spine + sq_push;
+  wire [13:0] after_queued = after_push + u_queue.push + behind_queued;
+  wire [13:0] after_mark = mark_s1 ? after_s1 : mark_s2 ? after_s2 : mark_s3 ? after_s3 :
+                           mark_spine ? after_spine : mark_push ? after_push : after_queued;
+  wire        flushing = sq_flush | queue_flush;
+  wire        held = mark_push || marks_queued != 6'd0;
+
+  always @(*) begin
+    if (!first_cycle && rst_n) begin
+      assert (u_queue.write_pointer == u_queue.read_pointer + sq_level0[4:0]);
+      assert (!u_streamer.first || (u_streamer.active && issued == 14'd0));
+      assert (!sq_flush || (!u_streamer.active && !u_streamer.first && !u_streamer.s1_valid && !u_streamer.s2_valid &&
+                            !u_streamer.s3_valid && !sq_push));
+      assert (!queue_flush || (!u_streamer.s1_valid && !u_streamer.s2_valid && !u_streamer.s3_valid && !sq_push &&
+                               !u_queue.push));
+      assert (marks <= 7'd1);
+      assert (marks == 7'd0 || flushing || (u_streamer.active && !u_streamer.first && issued == after_mark + 14'd1));
+      assert (!held || (pending_len == sq_len && pending_nf == sq_nf && pending_nff == sq_nff && pending_pkf == sq_pkf));
+      assert (!held || (len_before == sq_len && nf_before == sq_nf && nff_before == sq_nff && pkf_before == sq_pkf));
+      assert (mark_before == mark_push);
+    end
+  end
+`endif
+
 endmodule

@@ -37,6 +37,11 @@ case "$changed" in
     job=queue_lemma
     task=pdr
     what="the streamer and the design's queue"
+    # PDR gave no answer on the pending lemma within 600 s, so that lemma is proved by induction
+    # over its own invariants
+    if [ -n "$defines" ]; then
+      task=induction
+    fi
     top=fpv_queue_lemma_proof
     cp "$work/copy/rtl/top/fpv_sign_streamer.v" "$work/src/"
     cp "$root/tests/formal/queue_lemma_proof.sv" "$work/src/"
