@@ -73,8 +73,8 @@ survivor-proofs-faults:
 	[ $$missed -eq 0 ]
 
 # Proofs that survivors of the partition's mutant draw change no output, each beside the design.
-# The sign queue's pair proof assumes the queue's level bound, which the first step proves. Three
-# more proofs are written but give no answer yet (pair-proofs-open).
+# The sign queue's pair proofs assume the queue's level bound and its pending lemma, which the first
+# two steps prove. Two more proofs are written but give no answer yet (pair-proofs-open).
 PAIR_PROOF_WALL_S ?= 600
 CHAIN_PROOF = CHAIN_PROOF_WALL_S=$(PAIR_PROOF_WALL_S) bash tests/formal/chain_mutant_proof.sh
 QUEUE_PROOF = QUEUE_PROOF_WALL_S=$(PAIR_PROOF_WALL_S) bash tests/formal/queue_mutant_proof.sh
@@ -91,21 +91,21 @@ endef
 pair-proofs:
 	@failed=0; \
 	$(call pair_proof,queue_bound,$(QUEUE_PROOF),,) \
+	$(call pair_proof,queue_pending,$(QUEUE_PROOF),"",pending) \
 	$(call pair_proof,m5,$(CHAIN_PROOF),tests/cases/mutants/bank_rb_reading_never_reset.patch,state u_banks.rb_reading) \
 	$(call pair_proof,m6,$(CHAIN_PROOF),tests/cases/mutants/correlator_column6_even_gate_always.patch,column) \
 	$(call pair_proof,m8,$(QUEUE_PROOF),tests/cases/mutants/queue_accept_ignores_full.patch,) \
+	$(call pair_proof,m93,$(QUEUE_PROOF),tests/cases/mutants/queue_pending_load_inverted.patch,pending) \
 	$(call pair_proof,m101,$(CHAIN_PROOF),tests/cases/mutants/correlator_dump_count_never_reset.patch,) \
-	echo "pair-proofs: $$failed of 5 proofs failed or gave no answer"; \
+	echo "pair-proofs: $$failed of 7 proofs failed or gave no answer"; \
 	[ $$failed -eq 0 ]
 
-# The pending lemma, which mutant 93's pair proof assumes, and the proofs of mutants 93, 97 and 109
+# The proofs of mutants 97 and 109
 pair-proofs-open:
 	@failed=0; \
-	$(call pair_proof,queue_pending,$(QUEUE_PROOF),"",pending) \
-	$(call pair_proof,m93,$(QUEUE_PROOF),tests/cases/mutants/queue_pending_load_inverted.patch,pending) \
 	$(call pair_proof,m97,$(CHAIN_PROOF),tests/cases/mutants/bank0_enable_stuck_high.patch,) \
 	$(call pair_proof,m109,$(CHAIN_PROOF),tests/cases/mutants/first_path_last_dump_every_word.patch,) \
-	echo "pair-proofs-open: $$failed of 4 proofs failed or gave no answer"; \
+	echo "pair-proofs-open: $$failed of 2 proofs failed or gave no answer"; \
 	[ $$failed -eq 0 ]
 
 # Copies that change an output, each of which must fail with a counterexample: name, script, options
