@@ -37,7 +37,7 @@ case "$changed" in
     job=queue_lemma
     task=pdr
     what="the streamer and the design's queue"
-    # PDR gave no answer on the pending lemma within 600 s, so that lemma is proved by induction
+    # PDR gave no answer on the pending lemma within 2,400 s, so that lemma is proved by induction
     # over its own invariants
     if [ -n "$defines" ]; then
       task=induction
