@@ -95,9 +95,10 @@ module fpv_round_timeline #(
   // A strobe's round lasts 512(L + 1) words, which take at least as many core cycles. A strobe
   // that comes within that time of the strobe that bound a round, counted in cycles, or in words
   // while none was lost, cannot start a round of its own. It takes over the earlier strobe's round
-  // or claim, and one of the two was a stray strobe.
+  // or claim, and one of the two was a stray strobe. A strobe word's own gap or overflow flag
+  // shows a lost word too.
   wire [6:0] window_size = round_length + 7'd1;
-  wire inherit = (bound | claim) & (strobe_recent | (window_open & window_exact));
+  wire inherit = (bound | claim) & (strobe_recent | (window_open & window_exact & ~word_flagged));
   wire new_strobe = strobe_event & ~inherit;
 
   // Start a round on a new strobe that finds a mark at the head
