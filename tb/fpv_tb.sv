@@ -584,6 +584,7 @@ module fpv_tb;
   // ---------------------------------------------------------------- rounds
 
   bit vary_first_path = 0;
+  int longest_len = 1;
   round_plan plans_by_id [int];
   round_plan plans_by_number [int];
   int next_plan_id = 1;
@@ -594,6 +595,9 @@ module fpv_tb;
     round_params_t params;
     params = shadow_params();
     params.len = 7'(len);
+    if (len > longest_len) begin
+      longest_len = len;
+    end
     plan = new(next_plan_id, params, rng);
     plans_by_id[next_plan_id] = plan;
     next_plan_id++;
@@ -715,6 +719,7 @@ module fpv_tb;
   longint rx_round_words [4];
   longint rx_first_round_cycle = -1;
   longint rx_last_round_cycle = -1;
+  longint rx_strobe_cycle = 0;
 
   // Drive one word per chain and cycle; a marker is handled at the edge that samples its word
   initial begin
@@ -751,6 +756,9 @@ module fpv_tb;
         rx_marker_now[c] = item.marker;
         if (item.valid) begin
           rx_words_sent[c]++;
+        end
+        if (item.valid && item.start) begin
+          rx_strobe_cycle = core_cycles;
         end
       end
     end
@@ -977,8 +985,9 @@ module fpv_tb;
     return verdict[63:24] == own[63:24];
   endfunction
 
-  // Verdict of one round's samples correlated with another round's signs, under the second round's number
-  function automatic logic [63:0] crossed_verdict(round_plan samples, round_plan signs);
+  // Verdict of one round's samples correlated with another round's signs, under the second round's number, from
+  // the chains given
+  function automatic logic [63:0] crossed_verdict(round_plan samples, round_plan signs, logic [3:0] chains);
     report_t reports [4][4];
     bit present [4][4];
     group_trace_t trace [4];
@@ -989,7 +998,7 @@ module fpv_tb;
         correlate(samples.words[c], signs.signs, signs.len(), s, segment_cir);
         reports[s][c] = first_path(segment_cir, signs.params.nf_log2, signs.params.nf_factor,
                                    signs.params.peak_fraction);
-        present[s][c] = 1;
+        present[s][c] = chains[c];
       end
     end
     return check_round(reports, present, signs.params, cal_shadow, geo_shadow, 0, issued, trace);
@@ -1012,7 +1021,7 @@ module fpv_tb;
       int other;
       other = int'(pairing_plans[k].params.number);
       if (other != number && pairing_plans[k].words_built &&
-          crossed_verdict(pairing_plans[k], plans_by_number[number]) === got_word[number]) begin
+          crossed_verdict(pairing_plans[k], plans_by_number[number], 4'hF) === got_word[number]) begin
         sources = {sources, (found == 0) ? "" : " or ", $sformatf("%0d", other)};
         found++;
       end
@@ -1340,6 +1349,71 @@ module fpv_tb;
     scoreboard_settle(what);
     event_check(events, what);
     log_check(0, what);
+  endtask
+
+  // Core cycles in which 512(L + 1) sample words arrive, and a margin. A strobe that comes later than this after
+  // the last new strobe, with valid words between, is a new strobe again.
+  function automatic int takeover_cycles(int len);
+    return int'(real'(512 * (len + 1)) * rx_period / core_period) + 16;
+  endfunction
+
+  // Send the words queued so far, and wait until no strobe among them can be taken over
+  task automatic wait_strobe_time(int len);
+    wait_rx_idle();
+    while (core_cycles < rx_strobe_cycle + takeover_cycles(len)) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Restart the core between cases: check the verdicts and the log so far, reset the core alone and enable
+  // the intake again
+  task automatic restart_core(input string what);
+    scoreboard_settle(what);
+    log_check(0, what);
+    pulse_resets(1, 0, 0, RESET_MIN);
+    after_core_reset();
+    @(posedge clk_apb);
+    wait_link_settled();
+    reg_write(ADDR_CTRL, 32'd1);
+    repeat (100) @(posedge clk_core);
+  endtask
+
+  // Begin a directed case with empty queues and idle chains, whatever the case before it left. FLUSH empties
+  // the queues and clears each chain's claim and expiry, but not the time in which a strobe takes over the
+  // last one, so the case waits 512(L + 1) words of the longest L first. Only a core reset, or a later
+  // round, closes a round that the checker still holds open.
+  task automatic case_start(input string name);
+    logic [31:0] value;
+    bit losable;
+    wait_rx_idle();
+    while (sign_queue.size() > 0) begin
+      @(posedge clk_core);
+    end
+    repeat (20) @(posedge clk_core);
+    reg_write(ADDR_CTRL, {30'd0, 1'b1, ctrl_enable});
+    repeat (100) @(posedge clk_core);
+    wait_strobe_time(longest_len);
+    apb_read(ADDR_EVENT, value);
+    if (value != 0) begin
+      note($sformatf("EVENT 0x%03h cleared before case %s", value, name));
+      apb_write(ADDR_EVENT, value);
+    end
+
+    // Reset the core when the checker holds a round open, which only a round that may be lost can leave
+    apb_read(ADDR_STATUS, value);
+    if (value[3]) begin
+      losable = 0;
+      foreach (expect_kind[number]) begin
+        losable |= expect_kind[number] == EXPECT_LOSABLE && !got_word.exists(number);
+      end
+      if (!losable) begin
+        fail($sformatf("a round is open in the checker before case %s, and every round without a verdict must have none",
+                       name));
+      end
+      note($sformatf("core reset before case %s, which the checker's open round would reach", name));
+      restart_core($sformatf("before case %s", name));
+    end
+    case_open(name);
   endtask
 
   // Wait for STATUS to show a round open in the checker
@@ -2017,10 +2091,11 @@ module fpv_tb;
       end
       note($sformatf("missed-strobe trial %0d round %0d: %s", trial, plan.params.number, outcome));
 
-      // Let the round run out, or stop the front end when no chain took it
+      // Let the round run out, or stop the front end when no chain took it. The next trial's strobe must come
+      // a round time after this one, or it would take this strobe's round over.
       if (events[3:0] == 4'b1111) begin
         rx_purge();
-        repeat (600) @(posedge clk_core);
+        wait_strobe_time(1);
       end else begin
         wait_rx_idle();
         if (plan.issued) begin
@@ -2061,7 +2136,8 @@ module fpv_tb;
   // One trial. Round V's mark is at every queue head when FLUSH is written, and V's strobes reach chains 0
   // to 3 on consecutive rx words, offset words after the write's first APB edge. A chain that pops its
   // strobe before the flush starts V and aborts it. One that pops it with the flush or after misses V and
-  // sets its skip flag. V's signs then come late, as round L, followed by round N.
+  // sets a claim. V's signs then come late, as round L, which the claim consumes. Each strobe that follows
+  // comes a round time after V's, so that it does not take V's strobe over.
   task automatic flush_strobe_trial(input int offset, output logic [3:0] aborted, output logic [3:0] missed);
     round_plan victim;
     round_plan late;
@@ -2071,6 +2147,7 @@ module fpv_tb;
 
     // Put the mark of V at every queue head
     wait_rx_idle();
+    wait_strobe_time(1);
     victim = quiet_plan(1);
     write_round_params(victim.params);
     victim.params.number = 16'(next_round_number);
@@ -2107,19 +2184,19 @@ module fpv_tb;
     note($sformatf("flush trial at %0d words: chains 0b%04b aborted round %0d, chains 0b%04b missed its strobe",
                    offset, aborted, victim.params.number, missed));
 
-    // Send the signs of V again, as round L, and round N behind them
+    // Send the signs of V again, as round L
     late = quiet_plan(1);
     late.signs = victim.signs;
     issue_round(late, 1);
     expect_verdict(int'(late.params.number), '0, EXPECT_NONE);
-    next = quiet_plan(1);
-    next.intend(REASON_ACCEPT);
-    issue_round(next, 1);
-    wait_signs_done(next);
-    repeat (600) @(posedge clk_core);
+    wait_signs_done(late);
+    wait_strobe_time(1);
 
     // Every chain missed V, so every chain dropped L and takes N
     if (aborted == 4'b0000) begin
+      next = quiet_plan(1);
+      next.intend(REASON_ACCEPT);
+      issue_round(next, 1);
       launch_aligned(next);
       wait_verdict(int'(next.params.number), 20000);
       wait_rx_idle();
@@ -2133,7 +2210,6 @@ module fpv_tb;
     rx_stray_strobe(2);
     wait_rx_idle();
     repeat (100) @(posedge clk_core);
-    expect_verdict(int'(next.params.number), '0, EXPECT_NONE);
     reg_write(ADDR_CTRL, 32'd3);
     repeat (100) @(posedge clk_core);
     event_check({24'd0, aborted, missed}, $sformatf("stray strobe after the late signs of round %0d",
@@ -2150,7 +2226,7 @@ module fpv_tb;
     bit abort_seen;
     bit split_seen;
     bit clear_seen;
-    case_open("f1_flush_strobe");
+    case_start("f1_flush_strobe");
     offset = FLUSH_STROBE_FIRST;
     abort_seen = 0;
     split_seen = 0;
@@ -2224,23 +2300,28 @@ module fpv_tb;
 
   // One trial. Chains dry[k] start round P, lose a word, abort, and run their queues empty while chains
   // holding[k] keep P's mark at their heads and the streamer at its threshold. Pair k then gets its strobes on
-  // one rx word, k words after pair 0. A holding chain shows the side of the flush: it starts P and aborts when
+  // one rx word, 2k words after pair 0, since a strobe moves by one or two core cycles against the flush from one
+  // trial to the next. A holding chain shows the side of the flush: it starts P and aborts when
   // it pops the strobe before the flush cycle, and misses P in that cycle or after. Its dry partner misses the
-  // strobe either way, and must end with the skip flag exactly when the holding chain missed P. With stray set,
-  // the dry chains instead take a stray strobe before P's signs come, so that their skip flag takes P's mark and
-  // they hold its exemption, with at most 29 entries dropped, when the flush comes.
+  // strobe either way, and must end with a claim exactly when the holding chain missed P. Every strobe comes a
+  // round time after the chain's last one, so that none takes another over.
+  //
+  // With stray set, the dry chains instead take a stray strobe before P's signs come, so that their claim
+  // consumes P. The flush then comes within the round time of the stray strobe, which the flush does not end,
+  // so the dry chains' strobes take the stray strobe's round over and set no claim on either side of it.
   task automatic flush_sweep_trial(input int offset, input real phase_ns, input int holding [2], input int dry [2],
                                    output logic [1:0] after, input bit stray);
     round_plan held;
     round_plan probe;
     logic [31:0] events;
     logic [31:0] wanted;
-    logic [3:0] flagged;
+    logic [3:0] claimed;
     logic [3:0] side;
 
-    // Set the skip flags of the dry chains with a stray strobe
+    // Set claims on the dry chains with a stray strobe
     wait_rx_idle();
     repeat (100) @(posedge clk_core);
+    wait_strobe_time(1);
     if (stray) begin
       @(negedge clk_rx);
       foreach (dry[k]) begin
@@ -2264,7 +2345,7 @@ module fpv_tb;
         repeat (6) rx_word(dry[k], 1, 0);
         rx_word(dry[k], 0, 0);
       end
-      repeat (60) @(posedge clk_core);
+      wait_strobe_time(1);
     end
 
     // Write FLUSH and send the strobes around its arrival
@@ -2275,7 +2356,7 @@ module fpv_tb;
         @(posedge clk_apb);
         repeat (offset) @(negedge clk_rx);
         foreach (holding[k]) begin
-          repeat (k) begin
+          repeat (2 * k) begin
             rx_word(holding[k], 1, 0);
             rx_word(dry[k], 1, 0);
           end
@@ -2286,14 +2367,14 @@ module fpv_tb;
     join
     repeat (80) @(posedge clk_core);
 
-    // Learn each holding chain's side from its ABORT or MISSED bit; every dry chain missed, and aborted P unless
-    // it was flagged
+    // Learn each holding chain's side from its ABORT or MISSED bit. Every dry chain missed, and aborted P unless
+    // it took the stray strobe.
     apb_read(ADDR_EVENT, events);
     wanted = '0;
     foreach (holding[k]) begin
       after[k] = events[holding[k]];
       side[holding[k]] = after[k];
-      side[dry[k]] = after[k];
+      side[dry[k]] = after[k] && !stray;
       wanted[holding[k] + (after[k] ? 0 : 4)] = 1;
       wanted[dry[k]] = 1;
       wanted[dry[k] + 4] = !stray;
@@ -2305,31 +2386,31 @@ module fpv_tb;
       apb_write(ADDR_EVENT, events);
     end
 
-    // Send another round's signs. A flagged chain drops them, and the others hold their mark, take a stray
+    // Send another round's signs. A chain with a claim drops them, and the others hold their mark, take a stray
     // strobe, and abort at the next FLUSH.
     signs_only_round(probe);
-    repeat (600) @(posedge clk_core);
+    wait_strobe_time(1);
     rx_stray_strobe(2);
     wait_rx_idle();
     repeat (100) @(posedge clk_core);
     reg_write(ADDR_CTRL, 32'd3);
     repeat (100) @(posedge clk_core);
     apb_read(ADDR_EVENT, events);
-    flagged = events[3:0];
-    if (events[31:8] != 0 || events[7:4] != ~flagged) begin
+    claimed = events[3:0];
+    if (events[31:8] != 0 || events[7:4] != ~claimed) begin
       fail($sformatf("flush sweep at %0d words: EVENT 0x%03h after the stray strobe, expected one ABORT or MISSED bit per chain",
                      offset, events));
     end
     if (events != 0) begin
       apb_write(ADDR_EVENT, events);
     end
-    if (flagged != side) begin
-      fail($sformatf("flush sweep at %0d words: skip flags 0b%04b, expected 0b%04b from the side of each pair's strobe",
-                     offset, flagged, side));
+    if (claimed != side) begin
+      fail($sformatf("flush sweep at %0d words: claims 0b%04b, expected 0b%04b from the side of each pair's strobe",
+                     offset, claimed, side));
     end
-    note($sformatf("flush sweep at %0d words: pairs %0d%0d and %0d%0d %s and %s the flush, skip flags 0b%04b",
+    note($sformatf("flush sweep at %0d words: pairs %0d%0d and %0d%0d %s and %s the flush, claims 0b%04b",
                    offset, holding[0], dry[0], holding[1], dry[1], after[0] ? "at or after" : "before",
-                   after[1] ? "at or after" : "before", flagged));
+                   after[1] ? "at or after" : "before", claimed));
   endtask
 
   // Move the strobes one rx word later in each trial, from every strobe before the flush to every strobe at or
@@ -2341,7 +2422,7 @@ module fpv_tb;
     logic [1:0] after;
     int first_after [2];
     bit split_seen;
-    case_open("f1_flush_sweep");
+    case_start("f1_flush_sweep");
     split_seen = 0;
     for (int sweep = 0; sweep < 2; sweep++) begin
       if (sweep == 0) begin
@@ -2394,7 +2475,7 @@ module fpv_tb;
     logic [31:0] readback_after;
     holes = '{2, 3, 4};
     aborting = '{4'b1111, 4'b0010, 4'b0101};
-    case_open("f4_abort_last_gap");
+    case_start("f4_abort_last_gap");
     for (int k = 0; k < 4; k++) begin
       plans.push_back(quiet_plan(1));
       if (k < 3) begin
@@ -2476,9 +2557,12 @@ module fpv_tb;
     endcase
   endfunction
 
-  // Outcome from the lead of M's mark at the head over N's strobe pop, in core cycles
-  function automatic int late_outcome(int lead, int len);
-    if (lead <= 33) begin
+  // Outcome from the lead of M's mark at the head over N's strobe pop, in core cycles. M's claim consumes the
+  // mark only up to the pop of M's last word, which comes one or two cycles ahead of N's strobe, since the
+  // sample clock is the slower one. Later, N's strobe finds M's mark or claims it, and the chain runs a round
+  // behind.
+  function automatic int late_outcome(int lead, int len, int last_word_ahead);
+    if (lead < last_word_ahead) begin
       return LATE_ONE_BEHIND;
     end
     if (lead < 256 * len + NEXT_MARK_EXTRA) begin
@@ -2512,22 +2596,27 @@ module fpv_tb;
   // One trial. Every chain misses the strobe of round M, whose signs come delay cycles after it. Round N
   // follows M back to back at the rx ports, with its signs behind M's, and a probe strobe follows N and loses
   // its eighth word. A chain that kept N's mark for the probe starts on it and aborts, and the others miss it.
+  // A chain that runs a round behind either starts M on N's strobe, when M's mark has just come, or misses N's
+  // strobe and claims M.
   task automatic late_signs_trial(input int len, input int delay, output int outcome [4], output int lead_low [4],
                                   output int lead_high [4]);
     round_plan missed;
     round_plan next;
     logic [31:0] events;
     logic [3:0] missed_next;
+    logic [3:0] started_missed;
     int skew [4];
 
     // Number M and N, and plan N as a clean round
     wait_rx_idle();
     repeat (100) @(posedge clk_core);
+    wait_strobe_time(longest_len);
     missed = quiet_plan(len);
     write_round_params(missed.params);
     missed.params.number = 16'(next_round_number);
     next_round_number++;
-    expect_verdict(int'(missed.params.number), '0, EXPECT_NONE);
+    plans_by_number[int'(missed.params.number)] = missed;
+    expect_verdict(int'(missed.params.number), '0, EXPECT_LATER);
     next = quiet_plan(len);
     next.params.number = 16'(next_round_number);
     next_round_number++;
@@ -2591,9 +2680,8 @@ module fpv_tb;
     wait_rx_idle();
     repeat (100) @(posedge clk_core);
     apb_read(ADDR_EVENT, events);
-    if (events[31:8] != 0 || (events[3:0] | events[7:4]) != 4'hF || (events[3:0] & events[7:4]) != 0 ||
-        (events[7:4] & ~missed_next) != 0) begin
-      fail($sformatf("late signs of round %0d: EVENT 0x%03h after the probe, expected one MISSED or ABORT bit per chain and ABORT only where N was missed",
+    if (events[31:8] != 0 || (events[3:0] | events[7:4]) != 4'hF || (events[3:0] & events[7:4]) != 0) begin
+      fail($sformatf("late signs of round %0d: EVENT 0x%03h after the probe, expected one MISSED or ABORT bit per chain",
                      missed.params.number, events));
     end
     if (events != 0) begin
@@ -2609,16 +2697,24 @@ module fpv_tb;
       end
     end
 
-    // Expect N's verdict from the chains that took it
+    // Expect N's verdict from the chains that took it, and M's from N's samples on the chains that started M on
+    // N's strobe
+    started_missed = ~missed_next & events[7:4];
     for (int c = 0; c < 4; c++) begin
       for (int s = 0; s < 4; s++) begin
-        next.present[s][c] = !missed_next[c];
+        next.present[s][c] = !missed_next[c] && !events[4 + c];
       end
     end
     next.repredict(cal_shadow, geo_shadow);
     expect_verdict(int'(next.params.number), next.verdict, next.issued ? EXPECT_VERDICT : EXPECT_NONE);
     if (next.issued) begin
       wait_verdict(int'(next.params.number), 5000);
+    end
+    if (started_missed != 0) begin
+      expect_verdict(int'(missed.params.number), crossed_verdict(next, missed, started_missed), EXPECT_VERDICT);
+      wait_verdict(int'(missed.params.number), 5000);
+    end else begin
+      expect_verdict(int'(missed.params.number), '0, EXPECT_NONE);
     end
     mark_lead(missed, next, lead_low, lead_high);
 
@@ -2640,14 +2736,14 @@ module fpv_tb;
     int lead_low [4];
     int lead_high [4];
     bit seen [3];
-    case_open("f6_late_signs_sweep");
+    case_start("f6_late_signs_sweep");
     lengths = '{1, 2};
     foreach (lengths[i]) begin
       int len;
       int period;
       len = lengths[i];
       period = int'(real'(round_words(len)) * rx_period / core_period);
-      leads = '{period - 100, 256 * len + 60, 256 * len - 60, 80, 45, 25, 10, -150};
+      leads = '{period - 100, 256 * len + 60, 256 * len - 60, 80, 25, 4, 0, -150};
       seen = '{0, 0, 0};
       foreach (leads[k]) begin
         int delay;
@@ -2656,8 +2752,8 @@ module fpv_tb;
         for (int c = 0; c < 4; c++) begin
           int earliest;
           int latest;
-          earliest = late_outcome(lead_high[c], len);
-          latest = late_outcome(lead_low[c], len);
+          earliest = late_outcome(lead_high[c], len, 1);
+          latest = late_outcome(lead_low[c], len, 2);
           if (outcome[c] < earliest || outcome[c] > latest) begin
             fail($sformatf("late signs at L = %0d: chain %0d %s with M's mark %0d to %0d cycles ahead of N's strobe, expected %s",
                            len, c, late_name(outcome[c]), lead_low[c], lead_high[c], late_name(latest)));
@@ -2677,16 +2773,17 @@ module fpv_tb;
 
   // ---------------------------------------------------------------- strobe in the cycle of the mark
 
-  // One trial. A stray strobe sets every chain's skip flag, and M's strobes then reach chains 0 and 1, and a word
-  // later chains 2 and 3, the first about offset cycles after M's mark reaches the heads. A flagged chain drops
-  // M whether its strobe comes before the mark, with it or after it, and takes N.
+  // One trial. A stray strobe sets a claim on every chain, and M's strobes then reach chains 0 and 1, and a word
+  // later chains 2 and 3, the first about offset cycles after M's mark reaches the heads. M's strobe takes the
+  // stray strobe's claim over, and the claim drops M whether that strobe comes before the mark, with it or
+  // after it. N's strobe follows M's a round of words later, and every chain takes N.
   task automatic strobe_at_mark_trial(input int offset, output int lead_low [4], output int lead_high [4]);
     round_plan missed;
     round_plan next;
     int skew [4];
     real wait_ns;
 
-    // Set every skip flag
+    // Set every claim
     wait_rx_idle();
     repeat (100) @(posedge clk_core);
     rx_stray_strobe(2);
@@ -2718,7 +2815,7 @@ module fpv_tb;
     #(wait_ns);
     @(negedge clk_rx);
     for (int c = 0; c < 4; c++) begin
-      rx_noise_round(c, c / 2, 400, missed.id);
+      rx_noise_round(c, c / 2, round_words(1), missed.id);
     end
     skew = '{0, 0, 0, 0};
     rx_append(next, skew);
@@ -2742,7 +2839,7 @@ module fpv_tb;
     int lead_high [4];
     bit ahead [4];
     bit behind [4];
-    case_open("f7_strobe_at_mark");
+    case_start("f7_strobe_at_mark");
     ahead = '{0, 0, 0, 0};
     behind = '{0, 0, 0, 0};
     for (int offset = -4; offset <= 2; offset++) begin
@@ -2768,12 +2865,16 @@ module fpv_tb;
   // segment 0 has cleared the array, so no clearing dump follows. FLUSH drops the rest of M's signs and N's
   // follow at once, so that N's mark reaches the heads, and N's strobe comes, while a clearing dump started by
   // the abort would still run. Every chain takes N.
+  //
+  // N's strobe comes within the round time of M's, which it would take over. A sample reset just after the
+  // gap-flagged word ends that time, so that N's strobe is a new strobe.
   task automatic run_gap_first_word_case();
     round_plan missed;
     round_plan next;
     int skew [4];
     longint gap_cycle;
-    case_open("f8_gap_first_word_seg1");
+    longint release_cycle;
+    case_start("f8_gap_first_word_seg1");
     wait_rx_idle();
     repeat (100) @(posedge clk_core);
     missed = quiet_plan(1);
@@ -2802,20 +2903,33 @@ module fpv_tb;
     next.intend(REASON_ACCEPT);
     wait_trigger(missed);
     gap_cycle = core_cycles;
-    reg_write(ADDR_CTRL, 32'd3);
-    issue_round(next, 0);
-    wait_signs_done(next);
-    repeat (SIGNS_TO_MARK - 6) @(posedge clk_core);
-    @(negedge clk_rx);
-    skew = '{0, 0, 0, 0};
-    rx_append(next, skew);
+    fork
+      begin
+        repeat (8) @(posedge clk_core);
+        pulse_resets(0, 1, 0, RESET_MIN);
+        release_cycle = core_cycles;
+      end
+      begin
+        reg_write(ADDR_CTRL, 32'd3);
+        issue_round(next, 0);
+        wait_signs_done(next);
+        repeat (SIGNS_TO_MARK - 6) @(posedge clk_core);
+        @(negedge clk_rx);
+        skew = '{0, 0, 0, 0};
+        rx_append(next, skew);
+      end
+    join
     wait_verdict(int'(next.params.number), 20000);
     wait_rx_idle();
     repeat (50) @(posedge clk_core);
     event_check(32'h0F0, "gap flag on the first word of segment 1");
-    note($sformatf("gap flag on the first word of segment 1: next strobe %0d cycles after that word", 
-                   next.strobe_cycle[0] - gap_cycle));
+    note($sformatf("gap flag on the first word of segment 1: rst_rx_n released %0d cycles and next strobe %0d cycles after that word",
+                   release_cycle - gap_cycle, next.strobe_cycle[0] - gap_cycle));
     for (int c = 0; c < 4; c++) begin
+      if (next.strobe_cycle[c] < release_cycle + 6) begin
+        fail($sformatf("bench: chain %0d's next strobe came %0d cycles after rst_rx_n rose, before its FIFO could take it",
+                       c, next.strobe_cycle[c] - release_cycle));
+      end
       if (next.strobe_cycle[c] - gap_cycle > TAPS / 2 - 2) begin
         fail($sformatf("bench: chain %0d's next strobe came %0d cycles after the gap-flagged word, too late to show that no clearing dump ran",
                        c, next.strobe_cycle[c] - gap_cycle));
@@ -2824,17 +2938,18 @@ module fpv_tb;
     case_close();
   endtask
 
-  // ---------------------------------------------------------------- FLUSH against a held exemption
+  // ---------------------------------------------------------------- FLUSH inside the round time of a strobe
 
-  // Move the strobes one rx word later in each trial, across the flush, while chains 0 and 2 hold the
-  // exemption of a skip flag that took P's mark after a stray strobe. The flush clears the exemption in its
-  // own cycle, so a strobe that such a chain pops in the cycle after it sets the flag.
-  task automatic run_exempt_flush_case();
+  // Move the strobes one rx word later in each trial, across the flush, while chains 0 and 2 are within the
+  // round time of a stray strobe whose claim consumed P. The flush clears the claim but not that time, so the
+  // strobes of chains 0 and 2 take the stray strobe over and set no claim, before the flush, in its cycle and
+  // after it, while chains 1 and 3 show the side of the flush.
+  task automatic run_takeover_flush_case();
     int holding [2];
     int dry [2];
     logic [1:0] after;
     int first_after [2];
-    case_open("f6_exempt_flush_edge");
+    case_start("pairing_takeover_flush");
     holding = '{1, 3};
     dry = '{0, 2};
     first_after = '{-1, -1};
@@ -2859,15 +2974,24 @@ module fpv_tb;
   // and disturbs one of them. The rounds that the disturbance may lose can end MISSING, give no verdict or
   // give their own. Every later round must give exactly its own verdict. Verdicts are judged as they arrive.
 
-  // Open a case with count rounds of clean samples
+  // Open a case with count rounds of clean samples. Draw a round again when the model does not accept it, since
+  // now and then a draw puts a noise peak ahead of the path.
   task automatic pairing_open(input string name, input int count, output round_plan plans [$]);
-    case_open(name);
-    wait_rx_idle();
-    repeat (100) @(posedge clk_core);
+    case_start(name);
     plans.delete();
     for (int k = 0; k < count; k++) begin
-      plans.push_back(quiet_plan(1));
-      plans[k].intend(REASON_ACCEPT);
+      round_plan plan;
+      for (int draw = 0; draw < 10; draw++) begin
+        plan = quiet_plan(1);
+        plan.build_words(rng);
+        plan.predict(cal_shadow, geo_shadow);
+        if (plan.verdict[3:0] == REASON_ACCEPT) begin
+          break;
+        end
+        note($sformatf("round %0d of the case drawn again, the model gives %s", k, verdict_text(plan.verdict)));
+      end
+      plan.intend(REASON_ACCEPT);
+      plans.push_back(plan);
     end
     pairing_plans = plans;
   endtask
@@ -3100,6 +3224,42 @@ module fpv_tb;
     pairing_close(plans, 32'd0);
   endtask
 
+  // Round M's strobe finds no signs, and its claim consumes M when M's signs come 100 cycles later. A stray strobe
+  // on every chain at M's word 1012, more than 512(L + 1) core cycles but fewer words after M's strobe, takes M's
+  // strobe over by the word count and binds no round. N's strobe 12 words later is a new strobe. M may be lost,
+  // and N and P give their own verdicts.
+  localparam int TAKEOVER_STRAY_WORD = 1012;
+
+  task automatic run_pairing_takeover_words_case();
+    round_plan plans [$];
+    int skew [4];
+    pairing_open("pairing_takeover_words", 3, plans);
+    number_round(plans[0]);
+    expect_verdict(int'(plans[0].params.number), plans[0].verdict, EXPECT_LOSABLE);
+    number_round(plans[1]);
+    expect_verdict(int'(plans[1].params.number), plans[1].verdict, EXPECT_OWN);
+    @(negedge clk_rx);
+    skew = '{0, 0, 0, 0};
+    rx_append(plans[0], skew);
+    for (int c = 0; c < 4; c++) begin
+      rx_queue[c][rx_queue[c].size() - round_words(1) + TAKEOVER_STRAY_WORD].start = 1;
+    end
+    rx_append(plans[1], skew);
+    while (!plans[0].strobe_seen[0]) begin
+      @(posedge clk_core);
+    end
+    repeat (100) @(posedge clk_core);
+    queue_signs(plans[0], -1);
+    queue_signs(plans[1], -1);
+    note($sformatf("round %0d's signs 100 cycles after its strobe, and a stray strobe at its word %0d",
+                   plans[0].params.number, TAKEOVER_STRAY_WORD));
+    fork
+      pairing_issue(plans[2], EXPECT_OWN);
+      pairing_send_behind(plans[2], 0);
+    join
+    pairing_close(plans, 32'h00F);
+  endtask
+
   // Round M's strobe finds no signs. M's last sign word is taken a round time less 20 core cycles after M's
   // strobe, with N's signs at once behind it, and N's strobe comes a round time after M's, then P. M and N may
   // be lost, and P gives its own verdict.
@@ -3159,7 +3319,7 @@ module fpv_tb;
     setup_run(1, 2);
 
     // Late signs: chain 3 strobes 120 words late and holds the broadcast, chains 0 to 2 run dry
-    note("late signs");
+    case_start("late_signs_one_chain");
     plan = clean_plan(2);
     for (int s = 0; s < 4; s++) begin
       for (int c = 0; c < 3; c++) begin
@@ -3178,10 +3338,11 @@ module fpv_tb;
     issue_round(next, 1);
     launch_aligned(next);
     wait_verdict(int'(next.params.number), 20000);
+    case_close();
 
     // Chain 3 strobes late enough that each of its reports comes after the others' group has closed, and
     // forms a group of its own that the checker discards
-    note("reports after their group");
+    case_start("reports_after_group");
     plan = clean_plan(2);
     for (int s = 0; s < 4; s++) begin
       plan.present[s][3] = 0;
@@ -3199,15 +3360,17 @@ module fpv_tb;
     issue_round(next, 1);
     launch_aligned(next);
     wait_verdict(int'(next.params.number), 20000);
+    case_close();
 
     // Missed strobe on one chain around the arrival of the round-start mark
-    note("missed strobe sweep");
+    case_start("missed_strobe_sweep");
     sweep_missed_strobe(0, 0, trial);
     sweep_missed_strobe(1, (trial > 0) ? trial - 1 : 0, trial);
     sweep_missed_strobe(2, (trial > 0) ? trial - 1 : 0, trial);
+    case_close();
 
     // FLUSH of a partly received round
-    note("flush of a partly received round");
+    case_start("flush_partial_round");
     wait_rx_idle();
     plan = clean_plan(2);
     write_round_params(plan.params);
@@ -3231,9 +3394,10 @@ module fpv_tb;
     issue_round(next, 1);
     launch_aligned(next);
     wait_verdict(int'(next.params.number), 20000);
+    case_close();
 
     // FLUSH in segment 1 with the next round's signs in their buffer
-    note("flush in mid-round");
+    case_start("flush_mid_round");
     completed = next;
     plan = clean_plan(2);
     plan.trigger_word = 570;
@@ -3261,10 +3425,11 @@ module fpv_tb;
     launch_aligned(next);
     wait_verdict(int'(plan.params.number), 20000);
     wait_verdict(int'(next.params.number), 20000);
+    case_close();
 
     // FLUSH in segment 3 of a tag-0 round at L = 1 with the next two rounds in their buffers, so that the intake
     // opens a round of tag 0 again while the checker still has the flushed round open
-    note("flush in segment 3 with the round's tag given again");
+    case_start("r14_tag_reuse_segment3");
     wait_rx_idle();
     while (next_round_number % 4 != 0) begin
       burn_round_number();
@@ -3301,10 +3466,11 @@ module fpv_tb;
       end
     end
     wait_verdict(int'(plan.params.number), 100);
+    case_close();
 
     // FLUSH in segment 1 of a tag-0 round, then the tag given again to the first round that runs, whose
     // segment-0 group carries the open round's tag and whose segment-1 group is the one that round expects
-    note("flush in segment 1 with the round's tag given to the next round that runs");
+    case_start("r14_tag_reuse_segment1");
     wait_rx_idle();
     while (next_round_number % 4 != 0) begin
       burn_round_number();
@@ -3341,10 +3507,11 @@ module fpv_tb;
       end
     end
     wait_verdict(int'(plan.params.number), 100);
+    case_close();
 
     // Stray strobe on chain 2 alone with every queue empty: the chain loses the next round and only that one
     note("stray strobe on one chain with empty queues");
-    case_open("r15_stray_strobe_empty");
+    case_start("r15_stray_strobe_empty");
     wait_rx_idle();
     repeat (100) @(posedge clk_core);
     @(negedge clk_rx);
@@ -3377,10 +3544,11 @@ module fpv_tb;
     case_close();
 
     // Stray strobe on chain 2 alone 100 words before a round's strobe, with that round's mark at the head. The
-    // chain starts the round there, runs 50 signs ahead of the others and out of signs, and aborts. It then
-    // misses the round's own strobe, drops the round after it, and is back in step from the third.
+    // chain starts the round there, runs 50 signs ahead of the others and out of signs, and aborts. The round's
+    // own strobe comes within the round time of the stray one, so it takes that round over and is missed, and
+    // the chain takes the next round with its own signs.
     note("stray strobe on one chain with the next mark at the head");
-    case_open("r15_stray_strobe_mark");
+    case_start("r15_stray_strobe_mark");
     begin
       round_plan after [$];
       int skew [4];
@@ -3389,11 +3557,10 @@ module fpv_tb;
       end
       for (int s = 0; s < 4; s++) begin
         after[1].present[s][2] = 0;
-        after[2].present[s][2] = 0;
       end
       after[0].intend(REASON_ACCEPT);
       after[1].intend(REASON_MISSING);
-      after[2].intend(REASON_MISSING);
+      after[2].intend(REASON_ACCEPT);
       after[3].intend(REASON_ACCEPT);
       skew = '{100, 100, 100, 100};
       fork
@@ -3422,7 +3589,7 @@ module fpv_tb;
     // Back-to-back round at L = 1 that loses its word 5 and aborts at word 6, so that its clearing dump runs while
     // the previous round's segment-3 search and phases are still on their way. That round's last report must keep
     // its own tag and segment, and the round must complete.
-    note("abort at once behind a round's last segment");
+    case_start("r16_abort_behind_last_segment");
     begin
       round_plan after [$];
       int skew [4];
@@ -3449,16 +3616,22 @@ module fpv_tb;
           end
         end
       join
+
+      // Keep rx_valid low from the end of the aborted round's words to the next strobe, since after a lost word
+      // the chains take a mark that waits 256(L + 1) valid words for a round whose strobe was lost
+      rx_idle_valid = 0;
       wait_verdict(int'(after[0].params.number), 20000);
       wait_rx_idle();
       event_check(32'h0F0, "abort behind the last segment");
       cir_check(after[0], 2);
       launch_aligned(after[2]);
+      rx_idle_valid = 1;
       wait_verdict(int'(after[2].params.number), 20000);
     end
+    case_close();
 
     // Sample clock at twice the core's rate in segment 1, so that every FIFO drops words and its chain aborts
-    note("FIFO overflow in mid-round");
+    case_start("fifo_overflow_mid_round");
     wait_rx_idle();
     plan = clean_plan(2);
     plan.trigger_word = 570;
@@ -3482,18 +3655,21 @@ module fpv_tb;
     event_check(32'h0F0, "FIFO overflow in mid-round");
     passing_round(2, "after the FIFO overflow");
     wait_verdict(int'(plan.params.number), 100);
+    case_close();
+
     run_abort_last_gap_case();
     run_flush_strobe_case();
     run_flush_sweep_case();
     run_gap_first_word_case();
     run_strobe_at_mark_case();
     run_late_signs_case();
-    run_exempt_flush_case();
+    run_takeover_flush_case();
     run_pairing_gap_word_case();
     run_pairing_strobe_lost_case(1);
     run_pairing_strobe_lost_case(0);
     run_pairing_stray_case();
     run_pairing_late_signs_case();
+    run_pairing_takeover_words_case();
     finish_checks(32'd0, "sign_flow before the core reset");
     run_pairing_before_enable_case();
     finish_checks(32'd0, "sign_flow");
@@ -5241,7 +5417,7 @@ module fpv_tb;
   initial begin
     real limit_us;
     if (!$value$plusargs("limit_us=%f", limit_us)) begin
-      limit_us = 3000.0;
+      limit_us = 4000.0;
     end
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run still going after %0.0f us", limit_us));
