@@ -8,6 +8,20 @@ work=$(realpath -m "${BENCH_WORK:-${BUILD:-$root/build}/bench/faults}")
 simulator=${1:-verilator}
 missed=0
 
+# Patch a copy of the RTL in the fault's own folder
+patched_copy() {
+  local patch=$1
+  local name=$2
+  rm -rf "${work:?}/$name"
+  mkdir -p "$work/$name"
+  cp -r "$root/rtl" "$work/$name/rtl"
+  if ! (cd "$work/$name" && patch -s -p1 < "$patch"); then
+    echo "faults: $name does not apply"
+    missed=$((missed + 1))
+    return 1
+  fi
+}
+
 # Patch a copy of the RTL, run the named runs, and expect a failing run
 expect_failure() {
   local patch=$1
@@ -15,14 +29,7 @@ expect_failure() {
   local name
   name=$(basename "$patch" .patch)
   echo "faults: $name"
-  rm -rf "${work:?}/$name"
-  mkdir -p "$work/$name"
-  cp -r "$root/rtl" "$work/$name/rtl"
-  if ! (cd "$work/$name" && patch -s -p1 < "$patch"); then
-    echo "faults: $name does not apply"
-    missed=$((missed + 1))
-    return
-  fi
+  patched_copy "$patch" "$name" || return
   if BENCH_RTL="$work/$name/rtl" BENCH_WORK="$work/$name/bench" bash "$root/tb/run_bench.sh" "$simulator" "$@" \
        > "$work/$name/log" 2>&1; then
     echo "faults: $name MISSED, every run passed (log $work/$name/log)"
@@ -33,20 +40,56 @@ expect_failure() {
   fi
 }
 
+# Patch a copy of the RTL, run one run, and expect the named case of it to fail. A run whose other cases fail
+# on the RTL as it is cannot show a fault by its verdict alone.
+expect_case_failure() {
+  local patch=$1
+  local run=$2
+  local case_name=$3
+  local name
+  local line
+  name=$(basename "$patch" .patch)
+  echo "faults: $name, case $case_name"
+  patched_copy "$patch" "$name" || return
+  BENCH_RTL="$work/$name/rtl" BENCH_WORK="$work/$name/bench" bash "$root/tb/run_bench.sh" "$simulator" "$run" \
+    > "$work/$name/log" 2>&1
+  line=$(grep -h -m 1 "^CASE $case_name " "$work/$name/bench/$simulator/$run.log" 2>/dev/null)
+  case "$line" in
+    "CASE $case_name FAIL"*)
+      echo "faults: $name caught"
+      echo "    $line" | cut -c1-164
+      ;;
+    "")
+      echo "faults: $name MISSED, run $run printed no line of case $case_name (log $work/$name/log)"
+      missed=$((missed + 1))
+      ;;
+    *)
+      echo "faults: $name MISSED, case $case_name passed (log $work/$name/log)"
+      missed=$((missed + 1))
+      ;;
+  esac
+}
+
 # APB around a core reset
 expect_failure "$root/tests/faults/bench_apb_waits_for_link.patch" reset_alone reset_sweep_apb
 expect_failure "$root/tests/faults/bench_apb_error_forwards_access.patch" reset_alone reset_sweep_apb
+expect_failure "$root/tests/faults/top_bridge_reset_per_side.patch" reset_alone reset_sweep_apb
 
-# Missed strobes, reports and rounds after a flush
-expect_failure "$root/tests/faults/chain_skip_rearm.patch" sign_flow
-expect_failure "$root/tests/faults/chain_flush_clears_skip.patch" sign_flow
-expect_failure "$root/tests/faults/chain_flush_keeps_late_skip.patch" sign_flow
-expect_failure "$root/tests/faults/chain_report_tag_late.patch" sign_flow
-expect_failure "$root/tests/faults/chain_report_segment_late.patch" sign_flow
-expect_failure "$root/tests/faults/chain_clear_cancels_report.patch" sign_flow
-expect_failure "$root/tests/faults/top_checker_no_reuse_close.patch" sign_flow
-expect_failure "$root/tests/faults/top_checker_number_at_verdict.patch" sign_flow
-expect_failure "$root/tests/faults/chain_abort_clears_always.patch" sign_flow
+# Strobes paired with rounds, across a flush and a sample reset
+expect_case_failure "$root/tests/faults/chain_takeover_sets_claim.patch" sign_flow r15_stray_strobe_mark
+expect_case_failure "$root/tests/faults/chain_flush_drops_new_claim.patch" sign_flow f1_flush_sweep
+expect_case_failure "$root/tests/faults/chain_flush_keeps_claim.patch" sign_flow f1_flush_sweep
+expect_case_failure "$root/tests/faults/chain_flush_ends_takeover.patch" sign_flow pairing_takeover_flush
+expect_case_failure "$root/tests/faults/chain_takeover_cycles_only.patch" sign_flow pairing_takeover_words
+expect_case_failure "$root/tests/faults/chain_rx_reset_keeps_takeover.patch" sign_flow f8_gap_first_word_seg1
+
+# Reports and rounds after an abort or a flush
+expect_case_failure "$root/tests/faults/chain_report_tag_late.patch" sign_flow r16_abort_behind_last_segment
+expect_case_failure "$root/tests/faults/chain_report_segment_late.patch" sign_flow late_signs_one_chain
+expect_case_failure "$root/tests/faults/chain_clear_cancels_report.patch" sign_flow r16_abort_behind_last_segment
+expect_case_failure "$root/tests/faults/top_checker_no_reuse_close.patch" sign_flow r14_tag_reuse_segment1
+expect_case_failure "$root/tests/faults/top_checker_number_at_verdict.patch" sign_flow r14_tag_reuse_segment3
+expect_case_failure "$root/tests/faults/chain_abort_clears_always.patch" sign_flow f4_abort_last_gap
 
 # Block reads of the readback window
 expect_failure "$root/tests/faults/chain_readback_tag_bit1.patch" apb_map
