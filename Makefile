@@ -486,7 +486,7 @@ power-128:
 # Broken copies of the RTL that the project runs beside the bench's own fault runs, each of which
 # must make one named case of one run fail: patch, run, case
 PROJECT_FAULT_SIMULATOR ?= sim
-PROJECT_FAULTS := chain_exempt_cleared_late:sign_flow:f6_exempt_flush_edge \
+PROJECT_FAULTS := chain_flush_ends_takeover:sign_flow:pairing_takeover_flush \
   top_ack_pair_cleared_by_core_reset:reset_sweep_apb:p1_core_reset_phases \
   top_link_sync_stage1_set:reset_sweep_apb:p1_link_release_edge \
   top_link_takes_rx_reset:reset_sweep_apb:p1_rx_reset_phases
