@@ -3159,6 +3159,37 @@ module fpv_tb;
     pairing_close(plans, 32'd0);
   endtask
 
+  // Round A's strobe word is lost in a cycle with rx_valid low, and 384 valid words of no round follow A's words
+  // before B's strobe, fewer than the 256(L + 1) that the interface allows. A is consumed once its strobe is
+  // overdue, and its words are taken to run on to their end, so that B's mark waits for B's strobe. A may be
+  // lost, and B to D give their own verdicts.
+  localparam int LOST_STROBE_IDLE_WORDS = 384;
+
+  task automatic run_pairing_strobe_lost_idle_case();
+    round_plan plans [$];
+    int skew [4];
+    pairing_open("pairing_strobe_lost_idle_words", 4, plans);
+    fork
+      pairing_issue_all(plans, 1);
+      begin
+        pairing_send_first(plans, 12, 40);
+        for (int c = 0; c < 4; c++) begin
+          rx_queue[c][rx_queue[c].size() - round_words(1)].valid = 0;
+        end
+        note($sformatf("rx_valid low in the cycle of round %0d's strobe word, and %0d valid words before round %0d",
+                       plans[0].params.number, LOST_STROBE_IDLE_WORDS, plans[1].params.number));
+        wait_signs_done(plans[1]);
+        rx_filler(LOST_STROBE_IDLE_WORDS, 1);
+        skew = '{0, 0, 0, 0};
+        rx_append(plans[1], skew);
+        for (int k = 2; k < plans.size(); k++) begin
+          pairing_send_behind(plans[k], 0);
+        end
+      end
+    join
+    pairing_close(plans, 32'd0);
+  endtask
+
   // One valid strobe word of no round on every chain, then rounds R1 to R3, each 20 cycles after the one
   // before. The cycle after the stray strobe has rx_valid low, so that a chain that starts on R1's mark there
   // aborts at once, and the valid words that follow keep R1's strobe apart from that abort. R1 may be lost,
@@ -3667,6 +3698,7 @@ module fpv_tb;
     run_pairing_gap_word_case();
     run_pairing_strobe_lost_case(1);
     run_pairing_strobe_lost_case(0);
+    run_pairing_strobe_lost_idle_case();
     run_pairing_stray_case();
     run_pairing_late_signs_case();
     run_pairing_takeover_words_case();
