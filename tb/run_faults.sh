@@ -22,11 +22,14 @@ patched_copy() {
   fi
 }
 
-# Patch a copy of the RTL, run the named runs, and expect a failing run
+# Patch a copy of the RTL, run the named runs, and expect the bench to fail one of them. A copy that does not
+# build fails its runs too, so only a BENCH FAIL line of the bench itself counts.
 expect_failure() {
   local patch=$1
   shift
   local name
+  local run
+  local failing=""
   name=$(basename "$patch" .patch)
   echo "faults: $name"
   patched_copy "$patch" "$name" || return
@@ -34,8 +37,18 @@ expect_failure() {
        > "$work/$name/log" 2>&1; then
     echo "faults: $name MISSED, every run passed (log $work/$name/log)"
     missed=$((missed + 1))
+    return
+  fi
+  for run in "$@"; do
+    if grep -q "^BENCH FAIL" "$work/$name/bench/$simulator/$run.log" 2>/dev/null; then
+      failing="$failing $run"
+    fi
+  done
+  if [ -z "$failing" ]; then
+    echo "faults: $name MISSED, no run of the bench reported a failure, so the copy may not build (log $work/$name/log)"
+    missed=$((missed + 1))
   else
-    echo "faults: $name caught"
+    echo "faults: $name caught by$failing"
     grep -m 3 "^$simulator .* FAIL\|^    BENCH FAIL" "$work/$name/log" | cut -c1-160 | sed 's/^/    /'
   fi
 }
@@ -82,6 +95,7 @@ expect_case_failure "$root/tests/faults/chain_flush_keeps_claim.patch" sign_flow
 expect_case_failure "$root/tests/faults/chain_flush_ends_takeover.patch" sign_flow pairing_takeover_flush
 expect_case_failure "$root/tests/faults/chain_takeover_cycles_only.patch" sign_flow pairing_takeover_words
 expect_case_failure "$root/tests/faults/chain_rx_reset_keeps_takeover.patch" sign_flow f8_gap_first_word_seg1
+expect_case_failure "$root/tests/faults/chain_expiry_no_run_on.patch" sign_flow pairing_strobe_lost_idle_words
 
 # Reports and rounds after an abort or a flush
 expect_case_failure "$root/tests/faults/chain_report_tag_late.patch" sign_flow r16_abort_behind_last_segment
