@@ -1372,8 +1372,11 @@ of a point of utilization (2,547 um2) sets the size: 16 groups and 8 registers t
 16 x 130.63 + 8 x 70.76 = 2,656 um2, or 0.26 points. The top is sized the same way from its own
 free area. Its core of 5,337.12 by 1,183.14 um (6,314,560 um2) less the four partitions and the
 five macros (5,228,216 um2) leaves 1,086,344 um2, of which a quarter of a point is 2,716 um2. Its
-16 groups and 7 registers take 2,585 um2, or 0.24 points. If a final
-partition passes 62%, whole groups are removed, starting with a grid row.
+16 groups and 7 registers take 2,585 um2, or 0.24 points. The floorplan check holds the placed
+partition within 2 points of its placed target. The routed figure follows the repairs, and moved
+between 61.45% and 62.23% over the trial layouts of Release 4.0, whose partition routed at 62.08%.
+A grid row of groups is 0.07 points, so the set is kept whole and the routed figure is reported
+against this section's 62%.
 
 The reach of a regular grid is half a pitch in each direction from its farthest corner, 162.7 +
 115.8 = 278.4 um in the partition. Half a group's width (about 27 um) and the groups that moved
