@@ -402,7 +402,7 @@ for F4 and F5 check the new text, so they must pass on both.
        cycle later set the flag, so the chains stay one round apart until the next FLUSH.
      - high
      - RTL fix (``rtl_f1_flush_strobe_sets_skip.patch``). A strobe missed in the flush cycle
-       sets the skip flag, as the specification's section Missed strobe says. The flush still
+       sets the skip flag, as the specification's section Missed strobe of that release says. The flush still
        clears the drop state, the count of dropped entries and any skip flag set before. This
        closes the split between a strobe in the flush cycle and one in the cycle after. A chain
        whose strobe is missed in the cycle before the flush still loses its flag to the flush,

@@ -313,6 +313,36 @@ clock trees, and the three SRAM macros. Any chip-level change to the block, ECO 
 and ties included, must keep to that list.
 
 
+Changes in Release 4.0
+======================
+
+Release 4.0 is a new layout of both levels, in Release 3.1's die, outline and pin places, from RTL
+that holds Release 3.1's fix of the APB bridge (formerly an ECO of the top) and three fixes of its
+own. Every view is new and replaces its Release 3.1 version: both GDS files, both LEF files, both
+netlists, the SPEF files, the timing models of both modes and the resolved constraints.
+
+What changes at the ports:
+
+* Each chain pairs its strobes with the rounds in its sign queue by the rules of the Suita-FPV
+  specification, section Pairing strobes with rounds. A lost word, a sample reset, a stray strobe,
+  strobes before ENABLE or a late round now costs at most the round that it hits and the one after
+  it, where Release 3.1 could leave every later round on another round's signs until a FLUSH. The
+  interface's sections Samples and Signs give the bounds within which this holds: a sample reset,
+  or a run of low ``rxN_valid`` over a strobe word, ends before 256(L + 1) - 8 words of that round;
+  at most 256(L + 1) valid words come between a sample reset or lost word and the next strobe; a
+  stray strobe comes within 512(L + 1) core cycles before a round's strobe or with ``rxN_valid`` low
+  after it; CTRL.ENABLE is set again only while ``rxN_valid`` is low; late signs come at least 16
+  core cycles before the round's last gap word, and the first round after a core reset has its
+  signs before its strobe. A strobe that comes less than 512(L + 1) core cycles after one that
+  bound a round is taken as that round's.
+* CIR_ROUND bits [3c+1:3c] are now COUNT, the rounds that chain c has completed modulo 4, in place
+  of the last round's tag. Software that compared the field with a round number must compare two
+  reads of it instead (the interface, section Memory windows).
+* A sample reset clears each FIFO's read side at the second or third ``clk_core`` edge after
+  ``rst_rx_n`` falls, and the core reset reaches the APB bridge's core side through a
+  synchronizer, so that no reset's assertion reaches a register that it keeps between clock edges.
+  The reset lengths and the APB answers around a reset are those of Release 3.1.
+
 Changes in Release 3.1
 ======================
 
@@ -435,7 +465,7 @@ Changes in Release 2.1
 ======================
 
 Release 2.1 is a metal-only change of the partition of Release 2.0 that fixes the skip flag's
-count rule (the Suita-FPV specification, section Missed strobe). Five spare cells of the
+count rule (the Suita-FPV specification of Release 2.1, section Missed strobe). Five spare cells of the
 partition take the new logic where they stand, and only wires and vias from Metal1 to Metal5
 changed. Every cell, its place and orientation, the base layers, the grid's TopMetal1 straps and
 every pin are as in Release 2.0 (run record Release 2.1 metal-only ECO). The top's layout did not
@@ -465,8 +495,8 @@ come late. When the missed round's mark reaches the chain more than 33 cycles be
 strobe, the chain now loses at most the missed round and the next one and then runs in step
 again, where Release 2.0 ran each later round on the round before's signs until FLUSH once the
 signs were later than about one round time less 256L words. Signs later than one round time less
-about 38 cycles still need FLUSH (the Suita-FPV interface, section Samples, and the specification,
-section Missed strobe). Each partition now has 179 of its 184 spare gates and
+about 38 cycles still need FLUSH (the Suita-FPV interface and specification of Release 2.1,
+sections Samples and Missed strobe). Each partition now has 179 of its 184 spare gates and
 registers unused; the top's 183 are all unused.
 
 Changes in Release 2.0
