@@ -465,10 +465,10 @@ reset-paths-faults: $(BUILD)/kit/approved.txt
 
 # Registers that a reset's assertion reaches between clock edges although the reset does not clear
 # them, on each level's netlist. The walk follows the registers' clear arcs, and the top is read
-# with the partition's netlist so that it goes on into the partitions. CI gives the synthesized
-# netlists and make signoff the final ones.
-RESET_ASSERTION_CHAIN_NETLIST ?= $(CHAIN_SYNTH)/fpv_chain.v
-RESET_ASSERTION_TOP_NETLIST ?= $(TOP_SYNTH)/fpv_top.v
+# with the partition's netlist so that it goes on into the partitions. It reads the final netlists,
+# which CI and make signoff have once both levels are routed.
+RESET_ASSERTION_CHAIN_NETLIST ?= $(CHAIN_BUILD)/final.v
+RESET_ASSERTION_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 RESET_ASSERTION_RESETS_fpv_chain := rst_core_n rst_rx_n
 RESET_ASSERTION_RESETS_fpv_top := rst_core_n rst_rx_n rst_apb_n
 

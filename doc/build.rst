@@ -184,7 +184,7 @@ Target                                 What it builds or checks
                                        ``rst_core_n`` to ``apb_pready``. Both read the partition's views.
 ``make reset-assertion``               every register that a reset's assertion reaches between clock edges through
                                        logic and clear arcs, although the reset does not clear it, in the partition's
-                                       netlist (``RESET_ASSERTION_CHAIN_NETLIST``) and in the top's read with it
+                                       final netlist (``RESET_ASSERTION_CHAIN_NETLIST``) and in the top's read with it
                                        (``RESET_ASSERTION_TOP_NETLIST``), of which there must be none. Registers
                                        without a live clear pin and the first stages of synchronizers are left out.
                                        ``make reset-assertion-faults`` runs it on a partition synthesized with

@@ -1471,8 +1471,9 @@ listed below with its reason.
    * - top, func
      - ``set_max_delay 6.0 -ignore_clock_latency`` from ``rst_core_n``, ``rst_rx_n`` and
        ``rst_apb_n``, and ``set_false_path -hold`` from them
-     - The resets assert asynchronously and reach only reset synchronizers, here and in the
-       partitions. Their release is timed at the synchronizers' outputs. Each partition takes
+     - The resets assert asynchronously and reach only synchronizers, here and in the partitions:
+       reset synchronizers, and the two-flop synchronizers that clear the sample FIFO's read side
+       and the APB bridge's core side at a clock edge. Their release is timed at the synchronizers' outputs. Each partition takes
        3.0 ns of the bound behind its pin.
    * - partition, func
      - ``set_max_delay 3.0 -ignore_clock_latency`` from ``rst_core_n`` and ``rst_rx_n``, and
