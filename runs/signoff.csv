@@ -1,19 +1,19 @@
 name,figure,value
 fpv_chain,bench_verdict_latency_cycles,321
 fpv_chain,bench_words_per_cycle,1
-fpv_chain,cell_area_um2,626979
+fpv_chain,cell_area_um2,632454
 fpv_chain,core_area_um2,1.20512e+06
 fpv_chain,die_area_um2,1.21915e+06
-fpv_chain,excepted_endpoints,9250
+fpv_chain,excepted_endpoints,10086
 fpv_chain,exceptions,17
-fpv_chain,hold_slack_ns,0.064936
+fpv_chain,hold_slack_ns,0.093052
 fpv_chain,max_delays_ns,29
 fpv_chain,period_ns,6.25
-fpv_chain,power_mw,49.2649
-fpv_chain,setup_slack_ns,0.075903
-fpv_chain,synth_cells,30342
-fpv_chain,timed_endpoints,30893
-fpv_chain,wire_length_um,1.58766e+06
+fpv_chain,power_mw,50.2304
+fpv_chain,setup_slack_ns,0.060417
+fpv_chain,synth_cells,30566
+fpv_chain,timed_endpoints,30986
+fpv_chain,wire_length_um,1.61805e+06
 fpv_chain_eco3,bench_verdict_latency_cycles,321
 fpv_chain_eco3,bench_words_per_cycle,1
 fpv_chain_eco3,cell_area_um2,626979
