@@ -318,6 +318,35 @@ release-3.1                 fpv_chain_eco3 sign-off,   0.076   0.000   0.065    
 release-3.1                 fpv_top_eco3 sign-off,     0.076   0.000   0.055     -         0     6.349   Release 3.1
                             PASS
 release-3.1 flat            flat timing, PASS          0.039   0.000   0.055     -         -     6.349   Release 3.1
+t40-a                       fpv_chain routed (eight    0.069   0.000   -         0.0%      0     1.219   Release 4.0 layout
+                            threads), 62.17%
+t40-b                       fpv_chain routed (eight    0.086   0.000   -         0.0%      0     1.219   Release 4.0 layout
+                            threads), 62.01%
+t40-c                       fpv_chain global route,    -       -       -         2 edges   -     1.219   Release 4.0 layout
+                            stopped on overflow
+t40-d                       fpv_chain routed (eight    0.057   0.000   0.100     3 edges   0     1.219   Release 4.0 layout
+                            threads), 62.02%
+t40-e                       fpv_chain routed (eight    0.051   0.000   0.099     0.0%      0     1.219   Release 4.0 layout
+                            threads), 62.09%
+t40-f                       fpv_chain routed (eight    0.059   0.000   0.098     0.0%      0     1.219   Release 4.0 layout
+                            threads), 61.45%
+l40                         fpv_chain routed, GDS,     0.060   0.000   0.095     0.0%      0     1.219   Release 4.0 layout
+                            views, 62.08%
+l40                         fpv_top routed, GDS        0.105   0.000   0.091     0.0%      0     6.349   Release 4.0 layout
+pf40                        project faults, PASS       -       -       -         -         -     -       Release 4.0 function
+                            (0 missed)
+faults40                    bench faults, PASS (0      -       -       -         -         -     -       Release 4.0 function
+                            missed)
+tb40-d                      bench, every run PASS      -       -       -         -         -     -       Release 4.0 function
+                            (team's simulator)
+so40-chain-a                fpv_chain sign-off, FAIL   0.060   0.000   0.093     -         0     1.219   Release 4.0
+                            (gatesim out of memory),
+                            figures recorded
+ci40                        CI, 38 steps PASS, two     -       -       -         -         -     6.349   Release 4.0
+                            function steps stopped
+so40-chain                  fpv_chain sign-off, PASS   0.060   0.000   0.093     -         0     1.219   Release 4.0
+so40-top                    fpv_top sign-off, PASS     0.036   0.000   0.090     -         0     6.349   Release 4.0
+l40 flat                    flat timing, PASS          0.010   0.000   0.040     -         -     6.349   Release 4.0
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
@@ -353,5 +382,5 @@ Release 1.1 outline, Release 1.1, Release 1.2 functional ECO, Release 1.2, Relea
 folded into the RTL, Flow parasitics against sign-off, Shift-mode timing models, Spare cells of
 Release 2.0, Release 2.0 layout, Release 2.0 function, Release 2.0, Mutant 95 of the top's control draw,
 The top's resolved shift constraints, Release 2.1 metal-only ECO, Release 2.1, Release 3.0 speed grade: RTL changes
-and placed trials, Release 3.0, Release 3.1 functional ECO and Release 3.1. The record Power at the workload reads
+and placed trials, Release 3.0, Release 3.1 functional ECO, Release 3.1, Release 4.0 function, Release 4.0 layout and Release 4.0. The record Power at the workload reads
 the sign-off output of ``release-1.0.1`` and made no run, so it has no row.

@@ -31,20 +31,20 @@ fpv_chain_eco3,timed_endpoints,30893
 fpv_chain_eco3,wire_length_um,1.58766e+06
 fpv_top,bench_verdict_latency_cycles,321
 fpv_top,bench_words_per_cycle,1
-fpv_top,cell_area_um2,327826
+fpv_top,cell_area_um2,323208
 fpv_top,core_area_um2,6.31456e+06
 fpv_top,die_area_um2,6.34928e+06
-fpv_top,excepted_endpoints,4076
+fpv_top,excepted_endpoints,4082
 fpv_top,exceptions,22
-fpv_top,hold_slack_ns,0.054818
+fpv_top,hold_slack_ns,0.090191
 fpv_top,max_delays_ns,26
 fpv_top,multicycles,3
 fpv_top,period_ns,6.25
-fpv_top,power_mw,225.398
-fpv_top,setup_slack_ns,0.076293
-fpv_top,synth_cells,11675
-fpv_top,timed_endpoints,16555
-fpv_top,wire_length_um,2.35874e+06
+fpv_top,power_mw,228.569
+fpv_top,setup_slack_ns,0.035977
+fpv_top,synth_cells,11686
+fpv_top,timed_endpoints,16567
+fpv_top,wire_length_um,2.37074e+06
 fpv_top_eco3,bench_verdict_latency_cycles,321
 fpv_top_eco3,bench_words_per_cycle,1
 fpv_top_eco3,cell_area_um2,327826
