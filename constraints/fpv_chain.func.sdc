@@ -87,8 +87,9 @@ set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]
 
 # Asynchronous resets
-# Both resets assert asynchronously and reach only reset synchronizers: rst_core_n the core one,
-# and both through the FIFO's combined reset. Their assertion is bounded at 3.0 ns from the pin,
+# Both resets assert asynchronously and reach only synchronizers: rst_core_n the core reset
+# synchronizer, both the FIFO write side's through its combined reset, and rst_rx_n the two-flop
+# synchronizer that clears the FIFO's read side at a core edge. Their assertion is bounded at 3.0 ns from the pin,
 # which leaves the top 3.0 ns of its 6.0 ns bound, one core period of 6.25 ns less uncertainty.
 # Release is timed after the synchronizers.
 set_max_delay 3.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n}]

@@ -103,8 +103,9 @@ set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 
 # Asynchronous resets
-# The three resets assert asynchronously and reach only reset synchronizers, here and inside
-# the partitions. Their assertion is bounded at 6.0 ns from the port, below one core period of
+# The three resets assert asynchronously and reach only synchronizers, here and inside the
+# partitions: reset synchronizers, and the two-flop synchronizers that clear the sample FIFO's read
+# side and the APB bridge's core side at a clock edge. Their assertion is bounded at 6.0 ns from the port, below one core period of
 # 6.25 ns less uncertainty, so that every synchronizer is reset by the next core edge. Each
 # partition takes 3.0 ns behind its pin. Release is timed after the synchronizers.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]
