@@ -96,6 +96,7 @@ expect_case_failure "$root/tests/faults/chain_flush_ends_takeover.patch" sign_fl
 expect_case_failure "$root/tests/faults/chain_takeover_cycles_only.patch" sign_flow pairing_takeover_words
 expect_case_failure "$root/tests/faults/chain_rx_reset_keeps_takeover.patch" sign_flow f8_gap_first_word_seg1
 expect_case_failure "$root/tests/faults/chain_expiry_no_run_on.patch" sign_flow pairing_strobe_lost_idle_words
+expect_case_failure "$root/tests/faults/chain_abort_strobe_not_counted.patch" sign_flow pairing_last_gap_word
 
 # Reports and rounds after an abort or a flush
 expect_case_failure "$root/tests/faults/chain_report_tag_late.patch" sign_flow r16_abort_behind_last_segment
