@@ -96,9 +96,10 @@ module fpv_round_timeline #(
   // that comes within that time of the strobe that bound a round, counted in cycles, or in words
   // while none was lost, cannot start a round of its own. It takes over the earlier strobe's round
   // or claim, and one of the two was a stray strobe. A strobe word's own gap or overflow flag
-  // shows a lost word too.
+  // shows a lost word too. A flush ends the takeover, so a strobe in its cycle or after it is a new
+  // strobe.
   wire [6:0] window_size = round_length + 7'd1;
-  wire inherit = (bound | claim) & (strobe_recent | (window_open & window_exact & ~word_flagged));
+  wire inherit = (bound | claim) & ~flush & (strobe_recent | (window_open & window_exact & ~word_flagged));
   wire new_strobe = strobe_event & ~inherit;
 
   // Start a round on a new strobe that finds a mark at the head
@@ -312,9 +313,11 @@ module fpv_round_timeline #(
     end
   end
 
-  // Note whether the last new strobe bound a round
+  // Note whether the last new strobe bound a round that no flush has discarded since
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bound <= 1'b0;
+    end else if (flush) begin
       bound <= 1'b0;
     end else if (begin_round | consume_missed | consume_claim) begin
       bound <= 1'b1;
