@@ -97,6 +97,8 @@ hits and the one after it (the Suita-FPV specification, section Pairing strobes 
 * A stray strobe, one that starts no round, comes less than 512(L + 1) core cycles before the next
   round's strobe, or with ``rxN_valid`` low after it.
 * After clearing CTRL.ENABLE, set it again only while ``rxN_valid`` is low between rounds.
+* A round's strobe comes at least 512(L + 1) core cycles after the strobe of the round before it,
+  also when that round's words stop early.
 
 Outside them, a single such input can leave each later round on the signs of another round until
 a FLUSH.
@@ -112,8 +114,9 @@ while ENABLE is 0, and while both sign buffers hold complete rounds whose last s
 pushed.
 
 A round whose strobe comes before its signs is lost. Take its last sign word at least 16 core cycles
-before the round's last gap word reaches the ``rx`` ports, so that the chains drop its signs and
-take the next round with its own, and deliver the first round after a core reset before its strobe.
+before the round's last gap word reaches the ``rx`` ports, so that the chains lose at most the next
+round as well and take the rounds after it with their own signs. Deliver the first round after a
+core reset before its strobe.
 Signs that come later, or never, can leave each later round on the signs of another round until a
 FLUSH. After a FLUSH, deliver the signs of the first round whose strobe comes after the FLUSH access
 ends, since the rounds already taken are discarded.

@@ -294,14 +294,15 @@ waits at its head and it is idle, from the later of that event and the end of th
 would have come by then, and the chain takes the consumed round's words to go on for another
 256(L + 1) words, in which a strobe is a new strobe. The next strobe word ends this counting.
 
-These rules need four bounds at the ports, which the Suita-FPV interface states. A sample reset, or
+These rules need five bounds at the ports, which the Suita-FPV interface states. A sample reset, or
 a run of low ``rxN_valid`` over a strobe word, ends before 256(L + 1) - 8 words of that round have
 gone by. After a sample reset or a lost word, at most 256(L + 1) valid words come, counted as the
 chain counts them, before the next strobe. A round whose strobe finds no signs has its last sign
 word taken at least 16 core cycles before its last gap word reaches the ``rx`` ports, and the first
 round after a core reset has its signs before its strobe. A stray strobe comes less than 512(L + 1)
 core cycles before the next round's strobe, or while no mark waits with no word after it for seven
-cycles. Within them, each input below, alone, costs at most the round that it hits and the one
+cycles. A round's strobe comes at least 512(L + 1) core cycles after the strobe of the round before
+it, also when that round's words stop early. Within them, each input below, alone, costs at most the round that it hits and the one
 after it, and every later round pairs with its own signs.
 
 =====================================  ==============================================================
