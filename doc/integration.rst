@@ -313,6 +313,24 @@ clock trees, and the three SRAM macros. Any chip-level change to the block, ECO 
 and ties included, must keep to that list.
 
 
+Changes in Release 4.1
+======================
+
+Release 4.1 is a new layout of both levels, in Release 4.0's die, outline and pin places, from RTL
+that mends the round timeline at a FLUSH. Every view is new and replaces its Release 4.0 version.
+
+What changes at the ports:
+
+* A FLUSH ends the takeover time of the last new strobe, so the first strobe after it is a new
+  strobe that starts the round at its queue head (the Suita-FPV specification, section Flush). In
+  Release 4.0 a strobe that came within 512(L + 1) core cycles of a strobe before the FLUSH took
+  over the flushed round, and every later round was paired with the signs of the round before it
+  until the next FLUSH.
+* The interface, section Samples, states a fifth bound: a round's strobe comes at least 512(L + 1)
+  core cycles after the strobe of the round before it, also when that round's words stop early,
+  unless a FLUSH comes between them. Section Signs now says that late signs within their bound
+  cost at most the next round as well.
+
 Changes in Release 4.0
 ======================
 

@@ -84,8 +84,8 @@ missed, and one after it is taken as usual.
 
 A chain pairs each strobe with the round whose mark is at the head of its sign queue. A strobe inside
 a round is an ordinary word unless the round aborts at it. A strobe that comes less than 512(L + 1)
-core cycles, or less than 512(L + 1) words with none lost, after a strobe that bound a round is
-taken as that round's, since one of the two must be a stray strobe. Keep to these bounds, within
+core cycles, or less than 512(L + 1) words with none lost, after a strobe that bound a round, with
+no FLUSH between them, is taken as that round's, since one of the two must be a stray strobe. Keep to these bounds, within
 which a lost word, a sample reset, a stray strobe or a late round costs at most the round that it
 hits and the one after it (the Suita-FPV specification, section Pairing strobes with rounds):
 
@@ -98,7 +98,7 @@ hits and the one after it (the Suita-FPV specification, section Pairing strobes 
   round's strobe, or with ``rxN_valid`` low after it.
 * After clearing CTRL.ENABLE, set it again only while ``rxN_valid`` is low between rounds.
 * A round's strobe comes at least 512(L + 1) core cycles after the strobe of the round before it,
-  also when that round's words stop early.
+  also when that round's words stop early, unless a FLUSH comes between the two strobes.
 
 Outside them, a single such input can leave each later round on the signs of another round until
 a FLUSH.
@@ -456,7 +456,8 @@ chain round timeline            strobe during any dump, or without a      the st
                                                                           while the missed round's words come
 chain round timeline            strobe less than 512(L + 1) core cycles,  the later strobe takes over the round of
                                 or as many words with none lost, after a  the earlier one, and a round in progress
-                                strobe that bound a round                 aborts
+                                strobe that bound a round, with no FLUSH  aborts
+                                between them
 calibration or geometry table   checker read and APB access in the same   the checker goes first and the APB access
                                 cycle                                     waits
 calibration or geometry table   APB write while a round is open           the write is done and the round's reason

@@ -262,8 +262,8 @@ when the round aborts at that word (for example because the word before it was l
 strobe word inside a round is an ordinary word of the round.
 
 A strobe that the chain counts is a new strobe unless it takes over. It takes over when the last
-new strobe started a round, consumed one or holds a claim (see below), no sample reset came in
-between, and it comes less than 512(L + 1) core cycles after that strobe, or less than 512(L + 1)
+new strobe started a round, consumed one or holds a claim (see below), no sample reset or flush
+came in between, and it comes less than 512(L + 1) core cycles after that strobe, or less than 512(L + 1)
 words after it with no word lost in between. A round's 512(L + 1) words take at least as many core cycles,
 because the core clock is faster than ``clk_rx`` at both grades, so two such strobes cannot both
 start rounds and one of them is a stray strobe. The later one binds no round of its own: a round
@@ -302,7 +302,8 @@ word taken at least 16 core cycles before its last gap word reaches the ``rx`` p
 round after a core reset has its signs before its strobe. A stray strobe comes less than 512(L + 1)
 core cycles before the next round's strobe, or while no mark waits with no word after it for seven
 cycles. A round's strobe comes at least 512(L + 1) core cycles after the strobe of the round before
-it, also when that round's words stop early. Within them, each input below, alone, costs at most the round that it hits and the one
+it, also when that round's words stop early, unless a FLUSH comes between the two strobes. Within
+them, each input below, alone, costs at most the round that it hits and the one
 after it, and every later round pairs with its own signs.
 
 =====================================  ==============================================================
@@ -376,9 +377,10 @@ Flush
 
 A write of 1 to CTRL.FLUSH discards both sign buffers and the partly received round, restarts the
 intake's word count and sends ``sq_flush`` to all four chains. Each chain empties its queue, aborts
-any round in progress, and clears its drop state, its claim and the timing of its head mark. A new
-strobe that arrives in the cycle in which ``sq_flush`` reaches the chain is missed and sets a claim,
-because the signs of its round can still come after the flush. No sign read from a buffer before the
+any round in progress, and ends its drop state, its claim, the takeover time of its last new strobe
+and the timing of its head mark, so the first strobe that it counts in the flush cycle or later is
+a new strobe. One that arrives in the cycle in which ``sq_flush`` reaches the chain is missed and
+sets a claim, because the signs of its round can still come after the flush. No sign read from a buffer before the
 flush reaches a queue after it. Round numbers keep counting, and the number of a flushed round is
 not given again. FLUSH leaves the checker, the result unit and the log as they are. A round that
 stays open in the checker ends with a MISSING verdict when the intake gives its tag to a new round
