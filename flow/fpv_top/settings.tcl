@@ -143,10 +143,11 @@ set eco_rounds 3
 set layer_adjustments {Metal2 0.1 Metal3 0.05 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0}
 set congestion_iterations 100
 
-# At 6.25 ns the repaired top leaves one or two gcell edges a track or two over the adjusted
-# capacity in the band below the fence and the sign buffers, which move between runs. Detailed
-# routing closes such edges, and the route stage's checks then want no router violation.
-set tolerated_overflow_edges 3
+# At 6.25 ns the repaired top leaves from one to seven gcell edges a track over the adjusted
+# capacity, which move between runs: above chain 1's north pins where their wires climb into the
+# fence, in the band below the sign buffers and at the north pins. Detailed routing closes such
+# edges, and the route stage's checks then want no router violation.
+set tolerated_overflow_edges 8
 set antenna_cell sg13g2_antennanp
 
 # Antenna repair leaves each net this share, in percent, below the limit. The strict antenna check,
