@@ -1379,9 +1379,9 @@ module fpv_tb;
   endtask
 
   // Begin a directed case with empty queues and idle chains, whatever the case before it left. FLUSH empties
-  // the queues and clears each chain's claim and expiry, but not the time in which a strobe takes over the
-  // last one, so the case waits 512(L + 1) words of the longest L first. Only a core reset, or a later
-  // round, closes a round that the checker still holds open.
+  // the queues and ends each chain's claim, expiry and takeover, but leaves the round timers of the last strobe
+  // running, so the case also waits 512(L + 1) words of the longest L. Only a core reset, or a later round,
+  // closes a round that the checker still holds open.
   task automatic case_start(input string name);
     logic [31:0] value;
     bit losable;
@@ -2307,8 +2307,9 @@ module fpv_tb;
   // round time after the chain's last one, so that none takes another over.
   //
   // With stray set, the dry chains instead take a stray strobe before P's signs come, so that their claim
-  // consumes P. The flush then comes within the round time of the stray strobe, which the flush does not end,
-  // so the dry chains' strobes take the stray strobe's round over and set no claim on either side of it.
+  // consumes P, and the flush comes within the round time of that strobe. A dry chain's strobe popped before the
+  // flush cycle takes the stray strobe over and sets no claim. One popped in the flush cycle or later is a new
+  // strobe, which misses and claims, so the dry chain again ends on its holding chain's side.
   task automatic flush_sweep_trial(input int offset, input real phase_ns, input int holding [2], input int dry [2],
                                    output logic [1:0] after, input bit stray);
     round_plan held;
@@ -2374,7 +2375,7 @@ module fpv_tb;
     foreach (holding[k]) begin
       after[k] = events[holding[k]];
       side[holding[k]] = after[k];
-      side[dry[k]] = after[k] && !stray;
+      side[dry[k]] = after[k];
       wanted[holding[k] + (after[k] ? 0 : 4)] = 1;
       wanted[dry[k]] = 1;
       wanted[dry[k] + 4] = !stray;
@@ -2941,9 +2942,9 @@ module fpv_tb;
   // ---------------------------------------------------------------- FLUSH inside the round time of a strobe
 
   // Move the strobes one rx word later in each trial, across the flush, while chains 0 and 2 are within the
-  // round time of a stray strobe whose claim consumed P. The flush clears the claim but not that time, so the
-  // strobes of chains 0 and 2 take the stray strobe over and set no claim, before the flush, in its cycle and
-  // after it, while chains 1 and 3 show the side of the flush.
+  // round time of a stray strobe whose claim consumed P. Their strobes take the stray strobe over only before
+  // the flush cycle, because the flush ends the takeover, so chains 0 and 2 claim exactly when chains 1 and 3
+  // miss P.
   task automatic run_takeover_flush_case();
     int holding [2];
     int dry [2];
