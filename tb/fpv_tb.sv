@@ -2975,10 +2975,15 @@ module fpv_tb;
   // and disturbs one of them. The rounds that the disturbance may lose can end MISSING, give no verdict or
   // give their own. Every later round must give exactly its own verdict. Verdicts are judged as they arrive.
 
-  // Open a case with count rounds of clean samples. Draw a round again when the model does not accept it, since
-  // now and then a draw puts a noise peak ahead of the path.
+  // Open a case with count rounds of clean samples
   task automatic pairing_open(input string name, input int count, output round_plan plans [$]);
     case_start(name);
+    pairing_draw(count, plans);
+  endtask
+
+  // Draw a round again when the model does not accept it, since now and then a draw puts a noise peak ahead of
+  // the path
+  task automatic pairing_draw(input int count, output round_plan plans [$]);
     plans.delete();
     for (int k = 0; k < count; k++) begin
       round_plan plan;
@@ -3050,6 +3055,11 @@ module fpv_tb;
   // Wait for the verdicts, judge the rounds that gave none, and check the EVENT bits that the disturbance
   // must set
   task automatic pairing_close(round_plan plans [$], logic [31:0] events_wanted);
+    pairing_judge(plans, events_wanted);
+    case_close();
+  endtask
+
+  task automatic pairing_judge(round_plan plans [$], logic [31:0] events_wanted);
     logic [31:0] events;
     int cycles;
     bit waiting;
@@ -3097,7 +3107,6 @@ module fpv_tb;
       apb_write(ADDR_EVENT, events);
     end
     pairing_plans.delete();
-    case_close();
   endtask
 
   // Chain 0 loses round 1's last gap word, so that round 2's strobe word comes straight after the hole. Round 1
@@ -3338,6 +3347,136 @@ module fpv_tb;
       pairing_send_behind(plans[2], 0);
     join
     pairing_close(plans, 32'd0);
+  endtask
+
+  // Core cycles from the strobe of a held round to the first strobe after the flush, and rx words between the
+  // rounds that follow
+  localparam int FLUSH_FOLLOW_CYCLES = 200;
+  localparam int FLUSH_FOLLOW_GAP = 30;
+
+  // Issue the rounds from first on after a FLUSH that ended a round bound by the strobe of held_cycle. The first
+  // strobe comes FLUSH_FOLLOW_CYCLES after that one, or once the first round's mark is at the queue heads, and
+  // each later one FLUSH_FOLLOW_GAP words after the round before. rx_valid stays low until the first strobe.
+  task automatic pairing_follow_flush(round_plan plans [$], int first, longint held_cycle);
+    int skew [4];
+    longint lead;
+    fork
+      begin
+        for (int k = first; k < plans.size(); k++) begin
+          pairing_issue(plans[k], EXPECT_OWN);
+        end
+      end
+      begin
+        wait_signs_done(plans[first]);
+        repeat (20) @(posedge clk_core);
+        while (core_cycles < held_cycle + FLUSH_FOLLOW_CYCLES) begin
+          @(posedge clk_core);
+        end
+        @(negedge clk_rx);
+        skew = '{0, 0, 0, 0};
+        rx_append(plans[first], skew);
+        rx_idle_valid = 1;
+
+        // Keep the strobe well inside the held round's time, which is counted from the chains' pops
+        lead = core_cycles - held_cycle;
+        note($sformatf("round %0d's strobe %0d core cycles after the held round's", plans[first].params.number,
+                       lead));
+        if (lead > takeover_cycles(1) - 100) begin
+          fail($sformatf("bench: round %0d's strobe comes %0d core cycles after the held round's, too late to test the takeover",
+                         plans[first].params.number, lead));
+        end
+        for (int k = first + 1; k < plans.size(); k++) begin
+          pairing_send_behind(plans[k], FLUSH_FOLLOW_GAP);
+        end
+      end
+    join
+  endtask
+
+  // Round R runs, and X's mark waits at every queue head when one valid strobe word with rx_valid low after it
+  // starts X in every chain. FLUSH is written delay core cycles after that strobe and ends X. A, B and C then
+  // follow with their signs after the write, A inside X's round time, and R, A, B and C give their own verdicts.
+  task automatic flush_after_stray_trial(input int delay);
+    round_plan plans [$];
+    longint stray_cycle;
+    pairing_draw(5, plans);
+    fork
+      begin
+        pairing_issue(plans[0], EXPECT_OWN);
+        pairing_issue(plans[1], EXPECT_NONE);
+      end
+      pairing_send_first(plans, 0, 40);
+    join
+
+    // Send the stray strobe once R's words are out
+    wait_strobe_time(1);
+    repeat (20) @(posedge clk_core);
+    @(negedge clk_rx);
+    rx_idle_valid = 0;
+    for (int c = 0; c < 4; c++) begin
+      rx_word(c, 1, 1);
+    end
+    wait_rx_idle();
+    stray_cycle = rx_strobe_cycle;
+    note($sformatf("stray strobe on round %0d's mark, FLUSH %0d core cycles later", plans[1].params.number,
+                   delay));
+
+    // Write FLUSH with no strobe word in its access
+    while (core_cycles < stray_cycle + delay) begin
+      @(posedge clk_core);
+    end
+    reg_write(ADDR_CTRL, 32'd3);
+    pairing_follow_flush(plans, 2, stray_cycle);
+    pairing_judge(plans, 32'h0F0);
+  endtask
+
+  task automatic run_pairing_flush_after_stray_case();
+    case_start("pairing_flush_after_stray");
+    for (int delay = 40; delay <= 100; delay += 30) begin
+      flush_after_stray_trial(delay);
+    end
+    case_close();
+  endtask
+
+  // Round S stops after count words on every chain, with rx_valid low from then on. FLUSH ends S, and N, P and Q
+  // follow with their signs after the write, N inside S's round time. N, P and Q give their own verdicts.
+  task automatic flush_after_stop_trial(input int count);
+    round_plan plans [$];
+    int skew [4];
+    longint stop_cycle;
+    pairing_draw(4, plans);
+    pairing_issue(plans[0], EXPECT_NONE);
+    wait_signs_done(plans[0]);
+    repeat (40) @(posedge clk_core);
+
+    // Send S's first count words
+    @(negedge clk_rx);
+    rx_idle_valid = 0;
+    skew = '{0, 0, 0, 0};
+    rx_append(plans[0], skew);
+    for (int c = 0; c < 4; c++) begin
+      while (rx_queue[c].size() > count) begin
+        void'(rx_queue[c].pop_back());
+      end
+    end
+    wait_rx_idle();
+    stop_cycle = rx_strobe_cycle;
+    note($sformatf("round %0d stops after %0d words, then FLUSH", plans[0].params.number, count));
+    repeat (20) @(posedge clk_core);
+
+    // Write FLUSH, then the rounds after it
+    reg_write(ADDR_CTRL, 32'd3);
+    pairing_follow_flush(plans, 1, stop_cycle);
+    pairing_judge(plans, 32'h0F0);
+  endtask
+
+  task automatic run_pairing_flush_after_stop_case();
+    int counts [3];
+    counts = '{1, 40, 90};
+    case_start("pairing_flush_after_stop");
+    foreach (counts[k]) begin
+      flush_after_stop_trial(counts[k]);
+    end
+    case_close();
   endtask
 
   task automatic run_sign_flow();
@@ -3703,6 +3842,8 @@ module fpv_tb;
     run_pairing_stray_case();
     run_pairing_late_signs_case();
     run_pairing_takeover_words_case();
+    run_pairing_flush_after_stray_case();
+    run_pairing_flush_after_stop_case();
     finish_checks(32'd0, "sign_flow before the core reset");
     run_pairing_before_enable_case();
     finish_checks(32'd0, "sign_flow");
