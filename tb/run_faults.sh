@@ -92,7 +92,9 @@ expect_failure "$root/tests/faults/top_bridge_reset_per_side.patch" reset_alone 
 expect_case_failure "$root/tests/faults/chain_takeover_sets_claim.patch" sign_flow r15_stray_strobe_mark
 expect_case_failure "$root/tests/faults/chain_flush_drops_new_claim.patch" sign_flow f1_flush_sweep
 expect_case_failure "$root/tests/faults/chain_flush_keeps_claim.patch" sign_flow f1_flush_sweep
-expect_case_failure "$root/tests/faults/chain_flush_ends_takeover.patch" sign_flow pairing_takeover_flush
+expect_case_failure "$root/tests/faults/chain_flush_keeps_bound.patch" sign_flow pairing_flush_after_stray
+expect_case_failure "$root/tests/faults/chain_flush_keeps_bound.patch" sign_flow pairing_flush_after_stop
+expect_case_failure "$root/tests/faults/chain_flush_cycle_takeover.patch" sign_flow pairing_takeover_flush
 expect_case_failure "$root/tests/faults/chain_takeover_cycles_only.patch" sign_flow pairing_takeover_words
 expect_case_failure "$root/tests/faults/chain_rx_reset_keeps_takeover.patch" sign_flow f8_gap_first_word_seg1
 expect_case_failure "$root/tests/faults/chain_expiry_no_run_on.patch" sign_flow pairing_strobe_lost_idle_words
