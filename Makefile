@@ -544,7 +544,9 @@ power-128:
 # Broken copies of the RTL that the project runs beside the bench's own fault runs, each of which
 # must make one named case of one run fail: patch, run, case. The two release31 patches put back
 # Release 3.1's round timeline and CIR_ROUND field (git diff from the current RTL to commit
-# 17ad8d2), and each case of the faults they mend must fail on them.
+# 17ad8d2), and each case of the faults they mend must fail on them. The release40 patch puts back
+# Release 4.0's round timeline, in which a FLUSH did not end the takeover (the change that mended
+# it, reversed).
 PROJECT_FAULT_SIMULATOR ?= sim
 PROJECT_FAULTS := release31_round_pairing:sign_flow:pairing_last_gap_word \
   release31_round_pairing:sign_flow:pairing_rx_reset_strobe \
@@ -553,6 +555,8 @@ PROJECT_FAULTS := release31_round_pairing:sign_flow:pairing_last_gap_word \
   release31_round_pairing:sign_flow:pairing_strobes_before_enable \
   release31_round_pairing:sign_flow:pairing_late_signs \
   release31_cir_round:apb_map:cir_count_lost_rounds \
+  release40_flush_takeover:sign_flow:pairing_flush_after_stray \
+  release40_flush_takeover:sign_flow:pairing_flush_after_stop \
   top_ack_pair_cleared_by_core_reset:reset_sweep_apb:p1_core_reset_phases \
   top_link_sync_stage1_set:reset_sweep_apb:p1_link_release_edge \
   top_link_takes_rx_reset:reset_sweep_apb:p1_rx_reset_phases
