@@ -2867,8 +2867,8 @@ module fpv_tb;
   // follow at once, so that N's mark reaches the heads, and N's strobe comes, while a clearing dump started by
   // the abort would still run. Every chain takes N.
   //
-  // N's strobe comes within the round time of M's, which it would take over. A sample reset just after the
-  // gap-flagged word ends that time, so that N's strobe is a new strobe.
+  // N's strobe comes within the round time of M's. The FLUSH and a sample reset just after the gap-flagged word
+  // each end the takeover, so that N's strobe is a new strobe.
   task automatic run_gap_first_word_case();
     round_plan missed;
     round_plan next;
@@ -3354,12 +3354,13 @@ module fpv_tb;
   localparam int FLUSH_FOLLOW_CYCLES = 200;
   localparam int FLUSH_FOLLOW_GAP = 30;
 
-  // Issue the rounds from first on after a FLUSH that ended a round bound by the strobe of held_cycle. The first
-  // strobe comes FLUSH_FOLLOW_CYCLES after that one, or once the first round's mark is at the queue heads, and
-  // each later one FLUSH_FOLLOW_GAP words after the round before. rx_valid stays low until the first strobe.
-  task automatic pairing_follow_flush(round_plan plans [$], int first, longint held_cycle);
+  // Issue the rounds from first on after a FLUSH or a sample reset that ended a round bound by the strobe of
+  // held_cycle. The first strobe comes lead core cycles after that one, or once the first round's mark is at
+  // the queue heads, and each later one FLUSH_FOLLOW_GAP words after the round before. rx_valid stays low until
+  // the first strobe.
+  task automatic pairing_follow_held(round_plan plans [$], int first, longint held_cycle, int lead);
     int skew [4];
-    longint lead;
+    longint since;
     fork
       begin
         for (int k = first; k < plans.size(); k++) begin
@@ -3369,7 +3370,7 @@ module fpv_tb;
       begin
         wait_signs_done(plans[first]);
         repeat (20) @(posedge clk_core);
-        while (core_cycles < held_cycle + FLUSH_FOLLOW_CYCLES) begin
+        while (core_cycles < held_cycle + lead) begin
           @(posedge clk_core);
         end
         @(negedge clk_rx);
@@ -3378,12 +3379,12 @@ module fpv_tb;
         rx_idle_valid = 1;
 
         // Keep the strobe well inside the held round's time, which is counted from the chains' pops
-        lead = core_cycles - held_cycle;
+        since = core_cycles - held_cycle;
         note($sformatf("round %0d's strobe %0d core cycles after the held round's", plans[first].params.number,
-                       lead));
-        if (lead > takeover_cycles(1) - 100) begin
+                       since));
+        if (since > takeover_cycles(1) - 100) begin
           fail($sformatf("bench: round %0d's strobe comes %0d core cycles after the held round's, too late to test the takeover",
-                         plans[first].params.number, lead));
+                         plans[first].params.number, since));
         end
         for (int k = first + 1; k < plans.size(); k++) begin
           pairing_send_behind(plans[k], FLUSH_FOLLOW_GAP);
@@ -3425,7 +3426,7 @@ module fpv_tb;
       @(posedge clk_core);
     end
     reg_write(ADDR_CTRL, 32'd3);
-    pairing_follow_flush(plans, 2, stray_cycle);
+    pairing_follow_held(plans, 2, stray_cycle, FLUSH_FOLLOW_CYCLES);
     pairing_judge(plans, 32'h0F0);
   endtask
 
@@ -3465,7 +3466,7 @@ module fpv_tb;
 
     // Write FLUSH, then the rounds after it
     reg_write(ADDR_CTRL, 32'd3);
-    pairing_follow_flush(plans, 1, stop_cycle);
+    pairing_follow_held(plans, 1, stop_cycle, FLUSH_FOLLOW_CYCLES);
     pairing_judge(plans, 32'h0F0);
   endtask
 
@@ -3475,6 +3476,54 @@ module fpv_tb;
     case_start("pairing_flush_after_stop");
     foreach (counts[k]) begin
       flush_after_stop_trial(counts[k]);
+    end
+    case_close();
+  endtask
+
+  // ---------------------------------------------------------------- sample reset inside the round time of a strobe
+
+  // Core cycles from M's strobe to N's. The abort leaves the chains to drop the rest of M's signs, one entry a
+  // cycle, and N's strobe must find its mark at the heads.
+  localparam int RESET_FOLLOW_CYCLES = 500;
+
+  // Round M stops after count words on every chain, and a sample reset 20 core cycles later aborts it. N, P and Q
+  // follow, N inside M's round time, and give their own verdicts, since the reset ends the takeover.
+  task automatic rx_reset_after_stop_trial(input int count);
+    round_plan plans [$];
+    int skew [4];
+    longint stop_cycle;
+    pairing_draw(4, plans);
+    pairing_issue(plans[0], EXPECT_NONE);
+    wait_signs_done(plans[0]);
+    repeat (40) @(posedge clk_core);
+
+    // Send M's first count words
+    @(negedge clk_rx);
+    rx_idle_valid = 0;
+    skew = '{0, 0, 0, 0};
+    rx_append(plans[0], skew);
+    for (int c = 0; c < 4; c++) begin
+      while (rx_queue[c].size() > count) begin
+        void'(rx_queue[c].pop_back());
+      end
+    end
+    wait_rx_idle();
+    stop_cycle = rx_strobe_cycle;
+    note($sformatf("round %0d stops after %0d words, then rst_rx_n falls", plans[0].params.number, count));
+    repeat (20) @(posedge clk_core);
+
+    // Reset the sample side alone, then send the rounds after it
+    pulse_resets(0, 1, 0, RESET_MIN);
+    pairing_follow_held(plans, 1, stop_cycle, RESET_FOLLOW_CYCLES);
+    pairing_judge(plans, 32'h0F0);
+  endtask
+
+  task automatic run_pairing_rx_reset_after_stop_case();
+    int counts [2];
+    counts = '{40, 90};
+    case_start("pairing_rx_reset_after_stop");
+    foreach (counts[k]) begin
+      rx_reset_after_stop_trial(counts[k]);
     end
     case_close();
   endtask
@@ -3844,6 +3893,7 @@ module fpv_tb;
     run_pairing_takeover_words_case();
     run_pairing_flush_after_stray_case();
     run_pairing_flush_after_stop_case();
+    run_pairing_rx_reset_after_stop_case();
     finish_checks(32'd0, "sign_flow before the core reset");
     run_pairing_before_enable_case();
     finish_checks(32'd0, "sign_flow");

@@ -97,6 +97,7 @@ expect_case_failure "$root/tests/faults/chain_flush_keeps_bound.patch" sign_flow
 expect_case_failure "$root/tests/faults/chain_flush_cycle_takeover.patch" sign_flow pairing_takeover_flush
 expect_case_failure "$root/tests/faults/chain_takeover_cycles_only.patch" sign_flow pairing_takeover_words
 expect_case_failure "$root/tests/faults/chain_rx_reset_keeps_takeover.patch" sign_flow f8_gap_first_word_seg1
+expect_case_failure "$root/tests/faults/chain_rx_reset_keeps_takeover.patch" sign_flow pairing_rx_reset_after_stop
 expect_case_failure "$root/tests/faults/chain_expiry_no_run_on.patch" sign_flow pairing_strobe_lost_idle_words
 expect_case_failure "$root/tests/faults/chain_abort_strobe_not_counted.patch" sign_flow pairing_last_gap_word
 
