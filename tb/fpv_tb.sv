@@ -1379,9 +1379,9 @@ module fpv_tb;
   endtask
 
   // Begin a directed case with empty queues and idle chains, whatever the case before it left. FLUSH empties
-  // the queues and clears each chain's claim and expiry, but not the time in which a strobe takes over the
-  // last one, so the case waits 512(L + 1) words of the longest L first. Only a core reset, or a later
-  // round, closes a round that the checker still holds open.
+  // the queues and ends each chain's claim, expiry and takeover, but leaves the round timers of the last strobe
+  // running, so the case also waits 512(L + 1) words of the longest L. Only a core reset, or a later round,
+  // closes a round that the checker still holds open.
   task automatic case_start(input string name);
     logic [31:0] value;
     bit losable;
@@ -2307,8 +2307,9 @@ module fpv_tb;
   // round time after the chain's last one, so that none takes another over.
   //
   // With stray set, the dry chains instead take a stray strobe before P's signs come, so that their claim
-  // consumes P. The flush then comes within the round time of the stray strobe, which the flush does not end,
-  // so the dry chains' strobes take the stray strobe's round over and set no claim on either side of it.
+  // consumes P, and the flush comes within the round time of that strobe. A dry chain's strobe popped before the
+  // flush cycle takes the stray strobe over and sets no claim. One popped in the flush cycle or later is a new
+  // strobe, which misses and claims, so the dry chain again ends on its holding chain's side.
   task automatic flush_sweep_trial(input int offset, input real phase_ns, input int holding [2], input int dry [2],
                                    output logic [1:0] after, input bit stray);
     round_plan held;
@@ -2374,7 +2375,7 @@ module fpv_tb;
     foreach (holding[k]) begin
       after[k] = events[holding[k]];
       side[holding[k]] = after[k];
-      side[dry[k]] = after[k] && !stray;
+      side[dry[k]] = after[k];
       wanted[holding[k] + (after[k] ? 0 : 4)] = 1;
       wanted[dry[k]] = 1;
       wanted[dry[k] + 4] = !stray;
@@ -2866,8 +2867,8 @@ module fpv_tb;
   // follow at once, so that N's mark reaches the heads, and N's strobe comes, while a clearing dump started by
   // the abort would still run. Every chain takes N.
   //
-  // N's strobe comes within the round time of M's, which it would take over. A sample reset just after the
-  // gap-flagged word ends that time, so that N's strobe is a new strobe.
+  // N's strobe comes within the round time of M's. The FLUSH and a sample reset just after the gap-flagged word
+  // each end the takeover, so that N's strobe is a new strobe.
   task automatic run_gap_first_word_case();
     round_plan missed;
     round_plan next;
@@ -2941,9 +2942,9 @@ module fpv_tb;
   // ---------------------------------------------------------------- FLUSH inside the round time of a strobe
 
   // Move the strobes one rx word later in each trial, across the flush, while chains 0 and 2 are within the
-  // round time of a stray strobe whose claim consumed P. The flush clears the claim but not that time, so the
-  // strobes of chains 0 and 2 take the stray strobe over and set no claim, before the flush, in its cycle and
-  // after it, while chains 1 and 3 show the side of the flush.
+  // round time of a stray strobe whose claim consumed P. Their strobes take the stray strobe over only before
+  // the flush cycle, because the flush ends the takeover, so chains 0 and 2 claim exactly when chains 1 and 3
+  // miss P.
   task automatic run_takeover_flush_case();
     int holding [2];
     int dry [2];
@@ -2974,10 +2975,15 @@ module fpv_tb;
   // and disturbs one of them. The rounds that the disturbance may lose can end MISSING, give no verdict or
   // give their own. Every later round must give exactly its own verdict. Verdicts are judged as they arrive.
 
-  // Open a case with count rounds of clean samples. Draw a round again when the model does not accept it, since
-  // now and then a draw puts a noise peak ahead of the path.
+  // Open a case with count rounds of clean samples
   task automatic pairing_open(input string name, input int count, output round_plan plans [$]);
     case_start(name);
+    pairing_draw(count, plans);
+  endtask
+
+  // Draw a round again when the model does not accept it, since now and then a draw puts a noise peak ahead of
+  // the path
+  task automatic pairing_draw(input int count, output round_plan plans [$]);
     plans.delete();
     for (int k = 0; k < count; k++) begin
       round_plan plan;
@@ -3049,6 +3055,11 @@ module fpv_tb;
   // Wait for the verdicts, judge the rounds that gave none, and check the EVENT bits that the disturbance
   // must set
   task automatic pairing_close(round_plan plans [$], logic [31:0] events_wanted);
+    pairing_judge(plans, events_wanted);
+    case_close();
+  endtask
+
+  task automatic pairing_judge(round_plan plans [$], logic [31:0] events_wanted);
     logic [31:0] events;
     int cycles;
     bit waiting;
@@ -3096,7 +3107,6 @@ module fpv_tb;
       apb_write(ADDR_EVENT, events);
     end
     pairing_plans.delete();
-    case_close();
   endtask
 
   // Chain 0 loses round 1's last gap word, so that round 2's strobe word comes straight after the hole. Round 1
@@ -3337,6 +3347,185 @@ module fpv_tb;
       pairing_send_behind(plans[2], 0);
     join
     pairing_close(plans, 32'd0);
+  endtask
+
+  // Core cycles from the strobe of a held round to the first strobe after the flush, and rx words between the
+  // rounds that follow
+  localparam int FLUSH_FOLLOW_CYCLES = 200;
+  localparam int FLUSH_FOLLOW_GAP = 30;
+
+  // Issue the rounds from first on after a FLUSH or a sample reset that ended a round bound by the strobe of
+  // held_cycle. The first strobe comes lead core cycles after that one, or once the first round's mark is at
+  // the queue heads, and each later one FLUSH_FOLLOW_GAP words after the round before. rx_valid stays low until
+  // the first strobe.
+  task automatic pairing_follow_held(round_plan plans [$], int first, longint held_cycle, int lead);
+    int skew [4];
+    longint since;
+    fork
+      begin
+        for (int k = first; k < plans.size(); k++) begin
+          pairing_issue(plans[k], EXPECT_OWN);
+        end
+      end
+      begin
+        wait_signs_done(plans[first]);
+        repeat (20) @(posedge clk_core);
+        while (core_cycles < held_cycle + lead) begin
+          @(posedge clk_core);
+        end
+        @(negedge clk_rx);
+        skew = '{0, 0, 0, 0};
+        rx_append(plans[first], skew);
+        rx_idle_valid = 1;
+
+        // Keep the strobe well inside the held round's time, which is counted from the chains' pops
+        since = core_cycles - held_cycle;
+        note($sformatf("round %0d's strobe %0d core cycles after the held round's", plans[first].params.number,
+                       since));
+        if (since > takeover_cycles(1) - 100) begin
+          fail($sformatf("bench: round %0d's strobe comes %0d core cycles after the held round's, too late to test the takeover",
+                         plans[first].params.number, since));
+        end
+        for (int k = first + 1; k < plans.size(); k++) begin
+          pairing_send_behind(plans[k], FLUSH_FOLLOW_GAP);
+        end
+      end
+    join
+  endtask
+
+  // Round R runs, and X's mark waits at every queue head when one valid strobe word with rx_valid low after it
+  // starts X in every chain. FLUSH is written delay core cycles after that strobe and ends X. A, B and C then
+  // follow with their signs after the write, A inside X's round time, and R, A, B and C give their own verdicts.
+  task automatic flush_after_stray_trial(input int delay);
+    round_plan plans [$];
+    longint stray_cycle;
+    pairing_draw(5, plans);
+    fork
+      begin
+        pairing_issue(plans[0], EXPECT_OWN);
+        pairing_issue(plans[1], EXPECT_NONE);
+      end
+      pairing_send_first(plans, 0, 40);
+    join
+
+    // Send the stray strobe once R's words are out
+    wait_strobe_time(1);
+    repeat (20) @(posedge clk_core);
+    @(negedge clk_rx);
+    rx_idle_valid = 0;
+    for (int c = 0; c < 4; c++) begin
+      rx_word(c, 1, 1);
+    end
+    wait_rx_idle();
+    stray_cycle = rx_strobe_cycle;
+    note($sformatf("stray strobe on round %0d's mark, FLUSH %0d core cycles later", plans[1].params.number,
+                   delay));
+
+    // Write FLUSH with no strobe word in its access
+    while (core_cycles < stray_cycle + delay) begin
+      @(posedge clk_core);
+    end
+    reg_write(ADDR_CTRL, 32'd3);
+    pairing_follow_held(plans, 2, stray_cycle, FLUSH_FOLLOW_CYCLES);
+    pairing_judge(plans, 32'h0F0);
+  endtask
+
+  task automatic run_pairing_flush_after_stray_case();
+    case_start("pairing_flush_after_stray");
+    for (int delay = 40; delay <= 100; delay += 30) begin
+      flush_after_stray_trial(delay);
+    end
+    case_close();
+  endtask
+
+  // Round S stops after count words on every chain, with rx_valid low from then on. FLUSH ends S, and N, P and Q
+  // follow with their signs after the write, N inside S's round time. N, P and Q give their own verdicts.
+  task automatic flush_after_stop_trial(input int count);
+    round_plan plans [$];
+    int skew [4];
+    longint stop_cycle;
+    pairing_draw(4, plans);
+    pairing_issue(plans[0], EXPECT_NONE);
+    wait_signs_done(plans[0]);
+    repeat (40) @(posedge clk_core);
+
+    // Send S's first count words
+    @(negedge clk_rx);
+    rx_idle_valid = 0;
+    skew = '{0, 0, 0, 0};
+    rx_append(plans[0], skew);
+    for (int c = 0; c < 4; c++) begin
+      while (rx_queue[c].size() > count) begin
+        void'(rx_queue[c].pop_back());
+      end
+    end
+    wait_rx_idle();
+    stop_cycle = rx_strobe_cycle;
+    note($sformatf("round %0d stops after %0d words, then FLUSH", plans[0].params.number, count));
+    repeat (20) @(posedge clk_core);
+
+    // Write FLUSH, then the rounds after it
+    reg_write(ADDR_CTRL, 32'd3);
+    pairing_follow_held(plans, 1, stop_cycle, FLUSH_FOLLOW_CYCLES);
+    pairing_judge(plans, 32'h0F0);
+  endtask
+
+  task automatic run_pairing_flush_after_stop_case();
+    int counts [3];
+    counts = '{1, 40, 90};
+    case_start("pairing_flush_after_stop");
+    foreach (counts[k]) begin
+      flush_after_stop_trial(counts[k]);
+    end
+    case_close();
+  endtask
+
+  // ---------------------------------------------------------------- sample reset inside the round time of a strobe
+
+  // Core cycles from M's strobe to N's. The abort leaves the chains to drop the rest of M's signs, one entry a
+  // cycle, and N's strobe must find its mark at the heads.
+  localparam int RESET_FOLLOW_CYCLES = 500;
+
+  // Round M stops after count words on every chain, and a sample reset 20 core cycles later aborts it. N, P and Q
+  // follow, N inside M's round time, and give their own verdicts, since the reset ends the takeover.
+  task automatic rx_reset_after_stop_trial(input int count);
+    round_plan plans [$];
+    int skew [4];
+    longint stop_cycle;
+    pairing_draw(4, plans);
+    pairing_issue(plans[0], EXPECT_NONE);
+    wait_signs_done(plans[0]);
+    repeat (40) @(posedge clk_core);
+
+    // Send M's first count words
+    @(negedge clk_rx);
+    rx_idle_valid = 0;
+    skew = '{0, 0, 0, 0};
+    rx_append(plans[0], skew);
+    for (int c = 0; c < 4; c++) begin
+      while (rx_queue[c].size() > count) begin
+        void'(rx_queue[c].pop_back());
+      end
+    end
+    wait_rx_idle();
+    stop_cycle = rx_strobe_cycle;
+    note($sformatf("round %0d stops after %0d words, then rst_rx_n falls", plans[0].params.number, count));
+    repeat (20) @(posedge clk_core);
+
+    // Reset the sample side alone, then send the rounds after it
+    pulse_resets(0, 1, 0, RESET_MIN);
+    pairing_follow_held(plans, 1, stop_cycle, RESET_FOLLOW_CYCLES);
+    pairing_judge(plans, 32'h0F0);
+  endtask
+
+  task automatic run_pairing_rx_reset_after_stop_case();
+    int counts [2];
+    counts = '{40, 90};
+    case_start("pairing_rx_reset_after_stop");
+    foreach (counts[k]) begin
+      rx_reset_after_stop_trial(counts[k]);
+    end
+    case_close();
   endtask
 
   task automatic run_sign_flow();
@@ -3702,6 +3891,9 @@ module fpv_tb;
     run_pairing_stray_case();
     run_pairing_late_signs_case();
     run_pairing_takeover_words_case();
+    run_pairing_flush_after_stray_case();
+    run_pairing_flush_after_stop_case();
+    run_pairing_rx_reset_after_stop_case();
     finish_checks(32'd0, "sign_flow before the core reset");
     run_pairing_before_enable_case();
     finish_checks(32'd0, "sign_flow");
