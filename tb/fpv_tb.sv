@@ -3444,6 +3444,7 @@ module fpv_tb;
     round_plan plans [$];
     int skew [4];
     longint stop_cycle;
+    int lead;
     pairing_draw(4, plans);
     pairing_issue(plans[0], EXPECT_NONE);
     wait_signs_done(plans[0]);
@@ -3464,9 +3465,14 @@ module fpv_tb;
     note($sformatf("round %0d stops after %0d words, then FLUSH", plans[0].params.number, count));
     repeat (20) @(posedge clk_core);
 
-    // Write FLUSH, then the rounds after it
+    // Write FLUSH, then the rounds after it. A round stopped before its segment-0 dump leaves a clearing dump of
+    // TAPS/2 cycles after the flush, and a strobe during it is missed, so N's strobe waits for its end.
     reg_write(ADDR_CTRL, 32'd3);
-    pairing_follow_held(plans, 1, stop_cycle, FLUSH_FOLLOW_CYCLES);
+    lead = int'(core_cycles - stop_cycle) + TAPS / 2 + 16;
+    if (lead < FLUSH_FOLLOW_CYCLES) begin
+      lead = FLUSH_FOLLOW_CYCLES;
+    end
+    pairing_follow_held(plans, 1, stop_cycle, lead);
     pairing_judge(plans, 32'h0F0);
   endtask
 
