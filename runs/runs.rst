@@ -347,6 +347,29 @@ ci40                        CI, 38 steps PASS, two     -       -       -        
 so40-chain                  fpv_chain sign-off, PASS   0.060   0.000   0.093     -         0     1.219   Release 4.0
 so40-top                    fpv_top sign-off, PASS     0.036   0.000   0.090     -         0     6.349   Release 4.0
 l40 flat                    flat timing, PASS          0.010   0.000   0.040     -         -     6.349   Release 4.0
+t41-a                       fpv_top routed, GDS (copy  0.108   0.000   0.062     7 edges   0     6.349   Release 4.1
+                            of l41's build, tolerance
+                            8)
+t41-b                       fpv_top global route,      -       -       -         5 edges   -     6.349   Release 4.1
+                            stopped on overflow
+                            (Metal2 at 0.05)
+l41                         fpv_chain routed, GDS,     0.066   0.000   0.099     0.0%      0     1.219   Release 4.1
+                            views, 62.26%
+l41                         fpv_top routed, GDS        0.108   0.000   0.062     7 edges   0     6.349   Release 4.1
+rec41-chain                 fpv_chain sign-off,        0.071   0.000   0.099     -         0     1.219   Release 4.1
+                            PARTIAL (no function
+                            checks), figures recorded
+rec41-top                   fpv_top sign-off, FAIL     0.108   0.000   0.062     -         0     6.349   Release 4.1
+                            (goals without bench
+                            figures), figures recorded
+fn41-chain                  fpv_chain bench, FAIL (one -       -       -         -         -     -       Release 4.1
+                            sign_flow case in
+                            Verilator)
+faults41                    bench faults, 1 missed     -       -       -         -         -     -       Release 4.1
+                            (listed)
+so41                        fpv_chain sign-off, PASS   0.071   0.000   0.099     -         0     1.219   Release 4.1
+so41                        fpv_top sign-off, PASS     0.108   0.000   0.062     -         0     6.349   Release 4.1
+so41 flat                   flat timing, FAIL          -0.031  -0.058  0.062     -         -     6.349   Release 4.1
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
@@ -382,5 +405,5 @@ Release 1.1 outline, Release 1.1, Release 1.2 functional ECO, Release 1.2, Relea
 folded into the RTL, Flow parasitics against sign-off, Shift-mode timing models, Spare cells of
 Release 2.0, Release 2.0 layout, Release 2.0 function, Release 2.0, Mutant 95 of the top's control draw,
 The top's resolved shift constraints, Release 2.1 metal-only ECO, Release 2.1, Release 3.0 speed grade: RTL changes
-and placed trials, Release 3.0, Release 3.1 functional ECO, Release 3.1, Release 4.0 function, Release 4.0 layout and Release 4.0. The record Power at the workload reads
+and placed trials, Release 3.0, Release 3.1 functional ECO, Release 3.1, Release 4.0 function, Release 4.0 layout, Release 4.0 and Release 4.1. The record Power at the workload reads
 the sign-off output of ``release-1.0.1`` and made no run, so it has no row.

@@ -12,74 +12,82 @@ four times under the top level (`fpv_top`). A 128 MHz grade runs the same layout
 
 ![Routed top level](doc/images/fpv_top_routed.png)
 
-This is Release 4.0, whose RTL, constraints and flow are those of commit 06d31bb: a new layout of both levels in Release 3.1's die and pin
-places. Its RTL holds Release 3.1's fix of the APB bridge, formerly an ECO of the top, and three
-fixes found in Release 3.1. Each chain now pairs its strobes with the rounds in its sign queue by
-order and by time, so that a lost word, a sample reset, a stray strobe, strobes before ENABLE or a
-late round costs at most the round that it hits and the one after it, within bounds that the
-interface states, where Release 3.1 could leave every later round on another round's signs until
-a FLUSH. CIR_ROUND now counts each chain's completed rounds, so that two equal reads bracket words
-of one round even when rounds were lost. No reset's assertion reaches a register that it keeps
-between clock edges any more: the sample FIFO's read side and the APB bridge's core side see their
-resets through synchronizers. The run record Release 4.0 function gives the cases and checks that
-fail on Release 3.1 and pass now, and the integration notes list what changed for chip integration
-in each release.
+This is Release 4.1, whose RTL, constraints and flow are those of commit eef65fb: a new layout of
+both levels in Release 4.0's die and pin places. Its RTL mends the round timeline at a FLUSH. A
+FLUSH now ends the takeover time of each chain's last strobe, so the first strobe after it starts
+the round at its queue head, where Release 4.0 could leave every later round on another round's
+signs until the next FLUSH. Release 4.0 brought the pairing of strobes with rounds by order and by
+time, CIR_ROUND's round count and resets that reach the FIFO read side and the APB bridge through
+synchronizers. The run record Release 4.1 gives the cases that fail on Release 4.0 and pass now,
+and the integration notes list what changed for chip integration in each release.
 
 The ECO of Release 3.1 stays in `eco/` with its sign-off configurations, outside the build and CI.
 It runs at commit 8589fa8, which rebuilds Release 3.0 and applies it.
 
 `make signoff` builds both levels from an empty build folder to GDS and views, runs the sign-off
 command on `signoff/fpv_chain.toml` and `signoff/fpv_top.toml` and then every project check. For
-this release the sign-off runs of record (`so40-chain` and `so40-top`) were made on the layouts of run `l40` in a build
-folder of the same sources, and the project checks on the same layouts. CI's build from a clean
-clone with an empty home (run `ci40`) gave the same final DEF files, byte for byte. Both runs gave `SIGNOFF PASS` at 6.25 ns (30 checks passed at each level), and the audit and the floorplan, pin, layout, scan, four-state reset, flat timing, target, equivalence, GDS cell, timing model, macro reset, strict antenna, reset path, reset assertion, unit test, fault, proof and 128 MHz power checks passed on the same layouts (run record Release 4.0). No `make signoff` ran from a clean checkout for this release. `signoff/pending` lists no open item.
+this release it ran once from a clean clone of commit eef65fb beside the locked limits, with an
+empty build folder (run `so41`). Both sign-off runs gave `SIGNOFF PASS` at 6.25 ns (30 checks
+passed at each level) on layouts whose final DEF files are the same bytes as those of run `l41`.
+Every project check passed but two: the flat timing across the hierarchy misses setup by 0.031 ns
+inside chain 2's correlator, and the floorplan check finds the partition placed 2.12 points over
+its placed target, where it allows 2. The target therefore ended with exit 1 (open points, and run
+record Release 4.1). `signoff/pending` lists the floorplan miss, which CI also meets.
 
-The table gives the specification's targets against the figures of the sign-off runs of record
-and of the project checks on the same layouts.
+The table gives the specification's targets against the figures of run `so41`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 6.25 ns | setup slack +0.060 ns (partition), +0.036 ns (top), +0.010 ns across the hierarchy (inside chain 1's correlator) | sign-off of each level, `make flat` |
-| Hold, slow and fast corners, both modes | 0 ns | +0.093 ns (partition), +0.090 ns (top), +0.040 ns across the hierarchy, all at the fast corner | sign-off of each level, `make flat` |
-| Port paths at the slow corner, setup (fast corner, hold) | 0 ns | `sts_` inputs 0.339 (0.512), `res_ready` 0.698 (0.250), `res_` outputs 0.372 (0.682), `sts_ready` 0.402 (1.133), `scan_out` 0.403 (0.545), sign broadcast's last hop 0.383 (1.707) ns, flat | `make flat` |
+| Core clock, slow corner (1.08 V, 125 C) | 6.25 ns | setup slack +0.071 ns (partition), +0.108 ns (top); across the hierarchy -0.031 ns, MISSED (inside chain 2's correlator) | sign-off of each level, `make flat` |
+| Hold, slow and fast corners, both modes | 0 ns | +0.099 ns (partition), +0.062 ns (top), +0.062 ns across the hierarchy, all at the fast corner | sign-off of each level, `make flat` |
+| Port paths at the slow corner, setup (fast corner, hold) | 0 ns | `sts_` inputs 0.404 (0.132), `res_ready` 0.683 (0.125), `res_` outputs 0.594 (0.142), `sts_ready` 0.308 (0.430), `scan_out` 0.332 (0.216), sign broadcast's last hop 0.338 (0.596) ns, flat | `make flat` |
 | A lost word, a sample reset, a stray strobe, strobes before ENABLE or late signs | at most the round hit and the next lost, every later round its own | the six filed cases and three more pass, and fail on Release 3.1's timeline | bench run `sign_flow`, `make project-faults` |
+| A FLUSH after a stray strobe or a stopped round | the next round taken with its own signs | `pairing_flush_after_stray` and `pairing_flush_after_stop` pass, and fail on Release 4.0's timeline | bench run `sign_flow`, `make project-faults` |
 | Reset assertion between clock edges | none reaches a register that the reset keeps | none at either level | `make reset-assertion` |
 | APB outputs after `rst_core_n` or `rst_rx_n` | change only at `clk_apb` edges | no timing path from either reset to an `apb_` output; the watch and three cases of `reset_sweep_apb` pass | `make reset-paths`, bench run `reset_sweep_apb` |
 | Verdict latency | 600 cycles | 321 cycles, 2.006 us | bench run `workload` |
 | Words per core cycle and chain | 0.99 | 1.0 | bench run `fullrate` |
-| Partition cells | about 29,000 | 30,566 at synthesis, 35,750 placed with 240 spares | synthesis, flow's final stage |
-| Top cells | about 18,000 | 11,686 at synthesis, 18,056 placed with 238 spares | synthesis, flow's final stage |
-| Partition utilization | 60%, at most 62% | 59.65% placed, 62.08% routed | floorplan check, flow's final stage |
+| Partition cells | about 29,000 | 30,644 at synthesis, 35,842 placed with 240 spares | synthesis, flow's final stage |
+| Top cells | about 18,000 | 11,714 at synthesis, 18,125 placed with 238 spares | synthesis, flow's final stage |
+| Partition utilization | 60%, at most 62% | 59.92% placed, 62.26% routed; the floorplan check's band of 2 points around the placed target of 57.8% is MISSED | floorplan check, flow's final stage |
 | Strip area | 7 mm2, goal 6.35 mm2 at 4.5 to 1 within 1% | 6.349 mm2 (5,343.16 x 1,188.30 um), 4.4965 to 1 | `make targets`, sign-off goal |
-| Core-clock skew across partitions and top | 0.8 ns | 0.553 ns over 22,714 registers | `make flat` |
-| Clock-path transition | 0.35 ns (SDC) | 0.302 ns at the slow corner | `make flat` |
-| Hold cells, one delay cell only | 2% of cell area | partition 1.284%, top 1.072%, `sg13g2_dlygate4sd2_1` the only delay cell | `make targets` |
+| Core-clock skew across partitions and top | 0.8 ns | 0.425 ns over 22,714 registers | `make flat` |
+| Clock-path transition | 0.35 ns (SDC) | 0.218 ns at the slow corner | `make flat` |
+| Hold cells, one delay cell only | 2% of cell area | partition 1.537%, top 1.282%, `sg13g2_dlygate4sd2_1` the only delay cell | `make targets` |
 | Scan chains | 1,500 flops | 27 chains shifted, the longest 1,464 | `make scan` |
-| Static IR drop | 1.5% per level | partition 0.081%, top 0.158% | sign-off of each level |
-| Antenna ratio, diodes alone credited | 200 | 176.9 (partition), 192.1 (top) | `make antenna` |
+| Static IR drop | 1.5% per level | partition 0.060%, top 0.145% | sign-off of each level |
+| Antenna ratio, diodes alone credited | 200 | 192.3 (partition), 192.3 (top) | `make antenna` |
 | DRC and LVS | clean | clean at both levels | sign-off of each level |
 | Coverage, mutants | 90%, 85% | partition 100% lines, 99.72% branches, 26 of 30 and 14 of 20 mutants; top 99.89% lines, 99.49% branches, 27 of 30 and 19 of 20 | sign-off of each level |
-| Power at the workload, typical corner | none | 160 MHz: partition 50.23 mW, block 228.57 mW; 128 MHz on the same layout: partition 46.79 mW, block 223.22 mW | sign-off of each level, `make power-128` |
+| Power at the workload, typical corner | none | 160 MHz: partition 49.75 mW, block 226.67 mW; 128 MHz on the same layout: partition 46.34 mW, block 221.32 mW | sign-off of each level, `make power-128` |
 
 ## Open points
 
-Release 3.1's figures are its floors. Slack is in ns, hold at the fast corner.
+Release 4.0's figures are its floors. Slack is in ns, hold at the fast corner.
 
-| Figure | Release 3.1 | Release 4.0 | Reason for a figure given back |
+| Figure | Release 4.0 | Release 4.1 | Reason for a figure given back |
 |---|---|---|---|
-| Partition setup, hold | 0.076, 0.065 | 0.060, 0.093 | |
-| Top setup, hold | 0.076, 0.055 | 0.036, 0.090 | A new layout of the top; its worst setup path was not traced. |
-| Flat setup, hold | 0.039, 0.055 | 0.010, 0.040 | New layouts of both levels. The worst flat setup path lies inside chain 1's correlator (`plus[2]` to an accumulator), where the partition alone has 0.060 ns; the worst flat hold path was not traced. |
-| Core-clock skew, clock-path transition | 0.403, 0.281 ns | 0.553, 0.302 ns | New clock trees of both levels; both within their limits. |
-| Strict antenna worst, partition and top | 179.8, 196.6 | 176.9, 192.1 | |
-| Partition utilization, routed | 61.54% | 62.08% | The pairing logic and the repairs of the new layout; the placed figure that the floorplan check holds is 59.65% (specification, section Spare set). |
+| Partition setup, hold | 0.060, 0.093 | 0.071, 0.099 | |
+| Top setup, hold | 0.036, 0.090 | 0.108, 0.062 | A new layout of the top. The worst hold path runs from the sign intake's write data register into sign buffer 0's data pin. |
+| Flat setup, hold | 0.010, 0.040 | -0.031, 0.062 | Flat setup is missed. The worst path runs inside chain 2's correlator (`minus[11]` to an accumulator), where the partition's own sign-off gives 0.071 ns. The flat check, which times the whole block with the router's timer, reads the same cells' data path 0.10 ns slower, most of it in two cells near the end of the adder. No ECO was made. |
+| Core-clock skew, clock-path transition | 0.553, 0.302 ns | 0.425, 0.218 ns | |
+| Strict antenna worst, partition and top | 176.9, 192.1 | 192.3, 192.3 | A new partition layout; within 200. |
+| Partition utilization, routed | 62.08% | 62.26% | The new layout's repairs; the placed figure that the floorplan check holds is 59.92% (specification, section Spare set). |
 | Verdict latency, words per cycle | 321, 1.0 | 321, 1.0 | |
-| Static IR drop, partition and top | 0.068%, 0.1427% | 0.081%, 0.158% | New grids' loads from the new layouts; each within 1.5%. |
-| Hold cells, partition and top | 1.153%, 1.388% | 1.284%, 1.072% | |
-| Power at 160 MHz, partition and block | 49.27, 225.40 mW | 50.23, 228.57 mW | The pairing logic and the new layouts' trees and repairs. |
+| Static IR drop, partition and top | 0.081%, 0.158% | 0.060%, 0.145% | |
+| Hold cells, partition and top | 1.284%, 1.072% | 1.537%, 1.282% | New layouts' hold repairs; each within 2%. |
+| Power at 160 MHz, partition and block | 50.23, 228.57 mW | 49.75, 226.67 mW | |
 
 These points stay open:
 
+- Flat setup at the slow corner is 0.031 ns short inside chain 2's correlator (above), so `make
+  signoff` ends with exit 1 at `make flat`. Both levels' sign-off runs pass. The flat script run
+  with OpenSTA in place of the router's timer stopped with an error, with 678 drivers partly
+  unannotated, so it gives no figure that could stand in. An ECO of the partition's two
+  accumulator paths, followed by both levels' sign-off again, is the repair.
+- The partition places at 59.92% of its free core, within the specification's 60% but 2.12 points
+  over the placed target of 57.8% that the floorplan check holds to 2 points (Release 4.0 placed
+  at 59.65%). The check fails, in `make signoff` and in CI, where `signoff/pending` lists it.
 - The pairing rules hold within the bounds that the interface states (sections Samples and Signs).
   Outside them the ports cannot tell some inputs apart: a stray strobe far from any round, or
   followed by a round time of words, looks like a real round or one with late signs; a sample
@@ -89,19 +97,26 @@ These points stay open:
 - A FLUSH that falls between the strobes of one round, which reach the chains through their own
   FIFO crossings, leaves the chains a round apart until the next FLUSH; the interface asks that
   strobes stay away from the FLUSH write.
-- Three survivors of the partition's mutant draw lie in the new round timeline and have no case or
+- Three survivors of the partition's mutant draw lie in the round timeline and have no case or
   proof yet: 20 (the timer's own copy of the end of the takeover time stuck at 0), 91 (the timer's
-  start value 9 for 1, which ends the takeover time 8 cycles early) and 97 (the expiry one word
+  start value 9 for 1, which ends the takeover time 8 cycles early) and 98 (the expiry one word
   late). Of the other survivors, five of the partition's and all four of the top's are proved to
   change no output (`make pair-proofs`, `make survivor-proofs`), and two of the partition's are
-  listed as before: `readback_bank` never reset differs only in CIR data that the interface leaves
-  undefined, and the bank enable stuck at 1 has no answer from its pair proof.
+  listed as before: `readback_bank` never reset (102) differs only in CIR data that the interface
+  leaves undefined, and the bank enable stuck at 1 (100) has no answer from its pair proof.
+- The first-mark rule (no claim before the first mark after a core reset) has no case that fails
+  without it: a timeline with `marked` stuck at 1 passed Release 4.0's bench, and no case since
+  tests that rule.
+- One bench fault entry is a listed miss: `chain_rx_reset_keeps_takeover` is no longer caught by
+  `f8_gap_first_word_seg1`, whose FLUSH now ends the takeover as its sample reset does, so
+  `tb/run_faults.sh` reports one miss. The same fault is caught by `pairing_rx_reset_after_stop`.
 - In the one `clk_rx` cycle in which a sample reset asserts, the FIFO's write slot drops to zero
   while writing is switched off, and a glitch could touch slot 0 then; no check covers it.
 - The partition's `clk_rx` scan chain ends 780 um from its pin, since no `clk_rx` register sits
   near the north edge; its functional path to the port has slack at the 8.012 ns period.
-- The top's global route leaves up to three gcell edges a track or two over the adjusted capacity,
-  and the partition's up to three, which detailed routing closes with no violation.
+- The top's global route leaves up to eight gcell edges a track over the adjusted capacity (seven
+  in this layout), and the partition's up to three, which detailed routing closes with no
+  violation.
 - No metal fill is drawn; that is left to chip integration.
 
 ## Building and testing
@@ -120,7 +135,7 @@ review or failing test that asks for it.
 Earlier releases are rebuilt from their own commits. Check out the commit in a clean clone beside
 the limits that it was signed off with, leave `build/` empty and run `make signoff`. The lock now
 holds the two limits files alone, so every release passes the lock check when rebuilt from its own
-commit. Release 3.1 is commit 8589fa8 (run record Release 3.1), which rebuilds Release 3.0's
+commit. Release 4.0 is commit c85c4db (run record Release 4.0). Release 3.1 is commit 8589fa8 (run record Release 3.1), which rebuilds Release 3.0's
 layouts and applies its functional ECO. Release 3.0 was recorded beside a lock that also held the bench of the time, which the lock
 no longer holds. Release 3.0 is commit 1013385 (run record Release 3.0). Release 2.1 is commit
 c6f5ac8 (run record Release 2.1), which rebuilds Release 2.0's layouts and applies its metal-only
