@@ -12,6 +12,26 @@ read_db $build_dir/grid.odb
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 
+# Synthesis chose its buffers before the cells had places. Take out those inside the partition, so
+# that placement and the repairs below buffer each net by where its cells lie. A buffer on a
+# port's net stays, since taking it out could join two ports on one net.
+set synthesis_buffers {}
+foreach buffer [get_cells -quiet -filter "is_buffer"] {
+  set on_port 0
+  foreach net [get_nets -quiet -of_objects [get_pins -of_objects $buffer]] {
+    if {[llength [get_ports -quiet -of_objects $net]]} {
+      set on_port 1
+    }
+  }
+  if {!$on_port} {
+    lappend synthesis_buffers $buffer
+  }
+}
+puts "place: removing [llength $synthesis_buffers] buffers of synthesis"
+if {[llength $synthesis_buffers]} {
+  remove_buffers {*}$synthesis_buffers
+}
+
 # Place once to find where the scan registers lie
 global_placement -density $place_density
 
