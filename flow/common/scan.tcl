@@ -9,9 +9,11 @@ set scan_masters {
 }
 
 # Buffers of the scan enable tree and of the chains' ends. The leaves, two thirds of the tree,
-# each drive eight scan pins nearby, which a drive of 2 meets at the shift period.
+# each drive eight scan pins of one band. A level's settings may name a smaller leaf.
 set scan_enable_buffer sg13g2_buf_4
-set scan_enable_leaf_buffer sg13g2_buf_2
+if {![info exists scan_enable_leaf_buffer]} {
+  set scan_enable_leaf_buffer sg13g2_buf_2
+}
 set scan_out_buffer sg13g2_buf_2
 
 # Order located items along rows of a band, west to east and back

@@ -40,6 +40,10 @@ set scan_chains {
 set scan_chain_limit 1500
 set scan_band 40.0
 set scan_enable_fanout 8
+# Leaves of drive 1. Both modes hold the scan enable by case analysis, and its one change before
+# a 40 ns shift needs no sharp edge: the slowest leaf load's slew is 1.11 ns at the slow corner
+# (0.45 ns with drive 2), within the cells' 2.51 ns limit, for 1,200 um2 less placed area.
+set scan_enable_leaf_buffer sg13g2_buf_1
 
 # Placement
 set port_buffer sg13g2_buf_4
