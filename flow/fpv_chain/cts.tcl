@@ -27,7 +27,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Clock the banks from a tap ahead of their read registers, which pays for the read and the input hold
-hang_macro_clocks $bank_clocks $macro_clock_lead $macro_tap_radius [expr {$clock_fanout - 1}]
+hang_macro_clocks $bank_clocks $macro_clock_lead $macro_tap_radius [expr {$clock_fanout - 1}] \
+  $macro_clock_driver $macro_clock_reach
 estimate_parasitics -placement
 report_macro_clocks $bank_clocks
 

@@ -78,6 +78,10 @@ set clock_max_skew 0.15
 set clock_tree_slew 0.1
 set macro_clock_lead 0.5
 set macro_tap_radius 800.0
+# A bank's clock pin further than this from its tap gets a buffer of its own there, as at the top:
+# on a tap of drive 2, bank 0's pin 406 um away had a 0.37 ns edge, over the 0.35 ns limit
+set macro_clock_driver sg13g2_buf_8
+set macro_clock_reach 100.0
 
 # Timing repair
 set setup_margin 0.05
