@@ -15,8 +15,8 @@ What you need
 You need the installed ``signoff`` command, which is the project's sign-off, the team's
 synthesis, place-and-route, simulation and equivalence tools described in ``tools/``, and the open
 tools Yosys, SymbiYosys (``sby``), OpenROAD, Verilator and KLayout, with IHP SG13G2 in
-``$PDK_ROOT/ihp-sg13g2``. Only a ``signoff run`` that ends in ``SIGNOFF PASS`` counts as signed
-off.
+``$PDK_ROOT/ihp-sg13g2``. A release is signed off only when one ``make signoff`` run from a clean
+checkout gives ``SIGNOFF PASS`` at every level and every project check in it passes.
 
 
 A whole build

@@ -32,7 +32,8 @@ passed at each level) on layouts whose final DEF files are the same bytes as tho
 Every project check passed but two: the flat timing across the hierarchy misses setup by 0.031 ns
 inside chain 2's correlator, and the floorplan check finds the partition placed 2.12 points over
 its placed target, where it allows 2. The target therefore ended with exit 1 (open points, and run
-record Release 4.1). `signoff/pending` lists the floorplan miss, which CI also meets.
+record Release 4.1), and Release 4.1 is not signed off. `signoff/pending` lists both misses; CI
+meets the floorplan miss.
 
 The table gives the specification's targets against the figures of run `so41`.
 
@@ -125,8 +126,9 @@ You need the installed `signoff` command, the team's tools described in `tools/`
 tools Yosys, SymbiYosys, OpenROAD, Verilator and KLayout with IHP SG13G2 in `$PDK_ROOT/ihp-sg13g2`.
 The test command is `make ci`, which `.ci/run` runs. `make signoff` builds both levels from an
 empty build folder to GDS and views, runs the sign-off command on `signoff/fpv_chain.toml` and
-`signoff/fpv_top.toml` and then every project check, outside CI. Only a `signoff run` that ends in
-`SIGNOFF PASS` counts as signed off. The guide Building Suita-FPV in `doc/` gives the make targets,
+`signoff/fpv_top.toml` and then every project check, outside CI. A release is signed off only
+when one `make signoff` run from a clean checkout gives `SIGNOFF PASS` at every level and every
+project check in it passes. The guide Building Suita-FPV in `doc/` gives the make targets,
 the folders and what CI runs, and `runs/` holds the run table and records.
 
 The RTL has been frozen since commit 24ec73a. Any later RTL change names in its commit the report,
