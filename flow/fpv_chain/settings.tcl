@@ -41,8 +41,8 @@ set scan_chain_limit 1500
 set scan_band 40.0
 set scan_enable_fanout 8
 # Leaves of drive 1. Both modes hold the scan enable by case analysis, and its one change before
-# a 40 ns shift needs no sharp edge: the slowest leaf load's slew is 1.11 ns at the slow corner
-# (0.45 ns with drive 2), within the cells' 2.51 ns limit, for 1,200 um2 less placed area.
+# a 40 ns shift needs no sharp edge: the slowest leaf load's slew is 1.11 ns at the slow corner,
+# within the cells' 2.51 ns limit.
 set scan_enable_leaf_buffer sg13g2_buf_1
 
 # Placement
@@ -78,8 +78,8 @@ set clock_max_skew 0.15
 set clock_tree_slew 0.1
 set macro_clock_lead 0.5
 set macro_tap_radius 800.0
-# A bank's clock pin further than this from its tap gets a buffer of its own there, as at the top:
-# on a tap of drive 2, bank 0's pin 406 um away had a 0.37 ns edge, over the 0.35 ns limit
+# A bank's clock pin further than this from its tap gets a buffer of its own there, as at the top,
+# so that its long wire keeps the pin's edge within the 0.35 ns clock-path limit
 set macro_clock_driver sg13g2_buf_8
 set macro_clock_reach 100.0
 
