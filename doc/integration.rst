@@ -313,6 +313,16 @@ clock trees, and the three SRAM macros. Any chip-level change to the block, ECO 
 and ties included, must keep to that list.
 
 
+Changes in Release 4.1.1
+========================
+
+Release 4.1.1 is a new layout of both levels from Release 4.1's RTL and constraints, in the same
+die, outline and pin places. Nothing changes at the ports, in the function or in the
+constraints. Every layout view (GDS, LEF, netlists, SPEF, timing views) is new and replaces its
+Release 4.1 version. In the partition, the placement buffers each net by where its cells lie, the
+scan enable tree ends in leaves of drive 1, and each CIR bank's clock pin has a buffer of its own
+at its tap.
+
 Changes in Release 4.1
 ======================
 

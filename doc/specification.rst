@@ -1376,10 +1376,9 @@ of a point of utilization (2,547 um2) sets the size: 16 groups and 8 registers t
 free area. Its core of 5,337.12 by 1,183.14 um (6,314,560 um2) less the four partitions and the
 five macros (5,228,216 um2) leaves 1,086,344 um2, of which a quarter of a point is 2,716 um2. Its
 16 groups and 7 registers take 2,585 um2, or 0.24 points. The floorplan check holds the placed
-partition within 2 points of its placed target. The routed figure follows the repairs, and moved
-between 61.45% and 62.23% over the trial layouts of Release 4.0, whose partition routed at 62.08%.
-A grid row of groups is 0.07 points, so the set is kept whole and the routed figure is reported
-against this section's 62%.
+partition within 2 points of its placed target. The routed figure follows the repairs; the
+partition of the layouts of record routes at 61.82% (run ``so44``). A grid row of groups is 0.07
+points, so the set is kept whole and the routed figure is reported against this section's 62%.
 
 The reach of a regular grid is half a pitch in each direction from its farthest corner, 162.7 +
 115.8 = 278.4 um in the partition. Half a group's width (about 27 um) and the groups that moved

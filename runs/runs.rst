@@ -370,6 +370,35 @@ faults41                    bench faults, 1 missed     -       -       -        
 so41                        fpv_chain sign-off, PASS   0.071   0.000   0.099     -         0     1.219   Release 4.1
 so41                        fpv_top sign-off, PASS     0.108   0.000   0.062     -         0     6.349   Release 4.1
 so41 flat                   flat timing, FAIL          -0.031  -0.058  0.062     -         -     6.349   Release 4.1
+p44-joint                   flat timing probes on      0.070   -       -         -         -     6.349   Release 4.1.1
+                            so41's layouts
+t44-a                       fpv_chain global route,    -6.988  -       -         -         -     1.219   Release 4.1.1
+                            stopped (shift setup -6.99
+                            ns)
+t44-c                       fpv_chain placement,       -0.917  -171.3  -0.636    not run   -     1.219   Release 4.1.1
+                            60.01%
+t44-d                       fpv_chain placement,       -0.702  -9.927  -0.503    not run   -     1.219   Release 4.1.1
+                            60.25%
+t44-e                       fpv_chain routed, GDS,     0.055   0.000   0.103     1 edge    0     1.219   Release 4.1.1
+                            59.79% placed, 61.81%
+t44-f                       fpv_chain routed, GDS,     0.077   0.000   0.099     0.0%      0     1.219   Release 4.1.1
+                            59.71% placed, 61.79%
+t44-f1                      fpv_chain routed, GDS,     0.069   0.000   0.103     0.0%      0     1.219   Release 4.1.1
+                            views, 59.71% placed,
+                            61.82%
+t44-f1                      fpv_top routed, GDS        0.140   0.000   0.084     2 edges   0     6.349   Release 4.1.1
+t44-f1 flat                 flat timing, PASS          0.036   0.000   0.084     -         -     6.349   Release 4.1.1
+rec44-chain                 fpv_chain sign-off,        0.071   0.000   0.103     -         0     1.219   Release 4.1.1
+                            PARTIAL (no function
+                            checks), figures recorded
+rec44-top                   fpv_top sign-off, FAIL     0.143   0.000   0.084     -         8192  6.349   Release 4.1.1
+                            (partition not yet signed
+                            off, goals without bench
+                            figures), figures recorded
+rec44-top-power             fpv_top power, recorded    -       -       -         -         -     6.349   Release 4.1.1
+early44                     early sign-off of both     -       -       -         -         -     -       Release 4.1.1
+                            placed DEFs, PARTIAL (3
+                            passed each)
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
