@@ -141,12 +141,12 @@ the limits that it was signed off with, leave `build/` empty and run `make signo
 holds the two limits files alone, so every release passes the lock check when rebuilt from its own
 commit. Release 4.1 is commit eef65fb (run record Release 4.1); it is not signed off, since its
 `make signoff` failed the flat timing and the floorplan check. Release 4.0 is commit c85c4db (run
-record Release 4.0). Release 3.1 is commit 8589fa8 (run record Release 3.1), which rebuilds Release 3.0's
-layouts and applies its functional ECO. Release 3.0 was recorded beside a lock that also held the bench of the time, which the lock
-no longer holds. Release 3.0 is commit 1013385 (run record Release 3.0). Release 2.1 is commit
-c6f5ac8 (run record Release 2.1), which rebuilds Release 2.0's layouts and applies its metal-only
-ECO. Release 2.0 is commit 8efcbef (run record Release 2.0). Release 1.2 is commit b48c252 (run
-record Release 1.2), which rebuilds Release 1.1's layouts and applies its functional ECO to them.
-Release 1.1 is commit d53bf10 (run record Release 1.1) and Release 1.0.1 commit 0a529a3 (run
-record Release 1.0.1). Release 1.0.1's layouts come out as recorded, but for the GDS files, which
-that release wrote with time stamps.
+record Release 4.0). Release 3.1 is commit 8589fa8 (run record Release 3.1), which rebuilds Release
+3.0's layouts and applies its functional ECO. Release 3.0 was recorded beside a lock that also held
+the bench of the time, which the lock no longer holds. Release 3.0 is commit 1013385 (run record
+Release 3.0). Release 2.1 is commit c6f5ac8 (run record Release 2.1), which rebuilds Release 2.0's
+layouts and applies its metal-only ECO. Release 2.0 is commit 8efcbef (run record Release 2.0).
+Release 1.2 is commit b48c252 (run record Release 1.2), which rebuilds Release 1.1's layouts and
+applies its functional ECO to them. Release 1.1 is commit d53bf10 (run record Release 1.1) and
+Release 1.0.1 commit 0a529a3 (run record Release 1.0.1). Release 1.0.1's layouts come out as
+recorded, but for the GDS files, which that release wrote with time stamps.
