@@ -211,6 +211,9 @@ so Release 4.1.1 is signed off. The clone's ``signoff/pending`` still listed Rel
 misses; no check of ``make signoff`` reads those rows (CI's floorplan step alone does), and both
 checks passed. The list is now empty.
 
+CI (``.ci/run``) on a clean clone of commit 4eab19d, which holds this record, with an empty home
+folder (run ``ci44``) passed all 38 steps in 2,381 s, the partition's floorplan step among them.
+
 Figures against Release 4.1
 ---------------------------
 

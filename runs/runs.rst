@@ -399,6 +399,10 @@ rec44-top-power             fpv_top power, recorded    -       -       -        
 early44                     early sign-off of both     -       -       -         -         -     -       Release 4.1.1
                             placed DEFs, PARTIAL (3
                             passed each)
+so44                        fpv_chain sign-off, PASS   0.071   0.000   0.103     -         0     1.219   Release 4.1.1
+so44                        fpv_top sign-off, PASS     0.143   0.000   0.084     -         0     6.349   Release 4.1.1
+so44 flat                   flat timing, PASS          0.036   0.000   0.084     -         -     6.349   Release 4.1.1
+ci44                        CI, 38 steps PASS          -       -       -         -         -     6.349   Release 4.1.1
 =========================== ========================== ======= ======= ========= ========= ===== ======= ===================================
 
 The rows of the Release 1.1 outline give the global route's overflow as a count of gcell edges
